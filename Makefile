@@ -4,6 +4,8 @@
 
 BUILD      ?= build
 LANES      ?= 8
+# the codebook at the band's middle, or at its top (trial CB1, runs/records/cb1.rst)
+CODEBOOK   ?= middle
 PYTHON     ?= python3
 FLOW_CORES ?= 8
 FLOW_HOME  ?= /opt/orfs/flow
@@ -94,10 +96,10 @@ $(B)/tdec_lane/floorplan/floorplan.json: $(B)/tdec_lane/floorplan.stamp
 	  --top-stat $(B)/tdec_top/synth/stat.json --rtl rtl/tdec_lane.sv --out $(@D)
 
 $(B)/tdec_top/floorplan.stamp: $(B)/tdec_lane/floorplan/floorplan.json FORCE
-	@$(STAMP) $@ --value 'LANES=$(LANES)' $(FLOORPLAN_INPUTS) $(B)/tdec_lane/floorplan/floorplan.json
+	@$(STAMP) $@ --value 'LANES=$(LANES) CODEBOOK=$(CODEBOOK)' $(FLOORPLAN_INPUTS) $(B)/tdec_lane/floorplan/floorplan.json
 
 $(B)/tdec_top/floorplan/floorplan.json: $(B)/tdec_top/floorplan.stamp
-	$(PYTHON) flow/floorplan.py top --lanes $(LANES) --stat $(B)/tdec_top/synth/stat.json \
+	$(PYTHON) flow/floorplan.py top --lanes $(LANES) --codebook $(CODEBOOK) --stat $(B)/tdec_top/synth/stat.json \
 	  --tile $(B)/tdec_lane/floorplan/floorplan.json --rtl rtl/tdec_top.sv --out $(@D)
 
 # placement: floorplan, scan flops, grid, global and detailed placement in the
@@ -348,10 +350,13 @@ scan-check: $(B)/tdec_lane/placed.odb $(B)/tdec_lane/cts.odb $(B)/tdec_top/place
 # The TAP's tdo register reads the chain's end (scan_chain_end) in the layout
 # where it reads lane LANES-1's scan_out in the synthesised netlist; sign-off's
 # equiv cannot hold test mode off, so this proves that the register's D is
-# otherwise the same function (default: the placed netlist).
+# otherwise the same function (default: the placed netlist). It checks too
+# that the pin which sign-off's [[inserted]] holds for test mode is test_mode's
+# on the gate that takes the chain's end.
+TDO_HOLD = $(shell $(PYTHON) -c "import tomllib; print(*[k for i in tomllib.load(open('signoff/tdec_top.toml', 'rb'))['inserted'] for k in i['hold'] if '*' not in k])")
 tdo-cone: $(B)/tdec_top/synth.v $(if $(filter command line,$(origin NETLIST_TOP)),,$(B)/scan/tdec_top.v)
 	$(PYTHON) scripts/checks/tdo_cone.py $(B)/tdec_top/synth.v $(NETLIST_TOP) $(B)/scan/tdo_cone \
-	  --tile-out '\gen_lane[$(shell echo $$(($(LANES) - 1)))].u_lane/scan_out'
+	  --tile-out '\gen_lane[$(shell echo $$(($(LANES) - 1)))].u_lane/scan_out' --hold '$(TDO_HOLD)'
 
 # Scan simulation of the whole block through the TAP. By default the netlists
 # come from the tile with its tree and the placed top; NETLIST_TOP and

@@ -45,6 +45,7 @@ BACK_GAP = 20.0           # between the backs of the two pairs
 WEST_STRIP = 120.0        # ingest, TAP and resets at the west pins, and the nets that leave the pin channels westward
 EAST_STRIP = 60.0         # report at the east pins
 MIN_LOGIC = 150.0         # matched filter, track, cancel, peak and sequencer
+CBOOK_CHANNEL = 100.0     # above the codebook: the shadowed tile pins' nets run to its ends
 # Global routing's gcells: 15 Metal2 pitches of 0.48 um from the origin. A gcell
 # that an SRAM covers but for a sliver has no routing capacity, and the SRAM's
 # pins in it overflowed in run R1 (130 of 197 overflows at global routing's
@@ -385,11 +386,27 @@ def top_floorplan(args):
     macros.extend(sbuf)
 
     # codebook at the east
+    hard_blockages = []
     cbook_x = snap(band_right - EAST_STRIP - cbook_w, SITE_W)
     if upright:
         cbook_y = snap(band_bottom + (band_h - wide_w) / 2, ROW_H)
         macros.append({"name": "*cbook*", "index": 0, "master": WIDE, "orient": "R270",
                        "box": box(cbook_x, cbook_y, wide_h, wide_w)})
+    elif args.codebook == "top":
+        # At the band's top, pins facing down to the scorer, so that no logic
+        # lies above it: a net can't cross an SRAM upright (Metal5, the only
+        # layer over it, runs across), and in run R2 the placer split the
+        # scorer round it (331 nets with pins above and below it, the worst
+        # routed 1,813 um for 230 um between its pins). The channel above it
+        # carries the nets of the tile pins that it shadows to its two ends;
+        # a hard blockage keeps the placer out of it, but for two rows under
+        # the tile row's halo, where the diodes at the tile pins go.
+        cbook_y = pin_edge_y(band_top + ROW_CHANNEL - CBOOK_CHANNEL - wide_h, wide_h, "R0")
+        macros.append({"name": "*cbook*", "index": 0, "master": WIDE, "orient": "R0",
+                       "box": box(cbook_x, cbook_y, wide_w, wide_h)})
+        hard_blockages.append(box(cbook_x - HALO, cbook_y + wide_h,
+                                  wide_w + 2 * HALO,
+                                  band_top + ROW_CHANNEL - HALO - 2 * ROW_H - (cbook_y + wide_h)))
     else:
         cbook_y = pin_edge_y(band_bottom + band_h / 2, wide_h, "R0")
         macros.append({"name": "*cbook*", "index": 0, "master": WIDE, "orient": "R0",
@@ -466,7 +483,7 @@ def top_floorplan(args):
 
     plan = {
         "level": "tdec_top", "lanes": lanes, "die": [0.0, 0.0, die_w, die_h], "core": core,
-        "macros": macros, "pins": pins, "soft_blockages": blockages, "straps": straps,
+        "macros": macros, "pins": pins, "soft_blockages": blockages, "hard_blockages": hard_blockages, "straps": straps,
         "supply_pins": supply_pins, "empty_slot": empty_slot,
         "band": [band_left, band_bottom, band_right, band_top],
         "figures": {"top_cell_area_um2": round(top_area, 1), "top_cells": top_cells,
@@ -497,6 +514,8 @@ def write_outputs(plan, out):
     lines = ["# Written by flow/floorplan.py", "set block [ord::get_db_block]"]
     for x0, y0, x1, y1 in plan["soft_blockages"]:
         lines.append(f"[odb::dbBlockage_create $block {to_dbu(x0)} {to_dbu(y0)} {to_dbu(x1)} {to_dbu(y1)}] setSoft")
+    for x0, y0, x1, y1 in plan.get("hard_blockages", []):
+        lines.append(f"odb::dbBlockage_create $block {to_dbu(x0)} {to_dbu(y0)} {to_dbu(x1)} {to_dbu(y1)}")
     (out / "blockages.tcl").write_text("\n".join(lines) + "\n")
 
     lines = ["# Written by flow/floorplan.py"]
@@ -560,6 +579,9 @@ def main():
     top.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
                      help="a fixed outline in um; by default it follows from the utilisation")
     top.add_argument("--utilisation", type=float, default=UTILISATION)
+    top.add_argument("--codebook", choices=["middle", "top"], default="middle",
+                     help="where the lying codebook stands: the band's middle (runs R1, R2), or its top with a "
+                          "routing channel above it (trial CB1)")
     top.add_argument("--out", required=True, type=pathlib.Path)
     args = parser.parse_args()
     try:

@@ -57,6 +57,9 @@ T1, F4     e43d7b6     straps centred, fill on R1's layout            0 shorts, 
 D1, D2     12fab11     decap in free sites, R1's routed databases     5.00% at each level, 4.96% with the tiles        pwr.rst
 U2         84bf5f3     reset bench, lane unit bench                   8 of 11 reset runs pass (3 listed misses)        tests/unit/README.rst
 H1         afe2677     hand-off views from R1's databases             both levels in 5 min 46 s, SDCs read in sta      doc/integration.rst
+CB1        (this)      codebook at the band's top; R2's -7 ns found   global route -5.67 to -3.46 ns; 136 overflows    cb1.rst
+CB1b       (this)      CB1 with repair at global route                -0.314 ns after the repair; 477 overflows        cb1.rst
+EQ2        (this)      test mode held at the tdo gate's pin           equiv 6 of 6 on CB1's placed netlist             (below)
 =========  ==========  =============================================  ===============================================  ================
 
 R2's block (x): sign-off's extraction of the routed database, before its ECO,
@@ -67,3 +70,13 @@ pulled in before the stages that read them.
 C6 ran ``bash .ci/run`` on a clean clone with an empty HOME and build folder
 while eight trials shared the machine (load 17 to 28 on 15 cores), so its 33
 minutes are no measure of CI's time on a quiet machine.
+
+Trial EQ2: sign-off 1.6d's ``[[inserted]]`` holds take an instance's pin.
+``_54727_/A1`` (the a21oi_1 where test_mode selects the chain's end into the
+TAP's tdo register) is held at 0 with the scan enables, and
+``signoff run signoff/tdec_top.toml --only equiv -D stage=placed`` on trial
+CB1's placed block passed 6 of 6 items. ``make tdo-cone`` checks that the held
+pin is test_mode's on the gate that takes the chain's end in both netlists; it
+failed, as it should, with ``--hold _54726_/A``. The pending row
+``tdec_top:equiv:registers`` is removed; no full block sign-off has run
+since.

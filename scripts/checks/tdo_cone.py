@@ -84,6 +84,25 @@ class Netlist:
             fail(f"tdo is driven by {inst} ({master})")
         fail("tdo: buffer loop")
 
+    def tile_net(self, inst_pin):
+        inst, _, pin = inst_pin.rpartition("/")
+        if inst not in self.instances or pin not in self.instances[inst][1]:
+            fail(f"no pin {inst_pin}")
+        return self.resolve(self.instances[inst][1][pin])
+
+    def source(self, net):
+        """The register or port behind net, through buffers and assigns."""
+        net = self.resolve(net)
+        for _ in range(100):
+            inst, pin = self.driver.get(net, (None, None))
+            if inst is None:
+                return net
+            master, pins = self.instances[inst]
+            if not BUFFER.match(master):
+                return inst
+            net = self.resolve(pins["A"])
+        fail(f"buffer loop at {net}")
+
     def cone(self, net, cuts):
         """Cells of the combinational cone of net and its cut points: {net: name}."""
         cells = {}
@@ -165,6 +184,8 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--end", default="scan_chain_end")
     parser.add_argument("--tile-out", default="\\gen_lane[7].u_lane/scan_out")
+    parser.add_argument("--hold", help="INST/PIN that sign-off's [[inserted]] holds at 0 for test mode: it must be "
+                        "test_mode's pin on the gate that takes the chain's end in both netlists")
     args = parser.parse_args()
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -188,6 +209,20 @@ def main():
         fail(f"{args.end} does not reach {register}/D in the layout")
     if tile_name in layout_inputs.values():
         fail(f"{args.tile_out} still reaches {register}/D in the layout")
+    if args.hold:
+        inst, _, pin = args.hold.rpartition("/")
+        for label, netlist, chain_net in (("synthesised netlist", synth, synth.tile_net(args.tile_out)),
+                                          ("layout", layout, end_net)):
+            if inst not in netlist.instances or pin not in netlist.instances[inst][1]:
+                fail(f"the held pin {args.hold} is not in the {label}")
+            pins = netlist.instances[inst][1]
+            behind = netlist.source(pins[pin])
+            if not re.fullmatch(r"\\?test_mode\$\S*", behind):
+                fail(f"the held pin {args.hold} is driven by {behind} in the {label}, not by the register test_mode")
+            if not any(netlist.resolve(net) == chain_net or netlist.source(net) == netlist.source(chain_net)
+                       for other, net in pins.items() if other != pin and other not in OUTPUTS):
+                fail(f"{inst} does not take the chain's end in the {label}")
+        print(f"tdo_cone: the held pin {args.hold} is test_mode's on the gate that takes the chain's end, in both netlists")
     # the chain's end stands in for the tile's pin
     layout_inputs = {net: tile_name if name == end_name else name for net, name in layout_inputs.items()}
     all_inputs = sorted(set(synth_inputs.values()) | set(layout_inputs.values()))

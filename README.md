@@ -16,8 +16,15 @@ work. The tile gives SIGNOFF OPEN: 27 checks pass and setup slack is open at
 -0.0137 ns (one endpoint). The block was routed to zero detailed-routing
 violations and zero antenna faults with no iteration cap, but its ECO did not
 converge in this session, so it has no R2 sign-off; its last sign-off is run
-R1's SIGNOFF FAIL. Every open item is in `signoff/pending` and under Open
-items. RTL freeze is declared at commit d09ce0a.
+R1's SIGNOFF FAIL. Trial CB1 (`runs/records/cb1.rst`) found why R2's routed
+block reads -7.060 ns against -0.945 ns after its tree: nets detour round the
+codebook and the sample buffer's SRAMs, which the placement estimate does not
+see, and the block repairs nothing at global route. With the codebook at the
+band's top (`make CODEBOOK=top`, not the default) the global route reads
+-3.46 ns, and -0.314 ns after repair at global route, but overflows 136
+gcells at the sample buffer column's ends; CB1 was not routed further. Every
+open item is in `signoff/pending` and under Open items. RTL freeze is declared
+at commit d09ce0a.
 
 ## Targets against results
 
@@ -144,8 +151,12 @@ Function and verification
 - Half-turn choice at -12 dB SNR: 94% right against a 95% goal
   (`tests/test_half_turn.py`, a listed expected failure; design review SR-3).
 - Equivalence at the block: the TAP's `tdo` register reads the chain's end in
-  test mode, which sign-off's `[[inserted]]` cannot hold (a `tool:` row);
-  `make tdo-cone` proves the register otherwise equal.
+  test mode. Sign-off 1.6d holds an instance's pin, so `[[inserted]]` holds
+  test mode at 0 on the tdo gate's pin (`_54727_/A1`); `equiv` then passed 6
+  of 6 on trial CB1's placed block (trial EQ2, `runs/README.rst`), and the
+  `tool:` row is gone. `make tdo-cone` proves the register otherwise equal
+  and checks that the held pin is test_mode's on that gate. No full block
+  sign-off has run with the hold.
 - The tile's mutants check passes with two survivors in the bank's
   memory-test flag (`rtl/tdec_sram_256x32.sv`, lines 75 and 76), which the
   sign-off bench cannot reach with a fault-free macro; the memory-test unit
