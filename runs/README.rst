@@ -22,6 +22,7 @@ R2      65b2c3f +   top: routed, ECO stopped     -7.060 x     -299.5 x     -0.47
 C7      5d898e9     CI-like: placement, sims     -            -            -           -         -      1 of 19 steps fails
 C8      3f9f7df     CI-like: placement, sims     -            -            -           -         -      19 of 19 steps pass
 C9      331680d     CI-like: placement, sims     -            -            -           -         -      19 of 19 steps, 11 min 9 s
+C10     4b65094     CI-like: placement, sims     -            -            -           -         -      19 of 19 steps, about 12 min
 ======  ==========  ===========================  ==========  ===========  ==========  ========  =====  ============================
 
 F1's top figures were before the memory-test compare and the tile's metric
@@ -57,9 +58,9 @@ T1, F4     e43d7b6     straps centred, fill on R1's layout            0 shorts, 
 D1, D2     12fab11     decap in free sites, R1's routed databases     5.00% at each level, 4.96% with the tiles        pwr.rst
 U2         84bf5f3     reset bench, lane unit bench                   8 of 11 reset runs pass (3 listed misses)        tests/unit/README.rst
 H1         afe2677     hand-off views from R1's databases             both levels in 5 min 46 s, SDCs read in sta      doc/integration.rst
-CB1        (this)      codebook at the band's top; R2's -7 ns found   global route -5.67 to -3.46 ns; 136 overflows    cb1.rst
-CB1b       (this)      CB1 with repair at global route                -0.314 ns after the repair; 477 overflows        cb1.rst
-EQ2        (this)      test mode held at the tdo gate's pin           equiv 6 of 6 on CB1's placed netlist             (below)
+CB1        4b65094     codebook at the band's top; R2's -7 ns found   global route -5.67 to -3.46 ns; 136 overflows    cb1.rst
+CB1b       4b65094     CB1 with repair at global route                -0.314 ns after the repair; 477 overflows        cb1.rst
+EQ2        4b65094     test mode held at the tdo gate's pin           equiv 6 of 6 on CB1's placed netlist             (below)
 =========  ==========  =============================================  ===============================================  ================
 
 R2's block (x): sign-off's extraction of the routed database, before its ECO,

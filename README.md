@@ -160,7 +160,13 @@ Function and verification
 - The tile's mutants check passes with two survivors in the bank's
   memory-test flag (`rtl/tdec_sram_256x32.sv`, lines 75 and 76), which the
   sign-off bench cannot reach with a fault-free macro; the memory-test unit
-  bench drives that path with a stuck-bit model.
+  bench drives that path with a stuck-bit model. In CI-like run C10 (commit
+  4b65094, sign-off 1.6d) both levels' mutants checks pass with two survivors
+  each, and no test was added for them yet: the tile's at
+  `rtl/tdec_lane.sv` line 113 (the bin-zero term of `u_bank.peak_clear`,
+  stuck at 1 and inverted), the block's at `rtl/tdec_tap.sv` line 185 (the
+  shift-or-capture term of `test_clock_enable`, stuck at 0) and
+  `rtl/tdec_cancel.sv` line 228 (`done` inverted).
 - The block's IR figure leaves out the tiles' current: their timing views
   carry no power, so sign-off's block power counts them as 0 W (R1: about 30%
   of the block's power).
