@@ -4,8 +4,8 @@
 
 BUILD      ?= build
 LANES      ?= 8
-# the codebook at the band's middle, or at its top (trial CB1, runs/records/cb1.rst)
-CODEBOOK   ?= middle
+# the codebook at the band's top (trial CB1, runs/records/cb1.rst), or at its middle (runs R1, R2)
+CODEBOOK   ?= top
 PYTHON     ?= python3
 FLOW_CORES ?= 8
 FLOW_HOME  ?= /opt/orfs/flow
@@ -266,7 +266,7 @@ TOP_LIBS = SLOW_LIB_FILES="$(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_
 route-top: $(B)/tdec_top/final.odb $(B)/tdec_top/final.gds
 
 $(B)/tdec_top/route.stamp: $(B)/tdec_top/placed.odb FORCE
-	@$(STAMP) $@ $(B)/tdec_top/placed.odb $(B)/tdec_lane/views/tdec_lane.gds flow/tdec_top/config.mk $(ROUTE_SCRIPTS) \
+	@$(STAMP) $@ $(B)/tdec_top/placed.odb flow/tdec_top/config.mk $(ROUTE_SCRIPTS) \
 	  flow/scripts/post_cts.tcl flow/scripts/spares.tcl flow/scripts/split_fanout.tcl flow/scripts/cts_test_clock.tcl \
 	  flow/scripts/post_cts_top.tcl flow/scripts/clock_reach.tcl flow/scripts/sample_tap.tcl
 
@@ -278,7 +278,8 @@ $(B)/tdec_top/routed.odb: $(B)/tdec_top/route.stamp
 	@cp $(TOP_RESULTS)/5_route.odb $@
 
 $(B)/tdec_top/eco.stamp: $(B)/tdec_top/routed.odb FORCE
-	@$(STAMP) $@ $(B)/tdec_top/routed.odb flow/scripts/eco.tcl flow/scripts/split_fanout.tcl flow/scripts/fastroute_top.tcl flow/sdc/tdec_top.func.sdc
+	@$(STAMP) $@ $(B)/tdec_top/routed.odb flow/scripts/eco.tcl flow/scripts/split_fanout.tcl flow/scripts/fastroute_top.tcl flow/sdc/tdec_top.func.sdc \
+	  $(B)/tdec_lane/views/tdec_lane.gds
 
 $(B)/tdec_top/final.odb: $(B)/tdec_top/eco.stamp
 	@echo "ECO, fill and GDS of tdec_top"
@@ -287,7 +288,7 @@ $(B)/tdec_top/final.odb: $(B)/tdec_top/eco.stamp
 	  -j $(FLOW_CORES) > $(B)/tdec_top/eco_parasitics.log 2>&1 || { tail -5 $(B)/tdec_top/eco_parasitics.log; exit 1; }
 	@$(TOP_LIBS) TDEC_ROOT=$(ROOT) TDEC_SPEF_DIR=$(B)/tdec_top/eco_parasitics/parasitics TDEC_ODB_IN=$(B)/tdec_top/routed.odb TDEC_ODB_OUT=$(TOP_ECO)/5_route.odb \
 	  TDEC_SDC=flow/sdc/tdec_top.func.sdc TDEC_ECO_DIR=$(TOP_ECO) RCX_RULES=$(RCX_RULES) \
-	  FASTROUTE_TCL=flow/scripts/fastroute_top.tcl TDEC_GRT_ARGS=-allow_congestion TDEC_ECO_SPLIT_FANOUT=0 \
+	  FASTROUTE_TCL=flow/scripts/fastroute_top.tcl TDEC_GRT_ARGS= TDEC_ECO_SPLIT_FANOUT=0 \
 	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
 	  $(ECO) > $(B)/tdec_top/eco.log 2>&1 || { tail -30 $(B)/tdec_top/eco.log; exit 1; }
 	@cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO)/5_route.sdc

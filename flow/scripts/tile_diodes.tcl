@@ -60,19 +60,15 @@ utl::info FLW 40 "tile_diodes: $count antenna diodes at the tiles' pins and thei
 detailed_placement
 global_connect
 
-# With -allow_congestion in GLOBAL_ROUTE_ARGS (the block, run R2), the flow's
-# later incremental global routes, after its power recovery, must accept the
-# same overflow, or the stage stops (GRT-0116) on the overflow that the first
-# route let through: every global_route call but -start_incremental gets the
-# flag too.
-if { [info exists ::env(GLOBAL_ROUTE_ARGS)] && [lsearch -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion] >= 0
-     && [info commands ::tdec_global_route] == "" } {
-  rename ::global_route ::tdec_global_route
-  proc ::global_route { args } {
-    if { [lsearch -exact $args -allow_congestion] < 0 && [lsearch -exact $args -start_incremental] < 0 } {
-      lappend args -allow_congestion
-    }
-    uplevel 1 [list ::tdec_global_route {*}$args]
-  }
-  utl::info FLW 70 "tile_diodes: every global route accepts the overflow that the first one leaves"
+# The layer settings of the level, sourced again here: the global route that
+# follows reads them from the router, not from the database.
+if { [info exists ::env(FASTROUTE_TCL)] } {
+  source $::env(FASTROUTE_TCL)
+}
+# The flow's repair at global route follows this script and reads
+# SETUP_SLACK_MARGIN: the block's margin there is its own (config.mk), not the
+# one of the repair after the tree.
+if { [info exists ::env(TDEC_GRT_SETUP_MARGIN)] } {
+  set ::env(SETUP_SLACK_MARGIN) $::env(TDEC_GRT_SETUP_MARGIN)
+  utl::info FLW 71 "tile_diodes: setup margin $::env(TDEC_GRT_SETUP_MARGIN) ns for the repair at global route"
 }

@@ -95,27 +95,24 @@ export PRE_GLOBAL_ROUTE_TCL = $(TDEC_ROOT)/flow/scripts/tile_diodes.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TDEC_ROOT)/flow/scripts/decap.tcl
 export TDEC_DECAP_SHARE     = 0.05
 
-# Global routing repairs nothing: its parasitics read about 0.6 ns worse than
-# extraction, and its repair strung buf_1 chains into critical paths. The
-# routed database is repaired by the ECO stage on extracted parasitics.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Global routing repairs: its estimate sees the nets that detour round the
+# SRAMs, which the placement estimate does not (trial CB1: R2's global route
+# read -5.67 ns against -0.72 ns placed; runs/records/cb1.rst). The repair
+# there keeps a setup margin of its own, sized from the gap between the
+# global-route estimate and sign-off's extraction (+0.30 ns median at the
+# block's worst endpoints, runs/records/rc.rst); tile_diodes.tcl sets it
+# before the repair. The ECO stage repairs the rest on extracted parasitics.
+export SKIP_INCREMENTAL_REPAIR = 0
+export TDEC_GRT_SETUP_MARGIN   = 0.3
 # repair_design keeps margin for routed wire capacitance at macro outputs
 export CAP_MARGIN  = 20
 export SLEW_MARGIN = 20
 
-# routing: detailed routing runs to its end, and antenna repair follows it.
-# Global routing is meant to end without overflow (trial FP2 did, on R1's
-# netlist), but run R2's ended at 7 to 28 gcells over by one horizontal track
-# each, at the two ends of the sample buffer's column (x = 130 and 886 um),
-# where the SRAMs' edges leave 15 to 29 tracks. Until the placement keeps
-# those gcells clearer, the overflow goes to the detailed router, and every
-# later global route of the stage accepts it (tile_diodes.tcl): an open item,
-# not a setting that stays.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion
-# Antenna repair at global route re-routes the diodes' nets incrementally and
-# stopped on that same overflow (GRT-0232, run R2); the repair after detailed
-# routing takes the antennas instead.
-export SKIP_ANTENNA_REPAIR = 1
+# routing: global routing ends without overflow (no -allow_congestion), with
+# the codebook at the band's top and the horizontal layers' adjustments of
+# fastroute_top.tcl (trial G2); antenna repair runs at global route and again
+# after detailed routing, which runs to its end.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
