@@ -46,6 +46,7 @@ WEST_STRIP = 120.0        # ingest, TAP and resets at the west pins, and the net
 EAST_STRIP = 60.0         # report at the east pins
 MIN_LOGIC = 150.0         # matched filter, track, cancel, peak and sequencer
 CBOOK_CHANNEL = 100.0     # above the codebook: the shadowed tile pins' nets run to its ends
+CBOOK_EAST_GAP = 240.0    # east of the codebook at the band's top: those nets and the report unit
 # Global routing's gcells: 15 Metal2 pitches of 0.48 um from the origin. A gcell
 # that an SRAM covers but for a sliver has no routing capacity, and the SRAM's
 # pins in it overflowed in run R1 (130 of 197 overflows at global routing's
@@ -353,7 +354,8 @@ def top_floorplan(args):
     # is tall enough; otherwise it lies along the band with its pins facing down.
     upright = band_h >= wide_w
     cbook_w = wide_h if upright else wide_w
-    need = WEST_STRIP + wide_w + HALO + MIN_LOGIC + HALO + cbook_w + EAST_STRIP
+    east_gap = CBOOK_EAST_GAP if not upright and args.codebook == "top" else EAST_STRIP
+    need = WEST_STRIP + wide_w + HALO + MIN_LOGIC + HALO + cbook_w + east_gap
     have = band_right - band_left
     if need > have:
         raise FloorplanError(
@@ -388,6 +390,14 @@ def top_floorplan(args):
     # codebook at the east
     hard_blockages = []
     cbook_x = snap(band_right - EAST_STRIP - cbook_w, SITE_W)
+    if not upright and args.codebook == "top":
+        # At the top, the nets of the shadowed tile pins leave the channel
+        # above the codebook at its two ends. With the 60 um report strip
+        # east of it (trial G3 on trial CB1's floorplan) the east end was the
+        # global route's bottleneck: the report unit's nets there detoured
+        # (0.43 pF on a buf_1, -1.44 ns at m_axis_tdata). The gap east of it
+        # is wider.
+        cbook_x = snap(band_right - CBOOK_EAST_GAP - cbook_w, SITE_W)
     if upright:
         cbook_y = snap(band_bottom + (band_h - wide_w) / 2, ROW_H)
         macros.append({"name": "*cbook*", "index": 0, "master": WIDE, "orient": "R270",
