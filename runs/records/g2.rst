@@ -51,3 +51,36 @@ The flow takes G2's values (``flow/scripts/fastroute_top.tcl``): G1 ends at
 zero as well, but G2 keeps more room for the buffers that the repair at
 global route adds, after which every incremental route must also end without
 overflow.
+
+Trial G3: repair at global route
+--------------------------------
+
+G3 ran the flow's global-route stage (``do-5_1_grt``) on the same clock-tree
+database with G2's adjustments, the repair at global route on
+(``SKIP_INCREMENTAL_REPAIR = 0``, setup margin 0.3 ns) and antenna repair at
+global route on, no ``-allow_congestion``; 5 threads, 17 min in all.
+
+- First route: no overflow (96 s). ``repair_design``: 131 slew and 72
+  capacitance faults, 287 buffers on 187 nets, 26 resized; its incremental
+  route ended without overflow.
+- ``repair_timing``: setup from -1.447 ns (355 endpoints, worst at lane 3's
+  ``clock_enable``) to -0.383 ns (193 endpoints) in its own view, 549 cells
+  resized, 313 buffers, pin swaps on 145; then 100 hold buffers for 477
+  endpoints, most at the sample buffer's ``A_DIN`` (-0.680 ns before).
+  Legalising them moved cells by up to 238 um; the incremental route ended
+  without overflow.
+- Antenna repair: 123 jumpers on 99 nets, 67 diodes, then 1; 0 net and 0 pin
+  violations at the end.
+- On the written database (``5_1_grt.odb``), the global-route estimate with
+  the fitted RC: setup -1.44 ns, TNS -19.4 ns (the flow's own report: -2.18
+  ns, TNS -52.4 ns). The worst endpoints are the report unit's
+  ``m_axis_tdata`` registers. Their path runs from ``u_report.read_pointer``
+  through ``fanout8876`` (buf_1, 0.418 pF, 2.63 ns slew) and ``fanout7545``
+  (buf_1, 0.427 pF): both stand in the 60 um strip east of the codebook
+  (x = 2,370 to 2,430 um), and their loads lie below the codebook. That strip
+  carries the nets of lane 3's pins, which the codebook shadows, round the
+  codebook's east end, beside the report unit.
+
+So the global route ends without overflow and the repair runs, but the
+codebook's east end is a bottleneck. Commit eb1878b leaves 240 um east of the
+codebook at the band's top (run R3b).
