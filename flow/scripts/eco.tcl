@@ -48,6 +48,150 @@ proc eco_report { title } {
 }
 eco_report before
 
+# Long wires behind small drivers. Sizing cannot mend a stage whose driver has
+# no larger size in the kit (run R2's tile: a nand4_1 into 57 fF, 220 um of
+# wire to one nor2), and the repair's rebuffering is left out above
+# (RSZ-0074, RSZ-0075 on the routed database). For each of the worst endpoints
+# still under the setup margin (at most TDEC_ECO_WIRE_BUFFERS, 4 by default; 0
+# turns the step off), the stage of its worst path with the most wire gets one
+# buffer after its driver, if that stage has fanout 1 and its wire capacitance
+# is at least 20 fF and three times its load pin's. The buffer's size
+# (TDEC_ECO_WIRE_BUFFER_CELLS) and its place on the line from driver to load
+# minimise the two stages' Elmore delay: Liberty's drive resistances and pin
+# capacitances, the net's own wire capacitance per um of that line (sign-off's
+# extraction), the flow's wire resistance. A buffer that does not raise its
+# endpoint's slack is removed again. The new nets are estimated from
+# placement, like every net that the repair changes; the ECO's list of changed
+# nets then routes both again.
+proc eco_wire_buffers { margin limit } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set scene [sta::cmd_scene]
+  set cells [expr { [info exists ::env(TDEC_ECO_WIRE_BUFFER_CELLS)] ?
+                    $::env(TDEC_ECO_WIRE_BUFFER_CELLS) : "sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8" }]
+  # flow's wire resistance in ohm per um
+  set r [expr { [est::wire_signal_resistance $scene] * 1e-6 }]
+  # endpoint names first: the timer's path objects do not outlive an edit
+  set ends {}
+  foreach end [sta::find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 \
+                 -slack_max $margin -sort_by_slack] {
+    lappend ends [list [get_full_name [$end pin]] [$end slack]]
+  }
+  set ends [lrange [lsort -real -index 1 $ends] 0 [expr { $limit - 1 }]]
+  set done [dict create]
+  set inserted 0
+  foreach end $ends {
+    set end_name [lindex $end 0]
+    set end_pin [get_pins -quiet $end_name]
+    if { $end_pin == "" } {
+      set end_pin [sta::find_pin $end_name]
+    }
+    set path_pins {}
+    foreach path_end [sta::find_timing_paths -path_delay max -to $end_pin -group_path_count 1 -endpoint_path_count 1] {
+      foreach pin [[$path_end path] pins] {
+        lappend path_pins $pin
+      }
+    }
+    set before [get_property $end_pin slack_max]
+    # the stage with the most wire among the data stages of the worst path
+    set best ""
+    set best_wire 0.0
+    foreach pin $path_pins {
+      if { [get_property $pin is_register_clock] || [get_property $pin clocks] != "" } {
+        break
+      }
+      if { [sta::pin_direction $pin] != "output" || [$pin is_top_level_port] } {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $iterm == "NULL" } {
+        continue
+      }
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net isSpecial] || [$net getSigType] != "SIGNAL" || [$net isDoNotTouch]
+           || [dict exists $done [$net getName]] || [llength [$net getBTerms]] > 0 } {
+        continue
+      }
+      set loads {}
+      foreach it [$net getITerms] {
+        if { [$it isInputSignal] } {
+          lappend loads $it
+        }
+      }
+      if { [llength $loads] != 1 } {
+        continue
+      }
+      set sta_net [get_nets [$net getName]]
+      set wire [$sta_net wire_capacitance $scene max]
+      set pins [$sta_net pin_capacitance $scene max]
+      if { $wire >= 20e-15 && $wire >= 3 * $pins && $wire > $best_wire } {
+        set best [list $iterm [lindex $loads 0] $net $wire $pins]
+        set best_wire $wire
+      }
+    }
+    if { $best == "" } {
+      utl::info FLW 61 [format "wire buffers: %s at %.3f ns: no stage with fanout 1 and a long wire" \
+                          $end_name $before]
+      continue
+    }
+    lassign $best drv load net wire pins
+    set net_name [$net getName]
+    dict set done $net_name 1
+    lassign [$drv getAvgXY] ok dx dy
+    lassign [$load getAvgXY] ok lx ly
+    set len [expr { max(1.0, double(abs($lx - $dx) + abs($ly - $dy)) / $dbu) }]
+    set c [expr { $wire / $len }]
+    set drv_master [[$drv getInst] getMaster]
+    set rd [expr { 1e3 * [get_property [lindex [get_lib_pins */[$drv_master getName]/[[$drv getMTerm] getName]] 0] drive_resistance] }]
+    if { $rd <= 0 } {
+      utl::info FLW 62 "wire buffers: $end_name: driver [[$drv getInst] getName] has no drive resistance"
+      continue
+    }
+    # Elmore delay of driver, wire to x, buffer, wire to the load; x from the driver
+    set choice ""
+    foreach cell $cells {
+      set rb [expr { 1e3 * [get_property [lindex [get_lib_pins */$cell/X] 0] drive_resistance] }]
+      set cb [expr { 1e-12 * [get_property [lindex [get_lib_pins */$cell/A] 0] capacitance] }]
+      set x [expr { $len / 2.0 + ($rb - $rd) / (2.0 * $r) + ($pins - $cb) / (2.0 * $c) }]
+      set x [expr { min($len, max(0.0, $x)) }]
+      set y [expr { $len - $x }]
+      set d [expr { $rd * ($c * $x + $cb) + $r * $x * ($c * $x / 2.0 + $cb)
+                    + $rb * ($c * $y + $pins) + $r * $y * ($c * $y / 2.0 + $pins) }]
+      if { $choice == "" || $d < [lindex $choice 2] } {
+        set choice [list $cell $x $d]
+      }
+    }
+    lassign $choice cell x d
+    set d0 [expr { $rd * ($c * $len + $pins) + $r * $len * ($c * $len / 2.0 + $pins) }]
+    if { $d >= $d0 } {
+      utl::info FLW 66 [format "wire buffers: %s at %.3f ns: %s into %.1f fF, Elmore %.3f ns, no buffer gains" \
+                          $end_name $before [[$drv getInst] getName] [expr { ($wire + $pins) * 1e15 }] [expr { $d0 * 1e9 }]]
+      continue
+    }
+    set f [expr { $x / $len }]
+    set bx [expr { ($dx + $f * ($lx - $dx)) / double($dbu) }]
+    set by [expr { ($dy + $f * ($ly - $dy)) / double($dbu) }]
+    set buffer [insert_buffer -buffer_cell $cell -net $net_name -location [list $bx $by] \
+                  -buffer_name eco_wire_buf -net_name eco_wire_net]
+    set buffer_name [get_full_name $buffer]
+    set after [get_property $end_pin slack_max]
+    set what [format "wire buffers: %s at %.3f ns: %s %s into %.1f fF (%.0f um, load %.1f fF): %s %s at (%.1f, %.1f) um, %.0f%% of the way; Elmore %.3f to %.3f ns; slack %.3f ns" \
+                $end_name $before [[$drv getInst] getName] [$drv_master getName] [expr { ($wire + $pins) * 1e15 }] \
+                $len [expr { $pins * 1e15 }] $buffer_name $cell $bx $by [expr { 100 * $f }] \
+                [expr { $d0 * 1e9 }] [expr { $d * 1e9 }] $after]
+    if { $after > $before } {
+      utl::info FLW 63 $what
+      incr inserted
+    } elseif { $buffer_name != "" && [$block findInst $buffer_name] != "NULL" } {
+      # never an empty list: remove_buffers without an argument strips every buffer
+      remove_buffers [list $buffer_name]
+      utl::info FLW 64 "$what; no gain, removed"
+    }
+  }
+  utl::info FLW 65 "wire buffers: $inserted inserted for [llength $ends] endpoints under [format %.3f $margin] ns"
+  return $inserted
+}
+
 # The state of each cell before the repair: master, origin, orientation.
 proc cell_state {} {
   set state [dict create]
@@ -118,6 +262,13 @@ set setup_margin [expr { [info exists ::env(TDEC_ECO_SETUP_MARGIN)] ? $::env(TDE
 # net _01831_ of the tile): sizing, pin swaps, cloning and load splitting only.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_buffer_percent 2 \
   -sequence sizeup,swap,clone,split
+# Long wires behind small drivers get a buffer each (eco_wire_buffers above):
+# in run R2 the second pass below could not build one (RSZ-0075 on the
+# tile's bank compare, a nand4_1 into 57 fF).
+set wire_buffer_limit [expr { [info exists ::env(TDEC_ECO_WIRE_BUFFERS)] ? $::env(TDEC_ECO_WIRE_BUFFERS) : 4 }]
+if { $wire_buffer_limit > 0 } {
+  eco_wire_buffers $setup_margin $wire_buffer_limit
+}
 # A second pass may buffer: a long net behind a small gate (the tile's bank
 # compare, a nand4_1 into 59 fF) is not mended by sizing alone.
 if { [catch { repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_buffer_percent 2 \
