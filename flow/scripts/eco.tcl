@@ -266,8 +266,9 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_buffer_per
 # in run R2 the second pass below could not build one (RSZ-0075 on the
 # tile's bank compare, a nand4_1 into 57 fF).
 set wire_buffer_limit [expr { [info exists ::env(TDEC_ECO_WIRE_BUFFERS)] ? $::env(TDEC_ECO_WIRE_BUFFERS) : 4 }]
-if { $wire_buffer_limit > 0 } {
-  eco_wire_buffers $setup_margin $wire_buffer_limit
+if { $wire_buffer_limit > 0 &&
+     [catch { eco_wire_buffers $setup_margin $wire_buffer_limit } message] } {
+  utl::warn FLW 67 "eco: wire buffers stopped: $message"
 }
 # A second pass may buffer: a long net behind a small gate (the tile's bank
 # compare, a nand4_1 into 59 fF) is not mended by sizing alone.
