@@ -482,7 +482,9 @@ Those that reach the chip:
   are in its record.
 - The tile misses setup by 0.0137 ns at the slow corner (R2), in the bank's
   memory-test compare, so its timing view shows one path that does not meet
-  137 MHz at that corner.
+  137 MHz at that corner. Trial T3 (``runs/records/t3.rst``) closed it with
+  a buffer from the ECO (setup +0.1246 ns, SIGNOFF PASS). Its views differ
+  from R2's by up to 4.8 ps on 9 input pins' checks; the LEF is identical.
 - The block's IR figure leaves out the tiles' current (see IR drop).
 - The block's GDS carries TopMetal2 fill (see Supplies).
 - Equivalence at the block holds but for the TAP's ``tdo`` register, which

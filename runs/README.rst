@@ -61,6 +61,7 @@ H1         afe2677     hand-off views from R1's databases             both level
 CB1        4b65094     codebook at the band's top; R2's -7 ns found   global route -5.67 to -3.46 ns; 136 overflows    cb1.rst
 CB1b       4b65094     CB1 with repair at global route                -0.314 ns after the repair; 477 overflows        cb1.rst
 EQ2        4b65094     test mode held at the tdo gate's pin           equiv 6 of 6 on CB1's placed netlist             (below)
+T3         9df3699     ECO buffers long fanout-1 wires; R2's tile     setup -0.0137 to +0.1246 ns; SIGNOFF PASS        t3.rst
 =========  ==========  =============================================  ===============================================  ================
 
 R2's block (x): sign-off's extraction of the routed database, before its ECO,

@@ -21,7 +21,10 @@ What the ECO does now
    netlist callbacks record each net that the repair touches.
 4. ``split_fanout.tcl``, ``repair_design``, ``repair_timing -setup`` with
    ``-sequence sizeup,swap,clone,split`` and a margin of 0.25 ns,
-   ``repair_timing -hold`` with a margin of 0.03 ns.
+   ``repair_timing -hold`` with a margin of 0.03 ns. Since trial T3
+   (``t3.rst``), the ECO also runs ``eco_wire_buffers`` between its two
+   setup passes. That step adds one buffer after the driver of a long
+   fanout-1 wire on each of the 4 worst endpoints still under the margin.
 5. Every cell that kept its master is set LOCKED; ``detailed_placement``
    legalises the new and resized cells only; the others go back to PLACED.
 6. Each net whose pin list changed (buffers, pin swaps, new nets) or that

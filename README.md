@@ -127,7 +127,11 @@ Block (R1's sign-off, R2's figures where R2 reached them)
 Tile
 - Setup -0.0137 ns at the slow corner (R2): the bank's memory-test compare,
   a macro read at 5.39 ns and an 8-bit NOR whose nand4_1 drives 59 fF; the
-  ECO's sizing and buffering passes could not mend it.
+  ECO's sizing and buffering passes could not mend it. Trial T3
+  (`runs/records/t3.rst`) added a wire-buffering step to the ECO and ran it
+  on R2's routed tile. A buf_4 after the nand4_1 gave setup +0.1246 ns and
+  SIGNOFF PASS (29 checks). The figures are not yet recorded (`--record`),
+  and the tile's .lib views moved by up to 4.8 ps.
 
 Floorplan and routing
 - The block's global route ends with 7 to 28 gcells over by one horizontal
