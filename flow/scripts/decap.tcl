@@ -57,6 +57,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A hard placement blockage covers every row it overlaps too: the detailed
+# placer's check counts a cell on blocked sites as out of its row (DPL-0033,
+# run R3b: 420 decap cells in the channel over the codebook at the band's
+# top). Soft blockages stay open to decap.
+foreach blockage [$block getBlockages] {
+  if { [$blockage isSoft] } {
+    continue
+  }
+  set box [$blockage getBBox]
+  lappend tall [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
 # free runs of every row, on its site grid
 set runs {}
 set free_area 0.0
