@@ -62,6 +62,10 @@ CB1        4b65094     codebook at the band's top; R2's -7 ns found   global rou
 CB1b       4b65094     CB1 with repair at global route                -0.314 ns after the repair; 477 overflows        cb1.rst
 EQ2        4b65094     test mode held at the tdo gate's pin           equiv 6 of 6 on CB1's placed netlist             (below)
 T3         9df3699     ECO buffers long fanout-1 wires; R2's tile     setup -0.0137 to +0.1246 ns; SIGNOFF PASS        t3.rst
+G1, G2     2df6cbe     Metal3/Metal5 adjustments on CB1's tree        136 overflowing gcells to 0 (both)               g2.rst
+G3         2df6cbe     G2 with repair at global route                 0 overflow; -1.44 ns at the report unit          g2.rst
+R3         2df6cbe     clean clone: codebook 60 um from the east end  global route -2.76 ns (flow), stopped (decap)    r3.rst
+R3b        eb1878b +   codebook 240 um from the east end              global route +0.02 ns, TNS 0 (flow); see r3.rst  r3.rst
 =========  ==========  =============================================  ===============================================  ================
 
 R2's block (x): sign-off's extraction of the routed database, before its ECO,

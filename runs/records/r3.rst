@@ -1,0 +1,56 @@
+Runs R3 and R3b: the block routed without overflow
+===================================================
+
+Run R3 rebuilt both levels with ``make signoff FLOW_CORES=8`` in a clean
+clone of commit 2df6cbe (``/var/cache/tdec/r3src``, build folder
+``/var/cache/tdec/r3``): the codebook at the band's top, the horizontal
+layers' adjustments of trial G2, the repair at global route with a 0.3 ns
+setup margin, antenna repair at global route, no ``-allow_congestion``.
+
+Run R3b is R3 with the codebook 240 um from the band's east end instead of
+60 um (commit eb1878b, ``/var/cache/tdec/r3bsrc``, ``/var/cache/tdec/r3b``,
+``FLOW_CORES=6`` to global route). Its tile and the block's synthesis were
+copied from R3 (the same commit content for both) and kept with make's
+``-o``; the block ran from its floorplan.
+
+Block, to global route
+----------------------
+
+==============================  =====================  =====================
+Step                            R3 (60 um east)        R3b (240 um east)
+==============================  =====================  =====================
+placed, before repair           -5.136 ns, TNS -2,533  -5.372 ns, TNS -2,851
+after the tree (repair's own)   not read               +0.002 ns, 0 endpoints
+global route, first pass        0 overflow             0 overflow
+repair_design at global route   297 buffers, 197 nets  286 buffers, 197 nets
+repair_timing (its own view)    -0.256 ns, 83 left     +0.068 ns, 12 under margin
+hold buffers at global route    58                     70
+largest legalising move         369.5 um               173.3 um
+antenna repair                  0 left (124+4 diodes)  0 left (68 diodes)
+flow's report after the stage   -2.76 ns, TNS -13.70   +0.02 ns, TNS 0.00
+global-route stage              9 min 2 s              8 min 24 s
+==============================  =====================  =====================
+
+Every incremental route of both stages ended without overflow. R3's worst
+paths are trial G3's: the report unit in the 60 um strip east of the
+codebook, where the nets of lane 3's shadowed pins also pass. With 240 um
+there, R3b's global route reads timing met with the 0.3 ns margin nearly
+kept. R3 was not continued.
+
+Both detailed routes then stopped at once on ``DPL-0033`` ("Placed in rows
+check failed", 434 and 420 cells): the decap step filled the rows under the
+hard blockage over the codebook. Commit 8541e27 keeps decap out of hard
+blockages; on R3b's global-routed block the step then placed 5,099 cells
+(5.00%) and ``check_placement`` passed. R3b's detailed route was resumed from
+its global route (the flow's ``do-5_2_route`` onward, 10 threads), with the
+clone at 8541e27; its clock tree and global route were not run again.
+
+The tile in R3b
+---------------
+
+At 8541e27 the clone also holds trial T3's ECO step (wire buffers), which
+changes the tile's timing views by up to 4.8 ps on 9 pins (runs/records/t3.rst).
+The tile is rebuilt in R3b's build folder at 8541e27 (3 threads, beside the
+block's detailed route), and the block's ECO and sign-off read its new
+views. The block's placement, tree and global route read the views before
+T3 (R3's tile).
