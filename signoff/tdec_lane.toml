@@ -60,6 +60,15 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
 
+# The tile at its own ports: what the block's sequencer never shows there (the
+# peak's clear by position 0 alone, a shut clock gate, the memory-test flag on
+# a mismatch and across a reset, no bank read in pulse 0, a replay or idle).
+# It counts for coverage and mutants, but not at a release.
+[[extra_bench]]
+top = "tdec_lane_port_tb"
+files = ["tb/tdec_lane_port_tb.sv"]
+plusargs = ["+test=ports"]
+
 [[coverage.exclude]]
 module = "tdec_lane_phasor_table"
 text = ["5'd23:", "5'd24:", "5'd26:", "5'd28:", "5'd30:", "5'd0:", "5'd2:", "5'd4:", "5'd6:", "5'd8:", "5'd9:", "default: phasors"]
@@ -73,7 +82,7 @@ reason = "16 metrics of at most 522,242 sum to at most 8,355,872, so the 24-bit 
 [[coverage.exclude]]
 module = "tdec_sram_256x32"
 text = ["end else if (compare_q"]
-reason = "a fault-free macro never mismatches; the memory-test unit bench drives the fail path with a stuck-bit macro model"
+reason = "with a fault-free macro the block's bench never mismatches, and it alone binds at a release; the tile's port bench drives the fail path by a wrong expectation, the memory-test unit bench by a stuck-bit macro model"
 
 [[crossing]]
 scheme = "static"
