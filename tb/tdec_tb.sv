@@ -38,10 +38,18 @@ module tdec_tb;
   localparam logic [3:0] IR_UNUSED = 4'b0110;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b0011;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b0100;
+  localparam logic [3:0] IR_SCAN = 4'b0010;
   localparam logic [31:0] IDCODE_VALUE = 32'h1DEC0001;
   localparam int MBIST_POLL_LIMIT = 50;
   localparam int MBIST_DONE_READS = 12;
   localparam int TAP_PAUSE_CYCLES = 3;
+
+  // SCAN at the end of the clean run: a read of the ID register, sampled at the
+  // capture edge, comes out through the test clock alone
+  localparam logic [11:0] ADDR_ID = 12'h005;
+  localparam logic [64:0] SCAN_READBACK = {1'b1, 4'd5, 12'd0, ADDR_ID, OP_READ, 16'd0, 16'h7D08};
+  localparam int SCAN_SHIFTS = 40;
+  localparam real SCAN_BEAT_HOLD_NS = 10.0;
 
   // Run length
   localparam int DRAIN_CYCLES = 40000;
@@ -98,6 +106,7 @@ module tdec_tb;
   bit masked_counters = 1'b0;
   bit throttled = 1'b0;
   bit pulsed = 1'b0;
+  bit scan_ready_low = 1'b0;
 
   // Case contents
   logic [23:0] stim [0:STIM_DEPTH-1];
@@ -378,7 +387,9 @@ module tdec_tb;
   // read of REPORTS_DROPPED, which then counts every word dropped.
   int ready_pulse = 0;
   always @(negedge clk) begin
-    if (throttled && stim_line < throttle_end_line) begin
+    if (scan_ready_low) begin
+      m_axis_tready = 1'b0;
+    end else if (throttled && stim_line < throttle_end_line) begin
       m_axis_tready = (taken_words == 0) ? 1'($urandom_range(1)) : 1'b0;
     end else if (pulsed && !stim_done) begin
       if (ready_pulse > 0) begin
@@ -735,6 +746,57 @@ module tdec_tb;
     end
   endtask
 
+  // SCAN through the TAP: the test clock reaches both clock roots in Capture-DR
+  // and Shift-DR, and only there. A one-beat read of the ID register is on the
+  // stream pins from the falling tck edge before the capture edge until 10 ns
+  // after it, so only a sample root clocked by that rising edge takes it. The
+  // 40 shift edges then carry it through the sample FIFO, the configuration unit
+  // and the report unit to m_axis, which the bench holds not ready. Leaving SCAN
+  // needs rst_n before the block is used again, so this comes last in the run.
+  task automatic tap_scan_readback();
+    logic out;
+    scan_ready_low = 1'b1;
+    repeat (4) @(posedge clk);
+    if (m_axis_tvalid !== 1'b0) begin
+      fail("SCAN: a word offered before the scan; not tested");
+      return;
+    end
+    tap_instruction(IR_SCAN);
+    tap_clock(1'b1, 1'b0, out);
+    tap_clock(1'b0, 1'b0, out);
+    // in Capture-DR: the beat around the capture edge
+    @(negedge tck);
+    tms = 1'b0;
+    tdi = 1'b0;
+    s_axis_tvalid = 1'b1;
+    s_axis_tuser = 1'b1;
+    s_axis_tlast = 1'b1;
+    s_axis_tdata = {OP_READ, ADDR_ID};
+    @(posedge tck);
+    #(SCAN_BEAT_HOLD_NS);
+    s_axis_tvalid = 1'b0;
+    s_axis_tuser = 1'b0;
+    s_axis_tlast = 1'b0;
+    s_axis_tdata = '0;
+    // Shift-DR, Exit1-DR, Update-DR, Run-Test/Idle
+    for (int i = 0; i < SCAN_SHIFTS - 1; i++) begin
+      tap_clock(1'b0, 1'b0, out);
+    end
+    tap_clock(1'b1, 1'b0, out);
+    tap_clock(1'b1, 1'b0, out);
+    tap_clock(1'b0, 1'b0, out);
+    repeat (4) @(posedge clk);
+    if (m_axis_tvalid !== 1'b1) begin
+      fail($sformatf("SCAN: no word offered after the capture edge and %0d shift edges of the test clock",
+                     SCAN_SHIFTS));
+    end else if ({m_axis_tlast, m_axis_tdata} !== SCAN_READBACK) begin
+      fail($sformatf("SCAN: word %017h offered, expected the ID read-back %017h",
+                     {m_axis_tlast, m_axis_tdata}, SCAN_READBACK));
+    end else begin
+      $display("[%0t] SCAN: ID read-back offered through the test clock", $time);
+    end
+  endtask
+
   initial begin
     wait (loaded);
     tms = 1'b1;
@@ -813,6 +875,9 @@ module tdec_tb;
     end
     if (decode_windows > 0 && !throttled) begin
       $display("FIGURE decode_cycles %0d", decode_cycles_max);
+    end
+    if (test_name == "clean") begin
+      tap_scan_readback();
     end
     finish_run();
   end
