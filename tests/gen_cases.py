@@ -324,15 +324,26 @@ def settings_writes():
             + phasor_writes(exact_phasors(SETTINGS_DPHI)))
 
 
-def case_settings(early=False):
-    """New lane grid written while the previous window decodes, or before it ends."""
+LANE5_ZERO = 2000
+
+
+def case_settings(early=False, zero_early=False):
+    """New lane grid written while the previous window decodes, or before it ends.
+
+    zero_early moves lane 5's zero phasors into the second window, before its end.
+    """
     case = Case("settings", 107, 3.0)
     case.load(0x4000)
     case.window([Tag(30, 40, 3, 0.2, 91)], inserts={2000: settings_writes()} if early else {})
     late = {} if early else {200: settings_writes()}
     late[1700] = read(model.DPHI) + read(model.METRIC_SHIFT) + read(model.PHASOR_BASE + 8 * 5 + 3)
+    if zero_early:
+        late[LANE5_ZERO] = write(model.PHASOR_BASE + 8 * 5, [0] * 8)
     case.window([Tag(70, 40, 5, 0.25, 450, dphi=SETTINGS_DPHI)], inserts=late)
-    case.window()
+    # Zero phasors for lane 5, the second tag's lane, written while that tag's
+    # window decodes: they wait for the next window, so its packet keeps the
+    # lane's loaded phasors.
+    case.window(inserts={} if early or zero_early else {200: write(model.PHASOR_BASE + 8 * 5, [0] * 8)})
     return case
 
 
@@ -520,10 +531,14 @@ def check_silence(case, model_state):
 
 
 def check_settings_held(words):
-    """The first window's packet changes when the new settings come before its end."""
+    """The first window's packet changes when the new settings come before its end,
+    and the second's when lane 5's zero phasors do."""
     early_words, _ = model.run_entries(case_settings(early=True).entries(), LANES)
     assert window_words(early_words, 0) != window_words(words, 0), \
         "settings: the first window does not depend on the held settings"
+    zero_words, _ = model.run_entries(case_settings(zero_early=True).entries(), LANES)
+    assert window_words(zero_words, 1) != window_words(words, 1), \
+        "settings: the second window does not depend on lane 5's held phasors"
 
 
 def generate(name):
