@@ -253,6 +253,13 @@ def case_offsets():
     case.window([Tag(100, 40, 4, 0.25, 130), Tag(20, 30, 7, 0.5, 901)])
     # the strongest tag at the last bin: its final bank write closes pass 1
     case.window([Tag(64, 40, 2, 0.5, 612), Tag(127, 45, 6, 0.0, 700)])
+    # The strongest tag fills the window's first store word (samples 0 to 3),
+    # which pass 2 reads first; the other, two bins on in a far lane, is pass 2's
+    # detection, and its metric takes in samples 2 and 3. Pass 2 must start only
+    # once the canceller has rewritten that word.
+    first = Tag(0, 45, 1, 0.0, 410)
+    case.window([first, Tag(2, 35, 6, 0.0, 411)])
+    assert first.bin < 4, "offsets: the first tag must fill store word 0"
     case.window()
     return case
 
