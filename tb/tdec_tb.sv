@@ -50,6 +50,11 @@ module tdec_tb;
   localparam logic [64:0] SCAN_READBACK = {1'b1, 4'd5, 12'd0, ADDR_ID, OP_READ, 16'd0, 16'h7D08};
   localparam int SCAN_SHIFTS = 40;
   localparam real SCAN_BEAT_HOLD_NS = 10.0;
+  // then a stream on the test clock: a sample that ends a (short) window, an
+  // idle edge, which the ingest marks as a gap, a read of the ID register and a
+  // flush; the words that m_axis gives at the test clock's edges
+  localparam logic [64:0] SCAN_FRAMING_ONE = {1'b1, 4'd4, 48'd0, 12'd1};
+  localparam int SCAN_STREAM_SHIFTS = 60;
 
   // Run length
   localparam int DRAIN_CYCLES = 40000;
@@ -545,7 +550,7 @@ module tdec_tb;
       held_valid = m_axis_tvalid && !m_axis_tready;
       held_word = {m_axis_tlast, m_axis_tdata};
 
-      if (core_started && m_axis_tvalid && m_axis_tready) begin
+      if (core_started && m_axis_tvalid && m_axis_tready && !scan_stream) begin
         word_taken({m_axis_tlast, m_axis_tdata});
       end
     end
@@ -746,6 +751,64 @@ module tdec_tb;
     end
   endtask
 
+  // In SCAN the report port runs on the test clock, so its words are taken at
+  // the falling tck edge before each rising edge that the gate passes (Capture-DR
+  // and Shift-DR), and the clk-edge monitor stands aside.
+  bit scan_stream = 1'b0;
+  logic [64:0] scan_words [$];
+
+  always @(negedge tck) begin
+    if (scan_stream && (tap_state == CAPTURE_DR || tap_state == SHIFT_DR)
+        && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+      scan_words.push_back({m_axis_tlast, m_axis_tdata});
+    end
+  end
+
+  // one stream beat for the next rising tck edge, in Shift-DR
+  task automatic scan_beat(input logic valid, input logic user, input logic last, input logic [15:0] data);
+    @(negedge tck);
+    tms = 1'b0;
+    tdi = 1'b0;
+    s_axis_tvalid = valid;
+    s_axis_tuser = user;
+    s_axis_tlast = last;
+    s_axis_tdata = data;
+    @(posedge tck);
+  endtask
+
+  // With both clock roots on the test clock, the sample FIFO's entries reach the
+  // core back to back, and the gap marker must stay with its own entry: a gap
+  // taken as a sample would leave a partial window for the flush to report.
+  task automatic tap_scan_stream();
+    logic out;
+    scan_words.delete();
+    scan_stream = 1'b1;
+    scan_ready_low = 1'b0;
+    tap_clock(1'b1, 1'b0, out);
+    tap_clock(1'b0, 1'b0, out);
+    scan_beat(1'b1, 1'b0, 1'b1, 16'h1234);
+    scan_beat(1'b0, 1'b0, 1'b0, 16'h0000);
+    scan_beat(1'b1, 1'b1, 1'b1, {OP_READ, ADDR_ID});
+    scan_beat(1'b0, 1'b0, 1'b0, 16'h0000);
+    scan_beat(1'b1, 1'b1, 1'b1, {OP_FLUSH, 12'h000});
+    for (int i = 0; i < SCAN_STREAM_SHIFTS; i++) begin
+      scan_beat(1'b0, 1'b0, 1'b0, 16'h0000);
+    end
+    tap_clock(1'b1, 1'b0, out);
+    tap_clock(1'b1, 1'b0, out);
+    tap_clock(1'b0, 1'b0, out);
+    if (scan_words.size() != 3 || scan_words[0] !== SCAN_READBACK || scan_words[1] !== SCAN_FRAMING_ONE
+        || scan_words[2] !== SCAN_READBACK) begin
+      fail($sformatf("SCAN stream: %0d words taken at the test clock, expected 3 (the read-back, a framing error of 1 sample, the read-back)",
+                     scan_words.size()));
+      foreach (scan_words[k]) begin
+        $display("[%0t] SCAN stream word %0d: %017h", $time, k, scan_words[k]);
+      end
+    end else begin
+      $display("[%0t] SCAN stream: 3 words in order through the test clock", $time);
+    end
+  endtask
+
   // SCAN through the TAP: the test clock reaches both clock roots in Capture-DR
   // and Shift-DR, and only there. A one-beat read of the ID register is on the
   // stream pins from the falling tck edge before the capture edge until 10 ns
@@ -795,6 +858,7 @@ module tdec_tb;
     end else begin
       $display("[%0t] SCAN: ID read-back offered through the test clock", $time);
     end
+    tap_scan_stream();
   endtask
 
   initial begin
