@@ -51,9 +51,11 @@ module tdec_tb;
   localparam int SCAN_SHIFTS = 40;
   localparam real SCAN_BEAT_HOLD_NS = 10.0;
   // then a stream on the test clock: a sample that ends a (short) window, an
-  // idle edge, which the ingest marks as a gap, a read of the ID register and a
-  // flush; the words that m_axis gives at the test clock's edges
+  // idle edge, which the ingest marks as a gap, a read of the ID register, a
+  // flush and more reads, so that read-backs pass every entry of the report
+  // FIFO; the words that m_axis gives at the test clock's edges
   localparam logic [64:0] SCAN_FRAMING_ONE = {1'b1, 4'd4, 48'd0, 12'd1};
+  localparam int SCAN_STREAM_READS = 8;
   localparam int SCAN_STREAM_SHIFTS = 60;
 
   // Run length
@@ -779,8 +781,12 @@ module tdec_tb;
   // With both clock roots on the test clock, the sample FIFO's entries reach the
   // core back to back, and the gap marker must stay with its own entry: a gap
   // taken as a sample would leave a partial window for the flush to report.
+  // In Shift-DR scan_en opens every clock gate, so each report FIFO entry is
+  // written at every edge; a word popped at the edge after its push must still
+  // be the one written at its push, in whichever entry it lies.
   task automatic tap_scan_stream();
     logic out;
+    bit stream_ok;
     scan_words.delete();
     scan_stream = 1'b1;
     scan_ready_low = 1'b0;
@@ -791,21 +797,29 @@ module tdec_tb;
     scan_beat(1'b1, 1'b1, 1'b1, {OP_READ, ADDR_ID});
     scan_beat(1'b0, 1'b0, 1'b0, 16'h0000);
     scan_beat(1'b1, 1'b1, 1'b1, {OP_FLUSH, 12'h000});
+    for (int i = 0; i < SCAN_STREAM_READS; i++) begin
+      scan_beat(1'b0, 1'b0, 1'b0, 16'h0000);
+      scan_beat(1'b1, 1'b1, 1'b1, {OP_READ, ADDR_ID});
+    end
     for (int i = 0; i < SCAN_STREAM_SHIFTS; i++) begin
       scan_beat(1'b0, 1'b0, 1'b0, 16'h0000);
     end
     tap_clock(1'b1, 1'b0, out);
     tap_clock(1'b1, 1'b0, out);
     tap_clock(1'b0, 1'b0, out);
-    if (scan_words.size() != 3 || scan_words[0] !== SCAN_READBACK || scan_words[1] !== SCAN_FRAMING_ONE
-        || scan_words[2] !== SCAN_READBACK) begin
-      fail($sformatf("SCAN stream: %0d words taken at the test clock, expected 3 (the read-back, a framing error of 1 sample, the read-back)",
-                     scan_words.size()));
+    // the first part's read-back, a framing error of 1 sample, then a read-back for each read
+    stream_ok = (scan_words.size() == SCAN_STREAM_READS + 3);
+    for (int k = 0; k < scan_words.size() && stream_ok; k++) begin
+      stream_ok = (scan_words[k] === ((k == 1) ? SCAN_FRAMING_ONE : SCAN_READBACK));
+    end
+    if (!stream_ok) begin
+      fail($sformatf("SCAN stream: the %0d words taken at the test clock are not the %0d expected: the read-back, a framing error of 1 sample, %0d read-backs",
+                     scan_words.size(), SCAN_STREAM_READS + 3, SCAN_STREAM_READS + 1));
       foreach (scan_words[k]) begin
         $display("[%0t] SCAN stream word %0d: %017h", $time, k, scan_words[k]);
       end
     end else begin
-      $display("[%0t] SCAN stream: 3 words in order through the test clock", $time);
+      $display("[%0t] SCAN stream: %0d words in order through the test clock", $time, scan_words.size());
     end
   endtask
 
