@@ -61,6 +61,8 @@ H1         afe2677     hand-off views from R1's databases             both level
 CB1        4b65094     codebook at the band's top; R2's -7 ns found   global route -5.67 to -3.46 ns; 136 overflows    cb1.rst
 CB1b       4b65094     CB1 with repair at global route                -0.314 ns after the repair; 477 overflows        cb1.rst
 EQ2        4b65094     test mode held at the tdo gate's pin           equiv 6 of 6 on CB1's placed netlist             (below)
+M0         4ae9334     mutants at both levels on C10's code           tile 26/30, 15/20; block 27/30, 14/20            (below)
+M4         405d8df     mutants after the new tests                    tile 30/30, 20/20; block 30/30, 17/20            (below)
 =========  ==========  =============================================  ===============================================  ================
 
 R2's block (x): sign-off's extraction of the routed database, before its ECO,
@@ -71,6 +73,60 @@ pulled in before the stages that read them.
 C6 ran ``bash .ci/run`` on a clean clone with an empty HOME and build folder
 while eight trials shared the machine (load 17 to 28 on 15 cores), so its 33
 minutes are no measure of CI's time on a quiet machine.
+
+Trials M0 to M4: ``signoff run signoff/NAME.toml --only
+lock,design,bench,coverage,mutants -j 3 --out FOLDER`` at each level in a
+worktree (M0: ``--only mutants``), with sign-off 1.6d's own draw. Figures are
+mutants caught of 30 over all modules and of 20 in control logic. M0 found
+nine survivors at each level, the list of C10's log; the block's 27 of 30
+leaves out 3 mutants proved equivalent and replaced. In between, M1 (the tile,
+with the port bench) gave 30 of 30 and 20 of 20, and M2 (commit 6df06cd) the
+block 28 of 30 and 17 of 20. In M4 the tile's figures by the block's bench
+alone, which bind at a release, are 26 of 30 and 15 of 20 (86.7% and 75.0%);
+the block keeps three control survivors in the tracker (README, Open items).
+
+Each new test was seen to fail on a copy of the RTL, outside the repository,
+with the survivor's change made by hand (Verilator, seed 1, the tile's bench
+from a random start; the phasor load in lane 5 alone, the unreset compare as
+a plain flop), and to pass on the RTL.
+First error of each:
+
+* ``tdec_lane_port_tb`` (tile):
+
+  - ``tdec_lane.sv:113`` bin-zero term stuck at 1, and inverted: ``peak 0 at
+    bin 0 after positions 1 to 9 of pulse 0, expected 70643 at bin 13 kept``
+  - ``tdec_sram_256x32.sv:76`` value inverted, and ``:75`` ones compare
+    stuck at 0: ``memory-test flag not set by zeros read where ones were
+    expected``
+  - ``tdec_sram_256x32.sv:53`` compare not reset: ``peak or memory-test flag
+    not 0 after reset`` (seed 1); with seeds 2 to 4 ``memory-test flag set
+    after the reset by a compare that the reset should drop``
+  - ``tdec_clock_gate.sv:9`` lane gate's enable stuck at 1: ``peak 16777215
+    at bin 23 after pulse 15 with the clock gate shut, expected 0``
+  - ``tdec_lane.sv:198`` (read in pulse 0): ``memory-test flag set: the bank
+    port read in pulse 0``; ``:197`` (read in a replay): ``memory-test flag
+    set: the bank port read in a replay``; ``:209`` (read every cycle):
+    ``memory-test flag set while the bank idles``
+
+* ``tdec_tb`` (block):
+
+  - ``tdec_tap.sv:185`` stuck at 0, and the sample root's test clock
+    inverted (run ``clean``): ``SCAN: no word offered after the capture edge
+    and 40 shift edges of the test clock``
+  - ``tdec_ingest.sv:108`` (run ``clean``): ``SCAN stream: the 12 words taken
+    at the test clock are not the 11 expected``, a second framing word after
+    the flush
+  - report entry 3's gate clock inverted (run ``clean``): ``SCAN stream: the
+    11 words taken at the test clock are not the 11 expected``, word 6 a
+    window-end word
+  - ``tdec_lane.sv:162`` in lane 5 (run ``settings``): ``word 7 (expected
+    index 6): got 010134670b6e752f0, expected 01012c670a72655e0``
+  - ``tdec_cancel.sv:228`` (run ``offsets``): ``word 19 (expected index 18):
+    got 0203802ec3423fffa, expected 0203802e8a823fffa``
+
+The generator checks that case ``settings`` depends on lane 5's held
+phasors; with lane 5's own phasors written in place of zeros it stops with
+``settings: the second window does not depend on lane 5's held phasors``.
 
 Trial EQ2: sign-off 1.6d's ``[[inserted]]`` holds take an instance's pin.
 ``_54727_/A1`` (the a21oi_1 where test_mode selects the chain's end into the

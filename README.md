@@ -157,16 +157,50 @@ Function and verification
   `tool:` row is gone. `make tdo-cone` proves the register otherwise equal
   and checks that the held pin is test_mode's on that gate. No full block
   sign-off has run with the hold.
-- The tile's mutants check passes with two survivors in the bank's
-  memory-test flag (`rtl/tdec_sram_256x32.sv`, lines 75 and 76), which the
-  sign-off bench cannot reach with a fault-free macro; the memory-test unit
-  bench drives that path with a stuck-bit model. In CI-like run C10 (commit
-  4b65094, sign-off 1.6d) both levels' mutants checks pass with two survivors
-  each, and no test was added for them yet: the tile's at
-  `rtl/tdec_lane.sv` line 113 (the bin-zero term of `u_bank.peak_clear`,
-  stuck at 1 and inverted), the block's at `rtl/tdec_tap.sv` line 185 (the
-  shift-or-capture term of `test_clock_enable`, stuck at 0) and
-  `rtl/tdec_cancel.sv` line 228 (`done` inverted).
+- Mutants, sign-off 1.6d's draw, `signoff run --only
+  lock,design,bench,coverage,mutants -j 3` at both levels. Trial M0 on
+  commit 4ae9334 (C10's code) gave nine survivors at each level, as C10's
+  log does, not two as listed after C10 (M0 ran `--only mutants`): tile 26 of 30 and 15 of 20, block
+  27 of 30 (3 more proved equivalent) and 14 of 20. Trial M4 on commit
+  405d8df: tile 30 of 30 and 20 of 20, block 30 of 30 (3 more proved
+  equivalent) and 17 of 20; design, bench and coverage pass at both levels,
+  `decode_cycles` 10,758 as before (`runs/README.rst`).
+  - The tile's nine are caught by its port bench `tb/tdec_lane_port_tb.sv`,
+    an `[[extra_bench]]` of `signoff/tdec_lane.toml`: the peak clear's
+    bin-zero term (`rtl/tdec_lane.sv:113`, stuck at 1 and inverted), the
+    memory-test flag (`rtl/tdec_sram_256x32.sv:75` and `:76`) and its
+    unreset compare (`:53`), the lane's clock gate open, and bank reads in
+    pulse 0, in a replay or every cycle (`rtl/tdec_lane.sv:197`, `:198`,
+    `:209`). An extra bench does not count at a release: by the block's bench
+    alone the tile stays at 26 of 30 and 15 of 20 (86.7% and 75.0%, bars 85%
+    and 70%) with the same nine. The block never shows them at the tile's
+    ports: it reads a lane's peak only after a whole pass, its macros never
+    mismatch, and it runs the memory-test comparator only with the
+    functional port idle.
+  - Six of the block's nine are caught: the test clock enable
+    (`rtl/tdec_tap.sv:185`, stuck at 0) and the sample root's test clock
+    inverted (`u_dft.u_sample_clock_mux`) by a read of the ID register through
+    the test clock in SCAN at the end of the clean run; the ingest's gap flag
+    (`rtl/tdec_ingest.sv:108`) and report entry 3's clock gate (clock
+    inverted) by a stream through the test clock after it, where the sample
+    FIFO's entries come back to back and `scan_en` opens the report FIFO's
+    gates; lane 5's phasor load (`rtl/tdec_lane.sv:162`, stuck at 1) by zero
+    phasors written for lane 5 while its tag's window decodes (case
+    `settings`); the canceller's `done` (`rtl/tdec_cancel.sv:228`, inverted)
+    by a fourth window in case `offsets` whose strongest tag fills the
+    store's first word, which pass 2 reads first.
+  - Three control survivors stay at the block, each behind a guard that the
+    sequencer's order keeps shut. This is reasoning, not a proof: sign-off's
+    proof does not finish on the block. `rtl/tdec_cordic.sv:61` (a start at
+    the CORDIC's last step: pulses come a replay apart, longer than a CORDIC
+    run, and the estimates start only when it is free); `rtl/tdec_cordic.sv:52`
+    (`busy` not reset: a run left by a reset ends within 15 cycles, and all
+    that its `done` touches is cleared at the next track's start);
+    `rtl/tdec_track.sv:140` (a 17th broadcast taken in track: the tracker
+    asks for 16 replays, and a pass broadcasts only outside TRACK).
+  - The SCAN parts of the clean run have not run on a netlist (no gatesim in
+    M4); `[[inserted]]` holds the scan flops' SCE at 0, so they act as
+    functional flops there.
 - The block's IR figure leaves out the tiles' current: their timing views
   carry no power, so sign-off's block power counts them as 0 W (R1: about 30%
   of the block's power).
@@ -185,6 +219,7 @@ Function and verification
 | `model/tdec_model.py` | bit-accurate reference model |
 | `tests/gen_cases.py`, `tests/cases/` | case generator and the generated bench cases |
 | `tb/tdec_tb.sv` | self-checking top-level bench (12 runs) |
+| `tb/tdec_lane_port_tb.sv` | the tile at its own ports, an extra bench of the tile's sign-off (mutants and coverage, not at a release) |
 | `tests/unit/` | unit benches: the lane and its matched filter (`make unit-lane`), the block's resets (`make unit-reset`), and others |
 | `flow/` | constraints by level and mode, synthesis, floorplan generator, ORFS configuration and hooks |
 | `scripts/checks/` | the project's own checks of targets that `signoff` does not measure |
