@@ -63,6 +63,7 @@ CB1b       4b65094     CB1 with repair at global route                -0.314 ns 
 EQ2        4b65094     test mode held at the tdo gate's pin           equiv 6 of 6 on CB1's placed netlist             (below)
 M0         4ae9334     mutants at both levels on C10's code           tile 26/30, 15/20; block 27/30, 14/20            (below)
 M4         405d8df     mutants after the new tests                    tile 30/30, 20/20; block 30/30, 17/20            (below)
+GM1        da6d06b     tile gatesim on R1's tile netlists             24 of 24, the SCAN parts of clean included       (below)
 =========  ==========  =============================================  ===============================================  ================
 
 R2's block (x): sign-off's extraction of the routed database, before its ECO,
@@ -123,6 +124,10 @@ First error of each:
     index 6): got 010134670b6e752f0, expected 01012c670a72655e0``
   - ``tdec_cancel.sv:228`` (run ``offsets``): ``word 19 (expected index 18):
     got 0203802ec3423fffa, expected 0203802e8a823fffa``
+
+Trial GM1: ``signoff run signoff/tdec_lane.toml --only gatesim -j 3`` with
+R1's ``synth.v`` and ``final.odb`` of the tile copied into the build folder
+(the RTL is the same frozen RTL); 93 s.
 
 The generator checks that case ``settings`` depends on lane 5's held
 phasors; with lane 5's own phasors written in place of zeros it stops with

@@ -198,9 +198,11 @@ Function and verification
     that its `done` touches is cleared at the next track's start);
     `rtl/tdec_track.sv:140` (a 17th broadcast taken in track: the tracker
     asks for 16 replays, and a pass broadcasts only outside TRACK).
-  - The SCAN parts of the clean run have not run on a netlist (no gatesim in
-    M4); `[[inserted]]` holds the scan flops' SCE at 0, so they act as
-    functional flops there.
+  - The SCAN parts of the clean run have run on the tile's netlists only:
+    trial GM1 (commit da6d06b, `signoff run --only gatesim` on copies of R1's
+    tile netlists, from the same frozen RTL) passes 24 of 24. The block's
+    gatesim has not run them: R1's block netlist has another cell at the held
+    pin `_54727_/A1`, and this work built no block netlist.
 - The block's IR figure leaves out the tiles' current: their timing views
   carry no power, so sign-off's block power counts them as 0 W (R1: about 30%
   of the block's power).
