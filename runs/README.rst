@@ -66,6 +66,9 @@ G1, G2     2df6cbe     Metal3/Metal5 adjustments on CB1's tree        136 overfl
 G3         2df6cbe     G2 with repair at global route                 0 overflow; -1.44 ns at the report unit          g2.rst
 R3         2df6cbe     clean clone: codebook 60 um from the east end  global route -2.76 ns (flow), stopped (decap)    r3.rst
 R3b        eb1878b +   codebook 240 um from the east end              global route +0.02 ns, TNS 0 (flow); see r3.rst  r3.rst
+M0         4ae9334     mutants at both levels on C10's code           tile 26/30, 15/20; block 27/30, 14/20            (below)
+M4         405d8df     mutants after the new tests                    tile 30/30, 20/20; block 30/30, 17/20            (below)
+GM1        da6d06b     tile gatesim on R1's tile netlists             24 of 24, the SCAN parts of clean included       (below)
 =========  ==========  =============================================  ===============================================  ================
 
 R2's block (x): sign-off's extraction of the routed database, before its ECO,
@@ -76,6 +79,64 @@ pulled in before the stages that read them.
 C6 ran ``bash .ci/run`` on a clean clone with an empty HOME and build folder
 while eight trials shared the machine (load 17 to 28 on 15 cores), so its 33
 minutes are no measure of CI's time on a quiet machine.
+
+Trials M0 to M4: ``signoff run signoff/NAME.toml --only
+lock,design,bench,coverage,mutants -j 3 --out FOLDER`` at each level in a
+worktree (M0: ``--only mutants``), with sign-off 1.6d's own draw. Figures are
+mutants caught of 30 over all modules and of 20 in control logic. M0 found
+nine survivors at each level, the list of C10's log; the block's 27 of 30
+leaves out 3 mutants proved equivalent and replaced. In between, M1 (the tile,
+with the port bench) gave 30 of 30 and 20 of 20, and M2 (commit 6df06cd) the
+block 28 of 30 and 17 of 20. In M4 the tile's figures by the block's bench
+alone, which bind at a release, are 26 of 30 and 15 of 20 (86.7% and 75.0%);
+the block keeps three control survivors in the tracker (README, Open items).
+
+Each new test was seen to fail on a copy of the RTL, outside the repository,
+with the survivor's change made by hand (Verilator, seed 1, the tile's bench
+from a random start; the phasor load in lane 5 alone, the unreset compare as
+a plain flop), and to pass on the RTL.
+First error of each:
+
+* ``tdec_lane_port_tb`` (tile):
+
+  - ``tdec_lane.sv:113`` bin-zero term stuck at 1, and inverted: ``peak 0 at
+    bin 0 after positions 1 to 9 of pulse 0, expected 70643 at bin 13 kept``
+  - ``tdec_sram_256x32.sv:76`` value inverted, and ``:75`` ones compare
+    stuck at 0: ``memory-test flag not set by zeros read where ones were
+    expected``
+  - ``tdec_sram_256x32.sv:53`` compare not reset: ``peak or memory-test flag
+    not 0 after reset`` (seed 1); with seeds 2 to 4 ``memory-test flag set
+    after the reset by a compare that the reset should drop``
+  - ``tdec_clock_gate.sv:9`` lane gate's enable stuck at 1: ``peak 16777215
+    at bin 23 after pulse 15 with the clock gate shut, expected 0``
+  - ``tdec_lane.sv:198`` (read in pulse 0): ``memory-test flag set: the bank
+    port read in pulse 0``; ``:197`` (read in a replay): ``memory-test flag
+    set: the bank port read in a replay``; ``:209`` (read every cycle):
+    ``memory-test flag set while the bank idles``
+
+* ``tdec_tb`` (block):
+
+  - ``tdec_tap.sv:185`` stuck at 0, and the sample root's test clock
+    inverted (run ``clean``): ``SCAN: no word offered after the capture edge
+    and 40 shift edges of the test clock``
+  - ``tdec_ingest.sv:108`` (run ``clean``): ``SCAN stream: the 12 words taken
+    at the test clock are not the 11 expected``, a second framing word after
+    the flush
+  - report entry 3's gate clock inverted (run ``clean``): ``SCAN stream: the
+    11 words taken at the test clock are not the 11 expected``, word 6 a
+    window-end word
+  - ``tdec_lane.sv:162`` in lane 5 (run ``settings``): ``word 7 (expected
+    index 6): got 010134670b6e752f0, expected 01012c670a72655e0``
+  - ``tdec_cancel.sv:228`` (run ``offsets``): ``word 19 (expected index 18):
+    got 0203802ec3423fffa, expected 0203802e8a823fffa``
+
+Trial GM1: ``signoff run signoff/tdec_lane.toml --only gatesim -j 3`` with
+R1's ``synth.v`` and ``final.odb`` of the tile copied into the build folder
+(the RTL is the same frozen RTL); 93 s.
+
+The generator checks that case ``settings`` depends on lane 5's held
+phasors; with lane 5's own phasors written in place of zeros it stops with
+``settings: the second window does not depend on lane 5's held phasors``.
 
 Trial EQ2: sign-off 1.6d's ``[[inserted]]`` holds take an instance's pin.
 ``_54727_/A1`` (the a21oi_1 where test_mode selects the chain's end into the
