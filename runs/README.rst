@@ -23,7 +23,11 @@ C7      5d898e9     CI-like: placement, sims     -            -            -    
 C8      3f9f7df     CI-like: placement, sims     -            -            -           -         -      19 of 19 steps pass
 C9      331680d     CI-like: placement, sims     -            -            -           -         -      19 of 19 steps, 11 min 9 s
 C10     4b65094     CI-like: placement, sims     -            -            -           -         -      19 of 19 steps, about 12 min
+C11     28ef568     CI-like: placement, sims     -            -            -           -         -      19 of 19 steps, about 15 min (1)
 ======  ==========  ===========================  ==========  ===========  ==========  ========  =====  ============================
+
+(1) C11 ran beside run R3b's detailed route on 10 threads, so 25 threads
+shared the machine's 15 cores for most of it.
 
 F1's top figures were before the memory-test compare and the tile's metric
 shift were registered. Neither run reached global routing, so overflow and DRC
