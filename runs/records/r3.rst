@@ -54,3 +54,31 @@ The tile is rebuilt in R3b's build folder at 8541e27 (3 threads, beside the
 block's detailed route), and the block's ECO and sign-off read its new
 views. The block's placement, tree and global route read the views before
 T3 (R3's tile).
+
+R3b: detailed route, ECO, fill
+------------------------------
+
+Detailed route (the flow's ``detail_route.tcl``, 10 threads, no iteration
+cap): decap 5,099 cells (5.00% of 816,338 um2 of standard cells), then
+30,721, 16,688, 14,358, 650, 73, 1, 1 and 0 violations. Antenna repair after
+it: 71 violations, 158 diodes, and the reroute went to 0; the flow's last
+check found 0 net and 0 pin violations. 41 min 11 s for the stage; 4.33 m of
+wire (Metal2 0.93 m, Metal3 1.87 m, Metal4 0.65 m, Metal5 0.88 m).
+
+ECO (``flow/scripts/eco.tcl``, on sign-off's extraction of the routed block):
+
+- before: setup -0.497 ns, TNS -3.415 ns, hold +0.024 ns (R2: -7.060 ns,
+  TNS -299.5 ns, hold -0.479 ns);
+- ``repair_design``: 11 slew, 9 fanout and 29 capacitance faults, 13 buffers,
+  3 resized; setup repair: 231 endpoints, 93 cells sized up, pin swaps on 71;
+  the wire-buffer step put a buf_8 after ``_53027_`` (xor2_1 into 172.4 fF
+  over 633 um, endpoint ``u_cancel.part_im_a[7]``, -0.038 ns before); the
+  second pass 15 buffers, 4 resized, 5 swaps; 1 hold buffer;
+- 121 new or resized cells, 411 nets to route (R2: 3,108); the incremental
+  detailed route went 4,937, 698, 653, 31, 25, 2, 1, 1, 0 in 439 s; antenna
+  repair 4 nets, 13 diodes, then 0; 17 min 11 s for the ECO;
+- after, by the flow's extraction: setup -0.092 ns, TNS -0.092 ns, hold
+  +0.025 ns.
+
+Fill of the GDS (``flow/scripts/fill.py``, the kit's fill rules): 768,413
+shapes from Activ to TopMetal2 in 267 s.
