@@ -279,6 +279,7 @@ $(B)/tdec_top/routed.odb: $(B)/tdec_top/route.stamp
 
 $(B)/tdec_top/eco.stamp: $(B)/tdec_top/routed.odb FORCE
 	@$(STAMP) $@ $(B)/tdec_top/routed.odb flow/scripts/eco.tcl flow/scripts/split_fanout.tcl flow/scripts/fastroute_top.tcl flow/sdc/tdec_top.func.sdc \
+	  flow/sdc/tdec_top.impl.sdc \
 	  $(B)/tdec_lane/views/tdec_lane.gds
 
 $(B)/tdec_top/final.odb: $(B)/tdec_top/eco.stamp
@@ -287,7 +288,7 @@ $(B)/tdec_top/final.odb: $(B)/tdec_top/eco.stamp
 	@signoff run signoff/tdec_top.toml --only parasitics -D stage=routed --out $(B)/tdec_top/eco_parasitics \
 	  -j $(FLOW_CORES) > $(B)/tdec_top/eco_parasitics.log 2>&1 || { tail -5 $(B)/tdec_top/eco_parasitics.log; exit 1; }
 	@$(TOP_LIBS) TDEC_ROOT=$(ROOT) TDEC_SPEF_DIR=$(B)/tdec_top/eco_parasitics/parasitics TDEC_ODB_IN=$(B)/tdec_top/routed.odb TDEC_ODB_OUT=$(TOP_ECO)/5_route.odb \
-	  TDEC_SDC=flow/sdc/tdec_top.func.sdc TDEC_ECO_DIR=$(TOP_ECO) RCX_RULES=$(RCX_RULES) \
+	  TDEC_SDC=flow/sdc/tdec_top.impl.sdc TDEC_ECO_DIR=$(TOP_ECO) RCX_RULES=$(RCX_RULES) \
 	  FASTROUTE_TCL=flow/scripts/fastroute_top.tcl TDEC_GRT_ARGS= TDEC_ECO_SPLIT_FANOUT=0 \
 	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
 	  $(ECO) > $(B)/tdec_top/eco.log 2>&1 || { tail -30 $(B)/tdec_top/eco.log; exit 1; }

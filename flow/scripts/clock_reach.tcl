@@ -69,7 +69,9 @@ proc ::tdec_clock_reach {reach cell} {
       }
     }
     # insert_buffer appends a number to the name; the buffer is kept from
-    # the timing repair that follows
+    # the timing repair that follows, its supplies connected first, since
+    # global_connect skips a kept cell (ODB-0383)
+    global_connect
     foreach new [$block getInsts] {
       if { [string match ${name}* [$new getName]] } {
         set_dont_touch [get_cells [$new getName]]

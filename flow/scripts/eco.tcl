@@ -374,7 +374,30 @@ check_antennas
 eco_time "antenna repair done"
 
 filler_placement $::env(FILL_CELLS)
+# global_connect skips a cell kept from the repair (dont_touch, ODB-0383): in
+# run R3b the tree stage's sample-root and clock-reach buffers reached
+# sign-off with their supply pins on no net (grid failed, ir could not run).
+# A kept cell whose supply pins are open is released for the connection only.
+set kept_open {}
+foreach inst [$block getInsts] {
+  if { ![$inst isDoNotTouch] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { [lsearch -exact {POWER GROUND} [[$iterm getMTerm] getSigType]] >= 0 && [$iterm getNet] == "NULL" } {
+      lappend kept_open $inst
+      break
+    }
+  }
+}
+foreach inst $kept_open {
+  $inst setDoNotTouch 0
+}
 global_connect
+foreach inst $kept_open {
+  $inst setDoNotTouch 1
+}
+utl::info FLW 68 "eco: supply pins of [llength $kept_open] kept cells connected"
 check_placement
 
 # The database is written before extraction, which drops the router's

@@ -74,6 +74,8 @@ while { 1 } {
   set net [[$mux findITerm A1] getNet]
   insert_buffer -buffer_cell $cell -net [$net getName] -load_pins [get_pins u_dft.u_sample_clock_mux.u_cell/A1] \
     -location [list [expr {$mx / double($dbu)}] [expr {$my / double($dbu)}]] -buffer_name sample_tap_${added}_ -net_name sample_tap_${added}_net
+  # supplies first: global_connect skips a cell once it is kept (ODB-0383)
+  global_connect
   foreach inst [[ord::get_db_block] getInsts] {
     if { [string match sample_tap_${added}_* [$inst getName]] } {
       set_dont_touch [get_cells [$inst getName]]
