@@ -82,3 +82,67 @@ ECO (``flow/scripts/eco.tcl``, on sign-off's extraction of the routed block):
 
 Fill of the GDS (``flow/scripts/fill.py``, the kit's fill rules): 768,413
 shapes from Activ to TopMetal2 in 267 s.
+
+R3b: sign-off
+-------------
+
+``make signoff FLOW_CORES=10`` in the clone at 28ef568 (the block's placed
+and routed databases kept with ``-o``), sign-off 1.6d, 10 threads.
+
+Tile: SIGNOFF PASS, 28 checks (lock not applicable in a clone outside the
+project's folder). Setup +0.1246 ns, hold +0.0307 ns, power 3.351 mW,
+gatesim 24 of 24, mutants 30 of 30 and 20 of 20 with the port bench (by the
+block's bench alone 86.7% and 75.0%). Figures as trial T3's.
+
+Block: SIGNOFF FAIL, 16 checks pass. Passing with a pending row still in
+(so failing only on the row): antenna, routing, crossings, lvs, levels.
+Passing outright: equiv (6 of 6, with the held tdo gate pin), rtl, power
+(91.0 mW with the tiles at 3.351 mW each), structure, placement, macros,
+corners, parasitics, sdc, constrained, exceptions, design, bench, coverage,
+mutants (30 of 30, 17 of 20; three tracker survivors). The rest:
+
+- ``slack``: func setup -0.402 ns at the slow corner, 13 of 13,973 endpoints,
+  TNS -2.50 ns: the core reset from ``u_dft.u_sync_core_reset.stage2`` into
+  lane 5's ``rst_n`` (the tile's view asks 1.59 ns of setup; a buf_2 drives
+  384 fF on the way) and the peak unit's ``index`` into ``candidate_bin`` and
+  ``candidate_value`` (-0.39 to -0.22 ns). Shift setup -28.5 ns: scan
+  enable, one register into 709 fanout buffers (below). Hold passes: +0.022
+  ns (fast, shift), +0.137 ns (slow).
+- ``electrical``: 723 slew pins over at the slow corner, worst 57 ns at the
+  fanout buffers of ``scan_en``; 6 capacitance pins (worst ``mf_rd_data[6]``
+  362.6 fF against 300 fF) and in shift ``scan_en`` 7.1 pF; fanout
+  ``clkbuf_0_tck_regs`` 16 against 8. The func constraints hold scan enable
+  at 0, so the flow's repairs never saw its net.
+- ``clocks``: 6 of 5,727 clock pins at 228.6 ps slew at the typical corner
+  against 150 ps (``u_ingest.pin_data[5]`` on ``clknet_5_16_0_sample_clk``);
+  the tck port skew passes.
+- ``grid`` and ``ir``: 9 kept buffers of the tree stage (``sample_tap_*``,
+  ``clkreach_*``) had their supply pins on no net, so ``ir`` could not run and
+  the goal ``ir_drop_pct`` had no figure.
+- ``drc``: every density and fill rule passes; 16 TV1.a and 52 TV1.b markers
+  at four places east of the codebook (x = 2,213 to 2,216 um), where the
+  28 um VSS strap at x = 2,203.74 um crosses the codebook's halo boundary and
+  two grids' TopVia1 arrays overlap.
+- ``gatesim``: 23 of 24; the clean run fails on the final netlist from all
+  four starts, at its SCAN steps (trial GS1, ``runs/records/gs1.rst``): the
+  bench expects the block's registers to act functionally on Shift-DR edges,
+  which only the RTL does; the netlist shifts its chain there, as
+  doc/dft.rst specifies.
+
+The project's checks: decap 4.95% with the tiles, hold buffers 1.57%,
+farthest cell 128.7 um from a spare group, the block's floorplan check
+(11 of 11), four-state, scan simulation and tdo cone of the final netlists,
+and the memory test on the final netlists (6 of 6) pass. IR sum failed (no
+block figure). The tile's floorplan check failed one item: logic density
+65.9% of its free area on the final database against 65%, a limit set for
+the database after the tree and repair (59.3% there in CI-like run C11).
+Flat timing: func fast and shift fast pass on hold; func slow setup
+-0.593 ns and shift setup -28.640 ns (scan enable) fail; no pin misses in
+flat timing that the tile's view passes.
+
+Fixes, each in the ECO stage, so that a routed database takes them:
+commit 70220f7 (the ECO reads ``tdec_top.impl.sdc``, scan enable free, and
+connects kept cells' supplies; the tree stage's scripts connect them first
+from now on) and commit 1d7b594 (the smaller of two overlapping TopVia1
+arrays of one net goes). Run R3c is R3b's routed block through the ECO of
+70220f7; run R4, a clean build, takes both.
