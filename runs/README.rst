@@ -23,8 +23,19 @@ C7      5d898e9     CI-like: placement, sims     -            -            -    
 C8      3f9f7df     CI-like: placement, sims     -            -            -           -         -      19 of 19 steps pass
 C9      331680d     CI-like: placement, sims     -            -            -           -         -      19 of 19 steps, 11 min 9 s
 C10     4b65094     CI-like: placement, sims     -            -            -           -         -      19 of 19 steps, about 12 min
+R3b     28ef568 +   lane: ECO, GDS, sign-off     +0.125       0            +0.031      -         0      lane 106,841 cells
+R3b     28ef568 +   top: ECO, GDS, sign-off      -0.402 (1)   -2.50        +0.022      0         68     top 829,060 cells
+R3c     70220f7 +   top: R3b's route, new ECO    -0.394       -1.21        +0.023      0         68     top 830,752 cells
 C11     28ef568     CI-like: placement, sims     -            -            -           -         -      19 of 19 steps, about 15 min (1)
 ======  ==========  ===========================  ==========  ===========  ==========  ========  =====  ============================
+
+R3b and R3c (+): the block's placement, tree and global route from commit
+eb1878b (R3b's clone), its detailed route resumed at 8541e27 after the decap
+fix, with the tile rebuilt at 8541e27 (runs/records/r3.rst). R3c ran only the
+block's ECO and later stages again, at commit 70220f7, on R3b's routed
+block. WNS (1): func setup at the slow corner; R3b's shift setup was -28.5 ns
+(scan enable unbuffered), R3c's passes. DRC: the 68 TopVia1 markers east of
+the codebook; every density rule passes.
 
 (1) C11 ran beside run R3b's detailed route on 10 threads, so 25 threads
 shared the machine's 15 cores for most of it.
@@ -70,6 +81,7 @@ G1, G2     2df6cbe     Metal3/Metal5 adjustments on CB1's tree        136 overfl
 G3         2df6cbe     G2 with repair at global route                 0 overflow; -1.44 ns at the report unit          g2.rst
 R3         2df6cbe     clean clone: codebook 60 um from the east end  global route -2.76 ns (flow), stopped (decap)    r3.rst
 R3b        eb1878b +   codebook 240 um from the east end              global route +0.02 ns, TNS 0 (flow); see r3.rst  r3.rst
+GS1        7d76917     the block's gatesim miss on R3b's netlist     the bench's SCAN steps, not the netlist          gs1.rst
 M0         4ae9334     mutants at both levels on C10's code           tile 26/30, 15/20; block 27/30, 14/20            (below)
 M4         405d8df     mutants after the new tests                    tile 30/30, 20/20; block 30/30, 17/20            (below)
 GM1        da6d06b     tile gatesim on R1's tile netlists             24 of 24, the SCAN parts of clean included       (below)

@@ -146,3 +146,60 @@ connects kept cells' supplies; the tree stage's scripts connect them first
 from now on) and commit 1d7b594 (the smaller of two overlapping TopVia1
 arrays of one net goes). Run R3c is R3b's routed block through the ECO of
 70220f7; run R4, a clean build, takes both.
+
+R3c: the ECO again on R3b's routed block
+----------------------------------------
+
+R3b's routed block and tile copied to ``/var/cache/tdec/r3c``, a clone at
+commit 70220f7 (``/var/cache/tdec/r3csrc``), ``make signoff FLOW_CORES=6``
+with every stage up to the routed block kept (``-o``).
+
+ECO, on ``tdec_top.impl.sdc`` (scan enable free): before, 727 slew and 9
+capacitance faults, setup -45.1 ns on the scan enable's paths;
+``repair_design`` 174 buffers on 65 nets (25 fanout faults), setup repair on
+554 endpoints (100 sized up, 71 swaps), the same wire buffer as R3b, 15 more
+buffers, 1 hold buffer; 282 new or resized cells, 589 nets routed again
+(4,937 violations after the first iteration, 0 after the ninth, 1,406 s);
+antenna repair to 0; 9 kept cells' supplies connected; 46 min in all. After,
+by the flow's extraction: setup -0.408 ns, TNS -0.83 ns, hold +0.024 ns,
+11 slew and 4 capacitance faults.
+
+Sign-off (block): SIGNOFF FAIL, 17 checks pass. Against R3b, ``grid``
+passes, shift setup passes (+2.06 ns flat), the reset path into lane 5
+passes, and slew faults fall from 723 to 25. Open or failing:
+
+- ``slack``: func setup -0.394 ns, 5 of 13,973 endpoints, TNS -1.21 ns, all
+  the peak unit's ``index[0]`` into ``candidate_bin`` and
+  ``candidate_value``; hold +0.023 ns.
+- ``electrical``: 25 slew pins at the slow corner (worst 5.9 ns at
+  ``tile_diode_1942/A``, the diodes of one tile input net), 6 capacitance
+  pins (worst 356.8 fF at ``u_sbuf.gen_mem[3].u_mem.byte_miss[7]``),
+  ``clkbuf_0_tck_regs`` at fanout 16; in shift ``fanout12119`` (a new scan
+  enable buffer) drives 402.9 fF.
+- ``clocks``: as R3b, 6 sample-root clock pins at 228.6 ps at the typical
+  corner.
+- ``routing`` and ``lvs``: one Metal5 short, VSS with ``net4180`` at (690.02,
+  507.26) um. ``net4180`` ties ``A_BIST_BM[37]`` of sample-buffer SRAM 3 (its
+  pin on the SRAM's north edge, y = 619.9 um) to a tiehi at (610.56, 472.50)
+  um, south of the SRAM; the net crosses the SRAM on Metal5. The ECO's
+  antenna repair added two diodes to it and routed it again; the detailed
+  router reported 0 violations. R3b's route of the same net passed.
+- ``drc``: as R3b, the 68 TopVia1 markers (commit 1d7b594 removes them in the
+  ECO; R3c ran before it).
+- ``ir``: VSS 2.80% (33.6 mV) at (86.64, 703.47) um against 1.6%, and the
+  block's goal of 1.2%; the check could not run in R3b. IR sum 2.833% with
+  the tile's 0.029%.
+- ``gatesim``: the clean run's SCAN steps, as R3b (trial GS1).
+- ``antenna``, ``crossings`` and ``levels`` pass but for their pending rows,
+  which are removed.
+
+Figures recorded (``--record``, ``runs/signoff.csv``): block power 91.05 mW,
+cell area 830,752 um2, wire 4.38 m, 20 exceptions covering 485 endpoints
+(R1: 11,759 excepted endpoints with scan enable free in func).
+
+The project's checks on R3c: decap 4.95%, hold buffers 1.57%, farthest cell
+128.7 um from a spare group, block floorplan 11 of 11, four-state, scan
+simulation, tdo cone and memory test of the final netlists pass; IR sum and
+the tile's floorplan check (65.9% against 65%) fail. Flat timing: func slow
+setup -0.395 ns (and lane 5's ``rst_n``, +0.150 ns by the view, -0.040 ns
+flat); the other three corners and modes pass.
