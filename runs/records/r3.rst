@@ -203,3 +203,9 @@ simulation, tdo cone and memory test of the final netlists pass; IR sum and
 the tile's floorplan check (65.9% against 65%) fail. Flat timing: func slow
 setup -0.395 ns (and lane 5's ``rst_n``, +0.150 ns by the view, -0.040 ns
 flat); the other three corners and modes pass.
+
+Pictures: ``runs/img/tdec_top_routed_r3c.png`` and
+``runs/img/tdec_lane_routed_r3c.png`` (R3c's final databases);
+``runs/img/tdec_top_congestion_r3b.png`` (R3b's global route, the band from
+y = 400 to 1,229 um, estimated usage; the router reported no overflow;
+before: ``tdec_top_congestion_cb1.png``).

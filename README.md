@@ -9,50 +9,55 @@ stored samples and searches again for a weaker one. Reports leave on a 64-bit
 AXI4-Stream. The block has two levels: `tdec_top` and the lane tile `tdec_lane`,
 hardened once and placed eight times; it holds 13 SRAM macros.
 
-![tdec_top routed, run R2, before its ECO](runs/img/tdec_top_routed_r2.png)
+![tdec_top routed, run R3c](runs/img/tdec_top_routed_r3c.png)
 
-**Status: not signed off.** Run R2 rebuilt both levels with the closure
-work. The tile gives SIGNOFF OPEN: 27 checks pass and setup slack is open at
--0.0137 ns (one endpoint). The block was routed to zero detailed-routing
-violations and zero antenna faults with no iteration cap, but its ECO did not
-converge in this session, so it has no R2 sign-off; its last sign-off is run
-R1's SIGNOFF FAIL. Trial CB1 (`runs/records/cb1.rst`) found why R2's routed
-block reads -7.060 ns against -0.945 ns after its tree: nets detour round the
-codebook and the sample buffer's SRAMs, which the placement estimate does not
-see, and the block repairs nothing at global route. With the codebook at the
-band's top (`make CODEBOOK=top`, not the default) the global route reads
--3.46 ns, and -0.314 ns after repair at global route, but overflows 136
-gcells at the sample buffer column's ends; CB1 was not routed further. Every
-open item is in `signoff/pending` and under Open items. RTL freeze is declared
-at commit d09ce0a.
+**Status: the tile is signed off; the block is not.** Run R3b rebuilt both
+levels with the closure work of this landing (`runs/records/r3.rst`). The
+tile gives SIGNOFF PASS (28 checks; setup +0.1246 ns at the slow corner,
+after the ECO's wire buffer of trial T3). The block now routes without
+overflow and without `-allow_congestion`, with the codebook at the band's
+top, 240 um from its east end, and repair at global route: the flow read
++0.02 ns after the global route, the detailed route ended at 0 violations
+with no cap (41 min), and the incremental ECO rerouted 411 to 589 nets in
+7 to 23 min. Run R3c repeated the block's ECO on R3b's routed block with
+scan enable free in the ECO's constraints. Its sign-off is SIGNOFF FAIL with
+17 checks passing: setup -0.394 ns on 5 endpoints of the peak unit, static
+IR drop 2.80% against 1.2%, one Metal5 short that the ECO's antenna reroute
+made, 68 TopVia1 markers east of the codebook (fixed in the ECO by commit
+1d7b594, not yet signed off), clock slew on 6 sample-root pins, residual
+slew and capacitance faults, and the gatesim miss of the bench's SCAN steps
+(trial GS1). Every open item is in `signoff/pending` and under Open items.
+Release 1.0 is not made: the block does not pass. RTL freeze is declared at
+commit d09ce0a.
 
 ## Targets against results
 
-Figures are from run R2 (commit 65b2c3f with later fixes, `runs/records/r2.rst`)
-where it reached the item, else from run R1 (commit d09ce0a,
-`runs/records/r1.rst`), as marked. "Estimate" marks a flow figure that
-sign-off has not confirmed.
+Figures are from run R3c (commit 70220f7, the block's ECO and sign-off on run
+R3b's routed block) and run R3b (the tile, and the block up to routing;
+records in `runs/records/r3.rst`), as marked, by sign-off unless marked
+"estimate" (a flow figure that sign-off has not confirmed) or "own check".
 
 | Target (statement of work) | Result | State |
 |---|---|---|
-| 137 MHz core, setup at slow corner with 5% OCV, 0.22 ns | tile: -0.0137 ns, 1 of 3,175 endpoints (R2, sign-off); block: -7.060 ns on R2's routed database before its ECO (sign-off's extraction), -3.598 ns at R1's sign-off | open |
-| Hold at slow and fast corners, 50 ps | tile: +0.031 ns fast, +0.168 ns slow (R2); block: -0.479 ns before R2's ECO; shift-mode hold +0.092 ns at the tree in trial DFT-C6 (R1: -4.146 ns) | open |
-| Placed timing within about 5% of the period (-0.37 ns) | tile after tree and repair +0.106 ns (R2); block -0.945 ns, TNS -4.0 ns (R2, fitted RC, estimate) | tile met, block open |
-| Both passes within 12,000 cycles | `decode_cycles` 10,758 at most over 12 bench runs | met on RTL and on the tile's netlist (R2 gatesim) |
-| Port budgets (24 ns, 3.3 ns, 22 ns) | in both SDCs; `sdc`, `constrained` and `exceptions` pass at both levels (R2 tile sign-off; block `--early` in C8) | met |
-| 1.5:1 outline at 56% utilisation | die 2,440.32 x 1,629.18 um (1.498:1), 55.8% by the floorplan rule (R2) | met |
-| Pins: stream and TAP west, report east; supplies north on TopMetal1 | floorplan check passes on the placed block (C8) | met |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | floorplan check passes (C8) | met |
-| Static IR drop within 1.6% at peak load (tile 0.4%, block 1.2%) | tile 0.030% (R2); block 0.705% on R1's grid, which the straps' fix changed; not measured on R2 | open for the block |
-| Hold buffers under 10% of cell area | 1.69% with the tiles (R1, own check) | met at R1 |
-| No antenna violations on the final GDS | tile passes (R2); block: 0 after R2's detailed route by the flow's check, no R2 GDS | open |
-| Spare-cell groups within 150 um of every cell | farthest cell 130.7 um (R1); 97 groups at R2's block tree | met at R1 |
-| Decap at least 4% of standard-cell area | tile 4.96% (trial E4); 4.96% with the tiles on R1's routed databases (trials D1, D2); not measured on R2's final databases | open |
-| Fill, DRC and LVS clean | tile: DRC and LVS pass (R2); block: no R2 GDS; trials T1 and F4 on R1's layout: no shorts, every density rule passes | open |
-| Scan and MBIST simulation on the final netlist | R1's final netlists pass (9,840 flops, 13 macros); placed netlists of C8 pass with the new chain (9,841 flops) | met at R1 |
+| 137 MHz core, setup at slow corner with 5% OCV, 0.22 ns | tile: +0.1246 ns (R3b); block: -0.394 ns, 5 of 13,973 endpoints, all in the peak unit (R3c); R1 -3.598 ns | tile met, block open |
+| Hold at slow and fast corners, 50 ps | tile +0.031 ns (R3b); block +0.023 ns, func and shift (R3c) | met |
+| Placed timing within about 5% of the period (-0.37 ns) | tile +0.106 ns after tree and repair (R3b's tile, estimate); block +0.002 ns after tree and repair, +0.02 ns after global route and its repair (R3b, estimate) | met |
+| Both passes within 12,000 cycles | `decode_cycles` 10,758 at most over the bench runs | met on RTL and on both final netlists' gatesim but the listed SCAN miss (R3c) |
+| Port budgets (24 ns, 3.3 ns, 22 ns) | in both SDCs; `sdc`, `constrained` and `exceptions` pass at both levels (R3c); 20 exceptions over 485 endpoints at the block (R1: 11,759 excepted endpoints) | met |
+| 1.5:1 outline at 56% utilisation | die 2,440.32 x 1,629.18 um (1.498:1), 55.8% by the floorplan rule (R3c, own check) | met |
+| Pins: stream and TAP west, report east; supplies north on TopMetal1 | floorplan check passes on the final block (R3c, own check) | met |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | floorplan check passes (R3c, own check) | met |
+| Static IR drop within 1.6% at peak load (tile 0.4%, block 1.2%) | tile 0.029%; block 2.80% VSS at (86.64, 703.47) um; sum 2.83% (R3c) | open |
+| Hold buffers under 10% of cell area | 1.57% with the tiles (R3c, own check) | met |
+| No antenna violations on the final GDS | both levels pass `antenna` (R3b, R3c) | met |
+| Spare-cell groups within 150 um of every cell | farthest cell 128.7 um, 191 groups with the tiles' (R3c, own check) | met |
+| Decap at least 4% of standard-cell area | 4.95% with the tiles (R3c, own check) | met |
+| Fill, DRC and LVS clean | tile: DRC and LVS pass (R3b); block: every density and fill rule passes, 68 TopVia1 markers east of the codebook (fix in the ECO since 1d7b594, not signed off); LVS: one VSS short to a tie net from the ECO's antenna reroute (R3c) | open |
+| Scan and MBIST simulation on the final netlist | scan simulation, tdo cone and memory test on all 13 macros pass on R3c's final netlists | met |
+| Flat timing in both modes at both corners | shift slow and fast, func fast pass; func slow setup -0.395 ns (R3c) | open |
 | Reset tests of the statement of work | reset bench: 8 of 11 runs pass, 3 listed misses (`tests/unit/README.rst`) | open |
-| About 31,000 cells | about 88,000 at both levels: 6,536 logic cells a tile and 34,984 at the block (R2) | planned size corrected |
-| CI within 20 min | 11 min 9 s (C9) | met |
+| About 31,000 cells | about 88,000 at both levels: 6,536 logic cells a tile and 34,984 at the block (synthesis) | planned size corrected |
+| CI within 20 min | about 15 min beside a detailed route (C11); 11 min 9 s on a quiet machine (C9) | met |
 
 ### Cell count and LANES
 
@@ -75,37 +80,35 @@ The outline, 2,440.32 x 1,629.18 um (3,975,721 um2), is a locked goal on
 
 ## What was run
 
-- Run R2 (record `runs/records/r2.rst`): both levels from an empty build
-  folder with `make signoff FLOW_CORES=10` in a clean clone of commit 65b2c3f,
-  the merge of the closure work. Three faults stopped the block on its way
-  and were fixed by later commits, pulled into the clone before the stage
-  that reads them: the func SDC's bounds on the scan link into the
-  s_axis_aclk flops (e7a77fc, aab22f8; the block's ECO and sign-off read the
-  new SDC, its placement and tree the old), the global route's overflow
-  (c529a88, 3f9f7df, 3397b8e) and the recording of figures (429bea1). The
-  block's tree was kept from the first attempt. The block was routed with no
-  iteration cap to 0 violations, with antenna repair after it to 0 faults;
-  its ECO's incremental route stood at 2,936 violations after 14 iterations
-  and was stopped to land this work, so the block has no R2 GDS or sign-off.
-- R2's tile: `signoff run` in full with `--record`: SIGNOFF OPEN, 27 checks
-  pass, setup -0.0137 ns open (one endpoint in the bank's memory-test
-  compare). Routing, DRC, LVS, antenna, equiv, rtl, gatesim, crossings,
-  electrical, clocks, power (3.35 mW) and IR (0.030%) pass.
-- Trials of the closure work, each on copies of R1's databases or a fresh
-  placement (`runs/README.rst`, records in `runs/records/`): floorplan FP1
-  and FP2, RC fit RC1 to RC3, ECO E1 to E4 and B1 to B2, test-mode timing
-  DFT-A to DFT-C6, equivalence EQ1, power and fill T1, F4, F5, D1 and D2,
-  reset and lane benches U2, hand-off views H1, and the floorplan review FRV
-  (`doc/design_review.rst`, FR-1 to FR-11).
-- CI-like runs of `bash .ci/run` on clean clones with an empty HOME and build
-  folder: C6 (commit b8e58f4) 16 of 16 steps; C7 (commit 5d898e9) failed
-  `signoff --early` at the block on an unused SDC bound (fixed in aab22f8);
-  C8 (commit 3f9f7df) 19 of 19 steps in 15 min 20 s, at the lowest priority
-  beside run R2's ten threads; C9 (commit 331680d, the code of this landing;
-  later commits change documents, pending rows and pictures only) 19 of 19
-  steps in 11 min 9 s.
-- Run R1 (commit d09ce0a, `runs/records/r1.rst`), the first full run: tile
-  SIGNOFF OPEN (setup -0.143 ns), block SIGNOFF FAIL with 12 failing items.
+- Trials G1 to G3 (`runs/records/g2.rst`) on trial CB1's clock-tree database:
+  with Metal3 and Metal5 adjustments of 0.05 and 0 (were 0.15 and 0.10) the
+  block's global route ends without overflow (136 gcells over before), also
+  with the repair at global route; the 60 um strip east of the codebook was
+  then the bottleneck (-1.44 ns at the report unit).
+- Run R3 (clean clone of commit 2df6cbe, `make signoff FLOW_CORES=8`): the
+  codebook 60 um from the band's east end; global route -2.76 ns by the flow
+  after its repair; stopped at detailed routing on decap placed under a hard
+  blockage (fixed in 8541e27).
+- Run R3b (commit eb1878b, codebook 240 um from the east end; the tile and
+  synthesis copied from R3; the detailed route resumed at 8541e27 with the
+  tile rebuilt there; `make signoff` at 28ef568 for the ECO and sign-off):
+  global route +0.02 ns by the flow, detailed route to 0 violations and 0
+  antenna faults in 41 min, ECO from -0.497 to -0.092 ns (flow) in 17 min.
+  Tile SIGNOFF PASS; block SIGNOFF FAIL (scan enable unbuffered, kept cells'
+  supplies, TopVia1 overlaps, gatesim's SCAN steps).
+- Run R3c (commit 70220f7 on R3b's routed block): the block's ECO on
+  constraints with scan enable free, and sign-off: block SIGNOFF FAIL with 17
+  checks passing, the figures of the table above.
+- Run R4 (clean clone of 1eb6518, `make signoff FLOW_CORES=8`; the make was
+  restarted after the block's detailed route at the latest commit, so that
+  its ECO takes 70220f7 and 1d7b594): see `runs/README.rst` for how far it got.
+- Trials T3 (the ECO's wire buffer; the tile signs off), M0 and M4 (mutant
+  survivors; 15 of 18 killed), GS1 (the block's gatesim miss), and CI-like
+  run C11 (commit 28ef568: 19 of 19 steps in about 15 min beside a detailed
+  route).
+- Earlier: run R2 (commit 65b2c3f, `runs/records/r2.rst`; block routed, ECO
+  unconverged, -7.060 ns) and run R1 (commit d09ce0a, `runs/records/r1.rst`,
+  the first full run: tile SIGNOFF OPEN, block SIGNOFF FAIL on 12 items).
 - Reference model: cancellation depth 34.6 dB on a clean tag, rotation loss of
   the 5-bit phasors 0.058 dB (limit 0.2 dB).
 
@@ -113,37 +116,48 @@ The outline, 2,440.32 x 1,629.18 um (3,975,721 um2), is a locked goal on
 
 Each is a row of `signoff/pending` where sign-off checks it.
 
-Block (R1's sign-off, R2's figures where R2 reached them)
-- Setup -7.060 ns and hold -0.479 ns on R2's routed database before its ECO
-  (sign-off's extraction), against -0.945 ns estimated after the tree: the
-  gap between the tree's estimate and the routed extraction is the first
-  thing to find. 1,168 slew and 102 capacitance faults before the ECO.
-- The ECO's incremental route converges slowly at the block (3,108 nets to
-  route; 2,936 violations after 14 iterations).
-- Not signed off on R2: the straps' short fix, the fill, the decap, the
-  test-mode clock tree (trial DFT-C6: port skew 0.572 ns, shift hold
-  +0.092 ns at the tree), crossings with `scan_en` held at 0.
+Block (run R3c's sign-off)
+- Setup -0.394 ns at the slow corner on 5 endpoints, all the peak unit's
+  `index[0]` into `candidate_bin` and `candidate_value`; the ECO's sizing did
+  not mend them. Flat timing shows the same, and lane 5's `rst_n` at -0.040
+  ns flat against +0.150 ns by the tile's view.
+- Static IR drop 2.80% on VSS at (86.64, 703.47) um, in the west strip beside
+  the sample buffer's column, against 1.2% for the block (sum 2.83% against
+  1.6%). R1 read 0.705% on 40 um straps, before the straps went to 28 um for
+  the TopMetal1 slot rule. The cause was not analysed.
+- One Metal5 short, VSS to the tie net of SRAM 3's `A_BIST_BM[37]`: the tie
+  cell stands south of the SRAM, the pin on its north edge, so the net
+  crosses the SRAM on Metal5; the ECO's antenna repair rerouted it (two
+  diodes) and the router reported no violation. LVS sees the same short. A
+  short is not waived; the fix is a tie cell on the pin's side.
+- 68 TopVia1 markers (TV1.a, TV1.b) east of the codebook, where the 28 um VSS
+  strap crosses its halo boundary and two grids' via arrays overlap. The ECO
+  removes the smaller array since commit 1d7b594 (4 arrays on R3b's
+  database); no sign-off has run with it. The cause is the codebook's place
+  against the straps: a floorplan that keeps strap edges off macro edges and
+  halo boundaries removes it.
+- Electrical: 25 slew pins (worst 5.9 ns, the diodes of one tile input net),
+  6 capacitance pins (worst 356.8 fF against 300 fF), the tck root buffer at
+  fanout 16 against 8; clocks: 6 sample-root clock pins at 228.6 ps at the
+  typical corner against 150 ps.
+- Gatesim: the clean run's SCAN steps (added in trial M4) expect functional
+  registers on Shift-DR edges, which only the RTL has; the final netlist
+  shifts its chain there, as specified (trial GS1). The test stays in as a
+  listed miss.
+- The project's floorplan check of the tile fails on the final tile: logic
+  density 65.9% of its free area against 65%, a limit set for the database
+  after the tree and repair (59.3% there, CI-like run C11).
 
-Tile
-- Setup -0.0137 ns at the slow corner (R2): the bank's memory-test compare,
-  a macro read at 5.39 ns and an 8-bit NOR whose nand4_1 drives 59 fF; the
-  ECO's sizing and buffering passes could not mend it. Trial T3
-  (`runs/records/t3.rst`) added a wire-buffering step to the ECO and ran it
-  on R2's routed tile. A buf_4 after the nand4_1 gave setup +0.1246 ns and
-  SIGNOFF PASS (29 checks). The figures are not yet recorded (`--record`),
-  and the tile's .lib views moved by up to 4.8 ps.
+Tile: signed off (R3b).
 
 Floorplan and routing
-- The block's global route ends with 7 to 28 gcells over by one horizontal
-  track at the two ends of the sample buffer's column (R2); trial FP2 on R1's
-  netlist ended with none. The overflow goes to the detailed router
-  (`-allow_congestion`), and antenna repair at global route is skipped, since
-  it stopped on that overflow; antenna repair after detailed routing runs.
 - The floorplan review's findings FR-1 to FR-11 are open: `LANES` = 9 and 10
   no longer fit since the west strip grew to 120 um (FR-1), the outline
   follows synthesis rather than being pinned (FR-2), the 28 um straps' IR
-  margin is not shown by sign-off (FR-3), one tracking-chain hop crosses the
-  die (FR-4), and others (`doc/design_review.rst`).
+  margin is not shown by sign-off (FR-3, now measured: 2.80%), one
+  tracking-chain hop crosses the die (FR-4), and others
+  (`doc/design_review.rst`). The codebook's move to the band's top has not
+  had a fresh reviewer.
 
 Function and verification
 - Reset bench (`make unit-reset`): three listed misses. `rst_n` alone at
@@ -159,8 +173,9 @@ Function and verification
   test mode at 0 on the tdo gate's pin (`_54727_/A1`); `equiv` then passed 6
   of 6 on trial CB1's placed block (trial EQ2, `runs/README.rst`), and the
   `tool:` row is gone. `make tdo-cone` proves the register otherwise equal
-  and checks that the held pin is test_mode's on that gate. No full block
-  sign-off has run with the hold.
+  and checks that the held pin is test_mode's on that gate. The block's
+  sign-off in runs R3b and R3c passed `equiv` (6 of 6) and `rtl` with the
+  hold, and `make tdo-cone` passed on R3c's final netlist.
 - Mutants, sign-off 1.6d's draw, `signoff run --only
   lock,design,bench,coverage,mutants -j 3` at both levels. Trial M0 on
   commit 4ae9334 (C10's code) gave nine survivors at each level, as C10's
@@ -202,11 +217,11 @@ Function and verification
     that its `done` touches is cleared at the next track's start);
     `rtl/tdec_track.sv:140` (a 17th broadcast taken in track: the tracker
     asks for 16 replays, and a pass broadcasts only outside TRACK).
-  - The SCAN parts of the clean run have run on the tile's netlists only:
-    trial GM1 (commit da6d06b, `signoff run --only gatesim` on copies of R1's
-    tile netlists, from the same frozen RTL) passes 24 of 24. The block's
-    gatesim has not run them: R1's block netlist has another cell at the held
-    pin `_54727_/A1`, and this work built no block netlist.
+  - The SCAN parts of the clean run fail on the block's final netlist
+    (runs R3b and R3c, trial GS1): they expect functional registers on
+    Shift-DR edges, which only the RTL has. Four of M4's six block kills rest
+    on those steps. A netlist-true form (Capture-DR straight to Exit1-DR,
+    one functional tck edge per DR pass) was not tried.
 - The block's IR figure leaves out the tiles' current: their timing views
   carry no power, so sign-off's block power counts them as 0 W (R1: about 30%
   of the block's power).
