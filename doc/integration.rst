@@ -8,9 +8,10 @@ TopMetal1 pins on the north edge. The block uses Metal1 to Metal5 for signals
 and Metal5 and TopMetal1 for its grid, and leaves TopMetal2 to the chip.
 
 Figures come from run R1 (commit d09ce0a, ``runs/records/r1.rst``) unless they
-are marked as the specification's. The views were built from R1's final
-databases in run H1 (below). R1 is not signed off, so every view carries R1's
-open items (see Known limits).
+are marked as the specification's or as another run's. The last views were
+built from run R3c's final databases in run H2 (below); the block is not
+signed off, so every view carries R3c's open items (see Known limits). The
+figures of R1 in the sections below have not all been measured again on R3c.
 
 Views
 -----
@@ -62,7 +63,10 @@ databases::
       -o $PWD/build/tdec_top/final.odb -o $PWD/build/tdec_lane/final.odb
 
 Run H1 built the views of run R1 this way on commit afe2677 with one thread,
-in 5 min 46 s, with at most 0.9 GB of memory. make prints each step's time,
+in 5 min 46 s, with at most 0.9 GB of memory. Run H2 built the views of run
+R3c (the tile of R3b, the block after R3c's ECO) on commit 70220f7 with two
+threads in about 4 min; both levels' stand-alone SDCs read in plain ``sta``
+in each mode. make prints each step's time,
 and each step's log is in ``build/handoff/LEVEL/logs``.
 
 .. list-table:: Run H1 step times, one thread
@@ -468,23 +472,19 @@ all eight lanes, and the block's GDS must be written again with the new tile.
 Known limits of this release
 ----------------------------
 
-The block is not signed off. The views above were built from run R1's
-databases (run H1); run R2 rebuilt both levels with the closure work
-(``runs/records/r2.rst``), and ``make handoff`` builds the same views from
-R2's databases. The open items are in ``signoff/pending`` and the README.
-Those that reach the chip:
+The block is not signed off. The views above were last built from run R3c's
+databases (run H2; records ``runs/records/r3.rst``). The open items are in
+``signoff/pending`` and the README. Those that reach the chip:
 
-- Run R1's figures in this document (setup -3.598 ns at the block, the
-  shorts, the 40 um straps, decap 0.49%, the shift-mode hold at the TAP
-  request synchroniser, the ``tck`` port skew) are R1's. Run R2 has the
-  centred 28 um straps, legal decap, metal fill, ``scan_en`` held at 0 in
-  func, the test-mode clock tree and the new chain order; its block figures
-  are in its record.
-- The tile misses setup by 0.0137 ns at the slow corner (R2), in the bank's
-  memory-test compare, so its timing view shows one path that does not meet
-  137 MHz at that corner. Trial T3 (``runs/records/t3.rst``) closed it with
-  a buffer from the ECO (setup +0.1246 ns, SIGNOFF PASS). Its views differ
-  from R2's by up to 4.8 ps on 9 input pins' checks; the LEF is identical.
+- Setup at the block: -0.394 ns at the slow corner on 5 endpoints inside the
+  peak unit (R3c); no port path misses. The tile passes (+0.1246 ns, R3b).
+- Static IR drop at the block: 2.80% on VSS against its 1.2% share (R3c),
+  in the west strip beside the sample buffer. The chip's share of the drop
+  must allow for it until it is closed.
+- One Metal5 short between VSS and a tie net over sample-buffer SRAM 3, and
+  68 TopVia1 markers east of the codebook (R3c). The GDS of R3c is not clean.
+- Clock slew on 6 sample-root clock pins at the typical corner (228.6 ps
+  against 150 ps) and the tck root buffer at fanout 16 (R3c).
 - The block's IR figure leaves out the tiles' current (see IR drop).
 - The block's GDS carries TopMetal2 fill (see Supplies).
 - Equivalence at the block holds but for the TAP's ``tdo`` register, which
