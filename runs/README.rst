@@ -81,6 +81,7 @@ G1, G2     2df6cbe     Metal3/Metal5 adjustments on CB1's tree        136 overfl
 G3         2df6cbe     G2 with repair at global route                 0 overflow; -1.44 ns at the report unit          g2.rst
 R3         2df6cbe     clean clone: codebook 60 um from the east end  global route -2.76 ns (flow), stopped (decap)    r3.rst
 R3b        eb1878b +   codebook 240 um from the east end              global route +0.02 ns, TNS 0 (flow); see r3.rst  r3.rst
+H2         70220f7     hand-off views from R3c's databases            both levels in about 4 min on 2 threads          doc/integration.rst
 GS1        7d76917     the block's gatesim miss on R3b's netlist     the bench's SCAN steps, not the netlist          gs1.rst
 M0         4ae9334     mutants at both levels on C10's code           tile 26/30, 15/20; block 27/30, 14/20            (below)
 M4         405d8df     mutants after the new tests                    tile 30/30, 20/20; block 30/30, 17/20            (below)
