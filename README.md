@@ -290,6 +290,7 @@ netlists. It takes about three hours on 10 threads and runs outside CI.
 Liberty at slow, typical and fast, the netlist with and without physical
 cells, SPEF at slow and fast, and stand-alone SDCs of each mode, which it reads
 in plain `sta` as a check. On run R1's databases it took 5 min 46 s on one
-thread (run H1). The views are not committed.
+thread (run H1); on run R3c's, about 4 min on two threads (run H2, the last
+build). The views are not committed.
 
 `build/` is a link to a folder under `/var/cache`; it is not committed.
