@@ -27,6 +27,7 @@ R3b     28ef568 +   lane: ECO, GDS, sign-off     +0.125       0            +0.03
 R3b     28ef568 +   top: ECO, GDS, sign-off      -0.402 (1)   -2.50        +0.022      0         68     top 829,060 cells
 R3c     70220f7 +   top: R3b's route, new ECO    -0.394       -1.21        +0.023      0         68     top 830,752 cells
 C11     28ef568     CI-like: placement, sims     -            -            -           -         -      19 of 19 steps, about 15 min (1)
+C12     4c45550     CI-like: placement, sims     -            -            -           -         -      19 of 19 steps, about 17 min (2)
 ======  ==========  ===========================  ==========  ===========  ==========  ========  =====  ============================
 
 R3b and R3c (+): the block's placement, tree and global route from commit
@@ -36,6 +37,8 @@ block's ECO and later stages again, at commit 70220f7, on R3b's routed
 block. WNS (1): func setup at the slow corner; R3b's shift setup was -28.5 ns
 (scan enable unbuffered), R3c's passes. DRC: the 68 TopVia1 markers east of
 the codebook; every density rule passes.
+
+(2) C12 ran beside run R4's block ECO on 8 threads.
 
 (1) C11 ran beside run R3b's detailed route on 10 threads, so 25 threads
 shared the machine's 15 cores for most of it.
