@@ -27,7 +27,7 @@ R3b     28ef568 +   lane: ECO, GDS, sign-off     +0.125       0            +0.03
 R3b     28ef568 +   top: ECO, GDS, sign-off      -0.402 (1)   -2.50        +0.022      0         68     top 829,060 cells
 R3c     70220f7 +   top: R3b's route, new ECO    -0.394       -1.21        +0.023      0         68     top 830,752 cells
 C11     28ef568     CI-like: placement, sims     -            -            -           -         -      19 of 19 steps, about 15 min (1)
-C12     4c45550     CI-like: placement, sims     -            -            -           -         -      19 of 19 steps, about 17 min (2)
+C12     4c45550     CI-like: placement, sims     -            -            -           -         -      19 of 19 steps, about 14 min (2)
 ======  ==========  ===========================  ==========  ===========  ==========  ========  =====  ============================
 
 R3b and R3c (+): the block's placement, tree and global route from commit
