@@ -57,7 +57,7 @@ records in `runs/records/r3.rst`), as marked, by sign-off unless marked
 | Flat timing in both modes at both corners | shift slow and fast, func fast pass; func slow setup -0.395 ns (R3c) | open |
 | Reset tests of the statement of work | reset bench: 8 of 11 runs pass, 3 listed misses (`tests/unit/README.rst`) | open |
 | About 31,000 cells | about 88,000 at both levels: 6,536 logic cells a tile and 34,984 at the block (synthesis) | planned size corrected |
-| CI within 20 min | about 15 min beside a detailed route (C11); 11 min 9 s on a quiet machine (C9) | met |
+| CI within 20 min | about 14 min beside a block ECO (C12, commit 4c45550); 11 min 9 s on a quiet machine (C9) | met |
 
 ### Cell count and LANES
 
