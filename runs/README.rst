@@ -26,6 +26,8 @@ C10     4b65094     CI-like: placement, sims     -            -            -    
 R3b     28ef568 +   lane: ECO, GDS, sign-off     +0.125       0            +0.031      -         0      lane 106,841 cells
 R3b     28ef568 +   top: ECO, GDS, sign-off      -0.402 (1)   -2.50        +0.022      0         68     top 829,060 cells
 R3c     70220f7 +   top: R3b's route, new ECO    -0.394       -1.21        +0.023      0         68     top 830,752 cells
+R4      1eb6518 +   lane: ECO, GDS, sign-off     +0.125       0            +0.031      -         0      lane, as R3b
+R4      1eb6518 +   top: ECO, GDS, sign-off (2)  -0.682       -2.95        pass        0         -      sign-off unfinished (r4.rst)
 C11     28ef568     CI-like: placement, sims     -            -            -           -         -      19 of 19 steps, about 15 min (1)
 C12     4c45550     CI-like: placement, sims     -            -            -           -         -      19 of 19 steps, about 14 min (2)
 ======  ==========  ===========================  ==========  ===========  ==========  ========  =====  ============================
@@ -37,6 +39,10 @@ block's ECO and later stages again, at commit 70220f7, on R3b's routed
 block. WNS (1): func setup at the slow corner; R3b's shift setup was -28.5 ns
 (scan enable unbuffered), R3c's passes. DRC: the 68 TopVia1 markers east of
 the codebook; every density rule passes.
+
+R4 (+): clean clone of 1eb6518, restarted at b6562e8 for the ECO and later
+stages; (2) the block's sign-off was stopped at landing before ``drc``
+ended, and its ``lvs`` result does not stand (runs/records/r4.rst).
 
 (2) C12 ran beside run R4's block ECO on 8 threads.
 

@@ -31,3 +31,54 @@ Block, as the flow saw it
   setup -43.2 ns on the scan enable's paths; ``repair_design`` 183 buffers on
   66 nets, 1 wire buffer, 272 new or resized cells, 633 nets routed again,
   the incremental detailed route to 0 in 2,525 s.
+- Antenna repair after the ECO's route: five passes, one net left
+  (``net12314``); 23 kept cells' supplies connected, 4 overlapping TopVia1
+  arrays removed; 4,719 s for the ECO in all. After, by the flow's
+  extraction: setup -0.155 ns, TNS -0.26 ns, hold +0.038 ns, 22 slew and 4
+  capacitance faults.
+
+Sign-off
+--------
+
+Tile: SIGNOFF PASS, 28 checks, as R3b (the tile's ECO gave the same log).
+
+Block: to save time, a second ``signoff run signoff/tdec_top.toml -j 7``
+was started by hand on the same databases with its own output folder
+(``/var/cache/tdec/r4_so_top``) as soon as the block's GDS was written,
+beside ``make signoff``'s own run of the tile and then of the block. This
+was a mistake: the two block runs together ran out of memory, and the
+kernel killed ``make signoff``'s block run during ``lvs`` ("Killed"), so its
+report is missing and the IR sum check could not read it; and the hand-started
+run's ``lvs`` read the tile's report while the tile's sign-off was rewriting
+it ("nothing shows that this macro is clean"). Neither ``lvs`` result stands.
+The hand-started run's other items, seen at landing (``drc``, ``mutants``
+and ``rtl`` had not finished):
+
+- passing but for their pending rows: ``routing`` (no short), ``clocks``
+  (no clock slew fault), ``crossings``;
+- ``slack``: setup -0.682 ns at the slow corner, 15 of 13,973 endpoints, the
+  peak unit's ``index[0]`` into ``candidate_value[13]`` (R3c: -0.394 ns, 5);
+  hold passes;
+- ``antenna``: 1 net, ``net12314`` on Metal3 at
+  ``u_score.d_high_first[8]`` SCE, ratio 225.14 against 200;
+- ``electrical``: 28 slew pins (worst 4.9 ns at the same tile diodes as
+  R3c), 4 capacitance pins (worst ``fanout12274`` 476.1 fF, a scan enable
+  buffer), the tck root buffer at fanout 16;
+- ``ir``: VSS 2.82% (33.9 mV) at (91.92, 869.4) um, the west strip again;
+- ``gatesim``: the clean run's SCAN steps, as R3b and R3c;
+- ``equiv``, ``grid``, ``power``, ``macros``, ``sdc``, ``constrained``,
+  ``exceptions``, ``corners``, ``parasitics``, ``structure``, ``placement``,
+  ``coverage``, ``bench``, ``size`` and ``design`` pass.
+
+The project's checks (``make signoff``): decap 4.95%, hold buffers 1.58%,
+farthest cell 128.7 um from a spare group, the block's floorplan check and
+four-state pass; the tile's floorplan check fails as in R3c (65.9%); flat
+timing passes but func slow (setup -0.682 ns, and three tile pins that pass
+by the view: lane 0's ``rst_n`` -0.062 ns flat, lane 2's ``bist_wen``
+-0.006 ns). The scan and memory-test simulations had not finished at
+landing. R4 was stopped there; R3c stays the run of record.
+
+So a clean build from committed files reaches a routed, filled block with no
+overflow, no detailed-routing violation and no short, but the placement is
+not the same as R3b's (different thread counts), and its setup after the
+ECO is 0.29 ns worse than R3c's.

@@ -99,9 +99,13 @@ The outline, 2,440.32 x 1,629.18 um (3,975,721 um2), is a locked goal on
 - Run R3c (commit 70220f7 on R3b's routed block): the block's ECO on
   constraints with scan enable free, and sign-off: block SIGNOFF FAIL with 17
   checks passing, the figures of the table above.
-- Run R4 (clean clone of 1eb6518, `make signoff FLOW_CORES=8`; the make was
-  restarted after the block's detailed route at the latest commit, so that
-  its ECO takes 70220f7 and 1d7b594): see `runs/README.rst` for how far it got.
+- Run R4 (clean clone of 1eb6518, `make signoff FLOW_CORES=8`, restarted
+  after the block's detailed route at b6562e8, so that its ECO takes 70220f7
+  and 1d7b594; `runs/records/r4.rst`): tile SIGNOFF PASS; the block routed
+  without overflow and without a short, ECO to -0.155 ns by the flow, its
+  sign-off unfinished at landing: setup -0.682 ns, one antenna net, IR
+  2.82%, no clock fault. A second block sign-off started beside
+  `make signoff`'s ran the machine out of memory; R3c stays the run of record.
 - Trials T3 (the ECO's wire buffer; the tile signs off), M0 and M4 (mutant
   survivors; 15 of 18 killed), GS1 (the block's gatesim miss), and CI-like
   run C11 (commit 28ef568: 19 of 19 steps in about 15 min beside a detailed
