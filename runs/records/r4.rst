@@ -68,15 +68,16 @@ and ``rtl`` had not finished):
 - ``gatesim``: the clean run's SCAN steps, as R3b and R3c;
 - ``equiv``, ``grid``, ``power``, ``macros``, ``sdc``, ``constrained``,
   ``exceptions``, ``corners``, ``parasitics``, ``structure``, ``placement``,
-  ``coverage``, ``bench``, ``size`` and ``design`` pass.
+  ``coverage``, ``bench``, ``size``, ``design``, ``rtl`` and ``mutants`` pass.
 
 The project's checks (``make signoff``): decap 4.95%, hold buffers 1.58%,
 farthest cell 128.7 um from a spare group, the block's floorplan check and
-four-state pass; the tile's floorplan check fails as in R3c (65.9%); flat
+four-state, the scan simulation, the tdo cone and the memory test on the
+final netlists pass; the tile's floorplan check fails as in R3c (65.9%); flat
 timing passes but func slow (setup -0.682 ns, and three tile pins that pass
 by the view: lane 0's ``rst_n`` -0.062 ns flat, lane 2's ``bist_wen``
--0.006 ns). The scan and memory-test simulations had not finished at
-landing. R4 was stopped there; R3c stays the run of record.
+-0.006 ns). The hand-started block sign-off was stopped at landing in its
+``drc``; R3c stays the run of record.
 
 So a clean build from committed files reaches a routed, filled block with no
 overflow, no detailed-routing violation and no short, but the placement is
