@@ -51,8 +51,7 @@ kernel killed ``make signoff``'s block run during ``lvs`` ("Killed"), so its
 report is missing and the IR sum check could not read it; and the hand-started
 run's ``lvs`` read the tile's report while the tile's sign-off was rewriting
 it ("nothing shows that this macro is clean"). Neither ``lvs`` result stands.
-The hand-started run's other items, seen at landing (``drc``, ``mutants``
-and ``rtl`` had not finished):
+The hand-started run's other items, seen at landing (``drc`` had not finished):
 
 - passing but for their pending rows: ``routing`` (no short), ``clocks``
   (no clock slew fault), ``crossings``;
