@@ -69,7 +69,8 @@ STRAP = 10.0              # other TopMetal1 straps
 MIN_STRAP = 10.0          # straps added over the strips beside the band's SRAMs
 MAX_RAIL = 15.0           # about the farthest a rail point in such a strip lies from a strap of its net
 STRAP_PAIR_PITCH = 100.0
-STRAP_SPACING = 2.0       # least gap between two straps, as pdn_top.tcl draws them
+STRAP_SPACING = 4.5       # least gap between two straps: pdngen dropped VSS straps 2.5 um from VDD
+                          # straps (their via stacks clash), and drew them 4.5 um apart (run R4)
 SUPPLY_PINS = 5
 PIN_LENGTH = 10.0
 

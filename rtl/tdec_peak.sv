@@ -23,6 +23,7 @@ module tdec_peak #(
   logic [23:0] value_of [LANES];
   logic [6:0]  bin_of [LANES];
   logic [INDEX_WIDTH-1:0] index;
+  logic [LANES-1:0] visit;
   logic        scanning;
   logic        candidate_valid;
   logic        candidate_first;
@@ -67,10 +68,31 @@ module tdec_peak #(
     end
   end
 
+  // The visited lane one-hot, registered beside the index: the lane fields
+  // come from tiles all over the die, and a select decoded from the index
+  // cost 3.6 ns of the 7.3 ns period before the wide multiplexer began
+  // (sign-off of run R4: -0.682 ns at u_peak.candidate_value[13]).
+  // While scanning, visit[h] is 1 exactly when index is h.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      visit <= LANES'(1);
+    end else if (scanning) begin
+      visit <= {visit[LANES-2:0], 1'b0};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (scanning) begin
-      candidate_value <= value_of[index];
-      candidate_bin   <= bin_of[index];
+      logic [23:0] value;
+      logic [6:0]  bin;
+      value = '0;
+      bin   = '0;
+      for (int h = 0; h < LANES; h++) begin
+        value |= {24{visit[h]}} & value_of[h];
+        bin   |= {7{visit[h]}} & bin_of[h];
+      end
+      candidate_value <= value;
+      candidate_bin   <= bin;
     end
   end
 

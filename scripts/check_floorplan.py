@@ -96,6 +96,9 @@ foreach net [$block getNets] {
     foreach box [$swire getWires] {
       if { [$box getTechLayer] != "NULL" } {
         puts $out "SWIRE [[$box getTechLayer] getName] [$net getSigType]"
+        if { [[$box getTechLayer] getName] == "TopMetal1" } {
+          puts $out "STRAP [rect $box] [$net getName]"
+        }
       }
     }
   }
@@ -144,7 +147,7 @@ def dump(odb, enable):
 
 
 def parse(lines):
-    design = {"cells": [], "macros": [], "pins": [], "swire_layers": set(), "signal_wires": 0}
+    design = {"cells": [], "macros": [], "pins": [], "swire_layers": set(), "signal_wires": 0, "straps": []}
     for line in lines:
         words = line.split()
         kind = words[0]
@@ -165,6 +168,8 @@ def parse(lines):
         elif kind == "PIN":
             design["pins"].append({"box": [float(v) for v in words[1:5]], "layer": words[5], "sig": words[6],
                                    "name": " ".join(words[7:])})
+        elif kind == "STRAP":
+            design["straps"].append({"box": [float(v) for v in words[1:5]], "net": " ".join(words[5:])})
         elif kind == "SWIRE":
             design["swire_layers"].add(words[1])
         elif kind == "WIRE":
@@ -335,6 +340,24 @@ def main():
         counts = {net: sum(1 for p in supply if p["name"] == net) for net in ("VDD", "VSS")}
         checks.item("supply pins", not bad and all(counts.values()),
                     f"{counts} Metal5 shapes, {len(bad)} on other layers")
+
+    # supply straps: the grid generator drops a strap that it cannot join to
+    # the rails (run R4: three of the four VSS straps over the west strip beside
+    # the sample buffer, whose via stacks stood 2.5 um from the VDD straps'),
+    # without a warning. Each planned TopMetal1 strap is drawn at its place and
+    # width over the die's full height.
+    if level == "tdec_top" and "straps" in plan:
+        missing = []
+        for strap in plan["straps"]:
+            full = [s for s in design["straps"] if s["net"] == strap["net"]
+                    and abs((s["box"][0] + s["box"][2]) / 2 - strap["x"]) < TOLERANCE
+                    and abs(s["box"][2] - s["box"][0] - strap["width"]) < TOLERANCE
+                    and s["box"][1] <= die[1] + TOLERANCE and s["box"][3] >= die[3] - TOLERANCE]
+            if not full:
+                missing.append(f"{strap['net']} at {strap['x']} um")
+        checks.item("supply straps", not missing,
+                    f"{len(plan['straps'])} planned TopMetal1 straps; "
+                    f"{f'{len(missing)} not drawn over the full height: ' + ', '.join(missing[:6]) if missing else 'each drawn over the full height'}")
 
     # routing layers
     top = LAYERS.index(TOP_SIGNAL_LAYER)

@@ -252,7 +252,16 @@ set_dont_touch [get_cells -quiet spare_g*]
 if { ![info exists ::env(TDEC_ECO_SPLIT_FANOUT)] || $::env(TDEC_ECO_SPLIT_FANOUT) } {
   source $::env(TDEC_ROOT)/flow/scripts/split_fanout.tcl
 }
+# A net held constant by case analysis gets no repair, but sign-off checks its
+# slew and load: the block's test_mode (post_cts_top.tcl) is freed for it.
+set eco_free [get_pins -quiet -of_objects [get_nets -quiet test_mode] -filter "direction == output"]
+foreach pin $eco_free {
+  unset_case_analysis $pin
+}
 repair_design -cap_margin 10 -slew_margin 10
+foreach pin $eco_free {
+  set_case_analysis 0 $pin
+}
 # The changed nets are estimated with the flow's layer RC, which reads
 # optimistic against sign-off's extraction: at a margin of 0.05 ns the tile
 # came out at -0.125 ns by sign-off (trial E2), at 0.25 ns at +0.017 ns (E4).

@@ -19,7 +19,16 @@
 # them against the functional budgets, and shift mode's port budgets are the
 # same at their minimum (0 ns).
 source $::env(TDEC_ROOT)/flow/scripts/clock_reach.tcl
+source $::env(TDEC_ROOT)/flow/scripts/clock_root_split.tcl
 set test_mode [get_pins -of_objects [get_nets test_mode] -filter "direction == output"]
+# Both modes hold test_mode by case analysis, and repair_design leaves a
+# constant net alone: in run R4 the TAP register's output crossed the die
+# unbuffered to both clock multiplexers and two tiles (4.9 ns slew at
+# sign-off, against 2.5 ns), and nets behind it broke the 300 fF limit. Sign-off
+# checks slew and load on every net, so the repair sees test_mode free.
+unset_case_analysis $test_mode
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 1 $test_mode
 set_propagated_clock [all_clocks]
 source $::env(TDEC_ROOT)/flow/scripts/sample_tap.tcl

@@ -285,3 +285,8 @@ foreach line $scan_report {
   utl::info FLW 21 "scan_stitch: $line"
 }
 utl::info FLW 22 "scan_stitch: one chain of $scan_length scan flops and $scan_latches lockup latches from $::env(TDEC_SCAN_START) to $::env(TDEC_SCAN_END), [format %.0f [expr { $scan_wire / double([$::scan_block getDbUnitsPerMicron]) }]] um between flops"
+
+# the block's tie cells before the macro pins they drive (tie_place.tcl)
+if { [info exists ::env(TDEC_TIE_PLACE)] && $::env(TDEC_TIE_PLACE) } {
+  source [file join $::env(TDEC_ROOT) flow scripts tie_place.tcl]
+}

@@ -57,6 +57,9 @@ export POST_GLOBAL_PLACE_TCL = $(TDEC_ROOT)/flow/scripts/scan_stitch.tcl
 export TDEC_SCAN_START       = gen_lane\[7\].u_lane/scan_out
 export TDEC_SCAN_END         = gen_lane\[7\].u_lane/scan_out
 export TDEC_SCAN_DOMAINS     = u_dft.u_core_clock_mux.u_cell u_dft.u_sample_clock_mux.u_cell
+# then each tie cell whose loads are one macro's pins goes before those pins,
+# outside the halo (flow/scripts/tie_place.tcl)
+export TDEC_TIE_PLACE        = 1
 
 # power grid, with the supply pins at the north edge
 export PDN_TCL      = $(TDEC_ROOT)/flow/scripts/pdn_top.tcl
