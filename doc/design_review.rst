@@ -358,3 +358,138 @@ placed or routed for this review.
        1.5:1.
      - The CI floorplan check on the die's ratio.
      - open
+
+Third review: the floorplan at commit d6bd28f
+---------------------------------------------
+
+A fresh reader, given only the statement of work, the specification, the
+floorplan notes, the generator and its output for run R5's synthesis (commit
+d6bd28f), and two layout pictures of runs R3b and R3c, tried to break the
+block's floorplan before run R5 was routed (review FR3, on 2026-12-24). It
+made no flow, router or sign-off run; its figures come from arithmetic on
+``floorplan.json`` and the kit's LEFs. Findings that repeat an open item of the
+floorplan review above name it. "R5" in the state column names what run R5
+shows, where it shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - FR3-1
+     - The pin channels' soft blockages (y 964.04 to 987.16 and 640.04 to
+       663.16 um) keep global placement out of the rows in front of the
+       sample buffer's pins. Only 4 of each macro's 64 ``A_DOUT`` bits have a
+       row within 50 um outside the blockage: 240 of 256 bits lie a median
+       211 um (worst 379 um) from the nearest legal site for global
+       placement, against the specification's read register beside each
+       macro. Detailed placement ignores soft blockages.
+     - high
+     - A partial blockage (about 40% density) in the channels, or a placement
+       region for the read registers.
+     - Distance from each ``u_sbuf`` read register to its ``A_DOUT`` pin after
+       placement, and the slack of those paths at the slow corner.
+     - open (FR-5)
+   * - FR3-2
+     - The tile is sized with 20% for tree and repair; the last tile ECO
+       measured 23%. At 23% the tile's logic density is 66.4%, against 65%.
+       The generator's own check reads 64.75% and passes.
+     - high
+     - Take the factor from the measured growth (1.23), one row more.
+     - Tile logic density on the final tile database (the project's
+       floorplan check of the tile fails at 65.9% on run R3c).
+     - open
+   * - FR3-3
+     - The block's own cell density over its rows is not computed: 53.1% after
+       scan, 65.4% with 23% for tree and repair, 68.7% with 5% of decap,
+       before spares and hold buffers.
+     - medium
+     - Add the band's density to the generator's figures, with a ceiling.
+     - Generator figure against placement's reported utilisation.
+     - open
+   * - FR3-4
+     - The block's sign-off IR analysis draws no tile current. A resistive
+       model of this grid gives 10.85 mV worst VDD drop with tile current and
+       9.26 mV without, against the block's 14.4 mV share.
+     - medium
+     - Draw each tile's power at its Metal5 supply pins in the block's
+       analysis, or add the difference to the IR sum.
+     - IR analysis with tile current on a routed database.
+     - open (FR-3)
+   * - FR3-5
+     - The hard blockage above the codebook ends at y 1,193.38 um, off the row
+       grid, so one free row (824 um long) stands between it and the tile
+       halo, not two. It must hold the diodes of 350 shadowed tile inputs
+       (504 um of sg13g2_antennanp), tile 3's clock buffer and a spare group.
+     - medium
+     - Snap the blockage's top down to the row grid (1,190.70 um).
+     - Free sites above the blockage in the placed database.
+     - open
+   * - FR3-6
+     - The tracking chain's hop from lane 3 to lane 4 is 2,981 um; every other
+       hop is 262 um.
+     - medium
+     - South row in R180, numbered east to west.
+     - Routed length and slack of the chain nets.
+     - open (FR-4)
+   * - FR3-7
+     - The west strip's six 10 um straps cover 60% of the strip, and their via
+       stacks block about 9.5% of its vertical tracks, three times the
+       block's average, where both pin channels leave westward.
+     - medium-low
+     - One strap pair in strips below the pair pitch, once an IR figure
+       supports it.
+     - Vertical usage over the strip at global route.
+     - open (FR-7)
+   * - FR3-8
+     - The tile's width follows the block's synthesis at 56%: 0.11% less area
+       gives a 596.64 um tile without a message, 0.36% more makes the block's
+       plan fail.
+     - medium-low
+     - Pass the locked die to the lane generator.
+     - Generator runs with the areas 0.2% lower and 0.4% higher.
+     - open (FR-2)
+   * - FR3-9
+     - The via stacks' pads block about 17% of the Metal5 tracks at each strap
+       column; the floorplan notes count only the vertical loss.
+     - low
+     - None proposed; runs R3b and R4 routed with the same stacks.
+     - Global router's Metal5 capacity at strap columns.
+     - open
+   * - FR3-10
+     - Cells in the channels' middle rows lie more than 150 um from any other
+       row, so a spare group must stand inside each channel.
+     - low
+     - Spare groups in the channels.
+     - Spare distance on the final database.
+     - open (FR-5)
+   * - FR3-11
+     - The pinned 28 um VSS strap at x 2,203.74 um overlaps the codebook by
+       0.66 um and its halo by 20.66 um: no TopVia1 fits in the overlap.
+     - low
+     - No strap across a macro or halo edge; a generator check.
+     - DRC at x 2,189 to 2,191 um over the codebook. Runs R3b and R3c: 68
+       TopVia1 markers at this strap (``tdec_top:drc``).
+     - open; R5's ECO removes the overlapping arrays (commit 1d7b594)
+   * - FR3-12
+     - Generator steps that could give a wrong plan without an error: the
+       first module's statistics taken for the top, a missing scan twin for
+       sg13g2_dfrbp_2, port parsers without a count check, the strip search
+       on nested spans, and the gcell size as a constant.
+     - low
+     - Make each fail loudly.
+     - A generator case for each.
+     - open (FR-9)
+   * - FR3-13
+     - The floorplan notes disagree with the generated plan in ten places
+       (supply pins, strap pairs, west and east strips, tile height, band,
+       column width, diode rows, sample buffer x).
+     - low
+     - Rewrite the notes from one generator run, naming the run.
+     - The notes against R5's ``floorplan.json``.
+     - open (FR-8)
