@@ -362,10 +362,10 @@ placed or routed for this review.
 Third review: the floorplan at commit d6bd28f
 ---------------------------------------------
 
-A fresh reader, given only the statement of work, the specification, the
-floorplan notes, the generator and its output for run R5's synthesis (commit
-d6bd28f), and two layout pictures of runs R3b and R3c, tried to break the
-block's floorplan before run R5 was routed (review FR3, on 2026-12-24). It
+A separate review task, given only the statement of work, the specification,
+the floorplan notes, the generator and its output for run R5's synthesis
+(commit d6bd28f), and two layout pictures of runs R3b and R3c, tried to break
+the block's floorplan while run R5 was placed (review FR3, 2026-12-24). It
 made no flow, router or sign-off run; its figures come from arithmetic on
 ``floorplan.json`` and the kit's LEFs. Findings that repeat an open item of the
 floorplan review above name it. "R5" in the state column names what run R5
