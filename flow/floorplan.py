@@ -390,6 +390,7 @@ def top_floorplan(args):
 
     # codebook at the east
     hard_blockages = []
+    diode_rows = None
     cbook_x = snap(band_right - EAST_STRIP - cbook_w, SITE_W)
     if not upright and args.codebook == "top":
         # At the top, the nets of the shadowed tile pins leave the channel
@@ -415,9 +416,19 @@ def top_floorplan(args):
         cbook_y = pin_edge_y(band_top + ROW_CHANNEL - CBOOK_CHANNEL - wide_h, wide_h, "R0")
         macros.append({"name": "*cbook*", "index": 0, "master": WIDE, "orient": "R0",
                        "box": box(cbook_x, cbook_y, wide_w, wide_h)})
+        # The rows lie on the ROW_H grid from the origin, and band_top does
+        # not: the blockage's top is snapped down to a row edge, so that two
+        # whole rows stay free (run R5's plan left one, review FR3-5). A soft
+        # blockage over those rows keeps global placement's logic out, which
+        # had put u_peak's lane multiplexer there beside the tile pins, where
+        # legalisation among the diodes then shifted it up to 540 um east
+        # (run R5: -0.87 ns at u_peak.candidate_value at global route); the
+        # detailed placer ignores soft blockages and puts the diodes there.
+        diode_top = band_top + ROW_CHANNEL - HALO
+        cbook_cap = snap(diode_top - 2 * ROW_H, ROW_H)
         hard_blockages.append(box(cbook_x - HALO, cbook_y + wide_h,
-                                  wide_w + 2 * HALO,
-                                  band_top + ROW_CHANNEL - HALO - 2 * ROW_H - (cbook_y + wide_h)))
+                                  wide_w + 2 * HALO, cbook_cap - (cbook_y + wide_h)))
+        diode_rows = box(cbook_x - HALO, cbook_cap, wide_w + 2 * HALO, diode_top - cbook_cap)
     else:
         cbook_y = pin_edge_y(band_bottom + band_h / 2, wide_h, "R0")
         macros.append({"name": "*cbook*", "index": 0, "master": WIDE, "orient": "R0",
@@ -435,6 +446,8 @@ def top_floorplan(args):
         if first.get("row") == second.get("row") and first.get("row") in ("north", "south"):
             blockages.append(box(first["box"][2], first["box"][1], second["box"][0] - first["box"][2],
                                  first["box"][3] - first["box"][1]))
+    if diode_rows is not None:
+        blockages.append(diode_rows)
 
     # pins: sample stream and TAP on the west edge, clock and reset at mid-height, report on the east
     ports = top_ports(args.rtl)
