@@ -30,7 +30,22 @@ R4      1eb6518 +   lane: ECO, GDS, sign-off     +0.125       0            +0.03
 R4      1eb6518 +   top: ECO, GDS, sign-off (2)  -0.682       -2.95        pass        0         -      sign-off unfinished (r4.rst)
 C11     28ef568     CI-like: placement, sims     -            -            -           -         -      19 of 19 steps, about 15 min (1)
 C12     4c45550     CI-like: placement, sims     -            -            -           -         -      19 of 19 steps, about 14 min (2)
+R5      d6bd28f     lane: ECO, GDS               +0.358 (3)   0            +0.049 (3)  -         -      lane, as R4
+R5      d6bd28f     top: global route, stopped   -0.868 (3)   -11.6 (3)    -           0         -      detailed route stopped (r5.rst)
+C13     d6bd28f     CI-like: placement, sims     -            -            -           -         -      18 of 19 steps, 14 min (4)
+C14     ee63c11     CI-like: placement, sims     -            -            -           -         -      19 of 19 steps, 18 min (5)
 ======  ==========  ===========================  ==========  ===========  ==========  ========  =====  ============================
+
+R5: clean clone, empty build folder, ``make signoff FLOW_CORES=12``; stopped
+in the block's detailed route once its global route showed the lane
+multiplexer's placement fault (runs/records/r5.rst). (3) By the flow: the
+tile's ECO by the flow's extraction, the block's repair at global route in
+its own view (0.3 ns margin).
+
+(4) C13's one failing step was the tdo cone: the peak unit's change renumbered
+the synthesised gates, and the held pin ``_54727_/A1`` was no longer the tdo
+select's (fixed in 01de8b7: ``_54461_/A1``). (5) C14 ran beside trial P1's
+global route on 4 threads.
 
 R3b and R3c (+): the block's placement, tree and global route from commit
 eb1878b (R3b's clone), its detailed route resumed at 8541e27 after the decap
@@ -95,6 +110,12 @@ GS1        7d76917     the block's gatesim miss on R3b's netlist     the bench's
 M0         4ae9334     mutants at both levels on C10's code           tile 26/30, 15/20; block 27/30, 14/20            (below)
 M4         405d8df     mutants after the new tests                    tile 30/30, 20/20; block 30/30, 17/20            (below)
 GM1        da6d06b     tile gatesim on R1's tile netlists             24 of 24, the SCAN parts of clean included       (below)
+GRID1      d6bd28f     pdngen on R4's tapcell database                VSS straps 2.5 um from VDD dropped; 4.5 um drawn  r5.rst
+TIE1       d6bd28f     tie placement on R4's global placement         ties over 60 um from their pin: 118 of 404 to 0   r5.rst
+TM1        d6bd28f     repair_design, test_mode free, R4's placement  1,011 buffers on 7 nets; 0 nets left         r5.rst
+CS1        d6bd28f     tck root split on R4's tree database           clkbuf_0_tck_regs 16 to 2 groups of 8            r5.rst
+FR3        d6bd28f     third floorplan review (no runs)               13 findings; FR3-5 caused R5's peak fault        doc/design_review.rst
+P1         ee63c11     R5's tile, block from placement                see its record                                    p1.rst
 =========  ==========  =============================================  ===============================================  ================
 
 R2's block (x): sign-off's extraction of the routed database, before its ECO,

@@ -45,8 +45,8 @@ What d6bd28f changed against run R4, each at its cause
   behind it). ``post_cts_top.tcl`` and ``eco.tcl`` run ``repair_design`` with
   the case analysis lifted. On R4's placed database with the implementation
   constraints (trial TM1) it inserted 1,011 buffers on 7 nets, scan enable's
-  among them, and left no slew or capacitance fault. In R5's tree stage:
-  10 buffers on 12 nets.
+  among them, with 0 nets left in its own count. In R5's tree stage, with
+  scan enable held: 10 buffers on 12 nets.
 - **tck root.** ``clock_root_split.tcl`` splits a tree buffer over fanout 8
   into balanced groups. On R4's tree database (trial CS1) and in R5:
   ``clkbuf_0_tck_regs`` (16 tree buffers) split into 2 groups of 8.
