@@ -2,44 +2,78 @@
 # Sign-off of every level on the built layouts, then the project's own checks
 # of what the sign-off command does not judge. Every step runs; the script
 # fails when one fails, and ends with a line of counts.
+#
+# Two lanes run side by side: the tile's sign-off and then the block's (CORES
+# less 3 threads), and the own checks that read only the final databases and
+# netlists (3 threads). The IR sum and flat timing read both sign-off reports
+# and run after them. Each
+# step writes its own log under build/signoff_all, printed in order at the end.
 set -u
 cores=${CORES:-8}
+side=3
+main=$(( cores > side + 1 ? cores - side : 1 ))
+logs=build/signoff_all
+rm -rf "$logs"
+mkdir -p "$logs"
+names=("" "signoff tdec_lane" "signoff tdec_top" "decap share" "hold buffer share" "spare distance"
+  "floorplan of tdec_lane" "floorplan of tdec_top" "four-state" "scan simulation of the final netlists"
+  "tdo cone of the final netlist" "memory test on the final netlists" "IR sum" "flat timing")
+
+# run INDEX COMMAND...: step INDEX of names, its log and exit code in $logs
+run() {
+  local index=$1
+  shift
+  "$@" > "$logs/$index.log" 2>&1
+  echo $? > "$logs/$index.rc"
+}
+
+lane=build/tdec_lane/final.odb
+top=build/tdec_top/final.odb
+
+# A whole sign-off run records its main figures in runs/signoff.csv (--record),
+# which is then committed with the run's record; CI never records.
+# The block's sign-off reads the tile's sign-off report (lvs and drc of the
+# macro), so the tile's comes first, in the same lane.
+(
+  run 1 signoff run signoff/tdec_lane.toml -j "$main" --record
+  run 2 signoff run signoff/tdec_top.toml -j "$main" --record
+) &
+signoff_pid=$!
+(
+  run 3 python3 scripts/checks/check_decap_share.py "$top" --tile "tdec_lane=$lane"
+  run 4 python3 scripts/checks/check_hold_share.py "$top" --tile "tdec_lane=$lane"
+  run 5 python3 scripts/checks/check_spare_distance.py "$top" --tile "tdec_lane=$lane"
+  run 6 python3 scripts/check_floorplan.py tdec_lane "$lane" \
+    build/tdec_lane/floorplan/floorplan.json flow/tdec_lane/config.mk
+  run 7 python3 scripts/check_floorplan.py tdec_top "$top" \
+    build/tdec_top/floorplan/floorplan.json flow/tdec_top/config.mk
+  run 8 make --no-print-directory fourstate
+  run 9 make --no-print-directory scan-sim FLOW_CORES="$side" \
+    NETLIST_TOP=build/tdec_top/final.v NETLIST_LANE=build/tdec_lane/final.v
+  run 10 make --no-print-directory tdo-cone NETLIST_TOP=build/tdec_top/final.v
+  run 11 make --no-print-directory mbist-sim FLOW_CORES="$side" \
+    NETLIST_TOP=build/tdec_top/final.v NETLIST_LANE=build/tdec_lane/final.v
+) &
+checks_pid=$!
+wait "$signoff_pid" "$checks_pid"
+
+run 12 python3 scripts/checks/check_ir_sum.py --top build/signoff/tdec_top/report.json \
+  --lane build/signoff/tdec_lane/report.json
+run 13 scripts/flat_timing.sh build/signoff/tdec_top build/signoff/tdec_lane build/flat
+
 passed=0
 failed=0
-step() {
-  local name=$1
-  shift
+for index in $(seq 1 13); do
+  name=${names[$index]}
   echo "== $name"
-  if "$@"; then
+  cat "$logs/$index.log" 2>/dev/null
+  if [ -f "$logs/$index.rc" ] && [ "$(cat "$logs/$index.rc")" = 0 ]; then
     echo "PASS $name"
     passed=$((passed + 1))
   else
     echo "FAIL $name"
     failed=$((failed + 1))
   fi
-}
-lane=build/tdec_lane/final.odb
-top=build/tdec_top/final.odb
-
-# A whole sign-off run records its main figures in runs/signoff.csv (--record),
-# which is then committed with the run's record; CI never records.
-step "signoff tdec_lane" signoff run signoff/tdec_lane.toml -j "$cores" --record
-step "signoff tdec_top" signoff run signoff/tdec_top.toml -j "$cores" --record
-step "decap share" python3 scripts/checks/check_decap_share.py "$top" --tile "tdec_lane=$lane"
-step "hold buffer share" python3 scripts/checks/check_hold_share.py "$top" --tile "tdec_lane=$lane"
-step "spare distance" python3 scripts/checks/check_spare_distance.py "$top" --tile "tdec_lane=$lane"
-step "IR sum" python3 scripts/checks/check_ir_sum.py --top build/signoff/tdec_top/report.json \
-  --lane build/signoff/tdec_lane/report.json
-step "floorplan of tdec_lane" python3 scripts/check_floorplan.py tdec_lane "$lane" \
-  build/tdec_lane/floorplan/floorplan.json flow/tdec_lane/config.mk
-step "floorplan of tdec_top" python3 scripts/check_floorplan.py tdec_top "$top" \
-  build/tdec_top/floorplan/floorplan.json flow/tdec_top/config.mk
-step "flat timing" scripts/flat_timing.sh build/signoff/tdec_top build/signoff/tdec_lane build/flat
-step "four-state" make --no-print-directory fourstate
-step "scan simulation of the final netlists" make --no-print-directory scan-sim \
-  NETLIST_TOP=build/tdec_top/final.v NETLIST_LANE=build/tdec_lane/final.v
-step "tdo cone of the final netlist" make --no-print-directory tdo-cone NETLIST_TOP=build/tdec_top/final.v
-step "memory test on the final netlists" make --no-print-directory mbist-sim \
-  NETLIST_TOP=build/tdec_top/final.v NETLIST_LANE=build/tdec_lane/final.v
+done
 echo "signoff_all: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
