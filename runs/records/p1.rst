@@ -1,0 +1,25 @@
+Trial P1: the block from placement on commit ee63c11, with run R5's tile
+======================================================================
+
+Trial P1 ran the block from its floorplan on commit ee63c11 (a clean clone,
+``/work/p1``, build folder ``/var/cache/tdec/p1``). The tile, both levels'
+synthesis and the tile's views were copied from run R5's build folder, whose
+tile stages had the same inputs (the stamps' hashes differ only in the
+absolute paths, so make was told to keep those files with ``-o``). It is not a
+build from an empty folder.
+
+- Placement (``make place-top FLOW_CORES=4``): setup -5.633 ns before repair
+  (R5: -5.307 ns); 404 ties placed before their macro pins, the farthest move
+  357.0 um.
+- Tree and global route (the flow's ``do-cts do-5_1_grt`` by hand, 4
+  threads, 13 min 18 s and 15 min 24 s): ``clkbuf_0_tck_regs`` split into 2
+  groups; 129 and 17 hold buffers; the repair after the tree ended at
+  +0.002 ns. Global route: no overflow at the end. The repair at global route
+  began at -0.278 ns, not R5's -3.332 ns, and ended at -0.093 ns on 10
+  endpoints in ``u_track`` (R5: -0.868 ns, all in the peak unit).
+- Detailed route (12 threads, 1 h 14 min 34 s): 0 violations after 36 min;
+  then three rounds of antenna repair, 157 diodes in the first, each routed
+  again to 0; 0 pin and 0 net antenna violations at the end.
+- ``make signoff FLOW_CORES=12`` from there, with the placed and routed
+  databases kept (``-o``), for the ECO, fill, GDS and sign-off; at commit
+  3cd5e0f for ``signoff_all.sh`` (the flow's inputs are ee63c11's).
