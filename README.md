@@ -11,24 +11,34 @@ hardened once and placed eight times; it holds 13 SRAM macros.
 
 ![tdec_top routed, run R3c](runs/img/tdec_top_routed_r3c.png)
 
-**Status: the tile is signed off; the block is not.** Run R3b rebuilt both
-levels with the closure work of this landing (`runs/records/r3.rst`). The
-tile gives SIGNOFF PASS (28 checks; setup +0.1246 ns at the slow corner,
-after the ECO's wire buffer of trial T3). The block now routes without
-overflow and without `-allow_congestion`, with the codebook at the band's
-top, 240 um from its east end, and repair at global route: the flow read
-+0.02 ns after the global route, the detailed route ended at 0 violations
-with no cap (41 min), and the incremental ECO rerouted 411 to 589 nets in
-7 to 23 min. Run R3c repeated the block's ECO on R3b's routed block with
-scan enable free in the ECO's constraints. Its sign-off is SIGNOFF FAIL with
-17 checks passing: setup -0.394 ns on 5 endpoints of the peak unit, static
-IR drop 2.80% against 1.2%, one Metal5 short that the ECO's antenna reroute
-made, 68 TopVia1 markers east of the codebook (fixed in the ECO by commit
-1d7b594, not yet signed off), clock slew on 6 sample-root pins, residual
-slew and capacitance faults, and the gatesim miss of the bench's SCAN steps
-(trial GS1). Every open item is in `signoff/pending` and under Open items.
-Release 1.0 is not made: the block does not pass. RTL freeze is declared at
-commit d09ce0a.
+**Status: the tile is signed off; the block is not, and release 1.0 is not
+made.** The block's run of record is still R3c (commit 70220f7): SIGNOFF FAIL
+with 17 checks passing (figures below). Since then the causes of its main
+misses were found and fixed in the flow, but no block sign-off has run on
+them yet:
+
+- IR drop 2.80%: pdngen had dropped three of the four VSS straps over the
+  west strip beside the sample buffer, 2.5 um from the VDD straps, without a
+  message (trial GRID1 on run R4's grid). The straps now stand 4.5 um apart,
+  and the floorplan check holds every planned strap drawn (commit d6bd28f).
+- The Metal5 short at a tie net: ties whose loads are one macro's pins now
+  stand before those pins (trial TIE1: 118 of 404 over 60 um away, to 0).
+- Slew of 4.9 to 5.9 ns and the 356.8 fF load: the net was `test_mode`,
+  which `repair_design` skips under case analysis; it is repaired with the
+  case analysis lifted (trial TM1). The tck root's fanout of 16 is split into
+  two groups of 8 (trial CS1).
+- Setup in the peak unit: a registered one-hot lane select (RTL, reason R4's
+  sign-off report), and two diode rows above the codebook under a soft
+  blockage (commit ee63c11), after run R5 showed the lane multiplexer pushed
+  540 um along the single row there (review FR3-5). Trial P1's global route
+  then ended at -0.093 ns by the flow, against R5's -0.868 ns.
+
+Run R5 (a clean build at d6bd28f) was stopped in the block's detailed route
+for that fault. Trial P1 (ee63c11, R5's tile) routed the block to 0
+violations and 0 antenna faults and was in its ECO's antenna repair at
+landing; its sign-off did not run in this session (`runs/records/p1.rst`).
+Every open item is in `signoff/pending` and under Open items. RTL freeze is
+declared at commit d09ce0a; the peak unit changed since, with its reason.
 
 ## Targets against results
 
@@ -47,7 +57,7 @@ records in `runs/records/r3.rst`), as marked, by sign-off unless marked
 | 1.5:1 outline at 56% utilisation | die 2,440.32 x 1,629.18 um (1.498:1), 55.8% by the floorplan rule (R3c, own check) | met |
 | Pins: stream and TAP west, report east; supplies north on TopMetal1 | floorplan check passes on the final block (R3c, own check) | met |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | floorplan check passes (R3c, own check) | met |
-| Static IR drop within 1.6% at peak load (tile 0.4%, block 1.2%) | tile 0.029%; block 2.80% VSS at (86.64, 703.47) um; sum 2.83% (R3c) | open |
+| Static IR drop within 1.6% at peak load (tile 0.4%, block 1.2%) | tile 0.029%; block 2.80% VSS at (86.64, 703.47) um; sum 2.83% (R3c); cause found and fixed since (missing VSS straps), not signed off | open |
 | Hold buffers under 10% of cell area | 1.57% with the tiles (R3c, own check) | met |
 | No antenna violations on the final GDS | both levels pass `antenna` (R3b, R3c) | met |
 | Spare-cell groups within 150 um of every cell | farthest cell 128.7 um, 191 groups with the tiles' (R3c, own check) | met |
@@ -57,7 +67,7 @@ records in `runs/records/r3.rst`), as marked, by sign-off unless marked
 | Flat timing in both modes at both corners | shift slow and fast, func fast pass; func slow setup -0.395 ns (R3c) | open |
 | Reset tests of the statement of work | reset bench: 8 of 11 runs pass, 3 listed misses (`tests/unit/README.rst`) | open |
 | About 31,000 cells | about 88,000 at both levels: 6,536 logic cells a tile and 34,984 at the block (synthesis) | planned size corrected |
-| CI within 20 min | about 14 min beside a block ECO (C12, commit 4c45550); 11 min 9 s on a quiet machine (C9) | met |
+| CI within 20 min | 18 min beside a global route on 4 threads (C14, commit ee63c11); 11 min 9 s on a quiet machine (C9) | met |
 
 ### Cell count and LANES
 
@@ -79,6 +89,23 @@ The outline, 2,440.32 x 1,629.18 um (3,975,721 um2), is a locked goal on
 `die_area_um2`.
 
 ## What was run
+
+- Trials GRID1, TIE1, TM1 and CS1 on run R4's databases (commit d6bd28f,
+  `runs/records/r5.rst`): the grid of the west strip, tie placement, repair
+  of `test_mode`, the tck root split.
+- Review FR3: a separate review task, given only the statement of work, the
+  specification and the new floorplan, found 13 faults
+  (`doc/design_review.rst`, third review); FR3-5 is the cause of R5's peak
+  fault.
+- Run R5 (clean clone of d6bd28f, empty build folder, `make signoff
+  FLOW_CORES=12`, `runs/records/r5.rst`): the tile as in R4; the block
+  placed, tree and global route without overflow, repair at global route to
+  -0.868 ns in the peak unit; stopped 44 min into detailed routing.
+- Trial P1 (commit ee63c11, R5's tile, `runs/records/p1.rst`): global route
+  -0.093 ns by the flow, detailed route to 0 violations and 0 antenna faults
+  in 1 h 15 min; ECO in progress at landing, no sign-off.
+- CI-like runs C13 (d6bd28f: 18 of 19, the tdo cone's held pin renamed by
+  synthesis, fixed in 01de8b7) and C14 (ee63c11: 19 of 19 in 18 min).
 
 - Trials G1 to G3 (`runs/records/g2.rst`) on trial CB1's clock-tree database:
   with Metal3 and Metal5 adjustments of 0.05 and 0 (were 0.15 and 0.10) the
@@ -127,13 +154,14 @@ Block (run R3c's sign-off)
   ns flat against +0.150 ns by the tile's view.
 - Static IR drop 2.80% on VSS at (86.64, 703.47) um, in the west strip beside
   the sample buffer's column, against 1.2% for the block (sum 2.83% against
-  1.6%). R1 read 0.705% on 40 um straps, before the straps went to 28 um for
-  the TopMetal1 slot rule. The cause was not analysed.
+  1.6%). Cause: three of the strip's four VSS straps were never drawn
+  (pdngen, 2.5 um from the VDD straps); fixed in d6bd28f, not signed off.
 - One Metal5 short, VSS to the tie net of SRAM 3's `A_BIST_BM[37]`: the tie
   cell stands south of the SRAM, the pin on its north edge, so the net
   crosses the SRAM on Metal5; the ECO's antenna repair rerouted it (two
   diodes) and the router reported no violation. LVS sees the same short. A
-  short is not waived; the fix is a tie cell on the pin's side.
+  short is not waived; since d6bd28f each such tie stands before its pin
+  (`flow/scripts/tie_place.tcl`), not signed off.
 - 68 TopVia1 markers (TV1.a, TV1.b) east of the codebook, where the 28 um VSS
   strap crosses its halo boundary and two grids' via arrays overlap. The ECO
   removes the smaller array since commit 1d7b594 (4 arrays on R3b's
@@ -161,7 +189,8 @@ Floorplan and routing
   margin is not shown by sign-off (FR-3, now measured: 2.80%), one
   tracking-chain hop crosses the die (FR-4), and others
   (`doc/design_review.rst`). The codebook's move to the band's top has not
-  had a fresh reviewer.
+  had a fresh reviewer until review FR3 (13 findings, all open but FR3-5,
+  whose fix is in ee63c11; `doc/design_review.rst`).
 
 Function and verification
 - Reset bench (`make unit-reset`): three listed misses. `rst_n` alone at
@@ -174,7 +203,7 @@ Function and verification
   (`tests/test_half_turn.py`, a listed expected failure; design review SR-3).
 - Equivalence at the block: the TAP's `tdo` register reads the chain's end in
   test mode. Sign-off 1.6d holds an instance's pin, so `[[inserted]]` holds
-  test mode at 0 on the tdo gate's pin (`_54727_/A1`); `equiv` then passed 6
+  test mode at 0 on the tdo gate's pin (`_54461_/A1` since the peak unit's change renumbered the gates; `_54727_/A1` before); `equiv` then passed 6
   of 6 on trial CB1's placed block (trial EQ2, `runs/README.rst`), and the
   `tool:` row is gone. `make tdo-cone` proves the register otherwise equal
   and checks that the held pin is test_mode's on that gate. The block's
@@ -238,7 +267,7 @@ Function and verification
 | `doc/interface.rst` | ports, stream, registers, report words, resets, outcomes where requests meet |
 | `doc/floorplan.rst` | die, tiles, macros, pins, power grid |
 | `doc/dft.rst` | TAP, scan through the TAP, memory test |
-| `doc/design_review.rst` | review findings, fixes and the tests that show them; the floorplan review (FR-1 to FR-11) |
+| `doc/design_review.rst` | review findings, fixes and the tests that show them; the floorplan reviews (FR-1 to FR-11, FR3-1 to FR3-13) |
 | `doc/integration.rst` | notes for the chip team: outline, pins, supplies, IR shares, clocks, resets, port loads, test access, spares, known limits |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/tdec_model.py` | bit-accurate reference model |
