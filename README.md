@@ -188,9 +188,10 @@ Floorplan and routing
   follows synthesis rather than being pinned (FR-2), the 28 um straps' IR
   margin is not shown by sign-off (FR-3, now measured: 2.80%), one
   tracking-chain hop crosses the die (FR-4), and others
-  (`doc/design_review.rst`). The codebook's move to the band's top has not
-  had a fresh reviewer until review FR3 (13 findings, all open but FR3-5,
-  whose fix is in ee63c11; `doc/design_review.rst`).
+  (`doc/design_review.rst`). Review FR3 of the floorplan with the codebook
+  at the band's top found 13 faults; all are open but FR3-5, whose fix is in
+  ee63c11 and not yet signed off. FR3-2 is the tile's density over 65% after
+  tree and repair, which the tile's floorplan check also reports.
 
 Function and verification
 - Reset bench (`make unit-reset`): three listed misses. `rst_n` alone at
