@@ -23,3 +23,9 @@ build from an empty folder.
 - ``make signoff FLOW_CORES=12`` from there, with the placed and routed
   databases kept (``-o``), for the ECO, fill, GDS and sign-off; at commit
   3cd5e0f for ``signoff_all.sh`` (the flow's inputs are ee63c11's).
+
+Pictures: ``runs/img/tdec_top_placed_p1.png`` (the placed block) and
+``runs/img/tdec_top_congestion_p1.png`` (``scripts/congestion_picture.py`` on
+P1's global-route guides: worst estimated usage 333% in a gcell by its own
+capacity estimate, 0 overflowing gcells by the router; the densest rows run
+along the sample buffer's column, north and south of it, toward the tiles).
