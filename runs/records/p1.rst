@@ -29,3 +29,24 @@ Pictures: ``runs/img/tdec_top_placed_p1.png`` (the placed block) and
 P1's global-route guides: worst estimated usage 333% in a gcell by its own
 capacity estimate, 0 overflowing gcells by the router; the densest rows run
 along the sample buffer's column, north and south of it, toward the tiles).
+
+ECO (12 threads; ``/var/cache/tdec/p1/tdec_top/eco.log``), as seen at landing:
+
+- Before, on sign-off's extraction of the routed block and the implementation
+  constraints (scan enable free): setup -49.1 ns on scan enable's paths, 726
+  slew and 9 capacitance faults; hold +0.031 ns.
+- ``repair_design`` (``test_mode`` free): 211 buffers on 97 nets, 15 cells
+  resized. Setup repair (0.25 ns margin): from -1.876 ns to +0.072 ns by
+  sizing and pin swaps, then to +0.199 ns with 65 buffers, in the repair's
+  own view before routing; no hold fault. 375 new or resized cells, 0 cells
+  moved, 758 nets to route.
+- The incremental detailed route took 4,128 s from the ECO's start to 0
+  violations (31,246 at its first iteration). Antenna repair after it: 57
+  violations and 101 diodes in the first round, routed again to 0; 8 and 17
+  diodes in the second, whose route was at 79 violations when the session
+  landed.
+
+P1 had reached neither fill nor sign-off when the session ended; the stop
+ends it. Its placed and routed databases are in its build folder, which is
+not kept across machines; a new run from commit ee63c11 or later rebuilds
+them.
