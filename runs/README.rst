@@ -115,7 +115,7 @@ TIE1       d6bd28f     tie placement on R4's global placement         ties over 
 TM1        d6bd28f     repair_design, test_mode free, R4's placement  1,011 buffers on 7 nets; 0 nets left         r5.rst
 CS1        d6bd28f     tck root split on R4's tree database           clkbuf_0_tck_regs 16 to 2 groups of 8            r5.rst
 FR3        d6bd28f     third floorplan review (no runs)               13 findings; FR3-5 caused R5's peak fault        doc/design_review.rst
-P1         ee63c11     R5's tile, block from placement                see its record                                    p1.rst
+P1         ee63c11     R5's tile, block from placement                GRT -0.093 ns (flow); DRT 0; ECO unfinished       p1.rst
 =========  ==========  =============================================  ===============================================  ================
 
 R2's block (x): sign-off's extraction of the routed database, before its ECO,
