@@ -34,6 +34,7 @@ R5      d6bd28f     lane: ECO, GDS               +0.358 (3)   0            +0.04
 R5      d6bd28f     top: global route, stopped   -0.868 (3)   -11.6 (3)    -           0         -      detailed route stopped (r5.rst)
 C13     d6bd28f     CI-like: placement, sims     -            -            -           -         -      18 of 19 steps, 14 min (4)
 C14     ee63c11     CI-like: placement, sims     -            -            -           -         -      19 of 19 steps, 18 min (5)
+C15     e8793bf     CI-like: placement, sims     -            -            -           -         -      19 of 19 steps, 19 min (5)
 ======  ==========  ===========================  ==========  ===========  ==========  ========  =====  ============================
 
 R5: clean clone, empty build folder, ``make signoff FLOW_CORES=12``; stopped
@@ -45,7 +46,7 @@ its own view (0.3 ns margin).
 (4) C13's one failing step was the tdo cone: the peak unit's change renumbered
 the synthesised gates, and the held pin ``_54727_/A1`` was no longer the tdo
 select's (fixed in 01de8b7: ``_54461_/A1``). (5) C14 ran beside trial P1's
-global route on 4 threads.
+global route on 4 threads, C15 beside P1's ECO on 12.
 
 R3b and R3c (+): the block's placement, tree and global route from commit
 eb1878b (R3b's clone), its detailed route resumed at 8541e27 after the decap

@@ -67,7 +67,7 @@ records in `runs/records/r3.rst`), as marked, by sign-off unless marked
 | Flat timing in both modes at both corners | shift slow and fast, func fast pass; func slow setup -0.395 ns (R3c) | open |
 | Reset tests of the statement of work | reset bench: 8 of 11 runs pass, 3 listed misses (`tests/unit/README.rst`) | open |
 | About 31,000 cells | about 88,000 at both levels: 6,536 logic cells a tile and 34,984 at the block (synthesis) | planned size corrected |
-| CI within 20 min | 18 min beside a global route on 4 threads (C14, commit ee63c11); 11 min 9 s on a quiet machine (C9) | met |
+| CI within 20 min | 19 min beside a block ECO on 12 threads (C15, commit e8793bf; later commits change only documents); 18 min (C14, ee63c11); 11 min 9 s on a quiet machine (C9) | met |
 
 ### Cell count and LANES
 
@@ -105,7 +105,8 @@ The outline, 2,440.32 x 1,629.18 um (3,975,721 um2), is a locked goal on
   -0.093 ns by the flow, detailed route to 0 violations and 0 antenna faults
   in 1 h 15 min; ECO in progress at landing, no sign-off.
 - CI-like runs C13 (d6bd28f: 18 of 19, the tdo cone's held pin renamed by
-  synthesis, fixed in 01de8b7) and C14 (ee63c11: 19 of 19 in 18 min).
+  synthesis, fixed in 01de8b7), C14 (ee63c11: 19 of 19 in 18 min) and C15
+  (e8793bf, the code of this landing: 19 of 19 in 19 min).
 
 - Trials G1 to G3 (`runs/records/g2.rst`) on trial CB1's clock-tree database:
   with Metal3 and Metal5 adjustments of 0.05 and 0 (were 0.15 and 0.10) the
