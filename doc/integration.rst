@@ -1,5 +1,5 @@
-Integration notes
-=================
+Chugach-TDEC integration notes
+==============================
 
 Chugach-TDEC reaches the chip as one hard block, ``tdec_top``, 2,440.32 x
 1,629.18 um, with its eight lane tiles (``tdec_lane``) and 13 SRAMs inside it.
@@ -7,11 +7,11 @@ Signals enter on Metal3 at the west and east edges. Each supply enters at five
 TopMetal1 pins on the north edge. The block uses Metal1 to Metal5 for signals
 and Metal5 and TopMetal1 for its grid, and leaves TopMetal2 to the chip.
 
-Figures come from run R1 (commit d09ce0a, ``runs/records/r1.rst``) unless they
-are marked as the specification's or as another run's. The last views were
-built from run R3c's final databases in run H2 (below); the block is not
-signed off, so every view carries R3c's open items (see Known limits). The
-figures of R1 in the sections below have not all been measured again on R3c.
+The block is not signed off (see Known limits). Unless a figure names another
+run, it comes from run R3c (commit 70220f7: the block's ECO and sign-off on
+run R3b's routed block, with R3b's tile), the last run with a sign-off of
+both levels. The outline, the pins and the supply pins are the same in R3c's
+floorplan and in the current scripts' (trial P1, commit ee63c11).
 
 Views
 -----
@@ -46,9 +46,9 @@ are not committed.
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - constraints of each mode, made from ``flow/sdc/`` (see Constraints)
 
-A Liberty view is written in an openroad session of its own for each corner.
-With several corners loaded, the fast view takes the slow corner's
-clock-to-output. The models are written without driving cells, because
+Each Liberty view is written in an OpenROAD session of its own corner. With
+several corners loaded, the fast view took the slow corner's clock-to-output.
+The models are written without driving cells, because
 ``write_timing_model`` would add the clock port's driver to every arc. They
 carry timing only, no power. ``rst_n`` and ``trst_n`` appear in the block's
 models with setup and hold arcs to the clocks whose registers they reach. The
@@ -59,15 +59,14 @@ The views need the final databases of both levels. To build them from a run's
 results that were copied into the build folder, keep make from rebuilding the
 databases::
 
-    make handoff FLOW_CORES=1 RUN="R1 (commit d09ce0a)" \
+    make handoff FLOW_CORES=1 RUN="R3c (commit 70220f7)" \
       -o $PWD/build/tdec_top/final.odb -o $PWD/build/tdec_lane/final.odb
 
-Run H1 built the views of run R1 this way on commit afe2677 with one thread,
-in 5 min 46 s, with at most 0.9 GB of memory. Run H2 built the views of run
-R3c (the tile of R3b, the block after R3c's ECO) on commit 70220f7 with two
-threads in about 4 min; both levels' stand-alone SDCs read in plain ``sta``
-in each mode. make prints each step's time,
-and each step's log is in ``build/handoff/LEVEL/logs``.
+Run H2 built the views of run R3c this way on commit 70220f7 with two
+threads in about 4 min, and both levels' stand-alone SDCs read in plain
+``sta`` in each mode. Run H1 built run R1's views on commit afe2677 with one
+thread in 5 min 46 s, with at most 0.9 GB of memory. make prints each step's
+time, and each step's log is in ``build/handoff/LEVEL/logs``.
 
 .. list-table:: Run H1 step times, one thread
    :header-rows: 1
@@ -111,62 +110,75 @@ and the report stream east, as the specification places them.
      - 9.60, 7.56
      - 2,430.72, 1,621.62
    * - north tile row (lanes 0 to 3, R0)
-     - 9.60, 1,217.16
+     - 9.60, 1,220.94
      - 2,430.72, 1,621.62
    * - central band
-     - 9.60, 436.02
-     - 2,430.72, 1,193.16
+     - 9.60, 432.24
+     - 2,430.72, 1,196.94
    * - south tile row (lanes 4 to 7, MX)
      - 9.60, 7.56
-     - 2,430.72, 412.02
+     - 2,430.72, 408.24
 
-A tile is 598.08 x 404.46 um. The die is 1.498:1, set at RTL freeze and never
-grown.
+A tile is 598.08 x 400.68 um. The die is 1.498:1 (the core is 1.5:1), was set
+at RTL freeze, and never grows. The derivation is in the floorplan notes
+(Chugach-TDEC floorplan, Sizes).
 
 Pins
 ----
 
 Every signal pin is a Metal3 rectangle of 1.0 x 0.3 um at the die's edge, on
-a pitch of 2.52 um, with one empty place between groups. The table is taken from the floorplan
-generator's output for run R1
-(``build/tdec_top/floorplan/floorplan.json``). The y figure is the pin's
-centre.
+a pitch of 2.52 um, with one empty place between groups. The y figure is the
+pin's centre, from the floorplan generator's output
+(``build/tdec_top/floorplan/floorplan.json``), the same in runs R1 and R3c
+and in trial P1.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Pins, south to north
+     - Layer
      - y (um)
    * - west (x = 0)
      - ``rst_n``, ``clk``
+     - Metal3
      - 811.86, 814.38
    * - west
      - ``s_axis_aclk``
+     - Metal3
      - 819.42
    * - west
      - ``s_axis_tdata[0]`` to ``[15]``
+     - Metal3
      - 821.94 to 859.74
    * - west
      - ``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tlast``
+     - Metal3
      - 862.26, 864.78, 867.30
    * - west
      - ``tck``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``, ``trst_n``
+     - Metal3
      - 872.34 to 884.94
    * - east (x = 2,440.32)
      - ``m_axis_tdata[0]`` to ``[63]``
+     - Metal3
      - 732.48 to 891.24
    * - east
      - ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``
+     - Metal3
      - 893.76, 896.28, 898.80
+   * - north (y = 1,619.18 to 1,629.18)
+     - ``VDD`` and ``VSS``, five pins each (see Supplies)
+     - TopMetal1
+     -
 
 Supplies
 --------
 
 ``VDD`` and ``VSS`` each have five TopMetal1 pins of 28 x 10 um on the north
-edge, from y = 1,619.18 to 1,629.18 um (run R2's floorplan). Each pin is the
-end of a 28 um wide TopMetal1 strap that runs the full height of the block and
-is centred on it; the kit wants a slot in TopMetal1 wider than 30 um.
+edge, from y = 1,619.18 to 1,629.18 um. Each pin is the end of a 28 um wide
+TopMetal1 strap that runs the full height of the block and is centred on it.
+The straps stay under 30 um because the kit wants a slot in wider TopMetal1.
 
 .. list-table::
    :header-rows: 1
@@ -190,21 +202,24 @@ is centred on it; the kit wants a slot in TopMetal1 wider than 30 um.
      - 2,139.30 to 2,167.30
      - 2,189.74 to 2,217.74
 
-Inside the block, 55 vertical TopMetal1 straps (ten of 28 um under the pins,
-the rest 10 um; run R2's floorplan)
-carry the supplies over the whole core, and Metal5 straps cross every SRAM
-and every tile. The chip feeds each rail at its five pins, from its own
-TopMetal2 through TopVia2. Sign-off's IR check feeds the grid at those pins
-only, so a drop figure below holds only when the chip feeds all ten.
+The pins are not evenly spaced: the pairs are 504.4 um apart but for one gap
+of 403.5 um, because they sit on the grid's strap pairs. Inside the block, 52
+vertical TopMetal1 straps (ten of 28 um under the pins, the rest 10 um)
+carry the supplies over the whole core; run R3c's grid had 54, with eight
+over the west strip. Metal5 straps cross every SRAM and every tile. The chip
+feeds each rail at its five pins, from its own TopMetal2 through TopVia2.
+Sign-off's IR check feeds the grid at those pins only, so a drop figure below
+holds only when the chip feeds all ten.
 
 TopMetal2 over the block belongs to the chip. The block draws no TopMetal2
 wires, and its abstract has no blockage on TopMetal2, so the chip may route
-signals and its own grid there. The block's GDS carries floating TopMetal2
-fill (TopMetal2:filler, 134/22, squares of 5 x 10 um), drawn so that the
-block passes the kit's TopMetal2 density rule on its own (``flow/scripts/fill.py``).
-The chip removes that fill where it routes and fills TopMetal2 again at its
-own level; ``fill.py --no-topmetal2`` writes the block without it. A via down from TopMetal2 may land only on the
-ten pins, because the abstract blocks TopMetal1 over the rest of the block.
+signals and its own grid there. A via down from TopMetal2 may land only on
+the ten pins, because the abstract blocks TopMetal1 over the rest of the
+block. The block's GDS carries floating TopMetal2 fill (TopMetal2:filler,
+134/22, squares of 5 x 10 um), drawn so that the block passes the kit's
+TopMetal2 density rule on its own (``flow/scripts/fill.py``). The chip removes
+that fill where it routes and fills TopMetal2 again at its own level;
+``fill.py --no-topmetal2`` writes the block without it.
 
 IR drop
 -------
@@ -220,28 +235,31 @@ drops of the two levels add, and the budget is shared as below.
 
    * - Level
      - Share at peak-load power
-     - Run R1 (sign-off ``ir``)
-     - Power at the peak-load workload (run R1)
+     - Sign-off ``ir``, run R3c
+     - Power at the peak-load workload, typical corner
    * - block grid, north pins to the tiles' and cells' pins
      - 1.2%
-     - 0.705% (8.46 mV)
-     - 89.9 mW
+     - 2.80% (33.6 mV), VSS
+     - 91.05 mW without the tiles
    * - tile grid, tile's Metal5 to its worst cell
      - 0.4%
-     - 0.052% (0.62 mV)
-     - 3.31 mW a tile
+     - 0.029% (0.35 mV)
+     - 3.35 mW a tile (R3b)
    * - sum
      - 1.6%
-     - 0.757%
+     - 2.83%
      -
 
-The block's 89.9 mW does not include the tiles: their timing views carry no
-power, so sign-off's block analysis draws nothing at the tiles. With the
-tiles, the block takes about 89.9 + 8 x 3.31 = 116 mW at the peak-load
-workload (typical corner), about 97 mA a rail at 1.2 V, or 19 mA a pin when
-the pins share it evenly. The tiles' current also flows in the block's
-TopMetal1 straps, so the block's 0.705% is low by their share. This is
-arithmetic on R1's figures, not a run.
+The block's 2.80% misses its share. It lies in the west strip beside the
+sample buffer, where three of the four VSS straps were never drawn; the cause
+is fixed in the grid since commit d6bd28f and no sign-off has run on it (the
+floorplan notes, Power grid). The block's 91.05 mW does not include the
+tiles: their timing views carry no power, so sign-off's block analysis draws
+nothing at the tiles. With them the block takes about 91.05 + 8 x 3.35 =
+118 mW at the peak-load workload, about 98 mA a rail at 1.2 V, or 20 mA a
+pin when the pins share it evenly, and 25% more at 1.25 times that power.
+This is arithmetic on R3c's figures, not a run. The tiles' current also flows
+in the block's TopMetal1 straps, so the block's figure is low by their share.
 
 Clocks
 ------
@@ -252,25 +270,34 @@ Clocks
    * - Clock
      - Period (specification)
      - Registers it reaches
-     - Mean latency at the registers, slow / fast (run R1)
+     - Mean latency at the registers, slow / fast (run H2 on R3c)
    * - ``clk``
      - 7.299 ns (137 MHz)
      - the core, the tiles, the SRAMs
-     - 3.206 / 1.395 ns
+     - 3.120 / 1.349 ns
    * - ``s_axis_aclk``
      - 58.82 ns (17.0 MHz) or slower
      - the sample stream's input registers and the ingest FIFO's write side
-     - 1.330 / 0.549 ns
+     - 1.516 / 0.638 ns
    * - ``tck``
      - 50 ns (20 MHz)
      - the TAP, and in scan every register through the test clock gate
-     - 0.842 / 0.367 ns in func, 4.625 / 2.027 ns in shift
+     - 3.475 / 1.519 ns in func, 3.700 / 1.601 ns in shift
 
 The three clocks are asynchronous to each other and may start and stop in any
 order. Each path between two of them ends in a two-flop synchroniser or is a
 FIFO entry read after its synchronised pointer. The constraints bound each
 crossing at one ``clk`` period without clock latency and check no hold across
-it. The chip needs no relation between the three clocks.
+it. The chip needs no phase or frequency relation between the three clocks,
+with one rate condition: a decode must end before the next window has
+arrived. A window is 2,048 sample clocks at least, and the bench's longest
+decode is 10,758 ``clk`` cycles, so ``clk`` must run at least 10,758 / 2,048
+= 5.25 times as fast as ``s_axis_aclk`` (89.3 MHz at 17.0 MHz). This is a
+derivation from the bench's figure; no run was made at a lower ``clk``.
+
+Under the SCAN instruction both clock roots switch to ``tck`` through
+multiplexers that are not glitch-free. ``clk`` and ``s_axis_aclk`` may run
+or stop while SCAN is the instruction; the scan simulation stops them.
 
 Port budgets count from the mean clock arrival at the registers, so the
 block's insertion delay is inside the budget, and the chip times each port
@@ -294,14 +321,16 @@ Resets
        synchroniser. The stream is ignored until 3 ``s_axis_aclk`` cycles after
        release, and ``m_axis_tvalid`` is 0 until 3 ``clk`` cycles after it.
    * - ``trst_n``
-     - 1 ``tck`` cycle
+     - 1 ``tck`` cycle (50 ns)
      - resets the TAP only and does not stop a memory test
 
-The chip must hold ``rst_n`` high while the SCAN instruction is loaded and
-must apply it after leaving SCAN, because the switch back to the functional
-clocks can cut a clock pulse short. The buffer and codebook contents survive
-``rst_n``. The full reset behaviour is in the interface specification
-(Chugach-TDEC interface, Resets).
+The chip must hold ``rst_n`` high while
+the SCAN instruction is loaded and must apply it after leaving SCAN, because
+the switch back to the functional clocks can cut a clock pulse short. The
+buffer and codebook contents survive ``rst_n``. At power-up the chip must
+assert ``trst_n`` together with ``rst_n`` (see Known limits). The full reset
+behaviour is in the interface specification (Chugach-TDEC interface,
+Resets).
 
 What the chip drives and loads
 ------------------------------
@@ -341,8 +370,9 @@ close to the block, so that its side of the budget below holds.
 
 ``tdo`` leaves the TAP on the falling edge of ``tck``, as IEEE 1149.1
 requires, so it has half a period and the 22 ns output budget between it and
-the next rising edge, which leaves about 3 ns in the block. In shift mode the
-tester drives and strobes both streams against ``tck`` with the same budgets.
+the next rising edge, which leaves about 3 ns in the block. ``tdo_en`` is
+meant for the enable of the chip's ``tdo`` driver. In shift mode the tester
+drives and strobes both streams against ``tck`` with the same budgets.
 
 Constraints
 -----------
@@ -360,12 +390,12 @@ the sign-off library in another way stops the script.
 
 ``scripts/handoff_sdc_check.sh`` then reads each SDC in plain OpenSTA
 (``sta``) with the hand-off netlist, the slow Liberty and the slow SPEF, with
-``source`` disabled, and fails on any warning or error. In run H1 all four
-SDCs read cleanly. The check was seen to fail on a reference pin that does not
-exist and on the flow's own SDC, which sources the sign-off library, and the
-script was seen to stop on an SDC that calls ``mean_clock_arrival``.
+``source`` disabled, and fails on any warning or error. In runs H1 and H2 all
+four SDCs read cleanly. The check was seen to fail on a reference pin that
+does not exist and on the flow's own SDC, which sources the sign-off library,
+and the script was seen to stop on an SDC that calls ``mean_clock_arrival``.
 
-In R1's layout the references are these clock pins:
+In R3c's layout the references are these clock pins (run H2):
 
 .. list-table::
    :header-rows: 1
@@ -375,25 +405,26 @@ In R1's layout the references are these clock pins:
      - Reference register
    * - ``tdec_top``, func
      - ``clk``
-     - ``u_cfg.entry_data[1][7]$_DFFE_PP_``
+     - ``u_cancel.mask_d2[2]$_DFF_P_``
    * - ``tdec_top``, func
      - ``s_axis_aclk``
-     - ``u_ingest.u_fifo.entry[5][4]$_DFFE_PP_``
+     - ``u_ingest.pin_user$_DFF_PN0_``
    * - ``tdec_top``, func
      - ``tck``
-     - ``u_dft.u_tap.data_shift[13]$_DFFE_PN0P_``
+     - ``u_dft.u_tap.state[10]$_DFF_PN0_``
    * - ``tdec_top``, shift
      - ``tck``
-     - ``m_axis_tdata[6]$_DFFE_PP_``
+     - ``u_score.a_code[3][15]$_DFF_P_``
    * - ``tdec_lane``, func and shift
      - ``clk``, ``tck``
-     - ``broadcast_sum_q[23]$_DFF_P_``
+     - ``peak_value[23]$_DFFE_PN0P_`` (1.305 / 0.567 ns, slow / fast)
 
 Test access
 -----------
 
 Test runs through the TAP (IEEE 1149.1, 4-bit instruction register, data
-shifted LSB first). ``doc/dft.rst`` has the detail.
+shifted LSB first) at ``tck`` up to 20 MHz. The design for test notes
+(Chugach-TDEC design for test) have the detail.
 
 .. list-table::
    :header-rows: 1
@@ -403,94 +434,119 @@ shifted LSB first). ``doc/dft.rst`` has the detail.
      - Data register
    * - IDCODE
      - 0001
-     - 32 bits, ``0x1DEC0001``
+     - 32 bits, ``0x1DEC0001``; selected after ``trst_n``
    * - SCAN
      - 0010
-     - every scan chain in series, 9,840 flops in run R1 (5,624 in the block's
-       own logic and 527 in each tile)
+     - every scan chain in series, 9,841 bits in run R3c: 527 in each tile,
+       then 5,625 in the block's own logic (a lockup latch between its
+       ``clk`` and ``s_axis_aclk`` roots adds no bit)
    * - MBIST_CTRL
      - 0011
      - 1 bit. Update-DR with a 1 requests a memory test
    * - MBIST_STATUS
      - 0100
-     - 15 bits: ``busy``, ``done``, then the fail flags
+     - 15 bits (``LANES`` + 7): ``busy``, ``done``, then the fail flags
    * - BYPASS
      - 1111 and every other code
      - 1 bit
 
-Scan shifts at ``tck``, up to 20 MHz. Under SCAN, ``test_mode`` switches both
-clock roots to ``tck`` through a clock gate that is open only in Capture-DR
-and Shift-DR, so each DR scan gives one capture edge, and ``scan_en`` is high
-in Shift-DR. A pattern is a DR scan of 9,840 bits. The scan simulation of R1's
-final netlists passed 29 of 29 checks with each of two seeds.
+Under SCAN, ``test_mode`` switches both clock roots to ``tck`` through a
+clock gate that is open only in Capture-DR and Shift-DR, so each DR scan gives
+one capture edge, and ``scan_en`` is high in Shift-DR. The chain order from
+``tdi`` is lanes 0 to 7, then the block's ``clk`` root and its
+``s_axis_aclk`` root, to ``tdo``. A pattern is one DR scan of 9,841 bits,
+492 us at 20 MHz: the capture at Capture-DR, then the shifts, which unload
+the response and load the next pattern. The scan simulation of R3c's final
+netlists passed 29 of 29 checks with each of two seeds.
 
 To run the memory test, the tester loads MBIST_CTRL, shifts a 1 and goes
 through Update-DR, then loads MBIST_STATUS and scans it (20 ``tck`` cycles a
-scan) until ``done`` (bit 1) is 1. The test runs at ``clk`` and holds ``busy``
-for 2,566 ``clk`` cycles (18.7 us at 137 MHz). It starts only once no decode
-runs. Status bits 2 to 5 are the sample-buffer macros, bit 6 the codebook and
-bits 7 to 14 the lanes' banks. A bit is 1 for a failed macro. The test
-destroys the sample buffer and the codebook, so the host must load the
-codebook again, and samples are dropped until the next window starts. The
-memory-test simulation of R1's final netlists passed on all 13 macros and
-caught stuck bits in a lane's bank and in the codebook.
+scan, 1 us) until ``done`` (bit 1) is 1. The test runs at ``clk`` and holds
+``busy`` for 2,566 ``clk`` cycles (18.7 us at 137 MHz). It starts only once
+no decode runs and no complete window waits. Status bits 2 to 5 are the
+sample-buffer macros, bit 6 the codebook and bits 7 to 14 the lanes' banks.
+A bit is 1 for a failed macro. The fail bits and ``done`` hold until the next
+test. The test destroys the sample buffer and the codebook, so the host must
+load the codebook again, and samples are dropped until the next window
+starts. The memory-test simulation of R3c's final netlists passed on all 13
+macros and caught stuck bits in a lane's bank and in the codebook (6 of 6
+runs).
 
 Spare cells
 -----------
 
 ``flow/scripts/spares.tcl`` places spare groups after each level's clock tree.
 A group holds two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, an
-``sg13g2_inv_2``, an ``sg13g2_mux2_1`` and an ``sg13g2_dfrbpq_1``, with every
-input tied by the group's own ``sg13g2_tielo`` and ``sg13g2_tiehi``. The cells
-are named ``spare_gNN_`` and their function (``spare_g07_nand_a``,
-``spare_g07_flop``), are marked dont-touch, and join no scan chain. Groups are
-added until every standard cell lies within 130 um of one, against the
-specification's 150 um.
+``sg13g2_inv_2``, an ``sg13g2_mux2_1`` and an ``sg13g2_dfrbpq_1``. Every input
+is tied by the group's own ``sg13g2_tielo`` and ``sg13g2_tiehi`` (the flop's
+``RESET_B`` high, every other input low). The cells are named
+``spare_gNN_`` and their function (``spare_g07_nand_a``, ``spare_g07_flop``),
+are marked dont-touch, and join no scan chain. Groups are added until every
+standard cell lies within 130 um of one, against the specification's 150 um.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Groups (run R1)
-     - Farthest cell from a group (run R1)
+     - Groups (run R3b's tree stage)
+     - Farthest cell from a group (run R3c, project's check)
    * - ``tdec_top``, own logic
-     - 96
-     - 130.7 um, with the tiles
+     - 95
+     - 128.7 um, with the tiles
    * - ``tdec_lane``, each tile
      - 12
-     - 98.2 um
+     -
 
-A metal-only change keeps the base layers. It disconnects the spare cell's
-input from its tie net and connects the cells it needs with new wires on
-Metal1 to Metal5. On OpenROAD this is an incremental global route, the
-changed connections, new wires for the touched nets and a detailed route,
-then fill and GDS as in the flow's ``eco`` variant. A spare flop's clock is
-tied low, so its ``CLK`` must be taken from a nearby leaf of the clock tree.
-The eight tiles share one layout, so a change inside ``tdec_lane`` changes
-all eight lanes, and the block's GDS must be written again with the new tile.
+A metal-only change keeps the base layers. It cuts a spare cell's input from
+its tie net and connects the cells that it needs with new wires on Metal1 to
+Metal5. In OpenROAD these are the steps of the flow's ECO stage
+(``flow/scripts/eco.tcl``): the changed connections, an incremental global
+route and a detailed route of the touched nets, then fill and GDS. That stage
+also sizes cells, adds buffers and repairs antennas with diodes, which are
+base-layer changes that a metal-only change must leave out. A spare flop's clock is tied low, so its ``CLK`` must be taken from a
+nearby leaf of the clock tree. The eight tiles share one layout, so a change
+inside ``tdec_lane`` changes all eight lanes, and the block's GDS must be
+written again with the new tile. No metal-only change has been made on this
+block.
 
 Known limits of this release
 ----------------------------
 
-The block is not signed off. The views above were last built from run R3c's
-databases (run H2; records ``runs/records/r3.rst``). The open items are in
-``signoff/pending`` and the README. Those that reach the chip:
+The block is not signed off. The views were last built from run R3c's
+databases (run H2). The open items are in ``signoff/pending`` and the README.
+Those that reach the chip, with R3c's figures:
 
 - Setup at the block: -0.394 ns at the slow corner on 5 endpoints inside the
-  peak unit (R3c); no port path misses. The tile passes (+0.1246 ns, R3b).
-- Static IR drop at the block: 2.80% on VSS against its 1.2% share (R3c),
-  in the west strip beside the sample buffer. The chip's share of the drop
-  must allow for it until it is closed.
-- One Metal5 short between VSS and a tie net over sample-buffer SRAM 3, and
-  68 TopVia1 markers east of the codebook (R3c). The GDS of R3c is not clean.
-- Clock slew on 6 sample-root clock pins at the typical corner (228.6 ps
-  against 150 ps) and the tck root buffer at fanout 16 (R3c).
+  peak unit; no port path misses. The tile passes (+0.1246 ns, R3b). The
+  cause is fixed since (one-hot lane select, diode rows above the codebook;
+  trial P1's global route -0.093 ns by the flow), not signed off.
+- Static IR drop at the block: 2.80% on VSS against its 1.2% share, in the
+  west strip beside the sample buffer. The cause is fixed in the grid, not
+  signed off. The chip's share of the drop must allow for it until it is
+  closed.
+- One Metal5 short between VSS and a tie net over sample-buffer SRAM 3, which
+  LVS also reports, and 68 TopVia1 markers east of the codebook. The GDS of
+  R3c is not clean. The tie now stands before its pin and the ECO removes the
+  overlapping via arrays, not signed off.
+- 25 slew pins (worst 5.9 ns), 6 capacitance pins (worst 356.8 fF against
+  300 fF), the ``tck`` root buffer at fanout 16, and clock slew on 6
+  sample-root clock pins at the typical corner (228.6 ps against 150 ps).
 - The block's IR figure leaves out the tiles' current (see IR drop).
+- The supply pins' places follow the generator's strap grid; a change of
+  ``LANES`` or of the outline would move them (review FR-10).
 - The block's GDS carries TopMetal2 fill (see Supplies).
 - Equivalence at the block holds but for the TAP's ``tdo`` register, which
   reads the chain's end in test mode; ``make tdo-cone`` proves it otherwise
   equal.
-- Resets: with ``rst_n`` alone at power-up and the TAP powered up in SCAN or
-  with a memory-test request pending, the block misbehaves (the reset bench's
-  listed misses); the chip should assert ``trst_n`` with ``rst_n`` at
-  power-up.
+- Resets (the reset bench's three listed misses). With ``rst_n`` alone at
+  power-up and the TAP powered up in SCAN, test mode holds the synchronised
+  resets off, and ``m_axis_tvalid`` can stay 1 until five ``tms``-high cycles
+  end SCAN, up to 275 ns against the 236 ns minimum reset. With the TAP's
+  memory-test request flop powered up at 1, a memory test starts after
+  ``rst_n`` alone. A sample beat on the third ``s_axis_aclk`` edge after
+  release, 2 to 3 cycles after it, is taken, where the interface says that
+  beats are ignored for 3 cycles. With ``trst_n`` asserted at power-up the
+  first two do not occur.
+- The block's bench fails its SCAN steps on the final netlist, because it
+  expects functional registers on Shift-DR edges, which only the RTL has; the
+  netlist shifts its chain there, as specified. The scan simulation passes.
