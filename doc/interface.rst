@@ -335,8 +335,11 @@ Resets
        not stop an MBIST run that has started; its status can be read again
        after the reset.
 
-Because ``rst_n`` is one pin, the two domains are reset together; a reset of one
-domain alone does not occur. The codebook survives ``rst_n``.
+Because ``rst_n`` is one pin, the ``clk`` and ``s_axis_aclk`` domains are
+reset together, and a reset of only one of them does not occur. ``trst_n``
+resets the ``tck`` domain alone: the TAP returns to IDCODE, while the core,
+a running decode and a running memory test go on. The codebook survives
+``rst_n``.
 
 Where requests meet
 -------------------
@@ -356,6 +359,9 @@ Where requests meet
      - The write is done in the cycle it arrives and the search repeats its lost
        read. The search may see the old or the new value of the written
        codeword; every other codeword is read as stored.
+   * - A codebook read-back while a search reads the codebook
+     - The read-back is served first and returns the stored codeword. The
+       search repeats the read that it lost.
    * - A read-back or framing-error word and a window's packet
      - A packet that has started is finished first. Then a framing-error word,
        then a read-back word, then a new packet, in that order of priority.
@@ -370,6 +376,17 @@ Where requests meet
    * - Samples while the memory test runs
      - Every beat is dropped and counted in ``SAMPLES_DROPPED``; after the test,
        samples are dropped up to the next window boundary.
+   * - A configuration packet and the memory test
+     - Configuration beats during the test are dropped and counted with the
+       samples. A packet whose beats straddle the test is not ended by it: it
+       goes on with the first configuration beat after the test.
+   * - A window's last sample while the previous window's decode runs
+     - The beats behind it wait in the 8-entry sample FIFO until the decode
+       ends and the new one starts. The FIFO has no full flag. At the clock
+       ratio in the integration notes (Chugach-TDEC integration notes,
+       Clocks) a decode ends before the next window is complete; at a lower
+       ratio, beats that find the FIFO full are lost and the outcome is
+       undefined.
    * - A flush and a window awaiting its continuation decision
      - The window is not continued: its spill reads zero.
    * - A flush during a partial window
@@ -378,6 +395,14 @@ Where requests meet
      - The test runs on; its status can be read after the TAP reset.
    * - ``rst_n`` during a decode
      - The decode is abandoned and no packet is written for it.
+   * - ``rst_n`` during a memory test
+     - The test stops, and ``busy``, ``done`` and the fail flags clear. The
+       sample buffer and codebook contents are undefined. A request still in
+       its handshake to ``clk`` starts a new test after the reset.
+   * - ``trst_n``, or five ``tms``-high cycles, while SCAN is the instruction
+     - Test mode ends on the falling edge of ``tck``, and both clock roots
+       switch back to ``clk`` and ``s_axis_aclk``. The switch can cut a clock
+       pulse short, so ``rst_n`` must be applied before the block is used.
    * - Samples and a decode on the sample buffer
      - Never visible: the buffer holds each ingest write for one cycle and then
        writes it ahead of every other request, so no sample is lost.
