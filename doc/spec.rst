@@ -63,6 +63,42 @@ and status through two-stage synchronisers and a request/acknowledge handshake.
 The reset behaviour seen at the ports is in the interface specification
 (Chugach-TDEC interface, Resets).
 
+Clock structure
+~~~~~~~~~~~~~~~
+
+``clk`` (137 MHz), ``s_axis_aclk`` (up to 17.0 MHz) and ``tck`` (20 MHz)
+enter on the west edge. In ``tdec_dft`` each of ``clk`` and ``s_axis_aclk``
+passes a clock multiplexer (``u_core_clock_mux``, ``u_sample_clock_mux``)
+that selects the test clock in test mode. The core root clocks every
+register of the core, the eight tiles and all 13 SRAMs. The sample root
+clocks only the sample pins' registers and the write side of the ingest
+FIFO. The TAP's registers take ``tck`` directly, and ``tdo`` leaves on its
+falling edge.
+
+Three kinds of clock gate sit behind the ``tdec_clock_gate`` wrapper
+(``sg13g2_slgcp_1``): one in each lane tile (``clock_enable``), one for each
+entry of the report FIFO, and the test clock gate on ``tck``. ``scan_en``
+drives the test enable of every functional gate, so that all are open while
+the chains shift.
+
+Every crossing goes through a wrapper: ``tdec_sync`` (two flops) for the
+ingest FIFO's 4-bit Gray write pointer and for the memory test's request,
+acknowledge, ``busy``, ``done`` and fail levels, and ``tdec_reset_sync`` for
+``rst_n`` in each functional domain. The FIFO's 8 entries stay in the write
+domain, and the read side takes an entry only after the synchronised pointer
+shows it written.
+
+The clock tree is built with the kit's fanout limit of 8 and a buffer at
+least every 100 um. It is built with test mode free, so that ``tck``'s
+branch to the TAP is balanced against the core's registers, which ``tck``
+reaches through the test clock gate and the multiplexers. The sample root's
+test input is then delayed until its registers meet ``tck`` within 0.15 ns
+of the core root's mean, and a register clock pin more than 250 um from its
+leaf buffer gets a buffer of its own. The design for test notes
+(Chugach-TDEC design for test, The test clock tree) give the reasons, and
+the integration notes (Chugach-TDEC integration notes, Clocks) the
+latencies.
+
 Decode
 ------
 
