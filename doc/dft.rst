@@ -1,5 +1,5 @@
-Design for test
-===============
+Chugach-TDEC design for test
+============================
 
 Chugach-TDEC is tested through its IEEE 1149.1 port. Full scan runs through the
 TAP, with ``tck`` as the test clock on both clock roots. A memory built-in
@@ -171,15 +171,14 @@ nothing, since ``scan_en`` is 0. The functional constraints give it a bound of
 30 ns (tdi's 22 ns input delay and 8 ns) in place of the crossing's 7.3 ns.
 The chain's end reaches the ``tdo`` register only in test mode, which the
 functional constraints hold at 0: no path runs through ``scan_chain_end``.
-The latch's link from the ``clk`` root into the ``s_axis_aclk`` root is new
-in this order, and the functional constraints do not bound it yet: on the
-placed block of trial EQ1 it reads -2.382 ns (clk's falling edge at
-5,528.992 ns against s_axis_aclk's rising edge 0.088 ns later; OpenSTA finds
-no common period). The bound that the other crossings have, ``set_max_delay
--ignore_clock_latency 7.299 -from [get_clocks clk] -to [get_clocks
-s_axis_aclk]`` with ``set_false_path -hold`` for the same pair, gave +5.050 ns
-on that database in a trial outside the constraints files; it is open
-(runs/records/equiv.rst).
+The latch's link from the ``clk`` root into the ``s_axis_aclk`` root is the
+only path from ``clk`` to ``s_axis_aclk``, because a scan input's setup
+check stays timed with ``scan_en`` at 0. Unbounded, it read -2.382 ns on the
+placed block of trial EQ1 (clk's falling edge against s_axis_aclk's rising
+edge 0.088 ns later; OpenSTA finds no common period between the two
+periods). The functional constraints give it the crossings' bound of one
+``clk`` period without clock latency, and no hold check; on EQ1's database
+it then read +5.050 ns (record of trial EQ1).
 
 Constraints of the test modes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -197,17 +196,19 @@ The tile's flow, its ECO and its timing views read
 free again: the flow then repairs hold from the ``scan_en`` port to every scan
 flop and clock gate, and the views carry ``scan_en``'s arcs for the block's
 shift mode. Sign-off and the hand-off read ``tdec_lane.func.sdc``. The block's
-flow reads ``tdec_top.func.sdc`` itself: every path from ``scan_en`` there
-starts at a ``tck`` register and ends in the ``clk`` or ``s_axis_aclk``
-domain, where the functional constraints check no hold anyway; its shift paths
-are repaired in test mode after the tree (below).
+placement, tree and routing read ``tdec_top.func.sdc``, and its shift paths
+are repaired in test mode after the tree (below). The block's ECO reads
+``flow/sdc/tdec_top.impl.sdc``, the functional constraints with ``scan_en``
+free, because held at 0 its net is a constant to the repair: in run R3b one
+register drove 709 fanout buffers of ``scan_en`` (57 ns of slew in shift).
+Sign-off and the hand-off read ``tdec_top.func.sdc``.
 
 .. list-table:: Paths under exceptions, trial DFT-A on run R1's databases
    :header-rows: 1
 
    * - Level and mode
-     - Endpoints under ``set_max_delay``, R1 / now
-     - Under ``set_false_path -hold``, R1 / now
+     - Endpoints under ``set_max_delay``, R1 / DFT-A
+     - Under ``set_false_path -hold``, R1 / DFT-A
    * - ``tdec_top`` func
      - 5,781 / 142
      - 5,780 / 141
@@ -219,7 +220,9 @@ are repaired in test mode after the tree (below).
      - 75 / 75
 
 Sign-off's figure ``excepted_endpoints`` counts each exception's endpoints:
-11,759 before and 481 after at the block, 300 and 300 at the tile.
+11,759 in run R1 and 481 in trial DFT-A at the block, 300 and 300 at the
+tile. Run R3c's sign-off counted 20 exceptions over 485 endpoints at the
+block and 7 over 300 at the tile.
 
 The test clock tree
 ~~~~~~~~~~~~~~~~~~~
@@ -244,7 +247,7 @@ selected. Hold is then repaired in that state (where the TAP meets the core,
 and the sample root meets the core root), and ``post_cts.tcl`` runs the
 functional repair. ``flow/scripts/clock_reach.tcl`` gives a register clock pin
 that lies more than 250 um from its leaf buffer a buffer of its own beside it.
-Figures: ``runs/records/dft_timing.rst``.
+The figures are in the record of the DFT trials.
 
 Checking the chains
 ~~~~~~~~~~~~~~~~~~~
