@@ -205,8 +205,8 @@ The straps stay under 30 um because the kit wants a slot in wider TopMetal1.
 The pins are not evenly spaced: the pairs are 504.4 um apart but for one gap
 of 403.5 um, because they sit on the grid's strap pairs. Inside the block, 52
 vertical TopMetal1 straps (ten of 28 um under the pins, the rest 10 um)
-carry the supplies over the whole core; run R3c's grid had 54, with eight
-over the west strip. Metal5 straps cross every SRAM and every tile. The chip
+carry the supplies over the whole core (run R3c's grid had 54, with eight
+over the west strip). Metal5 straps cross every SRAM and every tile. The chip
 feeds each rail at its five pins, from its own TopMetal2 through TopVia2.
 Sign-off's IR check feeds the grid at those pins only, so a drop figure below
 holds only when the chip feeds all ten.
@@ -218,7 +218,7 @@ the ten pins, because the abstract blocks TopMetal1 over the rest of the
 block. The block's GDS carries floating TopMetal2 fill (TopMetal2:filler,
 134/22, squares of 5 x 10 um), drawn so that the block passes the kit's
 TopMetal2 density rule on its own (``flow/scripts/fill.py``). The chip removes
-that fill where it routes and fills TopMetal2 again at its own level;
+that fill where it routes and fills TopMetal2 again at its own level.
 ``fill.py --no-topmetal2`` writes the block without it.
 
 IR drop
@@ -251,7 +251,7 @@ drops of the two levels add, and the budget is shared as below.
      -
 
 The block's 2.80% misses its share. It lies in the west strip beside the
-sample buffer, where three of the four VSS straps were never drawn; the cause
+sample buffer, where three of the four VSS straps were never drawn. The cause
 is fixed in the grid since commit d6bd28f and no sign-off has run on it (the
 floorplan notes, Power grid). The block's 91.05 mW does not include the
 tiles: their timing views carry no power, so sign-off's block analysis draws
@@ -293,11 +293,11 @@ with one rate condition: a decode must end before the next window has
 arrived. A window is 2,048 sample clocks at least, and the bench's longest
 decode is 10,758 ``clk`` cycles, so ``clk`` must run at least 10,758 / 2,048
 = 5.25 times as fast as ``s_axis_aclk`` (89.3 MHz at 17.0 MHz). This is a
-derivation from the bench's figure; no run was made at a lower ``clk``.
+derivation from the bench's figure, and no run was made at a lower ``clk``.
 
 Under the SCAN instruction both clock roots switch to ``tck`` through
 multiplexers that are not glitch-free. ``clk`` and ``s_axis_aclk`` may run
-or stop while SCAN is the instruction; the scan simulation stops them.
+or stop while SCAN is the instruction, and the scan simulation stops them.
 
 Port budgets count from the mean clock arrival at the registers, so the
 block's insertion delay is inside the budget, and the chip times each port
@@ -517,9 +517,11 @@ databases (run H2). The open items are in ``signoff/pending`` and the README.
 Those that reach the chip, with R3c's figures:
 
 - Setup at the block: -0.394 ns at the slow corner on 5 endpoints inside the
-  peak unit; no port path misses. The tile passes (+0.1246 ns, R3b). The
-  cause is fixed since (one-hot lane select, diode rows above the codebook;
-  trial P1's global route -0.093 ns by the flow), not signed off.
+  peak unit, and no port path misses. The tile passes (+0.1246 ns, R3b).
+  The peak unit has a registered one-hot lane select since, and two diode
+  rows above the codebook keep its logic out of the tile pins' row. Trial
+  P1's global route then read -0.093 ns by the flow. No sign-off has run on
+  these fixes.
 - Static IR drop at the block: 2.80% on VSS against its 1.2% share, in the
   west strip beside the sample buffer. The cause is fixed in the grid, not
   signed off. The chip's share of the drop must allow for it until it is
@@ -532,11 +534,11 @@ Those that reach the chip, with R3c's figures:
   300 fF), the ``tck`` root buffer at fanout 16, and clock slew on 6
   sample-root clock pins at the typical corner (228.6 ps against 150 ps).
 - The block's IR figure leaves out the tiles' current (see IR drop).
-- The supply pins' places follow the generator's strap grid; a change of
+- The supply pins' places follow the generator's strap grid, and a change of
   ``LANES`` or of the outline would move them (review FR-10).
 - The block's GDS carries TopMetal2 fill (see Supplies).
 - Equivalence at the block holds but for the TAP's ``tdo`` register, which
-  reads the chain's end in test mode; ``make tdo-cone`` proves it otherwise
+  reads the chain's end in test mode. ``make tdo-cone`` proves it otherwise
   equal.
 - Resets (the reset bench's three listed misses). With ``rst_n`` alone at
   power-up and the TAP powered up in SCAN, test mode holds the synchronised
@@ -548,5 +550,5 @@ Those that reach the chip, with R3c's figures:
   beats are ignored for 3 cycles. With ``trst_n`` asserted at power-up the
   first two do not occur.
 - The block's bench fails its SCAN steps on the final netlist, because it
-  expects functional registers on Shift-DR edges, which only the RTL has; the
+  expects functional registers on Shift-DR edges, which only the RTL has. The
   netlist shifts its chain there, as specified. The scan simulation passes.
