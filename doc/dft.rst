@@ -736,22 +736,3 @@ stubs alike on both sides. With ``--bad`` the scorer's reference breaks ties
 the other way, and the proof must fail. At commit db4af46 the proof passed
 with 5,737, 2,698 and 1,153 equivalence points (2 min 4 s), and ``--bad``
 failed on the scorer (55 s).
-
-Trial synthesis
----------------
-
-Yosys with the slow-corner Liberty (``sg13g2_stdcell_slow_1p08V_125C``), each
-module flattened and mapped alone, gave these counts. Yosys recodes both state
-machines one-hot by default. The TAP's negative-edge registers map to
-``sg13g2_dfrbpq_1`` with an inverted clock.
-
-==============  =======================  ==================  =========
-Module          Cells, one-hot states    Cells, as encoded   Flops
-==============  =======================  ==================  =========
-``tdec_tap``    236                      225                 62 / 50
-``tdec_mbist``  139                      131                 25 / 22
-``tdec_dft``    281                      264                 101 / 89
-==============  =======================  ==================  =========
-
-``tdec_dft`` includes the TAP, the clock gate, the two clock multiplexers, 38
-synchroniser flops and the request's edge detector.
