@@ -471,7 +471,8 @@ The controller then runs these phases, one ``clk`` cycle each except the march:
      - 0
      - ``busy`` falls and ``done`` rises at the end
 
-The test holds ``busy`` for 2,566 cycles, 18.7 us at 137 MHz. Units must hold
+The test holds ``busy`` for 1 + 1 + 1 + 2,560 + 1 + 1 + 1 = 2,566 cycles,
+18.7 us at 137 MHz. Units must hold
 ``A_MEN`` at 0 from the first cycle after ``mbist_busy`` rises until it falls.
 Then ``A_MEN`` and ``A_BIST_MEN`` are both 0 for a cycle either side of each change
 of ``A_BIST_EN``.
@@ -540,7 +541,11 @@ The chain check and the scan simulation of the netlists (``make scan-check``,
 ``make scan-sim``) are under Scan chains above. Their logs go to
 ``build/scan``.
 
-.. list-table::
+The results below were written here with the benches' RTL (the ``tap`` run
+at commit 4574dbf, the memory-test runs at commit f07f922). No run record
+keeps them, and the benches have not been run again for these notes.
+
+.. list-table:: Unit benches of the TAP and the memory test
    :header-rows: 1
 
    * - Run
