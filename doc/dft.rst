@@ -516,7 +516,8 @@ MBIST_STATUS bit           Meaning
 =========================  =====================================
 
 The memory test destroys the sample buffer and the codebook. The codebook must
-be loaded again, and samples are dropped until the next window starts (Chugach-TDEC interface, Sample stream and windows).
+be loaded again, and samples are dropped until the next window starts
+(Chugach-TDEC interface, Sample stream and windows).
 
 Running the tests
 -----------------
