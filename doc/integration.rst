@@ -252,8 +252,8 @@ drops of the two levels add, and the budget is shared as below.
 
 The block's 2.80% misses its share. It lies in the west strip beside the
 sample buffer, where three of the four VSS straps were never drawn. The cause
-is fixed in the grid since commit d6bd28f and no sign-off has run on it (the
-floorplan notes, Power grid). The block's 91.05 mW does not include the
+is fixed in the grid since commit d6bd28f and no sign-off has run on it
+(Chugach-TDEC floorplan, Power grid). The block's 91.05 mW does not include the
 tiles: their timing views carry no power, so sign-off's block analysis draws
 nothing at the tiles. With them the block takes about 91.05 + 8 x 3.35 =
 118 mW at the peak-load workload, about 98 mA a rail at 1.2 V, or 20 mA a
@@ -288,11 +288,12 @@ The three clocks are asynchronous to each other and may start and stop in any
 order. Each path between two of them ends in a two-flop synchroniser or is a
 FIFO entry read after its synchronised pointer. The constraints bound each
 crossing at one ``clk`` period without clock latency and check no hold across
-it. The chip needs no phase or frequency relation between the three clocks,
-with one rate condition: a decode must end before the next window has
+it. The chip needs no phase relation between the three clocks, and their
+frequencies need only one: a decode must end before the next window has
 arrived. A window is 2,048 sample clocks at least, and the bench's longest
-decode is 10,758 ``clk`` cycles, so ``clk`` must run at least 10,758 / 2,048
-= 5.25 times as fast as ``s_axis_aclk`` (89.3 MHz at 17.0 MHz). This is a
+decode is 10,758 ``clk`` cycles (run R1's sign-off bench), so ``clk`` must
+run at least 10,758 / 2,048 = 5.25 times as fast as ``s_axis_aclk``
+(89.3 MHz at 17.0 MHz). This is a
 derivation from the bench's figure, and no run was made at a lower ``clk``.
 
 Under the SCAN instruction both clock roots switch to ``tck`` through
@@ -324,9 +325,9 @@ Resets
      - 1 ``tck`` cycle (50 ns)
      - resets the TAP only and does not stop a memory test
 
-The chip must hold ``rst_n`` high while
-the SCAN instruction is loaded and must apply it after leaving SCAN, because
-the switch back to the functional clocks can cut a clock pulse short. The
+The chip must hold ``rst_n`` high while the SCAN instruction is loaded and
+must apply it after leaving SCAN, because the switch back to the functional
+clocks can cut a clock pulse short. The
 buffer and codebook contents survive ``rst_n``. At power-up the chip must
 assert ``trst_n`` together with ``rst_n`` (see Known limits). The full reset
 behaviour is in the interface specification (Chugach-TDEC interface,
@@ -501,10 +502,11 @@ A metal-only change keeps the base layers. It cuts a spare cell's input from
 its tie net and connects the cells that it needs with new wires on Metal1 to
 Metal5. In OpenROAD these are the steps of the flow's ECO stage
 (``flow/scripts/eco.tcl``): the changed connections, an incremental global
-route and a detailed route of the touched nets, then fill and GDS. That stage
-also sizes cells, adds buffers and repairs antennas with diodes, which are
-base-layer changes that a metal-only change must leave out. A spare flop's clock is tied low, so its ``CLK`` must be taken from a
-nearby leaf of the clock tree. The eight tiles share one layout, so a change
+route and a detailed route of the touched nets, then fill and GDS. That
+stage also sizes cells, adds buffers and repairs antennas with diodes, which
+are base-layer changes that a metal-only change must leave out. A spare
+flop's clock is tied low, so its ``CLK`` must be taken from a nearby leaf of
+the clock tree. The eight tiles share one layout, so a change
 inside ``tdec_lane`` changes all eight lanes, and the block's GDS must be
 written again with the new tile. No metal-only change has been made on this
 block.
