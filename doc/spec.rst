@@ -277,15 +277,15 @@ Design for test
 
 **TAP.** IEEE 1149.1, 4-bit instruction register.
 
-===========  ======  ===========================================================
-Instruction  Code    Data register
-===========  ======  ===========================================================
-IDCODE       0001    32 bits, ``0x1DEC0001``; selected after reset
-BYPASS       1111    1 bit; also every unused code
-SCAN         0010    the scan chains in series; sets test mode
-MBIST_CTRL   0011    1 bit; Update-DR with 1 requests a memory test
-MBIST_STATUS 0100    ``{fail[5+LANES-1:0], done, busy}``, LSB first out
-===========  ======  ===========================================================
+============  ======  ===========================================================
+Instruction   Code    Data register
+============  ======  ===========================================================
+IDCODE        0001    32 bits, ``0x1DEC0001``; selected after reset
+BYPASS        1111    1 bit; also every unused code
+SCAN          0010    the scan chains in series; sets test mode
+MBIST_CTRL    0011    1 bit; Update-DR with 1 requests a memory test
+MBIST_STATUS  0100    ``{fail[5+LANES-1:0], done, busy}``, LSB first out
+============  ======  ===========================================================
 
 **Scan.** While SCAN is the instruction, test mode is 1: clock multiplexers at
 the ``clk`` and ``s_axis_aclk`` roots select the test clock and the synchronised
@@ -441,73 +441,229 @@ spill sample. Spill samples read zero when ``spill_continued`` is 0.
 
 *Tracker* ``tdec_track``:
 
-=====================  ===  =====  ==============================================================
-Port                   Dir  Width  Function
-=====================  ===  =====  ==============================================================
-``start``              in   1      track the tag at bin ``bin`` in the selected lane
-``bin``                in   7      ``d``
-``lane_offset``        in   5      ``o`` of the selected lane
-``dphi``, ``gain``     in   16, 3  held ``DPHI`` and ``TRACK_GAIN``
-``replay_start``       out  1      to the matched filter, with ``replay_pos`` (11)
-``replay_done``        in   1      matched filter ``done``
-``bc_valid``, ``bc_sum``  in       the matched filter's broadcast (for ``S_j,k``)
-``chain_valid``        in   1      end of the tracking chain
-``chain_data``         in   38     ``y_k`` as ``{im, re}``
-``done``               out  1      results valid until the next ``start``
-``soft_values``        out  128    ``s_k`` at ``[8k+7:8k]``
-``half_turn``          out  1      ``m_c``
-``theta_f``            out  16
-``delta_c``            out  19     coarse residual step a pulse, signed
-``phase``              out  256    ``P_k`` at ``[16k+15:16k]``
-``amplitude``          out  8      ``A``
-=====================  ===  =====  ==============================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``start``
+     - in
+     - 1
+     - track the tag at bin ``bin`` in the selected lane
+   * - ``bin``
+     - in
+     - 7
+     - ``d``
+   * - ``lane_offset``
+     - in
+     - 5
+     - ``o`` of the selected lane
+   * - ``dphi``, ``gain``
+     - in
+     - 16, 3
+     - held ``DPHI`` and ``TRACK_GAIN``
+   * - ``replay_start``
+     - out
+     - 1
+     - to the matched filter, with ``replay_pos`` (11)
+   * - ``replay_done``
+     - in
+     - 1
+     - matched filter ``done``
+   * - ``bc_valid``, ``bc_sum``
+     - in
+     -
+     - the matched filter's broadcast (for ``S_j,k``)
+   * - ``chain_valid``
+     - in
+     - 1
+     - end of the tracking chain
+   * - ``chain_data``
+     - in
+     - 38
+     - ``y_k`` as ``{im, re}``
+   * - ``done``
+     - out
+     - 1
+     - results valid until the next ``start``
+   * - ``soft_values``
+     - out
+     - 128
+     - ``s_k`` at ``[8k+7:8k]``
+   * - ``half_turn``
+     - out
+     - 1
+     - ``m_c``
+   * - ``theta_f``
+     - out
+     - 16
+     -
+   * - ``delta_c``
+     - out
+     - 19
+     - coarse residual step a pulse, signed
+   * - ``phase``
+     - out
+     - 256
+     - ``P_k`` at ``[16k+15:16k]``
+   * - ``amplitude``
+     - out
+     - 8
+     - ``A``
 
 *Scorer* ``tdec_score``:
 
-=====================  ===  =====  ==============================================================
-Port                   Dir  Width  Function
-=====================  ===  =====  ==============================================================
-``start``              in   1      search with ``soft_values`` and ``half_turn``
-``soft_values``, ``half_turn``  in  128, 1
-``rd_valid``           out  1      codebook word request
-``rd_addr``            out  8
-``rd_ready``           in   1      taken this cycle (0 when a codebook write has the port)
-``rd_data_valid``      in   1      three cycles after ``rd_ready``
-``rd_data``            in   64     codeword ``4w+q`` at ``[16q+15:16q]``
-``done``               out  1      results valid until the next ``start``
-``best_index``         out  10
-``best_code``          out  16     the best codeword's bits
-``best_value``         out  12
-``best_sign``          out  1
-``best_half_turn``     out  1      ``m``
-``second_value``       out  12
-``second_index``       out  10
-=====================  ===  =====  ==============================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``start``
+     - in
+     - 1
+     - search with ``soft_values`` and ``half_turn``
+   * - ``soft_values``, ``half_turn``
+     - in
+     - 128, 1
+     -
+   * - ``rd_valid``
+     - out
+     - 1
+     - codebook word request
+   * - ``rd_addr``
+     - out
+     - 8
+     -
+   * - ``rd_ready``
+     - in
+     - 1
+     - taken this cycle (0 when a codebook write has the port)
+   * - ``rd_data_valid``
+     - in
+     - 1
+     - three cycles after ``rd_ready``
+   * - ``rd_data``
+     - in
+     - 64
+     - codeword ``4w+q`` at ``[16q+15:16q]``
+   * - ``done``
+     - out
+     - 1
+     - results valid until the next ``start``
+   * - ``best_index``
+     - out
+     - 10
+     -
+   * - ``best_code``
+     - out
+     - 16
+     - the best codeword's bits
+   * - ``best_value``
+     - out
+     - 12
+     -
+   * - ``best_sign``
+     - out
+     - 1
+     -
+   * - ``best_half_turn``
+     - out
+     - 1
+     - ``m``
+   * - ``second_value``
+     - out
+     - 12
+     -
+   * - ``second_index``
+     - out
+     - 10
+     -
 
 *Canceller* ``tdec_cancel``:
 
-=====================  ===  =====  ==============================================================
-Port                   Dir  Width  Function
-=====================  ===  =====  ==============================================================
-``start``              in   1
-``base``, ``bin``      in   12, 7
-``continued``          in   1      spill samples may be changed
-``lane_offset``        in   5
-``dphi``               in   16
-``theta_f``            in   16
-``delta_c``            in   19     from the tracker
-``half_turn``, ``sign``  in  1, 1  from the scorer
-``code``               in   16     from the scorer
-``phase``              in   256    from the tracker
-``amplitude``          in   8
-``rd_valid``, ``rd_addr``, ``rd_ready``, ``rd_data_valid``, ``rd_data``  -  -  word read, as the matched filter's
-``wr_valid``           out  1      word write request
-``wr_addr``            out  10
-``wr_data``            out  64
-``wr_mask``            out  4      sample slots written
-``wr_ready``           in   1      write taken this cycle
-``done``               out  1
-=====================  ===  =====  ==============================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``start``
+     - in
+     - 1
+     -
+   * - ``base``, ``bin``
+     - in
+     - 12, 7
+     -
+   * - ``continued``
+     - in
+     - 1
+     - spill samples may be changed
+   * - ``lane_offset``
+     - in
+     - 5
+     -
+   * - ``dphi``
+     - in
+     - 16
+     -
+   * - ``theta_f``
+     - in
+     - 16
+     -
+   * - ``delta_c``
+     - in
+     - 19
+     - from the tracker
+   * - ``half_turn``, ``sign``
+     - in
+     - 1, 1
+     - from the scorer
+   * - ``code``
+     - in
+     - 16
+     - from the scorer
+   * - ``phase``
+     - in
+     - 256
+     - from the tracker
+   * - ``amplitude``
+     - in
+     - 8
+     -
+   * - ``rd_valid``, ``rd_addr``, ``rd_ready``, ``rd_data_valid``, ``rd_data``
+     -
+     -
+     - word read, as the matched filter's
+   * - ``wr_valid``
+     - out
+     - 1
+     - word write request
+   * - ``wr_addr``
+     - out
+     - 10
+     -
+   * - ``wr_data``
+     - out
+     - 64
+     -
+   * - ``wr_mask``
+     - out
+     - 4
+     - sample slots written
+   * - ``wr_ready``
+     - in
+     - 1
+     - write taken this cycle
+   * - ``done``
+     - out
+     - 1
+     -
 
 *Sample buffer* ``tdec_sbuf`` takes every ingest write (``in_valid``,
 ``in_addr[9:0]``, ``in_data[63:0]``, ``in_mask[3:0]``) into a one-word holding
@@ -549,39 +705,66 @@ beat output), ``tdec_frame`` (framing, packing, continuation), ``tdec_cfg``
 (registers), ``tdec_seq`` (decode control) and ``tdec_report`` meet on these
 signals, all in the ``clk`` domain:
 
-================================  ================  ===================================================
-Signal                            From -> to        Meaning
-================================  ================  ===================================================
-``beat_valid``, ``beat_data[15:0]``,  ingest -> frame   one FIFO entry; ``beat_gap`` marks an idle clock
-``beat_user``, ``beat_last``,
-``beat_gap``, ``beat_ready``
-``cfg_valid``, ``cfg_data[15:0]``,  frame -> cfg      a configuration beat, in stream order
-``cfg_last``
-``flush``                         cfg -> frame      one-cycle pulse for a ``FLUSH`` packet
-``in_valid``, ``in_addr[9:0]``,   frame -> sbuf     word write, never refused
-``in_data[63:0]``, ``in_mask[3:0]``
-``window_ready``, ``window_base[11:0]``  frame -> seq  a complete window waits; level
-``window_take``                   seq -> frame      one-cycle pulse: the decode starts now
-``spill_known``, ``spill_continued``  frame -> seq, mf  decision for the window being decoded
-``framing_valid``, ``framing_count[11:0]``,  frame -> report  framing-error word request
-``framing_ready``
-``samples_dropped[15:0]``         frame -> cfg, seq  saturating count
-``settings_load``                 seq -> cfg, lanes  copy shadow settings and phasors into use
-``threshold[23:0]``, ``metric_shift[3:0]``,  cfg -> units  held settings
-``dphi[15:0]``, ``gain[2:0]``
-``phasor_we[LANES-1:0]``, ``phasor_addr[2:0]``,  cfg -> lanes  shadow phasor write
-``phasor_data[4:0]``
-``cb_we``, ``cb_re``, ``cb_index[9:0]``,  cfg <-> cbook  codebook write and read
-``cb_wdata[15:0]``, ``cb_rvalid``, ``cb_rdata[15:0]``
-``readback_valid``, ``readback_addr[11:0]``,  cfg -> report  read-back word request
-``readback_op[3:0]``, ``readback_data[15:0]``,
-``readback_ready``
-``packet_valid``, ``packet_data[63:0]``,  seq -> report  a window's packet, one word a cycle
-``packet_last``, ``packet_ready``
-``reports_dropped[15:0]``         report -> cfg, seq  saturating count
-``mbist_busy``                    mbist -> frame, cbook, sbuf, lanes
-``seq_idle``                      seq -> mbist      no decode runs
-================================  ================  ===================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From -> to
+     - Meaning
+   * - ``beat_valid``, ``beat_data[15:0]``, ``beat_user``, ``beat_last``, ``beat_gap``, ``beat_ready``
+     - ingest -> frame
+     - one FIFO entry; ``beat_gap`` marks an idle clock
+   * - ``cfg_valid``, ``cfg_data[15:0]``, ``cfg_last``
+     - frame -> cfg
+     - a configuration beat, in stream order
+   * - ``flush``
+     - cfg -> frame
+     - one-cycle pulse for a ``FLUSH`` packet
+   * - ``in_valid``, ``in_addr[9:0]``, ``in_data[63:0]``, ``in_mask[3:0]``
+     - frame -> sbuf
+     - word write, never refused
+   * - ``window_ready``, ``window_base[11:0]``
+     - frame -> seq
+     - a complete window waits; level
+   * - ``window_take``
+     - seq -> frame
+     - one-cycle pulse: the decode starts now
+   * - ``spill_known``, ``spill_continued``
+     - frame -> seq, mf
+     - decision for the window being decoded
+   * - ``framing_valid``, ``framing_count[11:0]``, ``framing_ready``
+     - frame -> report
+     - framing-error word request
+   * - ``samples_dropped[15:0]``
+     - frame -> cfg, seq
+     - saturating count
+   * - ``settings_load``
+     - seq -> cfg, lanes
+     - copy shadow settings and phasors into use
+   * - ``threshold[23:0]``, ``metric_shift[3:0]``, ``dphi[15:0]``, ``gain[2:0]``
+     - cfg -> units
+     - held settings
+   * - ``phasor_we[LANES-1:0]``, ``phasor_addr[2:0]``, ``phasor_data[4:0]``
+     - cfg -> lanes
+     - shadow phasor write
+   * - ``cb_we``, ``cb_re``, ``cb_index[9:0]``, ``cb_wdata[15:0]``, ``cb_rvalid``, ``cb_rdata[15:0]``
+     - cfg <-> cbook
+     - codebook write and read
+   * - ``readback_valid``, ``readback_addr[11:0]``, ``readback_op[3:0]``, ``readback_data[15:0]``, ``readback_ready``
+     - cfg -> report
+     - read-back word request
+   * - ``packet_valid``, ``packet_data[63:0]``, ``packet_last``, ``packet_ready``
+     - seq -> report
+     - a window's packet, one word a cycle
+   * - ``reports_dropped[15:0]``
+     - report -> cfg, seq
+     - saturating count
+   * - ``mbist_busy``
+     - mbist -> frame, cbook, sbuf, lanes
+     -
+   * - ``seq_idle``
+     - seq -> mbist
+     - no decode runs
 
 ``frame`` does not take the beat that follows a window's last sample until
 ``seq`` has answered ``window_ready`` with ``window_take``. Settings are therefore
