@@ -378,15 +378,15 @@ Where requests meet
        samples are dropped up to the next window boundary.
    * - A configuration packet and the memory test
      - Configuration beats during the test are dropped and counted with the
-       samples. A packet whose beats straddle the test is not ended by it: it
-       goes on with the first configuration beat after the test.
+       samples. A packet whose beats straddle the test is not ended by it, and
+       it goes on with the first configuration beat after the test.
    * - A window's last sample while the previous window's decode runs
      - The beats behind it wait in the 8-entry sample FIFO until the decode
        ends and the new one starts. The FIFO has no full flag. At the clock
        ratio in the integration notes (Chugach-TDEC integration notes,
-       Clocks) a decode ends before the next window is complete; at a lower
-       ratio, beats that find the FIFO full are lost and the outcome is
-       undefined.
+       Clocks) a decode ends before the next window is complete. At a lower
+       ratio a ninth waiting beat overwrites an entry that has not been read,
+       and the outcome is undefined.
    * - A flush and a window awaiting its continuation decision
      - The window is not continued: its spill reads zero.
    * - A flush during a partial window
