@@ -319,7 +319,7 @@ early: $(B)/tdec_lane/placed.odb $(B)/tdec_top/placed.odb
 	signoff run signoff/tdec_top.toml --early $(B)/tdec_top/placed.odb
 
 # static IR estimate of the lane with its tree and of the placed top, each tile
-# drawing the lane's estimated power; figures in doc/floorplan.rst
+# drawing the lane's estimated power; no figure of it stands in doc/ now
 IR_ESTIMATE = openroad -exit -no_init -threads $(FLOW_CORES) flow/scripts/ir_estimate.tcl
 ir-estimate: $(B)/tdec_lane/placed.odb $(B)/tdec_top/placed.odb
 	@mkdir -p $(B)/tdec_lane/ir $(B)/tdec_top/ir

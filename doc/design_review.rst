@@ -475,7 +475,7 @@ shows, where it shows it.
      - No strap across a macro or halo edge; a generator check.
      - DRC at x 2,189 to 2,191 um over the codebook. Runs R3b and R3c: 68
        TopVia1 markers at this strap (``tdec_top:drc``).
-     - open; R5's ECO removes the overlapping arrays (commit 1d7b594)
+     - open; the ECO removes the overlapping arrays since commit 1d7b594; R4's ECO ran it, R5 stopped before its ECO
    * - FR3-12
      - Generator steps that could give a wrong plan without an error: the
        first module's statistics taken for the top, a missing scan twin for
