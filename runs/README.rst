@@ -3,39 +3,279 @@ Runs
 
 One row per run that decided something. Records are in ``records/``.
 
-======  ==========  ===========================  ==========  ===========  ==========  ========  =====  ============================
-Run     Commit      Stage reached                WNS ns      TNS ns       Hold ns     Overflow  DRC    Area um2 (with macros)
-======  ==========  ===========================  ==========  ===========  ==========  ========  =====  ============================
-F1      9059327     lane: tree and repair        -1.147      -1.71        +0.050      -         -      lane 100,438 cells only
-F1      9059327     top: global placement        -9.355      -5,070.6     -0.452      -         -      top 677,085 cells only
-C1      622ea45     lane: tree and repair        -0.339      -7.42        +0.040      -         -      lane 150,552
-C1      622ea45     top: global placement        -5.693      -3,914.9     -0.447      -         -      top 3,028,465
-S1      7b09d75     lane: tree and repair        -0.300      -4.45        +0.043      -         -      lane 150,598
-S1      7b09d75     top: global placement        -5.687      -3,903.8     -0.436      -         -      top 3,028,392
-R1      d09ce0a     lane: ECO, GDS, sign-off     -0.143       -0.43        +0.043      -         0      lane 106,612 cells
-R1      d09ce0a     top: routed, GDS, sign-off   -3.598       -412.9       -0.167      0 *       2 +    top 803,004 cells
-C2      d09ce0a     CI-like: placement, sims     -            -            -           -         -      14 of 15 steps pass
-C4      3a5e69c     CI-like: placement, sims     -            -            -           -         -      15 of 15 steps pass
-C5      7ee2217     CI-like: placement, sims     -            -            -           -         -      15 of 15 steps pass
-R2      65b2c3f +   lane: ECO, GDS, sign-off     -0.014       -0.014       +0.031      -         0      lane 106,826 cells
-R2      65b2c3f +   top: routed, ECO stopped     -7.060 x     -299.5 x     -0.479 x    7 *       0      -
-C7      5d898e9     CI-like: placement, sims     -            -            -           -         -      1 of 19 steps fails
-C8      3f9f7df     CI-like: placement, sims     -            -            -           -         -      19 of 19 steps pass
-C9      331680d     CI-like: placement, sims     -            -            -           -         -      19 of 19 steps, 11 min 9 s
-C10     4b65094     CI-like: placement, sims     -            -            -           -         -      19 of 19 steps, about 12 min
-R3b     28ef568 +   lane: ECO, GDS, sign-off     +0.125       0            +0.031      -         0      lane 106,841 cells
-R3b     28ef568 +   top: ECO, GDS, sign-off      -0.402 (1)   -2.50        +0.022      0         68     top 829,060 cells
-R3c     70220f7 +   top: R3b's route, new ECO    -0.394       -1.21        +0.023      0         68     top 830,752 cells
-R4      1eb6518 +   lane: ECO, GDS, sign-off     +0.125       0            +0.031      -         0      lane, as R3b
-R4      1eb6518 +   top: ECO, GDS, sign-off (2)  -0.682       -2.95        pass        0         -      sign-off unfinished (r4.rst)
-C11     28ef568     CI-like: placement, sims     -            -            -           -         -      19 of 19 steps, about 15 min (1)
-C12     4c45550     CI-like: placement, sims     -            -            -           -         -      19 of 19 steps, about 14 min (2)
-R5      d6bd28f     lane: ECO, GDS               +0.358 (3)   0            +0.049 (3)  -         -      lane, as R4
-R5      d6bd28f     top: global route, stopped   -0.868 (3)   -11.6 (3)    -           0         -      detailed route stopped (r5.rst)
-C13     d6bd28f     CI-like: placement, sims     -            -            -           -         -      18 of 19 steps, 14 min (4)
-C14     ee63c11     CI-like: placement, sims     -            -            -           -         -      19 of 19 steps, 18 min (5)
-C15     e8793bf     CI-like: placement, sims     -            -            -           -         -      19 of 19 steps, 19 min (5)
-======  ==========  ===========================  ==========  ===========  ==========  ========  =====  ============================
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS ns
+     - TNS ns
+     - Hold ns
+     - Overflow
+     - DRC
+     - Area um2 (with macros)
+   * - F1
+     - 9059327
+     - lane: tree and repair
+     - -1.147
+     - -1.71
+     - +0.050
+     - \-
+     - \-
+     - lane 100,438 cells only
+   * - F1
+     - 9059327
+     - top: global placement
+     - -9.355
+     - -5,070.6
+     - -0.452
+     - \-
+     - \-
+     - top 677,085 cells only
+   * - C1
+     - 622ea45
+     - lane: tree and repair
+     - -0.339
+     - -7.42
+     - +0.040
+     - \-
+     - \-
+     - lane 150,552
+   * - C1
+     - 622ea45
+     - top: global placement
+     - -5.693
+     - -3,914.9
+     - -0.447
+     - \-
+     - \-
+     - top 3,028,465
+   * - S1
+     - 7b09d75
+     - lane: tree and repair
+     - -0.300
+     - -4.45
+     - +0.043
+     - \-
+     - \-
+     - lane 150,598
+   * - S1
+     - 7b09d75
+     - top: global placement
+     - -5.687
+     - -3,903.8
+     - -0.436
+     - \-
+     - \-
+     - top 3,028,392
+   * - R1
+     - d09ce0a
+     - lane: ECO, GDS, sign-off
+     - -0.143
+     - -0.43
+     - +0.043
+     - \-
+     - 0
+     - lane 106,612 cells
+   * - R1
+     - d09ce0a
+     - top: routed, GDS, sign-off
+     - -3.598
+     - -412.9
+     - -0.167
+     - 0 *
+     - 2 +
+     - top 803,004 cells
+   * - C2
+     - d09ce0a
+     - CI-like: placement, sims
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 14 of 15 steps pass
+   * - C4
+     - 3a5e69c
+     - CI-like: placement, sims
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 15 of 15 steps pass
+   * - C5
+     - 7ee2217
+     - CI-like: placement, sims
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 15 of 15 steps pass
+   * - R2
+     - 65b2c3f +
+     - lane: ECO, GDS, sign-off
+     - -0.014
+     - -0.014
+     - +0.031
+     - \-
+     - 0
+     - lane 106,826 cells
+   * - R2
+     - 65b2c3f +
+     - top: routed, ECO stopped
+     - -7.060 x
+     - -299.5 x
+     - -0.479 x
+     - 7 *
+     - 0
+     - \-
+   * - C7
+     - 5d898e9
+     - CI-like: placement, sims
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1 of 19 steps fails
+   * - C8
+     - 3f9f7df
+     - CI-like: placement, sims
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 19 of 19 steps pass
+   * - C9
+     - 331680d
+     - CI-like: placement, sims
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 19 of 19 steps, 11 min 9 s
+   * - C10
+     - 4b65094
+     - CI-like: placement, sims
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 19 of 19 steps, about 12 min
+   * - R3b
+     - 28ef568 +
+     - lane: ECO, GDS, sign-off
+     - +0.125
+     - 0
+     - +0.031
+     - \-
+     - 0
+     - lane 106,841 cells
+   * - R3b
+     - 28ef568 +
+     - top: ECO, GDS, sign-off
+     - -0.402 (1)
+     - -2.50
+     - +0.022
+     - 0
+     - 68
+     - top 829,060 cells
+   * - R3c
+     - 70220f7 +
+     - top: R3b's route, new ECO
+     - -0.394
+     - -1.21
+     - +0.023
+     - 0
+     - 68
+     - top 830,752 cells
+   * - R4
+     - 1eb6518 +
+     - lane: ECO, GDS, sign-off
+     - +0.125
+     - 0
+     - +0.031
+     - \-
+     - 0
+     - lane, as R3b
+   * - R4
+     - 1eb6518 +
+     - top: ECO, GDS, sign-off (2)
+     - -0.682
+     - -2.95
+     - pass
+     - 0
+     - \-
+     - sign-off unfinished (r4.rst)
+   * - C11
+     - 28ef568
+     - CI-like: placement, sims
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 19 of 19 steps, about 15 min (1)
+   * - C12
+     - 4c45550
+     - CI-like: placement, sims
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 19 of 19 steps, about 14 min (2)
+   * - R5
+     - d6bd28f
+     - lane: ECO, GDS
+     - +0.358 (3)
+     - 0
+     - +0.049 (3)
+     - \-
+     - \-
+     - lane, as R4
+   * - R5
+     - d6bd28f
+     - top: global route, stopped
+     - -0.868 (3)
+     - -11.6 (3)
+     - \-
+     - 0
+     - \-
+     - detailed route stopped (r5.rst)
+   * - C13
+     - d6bd28f
+     - CI-like: placement, sims
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 18 of 19 steps, 14 min (4)
+   * - C14
+     - ee63c11
+     - CI-like: placement, sims
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 19 of 19 steps, 18 min (5)
+   * - C15
+     - e8793bf
+     - CI-like: placement, sims
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 19 of 19 steps, 19 min (5)
 
 R5: clean clone, empty build folder, ``make signoff FLOW_CORES=12``; stopped
 in the block's detailed route once its global route showed the lane
@@ -80,44 +320,184 @@ Each trial judged one change on copies of R1's databases, or on a fresh
 placement, in a build folder of its own. Figures are the trial's own; the
 record gives the commands.
 
-=========  ==========  =============================================  ===============================================  ================
-Trial      Commit      What                                           Result                                           Record
-=========  ==========  =============================================  ===============================================  ================
-C6         b8e58f4     CI-like: early tile views, benches beside      16 of 16 steps, 33 min on a loaded machine       (below)
-R1cts      d09ce0a     global route of R1's tree database             197 overflows at iteration 5, 0 at the end       fp.rst
-FP1        7a73861     two columns of SRAM pairs                      76 overflows at iteration 20; setup -1.124 ns    fp.rst
-FP2        e16d4b7     one column, pin edges on the gcell rule        0 overflow; detailed route 0 at iteration 14     fp.rst
-RC1-RC2    c696c58     flow RC against sign-off's, net by net         C ratio 1.43 to 0.99 (tile, global route)        rc.rst
-RC3        9cd6839     tile from R1's placement on the fitted RC      routed setup -0.365 to -0.103 ns by sign-off     rc.rst
-E2, E4     a70e700     incremental ECO on R1's tile                   452 of 8,373 nets changed; setup +0.017 ns       eco.rst
-B1, B2     321ab0a     incremental ECO on R1's block                  not converged (11,736 violations, iteration 1)   eco.rst
-DFT-A, B   a4ae175     scan_en at 0 in func, crossings                excepted endpoints 11,759 to 481; 11 of 12       dft_timing.rst
-DFT-C6     3397e84     block tree balanced in test mode               shift port skew 3.717 to 0.572 ns, hold +0.092   dft_timing.rst
-EQ1        b88f6fe     element registers, chain order                 rtl 0 failing; equiv 5,726 of 5,727              equiv.rst
-T1, F4     e43d7b6     straps centred, fill on R1's layout            0 shorts, LVS clean; density rules pass          pwr.rst
-D1, D2     12fab11     decap in free sites, R1's routed databases     5.00% at each level, 4.96% with the tiles        pwr.rst
-U2         84bf5f3     reset bench, lane unit bench                   8 of 11 reset runs pass (3 listed misses)        tests/unit/README.rst
-H1         afe2677     hand-off views from R1's databases             both levels in 5 min 46 s, SDCs read in sta      doc/integration.rst
-CB1        4b65094     codebook at the band's top; R2's -7 ns found   global route -5.67 to -3.46 ns; 136 overflows    cb1.rst
-CB1b       4b65094     CB1 with repair at global route                -0.314 ns after the repair; 477 overflows        cb1.rst
-EQ2        4b65094     test mode held at the tdo gate's pin           equiv 6 of 6 on CB1's placed netlist             (below)
-T3         9df3699     ECO buffers long fanout-1 wires; R2's tile     setup -0.0137 to +0.1246 ns; SIGNOFF PASS        t3.rst
-G1, G2     2df6cbe     Metal3/Metal5 adjustments on CB1's tree        136 overflowing gcells to 0 (both)               g2.rst
-G3         2df6cbe     G2 with repair at global route                 0 overflow; -1.44 ns at the report unit          g2.rst
-R3         2df6cbe     clean clone: codebook 60 um from the east end  global route -2.76 ns (flow), stopped (decap)    r3.rst
-R3b        eb1878b +   codebook 240 um from the east end              global route +0.02 ns, TNS 0 (flow); see r3.rst  r3.rst
-H2         70220f7     hand-off views from R3c's databases            both levels in about 4 min on 2 threads          doc/integration.rst
-GS1        7d76917     the block's gatesim miss on R3b's netlist     the bench's SCAN steps, not the netlist          gs1.rst
-M0         4ae9334     mutants at both levels on C10's code           tile 26/30, 15/20; block 27/30, 14/20            (below)
-M4         405d8df     mutants after the new tests                    tile 30/30, 20/20; block 30/30, 17/20            (below)
-GM1        da6d06b     tile gatesim on R1's tile netlists             24 of 24, the SCAN parts of clean included       (below)
-GRID1      d6bd28f     pdngen on R4's tapcell database                VSS straps 2.5 um from VDD dropped; 4.5 um drawn  r5.rst
-TIE1       d6bd28f     tie placement on R4's global placement         ties over 60 um from their pin: 118 of 404 to 0   r5.rst
-TM1        d6bd28f     repair_design, test_mode free, R4's placement  1,011 buffers on 7 nets; 0 nets left         r5.rst
-CS1        d6bd28f     tck root split on R4's tree database           clkbuf_0_tck_regs 16 to 2 groups of 8            r5.rst
-FR3        d6bd28f     third floorplan review (no runs)               13 findings; FR3-5 caused R5's peak fault        doc/design_review.rst
-P1         ee63c11     R5's tile, block from placement                GRT -0.093 ns (flow); DRT 0; ECO unfinished       p1.rst
-=========  ==========  =============================================  ===============================================  ================
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Commit
+     - What
+     - Result
+     - Record
+   * - C6
+     - b8e58f4
+     - CI-like: early tile views, benches beside
+     - 16 of 16 steps, 33 min on a loaded machine
+     - (below)
+   * - R1cts
+     - d09ce0a
+     - global route of R1's tree database
+     - 197 overflows at iteration 5, 0 at the end
+     - fp.rst
+   * - FP1
+     - 7a73861
+     - two columns of SRAM pairs
+     - 76 overflows at iteration 20; setup -1.124 ns
+     - fp.rst
+   * - FP2
+     - e16d4b7
+     - one column, pin edges on the gcell rule
+     - 0 overflow; detailed route 0 at iteration 14
+     - fp.rst
+   * - RC1-RC2
+     - c696c58
+     - flow RC against sign-off's, net by net
+     - C ratio 1.43 to 0.99 (tile, global route)
+     - rc.rst
+   * - RC3
+     - 9cd6839
+     - tile from R1's placement on the fitted RC
+     - routed setup -0.365 to -0.103 ns by sign-off
+     - rc.rst
+   * - E2, E4
+     - a70e700
+     - incremental ECO on R1's tile
+     - 452 of 8,373 nets changed; setup +0.017 ns
+     - eco.rst
+   * - B1, B2
+     - 321ab0a
+     - incremental ECO on R1's block
+     - not converged (11,736 violations, iteration 1)
+     - eco.rst
+   * - DFT-A, B
+     - a4ae175
+     - scan_en at 0 in func, crossings
+     - excepted endpoints 11,759 to 481; 11 of 12
+     - dft_timing.rst
+   * - DFT-C6
+     - 3397e84
+     - block tree balanced in test mode
+     - shift port skew 3.717 to 0.572 ns, hold +0.092
+     - dft_timing.rst
+   * - EQ1
+     - b88f6fe
+     - element registers, chain order
+     - rtl 0 failing; equiv 5,726 of 5,727
+     - equiv.rst
+   * - T1, F4
+     - e43d7b6
+     - straps centred, fill on R1's layout
+     - 0 shorts, LVS clean; density rules pass
+     - pwr.rst
+   * - D1, D2
+     - 12fab11
+     - decap in free sites, R1's routed databases
+     - 5.00% at each level, 4.96% with the tiles
+     - pwr.rst
+   * - U2
+     - 84bf5f3
+     - reset bench, lane unit bench
+     - 8 of 11 reset runs pass (3 listed misses)
+     - tests/unit/README.rst
+   * - H1
+     - afe2677
+     - hand-off views from R1's databases
+     - both levels in 5 min 46 s, SDCs read in sta
+     - doc/integration.rst
+   * - CB1
+     - 4b65094
+     - codebook at the band's top; R2's -7 ns found
+     - global route -5.67 to -3.46 ns; 136 overflows
+     - cb1.rst
+   * - CB1b
+     - 4b65094
+     - CB1 with repair at global route
+     - -0.314 ns after the repair; 477 overflows
+     - cb1.rst
+   * - EQ2
+     - 4b65094
+     - test mode held at the tdo gate's pin
+     - equiv 6 of 6 on CB1's placed netlist
+     - (below)
+   * - T3
+     - 9df3699
+     - ECO buffers long fanout-1 wires; R2's tile
+     - setup -0.0137 to +0.1246 ns; SIGNOFF PASS
+     - t3.rst
+   * - G1, G2
+     - 2df6cbe
+     - Metal3/Metal5 adjustments on CB1's tree
+     - 136 overflowing gcells to 0 (both)
+     - g2.rst
+   * - G3
+     - 2df6cbe
+     - G2 with repair at global route
+     - 0 overflow; -1.44 ns at the report unit
+     - g2.rst
+   * - R3
+     - 2df6cbe
+     - clean clone: codebook 60 um from the east end
+     - global route -2.76 ns (flow), stopped (decap)
+     - r3.rst
+   * - R3b
+     - eb1878b +
+     - codebook 240 um from the east end
+     - global route +0.02 ns, TNS 0 (flow); see r3.rst
+     - r3.rst
+   * - H2
+     - 70220f7
+     - hand-off views from R3c's databases
+     - both levels in about 4 min on 2 threads
+     - doc/integration.rst
+   * - GS1
+     - 7d76917
+     - the block's gatesim miss on R3b's netlist
+     - the bench's SCAN steps, not the netlist
+     - gs1.rst
+   * - M0
+     - 4ae9334
+     - mutants at both levels on C10's code
+     - tile 26/30, 15/20; block 27/30, 14/20
+     - (below)
+   * - M4
+     - 405d8df
+     - mutants after the new tests
+     - tile 30/30, 20/20; block 30/30, 17/20
+     - (below)
+   * - GM1
+     - da6d06b
+     - tile gatesim on R1's tile netlists
+     - 24 of 24, the SCAN parts of clean included
+     - (below)
+   * - GRID1
+     - d6bd28f
+     - pdngen on R4's tapcell database
+     - VSS straps 2.5 um from VDD dropped; 4.5 um drawn
+     - r5.rst
+   * - TIE1
+     - d6bd28f
+     - tie placement on R4's global placement
+     - ties over 60 um from their pin: 118 of 404 to 0
+     - r5.rst
+   * - TM1
+     - d6bd28f
+     - repair_design, test_mode free, R4's placement
+     - 1,011 buffers on 7 nets; 0 nets left
+     - r5.rst
+   * - CS1
+     - d6bd28f
+     - tck root split on R4's tree database
+     - clkbuf_0_tck_regs 16 to 2 groups of 8
+     - r5.rst
+   * - FR3
+     - d6bd28f
+     - third floorplan review (no runs)
+     - 13 findings; FR3-5 caused R5's peak fault
+     - doc/design_review.rst
+   * - P1
+     - ee63c11
+     - R5's tile, block from placement
+     - GRT -0.093 ns (flow); DRT 0; ECO unfinished
+     - p1.rst
 
 R2's block (x): sign-off's extraction of the routed database, before its ECO,
 which did not converge; overflow (*) let through to the detailed router,

@@ -10,12 +10,12 @@ the bench had come to meet them; the row was then removed.
 Function
 --------
 
-=========  =======================  ========================  ==================
-Level      Bench                    Coverage                  Mutants (all, control)
-=========  =======================  ========================  ==================
-tdec_top   12 runs pass (17 items)  3 of 3 items               26 of 30, 14 of 20
+=========  =======================  =============================  ======================
+Level      Bench                    Coverage                       Mutants (all, control)
+=========  =======================  =============================  ======================
+tdec_top   12 runs pass (17 items)  3 of 3 items                   26 of 30, 14 of 20
 tdec_lane  12 runs pass (15 items)  17 of 17 items (3 exclusions)  pass
-=========  =======================  ========================  ==================
+=========  =======================  =============================  ======================
 
 ``FIGURE decode_cycles`` is 10,586 at most (goal 12,000). The mutants left at the
 top, with the reason no port test shows them: the ingest gap condition (beats
@@ -28,15 +28,15 @@ lanes' scan outputs are tied low in the RTL).
 Placement
 ---------
 
-=============================  ======  ==============  ================  ========
-Level and stage                Cells   Area um2        Setup WNS / TNS   Hold WNS
-=============================  ======  ==============  ================  ========
-tdec_lane, synthesis           6,354 logic (387 buffers)  -             -
-tdec_lane, placed              7,476   141,219 (65%)   -4.963 / -226.2   -0.509
-tdec_lane, clock tree, repair  7,836   150,552 (69%)   -0.339 / -7.42    +0.040
-tdec_top, synthesis            34,497 logic (9,866 buffers)  -         -
-tdec_top, placed               44,614  3,028,465 (79%) -5.693 / -3,915   -0.447
-=============================  ======  ==============  ================  ========
+=============================  ============================  ===============  ================  ========
+Level and stage                Cells                         Area um2         Setup WNS / TNS   Hold WNS
+=============================  ============================  ===============  ================  ========
+tdec_lane, synthesis           6,354 logic (387 buffers)                      -                 -
+tdec_lane, placed              7,476                         141,219 (65%)    -4.963 / -226.2   -0.509
+tdec_lane, clock tree, repair  7,836                         150,552 (69%)    -0.339 / -7.42    +0.040
+tdec_top, synthesis            34,497 logic (9,866 buffers)                   -                 -
+tdec_top, placed               44,614                        3,028,465 (79%)  -5.693 / -3,915   -0.447
+=============================  ============================  ===============  ================  ========
 
 Areas include macros; the top counts the eight tiles as macros. The lane's
 figure after its tree meets the placed-timing aim (-0.37 ns). The top has no

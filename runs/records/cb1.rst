@@ -1,5 +1,5 @@
 Trial CB1: why the block reads -7 ns routed, and the codebook at the band's top
-==============================================================================
+===============================================================================
 
 Trial CB1 looked for the gap between the block's estimate after its clock
 tree (-0.945 ns, run R2) and sign-off's extraction of R2's routed database

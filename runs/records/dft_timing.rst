@@ -1,5 +1,5 @@
 Trials DFT: test-mode constraints, the test clock tree and flat timing
-=====================================================================
+======================================================================
 
 These trials judge the three timing items of the test modes (the closure
 review's items 4, 5 and 6) on run R1's databases, copied to a build folder of
@@ -170,28 +170,45 @@ the sample root's mean arrival then 0.061 ns from the core root's, slow), then
 repairs hold in that state (360 endpoints, 292 buffers) before the functional
 repair. That input carries no clock in functional mode.
 
-==========================================  =========  =========
-Figure, tree stage                          R1         DFT-C6
-==========================================  =========  =========
-shift slow: port skew                       3.717 ns   0.572 ns
-shift slow: hold WNS / TNS                  -4.215 /   +0.092 / 0
-                                            -25.47 ns
-shift slow: setup WNS                       6.058 ns   2.508 ns
-shift fast: hold WNS, port skew             -          +0.023,
-                                                       0.435 ns
-func slow: setup WNS                        -0.286 ns  -0.287 ns
-func slow / fast: hold WNS                  +0.060 /   +0.092 /
-                                            -          +0.054 ns
-func slow: ``tck`` mean, port skew          0.84 ns*   3.372,
-                                                       0.253 ns
-func slow: tiles, sample buffer, codebook   2.03-2.22, the same
-clock arrival                               3.35-3.51,
-                                            3.381 ns
-clock pins over 150 ps, typical             3 (261 ps) 0 (84 ps)
-cells, hold buffers                         47,615,    47,672,
-                                            272        304
-std-cell area                               791,737    793,279 um2
-==========================================  =========  =========
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, tree stage
+     - R1
+     - DFT-C6
+   * - shift slow: port skew
+     - 3.717 ns
+     - 0.572 ns
+   * - shift slow: hold WNS / TNS
+     - -4.215 / -25.47 ns
+     - +0.092 / 0
+   * - shift slow: setup WNS
+     - 6.058 ns
+     - 2.508 ns
+   * - shift fast: hold WNS, port skew
+     - \-
+     - +0.023, 0.435 ns
+   * - func slow: setup WNS
+     - -0.286 ns
+     - -0.287 ns
+   * - func slow / fast: hold WNS
+     - +0.060 / -
+     - +0.092 / +0.054 ns
+   * - func slow: ``tck`` mean, port skew
+     - 0.84 ns*
+     - 3.372, 0.253 ns
+   * - func slow: tiles, sample buffer, codebook clock arrival
+     - 2.03-2.22, 3.35-3.51, 3.381 ns
+     - the same
+   * - clock pins over 150 ps, typical
+     - 3 (261 ps)
+     - 0 (84 ps)
+   * - cells, hold buffers
+     - 47,615, 272
+     - 47,672, 304
+   * - std-cell area
+     - 791,737
+     - 793,279 um2
 
 \* R1's sign-off, routed. Commit 646be06 holds C6's scripts: the final form.
 
@@ -222,15 +239,15 @@ view, the same session reproduces sign-off's slack exactly (func slow setup
 
 DFT-F, whole-design figures (R1's databases, DFT-A's constraints):
 
-=================  ==============  ==============  ==============
-Mode, corner       Flat setup /    View (R1) setup  View (new)
-                   hold WNS        / hold WNS       setup / hold
-=================  ==============  ==============  ==============
+=================  ===============  ===============  ===============
+Mode, corner       Flat setup /     View (R1) setup  View (new)
+                   hold WNS         / hold WNS       setup / hold
+=================  ===============  ===============  ===============
 func slow          -3.598 / -0.169  -3.598 / -0.167  -3.598 / -0.169
 func fast          +2.427 / -0.137  +2.427 / -0.138  +2.427 / -0.137
 shift slow         +6.118 / -4.147  +6.117 / -4.146  +6.118 / -4.147
 shift fast         +4.269 / -1.892  +4.269 / -1.893  +4.269 / -1.892
-=================  ==============  ==============  ==============
+=================  ===============  ===============  ===============
 
 At the tiles' edges the two disagreed more. ``flat_timing.tcl`` with
 ``TDEC_EDGES`` writes every tile pin's worst setup and hold slack (flat: at the
@@ -238,14 +255,14 @@ pins that the port's net reaches across the edge; view: at the macro's pin),
 and ``scripts/flat_compare.py`` compares them. Func slow, flat minus view,
 median and range in ns, 1,545 input and 575 output pins of the eight tiles:
 
-==============  =====================  =====================
-Pins            R1's views             New views
-==============  =====================  =====================
+==============  ======================  ======================
+Pins            R1's views              New views
+==============  ======================  ======================
 setup, inputs   -0.321 (-1.264/-0.055)  -0.119 (-0.641/+0.071)
 setup, outputs  -0.263 (-1.264/+1.208)  -0.026 (-0.293/+1.355)
 hold, inputs    +0.106 (-0.604/+1.019)  -0.101 (-0.782/+0.200)
 hold, outputs   +0.156 (-0.030/+1.019)  -0.000 (-0.395/+0.119)
-==============  =====================  =====================
+==============  ======================  ======================
 
 The fast corner, new views: -0.051, -0.018, -0.043 and +0.002 ns medians, all
 within -0.326 ns and, outputs aside, +0.082 ns.

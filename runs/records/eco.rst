@@ -43,25 +43,25 @@ Trials on the tile
 =====  ==========================================  ===============================================
 Trial  Change                                      Result
 =====  ==========================================  ===============================================
-E1a    ``sta::max_fanout_violation_count``          signal 11 in ``sta::CheckFanouts::check``;
+E1a    ``sta::max_fanout_violation_count``         signal 11 in ``sta::CheckFanouts::check``;
                                                    replaced by ``report_check_types -max_fanout``
-E1b    incremental start, full move sequence        ``[ERROR RSZ-0074] Failed to build tree from
+E1b    incremental start, full move sequence       ``[ERROR RSZ-0074] Failed to build tree from
                                                    global routes for pin '_08222_/Y' and net
                                                    '_01831_' at grid (126000, 147600): found route
                                                    to 1 pins, expected 2``
-E1c    ``-skip_buffering``                          same RSZ-0074
-E1d    all guides cleared before the start          same RSZ-0074; then, with the sequence below,
+E1c    ``-skip_buffering``                         same RSZ-0074
+E1d    all guides cleared before the start         same RSZ-0074; then, with the sequence below,
                                                    the detailed router held 38 violations (Metal1
                                                    spacing, Metal2 shorts) for 15 min, likely
                                                    because the neighbours, left without guides,
                                                    could not be ripped up. Stopped.
-seq    sequences tried on the repair alone          ``unbuffer,...``: RSZ-0074.
+seq    sequences tried on the repair alone         ``unbuffer,...``: RSZ-0074.
                                                    ``sizeup,swap``, ``sizeup,swap,clone`` and
                                                    ``sizeup,swap,clone,split``: no error
-E2     guides kept, margin 0.05 ns                  216 nets routed, 0 router violations, 0
+E2     guides kept, margin 0.05 ns                 216 nets routed, 0 router violations, 0
                                                    antenna faults, decap 475 cells kept; 2 min
                                                    52 s. Setup -0.125 ns by sign-off.
-E4     margin 0.25 ns                               353 nets routed, 0 violations; setup +0.017 ns,
+E4     margin 0.25 ns                              353 nets routed, 0 violations; setup +0.017 ns,
                                                    hold +0.030 ns by sign-off's extraction
 =====  ==========================================  ===============================================
 

@@ -31,13 +31,13 @@ already blockages in the router's count. Metal3 carries pin access hops only.
 Figures
 -------
 
-=====  ==================  ==================  ==========================  =========
-Trial  Metal3 adjustment   Metal5 adjustment   overflowing gcells          runtime
-=====  ==================  ==================  ==========================  =========
-CB1    0.15                0.10                1,619 / 201 / 118 / 136 (1)  17 min 5 s
-G1     0.10                0.05                1,445 / 78 / 12 / 0 (2)      31 s
-G2     0.05                0.00                1,074 / 64 / 5 / 0 (2)       22 s
-=====  ==================  ==================  ==========================  =========
+=====  ==================  ==================  ============================  ==========
+Trial  Metal3 adjustment   Metal5 adjustment   overflowing gcells            runtime
+=====  ==================  ==================  ============================  ==========
+CB1    0.15                0.10                1,619 / 201 / 118 / 136 (1)   17 min 5 s
+G1     0.10                0.05                1,445 / 78 / 12 / 0 (2)       31 s
+G2     0.05                0.00                1,074 / 64 / 5 / 0 (2)        22 s
+=====  ==================  ==================  ============================  ==========
 
 (1) At extra iterations 5, 10 and 15, and at the end (30 iterations, let
 through by ``-allow_congestion``). (2) At 5, 10 and 15, and at the end.

@@ -1,5 +1,5 @@
 Trial GS1: cause of R3b's block gatesim failure (final netlist, clean run)
-=========================================================================
+==========================================================================
 
 Run R3b's block sign-off gave ``FAIL gatesim 23 of 24 items passed``: the
 final netlist fails ``test=clean`` from all four starts. The first error is

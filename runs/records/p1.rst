@@ -1,5 +1,5 @@
 Trial P1: the block from placement on commit ee63c11, with run R5's tile
-======================================================================
+========================================================================
 
 Trial P1 ran the block from its floorplan on commit ee63c11 (a clean clone,
 ``/work/p1``, build folder ``/var/cache/tdec/p1``). The tile, both levels'

@@ -1,5 +1,5 @@
 Run R1: both levels to GDS and sign-off
-======================================
+=======================================
 
 Run R1 built commit d09ce0a from an empty build folder with ``make route-top
 FLOW_CORES=8``: synthesis, floorplans, the tile through placement, clock tree,

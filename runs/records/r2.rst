@@ -1,5 +1,5 @@
 Run R2: both levels rebuilt with the closure work
-================================================
+=================================================
 
 Run R2 rebuilt both levels from an empty build folder with ``make signoff
 FLOW_CORES=10`` on commit 65b2c3f, the merge of the closure work: the fitted

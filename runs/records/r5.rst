@@ -1,5 +1,5 @@
 Run R5: clean build of commit d6bd28f, stopped in the block's detailed route
-=========================================================================
+============================================================================
 
 Run R5 started ``make signoff FLOW_CORES=12`` in a clean clone of commit
 d6bd28f (``/work/r5``) with an empty build folder (``/var/cache/tdec/r5``), at

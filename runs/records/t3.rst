@@ -1,5 +1,5 @@
 Trial T3: a buffer after the tile's bank compare
-===============================================
+================================================
 
 Run R2's tile sign-off was open on one item: setup -0.0137 ns at
 slow_1p08V_125C, 1 of 3,175 endpoints. The path is the bank's memory-test
