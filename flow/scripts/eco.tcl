@@ -373,13 +373,21 @@ if { [info exists ::env(TDEC_DRT_END_ITER)] && $::env(TDEC_DRT_END_ITER) != "" }
 detailed_route {*}$route_args
 eco_time "detailed route done"
 
-# antenna repair as the flow does it after detailed routing
-for { set pass 0 } { $pass < 5 && [check_antennas] } { incr pass } {
-  repair_antennas
+# Antenna repair after detailed routing. Each round is a detailed route of
+# the whole block (about 31 min at 12 threads). In trial P1 the first round
+# (57 nets, 101 diodes at the kit's own ratios) was routed again to 0 and
+# then 8 more nets broke the rule, rerouted around the new diodes: a second
+# round. The repair therefore aims 30% under each ratio
+# (TDEC_ECO_ANTENNA_MARGIN), so that a net rerouted a little longer still
+# holds; the check that ends the loop is the kit's own ratio. Each round's
+# nets are listed in the log.
+set antenna_margin [expr { [info exists ::env(TDEC_ECO_ANTENNA_MARGIN)] ? $::env(TDEC_ECO_ANTENNA_MARGIN) : 30 }]
+for { set pass 0 } { $pass < 5 && [check_antennas -verbose] } { incr pass } {
+  repair_antennas -ratio_margin $antenna_margin
   detailed_placement
   detailed_route {*}$route_args
 }
-check_antennas
+check_antennas -verbose
 eco_time "antenna repair done"
 
 filler_placement $::env(FILL_CELLS)
