@@ -44,19 +44,36 @@ module tdec_tb;
   localparam int MBIST_DONE_READS = 12;
   localparam int TAP_PAUSE_CYCLES = 3;
 
-  // SCAN at the end of the clean run: a read of the ID register, sampled at the
-  // capture edge, comes out through the test clock alone
+  // SCAN at the end of the clean run (doc/dft.rst, Scan through the TAP). The
+  // capture edge (the rising tck edge that leaves Capture-DR, scan_en 0) is a
+  // functional edge of both clock roots in every netlist; the steps that check
+  // the block's function under the test clock use capture edges alone, one per
+  // pass Select-DR, Capture-DR, Exit1-DR, Update-DR. A read of the ID register,
+  // sampled at the first capture edge, is offered at m_axis after a fixed
+  // number of capture edges, whatever TAP states lie between them.
   localparam logic [11:0] ADDR_ID = 12'h005;
   localparam logic [64:0] SCAN_READBACK = {1'b1, 4'd5, 12'd0, ADDR_ID, OP_READ, 16'd0, 16'h7D08};
-  localparam int SCAN_SHIFTS = 40;
+  localparam int SCAN_READBACK_EDGES = 8;
+  localparam int SCAN_CAPTURE_LIMIT = 64;
+  localparam int SCAN_HOLD_CAPTURES = 4;
   localparam real SCAN_BEAT_HOLD_NS = 10.0;
-  // then a stream on the test clock: a sample that ends a (short) window, an
+  // then a stream on capture edges: a sample that ends a (short) window, an
   // idle edge, which the ingest marks as a gap, a read of the ID register, a
-  // flush and more reads, so that read-backs pass every entry of the report
-  // FIFO; the words that m_axis gives at the test clock's edges
+  // flush and more reads; the words that m_axis gives at the test clock's edges
   localparam logic [64:0] SCAN_FRAMING_ONE = {1'b1, 4'd4, 48'd0, 12'd1};
   localparam int SCAN_STREAM_READS = 8;
-  localparam int SCAN_STREAM_SHIFTS = 60;
+  localparam int SCAN_STREAM_CAPTURES = 40;
+  // Shift-DR edges: one DR scan longer than the block's segment of the chain
+  // (5,625 flops from lane 7's scan_out to scan_chain_end, doc/dft.rst) and
+  // than the tiles' chains (8 x 527). A scan-inserted block unloads its capture
+  // at tdo; where the block's registers have no chain (the RTL, the synthesised
+  // block) the same edges are functional with every clock gate open, which a
+  // stream with one beat a shift edge then checks.
+  localparam int SCAN_CHAIN_SHIFTS = 6144;
+  localparam int SCAN_CHAIN_TAIL = 256;
+  localparam int SCAN_PORT_BITS = 66;
+  localparam int SCAN_TILES = 8;
+  localparam int SCAN_SHIFT_BEATS = 60;
 
   // Run length
   localparam int DRAIN_CYCLES = 40000;
@@ -130,6 +147,7 @@ module tdec_tb;
   bit tap_done = 1'b0;
   bit compare_enabled = 1'b0;
   int mbist_marks = 0;
+  bit scan_active = 1'b0;
   int errors = 0;
   longint core_cycles = 0;
 
@@ -517,8 +535,11 @@ module tdec_tb;
   endtask
 
   always @(posedge clk) begin
+    // In SCAN the report port runs on the test clock, and the SCAN steps check it there
+    if (scan_active) begin
+      held_valid = 1'b0;
     // Reset: no word offered from the first edge of the reset until 3 cycles after release
-    if (!rst_n) begin
+    end else if (!rst_n) begin
       reset_edges++;
       release_edges = 0;
       held_valid = 1'b0;
@@ -552,7 +573,7 @@ module tdec_tb;
       held_valid = m_axis_tvalid && !m_axis_tready;
       held_word = {m_axis_tlast, m_axis_tdata};
 
-      if (core_started && m_axis_tvalid && m_axis_tready && !scan_stream) begin
+      if (core_started && m_axis_tvalid && m_axis_tready) begin
         word_taken({m_axis_tlast, m_axis_tdata});
       end
     end
@@ -755,7 +776,7 @@ module tdec_tb;
 
   // In SCAN the report port runs on the test clock, so its words are taken at
   // the falling tck edge before each rising edge that the gate passes (Capture-DR
-  // and Shift-DR), and the clk-edge monitor stands aside.
+  // and Shift-DR); the clk-edge monitor stands aside (scan_active).
   bit scan_stream = 1'b0;
   logic [64:0] scan_words [$];
 
@@ -766,7 +787,88 @@ module tdec_tb;
     end
   end
 
-  // one stream beat for the next rising tck edge, in Shift-DR
+  // One capture edge, from Run-Test/Idle back to Run-Test/Idle: Select-DR,
+  // Capture-DR, Exit1-DR, then Pause-DR for `pause` cycles and Exit2-DR if
+  // `pause` is not 0, Update-DR, and `idle` cycles in Run-Test/Idle. Only the
+  // edge that leaves Capture-DR reaches the core, with scan_en at 0. A beat is
+  // on the stream pins from the falling tck edge in Capture-DR until
+  // SCAN_BEAT_HOLD_NS after the capture edge, so only a sample root clocked by
+  // that rising edge takes it.
+  task automatic scan_capture(input logic valid, input logic user, input logic last,
+                              input logic [15:0] data, input int pause, input int idle);
+    logic out;
+    tap_clock(1'b1, 1'b0, out);
+    tap_clock(1'b0, 1'b0, out);
+    @(negedge tck);
+    tms = 1'b1;
+    tdi = 1'b0;
+    s_axis_tvalid = valid;
+    s_axis_tuser = user;
+    s_axis_tlast = last;
+    s_axis_tdata = data;
+    @(posedge tck);
+    #(SCAN_BEAT_HOLD_NS);
+    s_axis_tvalid = 1'b0;
+    s_axis_tuser = 1'b0;
+    s_axis_tlast = 1'b0;
+    s_axis_tdata = '0;
+    if (pause > 0) begin
+      for (int k = 0; k < pause; k++) begin
+        tap_clock(1'b0, 1'b0, out);
+      end
+      tap_clock(1'b1, 1'b0, out);
+    end
+    tap_clock(1'b1, 1'b0, out);
+    tap_clock(1'b0, 1'b0, out);
+    for (int k = 0; k < idle; k++) begin
+      tap_clock(1'b0, 1'b0, out);
+    end
+  endtask
+
+  // The stream on capture edges, with both clock roots on the test clock: the
+  // sample FIFO's entries reach the core back to back, and the gap marker must
+  // stay with its own entry (a gap taken as a sample would leave a partial
+  // window for the flush to report). The words are the read-back held from the
+  // first step, a framing error of 1 sample, and a read-back for each read.
+  task automatic tap_scan_stream();
+    bit stream_ok;
+    scan_words.delete();
+    scan_stream = 1'b1;
+    scan_ready_low = 1'b0;
+    scan_capture(1'b1, 1'b0, 1'b1, 16'h1234, 0, 0);
+    scan_capture(1'b0, 1'b0, 1'b0, 16'h0000, 0, 0);
+    scan_capture(1'b1, 1'b1, 1'b1, {OP_READ, ADDR_ID}, 0, 0);
+    scan_capture(1'b0, 1'b0, 1'b0, 16'h0000, 0, 0);
+    scan_capture(1'b1, 1'b1, 1'b1, {OP_FLUSH, 12'h000}, 0, 0);
+    for (int i = 0; i < SCAN_STREAM_READS; i++) begin
+      scan_capture(1'b0, 1'b0, 1'b0, 16'h0000, 0, 0);
+      scan_capture(1'b1, 1'b1, 1'b1, {OP_READ, ADDR_ID}, 0, 0);
+    end
+    for (int i = 0; i < SCAN_STREAM_CAPTURES; i++) begin
+      scan_capture(1'b0, 1'b0, 1'b0, 16'h0000, 0, 0);
+    end
+    scan_stream = 1'b0;
+    stream_ok = (scan_words.size() == SCAN_STREAM_READS + 3);
+    for (int k = 0; k < scan_words.size() && stream_ok; k++) begin
+      stream_ok = (scan_words[k] === ((k == 1) ? SCAN_FRAMING_ONE : SCAN_READBACK));
+    end
+    if (!stream_ok) begin
+      fail($sformatf("SCAN stream: the %0d words taken at capture edges are not the %0d expected: the read-back, a framing error of 1 sample, %0d read-backs",
+                     scan_words.size(), SCAN_STREAM_READS + 3, SCAN_STREAM_READS + 1));
+      foreach (scan_words[k]) begin
+        $display("[%0t] SCAN stream word %0d: %017h", $time, k, scan_words[k]);
+      end
+    end else begin
+      $display("[%0t] SCAN stream: %0d words in order at capture edges", $time, scan_words.size());
+    end
+  endtask
+
+  // Shift-DR in the RTL and the synthesised netlist, which have no chain: the
+  // same stream with one beat a shift edge. scan_en opens every clock gate, so
+  // each report FIFO entry is written at every edge; a word popped at the edge
+  // after its push must still be the one written at its push, in whichever
+  // entry it lies. The words are a framing error of 1 sample and a read-back
+  // for each read.
   task automatic scan_beat(input logic valid, input logic user, input logic last, input logic [15:0] data);
     @(negedge tck);
     tms = 1'b0;
@@ -778,18 +880,11 @@ module tdec_tb;
     @(posedge tck);
   endtask
 
-  // With both clock roots on the test clock, the sample FIFO's entries reach the
-  // core back to back, and the gap marker must stay with its own entry: a gap
-  // taken as a sample would leave a partial window for the flush to report.
-  // In Shift-DR scan_en opens every clock gate, so each report FIFO entry is
-  // written at every edge; a word popped at the edge after its push must still
-  // be the one written at its push, in whichever entry it lies.
-  task automatic tap_scan_stream();
+  task automatic tap_scan_shift_stream();
     logic out;
     bit stream_ok;
     scan_words.delete();
     scan_stream = 1'b1;
-    scan_ready_low = 1'b0;
     tap_clock(1'b1, 1'b0, out);
     tap_clock(1'b0, 1'b0, out);
     scan_beat(1'b1, 1'b0, 1'b1, 16'h1234);
@@ -801,78 +896,254 @@ module tdec_tb;
       scan_beat(1'b0, 1'b0, 1'b0, 16'h0000);
       scan_beat(1'b1, 1'b1, 1'b1, {OP_READ, ADDR_ID});
     end
-    for (int i = 0; i < SCAN_STREAM_SHIFTS; i++) begin
+    for (int i = 0; i < SCAN_SHIFT_BEATS; i++) begin
       scan_beat(1'b0, 1'b0, 1'b0, 16'h0000);
     end
     tap_clock(1'b1, 1'b0, out);
     tap_clock(1'b1, 1'b0, out);
     tap_clock(1'b0, 1'b0, out);
-    // the first part's read-back, a framing error of 1 sample, then a read-back for each read
-    stream_ok = (scan_words.size() == SCAN_STREAM_READS + 3);
+    scan_stream = 1'b0;
+    stream_ok = (scan_words.size() == SCAN_STREAM_READS + 2);
     for (int k = 0; k < scan_words.size() && stream_ok; k++) begin
-      stream_ok = (scan_words[k] === ((k == 1) ? SCAN_FRAMING_ONE : SCAN_READBACK));
+      stream_ok = (scan_words[k] === ((k == 0) ? SCAN_FRAMING_ONE : SCAN_READBACK));
     end
     if (!stream_ok) begin
-      fail($sformatf("SCAN stream: the %0d words taken at the test clock are not the %0d expected: the read-back, a framing error of 1 sample, %0d read-backs",
-                     scan_words.size(), SCAN_STREAM_READS + 3, SCAN_STREAM_READS + 1));
+      fail($sformatf("SCAN shift stream (no chain): the %0d words taken at the test clock are not the %0d expected: a framing error of 1 sample, %0d read-backs",
+                     scan_words.size(), SCAN_STREAM_READS + 2, SCAN_STREAM_READS + 1));
       foreach (scan_words[k]) begin
-        $display("[%0t] SCAN stream word %0d: %017h", $time, k, scan_words[k]);
+        $display("[%0t] SCAN shift stream word %0d: %017h", $time, k, scan_words[k]);
       end
     end else begin
-      $display("[%0t] SCAN stream: %0d words in order through the test clock", $time, scan_words.size());
+      $display("[%0t] SCAN shift stream (no chain): %0d words in order, one beat a shift edge", $time, scan_words.size());
+    end
+  endtask
+
+  // Shift-DR edges: one DR scan of SCAN_CHAIN_SHIFTS bits, with a pseudo-random
+  // pattern at tdi. At each shift the bench records tdi, tdo and the report
+  // port's 66 register outputs ({tvalid, tlast, tdata}), just ahead of the
+  // rising edge. After the capture edge the port holds the last read-back with
+  // tvalid 0, in every netlist. Then:
+  // - The port changes while nothing is pushed: the block's registers form a
+  //   chain (a scan-inserted block with the tiles' RTL). Each Shift-DR edge
+  //   moves it one place on both roots, so every port bit that carries a 1
+  //   reappears at tdo a fixed number of shifts later, different for each bit
+  //   (the port's registers lie on the clk root, tdo's source on the
+  //   s_axis_aclk root), and the segment, filled from lane 7's scan_out, which
+  //   the tile's RTL ties low, empties before the tail.
+  // - The port holds: the block's registers have no chain (the RTL, the
+  //   synthesised block, or the block's RTL with the tiles' netlists). tdo is
+  //   lane 7's scan_out: 0 throughout with the tiles' RTL, or tdi after the
+  //   tiles' chains, SCAN_TILES equal segments, with the tiles' netlists. The
+  //   shift edges are functional with every clock gate open, and the stream
+  //   with one beat a shift edge must give its words.
+  // A netlist that meets neither fails.
+  logic [SCAN_CHAIN_SHIFTS-1:0] chain_tdi;
+  logic [SCAN_CHAIN_SHIFTS-1:0] chain_tdo;
+  logic [SCAN_CHAIN_SHIFTS-1:0] chain_port [SCAN_PORT_BITS];
+
+  function automatic string port_bit_name(input int i);
+    if (i < 64) begin
+      return $sformatf("m_axis_tdata[%0d]", i);
+    end
+    return (i == 64) ? "m_axis_tlast" : "m_axis_tvalid";
+  endfunction
+
+  // shifts from tdi to tdo: the first delay at which tdo repeats tdi over the
+  // rest of the scan, at least SCAN_CHAIN_TAIL bits; -1 if none
+  function automatic int scan_tdi_delay();
+    logic [SCAN_CHAIN_SHIFTS-1:0] mask;
+    for (int d = 1; d <= SCAN_CHAIN_SHIFTS - SCAN_CHAIN_TAIL; d++) begin
+      if (chain_tdo[d] !== chain_tdi[0]) begin
+        continue;
+      end
+      mask = {SCAN_CHAIN_SHIFTS{1'b1}} >> d;
+      if ((((chain_tdo >> d) ^ chain_tdi) & mask) == '0) begin
+        return d;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic scan_chain_check();
+    logic [SCAN_CHAIN_SHIFTS-1:0] mask;
+    int delay [SCAN_PORT_BITS];
+    int last_one;
+    int located;
+    int delay_min;
+    int delay_max;
+    bit ok;
+    ok = 1'b1;
+    last_one = -1;
+    for (int k = 0; k < SCAN_CHAIN_SHIFTS; k++) begin
+      if (chain_tdo[k]) begin
+        last_one = k;
+      end
+    end
+    if (last_one >= SCAN_CHAIN_SHIFTS - SCAN_CHAIN_TAIL) begin
+      fail($sformatf("SCAN chain: tdo 1 at shift %0d of %0d; the block's segment does not empty within %0d shifts",
+                     last_one, SCAN_CHAIN_SHIFTS, SCAN_CHAIN_SHIFTS - SCAN_CHAIN_TAIL));
+      ok = 1'b0;
+    end
+    located = 0;
+    delay_min = SCAN_CHAIN_SHIFTS;
+    delay_max = -1;
+    for (int i = 0; i < SCAN_PORT_BITS; i++) begin
+      delay[i] = -1;
+      if (chain_port[i] == '0) begin
+        continue;
+      end
+      for (int d = 0; d < SCAN_CHAIN_SHIFTS && delay[i] < 0; d++) begin
+        if (chain_port[i][0] !== chain_tdo[d]) begin
+          continue;
+        end
+        mask = {SCAN_CHAIN_SHIFTS{1'b1}} >> d;
+        if ((((chain_tdo >> d) ^ chain_port[i]) & mask) == '0 && (chain_port[i] & mask) != '0) begin
+          delay[i] = d;
+        end
+      end
+      if (delay[i] < 0) begin
+        fail($sformatf("SCAN chain: %s carries a 1 but never reappears at tdo a fixed number of shifts later",
+                       port_bit_name(i)));
+        ok = 1'b0;
+      end else begin
+        located++;
+        if (delay[i] < delay_min) begin
+          delay_min = delay[i];
+        end
+        if (delay[i] > delay_max) begin
+          delay_max = delay[i];
+        end
+        for (int j = 0; j < i; j++) begin
+          if (delay[j] == delay[i]) begin
+            fail($sformatf("SCAN chain: %s and %s both reappear at tdo %0d shifts later",
+                           port_bit_name(j), port_bit_name(i), delay[i]));
+            ok = 1'b0;
+          end
+        end
+      end
+    end
+    if (located == 0) begin
+      fail("SCAN chain: no port bit reappears at tdo");
+      ok = 1'b0;
+    end
+    if (ok) begin
+      $display("[%0t] SCAN chain: %0d shift edges; %0d port bits reappear at tdo %0d to %0d shifts later; tdo last 1 at shift %0d",
+               $time, SCAN_CHAIN_SHIFTS, located, delay_min, delay_max, last_one);
+    end
+  endtask
+
+  task automatic tap_scan_shift();
+    logic out;
+    logic [15:0] lfsr;
+    logic [SCAN_PORT_BITS-1:0] port;
+    logic [SCAN_PORT_BITS-1:0] captured;
+    int changed_at;
+    int tdi_delay;
+    lfsr = 16'hACE1;
+    tap_clock(1'b1, 1'b0, out);
+    tap_clock(1'b0, 1'b0, out);
+    tap_clock(1'b0, 1'b0, out);
+    for (int k = 0; k < SCAN_CHAIN_SHIFTS; k++) begin
+      @(negedge tck);
+      tms = (k == SCAN_CHAIN_SHIFTS - 1);
+      tdi = lfsr[0];
+      chain_tdi[k] = lfsr[0];
+      lfsr = {lfsr[0] ^ lfsr[2] ^ lfsr[3] ^ lfsr[5], lfsr[15:1]};
+      #(TCK_PERIOD_NS / 2.0 - 2.0);
+      chain_tdo[k] = tdo;
+      port = {m_axis_tvalid, m_axis_tlast, m_axis_tdata};
+      for (int i = 0; i < SCAN_PORT_BITS; i++) begin
+        chain_port[i][k] = port[i];
+      end
+      @(posedge tck);
+    end
+    tap_clock(1'b1, 1'b0, out);
+    tap_clock(1'b0, 1'b0, out);
+    for (int i = 0; i < SCAN_PORT_BITS; i++) begin
+      captured[i] = chain_port[i][0];
+    end
+    if (captured !== {1'b0, SCAN_READBACK}) begin
+      fail($sformatf("SCAN: the report port after the capture edge is %017h with tvalid %b, expected the last read-back %017h with tvalid 0",
+                     captured[64:0], captured[65], SCAN_READBACK));
+    end
+    changed_at = -1;
+    for (int i = 0; i < SCAN_PORT_BITS; i++) begin
+      for (int k = 0; k < SCAN_CHAIN_SHIFTS; k++) begin
+        if (chain_port[i][k] !== captured[i] && (changed_at < 0 || k < changed_at)) begin
+          changed_at = k;
+        end
+      end
+    end
+    if (changed_at >= 0) begin
+      scan_chain_check();
+    end else begin
+      tdi_delay = scan_tdi_delay();
+      if (chain_tdo == '0) begin
+        $display("[%0t] SCAN shift: the report port held and tdo stayed 0 over %0d shift edges (no chain)",
+                 $time, SCAN_CHAIN_SHIFTS);
+      end else if (tdi_delay > 0 && tdi_delay % SCAN_TILES == 0) begin
+        $display("[%0t] SCAN shift: the report port held; tdo repeats tdi %0d shifts later, %0d tiles of %0d",
+                 $time, tdi_delay, SCAN_TILES, tdi_delay / SCAN_TILES);
+      end else begin
+        fail($sformatf("SCAN shift: the report port held over %0d shift edges, but tdo is neither 0 nor tdi through %0d equal tile chains (delay %0d)",
+                       SCAN_CHAIN_SHIFTS, SCAN_TILES, tdi_delay));
+      end
+      tap_scan_shift_stream();
     end
   endtask
 
   // SCAN through the TAP: the test clock reaches both clock roots in Capture-DR
-  // and Shift-DR, and only there. A one-beat read of the ID register is on the
-  // stream pins from the falling tck edge before the capture edge until 10 ns
-  // after it, so only a sample root clocked by that rising edge takes it. The
-  // 40 shift edges then carry it through the sample FIFO, the configuration unit
-  // and the report unit to m_axis, which the bench holds not ready. Leaving SCAN
-  // needs rst_n before the block is used again, so this comes last in the run.
+  // and Shift-DR, and only there. The read of the ID register is offered after
+  // SCAN_READBACK_EDGES capture edges, with TAP states between them that must
+  // pass no edge (Exit1-DR, Pause-DR, Exit2-DR, Update-DR, Run-Test/Idle,
+  // Select-DR), and held while the bench holds the port not ready. Leaving
+  // SCAN needs rst_n before the block is used again, so this comes last in the
+  // run.
   task automatic tap_scan_readback();
-    logic out;
+    int edges;
+    int offered_at;
+    bit held;
     scan_ready_low = 1'b1;
     repeat (4) @(posedge clk);
     if (m_axis_tvalid !== 1'b0) begin
       fail("SCAN: a word offered before the scan; not tested");
       return;
     end
+    scan_active = 1'b1;
     tap_instruction(IR_SCAN);
-    tap_clock(1'b1, 1'b0, out);
-    tap_clock(1'b0, 1'b0, out);
-    // in Capture-DR: the beat around the capture edge
-    @(negedge tck);
-    tms = 1'b0;
-    tdi = 1'b0;
-    s_axis_tvalid = 1'b1;
-    s_axis_tuser = 1'b1;
-    s_axis_tlast = 1'b1;
-    s_axis_tdata = {OP_READ, ADDR_ID};
-    @(posedge tck);
-    #(SCAN_BEAT_HOLD_NS);
-    s_axis_tvalid = 1'b0;
-    s_axis_tuser = 1'b0;
-    s_axis_tlast = 1'b0;
-    s_axis_tdata = '0;
-    // Shift-DR, Exit1-DR, Update-DR, Run-Test/Idle
-    for (int i = 0; i < SCAN_SHIFTS - 1; i++) begin
-      tap_clock(1'b0, 1'b0, out);
+    scan_capture(1'b1, 1'b1, 1'b1, {OP_READ, ADDR_ID}, 0, 1);
+    edges = 1;
+    offered_at = (m_axis_tvalid === 1'b1) ? 1 : 0;
+    while (offered_at == 0 && edges < SCAN_CAPTURE_LIMIT) begin
+      scan_capture(1'b0, 1'b0, 1'b0, 16'h0000, (edges % 3 == 1) ? TAP_PAUSE_CYCLES : 0, edges % 4);
+      edges++;
+      if (m_axis_tvalid === 1'b1) begin
+        offered_at = edges;
+      end
     end
-    tap_clock(1'b1, 1'b0, out);
-    tap_clock(1'b1, 1'b0, out);
-    tap_clock(1'b0, 1'b0, out);
-    repeat (4) @(posedge clk);
-    if (m_axis_tvalid !== 1'b1) begin
-      fail($sformatf("SCAN: no word offered after the capture edge and %0d shift edges of the test clock",
-                     SCAN_SHIFTS));
-    end else if ({m_axis_tlast, m_axis_tdata} !== SCAN_READBACK) begin
-      fail($sformatf("SCAN: word %017h offered, expected the ID read-back %017h",
-                     {m_axis_tlast, m_axis_tdata}, SCAN_READBACK));
+    if (offered_at == 0) begin
+      fail($sformatf("SCAN: no word offered after %0d capture edges of the test clock", edges));
     end else begin
-      $display("[%0t] SCAN: ID read-back offered through the test clock", $time);
+      held = 1'b1;
+      for (int k = 0; k < SCAN_HOLD_CAPTURES; k++) begin
+        if (m_axis_tvalid !== 1'b1 || {m_axis_tlast, m_axis_tdata} !== SCAN_READBACK) begin
+          held = 1'b0;
+        end
+        scan_capture(1'b0, 1'b0, 1'b0, 16'h0000, (k % 2 == 0) ? TAP_PAUSE_CYCLES : 0, 1);
+      end
+      if (offered_at != SCAN_READBACK_EDGES) begin
+        fail($sformatf("SCAN: a word offered after %0d capture edges, expected %0d: an edge outside Capture-DR, or one missing there",
+                       offered_at, SCAN_READBACK_EDGES));
+      end else if (!held || m_axis_tvalid !== 1'b1 || {m_axis_tlast, m_axis_tdata} !== SCAN_READBACK) begin
+        fail($sformatf("SCAN: word %017h with tvalid %b after %0d more capture edges, expected the ID read-back %017h held",
+                       {m_axis_tlast, m_axis_tdata}, m_axis_tvalid, SCAN_HOLD_CAPTURES, SCAN_READBACK));
+      end else begin
+        $display("[%0t] SCAN: ID read-back offered after %0d capture edges of the test clock, held through %0d more",
+                 $time, offered_at, SCAN_HOLD_CAPTURES);
+      end
     end
     tap_scan_stream();
+    tap_scan_shift();
   endtask
 
   initial begin
