@@ -108,6 +108,7 @@ R3         2df6cbe     clean clone: codebook 60 um from the east end  global rou
 R3b        eb1878b +   codebook 240 um from the east end              global route +0.02 ns, TNS 0 (flow); see r3.rst  r3.rst
 H2         70220f7     hand-off views from R3c's databases            both levels in about 4 min on 2 threads          doc/integration.rst
 GS1        7d76917     the block's gatesim miss on R3b's netlist     the bench's SCAN steps, not the netlist          gs1.rst
+GS2        d8b09d4     SCAN steps by the spec; R3c's netlists         block gatesim 24 of 24; mutants 30/30, 17/20     gs2.rst
 M0         4ae9334     mutants at both levels on C10's code           tile 26/30, 15/20; block 27/30, 14/20            (below)
 M4         405d8df     mutants after the new tests                    tile 30/30, 20/20; block 30/30, 17/20            (below)
 GM1        da6d06b     tile gatesim on R1's tile netlists             24 of 24, the SCAN parts of clean included       (below)

@@ -52,7 +52,7 @@ records in `runs/records/r3.rst`), as marked, by sign-off unless marked
 | 137 MHz core, setup at slow corner with 5% OCV, 0.22 ns | tile: +0.1246 ns (R3b); block: -0.394 ns, 5 of 13,973 endpoints, all in the peak unit (R3c); R1 -3.598 ns | tile met, block open |
 | Hold at slow and fast corners, 50 ps | tile +0.031 ns (R3b); block +0.023 ns, func and shift (R3c) | met |
 | Placed timing within about 5% of the period (-0.37 ns) | tile +0.106 ns after tree and repair (R3b's tile, estimate); block +0.002 ns after tree and repair, +0.02 ns after global route and its repair (R3b, estimate) | met |
-| Both passes within 12,000 cycles | `decode_cycles` 10,758 at most over the bench runs | met on RTL and on both final netlists' gatesim but the listed SCAN miss (R3c) |
+| Both passes within 12,000 cycles | `decode_cycles` 10,758 at most over the bench runs | met on RTL and on both final netlists' gatesim; the block's clean run passes there with the SCAN steps of trial GS2 (R3c's netlists) |
 | Port budgets (24 ns, 3.3 ns, 22 ns) | in both SDCs; `sdc`, `constrained` and `exceptions` pass at both levels (R3c); 20 exceptions over 485 endpoints at the block (R1: 11,759 excepted endpoints) | met |
 | 1.5:1 outline at 56% utilisation | die 2,440.32 x 1,629.18 um (1.498:1), 55.8% by the floorplan rule (R3c, own check) | met |
 | Pins: stream and TAP west, report east; supplies north on TopMetal1 | floorplan check passes on the final block (R3c, own check) | met |
@@ -134,6 +134,13 @@ The outline, 2,440.32 x 1,629.18 um (3,975,721 um2), is a locked goal on
   sign-off unfinished at landing: setup -0.682 ns, one antenna net, IR
   2.82%, no clock fault. A second block sign-off started beside
   `make signoff`'s ran the machine out of memory; R3c stays the run of record.
+- Trial GS2 (commit d8b09d4, `runs/records/gs2.rst`): the bench's SCAN
+  steps check what the specification defines. The read-back and the stream
+  run on capture edges, functional in every netlist; one DR scan of 6,144
+  Shift-DR edges then checks the chain where the block's registers shift,
+  and the stream with every clock gate open where they do not. Block
+  gatesim on R3c's netlists 24 of 24 (was 23 of 24), tile gatesim 24 of 24;
+  block mutants 30 of 30 and 17 of 20, as before.
 - Trials T3 (the ECO's wire buffer; the tile signs off), M0 and M4 (mutant
   survivors; 15 of 18 killed), GS1 (the block's gatesim miss), and CI-like
   run C11 (commit 28ef568: 19 of 19 steps in about 15 min beside a detailed
@@ -173,10 +180,11 @@ Block (run R3c's sign-off)
   6 capacitance pins (worst 356.8 fF against 300 fF), the tck root buffer at
   fanout 16 against 8; clocks: 6 sample-root clock pins at 228.6 ps at the
   typical corner against 150 ps.
-- Gatesim: the clean run's SCAN steps (added in trial M4) expect functional
-  registers on Shift-DR edges, which only the RTL has; the final netlist
-  shifts its chain there, as specified (trial GS1). The test stays in as a
-  listed miss.
+- Gatesim: in runs R3b and R3c the clean run's SCAN steps (added in trial
+  M4) expected functional registers on Shift-DR edges, which only the RTL
+  has; the final netlist shifts its chain there, as specified (trial GS1).
+  The steps now check the specified behaviour (trial GS2): gatesim passes
+  24 of 24 on R3c's netlists; no block sign-off has run with them.
 - The project's floorplan check of the tile fails on the final tile: logic
   density 65.9% of its free area against 65%, a limit set for the database
   after the tree and repair (59.3% there, CI-like run C11).
@@ -252,11 +260,15 @@ Function and verification
     that its `done` touches is cleared at the next track's start);
     `rtl/tdec_track.sv:140` (a 17th broadcast taken in track: the tracker
     asks for 16 replays, and a pass broadcasts only outside TRACK).
-  - The SCAN parts of the clean run fail on the block's final netlist
-    (runs R3b and R3c, trial GS1): they expect functional registers on
-    Shift-DR edges, which only the RTL has. Four of M4's six block kills rest
-    on those steps. A netlist-true form (Capture-DR straight to Exit1-DR,
-    one functional tck edge per DR pass) was not tried.
+  - The SCAN parts of the clean run failed on the block's final netlist
+    (runs R3b and R3c, trial GS1): they expected functional registers on
+    Shift-DR edges, which only the RTL has. Trial GS2 moved the read-back
+    and the stream to capture edges (Capture-DR straight to Exit1-DR, one
+    functional tck edge a DR pass) and checks Shift-DR by what each netlist
+    is: the chain's shift at tdo, or the stream with every gate open. The
+    four kills that rested on the old steps hold; report entry 3's gate is
+    caught only where the block's registers have no chain, which is where
+    mutants run (`runs/records/gs2.rst`).
 - The block's IR figure leaves out the tiles' current: their timing views
   carry no power, so sign-off's block power counts them as 0 W (R1: about 30%
   of the block's power).
