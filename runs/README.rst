@@ -453,6 +453,11 @@ record gives the commands.
      - the block's gatesim miss on R3b's netlist
      - the bench's SCAN steps, not the netlist
      - gs1.rst
+   * - GS2
+     - d8b09d4
+     - SCAN steps by the spec; R3c's netlists
+     - block gatesim 24 of 24; mutants 30/30, 17/20
+     - gs2.rst
    * - M0
      - 4ae9334
      - mutants at both levels on C10's code
