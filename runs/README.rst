@@ -276,6 +276,15 @@ One row per run that decided something. Records are in ``records/``.
      - \-
      - \-
      - 19 of 19 steps, 19 min (5)
+   * - C16
+     - 3879e3b
+     - CI-like: placement, sims
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 19 of 19 steps, 22 min (6)
 
 R5: clean clone, empty build folder, ``make signoff FLOW_CORES=12``; stopped
 in the block's detailed route once its global route showed the lane
@@ -286,7 +295,10 @@ its own view (0.3 ns margin).
 (4) C13's one failing step was the tdo cone: the peak unit's change renumbered
 the synthesised gates, and the held pin ``_54727_/A1`` was no longer the tdo
 select's (fixed in 01de8b7: ``_54461_/A1``). (5) C14 ran beside trial P1's
-global route on 4 threads, C15 beside P1's ECO on 12.
+global route on 4 threads, C15 beside P1's ECO on 12. (6) C16 ran with the
+system's own PATH (the step ``tools`` installed pytest from the distribution,
+commit 3879e3b), on 4 cores (``taskset``, ``nice``) beside run R6's detailed
+route on 12 threads.
 
 R3b and R3c (+): the block's placement, tree and global route from commit
 eb1878b (R3b's clone), its detailed route resumed at 8541e27 after the decap

@@ -1,0 +1,47 @@
+Run R6: clean build from an empty folder, the release candidate
+================================================================
+
+Run R6 started ``make FLOW_CORES=12`` on both levels' final databases and the
+block's filled GDS in a clean clone of commit 4d001f6 (``/work/r6``; code of
+e8793bf) with an empty build folder (``/var/cache/tdec/r6``), at 2026-12-25
+02:12 UTC. Two commits were pulled into the clone while it ran, before the
+stage that reads them:
+
+- 9c4bf0d (03:25, during the block's detailed route): ``eco.tcl``'s antenna
+  repair aims 30% under each ratio. Only the block's ECO reads it in this
+  run; the tile's ECO had run at 4d001f6 and entered no antenna round (0
+  violations after its route), so the change does not touch its result.
+- 4f2f9e9 (03:29): the bench's SCAN steps (trial GS2) and the pending list,
+  which only sign-off reads.
+
+Every other stage ran on its inputs at 4d001f6; the stamps of those inputs
+are the same at 4f2f9e9. Sign-off ran as ``scripts/signoff_all.sh`` (the
+recipe of ``make signoff``) with ``-o`` on the tile's ECO stamp, since
+``eco.tcl``'s hash changed after the tile's ECO had run (below).
+
+Tile
+----
+
+- Synthesis: 6,930 cells, 133,205 um2 with the tile's buffers and ties.
+- Floorplan: 598.08 x 400.68 um, 6,538 cells, logic density 64.75% of the
+  free area by the floorplan rule.
+- Placement: setup -2.110 ns before repair, hold -0.296 ns. Tree stage:
+  setup +0.106 ns, hold +0.052 ns (flow).
+- ECO: before -0.079 ns; after +0.358 ns by the flow's extraction, hold
+  +0.049 ns; 0 antenna violations, no antenna round.
+
+These are R5's and trial P1's figures to the picosecond: the tile's inputs
+did not change since d6bd28f.
+
+Block
+-----
+
+- Synthesis: 44,096 cells, 1,087,252 um2 with the tiles as black boxes.
+- Floorplan: die 2,440.32 x 1,629.18 um, 34,759 cells, utilisation 55.8%
+  by the floorplan rule.
+- Placement: setup -5.633 ns before repair, hold -0.294 ns (as P1).
+- Tree stage (12 threads, 14 min): ``clkbuf_0_tck_regs`` split into 2
+  groups; repair ended at setup +0.002 ns; 129 and 17 hold buffers.
+- Global route (12 threads): no overflow; the repair began at -0.278 ns on
+  185 endpoints and ended at -0.093 ns on 10 endpoints in ``u_track``'s
+  CORDIC, TNS -0.211 ns; 63 hold buffers (as P1).
