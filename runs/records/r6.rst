@@ -45,3 +45,31 @@ Block
 - Global route (12 threads): no overflow; the repair began at -0.278 ns on
   185 endpoints and ended at -0.093 ns on 10 endpoints in ``u_track``'s
   CORDIC, TNS -0.211 ns; 63 hold buffers (as P1).
+- Detailed route (12 threads, 03:13 to 04:20): 0 violations; three
+  antenna rounds of 157, 13 and 1 diodes, 0 pin and 0 net antenna
+  violations at the end; ``routed.odb`` at 04:20, byte for byte the same file as trial P1's
+  (``cmp``): the flow repeats exactly at a pinned thread count.
+
+ECO (12 threads, ``build/tdec_top/eco.log``)
+--------------------------------------------
+
+- Before, on sign-off's extraction of the routed block and the
+  implementation constraints (scan enable free): setup -49.132 ns on scan
+  enable's paths (``scan_en$_DFF_NN0_/Q`` at fanout 713), 726 slew and 9
+  capacitance faults; hold +0.031 ns.
+- ``repair_design``: 211 buffers on 97 nets, 15 cells resized. Setup repair
+  (0.25 ns margin) to +0.072 ns by sizing and pin swaps, then +0.199 ns with
+  65 buffers, in the repair's own view; no hold fault. 375 new or resized
+  cells, 0 cells moved, 758 nets to route. All as in P1.
+- Detailed route: 0 violations at 4,817 s from the ECO's start (P1: 4,128
+  s; this run shared the machine with CI-like run C16 and a tile sign-off).
+  Its first iteration reported 31,246 violations, as the block's own
+  detailed route did (31,495): the router's first pass rips up and routes
+  every net in each of its regions, so the ECO's route costs as much as a
+  full route. OpenROAD has no ECO router (its maintainers' words in
+  OpenROAD issue 6773); the ECO's global route is incremental, its detailed
+  route is not.
+- Antenna repair, round 1: 57 nets, 101 diodes, the same count as P1's
+  without the margin: ``repair_antennas -ratio_margin`` sizes the repair of
+  a net that breaks the rule, and adds nothing to a net under it. The margin
+  did not save the round it was meant to save.

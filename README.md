@@ -90,6 +90,16 @@ The outline, 2,440.32 x 1,629.18 um (3,975,721 um2), is a locked goal on
 
 ## What was run
 
+- Run R6, the release run (`runs/records/r6.rst`): a clean clone of 4d001f6
+  with an empty build folder, `make FLOW_CORES=12` to both levels' final
+  databases and the filled GDS, started 2026-12-25 02:12 UTC. The block's
+  ECO ran `eco.tcl` of 9c4bf0d (antenna repair 30% under each ratio),
+  pulled into the clone during the block's detailed route; the tile's ECO
+  had run before and entered no antenna round. Sign-off by
+  `scripts/signoff_all.sh` (the recipe of `make signoff`), with the
+  bench of trial GS2.
+- CI-like run C16 (3879e3b, the code of this landing): 19 of 19 steps in
+  22 min on 4 cores beside R6's detailed route, with the system's own PATH.
 - Trials GRID1, TIE1, TM1 and CS1 on run R4's databases (commit d6bd28f,
   `runs/records/r5.rst`): the grid of the west strip, tie placement, repair
   of `test_mode`, the tck root split.
