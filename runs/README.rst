@@ -285,6 +285,24 @@ One row per run that decided something. Records are in ``records/``.
      - \-
      - \-
      - 19 of 19 steps, 22 min (6)
+   * - R6
+     - 4d001f6 (7)
+     - lane: sign-off
+     - +0.1245
+     - 0
+     - +0.0307
+     - \-
+     - 0
+     - SIGNOFF PASS, 29 passed (r6.rst)
+   * - R6
+     - 4d001f6 (7)
+     - top: ECO, antenna round 2
+     - +0.199 (3)
+     - 0 (3)
+     - \-
+     - 0
+     - \-
+     - routed.odb as P1's; sign-off not reached (r6.rst)
 
 R5: clean clone, empty build folder, ``make signoff FLOW_CORES=12``; stopped
 in the block's detailed route once its global route showed the lane
@@ -298,7 +316,9 @@ select's (fixed in 01de8b7: ``_54461_/A1``). (5) C14 ran beside trial P1's
 global route on 4 threads, C15 beside P1's ECO on 12. (6) C16 ran with the
 system's own PATH (the step ``tools`` installed pytest from the distribution,
 commit 3879e3b), on 4 cores (``taskset``, ``nice``) beside run R6's detailed
-route on 12 threads.
+route on 12 threads. (7) R6: clean clone of 4d001f6, empty build folder;
+9c4bf0d (the ECO's antenna margin) pulled in before the block's ECO and
+4f2f9e9 (the bench of trial GS2) before sign-off (runs/records/r6.rst).
 
 R3b and R3c (+): the block's placement, tree and global route from commit
 eb1878b (R3b's clone), its detailed route resumed at 8541e27 after the decap

@@ -33,6 +33,15 @@ Tile
 These are R5's and trial P1's figures to the picosecond: the tile's inputs
 did not change since d6bd28f.
 
+- Sign-off (``signoff run signoff/tdec_lane.toml -j 3 --record``, 05:56 to
+  06:05, started once the tile's database was final, while the block's ECO
+  ran): **SIGNOFF PASS tdec_lane**, 29 passed; not applicable: frozen,
+  rebuilt, levels, faults, record. Setup +0.1245 ns and hold +0.0307 ns
+  (func, slow and fast corners), shift hold +0.0331 ns; IR drop 0.029%
+  (0.35 mV); 0 DRC; gatesim 24 of 24 with the bench of trial GS2; mutants
+  86.7% and 75.0% by the design's own bench alone (bars 85% and 70%). The
+  recorded figures equal R3b's and R4's (``runs/signoff.csv`` unchanged).
+
 Block
 -----
 
@@ -73,3 +82,19 @@ ECO (12 threads, ``build/tdec_top/eco.log``)
   without the margin: ``repair_antennas -ratio_margin`` sizes the repair of
   a net that breaks the rule, and adds nothing to a net under it. The margin
   did not save the round it was meant to save.
+- Antenna repair, round 2: 8 nets, 17 diodes, as in P1. Five of the eight
+  (``net12012``, ``net11958``, ``fanout_split_net_40110560``,
+  ``fanout_split_net_33710496``, ``u_sbuf.gen_mem[1].u_mem.dout[34]``)
+  had diodes from round 1 and still broke the rule on Metal4 after the
+  reroute; the other three were new. Each round's nets are in the ECO's log
+  (``check_antennas -verbose``).
+
+State at landing
+----------------
+
+At the session's landing the block's ECO was in antenna round 2's detailed
+route, in a single-threaded stubborn region (iteration 5 with 79
+violations, over 20 min on one core). Fill, the block's GDS and its
+sign-off had not run. The tile's sign-off passed. A clean ``make signoff``
+from any commit since 9c4bf0d rebuilds R6: its stages repeat exactly at
+``FLOW_CORES=12``.

@@ -12,10 +12,12 @@ hardened once and placed eight times; it holds 13 SRAM macros.
 ![tdec_top routed, run R3c](runs/img/tdec_top_routed_r3c.png)
 
 **Status: the tile is signed off; the block is not, and release 1.0 is not
-made.** The block's run of record is still R3c (commit 70220f7): SIGNOFF FAIL
-with 17 checks passing (figures below). Since then the causes of its main
-misses were found and fixed in the flow, but no block sign-off has run on
-them yet:
+made.** Run R6 (`runs/records/r6.rst`), a clean build from an empty folder
+that carries every fix below, signed the tile off (SIGNOFF PASS, 29
+passed). Its block was in the ECO's second antenna round at landing, so no
+block sign-off has run on these fixes yet, and the block's run of record is
+still R3c (commit 70220f7): SIGNOFF FAIL with 17 checks passing (figures
+below). The fixes since R3c, each at its cause:
 
 - IR drop 2.80%: pdngen had dropped three of the four VSS straps over the
   west strip beside the sample buffer, 2.5 um from the VDD straps, without a
@@ -30,13 +32,18 @@ them yet:
 - Setup in the peak unit: a registered one-hot lane select (RTL, reason R4's
   sign-off report), and two diode rows above the codebook under a soft
   blockage (commit ee63c11), after run R5 showed the lane multiplexer pushed
-  540 um along the single row there (review FR3-5). Trial P1's global route
-  then ended at -0.093 ns by the flow, against R5's -0.868 ns.
+  540 um along the single row there (review FR3-5). Global route in R6 (and
+  trial P1, the same database) ended at -0.093 ns by the flow, against R5's
+  -0.868 ns; the ECO's repair reached +0.199 ns in its own view.
+- Gatesim: the bench's SCAN steps check the specified behaviour on RTL and
+  on scan-inserted netlists (trial GS2): block gatesim 24 of 24 on R3c's
+  netlists, tile gatesim 24 of 24 in R6.
 
-Run R5 (a clean build at d6bd28f) was stopped in the block's detailed route
-for that fault. Trial P1 (ee63c11, R5's tile) routed the block to 0
-violations and 0 antenna faults and was in its ECO's antenna repair at
-landing; its sign-off did not run in this session (`runs/records/p1.rst`).
+R6's block routed to 0 violations and 0 antenna faults; its routed database
+is byte for byte trial P1's. The ECO's detailed route costs as much as a
+full route (the router rips up every net in its first pass), and each
+antenna round another 31 min: that, not a fault, is why R6's block was not
+signed off in the session.
 Every open item is in `signoff/pending` and under Open items. RTL freeze is
 declared at commit d09ce0a; the peak unit changed since, with its reason.
 
@@ -49,8 +56,8 @@ records in `runs/records/r3.rst`), as marked, by sign-off unless marked
 
 | Target (statement of work) | Result | State |
 |---|---|---|
-| 137 MHz core, setup at slow corner with 5% OCV, 0.22 ns | tile: +0.1246 ns (R3b); block: -0.394 ns, 5 of 13,973 endpoints, all in the peak unit (R3c); R1 -3.598 ns | tile met, block open |
-| Hold at slow and fast corners, 50 ps | tile +0.031 ns (R3b); block +0.023 ns, func and shift (R3c) | met |
+| 137 MHz core, setup at slow corner with 5% OCV, 0.22 ns | tile: +0.1245 ns (R6, as R3b); block: -0.394 ns, 5 of 13,973 endpoints, all in the peak unit (R3c); R1 -3.598 ns | tile met, block open |
+| Hold at slow and fast corners, 50 ps | tile +0.031 ns (R6, as R3b); block +0.023 ns, func and shift (R3c) | met |
 | Placed timing within about 5% of the period (-0.37 ns) | tile +0.106 ns after tree and repair (R3b's tile, estimate); block +0.002 ns after tree and repair, +0.02 ns after global route and its repair (R3b, estimate) | met |
 | Both passes within 12,000 cycles | `decode_cycles` 10,758 at most over the bench runs | met on RTL and on both final netlists' gatesim; the block's clean run passes there with the SCAN steps of trial GS2 (R3c's netlists) |
 | Port budgets (24 ns, 3.3 ns, 22 ns) | in both SDCs; `sdc`, `constrained` and `exceptions` pass at both levels (R3c); 20 exceptions over 485 endpoints at the block (R1: 11,759 excepted endpoints) | met |
@@ -199,7 +206,7 @@ Block (run R3c's sign-off)
   density 65.9% of its free area against 65%, a limit set for the database
   after the tree and repair (59.3% there, CI-like run C11).
 
-Tile: signed off (R3b).
+Tile: signed off (R6; R3b and R4 the same figures).
 
 Floorplan and routing
 - The floorplan review's findings FR-1 to FR-11 are open: `LANES` = 9 and 10
