@@ -89,6 +89,35 @@ ECO (12 threads, ``build/tdec_top/eco.log``)
   reroute; the other three were new. Each round's nets are in the ECO's log
   (``check_antennas -verbose``).
 
+Trial IR6: static IR drop on R6's routed block
+----------------------------------------------
+
+With 14 cores idle while the ECO's router worked one region on one core,
+sign-off's ``grid``, ``power`` and ``ir`` ran on R6's routed database
+(``-D stage=routed``, 07:05). ``grid`` failed and ``ir`` could not run:
+90,482 supply pins of cells that the route stage added (its antenna diodes,
+among others) were on no supply net; the ECO's ``global_connect`` joins
+them. A copy of ``routed.odb`` with ``global_connect`` alone
+(``build/tdec_top/trial_gc.odb``; no other change) then gave, by
+``signoff run signoff/tdec_top.toml -D stage=trial_gc --only grid,power,ir
+-j 8``:
+
+- ``grid`` 7 of 7; ``power`` 91.113 mW at the peak workload, each tile
+  counted with its own run's 3.351 mW;
+- static IR drop, ideal supplies at the 5 + 5 TopMetal1 pins: VDD 0.66%
+  (7.90 mV), VSS 0.75% (8.97 mV), against 1.2% for the block. R3c: VSS
+  2.80% (33.6 mV) in the west strip. The strip's restored VSS straps
+  (d6bd28f) are the change.
+- Sign-off's own verdict on the item: "nothing fails under the pending row
+  tdec_top:ir: remove the row". The rows ``tdec_top:ir`` and
+  ``tdec_top:goals:ir_drop_pct`` are removed on this run.
+- ``check_ir_sum.py`` on this report and the tile's sign-off report: PASS,
+  0.777% (block 0.748% + tile 0.029%) against 1.6%.
+
+The database is the routed block before the ECO: the ECO adds 276 buffers,
+118 diodes and resizes 131 cells of about 56,000, and leaves the grid as it
+is. The final database's IR figure did not run in this session.
+
 State at landing
 ----------------
 

@@ -64,7 +64,7 @@ records in `runs/records/r3.rst`), as marked, by sign-off unless marked
 | 1.5:1 outline at 56% utilisation | die 2,440.32 x 1,629.18 um (1.498:1), 55.8% by the floorplan rule (R3c, own check) | met |
 | Pins: stream and TAP west, report east; supplies north on TopMetal1 | floorplan check passes on the final block (R3c, own check) | met |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | floorplan check passes (R3c, own check) | met |
-| Static IR drop within 1.6% at peak load (tile 0.4%, block 1.2%) | tile 0.029%; block 2.80% VSS at (86.64, 703.47) um; sum 2.83% (R3c); cause found and fixed since (missing VSS straps), not signed off | open |
+| Static IR drop within 1.6% at peak load (tile 0.4%, block 1.2%) | tile 0.029% (R6); block VSS 0.75%, VDD 0.66% on R6's routed block with its supplies connected (trial IR6, before the ECO); sum 0.777% (own check); R3c: block 2.80% | met on the routed block; the final database's figure did not run |
 | Hold buffers under 10% of cell area | 1.57% with the tiles (R3c, own check) | met |
 | No antenna violations on the final GDS | both levels pass `antenna` (R3b, R3c) | met |
 | Spare-cell groups within 150 um of every cell | farthest cell 128.7 um, 191 groups with the tiles' (R3c, own check) | met |
@@ -177,10 +177,12 @@ Block (run R3c's sign-off)
   `index[0]` into `candidate_bin` and `candidate_value`; the ECO's sizing did
   not mend them. Flat timing shows the same, and lane 5's `rst_n` at -0.040
   ns flat against +0.150 ns by the tile's view.
-- Static IR drop 2.80% on VSS at (86.64, 703.47) um, in the west strip beside
-  the sample buffer's column, against 1.2% for the block (sum 2.83% against
-  1.6%). Cause: three of the strip's four VSS straps were never drawn
-  (pdngen, 2.5 um from the VDD straps); fixed in d6bd28f, not signed off.
+- Static IR drop: R3c's 2.80% on VSS in the west strip came from three of
+  the strip's four VSS straps never drawn (pdngen, 2.5 um from the VDD
+  straps); fixed in d6bd28f. On R6's routed block with its supplies
+  connected (trial IR6) sign-off reads VSS 0.75% and VDD 0.66% against
+  1.2%, and the pending rows are gone; the final database's figure did not
+  run in this session.
 - One Metal5 short, VSS to the tie net of SRAM 3's `A_BIST_BM[37]`: the tie
   cell stands south of the SRAM, the pin on its north edge, so the net
   crosses the SRAM on Metal5; the ECO's antenna repair rerouted it (two
