@@ -114,6 +114,17 @@ them. A copy of ``routed.odb`` with ``global_connect`` alone
 - ``check_ir_sum.py`` on this report and the tile's sign-off report: PASS,
   0.777% (block 0.748% + tile 0.029%) against 1.6%.
 
+The same database, ``--only clocks,routing,antenna -j 8`` (07:14 to 07:18):
+
+- ``antenna`` PASS (the tiles' inputs not checked: the abstract has no
+  ANTENNAGATEAREA).
+- ``routing``: no short, and sign-off asked for the pending row's removal.
+  The row stays: R3c's short came from the ECO's antenna reroute, and the
+  final database has not been checked.
+- ``clocks`` 14 of 16: 1 of 5,735 clock pins at 164.2 ps at the typical
+  corner against 150 ps (``mf_rd_data[6]$_DFF_P_/CLK``), func and shift;
+  R3c had 6 of 5,727 at 228.6 ps.
+
 The database is the routed block before the ECO: the ECO adds 276 buffers,
 118 diodes and resizes 131 cells of about 56,000, and leaves the grid as it
 is. The final database's IR figure did not run in this session.

@@ -198,7 +198,8 @@ Block (run R3c's sign-off)
 - Electrical: 25 slew pins (worst 5.9 ns, the diodes of one tile input net),
   6 capacitance pins (worst 356.8 fF against 300 fF), the tck root buffer at
   fanout 16 against 8; clocks: 6 sample-root clock pins at 228.6 ps at the
-  typical corner against 150 ps.
+  typical corner against 150 ps. On R6's routed block before the ECO
+  (trial IR6): 1 clock pin at 164.2 ps, no short, antenna passes.
 - Gatesim: in runs R3b and R3c the clean run's SCAN steps (added in trial
   M4) expected functional registers on Shift-DR edges, which only the RTL
   has; the final netlist shifts its chain there, as specified (trial GS1).
