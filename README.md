@@ -49,10 +49,12 @@ declared at commit d09ce0a; the peak unit changed since, with its reason.
 
 ## Targets against results
 
-Figures are from run R3c (commit 70220f7, the block's ECO and sign-off on run
-R3b's routed block) and run R3b (the tile, and the block up to routing;
-records in `runs/records/r3.rst`), as marked, by sign-off unless marked
-"estimate" (a flow figure that sign-off has not confirmed) or "own check".
+Figures are from run R6 (the tile's sign-off; trial IR6 on R6's routed
+block; `runs/records/r6.rst`), run R3c (commit 70220f7, the block's ECO and
+sign-off on run R3b's routed block) and run R3b (the block up to routing;
+`runs/records/r3.rst`), as marked, by sign-off unless marked "estimate" (a
+flow figure that sign-off has not confirmed) or "own check". The block's
+final-database figures are R3c's: R6's block did not reach sign-off.
 
 | Target (statement of work) | Result | State |
 |---|---|---|
@@ -105,6 +107,10 @@ The outline, 2,440.32 x 1,629.18 um (3,975,721 um2), is a locked goal on
   had run before and entered no antenna round. Sign-off by
   `scripts/signoff_all.sh` (the recipe of `make signoff`), with the
   bench of trial GS2.
+- Trial IR6 (`runs/records/r6.rst`): sign-off's `grid`, `power`, `ir`,
+  `clocks`, `routing` and `antenna` on R6's routed block with its supplies
+  connected (before the ECO): IR VSS 0.75% and VDD 0.66% (R3c: 2.80%), one
+  clock pin at 164.2 ps at the typical corner, no short, antenna passes.
 - CI-like run C16 (3879e3b, the code of this landing): 19 of 19 steps in
   22 min on 4 cores beside R6's detailed route, with the system's own PATH.
 - Trials GRID1, TIE1, TM1 and CS1 on run R4's databases (commit d6bd28f,
