@@ -125,6 +125,15 @@ The same database, ``--only clocks,routing,antenna -j 8`` (07:14 to 07:18):
   corner against 150 ps (``mf_rd_data[6]$_DFF_P_/CLK``), func and shift;
   R3c had 6 of 5,727 at 228.6 ps.
 
+And ``--only equiv,crossings,structure,placement,macros -j 8`` (07:20 to
+07:21): all five pass; ``equiv`` 6 of 6 with ``sg13g2_sdf*/SCE`` and
+``_54461_/A1`` held at 0 (the tdo select's pin of this synthesis),
+``crossings`` 11 of 11 (R3c: 11 of 12).
+
+Picture: ``runs/img/tdec_top_routed_r6.png`` (the routed block before the
+ECO, the tiles drawn as their abstracts) and
+``runs/img/tdec_lane_routed_r6.png`` (the final tile).
+
 The database is the routed block before the ECO: the ECO adds 276 buffers,
 118 diodes and resizes 131 cells of about 56,000, and leaves the grid as it
 is. The final database's IR figure did not run in this session.

@@ -9,7 +9,7 @@ stored samples and searches again for a weaker one. Reports leave on a 64-bit
 AXI4-Stream. The block has two levels: `tdec_top` and the lane tile `tdec_lane`,
 hardened once and placed eight times; it holds 13 SRAM macros.
 
-![tdec_top routed, run R3c](runs/img/tdec_top_routed_r3c.png)
+![tdec_top routed, run R6 (before the ECO; tiles as abstracts)](runs/img/tdec_top_routed_r6.png)
 
 **Status: the tile is signed off; the block is not, and release 1.0 is not
 made.** Run R6 (`runs/records/r6.rst`), a clean build from an empty folder
@@ -108,9 +108,11 @@ The outline, 2,440.32 x 1,629.18 um (3,975,721 um2), is a locked goal on
   `scripts/signoff_all.sh` (the recipe of `make signoff`), with the
   bench of trial GS2.
 - Trial IR6 (`runs/records/r6.rst`): sign-off's `grid`, `power`, `ir`,
-  `clocks`, `routing` and `antenna` on R6's routed block with its supplies
-  connected (before the ECO): IR VSS 0.75% and VDD 0.66% (R3c: 2.80%), one
-  clock pin at 164.2 ps at the typical corner, no short, antenna passes.
+  `clocks`, `routing`, `antenna`, `equiv`, `crossings`, `structure`,
+  `placement` and `macros` on R6's routed block with its supplies connected
+  (before the ECO): IR VSS 0.75% and VDD 0.66% (R3c: 2.80%), one clock pin
+  at 164.2 ps at the typical corner, no short; the rest pass (`equiv` 6 of
+  6 with the held pin `_54461_/A1`, `crossings` 11 of 11).
 - CI-like run C16 (3879e3b, the code of this landing): 19 of 19 steps in
   22 min on 4 cores beside R6's detailed route, with the system's own PATH.
 - Trials GRID1, TIE1, TM1 and CS1 on run R4's databases (commit d6bd28f,
