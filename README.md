@@ -220,6 +220,19 @@ Block (run R3c's sign-off)
 Tile: signed off (R6; R3b and R4 the same figures).
 
 Floorplan and routing
+- The block's ECO costs as much as a full route: its incremental global
+  route touches only the 758 changed nets, but the detailed router's first
+  pass rips up and routes every net in each region (31,246 violations in its
+  first iteration, against 31,495 in the block's own route; R6). OpenROAD
+  has no ECO router (its maintainers, OpenROAD issue 6773), so the ECO's
+  detailed route stays whole. Each antenna round after it is another whole
+  route (R6: 31 min for round 1; round 2 sat over 30 min in one region on
+  one core). The antenna margin of 9c4bf0d did not save a round:
+  `repair_antennas -ratio_margin` sizes only nets that already break the
+  rule. The cure is a smaller ECO: scan enable reaches it unbuffered
+  (fanout 713, 726 slew faults), because the repair before routing holds it
+  by case analysis; buffering it before routing would leave the ECO its few
+  setup cells.
 - The floorplan review's findings FR-1 to FR-11 are open: `LANES` = 9 and 10
   no longer fit since the west strip grew to 120 um (FR-1), the outline
   follows synthesis rather than being pinned (FR-2), the 28 um straps' IR
