@@ -229,10 +229,10 @@ Floorplan and routing
   route (R6: 31 min for round 1; round 2 sat over 30 min in one region on
   one core). The antenna margin of 9c4bf0d did not save a round:
   `repair_antennas -ratio_margin` sizes only nets that already break the
-  rule. The cure is a smaller ECO: scan enable reaches it unbuffered
-  (fanout 713, 726 slew faults), because the repair before routing holds it
-  by case analysis; buffering it before routing would leave the ECO its few
-  setup cells.
+  rule. Scan enable reaches the ECO unbuffered (fanout 713, 726 slew
+  faults), because the repair before routing holds it by case analysis;
+  buffering it before routing would leave the ECO its setup repair (R6: 131
+  cells resized, 65 buffers). Not tried.
 - The floorplan review's findings FR-1 to FR-11 are open: `LANES` = 9 and 10
   no longer fit since the west strip grew to 120 um (FR-1), the outline
   follows synthesis rather than being pinned (FR-2), the 28 um straps' IR
