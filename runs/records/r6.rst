@@ -138,6 +138,20 @@ The database is the routed block before the ECO: the ECO adds 276 buffers,
 118 diodes and resizes 131 cells of about 56,000, and leaves the grid as it
 is. The final database's IR figure did not run in this session.
 
+Trial SE1: scan enable before routing
+-------------------------------------
+
+On R6's tree database (``4_cts.odb``), with the functional constraints and
+both corners (3 threads, 1 min): 714 slew faults, all on scan enable's net
+(``scan_en$_DFF_NN0_/Q`` at fanout 713), which the tree stage's
+``repair_design`` leaves alone because the functional constraints hold it
+at 0 by case analysis (``post_cts_top.tcl`` lifts only ``test_mode``'s).
+With both lifted, ``repair_design -slew_margin 10 -cap_margin 10`` inserted
+129 buffers on that one net and left 0 slew and 0 capacitance faults. The
+flow was not changed: lifting scan enable's case analysis there as well is
+the next step, and it would take from the ECO the net that set its 211
+buffers and most of its rerouted nets.
+
 State at landing
 ----------------
 

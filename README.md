@@ -232,7 +232,10 @@ Floorplan and routing
   rule. Scan enable reaches the ECO unbuffered (fanout 713, 726 slew
   faults), because the repair before routing holds it by case analysis;
   buffering it before routing would leave the ECO its setup repair (R6: 131
-  cells resized, 65 buffers). Not tried.
+  cells resized, 65 buffers). Trial SE1 on R6's tree database: with scan
+  enable's case analysis lifted as well, `repair_design` put 129 buffers on
+  that one net and left 0 slew faults (714 before). The flow does not do it
+  yet; no route has run with it.
 - The floorplan review's findings FR-1 to FR-11 are open: `LANES` = 9 and 10
   no longer fit since the west strip grew to 120 um (FR-1), the outline
   follows synthesis rather than being pinned (FR-2), the 28 um straps' IR
