@@ -535,6 +535,16 @@ record gives the commands.
      - R5's tile, block from placement
      - GRT -0.093 ns (flow); DRT 0; ECO unfinished
      - p1.rst
+   * - IR6
+     - 4f2f9e9
+     - sign-off items on R6's routed block, supplies connected
+     - IR VSS 0.75%, VDD 0.66%; 1 clock pin 164.2 ps; no short; equiv 6 of 6
+     - r6.rst
+   * - SE1
+     - 4f2f9e9
+     - scan enable's repair on R6's tree database
+     - 129 buffers on one net, 714 slew faults to 0; flow unchanged
+     - r6.rst
 
 R2's block (x): sign-off's extraction of the routed database, before its ECO,
 which did not converge; overflow (*) let through to the detailed router,
