@@ -236,24 +236,30 @@ drops of the two levels add, and the budget is shared as below.
    * - Level
      - Share at peak-load power
      - Sign-off ``ir``, run R3c
+     - Sign-off ``ir``, run R6 (trial IR6)
      - Power at the peak-load workload, typical corner
    * - block grid, north pins to the tiles' and cells' pins
      - 1.2%
      - 2.80% (33.6 mV), VSS
-     - 91.05 mW without the tiles
+     - 0.75% (8.97 mV), VSS; VDD 0.66% (7.90 mV)
+     - 91.05 mW (R3c), 91.11 mW (IR6), without the tiles
    * - tile grid, tile's Metal5 to its worst cell
      - 0.4%
      - 0.029% (0.35 mV)
-     - 3.35 mW a tile (R3b)
+     - 0.029% (0.35 mV)
+     - 3.35 mW a tile (R3b, R6)
    * - sum
      - 1.6%
      - 2.83%
+     - 0.777%
      -
 
-The block's 2.80% misses its share. It lies in the west strip beside the
+R3c's 2.80% missed the block's share. It lay in the west strip beside the
 sample buffer, where three of the four VSS straps were never drawn. The cause
-is fixed in the grid since commit d6bd28f and no sign-off has run on it
-(Chugach-TDEC floorplan, Power grid). The block's 91.05 mW does not include the
+is fixed in the grid since commit d6bd28f (Chugach-TDEC floorplan, Power
+grid). Trial IR6 ran sign-off's ``ir`` on run R6's routed block with its
+supplies connected, before the ECO, which leaves the grid as it is: 0.75%
+against 1.2%. The final database's figure did not run. The block's 91.05 mW does not include the
 tiles: their timing views carry no power, so sign-off's block analysis draws
 nothing at the tiles. With them the block takes about 91.05 + 8 x 3.35 =
 118 mW at the peak-load workload, about 98 mA a rail at 1.2 V, or 20 mA a
@@ -524,10 +530,10 @@ Those that reach the chip, with R3c's figures:
   rows above the codebook keep its logic out of the tile pins' row. Trial
   P1's global route then read -0.093 ns by the flow. No sign-off has run on
   these fixes.
-- Static IR drop at the block: 2.80% on VSS against its 1.2% share, in the
-  west strip beside the sample buffer. The cause is fixed in the grid, not
-  signed off. The chip's share of the drop must allow for it until it is
-  closed.
+- Static IR drop at the block: R3c's 2.80% on VSS came from missing straps
+  in the west strip; with them drawn, sign-off reads 0.75% on R6's routed
+  block before the ECO (trial IR6). The final database's figure did not
+  run.
 - One Metal5 short between VSS and a tie net over sample-buffer SRAM 3, which
   LVS also reports, and 68 TopVia1 markers east of the codebook. The GDS of
   R3c is not clean. The tie now stands before its pin and the ECO removes the
