@@ -156,8 +156,8 @@ State at landing
 ----------------
 
 At the session's landing the block's ECO was in antenna round 2's detailed
-route, in a single-threaded stubborn region (iteration 5 with 79
-violations, over 20 min on one core). Fill, the block's GDS and its
+route, in iteration 5 (79 violations), which ran on one core from about
+06:35 to past 07:30: one region that the router could not settle. Fill, the block's GDS and its
 sign-off had not run. The tile's sign-off passed. A clean ``make signoff``
 from any commit since 9c4bf0d rebuilds R6: its stages repeat exactly at
 ``FLOW_CORES=12``.
