@@ -374,7 +374,11 @@ It ends with a line `N passed, N failed`.
 (`TILE_VIEWS=final`, the default) and runs `scripts/signoff_all.sh`: `signoff
 run` at both levels, the project's own checks, flat timing, the four-state
 check, the tdo cone and the scan and memory-test simulations on the final
-netlists. It takes about three hours on 10 threads and runs outside CI.
+netlists. It runs outside CI. In run R6 (12 threads) both levels reached the
+routed block in 2 h 08 min; the block's ECO then took 80 min to its first
+detailed route and 31 min for each antenna round, and its second round had
+not ended after more than an hour. Allow six hours or more until the ECO is
+smaller (open items).
 
 `make handoff` then writes the views for chip integration into
 `build/handoff/` (`doc/integration.rst`): the filled GDS, the LEF abstract,
