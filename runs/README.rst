@@ -285,6 +285,15 @@ One row per run that decided something. Records are in ``records/``.
      - \-
      - \-
      - 19 of 19 steps, 22 min (6)
+   * - C17
+     - ce221b6
+     - CI-like: placement, sims
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 19 of 19 steps, 16 min (6)
    * - R6
      - 4d001f6 (7)
      - lane: sign-off
@@ -316,7 +325,8 @@ select's (fixed in 01de8b7: ``_54461_/A1``). (5) C14 ran beside trial P1's
 global route on 4 threads, C15 beside P1's ECO on 12. (6) C16 ran with the
 system's own PATH (the step ``tools`` installed pytest from the distribution,
 commit 3879e3b), on 4 cores (``taskset``, ``nice``) beside run R6's detailed
-route on 12 threads. (7) R6: clean clone of 4d001f6, empty build folder;
+route on 12 threads; C17 the same way, unpinned, beside R6's ECO on one
+core. (7) R6: clean clone of 4d001f6, empty build folder;
 9c4bf0d (the ECO's antenna margin) pulled in before the block's ECO and
 4f2f9e9 (the bench of trial GS2) before sign-off (runs/records/r6.rst).
 

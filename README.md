@@ -76,7 +76,7 @@ final-database figures are R3c's: R6's block did not reach sign-off.
 | Flat timing in both modes at both corners | shift slow and fast, func fast pass; func slow setup -0.395 ns (R3c) | open |
 | Reset tests of the statement of work | reset bench: 8 of 11 runs pass, 3 listed misses (`tests/unit/README.rst`) | open |
 | About 31,000 cells | about 88,000 at both levels: 6,536 logic cells a tile and 34,984 at the block (synthesis) | planned size corrected |
-| CI within 20 min | 19 min beside a block ECO on 12 threads (C15, commit e8793bf; later commits change only documents); 18 min (C14, ee63c11); 11 min 9 s on a quiet machine (C9) | met |
+| CI within 20 min | 15 min 52 s with the system's own PATH (C17, commit ce221b6; later commits change only documents); 22 min on 4 cores beside a detailed route (C16, 3879e3b); 11 min 9 s on a quiet machine (C9) | met |
 
 ### Cell count and LANES
 
@@ -113,8 +113,9 @@ The outline, 2,440.32 x 1,629.18 um (3,975,721 um2), is a locked goal on
   (before the ECO): IR VSS 0.75% and VDD 0.66% (R3c: 2.80%), one clock pin
   at 164.2 ps at the typical corner, no short; the rest pass (`equiv` 6 of
   6 with the held pin `_54461_/A1`, `crossings` 11 of 11).
-- CI-like run C16 (3879e3b, the code of this landing): 19 of 19 steps in
-  22 min on 4 cores beside R6's detailed route, with the system's own PATH.
+- CI-like runs C16 (3879e3b: 19 of 19 steps in 22 min on 4 cores beside
+  R6's detailed route) and C17 (ce221b6, the code of this landing: 19 of 19
+  in 15 min 52 s), both with the system's own PATH.
 - Trials GRID1, TIE1, TM1 and CS1 on run R4's databases (commit d6bd28f,
   `runs/records/r5.rst`): the grid of the west strip, tie placement, repair
   of `test_mode`, the tck root split.
