@@ -157,7 +157,8 @@ State at landing
 
 At the session's landing the block's ECO was in antenna round 2's detailed
 route, in iteration 5 (79 violations), which ran on one core from about
-06:35 to past 07:30: one region that the router could not settle. Fill, the block's GDS and its
+06:35 to 07:45, when the run was stopped for the landing: one region that
+the router could not settle. Fill, the block's GDS and its
 sign-off had not run. The tile's sign-off passed. A clean ``make signoff``
 from any commit since 9c4bf0d rebuilds R6: its stages repeat exactly at
 ``FLOW_CORES=12``.
