@@ -26,10 +26,18 @@ set test_mode [get_pins -of_objects [get_nets test_mode] -filter "direction == o
 # unbuffered to both clock multiplexers and two tiles (4.9 ns slew at
 # sign-off, against 2.5 ns), and nets behind it broke the 300 fF limit. Sign-off
 # checks slew and load on every net, so the repair sees test_mode free.
+# Scan enable is held at 0 in the functional constraints for the same reason
+# and stayed unbuffered to the ECO: in run R6 its register drove 713 pins
+# (726 slew faults), and the ECO's 211 buffers made it reroute the block.
+# Freed here as well, the repair buffered it with 129 cells and left no slew
+# or capacitance fault (trial SE1 on R6's tree database).
+set scan_en [get_pins -of_objects [get_nets scan_en] -filter "direction == output"]
 unset_case_analysis $test_mode
+unset_case_analysis $scan_en
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 1 $test_mode
+set_case_analysis 0 $scan_en
 set_propagated_clock [all_clocks]
 source $::env(TDEC_ROOT)/flow/scripts/sample_tap.tcl
 estimate_parasitics -placement
