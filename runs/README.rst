@@ -312,6 +312,15 @@ One row per run that decided something. Records are in ``records/``.
      - 0
      - \-
      - routed.odb as P1's; sign-off not reached (r6.rst)
+   * - C18
+     - 1d95daf
+     - CI-like: placement, sims
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 19 of 19 steps, 14 min 38 s (8)
 
 R5: clean clone, empty build folder, ``make signoff FLOW_CORES=12``; stopped
 in the block's detailed route once its global route showed the lane
@@ -329,6 +338,8 @@ route on 12 threads; C17 the same way, unpinned, beside R6's ECO on one
 core. (7) R6: clean clone of 4d001f6, empty build folder;
 9c4bf0d (the ECO's antenna margin) pulled in before the block's ECO and
 4f2f9e9 (the bench of trial GS2) before sign-off (runs/records/r6.rst).
+(8) C18 ran with the system's own PATH, unpinned, beside run R7's tile
+flow and block placement on 12 threads.
 
 R3b and R3c (+): the block's placement, tree and global route from commit
 eb1878b (R3b's clone), its detailed route resumed at 8541e27 after the decap
