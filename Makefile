@@ -165,7 +165,7 @@ $(B)/tdec_lane/routed.odb: $(B)/tdec_lane/route.stamp
 	@cp $(LANE_RESULTS)/5_route.odb $@
 
 $(B)/tdec_lane/eco.stamp: $(B)/tdec_lane/routed.odb FORCE
-	@$(STAMP) $@ $(B)/tdec_lane/routed.odb flow/scripts/eco.tcl flow/scripts/split_fanout.tcl flow/sdc/tdec_lane.func.sdc \
+	@$(STAMP) $@ $(B)/tdec_lane/routed.odb flow/scripts/eco.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/split_fanout.tcl flow/sdc/tdec_lane.func.sdc \
 	  flow/sdc/tdec_lane.impl.sdc
 
 $(B)/tdec_lane/final.odb: $(B)/tdec_lane/eco.stamp
@@ -261,14 +261,16 @@ $(B)/tdec_top/placed.odb: $(B)/tdec_top/place.stamp
 # of the top, from its placed database; then the ECO, fill and GDS as for the
 # tile.
 TOP_ECO = $(B)/tdec_top/orfs/results/ihp-sg13g2/tdec_top/eco
+# slew and capacitance margin of the block ECO's repair_design, in percent (eco.tcl)
+TOP_ECO_REPAIR_MARGIN = 10
 TOP_LIBS = SLOW_LIB_FILES="$(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)/$(WIDE)_slow_1p08V_125C.lib $(B)/tdec_lane/views/tdec_lane.slow.lib" \
   FAST_LIB_FILES="$(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)/$(WIDE)_fast_1p32V_m55C.lib $(B)/tdec_lane/views/tdec_lane.fast.lib"
 route-top: $(B)/tdec_top/final.odb $(B)/tdec_top/final.gds
 
 $(B)/tdec_top/route.stamp: $(B)/tdec_top/placed.odb FORCE
 	@$(STAMP) $@ $(B)/tdec_top/placed.odb flow/tdec_top/config.mk $(ROUTE_SCRIPTS) \
-	  flow/scripts/post_cts.tcl flow/scripts/spares.tcl flow/scripts/split_fanout.tcl flow/scripts/cts_test_clock.tcl \
-	  flow/scripts/post_cts_top.tcl flow/scripts/clock_reach.tcl flow/scripts/sample_tap.tcl
+	  flow/scripts/post_cts.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/spares.tcl flow/scripts/split_fanout.tcl \
+	  flow/scripts/cts_test_clock.tcl flow/scripts/post_cts_top.tcl flow/scripts/clock_reach.tcl flow/scripts/sample_tap.tcl
 
 $(B)/tdec_top/routed.odb: $(B)/tdec_top/route.stamp
 	$(if $(filter early,$(TILE_VIEWS)),$(error the block is routed only with TILE_VIEWS=final))
@@ -278,26 +280,38 @@ $(B)/tdec_top/routed.odb: $(B)/tdec_top/route.stamp
 	@cp $(TOP_RESULTS)/5_route.odb $@
 
 $(B)/tdec_top/eco.stamp: $(B)/tdec_top/routed.odb FORCE
-	@$(STAMP) $@ $(B)/tdec_top/routed.odb flow/scripts/eco.tcl flow/scripts/split_fanout.tcl flow/scripts/fastroute_top.tcl flow/sdc/tdec_top.func.sdc \
+	@$(STAMP) $@ --value 'TDEC_ECO_REPAIR_MARGIN=$(TOP_ECO_REPAIR_MARGIN) TDEC_ECO_BUFFER_PASS=0 rounds=2' $(B)/tdec_top/routed.odb flow/scripts/eco.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/split_fanout.tcl flow/scripts/fastroute_top.tcl flow/sdc/tdec_top.func.sdc \
 	  flow/sdc/tdec_top.impl.sdc \
 	  $(B)/tdec_lane/views/tdec_lane.gds
 
+# The block's ECO runs two rounds (eco.tcl). Each reads sign-off's extraction
+# of its input; the first repairs the routed block, the second the nets that
+# the first made, which its repair could only estimate from placement (run
+# R7: two nets that the first round split read 0.38 pF after routing against
+# 0.30 pF). A round that changes nothing routes nothing.
+# top_eco ROUND,INPUT,OUTPUT,DIR: one round of the block's ECO
+define top_eco
+	@signoff run signoff/tdec_top.toml --only parasitics -D stage=$(basename $(notdir $(2))) --out $(B)/tdec_top/eco$(1)_parasitics \
+	  -j $(FLOW_CORES) > $(B)/tdec_top/eco$(1)_parasitics.log 2>&1 || { tail -5 $(B)/tdec_top/eco$(1)_parasitics.log; exit 1; }
+	@mkdir -p $(4)
+	@$(TOP_LIBS) TDEC_ROOT=$(ROOT) TDEC_SPEF_DIR=$(B)/tdec_top/eco$(1)_parasitics/parasitics TDEC_ODB_IN=$(2) TDEC_ODB_OUT=$(3) \
+	  TDEC_SDC=flow/sdc/tdec_top.impl.sdc TDEC_ECO_DIR=$(4) RCX_RULES=$(RCX_RULES) \
+	  FASTROUTE_TCL=flow/scripts/fastroute_top.tcl TDEC_GRT_ARGS= TDEC_ECO_SPLIT_FANOUT=0 TDEC_ECO_BUFFER_PASS=0 TDEC_ECO_REPAIR_MARGIN=$(TOP_ECO_REPAIR_MARGIN) \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
+	  $(ECO) > $(B)/tdec_top/eco$(1).log 2>&1 || { tail -30 $(B)/tdec_top/eco$(1).log; exit 1; }
+	@grep -A3 -E "^== (before|after)" $(B)/tdec_top/eco$(1).log
+endef
+
 $(B)/tdec_top/final.odb: $(B)/tdec_top/eco.stamp
 	@echo "ECO, fill and GDS of tdec_top"
-	@rm -rf $(TOP_ECO) && mkdir -p $(TOP_ECO)
-	@signoff run signoff/tdec_top.toml --only parasitics -D stage=routed --out $(B)/tdec_top/eco_parasitics \
-	  -j $(FLOW_CORES) > $(B)/tdec_top/eco_parasitics.log 2>&1 || { tail -5 $(B)/tdec_top/eco_parasitics.log; exit 1; }
-	@$(TOP_LIBS) TDEC_ROOT=$(ROOT) TDEC_SPEF_DIR=$(B)/tdec_top/eco_parasitics/parasitics TDEC_ODB_IN=$(B)/tdec_top/routed.odb TDEC_ODB_OUT=$(TOP_ECO)/5_route.odb \
-	  TDEC_SDC=flow/sdc/tdec_top.impl.sdc TDEC_ECO_DIR=$(TOP_ECO) RCX_RULES=$(RCX_RULES) \
-	  FASTROUTE_TCL=flow/scripts/fastroute_top.tcl TDEC_GRT_ARGS= TDEC_ECO_SPLIT_FANOUT=0 \
-	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
-	  $(ECO) > $(B)/tdec_top/eco.log 2>&1 || { tail -30 $(B)/tdec_top/eco.log; exit 1; }
+	@rm -rf $(TOP_ECO) $(B)/tdec_top/eco1 $(B)/tdec_top/eco1.odb && mkdir -p $(TOP_ECO)
+	$(call top_eco,1,$(B)/tdec_top/routed.odb,$(B)/tdec_top/eco1.odb,$(B)/tdec_top/eco1)
+	$(call top_eco,2,$(B)/tdec_top/eco1.odb,$(TOP_ECO)/5_route.odb,$(TOP_ECO))
 	@cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO)/5_route.sdc
 	@$(ORFS_TOP) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
 	  > $(B)/tdec_top/final.log 2>&1 || { tail -30 $(B)/tdec_top/final.log; exit 1; }
 	@for kind in v sdc spef; do cp $(TOP_ECO)/6_final.$$kind $(B)/tdec_top/final.$$kind; done
 	@cp $(TOP_ECO)/6_final.odb $@
-	@grep -A3 -E "^== (before|after)" $(B)/tdec_top/eco.log
 
 # Fill of the block's GDS, after the flow's GDS and before sign-off reads it:
 # Activ and Metal1 to TopMetal2 fill as flat shapes in the top cell, by the

@@ -45,6 +45,7 @@ proc eco_report { title } {
   puts "slew violations [sta::max_slew_violation_count]"
   puts "capacitance violations [sta::max_capacitance_violation_count]"
   report_check_types -max_fanout -violators
+  report_checks -path_delay max -digits 3 -fields {fanout cap slew}
 }
 eco_report before
 
@@ -244,6 +245,76 @@ set nets_before [net_state]
 global_route -start_incremental
 
 set_dont_touch [get_cells -quiet spare_g*]
+
+# Registers on a trunk of the clock tree. The tree builder can hang a register
+# on a net whose other loads are the tree's own buffers: in run R7 the block's
+# mf_rd_data[6] sat on clknet_7_9_0_core_clk_regs, 0.18 pF of wire between a
+# buf_16 and four leaf buffers 200 um away, at 177 ps of slew at the typical
+# corner against 150 ps (trial IR6 on run R6: 164 ps). Each such register
+# moves to the nearest leaf buffer of that trunk that has room under the
+# kit's fanout limit of 8, as its neighbours are clocked; the repair below
+# then sees the new latency. Flip-flops only: a clock gate there would take
+# its whole branch one leaf later.
+proc eco_trunk_sinks {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set leaves {}
+    set sinks {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] } {
+        set driver $inst
+      } elseif { [string match clkbuf_leaf_* [$inst getName]] } {
+        lappend leaves $inst
+      } elseif { [regexp {^sg13g2_s?df} [[$inst getMaster] getName]] } {
+        lappend sinks $iterm
+      }
+    }
+    if { $driver == "" || ![string match clkbuf_* [$driver getName]] || [llength $leaves] == 0 } {
+      continue
+    }
+    foreach sink $sinks {
+      lassign [$sink getAvgXY] ok sx sy
+      set best ""
+      set best_d 0
+      foreach leaf $leaves {
+        set leaf_net [[$leaf findITerm X] getNet]
+        set fanout 0
+        foreach it [$leaf_net getITerms] {
+          if { [$it isInputSignal] } {
+            incr fanout
+          }
+        }
+        if { $fanout >= 8 } {
+          continue
+        }
+        lassign [$leaf getLocation] lx ly
+        set d [expr { abs($lx - $sx) + abs($ly - $sy) }]
+        if { $best == "" || $d < $best_d } {
+          set best $leaf_net
+          set best_d $d
+        }
+      }
+      if { $best == "" } {
+        utl::info FLW 76 "trunk sinks: [[$sink getInst] getName] on [$net getName]: no leaf with room"
+        continue
+      }
+      utl::info FLW 75 [format "trunk sinks: %s from %s to %s, %.0f um away" \
+                          [[$sink getInst] getName] [$net getName] [$best getName] \
+                          [expr { double($best_d) / [$block getDbUnitsPerMicron] }]]
+      $sink disconnect
+      $sink connect $best
+      incr moved
+    }
+  }
+  return $moved
+}
+utl::info FLW 77 "eco: [eco_trunk_sinks] registers moved from tree trunks to leaves"
 # Fanout splitting on a routed database adds buffers whose new nets the
 # router must fit between existing wires: at the block, 196 split buffers
 # spread the ECO's first routing iteration to 39,444 violations (trial B1)
@@ -258,7 +329,16 @@ set eco_free [get_pins -quiet -of_objects [get_nets -quiet test_mode] -filter "d
 foreach pin $eco_free {
   unset_case_analysis $pin
 }
-repair_design -cap_margin 10 -slew_margin 10
+# The repair estimates the nets it creates from placement. In run R7 the
+# block's repair split two sample-buffer output nets (fanout 9 with their
+# diodes) by one sg13g2_buf_1 each, whose new nets spanned about 0.5 x 0.7 mm
+# and read 0.38 pF after routing against 0.30 pF, at a margin of 10%. At 30%
+# (trial E7) the repair changed 206 nets instead of 38 and the same two nets
+# read 0.52 pF: the margin is not what mends them. The block's ECO therefore
+# runs a second round on sign-off's extraction of the first (Makefile), and
+# both levels keep 10% (TDEC_ECO_REPAIR_MARGIN).
+set repair_margin [expr { [info exists ::env(TDEC_ECO_REPAIR_MARGIN)] ? $::env(TDEC_ECO_REPAIR_MARGIN) : 10 }]
+repair_design -cap_margin $repair_margin -slew_margin $repair_margin
 foreach pin $eco_free {
   set_case_analysis 0 $pin
 }
@@ -281,10 +361,37 @@ if { $wire_buffer_limit > 0 &&
 }
 # A second pass may buffer: a long net behind a small gate (the tile's bank
 # compare, a nand4_1 into 59 fF) is not mended by sizing alone.
-if { [catch { repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_buffer_percent 2 \
+# The block leaves it out (TDEC_ECO_BUFFER_PASS=0): in run R7 it strung 36
+# buffers into one chain (below), and its removal can leave nets without a
+# global route (trial E7); sizing alone reached +0.251 ns there.
+if { (![info exists ::env(TDEC_ECO_BUFFER_PASS)] || $::env(TDEC_ECO_BUFFER_PASS)) &&
+     [catch { repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_buffer_percent 2 \
   -sequence sizeup,swap,buffer } message] } {
   utl::warn FLW 56 "eco: buffering pass stopped: $message"
 }
+# The buffering pass can string rebuffer cells into a chain: in run R7 it
+# left 36 sg13g2_buf_1 in series on the block's path into bc_sum[66] (4.7 ns;
+# -1.678 ns by the ECO's own extraction after routing, while the repair
+# reported +0.208 ns). Chains are taken out as after the tree, and a sizing
+# pass follows; rebuffer_chains.tcl says what a chain is.
+# Only cells of this repair whose input net is also new are taken out: the
+# incremental global router stops on a removal that joins two routed nets
+# (GRT-0703, trial E7 on run R7's routed block, 131 cells with the route
+# stage's own chains). The first cell of a new chain stays.
+source $::env(TDEC_ROOT)/flow/scripts/rebuffer_chains.tcl
+set chained {}
+foreach name [tdec_rebuffer_chains] {
+  set in_net [[[$block findInst $name] findITerm A] getNet]
+  if { ![dict exists $before $name] && ![dict exists $nets_before [$in_net getName]] } {
+    lappend chained $name
+  }
+}
+if { [llength $chained] > 0 } {
+  utl::info FLW 74 "eco: [llength $chained] chained rebuffer cells removed"
+  remove_buffers {*}$chained
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence sizeup,swap
+}
+eco_report "after the repair (the repair's own view)"
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
 eco_time "repair done"
 
@@ -360,6 +467,42 @@ dict for {name net} $dirty {
 # repair changes them; this loop removes what is left.
 utl::info FLW 55 "eco: $moved cells moved, [dict size $dirty] nets to route, $destroyed wires left to remove"
 global_route -end_incremental -congestion_report_file $::env(TDEC_ECO_DIR)/congestion.rpt {*}$::env(TDEC_GRT_ARGS)
+
+# Every net to route needs a global route. In trial E7 two nets left by the
+# removal of chained rebuffer cells (their first cell's output, now driving
+# the chain's last) got none, so the detailed router left them open, and
+# sign-off's extraction found them unrouted. Such a net is touched again in
+# a second incremental pass (one pin off and on, which marks it for the
+# global router); a net still without a route stops the ECO.
+proc eco_unguided { names } {
+  set block [ord::get_db_block]
+  set missing {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      continue
+    }
+    if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0 } {
+      lappend missing $net
+    }
+  }
+  return $missing
+}
+set unguided [eco_unguided [dict keys $dirty]]
+if { [llength $unguided] > 0 } {
+  utl::warn FLW 79 "eco: [llength $unguided] nets without a global route, touched again: [lmap n $unguided { $n getName }]"
+  global_route -start_incremental
+  foreach net $unguided {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental {*}$::env(TDEC_GRT_ARGS)
+  set unguided [eco_unguided [dict keys $dirty]]
+  if { [llength $unguided] > 0 } {
+    utl::error FLW 80 "eco: [llength $unguided] nets still without a global route: [lmap n $unguided { $n getName }]"
+  }
+}
 eco_time "global route done"
 
 set route_args [list -output_drc $::env(TDEC_ECO_DIR)/eco_route_drc.rpt -verbose 1]
@@ -370,8 +513,25 @@ if { [info exists ::env(OR_SEED)] } {
 if { [info exists ::env(TDEC_DRT_END_ITER)] && $::env(TDEC_DRT_END_ITER) != "" } {
   lappend route_args -droute_end_iter $::env(TDEC_DRT_END_ITER)
 }
-detailed_route {*}$route_args
-eco_time "detailed route done"
+# A round that changed nothing routes nothing: the second round of the
+# block's ECO (Makefile) runs only where the first left a fault.
+if { [dict size $dirty] > 0 } {
+  detailed_route {*}$route_args
+  eco_time "detailed route done"
+  # no routed net may stay open
+  set open {}
+  foreach name [dict keys $dirty] {
+    set net [$block findNet $name]
+    if { $net != "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] == "NULL" } {
+      lappend open $name
+    }
+  }
+  if { [llength $open] > 0 } {
+    utl::error FLW 81 "eco: [llength $open] nets left without wires: $open"
+  }
+} else {
+  utl::info FLW 78 "eco: no net changed, no detailed route"
+}
 
 # Antenna repair after detailed routing. Each round is a detailed route of
 # the whole block (about 31 min at 12 threads). In trial P1 the first round

@@ -8,26 +8,9 @@ estimate_parasitics -placement
 repair_timing_helper
 
 # repair_timing can string dozens of rebuffer cells along a side path and then
-# give up on it; a rebuffer that drives one buffer only adds delay, so such
-# chains are taken out again. remove_buffers with no names would strip every
-# buffer, the clock tree too, so it runs only on a list.
-set chained {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if { ![string match rebuffer* [$inst getName]] } {
-    continue
-  }
-  set net [[$inst findITerm X] getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend loads [[$iterm getInst] getMaster]
-    }
-  }
-  if { [llength $loads] == 1 && [llength [$net getBTerms]] == 0 &&
-       [regexp {^sg13g2_buf_\d+$} [[lindex $loads 0] getName]] } {
-    lappend chained [$inst getName]
-  }
-}
+# give up on it; such chains are taken out again (rebuffer_chains.tcl).
+source $::env(TDEC_ROOT)/flow/scripts/rebuffer_chains.tcl
+set chained [tdec_rebuffer_chains]
 if { [llength $chained] > 0 } {
   utl::info FLW 4 "post_cts: [llength $chained] chained rebuffer cells removed"
   remove_buffers {*}$chained
