@@ -251,18 +251,22 @@ set_dont_touch [get_cells -quiet spare_g*]
 # mf_rd_data[6] sat on clknet_7_9_0_core_clk_regs, 0.18 pF of wire between a
 # buf_16 and four leaf buffers 200 um away, at 177 ps of slew at the typical
 # corner against 150 ps (trial IR6 on run R6: 164 ps). Each such register
-# moves to the nearest leaf buffer of that trunk that has room under the
-# kit's fanout limit of 8, as its neighbours are clocked; the repair below
-# then sees the new latency. Flip-flops only: a clock gate there would take
-# its whole branch one leaf later.
+# gets a buffer of its own, of the trunk's leaf buffers' cell, at its clock
+# pin, so that it is clocked one stage later as its neighbours are; the
+# repair below then sees the new latency. Flip-flops only: a clock gate there
+# would take its whole branch one stage later. In trial E8 three of five such
+# registers had no leaf with room under the fanout limit of 8, and a
+# reconnection in the database left the estimator inconsistent (EST-0104),
+# so the buffer goes in by insert_buffer.
 proc eco_trunk_sinks {} {
   set block [ord::get_db_block]
-  set moved 0
+  set dbu [$block getDbUnitsPerMicron]
+  set found {}
   foreach net [$block getNets] {
     if { [$net getSigType] ne "CLOCK" } {
       continue
     }
-    set leaves {}
+    set leaf_cell ""
     set sinks {}
     set driver ""
     foreach iterm [$net getITerms] {
@@ -270,51 +274,33 @@ proc eco_trunk_sinks {} {
       if { [$iterm isOutputSignal] } {
         set driver $inst
       } elseif { [string match clkbuf_leaf_* [$inst getName]] } {
-        lappend leaves $inst
+        set leaf_cell [[$inst getMaster] getName]
       } elseif { [regexp {^sg13g2_s?df} [[$inst getMaster] getName]] } {
         lappend sinks $iterm
       }
     }
-    if { $driver == "" || ![string match clkbuf_* [$driver getName]] || [llength $leaves] == 0 } {
+    if { $driver == "" || ![string match clkbuf_* [$driver getName]] || $leaf_cell == "" } {
       continue
     }
     foreach sink $sinks {
       lassign [$sink getAvgXY] ok sx sy
-      set best ""
-      set best_d 0
-      foreach leaf $leaves {
-        set leaf_net [[$leaf findITerm X] getNet]
-        set fanout 0
-        foreach it [$leaf_net getITerms] {
-          if { [$it isInputSignal] } {
-            incr fanout
-          }
-        }
-        if { $fanout >= 8 } {
-          continue
-        }
-        lassign [$leaf getLocation] lx ly
-        set d [expr { abs($lx - $sx) + abs($ly - $sy) }]
-        if { $best == "" || $d < $best_d } {
-          set best $leaf_net
-          set best_d $d
-        }
-      }
-      if { $best == "" } {
-        utl::info FLW 76 "trunk sinks: [[$sink getInst] getName] on [$net getName]: no leaf with room"
-        continue
-      }
-      utl::info FLW 75 [format "trunk sinks: %s from %s to %s, %.0f um away" \
-                          [[$sink getInst] getName] [$net getName] [$best getName] \
-                          [expr { double($best_d) / [$block getDbUnitsPerMicron] }]]
-      $sink disconnect
-      $sink connect $best
-      incr moved
+      lappend found [list [[$sink getInst] getName]/[[$sink getMTerm] getName] [$net getName] $leaf_cell \
+                       [expr { double($sx) / $dbu }] [expr { double($sy) / $dbu }]]
     }
   }
-  return $moved
+  foreach entry $found {
+    lassign $entry pin_name net_name cell x y
+    set pin [get_pins $pin_name]
+    insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
+      -buffer_name eco_clk_buf -net_name eco_clk_net
+    set new_net [[sta::sta_to_db_pin $pin] getNet]
+    $new_net setSigType CLOCK
+    utl::info FLW 75 [format "trunk sinks: %s on %s: %s at (%.1f, %.1f) um, net %s" \
+                        $pin_name $net_name $cell $x $y [$new_net getName]]
+  }
+  return [llength $found]
 }
-utl::info FLW 77 "eco: [eco_trunk_sinks] registers moved from tree trunks to leaves"
+utl::info FLW 77 "eco: [eco_trunk_sinks] registers on tree trunks buffered"
 # Fanout splitting on a routed database adds buffers whose new nets the
 # router must fit between existing wires: at the block, 196 split buffers
 # spread the ECO's first routing iteration to 39,444 violations (trial B1)
