@@ -321,6 +321,24 @@ One row per run that decided something. Records are in ``records/``.
      - \-
      - \-
      - 19 of 19 steps, 14 min 38 s (8)
+   * - R7
+     - 1d95daf (9)
+     - lane: sign-off
+     - +0.1245
+     - 0
+     - +0.0307
+     - \-
+     - 0
+     - SIGNOFF PASS, 29 passed (r7.rst)
+   * - R7
+     - 1d95daf (9)
+     - top: ECO (one round), sign-off
+     - -1.820
+     - -3.48
+     - +0.032
+     - 0
+     - 0
+     - SIGNOFF FAIL, 24 passed; slack, electrical, clocks open (r7.rst)
 
 R5: clean clone, empty build folder, ``make signoff FLOW_CORES=12``; stopped
 in the block's detailed route once its global route showed the lane
@@ -340,6 +358,9 @@ core. (7) R6: clean clone of 4d001f6, empty build folder;
 4f2f9e9 (the bench of trial GS2) before sign-off (runs/records/r6.rst).
 (8) C18 ran with the system's own PATH, unpinned, beside run R7's tile
 flow and block placement on 12 threads.
+(9) R7: clean clone of 1d95daf, empty build folder, ``make signoff
+FLOW_CORES=12 CORES=12``; routing, drc and lvs of the block failed only on
+their pending rows (runs/records/r7.rst).
 
 R3b and R3c (+): the block's placement, tree and global route from commit
 eb1878b (R3b's clone), its detailed route resumed at 8541e27 after the decap
@@ -566,6 +587,16 @@ record gives the commands.
      - scan enable's repair on R6's tree database
      - 129 buffers on one net, 714 slew faults to 0; flow unchanged
      - r6.rst
+   * - E7
+     - 1d95daf +
+     - ECO with chain removal, margin 30%, on R7's routed block
+     - GRT-0703 on removing routed chains; new chains only: +0.121 ns after routing, two nets left unrouted, two nets at 0.52 pF
+     - r7.rst
+   * - E8
+     - 68766e0
+     - ECO of R8 (sizing only, trunk registers buffered) on R7's routed block
+     - 5 trunk registers buffered; +0.135 ns in the repair's view; 242 nets routed
+     - r7.rst
 
 R2's block (x): sign-off's extraction of the routed database, before its ECO,
 which did not converge; overflow (*) let through to the detailed router,
