@@ -84,7 +84,7 @@ macros and the IR sum pass. The tile's floorplan check fails (logic density
 and in func at the fast corner; func slow fails on the same -1.820 ns.
 
 Trial E7: the ECO with chain removal, on R7's routed block
----------------------------------------------------------
+----------------------------------------------------------
 
 ``eco.tcl`` with the chains of the buffering pass taken out afterwards (the
 rule of ``post_cts.tcl``) and a repair margin of 30% (4 threads). The
@@ -101,7 +101,7 @@ view; after routing, +0.121 ns by the flow's extraction. Two faults showed:
   were the first kept cell's output of a removed chain.
 
 Trial E8: the ECO of d91d92e and 68766e0, on R7's routed block
----------------------------------------------------------------
+--------------------------------------------------------------
 
 Sizing only (no buffering pass), 10% margin, a buffer for each register on
 a tree trunk. The first form, which moved each such register to a leaf of
