@@ -280,7 +280,7 @@ $(B)/tdec_top/routed.odb: $(B)/tdec_top/route.stamp
 	@cp $(TOP_RESULTS)/5_route.odb $@
 
 $(B)/tdec_top/eco.stamp: $(B)/tdec_top/routed.odb FORCE
-	@$(STAMP) $@ --value 'TDEC_ECO_REPAIR_MARGIN=$(TOP_ECO_REPAIR_MARGIN) TDEC_ECO_BUFFER_PASS=0 rounds=2' $(B)/tdec_top/routed.odb flow/scripts/eco.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/split_fanout.tcl flow/scripts/fastroute_top.tcl flow/sdc/tdec_top.func.sdc \
+	@$(STAMP) $@ --value 'TDEC_ECO_REPAIR_MARGIN=$(TOP_ECO_REPAIR_MARGIN) TDEC_ECO_BUFFER_PASS=0 TDEC_ECO_DONT_USE=sg13g2_buf_1 rounds=2' $(B)/tdec_top/routed.odb flow/scripts/eco.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/split_fanout.tcl flow/scripts/fastroute_top.tcl flow/sdc/tdec_top.func.sdc \
 	  flow/sdc/tdec_top.impl.sdc \
 	  $(B)/tdec_lane/views/tdec_lane.gds
 
@@ -296,7 +296,7 @@ define top_eco
 	@mkdir -p $(4)
 	@$(TOP_LIBS) TDEC_ROOT=$(ROOT) TDEC_SPEF_DIR=$(B)/tdec_top/eco$(1)_parasitics/parasitics TDEC_ODB_IN=$(2) TDEC_ODB_OUT=$(3) \
 	  TDEC_SDC=flow/sdc/tdec_top.impl.sdc TDEC_ECO_DIR=$(4) RCX_RULES=$(RCX_RULES) \
-	  FASTROUTE_TCL=flow/scripts/fastroute_top.tcl TDEC_GRT_ARGS= TDEC_ECO_SPLIT_FANOUT=0 TDEC_ECO_BUFFER_PASS=0 TDEC_ECO_REPAIR_MARGIN=$(TOP_ECO_REPAIR_MARGIN) \
+	  FASTROUTE_TCL=flow/scripts/fastroute_top.tcl TDEC_GRT_ARGS= TDEC_ECO_SPLIT_FANOUT=0 TDEC_ECO_BUFFER_PASS=0 TDEC_ECO_DONT_USE=sg13g2_buf_1 TDEC_ECO_REPAIR_MARGIN=$(TOP_ECO_REPAIR_MARGIN) \
 	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
 	  $(ECO) > $(B)/tdec_top/eco$(1).log 2>&1 || { tail -30 $(B)/tdec_top/eco$(1).log; exit 1; }
 	@grep -A3 -E "^== (before|after)" $(B)/tdec_top/eco$(1).log

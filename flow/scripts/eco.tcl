@@ -29,6 +29,20 @@ proc eco_time { what } {
   utl::info FLW 52 [format "eco: %s at %d s" $what [expr { [clock seconds] - $::t_start }]]
 }
 
+# Fill cells out, decap kept (remove_fillers also takes the decap placed
+# before routing: run R1 lost all of the tile's that way). This comes before
+# the parasitics are read: in run R8 the block's second round, whose input
+# had its fill joined to the supplies, stopped at EST-0104 (inconsistent
+# parasitics state) in repair_design after removing the fill later.
+set fills 0
+foreach inst [$block getInsts] {
+  if { [string match sg13g2_fill_* [[$inst getMaster] getName]] } {
+    odb::dbInst_destroy $inst
+    incr fills
+  }
+}
+utl::info FLW 53 "eco: $fills fill cells removed"
+
 # Parasitics: a placement estimate for every net first, so that the repair has
 # a source for the nets it changes; then sign-off's extraction over it for
 # every net that the routing holds.
@@ -224,16 +238,6 @@ proc net_state {} {
   return $state
 }
 
-# Fill cells out, decap kept (remove_fillers also takes the decap placed
-# before routing: run R1 lost all of the tile's that way).
-set fills 0
-foreach inst [$block getInsts] {
-  if { [string match sg13g2_fill_* [[$inst getMaster] getName]] } {
-    odb::dbInst_destroy $inst
-    incr fills
-  }
-}
-utl::info FLW 53 "eco: $fills fill cells removed"
 set before [cell_state]
 set nets_before [net_state]
 
@@ -324,6 +328,13 @@ foreach pin $eco_free {
 # runs a second round on sign-off's extraction of the first (Makefile), and
 # both levels keep 10% (TDEC_ECO_REPAIR_MARGIN).
 set repair_margin [expr { [info exists ::env(TDEC_ECO_REPAIR_MARGIN)] ? $::env(TDEC_ECO_REPAIR_MARGIN) : 10 }]
+# Cells the repair may not use (TDEC_ECO_DONT_USE). The block's ECO bars
+# sg13g2_buf_1: each buffer of its first rounds that missed the slew or load
+# limit after routing was one (runs R7 and R8: fanout12242, fanout12243,
+# fanout12354, 0.38 pF and 0.95 ns).
+if { [info exists ::env(TDEC_ECO_DONT_USE)] && $::env(TDEC_ECO_DONT_USE) != "" } {
+  set_dont_use [get_lib_cells $::env(TDEC_ECO_DONT_USE)]
+}
 repair_design -cap_margin $repair_margin -slew_margin $repair_margin
 foreach pin $eco_free {
   set_case_analysis 0 $pin
