@@ -165,7 +165,7 @@ $(B)/tdec_lane/routed.odb: $(B)/tdec_lane/route.stamp
 	@cp $(LANE_RESULTS)/5_route.odb $@
 
 $(B)/tdec_lane/eco.stamp: $(B)/tdec_lane/routed.odb FORCE
-	@$(STAMP) $@ $(B)/tdec_lane/routed.odb flow/scripts/eco.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/split_fanout.tcl flow/sdc/tdec_lane.func.sdc \
+	@$(STAMP) $@ $(B)/tdec_lane/routed.odb flow/scripts/eco.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/set_rc.tcl flow/scripts/split_fanout.tcl flow/sdc/tdec_lane.func.sdc \
 	  flow/sdc/tdec_lane.impl.sdc
 
 $(B)/tdec_lane/final.odb: $(B)/tdec_lane/eco.stamp
@@ -280,15 +280,16 @@ $(B)/tdec_top/routed.odb: $(B)/tdec_top/route.stamp
 	@cp $(TOP_RESULTS)/5_route.odb $@
 
 $(B)/tdec_top/eco.stamp: $(B)/tdec_top/routed.odb FORCE
-	@$(STAMP) $@ --value 'TDEC_ECO_REPAIR_MARGIN=$(TOP_ECO_REPAIR_MARGIN) TDEC_ECO_BUFFER_PASS=0 TDEC_ECO_DONT_USE=sg13g2_buf_1 rounds=2' $(B)/tdec_top/routed.odb flow/scripts/eco.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/split_fanout.tcl flow/scripts/fastroute_top.tcl flow/sdc/tdec_top.func.sdc \
+	@$(STAMP) $@ --value 'TDEC_ECO_REPAIR_MARGIN=$(TOP_ECO_REPAIR_MARGIN) TDEC_ECO_BUFFER_PASS=0 TDEC_ECO_DONT_USE=sg13g2_buf_1 rounds=3' $(B)/tdec_top/routed.odb flow/scripts/eco.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/set_rc.tcl flow/scripts/split_fanout.tcl flow/scripts/fastroute_top.tcl flow/sdc/tdec_top.func.sdc \
 	  flow/sdc/tdec_top.impl.sdc \
 	  $(B)/tdec_lane/views/tdec_lane.gds
 
-# The block's ECO runs two rounds (eco.tcl). Each reads sign-off's extraction
-# of its input; the first repairs the routed block, the second the nets that
-# the first made, which its repair could only estimate from placement (run
-# R7: two nets that the first round split read 0.38 pF after routing against
-# 0.30 pF). A round that changes nothing routes nothing.
+# The block's ECO runs three rounds (eco.tcl). Each reads sign-off's
+# extraction of its input; the first repairs the routed block, the later ones
+# the nets that the round before made, which its repair could only estimate
+# from placement (run R7: two nets that the first round split read 0.38 pF
+# after routing against 0.30 pF; run R8, two rounds: -0.539 ns at sign-off;
+# trial E11, a third: -0.108 ns). A round that changes nothing routes nothing.
 # top_eco ROUND,INPUT,OUTPUT,DIR: one round of the block's ECO
 define top_eco
 	@signoff run signoff/tdec_top.toml --only parasitics -D stage=$(basename $(notdir $(2))) --out $(B)/tdec_top/eco$(1)_parasitics \
@@ -304,9 +305,10 @@ endef
 
 $(B)/tdec_top/final.odb: $(B)/tdec_top/eco.stamp
 	@echo "ECO, fill and GDS of tdec_top"
-	@rm -rf $(TOP_ECO) $(B)/tdec_top/eco1 $(B)/tdec_top/eco1.odb && mkdir -p $(TOP_ECO)
+	@rm -rf $(TOP_ECO) $(B)/tdec_top/eco1 $(B)/tdec_top/eco1.odb $(B)/tdec_top/eco2 $(B)/tdec_top/eco2.odb && mkdir -p $(TOP_ECO)
 	$(call top_eco,1,$(B)/tdec_top/routed.odb,$(B)/tdec_top/eco1.odb,$(B)/tdec_top/eco1)
-	$(call top_eco,2,$(B)/tdec_top/eco1.odb,$(TOP_ECO)/5_route.odb,$(TOP_ECO))
+	$(call top_eco,2,$(B)/tdec_top/eco1.odb,$(B)/tdec_top/eco2.odb,$(B)/tdec_top/eco2)
+	$(call top_eco,3,$(B)/tdec_top/eco2.odb,$(TOP_ECO)/5_route.odb,$(TOP_ECO))
 	@cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO)/5_route.sdc
 	@$(ORFS_TOP) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
 	  > $(B)/tdec_top/final.log 2>&1 || { tail -30 $(B)/tdec_top/final.log; exit 1; }

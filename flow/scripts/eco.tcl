@@ -19,7 +19,12 @@ read_db $::env(TDEC_ODB_IN)
 set ::clock_tree_built 1
 read_sdc $::env(TDEC_SDC)
 set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+# The repair estimates the nets it changes with the flow's RC fitted to
+# sign-off's extraction, capacitance scaled 1.12 at the slow corner as
+# sign-off scales it (set_rc.tcl). With the platform's values, run R8's first
+# round read +0.244 ns in its own view and -0.705 ns at sign-off; trial E11,
+# a third round with the fitted RC, came to -0.108 ns.
+source $::env(TDEC_ROOT)/flow/scripts/set_rc.tcl
 source $::env(FASTROUTE_TCL)
 
 set block [ord::get_db_block]
@@ -325,7 +330,7 @@ foreach pin $eco_free {
 # and read 0.38 pF after routing against 0.30 pF, at a margin of 10%. At 30%
 # (trial E7) the repair changed 206 nets instead of 38 and the same two nets
 # read 0.52 pF: the margin is not what mends them. The block's ECO therefore
-# runs a second round on sign-off's extraction of the first (Makefile), and
+# runs further rounds on sign-off's extraction of the one before (Makefile), and
 # both levels keep 10% (TDEC_ECO_REPAIR_MARGIN).
 set repair_margin [expr { [info exists ::env(TDEC_ECO_REPAIR_MARGIN)] ? $::env(TDEC_ECO_REPAIR_MARGIN) : 10 }]
 # Cells the repair may not use (TDEC_ECO_DONT_USE). The block's ECO bars
@@ -389,6 +394,64 @@ if { [llength $chained] > 0 } {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence sizeup,swap
 }
 eco_report "after the repair (the repair's own view)"
+# Macro pins still over their own limits. The SRAMs' pins carry Liberty
+# limits of their own (an output's load 0.06 pF, an input's slew 0.595 ns
+# at the slow corner), which the repair above left: in run R8's second round
+# u_sbuf.gen_mem[3]'s A_DOUT[5] drove 0.075 pF (a register 145 um away) and
+# gen_mem[2]'s A_DIN[38] saw 0.62 ns of slew, in the repair's own view after
+# it. An output over its load gets a buffer at the pin that drives the old
+# loads; an input over its slew gets a buffer at the pin for that pin alone.
+proc eco_macro_pins {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set kind ""
+  set done [dict create]
+  set count 0
+  foreach line [split $text "\n"] {
+    if { [string match "max slew*" $line] } {
+      set kind slew
+      continue
+    } elseif { [string match "max capacitance*" $line] } {
+      set kind cap
+      continue
+    }
+    if { $kind == "" || ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] } {
+      continue
+    }
+    if { [dict exists $done $name] } {
+      continue
+    }
+    # exact name: the brackets of a bus bit would glob in get_pins
+    set pin [sta::find_pin $name]
+    if { $pin == "NULL" || $pin == "" } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm == "NULL" || ![[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    dict set done $name 1
+    lassign [$iterm getAvgXY] ok x y
+    set location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+    set net [$iterm getNet]
+    if { $kind == "cap" && [$iterm isOutputSignal] } {
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location $location \
+        -buffer_name eco_pin_buf -net_name eco_pin_net
+    } elseif { $kind == "slew" && [$iterm isInputSignal] } {
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $location \
+        -buffer_name eco_pin_buf -net_name eco_pin_net
+    } else {
+      continue
+    }
+    utl::info FLW 82 "macro pins: $name over its $kind limit: sg13g2_buf_4 at ($location) um"
+    incr count
+  }
+  return $count
+}
+utl::info FLW 83 "eco: [eco_macro_pins] macro pins buffered"
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
 eco_time "repair done"
 
