@@ -8,10 +8,10 @@ TopMetal1 pins on the north edge. The block uses Metal1 to Metal5 for signals
 and Metal5 and TopMetal1 for its grid, and leaves TopMetal2 to the chip.
 
 The block is not signed off (see Known limits). Unless a figure names another
-run, it comes from run R3c (commit 70220f7: the block's ECO and sign-off on
-run R3b's routed block, with R3b's tile), the last run with a sign-off of
-both levels. The outline, the pins and the supply pins are the same in R3c's
-floorplan and in the current scripts' (trial P1, commit ee63c11).
+run, it comes from run R8 (commit 269ead0), the run of release 1.0: the tile
+signed off, the block's sign-off open on setup in the matched filter and two
+SRAM pin limits. The outline, the pins and the supply pins are the same in
+every run since R3c.
 
 Views
 -----
@@ -59,14 +59,16 @@ The views need the final databases of both levels. To build them from a run's
 results that were copied into the build folder, keep make from rebuilding the
 databases::
 
-    make handoff FLOW_CORES=1 RUN="R3c (commit 70220f7)" \
+    make handoff FLOW_CORES=1 RUN="R8 (commit 269ead0)" \
       -o $PWD/build/tdec_top/final.odb -o $PWD/build/tdec_lane/final.odb
 
-Run H2 built the views of run R3c this way on commit 70220f7 with two
-threads in about 4 min, and both levels' stand-alone SDCs read in plain
-``sta`` in each mode. Run H1 built run R1's views on commit afe2677 with one
-thread in 5 min 46 s, with at most 0.9 GB of memory. make prints each step's
-time, and each step's log is in ``build/handoff/LEVEL/logs``.
+Run H3 built the views of run R8, release 1.0, in R8's own clone and build
+folder at commit 269ead0 (``make handoff FLOW_CORES=4``) in 3 min 48 s, and
+both levels' stand-alone SDCs read in plain ``sta`` in each mode. Run H2
+built run R3c's views on commit 70220f7 with two threads in about 4 min;
+run H1 built run R1's on commit afe2677 with one thread in 5 min 46 s, with
+at most 0.9 GB of memory. make prints each step's time, and each step's log
+is in ``build/handoff/LEVEL/logs``.
 
 .. list-table:: Run H1 step times, one thread
    :header-rows: 1
@@ -235,37 +237,36 @@ drops of the two levels add, and the budget is shared as below.
 
    * - Level
      - Share at peak-load power
+     - Sign-off ``ir``, run R8
      - Sign-off ``ir``, run R3c
-     - Sign-off ``ir``, run R6 (trial IR6)
-     - Power at the peak-load workload, typical corner
+     - Power at the peak-load workload, typical corner (R8)
    * - block grid, north pins to the tiles' and cells' pins
      - 1.2%
+     - 0.766% (9.19 mV), VDD; VSS 0.716% (8.59 mV)
      - 2.80% (33.6 mV), VSS
-     - 0.75% (8.97 mV), VSS; VDD 0.66% (7.90 mV)
-     - 91.05 mW (R3c), 91.11 mW (IR6), without the tiles
+     - 91.218 mW, without the tiles
    * - tile grid, tile's Metal5 to its worst cell
      - 0.4%
      - 0.029% (0.35 mV)
      - 0.029% (0.35 mV)
-     - 3.35 mW a tile (R3b, R6)
+     - 3.370 mW a tile
    * - sum
      - 1.6%
+     - 0.795%
      - 2.83%
-     - 0.777%
      -
 
 R3c's 2.80% missed the block's share. It lay in the west strip beside the
 sample buffer, where three of the four VSS straps were never drawn. The cause
 is fixed in the grid since commit d6bd28f (Chugach-TDEC floorplan, Power
-grid). Trial IR6 ran sign-off's ``ir`` on run R6's routed block with its
-supplies connected, before the ECO, which leaves the grid as it is: 0.75%
-against 1.2%. The final database's figure did not run. The block's 91.05 mW does not include the
-tiles: their timing views carry no power, so sign-off's block analysis draws
-nothing at the tiles. With them the block takes about 91.05 + 8 x 3.35 =
-118 mW at the peak-load workload, about 98 mA a rail at 1.2 V, or 20 mA a
-pin when the pins share it evenly, and 25% more at 1.25 times that power.
-This is arithmetic on R3c's figures, not a run. The tiles' current also flows
-in the block's TopMetal1 straps, so the block's figure is low by their share.
+grid); R7 and R8 read 0.77% or less on the final block. The block's 91.218 mW
+does not include the tiles: their timing views carry no power, so sign-off's
+block analysis draws nothing at the tiles. With them the block takes about
+91.2 + 8 x 3.37 = 118 mW at the peak-load workload, about 98 mA a rail at
+1.2 V, or 20 mA a pin when the pins share it evenly, and 25% more at 1.25
+times that power. This is arithmetic on R8's figures, not a run. The tiles'
+current also flows in the block's TopMetal1 straps, so the block's figure is
+low by their share.
 
 Clocks
 ------
@@ -463,8 +464,8 @@ one capture edge, and ``scan_en`` is high in Shift-DR. The chain order from
 ``tdi`` is lanes 0 to 7, then the block's ``clk`` root and its
 ``s_axis_aclk`` root, to ``tdo``. A pattern is one DR scan of 9,841 bits,
 492 us at 20 MHz: the capture at Capture-DR, then the shifts, which unload
-the response and load the next pattern. The scan simulation of R3c's final
-netlists passed 29 of 29 checks with each of two seeds.
+the response and load the next pattern. The scan simulation of R8's final
+netlists passed with each of two seeds (69,069 bits unloaded the same).
 
 To run the memory test, the tester loads MBIST_CTRL, shifts a 1 and goes
 through Update-DR, then loads MBIST_STATUS and scans it (20 ``tck`` cycles a
@@ -475,7 +476,7 @@ sample-buffer macros, bit 6 the codebook and bits 7 to 14 the lanes' banks.
 A bit is 1 for a failed macro. The fail bits and ``done`` hold until the next
 test. The test destroys the sample buffer and the codebook, so the host must
 load the codebook again, and samples are dropped until the next window
-starts. The memory-test simulation of R3c's final netlists passed on all 13
+starts. The memory-test simulation of R8's final netlists passed on all 13
 macros and caught stuck bits in a lane's bank and in the codebook (6 of 6
 runs).
 
@@ -495,11 +496,11 @@ standard cell lies within 130 um of one, against the specification's 150 um.
    :header-rows: 1
 
    * - Level
-     - Groups (run R3b's tree stage)
-     - Farthest cell from a group (run R3c, project's check)
+     - Groups (run R8's tree stage)
+     - Farthest cell from a group (run R8, project's check)
    * - ``tdec_top``, own logic
-     - 95
-     - 128.7 um, with the tiles
+     - 94
+     - 129.5 um, with the tiles
    * - ``tdec_lane``, each tile
      - 12
      -
@@ -520,27 +521,22 @@ block.
 Known limits of this release
 ----------------------------
 
-The block is not signed off. The views were last built from run R3c's
-databases (run H2). The open items are in ``signoff/pending`` and the README.
-Those that reach the chip, with R3c's figures:
+The block is not signed off. The views were last built from run R8's
+databases (run H3), the databases of release 1.0. The open items are in
+``signoff/pending`` and the README. Those that reach the chip, with R8's
+figures:
 
-- Setup at the block: -0.394 ns at the slow corner on 5 endpoints inside the
-  peak unit, and no port path misses. The tile passes (+0.1246 ns, R3b).
-  The peak unit has a registered one-hot lane select since, and two diode
-  rows above the codebook keep its logic out of the tile pins' row. Trial
-  P1's global route then read -0.093 ns by the flow. No sign-off has run on
-  these fixes.
-- Static IR drop at the block: R3c's 2.80% on VSS came from missing straps
-  in the west strip; with them drawn, sign-off reads 0.75% on R6's routed
-  block before the ECO (trial IR6). The final database's figure did not
-  run.
-- One Metal5 short between VSS and a tie net over sample-buffer SRAM 3, which
-  LVS also reports, and 68 TopVia1 markers east of the codebook. The GDS of
-  R3c is not clean. The tie now stands before its pin and the ECO removes the
-  overlapping via arrays, not signed off.
-- 25 slew pins (worst 5.9 ns), 6 capacitance pins (worst 356.8 fF against
-  300 fF), the ``tck`` root buffer at fanout 16, and clock slew on 6
-  sample-root clock pins at the typical corner (228.6 ps against 150 ps).
+- Setup at the block: -0.539 ns at the slow corner on 13 endpoints inside
+  the matched filter (its shift enable's buffer tree to the delay line and
+  segment taps), and no port path misses. The tile passes (+0.1747 ns).
+  A third ECO round (trial E11, not in this release) read -0.108 ns on one
+  endpoint.
+- Two SRAM pins over their own limits in the sample buffer: ``A_DIN[38]``
+  of ``gen_mem[2]`` at 0.617 ns of slew against 0.595 ns, and ``A_DOUT[5]``
+  of ``gen_mem[3]`` driving 74.66 fF against 64 fF, at the slow corner.
+- Hold in shift mode at the fast corner is met by 0.9 ps at the sample
+  port ``s_axis_tdata[7]``; the port's hold budget (0 ns) leaves the chip no
+  margin there.
 - The block's IR figure leaves out the tiles' current (see IR drop).
 - The supply pins' places follow the generator's strap grid, and a change of
   ``LANES`` or of the outline would move them (review FR-10).
@@ -557,6 +553,6 @@ Those that reach the chip, with R3c's figures:
   release, 2 to 3 cycles after it, is taken, where the interface says that
   beats are ignored for 3 cycles. With ``trst_n`` asserted at power-up the
   first two do not occur.
-- The block's bench fails its SCAN steps on the final netlist, because it
-  expects functional registers on Shift-DR edges, which only the RTL has. The
-  netlist shifts its chain there, as specified. The scan simulation passes.
+- The bench's SCAN steps check what the specification defines (trial GS2);
+  gatesim passes 24 of 24 on R8's final netlists at both levels, and the
+  scan simulation passes.

@@ -339,6 +339,33 @@ One row per run that decided something. Records are in ``records/``.
      - 0
      - 0
      - SIGNOFF FAIL, 24 passed; slack, electrical, clocks open (r7.rst)
+   * - C19
+     - 269ead0
+     - CI-like: placement, sims
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 19 of 19 steps, 23 min 56 s (10)
+   * - R8
+     - 269ead0 (11)
+     - lane: sign-off
+     - +0.1747
+     - 0
+     - +0.0288
+     - \-
+     - 0
+     - SIGNOFF PASS, 29 passed (r8.rst)
+   * - R8
+     - 269ead0 (11)
+     - top: ECO (two rounds), sign-off
+     - -0.539
+     - -2.158
+     - +0.0009
+     - 0
+     - 0
+     - SIGNOFF FAIL, 27 passed; slack, electrical open; release 1.0 (r8.rst)
 
 R5: clean clone, empty build folder, ``make signoff FLOW_CORES=12``; stopped
 in the block's detailed route once its global route showed the lane
@@ -361,6 +388,11 @@ flow and block placement on 12 threads.
 (9) R7: clean clone of 1d95daf, empty build folder, ``make signoff
 FLOW_CORES=12 CORES=12``; routing, drc and lvs of the block failed only on
 their pending rows (runs/records/r7.rst).
+(10) C19 ran with the system's own PATH on 4 pinned cores (``taskset``,
+``nice``) beside run R8's block ECO. (11) R8: clean clone of d91d92e, empty
+build folder; 68766e0, 9ef04a3 and 269ead0 pulled before the stages that
+read them, ``make signoff`` started again after the block's second ECO
+round stopped (runs/records/r8.rst).
 
 R3b and R3c (+): the block's placement, tree and global route from commit
 eb1878b (R3b's clone), its detailed route resumed at 8541e27 after the decap
@@ -597,6 +629,21 @@ record gives the commands.
      - ECO of R8 (sizing only, trunk registers buffered) on R7's routed block
      - 5 trunk registers buffered; +0.135 ns in the repair's view; 242 nets routed
      - r7.rst
+   * - E9
+     - 269ead0
+     - second ECO round on R8's first (the attempt before the restart)
+     - no EST-0104; +0.183 ns by the flow's extraction; 1 SRAM output at 0.07 pF
+     - r8.rst
+   * - E11
+     - 269ead0 +
+     - third ECO round on R8's final ECO database: macro-pin buffers, fitted RC
+     - sign-off slack -0.108 ns on 1 endpoint; electrical and clocks clean
+     - r8.rst
+   * - H3
+     - 269ead0
+     - hand-off views of R8 (``make handoff FLOW_CORES=4``)
+     - both levels' views in 3 min 48 s; stand-alone SDCs read in ``sta`` in each mode
+     - integration.rst
 
 R2's block (x): sign-off's extraction of the routed database, before its ECO,
 which did not converge; overflow (*) let through to the detailed router,

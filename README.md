@@ -9,74 +9,68 @@ stored samples and searches again for a weaker one. Reports leave on a 64-bit
 AXI4-Stream. The block has two levels: `tdec_top` and the lane tile `tdec_lane`,
 hardened once and placed eight times; it holds 13 SRAM macros.
 
-![tdec_top routed, run R6 (before the ECO; tiles as abstracts)](runs/img/tdec_top_routed_r6.png)
+![tdec_top routed and filled, run R8 (release 1.0; tiles as abstracts)](runs/img/tdec_top_final_r8.png)
 
-**Status: the tile is signed off; the block is not, and release 1.0 is not
-made.** Run R6 (`runs/records/r6.rst`), a clean build from an empty folder
-that carries every fix below, signed the tile off (SIGNOFF PASS, 29
-passed). Its block was in the ECO's second antenna round at landing, so no
-block sign-off has run on these fixes yet, and the block's run of record is
-still R3c (commit 70220f7): SIGNOFF FAIL with 17 checks passing (figures
-below). The fixes since R3c, each at its cause:
+## Release 1.0
 
-- IR drop 2.80%: pdngen had dropped three of the four VSS straps over the
-  west strip beside the sample buffer, 2.5 um from the VDD straps, without a
-  message (trial GRID1 on run R4's grid). The straps now stand 4.5 um apart,
-  and the floorplan check holds every planned strap drawn (commit d6bd28f).
-- The Metal5 short at a tie net: ties whose loads are one macro's pins now
-  stand before those pins (trial TIE1: 118 of 404 over 60 um away, to 0).
-- Slew of 4.9 to 5.9 ns and the 356.8 fF load: the net was `test_mode`,
-  which `repair_design` skips under case analysis; it is repaired with the
-  case analysis lifted (trial TM1). The tck root's fanout of 16 is split into
-  two groups of 8 (trial CS1).
-- Setup in the peak unit: a registered one-hot lane select (RTL, reason R4's
-  sign-off report), and two diode rows above the codebook under a soft
-  blockage (commit ee63c11), after run R5 showed the lane multiplexer pushed
-  540 um along the single row there (review FR3-5). Global route in R6 (and
-  trial P1, the same database) ended at -0.093 ns by the flow, against R5's
-  -0.868 ns; the ECO's repair reached +0.199 ns in its own view.
-- Gatesim: the bench's SCAN steps check the specified behaviour on RTL and
-  on scan-inserted netlists (trial GS2): block gatesim 24 of 24 on R3c's
-  netlists, tile gatesim 24 of 24 in R6.
+**Release 1.0 is commit 269ead0, built by run R8. The tile is signed off;
+the block is not.** Run R8 (`runs/records/r8.rst`) ran `make signoff` from a
+clean clone with an empty build folder on 12 threads. `signoff run` gives
+SIGNOFF PASS for `tdec_lane` (29 passed) and SIGNOFF FAIL for `tdec_top`
+(27 passed; failed: clocks, on its pending row only, since the clock slew now passes; open: slack, electrical). `signoff run --release` was not run: the block does
+not pass. The block's misses, each in `signoff/pending` with its cause:
 
-R6's block routed to 0 violations and 0 antenna faults; its routed database
-is byte for byte trial P1's. The ECO's detailed route costs as much as a
-full route (the router rips up every net in its first pass), and each
-antenna round another 31 min: that, not a fault, is why R6's block was not
-signed off in the session.
-Every open item is in `signoff/pending` and under Open items. RTL freeze is
-declared at commit d09ce0a; the peak unit changed since, with its reason.
+- Setup -0.539 ns at the slow corner, 13 of 13,989 endpoints (2.158 ns in
+  all), all from the matched filter's `u_mf.u_line.shift_word` through its
+  buffer tree to the delay line's and segments' registers. The ECO's two
+  rounds of sizing reached +0.244 and +0.149 ns in their own view; their
+  changed nets, estimated from placement, came out 0.5 to 0.9 ns slower
+  once routed and extracted. A third round with the fitted RC reached only
+  +0.043 ns before routing (trial E11). Three attempts of different kinds
+  missed this target (R7: -1.820 ns, chained buffers; R8: -0.539 ns, sizing
+  in two rounds; E11: sizing with fitted RC, -0.108 ns on one endpoint by sign-off's slack check).
+- Electrical: one SRAM input at 0.617 ns of slew against its 0.595 ns
+  (`u_sbuf.gen_mem[2]`, `A_DIN[38]`) and one SRAM output driving 74.66 fF
+  against its 64 fF (`u_sbuf.gen_mem[3]`, `A_DOUT[5]`, a register 145 um
+  away). The ECO's `repair_design` leaves macro pins' own limits; trial E11
+  buffered both pins (not in release 1.0).
+
+Commit 2ad654d, after the release, puts trial E11's changes into the flow:
+a third ECO round, estimates on the fitted RC, and macro-pin buffers. No
+full run has used them yet.
+
+Every other check of the block passes in R8: lock, design, size, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, sdc, constrained, exceptions, clocks (its only fail the pending row), levels and goals. The block's
+clock slew passes since the ECO buffers registers that the tree builder left
+on a trunk (R7: 177 ps). The hand-off views were built from R8's databases
+(run H3, `make handoff`, 3 min 48 s on 4 threads; `doc/integration.rst`).
 
 ## Targets against results
 
-Figures are from run R6 (the tile's sign-off; trial IR6 on R6's routed
-block; `runs/records/r6.rst`), run R3c (commit 70220f7, the block's ECO and
-sign-off on run R3b's routed block) and run R3b (the block up to routing;
-`runs/records/r3.rst`), as marked, by sign-off unless marked "estimate" (a
-flow figure that sign-off has not confirmed) or "own check". The block's
-final-database figures are R3c's: R6's block did not reach sign-off.
+Figures are from run R8 (commit 269ead0; `runs/records/r8.rst`), by
+sign-off unless marked "own check" (a project script) or "flow" (the flow's
+own estimate).
 
-| Target (statement of work) | Result | State |
+| Target (statement of work) | Result (run R8) | State |
 |---|---|---|
-| 137 MHz core, setup at slow corner with 5% OCV, 0.22 ns | tile: +0.1245 ns (R6, as R3b); block: -0.394 ns, 5 of 13,973 endpoints, all in the peak unit (R3c); R1 -3.598 ns | tile met, block open |
-| Hold at slow and fast corners, 50 ps | tile +0.031 ns (R6, as R3b); block +0.023 ns, func and shift (R3c) | met |
-| Placed timing within about 5% of the period (-0.37 ns) | tile +0.106 ns after tree and repair (R3b's tile, estimate); block +0.002 ns after tree and repair, +0.02 ns after global route and its repair (R3b, estimate) | met |
-| Both passes within 12,000 cycles | `decode_cycles` 10,758 at most over the bench runs | met on RTL and on both final netlists' gatesim; the block's clean run passes there with the SCAN steps of trial GS2 (R3c's netlists) |
-| Port budgets (24 ns, 3.3 ns, 22 ns) | in both SDCs; `sdc`, `constrained` and `exceptions` pass at both levels (R3c); 20 exceptions over 485 endpoints at the block (R1: 11,759 excepted endpoints) | met |
-| 1.5:1 outline at 56% utilisation | die 2,440.32 x 1,629.18 um (1.498:1), 55.8% by the floorplan rule (R3c, own check) | met |
-| Pins: stream and TAP west, report east; supplies north on TopMetal1 | floorplan check passes on the final block (R3c, own check) | met |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | floorplan check passes (R3c, own check) | met |
-| Static IR drop within 1.6% at peak load (tile 0.4%, block 1.2%) | tile 0.029% (R6); block VSS 0.75%, VDD 0.66% on R6's routed block with its supplies connected (trial IR6, before the ECO); sum 0.777% (own check); R3c: block 2.80% | met on the routed block; the final database's figure did not run |
-| Hold buffers under 10% of cell area | 1.57% with the tiles (R3c, own check) | met |
-| No antenna violations on the final GDS | both levels pass `antenna` (R3b, R3c) | met |
-| Spare-cell groups within 150 um of every cell | farthest cell 128.7 um, 191 groups with the tiles' (R3c, own check) | met |
-| Decap at least 4% of standard-cell area | 4.95% with the tiles (R3c, own check) | met |
-| Fill, DRC and LVS clean | tile: DRC and LVS pass (R3b); block: every density and fill rule passes, 68 TopVia1 markers east of the codebook (fix in the ECO since 1d7b594, not signed off); LVS: one VSS short to a tie net from the ECO's antenna reroute (R3c) | open |
-| Scan and MBIST simulation on the final netlist | scan simulation, tdo cone and memory test on all 13 macros pass on R3c's final netlists | met |
-| Flat timing in both modes at both corners | shift slow and fast, func fast pass; func slow setup -0.395 ns (R3c) | open |
+| 137 MHz core, setup at slow corner with 5% OCV, 0.22 ns | tile +0.1245 ns; block -0.539 ns, 13 of 13,989 endpoints, `u_mf.u_line.shift_word` to the delay line and segment taps | tile met, block open |
+| Hold at slow and fast corners, with 50 ps of hold uncertainty | tile +0.0307 ns; block +0.000949 (shift, fast corner, `s_axis_tdata[7]`); func +0.046 ns, func and shift | met |
+| Placed timing within about 5% of the period (-0.37 ns) | tile +0.106 ns after tree and repair (flow); block -0.022 ns after global route and its repair (flow) | met |
+| Both passes within 12,000 cycles | `decode_cycles` 10,758 at most over the bench runs; gatesim 24 of 24 at both levels on R8's netlists | met |
+| Port budgets (24 ns, 3.3 ns, 22 ns) | in both SDCs; `sdc`, `constrained` and `exceptions` pass at both levels; 20 exceptions over 485 endpoints at the block (R1: 11,759) | met |
+| 1.5:1 outline at 56% utilisation | die 2,440.32 x 1,629.18 um (1.498:1), 55.8% by the floorplan rule (own check) | met |
+| Pins: stream and TAP west, report east; supplies north on TopMetal1 | floorplan check passes on the final block (own check) | met |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | floorplan check passes (own check) | met |
+| Static IR drop within 1.6% at peak load (tile 0.4%, block 1.2%) | tile 0.029%; block VDD 0.766%, VSS 0.716% at 1.25 times 91.218 mW; sum 0.795% (own check) | met |
+| Hold buffers under 10% of cell area | 1.55% with the tiles (own check) | met |
+| No antenna violations on the final GDS | both levels pass `antenna` | met |
+| Spare-cell groups within 150 um of every cell | farthest cell 129.5 um, 190 groups with the tiles' (own check) | met |
+| Decap at least 4% of standard-cell area | 4.95% with the tiles (own check) | met |
+| Fill, DRC and LVS clean | tile: DRC and LVS pass; block: DRC (862 rules with density and fill) and LVS pass, no short | met |
+| Scan and MBIST simulation on the final netlist | scan simulation (69,069 bits, two seeds), tdo cone and memory test on all 13 macros pass on R8's final netlists; four-state check passes | met |
+| Flat timing in both modes at both corners | shift slow and fast and func fast pass; func slow setup -0.539 ns, as the block | open |
 | Reset tests of the statement of work | reset bench: 8 of 11 runs pass, 3 listed misses (`tests/unit/README.rst`) | open |
-| About 31,000 cells | about 88,000 at both levels: 6,536 logic cells a tile and 34,984 at the block (synthesis) | planned size corrected |
-| CI within 20 min | 15 min 52 s with the system's own PATH (C17, commit ce221b6; later commits change only documents); 22 min on 4 cores beside a detailed route (C16, 3879e3b); 11 min 9 s on a quiet machine (C9) | met |
+| About 31,000 cells | about 88,000 at both levels: 6,930 cells a tile and 44,096 at the block with its buffers and ties (synthesis) | planned size corrected |
+| CI within 20 min | 14 min 38 s with the system's own PATH (C18, commit 1d95daf); 23 min 56 s on 4 pinned cores beside R8's ECO (C19, commit 269ead0, the code of release 1.0) | met |
 
 ### Cell count and LANES
 
@@ -99,81 +93,39 @@ The outline, 2,440.32 x 1,629.18 um (3,975,721 um2), is a locked goal on
 
 ## What was run
 
-- Run R6, the release run (`runs/records/r6.rst`): a clean clone of 4d001f6
-  with an empty build folder, `make FLOW_CORES=12` to both levels' final
-  databases and the filled GDS, started 2026-12-25 02:12 UTC. The block's
-  ECO ran `eco.tcl` of 9c4bf0d (antenna repair 30% under each ratio),
-  pulled into the clone during the block's detailed route; the tile's ECO
-  had run before and entered no antenna round. Sign-off by
-  `scripts/signoff_all.sh` (the recipe of `make signoff`), with the
-  bench of trial GS2.
-- Trial IR6 (`runs/records/r6.rst`): sign-off's `grid`, `power`, `ir`,
-  `clocks`, `routing`, `antenna`, `equiv`, `crossings`, `structure`,
-  `placement` and `macros` on R6's routed block with its supplies connected
-  (before the ECO): IR VSS 0.75% and VDD 0.66% (R3c: 2.80%), one clock pin
-  at 164.2 ps at the typical corner, no short; the rest pass (`equiv` 6 of
-  6 with the held pin `_54461_/A1`, `crossings` 11 of 11).
-- CI-like runs C16 (3879e3b: 19 of 19 steps in 22 min on 4 cores beside
-  R6's detailed route) and C17 (ce221b6, the code of this landing: 19 of 19
-  in 15 min 52 s), both with the system's own PATH.
-- Trials GRID1, TIE1, TM1 and CS1 on run R4's databases (commit d6bd28f,
-  `runs/records/r5.rst`): the grid of the west strip, tie placement, repair
-  of `test_mode`, the tck root split.
-- Review FR3: a separate review task, given only the statement of work, the
-  specification and the new floorplan, found 13 faults
-  (`doc/design_review.rst`, third review); FR3-5 is the cause of R5's peak
-  fault.
-- Run R5 (clean clone of d6bd28f, empty build folder, `make signoff
-  FLOW_CORES=12`, `runs/records/r5.rst`): the tile as in R4; the block
-  placed, tree and global route without overflow, repair at global route to
-  -0.868 ns in the peak unit; stopped 44 min into detailed routing.
-- Trial P1 (commit ee63c11, R5's tile, `runs/records/p1.rst`): global route
-  -0.093 ns by the flow, detailed route to 0 violations and 0 antenna faults
-  in 1 h 15 min; ECO in progress at landing, no sign-off.
-- CI-like runs C13 (d6bd28f: 18 of 19, the tdo cone's held pin renamed by
-  synthesis, fixed in 01de8b7), C14 (ee63c11: 19 of 19 in 18 min) and C15
-  (e8793bf, the code of this landing: 19 of 19 in 19 min).
+The run table is `runs/README.rst`; each run that decided something has a
+record in `runs/records/`.
 
-- Trials G1 to G3 (`runs/records/g2.rst`) on trial CB1's clock-tree database:
-  with Metal3 and Metal5 adjustments of 0.05 and 0 (were 0.15 and 0.10) the
-  block's global route ends without overflow (136 gcells over before), also
-  with the repair at global route; the 60 um strip east of the codebook was
-  then the bottleneck (-1.44 ns at the report unit).
-- Run R3 (clean clone of commit 2df6cbe, `make signoff FLOW_CORES=8`): the
-  codebook 60 um from the band's east end; global route -2.76 ns by the flow
-  after its repair; stopped at detailed routing on decap placed under a hard
-  blockage (fixed in 8541e27).
-- Run R3b (commit eb1878b, codebook 240 um from the east end; the tile and
-  synthesis copied from R3; the detailed route resumed at 8541e27 with the
-  tile rebuilt there; `make signoff` at 28ef568 for the ECO and sign-off):
-  global route +0.02 ns by the flow, detailed route to 0 violations and 0
-  antenna faults in 41 min, ECO from -0.497 to -0.092 ns (flow) in 17 min.
-  Tile SIGNOFF PASS; block SIGNOFF FAIL (scan enable unbuffered, kept cells'
-  supplies, TopVia1 overlaps, gatesim's SCAN steps).
-- Run R3c (commit 70220f7 on R3b's routed block): the block's ECO on
-  constraints with scan enable free, and sign-off: block SIGNOFF FAIL with 17
-  checks passing, the figures of the table above.
-- Run R4 (clean clone of 1eb6518, `make signoff FLOW_CORES=8`, restarted
-  after the block's detailed route at b6562e8, so that its ECO takes 70220f7
-  and 1d7b594; `runs/records/r4.rst`): tile SIGNOFF PASS; the block routed
-  without overflow and without a short, ECO to -0.155 ns by the flow, its
-  sign-off unfinished at landing: setup -0.682 ns, one antenna net, IR
-  2.82%, no clock fault. A second block sign-off started beside
-  `make signoff`'s ran the machine out of memory; R3c stays the run of record.
-- Trial GS2 (commit d8b09d4, `runs/records/gs2.rst`): the bench's SCAN
-  steps check what the specification defines. The read-back and the stream
-  run on capture edges, functional in every netlist; one DR scan of 6,144
-  Shift-DR edges then checks the chain where the block's registers shift,
-  and the stream with every clock gate open where they do not. Block
-  gatesim on R3c's netlists 24 of 24 (was 23 of 24), tile gatesim 24 of 24;
-  block mutants 30 of 30 and 17 of 20, as before.
-- Trials T3 (the ECO's wire buffer; the tile signs off), M0 and M4 (mutant
-  survivors; 15 of 18 killed), GS1 (the block's gatesim miss), and CI-like
-  run C11 (commit 28ef568: 19 of 19 steps in about 15 min beside a detailed
-  route).
-- Earlier: run R2 (commit 65b2c3f, `runs/records/r2.rst`; block routed, ECO
-  unconverged, -7.060 ns) and run R1 (commit d09ce0a, `runs/records/r1.rst`,
-  the first full run: tile SIGNOFF OPEN, block SIGNOFF FAIL on 12 items).
+- Run R8, release 1.0 (`runs/records/r8.rst`): a clean clone of d91d92e
+  with an empty build folder, `make signoff FLOW_CORES=12 CORES=12` from
+  09:41 UTC. Two commits that change only `eco.tcl` were pulled before the
+  stage that reads it: 68766e0 (before the tile's ECO) and, after the
+  block's second ECO round stopped on EST-0104 at 10:52, 269ead0; `make
+  signoff` then went on from the tile's ECO (its result the same), the
+  block's two ECO rounds, GDS and sign-off. 9ef04a3 (the pending list)
+  was pulled before sign-off. Block: placement -5.830 ns before repair;
+  tree 4 min 19 s; global route 6 min 49 s, -0.022 ns (flow); detailed
+  route 30 min 34 s to 0 violations and 0 antenna faults; ECO rounds of
+  13 and 11 min; sign-off 11:55 to 12:34 with the own checks and flat timing; 2 h 53 min from the empty folder, with the restart.
+- Run R7 (`runs/records/r7.rst`): clean clone of 1d95daf, the first run with
+  scan enable buffered before routing. Tile SIGNOFF PASS; block SIGNOFF
+  FAIL with 24 checks passing: routing, DRC and LVS clean for the first
+  time, setup -1.820 ns through 36 chained ECO buffers, 2 capacitance and 3
+  slew pins, one clock pin at 177 ps. 1 h 41 min from empty folder to the
+  end of sign-off.
+- Trials E7 to E11 (`runs/records/r7.rst`, `runs/records/r8.rst`): the ECO's
+  chain removal, trunk registers, a second round, macro-pin buffers and the
+  fitted RC, each on a routed block of R7 or R8.
+- CI-like runs C18 (1d95daf: 19 of 19 in 14 min 38 s) and C19 (269ead0:
+  19 of 19 in 23 min 56 s on 4 pinned cores beside R8), both with the
+  system's own PATH.
+- Run R6 (`runs/records/r6.rst`, commit 4d001f6): tile signed off; the
+  block's ECO, which then rerouted the whole block for 211 buffers on scan
+  enable, was in its second antenna round at landing; trials IR6 (IR drop
+  on the routed block: 0.75%) and SE1 (scan enable buffered before routing).
+- Earlier runs R1 to R5, P1 and their trials are in `runs/README.rst`: R1
+  (d09ce0a) was the first full run (tile OPEN, block FAIL on 12 items); R3c
+  (70220f7) the block's sign-off before the IR, short and decap fixes.
 - Reference model: cancellation depth 34.6 dB on a clean tag, rotation loss of
   the 5-bit phasors 0.058 dB (limit 0.2 dB).
 
@@ -181,71 +133,42 @@ The outline, 2,440.32 x 1,629.18 um (3,975,721 um2), is a locked goal on
 
 Each is a row of `signoff/pending` where sign-off checks it.
 
-Block (run R3c's sign-off)
-- Setup -0.394 ns at the slow corner on 5 endpoints, all the peak unit's
-  `index[0]` into `candidate_bin` and `candidate_value`; the ECO's sizing did
-  not mend them. Flat timing shows the same, and lane 5's `rst_n` at -0.040
-  ns flat against +0.150 ns by the tile's view.
-- Static IR drop: R3c's 2.80% on VSS in the west strip came from three of
-  the strip's four VSS straps never drawn (pdngen, 2.5 um from the VDD
-  straps); fixed in d6bd28f. On R6's routed block with its supplies
-  connected (trial IR6) sign-off reads VSS 0.75% and VDD 0.66% against
-  1.2%, and the pending rows are gone; the final database's figure did not
-  run in this session.
-- One Metal5 short, VSS to the tie net of SRAM 3's `A_BIST_BM[37]`: the tie
-  cell stands south of the SRAM, the pin on its north edge, so the net
-  crosses the SRAM on Metal5; the ECO's antenna repair rerouted it (two
-  diodes) and the router reported no violation. LVS sees the same short. A
-  short is not waived; since d6bd28f each such tie stands before its pin
-  (`flow/scripts/tie_place.tcl`), not signed off.
-- 68 TopVia1 markers (TV1.a, TV1.b) east of the codebook, where the 28 um VSS
-  strap crosses its halo boundary and two grids' via arrays overlap. The ECO
-  removes the smaller array since commit 1d7b594 (4 arrays on R3b's
-  database); no sign-off has run with it. The cause is the codebook's place
-  against the straps: a floorplan that keeps strap edges off macro edges and
-  halo boundaries removes it.
-- Electrical: 25 slew pins (worst 5.9 ns, the diodes of one tile input net),
-  6 capacitance pins (worst 356.8 fF against 300 fF), the tck root buffer at
-  fanout 16 against 8; clocks: 6 sample-root clock pins at 228.6 ps at the
-  typical corner against 150 ps. On R6's routed block before the ECO
-  (trial IR6): 1 clock pin at 164.2 ps, no short, antenna passes.
-- Gatesim: in runs R3b and R3c the clean run's SCAN steps (added in trial
-  M4) expected functional registers on Shift-DR edges, which only the RTL
-  has; the final netlist shifts its chain there, as specified (trial GS1).
-  The steps now check the specified behaviour (trial GS2): gatesim passes
-  24 of 24 on R3c's netlists; no block sign-off has run with them.
+Block (run R8's sign-off)
+- Setup -0.539 ns (above). The path is control fan-out: one register,
+  `u_mf.u_line.shift_word`, drives the shift enable of the matched filter's
+  delay line through about eleven buffer stages, and two of them, which the
+  ECO inserted, drive 0.43 and 0.45 pF once routed. Sizing alone no longer
+  mends it. The ways left are at the cause: a registered copy of the shift
+  enable for each delay-line segment (RTL, with this report as the reason),
+  or a buffer tree for the net built before routing; neither was tried.
+- The ECO's own view is optimistic for the nets it changes: round 1 read
+  +0.244 ns, the flow's extraction of its result -0.266 ns, sign-off -0.705
+  ns (sign-off scales capacitance by 1.12 at the slow corner; the ECO's
+  "after" report does not). Trial E11 used the fitted, scaled RC for the
+  ECO's estimates (`flow/scripts/set_rc.tcl`); release 1.0's `eco.tcl` uses
+  the platform's, and commit 2ad654d the fitted ones.
+- Two SRAM pins over their own limits (above). Trial E11's macro-pin step
+  buffers each; it is not in release 1.0 and is in commit 2ad654d.
 - The project's floorplan check of the tile fails on the final tile: logic
   density 65.9% of its free area against 65%, a limit set for the database
-  after the tree and repair (59.3% there, CI-like run C11).
+  after the tree and repair, where R8 reads 65.7% (59.3% placed). The
+  floorplan sizes the tile for 103,477 um2 of logic after the tree and
+  repair; R8 placed 104,954 um2.
 
-Tile: signed off (R6; R3b and R4 the same figures).
+Tile: signed off (R8; R6, R7 the same figures).
 
 Floorplan and routing
-- The block's ECO costs as much as a full route: its incremental global
-  route touches only the 758 changed nets, but the detailed router's first
-  pass rips up and routes every net in each region (31,246 violations in its
-  first iteration, against 31,495 in the block's own route; R6). OpenROAD
-  has no ECO router (its maintainers, OpenROAD issue 6773), so the ECO's
-  detailed route stays whole. Each antenna round after it is another whole
-  route (R6: 31 min for round 1; round 2 sat over 30 min in one region on
-  one core). The antenna margin of 9c4bf0d did not save a round:
-  `repair_antennas -ratio_margin` sizes only nets that already break the
-  rule. Scan enable reaches the ECO unbuffered (fanout 713, 726 slew
-  faults), because the repair before routing holds it by case analysis;
-  buffering it before routing would leave the ECO its setup repair (R6: 131
-  cells resized, 65 buffers). Trial SE1 on R6's tree database: with scan
-  enable's case analysis lifted as well, `repair_design` put 129 buffers on
-  that one net and left 0 slew faults (714 before). The flow does not do it
-  yet; no route has run with it.
 - The floorplan review's findings FR-1 to FR-11 are open: `LANES` = 9 and 10
   no longer fit since the west strip grew to 120 um (FR-1), the outline
-  follows synthesis rather than being pinned (FR-2), the 28 um straps' IR
-  margin is not shown by sign-off (FR-3, now measured: 2.80%), one
-  tracking-chain hop crosses the die (FR-4), and others
-  (`doc/design_review.rst`). Review FR3 of the floorplan with the codebook
-  at the band's top found 13 faults; all are open but FR3-5, whose fix is in
-  ee63c11 and not yet signed off. FR3-2 is the tile's density over 65% after
-  tree and repair, which the tile's floorplan check also reports.
+  follows synthesis rather than being pinned (FR-2), one tracking-chain hop
+  crosses the die (FR-4), and others (`doc/design_review.rst`). Review FR3
+  of the floorplan with the codebook at the band's top found 13 faults; all
+  are open but FR3-5, fixed in ee63c11. FR3-2 is the tile's density over 65%
+  after tree and repair, which the tile's floorplan check also reports.
+- OpenROAD's detailed router has no ECO mode (its maintainers, OpenROAD
+  issue 6773). The ECO's route is now small because the ECO changes little:
+  R8's rounds routed 283 and 142 nets, 7 and 6 minutes of detailed routing
+  each (R6: 758 nets, 80 min, with scan enable unbuffered).
 
 Function and verification
 - Reset bench (`make unit-reset`): three listed misses. `rst_n` alone at
@@ -375,18 +298,16 @@ It ends with a line `N passed, N failed`.
 (`TILE_VIEWS=final`, the default) and runs `scripts/signoff_all.sh`: `signoff
 run` at both levels, the project's own checks, flat timing, the four-state
 check, the tdo cone and the scan and memory-test simulations on the final
-netlists. It runs outside CI. In run R6 (12 threads) both levels reached the
-routed block in 2 h 08 min; the block's ECO then took 80 min to its first
-detailed route and 31 min for each antenna round, and its second round had
-not ended after more than an hour. Allow six hours or more until the ECO is
-smaller (open items).
+netlists. It runs outside CI. On 12 threads, run R7 took 1 h 41 min from an
+empty folder to the end of sign-off: the block routed after 45 min, its ECO
+took 18 min, its GDS 5 min, the sign-off of both levels 35 min. R8's two ECO
+rounds took 14 and 11 min; each further round adds about 15 min.
 
 `make handoff` then writes the views for chip integration into
 `build/handoff/` (`doc/integration.rst`): the filled GDS, the LEF abstract,
 Liberty at slow, typical and fast, the netlist with and without physical
 cells, SPEF at slow and fast, and stand-alone SDCs of each mode, which it reads
-in plain `sta` as a check. On run R1's databases it took 5 min 46 s on one
-thread (run H1); on run R3c's, about 4 min on two threads (run H2, the last
-build). The views are not committed.
+in plain `sta` as a check. On run R8's databases, release 1.0, it took 3 min
+48 s on four threads (run H3, the last build). The views are not committed.
 
 `build/` is a link to a folder under `/var/cache`; it is not committed.
