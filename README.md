@@ -24,8 +24,8 @@ not pass. The block's misses, each in `signoff/pending` with its cause:
   all), all from the matched filter's `u_mf.u_line.shift_word` through its
   buffer tree to the delay line's and segments' registers. The ECO's two
   rounds of sizing reached +0.244 and +0.149 ns in their own view; their
-  changed nets, estimated from placement, came out 0.5 to 0.9 ns slower
-  once routed and extracted. A third round with the fitted RC reached only
+  changed nets, estimated from placement, came out 0.69 to 0.95 ns slower
+  once routed and extracted (-0.705 and -0.539 ns at sign-off). A third round with the fitted RC reached only
   +0.043 ns before routing (trial E11). Three attempts of different kinds
   missed this target (R7: -1.820 ns, chained buffers; R8: -0.539 ns, sizing
   in two rounds; E11: sizing with fitted RC, -0.108 ns on one endpoint by sign-off's slack check).
