@@ -119,7 +119,8 @@ shift slow and shift fast pass (shift fast hold +0.001 ns). ``signoff_all``:
 Hand-off views: run H3, ``make handoff FLOW_CORES=4 RUN="R8 (commit
 269ead0)"`` in the same clone (``doc/integration.rst``).
 
-Pictures: ``runs/img/tdec_top_final_r8.png`` (the filled block, tiles as
+Excerpts of the logs: ``runs/excerpts/r8_signoff.txt``. Pictures:
+``runs/img/tdec_top_final_r8.png`` (the filled block, tiles as
 abstracts) and ``runs/img/tdec_lane_final_r8.png``.
 
 Trial E9: the second round on R8's first
@@ -157,4 +158,5 @@ macro pin over its own slew or load limit after the repair gets a
   -0.10754 ns on 1 of 13,989 endpoints
   (``u_mf.g_segment[1].u_segment.taps[54]`` to ``bc_sum[49]``), hold
   +0.001476 ns; electrical and clocks fail only on their pending rows.
-  The third round took 1,482 s on 4 threads beside R8's sign-off.
+  The third round took 1,482 s on 4 threads beside R8's sign-off
+  (``runs/excerpts/e11_signoff.txt``).
