@@ -366,6 +366,15 @@ One row per run that decided something. Records are in ``records/``.
      - 0
      - 0
      - SIGNOFF FAIL, 27 passed; slack, electrical open; release 1.0 (r8.rst)
+   * - C20
+     - 2ad654d
+     - CI-like: placement, sims
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 19 of 19 steps, 15 min 19 s (12)
 
 R5: clean clone, empty build folder, ``make signoff FLOW_CORES=12``; stopped
 in the block's detailed route once its global route showed the lane
@@ -393,6 +402,8 @@ their pending rows (runs/records/r7.rst).
 build folder; 68766e0, 9ef04a3 and 269ead0 pulled before the stages that
 read them, ``make signoff`` started again after the block's second ECO
 round stopped (runs/records/r8.rst).
+(12) C20 ran with the system's own PATH, unpinned, beside the hand-off run
+H3 for its first 4 minutes; later commits change documents only.
 
 R3b and R3c (+): the block's placement, tree and global route from commit
 eb1878b (R3b's clone), its detailed route resumed at 8541e27 after the decap

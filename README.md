@@ -70,7 +70,7 @@ own estimate).
 | Flat timing in both modes at both corners | shift slow and fast and func fast pass; func slow setup -0.539 ns, as the block | open |
 | Reset tests of the statement of work | reset bench: 8 of 11 runs pass, 3 listed misses (`tests/unit/README.rst`) | open |
 | About 31,000 cells | about 88,000 at both levels: 6,930 cells a tile and 44,096 at the block with its buffers and ties (synthesis) | planned size corrected |
-| CI within 20 min | 14 min 38 s with the system's own PATH (C18, commit 1d95daf); 23 min 56 s on 4 pinned cores beside R8's ECO (C19, commit 269ead0, the code of release 1.0) | met |
+| CI within 20 min | 15 min 19 s with the system's own PATH (C20, commit 2ad654d, the code at the head); 23 min 56 s on 4 pinned cores beside R8's ECO (C19, commit 269ead0, the code of release 1.0); 14 min 38 s (C18) | met |
 
 ### Cell count and LANES
 
@@ -116,9 +116,10 @@ record in `runs/records/`.
 - Trials E7 to E11 (`runs/records/r7.rst`, `runs/records/r8.rst`): the ECO's
   chain removal, trunk registers, a second round, macro-pin buffers and the
   fitted RC, each on a routed block of R7 or R8.
-- CI-like runs C18 (1d95daf: 19 of 19 in 14 min 38 s) and C19 (269ead0:
-  19 of 19 in 23 min 56 s on 4 pinned cores beside R8), both with the
-  system's own PATH.
+- CI-like runs C18 (1d95daf: 19 of 19 in 14 min 38 s), C19 (269ead0:
+  19 of 19 in 23 min 56 s on 4 pinned cores beside R8) and C20 (2ad654d,
+  the code at the head: 19 of 19 in 15 min 19 s), all with the system's own
+  PATH.
 - Run R6 (`runs/records/r6.rst`, commit 4d001f6): tile signed off; the
   block's ECO, which then rerouted the whole block for 211 buffers on scan
   enable, was in its second antenna round at landing; trials IR6 (IR drop
