@@ -650,6 +650,11 @@ record gives the commands.
      - third ECO round on R8's final ECO database: macro-pin buffers, fitted RC
      - sign-off slack -0.108 ns on 1 endpoint; electrical and clocks clean
      - r8.rst
+   * - E12
+     - 2ad654d
+     - the head's ECO, three rounds, on R8's routed block
+     - sign-off setup -0.048 ns on 1 endpoint, shift hold -0.0005 ns at one port; electrical and clocks clean
+     - r8.rst
    * - H3
      - 269ead0
      - hand-off views of R8 (``make handoff FLOW_CORES=4``)

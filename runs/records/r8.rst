@@ -160,3 +160,47 @@ macro pin over its own slew or load limit after the repair gets a
   +0.001476 ns; electrical and clocks fail only on their pending rows.
   The third round took 1,482 s on 4 threads beside R8's sign-off
   (``runs/excerpts/e11_signoff.txt``).
+
+Trial E12: the ECO of commit 2ad654d, three rounds, on R8's routed block
+------------------------------------------------------------------------
+
+The Makefile's three ECO rounds, step by step, with ``eco.tcl`` of
+2ad654d (fitted RC, macro-pin buffers) on R8's ``routed.odb``, each round
+on sign-off's extraction of its input, 12 threads, 12:54 to 13:20 UTC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Before (sign-off's extraction)
+     - Repair
+     - Own view after repair
+     - After (flow's extraction)
+     - Round time
+   * - 1
+     - -0.836 ns
+     - 6 trunk registers, 2 macro pins buffered; 103 new or resized cells, 305 nets
+     - +0.085 ns
+     - +0.031 ns
+     - 573 s
+   * - 2
+     - -0.292 ns
+     - 32 new or resized cells, 104 nets
+     - +0.074 ns
+     - +0.189 ns
+     - 313 s
+   * - 3
+     - -0.138 ns; 0 slew, 0 capacitance faults
+     - 7 new or resized cells, 66 nets
+     - +0.072 ns
+     - +0.192 ns
+     - 270 s
+
+Sign-off's ``--only parasitics,slack,electrical,clocks -D stage=e12r3`` on
+the result (``runs/excerpts/e12_signoff.txt``): setup -0.048145 ns on 1 of
+13,989 endpoints (``u_mf.g_segment[1].u_segment.taps[54]`` to
+``bc_sum[49]``); hold in shift mode at the fast corner -0.000481 ns at the
+sample port (``s_axis_tdata[7]`` to ``u_ingest.pin_data[7]``); electrical
+and clocks fail only on their pending rows. Each round's gap to sign-off
+shrinks with the changes it makes. The ECO repairs hold in the functional
+constraints only, so shift mode's port hold is outside its view.

@@ -26,7 +26,8 @@ not pass. The block's misses, each in `signoff/pending` with its cause:
   rounds of sizing reached +0.244 and +0.149 ns in their own view; their
   changed nets, estimated from placement, came out 0.69 to 0.95 ns slower
   once routed and extracted (-0.705 and -0.539 ns at sign-off). A third round with the fitted RC reached only
-  +0.043 ns before routing (trial E11). Three attempts of different kinds
+  +0.043 ns before routing (trial E11); the head's three rounds from the
+  routed block reached -0.048 ns (trial E12). Three attempts of different kinds
   missed this target (R7: -1.820 ns, chained buffers; R8: -0.539 ns, sizing
   in two rounds; E11: sizing with fitted RC, -0.108 ns on one endpoint by sign-off's slack check).
 - Electrical: one SRAM input at 0.617 ns of slew against its 0.595 ns
@@ -37,7 +38,10 @@ not pass. The block's misses, each in `signoff/pending` with its cause:
 
 Commit 2ad654d, after the release, puts trial E11's changes into the flow:
 a third ECO round, estimates on the fitted RC, and macro-pin buffers. No
-full run has used them yet.
+full `make signoff` has used them yet. Trial E12 ran that ECO's three
+rounds on R8's routed block: sign-off setup -0.048 ns on one endpoint,
+shift-mode hold -0.0005 ns at the sample port `s_axis_tdata[7]`,
+electrical and clock slew clean (`runs/records/r8.rst`).
 
 Every other check of the block passes in R8: lock, design, size, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, sdc, constrained, exceptions, clocks (its only fail the pending row), levels and goals. The block's
 clock slew passes since the ECO buffers registers that the tree builder left
@@ -113,9 +117,10 @@ record in `runs/records/`.
   time, setup -1.820 ns through 36 chained ECO buffers, 2 capacitance and 3
   slew pins, one clock pin at 177 ps. 1 h 41 min from empty folder to the
   end of sign-off.
-- Trials E7 to E11 (`runs/records/r7.rst`, `runs/records/r8.rst`): the ECO's
+- Trials E7 to E12 (`runs/records/r7.rst`, `runs/records/r8.rst`): the ECO's
   chain removal, trunk registers, a second round, macro-pin buffers and the
-  fitted RC, each on a routed block of R7 or R8.
+  fitted RC, each on a routed block of R7 or R8; E12 ran the head's three
+  rounds on R8's routed block (setup -0.048 ns at sign-off).
 - CI-like runs C18 (1d95daf: 19 of 19 in 14 min 38 s), C19 (269ead0:
   19 of 19 in 23 min 56 s on 4 pinned cores beside R8) and C20 (2ad654d,
   the code at the head: 19 of 19 in 15 min 19 s), all with the system's own
