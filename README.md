@@ -153,6 +153,9 @@ Block (run R8's sign-off)
   "after" report does not). Trial E11 used the fitted, scaled RC for the
   ECO's estimates (`flow/scripts/set_rc.tcl`); release 1.0's `eco.tcl` uses
   the platform's, and commit 2ad654d the fitted ones.
+- The ECO repairs hold under the functional constraints only. Shift mode's
+  hold at the sample port `s_axis_tdata[7]` (budget 0 ns) is met by 0.9 ps
+  in R8 and missed by 0.5 ps after trial E12's three rounds.
 - Two SRAM pins over their own limits (above). Trial E11's macro-pin step
   buffers each; it is not in release 1.0 and is in commit 2ad654d.
 - The project's floorplan check of the tile fails on the final tile: logic
