@@ -280,17 +280,23 @@ $(B)/tdec_top/routed.odb: $(B)/tdec_top/route.stamp
 	@cp $(TOP_RESULTS)/5_route.odb $@
 
 $(B)/tdec_top/eco.stamp: $(B)/tdec_top/routed.odb FORCE
-	@$(STAMP) $@ --value 'TDEC_ECO_REPAIR_MARGIN=$(TOP_ECO_REPAIR_MARGIN) TDEC_ECO_BUFFER_PASS=0 TDEC_ECO_DONT_USE=sg13g2_buf_1 rounds=3' $(B)/tdec_top/routed.odb flow/scripts/eco.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/set_rc.tcl flow/scripts/split_fanout.tcl flow/scripts/fastroute_top.tcl flow/sdc/tdec_top.func.sdc \
-	  flow/sdc/tdec_top.impl.sdc \
+	@$(STAMP) $@ --value 'TDEC_ECO_REPAIR_MARGIN=$(TOP_ECO_REPAIR_MARGIN) TDEC_ECO_BUFFER_PASS=0 TDEC_ECO_DONT_USE=sg13g2_buf_1 rounds=4+shift-hold' $(B)/tdec_top/routed.odb flow/scripts/eco.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/set_rc.tcl flow/scripts/split_fanout.tcl flow/scripts/fastroute_top.tcl flow/sdc/tdec_top.func.sdc \
+	  flow/sdc/tdec_top.impl.sdc flow/sdc/tdec_top.shift.sdc \
 	  $(B)/tdec_lane/views/tdec_lane.gds
 
-# The block's ECO runs three rounds (eco.tcl). Each reads sign-off's
-# extraction of its input; the first repairs the routed block, the later ones
-# the nets that the round before made, which its repair could only estimate
-# from placement (run R7: two nets that the first round split read 0.38 pF
-# after routing against 0.30 pF; run R8, two rounds: -0.539 ns at sign-off;
-# trial E11, a third: -0.108 ns). A round that changes nothing routes nothing.
-# top_eco ROUND,INPUT,OUTPUT,DIR: one round of the block's ECO
+# The block's ECO runs four functional rounds and one of hold in shift mode
+# (eco.tcl). Each reads sign-off's extraction of its input; the first repairs
+# the routed block, the later ones the nets that the round before made, which
+# its repair could only estimate from placement (run R7: two nets that the
+# first round split read 0.38 pF after routing against 0.30 pF; run R8, two
+# rounds: -0.539 ns at sign-off; trial E11, a third: -0.108 ns; trial E12,
+# three rounds: -0.836, -0.292, -0.138 ns before each round, -0.048 ns after
+# the third). The last round repairs hold only, under the shift mode's
+# constraints: trial E12 ended with the sample port s_axis_tdata[7] at
+# -0.0005 ns of hold in shift, which the functional rounds do not see. A round
+# that changes nothing routes nothing.
+# top_eco ROUND,INPUT,OUTPUT,DIR[,SETTINGS]: one round of the block's ECO;
+# SETTINGS override the functional round's environment.
 define top_eco
 	@signoff run signoff/tdec_top.toml --only parasitics -D stage=$(basename $(notdir $(2))) --out $(B)/tdec_top/eco$(1)_parasitics \
 	  -j $(FLOW_CORES) > $(B)/tdec_top/eco$(1)_parasitics.log 2>&1 || { tail -5 $(B)/tdec_top/eco$(1)_parasitics.log; exit 1; }
@@ -299,16 +305,18 @@ define top_eco
 	  TDEC_SDC=flow/sdc/tdec_top.impl.sdc TDEC_ECO_DIR=$(4) RCX_RULES=$(RCX_RULES) \
 	  FASTROUTE_TCL=flow/scripts/fastroute_top.tcl TDEC_GRT_ARGS= TDEC_ECO_SPLIT_FANOUT=0 TDEC_ECO_BUFFER_PASS=0 TDEC_ECO_DONT_USE=sg13g2_buf_1 TDEC_ECO_REPAIR_MARGIN=$(TOP_ECO_REPAIR_MARGIN) \
 	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
-	  $(ECO) > $(B)/tdec_top/eco$(1).log 2>&1 || { tail -30 $(B)/tdec_top/eco$(1).log; exit 1; }
+	  $(5) $(ECO) > $(B)/tdec_top/eco$(1).log 2>&1 || { tail -30 $(B)/tdec_top/eco$(1).log; exit 1; }
 	@grep -A3 -E "^== (before|after)" $(B)/tdec_top/eco$(1).log
 endef
 
 $(B)/tdec_top/final.odb: $(B)/tdec_top/eco.stamp
 	@echo "ECO, fill and GDS of tdec_top"
-	@rm -rf $(TOP_ECO) $(B)/tdec_top/eco1 $(B)/tdec_top/eco1.odb $(B)/tdec_top/eco2 $(B)/tdec_top/eco2.odb && mkdir -p $(TOP_ECO)
+	@rm -rf $(TOP_ECO) $(foreach n,1 2 3 4,$(B)/tdec_top/eco$(n) $(B)/tdec_top/eco$(n).odb) && mkdir -p $(TOP_ECO)
 	$(call top_eco,1,$(B)/tdec_top/routed.odb,$(B)/tdec_top/eco1.odb,$(B)/tdec_top/eco1)
 	$(call top_eco,2,$(B)/tdec_top/eco1.odb,$(B)/tdec_top/eco2.odb,$(B)/tdec_top/eco2)
-	$(call top_eco,3,$(B)/tdec_top/eco2.odb,$(TOP_ECO)/5_route.odb,$(TOP_ECO))
+	$(call top_eco,3,$(B)/tdec_top/eco2.odb,$(B)/tdec_top/eco3.odb,$(B)/tdec_top/eco3)
+	$(call top_eco,4,$(B)/tdec_top/eco3.odb,$(B)/tdec_top/eco4.odb,$(B)/tdec_top/eco4)
+	$(call top_eco,5,$(B)/tdec_top/eco4.odb,$(TOP_ECO)/5_route.odb,$(TOP_ECO),TDEC_SDC=flow/sdc/tdec_top.shift.sdc TDEC_ECO_HOLD_ONLY=1)
 	@cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO)/5_route.sdc
 	@$(ORFS_TOP) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
 	  > $(B)/tdec_top/final.log 2>&1 || { tail -30 $(B)/tdec_top/final.log; exit 1; }

@@ -30,8 +30,10 @@ SCAN_TWIN = {
     "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1",
 }
 
-# Clock tree, repair and hold cells add 15 to 20% to the placed area on this kit.
-TREE_AND_REPAIR = 1.20
+# Clock tree, repair, hold cells and the ECO add 22% to the synthesised lane's
+# area on this kit: run R8's final tile holds 65.9% of its free area in logic
+# against 64.75% planned with 1.20, that is 1.221. The plan takes 1.25.
+TREE_AND_REPAIR = 1.25
 LANE_DENSITY = 0.65
 UTILISATION = 0.56
 ASPECT = 1.5

@@ -246,6 +246,19 @@ proc net_state {} {
 set before [cell_state]
 set nets_before [net_state]
 
+# A hold-only round (TDEC_ECO_HOLD_ONLY=1) repairs hold and nothing else,
+# under the constraints it is given: the block's last round reads the shift
+# mode's (Makefile). In shift the input ports' budgets count from the mean
+# arrival of tck at all registers, while the sample root's registers see tck
+# about 0.39 ns later through the sample tap (fast corner); the functional
+# constraints count the same ports from the sample root's own mean. Trial E12
+# ended with s_axis_tdata[7] at -0.0005 ns of hold in shift at sign-off and
+# +0.0999 ns in functional mode.
+set hold_only [expr { [info exists ::env(TDEC_ECO_HOLD_ONLY)] && $::env(TDEC_ECO_HOLD_ONLY) }]
+if { $hold_only } {
+  utl::info FLW 84 "eco: hold only, constraints $::env(TDEC_SDC)"
+}
+
 # The global router builds its grid from the routed database and counts the
 # existing wires as used; from here on it records every net the repair
 # touches. Run R1 repaired with no global router state (no start_incremental)
@@ -309,150 +322,158 @@ proc eco_trunk_sinks {} {
   }
   return [llength $found]
 }
-utl::info FLW 77 "eco: [eco_trunk_sinks] registers on tree trunks buffered"
+if { !$hold_only } {
+  utl::info FLW 77 "eco: [eco_trunk_sinks] registers on tree trunks buffered"
+}
 # Fanout splitting on a routed database adds buffers whose new nets the
 # router must fit between existing wires: at the block, 196 split buffers
 # spread the ECO's first routing iteration to 39,444 violations (trial B1)
 # against 11,736 without them (B2), and repair_design cleared the fanout
 # faults on its own. The block's ECO sets TDEC_ECO_SPLIT_FANOUT=0.
-if { ![info exists ::env(TDEC_ECO_SPLIT_FANOUT)] || $::env(TDEC_ECO_SPLIT_FANOUT) } {
+if { !$hold_only && (![info exists ::env(TDEC_ECO_SPLIT_FANOUT)] || $::env(TDEC_ECO_SPLIT_FANOUT)) } {
   source $::env(TDEC_ROOT)/flow/scripts/split_fanout.tcl
 }
-# A net held constant by case analysis gets no repair, but sign-off checks its
-# slew and load: the block's test_mode (post_cts_top.tcl) is freed for it.
-set eco_free [get_pins -quiet -of_objects [get_nets -quiet test_mode] -filter "direction == output"]
-foreach pin $eco_free {
-  unset_case_analysis $pin
-}
-# The repair estimates the nets it creates from placement. In run R7 the
-# block's repair split two sample-buffer output nets (fanout 9 with their
-# diodes) by one sg13g2_buf_1 each, whose new nets spanned about 0.5 x 0.7 mm
-# and read 0.38 pF after routing against 0.30 pF, at a margin of 10%. At 30%
-# (trial E7) the repair changed 206 nets instead of 38 and the same two nets
-# read 0.52 pF: the margin is not what mends them. The block's ECO therefore
-# runs further rounds on sign-off's extraction of the one before (Makefile), and
-# both levels keep 10% (TDEC_ECO_REPAIR_MARGIN).
-set repair_margin [expr { [info exists ::env(TDEC_ECO_REPAIR_MARGIN)] ? $::env(TDEC_ECO_REPAIR_MARGIN) : 10 }]
-# Cells the repair may not use (TDEC_ECO_DONT_USE). The block's ECO bars
-# sg13g2_buf_1: each buffer of its first rounds that missed the slew or load
-# limit after routing was one (runs R7 and R8: fanout12242, fanout12243,
-# fanout12354, 0.38 pF and 0.95 ns).
-if { [info exists ::env(TDEC_ECO_DONT_USE)] && $::env(TDEC_ECO_DONT_USE) != "" } {
-  set_dont_use [get_lib_cells $::env(TDEC_ECO_DONT_USE)]
-}
-repair_design -cap_margin $repair_margin -slew_margin $repair_margin
-foreach pin $eco_free {
-  set_case_analysis 0 $pin
-}
-# The changed nets are estimated with the flow's layer RC, which reads
-# optimistic against sign-off's extraction: at a margin of 0.05 ns the tile
-# came out at -0.125 ns by sign-off (trial E2), at 0.25 ns at +0.017 ns (E4).
-set setup_margin [expr { [info exists ::env(TDEC_ECO_SETUP_MARGIN)] ? $::env(TDEC_ECO_SETUP_MARGIN) : 0.25 }]
-# Unbuffering and rebuffering build a tree from the global router's routes,
-# which on the routed database reach one pin of two on some nets (RSZ-0074,
-# net _01831_ of the tile): sizing, pin swaps, cloning and load splitting only.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_buffer_percent 2 \
-  -sequence sizeup,swap,clone,split
-# Long wires behind small drivers get a buffer each (eco_wire_buffers above):
-# in run R2 the second pass below could not build one (RSZ-0075 on the
-# tile's bank compare, a nand4_1 into 57 fF).
-set wire_buffer_limit [expr { [info exists ::env(TDEC_ECO_WIRE_BUFFERS)] ? $::env(TDEC_ECO_WIRE_BUFFERS) : 4 }]
-if { $wire_buffer_limit > 0 &&
-     [catch { eco_wire_buffers $setup_margin $wire_buffer_limit } message] } {
-  utl::warn FLW 67 "eco: wire buffers stopped: $message"
-}
-# A second pass may buffer: a long net behind a small gate (the tile's bank
-# compare, a nand4_1 into 59 fF) is not mended by sizing alone.
-# The block leaves it out (TDEC_ECO_BUFFER_PASS=0): in run R7 it strung 36
-# buffers into one chain (below), and its removal can leave nets without a
-# global route (trial E7); sizing alone reached +0.251 ns there.
-if { (![info exists ::env(TDEC_ECO_BUFFER_PASS)] || $::env(TDEC_ECO_BUFFER_PASS)) &&
-     [catch { repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_buffer_percent 2 \
-  -sequence sizeup,swap,buffer } message] } {
-  utl::warn FLW 56 "eco: buffering pass stopped: $message"
-}
-# The buffering pass can string rebuffer cells into a chain: in run R7 it
-# left 36 sg13g2_buf_1 in series on the block's path into bc_sum[66] (4.7 ns;
-# -1.678 ns by the ECO's own extraction after routing, while the repair
-# reported +0.208 ns). Chains are taken out as after the tree, and a sizing
-# pass follows; rebuffer_chains.tcl says what a chain is.
-# Only cells of this repair whose input net is also new are taken out: the
-# incremental global router stops on a removal that joins two routed nets
-# (GRT-0703, trial E7 on run R7's routed block, 131 cells with the route
-# stage's own chains). The first cell of a new chain stays.
-source $::env(TDEC_ROOT)/flow/scripts/rebuffer_chains.tcl
-set chained {}
-foreach name [tdec_rebuffer_chains] {
-  set in_net [[[$block findInst $name] findITerm A] getNet]
-  if { ![dict exists $before $name] && ![dict exists $nets_before [$in_net getName]] } {
-    lappend chained $name
+# The functional rounds: design repair, setup repair and the macro pins.
+if { !$hold_only } {
+  # A net held constant by case analysis gets no repair, but sign-off checks its
+  # slew and load: the block's test_mode (post_cts_top.tcl) is freed for it.
+  set eco_free [get_pins -quiet -of_objects [get_nets -quiet test_mode] -filter "direction == output"]
+  foreach pin $eco_free {
+    unset_case_analysis $pin
   }
-}
-if { [llength $chained] > 0 } {
-  utl::info FLW 74 "eco: [llength $chained] chained rebuffer cells removed"
-  remove_buffers {*}$chained
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence sizeup,swap
-}
-eco_report "after the repair (the repair's own view)"
-# Macro pins still over their own limits. The SRAMs' pins carry Liberty
-# limits of their own (an output's load 0.06 pF, an input's slew 0.595 ns
-# at the slow corner), which the repair above left: in run R8's second round
-# u_sbuf.gen_mem[3]'s A_DOUT[5] drove 0.075 pF (a register 145 um away) and
-# gen_mem[2]'s A_DIN[38] saw 0.62 ns of slew, in the repair's own view after
-# it. An output over its load gets a buffer at the pin that drives the old
-# loads; an input over its slew gets a buffer at the pin for that pin alone.
-proc eco_macro_pins {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set text [sta::redirect_string_end]
-  set kind ""
-  set done [dict create]
-  set count 0
-  foreach line [split $text "\n"] {
-    if { [string match "max slew*" $line] } {
-      set kind slew
-      continue
-    } elseif { [string match "max capacitance*" $line] } {
-      set kind cap
-      continue
-    }
-    if { $kind == "" || ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] } {
-      continue
-    }
-    if { [dict exists $done $name] } {
-      continue
-    }
-    # exact name: the brackets of a bus bit would glob in get_pins
-    set pin [sta::find_pin $name]
-    if { $pin == "NULL" || $pin == "" } {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    if { $iterm == "NULL" || ![[[$iterm getInst] getMaster] isBlock] } {
-      continue
-    }
-    dict set done $name 1
-    lassign [$iterm getAvgXY] ok x y
-    set location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
-    set net [$iterm getNet]
-    if { $kind == "cap" && [$iterm isOutputSignal] } {
-      insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location $location \
-        -buffer_name eco_pin_buf -net_name eco_pin_net
-    } elseif { $kind == "slew" && [$iterm isInputSignal] } {
-      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $location \
-        -buffer_name eco_pin_buf -net_name eco_pin_net
-    } else {
-      continue
-    }
-    utl::info FLW 82 "macro pins: $name over its $kind limit: sg13g2_buf_4 at ($location) um"
-    incr count
+  # The repair estimates the nets it creates from placement. In run R7 the
+  # block's repair split two sample-buffer output nets (fanout 9 with their
+  # diodes) by one sg13g2_buf_1 each, whose new nets spanned about 0.5 x 0.7 mm
+  # and read 0.38 pF after routing against 0.30 pF, at a margin of 10%. At 30%
+  # (trial E7) the repair changed 206 nets instead of 38 and the same two nets
+  # read 0.52 pF: the margin is not what mends them. The block's ECO therefore
+  # runs further rounds on sign-off's extraction of the one before (Makefile), and
+  # both levels keep 10% (TDEC_ECO_REPAIR_MARGIN).
+  set repair_margin [expr { [info exists ::env(TDEC_ECO_REPAIR_MARGIN)] ? $::env(TDEC_ECO_REPAIR_MARGIN) : 10 }]
+  # Cells the repair may not use (TDEC_ECO_DONT_USE). The block's ECO bars
+  # sg13g2_buf_1: each buffer of its first rounds that missed the slew or load
+  # limit after routing was one (runs R7 and R8: fanout12242, fanout12243,
+  # fanout12354, 0.38 pF and 0.95 ns).
+  if { [info exists ::env(TDEC_ECO_DONT_USE)] && $::env(TDEC_ECO_DONT_USE) != "" } {
+    set_dont_use [get_lib_cells $::env(TDEC_ECO_DONT_USE)]
   }
-  return $count
+  repair_design -cap_margin $repair_margin -slew_margin $repair_margin
+  foreach pin $eco_free {
+    set_case_analysis 0 $pin
+  }
+  # The changed nets are estimated with the flow's layer RC, which reads
+  # optimistic against sign-off's extraction: at a margin of 0.05 ns the tile
+  # came out at -0.125 ns by sign-off (trial E2), at 0.25 ns at +0.017 ns (E4).
+  set setup_margin [expr { [info exists ::env(TDEC_ECO_SETUP_MARGIN)] ? $::env(TDEC_ECO_SETUP_MARGIN) : 0.25 }]
+  # Unbuffering and rebuffering build a tree from the global router's routes,
+  # which on the routed database reach one pin of two on some nets (RSZ-0074,
+  # net _01831_ of the tile): sizing, pin swaps, cloning and load splitting only.
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_buffer_percent 2 \
+    -sequence sizeup,swap,clone,split
+  # Long wires behind small drivers get a buffer each (eco_wire_buffers above):
+  # in run R2 the second pass below could not build one (RSZ-0075 on the
+  # tile's bank compare, a nand4_1 into 57 fF).
+  set wire_buffer_limit [expr { [info exists ::env(TDEC_ECO_WIRE_BUFFERS)] ? $::env(TDEC_ECO_WIRE_BUFFERS) : 4 }]
+  if { $wire_buffer_limit > 0 &&
+       [catch { eco_wire_buffers $setup_margin $wire_buffer_limit } message] } {
+    utl::warn FLW 67 "eco: wire buffers stopped: $message"
+  }
+  # A second pass may buffer: a long net behind a small gate (the tile's bank
+  # compare, a nand4_1 into 59 fF) is not mended by sizing alone.
+  # The block leaves it out (TDEC_ECO_BUFFER_PASS=0): in run R7 it strung 36
+  # buffers into one chain (below), and its removal can leave nets without a
+  # global route (trial E7); sizing alone reached +0.251 ns there.
+  if { (![info exists ::env(TDEC_ECO_BUFFER_PASS)] || $::env(TDEC_ECO_BUFFER_PASS)) &&
+       [catch { repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_buffer_percent 2 \
+    -sequence sizeup,swap,buffer } message] } {
+    utl::warn FLW 56 "eco: buffering pass stopped: $message"
+  }
+  # The buffering pass can string rebuffer cells into a chain: in run R7 it
+  # left 36 sg13g2_buf_1 in series on the block's path into bc_sum[66] (4.7 ns;
+  # -1.678 ns by the ECO's own extraction after routing, while the repair
+  # reported +0.208 ns). Chains are taken out as after the tree, and a sizing
+  # pass follows; rebuffer_chains.tcl says what a chain is.
+  # Only cells of this repair whose input net is also new are taken out: the
+  # incremental global router stops on a removal that joins two routed nets
+  # (GRT-0703, trial E7 on run R7's routed block, 131 cells with the route
+  # stage's own chains). The first cell of a new chain stays.
+  source $::env(TDEC_ROOT)/flow/scripts/rebuffer_chains.tcl
+  set chained {}
+  foreach name [tdec_rebuffer_chains] {
+    set in_net [[[$block findInst $name] findITerm A] getNet]
+    if { ![dict exists $before $name] && ![dict exists $nets_before [$in_net getName]] } {
+      lappend chained $name
+    }
+  }
+  if { [llength $chained] > 0 } {
+    utl::info FLW 74 "eco: [llength $chained] chained rebuffer cells removed"
+    remove_buffers {*}$chained
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence sizeup,swap
+  }
+  eco_report "after the repair (the repair's own view)"
+  # Macro pins still over their own limits. The SRAMs' pins carry Liberty
+  # limits of their own (an output's load 0.06 pF, an input's slew 0.595 ns
+  # at the slow corner), which the repair above left: in run R8's second round
+  # u_sbuf.gen_mem[3]'s A_DOUT[5] drove 0.075 pF (a register 145 um away) and
+  # gen_mem[2]'s A_DIN[38] saw 0.62 ns of slew, in the repair's own view after
+  # it. An output over its load gets a buffer at the pin that drives the old
+  # loads; an input over its slew gets a buffer at the pin for that pin alone.
+  proc eco_macro_pins {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set kind ""
+    set done [dict create]
+    set count 0
+    foreach line [split $text "\n"] {
+      if { [string match "max slew*" $line] } {
+        set kind slew
+        continue
+      } elseif { [string match "max capacitance*" $line] } {
+        set kind cap
+        continue
+      }
+      if { $kind == "" || ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] } {
+        continue
+      }
+      if { [dict exists $done $name] } {
+        continue
+      }
+      # exact name: the brackets of a bus bit would glob in get_pins
+      set pin [sta::find_pin $name]
+      if { $pin == "NULL" || $pin == "" } {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $iterm == "NULL" || ![[[$iterm getInst] getMaster] isBlock] } {
+        continue
+      }
+      dict set done $name 1
+      lassign [$iterm getAvgXY] ok x y
+      set location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+      set net [$iterm getNet]
+      if { $kind == "cap" && [$iterm isOutputSignal] } {
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location $location \
+          -buffer_name eco_pin_buf -net_name eco_pin_net
+      } elseif { $kind == "slew" && [$iterm isInputSignal] } {
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $location \
+          -buffer_name eco_pin_buf -net_name eco_pin_net
+      } else {
+        continue
+      }
+      utl::info FLW 82 "macro pins: $name over its $kind limit: sg13g2_buf_4 at ($location) um"
+      incr count
+    }
+    return $count
+  }
+  utl::info FLW 83 "eco: [eco_macro_pins] macro pins buffered"
 }
-utl::info FLW 83 "eco: [eco_macro_pins] macro pins buffered"
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
+if { $hold_only } {
+  eco_report "after the hold repair (the repair's own view)"
+}
 eco_time "repair done"
 
 # Only new and resized cells may move: lock the others around detailed
