@@ -45,6 +45,7 @@ ROW_CHANNEL = 24.0        # between a tile row and the band's macros
 PAIR_CHANNEL = 60.0       # shared pin channel of a face-to-face macro pair
 BACK_GAP = 20.0           # between the backs of the two pairs
 WEST_STRIP = 120.0        # ingest, TAP and resets at the west pins, and the nets that leave the pin channels westward
+MIN_WEST_STRIP = 80.0     # the west strip before trial FP2, where the band is too short for 120 um (LANES = 10)
 EAST_STRIP = 60.0         # report at the east pins
 MIN_LOGIC = 150.0         # matched filter, track, cancel, peak and sequencer
 CBOOK_CHANNEL = 100.0     # above the codebook: the shadowed tile pins' nets run to its ends
@@ -92,8 +93,21 @@ def cover_strip(straps, a, b):
     even pitch, so that no rail point lies more than about MAX_RAIL from a strap
     of its net, where the strip has room."""
     inside = [s for s in straps if s["x"] + s["width"] / 2 > a and s["x"] - s["width"] / 2 < b]
-    if any(s["pin"] for s in inside):
-        raise FloorplanError(f"a pinned strap lies over the strip {a:.1f} to {b:.1f} um")
+    pinned = sorted((s for s in inside if s["pin"]), key=lambda s: s["x"])
+    if pinned:
+        # A pinned strap stays under its pin, and the strip's straps fill the
+        # room on either side of it. This happens beside a tile at the band's
+        # west end (LANES = 9).
+        low = a
+        pieces = []
+        for strap in pinned:
+            pieces.append((low, strap["x"] - strap["width"] / 2 - STRAP_SPACING))
+            low = strap["x"] + strap["width"] / 2 + STRAP_SPACING
+        pieces.append((low, b))
+        for low, high in pieces:
+            if high - low > 0:
+                cover_strip(straps, low, high)
+        return
     room = int((b - a) // (2 * (MIN_STRAP + STRAP_SPACING)))
     pairs = max(1, min(math.ceil((b - a) / (2 * MAX_RAIL)), room))
     step = (b - a) / (2 * pairs)
@@ -358,8 +372,12 @@ def top_floorplan(args):
     upright = band_h >= wide_w
     cbook_w = wide_h if upright else wide_w
     east_gap = CBOOK_EAST_GAP if not upright and args.codebook == "top" else EAST_STRIP
-    need = WEST_STRIP + wide_w + HALO + MIN_LOGIC + HALO + cbook_w + east_gap
     have = band_right - band_left
+    west_strip = WEST_STRIP
+    need = west_strip + wide_w + HALO + MIN_LOGIC + HALO + cbook_w + east_gap
+    if need > have:
+        west_strip = max(MIN_WEST_STRIP, WEST_STRIP - (need - have))
+        need += west_strip - WEST_STRIP
     if need > have:
         raise FloorplanError(
             f"LANES = {lanes} does not fit: the band needs {need:.0f} um from west to east "
@@ -368,7 +386,7 @@ def top_floorplan(args):
     # sample buffer: two face-to-face pairs, pins in the shared channels. From
     # the top down, each SRAM moves down onto the gcell rule, so that no
     # channel or gap comes out narrower than planned.
-    column_x = snap(band_left + WEST_STRIP, SITE_W)
+    column_x = snap(band_left + west_strip, SITE_W)
     y = snap(band_bottom + (band_h - column_h) / 2, ROW_H)
     sbuf = []
     below = y + column_h
@@ -458,6 +476,10 @@ def top_floorplan(args):
     if missing:
         raise FloorplanError(f"no edge is assigned to the ports {missing}")
     middle_y = die_h / 2
+    # A tile at the band's west end may reach past mid-height: the west pins
+    # then start just above it.
+    if snap(middle_y - EDGE_PIN_PITCH, 0.42) <= free["west"][0]:
+        middle_y = free["west"][0] + 2 * EDGE_PIN_PITCH
     pins = []
 
     def column(group, edge, x, centre, upward):
