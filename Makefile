@@ -85,22 +85,26 @@ $(B)/%/synth.v: $(B)/%/synth.stamp
 	@grep -E "cells$$|Chip area" $(@D)/synth/stat.txt
 
 # floorplans, from both levels' synthesised areas
+# The locked outline is the one that 56% gave the frozen netlist at LANES = 8;
+# another LANES takes the outline that 56% gives it.
+OUTLINE ?= $(if $(filter 8,$(LANES)),2440.32 1629.18)
+FLOORPLAN_DIE = $(if $(strip $(OUTLINE)),--die $(OUTLINE))
 FLOORPLAN_INPUTS = flow/floorplan.py $(B)/tdec_lane/synth/stat.json $(B)/tdec_top/synth/stat.json rtl/tdec_lane.sv rtl/tdec_top.sv
 floorplan: $(B)/tdec_lane/floorplan/floorplan.json $(B)/tdec_top/floorplan/floorplan.json
 
 $(B)/tdec_lane/floorplan.stamp: $(B)/tdec_lane/synth.v $(B)/tdec_top/synth.v FORCE
-	@$(STAMP) $@ --value 'LANES=$(LANES)' $(FLOORPLAN_INPUTS)
+	@$(STAMP) $@ --value 'LANES=$(LANES) OUTLINE=$(OUTLINE)' $(FLOORPLAN_INPUTS)
 
 $(B)/tdec_lane/floorplan/floorplan.json: $(B)/tdec_lane/floorplan.stamp
 	$(PYTHON) flow/floorplan.py lane --lanes $(LANES) --stat $(B)/tdec_lane/synth/stat.json \
-	  --top-stat $(B)/tdec_top/synth/stat.json --rtl rtl/tdec_lane.sv --out $(@D)
+	  --top-stat $(B)/tdec_top/synth/stat.json --rtl rtl/tdec_lane.sv $(FLOORPLAN_DIE) --out $(@D)
 
 $(B)/tdec_top/floorplan.stamp: $(B)/tdec_lane/floorplan/floorplan.json FORCE
-	@$(STAMP) $@ --value 'LANES=$(LANES) CODEBOOK=$(CODEBOOK)' $(FLOORPLAN_INPUTS) $(B)/tdec_lane/floorplan/floorplan.json
+	@$(STAMP) $@ --value 'LANES=$(LANES) CODEBOOK=$(CODEBOOK) OUTLINE=$(OUTLINE)' $(FLOORPLAN_INPUTS) $(B)/tdec_lane/floorplan/floorplan.json
 
 $(B)/tdec_top/floorplan/floorplan.json: $(B)/tdec_top/floorplan.stamp
 	$(PYTHON) flow/floorplan.py top --lanes $(LANES) --codebook $(CODEBOOK) --stat $(B)/tdec_top/synth/stat.json \
-	  --tile $(B)/tdec_lane/floorplan/floorplan.json --rtl rtl/tdec_top.sv --out $(@D)
+	  --tile $(B)/tdec_lane/floorplan/floorplan.json --rtl rtl/tdec_top.sv $(FLOORPLAN_DIE) --out $(@D)
 
 # placement: floorplan, scan flops, grid, global and detailed placement in the
 # flow; the flow keeps a database of every stage under orfs/results

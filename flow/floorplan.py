@@ -36,6 +36,11 @@ SCAN_TWIN = {
 TREE_AND_REPAIR = 1.25
 LANE_DENSITY = 0.65
 UTILISATION = 0.56
+# At a given outline the utilisation may lie up to one point under the
+# specification's 56%, the tolerance that the project's outline check allows
+# the placed block, and never over it: over 56% the rule asks for a larger
+# outline, and the outline never grows.
+UTILISATION_TOLERANCE = 0.01
 ASPECT = 1.5
 
 # top level geometry
@@ -205,6 +210,23 @@ def core_size(area, utilisation):
     return core_w, core_h
 
 
+def block_core(die, area, utilisation):
+    """Core width and height of the block: inside the given die, or from the
+    utilisation. Stops when the utilisation at that core leaves its window."""
+    if die:
+        core_w = snap(die[0] - 2 * CORE_MARGIN_X, SITE_W)
+        core_h = snap(die[1] - 2 * CORE_MARGIN_Y, ROW_H)
+    else:
+        core_w, core_h = core_size(area, utilisation)
+    used = area / (core_w * core_h)
+    if used > utilisation + 1e-9 or used < utilisation - UTILISATION_TOLERANCE - 1e-9:
+        raise FloorplanError(
+            f"the block's utilisation is {used:.3%} in the {core_w} x {core_h} um core "
+            f"({area:.0f} um2 of cells after scan and SRAMs), outside {utilisation - UTILISATION_TOLERANCE:.0%} "
+            f"to {utilisation:.0%}")
+    return core_w, core_h, used
+
+
 def lane_floorplan(args):
     cell_lef, sram_dir = kit_paths()
     cells = lef_sizes(cell_lef)
@@ -213,10 +235,12 @@ def lane_floorplan(args):
     logic = area * TREE_AND_REPAIR / LANE_DENSITY
 
     # Rows of four tiles span the top's core, so the tile is as wide as that allows.
+    if args.die and not args.top_stat:
+        raise FloorplanError("--die needs --top-stat, for the block's utilisation at that outline")
     if args.top_stat:
         top_area, _ = placed_area(args.top_stat, cells)
         cell_area = top_area + args.lanes * area
-        core_w, _ = core_size(cell_area + macro_area(args.lanes, sram_dir), args.utilisation)
+        core_w, _, _ = block_core(args.die, cell_area + macro_area(args.lanes, sram_dir), args.utilisation)
         slots = min(ROW_SLOTS, math.ceil(min(args.lanes, 2 * ROW_SLOTS) / 2))
         width = snap((core_w - (slots - 1) * TILE_GAP) / slots, SITE_W)
     else:
@@ -303,16 +327,13 @@ def top_floorplan(args):
     lane_area = tile["figures"]["cell_area_um2"]
     macros_area = macro_area(lanes, sram_dir)
     cell_area = top_area + lanes * lane_area
+    core_w, core_h, utilisation = block_core(args.die, cell_area + macros_area, args.utilisation)
     if args.die:
         die_w, die_h = args.die
-        core_w = snap(die_w - 2 * CORE_MARGIN_X, SITE_W)
-        core_h = snap(die_h - 2 * CORE_MARGIN_Y, ROW_H)
     else:
-        core_w, core_h = core_size(cell_area + macros_area, args.utilisation)
         die_w = round(core_w + 2 * CORE_MARGIN_X, 4)
         die_h = round(core_h + 2 * CORE_MARGIN_Y, 4)
     core = box(CORE_MARGIN_X, CORE_MARGIN_Y, core_w, core_h)
-    utilisation = (cell_area + macros_area) / (core_w * core_h)
     left, bottom, right, top = core
 
     # tile rows: up to four in each, banks outward, south row mirrored
@@ -617,6 +638,8 @@ def main():
     lane.add_argument("--tile-width", type=float, default=470.0, help="without --top-stat")
     lane.add_argument("--top-stat", help="yosys stat -json of the top level: the tile then spans a quarter of its core")
     lane.add_argument("--lanes", type=int, default=8)
+    lane.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                      help="the block's fixed outline in um, with --top-stat; by default it follows from the utilisation")
     lane.add_argument("--utilisation", type=float, default=UTILISATION)
     lane.add_argument("--out", required=True, type=pathlib.Path)
     top = sub.add_parser("top", help="tdec_top")
