@@ -19,6 +19,7 @@ ROW_H = 3.78
 HALO = 20.0
 
 STDCELL_LEF = "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"
+TECH_LEF = "platforms/ihp-sg13g2/lef/sg13g2_tech.lef"
 SRAM_LEF = "ihp-sg13g2/libs.ref/sg13g2_sram/lef"
 BANK = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 WIDE = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -62,6 +63,7 @@ CBOOK_EAST_GAP = 240.0    # east of the codebook at the band's top: those nets a
 # pitches past a gcell boundary, so that its pins' gcell is open but for
 # 0.84 um, even if place_macro moves the SRAM by a track.
 GCELL = 7.2
+GCELL_PITCHES = 15
 PIN_EDGE_INSET = 0.84
 CORE_MARGIN_X = 9.6
 CORE_MARGIN_Y = 7.56
@@ -125,6 +127,23 @@ def cover_strip(straps, a, b):
                        "width": MIN_STRAP, "pin": False})
 
 
+def free_strips(low, high, spans):
+    """The stretches of [low, high] that no span covers, west to east. Spans may
+    overlap or nest (the sample buffer's four SRAMs share one)."""
+    strips = []
+    edge = low
+    for a, b in sorted(spans):
+        if a < low - 1e-6 or b > high + 1e-6:
+            raise FloorplanError(f"a macro and its halo, {a:.2f} to {b:.2f} um, reach out of the band "
+                                 f"({low:.2f} to {high:.2f} um)")
+        if a > edge:
+            strips.append((edge, a))
+        edge = max(edge, b)
+    if high > edge:
+        strips.append((edge, high))
+    return strips
+
+
 def lef_sizes(path):
     sizes = {}
     name = None
@@ -137,19 +156,42 @@ def lef_sizes(path):
     return sizes
 
 
+def check_gcell():
+    """GCELL must be GCELL_PITCHES Metal2 pitches of the kit's technology LEF."""
+    path = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / TECH_LEF
+    layer = re.search(r"^LAYER Metal2\b(.*?)^END Metal2", path.read_text(), flags=re.S | re.M)
+    pitch = re.search(r"^\s*PITCH\s+([\d.]+)", layer.group(1), flags=re.M) if layer else None
+    if not pitch:
+        raise FloorplanError(f"{path}: no Metal2 pitch")
+    if abs(GCELL_PITCHES * float(pitch.group(1)) - GCELL) > 1e-6:
+        raise FloorplanError(f"the gcell of {GCELL} um is not {GCELL_PITCHES} Metal2 pitches of "
+                             f"{pitch.group(1)} um ({path})")
+
+
 def kit_paths():
     flow = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     pdk = os.environ.get("PDK_ROOT", "/opt/pdk")
     return pathlib.Path(flow) / STDCELL_LEF, pathlib.Path(pdk) / SRAM_LEF
 
 
-def placed_area(stat_path, cell_sizes):
+def placed_area(stat_path, cell_sizes, level):
     """Standard-cell area after scan, without ABC's buffers, from a yosys stat -json."""
     stat = json.loads(pathlib.Path(stat_path).read_text())
-    module = next(iter(stat["modules"].values()))
+    name = f"\\{level}"
+    if name not in stat.get("modules", {}):
+        raise FloorplanError(f"{stat_path} holds no module {level} (modules: {', '.join(stat.get('modules', {}))})")
+    module = stat["modules"][name]
+    hard = {BANK, WIDE} | ({"tdec_lane"} if level == "tdec_top" else set())
     area = 0.0
     cells = 0
     for cell, count in module["num_cells_by_type"].items():
+        if cell in hard:
+            continue
+        if cell not in cell_sizes:
+            raise FloorplanError(f"{stat_path}: {count} cells of {cell}, which is neither a kit cell nor "
+                                 f"one of {', '.join(sorted(hard))}")
+        if cell.startswith("sg13g2_df") and cell not in SCAN_TWIN:
+            raise FloorplanError(f"{stat_path}: {count} flops {cell} have no scan twin in the flow's scan step")
         if not cell.startswith("sg13g2_") or re.match(r"sg13g2_buf_\d+$", cell):
             continue
         width, height = cell_sizes[SCAN_TWIN.get(cell, cell)]
@@ -182,19 +224,32 @@ LANE_WEST = ["chain_in_valid", "chain_in[*]"]
 LANE_EAST = ["chain_out_valid", "chain_out[*]"]
 
 
-def lane_ports(rtl):
-    """Ports of tdec_lane in declaration order, bits expanded."""
-    text = pathlib.Path(rtl).read_text()
-    header = text[text.index("module tdec_lane"):text.index(");")]
+def module_ports(rtl, module):
+    """Ports of the module in declaration order, bits expanded. Each declaration
+    must read "input|output logic [high:low] name", one name each."""
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", "", pathlib.Path(rtl).read_text(), flags=re.S)
+    header = re.search(rf"\bmodule\s+{module}\s*(?:#\s*\(.*?\)\s*)?\((.*?)\);", text, flags=re.S)
+    if not header:
+        raise FloorplanError(f"{rtl}: no header of module {module}")
     ports = []
-    for match in re.finditer(r"(input|output)\s+logic\s*(\[(\d+):(\d+)\])?\s*(\w+)", header):
+    for declaration in header.group(1).split(","):
+        match = re.fullmatch(r"\s*(input|output)\s+logic\s*(\[(\d+):(\d+)\])?\s*(\w+)\s*", declaration)
+        if not match:
+            raise FloorplanError(f"{rtl}: port declaration '{' '.join(declaration.split())}' of {module} "
+                                 f"is not read (input or output logic [high:low] name)")
         direction, _, high, low, name = match.groups()
         if high is None:
             ports.append((name, direction))
         else:
-            for bit in range(int(low), int(high) + 1):
-                ports.append((f"{name}[{bit}]", direction))
+            ports.extend((f"{name}[{bit}]", direction) for bit in range(int(low), int(high) + 1))
+    names = [name for name, _ in ports]
+    if len(set(names)) != len(names):
+        raise FloorplanError(f"{rtl}: {module} declares a port twice")
     return ports
+
+
+def lane_ports(rtl):
+    return module_ports(rtl, "tdec_lane")
 
 
 def macro_area(lanes, sram_dir):
@@ -231,14 +286,14 @@ def lane_floorplan(args):
     cell_lef, sram_dir = kit_paths()
     cells = lef_sizes(cell_lef)
     bank_w, bank_h = lef_sizes(sram_dir / f"{BANK}.lef")[BANK]
-    area, count = placed_area(args.stat, cells)
+    area, count = placed_area(args.stat, cells, "tdec_lane")
     logic = area * TREE_AND_REPAIR / LANE_DENSITY
 
     # Rows of four tiles span the top's core, so the tile is as wide as that allows.
     if args.die and not args.top_stat:
         raise FloorplanError("--die needs --top-stat, for the block's utilisation at that outline")
     if args.top_stat:
-        top_area, _ = placed_area(args.top_stat, cells)
+        top_area, _ = placed_area(args.top_stat, cells, "tdec_top")
         cell_area = top_area + args.lanes * area
         core_w, _, _ = block_core(args.die, cell_area + macro_area(args.lanes, sram_dir), args.utilisation)
         slots = min(ROW_SLOTS, math.ceil(min(args.lanes, 2 * ROW_SLOTS) / 2))
@@ -290,15 +345,7 @@ def lane_floorplan(args):
 # top level
 
 def top_ports(rtl):
-    text = pathlib.Path(rtl).read_text()
-    header = text[text.index("module tdec_top"):]
-    header = header[header.index(") (") + 3:header.index(");")]
-    ports = []
-    for match in re.finditer(r"(input|output)\s+logic\s*(\[(\d+):(\d+)\])?\s*(\w+)", header):
-        direction, _, high, low, name = match.groups()
-        bits = [name] if high is None else [f"{name}[{bit}]" for bit in range(int(low), int(high) + 1)]
-        ports.extend((bit, direction) for bit in bits)
-    return ports
+    return module_ports(rtl, "tdec_top")
 
 
 WEST_UPPER = ["s_axis_aclk", "s_axis_tdata", "s_axis_tvalid", "s_axis_tuser", "s_axis_tlast"]
@@ -312,6 +359,7 @@ def base(name):
 
 
 def top_floorplan(args):
+    check_gcell()
     cell_lef, sram_dir = kit_paths()
     cells = lef_sizes(cell_lef)
     wide_w, wide_h = lef_sizes(sram_dir / f"{WIDE}.lef")[WIDE]
@@ -323,7 +371,7 @@ def top_floorplan(args):
         raise FloorplanError(f"LANES = {lanes} is outside the accepted range 6 to 10")
 
     # core from the utilisation target, or the given outline
-    top_area, top_cells = placed_area(args.stat, cells)
+    top_area, top_cells = placed_area(args.stat, cells, "tdec_top")
     lane_area = tile["figures"]["cell_area_um2"]
     macros_area = macro_area(lanes, sram_dir)
     cell_area = top_area + lanes * lane_area
@@ -540,10 +588,9 @@ def top_floorplan(args):
     # Rails in the strips beside the band's macros stop at the halo, and the
     # regular pitch leaves one net or both without a strap over them: each strip
     # gets VDD and VSS in turn at its own pitch, so that its rails stay short.
-    spans = sorted((m["box"][0] - HALO, m["box"][2] + HALO) for m in macros if m["master"] == WIDE)
-    edges = [band_left] + [x for span in spans for x in span] + [band_right]
-    for a, b in zip(edges[::2], edges[1::2]):
-        if 0 < b - a < pitch:
+    spans = [(m["box"][0] - HALO, m["box"][2] + HALO) for m in macros if m["master"] == WIDE]
+    for a, b in free_strips(band_left, band_right, spans):
+        if b - a < pitch:
             cover_strip(straps, a, b)
     straps.sort(key=lambda s: s["x"])
     supply_pins = [{"net": s["net"], "layer": "TopMetal1",

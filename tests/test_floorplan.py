@@ -1,7 +1,9 @@
 """Runs of the floorplan generator on run R8's synthesis statistics."""
 
+import importlib.util
 import itertools
 import json
+import os
 import pathlib
 import subprocess
 import sys
@@ -171,3 +173,105 @@ def test_outline_needs_top_statistics(tmp_path):
     code, text = generate("lane", "--stat", LANE_STAT, "--rtl", ROOT / "rtl" / "tdec_lane.sv",
                           "--die", *OUTLINE, "--out", tmp_path)
     assert code and "--die needs --top-stat" in text
+
+
+# Review FR3-12: each step that could give a wrong plan without a message stops.
+
+def load_generator():
+    spec = importlib.util.spec_from_file_location("floorplan", GENERATOR)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def edited_stat(folder, stat, edit):
+    data = json.loads(stat.read_text())
+    edit(data)
+    path = folder / f"edited_{stat.name}"
+    path.write_text(json.dumps(data))
+    return path
+
+
+def test_stat_module_by_name(tmp_path):
+    """A module listed before the level's own is not taken for it."""
+    def decoy_first(data):
+        data["modules"] = {"\\tdec_mf": {"num_cells_by_type": {"sg13g2_inv_1": 10}}, **data["modules"]}
+    plain, _ = both_levels(tmp_path / "plain", 8, die=OUTLINE)
+    decoy, text = both_levels(tmp_path / "decoy", 8, top_stat=edited_stat(tmp_path, TOP_STAT, decoy_first),
+                              die=OUTLINE)
+    assert decoy == plain, text
+
+
+def test_stat_without_level_module(tmp_path):
+    plans, text = both_levels(tmp_path, 8, top_stat=LANE_STAT)
+    assert plans is None
+    assert "holds no module tdec_top" in text, text
+
+
+def test_stat_unknown_cell(tmp_path):
+    """A submodule left in the hierarchy would carry its cells out of the count."""
+    def hierarchy(data):
+        data["modules"]["\\tdec_top"]["num_cells_by_type"]["tdec_mf"] = 1
+    plans, text = both_levels(tmp_path, 8, top_stat=edited_stat(tmp_path, TOP_STAT, hierarchy))
+    assert plans is None
+    assert "1 cells of tdec_mf, which is neither a kit cell nor one of" in text, text
+
+
+def test_stat_flop_without_scan_twin(tmp_path):
+    """The flow's scan step has no twin for sg13g2_dfrbp_2."""
+    def plain_flops(data):
+        data["modules"]["\\tdec_lane"]["num_cells_by_type"]["sg13g2_dfrbp_2"] = 3
+    plans, text = both_levels(tmp_path, 8, lane_stat=edited_stat(tmp_path, LANE_STAT, plain_flops))
+    assert plans is None
+    assert "3 flops sg13g2_dfrbp_2 have no scan twin" in text, text
+
+
+@pytest.mark.parametrize("old, new", [
+    ("input  logic         exclude,", "input  logic         exclude, exclude_too,"),
+    ("input  logic [6:0]   exclude_bin,", "input  wire  [6:0]   exclude_bin,"),
+    ("input  logic [6:0]   exclude_bin,", "input  logic [BINS-1:0] exclude_bin,"),
+])
+def test_ports_unread(tmp_path, old, new):
+    """Every port declaration of the header is read, or the generator stops."""
+    rtl = (ROOT / "rtl" / "tdec_lane.sv").read_text()
+    assert rtl.count(old) == 1
+    edited = tmp_path / "tdec_lane.sv"
+    edited.write_text(rtl.replace(old, new))
+    code, text = generate("lane", "--stat", LANE_STAT, "--top-stat", TOP_STAT, "--rtl", edited,
+                          "--die", *OUTLINE, "--out", tmp_path / "lane")
+    assert code and "of tdec_lane is not read" in text, text
+
+
+def test_ports_counted():
+    generator = load_generator()
+    assert len(generator.lane_ports(ROOT / "rtl" / "tdec_lane.sv")) == 279
+    assert len(generator.top_ports(ROOT / "rtl" / "tdec_top.sv")) == 95
+
+
+def test_free_strips_nested():
+    """A span inside another leaves no strip over the outer one."""
+    generator = load_generator()
+    assert generator.free_strips(0.0, 1000.0, [(100.0, 500.0), (200.0, 300.0)]) == [(0.0, 100.0), (500.0, 1000.0)]
+    assert generator.free_strips(0.0, 1000.0, [(100.0, 300.0)] * 4 + [(600.0, 700.0)]) == \
+        [(0.0, 100.0), (300.0, 600.0), (700.0, 1000.0)]
+    with pytest.raises(generator.FloorplanError, match="reach out of the band"):
+        generator.free_strips(0.0, 1000.0, [(-5.0, 300.0)])
+
+
+def test_gcell_from_kit(tmp_path):
+    """The gcell rule stops when the kit's Metal2 pitch does not give GCELL."""
+    flow = tmp_path / "flow"
+    lef = flow / "platforms" / "ihp-sg13g2" / "lef"
+    lef.mkdir(parents=True)
+    kit = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2" / "lef"
+    (lef / "sg13g2_stdcell.lef").symlink_to(kit / "sg13g2_stdcell.lef")
+    (lef / "sg13g2_tech.lef").write_text("LAYER Metal2\n  TYPE ROUTING ;\n  PITCH 0.42 ;\nEND Metal2\n")
+    lane, _ = both_levels(tmp_path / "plans", 8, die=OUTLINE)
+    assert lane
+    result = subprocess.run([sys.executable, str(GENERATOR), "top", "--lanes", "8", "--codebook", "top",
+                             "--stat", str(TOP_STAT), "--tile", str(tmp_path / "plans" / "lane" / "floorplan.json"),
+                             "--rtl", str(ROOT / "rtl" / "tdec_top.sv"), "--die", *OUTLINE,
+                             "--out", str(tmp_path / "top")],
+                            capture_output=True, text=True, timeout=60, cwd=ROOT,
+                            env={**os.environ, "FLOW_HOME": str(flow)})
+    assert result.returncode and "is not 15 Metal2 pitches of 0.42 um" in result.stderr, result.stderr
