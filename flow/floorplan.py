@@ -36,6 +36,11 @@ SCAN_TWIN = {
 # against 64.75% planned with 1.20, that is 1.221. The plan takes 1.25.
 TREE_AND_REPAIR = 1.25
 LANE_DENSITY = 0.65
+# The block's own logic, with the same allowance for tree and repair, over the
+# rows outside every macro's and tile's halo and the hard blockages (review
+# FR3-3). The ceiling is the tile's rule. It is printed with its verdict and
+# does not stop the generator: at LANES = 8 the band is over it (trial FP5).
+BAND_DENSITY = 0.65
 UTILISATION = 0.56
 # At a given outline the utilisation may lie up to one point under the
 # specification's 56%, the tolerance that the project's outline check allows
@@ -609,6 +614,36 @@ def top_floorplan(args):
     return plan
 
 
+def union_area(boxes):
+    """Area that the boxes cover together."""
+    boxes = [b for b in boxes if b[2] > b[0] and b[3] > b[1]]
+    xs = sorted({v for b in boxes for v in (b[0], b[2])})
+    ys = sorted({v for b in boxes for v in (b[1], b[3])})
+    area = 0.0
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            if any(b[0] <= x0 and x1 <= b[2] and b[1] <= y0 and y1 <= b[3] for b in boxes):
+                area += (x1 - x0) * (y1 - y0)
+    return area
+
+
+def band_density(plan):
+    """The block's own cell density over its free rows, after scan and with the
+    allowance for tree and repair."""
+    left, bottom, right, top = plan["core"]
+
+    def clipped(b):
+        return [max(b[0], left), max(b[1], bottom), min(b[2], right), min(b[3], top)]
+
+    kept = [clipped([m["box"][0] - HALO, m["box"][1] - HALO, m["box"][2] + HALO, m["box"][3] + HALO])
+            for m in plan["macros"]]
+    kept += [clipped(b) for b in plan.get("hard_blockages", [])]
+    rows = (right - left) * (top - bottom) - union_area(kept)
+    own = plan["figures"]["top_cell_area_um2"]
+    return {"free_rows_um2": round(rows), "after_scan": own / rows, "planned": own * TREE_AND_REPAIR / rows,
+            "ceiling": BAND_DENSITY}
+
+
 # output
 
 def write_outputs(plan, out):
@@ -710,6 +745,12 @@ def main():
     figures = ", ".join(f"{k} {v}" for k, v in plan["figures"].items())
     die = plan["die"]
     print(f"{plan['level']}: die {die[2]} x {die[3]} um; {figures}")
+    if plan["level"] == "tdec_top":
+        band = band_density(plan)
+        verdict = "over" if band["planned"] > band["ceiling"] else "under"
+        print(f"tdec_top band: own logic in {band['free_rows_um2']} um2 of free rows, {band['after_scan']:.1%} "
+              f"after scan, {band['planned']:.1%} with {TREE_AND_REPAIR} for tree and repair, "
+              f"{verdict} the ceiling of {band['ceiling']:.0%}")
 
 
 if __name__ == "__main__":

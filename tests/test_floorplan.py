@@ -275,3 +275,26 @@ def test_gcell_from_kit(tmp_path):
                             capture_output=True, text=True, timeout=60, cwd=ROOT,
                             env={**os.environ, "FLOW_HOME": str(flow)})
     assert result.returncode and "is not 15 Metal2 pitches of 0.42 um" in result.stderr, result.stderr
+
+
+def test_band_density_figure(tmp_path):
+    """Review FR3-3: the block's own logic over its free rows, printed with the ceiling's verdict."""
+    plans, text = both_levels(tmp_path, 8, die=OUTLINE)
+    assert plans, text
+    assert ("tdec_top band: own logic in 1129723 um2 of free rows, 55.7% after scan, 69.6% with 1.25 "
+            "for tree and repair, over the ceiling of 65%") in text, text
+
+
+def test_band_density_rows():
+    """Halos that overlap, and halos past the core's edge, are taken once."""
+    generator = load_generator()
+    plan = {"core": [0.0, 0.0, 1000.0, 1000.0], "hard_blockages": [[500.0, 500.0, 600.0, 600.0]],
+            "figures": {"top_cell_area_um2": 100000.0},
+            "macros": [{"box": [0.0, 0.0, 200.0, 100.0]}, {"box": [210.0, 0.0, 410.0, 100.0]},
+                       {"box": [520.0, 520.0, 580.0, 580.0]}]}
+    band = generator.band_density(plan)
+    # both macros with their halos cover 430 x 120 um of the core; the third macro
+    # with its halo covers the blockage, 100 x 100 um
+    assert band["free_rows_um2"] == 1000000 - 430 * 120 - 100 * 100
+    assert band["after_scan"] == pytest.approx(100000.0 / band["free_rows_um2"])
+    assert band["planned"] == pytest.approx(1.25 * band["after_scan"])
