@@ -42,6 +42,9 @@ LANE_DENSITY = 0.65
 # does not stop the generator: at LANES = 8 the band is over it (trial FP5).
 BAND_DENSITY = 0.65
 UTILISATION = 0.56
+# The 1.5:1 rule holds on the core: its width is 1.5 times its height, rounded
+# up to a site. The margins differ (9.6 um at the sides, 7.56 um at the top and
+# bottom), so the die is not exactly 1.5:1 (2,440.32 x 1,629.18 um, 1.4979:1).
 # At a given outline the utilisation may lie up to one point under the
 # specification's 56%, the tolerance that the project's outline check allows
 # the placed block, and never over it: over 56% the rule asks for a larger
@@ -278,6 +281,9 @@ def block_core(die, area, utilisation):
         core_h = snap(die[1] - 2 * CORE_MARGIN_Y, ROW_H)
     else:
         core_w, core_h = core_size(area, utilisation)
+    if not ASPECT * core_h - 1e-6 <= core_w < ASPECT * core_h + SITE_W - 1e-6:
+        raise FloorplanError(f"the {core_w} x {core_h} um core is not {ASPECT}:1 to a site "
+                             f"({core_w / core_h:.4f}:1)")
     used = area / (core_w * core_h)
     if used > utilisation + 1e-9 or used < utilisation - UTILISATION_TOLERANCE - 1e-9:
         raise FloorplanError(

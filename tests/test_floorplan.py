@@ -298,3 +298,11 @@ def test_band_density_rows():
     assert band["free_rows_um2"] == 1000000 - 430 * 120 - 100 * 100
     assert band["after_scan"] == pytest.approx(100000.0 / band["free_rows_um2"])
     assert band["planned"] == pytest.approx(1.25 * band["after_scan"])
+
+
+@pytest.mark.parametrize("die", [("2450.40", "1629.18"), ("2440.32", "1621.62")])
+def test_outline_core_ratio(tmp_path, die):
+    """Review FR-11: the 1.5:1 rule is held on the core; a die a few sites wider, or a row lower, stops."""
+    plans, text = both_levels(tmp_path, 8, die=die)
+    assert plans is None
+    assert "um core is not 1.5:1 to a site" in text, text
