@@ -306,3 +306,47 @@ def test_outline_core_ratio(tmp_path, die):
     plans, text = both_levels(tmp_path, 8, die=die)
     assert plans is None
     assert "um core is not 1.5:1 to a site" in text, text
+
+
+def um(value):
+    return f"{value:,.2f}"
+
+
+def test_notes_figures(tmp_path):
+    """Review FR-8: the floorplan notes give the generator's figures at LANES = 8 (trial FP5)."""
+    plans, text = both_levels(tmp_path, 8, die=OUTLINE)
+    assert plans, text
+    lane, top = plans
+    notes = " ".join((ROOT / "doc" / "floorplan.rst").read_text().split())
+    tile_w, tile_h = lane["die"][2], lane["die"][3]
+    band = top["band"]
+    sbuf = [m for m in top["macros"] if m["name"] == "*sbuf*"]
+    cbook = next(m for m in top["macros"] if m["name"] == "*cbook*")
+    north = next(m for m in top["macros"] if m.get("row") == "north")
+    straps = top["straps"]
+    core_w = top["core"][2] - top["core"][0]
+    pinned_vdd = [s["x"] for s in straps if s["pin"] and s["net"] == "VDD"]
+    pitch = min(s["x"] for s in straps if s["net"] == "VDD" and s["x"] > pinned_vdd[0]) - pinned_vdd[0]
+    west_strip = [s for s in straps if s["x"] < sbuf[0]["box"][0] - 20]
+    counts = {4: "four", 6: "six", 8: "eight"}
+    figures = [
+        f"tile: {um(tile_w)} x {um(tile_h)} um",
+        f"Each tile row is {um(tile_h)} um tall",
+        f"band runs from y = {um(band[1])} to {um(band[3])} um, {um(band[3] - band[1])} um tall",
+        f"y = {um(north['box'][1])}, x = {um(north['box'][0])} in steps of {um(tile_w + 9.6)}",
+        f"x = {um(sbuf[0]['box'][0])}, y = {um(sbuf[0]['box'][1])} (R0) and {um(sbuf[1]['box'][1])} (MX)",
+        f"x = {um(cbook['box'][0])}, y = {um(cbook['box'][1])}",
+        f"the {um(north['box'][1] - cbook['box'][3])} um between its top edge and the north tile row",
+        f"up to y = {um(top['hard_blockages'][0][3])} um, a row edge",
+        f"up to the tile halo at {um(north['box'][1] - 20)} um",
+        f"{len(straps)} TopMetal1 straps in all",
+        f"gets {counts.get(len(west_strip), len(west_strip))} straps",
+        "VDD centred at x = " + ", ".join(um(x) for x in pinned_vdd[:-1]) + f" and {um(pinned_vdd[-1])} um",
+        f"{um(core_w)} / {round(core_w / pitch)} = {um(pitch)} um",
+        f"five pins each, {straps[[s['pin'] for s in straps].index(True)]['width']:g} x 10 um",
+        f"({len(lane['pins'])} pins, x = {um(lane['pins'][0]['x'])} to {um(lane['pins'][-1]['x'])} um)",
+        f"logic density {lane['figures']['logic_density']:.2%} by this rule",
+        f"at {top['figures']['utilisation']:.2%} utilisation",
+    ]
+    missing = [figure for figure in figures if figure not in notes]
+    assert not missing, missing
