@@ -223,7 +223,10 @@ placed or routed for this review.
        stopping.
      - Generator run for ``LANES`` 6 to 10, each with its own lane plan, in
        CI. Trial FRV: 6, 7 and 8 pass, 9 and 10 fail.
-     - open
+     - fixed in 4baba79: west pins start above a west end tile, a pinned
+       strap stays in an end strip, the west strip narrows to no less than
+       80 um (94.56 um at 10); ``test_lanes_accepted`` (6 to 10 on R8's
+       statistics), which fails at 9 and 10 on 36b9c62
    * - FR-2
      - The outline is not pinned. The Makefile calls the generator without
        ``--die``, so the die follows ``stat.json``. 7,800 um2 more cell area
@@ -236,7 +239,11 @@ placed or routed for this review.
        the utilisation at that outline leaves the specification's 56%.
      - Generator test case with the block's area raised by 7,800 um2. It must
        fail, not grow.
-     - open
+     - fixed in f9eab45: the Makefile gives both levels the locked outline at
+       ``LANES`` = 8, and the generator stops outside 55% to 56% (one point
+       under, none over). ``test_outline_block_area_raised``: the review's
+       synthesis plus 7,800 um2 (R8's plus 7,920 um2) stops at 56.001%. On
+       R8's synthesis 7,800 um2 more stays at 55.998% (``test_outline_edge``)
    * - FR-3
      - The IR margin of the 28 um pinned straps is not shown. The projection
        in the floorplan notes (7.8 and 9.1 mV) scales run R1's sign-off, whose
@@ -325,7 +332,10 @@ placed or routed for this review.
      - low
      - Rewrite the three sections from one generator run, naming the run.
      - The CI floorplan check against the notes' figures.
-     - open
+     - fixed in 8a8e027: the notes' figures from trial FP5 (commit 50356b4,
+       R8's statistics, ``LANES`` = 8 output byte-identical to 36b9c62's);
+       ``test_notes_figures`` (d05b3ac) holds 17 of them to the generator, and
+       11 are missing from 36b9c62's notes
    * - FR-9
      - The gcell rule rests on constants. ``GCELL`` = 7.2 um and
        ``PIN_EDGE_INSET`` = 0.84 um assume 15 Metal2 pitches from the die's
@@ -357,7 +367,9 @@ placed or routed for this review.
      - State the rule on the core, or choose margins that keep the die at
        1.5:1.
      - The CI floorplan check on the die's ratio.
-     - open
+     - fixed in 50356b4 and 8a8e027: the rule is the core's in the generator
+       and the notes, no geometry change; the generator stops on a core that
+       is not 1.5:1 to a site (``test_outline_core_ratio``)
 
 Third review: the floorplan at commit d6bd28f
 ---------------------------------------------
@@ -411,7 +423,10 @@ shows, where it shows it.
      - medium
      - Add the band's density to the generator's figures, with a ceiling.
      - Generator figure against placement's reported utilisation.
-     - open
+     - open; figure in since 6f8765b (stdout): trial FP5 reads 55.7% after
+       scan, 69.6% with 1.25, over the 65% ceiling, which therefore only
+       prints its verdict (a stop would withhold the ``LANES`` = 8 plan of run
+       R9). On R8's plan 53.0% after scan; R8's global placement read 59.25%
    * - FR3-4
      - The block's sign-off IR analysis draws no tile current. A resistive
        model of this grid gives 10.85 mV worst VDD drop with tile current and
@@ -453,7 +468,9 @@ shows, where it shows it.
      - medium-low
      - Pass the locked die to the lane generator.
      - Generator runs with the areas 0.2% lower and 0.4% higher.
-     - open (FR-2)
+     - fixed in f9eab45 (FR-2): ``test_outline_tile_width``, 0.2% lower keeps
+       the 598.08 um tile (596.64 um without the outline), 0.4% higher stops
+       at 56.022%
    * - FR3-9
      - The via stacks' pads block about 17% of the Metal5 tracks at each strap
        column; the floorplan notes count only the vertical loss.
@@ -484,7 +501,11 @@ shows, where it shows it.
      - low
      - Make each fail loudly.
      - A generator case for each.
-     - open (FR-9)
+     - fixed in 251d68a but for the router's grid: module by name, unknown
+       cells and flops without the flow's scan twin stop, headers read in
+       full, merged spans, ``GCELL`` held to 15 Metal2 pitches of the kit; one
+       ``test_floorplan.py`` case each. The grid after global routing is not
+       read back (FR-9, open)
    * - FR3-13
      - The floorplan notes disagree with the generated plan in ten places
        (supply pins, strap pairs, west and east strips, tile height, band,
@@ -492,4 +513,4 @@ shows, where it shows it.
      - low
      - Rewrite the notes from one generator run, naming the run.
      - The notes against R5's ``floorplan.json``.
-     - open (FR-8)
+     - fixed in 8a8e027 (FR-8), against trial FP5's ``floorplan.json``
