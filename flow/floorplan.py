@@ -42,14 +42,14 @@ LANE_DENSITY = 0.65
 # does not stop the generator: at LANES = 8 the band is over it (trial FP5).
 BAND_DENSITY = 0.65
 UTILISATION = 0.56
-# The 1.5:1 rule holds on the core: its width is 1.5 times its height, rounded
-# up to a site. The margins differ (9.6 um at the sides, 7.56 um at the top and
-# bottom), so the die is not exactly 1.5:1 (2,440.32 x 1,629.18 um, 1.4979:1).
 # At a given outline the utilisation may lie up to one point under the
 # specification's 56%, the tolerance that the project's outline check allows
 # the placed block, and never over it: over 56% the rule asks for a larger
 # outline, and the outline never grows.
 UTILISATION_TOLERANCE = 0.01
+# The 1.5:1 rule holds on the core: its width is 1.5 times its height, rounded
+# up to a site. The margins differ (9.6 um at the sides, 7.56 um at the top and
+# bottom), so the die is not exactly 1.5:1 (2,440.32 x 1,629.18 um, 1.4979:1).
 ASPECT = 1.5
 
 # top level geometry
