@@ -31,7 +31,7 @@ SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 BANK     := RM_IHPSG13_1P_256x32_c2_bm_bist
 WIDE     := RM_IHPSG13_1P_256x64_c2_bm_bist
 
-.PHONY: all model cases bench unit-lane unit-reset fourstate synth-lane synth-top floorplan place-lane route-lane views-lane place-top \
+.PHONY: all model cases bench unit-lane unit-reset unit-track fourstate synth-lane synth-top floorplan place-lane route-lane views-lane place-top \
   route-top early ir-estimate netlists mbist-sim scan-check scan-netlists scan-sim scan-sim-mutant tdo-cone signoff clean FORCE
 all: place-top
 
@@ -52,6 +52,10 @@ unit-lane:
 	$(MAKE) -C tests/unit/lane BUILD=$(B)/unit/lane
 unit-reset:
 	$(MAKE) -C tests/unit/reset BUILD=$(B)/unit/reset ci
+# the CORDIC and the tracker at their own ports: a start and a reset in each cycle
+# of a run, a 17th broadcast and chain word (tests/unit/README.rst)
+unit-track:
+	$(MAKE) -C tests/unit/track BUILD=$(B)/unit/track ci
 
 # four-state simulation of the RTL after reset (Icarus), with its failing copy
 fourstate:

@@ -513,6 +513,60 @@ spill sample. Spill samples read zero when ``spill_continued`` is 0.
      - 8
      - ``A``
 
+Counts. After ``start`` the tracker asks for exactly 16 replays, one with
+``start`` and one after each ``replay_done`` until 16 are asked. It takes the
+first 16 broadcasts (``bc_valid``) after ``start`` as ``S_j,k`` for ``k = 0..15``,
+and the first 16 chain words (``chain_valid``) as ``y_k``. It ignores any later
+broadcast, chain word or ``replay_done`` until the next ``start``: a 17th of
+either changes no result and does not delay ``done``. The block's sequencer
+shows the tracker only its own 16 replays, but the tracker does not rely on it.
+
+*CORDIC* ``tdec_cordic`` (inside the tracker; ``cordic(x, y)`` of Track):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock and synchronised reset, asynchronous assertion
+   * - ``start``
+     - in
+     - 1
+     - take ``x_in`` and ``y_in`` and start a run
+   * - ``x_in``, ``y_in``
+     - in
+     - 28, 28
+     - the vector, signed; read only in the cycle of ``start``
+   * - ``busy``
+     - out
+     - 1
+     - 1 in the 14 cycles after a ``start``, one iteration a cycle
+   * - ``done``
+     - out
+     - 1
+     - one cycle, 15 cycles after the ``start`` of the run that ended
+   * - ``angle``, ``magnitude``
+     - out
+     - 16, 28
+     - the run's angle and magnitude, valid with ``done`` and held until the
+       next ``start``
+
+A run gives one ``done``, and only a run that ends gives one. A ``start`` while
+``busy`` abandons the run in flight, at any of its steps and its last one
+(step 13) included, and starts a new run: the abandoned run gives no ``done``,
+and the next ``done`` comes 15 cycles after the new ``start``, with the new
+vector's result. A ``start`` in the cycle of ``done`` leaves that ``done`` as it
+is. ``rst_n`` low sets ``busy`` and ``done`` to 0 at once and holds them there; a
+run in flight at the reset is dropped and gives no ``done`` after release. The
+tracker needs this: it counts each ``done`` as the end of the job it started
+last (a pulse, the fine or the coarse estimate), so a ``done`` from an abandoned
+or reset run would be taken as that job's result.
+
 *Scorer* ``tdec_score``:
 
 .. list-table::

@@ -263,18 +263,21 @@ def main():
         words += case
     write_hex(args.out / "track.hex", words)
 
+    # --score 0 and --cancel 0 write no file for that bench
     kinds = ["tag", "random", "zero", "small", "extreme", "even_zero", "odd_zero"]
     words = []
     for i in range(args.score):
         case, _ = score_case(rng, kinds[i % len(kinds)])
         words += case
-    write_hex(args.out / "score.hex", words)
+    if args.score:
+        write_hex(args.out / "score.hex", words)
 
     kinds = ["tag", "random", "edge"]
     words = []
     for i in range(args.cancel):
         words += cancel_case(rng, kinds[i % len(kinds)])
-    write_hex(args.out / "cancel.hex", words)
+    if args.cancel:
+        write_hex(args.out / "cancel.hex", words)
 
     (args.out / "counts.txt").write_text(f"{args.track} {args.score} {args.cancel}\n")
 

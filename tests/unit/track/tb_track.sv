@@ -1,4 +1,8 @@
-// Tracker bench: a matched-filter and tracking-chain stand-in replays each case's pulses
+// Tracker bench: a matched-filter and tracking-chain stand-in replays each case's pulses.
+// With +extra, each case also gets a 17th broadcast (with a matched-filter done) and a
+// 17th chain word after the 16th, before the tracker's done; by the specification
+// (Unit interfaces, Tracker) it takes only the first 16 of each, so its results and its
+// 16 replay requests stay those of the case. Prints BENCH PASS or BENCH FAIL last.
 `timescale 1ns / 1ps
 
 module tb_track;
@@ -41,6 +45,11 @@ module tb_track;
   int          broadcast_at;
   int          done_at;
   int          chain_at [16];
+  int          extra;
+  int          extra_at;
+  int          extra_chain_at;
+  logic        extra_bc_given;
+  logic        extra_chain_given;
   logic [3:0]  replay_pulse;
   int          replays_seen;
   int          errors;
@@ -74,6 +83,20 @@ module tb_track;
       done_at                <= cycle + delay;
       chain_at[replay_pulse] <= cycle + chain_latency;
       broadcast_at           <= -1;
+      if (extra != 0 && replay_pulse == 4'd15) begin
+        extra_at       <= cycle + $urandom_range(1, 12);
+        extra_chain_at <= cycle + chain_latency + $urandom_range(1, 8);
+      end
+    end
+    // the 17th broadcast, with random sums, and the 17th chain word
+    if (cycle == extra_at) begin
+      bc_valid       <= 1'b1;
+      replay_done    <= 1'b1;
+      extra_bc_given <= 1'b1;
+    end
+    if (cycle == extra_chain_at) begin
+      chain_valid       <= 1'b1;
+      extra_chain_given <= 1'b1;
     end
     if (cycle == done_at && cycle != broadcast_at) begin
       replay_done <= 1'b1;
@@ -98,6 +121,7 @@ module tb_track;
     if (!$value$plusargs("cases=%d", cases)) begin
       $fatal(1, "no +cases");
     end
+    extra = $test$plusargs("extra") ? 1 : 0;
     $readmemh(path, vectors, 0, RECORD * cases - 1);
     failures     = 0;
     longest      = 0;
@@ -105,6 +129,10 @@ module tb_track;
     cycle        = 0;
     broadcast_at = -1;
     done_at      = -1;
+    extra_at       = -1;
+    extra_chain_at = -1;
+    extra_bc_given    = 1'b0;
+    extra_chain_given = 1'b0;
     base         = 0;
     for (int k = 0; k < 16; k++) begin
       chain_at[k] = -1;
@@ -119,6 +147,8 @@ module tb_track;
       base          = c * RECORD;
       chain_latency = int'(vectors[base][38:31]);
       replays_seen  = 0;
+      extra_bc_given    = 1'b0;
+      extra_chain_given = 1'b0;
       for (int k = 0; k < 16; k++) begin
         chain_at[k] = -1;
       end
@@ -137,13 +167,26 @@ module tb_track;
         end
         begin
           repeat (3000) @(posedge clk);
-          $display("ERROR case %0d: no done", c);
+          if (extra != 0) begin
+            $display("ERROR case %0d: no done in 3,000 cycles after the start (17th broadcast given %b, 17th chain word %b)",
+                     c, extra_bc_given, extra_chain_given);
+          end else begin
+            $display("ERROR case %0d: no done in 3,000 cycles after the start", c);
+          end
+          $display("FAIL tdec_track");
+          $display("BENCH FAIL");
           $finish;
         end
       join_any
       disable fork;
       if (cycle - started > longest) begin
         longest = cycle - started;
+      end
+      if (extra != 0 && !(extra_bc_given && extra_chain_given)) begin
+        // the done came before the 17th broadcast or chain word: the case does not test them
+        $display("ERROR case %0d: done before the 17th broadcast (given %b) and chain word (given %b)", c,
+                 extra_bc_given, extra_chain_given);
+        errors <= errors + 1;
       end
       if (soft_values !== vectors[base + 33][127:0] || phase !== vectors[base + 34]
           || half_turn !== vectors[base + 35][0] || theta_f !== vectors[base + 35][16:1]
@@ -152,6 +195,9 @@ module tb_track;
         failures++;
         if (failures <= 5) begin
           $display("FAIL case %0d", c);
+          if (replays_seen != 16) begin
+            $display("  %0d replays asked, expected 16", replays_seen);
+          end
           $display("  soft      %h expected %h", soft_values, vectors[base + 33][127:0]);
           $display("  phase     %h expected %h", phase, vectors[base + 34]);
           $display("  half_turn %0d theta_f %h amplitude %0d delta_c %h expected %0d %h %0d %h", half_turn, theta_f,
@@ -162,11 +208,18 @@ module tb_track;
       @(posedge clk);
       repeat ($urandom_range(0, 5)) @(posedge clk);
     end
-    $display("track: %0d cases, %0d failed, %0d protocol errors, longest %0d cycles", cases, failures, errors, longest);
+    if (extra != 0) begin
+      $display("track, a 17th broadcast and chain word in each case: %0d cases, %0d failed, %0d protocol errors, longest %0d cycles",
+               cases, failures, errors, longest);
+    end else begin
+      $display("track: %0d cases, %0d failed, %0d protocol errors, longest %0d cycles", cases, failures, errors, longest);
+    end
     if (failures == 0 && errors == 0) begin
       $display("PASS tdec_track");
+      $display("BENCH PASS");
     end else begin
       $display("FAIL tdec_track");
+      $display("BENCH FAIL");
     end
     $finish;
   end
