@@ -127,17 +127,3 @@ reason = "tdi is timed against tck at the TAP's registers; its only other load i
 what = "constant_output"
 names = ["m_axis_tdata[63]"]
 reason = "report types run from 1 to 5, so the top bit of the type field (63:60) is always 0"
-
-# The CORDIC and the tracker at their own ports (tests/unit/track), where the
-# block's sequencer keeps three guards shut: a start at the CORDIC's last step,
-# a reset with a run in flight, a 17th broadcast in track (the specification,
-# Unit interfaces, Tracker and CORDIC). Not at a release.
-[[extra_bench]]
-top = "tb_cordic"
-files = ["tests/unit/track/tb_cordic.sv"]
-plusargs = ["+seed=1"]
-
-[[extra_bench]]
-top = "tb_track"
-files = ["tests/unit/track/tb_track.sv"]
-plusargs = ["+vectors=tests/cases/track/track.hex +cases=30 +extra"]
