@@ -585,6 +585,11 @@ record gives the commands.
      - mutants after the new tests
      - tile 30/30, 20/20; block 30/30, 17/20
      - (below)
+   * - M5
+     - 632e16b
+     - block mutants with the CORDIC and tracker unit benches as extra benches
+     - block 30/30, 17/20; the same three survivors
+     - (below)
    * - GM1
      - da6d06b
      - tile gatesim on R1's tile netlists
@@ -680,6 +685,41 @@ with the port bench) gave 30 of 30 and 20 of 20, and M2 (commit 6df06cd) the
 block 28 of 30 and 17 of 20. In M4 the tile's figures by the block's bench
 alone, which bind at a release, are 26 of 30 and 15 of 20 (86.7% and 75.0%);
 the block keeps three control survivors in the tracker (README, Open items).
+
+Trial M5 on commit 632e16b: the block alone, M4's command, in 5 min 51 s (-j 3;
+mutants 350 s). The unit benches ``tb_cordic`` (seed 1) and ``tb_track`` (``+extra``,
+the 30 cases of ``tests/cases/track``) were ``[[extra_bench]]`` entries of
+``signoff/tdec_top.toml``. Lock, design, bench, coverage and mutants pass:
+30 of 30 (3 more proved equivalent) and 17 of 20, and the same by the block's
+bench alone (100.0% and 85.0%, bars 85% and 70%). The three survivors are
+M4's: ``rtl/tdec_cordic.sv:61`` (mutant 93), ``:52`` (97) and
+``rtl/tdec_track.sv:140`` (106). Coverage: lines 99.4% and branches 98.6% with
+the unit benches, 98.8% and 97.8% by the block's bench alone.
+
+The unit benches ran on every mutant and passed (run 93's log:
+``BENCH PASS`` from ``tb_track``). Sign-off draws the block's mutants in its
+flattened ``tdec_top`` (``mutants/mutated.v``) and builds each bench with the
+RTL's own modules beside it (``mutants/bench1/build.log.cmd``). A bench of
+``tdec_cordic`` or ``tdec_track`` therefore simulates the unmutated unit, and
+only a bench of ``tdec_top`` can catch a block mutant; sign-off's help says an
+extra bench is another bench of the same top. Commit 60eb319 took the two
+entries out again; the benches run in CI (``make unit-track``). The tile's
+port bench differs: its top, ``tdec_lane``, is the tile's design top.
+
+Each unit check was seen to fail on a copy of the RTL, outside the repository,
+with the survivor's change made by hand (``tests/unit/track/mutants.sh``, in
+the build folder, Verilator, commit c2a4fb5), and to pass on the RTL. First
+error of each:
+
+* ``tb_cordic``, ``tdec_cordic.sv:61`` (``start`` read as 0 in ``done``'s
+  logic): ``start in cycle 14 of a run: done in cycle 15 after a start in
+  cycle 14 of a run in flight (its step 13), expected only in cycle 29``
+* ``tb_cordic``, ``tdec_cordic.sv:52`` (``busy`` a plain flop, never reset):
+  ``reset in cycle 1 of a run: busy 1 done 0 as the reset falls, expected 0``
+* ``tb_track +extra``, ``tdec_track.sv:140`` (``sums_taken != 5'd16`` stuck at
+  1): ``case 0: no done in 3,000 cycles after the start (17th broadcast given
+  1, 17th chain word 1)``; without ``+extra`` (16 broadcasts, as the block
+  gives) the same copy passes.
 
 Each new test was seen to fail on a copy of the RTL, outside the repository,
 with the survivor's change made by hand (Verilator, seed 1, the tile's bench

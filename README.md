@@ -237,6 +237,23 @@ Function and verification
     that its `done` touches is cleared at the next track's start);
     `rtl/tdec_track.sv:140` (a 17th broadcast taken in track: the tracker
     asks for 16 replays, and a pass broadcasts only outside TRACK).
+  - Each now has a better test at its unit's own ports, against the
+    specification, which states the CORDIC's handshake and the tracker's
+    counts (Unit interfaces, Tracker and CORDIC): `tests/unit/track/tb_cordic.sv`
+    (a start and a reset in each cycle of a run) and `tb_track.sv +extra` (a
+    17th broadcast and chain word), in CI as `make unit-track` (10 to 14 s).
+    Each fails on a hand-made copy of its survivor and passes on the RTL
+    (`tests/unit/track/mutants.sh`; first errors in `runs/README.rst`).
+  - Trial M5 on commit 632e16b ran the block's draw with both benches as
+    `[[extra_bench]]` entries: 30 of 30 (3 more proved equivalent) and 17 of
+    20, and the same by the block's bench alone (100.0% and 85.0%). The same
+    three survive. The unit benches cannot catch them there: sign-off draws
+    the block's mutants in its flattened `tdec_top` and builds each bench
+    with the RTL's own units beside it, so a unit bench runs the unmutated
+    unit. Only a bench of `tdec_top` counts, and by the reading above the
+    block's ports reach none of the three guards. The entries were taken out
+    again (commit 60eb319). The three stay survivors of the block's draw
+    (the bar allows 6 of 20 in control), with the reasons above.
   - The SCAN parts of the clean run failed on the block's final netlist
     (runs R3b and R3c, trial GS1): they expected functional registers on
     Shift-DR edges, which only the RTL has. Trial GS2 moved the read-back
@@ -265,7 +282,7 @@ Function and verification
 | `tests/gen_cases.py`, `tests/cases/` | case generator and the generated bench cases |
 | `tb/tdec_tb.sv` | self-checking top-level bench (12 runs) |
 | `tb/tdec_lane_port_tb.sv` | the tile at its own ports, an extra bench of the tile's sign-off (mutants and coverage, not at a release) |
-| `tests/unit/` | unit benches: the lane and its matched filter (`make unit-lane`), the block's resets (`make unit-reset`), and others |
+| `tests/unit/` | unit benches: the lane and its matched filter (`make unit-lane`), the CORDIC and the tracker (`make unit-track`), the block's resets (`make unit-reset`), and others |
 | `flow/` | constraints by level and mode, synthesis, floorplan generator, ORFS configuration and hooks |
 | `scripts/checks/` | the project's own checks of targets that `signoff` does not measure |
 | `scripts/rc/` | the flow's wire and via RC fitted to sign-off's extraction (`flow/scripts/set_rc.tcl` is its output) |
@@ -289,8 +306,9 @@ as a step with its own PASS or FAIL line:
 
 - beside the flow: the model and check-script tests (pytest), `signoff run
   --only lock,design,bench,coverage,mutants` at both levels, the lane's unit
-  benches (`make unit-lane`) and the reset bench (`make unit-reset`, which
-  passes only while its three listed misses still fail);
+  benches (`make unit-lane`), the CORDIC and tracker benches (`make
+  unit-track`) and the reset bench (`make unit-reset`, which passes only
+  while its three listed misses still fail);
 - the tile through placement and its clock tree (`make place-lane`), its
   abstract and timing views from that database (`make views-lane
   TILE_VIEWS=early`), and the block through placement on them (`make
