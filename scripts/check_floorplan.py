@@ -1,11 +1,16 @@
 #!/usr/bin/env python3
 """Holds a placed database and the flow's settings to the floorplan and scan targets.
 
-usage: check_floorplan.py LEVEL ODB FLOORPLAN_JSON CONFIG_MK
+usage: check_floorplan.py LEVEL ODB FLOORPLAN_JSON CONFIG_MK [--grid GRID_ODB]
 Checks utilisation, keep-outs around macros, pin sides and layers, supply pins,
 macro places and orientations, the block SRAMs' pin edges, routing layers, the
 flow's settings and scan replacement. Prints a line for each check and closes
 with 'N passed, N failed'.
+
+The block SRAMs' pin edges are held to the global router's gcell grid as the
+database stores it (dbGCellGrid): ODB's own, or GRID_ODB's, a database of the
+same die after global routing. A database with no stored grid (one before
+global routing) fails that item.
 """
 
 import fnmatch
@@ -35,15 +40,43 @@ GCELL = 7.2
 PIN_GCELL_COVER = 2.0
 PIN_GCELL_INSET = 0.4
 PIN_EDGE = {"R0": "south", "MX": "north"}
+# The same rule on the grid that global routing stored in the database (review
+# FR-9): GCELL above is the generator's assumption, 15 Metal2 pitches from the
+# origin; a router that takes another pitch or origin moves the gcell rows.
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 SPARE = re.compile(r"spare_g\d+_flop")
 FLOPS = re.compile(r"sg13g2_(s?)df\w+")
 
-DUMP = r"""
+# The stored gcell grid: its lines in database units, or NONE.
+GRID_TCL = r"""
+proc dump_grid { out block } {
+  puts $out "DBU [[ord::get_db_tech] getDbUnitsPerMicron]"
+  set grid [$block getGCellGrid]
+  if { $grid == "NULL" } {
+    puts $out "GCELLS NONE"
+  } else {
+    puts $out "GCELLS X [$grid getGridX]"
+    puts $out "GCELLS Y [$grid getGridY]"
+  }
+}
+"""
+
+GRID_DUMP = GRID_TCL + r"""
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+set out [open $::env(CHECK_OUT) w]
+set die [$block getDieArea]
+puts $out "DIE [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]"
+dump_grid $out $block
+close $out
+"""
+
+DUMP = GRID_TCL + r"""
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set out [open $::env(CHECK_OUT) w]
 proc um { value } { return [ord::dbu_to_microns $value] }
+dump_grid $out $block
 set sources {}
 proc source_of { net } {
   global sources
@@ -133,11 +166,11 @@ def read_config(path):
     return settings
 
 
-def dump(odb, enable):
+def dump(odb, enable, script_text=DUMP):
     with tempfile.TemporaryDirectory() as folder:
         script = pathlib.Path(folder) / "dump.tcl"
         out = pathlib.Path(folder) / "dump.txt"
-        script.write_text(DUMP)
+        script.write_text(script_text)
         env = {"CHECK_ODB": str(odb), "CHECK_OUT": str(out), "CHECK_ENABLE": enable}
         result = subprocess.run(["openroad", "-exit", "-no_init", str(script)], capture_output=True, text=True,
                                 env={**__import__("os").environ, **env})
@@ -147,11 +180,18 @@ def dump(odb, enable):
 
 
 def parse(lines):
-    design = {"cells": [], "macros": [], "pins": [], "swire_layers": set(), "signal_wires": 0, "straps": []}
+    design = {"cells": [], "macros": [], "pins": [], "swire_layers": set(), "signal_wires": 0, "straps": [],
+              "gcells": None}
     for line in lines:
         words = line.split()
         kind = words[0]
-        if kind == "ENABLE":
+        if kind == "DBU":
+            design["dbu"] = int(words[1])
+        elif kind == "GCELLS":
+            if words[1] != "NONE":
+                design["gcells"] = design["gcells"] or {}
+                design["gcells"][words[1]] = [int(v) / design["dbu"] for v in words[2:]]
+        elif kind == "ENABLE":
             design["enable"] = " ".join(words[1:])
         elif kind in ("DIE", "CORE"):
             design[kind.lower()] = [float(v) for v in words[1:5]]
@@ -239,14 +279,74 @@ def sram_pin_edges(macros):
             problems.append(f"{sram['name']}: pin edge at y = {pin_y:.2f} um covers {inside:.2f} um of its pins' gcell")
     detail = "; ".join(problems[:4]) if problems else \
         f"{len(srams)} SRAMs, each pin edge {PIN_REGION:.0f} um or more from a macro, at most " \
-        f"{PIN_GCELL_COVER} um of its pins' gcell covered"
+        f"{PIN_GCELL_COVER} um of its pins' gcell covered on the generator's {GCELL} um grid"
     return not problems and bool(srams), detail
 
 
+def pin_gcell_cover(pin_y, edge, rows):
+    """How far the SRAM reaches into its pins' gcell: from the gcell row's lower
+    line up to a north pin edge, or from a south pin edge up to the row's upper
+    line. rows are the grid's horizontal lines with the die's bottom and top."""
+    if edge == "north":
+        below = [y for y in rows if y <= pin_y + 1e-6]
+        return pin_y - below[-1] if below else None
+    above = [y for y in rows if y > pin_y + 1e-6]
+    return above[0] - pin_y if above else None
+
+
+def steps(lines):
+    """The distinct spacings of a list of grid lines, in um."""
+    return sorted({round(b - a, 4) for a, b in zip(lines, lines[1:])})
+
+
+def sram_pin_gcells(macros, die, gcells, source, grid_die=None):
+    """Each block SRAM's pin edge against the gcell grid that global routing
+    stored in the database source (of die grid_die, the checked die if None),
+    by the rule of sram_pin_edges."""
+    if grid_die is not None and any(abs(a - b) > TOLERANCE for a, b in zip(grid_die, die)):
+        return False, f"{source} has the die {grid_die}, not {die}; its gcell grid is another layout's"
+    if gcells is None or not gcells.get("Y"):
+        return False, f"{source} stores no global-routing gcell grid (a database before global routing); " \
+                      f"the pin edges cannot be held to the router's grid"
+    srams = [m for m in macros if m["master"] == TOP_SRAM]
+    if not srams:
+        return False, f"no {TOP_SRAM} in the database"
+    xs, ys = gcells.get("X", []), gcells["Y"]
+    rows = sorted({die[1], die[3], *(y for y in ys if die[1] - 1e-6 <= y <= die[3] + 1e-6)})
+    problems = []
+    covers = []
+    for sram in srams:
+        edge = PIN_EDGE.get(sram["orient"])
+        if edge is None:
+            problems.append(f"{sram['name']} stands {sram['orient']}, pins not facing north or south")
+            continue
+        pin_y = sram["box"][3] if edge == "north" else sram["box"][1]
+        cover = pin_gcell_cover(pin_y, edge, rows)
+        if cover is None or not PIN_GCELL_INSET - TOLERANCE <= cover <= PIN_GCELL_COVER + TOLERANCE:
+            problems.append(f"{sram['name']}: {edge} pin edge at y = {pin_y:.2f} um covers "
+                            f"{cover if cover is None else f'{cover:.2f} um'} of its pins' gcell")
+        else:
+            covers.append(cover)
+    grid = f"{source}'s grid: {len(xs)} x {len(ys)} gcells, rows {', '.join(f'{s:g}' for s in steps(ys))} um " \
+           f"from y = {ys[0]:g} um"
+    if problems:
+        return False, f"{grid}; {'; '.join(problems[:4])}; rule {PIN_GCELL_INSET} to {PIN_GCELL_COVER} um"
+    return True, f"{grid}; {len(srams)} SRAMs, each pin edge {min(covers):.2f} to {max(covers):.2f} um into its " \
+                 f"pins' gcell (rule {PIN_GCELL_INSET} to {PIN_GCELL_COVER} um)"
+
+
 def main():
-    if len(sys.argv) != 5:
+    args = sys.argv[1:]
+    grid_odb = None
+    if "--grid" in args:
+        at = args.index("--grid")
+        if at + 1 >= len(args):
+            sys.exit(__doc__)
+        grid_odb = args[at + 1]
+        del args[at:at + 2]
+    if len(args) != 4:
         sys.exit(__doc__)
-    level, odb, plan_path, config_path = sys.argv[1:]
+    level, odb, plan_path, config_path = args
     plan = json.loads(pathlib.Path(plan_path).read_text())
     config = read_config(config_path)
     design = parse(dump(odb, config.get("TDEC_SCAN_ENABLE", "scan_en")))
@@ -315,6 +415,12 @@ def main():
     # SRAM pin edges
     if level == "tdec_top":
         checks.item("SRAM pin edges", *sram_pin_edges(macros))
+        if grid_odb is None:
+            gcells, source, grid_die = design["gcells"], odb, None
+        else:
+            grid_db = parse(dump(grid_odb, "", GRID_DUMP))
+            gcells, source, grid_die = grid_db["gcells"], grid_odb, grid_db["die"]
+        checks.item("SRAM pins on the router's gcells", *sram_pin_gcells(macros, die, gcells, source, grid_die))
     # pins
     signal_pins = [p for p in design["pins"] if p["sig"] not in ("POWER", "GROUND")]
     planned = {p["name"]: p for p in plan["pins"]}

@@ -4,7 +4,8 @@
 # Environment: TDEC_ODB (placed database), TDEC_FASTROUTE (layer settings),
 # TDEC_OUT (folder for the congestion report, the guides and the segments),
 # TDEC_GRT_ARGS (extra global_route arguments, e.g. -allow_congestion),
-# TDEC_THREADS, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER.
+# TDEC_THREADS, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER; TDEC_ODB_OUT (optional:
+# the routed database, which holds the router's gcell grid).
 set_thread_count $::env(TDEC_THREADS)
 read_db $::env(TDEC_ODB)
 if { [info exists ::env(TDEC_PRE_GRT)] } {
@@ -26,5 +27,8 @@ if { $failed } {
 if { !$failed } {
   write_guides $out/route.guide
   grt::write_segments $out/route.segments
+  if { [info exists ::env(TDEC_ODB_OUT)] } {
+    write_db $::env(TDEC_ODB_OUT)
+  }
 }
 exit $failed
