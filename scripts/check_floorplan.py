@@ -330,7 +330,8 @@ def sram_pin_gcells(macros, die, gcells, source, grid_die=None):
     grid = f"{source}'s grid: {len(xs)} x {len(ys)} gcells, rows {', '.join(f'{s:g}' for s in steps(ys))} um " \
            f"from y = {ys[0]:g} um"
     if problems:
-        return False, f"{grid}; {'; '.join(problems[:4])}; rule {PIN_GCELL_INSET} to {PIN_GCELL_COVER} um"
+        return False, f"{grid}; {len(problems)} of {len(srams)} SRAMs off the rule of {PIN_GCELL_INSET} to " \
+                      f"{PIN_GCELL_COVER} um: {'; '.join(problems[:4])}"
     return True, f"{grid}; {len(srams)} SRAMs, each pin edge {min(covers):.2f} to {max(covers):.2f} um into its " \
                  f"pins' gcell (rule {PIN_GCELL_INSET} to {PIN_GCELL_COVER} um)"
 
