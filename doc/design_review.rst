@@ -347,7 +347,15 @@ placed or routed for this review.
        each pin edge against it.
      - The check on FP2's global-routed database, and on a case with the
        grid moved.
-     - open
+     - fixed in c79d848: ``check_floorplan.py`` reads the stored grid
+       (dbGCellGrid) and holds each block SRAM's pin edge to it; no grid
+       fails. Trial FP6 (commit 876ea52, on R8's databases, not FP2's):
+       R8's routed and final databases store 338 x 226 gcells, 7.2 um from
+       the origin, and all 5 pin edges lie 0.84 um into their gcells (pass);
+       R8's placed database stores none (fail). R8's routed database with
+       the rows moved by 3.6 um fails (5 of 5 SRAMs, 4.44 um covered), and
+       with 6.3 um rows (3 of 5). CI global-routes the placed block for its
+       grid (``--grid``)
    * - FR-10
      - The north supply pins are uneven and move with ``LANES``. ``round`` on
        the pinned strap index gives VDD pins at x = 236.58, 740.98,
@@ -504,8 +512,8 @@ shows, where it shows it.
      - fixed in 251d68a but for the router's grid: module by name, unknown
        cells and flops without the flow's scan twin stop, headers read in
        full, merged spans, ``GCELL`` held to 15 Metal2 pitches of the kit; one
-       ``test_floorplan.py`` case each. The grid after global routing is not
-       read back (FR-9, open)
+       ``test_floorplan.py`` case each. The grid after global routing is
+       read back since c79d848 (FR-9)
    * - FR3-13
      - The floorplan notes disagree with the generated plan in ten places
        (supply pins, strap pairs, west and east strips, tile height, band,

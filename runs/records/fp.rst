@@ -172,6 +172,62 @@ empty. Fill cells followed (``do-5_3_fillcell``); the routed database is
 ``build/tdec_top/orfs/results/ihp-sg13g2/tdec_top/base/5_route.odb`` in
 folder ``/var/cache/tdec/b2_fp``.
 
+Trial FP6: the router's gcell grid read back (review FR-9)
+----------------------------------------------------------
+
+``scripts/check_floorplan.py`` at commit 876ea52 on run R8's block
+databases (read in place, R8's ``floorplan.json`` and ``config.mk``), one
+thread each. The item ``SRAM pins on the router's gcells`` reads the grid that
+the database stores after global routing (dbGCellGrid), from the checked
+database or from ``--grid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Stored grid
+     - Item
+     - Check
+   * - ``routed.odb``
+     - 338 x 226 gcells, rows 7.2 um from y = 0
+     - PASS: 5 SRAMs, each pin edge 0.84 um into its gcell
+     - 13 passed, 0 failed
+   * - ``final.odb``
+     - the same
+     - PASS, the same figures
+     - 13 passed, 0 failed
+   * - ``placed.odb``
+     - none
+     - FAIL: stores no global-routing gcell grid
+     - 12 passed, 1 failed
+   * - ``placed.odb``, ``--grid`` of its global route below
+     - 338 x 226, rows 7.2 um from y = 0
+     - PASS, 0.84 um
+     - 13 passed, 0 failed
+   * - ``routed.odb``, rows moved to 3.6 um + 7.2 um steps
+     - 338 x 225
+     - FAIL: 5 of 5 SRAMs cover 4.44 um
+     - 12 passed, 1 failed
+   * - ``routed.odb``, rows of 6.3 um (15 Metal3 pitches)
+     - 338 x 258
+     - FAIL: 3 of 5 SRAMs cover 2.64 to 5.34 um
+     - 12 passed, 1 failed
+
+The moved grids were written by ``resetGrid`` and ``addGridPatternY`` on a
+copy of ``routed.odb``. In each case the item on the generator's 7.2 um
+constant passed, so only the read-back sees a moved grid. One failure line::
+
+    FAIL  SRAM pins on the router's gcells: build/fp6/moved.odb's grid: 338 x
+    225 gcells, rows 7.2 um from y = 3.6 um; 5 of 5 SRAMs off the rule of 0.4
+    to 2.0 um: u_cbook.u_mem.u_macro: south pin edge at y = 999.96 um covers
+    4.44 um of its pins' gcell; ...
+
+The placed database gets its grid from a global route: ``grt_trial.tcl``
+(``pin_access``, ``global_route -allow_congestion`` with
+``fastroute_top.tcl``) on R8's placed database, 2 threads, took 5 min 44 s
+(63 s of global route, no overflow, 0.67 GB) and stored the routed
+database's grid. CI runs that step before the block's floorplan check.
+
 What the trials leave open
 --------------------------
 
@@ -187,3 +243,6 @@ What the trials leave open
   ``TDEC_GRT_ARGS=-allow_congestion``.
 - FP2's timing after the tree is as R1's (-0.284 ns); its routed timing,
   the ECO, GDS and sign-off were not run.
+- FP6 read R8's grid only. R9's layout (tile 412.02 um high, codebook at
+  y = 985.56 um) has not been checked against its router's grid, and CI's new
+  global-route step has not run in CI.
