@@ -11,7 +11,8 @@ The block is not signed off (see Known limits). Unless a figure names another
 run, it comes from run R8 (commit 269ead0), the run of release 1.0: the tile
 signed off, the block's sign-off open on setup in the matched filter and two
 SRAM pin limits. The outline, the pins and the supply pins are the same in
-every run since R3c.
+every run since R3c. The tile rows and the band are the floorplan generator's
+plan for run R9 (trial FP5, see Outline and placement).
 
 Views
 -----
@@ -99,7 +100,9 @@ The LEF origin is the lower-left corner of the die. The block is placed in
 R0, so that the supply pins face north, the sample stream and the TAP west,
 and the report stream east, as the specification places them.
 
-.. list-table::
+.. list-table:: Trial FP5's plan at ``LANES`` = 8 (the floorplan generator at
+   commit 50356b4 on run R8's synthesis statistics; byte for byte the plan of
+   commit 36b9c62, from which run R9 starts)
    :header-rows: 1
 
    * - Item
@@ -112,18 +115,22 @@ and the report stream east, as the specification places them.
      - 9.60, 7.56
      - 2,430.72, 1,621.62
    * - north tile row (lanes 0 to 3, R0)
-     - 9.60, 1,220.94
+     - 9.60, 1,209.60
      - 2,430.72, 1,621.62
    * - central band
-     - 9.60, 432.24
-     - 2,430.72, 1,196.94
+     - 9.60, 443.58
+     - 2,430.72, 1,185.60
    * - south tile row (lanes 4 to 7, MX)
      - 9.60, 7.56
-     - 2,430.72, 408.24
+     - 2,430.72, 419.58
 
-A tile is 598.08 x 400.68 um. The die is 1.498:1 (the core is 1.5:1), was set
-at RTL freeze, and never grows. The derivation is in the floorplan notes
-(Chugach-TDEC floorplan, Sizes).
+A tile is 598.08 x 412.02 um (trial FP5). The die is 1.498:1 (the core is
+1.5:1), was set at RTL freeze, and never grows. The derivation is in the
+floorplan notes (Chugach-TDEC floorplan, Sizes). Run R8's layout, which the
+views of release 1.0 hold (run H3), has the older tile of 598.08 x 400.68 um:
+the north row from y = 1,220.94 um, the south row up to y = 408.24 um, and
+the band from 432.24 to 1,196.94 um. The die, the pins and the supply pins
+are the same in both.
 
 Pins
 ----
@@ -131,8 +138,8 @@ Pins
 Every signal pin is a Metal3 rectangle of 1.0 x 0.3 um at the die's edge, on
 a pitch of 2.52 um, with one empty place between groups. The y figure is the
 pin's centre, from the floorplan generator's output
-(``build/tdec_top/floorplan/floorplan.json``), the same in runs R1 and R3c
-and in trial P1.
+(``build/tdec_top/floorplan/floorplan.json``), the same in runs R1, R3c and
+R8 and in trials P1 and FP5.
 
 .. list-table::
    :header-rows: 1

@@ -350,3 +350,53 @@ def test_notes_figures(tmp_path):
     ]
     missing = [figure for figure in figures if figure not in notes]
     assert not missing, missing
+
+
+def test_integration_figures(tmp_path):
+    """The integration notes' outline, rows, band, tile, pins and supply pins are
+    the generator's at LANES = 8 (trial FP5)."""
+    plans, text = both_levels(tmp_path, 8, die=OUTLINE)
+    assert plans, text
+    lane, top = plans
+    notes = " ".join((ROOT / "doc" / "integration.rst").read_text().split())
+    tiles = [m for m in top["macros"] if m["master"] == "tdec_lane"]
+
+    def span(boxes):
+        return f"{um(min(b[0] for b in boxes))}, {um(min(b[1] for b in boxes))} - " \
+               f"{um(max(b[2] for b in boxes))}, {um(max(b[3] for b in boxes))}"
+
+    north = [m["box"] for m in tiles if m["row"] == "north"]
+    south = [m["box"] for m in tiles if m["row"] == "south"]
+    pins = {p["name"]: p["y"] for p in top["pins"]}
+
+    def ys(*names):
+        return ", ".join(f"{pins[n]:.2f}" for n in names)
+
+    def run(first, last):
+        return f"{pins[first]:.2f} to {pins[last]:.2f}"
+
+    supply = top["supply_pins"]
+    figures = [
+        "Trial FP5's plan at ``LANES`` = 8",
+        f"die (LEF ``SIZE``) - 0, 0 - {um(top['die'][2])}, {um(top['die'][3])}",
+        f"core rows - {span([top['core']])}",
+        f"north tile row (lanes 0 to 3, R0) - {span(north)}",
+        f"central band - {span([top['band']])}",
+        f"south tile row (lanes 4 to 7, MX) - {span(south)}",
+        f"A tile is {um(lane['die'][2])} x {um(lane['die'][3])} um",
+        f"The die is {top['die'][2] / top['die'][3]:.3f}:1",
+        f"Metal3 - {ys('rst_n', 'clk')} *",
+        f"Metal3 - {ys('s_axis_aclk')} *",
+        f"Metal3 - {run('s_axis_tdata[0]', 's_axis_tdata[15]')} *",
+        f"Metal3 - {ys('s_axis_tvalid', 's_axis_tuser', 's_axis_tlast')} *",
+        f"Metal3 - {run('tck', 'trst_n')} *",
+        f"Metal3 - {run('m_axis_tdata[0]', 'm_axis_tdata[63]')} *",
+        f"Metal3 - {ys('m_axis_tvalid', 'm_axis_tlast', 'm_axis_tready')} *",
+        f"north (y = {um(supply[0]['box'][1])} to {um(supply[0]['box'][3])})",
+        f"{len(top['straps'])} vertical TopMetal1 straps",
+    ]
+    for pair in range(len(supply) // 2):
+        vdd, vss = supply[2 * pair]["box"], supply[2 * pair + 1]["box"]
+        figures.append(f"* - {pair + 1} - {um(vdd[0])} to {um(vdd[2])} - {um(vss[0])} to {um(vss[2])}")
+    missing = [figure for figure in figures if figure not in notes]
+    assert not missing, missing
