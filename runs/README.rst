@@ -660,6 +660,11 @@ record gives the commands.
      - the head's ECO, three rounds, on R8's routed block
      - sign-off setup -0.048 ns on 1 endpoint, shift hold -0.0005 ns at one port; electrical and clocks clean
      - r8.rst
+   * - E13
+     - 36b9c62
+     - the hold-only round under the shift constraints, on E12's result
+     - sign-off hold +0.036 ns (the port's shift hold met); setup -0.048 ns as E12; electrical and clocks clean
+     - r8.rst
    * - H3
      - 269ead0
      - hand-off views of R8 (``make handoff FLOW_CORES=4``)

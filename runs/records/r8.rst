@@ -204,3 +204,26 @@ sample port (``s_axis_tdata[7]`` to ``u_ingest.pin_data[7]``); electrical
 and clocks fail only on their pending rows. Each round's gap to sign-off
 shrinks with the changes it makes. The ECO repairs hold in the functional
 constraints only, so shift mode's port hold is outside its view.
+
+Trial E13: the hold-only round under the shift constraints, on E12's result
+-------------------------------------------------------------------------
+
+Commit 36b9c62 adds a fifth ECO round to the block: hold only, under the
+shift mode's constraints (``TDEC_ECO_HOLD_ONLY=1``,
+``flow/sdc/tdec_top.shift.sdc``). E13 ran that round by the Makefile's
+recipe on E12's final database (``e12r3``), on sign-off's extraction of it,
+3 threads, 13:37 to 14:03 UTC (``/var/cache/tdec/e13/run.sh``):
+
+- before: shift hold -0.026 ns in the round's own view (fast corner); setup
+  in shift +2.014 ns.
+- repair: 1 new cell (a hold buffer), 56,438 cells locked, 2 nets routed;
+  own view after the repair: hold +0.036 ns.
+- detailed route of the 2 nets: 703 s on 3 threads (the router's pass
+  covers the whole block); after, by the flow's extraction, hold +0.045 ns.
+
+Sign-off's ``--only parasitics,slack,electrical,clocks -D stage=e13`` on the
+result (``runs/excerpts/e13_signoff.txt``): hold +0.036292 ns at its worst
+over both modes and corners; the sample port's shift hold is met. Setup
+-0.048326 ns on the same endpoint as E12 (the round does not repair
+setup). Electrical and clocks fail only on the pending rows of R8's clone,
+which E13 ran from; no pin or net fails.
