@@ -275,8 +275,12 @@ TOP_LIBS = SLOW_LIB_FILES="$(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_
   FAST_LIB_FILES="$(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)/$(WIDE)_fast_1p32V_m55C.lib $(B)/tdec_lane/views/tdec_lane.fast.lib"
 route-top: $(B)/tdec_top/final.odb $(B)/tdec_top/final.gds
 
+# The repair at global route does not buffer: in run R9 it added 87 rebuffer
+# cells in chains (40 chained after the tree, 127 after global route), which
+# the ECO cannot take out of the routed block. Its moves:
+TOP_GRT_SEQUENCE = unbuffer,sizedown,sizeup,swap,clone,split
 $(B)/tdec_top/route.stamp: $(B)/tdec_top/placed.odb FORCE
-	@$(STAMP) $@ $(B)/tdec_top/placed.odb flow/tdec_top/config.mk $(ROUTE_SCRIPTS) \
+	@$(STAMP) $@ --value 'SETUP_MOVE_SEQUENCE=$(TOP_GRT_SEQUENCE)' $(B)/tdec_top/placed.odb flow/tdec_top/config.mk $(ROUTE_SCRIPTS) \
 	  flow/scripts/post_cts.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/spares.tcl flow/scripts/split_fanout.tcl \
 	  flow/scripts/cts_test_clock.tcl flow/scripts/post_cts_top.tcl flow/scripts/clock_reach.tcl flow/scripts/sample_tap.tcl
 
@@ -284,7 +288,7 @@ $(B)/tdec_top/routed.odb: $(B)/tdec_top/route.stamp
 	$(if $(filter early,$(TILE_VIEWS)),$(error the block is routed only with TILE_VIEWS=final))
 	@echo "clock tree and routing of tdec_top"
 	@rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
-	@$(ORFS_TOP) do-cts do-route > $(B)/tdec_top/route.log 2>&1 || { tail -30 $(B)/tdec_top/route.log; exit 1; }
+	@{ $(ORFS_TOP) do-cts && $(ORFS_TOP) SETUP_MOVE_SEQUENCE=$(TOP_GRT_SEQUENCE) do-route; } > $(B)/tdec_top/route.log 2>&1 || { tail -30 $(B)/tdec_top/route.log; exit 1; }
 	@cp $(TOP_RESULTS)/5_route.odb $@
 
 $(B)/tdec_top/eco.stamp: $(B)/tdec_top/routed.odb FORCE

@@ -48,3 +48,21 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
 unset_path_exceptions -hold -from [all_inputs]
 unset_path_exceptions -hold -to [all_outputs]
 source $::env(TDEC_ROOT)/flow/scripts/post_cts.tcl
+# The second repair of post_cts.tcl strings chains again. In run R9 it left 40
+# chained rebuffer cells in the block, 23 of them in series on the CORDIC's
+# path from u_track.u_cordic.y_step[0] into u_track.cordic_magnitude[9]: 2.7 ns
+# of buffers with 4 to 7 fF each, which the ECO cannot take out of a routed
+# block (GRT-0703, trial E7); sign-off's extraction read -0.255 ns there
+# before the ECO's fourth round, and no round mended it. They come out again
+# here, and the repair that follows sizes, swaps, clones and splits but does
+# not buffer. The repair at global route does not buffer either (Makefile).
+set chained [tdec_rebuffer_chains]
+if { [llength $chained] > 0 } {
+  utl::info FLW 6 "post_cts_top: [llength $chained] chained rebuffer cells of the second repair removed"
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_timing_helper -sequence unbuffer,sizedown,sizeup,swap,clone,split
+  detailed_placement
+  check_placement -verbose
+}
+utl::info FLW 7 "post_cts_top: [llength [tdec_rebuffer_chains]] chained rebuffer cells left"
