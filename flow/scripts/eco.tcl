@@ -447,7 +447,40 @@ if { !$hold_only } {
         continue
       }
       set iterm [sta::sta_to_db_pin $pin]
-      if { $iterm == "NULL" || ![[[$iterm getInst] getMaster] isBlock] } {
+      if { $iterm == "NULL" } {
+        continue
+      }
+      # A cell's output that the repair left over its load: in run R9 an
+      # sg13g2_inv_1 (_71210_) drove one gate over a long wire, 304.9 fF
+      # against 300 fF at sign-off, in every round's own view as well. A
+      # buffer midway between the driver and its loads' centre halves the wire
+      # each drives.
+      if { ![[[$iterm getInst] getMaster] isBlock] } {
+        if { $kind != "cap" || ![$iterm isOutputSignal] } {
+          continue
+        }
+        dict set done $name 1
+        set net [$iterm getNet]
+        lassign [$iterm getAvgXY] ok dx dy
+        set sx 0.0
+        set sy 0.0
+        set loads 0
+        foreach load [$net getITerms] {
+          if { [$load isInputSignal] } {
+            lassign [$load getAvgXY] ok lx ly
+            set sx [expr { $sx + $lx }]
+            set sy [expr { $sy + $ly }]
+            incr loads
+          }
+        }
+        if { $loads == 0 } {
+          continue
+        }
+        set location [list [expr { ($dx + $sx / $loads) / 2.0 / $dbu }] [expr { ($dy + $sy / $loads) / 2.0 / $dbu }]]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location $location \
+          -buffer_name eco_pin_buf -net_name eco_pin_net
+        utl::info FLW 85 "pins: $name over its cap limit, $loads loads: sg13g2_buf_4 midway at ($location) um"
+        incr count
         continue
       }
       dict set done $name 1
@@ -468,7 +501,7 @@ if { !$hold_only } {
     }
     return $count
   }
-  utl::info FLW 83 "eco: [eco_macro_pins] macro pins buffered"
+  utl::info FLW 83 "eco: [eco_macro_pins] pins over their limits buffered"
 }
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
 if { $hold_only } {
