@@ -375,6 +375,33 @@ One row per run that decided something. Records are in ``records/``.
      - \-
      - \-
      - 19 of 19 steps, 15 min 19 s (12)
+   * - C21
+     - 833ae01
+     - CI-like: placement, global route, sims
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 21 of 21 steps, 32 min on 3 pinned cores (13)
+   * - R9
+     - 36b9c62 (14)
+     - lane: sign-off
+     - +0.2211
+     - 0
+     - +0.0338
+     - \-
+     - 0
+     - SIGNOFF PASS, 29 passed (r9.rst)
+   * - R9
+     - 36b9c62 (14)
+     - top: ECO (four rounds and a hold round), sign-off
+     - -0.189
+     - -0.189
+     - +0.0343
+     - 0
+     - 0
+     - SIGNOFF OPEN, 28 passed; slack, electrical on their pending rows (r9.rst)
 
 R5: clean clone, empty build folder, ``make signoff FLOW_CORES=12``; stopped
 in the block's detailed route once its global route showed the lane
@@ -404,6 +431,11 @@ read them, ``make signoff`` started again after the block's second ECO
 round stopped (runs/records/r8.rst).
 (12) C20 ran with the system's own PATH, unpinned, beside the hand-off run
 H3 for its first 4 minutes; later commits change documents only.
+(13) C21 ran with the system's own PATH on 3 pinned cores (``taskset``)
+beside run R9, with the new step that global-routes the placed block for its
+gcell grid (no overflow, 401 s there). (14) R9: clean clone of 36b9c62,
+empty build folder, ``make signoff FLOW_CORES=12 CORES=12``, nothing pulled
+in (runs/records/r9.rst).
 
 R3b and R3c (+): the block's placement, tree and global route from commit
 eb1878b (R3b's clone), its detailed route resumed at 8541e27 after the decap
@@ -660,6 +692,21 @@ record gives the commands.
      - the head's ECO, three rounds, on R8's routed block
      - sign-off setup -0.048 ns on 1 endpoint, shift hold -0.0005 ns at one port; electrical and clocks clean
      - r8.rst
+   * - FP5
+     - 50356b4
+     - floorplan generator on R8's statistics, LANES 6 to 10
+     - LANES = 8 output byte-identical to 36b9c62's; 9 and 10 give a plan
+     - fp.rst
+   * - FP6
+     - 876ea52
+     - SRAM pin edges against the router's stored gcell grid, R8's databases
+     - pass on routed and final (0.84 um); a grid moved by 3.6 um fails 5 of 5
+     - fp.rst
+   * - E14
+     - 84b149c
+     - a functional ECO round with the capacitance step, on R9's fourth round
+     - ``_71210_/Y`` buffered midway (sg13g2_buf_4)
+     - r9.rst
    * - E13
      - 36b9c62
      - the hold-only round under the shift constraints, on E12's result

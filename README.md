@@ -9,72 +9,67 @@ stored samples and searches again for a weaker one. Reports leave on a 64-bit
 AXI4-Stream. The block has two levels: `tdec_top` and the lane tile `tdec_lane`,
 hardened once and placed eight times; it holds 13 SRAM macros.
 
-![tdec_top routed and filled, run R8 (release 1.0; tiles as abstracts)](runs/img/tdec_top_final_r8.png)
+![tdec_top routed and filled, run R9 (tiles as abstracts)](runs/img/tdec_top_final_r9.png)
 
-## Release 1.0
+## State
 
-**Release 1.0 is commit 269ead0, built by run R8. The tile is signed off;
-the block is not.** Run R8 (`runs/records/r8.rst`) ran `make signoff` from a
-clean clone with an empty build folder on 12 threads. `signoff run` gives
-SIGNOFF PASS for `tdec_lane` (29 passed) and SIGNOFF FAIL for `tdec_top`
-(27 passed; failed: clocks, on its pending row only, since the clock slew now passes; open: slack, electrical). `signoff run --release` was not run: the block does
-not pass. The block's misses, each in `signoff/pending` with its cause:
+**Release 1.0 is commit 269ead0, built by run R8: the tile is signed off,
+the block is not.** The latest whole run is **R9** (commit 36b9c62,
+`runs/records/r9.rst`): `make signoff FLOW_CORES=12 CORES=12` from a clean
+clone with an empty build folder, 2 h 33 min. `signoff run` gives SIGNOFF
+PASS for `tdec_lane` (29 passed) and **SIGNOFF OPEN** for `tdec_top` (28
+passed; open: slack and electrical, each on its row of `signoff/pending`).
+The block's two misses:
 
-- Setup -0.539 ns at the slow corner, 13 of 13,989 endpoints (2.158 ns in
-  all), all from the matched filter's `u_mf.u_line.shift_word` through its
-  buffer tree to the delay line's and segments' registers. The ECO's two
-  rounds of sizing reached +0.244 and +0.149 ns in their own view; their
-  changed nets, estimated from placement, came out 0.69 to 0.95 ns slower
-  once routed and extracted (-0.705 and -0.539 ns at sign-off). A third round with the fitted RC reached only
-  +0.043 ns before routing (trial E11); the head's three rounds from the
-  routed block reached -0.048 ns (trial E12). Three attempts of different kinds
-  missed this target (R7: -1.820 ns, chained buffers; R8: -0.539 ns, sizing
-  in two rounds; E11: sizing with fitted RC, -0.108 ns on one endpoint by sign-off's slack check).
-- Electrical: one SRAM input at 0.617 ns of slew against its 0.595 ns
-  (`u_sbuf.gen_mem[2]`, `A_DIN[38]`) and one SRAM output driving 74.66 fF
-  against its 64 fF (`u_sbuf.gen_mem[3]`, `A_DOUT[5]`, a register 145 um
-  away). The ECO's `repair_design` leaves macro pins' own limits; trial E11
-  buffered both pins (not in release 1.0).
+- Setup -0.189 ns at the slow corner on 1 of 13,988 endpoints, the CORDIC's
+  `u_track.u_cordic.y_step[0]` to `u_track.cordic_magnitude[9]`. The path
+  holds 23 chained `sg13g2_buf_1` rebuffer cells in series (2.7 ns), made
+  by the second timing repair after the tree. The ECO cannot take them out
+  of a routed block, and its four functional rounds did not mend the path.
+- One pin over the 300 fF capacitance limit: `_71210_/Y`, an
+  `sg13g2_inv_1` on a long wire, 304.9 fF in both modes.
 
-Commit 2ad654d, after the release, puts trial E11's changes into the flow:
-a third ECO round, estimates on the fitted RC, and macro-pin buffers. No
-full `make signoff` has used them yet. Trial E12 ran that ECO's three
-rounds on R8's routed block: sign-off setup -0.048 ns on one endpoint,
-shift-mode hold -0.0005 ns at the sample port `s_axis_tdata[7]`,
-electrical and clock slew clean (`runs/records/r8.rst`).
+Every other check of the block passes in R9, the hold of the sample port in
+shift mode included (+0.034 ns at its worst; R8 +0.001 ns). Flat timing
+fails only where the block does. The project's own checks all pass, the
+tile's floorplan check included (63.4% against 65%; R8 65.9%).
 
-Every other check of the block passes in R8: lock, design, size, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, sdc, constrained, exceptions, clocks (its only fail the pending row), levels and goals. The block's
-clock slew passes since the ECO buffers registers that the tree builder left
-on a trunk (R7: 177 ps). The hand-off views were built from R8's databases
-(run H3, `make handoff`, 3 min 48 s on 4 threads; `doc/integration.rst`).
+Commits d6e1a07 and 84b149c act on both misses: the chains come out after
+the tree and the repairs after them do not buffer; an output over its
+capacitance limit after the ECO's repair gets a buffer midway to its loads
+(trial E14). Run R10 takes them from the block's tree on
+(`runs/records/r10.rst`).
+
+Release 1.0's own record stays in `runs/records/r8.rst`: the block there
+missed setup by 0.539 ns on 13 endpoints and two SRAM pins' limits.
 
 ## Targets against results
 
-Figures are from run R8 (commit 269ead0; `runs/records/r8.rst`), by
+Figures are from run R9 (commit 36b9c62; `runs/records/r9.rst`), by
 sign-off unless marked "own check" (a project script) or "flow" (the flow's
 own estimate).
 
-| Target (statement of work) | Result (run R8) | State |
+| Target (statement of work) | Result (run R9) | State |
 |---|---|---|
-| 137 MHz core, setup at slow corner with 5% OCV, 0.22 ns | tile +0.1245 ns; block -0.539 ns, 13 of 13,989 endpoints, `u_mf.u_line.shift_word` to the delay line and segment taps | tile met, block open |
-| Hold at slow and fast corners, with 50 ps of hold uncertainty | tile +0.0307 ns; block +0.000949 (shift, fast corner, `s_axis_tdata[7]`); func +0.046 ns, func and shift | met |
-| Placed timing within about 5% of the period (-0.37 ns) | tile +0.106 ns after tree and repair (flow); block -0.022 ns after global route and its repair (flow) | met |
-| Both passes within 12,000 cycles | `decode_cycles` 10,758 at most over the bench runs; gatesim 24 of 24 at both levels on R8's netlists | met |
-| Port budgets (24 ns, 3.3 ns, 22 ns) | in both SDCs; `sdc`, `constrained` and `exceptions` pass at both levels; 20 exceptions over 485 endpoints at the block (R1: 11,759) | met |
-| 1.5:1 outline at 56% utilisation | die 2,440.32 x 1,629.18 um (1.498:1), 55.8% by the floorplan rule (own check) | met |
+| 137 MHz core, setup at slow corner with 5% OCV, 0.22 ns | tile +0.221 ns; block -0.189 ns, 1 of 13,988 endpoints, `u_track.u_cordic.y_step[0]` to `u_track.cordic_magnitude[9]` | tile met, block open |
+| Hold at slow and fast corners, with 50 ps of hold uncertainty | tile +0.034 ns; block +0.034 ns (fast corner, both modes), +0.121 ns at the slow corner | met |
+| Placed timing within about 5% of the period (-0.37 ns) | tile +0.048 ns after tree and repair (flow); block -0.076 ns after global route and its repair (flow) | met |
+| Both passes within 12,000 cycles | `decode_cycles` 10,758 at most over the bench runs; gatesim 24 of 24 at both levels on R9's netlists | met |
+| Port budgets (24 ns, 3.3 ns, 22 ns) | in both SDCs; `sdc`, `constrained` and `exceptions` pass at both levels; 20 exceptions over 481 endpoints at the block (R1: 11,759) | met |
+| 1.5:1 outline at 56% utilisation | die 2,440.32 x 1,629.18 um (1.498:1; core 1.5:1), 55.8% by the floorplan rule (own check) | met |
 | Pins: stream and TAP west, report east; supplies north on TopMetal1 | floorplan check passes on the final block (own check) | met |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | floorplan check passes (own check) | met |
-| Static IR drop within 1.6% at peak load (tile 0.4%, block 1.2%) | tile 0.029%; block VDD 0.766%, VSS 0.716% at 1.25 times 91.218 mW; sum 0.795% (own check) | met |
-| Hold buffers under 10% of cell area | 1.55% with the tiles (own check) | met |
+| Static IR drop within 1.6% at peak load (tile 0.4%, block 1.2%) | tile 0.035%; block 0.784% (9.404 mV) at 90.254 mW; sum 0.818% (own check) | met |
+| Hold buffers under 10% of cell area | 1.77% with the tiles (own check) | met |
 | No antenna violations on the final GDS | both levels pass `antenna` | met |
-| Spare-cell groups within 150 um of every cell | farthest cell 129.5 um, 190 groups with the tiles' (own check) | met |
+| Spare-cell groups within 150 um of every cell | farthest cell 128.9 um, 190 groups with the tiles' (own check) | met |
 | Decap at least 4% of standard-cell area | 4.95% with the tiles (own check) | met |
-| Fill, DRC and LVS clean | tile: DRC and LVS pass; block: DRC (862 rules with density and fill) and LVS pass, no short | met |
-| Scan and MBIST simulation on the final netlist | scan simulation (69,069 bits, two seeds), tdo cone and memory test on all 13 macros pass on R8's final netlists; four-state check passes | met |
-| Flat timing in both modes at both corners | shift slow and fast and func fast pass; func slow setup -0.539 ns, as the block | open |
+| Fill, DRC and LVS clean | tile: DRC and LVS pass; block: DRC (with density and fill) and LVS pass, 0 router violations | met |
+| Scan and MBIST simulation on the final netlist | scan simulation, tdo cone and memory test on all 13 macros pass on R9's final netlists; four-state check passes | met |
+| Flat timing in both modes at both corners | shift slow and fast and func fast pass; func slow setup -0.189 ns, as the block | open |
 | Reset tests of the statement of work | reset bench: 8 of 11 runs pass, 3 listed misses (`tests/unit/README.rst`) | open |
 | About 31,000 cells | about 88,000 at both levels: 6,930 cells a tile and 44,096 at the block with its buffers and ties (synthesis) | planned size corrected |
-| CI within 20 min | 15 min 19 s with the system's own PATH (C20, commit 2ad654d, the code at the head); 23 min 56 s on 4 pinned cores beside R8's ECO (C19, commit 269ead0, the code of release 1.0); 14 min 38 s (C18) | met |
+| CI within 20 min | 15 min 19 s with the system's own PATH (C20, commit 2ad654d); C21 (commit 833ae01, 21 steps with the block's global route for its gcell grid) 32 min on 3 pinned cores beside run R9, not a measure of CI's time | met by C20; C21's step unmeasured alone |
 
 ### Cell count and LANES
 
@@ -100,6 +95,22 @@ The outline, 2,440.32 x 1,629.18 um (3,975,721 um2), is a locked goal on
 The run table is `runs/README.rst`; each run that decided something has a
 record in `runs/records/`.
 
+- Run R9 (`runs/records/r9.rst`): a clean clone of 36b9c62 with an empty
+  build folder, `make signoff FLOW_CORES=12 CORES=12`, 13:35 to 16:08 UTC,
+  nothing pulled in. Tile 598.08 x 412.02 um. Block: placement -4.939 ns
+  before repair; tree 4 min 5 s; global route 6 min 32 s, no overflow,
+  -0.076 ns (flow); detailed route 27 min 20 s to 0 violations and 0
+  antenna faults; routed 55 min after the start; five ECO rounds, 45 min
+  in all (four functional, one hold-only in shift mode); sign-off with the
+  own checks and flat timing 45 min.
+- Trials E13 (the hold-only round on E12's result: the sample port's shift
+  hold met, +0.036 ns) and E14 (the capacitance step of 84b149c on R9's
+  fourth-round database), in `runs/records/r8.rst` and `r9.rst`.
+- Trials M5 (the CORDIC and tracker unit benches against the block's three
+  control survivors) and FP5, FP6 (the floorplan generator's review
+  findings, the gcell grid read back), in `runs/README.rst`.
+- CI-like run C21 (833ae01): 21 of 21 steps passed in 32 min on 3
+  pinned cores beside run R9.
 - Run R8, release 1.0 (`runs/records/r8.rst`): a clean clone of d91d92e
   with an empty build folder, `make signoff FLOW_CORES=12 CORES=12` from
   09:41 UTC. Two commits that change only `eco.tcl` were pulled before the
@@ -139,41 +150,36 @@ record in `runs/records/`.
 
 Each is a row of `signoff/pending` where sign-off checks it.
 
-Block (run R8's sign-off)
-- Setup -0.539 ns (above). The path is control fan-out: one register,
-  `u_mf.u_line.shift_word`, drives the shift enable of the matched filter's
-  delay line through about eleven buffer stages, and two of them, which the
-  ECO inserted, drive 0.43 and 0.45 pF once routed. Sizing alone no longer
-  mends it. The ways left are at the cause: a registered copy of the shift
-  enable for each delay-line segment (RTL, with this report as the reason),
-  or a buffer tree for the net built before routing; neither was tried.
-- The ECO's own view is optimistic for the nets it changes: round 1 read
-  +0.244 ns, the flow's extraction of its result -0.266 ns, sign-off -0.705
-  ns (sign-off scales capacitance by 1.12 at the slow corner; the ECO's
-  "after" report does not). Trial E11 used the fitted, scaled RC for the
-  ECO's estimates (`flow/scripts/set_rc.tcl`); release 1.0's `eco.tcl` uses
-  the platform's, and commit 2ad654d the fitted ones.
-- The ECO repairs hold under the functional constraints only. Shift mode's
-  hold at the sample port `s_axis_tdata[7]` (budget 0 ns) is met by 0.9 ps
-  in R8 and missed by 0.5 ps after trial E12's three rounds.
-- Two SRAM pins over their own limits (above). Trial E11's macro-pin step
-  buffers each; it is not in release 1.0 and is in commit 2ad654d.
-- The project's floorplan check of the tile fails on the final tile: logic
-  density 65.9% of its free area against 65%, a limit set for the database
-  after the tree and repair, where R8 reads 65.7% (59.3% placed). The
-  floorplan sizes the tile for 103,477 um2 of logic after the tree and
-  repair; R8 placed 104,954 um2.
+Block (run R9's sign-off)
+- Setup -0.189 ns (above). The path is the CORDIC's shifter and adder,
+  about 4.9 ns of logic, plus 23 chained rebuffer cells (2.7 ns) left by the
+  second repair after the tree. R8's miss, the matched filter's shift enable
+  `u_mf.u_line.shift_word`, passes in R9. Run R10 builds the block from its
+  tree on without the chains.
+- One pin over the capacitance limit (above). The ECO's `repair_design`
+  leaves it; 84b149c buffers it (trial E14).
+- The ECO's own view is still optimistic for the nets it changes. In R9
+  the rounds read -0.204, -0.203, -0.166 and -0.140 ns after their
+  repair in their own view, -0.012 to -0.077 ns by the flow's extraction
+  after routing, and sign-off's extraction before the next round read
+  -0.182, -0.180 and -0.255 ns.
+- The ECO's last round repairs hold under the shift mode's constraints
+  (since 36b9c62): in R9 nothing was under its 0.03 ns margin.
 
-Tile: signed off (R8; R6, R7 the same figures).
+Tile: signed off (R9: setup +0.221 ns, hold +0.034 ns; R6 to R8 too).
 
 Floorplan and routing
-- The floorplan review's findings FR-1 to FR-11 are open: `LANES` = 9 and 10
-  no longer fit since the west strip grew to 120 um (FR-1), the outline
-  follows synthesis rather than being pinned (FR-2), one tracking-chain hop
-  crosses the die (FR-4), and others (`doc/design_review.rst`). Review FR3
-  of the floorplan with the codebook at the band's top found 13 faults; all
-  are open but FR3-5, fixed in ee63c11. FR3-2 is the tile's density over 65%
-  after tree and repair, which the tile's floorplan check also reports.
+- Floorplan reviews (`doc/design_review.rst`): FR-1 (`LANES` 9 and 10
+  give a plan), FR-2 and FR3-8 (the locked outline passed to both levels),
+  FR-8 and FR3-13 (the notes from one generator run, trial FP5), FR-9 (the
+  SRAM pin edges held to the router's stored gcell grid, trial FP6), FR-11
+  and FR3-12 are fixed, each with generator tests in `tests/`; FR3-2 (the
+  tile's density) is fixed by the 1.25 factor (R9: 63.4%). Open: FR-3 and
+  FR3-4 (IR with the tiles' current), FR-4 (the tracking chain's hop across
+  the die), FR-5, FR3-1 and FR3-10 (rows in the pin channels), FR-6, FR-7,
+  FR-10, FR3-9, FR3-11 and FR3-3: the generator's band density is 69.6%
+  with 1.25 for tree and repair against a 65% ceiling, printed but not
+  enforced; R9's global placement reached 67% least feasible density.
 - OpenROAD's detailed router has no ECO mode (its maintainers, OpenROAD
   issue 6773). The ECO's route is now small because the ECO changes little:
   R8's rounds routed 283 and 142 nets, 7 and 6 minutes of detailed routing
