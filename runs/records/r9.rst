@@ -92,7 +92,7 @@ electrical, each on its pending row (``runs/excerpts/r9_signoff.txt``).
 - Setup -0.18937 ns at the slow corner on 1 of 13,988 endpoints:
   ``u_track.u_cordic.y_step[0]`` to ``u_track.cordic_magnitude[9]``. The
   path holds 23 chained ``sg13g2_buf_1`` rebuffer cells in series
-  (``rebuffer11615`` to ``rebuffer11638``, 4 to 7 fF each, 2.7 ns in all),
+  (``rebuffer11615`` to ``rebuffer11638``, 4 to 7 fF each, 2.8 ns in all),
   made by the second repair after the tree, after the first chains had been
   removed: 40 chained cells stood after the tree and 127 after the repair at
   global route. The ECO cannot take them out of a routed block (GRT-0703,

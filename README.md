@@ -23,7 +23,7 @@ The block's two misses:
 
 - Setup -0.189 ns at the slow corner on 1 of 13,988 endpoints, the CORDIC's
   `u_track.u_cordic.y_step[0]` to `u_track.cordic_magnitude[9]`. The path
-  holds 23 chained `sg13g2_buf_1` rebuffer cells in series (2.7 ns), made
+  holds 23 chained `sg13g2_buf_1` rebuffer cells in series (2.8 ns), made
   by the second timing repair after the tree. The ECO cannot take them out
   of a routed block, and its four functional rounds did not mend the path.
 - One pin over the 300 fF capacitance limit: `_71210_/Y`, an
@@ -152,7 +152,7 @@ Each is a row of `signoff/pending` where sign-off checks it.
 
 Block (run R9's sign-off)
 - Setup -0.189 ns (above). The path is the CORDIC's shifter and adder,
-  about 4.9 ns of logic, plus 23 chained rebuffer cells (2.7 ns) left by the
+  about 4.2 ns of logic, plus 23 chained rebuffer cells (2.8 ns) left by the
   second repair after the tree. R8's miss, the matched filter's shift enable
   `u_mf.u_line.shift_word`, passes in R9. Run R10 builds the block from its
   tree on without the chains.
