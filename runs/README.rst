@@ -402,6 +402,24 @@ One row per run that decided something. Records are in ``records/``.
      - 0
      - 0
      - SIGNOFF OPEN, 28 passed; slack, electrical on their pending rows (r9.rst)
+   * - R10
+     - d6e1a07 + (15)
+     - top: from the tree, ECO (four rounds and a hold round), sign-off
+     - +0.182
+     - 0
+     - +0.0327
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 passed; tile SIGNOFF PASS (R9's) (r10.rst)
+   * - C22
+     - 1d9ef43
+     - CI-like: placement, global route, sims
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 21 of 21 steps, 22 min 44 s on 3 pinned cores (16)
 
 R5: clean clone, empty build folder, ``make signoff FLOW_CORES=12``; stopped
 in the block's detailed route once its global route showed the lane
@@ -436,6 +454,11 @@ beside run R9, with the new step that global-routes the placed block for its
 gcell grid (no overflow, 401 s there). (14) R9: clean clone of 36b9c62,
 empty build folder, ``make signoff FLOW_CORES=12 CORES=12``, nothing pulled
 in (runs/records/r9.rst).
+(15) R10: a copy of R9's build folder under R9's path in a private mount
+namespace, commit d6e1a07 with 84b149c pulled before the block's ECO and
+1d9ef43 (the pending list) before sign-off; the tile and the block's
+placement kept from R9 by their stamps (runs/records/r10.rst). (16) C22 ran
+with the system's own PATH on 3 pinned cores beside R10's sign-off.
 
 R3b and R3c (+): the block's placement, tree and global route from commit
 eb1878b (R3b's clone), its detailed route resumed at 8541e27 after the decap

@@ -9,67 +9,60 @@ stored samples and searches again for a weaker one. Reports leave on a 64-bit
 AXI4-Stream. The block has two levels: `tdec_top` and the lane tile `tdec_lane`,
 hardened once and placed eight times; it holds 13 SRAM macros.
 
-![tdec_top routed and filled, run R9 (tiles as abstracts)](runs/img/tdec_top_final_r9.png)
+![tdec_top routed and filled, run R10 (tiles as abstracts)](runs/img/tdec_top_final_r10.png)
 
 ## State
 
-**Release 1.0 is commit 269ead0, built by run R8: the tile is signed off,
-the block is not.** The latest whole run is **R9** (commit 36b9c62,
-`runs/records/r9.rst`): `make signoff FLOW_CORES=12 CORES=12` from a clean
-clone with an empty build folder, 2 h 33 min. `signoff run` gives SIGNOFF
-PASS for `tdec_lane` (29 passed) and **SIGNOFF OPEN** for `tdec_top` (28
-passed; open: slack and electrical, each on its row of `signoff/pending`).
-The block's two misses:
+**Run R10 signs off both levels: SIGNOFF PASS for `tdec_lane` and for
+`tdec_top`** (commit 1d9ef43 for the sign-off, the block's stages from
+d6e1a07 and 84b149c; `runs/records/r10.rst`). The block reads setup
++0.182 ns and hold +0.033 ns at their worst over both modes and three
+corners, with no electrical, clock or DRC fault. Flat timing passes in both
+modes at both corners, and every project check passes on R10's final
+databases: decap, hold-buffer share, spare distance, both floorplans, IR
+sum, four-state check, scan simulation, tdo cone and memory test.
 
-- Setup -0.189 ns at the slow corner on 1 of 13,988 endpoints, the CORDIC's
-  `u_track.u_cordic.y_step[0]` to `u_track.cordic_magnitude[9]`. The path
-  holds 23 chained `sg13g2_buf_1` rebuffer cells in series (2.8 ns), made
-  by the second timing repair after the tree. The ECO cannot take them out
-  of a routed block, and its four functional rounds did not mend the path.
-- One pin over the 300 fF capacitance limit: `_71210_/Y`, an
-  `sg13g2_inv_1` on a long wire, 304.9 fF in both modes.
+How R10 ran: run R9 (commit 36b9c62, `runs/records/r9.rst`) built
+everything from a clean clone and an empty folder, `make signoff
+FLOW_CORES=12 CORES=12`, and left the block OPEN at -0.189 ns (23 chained
+rebuffer cells on the CORDIC's path) and one pin at 304.9 fF. R10 reran the
+block from its tree on in a copy of R9's folder with the two fixes. Its
+tile is R9's, built with 36b9c62's `eco.tcl`. No `make signoff` from an
+empty folder has run at the head yet; the head's code differs from R10's
+only in documents and the pending list.
 
-Every other check of the block passes in R9, the hold of the sample port in
-shift mode included (+0.034 ns at its worst; R8 +0.001 ns). Flat timing
-fails only where the block does. The project's own checks all pass, the
-tile's floorplan check included (63.4% against 65%; R8 65.9%).
-
-Commits d6e1a07 and 84b149c act on both misses: the chains come out after
-the tree and the repairs after them do not buffer; an output over its
-capacitance limit after the ECO's repair gets a buffer midway to its loads
-(trial E14). Run R10 takes them from the block's tree on
-(`runs/records/r10.rst`).
-
-Release 1.0's own record stays in `runs/records/r8.rst`: the block there
-missed setup by 0.539 ns on 13 endpoints and two SRAM pins' limits.
+`signoff run --release` was not run. Release 1.0 stays commit 269ead0
+(run R8, block not signed off); R10's databases are the best of the
+closure work.
 
 ## Targets against results
 
-Figures are from run R9 (commit 36b9c62; `runs/records/r9.rst`), by
-sign-off unless marked "own check" (a project script) or "flow" (the flow's
-own estimate).
+Figures are from run R10 (`runs/records/r10.rst`; the block's stages from
+commits d6e1a07 and 84b149c, the tile and the block's placement from run
+R9 at 36b9c62), by sign-off unless marked "own check" (a project script) or
+"flow" (the flow's own estimate).
 
-| Target (statement of work) | Result (run R9) | State |
+| Target (statement of work) | Result (run R10) | State |
 |---|---|---|
-| 137 MHz core, setup at slow corner with 5% OCV, 0.22 ns | tile +0.221 ns; block -0.189 ns, 1 of 13,988 endpoints, `u_track.u_cordic.y_step[0]` to `u_track.cordic_magnitude[9]` | tile met, block open |
-| Hold at slow and fast corners, with 50 ps of hold uncertainty | tile +0.034 ns; block +0.034 ns (fast corner, both modes), +0.121 ns at the slow corner | met |
-| Placed timing within about 5% of the period (-0.37 ns) | tile +0.048 ns after tree and repair (flow); block -0.076 ns after global route and its repair (flow) | met |
-| Both passes within 12,000 cycles | `decode_cycles` 10,758 at most over the bench runs; gatesim 24 of 24 at both levels on R9's netlists | met |
+| 137 MHz core, setup at slow corner with 5% OCV, 0.22 ns | tile +0.221 ns; block +0.182 ns | met |
+| Hold at slow and fast corners, with 50 ps of hold uncertainty | tile +0.034 ns; block +0.033 ns (shift, fast corner), +0.035 ns func fast, +0.072 ns func slow | met |
+| Placed timing within about 5% of the period (-0.37 ns) | tile +0.048 ns after tree and repair (flow); block -0.006 ns after global route and its repair (flow) | met |
+| Both passes within 12,000 cycles | `decode_cycles` 10,758 at most over the bench runs; gatesim 24 of 24 at both levels on the final netlists | met |
 | Port budgets (24 ns, 3.3 ns, 22 ns) | in both SDCs; `sdc`, `constrained` and `exceptions` pass at both levels; 20 exceptions over 481 endpoints at the block (R1: 11,759) | met |
 | 1.5:1 outline at 56% utilisation | die 2,440.32 x 1,629.18 um (1.498:1; core 1.5:1), 55.8% by the floorplan rule (own check) | met |
-| Pins: stream and TAP west, report east; supplies north on TopMetal1 | floorplan check passes on the final block (own check) | met |
+| Pins: stream and TAP west, report east; supplies north on TopMetal1 | floorplan check passes on the final block, 13 of 13 (own check) | met |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | floorplan check passes (own check) | met |
-| Static IR drop within 1.6% at peak load (tile 0.4%, block 1.2%) | tile 0.035%; block 0.784% (9.404 mV) at 90.254 mW; sum 0.818% (own check) | met |
-| Hold buffers under 10% of cell area | 1.77% with the tiles (own check) | met |
+| Static IR drop within 1.6% at peak load (tile 0.4%, block 1.2%) | tile 0.035%; block 0.777% (9.322 mV) at 90.279 mW; sum 0.811% (own check) | met |
+| Hold buffers under 10% of cell area | 1.76% with the tiles (own check) | met |
 | No antenna violations on the final GDS | both levels pass `antenna` | met |
 | Spare-cell groups within 150 um of every cell | farthest cell 128.9 um, 190 groups with the tiles' (own check) | met |
-| Decap at least 4% of standard-cell area | 4.95% with the tiles (own check) | met |
+| Decap at least 4% of standard-cell area | 4.94% with the tiles (own check) | met |
 | Fill, DRC and LVS clean | tile: DRC and LVS pass; block: DRC (with density and fill) and LVS pass, 0 router violations | met |
-| Scan and MBIST simulation on the final netlist | scan simulation, tdo cone and memory test on all 13 macros pass on R9's final netlists; four-state check passes | met |
-| Flat timing in both modes at both corners | shift slow and fast and func fast pass; func slow setup -0.189 ns, as the block | open |
+| Scan and MBIST simulation on the final netlist | scan simulation, tdo cone and memory test on all 13 macros pass on R10's final netlists; four-state check passes | met |
+| Flat timing in both modes at both corners | func slow: setup +0.077 ns, hold +0.074 ns; func fast +2.425 and +0.036 ns; shift slow +1.963 and +0.074 ns; shift fast +2.468 and +0.033 ns; no pin misses flat that the views pass | met |
 | Reset tests of the statement of work | reset bench: 8 of 11 runs pass, 3 listed misses (`tests/unit/README.rst`) | open |
 | About 31,000 cells | about 88,000 at both levels: 6,930 cells a tile and 44,096 at the block with its buffers and ties (synthesis) | planned size corrected |
-| CI within 20 min | 15 min 19 s with the system's own PATH (C20, commit 2ad654d); C21 (commit 833ae01, 21 steps with the block's global route for its gcell grid) 32 min on 3 pinned cores beside run R9, not a measure of CI's time | met by C20; C21's step unmeasured alone |
+| CI within 20 min | 15 min 19 s with the system's own PATH (C20, commit 2ad654d, before the block's global route for its gcell grid joined CI); C22 (commit 1d9ef43, the head's code, 21 steps) 22 min 44 s on 3 pinned cores beside R10's sign-off, not a measure of CI's time alone | met by C20; the head's CI not timed alone |
 
 ### Cell count and LANES
 
@@ -95,6 +88,16 @@ The outline, 2,440.32 x 1,629.18 um (3,975,721 um2), is a locked goal on
 The run table is `runs/README.rst`; each run that decided something has a
 record in `runs/records/`.
 
+- Run R10 (`runs/records/r10.rst`): the block from its tree on with
+  d6e1a07 and 84b149c, in a copy of R9's build folder (stages with
+  unchanged inputs kept), 15:23 to 18:08 UTC with a stop before sign-off to
+  empty the pending list. Block tree 6 min 49 s, global route 8 min 33 s
+  (no overflow, -0.006 ns flow), detailed route 39 min 56 s to 0
+  violations (R9's sign-off beside it), five ECO rounds 72 min, sign-off with
+  the own checks and flat timing 29 min 30 s: SIGNOFF PASS at both levels,
+  13 of 13 steps of `scripts/signoff_all.sh`.
+- CI-like run C22 (1d9ef43, the head's code): 21 of 21 steps in 22 min
+  44 s on 3 pinned cores beside R10's sign-off.
 - Run R9 (`runs/records/r9.rst`): a clean clone of 36b9c62 with an empty
   build folder, `make signoff FLOW_CORES=12 CORES=12`, 13:35 to 16:08 UTC,
   nothing pulled in. Tile 598.08 x 412.02 um. Block: placement -4.939 ns
@@ -150,23 +153,23 @@ record in `runs/records/`.
 
 Each is a row of `signoff/pending` where sign-off checks it.
 
-Block (run R9's sign-off)
-- Setup -0.189 ns (above). The path is the CORDIC's shifter and adder,
-  about 4.2 ns of logic, plus 23 chained rebuffer cells (2.8 ns) left by the
-  second repair after the tree. R8's miss, the matched filter's shift enable
-  `u_mf.u_line.shift_word`, passes in R9. Run R10 builds the block from its
-  tree on without the chains.
-- One pin over the capacitance limit (above). The ECO's `repair_design`
-  leaves it; 84b149c buffers it (trial E14).
-- The ECO's own view is still optimistic for the nets it changes. In R9
-  the rounds read -0.204, -0.203, -0.166 and -0.140 ns after their
-  repair in their own view, -0.012 to -0.077 ns by the flow's extraction
-  after routing, and sign-off's extraction before the next round read
-  -0.182, -0.180 and -0.255 ns.
-- The ECO's last round repairs hold under the shift mode's constraints
-  (since 36b9c62): in R9 nothing was under its 0.03 ns margin.
+Block
+- Signed off in R10 (SIGNOFF PASS, 30 passed). R9's two misses, the CORDIC
+  path through 23 chained rebuffer cells (-0.189 ns) and one pin at
+  304.9 fF, are gone: no chained cell stands after the tree, and the ECO
+  buffered the pins over their limits (2 SRAM outputs, 2 SRAM inputs).
+- R10 is not a run from an empty folder: it reused R9's synthesis, tile and
+  block placement by their stamps, and its tile was built with 36b9c62's
+  `eco.tcl` (`runs/records/r10.rst`). A `make signoff` from a clean checkout
+  at the head has not run; it is the check that remains for closure.
+- The ECO's own view is optimistic for the nets it changes. In R10 the
+  rounds read +0.167 to +0.233 ns after their repair, +0.257 to +0.311 ns by
+  the flow's extraction after routing, and sign-off's extraction before the
+  next round +0.108, +0.124 and +0.175 ns; the final block +0.182 ns.
+- The ECO's first round spent 1,402 s of its 2,287 s on antenna repair (a
+  second detailed route of the block).
 
-Tile: signed off (R9: setup +0.221 ns, hold +0.034 ns; R6 to R8 too).
+Tile: signed off (R9 and R10, the same tile: setup +0.221 ns, hold +0.034 ns; R6 to R8 too).
 
 Floorplan and routing
 - Floorplan reviews (`doc/design_review.rst`): FR-1 (`LANES` 9 and 10
@@ -318,7 +321,9 @@ as a step with its own PASS or FAIL line:
 - the tile through placement and its clock tree (`make place-lane`), its
   abstract and timing views from that database (`make views-lane
   TILE_VIEWS=early`), and the block through placement on them (`make
-  place-top`): CI places the block without routing the tile;
+  place-top`): CI places the block without routing the tile; then a
+  global route of the placed block without `-allow_congestion` (an overflow
+  fails CI), for the gcell grid that the floorplan check reads;
 - `signoff run --early` on each placed database, the floorplan checks, the
   scan-chain check and the tdo register's cone (`make scan-check tdo-cone`),
   the four-state check;
@@ -331,10 +336,10 @@ It ends with a line `N passed, N failed`.
 (`TILE_VIEWS=final`, the default) and runs `scripts/signoff_all.sh`: `signoff
 run` at both levels, the project's own checks, flat timing, the four-state
 check, the tdo cone and the scan and memory-test simulations on the final
-netlists. It runs outside CI. On 12 threads, run R7 took 1 h 41 min from an
-empty folder to the end of sign-off: the block routed after 45 min, its ECO
-took 18 min, its GDS 5 min, the sign-off of both levels 35 min. R8's two ECO
-rounds took 14 and 11 min; each further round adds about 15 min.
+netlists. It runs outside CI. On 12 threads, run R9 took 2 h 33 min from an
+empty folder to the end of sign-off: the tile's views after 9 min, the block
+routed after 55 min, its five ECO rounds 45 min, its GDS and fill 7 min, the
+sign-off of both levels with the project's checks and flat timing 45 min.
 
 `make handoff` then writes the views for chip integration into
 `build/handoff/` (`doc/integration.rst`): the filled GDS, the LEF abstract,
