@@ -151,7 +151,7 @@ record in `runs/records/`.
 
 ## Open items
 
-Each is a row of `signoff/pending` where sign-off checks it.
+`signoff/pending` is empty since run R10: no check of either level fails. The items below are the project's own.
 
 Block
 - Signed off in R10 (SIGNOFF PASS, 30 passed). R9's two misses, the CORDIC
