@@ -420,6 +420,15 @@ One row per run that decided something. Records are in ``records/``.
      - 0
      - \-
      - 21 of 21 steps, 22 min 44 s on 3 pinned cores (16)
+   * - REL11
+     - 56d10b7
+     - both levels: ``signoff run --release`` on R10's databases
+     - +0.182
+     - 0
+     - +0.0327
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels (30 and 31 passed); release 1.1 (r10.rst)
 
 R5: clean clone, empty build folder, ``make signoff FLOW_CORES=12``; stopped
 in the block's detailed route once its global route showed the lane

@@ -121,3 +121,13 @@ What R10 does not show: a ``make signoff`` from an empty folder at one
 commit. Its tile and the block's placement are R9's; the tile's ECO stamp at
 the head reads the later ``eco.tcl``, so ``make`` would run the tile's ECO
 again.
+
+Release check
+-------------
+
+``signoff run signoff/NAME.toml --release -j 12`` in R10's clone at commit
+56d10b7, on R10's databases (run REL11, 18:09 to 18:26 UTC,
+``runs/excerpts/rel11_release.txt``): **SIGNOFF PASS tdec_lane**, 30
+passed (not applicable: frozen, rebuilt, levels, faults); **SIGNOFF PASS
+tdec_top**, 31 passed (not applicable: frozen, rebuilt, faults). Release
+1.1 is commit 56d10b7 with these databases.

@@ -31,9 +31,15 @@ tile is R9's, built with 36b9c62's `eco.tcl`. No `make signoff` from an
 empty folder has run at the head yet; the head's code differs from R10's
 only in documents and the pending list.
 
-`signoff run --release` was not run. Release 1.0 stays commit 269ead0
-(run R8, block not signed off); R10's databases are the best of the
-closure work.
+**Release 1.1 is commit 56d10b7 with run R10's databases.** `signoff run
+--release` at that commit (run REL11, `runs/excerpts/rel11_release.txt`)
+gives SIGNOFF PASS at `tdec_lane` (30 passed, 2 min) and at `tdec_top` (31
+passed, 14 min 24 s): nothing open, the release bars met. Release 1.0
+(commit 269ead0, run R8) did not sign off the block. Release 1.1's tile was
+built with 36b9c62's `eco.tcl`; a rebuild from an empty folder at 56d10b7
+would run the tile's ECO with the later `eco.tcl` (above). The hand-off
+views in `build/handoff` were last built from R8 (run H3); `make handoff`
+has not run on R10's databases.
 
 ## Targets against results
 
