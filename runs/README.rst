@@ -429,6 +429,15 @@ One row per run that decided something. Records are in ``records/``.
      - 0
      - 0
      - SIGNOFF PASS at both levels (30 and 31 passed); release 1.1 (r10.rst)
+   * - C23
+     - 74a4952
+     - CI-like: placement, global route, sims
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 21 of 21 steps, 13 min 46 s, alone on the machine (17)
 
 R5: clean clone, empty build folder, ``make signoff FLOW_CORES=12``; stopped
 in the block's detailed route once its global route showed the lane
@@ -468,6 +477,8 @@ namespace, commit d6e1a07 with 84b149c pulled before the block's ECO and
 1d9ef43 (the pending list) before sign-off; the tile and the block's
 placement kept from R9 by their stamps (runs/records/r10.rst). (16) C22 ran
 with the system's own PATH on 3 pinned cores beside R10's sign-off.
+(17) C23 ran with the system's own PATH, unpinned, with nothing else on the
+machine; later commits change documents only.
 
 R3b and R3c (+): the block's placement, tree and global route from commit
 eb1878b (R3b's clone), its detailed route resumed at 8541e27 after the decap

@@ -68,7 +68,7 @@ R9 at 36b9c62), by sign-off unless marked "own check" (a project script) or
 | Flat timing in both modes at both corners | func slow: setup +0.077 ns, hold +0.074 ns; func fast +2.425 and +0.036 ns; shift slow +1.963 and +0.074 ns; shift fast +2.468 and +0.033 ns; no pin misses flat that the views pass | met |
 | Reset tests of the statement of work | reset bench: 8 of 11 runs pass, 3 listed misses (`tests/unit/README.rst`) | open |
 | About 31,000 cells | about 88,000 at both levels: 6,930 cells a tile and 44,096 at the block with its buffers and ties (synthesis) | planned size corrected |
-| CI within 20 min | 15 min 19 s with the system's own PATH (C20, commit 2ad654d, before the block's global route for its gcell grid joined CI); C22 (commit 1d9ef43, the head's code, 21 steps) 22 min 44 s on 3 pinned cores beside R10's sign-off, not a measure of CI's time alone | met by C20; the head's CI not timed alone |
+| CI within 20 min | 13 min 46 s with the system's own PATH on a quiet machine (C23, commit 74a4952, the head's code: 21 of 21 steps, the block's global route for its gcell grid 104 s) | met |
 
 ### Cell count and LANES
 
@@ -102,7 +102,9 @@ record in `runs/records/`.
   violations (R9's sign-off beside it), five ECO rounds 72 min, sign-off with
   the own checks and flat timing 29 min 30 s: SIGNOFF PASS at both levels,
   13 of 13 steps of `scripts/signoff_all.sh`.
-- CI-like run C22 (1d9ef43, the head's code): 21 of 21 steps in 22 min
+- CI-like run C23 (74a4952, the head's code): 21 of 21 steps in 13 min
+  46 s, unpinned, alone on the machine.
+- CI-like run C22 (1d9ef43): 21 of 21 steps in 22 min
   44 s on 3 pinned cores beside R10's sign-off.
 - Run R9 (`runs/records/r9.rst`): a clean clone of 36b9c62 with an empty
   build folder, `make signoff FLOW_CORES=12 CORES=12`, 13:35 to 16:08 UTC,
