@@ -452,3 +452,33 @@ FORCE:
 .PHONY: handoff
 handoff: $(B)/tdec_lane/final.odb $(B)/tdec_top/final.odb
 	BUILD=$(B) CORES=$(FLOW_CORES) RUN="$(RUN)" scripts/handoff.sh
+
+# Measurements for the floorplan reviews' open findings (doc/design_review.rst:
+# FR-4, FR-5, FR-6, FR3-1, FR3-5, FR3-6, FR3-9, FR3-10) on the block's final
+# database with sign-off's slow extraction, its placed database and the global
+# route's congestion reports. It builds nothing: run it after route-top and the
+# block's sign-off. It prints figures and judges none; it fails when one can't be
+# measured. REVIEW_OUT moves the report out of a build folder that is read-only.
+# REVIEW_CORNER=fast gives the same figures at the fast corner (hold).
+REVIEW_CORNER ?= slow
+ifeq ($(REVIEW_CORNER),fast)
+  REVIEW_LIBS = $(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)/$(WIDE)_fast_1p32V_m55C.lib $(B)/tdec_lane/views/tdec_lane.fast.lib
+  REVIEW_SPEF = fast_1p32V_m40C
+  REVIEW_OUT ?= $(B)/tdec_top/review_measures.fast.rpt
+else
+  REVIEW_LIBS = $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)/$(WIDE)_slow_1p08V_125C.lib $(B)/tdec_lane/views/tdec_lane.slow.lib
+  REVIEW_SPEF = slow_1p08V_125C
+  REVIEW_OUT ?= $(B)/tdec_top/review_measures.rpt
+endif
+REVIEW_TOP_OUT ?= $(B)/signoff/tdec_top
+.PHONY: review-measures
+review-measures:
+	@mkdir -p $(dir $(REVIEW_OUT))
+	@TDEC_ODB=$(B)/tdec_top/final.odb TDEC_PLACED_ODB=$(B)/tdec_top/placed.odb \
+	  TDEC_SPEF=$(REVIEW_TOP_OUT)/parasitics/$(REVIEW_SPEF).spef TDEC_CORNER=$(REVIEW_SPEF) TDEC_LIBS="$(REVIEW_LIBS)" \
+	  TDEC_SDC=flow/sdc/tdec_top.func.sdc TDEC_FLOORPLAN=$(B)/tdec_top/floorplan/floorplan.json \
+	  TDEC_CONGESTION="$(wildcard $(subst /results/,/reports/,$(TOP_RESULTS))/congestion*.rpt)" \
+	  openroad -exit -no_init -threads $(FLOW_CORES) scripts/review_measures.tcl > $(REVIEW_OUT).tmp 2>&1 \
+	  || { tail -5 $(REVIEW_OUT).tmp; echo "review-measures failed: $(REVIEW_OUT).tmp"; exit 1; }
+	@mv $(REVIEW_OUT).tmp $(REVIEW_OUT)
+	@echo "review-measures: $(REVIEW_OUT)"
