@@ -273,7 +273,11 @@ placed or routed for this review.
        then is about 0.87 mm and every other hop stays at 262 um.
      - Net lengths and ``report_checks -through`` the chain nets on a routed
        database at the slow corner.
-     - open
+     - open, no miss: trial RM1 on run R10's block (``make
+       review-measures``) reads 2,975 to 3,100 um for the hop's 39 nets, 117
+       buffers, setup +2.859 ns at the slow corner (the chain's tightest; other
+       hops +4.398 ns or more) and hold +1.040 ns at the fast corner. The R180
+       row was not made
    * - FR-5
      - Pins in the middle of each sample-buffer SRAM's edge are far from any
        row outside its channel. 22 of its 64 ``A_DOUT`` pins lie more than
@@ -293,7 +297,12 @@ placed or routed for this review.
        wider wire.
      - Capacitance and slew on the ``*sbuf*`` nets, cells inside the
        channels and the spare distance on FP2's routed database.
-     - open
+     - open: trial RM1 on run R10's block shows the distance (read register a
+       median 249.7 um from its ``A_DOUT`` pin, worst 831.2 um; 1 of 256 in
+       a channel) and capacitance up to 62.5 fF against 64.0 fF (27 nets over
+       51.2 fF), no miss: setup from ``A_DOUT`` +0.256 ns, slew 0.213 ns at
+       most. The channels hold four spare groups each (farthest cell 89.1 um).
+       No placement region was made
    * - FR-6
      - The east pins face the codebook. The 67 report pins span y = 732.48
        to 898.80 um, and 43 of them lie within the codebook's height and
@@ -306,7 +315,11 @@ placed or routed for this review.
        unit's area.
      - Report-stream port timing and the global router's usage over the
        east strip.
-     - open
+     - does not occur in run R10's plan (trial RM1): the codebook lies at the
+       band's top (y 985.56 to 1,104.34 um), no east pin faces it, and the
+       strip east of it is 240.32 um wide. Output ports: setup +2.292 ns,
+       hold +0.201 ns; no gcell over capacity in the strip. The finding's own
+       fix was not made
    * - FR-7
      - The west strip, widened for vertical traffic, gets eight 10 um
        TopMetal1 straps at 12.5 um over its 100 um of rows. At the floorplan
@@ -414,7 +427,8 @@ shows, where it shows it.
        region for the read registers.
      - Distance from each ``u_sbuf`` read register to its ``A_DOUT`` pin after
        placement, and the slack of those paths at the slow corner.
-     - open (FR-5)
+     - open (FR-5); trial RM1 measured it on run R10's routed block: median
+       249.7 um, worst 831.2 um, setup from ``A_DOUT`` +0.256 ns
    * - FR3-2
      - The tile is sized with 20% for tree and repair; the last tile ECO
        measured 23%. At 23% the tile's logic density is 66.4%, against 65%.
@@ -452,14 +466,18 @@ shows, where it shows it.
      - medium
      - Snap the blockage's top down to the row grid (1,190.70 um).
      - Free sites above the blockage in the placed database.
-     - open
+     - does not occur in run R10's plan (trial RM1): the blockage ends on the
+       row grid at y 1,179.36 um, and two rows (3,436 sites) stand below the
+       tile halo; 19.7% of their sites hold cells after placement, 76.2% in
+       the final database (337 diodes, 90 spare cells, 9 clock-tree cells).
+       The generator does not hold a later plan to two rows
    * - FR3-6
      - The tracking chain's hop from lane 3 to lane 4 is 2,981 um; every other
        hop is 262 um.
      - medium
      - South row in R180, numbered east to west.
      - Routed length and slack of the chain nets.
-     - open (FR-4)
+     - open (FR-4); no miss in trial RM1 (setup +2.859 ns on R10)
    * - FR3-7
      - The west strip's six 10 um straps cover 60% of the strip, and their via
        stacks block about 9.5% of its vertical tracks, three times the
@@ -485,14 +503,19 @@ shows, where it shows it.
      - low
      - None proposed; runs R3b and R4 routed with the same stacks.
      - Global router's Metal5 capacity at strap columns.
-     - open
+     - open, not measured: the stored gcell grid counts blocked tracks as
+       used, so the via stacks' share needs a new global route (trial RM1).
+       Metal5 reads 26.3% used or blocked under the straps and 24.4%
+       elsewhere on R10's block, no gcell over capacity
    * - FR3-10
      - Cells in the channels' middle rows lie more than 150 um from any other
        row, so a spare group must stand inside each channel.
      - low
      - Spare groups in the channels.
      - Spare distance on the final database.
-     - open (FR-5)
+     - does not occur in run R10 (trial RM1): four spare groups stand in each
+       channel, and the farthest channel cell is 89.1 um from one (150 um
+       target). The floorplan itself asks for none there
    * - FR3-11
      - The pinned 28 um VSS strap at x 2,203.74 um overlaps the codebook by
        0.66 um and its halo by 20.66 um: no TopVia1 fits in the overlap.
