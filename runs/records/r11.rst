@@ -1,0 +1,116 @@
+Run R11: make signoff from a clean checkout at the head
+=======================================================
+
+Run R11 ran ``make signoff FLOW_CORES=12 CORES=12`` in a clean clone of
+commit dfa1bbd (``/work/r11``) with an empty build folder
+(``/var/cache/tdec/r11``), from 2026-12-25 19:08:28 to 21:26:54 UTC
+(2 h 18 min 26 s). Nothing was pulled into the clone while it ran, and no
+stage was restarted. The flow code at dfa1bbd is the code of run R10's
+block stages (d6e1a07 and 84b149c) and R9's synthesis and tile, with the
+later ``eco.tcl`` at both levels. Trial RM1 ran beside it on 3 threads
+(``runs/records/rm1.rst``).
+
+This is the check that issue 8's "done when" names: one ``make signoff``
+from a clean checkout and an empty build folder.
+
+Result
+------
+
+``scripts/signoff_all.sh``: 13 of 13 steps passed
+(``runs/excerpts/r11_signoff.txt``).
+
+- **SIGNOFF PASS tdec_lane**, 29 passed: setup +0.22112 ns, hold
+  +0.033777 ns.
+- **SIGNOFF PASS tdec_top**, 30 passed (not applicable: frozen, rebuilt,
+  faults, record): setup +0.181615 ns at the slow corner, hold
+  +0.032684 ns (shift, fast corner); power 90.279 mW; 20 exceptions over
+  481 endpoints; mutants 100% and 85.0% (three control survivors, as
+  listed).
+- The project's checks: decap 4.94% with the tiles, hold buffers 1.76%,
+  spare distance 128.9 um (190 groups), floorplan of the tile (63.4%
+  against 65%) and of the block (13 of 13), four-state check, scan
+  simulation, tdo cone, memory test on all 13 macros on the final
+  netlists, IR sum 0.811% (0.777% + 0.035%, limit 1.6%).
+- Flat timing passes in both modes at both corners: functional slow setup
+  +0.077 ns, hold +0.074 ns; functional fast +2.425 and +0.036 ns; shift
+  slow +1.963 and +0.074 ns; shift fast +2.468 and +0.033 ns; no pin misses
+  flat that the tile's views pass.
+
+R11 repeats R10. The final databases of both levels (``final.odb``) and the
+final netlists are byte for byte those of run R10 (md5 compared), and
+``runs/signoff.csv``, which ``--record`` wrote again, is unchanged. The tile's
+ECO at the head's ``eco.tcl`` gave R9's tile: the steps that 84b149c and
+2ad654d added find nothing to do in the tile.
+
+Stage times (file times in the build folder)
+--------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - End (UTC)
+     - Time
+     - Figures
+   * - synthesis, both levels
+     - 19:09:24
+     - 56 s
+     - tile 6,930 cells; block 44,096 cells with buffers and ties
+   * - tile: floorplan, placement and tree
+     - 19:10:22
+     - 58 s
+     - placed -2.541 ns; tree +0.048 ns, hold +0.047 ns
+   * - tile: routing, ECO, fill, GDS
+     - 19:14:16
+     - 3 min 54 s
+     - ECO before +0.035 ns, own view +0.258 ns, after +0.378 ns (flow)
+   * - tile: views (three corners, one session each)
+     - 19:14:55
+     - 39 s
+     - 6 min 27 s after the start
+   * - block: floorplan and placement
+     - 19:20:12
+     - 5 min 17 s
+     - -4.939 ns before repair; utilisation 55.8% by the floorplan rule
+   * - block: tree
+     - 19:23:45
+     - 3 min 33 s
+     - chained rebuffer cells removed after the repairs
+   * - block: global route
+     - 19:28:26
+     - 4 min 41 s
+     - no overflow, without ``-allow_congestion``
+   * - block: detailed route and antenna repair
+     - 19:54:14
+     - 25 min 46 s
+     - 0 violations, 0 antenna faults; routed 45 min 46 s after the start
+   * - block: ECO round 1
+     - 20:22:35
+     - 28 min 21 s
+     - -0.358 ns before (sign-off's extraction); 181 new or resized cells,
+       581 nets; own view +0.167 ns; after +0.257 ns (flow); antenna repair
+       ended at 1,648 s of 1,650 s
+   * - round 2
+     - 20:30:21
+     - 7 min 46 s
+     - +0.108 ns, hold -0.023 ns before; 84 cells, 207 nets; +0.311 ns after
+   * - round 3
+     - 20:36:17
+     - 5 min 56 s
+     - +0.124 ns before; pin swaps, 34 nets
+   * - round 4
+     - 20:41:29
+     - 5 min 12 s
+     - +0.175 ns before; pin swaps, 24 nets
+   * - round 5 (hold, shift constraints)
+     - 20:46:36
+     - 5 min 7 s
+     - shift hold +0.023 ns before; 3 hold buffers, 6 nets; +0.031 ns own view
+   * - report, fill and GDS
+     - 20:52:47
+     - 6 min 11 s
+     - fill and GDS 261 s
+   * - sign-off, project checks, flat timing
+     - 21:26:54
+     - 34 min 7 s
+     - 13 of 13 steps; the block's ``drc`` is the longest check
