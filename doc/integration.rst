@@ -7,12 +7,14 @@ Signals enter on Metal3 at the west and east edges. Each supply enters at five
 TopMetal1 pins on the north edge. The block uses Metal1 to Metal5 for signals
 and Metal5 and TopMetal1 for its grid, and leaves TopMetal2 to the chip.
 
-The block is not signed off (see Known limits). Unless a figure names another
-run, it comes from run R8 (commit 269ead0), the run of release 1.0: the tile
-signed off, the block's sign-off open on setup in the matched filter and two
-SRAM pin limits. The outline, the pins and the supply pins are the same in
-every run since R3c. The tile rows and the band are the floorplan generator's
-plan for run R9 (trial FP5, see Outline and placement).
+Both levels are signed off. Unless a figure names another run, it comes from
+run R11 (commit dfa1bbd, ``make signoff`` from a clean checkout and an empty
+build folder), the run of release 1.2: SIGNOFF PASS at ``tdec_lane`` and at
+``tdec_top``, flat timing met in both modes at both corners. Run R10's final
+databases, those of release 1.1, are the same bytes. The outline, the pins
+and the supply pins are the same in every run since R3c. The tile rows and
+the band are the floorplan generator's plan for runs R9 to R11 (trial FP5,
+see Outline and placement).
 
 Views
 -----
@@ -60,12 +62,14 @@ The views need the final databases of both levels. To build them from a run's
 results that were copied into the build folder, keep make from rebuilding the
 databases::
 
-    make handoff FLOW_CORES=1 RUN="R8 (commit 269ead0)" \
+    make handoff FLOW_CORES=1 RUN="R11 (commit dfa1bbd)" \
       -o $PWD/build/tdec_top/final.odb -o $PWD/build/tdec_lane/final.odb
 
-Run H3 built the views of run R8, release 1.0, in R8's own clone and build
-folder at commit 269ead0 (``make handoff FLOW_CORES=4``) in 3 min 48 s, and
-both levels' stand-alone SDCs read in plain ``sta`` in each mode. Run H2
+Run H4 built the views of run R11, release 1.2, in R11's own clone and build
+folder at commit dfa1bbd (``make handoff FLOW_CORES=4 RUN="R11 (commit
+dfa1bbd)"``) in 2 min 51 s, and both levels' stand-alone SDCs read in plain
+``sta`` in each mode. Run H3 built the views of run R8, release 1.0, in
+3 min 48 s on four threads. Run H2
 built run R3c's views on commit 70220f7 with two threads in about 4 min;
 run H1 built run R1's on commit afe2677 with one thread in 5 min 46 s, with
 at most 0.9 GB of memory. make prints each step's time, and each step's log
@@ -102,7 +106,7 @@ and the report stream east, as the specification places them.
 
 .. list-table:: Trial FP5's plan at ``LANES`` = 8 (the floorplan generator at
    commit 50356b4 on run R8's synthesis statistics; byte for byte the plan of
-   commit 36b9c62, from which run R9 starts)
+   commit 36b9c62 and of runs R9 to R11)
    :header-rows: 1
 
    * - Item
@@ -124,10 +128,10 @@ and the report stream east, as the specification places them.
      - 9.60, 7.56
      - 2,430.72, 419.58
 
-A tile is 598.08 x 412.02 um (trial FP5). The die is 1.498:1 (the core is
-1.5:1), was set at RTL freeze, and never grows. The derivation is in the
-floorplan notes (Chugach-TDEC floorplan, Sizes). Run R8's layout, which the
-views of release 1.0 hold (run H3), has the older tile of 598.08 x 400.68 um:
+A tile is 598.08 x 412.02 um (trial FP5, runs R9 to R11). The die is
+1.498:1 (the core is 1.5:1), was set at RTL freeze, and never grows. The
+derivation is in the floorplan notes (Chugach-TDEC floorplan, Sizes). Run
+R8's layout, release 1.0 (run H3), had the older tile of 598.08 x 400.68 um:
 the north row from y = 1,220.94 um, the south row up to y = 408.24 um, and
 the band from 432.24 to 1,196.94 um. The die, the pins and the supply pins
 are the same in both.
@@ -138,8 +142,8 @@ Pins
 Every signal pin is a Metal3 rectangle of 1.0 x 0.3 um at the die's edge, on
 a pitch of 2.52 um, with one empty place between groups. The y figure is the
 pin's centre, from the floorplan generator's output
-(``build/tdec_top/floorplan/floorplan.json``), the same in runs R1, R3c and
-R8 and in trials P1 and FP5.
+(``build/tdec_top/floorplan/floorplan.json``), the same in runs R1, R3c, R8
+and R9 to R11 and in trials P1 and FP5.
 
 .. list-table::
    :header-rows: 1
@@ -244,36 +248,36 @@ drops of the two levels add, and the budget is shared as below.
 
    * - Level
      - Share at peak-load power
-     - Sign-off ``ir``, run R8
+     - Sign-off ``ir``, run R11
      - Sign-off ``ir``, run R3c
-     - Power at the peak-load workload, typical corner (R8)
+     - Power at the peak-load workload, typical corner (R11)
    * - block grid, north pins to the tiles' and cells' pins
      - 1.2%
-     - 0.766% (9.19 mV), VDD; VSS 0.716% (8.59 mV)
+     - 0.777% (9.32 mV), VSS; VDD 0.693% (8.31 mV)
      - 2.80% (33.6 mV), VSS
-     - 91.218 mW, without the tiles
+     - 90.279 mW, without the tiles
    * - tile grid, tile's Metal5 to its worst cell
      - 0.4%
+     - 0.035% (0.415 mV), VDD; VSS 0.030% (0.364 mV)
      - 0.029% (0.35 mV)
-     - 0.029% (0.35 mV)
-     - 3.370 mW a tile
+     - 3.342 mW a tile
    * - sum
      - 1.6%
-     - 0.795%
+     - 0.811% (the project's IR sum)
      - 2.83%
      -
 
 R3c's 2.80% missed the block's share. It lay in the west strip beside the
 sample buffer, where three of the four VSS straps were never drawn. The cause
 is fixed in the grid since commit d6bd28f (Chugach-TDEC floorplan, Power
-grid); R7 and R8 read 0.77% or less on the final block. The block's 91.218 mW
-does not include the tiles: their timing views carry no power, so sign-off's
-block analysis draws nothing at the tiles. With them the block takes about
-91.2 + 8 x 3.37 = 118 mW at the peak-load workload, about 98 mA a rail at
-1.2 V, or 20 mA a pin when the pins share it evenly, and 25% more at 1.25
-times that power. This is arithmetic on R8's figures, not a run. The tiles'
-current also flows in the block's TopMetal1 straps, so the block's figure is
-low by their share.
+grid); R7 to R11 read 0.78% or less on the final block. The block's
+90.279 mW does not include the tiles: their timing views carry no power, so
+sign-off's block analysis draws nothing at the tiles. With them the block
+takes about 90.3 + 8 x 3.34 = 117 mW at the peak-load workload, about 98 mA a
+rail at 1.2 V, or 20 mA a pin when the pins share it evenly, and 25% more at
+1.25 times that power. This is arithmetic on R11's figures, not a run. The
+tiles' current also flows in the block's TopMetal1 straps, so the block's
+figure is low by their share (review findings FR-3 and FR3-4, open).
 
 Clocks
 ------
@@ -284,19 +288,19 @@ Clocks
    * - Clock
      - Period (specification)
      - Registers it reaches
-     - Mean latency at the registers, slow / fast (run H2 on R3c)
+     - Mean latency at the registers, slow / fast (run H4 on R11)
    * - ``clk``
      - 7.299 ns (137 MHz)
      - the core, the tiles, the SRAMs
-     - 3.120 / 1.349 ns
+     - 2.903 / 1.263 ns
    * - ``s_axis_aclk``
      - 58.82 ns (17.0 MHz) or slower
      - the sample stream's input registers and the ingest FIFO's write side
-     - 1.516 / 0.638 ns
+     - 1.441 / 0.603 ns
    * - ``tck``
      - 50 ns (20 MHz)
      - the TAP, and in scan every register through the test clock gate
-     - 3.475 / 1.519 ns in func, 3.700 / 1.601 ns in shift
+     - 3.595 / 1.568 ns in func, 3.691 / 1.606 ns in shift
 
 The three clocks are asynchronous to each other and may start and stop in any
 order. Each path between two of them ends in a two-flop synchroniser or is a
@@ -305,7 +309,7 @@ crossing at one ``clk`` period without clock latency and check no hold across
 it. The chip needs no phase relation between the three clocks, and their
 frequencies need only one: a decode must end before the next window has
 arrived. A window is 2,048 sample clocks at least, and the bench's longest
-decode is 10,758 ``clk`` cycles (run R1's sign-off bench), so ``clk`` must
+decode is 10,758 ``clk`` cycles (the sign-off bench, runs R1 to R11), so ``clk`` must
 run at least 10,758 / 2,048 = 5.25 times as fast as ``s_axis_aclk``
 (89.3 MHz at 17.0 MHz). This is a
 derivation from the bench's figure, and no run was made at a lower ``clk``.
@@ -406,11 +410,11 @@ the sign-off library in another way stops the script.
 ``scripts/handoff_sdc_check.sh`` then reads each SDC in plain OpenSTA
 (``sta``) with the hand-off netlist, the slow Liberty and the slow SPEF, with
 ``source`` disabled, and fails on any warning or error. In runs H1 and H2 all
-four SDCs read cleanly. The check was seen to fail on a reference pin that
+four SDCs read cleanly, and in runs H3 and H4. The check was seen to fail on a reference pin that
 does not exist and on the flow's own SDC, which sources the sign-off library,
 and the script was seen to stop on an SDC that calls ``mean_clock_arrival``.
 
-In R3c's layout the references are these clock pins (run H2):
+In R11's layout the references are these clock pins (run H4):
 
 .. list-table::
    :header-rows: 1
@@ -420,19 +424,19 @@ In R3c's layout the references are these clock pins (run H2):
      - Reference register
    * - ``tdec_top``, func
      - ``clk``
-     - ``u_cancel.mask_d2[2]$_DFF_P_``
+     - ``u_cancel.queue_data[0][41]$_DFFE_PP_``
    * - ``tdec_top``, func
      - ``s_axis_aclk``
-     - ``u_ingest.pin_user$_DFF_PN0_``
+     - ``u_ingest.u_fifo.entry[1][2]$_DFFE_PP_``
    * - ``tdec_top``, func
      - ``tck``
-     - ``u_dft.u_tap.state[10]$_DFF_PN0_``
+     - ``u_dft.u_tap.data_shift[13]$_DFFE_PN0P_``
    * - ``tdec_top``, shift
      - ``tck``
-     - ``u_score.a_code[3][15]$_DFF_P_``
+     - ``u_mf.u_line.entry_q[23][1]$_DFFE_PP_``
    * - ``tdec_lane``, func and shift
      - ``clk``, ``tck``
-     - ``peak_value[23]$_DFFE_PN0P_`` (1.305 / 0.567 ns, slow / fast)
+     - ``chain_out[19]$_DFF_P_`` (1.303 / 0.560 ns, slow / fast)
 
 Test access
 -----------
@@ -452,8 +456,8 @@ shifted LSB first) at ``tck`` up to 20 MHz. The design for test notes
      - 32 bits, ``0x1DEC0001``; selected after ``trst_n``
    * - SCAN
      - 0010
-     - every scan chain in series, 9,841 bits in run R3c: 527 in each tile,
-       then 5,625 in the block's own logic (a lockup latch between its
+     - every scan chain in series, 9,849 bits in run R11: 527 in each tile,
+       then 5,633 in the block's own logic (a lockup latch between its
        ``clk`` and ``s_axis_aclk`` roots adds no bit)
    * - MBIST_CTRL
      - 0011
@@ -469,9 +473,9 @@ Under SCAN, ``test_mode`` switches both clock roots to ``tck`` through a
 clock gate that is open only in Capture-DR and Shift-DR, so each DR scan gives
 one capture edge, and ``scan_en`` is high in Shift-DR. The chain order from
 ``tdi`` is lanes 0 to 7, then the block's ``clk`` root and its
-``s_axis_aclk`` root, to ``tdo``. A pattern is one DR scan of 9,841 bits,
+``s_axis_aclk`` root, to ``tdo``. A pattern is one DR scan of 9,849 bits,
 492 us at 20 MHz: the capture at Capture-DR, then the shifts, which unload
-the response and load the next pattern. The scan simulation of R8's final
+the response and load the next pattern. The scan simulation of R11's final
 netlists passed with each of two seeds (69,069 bits unloaded the same).
 
 To run the memory test, the tester loads MBIST_CTRL, shifts a 1 and goes
@@ -483,7 +487,7 @@ sample-buffer macros, bit 6 the codebook and bits 7 to 14 the lanes' banks.
 A bit is 1 for a failed macro. The fail bits and ``done`` hold until the next
 test. The test destroys the sample buffer and the codebook, so the host must
 load the codebook again, and samples are dropped until the next window
-starts. The memory-test simulation of R8's final netlists passed on all 13
+starts. The memory-test simulation of R11's final netlists passed on all 13
 macros and caught stuck bits in a lane's bank and in the codebook (6 of 6
 runs).
 
@@ -503,11 +507,11 @@ standard cell lies within 130 um of one, against the specification's 150 um.
    :header-rows: 1
 
    * - Level
-     - Groups (run R8's tree stage)
-     - Farthest cell from a group (run R8, project's check)
+     - Groups (run R11's tree stage)
+     - Farthest cell from a group (run R11, project's check)
    * - ``tdec_top``, own logic
      - 94
-     - 129.5 um, with the tiles
+     - 128.9 um, with the tiles (190 groups)
    * - ``tdec_lane``, each tile
      - 12
      -
@@ -528,22 +532,18 @@ block.
 Known limits of this release
 ----------------------------
 
-The block is not signed off. The views were last built from run R8's
-databases (run H3), the databases of release 1.0. The open items are in
-``signoff/pending`` and the README. Those that reach the chip, with R8's
-figures:
+Both levels are signed off in run R11 (SIGNOFF PASS, 29 and 30 passed), and
+``signoff run --release`` passes at both levels on R11's databases (run
+REL12). The views were built from R11's databases (run H4). The figures
+below are R11's. What the chip should know:
 
-- Setup at the block: -0.539 ns at the slow corner on 13 endpoints inside
-  the matched filter (its shift enable's buffer tree to the delay line and
-  segment taps), and no port path misses. The tile passes (+0.1747 ns).
-  A third ECO round (trial E11, not in this release) read -0.108 ns on one
-  endpoint.
-- Two SRAM pins over their own limits in the sample buffer: ``A_DIN[38]``
-  of ``gen_mem[2]`` at 0.617 ns of slew against 0.595 ns, and ``A_DOUT[5]``
-  of ``gen_mem[3]`` driving 74.66 fF against 64 fF, at the slow corner.
-- Hold in shift mode at the fast corner is met by 0.9 ps at the sample
-  port ``s_axis_tdata[7]``; the port's hold budget (0 ns) leaves the chip no
-  margin there.
+- Hold at the block is met by 0.033 ns at its worst (shift mode, fast
+  corner) and by 0.035 ns in functional mode at the fast corner. The ports'
+  hold budgets are 0 ns, so a chip-side hold margin must come from the chip's
+  own side of each port.
+- The sample buffer's read data pins carry up to 62.5 fF against their
+  64.0 fF limit (trial RM2, review finding FR-5); the read registers stand a
+  median 249.7 um from the macros. Timing from them passes by 0.256 ns.
 - The block's IR figure leaves out the tiles' current (see IR drop).
 - The supply pins' places follow the generator's strap grid, and a change of
   ``LANES`` or of the outline would move them (review FR-10).
@@ -561,5 +561,5 @@ figures:
   beats are ignored for 3 cycles. With ``trst_n`` asserted at power-up the
   first two do not occur.
 - The bench's SCAN steps check what the specification defines (trial GS2);
-  gatesim passes 24 of 24 on R8's final netlists at both levels, and the
+  gatesim passes 24 of 24 on R11's final netlists at both levels, and the
   scan simulation passes.

@@ -438,6 +438,24 @@ One row per run that decided something. Records are in ``records/``.
      - 0
      - \-
      - 21 of 21 steps, 13 min 46 s, alone on the machine (17)
+   * - R11
+     - dfa1bbd
+     - both levels from an empty folder: ``make signoff``, 2 h 18 min
+     - +0.182
+     - 0
+     - +0.0327
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels (29 and 30 passed), 13 of 13 steps; databases equal R10's (r11.rst)
+   * - REL12
+     - 064863b
+     - both levels: ``signoff run --release`` on R11's databases
+     - +0.182
+     - 0
+     - +0.0327
+     - 0
+     - 0
+     - REL12_RESULT
 
 R5: clean clone, empty build folder, ``make signoff FLOW_CORES=12``; stopped
 in the block's detailed route once its global route showed the lane
@@ -760,6 +778,26 @@ record gives the commands.
      - hand-off views of R8 (``make handoff FLOW_CORES=4``)
      - both levels' views in 3 min 48 s; stand-alone SDCs read in ``sta`` in each mode
      - integration.rst
+   * - RM1
+     - b521c4c
+     - ``make review-measures`` on R10's final block, slow and fast
+     - FR-6, FR3-5, FR3-10 do not occur; FR-4 hop +2.859 ns, FR-5 ``A_DOUT`` 62.5 of 64.0 fF, +0.256 ns; FR3-9 not measured
+     - rm1.rst
+   * - RM2
+     - f03392a
+     - ``make review-measures`` on R11's final block, slow and fast
+     - the same figures as RM1, line for line
+     - rm1.rst
+   * - H4
+     - dfa1bbd
+     - hand-off views of R11 (``make handoff FLOW_CORES=4``)
+     - both levels' views in 2 min 51 s; stand-alone SDCs read in ``sta`` in each mode
+     - integration.rst
+   * - AN1
+     - \-
+     - the kit's antenna deck with diodes not counted, on R11's filled block GDS
+     - AN1_RESULT
+     - r11.rst
 
 R2's block (x): sign-off's extraction of the routed database, before its ECO,
 which did not converge; overflow (*) let through to the detailed router,

@@ -125,3 +125,12 @@ Limits of these figures
   routes.
 - Hold is read at each corner, and the fast corner is the one that binds.
   All figures are for the functional mode only; shift mode was not measured.
+
+Trial RM2 on run R11
+--------------------
+
+Trial RM2 ran the same two commands at commit f03392a on run R11's build
+folder (``BUILD=/var/cache/tdec/r11``, ``REVIEW_OUT`` in a folder of its
+own), 21:32 to 21:33 UTC on 3 threads. R11's final block is the same bytes
+as R10's, and both reports are line for line RM1's but for the paths of
+their inputs.

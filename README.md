@@ -9,46 +9,36 @@ stored samples and searches again for a weaker one. Reports leave on a 64-bit
 AXI4-Stream. The block has two levels: `tdec_top` and the lane tile `tdec_lane`,
 hardened once and placed eight times; it holds 13 SRAM macros.
 
-![tdec_top routed and filled, run R10 (tiles as abstracts)](runs/img/tdec_top_final_r10.png)
+![tdec_top routed and filled, run R11 (tiles as abstracts)](runs/img/tdec_top_final_r11.png)
 
 ## State
 
-**Run R10 signs off both levels: SIGNOFF PASS for `tdec_lane` and for
-`tdec_top`** (commit 1d9ef43 for the sign-off, the block's stages from
-d6e1a07 and 84b149c; `runs/records/r10.rst`). The block reads setup
+**Run R11 signs off both levels from a clean checkout: `make signoff
+FLOW_CORES=12 CORES=12` in a clean clone of commit dfa1bbd with an empty
+build folder gives SIGNOFF PASS for `tdec_lane` and for `tdec_top`**
+(`runs/records/r11.rst`, 2 h 18 min on 12 threads). The block reads setup
 +0.182 ns and hold +0.033 ns at their worst over both modes and three
-corners, with no electrical, clock or DRC fault. Flat timing passes in both
-modes at both corners, and every project check passes on R10's final
+corners, with no electrical, clock, DRC or LVS fault. Flat timing passes in
+both modes at both corners, and every project check passes on R11's final
 databases: decap, hold-buffer share, spare distance, both floorplans, IR
-sum, four-state check, scan simulation, tdo cone and memory test.
+sum, four-state check, scan simulation, tdo cone and memory test on all 13
+macros. R11's final databases are byte for byte those of run R10, which
+reached the same result from R9's folder.
 
-How R10 ran: run R9 (commit 36b9c62, `runs/records/r9.rst`) built
-everything from a clean clone and an empty folder, `make signoff
-FLOW_CORES=12 CORES=12`, and left the block OPEN at -0.189 ns (23 chained
-rebuffer cells on the CORDIC's path) and one pin at 304.9 fF. R10 reran the
-block from its tree on in a copy of R9's folder with the two fixes. Its
-tile is R9's, built with 36b9c62's `eco.tcl`. No `make signoff` from an
-empty folder has run at the head yet; the head's code differs from R10's
-only in documents and the pending list.
+**Release 1.2 is commit 064863b with run R11's databases.** RELEASE_LINE
 
-**Release 1.1 is commit 56d10b7 with run R10's databases.** `signoff run
---release` at that commit (run REL11, `runs/excerpts/rel11_release.txt`)
-gives SIGNOFF PASS at `tdec_lane` (30 passed, 2 min) and at `tdec_top` (31
-passed, 14 min 24 s): nothing open, the release bars met. Release 1.0
-(commit 269ead0, run R8) did not sign off the block. Release 1.1's tile was
-built with 36b9c62's `eco.tcl`; a rebuild from an empty folder at 56d10b7
-would run the tile's ECO with the later `eco.tcl` (above). The hand-off
-views in `build/handoff` were last built from R8 (run H3); `make handoff`
-has not run on R10's databases.
+The hand-off views were built from R11's databases by `make handoff` (run
+H4, `make handoff FLOW_CORES=4` in R11's clone, 2 min 51 s); both
+levels' stand-alone SDCs read in plain `sta` in each mode.
 
 ## Targets against results
 
-Figures are from run R10 (`runs/records/r10.rst`; the block's stages from
-commits d6e1a07 and 84b149c, the tile and the block's placement from run
-R9 at 36b9c62), by sign-off unless marked "own check" (a project script) or
-"flow" (the flow's own estimate).
+Figures are from run R11 (`runs/records/r11.rst`: `make signoff` from a
+clean clone of commit dfa1bbd and an empty build folder), by sign-off unless
+marked "own check" (a project script) or "flow" (the flow's own estimate).
+R10's figures are the same: its final databases are the same bytes.
 
-| Target (statement of work) | Result (run R10) | State |
+| Target (statement of work) | Result (run R11) | State |
 |---|---|---|
 | 137 MHz core, setup at slow corner with 5% OCV, 0.22 ns | tile +0.221 ns; block +0.182 ns | met |
 | Hold at slow and fast corners, with 50 ps of hold uncertainty | tile +0.034 ns; block +0.033 ns (shift, fast corner), +0.035 ns func fast, +0.072 ns func slow | met |
@@ -64,7 +54,7 @@ R9 at 36b9c62), by sign-off unless marked "own check" (a project script) or
 | Spare-cell groups within 150 um of every cell | farthest cell 128.9 um, 190 groups with the tiles' (own check) | met |
 | Decap at least 4% of standard-cell area | 4.94% with the tiles (own check) | met |
 | Fill, DRC and LVS clean | tile: DRC and LVS pass; block: DRC (with density and fill) and LVS pass, 0 router violations | met |
-| Scan and MBIST simulation on the final netlist | scan simulation, tdo cone and memory test on all 13 macros pass on R10's final netlists; four-state check passes | met |
+| Scan and MBIST simulation on the final netlist | scan simulation, tdo cone and memory test on all 13 macros pass on R11's final netlists; four-state check passes | met |
 | Flat timing in both modes at both corners | func slow: setup +0.077 ns, hold +0.074 ns; func fast +2.425 and +0.036 ns; shift slow +1.963 and +0.074 ns; shift fast +2.468 and +0.033 ns; no pin misses flat that the views pass | met |
 | Reset tests of the statement of work | reset bench: 8 of 11 runs pass, 3 listed misses (`tests/unit/README.rst`) | open |
 | About 31,000 cells | about 88,000 at both levels: 6,930 cells a tile and 44,096 at the block with its buffers and ties (synthesis) | planned size corrected |
@@ -94,6 +84,18 @@ The outline, 2,440.32 x 1,629.18 um (3,975,721 um2), is a locked goal on
 The run table is `runs/README.rst`; each run that decided something has a
 record in `runs/records/`.
 
+- Run R11 (`runs/records/r11.rst`): a clean clone of dfa1bbd with an empty
+  build folder, `make signoff FLOW_CORES=12 CORES=12`, 19:08 to 21:27 UTC,
+  nothing pulled in, no restart. Tile views after 6 min 27 s; block
+  placement -4.939 ns before repair; tree 3 min 33 s; global route 4 min
+  41 s, no overflow, -0.006 ns after its repair (flow); detailed route
+  25 min 46 s to 0 violations and 0 antenna faults, routed 45 min 46 s
+  after the start; five ECO rounds 52 min 22 s; fill and GDS 6 min; sign-off
+  with the own checks and flat timing 34 min: SIGNOFF PASS at both levels,
+  13 of 13 steps of `scripts/signoff_all.sh`.
+- Trials RM1 and RM2 (`runs/records/rm1.rst`): `make review-measures`, the
+  floorplan reviews' open findings measured on the routed block of R10 and
+  of R11 (the same figures).
 - Run R10 (`runs/records/r10.rst`): the block from its tree on with
   d6e1a07 and 84b149c, in a copy of R9's build folder (stages with
   unchanged inputs kept), 15:23 to 18:08 UTC with a stop before sign-off to
@@ -162,22 +164,20 @@ record in `runs/records/`.
 `signoff/pending` is empty since run R10: no check of either level fails. The items below are the project's own.
 
 Block
-- Signed off in R10 (SIGNOFF PASS, 30 passed). R9's two misses, the CORDIC
+- Signed off in R11 and R10 (SIGNOFF PASS, 30 passed). R9's two misses, the CORDIC
   path through 23 chained rebuffer cells (-0.189 ns) and one pin at
   304.9 fF, are gone: no chained cell stands after the tree, and the ECO
   buffered the pins over their limits (2 SRAM outputs, 2 SRAM inputs).
-- R10 is not a run from an empty folder: it reused R9's synthesis, tile and
-  block placement by their stamps, and its tile was built with 36b9c62's
-  `eco.tcl` (`runs/records/r10.rst`). A `make signoff` from a clean checkout
-  at the head has not run; it is the check that remains for closure.
-- The ECO's own view is optimistic for the nets it changes. In R10 the
+- Run R11 is the `make signoff` from a clean checkout and an empty build
+  folder that closure asks for; its final databases equal R10's.
+- The ECO's own view is optimistic for the nets it changes. In R10 and R11 the
   rounds read +0.167 to +0.233 ns after their repair, +0.257 to +0.311 ns by
   the flow's extraction after routing, and sign-off's extraction before the
   next round +0.108, +0.124 and +0.175 ns; the final block +0.182 ns.
 - The ECO's first round spent 1,402 s of its 2,287 s on antenna repair (a
   second detailed route of the block).
 
-Tile: signed off (R9 and R10, the same tile: setup +0.221 ns, hold +0.034 ns; R6 to R8 too).
+Tile: signed off (R9, R10 and R11, the same tile: setup +0.221 ns, hold +0.034 ns; R6 to R8 too).
 
 Floorplan and routing
 - Floorplan reviews (`doc/design_review.rst`): FR-1 (`LANES` 9 and 10
@@ -185,10 +185,17 @@ Floorplan and routing
   FR-8 and FR3-13 (the notes from one generator run, trial FP5), FR-9 (the
   SRAM pin edges held to the router's stored gcell grid, trial FP6), FR-11
   and FR3-12 are fixed, each with generator tests in `tests/`; FR3-2 (the
-  tile's density) is fixed by the 1.25 factor (R9: 63.4%). Open: FR-3 and
-  FR3-4 (IR with the tiles' current), FR-4 (the tracking chain's hop across
-  the die), FR-5, FR3-1 and FR3-10 (rows in the pin channels), FR-6, FR-7,
-  FR-10, FR3-9, FR3-11 and FR3-3: the generator's band density is 69.6%
+  tile's density) is fixed by the 1.25 factor (R9: 63.4%). Trials RM1 and
+  RM2 (`make review-measures` on R10's and R11's routed block) show that
+  FR-6, FR3-5 and FR3-10 do not occur in this plan (the codebook at the
+  band's top, two rows above its blockage, four spare groups in each pin
+  channel, farthest channel cell 89.1 um from one). Open: FR-3 and FR3-4
+  (IR with the tiles' current); FR-4 and FR3-6 (the tracking chain's hop
+  across the die: 2,975 to 3,100 um, 117 buffers, setup +2.859 ns, no
+  miss); FR-5 and FR3-1 (the read registers a median 249.7 um from their
+  `A_DOUT` pins, capacitance up to 62.5 fF against 64.0 fF, setup
+  +0.256 ns, no miss); FR-7, FR-10, FR3-9 (not measured: it needs a new
+  global route), FR3-11 and FR3-3: the generator's band density is 69.6%
   with 1.25 for tree and repair against a 65% ceiling, printed but not
   enforced; R9's global placement reached 67% least feasible density.
 - OpenROAD's detailed router has no ECO mode (its maintainers, OpenROAD
@@ -344,16 +351,17 @@ It ends with a line `N passed, N failed`.
 (`TILE_VIEWS=final`, the default) and runs `scripts/signoff_all.sh`: `signoff
 run` at both levels, the project's own checks, flat timing, the four-state
 check, the tdo cone and the scan and memory-test simulations on the final
-netlists. It runs outside CI. On 12 threads, run R9 took 2 h 33 min from an
-empty folder to the end of sign-off: the tile's views after 9 min, the block
-routed after 55 min, its five ECO rounds 45 min, its GDS and fill 7 min, the
-sign-off of both levels with the project's checks and flat timing 45 min.
+netlists. It runs outside CI. On 12 threads, run R11 took 2 h 18 min from an
+empty folder to the end of sign-off: the tile's views after 6 min 27 s, the
+block routed after 45 min 46 s, its five ECO rounds 52 min, its GDS and fill
+6 min, the sign-off of both levels with the project's checks and flat timing
+34 min.
 
 `make handoff` then writes the views for chip integration into
 `build/handoff/` (`doc/integration.rst`): the filled GDS, the LEF abstract,
 Liberty at slow, typical and fast, the netlist with and without physical
 cells, SPEF at slow and fast, and stand-alone SDCs of each mode, which it reads
-in plain `sta` as a check. On run R8's databases, release 1.0, it took 3 min
-48 s on four threads (run H3, the last build). The views are not committed.
+in plain `sta` as a check. On run R11's databases, release 1.2, it took 2 min
+51 s on four threads (run H4, the last build). The views are not committed.
 
 `build/` is a link to a folder under `/var/cache`; it is not committed.
