@@ -482,3 +482,11 @@ review-measures:
 	  || { tail -5 $(REVIEW_OUT).tmp; echo "review-measures failed: $(REVIEW_OUT).tmp"; exit 1; }
 	@mv $(REVIEW_OUT).tmp $(REVIEW_OUT)
 	@echo "review-measures: $(REVIEW_OUT)"
+
+# The block's filled GDS against the kit's antenna deck with diodes under
+# 0.16 um2 and driver diffusion joined only by a higher metal not counted.
+# Sign-off's antenna check does not see gates behind the tiles' pins. Outside
+# make signoff: trial AN1 on run R11 lists 7 gates over 200.
+.PHONY: antenna-strict
+antenna-strict:
+	python3 scripts/antenna_strict.py $(B)/tdec_top/final.gds --top tdec_top --out $(B)/antenna_strict --threads $(FLOW_CORES)

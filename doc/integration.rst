@@ -544,6 +544,10 @@ below are R11's. What the chip should know:
 - The sample buffer's read data pins carry up to 62.5 fF against their
   64.0 fF limit (trial RM2, review finding FR-5); the read registers stand a
   median 249.7 um from the macros. Timing from them passes by 0.256 ns.
+- Seven gates inside the tiles exceed the antenna ratio of 200 by the kit's
+  deck made stricter (trial AN1, ``make antenna-strict``), up to 281.8 on a
+  hold buffer behind lane 1's ``bc_sum[89]`` input. Sign-off's ``antenna``
+  passes and does not check the tiles' inputs.
 - The block's IR figure leaves out the tiles' current (see IR drop).
 - The supply pins' places follow the generator's strap grid, and a change of
   ``LANES`` or of the outline would move them (review FR-10).

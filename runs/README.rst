@@ -455,7 +455,7 @@ One row per run that decided something. Records are in ``records/``.
      - +0.0327
      - 0
      - 0
-     - REL12_RESULT
+     - SIGNOFF PASS at both levels (30 and 31 passed); release 1.2 (r11.rst)
 
 R5: clean clone, empty build folder, ``make signoff FLOW_CORES=12``; stopped
 in the block's detailed route once its global route showed the lane
@@ -796,7 +796,7 @@ record gives the commands.
    * - AN1
      - \-
      - the kit's antenna deck with diodes not counted, on R11's filled block GDS
-     - AN1_RESULT
+     - 7 gates over 200 (200.5 to 281.8) inside the tiles, 6 of them hold buffers on tile inputs; 2 over 220
      - r11.rst
 
 R2's block (x): sign-off's extraction of the routed database, before its ECO,

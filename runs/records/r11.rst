@@ -114,3 +114,89 @@ Stage times (file times in the build folder)
      - 21:26:54
      - 34 min 7 s
      - 13 of 13 steps; the block's ``drc`` is the longest check
+
+Release check
+-------------
+
+``signoff run signoff/NAME.toml --release -j 6 --out FOLDER`` in R11's clone
+at commit 064863b (the record of R11; the flow's code is dfa1bbd's), on R11's
+databases (run REL12, 21:34:49 to 21:53:59 UTC,
+``runs/excerpts/rel12_release.txt``): **SIGNOFF PASS tdec_lane**, 30 passed
+(not applicable: frozen, rebuilt, levels, faults), 3 min 26 s; **SIGNOFF
+PASS tdec_top**, 31 passed (not applicable: frozen, rebuilt, faults), 15 min
+44 s, of which ``drc`` 933 s. Release 1.2 is commit 064863b with these
+databases.
+
+Hand-off views (run H4)
+-----------------------
+
+``make handoff FLOW_CORES=4 RUN="R11 (commit dfa1bbd)"`` in R11's clone,
+21:32:48 to 21:35:39 UTC: views of both levels in ``build/handoff``, and the
+four stand-alone SDCs read in plain ``sta``. The block's extraction at three
+corners took 73 s, its two SDCs 38 s, its three Liberty views 25 s.
+
+Antenna by a stricter deck (trial AN1)
+--------------------------------------
+
+Sign-off's ``antenna`` passes at both levels, but notes at the block that
+the tiles' inputs are not checked, for want of ``ANTENNAGATEAREA`` in the
+tile's abstract. Trial AN1 ran the kit's antenna deck on R11's filled block
+GDS with two changes made at run time (a ``sed`` on the kit's deck into the
+trial's folder, nothing copied into the repository): a diode counts only with
+more than 0.16 um2, and a driver's diffusion that only a higher metal joins
+is not counted. KLayout, 4 threads, 10 min 53 s, 1.5 GB. The deck lists 14
+gate shapes, two for each of seven gates. ``make antenna-strict``
+(``scripts/antenna_strict.py``) makes the same deck from the kit's and reads
+its report; on AN1's report it lists the 14 shapes and fails, and it stops
+on a report value that it cannot parse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate (flat GDS, um)
+     - Cell in the tile
+     - Net (tile input)
+     - Worst cumulative ratio (limit 200)
+   * - lane 1, (871.4, 1,229.3)
+     - ``hold1420`` sg13g2_dlygate4sd3_1
+     - ``bc_sum[89]``
+     - 281.8
+   * - lane 7, (2,258.1, 318.3)
+     - ``hold1259`` sg13g2_dlygate4sd3_1
+     - ``bist_addr[1]``
+     - 223.6
+   * - lane 1, (949.6, 1,221.7)
+     - ``hold1408`` sg13g2_dlygate4sd3_1
+     - ``bc_sum[99]``
+     - 217.1
+   * - lane 4, (283.1, 324.6)
+     - ``_09832_`` sg13g2_xnor2_1, at Metal3
+     - ``_00631_`` or ``_03365_`` (inside the tile)
+     - 215.3
+   * - lane 6, (1,587.0, 389.9)
+     - ``hold1416`` sg13g2_dlygate4sd3_1
+     - ``bc_sum[91]``
+     - 212.7
+   * - lane 5, (718.7, 409.0)
+     - ``hold1428`` sg13g2_dlygate4sd3_1
+     - ``bc_bin[1]``
+     - 209.3
+   * - lane 1, (1,124.3, 1,217.8)
+     - ``hold1335`` sg13g2_dlygate4sd3_1
+     - ``scan_in``
+     - 200.5
+
+Six of the seven gates are hold buffers that the tile's own repair put on
+an input, near the tile's pin edge. Their gates are small, and the block's
+wire to the pin adds to their ratio. The block's diode beside each tile input
+(``flow/scripts/tile_diodes.tcl``) does not clear them. The likely cause, by
+reasoning and not traced, is that the diode joins the net only through a
+layer above the flagged one, which the stricter deck does not count. The
+tile's own antenna repair cannot see the block's wire. Two gates exceed 220 (the margin that
+``signoff help closing`` allows for this deck); five lie between 200.5 and 217.1. The
+fix, a diode beside each gate that a tile input drives inside the tile, or
+a shorter path from the block's diode, needs the tile and the block built
+again; it was not made in this session and stays open. The seventh, an
+``xnor2_1`` on a net inside lane 4 alone, is flagged at Metal3 only, though
+the eight tiles share one layout: something at the block (its wiring or its
+fill over that tile) adds to that net's area. It was not traced further.

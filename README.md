@@ -25,7 +25,13 @@ sum, four-state check, scan simulation, tdo cone and memory test on all 13
 macros. R11's final databases are byte for byte those of run R10, which
 reached the same result from R9's folder.
 
-**Release 1.2 is commit 064863b with run R11's databases.** RELEASE_LINE
+**Release 1.2 is commit 064863b with run R11's databases.** `signoff run
+--release` at that commit in R11's clone (run REL12,
+`runs/excerpts/rel12_release.txt`) gives SIGNOFF PASS at `tdec_lane` (30
+passed, 3 min 26 s) and at `tdec_top` (31 passed, 15 min 44 s): nothing
+open, the release bars met. Release 1.1 (commit 56d10b7, run REL11) holds
+the same databases, which R10 built from R9's folder; release 1.0 (commit
+269ead0, run R8) did not sign off the block.
 
 The hand-off views were built from R11's databases by `make handoff` (run
 H4, `make handoff FLOW_CORES=4` in R11's clone, 2 min 51 s); both
@@ -50,7 +56,7 @@ R10's figures are the same: its final databases are the same bytes.
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | floorplan check passes (own check) | met |
 | Static IR drop within 1.6% at peak load (tile 0.4%, block 1.2%) | tile 0.035%; block 0.777% (9.322 mV) at 90.279 mW; sum 0.811% (own check) | met |
 | Hold buffers under 10% of cell area | 1.76% with the tiles (own check) | met |
-| No antenna violations on the final GDS | both levels pass `antenna` | met |
+| No antenna violations on the final GDS | both levels pass `antenna`. Trial AN1, the kit's antenna deck made stricter (a driver that only a higher metal joins is not counted), flags 7 gates inside the tiles at 200.5 to 281.8 against 200, 6 of them hold buffers on tile inputs (`make antenna-strict`, `runs/records/r11.rst`) | met by sign-off; 7 gates open by AN1 |
 | Spare-cell groups within 150 um of every cell | farthest cell 128.9 um, 190 groups with the tiles' (own check) | met |
 | Decap at least 4% of standard-cell area | 4.94% with the tiles (own check) | met |
 | Fill, DRC and LVS clean | tile: DRC and LVS pass; block: DRC (with density and fill) and LVS pass, 0 router violations | met |
@@ -170,6 +176,16 @@ Block
   buffered the pins over their limits (2 SRAM outputs, 2 SRAM inputs).
 - Run R11 is the `make signoff` from a clean checkout and an empty build
   folder that closure asks for; its final databases equal R10's.
+- Antennas behind the tiles' pins. Sign-off's `antenna` passes but does not
+  check the tiles' inputs (no gate area in the tile's abstract). Trial AN1,
+  the kit's deck made stricter (`make antenna-strict`), flags 7 gates inside
+  the tiles on R11's GDS: 6 hold buffers on tile inputs (281.8 on lane 1's
+  `bc_sum[89]`, 223.6 on lane 7's `bist_addr[1]`, then 217.1 to 200.5) and
+  one `xnor2_1` inside lane 4 alone (215.3 at Metal3), against 200. The
+  block's diode beside each tile input does not clear them; the likely
+  cause, not traced, is that it joins the net above the flagged layer. The
+  fix (a diode at each such gate inside the tile) needs both levels built
+  again and was not made.
 - The ECO's own view is optimistic for the nets it changes. In R10 and R11 the
   rounds read +0.167 to +0.233 ns after their repair, +0.257 to +0.311 ns by
   the flow's extraction after routing, and sign-off's extraction before the
@@ -311,6 +327,8 @@ Function and verification
 | `scripts/checks/` | the project's own checks of targets that `signoff` does not measure |
 | `scripts/rc/` | the flow's wire and via RC fitted to sign-off's extraction (`flow/scripts/set_rc.tcl` is its output) |
 | `scripts/handoff.sh`, `scripts/handoff.tcl` | `make handoff`: the views for chip integration, with a check of the stand-alone SDCs |
+| `scripts/review_measures.tcl` | `make review-measures`: figures for the floorplan reviews' open findings on the routed block |
+| `scripts/antenna_strict.py` | `make antenna-strict`: the block's GDS against the kit's antenna deck without credit for diodes or drivers that only a higher metal joins |
 | `scripts/signoff_all.sh`, `scripts/flat_timing.sh` | `make signoff`: both levels' sign-off, own checks, flat timing, netlist simulations |
 | `tests/scan/`, `tests/mbist/`, `tests/fourstate/` | scan and memory-test simulations of the netlists, four-state check of the RTL |
 | `signoff/` | sign-off configurations and the locked limits |
