@@ -41,8 +41,8 @@ Parameters and fixed sizes
 ============================  =======================================================
 Name                          Value
 ============================  =======================================================
-``LANES``                     8 (range 6 to 10); Doppler lanes, banks and tiles
-Window                        2,048 samples; two windows and spill in a 4,096-sample store
+``LANES``                     8 Doppler lanes, banks and tiles (range 6 to 10)
+Window                        2,048 samples (two windows and spill in a 4,096-sample store)
 Spill                         61 samples past the window's end
 Positions per pass            2,048 (delay bin ``n mod 128``, pulse ``n div 128``)
 Codebook                      1,024 codewords of 16 bits
@@ -81,7 +81,7 @@ entry of the report FIFO, and the test clock gate on ``tck``. ``scan_en``
 drives the test enable of every functional gate, so that all are open while
 the chains shift.
 
-Every crossing goes through a wrapper: ``tdec_sync`` (two flops) for the
+The crossings go through two wrappers, ``tdec_sync`` (two flops) for the
 ingest FIFO's 4-bit Gray write pointer and for the memory test's request,
 acknowledge, ``busy``, ``done`` and fail levels, and ``tdec_reset_sync`` for
 ``rst_n`` in each functional domain. The FIFO's 8 entries stay in the write
@@ -104,15 +104,17 @@ Decode
 
 A decode runs, for each window in order:
 
-1. pass 1 over the window (bank words 0 to 127);
-2. peak 1: best lane ``h1``, bin ``d1`` and value ``v1``; if ``v1 < THRESH`` the
-   decode ends with the window-end word;
-3. track and score of lane ``h1`` at bin ``d1``;
-4. cancel;
-5. pass 2 (bank words 128 to 255), leaving out bins ``d1-1..d1+1`` (modulo 128)
-   of lanes ``h1-1..h1+1``;
-6. peak 2: ``h2``, ``d2``, ``v2``; if ``v2 >= THRESH``, track and score of ``h2``;
-7. the report packet.
+1. Pass 1 runs over the window (bank words 0 to 127).
+2. Peak 1 finds the best lane ``h1``, bin ``d1`` and value ``v1``.
+3. Track and score run on lane ``h1`` at bin ``d1``.
+4. The canceller subtracts the tag.
+5. Pass 2 runs (bank words 128 to 255), leaving out bins ``d1-1..d1+1``
+   (modulo 128) of lanes ``h1-1..h1+1``.
+6. Peak 2 finds ``h2``, ``d2`` and ``v2``, and track and score run on ``h2``
+   if ``v2 >= THRESH``.
+7. The report packet is sent.
+
+If ``v1 < THRESH``, the decode ends after peak 1 with the window-end word.
 
 A decode starts when its window's last sample is in the store and the previous
 decode has ended.
@@ -130,7 +132,7 @@ The segment sums at position ``n`` are, for each part separately,
 with segments ``k = 0..15``, ``16..31``, ``32..47`` and ``48..61``. Each is 13 bits
 signed. The four complex sums, the bin ``n mod 128``, the pulse ``n div 128`` and
 the pass are broadcast to every lane. Positions come in pairs ``2m, 2m+1``
-exactly two cycles apart; pairs are at least four cycles apart.
+two cycles apart, and pairs are at least four cycles apart.
 
 In lane ``h`` with phasors ``w_j`` (5 bits signed a part):
 
@@ -163,42 +165,43 @@ vector is negated and the angle starts at 32,768, else at 0. Then for
 ``i = 0..13``: if ``y >= 0``, ``(x, y, z) = (x + (y >>> i), y - (x >>> i), z + A_i)``,
 else ``(x - (y >>> i), y + (x >>> i), z - A_i)``, with
 ``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1``.
-The angle is the start plus ``z``; the magnitude is the final ``x`` (gain 1.6468).
+The angle is the start plus ``z``, and the magnitude is the final ``x`` (gain 1.6468).
 Arithmetic is 28 bits signed.
 
 *Trigonometric table.* ``COS[i] = round(127 cos(2 pi i / 256))`` and
 ``SIN[i] = round(127 sin(2 pi i / 256))`` for ``i = 0..255``. The table index of
 an angle ``a`` is ``idx(a) = ((a + 128) >> 8) mod 256``.
 
+The lane removes its frequency within a pulse but not from pulse to pulse.
+``y_k`` therefore turns by the lane step ``L = 64 o DPHI`` (modulo 65,536) a
+pulse on top of the residual, where ``o`` is the lane offset. The phase of
+``y_k`` is the carrier phase at the first sample of the pulse for the lane's
+part and at its centre for the residual.
+
 Per pulse ``k``:
 
-* ``(alpha_k, rho_k) = cordic(y_k.re, y_k.im)``; ``r_k = rho_k >> 6`` (14 bits).
+* ``(alpha_k, rho_k) = cordic(y_k.re, y_k.im)`` and ``r_k = rho_k >> 6`` (14 bits).
 * ``C += sum over j = 0..2 of S'_j+1 conj(S'_j)``, with ``S' = S >>> 4`` for each
   part (23 bits signed a part).
 
 After the 16 pulses:
 
-The lane removes its own frequency within a pulse but not from pulse to pulse,
-so ``y_k`` turns by the lane's step ``L = 64 o DPHI`` (modulo 65,536) a pulse on
-top of the residual. ``o`` is the lane's offset. The phase of ``y_k`` is the
-carrier phase at the pulse's first sample for the lane's part and at its centre
-for the residual.
-
-1. Coarse: ``theta_c = angle of cordic(C)``, the phase step over 16 samples;
-   ``delta_c = 8 wrap(theta_c - 8 o DPHI)``, the residual step a pulse, kept
-   signed (19 bits).
-2. Fine: ``F = sum over k = 0..14 of (COS[i_k], SIN[i_k])`` with
+1. Coarse estimate. ``theta_c = angle of cordic(C)`` is the phase step over
+   16 samples, and ``delta_c = 8 wrap(theta_c - 8 o DPHI)`` is the residual
+   step a pulse, kept signed (19 bits).
+2. Fine estimate. ``F = sum over k = 0..14 of (COS[i_k], SIN[i_k])`` with
    ``i_k = idx(2 (alpha_k+1 - alpha_k - L))``; ``theta_f = wrap(angle of cordic(F)) >>> 1``.
-3. Preferred half turn: ``m_c = 1`` if ``|wrap(delta_c - theta_f)| > 16384``, else 0.
-4. Loop: ``phi = beta_0``, with ``beta_k = alpha_k - k (theta_f + L)``. For
-   ``k = 0..15``: ``e = wrap(beta_k - phi)``; if ``-16384 <= e < 16384`` then
-   ``b_k = +1`` and ``e' = e``, else ``b_k = -1`` and ``e' = wrap(e + 32768)``;
-   then ``phi = phi + (e' >>> g)`` with ``g = TRACK_GAIN``.
-5. Soft polarities: ``u = max(0, bitlength(max r_k) - 7)``;
-   ``s_k = b_k ((r_k >> u) COS[idx(e'_k)]) >> 7`` (8 bits signed; the magnitude
-   is shifted before the sign is applied).
-6. Per-pulse phase: ``P_k = alpha_k + 32768 [b_k = -1]``.
-7. Amplitude: ``A = min(255, (sum of r_k * K[|o|]) >> 16)`` with
+3. Preferred half turn. ``m_c = 1`` if ``|wrap(delta_c - theta_f)| > 16384``, else 0.
+4. Phase loop. It starts at ``phi = beta_0``, with
+   ``beta_k = alpha_k - k (theta_f + L)``. For ``k = 0..15`` it takes
+   ``e = wrap(beta_k - phi)``. If ``-16384 <= e < 16384``, then ``b_k = +1``
+   and ``e' = e``, else ``b_k = -1`` and ``e' = wrap(e + 32768)``. Then
+   ``phi = phi + (e' >>> g)`` with ``g = TRACK_GAIN``.
+5. Soft polarities. With ``u = max(0, bitlength(max r_k) - 7)``,
+   ``s_k = b_k ((r_k >> u) COS[idx(e'_k)]) >> 7`` (8 bits signed). The
+   magnitude is shifted before the sign is applied.
+6. Per-pulse phase. ``P_k = alpha_k + 32768 [b_k = -1]``.
+7. Amplitude. ``A = min(255, (sum of r_k * K[|o|]) >> 16)`` with
    ``K = 171, 172, 175, 181, 189, 200, 215, 235, 261, 296`` for ``|o| = 0..9``.
    ``K`` is 171 over the coherent gain of the segments at the lane frequency
    (``DPHI`` = 512), so that ``A`` is the sample amplitude in every lane.
@@ -211,14 +214,14 @@ index ``i`` with bits ``c`` (``c_k = +1`` where bit ``k`` is 1):
 
 * ``corr_0 = sum of s_k c_k`` and ``corr_1 = sum of s_k c_k (-1)^k``;
 * ``m_i = m_c`` if ``|corr_m_c| >= |corr_(1-m_c)|``, else ``1 - m_c``;
-* ``v_i = |corr_m_i|``; ``sign_i = 1`` if ``corr_m_i < 0``.
+* ``v_i = |corr_m_i|``, and ``sign_i = 1`` if ``corr_m_i < 0``.
 
 The best index has the largest ``v_i``, the lowest index among equals; the
 second-best is the next in that order. The report gives the best index, its
 sign and ``m``, and both values. A codeword and its complement are the same tag.
 
-A codebook write takes the port in the cycle it arrives; the scorer repeats the
-read it lost. A search that overlaps a write to codeword ``i`` may use the old or
+A codebook write takes the port in the cycle it arrives, and the scorer
+repeats the read it lost. A search that overlaps a write to codeword ``i`` may use the old or
 the new value of ``i`` (design review SR-5). Every other codeword is read as stored.
 
 Cancel
@@ -269,8 +272,8 @@ Cycle budget
 
 The testbench prints ``FIGURE decode_cycles N``: the largest number of core cycles
 from the sample clock edge that delivers a window's last sample to the core
-clock edge on which that window's end word is taken. It includes the FIFO
-crossing, so it is a little above the decode itself.
+clock edge on which that window's end word is taken. Because it includes the
+FIFO crossing, it is a little above the decode itself.
 
 Design for test
 ---------------
@@ -280,28 +283,29 @@ Design for test
 ============  ======  ===========================================================
 Instruction   Code    Data register
 ============  ======  ===========================================================
-IDCODE        0001    32 bits, ``0x1DEC0001``; selected after reset
-BYPASS        1111    1 bit; also every unused code
-SCAN          0010    the scan chains in series; sets test mode
-MBIST_CTRL    0011    1 bit; Update-DR with 1 requests a memory test
+IDCODE        0001    32 bits, ``0x1DEC0001``, selected after reset
+BYPASS        1111    1 bit, also for the unused codes
+SCAN          0010    the scan chains in series, which sets test mode
+MBIST_CTRL    0011    1 bit, and Update-DR with 1 requests a memory test
 MBIST_STATUS  0100    ``{fail[5+LANES-1:0], done, busy}``, LSB first out
 ============  ======  ===========================================================
 
-**Scan.** While SCAN is the instruction, test mode is 1: clock multiplexers at
-the ``clk`` and ``s_axis_aclk`` roots select the test clock and the synchronised
-resets are held inactive. The test clock is ``tck`` through a clock gate
-(``sg13g2_slgcp_1``) open only in Shift-DR and Capture-DR, so a pattern gets one
-capture edge. Scan enable is a TAP register on the falling edge of ``tck``, 1 in
-Shift-DR. Every register is a scan flop, but the TAP's own and the synchronisers'
-first stages, which end no chain. Each lane tile has ``scan_in``, ``scan_out``,
-``scan_en`` and ``test_mode`` ports; the flow stitches them.
+**Scan.** While SCAN is the instruction, test mode is 1, with the clock roots
+and resets set as in Clocks and resets. The test clock is ``tck`` through a
+clock gate (``sg13g2_slgcp_1``) that is open only in Shift-DR and Capture-DR.
+A pattern therefore gets one capture edge. Scan enable is a TAP register on
+the falling edge of ``tck``, 1 in Shift-DR. All registers are scan flops
+except the TAP registers and the first stages of the synchronisers, which end
+no chain. Each lane tile has ``scan_in``, ``scan_out``,
+``scan_en`` and ``test_mode`` ports, and the flow stitches them.
 
 **MBIST.** One March C- controller in the ``clk`` domain drives all 5 + ``LANES``
 macros through their ``A_BIST_*`` pins with a solid background. Each macro has a
 local comparator and a sticky fail flag. A request from the TAP is taken only
 while no decode runs. ``A_MEN`` and ``A_BIST_MEN`` are held at 0 for a cycle
 either side of each change of ``A_BIST_EN``. The test takes about 2,600 cycles.
-Fail bit order: 0 to 3 sample buffer, 4 codebook, 5 + h lane ``h``.
+Fail bits 0 to 3 belong to the sample buffer, bit 4 to the codebook and bit
+5 + h to lane ``h``.
 
 Unit interfaces
 ---------------
@@ -325,7 +329,7 @@ domain unless stated. ``valid`` strobes are one cycle wide.
    * - ``lane_offset``
      - in
      - 5
-     - ``2h - (LANES-1)``, signed; tied at the top; selects phasor reset values
+     - ``2h - (LANES-1)``, signed, tied at the top, selects phasor reset values
    * - ``clock_enable``
      - in
      - 1
@@ -387,7 +391,7 @@ domain unless stated. ``valid`` strobes are one cycle wide.
      - various
      - ``bist_en``, ``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr[7:0]``,
        ``bist_data`` (write background bit), ``bist_compare``, ``bist_expect``,
-       ``bist_clear``; the comparator sits in the macro wrapper
+       ``bist_clear`` (the comparator sits in the macro wrapper)
    * - ``bist_fail``
      - out
      - 1
@@ -395,17 +399,17 @@ domain unless stated. ``valid`` strobes are one cycle wide.
    * - ``scan_in``, ``scan_en``, ``test_mode``
      - in
      - 1
-     - scan; ``test_mode`` holds the bank's enables off
+     - scan (``test_mode`` holds the bank enables off)
    * - ``scan_out``
      - out
      - 1
-     - scan; tied low in the RTL, stitched by the flow
+     - scan, tied low in the RTL and stitched by the flow
 
 Bank and peak timing. The bank port runs read, read, write, write for each
 pair of positions. A bin's read-modify-write takes two cycles: the macro's read
 data is registered (as 0 for pulse 0), then the saturating 24-bit add drives
 the macro's write inputs in the next cycle. The peak compare runs one cycle
-behind the write: the written value, its bin, the candidate flag and the peak
+behind the write. The written value, its bin, the candidate flag and the peak
 clear are registered once more, and the 24-bit compare and the peak update take
 the cycle after. Clear and compare keep their order.
 
@@ -513,13 +517,14 @@ spill sample. Spill samples read zero when ``spill_continued`` is 0.
      - 8
      - ``A``
 
-Counts. After ``start`` the tracker asks for exactly 16 replays, one with
+Counts. After ``start`` the tracker asks for 16 replays, one with
 ``start`` and one after each ``replay_done`` until 16 are asked. It takes the
 first 16 broadcasts (``bc_valid``) after ``start`` as ``S_j,k`` for ``k = 0..15``,
 and the first 16 chain words (``chain_valid``) as ``y_k``. It ignores any later
-broadcast, chain word or ``replay_done`` until the next ``start``: a 17th of
-either changes no result and does not delay ``done``. The block's sequencer
-shows the tracker only its own 16 replays, but the tracker does not rely on it.
+broadcast, chain word or ``replay_done`` until the next ``start``. A 17th of
+either changes no result and does not delay ``done``. The block sequencer
+shows the tracker only the 16 replays it asked for, but the tracker does not
+rely on it.
 
 *CORDIC* ``tdec_cordic`` (inside the tracker; ``cordic(x, y)`` of Track):
 
@@ -559,13 +564,14 @@ shows the tracker only its own 16 replays, but the tracker does not rely on it.
 A run gives one ``done``, and only a run that ends gives one. A ``start`` while
 ``busy`` abandons the run in flight, at any of its steps and its last one
 (step 13) included, and starts a new run: the abandoned run gives no ``done``,
-and the next ``done`` comes 15 cycles after the new ``start``, with the new
-vector's result. A ``start`` in the cycle of ``done`` leaves that ``done`` as it
-is. ``rst_n`` low sets ``busy`` and ``done`` to 0 at once and holds them there; a
-run in flight at the reset is dropped and gives no ``done`` after release. The
-tracker needs this: it counts each ``done`` as the end of the job it started
-last (a pulse, the fine or the coarse estimate), so a ``done`` from an abandoned
-or reset run would be taken as that job's result.
+and the next ``done`` comes 15 cycles after the new ``start``, with the
+result of the new vector. A ``start`` in the cycle of ``done`` leaves that
+``done`` as it is. ``rst_n`` low sets ``busy`` and ``done`` to 0 at once and
+holds them there. A run in flight at the reset is dropped and gives no
+``done`` after release. The tracker needs this because it counts each ``done``
+as the end of the job it started last (a pulse, the fine or the coarse
+estimate). A ``done`` from an abandoned or reset run would be taken as the
+result of that job.
 
 *Scorer* ``tdec_score``:
 
@@ -719,40 +725,101 @@ or reset run would be taken as that job's result.
      - 1
      -
 
-*Sample buffer* ``tdec_sbuf`` takes every ingest write (``in_valid``,
+*Sample buffer* ``tdec_sbuf`` takes each ingest write (``in_valid``,
 ``in_addr[9:0]``, ``in_data[63:0]``, ``in_mask[3:0]``) into a one-word holding
-register and writes it in the next cycle, ahead of every other request, so an
-ingest write is never refused. The other requests share each macro in this
-order: canceller write, matched-filter read, canceller read. The grants are
-decoded per macro from the held word's one-hot macro and the requests' address
-bits, so no address compare lies between the holding register and the macro
-pins. Read data is registered beside each macro and once more after the macro
-select, so the long wires to the matched filter and the canceller each get a
-cycle of their own. A word is therefore presented three cycles after its
-request is taken. The filter asks for its next word one cycle earlier in the
-word, so a pass keeps its rate. The canceller writes a word's corrections a
-cycle later than before, so that they still meet the word's read data. In
-MBIST the macros are driven by the ``bist_*`` signals, as in the lane.
+register and writes it in the next cycle, ahead of the other requests. An
+ingest write is therefore not refused. The other requests share each macro in
+this order: canceller write, matched-filter read, canceller read. The grants
+are decoded per macro from the one-hot macro select of the held word and the
+address bits of the requests. No address compare lies between the holding
+register and the macro pins. Read data is registered beside each macro and
+once more after the macro select, which gives the long wires to the matched
+filter and the canceller a cycle each. A word is therefore presented three
+cycles after its request is taken. The filter asks for its next word one
+cycle earlier in the word to keep the pass rate. The canceller writes the
+corrections of a word a cycle later to match, so that they still meet the
+read data of that word. In MBIST the macros are driven by the ``bist_*``
+signals, as in the lane.
 
-*Codebook* ``tdec_cbook``: a configuration write (``cfg_we``, ``cfg_index[9:0]``,
-``cfg_data[15:0]``) takes the port in the cycle it arrives; a configuration read
-(``cfg_re``, ``cfg_index``) returns ``cfg_rdata`` with ``cfg_rvalid`` two cycles
-after the request and is served before scorer reads. The scorer's port is as
-above. Its word is registered again beside the scorer, whose first stage is a
-long adder, and so arrives a cycle after a configuration read's.
+*Codebook* ``tdec_cbook``. A configuration write (``cfg_we``,
+``cfg_index[9:0]``, ``cfg_data[15:0]``) takes the port in the cycle it
+arrives. A configuration read (``cfg_re``, ``cfg_index``) returns
+``cfg_rdata`` with ``cfg_rvalid`` two cycles after the request and is served
+before scorer reads. The scorer port is as above. Its word is registered
+again beside the scorer, whose first stage is a long adder, and so arrives a
+cycle after the word of a configuration read.
 
-*DFT and clocks* ``tdec_dft``: the TAP and the clock and reset structure.
-Inputs ``clk``, ``s_axis_aclk``, ``rst_n``, ``tck``, ``tms``, ``tdi``, ``trst_n``;
-outputs ``core_clk`` and ``sample_clk`` (the muxed roots), ``core_rst_n`` and
-``sample_rst_n`` (synchronised, held inactive in test mode), ``tdo``, ``tdo_en``,
-``test_mode``, ``scan_en``, ``scan_chain_in`` (the serial input of the first
-chain) and input ``scan_chain_out`` (the last chain's output), ``mbist_request``
-(a ``clk``-domain pulse) and inputs ``mbist_busy``, ``mbist_done`` and
-``mbist_fail[5+LANES-1:0]`` from the controller.
+*DFT and clocks* ``tdec_dft`` holds the TAP and the clock and reset structure:
 
-*MBIST controller* ``tdec_mbist``: ``start`` (from ``mbist_request`` once the
-sequencer is idle), ``busy``, ``done`` (sticky until the next start), the common
-``bist_*`` outputs to every macro, and ``fail`` gathered from the macros' flags.
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``, ``s_axis_aclk``, ``rst_n``
+     - in
+     - 1
+     - clock and reset pins
+   * - ``tck``, ``tms``, ``tdi``, ``trst_n``
+     - in
+     - 1
+     - TAP pins
+   * - ``core_clk``, ``sample_clk``
+     - out
+     - 1
+     - the muxed roots
+   * - ``core_rst_n``, ``sample_rst_n``
+     - out
+     - 1
+     - synchronised resets, held inactive in test mode
+   * - ``tdo``, ``tdo_en``
+     - out
+     - 1
+     - TAP output
+   * - ``test_mode``, ``scan_en``
+     - out
+     - 1
+     -
+   * - ``scan_chain_in``
+     - out
+     - 1
+     - the serial input of the first chain
+   * - ``scan_chain_out``
+     - in
+     - 1
+     - the output of the last chain
+   * - ``mbist_request``
+     - out
+     - 1
+     - a ``clk``-domain pulse
+   * - ``mbist_busy``, ``mbist_done``
+     - in
+     - 1
+     - from the controller
+   * - ``mbist_fail``
+     - in
+     - 5 + ``LANES``
+     - from the controller
+
+*MBIST controller* ``tdec_mbist`` has these ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Function
+   * - ``start``
+     - from ``mbist_request`` once the sequencer is idle
+   * - ``busy``
+     -
+   * - ``done``
+     - sticky until the next start
+   * - ``bist_*``
+     - the common outputs to all macros
+   * - ``fail``
+     - gathered from the flags of the macros
 
 *Stream-side contracts.* The units ``tdec_ingest`` (sample side, FIFO, core-side
 beat output), ``tdec_frame`` (framing, packing, continuation), ``tdec_cfg``
@@ -779,10 +846,10 @@ signals, all in the ``clk`` domain:
      - word write, never refused
    * - ``window_ready``, ``window_base[11:0]``
      - frame -> seq
-     - a complete window waits; level
+     - level, a complete window waits
    * - ``window_take``
      - seq -> frame
-     - one-cycle pulse: the decode starts now
+     - one-cycle pulse when the decode starts
    * - ``spill_known``, ``spill_continued``
      - frame -> seq, mf
      - decision for the window being decoded
@@ -825,5 +892,5 @@ signals, all in the ``clk`` domain:
 those of every packet that ended before the window's last sample. ``report``
 takes a packet from ``seq`` whole: once its first word is taken, ``packet_ready``
 stays 1 until the last, and framing and read-back words wait. The report FIFO
-drops words only at its output side's limit: a word offered when the FIFO is
-full is dropped and counted, and ``packet_ready`` is then still 1.
+drops words only at the limit of its output side. A word offered when the
+FIFO is full is dropped and counted, and ``packet_ready`` is then still 1.
