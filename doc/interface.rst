@@ -1,10 +1,11 @@
 Chugach-TDEC interface
 ======================
 
-This is what a user of the block sees at its ports and registers: the sample
-and configuration stream, the registers, the report words, the resets and the
-outcome wherever two requests meet on one address or resource. The decode
-itself is specified in the specification (Chugach-TDEC specification).
+Chugach-TDEC takes samples and in-band configuration packets on one 16-bit
+AXI4-Stream and sends report and read-back words on a 64-bit AXI4-Stream. A
+TAP gives access to scan and the memory test. The settings are 16-bit
+registers written and read through configuration packets. The decode itself
+is specified in the specification (Chugach-TDEC specification).
 
 Top-level ports
 ---------------
@@ -29,7 +30,7 @@ Top-level ports
      - 1
      -
      - west
-     - reset, active low; asynchronous assert, synchronous release in each domain
+     - reset, active low, asynchronous assert and synchronous release in each domain
    * - ``s_axis_aclk``
      - in
      - 1
@@ -47,13 +48,13 @@ Top-level ports
      - 1
      - ``s_axis_aclk``
      - west
-     - beat present; there is no TREADY and every beat is taken
+     - beat present (there is no TREADY)
    * - ``s_axis_tuser``
      - in
      - 1
      - ``s_axis_aclk``
      - west
-     - 1: configuration word
+     - 1 for a configuration word
    * - ``s_axis_tlast``
      - in
      - 1
@@ -101,7 +102,7 @@ Top-level ports
      - 1
      - ``tck`` (falling)
      - west
-     - IEEE 1149.1; ``tdo_en`` is 1 in Shift-IR and Shift-DR
+     - IEEE 1149.1, ``tdo_en`` is 1 in Shift-IR and Shift-DR
    * - ``trst_n``
      - in
      - 1
@@ -115,23 +116,25 @@ Sample stream and windows
 -------------------------
 
 Every beat with ``s_axis_tvalid`` = 1 is taken. A beat with ``s_axis_tuser`` = 0 is
-a sample; with ``s_axis_tuser`` = 1 it is a configuration word. Configuration words
-may appear anywhere, also inside a window; they do not count as samples.
+a sample, and one with ``s_axis_tuser`` = 1 is a configuration word. Configuration
+words may appear anywhere, also inside a window, and do not count as samples.
 
 A window is 2,048 consecutive samples, the last with ``s_axis_tlast`` = 1.
-
-* A sample with ``s_axis_tlast`` = 1 before the 2,048th ends a short window.
-* A 2,048th sample without ``s_axis_tlast`` starts a long window; samples are then
-  dropped up to and including the next sample with ``s_axis_tlast`` = 1.
-
-Both are framing errors: the window is discarded and a framing-error word is
-reported with the number of samples received (saturating at 4,095).
-
 Samples are written into a circular store of 4,096 samples. Each window starts at
 a base address, a multiple of 4. After a good window the next base is
-``base + 2048``. After a discarded window the next window starts at the
-discarded window's base, or 64 samples past it when the previous window is
-continued (see below), so that its spill is kept until its decode ends.
+``base + 2048``.
+
+Two framing errors can occur:
+
+* A sample with ``s_axis_tlast`` = 1 before the 2,048th ends a short window.
+* A 2,048th sample without ``s_axis_tlast`` starts a long window. Samples are
+  then dropped up to and including the next sample with ``s_axis_tlast`` = 1.
+
+In both cases the window is discarded, and a framing-error word is reported
+with the number of samples received (saturating at 4,095). The next window
+then starts at the base of the discarded window, or 64 samples past it when
+the previous window is continued (see below). This keeps the spill of the
+previous window until its decode ends.
 
 **Spill and continuation.** A decode reads positions up to 61 samples past its
 window's end. These spill samples are the next window's first 61 samples, and
@@ -150,15 +153,9 @@ The ingest logic marks the first idle sample clock after a window's end, while
 fewer than 61 samples have followed, by a gap entry in the FIFO. This is how the
 core sees an idle clock.
 
-**Flush.** A flush command ends the stream. A window awaiting its continuation
-decision is not continued. A partial window is discarded (a framing error).
-A flush writes nothing into the store.
-
-**MBIST.** While the memory test runs, every beat is dropped and counted in
-``SAMPLES_DROPPED``. A partial window is discarded without a framing-error word.
-After the test, samples are dropped (and counted) up to and including the next
-sample with ``s_axis_tlast`` = 1, and the next window starts after it. The
-codebook must be loaded again after a memory test.
+**Flush.** A flush command ends the stream and writes nothing into the store.
+Its effect on a window that awaits its continuation decision and on a partial
+window is given under Where requests meet.
 
 Configuration packets
 ---------------------
@@ -196,8 +193,9 @@ first beat is the header ``{op[3:0], addr[11:0]}``.
 
 A packet of another op is ignored up to its last beat. Data beats after the
 header of a ``READ``, ``CB_READ`` or ``FLUSH`` are ignored. A write to an
-unmapped or read-only address does nothing. A sample between a packet's beats
-ends nothing: configuration beats and samples are decoded independently.
+unmapped or read-only address does nothing. A sample between the beats of a
+packet ends nothing, because configuration beats and samples are decoded
+independently.
 
 Registers
 ---------
@@ -205,8 +203,8 @@ Registers
 All registers are 16 bits. Settings marked *held* are written into shadow
 registers and copied into use, all together, when a decode starts its first pass
 (design review SR-4). A decode uses one set of settings
-from its first pass to its last report word. Reads return the shadow value,
-but phasors are write only: their shadow copies sit in the lane tiles.
+from its first pass to its last report word. Reads return the shadow value.
+Phasors are write only, because their shadow copies sit in the lane tiles.
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +228,7 @@ but phasors are write only: their shadow copies sit in the lane tiles.
      - ``METRIC_SHIFT``
      - 8
      - yes
-     - bits 3:0: shift of the lane sum before it is rounded to 10 bits
+     - shift of the lane sum before it is rounded to 10 bits (bits 3:0)
    * - 0x003
      - ``DPHI``
      - 512
@@ -240,7 +238,7 @@ but phasors are write only: their shadow copies sit in the lane tiles.
      - ``TRACK_GAIN``
      - 2
      - yes
-     - bits 2:0: phase-loop gain as a right shift
+     - phase-loop gain as a right shift (bits 2:0)
    * - 0x005
      - ``ID``
      - ``0x7D00 + LANES``
@@ -260,18 +258,16 @@ but phasors are write only: their shadow copies sit in the lane tiles.
      - ``PHASOR``
      - grid
      - yes
-     - lane ``h``, segment ``j``, part ``q`` (0 real, 1 imaginary): bits 4:0
-       signed; write only, reads 0
+     - lane ``h``, segment ``j``, part ``q`` (0 real, 1 imaginary), bits 4:0
+       signed, write only, reads 0
 
 Phasor reset values are ``round(15 cos a)`` and ``round(15 sin a)`` with
 ``a = -2 pi o c_j / 256``, where ``o = 2h - (LANES - 1)`` is the lane's offset in
 half spacings and ``c_j`` = 7.5, 23.5, 39.5, 54.5 is the centre of segment ``j``
 in samples. ``round`` is to nearest, halves away from zero. These are the
 phasors of lane frequency ``o * fs / 256`` at ``DPHI`` = 512. A host that changes
-``DPHI`` writes matching phasors.
-
-Addresses of lanes at and above ``LANES`` are
-unmapped.
+``DPHI`` writes matching phasors. Addresses of lanes at and above ``LANES``
+are unmapped.
 
 Report words
 ------------
@@ -280,34 +276,132 @@ A report packet is one or more words, the last with ``m_axis_tlast`` = 1. Each
 decoded window gives one packet: a detection pair for each pass that detected,
 then the window-end word. A framing error and each read-back are packets of one
 word. Packets never interleave. A window's packet is written into the 8-word
-report FIFO in consecutive cycles after its second pass. A word that finds the
-FIFO full is dropped and counted.
+report FIFO in consecutive cycles after its second pass. Bits 63:60 give the
+word type.
 
 .. list-table::
    :header-rows: 1
 
-   * - Type (63:60)
+   * - Type
      - Word
-     - Fields
+     - Bits
+     - Field
    * - 1
      - detection A
-     - 59:52 window number; 51 pass (0 first, 1 residual); 50:47 lane; 46:40 bin;
-       39:30 codeword index; 29 sign; 28 half turn ``m``; 27:16 best correlation;
-       15:4 second-best correlation; 3:0 zero
+     - 59:52
+     - window number
+   * -
+     -
+     - 51
+     - pass (0 first, 1 residual)
+   * -
+     -
+     - 50:47
+     - lane
+   * -
+     -
+     - 46:40
+     - bin
+   * -
+     -
+     - 39:30
+     - codeword index
+   * -
+     -
+     - 29
+     - sign
+   * -
+     -
+     - 28
+     - half turn ``m``
+   * -
+     -
+     - 27:16
+     - best correlation
+   * -
+     -
+     - 15:4
+     - second-best correlation
+   * -
+     -
+     - 3:0
+     - zero
    * - 2
      - detection B
-     - 59:52 window number; 51 pass; 50:48 zero; 47:24 peak metric; 23:16 amplitude;
-       15:0 residual phase step per pulse, ``theta_f + m * 32768``
+     - 59:52
+     - window number
+   * -
+     -
+     - 51
+     - pass
+   * -
+     -
+     - 50:48
+     - zero
+   * -
+     -
+     - 47:24
+     - peak metric
+   * -
+     -
+     - 23:16
+     - amplitude
+   * -
+     -
+     - 15:0
+     - residual phase step per pulse, ``theta_f + m * 32768``
    * - 3
      - window end
-     - 59:52 window number; 51 continued; 50:49 detections (0 to 2); 48:32 zero;
-       31:16 ``REPORTS_DROPPED``; 15:0 ``SAMPLES_DROPPED``
+     - 59:52
+     - window number
+   * -
+     -
+     - 51
+     - continued
+   * -
+     -
+     - 50:49
+     - detections (0 to 2)
+   * -
+     -
+     - 48:32
+     - zero
+   * -
+     -
+     - 31:16
+     - ``REPORTS_DROPPED``
+   * -
+     -
+     - 15:0
+     - ``SAMPLES_DROPPED``
    * - 4
      - framing error
-     - 59:12 zero; 11:0 samples received
+     - 59:12
+     - zero
+   * -
+     -
+     - 11:0
+     - samples received
    * - 5
      - read-back
-     - 59:48 zero; 47:36 address; 35:32 op (2 or 4); 31:16 zero; 15:0 data
+     - 59:48
+     - zero
+   * -
+     -
+     - 47:36
+     - address
+   * -
+     -
+     - 35:32
+     - op (2 or 4)
+   * -
+     -
+     - 31:16
+     - zero
+   * -
+     -
+     - 15:0
+     - data
 
 The window number counts decoded windows from 0 after reset, modulo 256.
 The second-best correlation's index is kept internally and not reported.
@@ -337,9 +431,7 @@ Resets
 
 Because ``rst_n`` is one pin, the ``clk`` and ``s_axis_aclk`` domains are
 reset together, and a reset of only one of them does not occur. ``trst_n``
-resets the ``tck`` domain alone: the TAP returns to IDCODE, while the core,
-a running decode and a running memory test go on. The codebook survives
-``rst_n``.
+resets the ``tck`` domain alone, and the core and a running decode go on.
 
 Where requests meet
 -------------------
@@ -351,14 +443,14 @@ Where requests meet
      - Outcome
    * - A setting or phasor write while a decode runs
      - The write goes to the shadow register. The running decode keeps its
-       settings; the next decode uses the new value.
+       settings, and the next decode uses the new value.
    * - A setting write and a window's last sample
-     - A packet that ends before the window's last sample applies to that
-       window's decode; one that ends after it applies to the next.
+     - A packet that ends before the last sample of the window applies to
+       the decode of that window. One that ends after it applies to the next.
    * - A codebook write while a search reads the codebook
      - The write is done in the cycle it arrives and the search repeats its lost
        read. The search may see the old or the new value of the written
-       codeword; every other codeword is read as stored.
+       codeword. The other codewords are read as stored.
    * - A codebook read-back while a search reads the codebook
      - The read-back is served first and returns the stored codeword. The
        search repeats the read that it lost.
@@ -374,8 +466,11 @@ Where requests meet
      - The request is held, and the test starts once no decode runs and no
        complete window waits. A second request while the test runs is ignored.
    * - Samples while the memory test runs
-     - Every beat is dropped and counted in ``SAMPLES_DROPPED``; after the test,
-       samples are dropped up to the next window boundary.
+     - Every beat is dropped and counted in ``SAMPLES_DROPPED``. A partial
+       window is discarded without a framing-error word. After the test,
+       samples are dropped (and counted) up to and including the next sample
+       with ``s_axis_tlast`` = 1, and the next window starts after it. The
+       codebook must be loaded again after a memory test.
    * - A configuration packet and the memory test
      - Configuration beats during the test are dropped and counted with the
        samples. A packet whose beats straddle the test is not ended by it, and
@@ -388,11 +483,12 @@ Where requests meet
        ratio a ninth waiting beat overwrites an entry that has not been read,
        and the outcome is undefined.
    * - A flush and a window awaiting its continuation decision
-     - The window is not continued: its spill reads zero.
+     - The window is not continued, and its spill reads zero.
    * - A flush during a partial window
-     - The partial window is discarded and a framing-error word gives its count.
+     - The partial window is discarded (a framing error), and a
+       framing-error word gives its count.
    * - ``trst_n`` during a memory test
-     - The test runs on; its status can be read after the TAP reset.
+     - The test runs on, and its status can be read after the TAP reset.
    * - ``rst_n`` during a decode
      - The decode is abandoned and no packet is written for it.
    * - ``rst_n`` during a memory test
@@ -401,8 +497,9 @@ Where requests meet
        its handshake to ``clk`` starts a new test after the reset.
    * - ``trst_n``, or five ``tms``-high cycles, while SCAN is the instruction
      - Test mode ends on the falling edge of ``tck``, and both clock roots
-       switch back to ``clk`` and ``s_axis_aclk``. The switch can cut a clock
-       pulse short, so ``rst_n`` must be applied before the block is used.
+       switch back to ``clk`` and ``s_axis_aclk``. Because the switch can cut
+       a clock pulse short, ``rst_n`` must be applied before the block is used.
    * - Samples and a decode on the sample buffer
-     - Never visible: the buffer holds each ingest write for one cycle and then
-       writes it ahead of every other request, so no sample is lost.
+     - No conflict is visible. The buffer holds each ingest write for one
+       cycle and then writes it ahead of the other requests, and no sample is
+       lost.
