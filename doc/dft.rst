@@ -67,18 +67,18 @@ mode:
 
 The test clock is ``tck`` through the clock gate ``u_test_clock_gate``
 (``sg13g2_slgcp_1``). Its enable comes from a falling-edge register that is 1 in
-Capture-DR and Shift-DR, so it is steady while ``tck`` is high. The core
+Capture-DR and Shift-DR, and it is steady while ``tck`` is high. The core
 therefore sees one capture edge, on the rising edge that leaves Capture-DR, and
 one shift edge on each rising edge that leaves Shift-DR, including the edge into
-Exit1-DR. No other TAP state passes an edge, so a pause in Pause-DR or a trip
-through Update-DR and Run-Test/Idle leaves the chains alone.
+Exit1-DR. No other TAP state passes an edge. A pause in Pause-DR or a trip
+through Update-DR and Run-Test/Idle therefore leaves the chains alone.
 
 ``scan_en`` is a falling-edge register that is 1 in Shift-DR while SCAN is the
 instruction. It changes half a ``tck`` period (25 ns) before the core's next
-rising edge. It also drives the test enable of every functional clock gate, so
-they are all open while shifting.
+rising edge. It also drives the test enable of the functional clock gates,
+which keeps them all open while shifting.
 
-A pattern is one DR scan of the total chain length ``L``: the core captures at
+A pattern is one DR scan of the total chain length ``L``. The core captures at
 Capture-DR, and the ``L`` shifts unload the response at ``tdo`` (the chain's last
 flop first) while they load the next pattern from ``tdi``. A chain flush is a DR
 scan of more than ``L`` bits, in which ``tdo`` repeats ``tdi`` ``L`` cycles
@@ -90,16 +90,16 @@ TAP's registers, the ``tck``-side synchronisers and the first stage of every
 synchroniser (``stage1`` in every ``u_sync_*`` instance) are not scan flops and
 end no chain.
 
-Leaving SCAN switches both roots back to their functional clocks. The switch
-can cut a clock pulse short, so ``rst_n`` must be applied before the block is
-used again.
+Leaving SCAN switches both roots back to their functional clocks. Because the
+switch can cut a clock pulse short, ``rst_n`` must be applied before the block
+is used again.
 
 Scan chains
 -----------
 
 The flow builds the chains in two steps. ``flow/scripts/scan_replace.tcl``
-(``POST_FLOORPLAN_TCL``) swaps every register for its scan twin, but the TAP's
-registers and the synchronisers' first stages. ``flow/scripts/scan_stitch.tcl``
+(``POST_FLOORPLAN_TCL``) swaps each register for its scan twin, except the
+TAP registers and the first stages of the synchronisers. ``flow/scripts/scan_stitch.tcl``
 (``POST_GLOBAL_PLACE_TCL``) then connects the scan inputs in order of location,
 after global placement and before repair and detailed placement, so that
 repair buffers the scan wires with the rest.
@@ -113,9 +113,10 @@ another root, or a scan flop in a synchroniser's first stage, stops the flow.
 
 The tiles' scan ports keep the RTL's connections: ``tdi`` (``scan_chain_in``)
 drives lane 0's ``scan_in``, and each lane's ``scan_out`` drives the next
-lane's ``scan_in``. The block's own flops are spliced in after the last tile.
-At the top, ``TDEC_SCAN_START`` and ``TDEC_SCAN_END`` both name lane 7's
-``scan_out``: the chain starts on that pin's net, and the net's former load,
+lane's ``scan_in``. The flops of the block outside the tiles are spliced in
+after the last tile. At the top, ``TDEC_SCAN_START`` and ``TDEC_SCAN_END``
+both name lane 7's ``scan_out``. The chain starts on the net of that pin, and
+the former load of the net,
 the TAP's ``tdo`` multiplexer, moves to the buffer ``scan_chain_end``, which
 the chain's last flop drives. The synthesised and the laid-out netlists
 therefore agree at every tile port. The chain from ``tdi`` to ``tdo`` is
@@ -133,7 +134,7 @@ the layout.
      - Segment
      - Flops
    * - 0 + 527 h to 526 + 527 h
-     - lane h, h = 0 to 7, ``scan_in`` to ``scan_out``; lane 0's ``scan_in`` is ``tdi``
+     - lane h, h = 0 to 7, ``scan_in`` to ``scan_out`` (lane 0's ``scan_in`` is ``tdi``)
      - 527 each
    * - 4,216 to 9,654
      - ``tdec_top``: ``clk`` root, from lane 7's ``scan_out``
@@ -149,35 +150,35 @@ the layout.
      -
 
 The chain from ``tdi`` to ``tdo`` is 9,841 flops long (8 x 527 + 5,625).
-The stitch measured 134,134 um of Manhattan distance between flop centres of
-the top's segment after global placement. In the tile, a buffer
+In trial EQ1 the stitch measured 134,134 um of Manhattan distance between
+flop centres of the top's segment after global placement. In the tile, a buffer
 (``scan_out_buffer``) takes the place of the tie cell that held ``scan_out``
 low.
 
 The chain changes clock root once, from the ``clk`` root to the
 ``s_axis_aclk`` root. The two roots carry ``tck`` in test mode through
-separate trees, so the bit crosses a lockup latch there: ``scan_lockup_0``
-(``sg13g2_dllrq_1``), with ``D`` from the last ``clk`` flop, ``GATE_N`` on that
+separate trees. The bit therefore crosses a lockup latch there,
+``scan_lockup_0`` (``sg13g2_dllrq_1``), with ``D`` from the last ``clk`` flop, ``GATE_N`` on that
 flop's clock and ``RESET_B`` tied high by ``scan_lockup_tie_0``. It is open
-while the core root's clock is low, so a bit launched on a rising edge moves
+while the core root's clock is low, and a bit launched on a rising edge moves
 on half a ``tck`` period later. This covers a skew of up to 25 ns between the
 two trees, and adds no shift. It is the only latch the chains add, and
 ``signoff/tdec_top.toml`` allows it. The tiles take their clock from the
-``clk`` root, so the links into, between and out of them need no latch; their
-hold is timed in ``shift`` mode.
+``clk`` root, and the links into, between and out of them need no latch.
+Their hold is timed in ``shift`` mode.
 
 In functional mode the path from ``tdi`` to lane 0's ``scan_in`` carries
 nothing, since ``scan_en`` is 0. The functional constraints give it a bound of
 30 ns (tdi's 22 ns input delay and 8 ns) in place of the crossing's 7.3 ns.
 The chain's end reaches the ``tdo`` register only in test mode, which the
-functional constraints hold at 0: no path runs through ``scan_chain_end``.
+functional constraints hold at 0. No path runs through ``scan_chain_end``.
 The latch's link from the ``clk`` root into the ``s_axis_aclk`` root is the
 only path from ``clk`` to ``s_axis_aclk``, because a scan input's setup
 check stays timed with ``scan_en`` at 0. Unbounded, it read -2.382 ns on the
 placed block of trial EQ1 (clk's falling edge against s_axis_aclk's rising
-edge 0.088 ns later; OpenSTA finds no common period between the two
+edge 0.088 ns later, because OpenSTA finds no common period between the two
 periods). The functional constraints give it the crossings' bound of one
-``clk`` period without clock latency, and no hold check; on EQ1's database
+``clk`` period without clock latency, and no hold check. On EQ1's database
 it then read +5.050 ns (record of trial EQ1).
 
 Constraints of the test modes
@@ -185,7 +186,7 @@ Constraints of the test modes
 
 The functional constraints hold ``scan_en`` at 0 by case analysis at both
 levels (at the block on the output of the TAP's register that drives the net
-``scan_en``, at the tile on its port), beside ``test_mode`` at 0: outside the
+``scan_en``, at the tile on its port), beside ``test_mode`` at 0. Outside the
 SCAN instruction the TAP keeps both at 0. Every scan flop then takes its
 functional input, and sign-off's ``crossings`` sees the synchronisers' stages
 without the scan multiplexer between them. The ``shift`` constraints leave
@@ -193,7 +194,7 @@ without the scan multiplexer between them. The ``shift`` constraints leave
 
 The tile's flow, its ECO and its timing views read
 ``flow/sdc/tdec_lane.impl.sdc``, the functional constraints with ``scan_en``
-free again: the flow then repairs hold from the ``scan_en`` port to every scan
+free again. The flow then repairs hold from the ``scan_en`` port to every scan
 flop and clock gate, and the views carry ``scan_en``'s arcs for the block's
 shift mode. Sign-off and the hand-off read ``tdec_lane.func.sdc``. The block's
 placement, tree and routing read ``tdec_top.func.sdc``, and its shift paths
@@ -233,16 +234,16 @@ root's tree. The block's tree is built with ``test_mode`` free
 (``flow/scripts/cts_test_clock.tcl``, ``PRE_CTS_TCL``): both ``clk`` and
 ``tck`` then cross the multiplexers, the tree builder sees the core's
 registers below ``tck`` and delays the TAP's branch to their latency, and
-``clk``'s own balancing of the macros against the registers sees its paths as
-before. With ``test_mode`` at 0, as in run R1, the builder saw no path from
-``tck`` across the multiplexers and put ten delay buffers ahead of the test
-clock gate instead; at 1, ``clk`` saw none and clocked the codebook macro
-0.8 ns ahead of the registers.
+the balancing of the macros against the registers on ``clk`` sees its paths
+as before. With ``test_mode`` at 0, as in run R1, the builder saw no path
+from ``tck`` across the multiplexers and put ten delay buffers ahead of the
+test clock gate instead. At 1, ``clk`` saw none and clocked the codebook
+macro 0.8 ns ahead of the registers.
 
 After the tree, ``flow/scripts/post_cts_top.tcl`` sets ``test_mode`` to 1 and
 ``flow/scripts/sample_tap.tcl`` puts buffers ahead of the sample multiplexer's
 test input until the sample root's registers meet ``tck`` within 0.15 ns of
-the core root's mean (slow corner); in functional mode that input is not
+the core root's mean (slow corner). In functional mode that input is not
 selected. Hold is then repaired in that state (where the TAP meets the core,
 and the sample root meets the core root), and ``post_cts.tcl`` runs the
 functional repair. ``flow/scripts/clock_reach.tcl`` gives a register clock pin
@@ -252,17 +253,23 @@ The figures are in the record of the DFT trials.
 Checking the chains
 ~~~~~~~~~~~~~~~~~~~
 
-``scripts/checks/scan_chain.tcl`` walks a database's chain back from its end
-through buffers, scan inputs and the latch's ``D``. The start is a port, or an
-output pin such as a tile's ``scan_out``. It fails when the walk does not
-reach its start, meets a flop twice, leaves a scan flop out, or meets a
-synchroniser's first stage; when a scan enable does not come from
-``scan_en``; when the clock root changes without a lockup latch, or the latch
-opens on another root than the flop before it; when a link (``tdi`` to lane
-0's ``scan_in``, a tile's ``scan_out`` to the next tile's ``scan_in``) passes
-anything but buffers; or when ``scan_chain_end`` does not reach the TAP's
-``tdo`` register within four gates. That search stops at flops and latches,
-which it knows by name, since the database is read without Liberty::
+``scripts/checks/scan_chain.tcl`` walks the chain of a database back from
+its end through buffers, scan inputs and the latch's ``D``. The start is a
+port, or an output pin such as a tile's ``scan_out``. The check fails in
+these cases:
+
+* The walk does not reach its start, meets a flop twice, leaves a scan flop
+  out, or meets the first stage of a synchroniser.
+* A scan enable does not come from ``scan_en``.
+* The clock root changes without a lockup latch, or the latch opens on
+  another root than the flop before it.
+* A link (``tdi`` to lane 0's ``scan_in``, a tile's ``scan_out`` to the next
+  tile's ``scan_in``) passes anything but buffers.
+* ``scan_chain_end`` does not reach the TAP's ``tdo`` register within four
+  gates. That search stops at flops and latches, which it knows by name,
+  since the database is read without Liberty.
+
+The check is run with::
 
     make scan-check        # both levels' placed databases, and the tile with its tree
 
@@ -274,19 +281,21 @@ which it knows by name, since the database is read without Liberty::
    * - ``tdec_lane`` placed, and with its tree (run R1's)
      - 527 scan flops, no latch, no root change
    * - ``tdec_top`` placed
-     - from lane 7's ``scan_out`` to ``scan_chain_end``: 5,625 scan flops,
-       1 lockup latch, 1 root change; ``tdi`` into lane 0, lanes 0 to 7 in
-       series; ``scan_chain_end`` reaches the TAP's ``tdo`` register
+     - 5,625 scan flops from lane 7's ``scan_out`` to ``scan_chain_end``,
+       1 lockup latch and 1 root change. ``tdi`` drives lane 0, lanes 0 to 7
+       are in series, and ``scan_chain_end`` reaches the TAP's ``tdo``
+       register
 
 ``tests/test_scan_chain.py`` runs the check on small chains in
 ``tests/cases/scan_chain/chain.v``: a good one, and one each with a broken
 link, a loop, a left-out flop, a root change without a latch, a latch on the
 wrong clock, a scan enable tied low and a first stage in the chain. It passes
-the good one and fails each of the others with its own message. A chain that
-starts at a cell's output pin (``chain_spliced``) passes from that pin, and
-fails from another pin that does not drive it; a link from a port passes, and
-fails from the wrong port; a link into a register's ``D`` passes, and fails
-where the port reaches the register's scan input only (13 tests pass).
+the good one and fails each of the others with a message of its own. A chain
+that starts at a cell's output pin (``chain_spliced``) passes from that pin,
+and fails from another pin that does not drive it. A link from a port passes,
+and fails from the wrong port. A link into a register's ``D`` passes, and
+fails where the port reaches the register's scan input only. In trial EQ1
+the 13 tests passed.
 
 ``make tdo-cone`` stands beside sign-off's ``equiv`` check for the one
 register that the splice changes. The TAP's ``tdo`` register reads
@@ -299,10 +308,11 @@ synthesised and the placed netlist, back to registers, ports and tiles, names
 equal with Yosys (``miter``, ``sat``). It fails when lane 7's ``scan_out``
 still reaches the register in the layout, when ``scan_chain_end`` does not
 reach it, or when the proof fails. On trial EQ1 it passed (9 cells against 4,
-5 cut points); with the multiplexer's ``sg13g2_a21oi_1`` made an
+5 cut points). With the multiplexer's ``sg13g2_a21oi_1`` made an
 ``sg13g2_o21ai_1`` in a copy of the netlist it failed. ``tests/test_tdo_cone.py``
-runs it on ``tests/cases/tdo_cone/``: a good layout passes, and a changed gate
-and an end that does not reach ``tdo`` fail (3 tests pass).
+runs it on ``tests/cases/tdo_cone/``, where a good layout passes, and a
+changed gate and an end that does not reach ``tdo`` fail. In trial EQ1 the 3
+tests passed.
 
 Scan simulation
 ~~~~~~~~~~~~~~~
@@ -325,20 +335,20 @@ database check, and gives the testbench a probe of each flop's ``Q``, ``D`` and
 
 The testbench ``tests/scan/tb_scan.sv`` runs:
 
-1. ``trst_n`` and ``rst_n`` low, then high; five TMS-high cycles.
+1. ``trst_n`` and ``rst_n`` low, then high, then five TMS-high cycles.
 2. SCAN, with the functional clocks stopped, and a first flush, which loads
    every scan flop.
 3. Test-Logic-Reset, ``rst_n`` again, and a memory test through MBIST_CTRL,
    which leaves every macro at 0. MBIST_STATUS must read done and no fail.
    After this step no state is left from power-up.
-4. SCAN again, a second flush, and five DR scans of 9,246 bits: four random
-   patterns from a fixed LFSR, and zeros. Each DR scan captures once at
+4. SCAN again, a second flush, and five DR scans of 9,246 bits (four random
+   patterns from a fixed LFSR, and zeros). Each DR scan captures once at
    Capture-DR and unloads the capture of the pattern before.
 
 What is compared:
 
 * Flush: a DR scan of 9,262 zeros and then 0011 repeated (18,570 bits). ``tdo``
-  must repeat ``tdi`` exactly 9,246 shifts later, and the delay measured from
+  must repeat ``tdi`` 9,246 shifts later, and the delay measured from
   the data must be 9,246.
 * Test clock: each DR scan of n bits must pass n + 1 edges at the test clock
   gate's output, from Capture-DR to Run-Test/Idle.
@@ -380,7 +390,7 @@ What is compared:
 The two runs unloaded the same 64,846 bits. Models and compilation took 117 s
 on 4 threads, and each run 6 s (4.2 ms simulated); ``make scan-sim`` took
 2 min 10 s in all. ``make scan-sim-mutant`` ties the scan enable of the tile's
-middle scan flop low (``tests/scan/mutate.py``; ``peak_value[11]``, position
+middle scan flop low (``tests/scan/mutate.py``, ``peak_value[11]``, position
 379 in each tile), which the chain walk in the netlist does not see. On run
 S1's netlists both seeds then failed 14 of 29 checks (both flushes, and every
 load and response, the first wrong position being 5,665, that flop in lane 0),
@@ -388,7 +398,7 @@ and the target passed by the runner's failure.
 
 On the CI-like run C2's placed netlists (commit d09ce0a, 32 more flops a tile
 for the bank's peak compare), the chain is 9,840 flops long (5,624 + 8 x 527)
-and the first capture scan failed: every flop differed from its expected load.
+and the first capture scan failed. Every flop differed from its expected load.
 The bench had stored the first flush's tail in reverse chain order. For the
 repeating ``0011`` tail that reversal equals a shift by two places, which
 matches again when the chain length leaves 2 after division by 4 (9,246 did,
@@ -400,18 +410,18 @@ netlists and unload the same 69,008 bits, and ``make scan-sim-mutant`` (now on
 With the tiles first from ``tdi`` and the block's flops after them (trial
 EQ1, commit b88f6fe: the block placed again, run R1's tile with its tree),
 ``chain_order.py`` finds the top's 5,625 flops and the latch after the 8 tiles,
-9,841 flops from ``tdi`` to ``tdo``. Both seeds passed 29 of 29 checks: both
+9,841 flops from ``tdi`` to ``tdo``. Both seeds passed 29 of 29 checks. Both
 flushes of 19,761 bits showed ``tdo`` repeating ``tdi`` 9,841 shifts later with
 0 mismatches, and the five DR scans 0 load and 0 response mismatches (3,504 to
 3,952 flops changed by the capture, 384 or 448 not clocked). Both seeds
 unloaded the same 69,013 bits. ``make scan-sim FLOW_CORES=2`` took 4 min
 55 s (models and compile 273 s). ``make scan-sim-mutant`` (``peak_value[4]``,
-now position 311, in lane 0) failed 14 of 29 checks for each seed: ``tdo``
+now position 311, in lane 0) failed 14 of 29 checks for each seed. ``tdo``
 repeated ``tdi`` 9,902 shifts later, with 31 mismatches in each flush.
 
-The simulation has no delays: it shows the chain's order, length and
-connections, the TAP's test clock and the capture, not timing, which the
-``shift`` mode's sign-off covers.
+The simulation has no delays. It shows the order, length and connections of
+the chain, the test clock from the TAP and the capture. Timing is left to the
+sign-off of ``shift`` mode.
 
 Memory test
 -----------
@@ -439,7 +449,7 @@ The controller then runs these phases, one ``clk`` cycle each except the march:
      - 1
      - 0
      - 0
-     - ``busy`` rises; ``bist_clear`` clears the fail flags (also in the next cycle)
+     - ``busy`` rises, and ``bist_clear`` clears the fail flags (also in the next cycle)
    * - quiet
      - 1
      - 0
@@ -517,7 +527,7 @@ MBIST_STATUS bit           Meaning
 
 The memory test destroys the sample buffer and the codebook. The codebook must
 be loaded again, and samples are dropped until the next window starts
-(Chugach-TDEC interface, Sample stream and windows).
+(Chugach-TDEC interface, Where requests meet).
 
 Running the tests
 -----------------
@@ -532,10 +542,9 @@ the PDK's cell and SRAM models (``FUNCTIONAL``)::
 ``mbist_stuck_bank``, ``mbist_stuck_buffer`` and ``mbist_last_read`` swap in a
 macro model in which one cell reads stuck (``sram_stuck_cell.sv``). The instance
 is named by ``+stuck_macro=PATH``, and the word, bit and value by
-``+stuck_address``, ``+stuck_bit`` and ``+stuck_value``; ``+stuck_read=N``
+``+stuck_address``, ``+stuck_bit`` and ``+stuck_value``. ``+stuck_read=N``
 limits the fault to the N-th read of a test. The same model serves a netlist
-simulation.
-Logs go to ``build/unit/dft``.
+simulation. Logs go to ``build/unit/dft``.
 
 The chain check and the scan simulation of the netlists (``make scan-check``,
 ``make scan-sim``) are under Scan chains above. Their logs go to
@@ -583,7 +592,7 @@ Memory test of the netlists
 
 ``make mbist-sim`` runs the memory test on the netlists of both levels through
 the top's ports. The defaults are the placed netlists, which ``make netlists``
-writes from each ``placed.odb`` (``flow/scripts/write_netlist.tcl``);
+writes from each ``placed.odb`` (``flow/scripts/write_netlist.tcl``).
 ``NETLIST_TOP`` and ``NETLIST_LANE`` name others, such as the routed ones. The
 bench ``tests/mbist/tb_mbist.sv`` holds the top netlist with eight instances of
 the lane netlist and drives only ``rst_n``, ``trst_n``, the TAP pins, the sample
@@ -623,15 +632,15 @@ seed ``SEED``, default 1).
        request's DR scan starts at sample 708 of window 0, and the test must
        pass as ``pass``.
        Window 1 then decodes. ``SAMPLES_DROPPED`` must be the same in window 1's
-       window-end word and in a ``READ`` of 0x006, and lie in the bounds below;
-       exactly these two report words leave, with known data
+       window-end word and in a ``READ`` of 0x006, and lie in the bounds below.
+       Only these two report words leave, with known data
    * - ``stream_rtl``
      - ``stream`` on the RTL in the same simulator: its ``SAMPLES_DROPPED`` must
        equal the netlists'
 
 While the test runs, every beat is dropped and counted, and after it samples
-are dropped up to window 0's last sample (see the interface, Sample stream and
-windows). The count therefore runs from the first beat that meets ``busy`` in
+are dropped up to window 0's last sample (Chugach-TDEC interface, Where
+requests meet). The count therefore runs from the first beat that meets ``busy`` in
 the core to sample 2,047. That beat comes after the sample count at the start
 of the request's DR scan, less 3 beats that may already be in the ingest
 register and the FIFO, and no later than the sample count at the end of the
@@ -650,11 +659,11 @@ bb976f3 (synthesis and placement in the same run, 12 min 51 s in all):
      - Verilator, 3 threads
      - 106 s
    * - ``pass``
-     - 8 checks, 0 failed; status ``0x0002``; ``done`` seen in the 20th status
+     - 8 checks, 0 failed, status ``0x0002``, ``done`` seen in the 20th status
        scan, 20.8 us after the request
      - 1 s
    * - ``stream``
-     - 14 checks, 0 failed; ``SAMPLES_DROPPED`` 1,336 in the window-end word and
+     - 14 checks, 0 failed, ``SAMPLES_DROPPED`` 1,336 in the window-end word and
        the read-back, within the bounds 1,309 to 1,343
      - 16 s
    * - build, stuck-cell macros
@@ -683,7 +692,7 @@ word 90 bit 41 stuck at 0, ``0x0004``) passed in 41 s each. The ``stream`` run t
 11 min 36 s, and window 1's decode did not finish: no window-end word came
 within 30,000 cycles. The Icarus run of the same bench on the RTL passed with
 the same count. Registers without reset start unknown in Icarus and random in
-Verilator; the cause in the netlist is not analysed.
+Verilator. The cause in the netlist is not analysed.
 
 Four-state simulation after reset
 ---------------------------------
@@ -696,7 +705,7 @@ samples on each falling ``clk`` edge, and an X or Z on any of these fails it:
 
 * the top's control outputs ``m_axis_tvalid``, ``m_axis_tlast``, ``tdo`` and
   ``tdo_en``, and ``m_axis_tdata`` while ``m_axis_tvalid`` is 1 (the block has no
-  ``s_axis_tready``: every beat is taken);
+  ``s_axis_tready``, and every beat is taken);
 * the core and sample clocks and resets, ``test_mode`` and ``scan_en``;
 * the valid, ready, start, done and take signals between ingest, frame,
   configuration, sample buffer, codebook, matched filter, peak, track, score,
@@ -711,7 +720,7 @@ After the reset the bench reads IDCODE, reads ``ID``, writes and reads
 second run takes a copy of ``tdec_lane.sv`` whose reset leaves
 ``broadcast_valid_q`` unknown, and must fail.
 
-Run X1, ``make fourstate`` at commit bb976f3 (4 s): the RTL run passed with
+Run X1 ran ``make fourstate`` at commit bb976f3 in 4 s. The RTL run passed with
 4,269 samples, no unknown and the three report words; the copy without the
 reset failed with 34,152 unknowns, ``broadcast_valid_q`` in all 8 lanes at every
 sample, through the reset and after it.
@@ -724,15 +733,26 @@ left ``m_axis_tvalid`` at 0.
 Icarus 13 does not compile some constructs, which are written in an
 equivalent form in the RTL:
 
-* a field of an element of an array of structures (``tag_q[3].bin`` in
-  ``tdec_lane``, ``word_candidate[q].key`` in ``tdec_score``): the elements are
-  copied to single structures, or built whole, and the keys kept apart;
-* an unpacked array as a port (``rows`` of ``tdec_lane_booth``): one packed
-  vector, row ``k`` at ``rows[19*k +: 19]``;
-* a genvar in an expression on a port (``negate`` in ``tdec_lane_rotate``): a
-  local parameter;
-* an assignment of a whole unpacked array (``in_use_q`` in ``tdec_lane``,
-  ``real_sum_q`` in ``tdec_mf``): a loop over the elements.
+.. list-table::
+   :header-rows: 1
+
+   * - Construct
+     - Where
+     - Form in the RTL
+   * - a field of an element of an array of structures
+     - ``tag_q[3].bin`` in ``tdec_lane``, ``word_candidate[q].key`` in
+       ``tdec_score``
+     - the elements are copied to single structures, or built whole, and the
+       keys kept apart
+   * - an unpacked array as a port
+     - ``rows`` of ``tdec_lane_booth``
+     - one packed vector, row ``k`` at ``rows[19*k +: 19]``
+   * - a genvar in an expression on a port
+     - ``negate`` in ``tdec_lane_rotate``
+     - a local parameter
+   * - an assignment of a whole unpacked array
+     - ``in_use_q`` in ``tdec_lane``, ``real_sum_q`` in ``tdec_mf``
+     - a loop over the elements
 
 ``tests/fourstate/equiv_rewrite.sh`` proves with Yosys (``equiv_simple``,
 ``equiv_induct``) that ``tdec_lane``, ``tdec_mf`` and ``tdec_score`` keep the
