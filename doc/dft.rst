@@ -123,7 +123,7 @@ therefore agree at every tile port. The chain from ``tdi`` to ``tdo`` is
 ``tdi``, lanes 0 to 7, the ``clk`` root's flops, the lockup latch, the
 ``s_axis_aclk`` root's flops, ``scan_chain_end`` and the TAP's ``tdo``
 register. Run R1 and earlier runs put the block's flops ahead of lane 0
-(from ``tdi`` into lane 0's ``scan_in``); sign-off's ``equiv`` and ``rtl``
+(from ``tdi`` into lane 0's ``scan_in``). Sign-off's ``equiv`` and ``rtl``
 checks then found lane 0's ``scan_in`` driven differently in the RTL and in
 the layout.
 
@@ -357,8 +357,9 @@ What is compared:
 * Capture: the bit unloaded for each position must equal that flop's ``D``
   before the capture edge, or its ``Q`` where the capture edge did not reach it
   (behind a shut functional clock gate).
-* Known values: Verilator has two states, so each run starts every flop, latch
-  and memory bit that no reset sets from random values, with seeds 1 and 2.
+* Known values: because Verilator has two states, each run starts the flops,
+  latches and memory bits that no reset sets from random values, with seeds 1
+  and 2.
   Both runs must pass, and both must unload the same bits (both flushes'
   ``0011`` parts and the five responses, 64,846 bits).
 
@@ -388,7 +389,7 @@ What is compared:
      - 29 passed, 0 failed
 
 The two runs unloaded the same 64,846 bits. Models and compilation took 117 s
-on 4 threads, and each run 6 s (4.2 ms simulated); ``make scan-sim`` took
+on 4 threads, and each run 6 s (4.2 ms simulated). ``make scan-sim`` took
 2 min 10 s in all. ``make scan-sim-mutant`` ties the scan enable of the tile's
 middle scan flop low (``tests/scan/mutate.py``, ``peak_value[11]``, position
 379 in each tile), which the chain walk in the netlist does not see. On run
@@ -584,7 +585,7 @@ keeps them, and the benches have not been run again for these notes.
    * - ``mbist_last_read``
      - sample buffer macro 2, word 255 bit 41 stuck at 1 in the last read only
        (read 1,280)
-     - fail vector ``0x0004`` in both tests, already as ``done`` rises; without
+     - fail vector ``0x0004`` in both tests, already as ``done`` rises. Without
        the settle phase the vector at ``done`` is ``0x0000`` (3 checks failed)
 
 Memory test of the netlists
@@ -721,7 +722,7 @@ second run takes a copy of ``tdec_lane.sv`` whose reset leaves
 ``broadcast_valid_q`` unknown, and must fail.
 
 Run X1 ran ``make fourstate`` at commit bb976f3 in 4 s. The RTL run passed with
-4,269 samples, no unknown and the three report words; the copy without the
+4,269 samples, no unknown and the three report words. The copy without the
 reset failed with 34,152 unknowns, ``broadcast_valid_q`` in all 8 lanes at every
 sample, through the reset and after it.
 

@@ -426,8 +426,8 @@ Resets
    * - ``trst_n`` low
      - 1 ``tck`` cycle
      - Resets the TAP to Test-Logic-Reset and the instruction to IDCODE. It does
-       not stop an MBIST run that has started; its status can be read again
-       after the reset.
+       not stop an MBIST run that has started, and its status can be read
+       again after the reset.
 
 Because ``rst_n`` is one pin, the ``clk`` and ``s_axis_aclk`` domains are
 reset together, and a reset of only one of them does not occur. ``trst_n``

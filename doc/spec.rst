@@ -216,7 +216,7 @@ index ``i`` with bits ``c`` (``c_k = +1`` where bit ``k`` is 1):
 * ``m_i = m_c`` if ``|corr_m_c| >= |corr_(1-m_c)|``, else ``1 - m_c``;
 * ``v_i = |corr_m_i|``, and ``sign_i = 1`` if ``corr_m_i < 0``.
 
-The best index has the largest ``v_i``, the lowest index among equals; the
+The best index has the largest ``v_i``, the lowest index among equals. The
 second-best is the next in that order. The report gives the best index, its
 sign and ``m``, and both values. A codeword and its complement are the same tag.
 
@@ -437,7 +437,7 @@ Port                   Dir  Width  Function
 ``rd_ready``           in   1      request taken this cycle
 ``rd_data_valid``      in   1      read data present (three cycles after ``rd_ready``)
 ``rd_data``            in   64     four samples, sample ``4w+q`` at ``[16q+15:16q]``
-``bc_*``               out         broadcast, registered; see the lane's ports
+``bc_*``               out         broadcast, registered (see the lane ports)
 =====================  ===  =====  ==============================================================
 
 The matched filter waits for ``spill_known`` before it takes a word that holds a
@@ -526,7 +526,7 @@ either changes no result and does not delay ``done``. The block sequencer
 shows the tracker only the 16 replays it asked for, but the tracker does not
 rely on it.
 
-*CORDIC* ``tdec_cordic`` (inside the tracker; ``cordic(x, y)`` of Track):
+*CORDIC* ``tdec_cordic`` (inside the tracker, ``cordic(x, y)`` of Track):
 
 .. list-table::
    :header-rows: 1
@@ -546,7 +546,7 @@ rely on it.
    * - ``x_in``, ``y_in``
      - in
      - 28, 28
-     - the vector, signed; read only in the cycle of ``start``
+     - the vector, signed, read only in the cycle of ``start``
    * - ``busy``
      - out
      - 1
@@ -834,7 +834,7 @@ signals, all in the ``clk`` domain:
      - Meaning
    * - ``beat_valid``, ``beat_data[15:0]``, ``beat_user``, ``beat_last``, ``beat_gap``, ``beat_ready``
      - ingest -> frame
-     - one FIFO entry; ``beat_gap`` marks an idle clock
+     - one FIFO entry (``beat_gap`` marks an idle clock)
    * - ``cfg_valid``, ``cfg_data[15:0]``, ``cfg_last``
      - frame -> cfg
      - a configuration beat, in stream order
