@@ -277,7 +277,8 @@ takes about 90.3 + 8 x 3.34 = 117 mW at the peak-load workload, about 98 mA a
 rail at 1.2 V, or 20 mA a pin when the pins share it evenly, and 25% more at
 1.25 times that power. This is arithmetic on R11's figures, not a run. The
 tiles' current also flows in the block's TopMetal1 straps, so the block's
-figure is low by their share (review findings FR-3 and FR3-4, open).
+figure is low by their share (review findings FR-3 and FR3-4, open). The
+block's drop and the sum are therefore estimates.
 
 Clocks
 ------

@@ -54,7 +54,7 @@ R10's figures are the same: its final databases are the same bytes.
 | 1.5:1 outline at 56% utilisation | die 2,440.32 x 1,629.18 um (1.498:1; core 1.5:1), 55.8% by the floorplan rule (own check) | met |
 | Pins: stream and TAP west, report east; supplies north on TopMetal1 | floorplan check passes on the final block, 13 of 13 (own check) | met |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | floorplan check passes (own check) | met |
-| Static IR drop within 1.6% at peak load (tile 0.4%, block 1.2%) | tile 0.035%; block 0.777% (9.322 mV) at 90.279 mW; sum 0.811% (own check) | met |
+| Static IR drop within 1.6% at peak load (tile 0.4%, block 1.2%) | tile 0.035%; block 0.777% (9.322 mV) at 90.279 mW; sum 0.811% (own check). The block's figure is an estimate: the tiles' abstracts carry no power, so it leaves out their current (review findings FR-3, FR3-4) | met, block figure an estimate |
 | Hold buffers under 10% of cell area | 1.76% with the tiles (own check) | met |
 | No antenna violations on the final GDS | both levels pass `antenna`. Trial AN1, the kit's antenna deck made stricter (a driver that only a higher metal joins is not counted), flags 7 gates inside the tiles at 200.5 to 281.8 against 200, 6 of them hold buffers on tile inputs (`make antenna-strict`, `runs/records/r11.rst`) | met by sign-off; 7 gates open by AN1 |
 | Spare-cell groups within 150 um of every cell | farthest cell 128.9 um, 190 groups with the tiles' (own check) | met |
@@ -97,7 +97,7 @@ record in `runs/records/`.
   41 s, no overflow, -0.006 ns after its repair (flow); detailed route
   25 min 46 s to 0 violations and 0 antenna faults, routed 45 min 46 s
   after the start; five ECO rounds 52 min 22 s; fill and GDS 6 min; sign-off
-  with the own checks and flat timing 34 min: SIGNOFF PASS at both levels,
+  with the project's checks and flat timing 34 min: SIGNOFF PASS at both levels,
   13 of 13 steps of `scripts/signoff_all.sh`.
 - Trials RM1 and RM2 (`runs/records/rm1.rst`): `make review-measures`, the
   floorplan reviews' open findings measured on the routed block of R10 and
@@ -108,7 +108,7 @@ record in `runs/records/`.
   empty the pending list. Block tree 6 min 49 s, global route 8 min 33 s
   (no overflow, -0.006 ns flow), detailed route 39 min 56 s to 0
   violations (R9's sign-off beside it), five ECO rounds 72 min, sign-off with
-  the own checks and flat timing 29 min 30 s: SIGNOFF PASS at both levels,
+  the project's checks and flat timing 29 min 30 s: SIGNOFF PASS at both levels,
   13 of 13 steps of `scripts/signoff_all.sh`.
 - CI-like run C23 (74a4952, the head's code): 21 of 21 steps in 13 min
   46 s, unpinned, alone on the machine.
@@ -121,7 +121,7 @@ record in `runs/records/`.
   -0.076 ns (flow); detailed route 27 min 20 s to 0 violations and 0
   antenna faults; routed 55 min after the start; five ECO rounds, 45 min
   in all (four functional, one hold-only in shift mode); sign-off with the
-  own checks and flat timing 45 min.
+  project's checks and flat timing 45 min.
 - Trials E13 (the hold-only round on E12's result: the sample port's shift
   hold met, +0.036 ns) and E14 (the capacitance step of 84b149c on R9's
   fourth-round database), in `runs/records/r8.rst` and `r9.rst`.
@@ -140,7 +140,7 @@ record in `runs/records/`.
   was pulled before sign-off. Block: placement -5.830 ns before repair;
   tree 4 min 19 s; global route 6 min 49 s, -0.022 ns (flow); detailed
   route 30 min 34 s to 0 violations and 0 antenna faults; ECO rounds of
-  13 and 11 min; sign-off 11:55 to 12:34 with the own checks and flat timing; 2 h 53 min from the empty folder, with the restart.
+  13 and 11 min; sign-off 11:55 to 12:34 with the project's checks and flat timing; 2 h 53 min from the empty folder, with the restart.
 - Run R7 (`runs/records/r7.rst`): clean clone of 1d95daf, the first run with
   scan enable buffered before routing. Tile SIGNOFF PASS; block SIGNOFF
   FAIL with 24 checks passing: routing, DRC and LVS clean for the first
