@@ -148,7 +148,8 @@ is not counted. KLayout, 4 threads, 10 min 53 s, 1.5 GB. The deck lists 14
 gate shapes, two for each of seven gates. ``make antenna-strict``
 (``scripts/antenna_strict.py``) makes the same deck from the kit's and reads
 its report; on AN1's report it lists the 14 shapes and fails, and it stops
-on a report value that it cannot parse.
+on a report value that it cannot parse. The kit's deck as it stands, run the
+same way on the same GDS (21:55 to 22:06 UTC), lists no item.
 
 .. list-table::
    :header-rows: 1

@@ -56,7 +56,7 @@ R10's figures are the same: its final databases are the same bytes.
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | floorplan check passes (own check) | met |
 | Static IR drop within 1.6% at peak load (tile 0.4%, block 1.2%) | tile 0.035%; block 0.777% (9.322 mV) at 90.279 mW; sum 0.811% (own check). The block's figure is an estimate: the tiles' abstracts carry no power, so it leaves out their current (review findings FR-3, FR3-4) | met, block figure an estimate |
 | Hold buffers under 10% of cell area | 1.76% with the tiles (own check) | met |
-| No antenna violations on the final GDS | both levels pass `antenna`. Trial AN1, the kit's antenna deck made stricter (a driver that only a higher metal joins is not counted), flags 7 gates inside the tiles at 200.5 to 281.8 against 200, 6 of them hold buffers on tile inputs (`make antenna-strict`, `runs/records/r11.rst`) | met by sign-off; 7 gates open by AN1 |
+| No antenna violations on the final GDS | both levels pass `antenna`. Trial AN1, the kit's antenna deck made stricter (a driver that only a higher metal joins is not counted), flags 7 gates inside the tiles at 200.5 to 281.8 against 200, 6 of them hold buffers on tile inputs (`make antenna-strict`, `runs/records/r11.rst`); the kit's deck as it stands lists none | met by sign-off and the kit's deck; 7 gates open by AN1 |
 | Spare-cell groups within 150 um of every cell | farthest cell 128.9 um, 190 groups with the tiles' (own check) | met |
 | Decap at least 4% of standard-cell area | 4.94% with the tiles (own check) | met |
 | Fill, DRC and LVS clean | tile: DRC and LVS pass; block: DRC (with density and fill) and LVS pass, 0 router violations | met |
