@@ -65,10 +65,11 @@ databases::
     make handoff FLOW_CORES=1 RUN="R11 (commit dfa1bbd)" \
       -o $PWD/build/tdec_top/final.odb -o $PWD/build/tdec_lane/final.odb
 
-Run H4 built the views of run R11, release 1.2, in R11's own clone and build
-folder at commit dfa1bbd (``make handoff FLOW_CORES=4 RUN="R11 (commit
-dfa1bbd)"``) in 2 min 51 s, and both levels' stand-alone SDCs read in plain
-``sta`` in each mode. Run H3 built the views of run R8, release 1.0, in
+Run H5 built the views of run R11 at the release commit of release 1.2,
+064863b, in R11's own clone and build folder (``make handoff FLOW_CORES=4
+RUN="R11 (release 1.2, commit 064863b)"``) in 3 min 49 s beside a CI run,
+and both levels' stand-alone SDCs read in plain ``sta`` in each mode. Run H4
+had built them at commit dfa1bbd, whose scripts are the same, in 2 min 51 s. Run H3 built the views of run R8, release 1.0, in
 3 min 48 s on four threads. Run H2
 built run R3c's views on commit 70220f7 with two threads in about 4 min;
 run H1 built run R1's on commit afe2677 with one thread in 5 min 46 s, with
@@ -289,7 +290,7 @@ Clocks
    * - Clock
      - Period (specification)
      - Registers it reaches
-     - Mean latency at the registers, slow / fast (run H4 on R11)
+     - Mean latency at the registers, slow / fast (runs H4 and H5 on R11)
    * - ``clk``
      - 7.299 ns (137 MHz)
      - the core, the tiles, the SRAMs
@@ -415,7 +416,7 @@ four SDCs read cleanly, and in runs H3 and H4. The check was seen to fail on a r
 does not exist and on the flow's own SDC, which sources the sign-off library,
 and the script was seen to stop on an SDC that calls ``mean_clock_arrival``.
 
-In R11's layout the references are these clock pins (run H4):
+In R11's layout the references are these clock pins (runs H4 and H5):
 
 .. list-table::
    :header-rows: 1
@@ -535,7 +536,8 @@ Known limits of this release
 
 Both levels are signed off in run R11 (SIGNOFF PASS, 29 and 30 passed), and
 ``signoff run --release`` passes at both levels on R11's databases (run
-REL12). The views were built from R11's databases (run H4). The figures
+REL12). The views were built from R11's databases at the release commit
+(run H5). The figures
 below are R11's. What the chip should know:
 
 - Hold at the block is met by 0.033 ns at its worst (shift mode, fast

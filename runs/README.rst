@@ -793,10 +793,20 @@ record gives the commands.
      - hand-off views of R11 (``make handoff FLOW_CORES=4``)
      - both levels' views in 2 min 51 s; stand-alone SDCs read in ``sta`` in each mode
      - integration.rst
+   * - H5
+     - 064863b
+     - hand-off views of R11 at the release commit (``make handoff FLOW_CORES=4``)
+     - both levels' views in 3 min 49 s beside C24; stand-alone SDCs read in ``sta``
+     - integration.rst
    * - AN1
      - \-
      - the kit's antenna deck with diodes not counted, on R11's filled block GDS
-     - 7 gates over 200 (200.5 to 281.8) inside the tiles, 6 of them hold buffers on tile inputs; 2 over 220
+     - 7 gates over 200 (200.5 to 281.8) inside the tiles, 6 of them hold buffers on tile inputs; 2 over 220; the kit's deck as it stands lists none
+     - r11.rst
+   * - AN2
+     - e1d143f
+     - ``make antenna-strict`` on R11's filled block GDS
+     - the same 14 gate shapes (7 gates); the target fails, 11 min 45 s
      - r11.rst
 
 R2's block (x): sign-off's extraction of the routed database, before its ECO,

@@ -33,9 +33,10 @@ open, the release bars met. Release 1.1 (commit 56d10b7, run REL11) holds
 the same databases, which R10 built from R9's folder; release 1.0 (commit
 269ead0, run R8) did not sign off the block.
 
-The hand-off views were built from R11's databases by `make handoff` (run
-H4, `make handoff FLOW_CORES=4` in R11's clone, 2 min 51 s); both
-levels' stand-alone SDCs read in plain `sta` in each mode.
+The hand-off views were built from R11's databases at the release commit by
+`make handoff FLOW_CORES=4` in R11's clone (run H5, 3 min 49 s; H4 at
+dfa1bbd, 2 min 51 s); both levels' stand-alone SDCs read in plain `sta` in
+each mode.
 
 ## Targets against results
 
@@ -380,6 +381,7 @@ block routed after 45 min 46 s, its five ECO rounds 52 min, its GDS and fill
 Liberty at slow, typical and fast, the netlist with and without physical
 cells, SPEF at slow and fast, and stand-alone SDCs of each mode, which it reads
 in plain `sta` as a check. On run R11's databases, release 1.2, it took 2 min
-51 s on four threads (run H4, the last build). The views are not committed.
+51 s on four threads alone (run H4) and 3 min 49 s beside a CI run (run H5,
+the last build, at the release commit). The views are not committed.
 
 `build/` is a link to a folder under `/var/cache`; it is not committed.
