@@ -133,7 +133,9 @@ Hand-off views (run H4)
 ``make handoff FLOW_CORES=4 RUN="R11 (commit dfa1bbd)"`` in R11's clone,
 21:32:48 to 21:35:39 UTC: views of both levels in ``build/handoff``, and the
 four stand-alone SDCs read in plain ``sta``. The block's extraction at three
-corners took 73 s, its two SDCs 38 s, its three Liberty views 25 s.
+corners took 73 s, its two SDCs 38 s, its three Liberty views 25 s. Run H5
+built them again at the release commit 064863b in the same clone
+(22:13:11 to 22:17:00 UTC, beside CI-like run C24); the scripts are the same.
 
 Antenna by a stricter deck (trial AN1)
 --------------------------------------
