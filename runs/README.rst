@@ -438,6 +438,24 @@ One row per run that decided something. Records are in ``records/``.
      - 0
      - \-
      - 21 of 21 steps, 13 min 46 s, alone on the machine (17)
+   * - C24
+     - e1d143f
+     - CI-like: placement, global route, sims
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 20 of 21 steps, 16 min 21 s beside hand-off run H5; model tests failed (18)
+   * - C25
+     - C25_COMMIT
+     - CI-like: placement, global route, sims
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - C25_RESULT
    * - R11
      - dfa1bbd
      - both levels from an empty folder: ``make signoff``, 2 h 18 min
@@ -497,6 +515,12 @@ placement kept from R9 by their stamps (runs/records/r10.rst). (16) C22 ran
 with the system's own PATH on 3 pinned cores beside R10's sign-off.
 (17) C23 ran with the system's own PATH, unpinned, with nothing else on the
 machine; later commits change documents only.
+
+(18) C24's failing step: ``test_notes_figures`` holds 17 figures of the
+floorplan notes to the generator's output, and the style pass (commit
+65aebd1) had rephrased two of them ("tile: 598.08 x 412.02 um" put into a
+table, "band runs from" split by "therefore"). Commit C25_COMMIT restores
+the two phrases.
 
 R3b and R3c (+): the block's placement, tree and global route from commit
 eb1878b (R3b's clone), its detailed route resumed at 8541e27 after the decap
