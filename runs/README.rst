@@ -448,14 +448,14 @@ One row per run that decided something. Records are in ``records/``.
      - \-
      - 20 of 21 steps, 16 min 21 s beside hand-off run H5; model tests failed (18)
    * - C25
-     - C25_COMMIT
+     - c0a5873
      - CI-like: placement, global route, sims
      - \-
      - \-
      - \-
      - 0
      - \-
-     - C25_RESULT
+     - 21 of 21 steps, 15 min 39 s, alone on the machine (19)
    * - R11
      - dfa1bbd
      - both levels from an empty folder: ``make signoff``, 2 h 18 min
@@ -519,8 +519,11 @@ machine; later commits change documents only.
 (18) C24's failing step: ``test_notes_figures`` holds 17 figures of the
 floorplan notes to the generator's output, and the style pass (commit
 65aebd1) had rephrased two of them ("tile: 598.08 x 412.02 um" put into a
-table, "band runs from" split by "therefore"). Commit C25_COMMIT restores
+table, "band runs from" split by "therefore"). Commit c0a5873 restores
 the two phrases.
+
+(19) C25 ran with the system's own PATH, unpinned, with nothing else on the
+machine; later commits change documents only.
 
 R3b and R3c (+): the block's placement, tree and global route from commit
 eb1878b (R3b's clone), its detailed route resumed at 8541e27 after the decap

@@ -31,7 +31,9 @@ reached the same result from R9's folder.
 passed, 3 min 26 s) and at `tdec_top` (31 passed, 15 min 44 s): nothing
 open, the release bars met. Release 1.1 (commit 56d10b7, run REL11) holds
 the same databases, which R10 built from R9's folder; release 1.0 (commit
-269ead0, run R8) did not sign off the block.
+269ead0, run R8) did not sign off the block. The head differs from release 1.2 in
+one measurement target that no stage of `make signoff` reads (`make
+antenna-strict`) and in documents and records.
 
 The hand-off views were built from R11's databases at the release commit by
 `make handoff FLOW_CORES=4` in R11's clone (run H5, 3 min 49 s; H4 at
@@ -65,7 +67,7 @@ R10's figures are the same: its final databases are the same bytes.
 | Flat timing in both modes at both corners | func slow: setup +0.077 ns, hold +0.074 ns; func fast +2.425 and +0.036 ns; shift slow +1.963 and +0.074 ns; shift fast +2.468 and +0.033 ns; no pin misses flat that the views pass | met |
 | Reset tests of the statement of work | reset bench: 8 of 11 runs pass, 3 listed misses (`tests/unit/README.rst`) | open |
 | About 31,000 cells | about 88,000 at both levels: 6,930 cells a tile and 44,096 at the block with its buffers and ties (synthesis) | planned size corrected |
-| CI within 20 min | 13 min 46 s with the system's own PATH on a quiet machine (C23, commit 74a4952, the head's code: 21 of 21 steps, the block's global route for its gcell grid 104 s) | met |
+| CI within 20 min | 15 min 39 s with the system's own PATH, alone on the machine (C25, commit c0a5873, the head's code: 21 of 21 steps, the block's global route for its gcell grid 108 s); C23 (74a4952) 13 min 46 s | met |
 
 ### Cell count and LANES
 
@@ -100,6 +102,11 @@ record in `runs/records/`.
   after the start; five ECO rounds 52 min 22 s; fill and GDS 6 min; sign-off
   with the project's checks and flat timing 34 min: SIGNOFF PASS at both levels,
   13 of 13 steps of `scripts/signoff_all.sh`.
+- Run REL12 (`signoff run --release` on R11's databases at 064863b, both
+  levels pass), hand-off runs H4 and H5, trials AN1 and AN2 (the stricter
+  antenna deck, `make antenna-strict`), all in `runs/records/r11.rst`.
+- CI-like runs C24 (e1d143f: 20 of 21, the model tests failed on two
+  floorplan-note figures that a style pass had rephrased) and C25 (c0a5873: 21 of 21 in 15 min 39 s).
 - Trials RM1 and RM2 (`runs/records/rm1.rst`): `make review-measures`, the
   floorplan reviews' open findings measured on the routed block of R10 and
   of R11 (the same figures).
