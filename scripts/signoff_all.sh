@@ -3,21 +3,23 @@
 # of what the sign-off command does not judge. Every step runs; the script
 # fails when one fails, and ends with a line of counts.
 #
-# Two lanes run side by side: the tile's sign-off and then the block's (CORES
-# less 3 threads), and the own checks that read only the final databases and
-# netlists (3 threads). The IR sum and flat timing read both sign-off reports
-# and run after them. Each
-# step writes its own log under build/signoff_all, printed in order at the end.
+# Three lanes run side by side: the tile's sign-off and then the block's, the
+# own checks that read the final databases and netlists (3 threads), and the
+# strict antenna deck (2 threads). The IR sum and flat timing read both
+# sign-off reports and run after them. Each step writes its own log under
+# build/signoff_all, printed in order at the end.
 set -u
 cores=${CORES:-8}
 side=3
-main=$(( cores > side + 1 ? cores - side : 1 ))
+antenna=2
+main=$(( cores > side + antenna + 1 ? cores - side - antenna : 1 ))
 logs=build/signoff_all
 rm -rf "$logs"
 mkdir -p "$logs"
 names=("" "signoff tdec_lane" "signoff tdec_top" "decap share" "hold buffer share" "spare distance"
   "floorplan of tdec_lane" "floorplan of tdec_top" "four-state" "scan simulation of the final netlists"
-  "tdo cone of the final netlist" "memory test on the final netlists" "IR sum" "flat timing")
+  "tdo cone of the final netlist" "memory test on the final netlists" "IR sum" "flat timing"
+  "strict antenna deck on the block's GDS" "the tile's inputs against a long wire")
 
 # run INDEX COMMAND...: step INDEX of names, its log and exit code in $logs
 run() {
@@ -55,7 +57,15 @@ signoff_pid=$!
     NETLIST_TOP=build/tdec_top/final.v NETLIST_LANE=build/tdec_lane/final.v
 ) &
 checks_pid=$!
-wait "$signoff_pid" "$checks_pid"
+# the kit's antenna deck made stricter, on the block's filled GDS and on the
+# tile with a long wire on each input pin
+(
+  run 14 make --no-print-directory antenna-strict FLOW_CORES="$antenna"
+  run 15 python3 scripts/checks/tile_pin_antenna.py build/tdec_lane/views/tdec_lane.gds \
+    build/tdec_lane/views/tdec_lane.lef --out build/tile_pin_antenna --threads "$antenna"
+) &
+antenna_pid=$!
+wait "$signoff_pid" "$checks_pid" "$antenna_pid"
 
 run 12 python3 scripts/checks/check_ir_sum.py --top build/signoff/tdec_top/report.json \
   --lane build/signoff/tdec_lane/report.json
@@ -63,7 +73,7 @@ run 13 scripts/flat_timing.sh build/signoff/tdec_top build/signoff/tdec_lane bui
 
 passed=0
 failed=0
-for index in $(seq 1 13); do
+for index in $(seq 1 15); do
   name=${names[$index]}
   echo "== $name"
   cat "$logs/$index.log" 2>/dev/null

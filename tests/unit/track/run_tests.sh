@@ -4,7 +4,7 @@
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=${1:-/var/cache/tdec/track/unit}
+build=${1:-$root/build/unit/track_tests}
 seed=${2:-1}
 mkdir -p "$build"
 
