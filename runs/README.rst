@@ -523,7 +523,8 @@ table, "band runs from" split by "therefore"). Commit c0a5873 restores
 the two phrases.
 
 (19) C25 ran with the system's own PATH, unpinned, with nothing else on the
-machine; later commits change documents only.
+machine; the block's global route for its gcell grid took 108 s. Later
+commits change documents only.
 
 R3b and R3c (+): the block's placement, tree and global route from commit
 eb1878b (R3b's clone), its detailed route resumed at 8541e27 after the decap
@@ -854,7 +855,25 @@ leaves out 3 mutants proved equivalent and replaced. In between, M1 (the tile,
 with the port bench) gave 30 of 30 and 20 of 20, and M2 (commit 6df06cd) the
 block 28 of 30 and 17 of 20. In M4 the tile's figures by the block's bench
 alone, which bind at a release, are 26 of 30 and 15 of 20 (86.7% and 75.0%);
-the block keeps three control survivors in the tracker (README, Open items).
+the block keeps three control survivors in the CORDIC and the tracker (below).
+
+The tile's nine survivors of M0 are caught by its port bench
+``tb/tdec_lane_port_tb.sv``, an ``[[extra_bench]]`` of the tile's sign-off.
+An extra bench does not count at a release. The block never shows them at
+the tile's ports: it reads a lane's peak only after a whole pass, its macros
+never mismatch, and it runs the memory-test comparator only with the
+functional port idle.
+
+The block's three control survivors each sit behind a guard that the
+sequencer's order keeps shut. This is reasoning, not a proof: sign-off's
+proof does not finish on the block. ``rtl/tdec_cordic.sv:61`` is a start at
+the CORDIC's last step: pulses come a replay apart, longer than a CORDIC run,
+and the estimates start only when it is free. ``rtl/tdec_cordic.sv:52`` is
+``busy`` not reset: a run left by a reset ends within 15 cycles, and all that
+its ``done`` touches is cleared at the next track's start.
+``rtl/tdec_track.sv:140`` is a 17th broadcast taken in track: the tracker asks
+for 16 replays, and a pass broadcasts only outside TRACK. The bar allows 6 of
+20 in control.
 
 Trial M5 on commit 632e16b: the block alone, M4's command, in 5 min 51 s (-j 3;
 mutants 350 s). The unit benches ``tb_cordic`` (seed 1) and ``tb_track`` (``+extra``,
@@ -947,3 +966,35 @@ pin is test_mode's on the gate that takes the chain's end in both netlists; it
 failed, as it should, with ``--hold _54726_/A``. The pending row
 ``tdec_top:equiv:registers`` is removed; no full block sign-off has run
 since.
+
+Cell count and LANES
+--------------------
+
+Synthesis at the freeze gives 6,929 cells a tile with buffers and ties and
+34,984 logic cells at the block (run R2's floorplan input; R1: 6,634 and
+34,254). No value of ``LANES`` in the accepted range (6 to 10) comes near the
+architecture's 31,000 cells, and the statement of work fixes 13 macros, so
+``LANES`` stays 8 and the planned size is corrected to about 88,000 cells in
+all (R11: 6,930 a tile, 44,096 at the block with its buffers and ties). The
+locked ceiling of the block's own cells is 68,000, twice the corrected plan
+of 34,000, and ``size`` passes.
+
+RTL freeze
+----------
+
+RTL freeze is declared at commit d09ce0a. The RTL changed twice after it:
+in a6f08e1 (merged timing fixes) and in d6bd28f (the peak unit's one-hot
+lane select, after R4's sign-off miss, ``records/r5.rst``); ``git log --
+rtl`` at 5a378b7 shows no later change.
+One synthesis change followed: arrays keep one register per element
+(``memory -nowiden``), which made the ``rtl`` proof pair the matched
+filter's delay-line registers correctly (``records/equiv.rst``). The outline,
+2,440.32 x 1,629.18 um (3,975,721 um2), is a locked goal on
+``die_area_um2``.
+
+Reference model
+---------------
+
+``python3 -m pytest -q -s tests/test_model.py`` at commit 5a378b7 prints a
+cancellation depth of 34.6 dB on a clean tag in lane 3 and a rotation loss
+of the 5-bit reset phasors of 0.058 dB (limit 0.2 dB).

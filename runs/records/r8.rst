@@ -3,7 +3,9 @@ Run R8: release 1.0
 
 Run R8 ran ``make signoff FLOW_CORES=12 CORES=12`` in a clean clone of
 commit d91d92e (``/work/r8``) with an empty build folder
-(``/var/cache/tdec/r8``), from 2026-12-25 09:41 UTC. Against run R7 it
+(``/var/cache/tdec/r8``), from 2026-12-25 09:41 UTC to the end of sign-off
+with the project's checks and flat timing at 12:34 UTC (2 h 53 min with the
+restart). Against run R7 it
 carries the ECO of d91d92e: sizing only at the block (no buffering pass),
 two rounds each on sign-off's extraction of its input, a buffer for each
 register that the tree builder left on a trunk, a second incremental global
