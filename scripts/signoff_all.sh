@@ -1,13 +1,6 @@
 #!/usr/bin/env bash
-# Sign-off of every level on the built layouts, then the project's own checks
-# of what the sign-off command does not judge. Every step runs; the script
-# fails when one fails, and ends with a line of counts.
-#
-# Two lanes run side by side: the tile's sign-off and then the block's (CORES
-# less 3 threads), and the own checks that read only the final databases and
-# netlists (3 threads). The IR sum and flat timing read both sign-off reports
-# and run after them. Each
-# step writes its own log under build/signoff_all, printed in order at the end.
+# Sign-off of both levels on the built layouts, then the project's own checks.
+# Every step runs; the script fails when one fails and ends with a line of counts.
 set -u
 cores=${CORES:-8}
 side=3

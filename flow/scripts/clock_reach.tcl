@@ -1,13 +1,6 @@
-# A register's clock pin far from the buffer that drives it (POST_CTS_TCL at
-# the top, before repair). The tree builder clusters sinks by location, but it
-# left input-port registers at the west edge on leaf buffers 880 um away (run
-# R1: u_ingest.pin_data[5] and [13] on clknet_5_28__leaf_sample_clk, 206 ps
-# of clock slew at the typical corner against sign-off's 150 ps). Each clock
-# net whose register sinks lie farther than TDEC_CLOCK_REACH um (Manhattan)
-# from its driver gets a buffer of the tree's own kind at the centroid of
-# those sinks, which then drives them alone, and is kept from the timing
-# repair. Detailed placement follows in post_cts.tcl. A buffer that can't be
-# inserted stops the flow.
+# Buffers each clock net whose register sinks lie farther than TDEC_CLOCK_REACH
+# um from its driver (POST_CTS_TCL at the top; run R1's 880 um leaf,
+# runs/records/dft_timing.rst). A buffer that can't be inserted stops the flow.
 proc ::tdec_clock_reach {reach cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

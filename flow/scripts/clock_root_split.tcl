@@ -1,8 +1,5 @@
-# Splits a clock-tree buffer that drives more than eight tree buffers, the
-# kit's fanout limit, into groups of eight or fewer by location, each behind
-# a new buffer of the same cell at the group's centre, so that every branch
-# gains the same stage. Run R4's tree for tck had a root, clkbuf_0_tck_regs,
-# with sixteen level-4 buffers (sign-off: fanout 16 against 8).
+# Splits a clock-tree buffer that drives more than eight tree buffers, the kit's
+# fanout limit (run R4's clkbuf_0_tck_regs; trial CS1, runs/records/r5.rst).
 # Sourced after the tree is built, ahead of timing repair.
 # Sourced inside a procedure by the flow: shared variables are global.
 

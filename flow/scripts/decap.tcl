@@ -1,15 +1,6 @@
-# Decap in free sites before detailed routing, at TDEC_DECAP_SHARE of the
-# standard-cell area. Decap placed by the filler breaks Metal1 spacing on this
-# kit; placed here, ahead of the router, it routes clean.
-#
-# The cells go only where a row has free sites: each row's free runs are
-# found from the placed instances, on the row's own site grid, and each run
-# gets decap_8 and decap_4 cells in proportion to its width (the remainder
-# carried from run to run), so that the decap spreads evenly over the free
-# space. insert_decap is not used: on the block in run R1 it put 2,782 of its
-# 3,568 cells exactly on top of placed logic cells (as if those cells were
-# not in its site grid) and 37 at heights with no row beside the macros; a
-# trial on R1's global-routed block stopped in it ("bad optional access").
+# Decap in each row's free sites before detailed routing, at TDEC_DECAP_SHARE
+# of the standard-cell area; placed by the filler it breaks Metal1 spacing.
+# Not insert_decap: on R1's block it put cells over placed logic (runs/records/pwr.rst).
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,13 +1,5 @@
-# Incremental timing and electrical ECO on a routed database.
-#
-# The repair reads sign-off's extraction of the routed database (both
-# corners); a net that the repair changes is estimated from its placement.
-# The global router is started incrementally on the routed database, so that
-# it watches the repair's netlist changes. Only new and resized cells are
-# legalised (every other cell is LOCKED meanwhile). Only the nets whose pins
-# changed or moved lose their wires; the global router routes them again and
-# the detailed router routes them, around the wires that stay. Antenna
-# repair, fill and global connection follow. Decap stays where it is.
+# Incremental timing and electrical ECO on a routed database: the repair reads
+# sign-off's extraction, and only the nets that it changes are routed again.
 
 define_corners slow fast
 foreach corner {slow fast} {

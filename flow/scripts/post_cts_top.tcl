@@ -1,36 +1,11 @@
-# The top after its tree (POST_CTS_TCL): clock reach (clock_reach.tcl), the
-# sample root's tap on the test clock (sample_tap.tcl), hold in test mode,
-# then the functional repair of post_cts.tcl.
-#
-# The tree was built with test_mode free (cts_test_clock.tcl). Here it is set
-# to 1: tck clocks the TAP's registers directly and every other register
-# through the test clock gate and a clock multiplexer, as in shift. Where the
-# TAP meets the core (the memory test's request and status) and the sample
-# root meets the core root (the FIFO's pointer and words), shift mode times
-# hold across trees that the builder balanced only roughly, and hold is
-# repaired here in that state, with both corners loaded. In functional mode
-# these paths are crossings with a bound of one core period, which the buffers
-# leave met. post_cts.tcl then reads the functional constraints (test_mode at
-# 0) and repairs setup and hold.
-#
-# The session's port delays are still those of the placed database, counted
-# from an ideal clock edge while the registers now see the tree's latency, so
-# the ports' own hold checks are left out of this pass; post_cts.tcl repairs
-# them against the functional budgets, and shift mode's port budgets are the
-# same at their minimum (0 ns).
+# The top after its tree (POST_CTS_TCL): hold repair in test mode (test_mode
+# at 1), then the functional repair of post_cts.tcl. Port hold is left to
+# post_cts.tcl: the port delays here still count from an ideal clock edge.
 source $::env(TDEC_ROOT)/flow/scripts/clock_reach.tcl
 source $::env(TDEC_ROOT)/flow/scripts/clock_root_split.tcl
 set test_mode [get_pins -of_objects [get_nets test_mode] -filter "direction == output"]
-# Both modes hold test_mode by case analysis, and repair_design leaves a
-# constant net alone: in run R4 the TAP register's output crossed the die
-# unbuffered to both clock multiplexers and two tiles (4.9 ns slew at
-# sign-off, against 2.5 ns), and nets behind it broke the 300 fF limit. Sign-off
-# checks slew and load on every net, so the repair sees test_mode free.
-# Scan enable is held at 0 in the functional constraints for the same reason
-# and stayed unbuffered to the ECO: in run R6 its register drove 713 pins
-# (726 slew faults), and the ECO's 211 buffers made it reroute the block.
-# Freed here as well, the repair buffered it with 129 cells and left no slew
-# or capacitance fault (trial SE1 on R6's tree database).
+# repair_design leaves constant nets alone, so test_mode and scan enable are
+# freed for it (runs R4 and R6; trials TM1, SE1 in runs/records/r5.rst, r6.rst).
 set scan_en [get_pins -of_objects [get_nets scan_en] -filter "direction == output"]
 unset_case_analysis $test_mode
 unset_case_analysis $scan_en

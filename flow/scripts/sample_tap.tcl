@@ -1,12 +1,6 @@
-# The sample root's tap on the test clock (POST_CTS_TCL at the top, with
-# test_mode at 1). In shift, tck reaches the sample root's registers through
-# u_sample_clock_mux and the core root's through u_core_clock_mux. The core's
-# tree is the deeper one (it serves 5,000 registers, the SRAMs and the tiles),
-# so the sample root's registers met tck about 1.6 ns earlier at the slow
-# corner (trial DFT-C5): the port skew in shift and the hold of every path from
-# the sample root into the core root. Buffers ahead of the sample multiplexer's
-# test input (A1) delay the sample root in test mode alone, until the two
-# roots' mean arrivals at the slow corner are within TDEC_TAP_TOLERANCE ns.
+# Delays the sample root in test mode (POST_CTS_TCL at the top, test_mode at 1)
+# until its mean arrival is within TDEC_TAP_TOLERANCE ns of the core root's at
+# the slow corner (trial DFT-C5: 1.6 ns early; runs/records/dft_timing.rst).
 proc ::tdec_root_sinks {mux} {
   set block [ord::get_db_block]
   set sinks {}

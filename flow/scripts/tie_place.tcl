@@ -1,11 +1,6 @@
-# Places each tie cell whose loads all lie on one macro (an SRAM or a tile) in
-# front of those pins, just outside the macro's halo, on the side where the
-# pins are. Detailed placement then legalises it. Global placement had left
-# 118 of the block's 404 such ties more than 60 um from their pin, many on the
-# far side of the SRAM (run R4): the tie net of u_sbuf.gen_mem[3] pin
-# A_BIST_BM[37] then crossed the SRAM on Metal5 and shorted to VSS after the
-# ECO's antenna repair (run R3c). Sourced after global placement, with
-# TDEC_HALO set.
+# Places each tie cell whose loads all lie on one macro just outside that
+# macro's halo, in front of its pins (run R4's far ties, run R3c's short: trial
+# TIE1, runs/records/r5.rst). Sourced after global placement, with TDEC_HALO set.
 # Sourced inside a procedure by the flow: shared variables are global.
 
 proc tie_place {} {
