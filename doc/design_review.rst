@@ -221,12 +221,12 @@ placed or routed for this review.
      - Size the west strip from the band that is left, and let an end strip
        keep a pinned strap (or move the pinned straps clear of it) instead of
        stopping.
-     - Generator run for ``LANES`` 6 to 10, each with its own lane plan, in
-       CI. Trial FRV: 6, 7 and 8 pass, 9 and 10 fail.
+     - Generator run for ``LANES`` 6 to 10, each with its own lane plan.
+       Trial FRV: 6, 7 and 8 pass, 9 and 10 fail.
      - fixed in 4baba79: west pins start above a west end tile, a pinned
        strap stays in an end strip, the west strip narrows to no less than
-       80 um (94.56 um at 10); ``test_lanes_accepted`` (6 to 10 on R8's
-       statistics), which fails at 9 and 10 on 36b9c62
+       80 um (94.56 um at 10). Trial FP5 (6 to 10 on R8's statistics) gives
+       a plan at 9 and 10 (floorplan notes, ``LANES``)
    * - FR-2
      - The outline is not pinned. The Makefile calls the generator without
        ``--die``, so the die follows ``stat.json``. 7,800 um2 more cell area
@@ -237,13 +237,13 @@ placed or routed for this review.
      - medium
      - Pass the locked outline to both levels with ``--die`` and stop when
        the utilisation at that outline leaves the specification's 56%.
-     - Generator test case with the block's area raised by 7,800 um2. It must
-       fail, not grow.
+     - Generator run with the block's area raised by 7,800 um2 (it must fail,
+       not grow); the floorplan check's outline and utilisation items.
      - fixed in f9eab45: the Makefile gives both levels the locked outline at
        ``LANES`` = 8, and the generator stops outside 55% to 56% (one point
-       under, none over). ``test_outline_block_area_raised``: the review's
-       synthesis plus 7,800 um2 (R8's plus 7,920 um2) stops at 56.001%. On
-       R8's synthesis 7,800 um2 more stays at 55.998% (``test_outline_edge``)
+       under, none over). The floorplan check on the placed block holds the
+       die to the plan and the utilisation to 56%: run R11, die 2,440.32 x
+       1,629.18 um as planned, 55.8%
    * - FR-3
      - The IR margin of the 28 um pinned straps is not shown. The projection
        in the floorplan notes (7.8 and 9.1 mV) scales run R1's sign-off, whose
@@ -347,8 +347,7 @@ placed or routed for this review.
      - The CI floorplan check against the notes' figures.
      - fixed in 8a8e027: the notes' figures from trial FP5 (commit 50356b4,
        R8's statistics, ``LANES`` = 8 output byte-identical to 36b9c62's);
-       ``test_notes_figures`` (d05b3ac) holds 17 of them to the generator, and
-       11 are missing from 36b9c62's notes
+       runs R9 to R11 built that plan
    * - FR-9
      - The gcell rule rests on constants. ``GCELL`` = 7.2 um and
        ``PIN_EDGE_INSET`` = 0.84 um assume 15 Metal2 pitches from the die's
@@ -390,7 +389,8 @@ placed or routed for this review.
      - The CI floorplan check on the die's ratio.
      - fixed in 50356b4 and 8a8e027: the rule is the core's in the generator
        and the notes, no geometry change; the generator stops on a core that
-       is not 1.5:1 to a site (``test_outline_core_ratio``)
+       is not 1.5:1 to a site. Run R11's floorplan check: core 2,421.12 x
+       1,614.06 um (1.5:1), die as planned
 
 Third review: the floorplan at commit d6bd28f
 ---------------------------------------------
@@ -494,9 +494,9 @@ shows, where it shows it.
      - medium-low
      - Pass the locked die to the lane generator.
      - Generator runs with the areas 0.2% lower and 0.4% higher.
-     - fixed in f9eab45 (FR-2): ``test_outline_tile_width``, 0.2% lower keeps
-       the 598.08 um tile (596.64 um without the outline), 0.4% higher stops
-       at 56.022%
+     - fixed in f9eab45 (FR-2): the lane generator takes the locked die. Run
+       R11's floorplan check of the tile: die 598.08 x 412.02 um as planned,
+       logic density 63.4% against 65%
    * - FR3-9
      - The via stacks' pads block about 17% of the Metal5 tracks at each strap
        column; the floorplan notes count only the vertical loss.
@@ -531,12 +531,14 @@ shows, where it shows it.
        on nested spans, and the gcell size as a constant.
      - low
      - Make each fail loudly.
-     - A generator case for each.
+     - The floorplan check on the placed database.
      - fixed in 251d68a but for the router's grid: module by name, unknown
        cells and flops without the flow's scan twin stop, headers read in
-       full, merged spans, ``GCELL`` held to 15 Metal2 pitches of the kit; one
-       ``test_floorplan.py`` case each. The grid after global routing is
-       read back since c79d848 (FR-9)
+       full, merged spans, ``GCELL`` held to 15 Metal2 pitches of the kit. A
+       wrong plan fails the floorplan check on the placed database (outline,
+       utilisation, pin sides, macros; run R11 passes 13 of 13 at the block),
+       and the grid after global routing is read back since c79d848 (FR-9,
+       trial FP6)
    * - FR3-13
      - The floorplan notes disagree with the generated plan in ten places
        (supply pins, strap pairs, west and east strips, tile height, band,
