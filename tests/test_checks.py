@@ -158,6 +158,16 @@ def test_ir_sum(lane, passed, text):
     assert_verdict(outcome, "check_ir_sum", passed, text)
 
 
+@pytest.mark.parametrize("top, text", [
+    ("ir_top_no_tiles.json", "draws no current for tdec_lane"),
+    ("ir_top_tile_power.json", "counts each tdec_lane with 3 mW, its own report gives 6.000 mW"),
+    ("ir_top_one_rail.json", "supply nets not at both levels: VSS"),
+])
+def test_ir_sum_needs_the_tiles_current(top, text):
+    outcome = check("check_ir_sum.py", "--top", CASES / top, "--lane", CASES / "ir_lane.json")
+    assert_verdict(outcome, "check_ir_sum", False, text)
+
+
 @pytest.mark.parametrize("script", ["check_hold_share.py", "check_decap_share.py",
                                     "check_spare_distance.py", "check_utilisation_outline.py"])
 @pytest.mark.parametrize("database, text", [
