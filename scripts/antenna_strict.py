@@ -53,10 +53,39 @@ def read_report(report):
                 ratios[match.group(1)] = float(match.group(2))
         if not ratios:
             sys.exit(f"antenna_strict: item of {category} without a ratio")
-        gate = gates.setdefault(values[0][len("polygon: "):], {"ratio": 0.0, "categories": []})
+        cell = item.find("cell")
+        if cell is None or not cell.text:
+            sys.exit(f"antenna_strict: item of {category} without a cell")
+        # an item in a child cell is in that cell's coordinates and holds for each of its copies
+        gate = gates.setdefault((cell.text, values[0][len("polygon: "):]), {"ratio": 0.0, "categories": []})
         gate["ratio"] = max(gate["ratio"], max(ratios.values()))
         gate["categories"].append(category)
     return gates
+
+
+def copies(gds, top, cells):
+    """{cell: how many times it stands in top}, for the cells named."""
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(gds)
+    top_cell = layout.cell(top)
+    if top_cell is None:
+        sys.exit(f"antenna_strict: no cell {top} in {gds}")
+    count = {top_cell.cell_index(): 1}
+    for index in layout.each_cell_top_down():
+        if index not in count:
+            continue
+        for inst in layout.cell(index).each_inst():
+            child = inst.cell_index
+            count[child] = count.get(child, 0) + count[index] * inst.size()
+    result = {}
+    for name in cells:
+        cell = layout.cell(name)
+        if cell is None or cell.cell_index() not in count:
+            sys.exit(f"antenna_strict: cell {name} of the report does not stand in {top}")
+        result[name] = count[cell.cell_index()]
+    return result
 
 
 def main():
@@ -85,11 +114,16 @@ def main():
             sys.exit(f"antenna_strict: klayout failed ({run.returncode}), see {args.out}/klayout.log")
 
     gates = read_report(report)
-    over = {poly: gate for poly, gate in gates.items() if gate["ratio"] > args.limit}
-    for poly, gate in sorted(gates.items(), key=lambda entry: -entry[1]["ratio"]):
-        print(f"antenna_strict: gate ({poly}) ratio {gate['ratio']:.1f}, {', '.join(sorted(set(gate['categories'])))}")
+    children = sorted({cell for cell, _ in gates if cell != args.top})
+    number = copies(args.gds, args.top, children) if children else {}
+    number[args.top] = 1
+    over = sum(number[cell] for (cell, _), gate in gates.items() if gate["ratio"] > args.limit)
+    listed = sum(number[cell] for cell, _ in gates)
+    for (cell, poly), gate in sorted(gates.items(), key=lambda entry: -entry[1]["ratio"]):
+        where = f"in {cell} ({number[cell]} copies), its own coordinates" if cell != args.top else f"in {cell}"
+        print(f"antenna_strict: gate ({poly}) {where}: ratio {gate['ratio']:.1f}, {', '.join(sorted(set(gate['categories'])))}")
     verdict = "FAIL" if over else "PASS"
-    print(f"{verdict} antenna_strict: {len(over)} gate shapes over {args.limit:g}, {len(gates)} listed ({report})")
+    print(f"{verdict} antenna_strict: {over} gate shapes over {args.limit:g}, {listed} listed, copies counted ({report})")
     return 1 if over else 0
 
 
