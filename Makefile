@@ -4,7 +4,7 @@
 
 BUILD      ?= build
 LANES      ?= 8
-# the codebook at the band's top (trial CB1, runs/records/cb1.rst), or at its middle (runs R1, R2)
+# the codebook at the band's top (runs/records/cb1.rst), or at its middle
 CODEBOOK   ?= top
 PYTHON     ?= python3
 FLOW_CORES ?= 8
@@ -278,9 +278,8 @@ TOP_LIBS = SLOW_LIB_FILES="$(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_
   FAST_LIB_FILES="$(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)/$(WIDE)_fast_1p32V_m55C.lib $(B)/tdec_lane/views/tdec_lane.fast.lib"
 route-top: $(B)/tdec_top/final.odb $(B)/tdec_top/final.gds
 
-# The repair at global route does not buffer: in run R9 it added 87 rebuffer
-# cells in chains (40 chained after the tree, 127 after global route), which
-# the ECO cannot take out of the routed block. Its moves:
+# The repair at global route does not buffer: its rebuffer chains can't be
+# taken out of the routed block (run R9, runs/records/r9.rst). Its moves:
 TOP_GRT_SEQUENCE = unbuffer,sizedown,sizeup,swap,clone,split
 $(B)/tdec_top/route.stamp: $(B)/tdec_top/placed.odb FORCE
 	@$(STAMP) $@ --value 'SETUP_MOVE_SEQUENCE=$(TOP_GRT_SEQUENCE)' $(B)/tdec_top/placed.odb flow/tdec_top/config.mk $(ROUTE_SCRIPTS) \
@@ -299,17 +298,10 @@ $(B)/tdec_top/eco.stamp: $(B)/tdec_top/routed.odb FORCE
 	  flow/sdc/tdec_top.impl.sdc flow/sdc/tdec_top.shift.sdc \
 	  $(B)/tdec_lane/views/tdec_lane.gds
 
-# The block's ECO runs four functional rounds and one of hold in shift mode
-# (eco.tcl). Each reads sign-off's extraction of its input; the first repairs
-# the routed block, the later ones the nets that the round before made, which
-# its repair could only estimate from placement (run R7: two nets that the
-# first round split read 0.38 pF after routing against 0.30 pF; run R8, two
-# rounds: -0.539 ns at sign-off; trial E11, a third: -0.108 ns; trial E12,
-# three rounds: -0.836, -0.292, -0.138 ns before each round, -0.048 ns after
-# the third). The last round repairs hold only, under the shift mode's
-# constraints: trial E12 ended with the sample port s_axis_tdata[7] at
-# -0.0005 ns of hold in shift, which the functional rounds do not see. A round
-# that changes nothing routes nothing.
+# The block's ECO: four functional rounds, each on sign-off's extraction of
+# the round before, then one of hold in shift mode (why: runs R7 to R9 and
+# trials E11, E12 in runs/README.rst).
+# A round that changes nothing routes nothing.
 # top_eco ROUND,INPUT,OUTPUT,DIR[,SETTINGS]: one round of the block's ECO;
 # SETTINGS override the functional round's environment.
 define top_eco
@@ -487,9 +479,8 @@ review-measures:
 	@echo "review-measures: $(REVIEW_OUT)"
 
 # The block's filled GDS against the kit's antenna deck with diodes under
-# 0.16 um2 and driver diffusion joined only by a higher metal not counted.
-# Sign-off's antenna check does not see gates behind the tiles' pins. Outside
-# make signoff: trial AN1 on run R11 lists 7 gates over 200.
+# 0.16 um2 and driver diffusion joined only by a higher metal not counted
+# (make signoff runs it too).
 .PHONY: antenna-strict
 antenna-strict:
 	python3 scripts/antenna_strict.py $(B)/tdec_top/final.gds --top tdec_top --out $(B)/antenna_strict --threads $(FLOW_CORES)
