@@ -91,6 +91,16 @@ STRAP_SPACING = 4.5       # least gap between two straps: pdngen dropped VSS str
                           # straps (their via stacks clash), and drew them 4.5 um apart (run R4)
 SUPPLY_PINS = 5
 PIN_LENGTH = 10.0
+# The chip's TopMetal2 taps land on the five pin pairs, which stand at fixed
+# places: pair k (k = 0 to 4) is centred at (2k + 1) / 10 of the die's width,
+# VDD PIN_PAIR_SPACING / 2 west of that and VSS as far east. The places follow
+# the die alone, so at the locked outline they do not move with LANES (review
+# FR-10). At 60 um the two 28 um straps of the middle pair leave 32 um between
+# them, where the tiles' gap and halos (30.40 um at LANES = 8) lie.
+PIN_PAIR_SPACING = 60.0
+# A strap that the generator moves off a macro or halo edge keeps this much
+# room from that edge.
+EDGE_CLEARANCE = 1.0
 
 
 class FloorplanError(Exception):
@@ -120,7 +130,8 @@ def cover_strip(straps, a, b):
             low = strap["x"] + strap["width"] / 2 + STRAP_SPACING
         pieces.append((low, b))
         for low, high in pieces:
-            if high - low > 0:
+            # a piece too narrow for a strap pair keeps the straps it has
+            if high - low >= 2 * (MIN_STRAP + STRAP_SPACING):
                 cover_strip(straps, low, high)
         return
     room = int((b - a) // (2 * (MIN_STRAP + STRAP_SPACING)))
@@ -586,16 +597,12 @@ def top_floorplan(args):
             raise FloorplanError(f"LANES = {lanes} does not fit: pin {pin['name']} at y = {pin['y']} um "
                                  f"lies beside a tile")
 
-    # power: TopMetal1 straps alternating VDD and VSS; five pairs carry the north pins
+    # power: TopMetal1 straps alternating VDD and VSS; five pairs carry the north
+    # pins at fixed places, and the rest fill the room between them at about the
+    # regular pitch, off every macro and halo edge
     pairs = max(SUPPLY_PINS, int(core_w // STRAP_PAIR_PITCH))
     pitch = core_w / pairs
-    pinned = {round(i * pairs / SUPPLY_PINS + (pairs / SUPPLY_PINS - 1) / 2) for i in range(SUPPLY_PINS)}
-    straps = []
-    for index in range(pairs):
-        width = MAIN_STRAP if index in pinned else STRAP
-        for net, fraction in (("VDD", 0.25), ("VSS", 0.75)):
-            x = snap(left + (index + fraction) * pitch, 0.01)
-            straps.append({"net": net, "x": x, "width": width, "pin": index in pinned})
+    straps = place_straps(core, supply_pin_places(die_w, None if args.die else macros), pitch / 2, macros)
     # Rails in the strips beside the band's macros stop at the halo, and the
     # regular pitch leaves one net or both without a strap over them: each strip
     # gets VDD and VSS in turn at its own pitch, so that its rails stay short.
@@ -604,6 +611,7 @@ def top_floorplan(args):
         if b - a < pitch:
             cover_strip(straps, a, b)
     straps.sort(key=lambda s: s["x"])
+    check_straps(straps, macros, core)
     supply_pins = [{"net": s["net"], "layer": "TopMetal1",
                     "box": box(s["x"] - s["width"] / 2, die_h - PIN_LENGTH, s["width"], PIN_LENGTH)}
                    for s in straps if s["pin"]]
@@ -618,6 +626,116 @@ def top_floorplan(args):
                     "utilisation": round(utilisation, 4), "core_um": [core_w, core_h]},
     }
     return plan
+
+
+def supply_pin_places(die_w, macros=None):
+    """Centre lines of the pinned straps, west to east, as (net, x): the five
+    VDD and VSS pairs at fixed fractions of the die's width. Given the macros
+    (an outline from the utilisation, not a fixed one), a pair whose straps
+    would cross a macro or halo edge moves as a whole by the least distance that
+    keeps both EDGE_CLEARANCE off the edges. With a fixed outline the places
+    never move, and check_straps stops the generator instead."""
+    edges = macro_edges(macros) if macros else []
+    half = PIN_PAIR_SPACING / 2
+    places = []
+    for pair in range(SUPPLY_PINS):
+        centre = die_w * (2 * pair + 1) / (2 * SUPPLY_PINS)
+
+        def clear(c):
+            return not any(crossed(c + side * half, MAIN_STRAP, edges, EDGE_CLEARANCE - 1e-6) for side in (-1, 1))
+
+        if not clear(centre):
+            reach = MAIN_STRAP / 2 + EDGE_CLEARANCE
+            shifts = [e + side * (half + s * reach) - centre for e, _ in edges for side in (-1, 1) for s in (-1, 1)]
+            shifts = sorted((d for d in shifts if clear(centre + d)), key=lambda d: (abs(d), d))
+            if not shifts:
+                raise FloorplanError(f"no place off the macro and halo edges for supply pin pair {pair + 1}")
+            centre += shifts[0]
+        places.append(("VDD", round(centre - half, 2)))
+        places.append(("VSS", round(centre + half, 2)))
+    return places
+
+
+def macro_edges(macros):
+    """The x of every macro's west and east edge and of its halo's, with a name
+    for messages. The straps run the die's full height, so each vertical edge
+    lies across every strap's path."""
+    edges = []
+    for macro in macros:
+        what = f"{macro['master']} {macro['name']} {macro['index']}"
+        x0, x1 = macro["box"][0], macro["box"][2]
+        edges += [(x0, f"the west edge of {what}"), (x1, f"the east edge of {what}"),
+                  (round(x0 - HALO, 4), f"the west halo edge of {what}"),
+                  (round(x1 + HALO, 4), f"the east halo edge of {what}")]
+    return sorted(edges)
+
+
+def crossed(x, width, edges, clearance=0.0):
+    """The edges that lie inside a strap of this width centred at x, or closer
+    than clearance to it."""
+    return [(e, what) for e, what in edges if x - width / 2 - clearance < e < x + width / 2 + clearance]
+
+
+def clear_of_edges(x, width, edges, low, high):
+    """x, or the nearest centre line to it that keeps the strap EDGE_CLEARANCE
+    from every edge, between low and high."""
+    if not crossed(x, width, edges, EDGE_CLEARANCE):
+        return x
+    candidates = [round(e + side * (width / 2 + EDGE_CLEARANCE), 2) for e, _ in edges for side in (-1, 1)]
+    candidates = [c for c in candidates if low <= c - width / 2 and c + width / 2 <= high
+                  and not crossed(c, width, edges, EDGE_CLEARANCE - 1e-6)]
+    if not candidates:
+        raise FloorplanError(f"no place for a {width:g} um strap near x = {x:.2f} um off the macro and halo edges")
+    return min(candidates, key=lambda c: (abs(c - x), c))
+
+
+def place_straps(core, pinned, step, macros):
+    """The pinned straps at their places, and between them, and between them and
+    the core's sides, VDD and VSS in turn at about step apart. Each segment takes
+    the count that keeps the nets in turn; a strap on a macro or halo edge moves
+    to the nearest place off it."""
+    left, right = core[0], core[2]
+    edges = macro_edges(macros)
+    straps = [{"net": net, "x": x, "width": MAIN_STRAP, "pin": True} for net, x in pinned]
+    anchors = [(left - step / 2, None)] + [(x, net) for net, x in pinned] + [(right + step / 2, None)]
+    other = {"VDD": "VSS", "VSS": "VDD"}
+    for (a, net_a), (b, net_b) in zip(anchors, anchors[1:]):
+        count = max(0, round((b - a) / step) - 1)
+        if net_a and net_b:
+            # VSS to VDD or VDD to VSS: the straps between come in pairs
+            count = 2 * max(0, round(((b - a) / step - 1) / 2))
+        for index in range(count):
+            if net_a:
+                net = other[net_a] if index % 2 == 0 else net_a
+            else:
+                net = other[net_b] if (count - 1 - index) % 2 == 0 else net_b
+            x = clear_of_edges(round(a + (index + 1) * (b - a) / (count + 1), 2), STRAP, edges, left, right)
+            straps.append({"net": net, "x": x, "width": STRAP, "pin": False})
+    return sorted(straps, key=lambda s: s["x"])
+
+
+def check_straps(straps, macros, core):
+    """Review FR3-11: no TopMetal1 strap lies across a macro's or a halo's edge,
+    where a via array would fall on a sliver (run R3b: 68 TopVia1 markers at
+    the 28 um VSS strap 0.66 um over the codebook). Every strap lies in the
+    core, at least STRAP_SPACING from the next."""
+    edges = macro_edges(macros)
+    faults = []
+    ordered = sorted(straps, key=lambda s: s["x"])
+    for strap in ordered:
+        x, width = strap["x"], strap["width"]
+        for edge, what in crossed(x, width, edges):
+            faults.append(f"the {strap['net']} strap at x = {x:.2f} um ({width:g} um wide, "
+                          f"{x - width / 2:.2f} to {x + width / 2:.2f} um) crosses {what} at {edge:.2f} um")
+        if x - width / 2 < core[0] - 1e-6 or x + width / 2 > core[2] + 1e-6:
+            faults.append(f"the {strap['net']} strap at x = {x:.2f} um leaves the core")
+    for first, second in zip(ordered, ordered[1:]):
+        gap = (second["x"] - second["width"] / 2) - (first["x"] + first["width"] / 2)
+        if gap < STRAP_SPACING - 1e-6:
+            faults.append(f"the straps at x = {first['x']:.2f} and {second['x']:.2f} um are {gap:.2f} um apart, "
+                          f"under {STRAP_SPACING} um")
+    if faults:
+        raise FloorplanError(f"{len(faults)} fault(s) in the TopMetal1 straps: " + "; ".join(faults))
 
 
 def union_area(boxes):
@@ -742,8 +860,18 @@ def main():
                      help="where the lying codebook stands: the band's middle (runs R1, R2), or its top with a "
                           "routing channel above it (trial CB1)")
     top.add_argument("--out", required=True, type=pathlib.Path)
+    check = sub.add_parser("check", help="holds a block plan's TopMetal1 straps to check_straps (review FR3-11)")
+    check.add_argument("plan", type=pathlib.Path, help="a tdec_top floorplan.json")
     args = parser.parse_args()
     try:
+        if args.level == "check":
+            plan = json.loads(args.plan.read_text())
+            if "straps" not in plan or "macros" not in plan or "core" not in plan:
+                raise FloorplanError(f"{args.plan}: no straps, macros or core")
+            check_straps(plan["straps"], plan["macros"], plan["core"])
+            print(f"{args.plan}: {len(plan['straps'])} straps clear of the {len(macro_edges(plan['macros']))} "
+                  f"macro and halo edges of {len(plan['macros'])} macros, and {STRAP_SPACING} um or more apart")
+            return
         plan = lane_floorplan(args) if args.level == "lane" else top_floorplan(args)
     except FloorplanError as error:
         sys.exit(f"floorplan.py: {error}")
