@@ -95,9 +95,10 @@ PIN_LENGTH = 10.0
 # places: pair k (k = 0 to 4) is centred at (2k + 1) / 10 of the die's width,
 # VDD PIN_PAIR_SPACING / 2 west of that and VSS as far east. The places follow
 # the die alone, so at the locked outline they do not move with LANES (review
-# FR-10). At 60 um the two 28 um straps of the middle pair leave 32 um between
-# them, where the tiles' gap and halos (30.40 um at LANES = 8) lie.
-PIN_PAIR_SPACING = 60.0
+# FR-10). At 64 um the two 28 um straps of the middle pair leave 36 um between
+# them, where the tiles' gap and halos lie (30.40 um at LANES = 8), 2.80 um
+# clear of them on each side.
+PIN_PAIR_SPACING = 64.0
 # A strap that the generator moves off a macro or halo edge keeps this much
 # room from that edge.
 EDGE_CLEARANCE = 1.0
