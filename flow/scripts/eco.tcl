@@ -691,58 +691,6 @@ foreach inst $kept_open {
 utl::info FLW 68 "eco: supply pins of [llength $kept_open] kept cells connected"
 check_placement
 
-# Overlapping TopVia1 arrays of one supply net. Where a TopMetal1 strap
-# crosses an SRAM's halo boundary, the SRAM's grid (over its boundary) and the
-# core grid's Metal5 rails each put a via array under the strap, and their cuts
-# overlap: run R3b's sign-off found 16 TV1.a and 52 TV1.b markers at four such
-# places, east of the codebook at the band's top. Of two overlapping arrays the
-# smaller goes; the strap keeps the larger and every other array.
-proc eco_overlapping_top_vias {} {
-  set removed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if { ![$net isSpecial] } {
-      continue
-    }
-    set vias {}
-    foreach swire [$net getSWires] {
-      foreach sbox [$swire getWires] {
-        if { ![$sbox isVia] } {
-          continue
-        }
-        set via [$sbox getBlockVia]
-        if { $via == "NULL" } {
-          set via [$sbox getTechVia]
-        }
-        if { [[$via getTopLayer] getName] == "TopMetal1" } {
-          lappend vias [list [$sbox xMin] $sbox]
-        }
-      }
-    }
-    set vias [lsort -integer -index 0 $vias]
-    set gone [dict create]
-    for { set i 0 } { $i < [llength $vias] } { incr i } {
-      set a [lindex $vias $i 1]
-      for { set j [expr { $i + 1 }] } { $j < [llength $vias] } { incr j } {
-        set b [lindex $vias $j 1]
-        if { [$b xMin] >= [$a xMax] } {
-          break
-        }
-        if { [$b yMin] >= [$a yMax] || [$a yMin] >= [$b yMax] } {
-          continue
-        }
-        set small [expr { double([$a getDX]) * [$a getDY] < double([$b getDX]) * [$b getDY] ? $a : $b }]
-        dict set gone $small 1
-      }
-    }
-    foreach sbox [dict keys $gone] {
-      odb::dbSBox_destroy $sbox
-      incr removed
-    }
-  }
-  utl::info FLW 69 "eco: $removed overlapping TopVia1 arrays removed"
-}
-eco_overlapping_top_vias
-
 # The database is written before extraction, which drops the router's
 # minimum-area patches.
 write_db $::env(TDEC_ODB_OUT)
