@@ -379,7 +379,15 @@ placed or routed for this review.
      - Take the pin positions from the integration notes and place the
        straps around them.
      - Supply pin positions in the generator output for each ``LANES``.
-     - open
+     - fixed in c57ed1b (trial FP7; placed, not yet routed): the
+       integration notes gave no places, so they are now defined there
+       (Supplies): pair k centred at (2k - 1) / 10 of the die's width,
+       488.06 um apart, VDD 32 um west and VSS 32 um east of the centre
+       (VDD at x = 212.03 to 2,164.29 um). They follow the outline alone;
+       the other straps fill between them. Trial FP7: 54 straps (52
+       before), 360 um of TopMetal1 width a net (350 before), IR estimate
+       0.91% VDD and 0.87% VSS on the placed block against 0.87% and 0.88%
+       on R11's. The release run will show sign-off's ``ir``
    * - FR-11
      - The core is 1.5000:1, but the die, which is the outline the chip sees,
        is 2,440.32 x 1,629.18 um, 1.4979:1, because the side and end margins
@@ -523,7 +531,14 @@ shows, where it shows it.
      - No strap across a macro or halo edge; a generator check.
      - DRC at x 2,189 to 2,191 um over the codebook. Runs R3b and R3c: 68
        TopVia1 markers at this strap (``tdec_top:drc``).
-     - open; the ECO removes the overlapping arrays since commit 1d7b594; R4's ECO ran it, R5 stopped before its ECO
+     - open until the release run's DRC; the fix is in d318934, c57ed1b
+       and 5b6954a. The generator keeps every strap 1 um off each macro's
+       and halo's west and east edge
+       and stops (``FloorplanError``) on a strap across one; ``floorplan.py
+       check`` fails on the plan of runs R9 to R11 with 4 faults, this VSS
+       strap among them (trial FP7). Trial FP7's grid has 0 overlapping
+       TopVia1 arrays, R11's placed block 4. The ECO's removal step (commit
+       1d7b594) is gone in 5b6954a
    * - FR3-12
      - Generator steps that could give a wrong plan without an error: the
        first module's statistics taken for the top, a missing scan twin for

@@ -12,7 +12,8 @@ run R11 (commit dfa1bbd, ``make signoff`` from a clean checkout and an empty
 build folder), the run of release 1.2: SIGNOFF PASS at ``tdec_lane`` and at
 ``tdec_top``, flat timing met in both modes at both corners. Run R10's final
 databases, those of release 1.1, are the same bytes. The outline, the pins
-and the supply pins are the same in every run since R3c. The tile rows and
+and the supply pins are the same in every run from R3c to R11; the supply
+pins move to fixed places after release 1.2 (see Supplies). The tile rows and
 the band are the floorplan generator's plan for runs R9 to R11 (trial FP5,
 see Outline and placement).
 
@@ -194,36 +195,58 @@ edge, from y = 1,619.18 to 1,629.18 um. Each pin is the end of a 28 um wide
 TopMetal1 strap that runs the full height of the block and is centred on it.
 The straps stay under 30 um because the kit wants a slot in wider TopMetal1.
 
+The chip's five TopMetal2 taps, one for each pin pair, have fixed places
+(review FR-10). Pair k (k = 1 to 5) is centred at (2k - 1) / 10 of the die's
+width, so the pairs are 2,440.32 / 5 = 488.06 um apart, with the VDD pin
+32 um west and the VSS pin 32 um east of the centre. The places follow the
+outline alone: at the locked outline they do not move with ``LANES``, and the
+floorplan generator keeps the pinned straps there or stops. The table gives
+them (trial FP7), and the places in release 1.2 (run R11), which sat on the
+grid's strap pairs, 504.4 um apart but for one gap of 403.5 um, and moved
+with ``LANES``. Release 1.2's views carry the old places. The new places have
+been placed (trial FP7), not yet routed or signed off.
+
 .. list-table::
    :header-rows: 1
 
    * - Pair
      - ``VDD`` x (um)
      - ``VSS`` x (um)
+     - ``VDD`` x, release 1.2 (um)
+     - ``VSS`` x, release 1.2 (um)
    * - 1
+     - 198.03 to 226.03
+     - 262.03 to 290.03
      - 222.58 to 250.58
      - 273.02 to 301.02
    * - 2
+     - 686.10 to 714.10
+     - 750.10 to 778.10
      - 726.98 to 754.98
      - 777.42 to 805.42
    * - 3
+     - 1,174.16 to 1,202.16
+     - 1,238.16 to 1,266.16
      - 1,231.38 to 1,259.38
      - 1,281.82 to 1,309.82
    * - 4
+     - 1,662.22 to 1,690.22
+     - 1,726.22 to 1,754.22
      - 1,634.90 to 1,662.90
      - 1,685.34 to 1,713.34
    * - 5
+     - 2,150.29 to 2,178.29
+     - 2,214.29 to 2,242.29
      - 2,139.30 to 2,167.30
      - 2,189.74 to 2,217.74
 
-The pins are not evenly spaced: the pairs are 504.4 um apart but for one gap
-of 403.5 um, because they sit on the grid's strap pairs. Inside the block, 52
-vertical TopMetal1 straps (ten of 28 um under the pins, the rest 10 um)
-carry the supplies over the whole core (run R3c's grid had 54, with eight
-over the west strip). Metal5 straps cross every SRAM and every tile. The chip
-feeds each rail at its five pins, from its own TopMetal2 through TopVia2.
-Sign-off's IR check feeds the grid at those pins only, so a drop figure below
-holds only when the chip feeds all ten.
+Inside the block, 54 vertical TopMetal1 straps (ten of 28 um under the pins,
+the rest 10 um) carry the supplies over the whole core (trial FP7; release
+1.2 had 52, run R3c's grid 54, with eight over the west strip). No strap lies
+across the edge of a macro or of its halo. Metal5 straps cross every SRAM and
+every tile. The chip feeds each rail at its five pins, from its own TopMetal2
+through TopVia2. Sign-off's IR check feeds the grid at those pins only, so a
+drop figure below holds only when the chip feeds all ten.
 
 TopMetal2 over the block belongs to the chip. The block draws no TopMetal2
 wires, and its abstract has no blockage on TopMetal2, so the chip may route
@@ -552,8 +575,8 @@ below are R11's. What the chip should know:
   hold buffer behind lane 1's ``bc_sum[89]`` input. Sign-off's ``antenna``
   passes and does not check the tiles' inputs.
 - The block's IR figure leaves out the tiles' current (see IR drop).
-- The supply pins' places follow the generator's strap grid, and a change of
-  ``LANES`` or of the outline would move them (review FR-10).
+- The supply pins move to fixed places, 488.06 um apart, in the next release
+  (see Supplies, review FR-10). Release 1.2's views have the old places.
 - The block's GDS carries TopMetal2 fill (see Supplies).
 - Equivalence at the block holds but for the TAP's ``tdo`` register, which
   reads the chain's end in test mode. ``make tdo-cone`` proves it otherwise

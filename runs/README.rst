@@ -790,6 +790,11 @@ record gives the commands.
      - SRAM pin edges against the router's stored gcell grid, R8's databases
      - pass on routed and final (0.84 um); a grid moved by 3.6 um fails 5 of 5
      - fp.rst
+   * - FP7
+     - c57ed1b
+     - supply pins at fixed places, straps off macro and halo edges; block placed on early views
+     - 54 straps; strap check fails on R11's plan (4 faults); 0 overlapping TopVia1 arrays (R11: 4); IR estimate 0.91% VDD
+     - fp2.rst
    * - E14
      - 84b149c
      - a functional ECO round with the capacitance step, on R9's fourth round

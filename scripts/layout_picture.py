@@ -1,6 +1,7 @@
 """Writes a PNG of a placed or routed block from its DEF, with the kit's LEF views.
 
 Run as: klayout -zz -r scripts/layout_picture.py -rd deffile=X.def -rd png=X.png -rd lefs="A.lef B.lef"
+Add -rd box="X0 Y0 X1 Y1" (um) to draw only that part of the layout.
 """
 
 import pya
@@ -20,5 +21,8 @@ view.max_hier()
 view.set_config("cell-box-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("ghost-cells-visible", "false")
-view.zoom_fit()
+if "box" in globals() and box:
+    view.zoom_box(pya.DBox(*(float(v) for v in box.split())))
+else:
+    view.zoom_fit()
 view.save_image(png, 1600, 1100)

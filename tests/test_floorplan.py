@@ -326,7 +326,7 @@ def test_notes_figures(tmp_path):
     straps = top["straps"]
     core_w = top["core"][2] - top["core"][0]
     pinned_vdd = [s["x"] for s in straps if s["pin"] and s["net"] == "VDD"]
-    pitch = min(s["x"] for s in straps if s["net"] == "VDD" and s["x"] > pinned_vdd[0]) - pinned_vdd[0]
+    die_w = top["die"][2]
     west_strip = [s for s in straps if s["x"] < sbuf[0]["box"][0] - 20]
     counts = {4: "four", 6: "six", 8: "eight"}
     figures = [
@@ -342,7 +342,8 @@ def test_notes_figures(tmp_path):
         f"{len(straps)} TopMetal1 straps in all",
         f"gets {counts.get(len(west_strip), len(west_strip))} straps",
         "VDD centred at x = " + ", ".join(um(x) for x in pinned_vdd[:-1]) + f" and {um(pinned_vdd[-1])} um",
-        f"{um(core_w)} / {round(core_w / pitch)} = {um(pitch)} um",
+        f"{um(core_w)} / 48 = {um(core_w / 48)} um",
+        f"{um(die_w)} / 5 = {um(die_w / 5)} um",
         f"five pins each, {straps[[s['pin'] for s in straps].index(True)]['width']:g} x 10 um",
         f"({len(lane['pins'])} pins, x = {um(lane['pins'][0]['x'])} to {um(lane['pins'][-1]['x'])} um)",
         f"logic density {lane['figures']['logic_density']:.2%} by this rule",
