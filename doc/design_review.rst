@@ -261,7 +261,15 @@ placed or routed for this review.
        the band's logic strip, clear of the broadcast.
      - ``signoff run`` ir on the block with tile power, and the project's
        summing script.
-     - open
+     - shown in run R11 (trial IR1): sign-off's ``ir`` draws each tile's
+       own-run 3.342 mW at its supply pins (90.279 mW = 63.542 mW +
+       8 x 3.342 mW). On the 28 um pinned straps the block reads 0.777% VSS
+       (9.32 mV) and 0.692% VDD (8.31 mV) against 1.2%. The tiles' share of
+       the worst drop is 1.257 mV on VSS and 1.559 mV on VDD; the worst drop
+       at a tile's pins is 0.497% VSS, tile 6 (south row). The IR sum is
+       0.811% against 1.6%, and 1.014% at 1.25 times peak-load power against
+       2%. No Metal5 tie is needed. Trial FP7's grid (release 1.3) needs its
+       own run
    * - FR-4
      - The tracking chain crosses the die once. Lane 3's ``chain_out`` (x =
        2,278.56 um, y = 1,220.94 um) feeds lane 4's ``chain_in`` (x =
@@ -465,7 +473,14 @@ shows, where it shows it.
      - Draw each tile's power at its Metal5 supply pins in the block's
        analysis, or add the difference to the IR sum.
      - IR analysis with tile current on a routed database.
-     - open (FR-3)
+     - does not occur (trial IR1, on run R11's files): sign-off gives each
+       tile the power of its own run, 3.342 mW, at its supply pins, at both
+       ``power`` and ``ir``. R11's block drop (VSS 0.777%, VDD 0.692%)
+       includes the tiles: their share of the worst drop is 1.257 mV on VSS
+       and 1.559 mV on VDD; the worst tile pin drop is 0.497% VSS, tile 6
+       (south row); the IR sum 0.811%, and 1.014% at 1.25 times peak-load
+       power against 2%. The project's IR sum now fails a top report that
+       does not count the tile with its own run's power (commit 6d47c35)
    * - FR3-5
      - The hard blockage above the codebook ends at y 1,193.38 um, off the row
        grid, so one free row (824 um long) stands between it and the tile

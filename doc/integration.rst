@@ -277,9 +277,9 @@ drops of the two levels add, and the budget is shared as below.
      - Power at the peak-load workload, typical corner (R11)
    * - block grid, north pins to the tiles' and cells' pins
      - 1.2%
-     - 0.777% (9.32 mV), VSS; VDD 0.693% (8.31 mV)
+     - 0.777% (9.32 mV), VSS; VDD 0.692% (8.31 mV)
      - 2.80% (33.6 mV), VSS
-     - 90.279 mW, without the tiles
+     - 90.279 mW: own cells and SRAMs 63.542 mW, tiles 8 x 3.342 mW
    * - tile grid, tile's Metal5 to its worst cell
      - 0.4%
      - 0.035% (0.415 mV), VDD; VSS 0.030% (0.364 mV)
@@ -294,15 +294,25 @@ drops of the two levels add, and the budget is shared as below.
 R3c's 2.80% missed the block's share. It lay in the west strip beside the
 sample buffer, where three of the four VSS straps were never drawn. The cause
 is fixed in the grid since commit d6bd28f (Chugach-TDEC floorplan, Power
-grid); R7 to R11 read 0.78% or less on the final block. The block's
-90.279 mW does not include the tiles: their timing views carry no power, so
-sign-off's block analysis draws nothing at the tiles. With them the block
-takes about 90.3 + 8 x 3.34 = 117 mW at the peak-load workload, about 98 mA a
-rail at 1.2 V, or 20 mA a pin when the pins share it evenly, and 25% more at
-1.25 times that power. This is arithmetic on R11's figures, not a run. The
-tiles' current also flows in the block's TopMetal1 straps, so the block's
-figure is low by their share (review findings FR-3 and FR3-4, open). The
-block's drop and the sum are therefore estimates.
+grid); R7 to R11 read 0.78% or less on the final block.
+
+The block's figures include the tiles. The tiles' timing views carry no
+power, but sign-off gives each copy of a hardened block the power of that
+block's own sign-off run, at both ``power`` and ``ir``. In run R11 each
+``gen_lane[i].u_lane`` draws 3.342 mW at its supply pins in the block's
+analysis, and 90.279 mW = 63.542 mW + 8 x 3.342 mW (trial IR1, on R11's
+files). The tiles' current enters the block's grid at their Metal5 supply
+pins and flows in the TopMetal1 straps above. At the peak-load workload the
+block takes 90.279 mW, about 75 mA a rail at 1.2 V, or 15 mA a pin when the
+pins share it evenly, and 25% more at 1.25 times that power (arithmetic on
+R11's figure).
+
+Trial IR1 measured the tiles' share of R11's worst drops: 1.257 mV on VSS
+and 1.559 mV on VDD. The worst drop at a tile's pins is 0.497% (5.968 mV) on
+VSS, at tile 6 in the south row; the block's worst lies between the rows.
+The IR sum is 0.811% (0.777% + 0.035%), and 1.014% at 1.25 times peak-load
+power, against 2%. Release 1.3's run, on its new grid (trial FP7), will
+give new figures.
 
 Clocks
 ------
@@ -574,7 +584,10 @@ below are R11's. What the chip should know:
   deck made stricter (trial AN1, ``make antenna-strict``), up to 281.8 on a
   hold buffer behind lane 1's ``bc_sum[89]`` input. Sign-off's ``antenna``
   passes and does not check the tiles' inputs.
-- The block's IR figure leaves out the tiles' current (see IR drop).
+- The IR figures count the tiles' current (trial IR1): block 0.777% VSS and
+  0.692% VDD, IR sum 0.811% against 1.6% (run R11). They hold only when the
+  chip feeds all ten supply pins, and they are release 1.2's grid (see IR
+  drop).
 - The supply pins move to fixed places, 488.06 um apart, in the next release
   (see Supplies, review FR-10). Release 1.2's views have the old places.
 - The block's GDS carries TopMetal2 fill (see Supplies).

@@ -841,6 +841,11 @@ record gives the commands.
      - ``make antenna-strict`` on R11's filled block GDS
      - the same 14 gate shapes (7 gates); the target fails, 11 min 45 s
      - r11.rst
+   * - IR1
+     - 5a378b7
+     - sign-off ``power`` and ``ir`` on a copy of R11's block, the tile's power put in its Liberty views
+     - R11's figures already count each tile at 3.342 mW at its supply pins; the trial counts them twice (117.02 mW, VSS 0.882%, VDD 0.822%), not kept; tiles' share of R11's worst drop 1.257 mV VSS, 1.559 mV VDD; IR sum 0.811%, 1.014% at 1.25 times peak-load power
+     - ir1.rst
 
 R2's block (x): sign-off's extraction of the routed database, before its ECO,
 which did not converge; overflow (*) let through to the detailed router,
