@@ -580,10 +580,16 @@ below are R11's. What the chip should know:
 - The sample buffer's read data pins carry up to 62.5 fF against their
   64.0 fF limit (trial RM2, review finding FR-5); the read registers stand a
   median 249.7 um from the macros. Timing from them passes by 0.256 ns.
-- Seven gates inside the tiles exceed the antenna ratio of 200 by the kit's
-  deck made stricter (trial AN1, ``make antenna-strict``), up to 281.8 on a
-  hold buffer behind lane 1's ``bc_sum[89]`` input. Sign-off's ``antenna``
-  passes and does not check the tiles' inputs.
+- By the kit's deck made stricter (trial AN1, ``make antenna-strict``), 28
+  gate shapes exceed the antenna ratio of 200. AN1 printed 14 (seven gates);
+  since commit 3fdd029 an item inside the tile counts once for each of the
+  eight copies. Twelve are six hold buffers inside the tiles on tile inputs,
+  which the block's wires extend, up to 281.8 behind lane 1's
+  ``bc_sum[89]``. Sixteen are a flip-flop inside each tile's SRAM behind
+  ``A_BIST_ADDR[6]``, at 215.3, where OpenROAD's check leaves out the SRAM's
+  own wiring (54.07 of the 215.3). Sign-off's ``antenna`` passes and does not
+  check the tiles' inputs. The fix, diodes at the tile's input pins and at
+  the SRAM's pins with 10 or more of own wiring, is for release 1.3.
 - The IR figures count the tiles' current (trial IR1): block 0.777% VSS and
   0.692% VDD, IR sum 0.811% against 1.6% (run R11). They hold only when the
   chip feeds all ten supply pins, and they are release 1.2's grid (see IR

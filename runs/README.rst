@@ -834,12 +834,12 @@ record gives the commands.
    * - AN1
      - \-
      - the kit's antenna deck with diodes not counted, on R11's filled block GDS
-     - 7 gates over 200 (200.5 to 281.8) inside the tiles, 6 of them hold buffers on tile inputs; 2 over 220; the kit's deck as it stands lists none
+     - as read then: 7 gates over 200 (200.5 to 281.8) inside the tiles, 6 of them hold buffers on tile inputs; 2 over 220; the kit's deck as it stands lists none. Read again with copies counted (commit 3fdd029): 28 gate shapes, 12 at the block (6 hold buffers, 2 over 220) and 2 in each of 8 tiles (a flip-flop in the tile's SRAM behind ``A_BIST_ADDR[6]``, 215.3; not lane 4's ``xnor2_1``)
      - r11.rst
    * - AN2
      - e1d143f
      - ``make antenna-strict`` on R11's filled block GDS
-     - the same 14 gate shapes (7 gates); the target fails, 11 min 45 s
+     - the same items, printed then as 14 gate shapes (7 gates), 28 with copies counted since commit 3fdd029; the target fails, 11 min 45 s
      - r11.rst
    * - IR1
      - 5a378b7

@@ -146,17 +146,27 @@ tile's abstract. Trial AN1 ran the kit's antenna deck on R11's filled block
 GDS with two changes made at run time (a ``sed`` on the kit's deck into the
 trial's folder, nothing copied into the repository): a diode counts only with
 more than 0.16 um2, and a driver's diffusion that only a higher metal joins
-is not counted. KLayout, 4 threads, 10 min 53 s, 1.5 GB. The deck lists 14
-gate shapes, two for each of seven gates. ``make antenna-strict``
-(``scripts/antenna_strict.py``) makes the same deck from the kit's and reads
-its report; on AN1's report it lists the 14 shapes and fails, and it stops
-on a report value that it cannot parse. The kit's deck as it stands, run the
-same way on the same GDS (21:55 to 22:06 UTC), lists no item.
+is not counted. KLayout, 4 threads, 10 min 53 s, 1.5 GB. As AN1 read it
+then, the deck listed 14 gate shapes, two for each of seven gates.
+``make antenna-strict`` (``scripts/antenna_strict.py``) makes the same deck
+from the kit's and reads its report; on AN1's report it then listed the 14
+shapes and failed, and it stops on a report value that it cannot parse. The
+kit's deck as it stands, run the same way on the same GDS (21:55 to
+22:06 UTC), lists no item.
+
+That count was low. The report gives an item in the cell where the deck
+finds it: 12 shapes in ``tdec_top``, in the block's coordinates, and 2 in
+``tdec_lane``, in the tile's own coordinates, which hold for each of the
+eight tiles. Since commit 3fdd029 the script names the cell of each item and
+counts it once for each copy. Run on AN1's report again (``--report``, at
+commit 95efd80, R11's block GDS, 3.5 s) it reads "FAIL antenna_strict: 28
+gate shapes over 200, 28 listed, copies counted": six hold buffers at the
+block, two shapes each, and two shapes in each of the 8 tiles.
 
 .. list-table::
    :header-rows: 1
 
-   * - Gate (flat GDS, um)
+   * - Gate (um: flat block GDS, or the tile's own coordinates)
      - Cell in the tile
      - Net (tile input)
      - Worst cumulative ratio (limit 200)
@@ -172,9 +182,14 @@ same way on the same GDS (21:55 to 22:06 UTC), lists no item.
      - ``hold1408`` sg13g2_dlygate4sd3_1
      - ``bc_sum[99]``
      - 217.1
-   * - lane 4, (283.1, 324.6)
-     - ``_09832_`` sg13g2_xnor2_1, at Metal3
-     - ``_00631_`` or ``_03365_`` (inside the tile)
+   * - every tile, (283.1, 324.6) in ``tdec_lane`` (AN1 read it as lane 4)
+     - a flip-flop inside the SRAM ``u_bank.u_bank.u_macro``
+       (RM_IHPSG13_1P_256x32_c2_bm_bist / RM_IHPSG13_1P_ROWREG6 /
+       RSC_IHPSG13_DFNQMX2IX1), at Metal3 (AN1 read it as ``_09832_``
+       sg13g2_xnor2_1)
+     - ``net589``, ``input590`` (sg13g2_buf_1) to the SRAM's pin
+       ``A_BIST_ADDR[6]`` (inside the tile; AN1 read ``_00631_`` or
+       ``_03365_``)
      - 215.3
    * - lane 6, (1,587.0, 389.9)
      - ``hold1416`` sg13g2_dlygate4sd3_1
@@ -196,10 +211,29 @@ wire to the pin adds to their ratio. The block's diode beside each tile input
 reasoning and not traced, is that the diode joins the net only through a
 layer above the flagged one, which the stricter deck does not count. The
 tile's own antenna repair cannot see the block's wire. Two gates exceed 220 (the margin that
-``signoff help closing`` allows for this deck); five lie between 200.5 and 217.1. The
-fix, a diode beside each gate that a tile input drives inside the tile, or
-a shorter path from the block's diode, needs the tile and the block built
-again; it was not made in this session and stays open. The seventh, an
-``xnor2_1`` on a net inside lane 4 alone, is flagged at Metal3 only, though
-the eight tiles share one layout: something at the block (its wiring or its
-fill over that tile) adds to that net's area. It was not traced further.
+``signoff help closing`` allows for this deck); the other four hold buffers
+lie between 200.5 and 217.1.
+
+AN1's record read the seventh item as an ``xnor2_1`` on a net inside lane 4
+alone, with something at the block adding to that net's area. That was a
+misreading of the tile's own coordinates as the block's (commits a71ec7b and
+3fdd029). The item is in ``tdec_lane`` and holds for all eight tiles.
+``scripts/antenna_net_trace.py`` (commit a71ec7b) on R11's block GDS traces
+the same net at lanes 0, 4 and 5: a gate of 0.2009 um2 in the SRAM macro,
+and ratios of 0.91 on Metal1, 75.16 on Metal2 and 139.27 on Metal3,
+215.34 in all. Every traced shape comes from the tile or its cells, so the
+block adds nothing to that net. OpenROAD's ``check_antennas -net net589`` on R11's tile
+reads 160.94 at Metal3 for the tile's wiring and passes. The SRAM's LEF
+gives the pin an ``ANTENNAMAXAREACAR`` of 54.07 on Metal2 for the macro's own
+wiring, which the router's check leaves out: 160.94 + 54.07 = 215.01, against
+the deck's 215.34.
+
+The tile alone also fails the stricter deck. ``antenna_strict.py`` on R11's
+tile GDS (``--top tdec_lane``, 3 threads, 2 min 9 s, in
+``/var/cache/tdec/xnor/tile_strict``) lists the SRAM's flip-flop at 215.3 and
+``hold1259`` (``bist_addr[1]``) at 200.2 at Metal4. OpenROAD reads 193.90 on
+that net; the deck counts the cell's own Metal1 and the pin shape as well.
+
+The fix, a diode at each tile input pin and at each SRAM pin with 10 or
+more of the macro's own wiring (``flow/scripts/pin_diodes.tcl``), is being
+built for release 1.3. No result of it is given here.
