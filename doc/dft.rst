@@ -56,8 +56,8 @@ Scan through the TAP
 --------------------
 
 While SCAN is the instruction, ``test_mode`` is 1. It is a TAP register that
-changes on the falling edge of ``tck`` in Update-IR or Test-Logic-Reset. In test
-mode:
+changes on the falling edge of ``tck`` in Update-IR or Test-Logic-Reset, and
+that ``trst_n`` and ``rst_n`` clear. In test mode:
 
 * the multiplexers at the ``clk`` and ``s_axis_aclk`` roots (``u_core_clock_mux``,
   ``u_sample_clock_mux``) select the test clock;
@@ -84,11 +84,13 @@ flop first) while they load the next pattern from ``tdi``. A chain flush is a DR
 scan of more than ``L`` bits, in which ``tdo`` repeats ``tdi`` ``L`` cycles
 later.
 
-The tester must hold ``rst_n`` high in test mode. The reset synchronisers'
-flops are reset from the pin directly, and the second stage is in a chain. The
-TAP's registers, the ``tck``-side synchronisers and the first stage of every
-synchroniser (``stage1`` in every ``u_sync_*`` instance) are not scan flops and
-end no chain.
+The tester must hold ``rst_n`` high in test mode, because ``rst_n`` low ends
+it. The reset synchronisers' flops are reset from the pin directly, and the
+second stage is in a chain. The sample side's third stage, added by ECO 1 from
+a spare flop, is in no chain. In test mode its output is masked like the
+others. The TAP's registers, the ``tck``-side synchronisers and the first stage
+of every synchroniser (``stage1`` in every ``u_sync_*`` instance) are not scan
+flops and end no chain.
 
 Leaving SCAN switches both roots back to their functional clocks. Because the
 switch can cut a clock pulse short, ``rst_n`` must be applied before the block

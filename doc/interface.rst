@@ -418,11 +418,15 @@ Resets
    * - ``rst_n`` low
      - 4 cycles of the slower running clock of ``clk`` and ``s_axis_aclk``
        (236 ns at 17.0 MHz)
-     - Clears both domains: FIFO pointers, framing, settings (to reset values),
-       decode state, report FIFO and counters. ``m_axis_tvalid`` is 0 from the
-       first ``clk`` edge of the reset until 3 ``clk`` cycles after release.
-       Beats on the sample stream are ignored until 3 ``s_axis_aclk`` cycles
-       after release. Buffer and codebook contents are not cleared.
+     - Clears both domains in any state of the TAP: FIFO pointers, framing,
+       settings (to reset values), decode state, report FIFO and counters.
+       It also ends test mode and clears a memory-test request that the TAP
+       holds. ``m_axis_tvalid`` is 0 from the first ``clk`` edge of the reset
+       until 3 ``clk`` cycles after release. Beats on the sample stream are
+       ignored until 3 ``s_axis_aclk`` cycles after release. The first beat
+       taken is the one on the 4th ``s_axis_aclk`` edge after release, or on
+       the 5th when release falls within the recovery time of the first edge.
+       Buffer and codebook contents are not cleared.
    * - ``trst_n`` low
      - 1 ``tck`` cycle
      - Resets the TAP to Test-Logic-Reset and the instruction to IDCODE. It does
@@ -432,6 +436,13 @@ Resets
 Because ``rst_n`` is one pin, the ``clk`` and ``s_axis_aclk`` domains are
 reset together, and a reset of only one of them does not occur. ``trst_n``
 resets the ``tck`` domain alone, and the core and a running decode go on.
+``rst_n`` leaves the TAP's state and instruction as they are.
+
+Release 1.3's netlist, built from the frozen RTL, differs from this table in
+three points, which ECO 1 corrects. With SCAN as the instruction, ``rst_n``
+does not act until test mode ends. ``rst_n`` does not clear a memory-test
+request that the TAP holds. The beat on the 3rd ``s_axis_aclk`` edge after
+release is taken.
 
 Where requests meet
 -------------------
@@ -494,11 +505,19 @@ Where requests meet
    * - ``rst_n`` during a memory test
      - The test stops, and ``busy``, ``done`` and the fail flags clear. The
        sample buffer and codebook contents are undefined. A request still in
-       its handshake to ``clk`` starts a new test after the reset.
+       its handshake is dropped, and no test starts after the reset until a
+       new request. A request whose Update-DR falls in the ``tck`` cycle in
+       which ``rst_n`` rises may be taken or dropped.
    * - ``trst_n``, or five ``tms``-high cycles, while SCAN is the instruction
      - Test mode ends on the falling edge of ``tck``, and both clock roots
        switch back to ``clk`` and ``s_axis_aclk``. Because the switch can cut
        a clock pulse short, ``rst_n`` must be applied before the block is used.
+   * - ``rst_n`` while SCAN is the instruction
+     - Test mode ends at once, and both clock roots switch back to ``clk`` and
+       ``s_axis_aclk`` while the resets are held. The sample buffer and
+       codebook contents are undefined. The instruction stays SCAN, and its
+       data register is the 1-bit bypass register until the next Update-IR or
+       Test-Logic-Reset. ``rst_n`` must be high while SCAN is loaded.
    * - Samples and a decode on the sample buffer
      - No conflict is visible. The buffer holds each ingest write for one
        cycle and then writes it ahead of the other requests, and no sample is

@@ -56,9 +56,13 @@ The three clocks are asynchronous to each other. The sample stream crosses into
 ``clk`` through the ingest FIFO only. The TAP crosses into ``clk`` for MBIST start
 and status through two-stage synchronisers and a request/acknowledge handshake.
 
-``rst_n`` is synchronised separately in the ``clk`` and ``s_axis_aclk`` domains
-(two flops, asynchronous assert). The TAP is reset by ``trst_n`` and by five
-``tms``-high cycles. In test mode the synchronised resets are held inactive.
+``rst_n`` is synchronised separately in the ``clk`` domain (two flops) and the
+``s_axis_aclk`` domain (three flops), with asynchronous assert. The TAP is reset
+by ``trst_n`` and by five ``tms``-high cycles. In test mode the synchronised
+resets are held inactive. ``rst_n`` low also clears the TAP's test-mode
+register and its memory-test request, so that it acts in any TAP state.
+Release 1.3's netlist has two flops on the sample side, and there ``rst_n``
+leaves both TAP registers alone (Chugach-TDEC interface, Resets).
 
 The reset behaviour seen at the ports is in the interface specification
 (Chugach-TDEC interface, Resets).
@@ -84,9 +88,9 @@ the chains shift.
 The crossings go through two wrappers, ``tdec_sync`` (two flops) for the
 ingest FIFO's 4-bit Gray write pointer and for the memory test's request,
 acknowledge, ``busy``, ``done`` and fail levels, and ``tdec_reset_sync`` for
-``rst_n`` in each functional domain. The FIFO's 8 entries stay in the write
-domain, and the read side takes an entry only after the synchronised pointer
-shows it written.
+``rst_n`` in each functional domain (``STAGES`` = 3 on the sample side). The
+FIFO's 8 entries stay in the write domain, and the read side takes an entry
+only after the synchronised pointer shows it written.
 
 The clock tree is built with the kit's fanout limit of 8 and a buffer at
 least every 100 um. It is built with test mode free, so that ``tck``'s
