@@ -118,7 +118,7 @@ ORFS_TOP  = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/tdec_top/config.mk WORK_HOME=$(B)
 LANE_RESULTS = $(B)/tdec_lane/orfs/results/ihp-sg13g2/tdec_lane/base
 TOP_RESULTS  = $(B)/tdec_top/orfs/results/ihp-sg13g2/tdec_top/base
 FLOW_SCRIPTS  = $(sort $(wildcard flow/scripts/*.tcl))
-LATE_SCRIPTS  = $(addprefix flow/scripts/,fastroute_top.tcl decap.tcl tile_diodes.tcl pin_diodes.tcl eco.tcl write_views.tcl ir_estimate.tcl write_netlist.tcl flat_timing.tcl cts_test_clock.tcl post_cts_top.tcl clock_reach.tcl sample_tap.tcl)
+LATE_SCRIPTS  = $(addprefix flow/scripts/,fastroute_top.tcl decap.tcl tile_diodes.tcl eco.tcl write_views.tcl ir_estimate.tcl write_netlist.tcl flat_timing.tcl cts_test_clock.tcl post_cts_top.tcl clock_reach.tcl sample_tap.tcl)
 PLACE_SCRIPTS = $(filter-out $(LATE_SCRIPTS),$(FLOW_SCRIPTS))
 ROUTE_SCRIPTS = $(addprefix flow/scripts/,fastroute.tcl fastroute_top.tcl decap.tcl tile_diodes.tcl pin_diodes.tcl)
 ECO           = openroad -exit -no_init -threads $(FLOW_CORES) flow/scripts/eco.tcl
@@ -159,9 +159,6 @@ LANE_ECO = $(B)/tdec_lane/orfs/results/ihp-sg13g2/tdec_lane/eco
 LANE_LIBS = SLOW_LIB_FILES="$(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)/$(BANK)_slow_1p08V_125C.lib" \
   FAST_LIB_FILES="$(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)/$(BANK)_fast_1p32V_m55C.lib"
 route-lane: $(B)/tdec_lane/final.odb
-# the tile's antenna repair runs once at a 36% margin whatever the check at
-# the kit's ratio says (flow/scripts/eco.tcl)
-LANE_ECO_ANTENNA = TDEC_ECO_ANTENNA_MARGIN=36 TDEC_ECO_ANTENNA_ALWAYS=1
 
 $(B)/tdec_lane/route.stamp: $(B)/tdec_lane/placed.odb FORCE
 	@$(STAMP) $@ $(B)/tdec_lane/cts.odb flow/tdec_lane/config.mk $(ROUTE_SCRIPTS)
@@ -173,7 +170,7 @@ $(B)/tdec_lane/routed.odb: $(B)/tdec_lane/route.stamp
 	@cp $(LANE_RESULTS)/5_route.odb $@
 
 $(B)/tdec_lane/eco.stamp: $(B)/tdec_lane/routed.odb FORCE
-	@$(STAMP) $@ --value '$(LANE_ECO_ANTENNA)' $(B)/tdec_lane/routed.odb flow/scripts/eco.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/set_rc.tcl flow/scripts/split_fanout.tcl flow/sdc/tdec_lane.func.sdc \
+	@$(STAMP) $@ $(B)/tdec_lane/routed.odb flow/scripts/eco.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/set_rc.tcl flow/scripts/split_fanout.tcl flow/sdc/tdec_lane.func.sdc \
 	  flow/sdc/tdec_lane.impl.sdc
 
 $(B)/tdec_lane/final.odb: $(B)/tdec_lane/eco.stamp
@@ -183,7 +180,7 @@ $(B)/tdec_lane/final.odb: $(B)/tdec_lane/eco.stamp
 	  -j $(FLOW_CORES) > $(B)/tdec_lane/eco_parasitics.log 2>&1 || { tail -5 $(B)/tdec_lane/eco_parasitics.log; exit 1; }
 	@$(LANE_LIBS) TDEC_ROOT=$(ROOT) TDEC_SPEF_DIR=$(B)/tdec_lane/eco_parasitics/parasitics TDEC_ODB_IN=$(B)/tdec_lane/routed.odb TDEC_ODB_OUT=$(LANE_ECO)/5_route.odb \
 	  TDEC_SDC=flow/sdc/tdec_lane.impl.sdc TDEC_ECO_DIR=$(LANE_ECO) RCX_RULES=$(RCX_RULES) \
-	  FASTROUTE_TCL=flow/scripts/fastroute.tcl TDEC_GRT_ARGS= $(LANE_ECO_ANTENNA) \
+	  FASTROUTE_TCL=flow/scripts/fastroute.tcl TDEC_GRT_ARGS= \
 	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
 	  $(ECO) > $(B)/tdec_lane/eco.log 2>&1 || { tail -30 $(B)/tdec_lane/eco.log; exit 1; }
 	@cp $(LANE_RESULTS)/5_route.sdc $(LANE_ECO)/5_route.sdc

@@ -648,18 +648,6 @@ if { [dict size $dirty] > 0 } {
 # holds; the check that ends the loop is the kit's own ratio. Each round's
 # nets are listed in the log.
 set antenna_margin [expr { [info exists ::env(TDEC_ECO_ANTENNA_MARGIN)] ? $::env(TDEC_ECO_ANTENNA_MARGIN) : 30 }]
-# TDEC_ECO_ANTENNA_ALWAYS: one repair at the margin even where the check at
-# the kit's ratio passes. The router's ratio leaves out an SRAM's own wiring
-# behind its pin (the LEF's ANTENNAMAXAREACAR, up to 70.25 in the kit's
-# 256x32 and 256x64 views) and a cell's own Metal1, which the kit's deck
-# counts: trial AN1 found a flop behind the tile's SRAM pin A_BIST_ADDR[6] at
-# 215.3, where the router read 160.9. A margin of 36% covers the largest.
-if { [info exists ::env(TDEC_ECO_ANTENNA_ALWAYS)] && $::env(TDEC_ECO_ANTENNA_ALWAYS) } {
-  if { [repair_antennas -ratio_margin $antenna_margin] } {
-    detailed_placement
-    detailed_route {*}$route_args
-  }
-}
 for { set pass 0 } { $pass < 5 && [check_antennas -verbose] } { incr pass } {
   repair_antennas -ratio_margin $antenna_margin
   detailed_placement

@@ -4,6 +4,10 @@
 # sg13g2_antennanp goes beside each tile input pin, and beside each gate that a
 # tile output drives; detailed placement then legalises them.
 
+# First the diodes at the block's own input pins and its SRAMs' pins, placed
+# with the rows (pin_diodes.tcl).
+source [file join [file dirname [info script]] pin_diodes.tcl]
+
 # The flow sources this file inside a procedure; add_diode shares these.
 global block diode_master count
 

@@ -67,7 +67,9 @@ export HOLD_SLACK_MARGIN       = 0.05
 # 0.2 ns: the calibrated estimate's gap to sign-off after routing (runs/records/rc.rst)
 export SETUP_SLACK_MARGIN      = 0.2
 
-# an antenna diode at each signal input pin before global route (pin_diodes.tcl)
+# antenna diodes at the input pins and the SRAM's input pins: placed with the
+# rows, connected before global route (pin_diodes.tcl)
+export POST_TAPCELL_TCL     = $(TDEC_ROOT)/flow/scripts/pin_diodes.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TDEC_ROOT)/flow/scripts/pin_diodes.tcl
 
 # decap in free sites ahead of the router, 5% of the standard-cell area

@@ -91,7 +91,10 @@ export TDEC_TAP_TOLERANCE     = 0.15
 export HOLD_SLACK_MARGIN      = 0.05
 export SETUP_SLACK_MARGIN     = 0.0
 
-# antenna diodes at the tiles' pins, whose abstract has no antenna areas
+# antenna diodes at the block's input pins and its SRAMs' pins: placed with
+# the rows, connected before global route (pin_diodes.tcl, from tile_diodes.tcl)
+export POST_TAPCELL_TCL     = $(TDEC_ROOT)/flow/scripts/pin_diodes.tcl
+# and at the tiles' pins and the gates that tiles drive (tile_diodes.tcl)
 export PRE_GLOBAL_ROUTE_TCL = $(TDEC_ROOT)/flow/scripts/tile_diodes.tcl
 
 # decap in free sites ahead of the router, 5% of the standard-cell area
