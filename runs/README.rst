@@ -846,6 +846,11 @@ record gives the commands.
      - sign-off ``power`` and ``ir`` on a copy of R11's block, the tile's power put in its Liberty views
      - R11's figures already count each tile at 3.342 mW at its supply pins; the trial counts them twice (117.02 mW, VSS 0.882%, VDD 0.822%), not kept; tiles' share of R11's worst drop 1.257 mV VSS, 1.559 mV VDD; IR sum 0.811%, 1.014% at 1.25 times peak-load power
      - ir1.rst
+   * - AT1 to AT4
+     - 8b145cf
+     - the tile alone with antenna diodes at its pins, probed with a 2,000 um wire on each input (``tile_pin_antenna.py``)
+     - R11's tile: 306 shapes (seen to fail); AT2 6, AT3 2, AT4 none: diodes placed with the rows in line with each pin and at the SRAM's pins with own wiring of 10 or more
+     - at.rst
 
 R2's block (x): sign-off's extraction of the routed database, before its ECO,
 which did not converge; overflow (*) let through to the detailed router,
