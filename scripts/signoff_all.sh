@@ -13,7 +13,7 @@ mkdir -p "$logs"
 names=("" "signoff tdec_lane" "signoff tdec_top" "decap share" "hold buffer share" "spare distance"
   "floorplan of tdec_lane" "floorplan of tdec_top" "four-state" "scan simulation of the final netlists"
   "tdo cone of the final netlist" "memory test on the final netlists" "IR sum" "flat timing"
-  "strict antenna deck on the block's GDS" "the tile's inputs against a long wire")
+  "strict antenna deck on the block's GDS" "the tile's inputs against a long wire" "IR at the tiles' pins")
 
 # run INDEX COMMAND...: step INDEX of names, its log and exit code in $logs
 run() {
@@ -64,10 +64,11 @@ wait "$signoff_pid" "$checks_pid" "$antenna_pid"
 run 12 python3 scripts/checks/check_ir_sum.py --top build/signoff/tdec_top/report.json \
   --lane build/signoff/tdec_lane/report.json
 run 13 scripts/flat_timing.sh build/signoff/tdec_top build/signoff/tdec_lane build/flat
+run 16 python3 scripts/ir_tiles.py build/signoff/tdec_top
 
 passed=0
 failed=0
-for index in $(seq 1 15); do
+for index in $(seq 1 16); do
   name=${names[$index]}
   echo "== $name"
   cat "$logs/$index.log" 2>/dev/null
