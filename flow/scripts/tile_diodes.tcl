@@ -5,8 +5,11 @@
 # tile output drives; detailed placement then legalises them.
 
 # First the diodes at the block's own input pins and its SRAMs' pins, placed
-# with the rows (pin_diodes.tcl).
-source [file join [file dirname [info script]] pin_diodes.tcl]
+# with the rows (pin_diodes.tcl), in a scope of their own.
+proc tdec_pin_diodes { script } {
+  source $script
+}
+tdec_pin_diodes [file join [file dirname [info script]] pin_diodes.tcl]
 
 # The flow sources this file inside a procedure; add_diode shares these.
 global block diode_master count
