@@ -7,7 +7,10 @@
 // held     a request whose Update-DR falls while rst_n is low
 // stale    tck stopped with the acknowledge synchroniser at 1, rst_n, then the next request
 // status   tck stopped with done at 1, rst_n, then MBIST_STATUS at the first capture
-// Each case prints RESULT lines; the bench itself passes no verdict.
+// Each case prints RESULT lines. powerup, held, stale and status also print a CHECK line
+// against the specification: in and after rst_n the TAP's controls to the core are 0 (tdo_en
+// is the TAP's pin and only trst_n sets it); a request made while rst_n is low is dropped; a
+// later request is taken; the first status read after rst_n shows the cleared core.
 module tb_rv1_dft;
 
   localparam int LANES = 8;
@@ -123,6 +126,10 @@ module tb_rv1_dft;
   string test_case;
   logic [31:0] status;
 
+  task automatic check(input string name, input bit pass);
+    $display("CHECK %s %s", name, pass ? "PASS" : "FAIL");
+  endtask
+
   initial begin
     if (!$value$plusargs("case=%s", test_case)) test_case = "powerup";
 
@@ -135,6 +142,8 @@ module tb_rv1_dft;
       #(300);
       $display("RESULT powerup after release: test_mode %b scan_en %b core_clk-known %b core_rst_n %b sample_rst_n %b tdo_en %b request %b",
                test_mode, scan_en, !$isunknown(core_clk), core_rst_n, sample_rst_n, tdo_en, dut.request_tck);
+      check("powerup", {test_mode, scan_en, dut.test_clock_enable, dut.request_tck} === 4'b0000
+            && core_clk === clk && core_rst_n === 1'b1 && sample_rst_n === 1'b1);
     end
 
     if (test_case == "runt") begin
@@ -208,6 +217,7 @@ module tb_rv1_dft;
       rst_n = 1'b1;
       repeat (20) tck_cycle(1'b0, 1'b0);
       $display("RESULT held: request made in Update-DR while rst_n was low: %0d request pulses after release", request_pulses);
+      check("held", request_pulses == 0);
     end
 
     if (test_case == "stale") begin
@@ -238,6 +248,7 @@ module tb_rv1_dft;
       repeat (20) tck_cycle(1'b0, 1'b0);
       $display("RESULT stale: %0d pulses in all, the second request %s", request_pulses,
                request_pulses == 2 ? "taken" : "dropped");
+      check("stale", request_pulses == 2);
     end
 
     if (test_case == "status") begin
@@ -261,6 +272,7 @@ module tb_rv1_dft;
       status = dut.u_tap.data_shift;
       $display("RESULT status: first read of MBIST_STATUS after rst_n: done %b busy %b fail %h (the core's are 0)",
                status[1], status[0], status[LANES+6:2]);
+      check("status", status[LANES+6:0] === '0);
     end
 
     $finish;

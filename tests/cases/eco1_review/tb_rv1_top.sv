@@ -1,8 +1,11 @@
 `timescale 1ns/1ps
 
 // ECO 1 review: rst_n with the TAP in SCAN and tck stopped in Shift-DR (+case=scan_stop),
-// against the same traffic with the TAP idle (+case=idle). Report words are printed and counted;
-// the four-state checks of tb_fourstate run from the fourth clk edge of the second reset.
+// against the same traffic with the TAP idle (+case=idle). Report words are printed and
+// checked against the interface's values; the four-state checks of tb_fourstate run from
+// the fourth clk edge of the second reset. After rst_n, test mode and scan enable must be 0.
+// +case=notrst: trst_n never low and tck stopped, so tdo and tdo_en, which only the TAP's
+// own reset sets, are counted apart.
 module tb_rv1_top;
 
   localparam int LANES = 8;
@@ -60,9 +63,24 @@ module tb_rv1_top;
   bit tck_run = 1'b1;
   always #(TCK_PERIOD_NS / 2.0) if (tck_run || tck) tck = ~tck;
 
+  // read-back of ID and of THRESH_LO at reset, then of THRESH_LO after the write, then a
+  // framing-error word for the 40 beats; +stall puts the first two in front
+  function automatic logic [63:0] expected_word(input int index);
+    case (index)
+      0:       return 64'h5000005200007d08;
+      1:       return 64'h5000000200004000;
+      2:       return 64'h5000005200007d08;
+      3:       return 64'h5000000200001234;
+      default: return 64'h4000000000000028;
+    endcase
+  endfunction
+
   // checks
+  string  test_case;
   bit     checking = 1'b0;
   int     unknowns = 0;
+  int     tap_pin_unknowns = 0;
+  int     wrong_words = 0;
   int     samples = 0;
   int     words = 0;
   longint edges = 0;
@@ -85,8 +103,12 @@ module tb_rv1_top;
       // top outputs
       known(m_axis_tvalid, 1, "m_axis_tvalid");
       known(m_axis_tlast, 1, "m_axis_tlast");
-      known(tdo, 1, "tdo");
-      known(tdo_en, 1, "tdo_en");
+      if (test_case == "notrst") begin
+        if ($isunknown({tdo, tdo_en})) tap_pin_unknowns++;
+      end else begin
+        known(tdo, 1, "tdo");
+        known(tdo_en, 1, "tdo_en");
+      end
       if (m_axis_tvalid === 1'b1) begin
         known(m_axis_tdata, 64, "m_axis_tdata with m_axis_tvalid");
       end
@@ -173,8 +195,15 @@ module tb_rv1_top;
 
   always @(posedge clk) begin
     if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
+      logic [63:0] expected;
+      expected = expected_word($test$plusargs("stall") ? words : words + 2);
+      if (m_axis_tdata !== expected) begin
+        wrong_words++;
+        $display("[%0t] report word %016h, expected %016h", $time, m_axis_tdata, expected);
+      end else begin
+        $display("[%0t] report word %016h", $time, m_axis_tdata);
+      end
       words++;
-      $display("[%0t] report word %016h", $time, m_axis_tdata);
     end
   end
 
@@ -219,7 +248,6 @@ module tb_rv1_top;
   initial begin
     logic [31:0] idcode;
     logic        unused;
-    string       test_case;
     if (!$value$plusargs("case=%s", test_case)) test_case = "idle";
     // both resets, then the TAP's own sequence; +case=notrst: trst_n never low and tck never runs
     if (test_case == "notrst") begin
@@ -268,6 +296,10 @@ module tb_rv1_top;
     repeat (4) @(negedge s_axis_aclk);
     $display("tb_rv1_top: case %s, after rst_n: instruction %h test_mode %b scan_en %b core_rst_n %b", test_case,
              dut.u_dft.u_tap.instruction, dut.test_mode, dut.scan_en, dut.core_rst_n);
+    if (dut.test_mode !== 1'b0 || dut.scan_en !== 1'b0) begin
+      $display("after rst_n: test_mode %b and scan_en %b, expected 0", dut.test_mode, dut.scan_en);
+      unknowns++;
+    end
 
     // +stall: two read-backs held in the report FIFO together, then the bench's own traffic
     if ($test$plusargs("stall")) begin
@@ -300,8 +332,15 @@ module tb_rv1_top;
     checking = 1'b0;
     $display("tb_fourstate: %0d samples of %0d lanes' and the top's controls, %0d report words, %0d unknown",
              samples, LANES, words, unknowns);
+    if (test_case == "notrst") begin
+      $display("tb_rv1_top: tdo or tdo_en unknown in %0d samples (trst_n never low)", tap_pin_unknowns);
+    end
     if (words != ($test$plusargs("stall") ? 5 : 3)) begin
-      $display("expected 3 report words: two read-backs and a framing error");
+      $display("expected %0d report words: read-backs and a framing error", $test$plusargs("stall") ? 5 : 3);
+      unknowns++;
+    end
+    if (wrong_words != 0) begin
+      $display("%0d report words differ from the interface's values", wrong_words);
       unknowns++;
     end
     if (unknowns == 0) begin
