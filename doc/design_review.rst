@@ -577,3 +577,132 @@ shows, where it shows it.
      - Rewrite the notes from one generator run, naming the run.
      - The notes against R5's ``floorplan.json``.
      - fixed in 8a8e027 (FR-8), against trial FP5's ``floorplan.json``
+
+ECO 1 review: the reset change
+------------------------------
+
+A separate review task, given only the statement of work, the specification
+and ECO 1's change (commit 6be8af4), tried to break the change on a patched
+copy before the ECO was built. Its record (ECO 1 review (resets)) and its
+directed benches (``tests/cases/eco1_review/``) stay as written. The change was then
+revised (``eco/eco1_reset.patch``). ``tests/cases/eco1_review/run.sh`` runs the
+benches on the revised copy and on the frozen RTL, and it fails unless the copy
+passes every case and the frozen RTL fails RV1-1's three. Trials are those of
+the ECO's notes (ECO 1: resets, Tests on the patched RTL).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - RV1-1
+     - ``rst_n`` ended test mode but left ``scan_en`` and the test clock
+       enable, which only ``trst_n`` reset. With SCAN loaded and ``tck``
+       stopped in Shift-DR, ``scan_en`` stayed 1 after ``rst_n``, the clock
+       gates stayed open and a read-back word came out as
+       ``3000000000000000``. At power-up without ``trst_n`` it was unknown.
+     - high
+     - ``scan_en`` and the test clock enable are reset by ``control_rst_n``
+       (``trst_n`` and ``rst_n``), as test mode is. No gate is added.
+       ``tdo_en`` stays on ``trst_n``: it is the TAP's pin, which IEEE 1149.1
+       keeps off system reset, and it reaches no core logic.
+     - ``tb_rv1_top`` cases ``scan_stop``, ``idle`` and ``notrst`` (report
+       words against the interface's values, ``test_mode`` and ``scan_en``
+       0 after ``rst_n``) and ``tb_rv1_dft +case=powerup``. Trial E2R1
+     - fixed by the revised patch: E2R1 passes all three on the copy (5
+       words, 0 unknown; ``notrst`` 0 unknown outside ``tdo`` and
+       ``tdo_en``). The frozen RTL and ECO 1's first patch fail them (E2R1,
+       E2R2)
+   * - RV1-2
+     - A memory-test request whose Update-DR falls while ``rst_n`` is low is
+       dropped with no sign, and the specification did not say so.
+     - medium
+     - Specification: the request is dropped, since the core behind it is
+       in reset, MBIST_STATUS reads ``busy`` and ``done`` 0, and a new
+       request after release is needed (interface, Where requests meet).
+       Taking it would let a port accept a transfer while the logic behind
+       it is in reset (statement of work, Deliverables and completion).
+     - ``tb_rv1_dft +case=held``: 0 request pulses after release. Trial E2R1
+     - fixed in the specification; E2R1 passes on the copy, and the frozen
+       RTL, which takes the request, fails it
+   * - RV1-3
+     - With ``tck`` stopped during ``rst_n``, the first MBIST_STATUS capture
+       after release read ``done`` 1 and fail ``0004``, which ``rst_n`` had
+       cleared in the core. The ``tck``-side synchronisers were reset by
+       ``trst_n`` only.
+     - low
+     - The acknowledge, ``busy``, ``done`` and fail synchronisers are reset
+       by ``control_rst_n``. Their inputs come from registers that
+       ``rst_n`` clears, so their next state is 0 at release. No gate is
+       added, and 32 reset pins move from ``trst_n`` to ``control_rst_n``.
+     - ``tb_rv1_dft +case=status``. Trial E2R1
+     - fixed by the revised patch: E2R1 reads ``done`` 0 and fail ``0000``;
+       the frozen RTL and the first patch fail it
+   * - RV1-4
+     - When ``rst_n`` ends test mode the clock multiplexers cut a clock
+       pulse (20 of 40 phases under 3.28 ns, shortest 0.58 ns). Non-reset
+       flops and the macros may take it.
+     - low
+     - None. The specification leaves buffer and codebook contents undefined
+       after ``rst_n`` in SCAN, and reset flops are cleared either way.
+     - ``tb_rv1_dft +case=runt``. Trial E2R1
+     - holds as specified (E2R1: 0 ``core_clk`` rising edges with
+       ``core_rst_n`` not 0 in 40 trials)
+   * - RV1-5
+     - ``rst_n`` rising at the falling ``tck`` edge in Update-IR with SCAN.
+       The specification rules it out but gives no margin. The recovery and
+       removal checks of ``rst_n`` at the TAP's flops are new.
+     - low
+     - None in RTL. The ECO's timing sign-off must check recovery and
+       removal of ``control_rst_n`` at every flop that it resets.
+     - ``tb_rv1_dft +case=update``. Trial E2R1
+     - holds in RTL; timing not tested (no timing run of the ECO yet)
+   * - RV1-6
+     - Stale text: "While SCAN is the instruction, test mode is 1" in the
+       specification (TAP) and the DFT notes, the specification's list of
+       non-scan registers without the third reset stage, and the header of
+       ``tdec_dft`` in the patch.
+     - low
+     - Rewritten: Update-IR with SCAN sets test mode, ``rst_n`` and
+       Test-Logic-Reset clear it, and the instruction can be SCAN with test
+       mode 0. The non-scan list names the ``tck``-side synchronisers and the
+       third stage. The header in the patch says the same.
+     - reading
+     - fixed in the documents and the patch
+   * - RV1-7
+     - Minimum-length resets from a random start state, alone and together,
+       in traffic and across the memory-test handshake.
+     - --
+     - None needed.
+     - reset bench on the revised copy: ``ci`` 11 of 11 (E2U1), ``rst``,
+       ``edge3``, ``both``, ``trst`` seeds 1 to 16 and the three memory-test
+       runs seeds 1 to 4, 76 of 76 (E2U2)
+     - holds
+   * - RV1-8
+     - A new request after ``rst_n`` with ``tck`` stopped while both
+       acknowledge stages were 1.
+     - --
+     - None needed. The revised patch also clears the acknowledge stages.
+     - ``tb_rv1_dft +case=stale``. Trial E2R1
+     - holds (2 pulses of 2)
+   * - RV1-9
+     - ``trst_n`` and ``rst_n`` together: the clear is the AND of the two,
+       and the next state at release is 0.
+     - --
+     - None needed.
+     - reset bench ``both`` and ``edge3``, seeds 1 to 16 (E2U2)
+     - holds
+   * - RV1-10
+     - Reset-domain crossing from the clear of ``test_mode`` into
+       ``scan_en``, the test clock enable and ``tdo``.
+     - --
+     - With the revised patch ``scan_en`` and the test clock enable share
+       ``test_mode``'s clear, so only ``tdo`` remains, which drives no core
+       logic.
+     - reasoning; sign-off's ``crossings`` on the ECO has not run
+     - holds

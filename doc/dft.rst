@@ -55,9 +55,11 @@ Shift-DR.
 Scan through the TAP
 --------------------
 
-While SCAN is the instruction, ``test_mode`` is 1. It is a TAP register that
-changes on the falling edge of ``tck`` in Update-IR or Test-Logic-Reset, and
-that ``trst_n`` and ``rst_n`` clear. In test mode:
+Update-IR with SCAN sets ``test_mode``. It is a TAP register that changes on
+the falling edge of ``tck`` in Update-IR or Test-Logic-Reset, and that
+``trst_n`` and ``rst_n`` clear. After ``rst_n`` the instruction can still be
+SCAN with ``test_mode`` 0, and the data register is then the 1-bit bypass
+register. In test mode:
 
 * the multiplexers at the ``clk`` and ``s_axis_aclk`` roots (``u_core_clock_mux``,
   ``u_sample_clock_mux``) select the test clock;
@@ -73,8 +75,9 @@ one shift edge on each rising edge that leaves Shift-DR, including the edge into
 Exit1-DR. No other TAP state passes an edge. A pause in Pause-DR or a trip
 through Update-DR and Run-Test/Idle therefore leaves the chains alone.
 
-``scan_en`` is a falling-edge register that is 1 in Shift-DR while SCAN is the
-instruction. It changes half a ``tck`` period (25 ns) before the core's next
+``scan_en`` is a falling-edge register that is 1 in Shift-DR in test mode.
+``rst_n`` clears it and the test clock enable together with ``test_mode``,
+whether ``tck`` runs or not. It changes half a ``tck`` period (25 ns) before the core's next
 rising edge. It also drives the test enable of the functional clock gates,
 which keeps them all open while shifting.
 
@@ -434,7 +437,11 @@ level, which crosses into ``clk`` through ``u_sync_request``. Its rising edge gi
 the one-cycle pulse ``mbist_request``. The synchronised level returns through
 ``u_sync_acknowledge`` and clears the request, and the handshake is back at zero
 about five ``tck`` cycles after Update-DR. A request made during the handshake,
-or while a test runs, is ignored.
+or while a test runs, is ignored. ``rst_n`` clears the request and the
+``tck``-side synchronisers with the core (``control_rst_n``, the AND of
+``trst_n`` and ``rst_n``), so a request made while ``rst_n`` is low is dropped,
+and the first MBIST_STATUS capture after release reads what the cleared core
+holds.
 
 The sequencer passes the request to ``tdec_mbist`` as ``start`` once no decode
 runs, and the controller also waits for ``seq_idle``. ``start`` clears ``done``.

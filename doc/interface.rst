@@ -420,8 +420,10 @@ Resets
        (236 ns at 17.0 MHz)
      - Clears both domains in any state of the TAP: FIFO pointers, framing,
        settings (to reset values), decode state, report FIFO and counters.
-       It also ends test mode and clears a memory-test request that the TAP
-       holds. ``m_axis_tvalid`` is 0 from the first ``clk`` edge of the reset
+       It also clears the TAP's registers that drive the core (test mode,
+       scan enable, the test clock enable and the memory-test request) and
+       the ``tck``-side copies of ``busy``, ``done`` and the fail flags, so
+       MBIST_STATUS reads 0 from the assertion on. ``m_axis_tvalid`` is 0 from the first ``clk`` edge of the reset
        until 3 ``clk`` cycles after release. Beats on the sample stream are
        ignored until 3 ``s_axis_aclk`` cycles after release. The first beat
        taken is the one on the 4th ``s_axis_aclk`` edge after release, or on
@@ -436,12 +438,17 @@ Resets
 Because ``rst_n`` is one pin, the ``clk`` and ``s_axis_aclk`` domains are
 reset together, and a reset of only one of them does not occur. ``trst_n``
 resets the ``tck`` domain alone, and the core and a running decode go on.
-``rst_n`` leaves the TAP's state and instruction as they are.
+``rst_n`` leaves the TAP's state and instruction as they are, and so ``tdo``
+and ``tdo_en`` too, which only ``trst_n`` and Test-Logic-Reset reset, as IEEE
+1149.1 asks. The chip must therefore assert ``trst_n`` at power-up, or run
+``tck`` with ``tms`` high for five cycles, before ``tdo_en`` is known.
 
 Release 1.3's netlist, built from the frozen RTL, differs from this table in
-three points, which ECO 1 corrects. With SCAN as the instruction, ``rst_n``
+four points, which ECO 1 corrects. With SCAN as the instruction, ``rst_n``
 does not act until test mode ends. ``rst_n`` does not clear a memory-test
-request that the TAP holds. The beat on the 3rd ``s_axis_aclk`` edge after
+request that the TAP holds, nor scan enable and the test clock enable, nor the
+``tck``-side status, so that the first MBIST_STATUS read within 2 ``tck``
+edges of release can show the values from before the reset. The beat on the 3rd ``s_axis_aclk`` edge after
 release is taken.
 
 Where requests meet
@@ -508,13 +515,19 @@ Where requests meet
        its handshake is dropped, and no test starts after the reset until a
        new request. A request whose Update-DR falls in the ``tck`` cycle in
        which ``rst_n`` rises may be taken or dropped.
+   * - A memory-test request while ``rst_n`` is low
+     - The request is dropped, since the core behind it is in reset. The
+       TAP completes the DR scan as usual and gives no sign. MBIST_STATUS
+       then reads ``busy`` 0 and ``done`` 0, and the host must make a new
+       request after release.
    * - ``trst_n``, or five ``tms``-high cycles, while SCAN is the instruction
      - Test mode ends on the falling edge of ``tck``, and both clock roots
        switch back to ``clk`` and ``s_axis_aclk``. Because the switch can cut
        a clock pulse short, ``rst_n`` must be applied before the block is used.
    * - ``rst_n`` while SCAN is the instruction
-     - Test mode ends at once, and both clock roots switch back to ``clk`` and
-       ``s_axis_aclk`` while the resets are held. The sample buffer and
+     - Test mode, scan enable and the test clock enable end at once, in any
+       TAP state and whether ``tck`` runs or not, and both clock roots
+       switch back to ``clk`` and ``s_axis_aclk`` while the resets are held. The sample buffer and
        codebook contents are undefined. The instruction stays SCAN, and its
        data register is the 1-bit bypass register until the next Update-IR or
        Test-Logic-Reset. ``rst_n`` must be high while SCAN is loaded.

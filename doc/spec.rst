@@ -59,10 +59,12 @@ and status through two-stage synchronisers and a request/acknowledge handshake.
 ``rst_n`` is synchronised separately in the ``clk`` domain (two flops) and the
 ``s_axis_aclk`` domain (three flops), with asynchronous assert. The TAP is reset
 by ``trst_n`` and by five ``tms``-high cycles. In test mode the synchronised
-resets are held inactive. ``rst_n`` low also clears the TAP's test-mode
-register and its memory-test request, so that it acts in any TAP state.
+resets are held inactive. ``rst_n`` low also clears the TAP's registers that
+drive the core (test mode, scan enable, the test clock enable and the
+memory-test request) and the ``tck``-side status synchronisers, so that it acts
+in any TAP state and the first status read after it shows the cleared core.
 Release 1.3's netlist has two flops on the sample side, and there ``rst_n``
-leaves both TAP registers alone (Chugach-TDEC interface, Resets).
+leaves all of these alone (Chugach-TDEC interface, Resets).
 
 The reset behaviour seen at the ports is in the interface specification
 (Chugach-TDEC interface, Resets).
@@ -294,13 +296,15 @@ MBIST_CTRL    0011    1 bit, and Update-DR with 1 requests a memory test
 MBIST_STATUS  0100    ``{fail[5+LANES-1:0], done, busy}``, LSB first out
 ============  ======  ===========================================================
 
-**Scan.** While SCAN is the instruction, test mode is 1, with the clock roots
-and resets set as in Clocks and resets. The test clock is ``tck`` through a
+**Scan.** Update-IR with SCAN sets test mode, with the clock roots and resets
+set as in Clocks and resets. Test-Logic-Reset and ``rst_n`` clear it, and after
+``rst_n`` the instruction can be SCAN with test mode 0. The test clock is ``tck`` through a
 clock gate (``sg13g2_slgcp_1``) that is open only in Shift-DR and Capture-DR.
 A pattern therefore gets one capture edge. Scan enable is a TAP register on
-the falling edge of ``tck``, 1 in Shift-DR. All registers are scan flops
-except the TAP registers and the first stages of the synchronisers, which end
-no chain. Each lane tile has ``scan_in``, ``scan_out``,
+the falling edge of ``tck``, 1 in Shift-DR in test mode. All registers are
+scan flops except the TAP registers, the ``tck``-side synchronisers, the first
+stages of the other synchronisers and the sample side's third reset stage,
+which end no chain. Each lane tile has ``scan_in``, ``scan_out``,
 ``scan_en`` and ``test_mode`` ports, and the flow stitches them.
 
 **MBIST.** One March C- controller in the ``clk`` domain drives all 5 + ``LANES``

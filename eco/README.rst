@@ -8,7 +8,9 @@ databases. The RTL change and the bench changes are patches in this folder,
 and ``eco/apply.sh`` applies them to a copy under the build folder. The
 metal-only ECO on release 1.3's databases, its sign-off configuration and its
 netlist tests come later. This note gives the design of the change and the
-tests run on the patched RTL.
+tests run on the patched RTL. The change was revised after a fresh review
+(ECO 1 review (resets), findings RV1-1 to RV1-10), whose findings and their
+state are in the design review (ECO 1 review: the reset change).
 
 Note that the flow's own timing-repair steps also write ``eco1.odb`` to
 ``eco5.odb`` in each level's build folder. They have nothing to do with this
@@ -70,17 +72,62 @@ The specification now also states the first beat taken: the one on the 4th
 edge after release, or on the 5th when release falls within the recovery time
 of the first edge, since the first stage can then resolve a cycle late.
 
+The review of the first patch found three more faults of the same kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Fault of the first patch
+     - Wrong
+     - Decision
+   * - RV1-1
+     - ``rst_n`` ended test mode but left ``scan_en`` and the test clock
+       enable on ``trst_n``. With ``tck`` stopped in Shift-DR under SCAN,
+       ``scan_en`` stayed 1 after ``rst_n``, and it was unknown at power-up
+       without ``trst_n``.
+     - design
+     - Both registers take ``test_mode``'s clear (``control_rst_n``). Their
+       next state is 0 whenever ``rst_n`` can rise, since it is ANDed with
+       ``test_mode``, which is 0 then. Gating their outputs with
+       ``test_mode`` would do the same with two AND gates. ``tdo`` and
+       ``tdo_en`` stay on ``trst_n``: they are the TAP's pins, IEEE 1149.1
+       keeps the TAP off system reset, and a read of IDCODE or MBIST_STATUS
+       while ``rst_n`` is low still works.
+   * - RV1-2
+     - A request whose Update-DR falls while ``rst_n`` is low is dropped with
+       no sign.
+     - document
+     - The request is dropped, and a new request after release is needed.
+       Taking it would let the TAP hand a transfer to a core in reset, which
+       the statement of work (Deliverables and completion) rules out.
+       MBIST_STATUS shows the outcome (``busy`` and ``done`` 0). The
+       interface specification (Where requests meet) now says so.
+   * - RV1-3
+     - With ``tck`` stopped during ``rst_n``, the first MBIST_STATUS capture
+       after release showed ``done`` and fail flags that ``rst_n`` had
+       cleared in the core. Also on the frozen RTL.
+     - design
+     - The ``tck``-side synchronisers (acknowledge, ``busy``, ``done``, 13
+       fail flags) take ``control_rst_n``. Their inputs come from registers
+       that ``rst_n`` clears, so their next state at release is 0 and the
+       release is no race. It costs no gate, only their reset pins.
+
 Change
 ------
 
 ``eco1_reset.patch`` changes three files of ``rtl/``.
 
-* ``tdec_tap.sv``: ``test_mode`` and the memory-test request flop are reset
-  by ``control_rst_n = trst_n && rst_n``. The instruction and the TAP's state
-  stay on ``trst_n`` alone. ``test_mode`` moves to its own ``always_ff`` with
-  the same next state. The TAP gets an ``rst_n`` input.
-* ``tdec_dft.sv``: ``rst_n`` to the TAP, and ``STAGES = 3`` for the sample
-  side's reset synchroniser.
+* ``tdec_dft.sv``: ``control_rst_n = trst_n && rst_n`` goes to the TAP and
+  resets the four ``tck``-side synchronisers (acknowledge, ``busy``,
+  ``done``, fail), and ``STAGES = 3`` for the sample side's reset
+  synchroniser.
+* ``tdec_tap.sv``: ``test_mode``, the memory-test request flop, ``scan_en``
+  and ``test_clock_enable`` are reset by the new input ``control_rst_n``.
+  The instruction, the TAP's state, ``tdo`` and ``tdo_en`` stay on
+  ``trst_n`` alone. ``test_mode`` moves to its own ``always_ff`` with the
+  same next state, and ``scan_en`` and ``test_clock_enable`` move out of the
+  pin registers' ``always_ff`` into their own.
 * ``tdec_reset_sync.sv``: a ``STAGES`` parameter (2 by default). With 3 the
   register ``g_third_stage.stage3`` follows ``stage2``, with the same clock
   and asynchronous reset, and drives the output.
@@ -94,7 +141,12 @@ instruction stays what it was. With SCAN kept and test mode 0, the data
 register is the 1-bit bypass register until the next Update-IR or
 Test-Logic-Reset.
 
-When ``rst_n`` rises, both TAP registers have 0 as their next state, except
+``scan_en`` and the test clock enable are 0 from ``rst_n``'s assertion, so the
+functional clock gates work from their own enables and the scan flops take
+their functional input, even with ``tck`` stopped in Shift-DR. MBIST_STATUS
+reads 0 from the assertion and follows the core after release.
+
+When ``rst_n`` rises, all these registers have 0 as their next state, except
 in the ``tck`` cycle of an Update-IR that loads SCAN or of an Update-DR that
 requests a memory test. The specification already holds ``rst_n`` high while
 SCAN is loaded (Chugach-TDEC design for test). A request in that one cycle may
@@ -111,11 +163,27 @@ release. With ``tck`` stopped the block would stay on the test clock.
 Cells
 ~~~~~
 
-Synthesis of the patched RTL (trial E1Y1) maps ``control_rst_n`` to one
-``sg13g2_nand2_1`` and one ``sg13g2_inv_1``, and the third stage to one
-``sg13g2_dfrbpq_1``. The ECO therefore adds 2 gates and 1 flop, and every one
-of them is in a spare-cell group (``flow/scripts/spares.tcl``: two NAND2, two
-NOR2, an inverter, a 2:1 mux and a reset flop a group).
+Synthesis of the revised RTL (trial E2Y1, 44,121 cells against release 1.3's
+44,096) maps ``control_rst_n`` to one ``sg13g2_nand2_1`` and one
+``sg13g2_inv_1``, as for the first patch (E1Y1), and the third stage to one
+``sg13g2_dfrbpq_1``. The revision adds no cell. The ECO therefore adds 2 gates
+and 1 flop, and every one of them is in a spare-cell group
+(``flow/scripts/spares.tcl``: two NAND2, two NOR2, an inverter, a 2:1 mux and
+a reset flop a group). ABC maps the rest of the block a little differently
+from run to run, which accounts for the other cells.
+
+``control_rst_n`` resets 36 registers in E2Y1: ``test_mode``,
+``u_dft.request_tck``, ``scan_en``, ``u_dft.test_clock_enable`` and 32
+synchroniser flops (two each of acknowledge, ``busy``, ``done`` and the 13
+fail flags). In run R11's final database they lie within 125 by 117 um
+(x 16.6 to 141.8, y 1,064.1 to 1,181.2 um, half perimeter 242.5 um) and
+their ``RESET_B`` pins hang on nine ``sg13g2_buf_1`` nets of ``trst_n``'s
+tree (``net9900`` to ``net9915``, 7 or 8 loads each), mixed with registers
+that stay on ``trst_n`` (trial E2P1). The spare group's inverter is
+``sg13g2_inv_2`` (``spare_g06_inv`` at 89.3, 1,173.7 um). The ECO script
+must check its slew into 36 loads; a second spare inverter or NOR2 (both
+inputs tied together) on the NAND's output can split the net, at one gate
+each.
 
 .. list-table::
    :header-rows: 1
@@ -127,8 +195,11 @@ NOR2, an inverter, a 2:1 mux and a reset flop a group).
      - ``nand_a`` (NAND2) and ``inv`` of ``spare_g06`` (116.9, 1169.9 um),
        88 um from the request flop and 92 um from ``test_mode``'s
      - NAND inputs to ``net9904`` (``trst_n``) and ``net5475`` (``rst_n``);
-       ``RESET_B`` of ``test_mode$_DFFE_NN0P_`` (``net9901``) and of
-       ``u_dft.request_tck$_DFFE_PN0P_`` (``net9904``) to the inverter's output
+       ``RESET_B`` of the 36 registers above (``test_mode$_DFFE_NN0P_`` on
+       ``net9901``, ``u_dft.request_tck$_DFFE_PN0P_`` on ``net9904``,
+       ``scan_en$_DFF_NN0_`` on ``net9910``,
+       ``u_dft.test_clock_enable$_DFF_NN0_`` on ``net9901``, the
+       synchronisers on ``net9900`` to ``net9915``) to the inverter's output
    * - ``stage3``
      - ``flop`` of ``spare_g05`` (103.4, 996.0 um), 93 um from ``stage2`` and
        81 um from ``_54466_``
@@ -170,8 +241,10 @@ Patches and how to apply them
 first), applies the three patches with no fuzz and fails on any rejected
 hunk. It also writes ``build/eco1/tdec_top.json``, the design description with
 the copy's files named from the checkout's root, for the ECO's sign-off
-configuration. ``eco/eco1.mk`` runs it and the two benches
-(``make -f eco/eco1.mk eco1-unit-reset eco1-unit-dft``). The specification
+configuration. ``eco/eco1.mk`` runs it, the two benches and the review's
+cases (``make -f eco/eco1.mk eco1-unit-reset eco1-unit-dft eco1-review``).
+Each target applies the patches again, so they run one after the other. The
+specification
 changes (interface, Resets and Where requests meet; specification, Clocks and
 resets; design for test, Scan through the TAP) are in the same commit as these
 patches.
@@ -179,9 +252,77 @@ patches.
 Tests on the patched RTL
 ------------------------
 
-All runs are on commit 5a378b7 with the patches of this folder. Folders are
-named from the build folder, the ECO's copy is ``eco1/src``
-(``make -f eco/eco1.mk``), and the runs used at most three threads.
+The revised patch was tested on commit cf5764b, with the patches of this
+folder applied by ``eco/apply.sh``. Folders are named from the build folder,
+the ECO's copy is ``eco1/src``, and the runs used at most three threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - What
+     - Result
+   * - E2R1
+     - the review's benches, ``tests/cases/eco1_review/run.sh`` on the copy
+       and on the frozen RTL (``eco1_review_e2r1``)
+     - PASS (18 s as ``make -f eco/eco1.mk eco1-review``, trial
+       E2R3). The copy passes all 7 cases: ``scan_stop`` and ``idle``
+       give the interface's 5 report words with 0 unknown, ``notrst`` 3 words
+       and 0 unknown outside ``tdo`` and ``tdo_en``, ``scan_en`` and
+       ``test_mode`` 0 after ``rst_n``, the first status read ``done`` 0 and
+       fail ``0000``. The frozen RTL fails ``powerup``, ``held``, ``status``,
+       ``scan_stop`` (``scan_en`` and ``test_mode`` 1 after ``rst_n``, 0
+       words) and ``notrst`` (290,935 unknowns)
+   * - E2R2
+     - the same benches on ECO 1's first patch (commit 6be8af4,
+       ``eco1_old/src``, ``eco1_review_old``)
+     - fails, as it must: ``scan_stop`` (``scan_en`` 1 after ``rst_n``, the
+       second read-back ``3000000000000000``), ``notrst`` (``scan_en``
+       unknown), ``powerup`` and ``status``
+   * - E2U1
+     - reset bench ``make -C tests/unit/reset ci`` on the copy
+       (``eco1/unit/reset``)
+     - 11 of 11 runs pass, no listed miss, 39 s with the model compiled from
+       empty
+   * - E2U2
+     - ``rst``, ``edge3``, ``both`` and ``trst`` with seeds 1 to 16, the three
+       memory-test runs with seeds 1 to 4 (``eco1/unit/reset``)
+     - 76 of 76 pass in 28 s
+   * - E2U3
+     - the DFT unit benches on the copy (``eco1/unit/dft``)
+     - ``tb_dft_tap`` 80 checks, 0 failed; ``tb_dft_mbist`` 4 runs of 19
+       checks, 0 failed
+   * - E2U4
+     - four-state check, ``tests/fourstate/run.sh`` on the copy
+       (``eco1/fourstate``)
+     - passes, and its failing copy fails as expected (2 of 2, 7 s)
+   * - E2U5
+     - ``tests/unit/reset/mutants.sh`` on the copy
+       (``eco1/unit/reset/mutants``)
+     - 19 of 19 end as expected, 11 min 43 s. The existing mutants still
+       apply to the revised TAP, whose ``tdo_en`` line is kept as it was
+   * - E2S1
+     - ``signoff run signoff/tdec_top.toml --only design,bench
+       --out so_top -j 3`` in a worktree with the patches committed on a
+       scratch branch (``scratch2``, commit 896c63d, which stays out of the
+       main line)
+     - design 14 of 14, bench 17 of 17, SIGNOFF PARTIAL (only those groups
+       run), 15 s
+   * - E2Y1
+     - ``make synth-top`` in that worktree (``scratch_build/tdec_top``)
+     - 44,121 cells, ``control_rst_n`` a NAND2 and an inverter into 36
+       ``RESET_B`` pins, 1 min 5 s
+   * - E2P1
+     - positions of the 36 registers and their ``trst_n`` nets in run R11's
+       ``final.odb`` (``spares/find2.log``, ``spares/find3.tcl``)
+     - the figures in Cells above
+
+The reset bench's ``tck`` always runs, so it does not reach RV1-1's state
+(``tck`` stopped in Shift-DR), and no reset-bench mutant was added for the
+revision. The review's benches cover it, and they fail on the first patch
+(E2R2), which is the revision's own mutant.
+
+The first patch's results follow. They were run on commit 5a378b7.
 
 .. list-table::
    :header-rows: 1
@@ -251,13 +392,15 @@ Nothing of the ECO's sign-off was run yet. Its configuration
 * ``design`` names ``build/eco1/tdec_top.json``, which ``apply.sh`` writes.
   ``files.synth`` is the patched RTL's synthesis, for ``equiv``. ``rtl``
   reads the patched RTL through the same JSON.
-* ``crossings``: ``rst_n`` now also reaches the asynchronous resets of two
-  ``tck``-domain registers, ``test_mode`` and ``u_dft.request_tck``, through
-  the NAND and inverter. The ``reset`` scheme allows the raw reset to reach
-  synchroniser chains only. An entry of scheme ``other`` in ``func``, before
-  the ``reset`` entry, with ``from = ["rst_n"]``, ``to`` those two registers
-  and the reason above (next state 0 whenever ``rst_n`` can rise), takes
-  them. The tool prints such an entry as not verified. The reset bench's
+* ``crossings``: ``rst_n`` now also reaches the asynchronous resets of 36
+  ``tck``-domain registers through the NAND and inverter: ``test_mode``,
+  ``u_dft.request_tck``, ``scan_en`` and ``u_dft.test_clock_enable``, and
+  the 16 two-flop synchronisers of acknowledge, ``busy``, ``done`` and the
+  fail flags. The ``reset`` scheme allows the raw reset to reach
+  synchroniser chains only, which may take the 16 chains (not yet run). An
+  entry of scheme ``other`` in ``func``, before the ``reset`` entry, with
+  ``from = ["rst_n"]``, ``to`` the four TAP registers and the reason above
+  (next state 0 whenever ``rst_n`` can rise), takes them. The tool prints such an entry as not verified. The reset bench's
   ``rst`` and ``mbist_rst`` runs cover the release. The ``shift`` entry's
   reason must say that ``rst_n`` stays high while the chains shift, because
   ``rst_n`` low ends test mode. The sample side's synchroniser chain grows to
@@ -265,8 +408,8 @@ Nothing of the ECO's sign-off was run yet. Its configuration
 * ``equiv`` matches registers by name. The spare flop must take the
   synthesised register's name
   (``u_dft.u_sync_sample_reset.g_third_stage.stage3``) or be shown to be
-  matched as a renamed register. ``test_mode`` and ``u_dft.request_tck`` keep
-  their names and change only their reset.
+  matched as a renamed register. The other 35 registers on ``control_rst_n``
+  keep their names and change only their reset.
 * ``[[inserted]]`` holds ``_54461_/A1``, a pin of release 1.3's netlist that
   the ECO does not touch. The patched RTL's synthesis names its gates anew:
   the same ``a21oi_1`` (``test_mode`` through a buffer, and lane 7's
@@ -277,8 +420,9 @@ Nothing of the ECO's sign-off was run yet. Its configuration
   ``placement`` kept and ``except = ["spare*"]`` for the three used cells,
   and ``logic`` not kept (the function changes).
 * The SDCs need no new constraint. ``set_max_delay 7.299`` from ``rst_n``
-  now also bounds the path to the two TAP registers' ``RESET_B``, about
-  100 um of wire and two gates. The comment in the shift-mode SDC, "rst_n
+  now also bounds the path to the 36 registers' ``RESET_B``, within 250 um
+  of wire and two gates. Their recovery and removal checks against ``tck``
+  (both edges) are new and must be read in the ECO's timing (RV1-5). The comment in the shift-mode SDC, "rst_n
   reaches only the reset synchronisers", is no longer true of the ECO.
 * The spare distance is counted again without ``spare_g05`` and
   ``spare_g06``.
@@ -288,10 +432,14 @@ Open
 
 * The metal-only ECO script, its sign-off configuration and the tests on its
   netlist (reset bench on the netlist, scan, memory test, four-state check).
-* A fresh review of this change (statement of work, Design review). Points
-  for it: the release of ``rst_n`` against an Update-IR that loads SCAN; the
-  state "instruction SCAN, test mode 0" after ``rst_n``; the cut clock pulse
-  when ``rst_n`` ends test mode; a request dropped by ``rst_n``.
+* Review findings still open (design review, ECO 1 review): RV1-5, the
+  recovery and removal of ``control_rst_n`` at the TAP's flops, untested
+  until the ECO's timing runs. RV1-4 holds as specified.
+* ``tdo`` and ``tdo_en`` stay unknown after ``rst_n`` alone at power-up
+  without ``trst_n`` and with ``tck`` stopped (E2R1, ``notrst``). They are
+  the TAP's pins, and the integration notes already ask for ``trst_n`` at
+  power-up.
+* The ECO's inverter drives 36 reset pins (Cells). Its slew is unchecked.
 * Test-Logic-Reset still does not clear the memory-test request, while
   ``trst_n`` does. ECO 1 does not need it for ``rst-2``, and it was left as
   it is.
