@@ -446,10 +446,9 @@ and ``tdo_en`` too, which only ``trst_n`` and Test-Logic-Reset reset, as IEEE
 Release 1.3's netlist, built from the frozen RTL, differs from this table in
 four points, which ECO 1 corrects. With SCAN as the instruction, ``rst_n``
 does not act until test mode ends. ``rst_n`` does not clear a memory-test
-request that the TAP holds, nor scan enable and the test clock enable, nor the
-``tck``-side status, so that the first MBIST_STATUS read within 2 ``tck``
-edges of release can show the values from before the reset. The beat on the 3rd ``s_axis_aclk`` edge after
-release is taken.
+request that the TAP holds. An MBIST_STATUS capture within 2 ``tck`` edges of
+release can show the status from before the reset. The beat on the 3rd
+``s_axis_aclk`` edge after release is taken.
 
 Where requests meet
 -------------------
