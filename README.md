@@ -85,7 +85,8 @@ script) or "flow" (the flow's own estimate), or another run is named.
 
 ## Build, test and views
 
-`build/` is a link to a folder under `/var/cache`; it is not committed.
+`build/` is a folder of the checkout, not committed, and a fresh checkout
+starts with an empty one. A link to a cache folder, made by hand, serves too.
 
 - `bash .ci/run` is the test command. It installs what it uses, runs
   `python3 -m pytest -q tests/`, `signoff run --only
