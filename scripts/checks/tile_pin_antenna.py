@@ -61,6 +61,8 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--length", type=float, default=2000.0)
     args = parser.parse_args()
+    # the deck resolves a relative report path against the input's folder
+    args.out = os.path.abspath(args.out)
     os.makedirs(args.out, exist_ok=True)
 
     pins, (width, height) = read_pins(args.lef)
