@@ -24,10 +24,30 @@ with an empty build folder: 2 h 18 min on 12 threads, 13 of 13 steps of
 views at 064863b (run H5). The run table is `runs/README.rst`; each run that
 decided something has a record in `runs/records/`.
 
-**Release 1.3 (in progress, issue 19).** It rebuilds both levels for:
-antennas behind the tile's input pins, IR with the tiles' current, CI from an
-empty build folder, and the grid straps of review findings FR3-11 and FR-10.
-Its figures will replace R11's below.
+**Release 1.3 (not released).** Run R12 (`runs/records/r12.rst`) rebuilt
+both levels for issue 19: antenna diodes at the tile's and the block's input
+pins and at the SRAMs' pins, antenna areas on the tile's abstract, the
+supply pins at fixed places with no strap across a macro or halo edge (FR-10,
+FR3-11), and CI from an empty build folder. It stopped once at the block's
+ECO on diode names that the SPEF reader refused, and was resumed there at
+commit accfbb7 (the record says why its databases are a clean run's). Its
+results, against release 1.2's:
+
+- `tdec_lane`: SIGNOFF PASS, 29 passed (setup +0.331 ns, hold +0.012 ns,
+  3.356 mW).
+- `tdec_top`: SIGNOFF FAIL on 2 checks. `electrical`: the sample buffer's
+  `u_sbuf.gen_mem[2]` pin `A_DOUT[51]` carries 64.13 fF against 64 fF
+  (review finding FR-5). `clocks`: 6 of 5,735 clock pins reach 175.12 ps of
+  slew at the typical corner against 150 ps (`u_ingest.pin_data[7]`). Every
+  other check passes, `antenna` now with the tiles' inputs checked.
+- Strict antenna deck: 1 gate (2 shapes) over 200, at 200.8, a scan flop's
+  input at the block (`u_sbuf.gen_mem[0].u_mem.dout[25]`); release 1.2's
+  block lists 28 shapes. The tile's inputs against a 2,000 um wire each: 0
+  shapes (R11's tile: 306).
+
+Release 1.2 therefore stays current. The three misses want an ECO stage on
+the routed block; the restart wants `pin_diodes.tcl` to make plain names,
+and then one clean `make signoff` (issue 19 stays open).
 
 ## Targets against results
 
@@ -44,8 +64,8 @@ script) or "flow" (the flow's own estimate), or another run is named.
 | 1.5:1 outline at 56% utilisation | die 2,440.32 x 1,629.18 um (core 1.5:1), 55.8% (own check) | met |
 | Pins west, east, supplies north on TopMetal1 | floorplan check 13 of 13 on the final block (own check) | met |
 | Signals Metal1 to Metal5, grid Metal5 and TopMetal1 | floorplan check passes (own check) | met |
-| Static IR within 1.6% (tile 0.4%, block 1.2%) | tile 0.035%; block 0.777% at 90.279 mW; sum 0.811% (own check). Block figure an estimate: the tiles' current is left out (FR-3, FR3-4) | estimate |
-| No antenna violations on the final GDS | `antenna` passes at both levels. The stricter deck (`make antenna-strict`, trials AN1, AN2) flags 7 gates inside the tiles at 200.5 to 281.8 against 200 | open |
+| Static IR within 1.6% (tile 0.4%, block 1.2%) | tile 0.035%; block 0.777% at 90.279 mW with each tile's 3.342 mW at its supply pins (trial IR1); worst tile 6, 6.104 mV VSS at its pins (`scripts/ir_tiles.py`); sum 0.811% (own check) | met |
+| No antenna violations on the final GDS | `antenna` passes at both levels. The stricter deck (`make antenna-strict`, trials AN1, AN2) lists 28 gate shapes over 200 with copies counted: 6 hold buffers behind tile inputs (up to 281.8) and a flip-flop in each tile's SRAM (215.3) | open |
 | Hold buffers under 10% of cell area | 1.76% with the tiles (own check) | met |
 | Spare-cell groups within 150 um of every cell | farthest cell 128.9 um, 190 groups (own check) | met |
 | Decap at least 4% of standard-cell area | 4.94% with the tiles (own check) | met |
@@ -60,19 +80,20 @@ script) or "flow" (the flow's own estimate), or another run is named.
 
 `signoff/pending` is empty since run R10. The items below are the project's own.
 
-- Antennas behind the tiles' input pins (trials AN1, AN2; release 1.3). The
-  tile's abstract carries no antenna values, so sign-off's `antenna` does not
-  see its gates: 6 hold buffers on tile inputs (281.8 on lane 1's
-  `bc_sum[89]`) and one `xnor2_1` in lane 4 at Metal3.
-- IR with the tiles' current (FR-3, FR3-4; release 1.3). The tiles' views
-  carry no power; the tile's sign-off in R11 gives 3.342 mW a tile.
-- CI shares the build folder: the Makefile links a missing `build/` to
-  `/var/cache/tdec/build` (release 1.3).
+- Release 1.3 (issue 19): run R12's three misses above (`A_DOUT[51]`
+  64.13 fF, clock slew 175.12 ps at 6 pins at the typical corner, one gate
+  at 200.8 by the strict deck), diode names built with backslashes
+  (`flow/scripts/pin_diodes.tcl`, made plain before the ECO by
+  `flow/scripts/spef_names.tcl`), and one clean `make signoff` after them.
+- ECO 1 for the reset faults (issue 20): designed and reviewed, not built
+  (`eco/README.rst`; review findings RV1-1 to RV1-10 in
+  `doc/design_review.rst`). It waits for release 1.3.
 - Floorplan review findings (`doc/design_review.rst`): FR-4 and FR3-6 (the
   chain hop, setup +2.859 ns, no miss), FR-5 and FR3-1 (read registers far
   from `A_DOUT`, 62.5 fF against 64.0 fF, +0.256 ns, no miss), both trial
-  RM2; FR3-3 (band density 69.6% against 65%, generator estimate); FR3-9
-  (not measured); FR-7; FR-10 and FR3-11 (release 1.3).
+  RM2; in R12 `A_DOUT[51]` reads 64.13 fF, a miss; FR3-3 (band density
+  69.6% against 65%, generator estimate); FR3-9 (not measured); FR-7; FR-10
+  and FR3-11 built in R12 (trial FP7).
 - Reset bench: 3 listed misses, design faults in the frozen RTL
   (`tests/unit/README.rst`).
 - Half-turn choice at -12 dB SNR: 94% against a 95% goal (design review SR-3,
