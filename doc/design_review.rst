@@ -310,7 +310,9 @@ placed or routed for this review.
        a channel) and capacitance up to 62.5 fF against 64.0 fF (27 nets over
        51.2 fF), no miss: setup from ``A_DOUT`` +0.256 ns, slew 0.213 ns at
        most. The channels hold four spare groups each (farthest cell 89.1 um).
-       No placement region was made
+       No placement region was made. Run R12 (release 1.3's rebuild) misses:
+       ``u_sbuf.gen_mem[2].u_mem.u_macro/A_DOUT[51]`` carries 64.13 fF
+       against 64 fF (sign-off ``electrical``, slow corner, both modes)
    * - FR-6
      - The east pins face the codebook. The 67 report pins span y = 732.48
        to 898.80 um, and 43 of them lie within the codebook's height and
@@ -546,14 +548,15 @@ shows, where it shows it.
      - No strap across a macro or halo edge; a generator check.
      - DRC at x 2,189 to 2,191 um over the codebook. Runs R3b and R3c: 68
        TopVia1 markers at this strap (``tdec_top:drc``).
-     - open until the release run's DRC; the fix is in d318934, c57ed1b
+     - fixed: run R12's DRC passes (below); the fix is in d318934, c57ed1b
        and 5b6954a. The generator keeps every strap 1 um off each macro's
        and halo's west and east edge
        and stops (``FloorplanError``) on a strap across one; ``floorplan.py
        check`` fails on the plan of runs R9 to R11 with 4 faults, this VSS
        strap among them (trial FP7). Trial FP7's grid has 0 overlapping
        TopVia1 arrays, R11's placed block 4. The ECO's removal step (commit
-       1d7b594) is gone in 5b6954a
+       1d7b594) is gone in 5b6954a. Run R12 routed the new grid: sign-off's DRC of the block passes (2,001 s),
+       no TopVia1 marker. Fixed in run R12
    * - FR3-12
      - Generator steps that could give a wrong plan without an error: the
        first module's statistics taken for the top, a missing scan twin for

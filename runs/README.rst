@@ -474,6 +474,24 @@ One row per run that decided something. Records are in ``records/``.
      - 0
      - 0
      - SIGNOFF PASS at both levels (30 and 31 passed); release 1.2 (r11.rst)
+   * - C26a
+     - 0d6bacb
+     - CI-like from an empty build folder in the checkout, beside R12 at the lowest priority
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 21 of 21 steps, 21 min 53 s, sharing the machine with R12's 12 threads
+   * - R12
+     - 0d6bacb, accfbb7
+     - both levels from an empty folder: ``make signoff``, resumed once at the block's ECO
+     - +0.331 (tile)
+     - 0
+     - +0.012 (tile)
+     - 0
+     - 0
+     - tile SIGNOFF PASS (29 passed); block SIGNOFF FAIL: ``electrical`` (``A_DOUT[51]`` 64.13 fF) and ``clocks`` (slew 175.12 ps at the typical corner, 6 pins); strict antenna 1 gate at 200.8; tile inputs' probe 0 shapes (r12.rst)
 
 R5: clean clone, empty build folder, ``make signoff FLOW_CORES=12``; stopped
 in the block's detailed route once its global route showed the lane

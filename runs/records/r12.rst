@@ -29,6 +29,74 @@ What changed since run R11 (release 1.2)
   ``scripts/signoff_all.sh``).
 - Header comments of ten flow scripts cut; run history moved to ``runs/``.
 
+Result
+------
+
+``scripts/signoff_all.sh`` (``runs/excerpts/r12_signoff.txt``): 13 of 16
+steps passed; it ended at 06:36:17 UTC (3 h 10 min from the first start,
+less the 20 min between the stop and the resumption). Failed: the block's
+sign-off, the strict antenna deck and the tile-input probe. The figures that
+``--record`` wrote are in ``runs/excerpts/r12_signoff.csv``;
+``runs/signoff.csv`` keeps release 1.2's (run R11).
+
+- **SIGNOFF PASS tdec_lane**, 29 passed: setup +0.331 ns, hold +0.012 ns,
+  3.356 mW; the antenna check and the tile's probe (below) pass.
+- **SIGNOFF FAIL tdec_top** on two checks; every other check passes.
+
+  - ``electrical``: 1 pin over its capacitance limit in both modes at the
+    slow corner: ``u_sbuf.gen_mem[2].u_mem.u_macro/A_DOUT[51]``, 64.13 fF
+    against 64 fF. This is review finding FR-5 (the sample buffer's read
+    registers far from ``A_DOUT``), at 62.5 fF in R11.
+  - ``clocks``: 6 of 5,735 clock pins over the 150 ps slew limit at the
+    typical corner, in both modes; the worst 175.12 ps at
+    ``u_ingest.pin_data[7]$_DFF_P_/CLK``.
+  - ``antenna`` passes and no longer notes the tiles' inputs as unchecked:
+    the tile's abstract carries their gate and diode areas.
+  - Setup +0.047 ns (slow corner), hold +0.030 ns; power 90.631 mW with
+    each tile at its own run's 3.356 mW; DRC (2,001 s) and LVS pass, so the
+    new grid's straps leave no TopVia1 marker (review finding FR3-11).
+
+- The project's checks: decap 4.91% with the tiles, hold buffers 1.72%,
+  spare distance 129.5 um (190 groups), floorplan of the tile (10 of 10) and
+  of the block (13 of 13), four-state check, scan simulation (69,069 bits,
+  two seeds), tdo cone, memory test on the final netlists: pass.
+- Strict antenna deck on the block's filled GDS (step 14, 2 threads, about
+  14 min): **fail**, 2 gate shapes over 200, one gate: a scan flop's input at
+  the block, ``u_sbuf.gen_mem[0].u_mem.dout[25]$_DFF_P_`` near (40.1,
+  1,015.1) um, 200.8, flagged from Metal2 up. Release 1.2's block gives 28
+  shapes. Its cause was not traced; the router's check leaves out a cell's
+  own Metal1, which the kit's deck counts (about 3.9 on ``hold1259`` in
+  R11's tile), so a net that the router reads at 197 can read 200.8 here.
+- The tile's inputs against a 2,000 um wire each (step 15): the step failed
+  in R12, since the script gave KLayout a relative report path, which the
+  deck resolves against the probe's folder. With that fixed (commit after
+  accfbb7), run by hand on R12's tile views: pass, 0 shapes behind 207 pins.
+- IR (sign-off's ``ir``, each tile's current at its supply pins): block VDD
+  0.877% (10.5 mV at ``delaybuf_57_clk``), VSS 0.716% (8.59 mV); tile VDD
+  0.030%, VSS 0.029%. IR sum 0.907% on VDD and 0.744% on VSS (limit 1.6%);
+  at 1.25 times peak-load power 1.134% against 2%. The drop at the tiles'
+  pins (``scripts/ir_tiles.py``, step 16): worst tile 6, south row, VDD
+  7.304 mV (0.609%), VSS 6.464 mV (0.539%). The block's VDD drop rose from
+  R11's 0.692% with the fixed supply pins (trial FP7 estimated 0.91%); it
+  keeps 0.32 points of the block's 1.2% share.
+- Flat timing passes in both modes at both corners: functional slow setup
+  +0.047 ns, hold +0.146 ns; functional fast +2.455 and +0.012 ns; shift
+  slow +1.969 and +0.146 ns; shift fast +2.457 and +0.031 ns; no pin misses
+  flat that the tile's views pass.
+- The scan simulation (69,069 bits, two seeds), the tdo cone, the memory
+  test and the four-state check pass on R12's final netlists.
+
+What stays open
+---------------
+
+- The block's two sign-off misses and the strict deck's gate want an ECO
+  stage on the routed block: a buffer or a smaller load on ``A_DOUT[51]``,
+  a stronger leaf clock buffer before ``u_ingest.pin_data[7]`` and its
+  neighbours (typical corner), and a diode at the flagged scan flop's input.
+  Why the clock slew at the typical corner rose past 150 ps was not traced.
+- ``pin_diodes.tcl`` should build plain names, and then one clean
+  ``make signoff`` should give release 1.3.
+
 The restart at the ECO
 ----------------------
 
