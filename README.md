@@ -38,8 +38,12 @@ results, against release 1.2's:
 - `tdec_top`: SIGNOFF FAIL on 2 checks. `electrical`: the sample buffer's
   `u_sbuf.gen_mem[2]` pin `A_DOUT[51]` carries 64.13 fF against 64 fF
   (review finding FR-5). `clocks`: 6 of 5,735 clock pins reach 175.12 ps of
-  slew at the typical corner against 150 ps (`u_ingest.pin_data[7]`). Every
-  other check passes, `antenna` now with the tiles' inputs checked.
+  slew at the typical corner against 150 ps (`u_ingest.pin_data[7]`). The
+  other 28 checks pass: setup +0.047 ns, hold +0.030 ns, 90.631 mW; DRC
+  clean on the new grid; `antenna` now with the tiles' inputs checked.
+- IR with each tile's current at its pins: block VDD 0.877%, VSS 0.716%;
+  worst tile 6, VDD 7.304 mV at its pins; sum 0.907% against 1.6%. Flat
+  timing passes in both modes at both corners.
 - Strict antenna deck: 1 gate (2 shapes) over 200, at 200.8, a scan flop's
   input at the block (`u_sbuf.gen_mem[0].u_mem.dout[25]`); release 1.2's
   block lists 28 shapes. The tile's inputs against a 2,000 um wire each: 0
