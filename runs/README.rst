@@ -483,6 +483,15 @@ One row per run that decided something. Records are in ``records/``.
      - 0
      - \-
      - 21 of 21 steps, 21 min 53 s, sharing the machine with R12's 12 threads
+   * - C26
+     - cca0760
+     - CI-like from an empty build folder in the checkout
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 21 of 21 steps, 20 min 40 s; its first 7 min beside the end of R12's sign-off (DRC decks, flat timing); the tile's early views 164 s, the block's placement 401 s
    * - R12
      - 0d6bacb, accfbb7
      - both levels from an empty folder: ``make signoff``, resumed once at the block's ECO

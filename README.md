@@ -78,7 +78,7 @@ script) or "flow" (the flow's own estimate), or another run is named.
 | Flat timing, both modes, both corners | at worst setup +0.077 ns (func slow), hold +0.033 ns (shift fast) | met |
 | Reset tests of the statement of work | reset bench 8 of 11 runs, 3 listed misses (CI-like run C25; first in trial U2) | open |
 | About 31,000 cells | 6,930 a tile and 44,096 at the block (synthesis); about 88,000 in all (`runs/README.rst`, Cell count) | plan corrected |
-| CI within 20 min | 15 min 39 s, 21 of 21 steps (CI-like run C25, c0a5873) | met |
+| CI within 20 min | from an empty build folder in the checkout: 20 min 40 s, 21 of 21 steps (CI-like run C26, cca0760; its first 7 min beside the end of R12's sign-off); 15 min 39 s in C25 (c0a5873), alone | open: 40 s over |
 
 ## Open items
 
