@@ -1,7 +1,11 @@
 # Buffers each clock net whose register sinks lie farther than TDEC_CLOCK_REACH
 # um from its driver (POST_CTS_TCL at the top; run R1's 880 um leaf,
 # runs/records/dft_timing.rst). A buffer that can't be inserted stops the flow.
-proc ::tdec_clock_reach {reach cell} {
+# At the tree a net whose sinks are all far is left alone; the block's last
+# ECO round sets TDEC_CLOCK_REACH_WHOLE=1 and buffers those too (run R12:
+# clknet_5_0_0_sample_clk, a buf_16 1,000 um from its 6 registers, 175 ps of
+# slew at the typical corner).
+proc ::tdec_clock_reach {reach cell {whole 0} {prefix clkreach}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set count 0
@@ -39,12 +43,12 @@ proc ::tdec_clock_reach {reach cell} {
         set sy [expr {$sy + $y}]
       }
     }
-    if { [llength $far] == 0 || [llength $far] == [llength $loads] } {
+    if { [llength $far] == 0 || (!$whole && [llength $far] == [llength $loads]) } {
       continue
     }
     set x [expr {$sx / [llength $far] / double($dbu)}]
     set y [expr {$sy / [llength $far] / double($dbu)}]
-    set name clkreach_${count}_
+    set name ${prefix}_${count}_
     # one get_pins each: a list of the database's names, with their escaped
     # brackets, finds none of them (trial DFT-C2 lost four of six buffers so)
     set pins {}
@@ -75,4 +79,6 @@ proc ::tdec_clock_reach {reach cell} {
   }
   return $count
 }
-::tdec_clock_reach $::env(TDEC_CLOCK_REACH) $::env(TDEC_CLOCK_REACH_CELL)
+::tdec_clock_reach $::env(TDEC_CLOCK_REACH) $::env(TDEC_CLOCK_REACH_CELL) \
+  [expr { [info exists ::env(TDEC_CLOCK_REACH_WHOLE)] && $::env(TDEC_CLOCK_REACH_WHOLE) }] \
+  [expr { [info exists ::env(TDEC_CLOCK_REACH_PREFIX)] ? $::env(TDEC_CLOCK_REACH_PREFIX) : "clkreach" }]

@@ -247,6 +247,12 @@ set nets_before [net_state]
 # ended with s_axis_tdata[7] at -0.0005 ns of hold in shift at sign-off and
 # +0.0999 ns in functional mode.
 set hold_only [expr { [info exists ::env(TDEC_ECO_HOLD_ONLY)] && $::env(TDEC_ECO_HOLD_ONLY) }]
+# The last round (TDEC_ECO_LAST=1) repairs no timing but hold, and mends what
+# the rounds before leave near a limit (below, "last round").
+set last_round [expr { [info exists ::env(TDEC_ECO_LAST)] && $::env(TDEC_ECO_LAST) }]
+if { $last_round } {
+  set hold_only 1
+}
 if { $hold_only } {
   utl::info FLW 84 "eco: hold only, constraints $::env(TDEC_SDC)"
 }
@@ -495,6 +501,54 @@ if { !$hold_only } {
   }
   utl::info FLW 83 "eco: [eco_macro_pins] pins over their limits buffered"
 }
+# Last round. Run R12 left three faults after four functional rounds, each
+# made by a later round's rerouting or left by a rule:
+# - clock nets whose registers all lie beyond TDEC_CLOCK_REACH of their
+#   driver, which the tree's clock_reach.tcl leaves alone: a buffer near the
+#   registers (clknet_5_0_0_sample_clk, 175 ps of slew at 6 registers);
+# - SRAM outputs loaded over TDEC_ECO_LAST_MACRO_CAP pF at the slow corner by
+#   sign-off's extraction: a buffer at the pin (gen_mem[2] A_DOUT[51],
+#   64.13 fF against 64 fF after round 4 had read it under the limit);
+# - after routing, one antenna repair at TDEC_ECO_LAST_ANTENNA_MARGIN percent
+#   under the kit's ratios, below (a scan input at 198.4 of 200 by the
+#   router's count, 200.8 by the strict deck).
+if { $last_round } {
+  set ::env(TDEC_CLOCK_REACH_WHOLE) 1
+  set ::env(TDEC_CLOCK_REACH_PREFIX) clkfix
+  source $::env(TDEC_ROOT)/flow/scripts/clock_reach.tcl
+  set macro_cap $::env(TDEC_ECO_LAST_MACRO_CAP)
+  set macro_outs {}
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] || ![string match RM_IHPSG13_* [[$inst getMaster] getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+        lappend macro_outs $iterm
+      }
+    }
+  }
+  set buffered 0
+  foreach iterm $macro_outs {
+    set net [$iterm getNet]
+    sta::redirect_string_begin
+    report_net -corner slow -digits 5 [$net getName]
+    set text [sta::redirect_string_end]
+    if { ![regexp {Total capacitance: ([0-9.]+)-([0-9.]+)} $text -> low high] } {
+      utl::error FLW 86 "eco: no load read for [$net getName]"
+    }
+    if { $high <= $macro_cap } {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    set location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location $location \
+      -buffer_name eco_last_buf -net_name eco_last_net
+    utl::info FLW 87 "last round: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] drives $high pF: sg13g2_buf_4 at ($location) um"
+    incr buffered
+  }
+  utl::info FLW 88 "last round: $buffered of [llength $macro_outs] SRAM outputs over $macro_cap pF buffered"
+}
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
 if { $hold_only } {
   eco_report "after the hold repair (the repair's own view)"
@@ -648,6 +702,12 @@ if { [dict size $dirty] > 0 } {
 # holds; the check that ends the loop is the kit's own ratio. Each round's
 # nets are listed in the log.
 set antenna_margin [expr { [info exists ::env(TDEC_ECO_ANTENNA_MARGIN)] ? $::env(TDEC_ECO_ANTENNA_MARGIN) : 30 }]
+if { $last_round } {
+  repair_antennas -ratio_margin $::env(TDEC_ECO_LAST_ANTENNA_MARGIN)
+  detailed_placement
+  detailed_route {*}$route_args
+  eco_time "last round's antenna repair done"
+}
 for { set pass 0 } { $pass < 5 && [check_antennas -verbose] } { incr pass } {
   repair_antennas -ratio_margin $antenna_margin
   detailed_placement
