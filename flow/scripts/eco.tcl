@@ -509,8 +509,8 @@ if { !$hold_only } {
 # - SRAM outputs loaded over TDEC_ECO_LAST_MACRO_CAP pF at the slow corner by
 #   sign-off's extraction: a buffer at the pin (gen_mem[2] A_DOUT[51],
 #   64.13 fF against 64 fF after round 4 had read it under the limit);
-# - after routing, one antenna repair at TDEC_ECO_LAST_ANTENNA_MARGIN percent
-#   under the kit's ratios, below (a scan input at 198.4 of 200 by the
+# - after routing, a diode at each gate pin within TDEC_ECO_LAST_ANTENNA_MARGIN
+#   percent of the kit's ratio, below (a scan input at 198.4 of 200 by the
 #   router's count, 200.8 by the strict deck).
 if { $last_round } {
   set ::env(TDEC_CLOCK_REACH_WHOLE) 1
@@ -702,11 +702,94 @@ if { [dict size $dirty] > 0 } {
 # holds; the check that ends the loop is the kit's own ratio. Each round's
 # nets are listed in the log.
 set antenna_margin [expr { [info exists ::env(TDEC_ECO_ANTENNA_MARGIN)] ? $::env(TDEC_ECO_ANTENNA_MARGIN) : 30 }]
+# Last round: a diode beside each gate pin whose cumulative ratio on a layer
+# is over (100 - TDEC_ECO_LAST_ANTENNA_MARGIN)% of the kit's plain ratio,
+# by the router's own count (check_antennas -verbose). repair_antennas with
+# a ratio margin found none of them on run R12's round-4 database (trial
+# L1), the scan input at 198.37 of 200 among them.
+proc eco_near_antennas { fraction report } {
+  check_antennas -verbose -report_file $report
+  set near [dict create]
+  set file [open $report]
+  set net ""
+  set pin ""
+  set layer ""
+  set cumulative ""
+  set read 0
+  while { [gets $file line] >= 0 } {
+    set line [string trim $line]
+    if { [regexp {^Net: (\S+)} $line -> net] } {
+      incr read
+    } elseif { [regexp {^Pin: +(\S+)} $line -> pin] } {
+    } elseif { [regexp {^Layer: (\S+)} $line -> layer] } {
+      set cumulative ""
+    } elseif { [regexp {^Cumulative area ratio: +([0-9.]+)} $line -> value] } {
+      if { $cumulative == "" } {
+        set cumulative $value
+      }
+    } elseif { [regexp {^Required ratio: +([0-9.]+) \(Cumulative area\)} $line -> required] } {
+      if { $cumulative != "" && $required > 0 && $cumulative > $fraction * $required } {
+        dict set near $pin [list $net $layer $cumulative $required]
+      }
+    }
+  }
+  close $file
+  if { $read == 0 } {
+    utl::error FLW 89 "last round: no net read from $report"
+  }
+  return $near
+}
 if { $last_round } {
-  repair_antennas -ratio_margin $::env(TDEC_ECO_LAST_ANTENNA_MARGIN)
-  detailed_placement
-  detailed_route {*}$route_args
-  eco_time "last round's antenna repair done"
+  set fraction [expr { 1.0 - $::env(TDEC_ECO_LAST_ANTENNA_MARGIN) / 100.0 }]
+  set near [eco_near_antennas $fraction $::env(TDEC_ECO_DIR)/antenna_near.rpt]
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  global_route -start_incremental
+  set new_diodes {}
+  set index 0
+  dict for {pin entry} $near {
+    lassign $entry net_name layer cumulative required
+    # the report's names are the database's, escapes kept
+    set pin_name $pin
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
+    set net [$block findNet $net_name]
+    if { $inst == "NULL" || $net == "NULL" } {
+      utl::error FLW 90 "last round: $pin_name or $net_name not in the database"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]]
+    lassign [$iterm getAvgXY] ok x y
+    set diode [odb::dbInst_create $block $diode_master eco_last_diode_$index]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    lappend new_diodes $diode
+    utl::info FLW 91 "last round: $pin_name on $net_name, $cumulative of $required on $layer: diode eco_last_diode_$index"
+    incr index
+  }
+  if { [llength $new_diodes] > 0 } {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if { [lsearch -exact $new_diodes $inst] < 0 && [$inst getPlacementStatus] == "PLACED" } {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    global_connect
+  }
+  global_route -end_incremental {*}$::env(TDEC_GRT_ARGS)
+  if { [llength $new_diodes] > 0 } {
+    detailed_route {*}$route_args
+  }
+  utl::info FLW 92 "last round: [llength $new_diodes] diodes at gate pins over $fraction of the kit's ratio"
+  eco_time "last round's antenna diodes done"
 }
 for { set pass 0 } { $pass < 5 && [check_antennas -verbose] } { incr pass } {
   repair_antennas -ratio_margin $antenna_margin
