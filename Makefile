@@ -231,18 +231,24 @@ ifeq ($(TILE_VIEWS),final)
 	@signoff run signoff/tdec_lane.toml --only parasitics --out $(B)/tdec_lane/views_parasitics -j $(FLOW_CORES) \
 	  > $(@D)/parasitics.log 2>&1 || { tail -5 $(@D)/parasitics.log; exit 1; }
 endif
+	@# one session a corner, the three side by side (each alone as before)
 	@$(VIEW_LANE) TDEC_ODB=$(VIEW_DB) TDEC_VIEW=$(@D)/tdec_lane.slow.lib TDEC_LEF=$@.tmp $(call view_spef,slow_1p08V_125C) \
 	  TDEC_LIBS="$(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)/$(BANK)_slow_1p08V_125C.lib" \
-	  $(VIEWS) > $(@D)/slow.log 2>&1 || { tail -20 $(@D)/slow.log; exit 1; }
+	  $(VIEWS) > $(@D)/slow.log 2>&1 & slow=$$!; \
+	$(VIEW_LANE) TDEC_ODB=$(VIEW_DB) TDEC_VIEW=$(@D)/tdec_lane.fast.lib $(call view_spef,fast_1p32V_m40C) \
+	  TDEC_LIBS="$(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)/$(BANK)_fast_1p32V_m55C.lib" \
+	  $(VIEWS) > $(@D)/fast.log 2>&1 & fast=$$!; \
+	$(VIEW_LANE) TDEC_ODB=$(VIEW_DB) TDEC_VIEW=$(@D)/tdec_lane.typical.lib $(call view_spef,typ_1p20V_25C) \
+	  TDEC_LIBS="$(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIB)/$(BANK)_typ_1p20V_25C.lib" \
+	  $(VIEWS) > $(@D)/typical.log 2>&1 & typical=$$!; \
+	failed=0; \
+	wait $$slow || { tail -20 $(@D)/slow.log; failed=1; }; \
+	wait $$fast || { tail -20 $(@D)/fast.log; failed=1; }; \
+	wait $$typical || { tail -20 $(@D)/typical.log; failed=1; }; \
+	exit $$failed
 	@$(PYTHON) flow/scripts/lef_antenna.py $@.tmp $@.tmp.pins $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(BANK).lef
 	@mv $@.tmp.pins $(@D)/tdec_lane.pins
-	@$(VIEW_LANE) TDEC_ODB=$(VIEW_DB) TDEC_VIEW=$(@D)/tdec_lane.fast.lib $(call view_spef,fast_1p32V_m40C) \
-	  TDEC_LIBS="$(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)/$(BANK)_fast_1p32V_m55C.lib" \
-	  $(VIEWS) > $(@D)/fast.log 2>&1 || { tail -20 $(@D)/fast.log; exit 1; }
-	@$(VIEW_LANE) TDEC_ODB=$(VIEW_DB) TDEC_VIEW=$(@D)/tdec_lane.typical.lib $(call view_spef,typ_1p20V_25C) \
-	  TDEC_LIBS="$(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIB)/$(BANK)_typ_1p20V_25C.lib" \
-	  $(VIEWS) > $(@D)/typical.log 2>&1 || { tail -20 $(@D)/typical.log; exit 1; }
 ifeq ($(TILE_VIEWS),final)
 	@cp $(B)/tdec_lane/final.gds $(@D)/tdec_lane.gds
 	@cp $(B)/tdec_lane/final.v $(@D)/tdec_lane.v
