@@ -383,6 +383,230 @@ The first patch's results follow. They were run on commit 5a378b7.
      - cell and spare positions in run R11's ``final.odb`` (``spares/find.log``)
      - the table above
 
+Tests on the ECO's netlist
+--------------------------
+
+``eco/eco1_tests.mk`` runs the reset bench, the scan simulation, the memory
+test and the four-state check on a pair of gate-level netlists, the block's
+and the tile's. Every target takes ``NETLIST_TOP`` and ``NETLIST_LANE``. The
+defaults are the ECO's final netlist (``build/eco1/tdec_top/final.v``) and the
+tile's final netlist, which the ECO does not change. ``eco1-net-tests`` runs
+all four, each to its end, and fails if one fails. The benches come from a
+copy with the patches (``build/eco1/net_src/src``), made again only when a
+patch or a bench changes. ``THREADS`` (default 2) sets the builds' threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it runs
+   * - ``eco1-net-reset``
+     - the ECO's reset bench, its 11 CI runs, with no listed miss
+       (``eco/netlist_reset.sh``)
+   * - ``eco1-net-reset-seeds``
+     - the same bench, 76 runs: ``rst``, ``edge3``, ``both`` and ``trst`` with
+       seeds 1 to 16, the three memory-test runs with seeds 1 to 4; every run
+       must pass
+   * - ``eco1-net-reset-frozen``
+     - the checkout's reset bench, with its three listed misses
+   * - ``eco1-net-scan``
+     - the Makefile's ``scan-sim`` as it is, into ``build/eco1/net/scan``
+   * - ``eco1-net-mbist``
+     - ``tests/mbist/run.sh`` of the patched copy, into ``build/eco1/net/mbist``
+   * - ``eco1-net-fourstate``
+     - the four-state check on the netlists, with its failing copy
+       (``eco/netlist_fourstate.sh``)
+
+The reset bench on a netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/netlist_reset.sh`` runs the bench's own Makefile
+(``tests/unit/reset``), with its runs, its ``MISSES`` and its ``ci`` logic,
+and gives it the netlists in place of the RTL. The bench is not changed. It
+reads five internal signals in its checks (``mbist_busy``, ``mbist_done``,
+``u_dft.request_tck``, ``u_dft.request_core``, ``u_dft.acknowledge_tck``)
+and eight more in its ``+debug`` trace. ``eco/netlist_wrap.py`` renames the
+netlist's module ``tdec_top_netlist`` and writes a module ``tdec_top`` with
+the same ports, which holds it and gives each name that the bench reads in a
+named block for its scope. A name is taken from the ``Q`` pin of the
+register's flop (``\u_dft.request_tck$_DFFE_PN0P_``), else from the net of
+that name. A register whose flop name says that it resets to 1 is refused. A
+name that the checks read must be found, or the script stops. The trace's
+names of ``u_ingest`` and ``u_cfg`` are not in the netlists and read unknown.
+
+Cells are modelled from the kit's typical Liberty by
+``tests/mbist/cells_from_liberty.py``, as for the memory test on the netlists.
+The macros are the kit's Verilog models (``FUNCTIONAL``). Verilator starts
+every register and memory word at a random value of the run's seed, as on the
+RTL. The random values fall on other registers in a netlist, so a seed gives
+another start state than on the RTL, and a fault that depends on the start
+state shows in other seeds.
+
+``eco/trial_netlist.py`` writes a trial netlist of the ECO's connections in
+Verilog, for these tests only: a copy of a frozen final netlist in which
+``spare_g06``'s NAND2 and inverter make ``control_rst_n`` from the nets of
+``trst_n`` and ``rst_n`` on the old reset pins, the 36 registers that
+``control_rst_n`` resets in the patched RTL's synthesis take it, and
+``spare_g05``'s flop becomes ``stage3`` (``D`` from ``stage2``, ``stage2``'s
+clock and reset, ``Q`` to the gate of ``sample_rst_n``). It is not the ECO,
+whose script works on the database.
+
+Scan coverage of the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/scan_cost.py FROZEN ECO --lane LANE`` compares the two netlists of the
+block and classifies every changed cell. Its fault model is a stuck-at-0 and
+a stuck-at-1 fault on each connected pin of a logic cell (ties and unused
+spares left out). In test mode ``rst_n`` and ``trst_n`` are held at 1 and
+``test_mode`` is 1 (Chugach-TDEC design for test). It stops where it cannot
+classify a change. On the trial netlist of ET6 it counts (trial ET11):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Pin faults
+     - Reached by the chains
+   * - ``spare_g05``'s flop (``stage3``), ``sg13g2_dfrbpq_1``: ``D``,
+       ``CLK``, ``RESET_B``, ``Q``
+     - 8
+     - none. It has no scan input, and its ``Q`` drives only ``A_N`` of
+       ``sample_rst_n``'s ``nand2b``, whose ``B`` is ``test_mode`` through an
+       inverter: masked in test mode
+   * - ``spare_g06``'s NAND2 and inverter: 5 pins
+     - 10
+     - 5, the stuck-at faults that force ``control_rst_n`` to 0. They hold
+       ``test_mode``, ``scan_en`` and the test clock enable in reset, and the
+       chain flush fails. The other 5 (NAND ``A`` and ``B`` stuck at 1, ``Y``
+       stuck at 0, inverter ``A`` stuck at 0, ``Y`` stuck at 1) hold
+       ``control_rst_n`` at its test-mode value of 1: not reached
+   * - ``RESET_B`` of the 36 registers
+     - 72
+     - as before: the old net (``trst_n``'s tree) and the new one are both 1
+       in test mode. The 36 registers are not scan flops
+   * - ``A_N`` of ``sample_rst_n``'s gate, moved from ``stage2`` to
+       ``stage3``
+     - 2
+     - as before: masked in test mode on both nets
+   * - ``stage2``'s ``Q``
+     - 
+     - as before: it still drives the next scan flop's ``SCD``
+
+The ECO's cost is 13 pin faults that the chains do not reach: the spare flop's
+8 and the 5 of the NAND2 and inverter that hold ``control_rst_n`` at 1. That
+is 19 per million of the 678,268 pin faults of the block and its 8 tiles in
+that netlist. A third stage made by the flow would have been a scan flop like
+``stage2``, whose faults the chains reach. No buffer of ``trst_n``'s tree
+loses all its loads in run R12's netlist. The count holds for the ECO's own
+netlist only when ``scan_cost.py`` gives it again there. On a copy of the trial netlist
+with the gate's ``B`` tied high, so that ``stage3`` is no longer masked, it
+stops with exit status 1 (ET11).
+
+Trials
+~~~~~~
+
+Run on commit de6f809 and later of this branch, with at most two threads,
+pinned, on a machine shared with two 12-thread flow runs. Folders are named
+from the build folder. R12's netlists (``/var/cache/tdec/r12``) were only
+read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - What
+     - Result
+
+   * - ET1
+     - ``make synth-top`` on the patched copy's RTL (``TOP_RTL`` named on the
+       command line, ``eco1/synth``), as E2Y1
+     - 44,121 cells in 2 min 13 s on one thread. ``control_rst_n`` is
+       ``_54617_`` (``sg13g2_nand2_1`` of ``trst_n`` and ``rst_n``) and
+       ``_54618_`` (``sg13g2_inv_1``) into 36 ``RESET_B`` pins, ``stage3`` a
+       ``sg13g2_dfrbpq_1``
+   * - ET2
+     - the frozen bench's ``ci`` on R12's final netlists
+       (``eco/netlist_reset.sh . R12 ...``, ``et1/frozen_r12``), as
+       ``eco1-net-reset-frozen``
+     - fails, as the harness must on the frozen design: ``edge3-1`` fails as
+       listed (a probe beat taken), ``rst-1`` fails (``m_axis_tvalid`` 1 at
+       ``clk`` edges 1 to 3 of the reset), ``rst-2`` and ``rst-3`` pass,
+       the 7 other runs pass. Model built in 5 to 9 min on one thread, runs of
+       49 to 276 s
+   * - ET3
+     - the frozen bench on R12's netlists, ``rst`` seeds 4 to 16 and
+       ``edge3`` seeds 2 to 4 (``et1/frozen_r12``), and ``rst-1`` with
+       ``+debug``
+     - with ET2, ``rst`` fails in 7 of 16 seeds and ``edge3`` in 4 of 4
+       (38 min). ``m_axis_tvalid`` 1 in the reset, ``rst-3``'s fault, in seeds
+       1, 6, 11 and 15: in seed 1 ``test_mode`` is 1 at the start and
+       ``core_rst_n`` stays 1 for 24 ns of ``rst_n`` low. A word before the
+       decode missing after a memory test started by the request flop's
+       power-up value, ``rst-2``'s fault, in seeds 7, 10 and 14; seed 2 started
+       such a test and passed. ``edge3``: a probe beat on the 3rd edge taken
+       in every seed, ``edge3-1``'s fault. The listed misses name seeds of the
+       RTL; the netlist's start states fall otherwise
+   * - ET4
+     - ``eco1-net-reset`` (the ECO's bench, no listed miss) on R12's netlists
+       (``et3/reset``)
+     - fails, as it must: ``rst-1`` (as ET2) and ``mbist_rst-1`` (a test
+       started after ``rst_n`` by a request made before it, in every step of
+       the handshake sweep), ``edge3-1`` (as ET2: ``m_axis_tvalid`` in the reset and
+       a probe beat taken); 8 of 11 pass. 37 min 6 s in all
+   * - ET5
+     - the ECO's bench, ``ci``, on ET1's netlist with R12's tile
+       (``et2/synth_e``)
+     - 11 of 11 runs pass, no listed miss. Model 5 min 25 s on one thread,
+       runs 21 to 176 s, 12 min 5 s in all
+   * - ET6
+     - ``eco/trial_netlist.py`` on R12's final netlist and ET1's netlist
+       (``eco1/net_trial/tdec_top.v``), then ``eco1-net-reset`` on it with
+       R12's tile (``et4/reset``)
+     - the trial: ``spare_g06_nand_a`` on ``net9905`` (``trst_n``) and
+       ``net5475`` (``rst_n``), ``spare_g06_inv`` into the 36 ``RESET_B``
+       pins, ``spare_g05_flop`` as ``stage3`` on ``clkreach_0_net9917``; 50
+       lines differ from R12's. 11 of 11 runs pass, no listed miss, 36 min 18 s
+       in all (model 9 min 22 s, runs 39 to 324 s)
+   * - ET7
+     - the ECO's bench on the trial netlist, ``rst`` seeds 4 to 16 and
+       ``edge3`` seeds 2 to 4 (``et4/reset``): the seeds of ET3
+     - RESULT_ET7
+   * - ET8
+     - ``eco/netlist_fourstate.sh`` on R12's netlists (``et8/fourstate_r12``),
+       and ``eco1-net-fourstate`` on the trial netlist (``et8t/fourstate``)
+     - both pass: 4,269 samples, 3 report words, 0 unknown, 81 s and 60 s in
+       Icarus. The failing copies (the tile's ``broadcast_valid_q`` flop with
+       its ``RESET_B`` tied high) fail with that register unknown in every
+       lane, as they must. 44 of the bench's 70 names are in the netlists;
+       26 (``beat_ready``, ``cfg_valid``, ``window_take`` and other
+       combinational signals) are not, and are not checked there, nor are
+       ``chain_valid[0]`` and ``lane_enable[4:0]``
+   * - ET9
+     - ``eco1-net-scan`` on the trial netlist with R12's tile (``et10/scan``)
+     - passes: the chain of 9,849 flops (top 5,633, 8 tiles of 527, 1 lockup
+       latch), two flushes with 0 mismatches, 5 captures with 0 responses
+       against the expectation, 29 checks of 29 in each seed; both seeds
+       unloaded the same 69,069 bits, the same file as R12's own scan
+       simulation. Models and build 354 s on one thread, runs 10 s and 9 s
+   * - ET10
+     - ``eco1-net-mbist`` on the trial netlist with R12's tile
+       (``et11/mbist``)
+     - RESULT_ET10
+   * - ET11
+     - ``eco/scan_cost.py`` on R12's and the trial netlist, with R12's tile;
+       on a copy of the trial with the gate's ``B`` tied high; and on R12's
+       netlist against itself
+     - 13 pin faults not reached, 5 new faults reached, 74 faults of moved
+       pins as before, of 678,268 pin faults (19 per million), 1.5 s. The
+       copy and R12 alone stop with exit status 1: "Q reaches ... not all
+       masked in test mode", "no cell changed"
+   * - ET12
+     - ``eco1-net-scan`` on two faulty copies of the trial netlist:
+       ``stage3``'s ``Q`` stuck at 0 at the gate, and ``control_rst_n``
+       stuck at 0 at the 36 ``RESET_B`` pins
+       (``eco1/net_trial/fault_*.v``)
+     - RESULT_ET12
+
 Sign-off of the ECO
 -------------------
 
@@ -430,8 +654,12 @@ Nothing of the ECO's sign-off was run yet. Its configuration
 Open
 ----
 
-* The metal-only ECO script, its sign-off configuration and the tests on its
-  netlist (reset bench on the netlist, scan, memory test, four-state check).
+* The metal-only ECO script and its sign-off configuration. The tests on the
+  ECO's netlist (``eco/eco1_tests.mk``) and ``eco/scan_cost.py`` wait for its
+  ``final.v``; they ran on run R12's netlists, on the patched RTL's
+  synthesis and on a trial netlist only. The top-level bench on the ECO's
+  netlists is sign-off's ``gatesim`` in the ECO's configuration, and is not
+  run here.
 * Review findings still open (design review, ECO 1 review): RV1-5, the
   recovery and removal of ``control_rst_n`` at the TAP's flops, untested
   until the ECO's timing runs. RV1-4 holds as specified.
