@@ -408,14 +408,24 @@ patch or a bench changes. ``THREADS`` (default 2) sets the builds' threads.
        seeds 1 to 16, the three memory-test runs with seeds 1 to 4; every run
        must pass
    * - ``eco1-net-reset-frozen``
-     - the checkout's reset bench, with its three listed misses
+     - the checkout's reset bench, with its three listed misses, which name
+       seeds of the RTL (ET2)
    * - ``eco1-net-scan``
-     - the Makefile's ``scan-sim`` as it is, into ``build/eco1/net/scan``
+     - the Makefile's ``scan-sim`` as it is, into ``build/eco1/net/scan``. It
+       takes the netlists, and the ECO adds no scan flop
    * - ``eco1-net-mbist``
-     - ``tests/mbist/run.sh`` of the patched copy, into ``build/eco1/net/mbist``
+     - ``tests/mbist/run.sh`` of the patched copy, into
+       ``build/eco1/net/mbist``. The Makefile's ``mbist-sim`` would compare the
+       drop count with the frozen RTL's; the copy's script compares it with the
+       patched RTL's
    * - ``eco1-net-fourstate``
      - the four-state check on the netlists, with its failing copy
-       (``eco/netlist_fourstate.sh``)
+       (``eco/netlist_fourstate.sh``). ``make fourstate`` simulates the RTL
+       only
+
+The top-level bench (``tb/tdec_tb.sv``) on the ECO's netlists is sign-off's
+``gatesim`` check, which the ECO's sign-off configuration runs. It is not
+wrapped here.
 
 The reset bench on a netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -450,6 +460,19 @@ Verilog, for these tests only: a copy of a frozen final netlist in which
 ``spare_g05``'s flop becomes ``stage3`` (``D`` from ``stage2``, ``stage2``'s
 clock and reset, ``Q`` to the gate of ``sample_rst_n``). It is not the ECO,
 whose script works on the database.
+
+The four-state check on a netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/netlist_fourstate.sh`` runs ``tests/fourstate/tb_fourstate.sv`` in
+Icarus on the netlists, through the same wrapper, which also gives the tiles'
+names (``dut.gen_lane[h].u_lane``) from the tile's netlist. The cells are the
+Liberty models above, so that a flop behind a clock buffer takes the old
+value. Registers without reset start unknown. The top's outputs are checked as
+on the RTL. A name that a netlist lacks is driven 0 and listed in the log: it
+is not checked there. Run R12's netlists keep 44 of the bench's 70 names. The
+failing copy ties high the ``RESET_B`` pin of ``broadcast_valid_q``'s flop in
+the tile's netlist, and must fail with that register unknown in every lane.
 
 Scan coverage of the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -488,10 +511,10 @@ classify a change. On the trial netlist of ET6 it counts (trial ET11):
        ``stage3``
      - 2
      - as before: masked in test mode on both nets
-   * - ``stage2``'s ``Q``
-     - 
-     - as before: it still drives the next scan flop's ``SCD``
 
+``stage2``'s ``Q`` still drives the next scan flop's ``SCD``, so its faults
+are reached as before. The 5 faults reached are reached only through the
+chain flush, which fails when test mode cannot be entered.
 The ECO's cost is 13 pin faults that the chains do not reach: the spare flop's
 8 and the 5 of the NAND2 and inverter that hold ``control_rst_n`` at 1. That
 is 19 per million of the 678,268 pin faults of the block and its 8 tiles in
@@ -505,10 +528,11 @@ stops with exit status 1 (ET11).
 Trials
 ~~~~~~
 
-Run on commit de6f809 and later of this branch, with at most two threads,
-pinned, on a machine shared with two 12-thread flow runs. Folders are named
-from the build folder. R12's netlists (``/var/cache/tdec/r12``) were only
-read.
+Run on commits de6f809 and 35af6a1 (the same harness; the second writes its
+files only when they change), with at most two threads, pinned, on a machine
+shared with two 12-thread flow runs. Folders are named from the build folder.
+Run R12's final netlists (``tdec_top/final.v`` and ``tdec_lane/final.v`` of
+its build folder) were only read.
 
 .. list-table::
    :header-rows: 1
@@ -516,7 +540,6 @@ read.
    * - Trial
      - What
      - Result
-
    * - ET1
      - ``make synth-top`` on the patched copy's RTL (``TOP_RTL`` named on the
        command line, ``eco1/synth``), as E2Y1
@@ -531,14 +554,14 @@ read.
      - fails, as the harness must on the frozen design: ``edge3-1`` fails as
        listed (a probe beat taken), ``rst-1`` fails (``m_axis_tvalid`` 1 at
        ``clk`` edges 1 to 3 of the reset), ``rst-2`` and ``rst-3`` pass,
-       the 7 other runs pass. Model built in 5 to 9 min on one thread, runs of
-       49 to 276 s
+       the 7 other runs pass. Runs of 41 to 325 s, 37 min in all with the
+       model's build on one thread
    * - ET3
      - the frozen bench on R12's netlists, ``rst`` seeds 4 to 16 and
        ``edge3`` seeds 2 to 4 (``et1/frozen_r12``), and ``rst-1`` with
        ``+debug``
      - with ET2, ``rst`` fails in 7 of 16 seeds and ``edge3`` in 4 of 4
-       (38 min). ``m_axis_tvalid`` 1 in the reset, ``rst-3``'s fault, in seeds
+       (38 min with a rebuild of the model). ``m_axis_tvalid`` 1 in the reset, ``rst-3``'s fault, in seeds
        1, 6, 11 and 15: in seed 1 ``test_mode`` is 1 at the start and
        ``core_rst_n`` stays 1 for 24 ns of ``rst_n`` low. A word before the
        decode missing after a memory test started by the request flop's
@@ -579,8 +602,8 @@ read.
        its ``RESET_B`` tied high) fail with that register unknown in every
        lane, as they must. 44 of the bench's 70 names are in the netlists;
        26 (``beat_ready``, ``cfg_valid``, ``window_take`` and other
-       combinational signals) are not, and are not checked there, nor are
-       ``chain_valid[0]`` and ``lane_enable[4:0]``
+       combinational signals) are not, and are not checked there. Of ``chain_valid`` bit 0 and of
+       ``lane_enable`` all but bit 5 are not checked
    * - ET9
      - ``eco1-net-scan`` on the trial netlist with R12's tile (``et10/scan``)
      - passes: the chain of 9,849 flops (top 5,633, 8 tiles of 527, 1 lockup

@@ -6,7 +6,8 @@
 # RTL. eco/netlist_wrap.py puts the netlist under the bench and gives it the
 # block's and the tiles' signals that the bench checks, by register or net name.
 # A signal that the netlist lacks is not checked: it is driven 0 and listed in
-# the log (wrap.log), with the bits that a bus lacks. The top's outputs are
+# the log (wrap.log), with the bits that a bus lacks (its width from SRC's RTL
+# declarations, rtl/tdec_top.sv and rtl/tdec_lane.sv). The top's outputs are
 # always checked. Cells are modelled from the kit's Liberty
 # (tests/mbist/cells_from_liberty.py), the macros by the kit's Verilog
 # (FUNCTIONAL); registers without reset start unknown.
@@ -41,7 +42,8 @@ if ! python3 "$root/tests/mbist/cells_from_liberty.py" "$liberty" "$out/cells.v"
   echo "fourstate_netlist: 0 passed, 1 failed"
   exit 1
 fi
-if ! python3 "$root/eco/netlist_wrap.py" "$top" "$bench" "$out/wrap" --lane "$lane" --absent zero > "$out/wrap.log" 2>&1; then
+if ! python3 "$root/eco/netlist_wrap.py" "$top" "$bench" "$out/wrap" --lane "$lane" --absent zero \
+    --rtl "$src/rtl/tdec_top.sv" --lane-rtl "$src/rtl/tdec_lane.sv" > "$out/wrap.log" 2>&1; then
   cat "$out/wrap.log"
   echo "fourstate_netlist: 0 passed, 1 failed"
   exit 1

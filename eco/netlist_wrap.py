@@ -46,12 +46,37 @@ def escaped(name):
     return "\\" + name + " " if re.search(r"[^\w]", name) else name
 
 
+DECLARATION = re.compile(r"^\s*(?:input|output)?\s*(?:logic|wire|reg)\s+(?:signed\s+)?\[([^\]:]+):([^\]]+)\]\s*([^;=]+);",
+                         re.M)
+
+
+def rtl_widths(paths, lanes=8):
+    """Declared ranges (msb, lsb) of the RTL's vectors, with LANES set; names that the files declare twice are dropped."""
+    found = {}
+    twice = set()
+    for path in paths or []:
+        for msb, lsb, names in DECLARATION.findall(pathlib.Path(path).read_text()):
+            try:
+                high = eval(msb.replace("LANES", str(lanes)), {"__builtins__": {}})
+                low = eval(lsb.replace("LANES", str(lanes)), {"__builtins__": {}})
+            except Exception:
+                continue
+            for name in names.split(","):
+                name = name.strip().split()[0] if name.strip() else ""
+                if re.fullmatch(r"[A-Za-z_]\w*", name):
+                    if name in found:
+                        twice.add(name)
+                    found[name] = (int(high), int(low))
+    return {name: span for name, span in found.items() if name not in twice}
+
+
 class Netlist:
     """Flops by register name and nets by name of one flat module."""
 
-    def __init__(self, path, module, absent="1'bx"):
+    def __init__(self, path, module, absent="1'bx", widths=None):
         self.path = path
         self.absent = absent
+        self.widths = widths or {}
         self.partial = []
         self.text = pathlib.Path(path).read_text()
         modules = re.findall(r"^module\s+([\w$]+)", self.text, re.M)
@@ -82,12 +107,21 @@ class Netlist:
                     bits[int(match.group(1))] = entries
         if bits:
             order = [None] if None in bits else list(range(max(bits), min(bits) - 1, -1))
+            if None not in bits and name in self.widths:
+                high, low = self.widths[name]
+                lacking = sorted(set(range(low, high + 1)) - set(bits))
+                if lacking:
+                    self.partial.append(f"{name} bits {lacking}")
+                order = list(range(high, low - 1, -1))
             parts = []
             for bit in order:
                 entries = bits.get(bit)
                 if entries is None:
-                    errors.append(f"{self.path}: {name}[{bit}]: no flop for this bit")
-                    parts.append("1'bx")
+                    if name in self.widths:
+                        parts.append(self.absent)
+                    else:
+                        errors.append(f"{self.path}: {name}[{bit}]: no flop for this bit")
+                        parts.append("1'bx")
                     continue
                 if len(entries) != 1:
                     errors.append(f"{self.path}: {name}: {len(entries)} flops {[e[0] for e in entries]}")
@@ -97,8 +131,8 @@ class Netlist:
                 if re.match(r"_S?DFFE?_[PN][PN]1", kind):
                     errors.append(f"{self.path}: {inst} resets to 1: its flop may hold the inverse")
                 parts.append(f"{prefix}{inst} .Q")
-            if len(parts) == 1:
-                inst, master, _ = (bits[order[0]] or [("?", "?", "?")])[0]
+            if len(parts) == 1 and order[0] in bits:
+                inst, master, _ = bits[order[0]][0]
                 return 1, parts[0], f"{inst} ({master}) Q"
             return len(parts), "{" + ", ".join(parts) + "}", f"{len(parts)} flops {name}[{order[0]}:{order[-1]}]"
         if name in self.wires:
@@ -110,10 +144,12 @@ class Netlist:
                          for m in [re.fullmatch(re.escape(name) + r"\[(\d+)\]", wire)] if m)
         if indices:
             # bits that the netlist lacks are driven like an absent name
+            high, low = self.widths.get(name, (indices[-1], 0))
+            high = max(high, indices[-1])
             parts = [f"{prefix}{escaped(f'{name}[{bit}]')}" if bit in indices else self.absent
-                     for bit in range(indices[-1], -1, -1)]
-            lacking = sorted(set(range(indices[-1] + 1)) - set(indices))
-            source = f"nets {name}[{indices[-1]}:0]" + (f", bits {lacking} absent" if lacking else "")
+                     for bit in range(high, low - 1, -1)]
+            lacking = sorted(set(range(low, high + 1)) - set(indices))
+            source = f"nets {name}[{high}:{low}]" + (f", bits {lacking} absent" if lacking else "")
             if lacking:
                 self.partial.append(f"{name} bits {lacking}")
             return len(parts), "{" + ", ".join(parts) + "}", source
@@ -127,12 +163,16 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--lane", help="the tile's netlist, for names under dut.gen_lane[h].u_lane")
     parser.add_argument("--need", nargs="*", default=[])
+    parser.add_argument("--rtl", nargs="*", default=[],
+                        help="RTL files of the block whose vector declarations give the widths of its names")
+    parser.add_argument("--lane-rtl", nargs="*", default=[],
+                        help="RTL files of the tile, likewise for the tiles' names")
     parser.add_argument("--absent", choices=["unknown", "zero"], default="unknown",
                         help="what drives a name that the netlist lacks (default unknown)")
     args = parser.parse_args()
 
     absent = "1'bx" if args.absent == "unknown" else "1'b0"
-    top = Netlist(args.netlist, "tdec_top", absent)
+    top = Netlist(args.netlist, "tdec_top", absent, rtl_widths(args.rtl))
     bench = pathlib.Path(args.bench).read_text()
     lane_refs = sorted(set(LANE_REFERENCE.findall(bench)))
     references = sorted(set(REFERENCE.findall(LANE_REFERENCE.sub("", bench))) - {"gen_lane"})
@@ -158,7 +198,7 @@ def main():
             sys.exit(f"netlist_wrap.py: the bench reads the tiles ({', '.join(lane_refs)}); give --lane")
         if lanes != list(range(8)):
             sys.exit(f"netlist_wrap.py: tiles {lanes} in {args.netlist}, expected 0 to 7")
-        lane = Netlist(args.lane, "tdec_lane", absent)
+        lane = Netlist(args.lane, "tdec_lane", absent, rtl_widths(args.lane_rtl))
         for name in lane_refs:
             found = lane.resolve(name, "", errors)
             if found:
