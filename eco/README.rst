@@ -593,12 +593,14 @@ its build folder) were only read.
    * - ET7
      - the ECO's bench on the trial netlist, ``rst`` seeds 4 to 16 and
        ``edge3`` seeds 2 to 4 (``et4/reset``): the seeds of ET3
-     - RESULT_ET7
+     - 16 of 16 pass, among them the 7 seeds in which R12 fails
+       (31 min 14 s). With ET6, ``rst`` passes in seeds 1 to 16 and
+       ``edge3`` in seeds 1 to 4
    * - ET8
      - ``eco/netlist_fourstate.sh`` on R12's netlists (``et8/fourstate_r12``),
        and ``eco1-net-fourstate`` on the trial netlist (``et8t/fourstate``)
      - both pass: 4,269 samples, 3 report words, 0 unknown, 81 s and 60 s in
-       Icarus. The failing copies (the tile's ``broadcast_valid_q`` flop with
+       Icarus (109 s on the trial again with the widths of a42033b). The failing copies (the tile's ``broadcast_valid_q`` flop with
        its ``RESET_B`` tied high) fail with that register unknown in every
        lane, as they must. 44 of the bench's 70 names are in the netlists;
        26 (``beat_ready``, ``cfg_valid``, ``window_take`` and other
@@ -614,7 +616,11 @@ its build folder) were only read.
    * - ET10
      - ``eco1-net-mbist`` on the trial netlist with R12's tile
        (``et11/mbist``)
-     - RESULT_ET10
+     - 6 of 6 pass: ``pass`` (fail vector 0 on all 13 macros, ``done`` 20.8 us
+       after the request), ``stream`` (``SAMPLES_DROPPED`` 1,336, 14 checks),
+       ``stuck_bank`` (``0x0100``), ``stuck_cbook`` (``0x0010``),
+       ``stuck_missed`` fails as it must, ``stream_rtl`` on the patched RTL
+       gives the same 1,336. Builds 436 s, 538 s and 31 s on one thread
    * - ET11
      - ``eco/scan_cost.py`` on R12's and the trial netlist, with R12's tile;
        on a copy of the trial with the gate's ``B`` tied high; and on R12's
@@ -628,7 +634,27 @@ its build folder) were only read.
        ``stage3``'s ``Q`` stuck at 0 at the gate, and ``control_rst_n``
        stuck at 0 at the 36 ``RESET_B`` pins
        (``eco1/net_trial/fault_*.v``)
-     - RESULT_ET12
+     - ``stage3``'s ``Q`` stuck at 0: passes, and unloads the same 69,069
+       bits as R12 (439 s of build): the chains do not reach it, as counted.
+       ``control_rst_n`` stuck at 0: fails, with 0 test clock edges in 19,777
+       shifts, 4,924 mismatches in each flush, the memory test not done and
+       all 5 captures wrong (393 s of build): the chain flush reaches it, as
+       counted
+   * - ET13
+     - the 76 runs of ``eco1-net-reset-seeds`` on ET1's netlist with R12's
+       tile, in two halves on two threads: ``rst``, ``edge3`` and ``both``
+       seeds 1 to 16 (``et13a``); ``trst`` seeds 1 to 16 and the memory-test
+       runs seeds 1 to 4 (``et13b``)
+     - RESULT_ET13
+
+The harness fails on the frozen design's netlists with the three faults of
+the listed misses (ET2 to ET4). It passes on the patched RTL's synthesis (ET5,
+ET13) and on a trial netlist of the ECO's connections (ET6 to ET10). The
+ECO's own ``final.v`` does not exist yet, and none of these tests has run on
+it. When it does, from the checkout's root::
+
+  make -f eco/eco1_tests.mk eco1-net-tests eco1-net-reset-seeds
+  eco/scan_cost.py build/tdec_top/final.v build/eco1/tdec_top/final.v --lane build/tdec_lane/final.v
 
 Sign-off of the ECO
 -------------------
@@ -683,6 +709,17 @@ Open
   synthesis and on a trial netlist only. The top-level bench on the ECO's
   netlists is sign-off's ``gatesim`` in the ECO's configuration, and is not
   run here.
+* The scan coverage cost (13 pin faults, 19 per million) is counted on the
+  trial netlist; ``scan_cost.py`` must give it again on the ECO's netlist.
+* On a netlist the frozen bench's listed misses fall on other seeds, so
+  ``eco1-net-reset-frozen`` fails on the frozen design (ET2). It shows the
+  faults; it is no gate. The ECO's bench, with no listed miss, is the gate.
+* The reset bench's ``rst`` runs count a memory test started by a request
+  held from power-up, but fail only when words go missing: R12's netlist
+  started one in seed 2 and passed (ET3). The ECO's bench checks such a
+  start in the handshake sweep only.
+* The four-state check on a netlist checks 44 of the bench's 70 names; the
+  others are not in the netlists (ET8).
 * Review findings still open (design review, ECO 1 review): RV1-5, the
   recovery and removal of ``control_rst_n`` at the TAP's flops, untested
   until the ECO's timing runs. RV1-4 holds as specified.
