@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """ECO 1: puts a gate-level netlist of tdec_top under a bench written for the RTL.
 
-usage: netlist_wrap.py NETLIST_TOP BENCH OUT_FOLDER [--need NAME ...]
+usage: netlist_wrap.py NETLIST_TOP BENCH OUT_FOLDER [--lane NETLIST_LANE] [--need NAME ...]
+                      [--rtl FILE ...] [--lane-rtl FILE ...] [--absent unknown|zero]
 
 The reset bench (tests/unit/reset/tb_reset.sv) instantiates tdec_top as dut
 and reads some of its internal signals by name (dut.mbist_busy,
@@ -15,11 +16,15 @@ renamed by the layout. This script writes two files into OUT_FOLDER:
 
 Each name is taken from the register of that name (the Q pin of the flop
 instance '\\NAME$_...', or '\\NAME[i]$_...' for each bit), or else from the
-net of that name. A register whose flop name says it resets to 1 is refused,
-since its flop may hold the inverse. Names found in neither way are driven
-unknown and listed; a name given with --need (one the bench's checks read)
-must be found, or the script exits 1. Generated files say so in their first
-line. The bench itself is not changed.
+net of that name (or the nets NAME[i]). A register whose flop name says it
+resets to 1 is refused, since its flop may hold the inverse. Names under
+dut.gen_lane[h].u_lane are taken from the tile's netlist (--lane) in each of
+the 8 tiles. The widths of buses come from the RTL's declarations (--rtl,
+--lane-rtl) where given, else from the bits found. Names and bits found in
+neither way are driven unknown (or 0 with --absent zero) and listed; a name
+given with --need (one the bench's checks read) must be found, or the script
+exits 1. Generated files say so in their first line. The bench itself is not
+changed.
 """
 
 import argparse
