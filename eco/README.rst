@@ -645,7 +645,8 @@ its build folder) were only read.
        tile, in two halves on two threads: ``rst``, ``edge3`` and ``both``
        seeds 1 to 16 (``et13a``); ``trst`` seeds 1 to 16 and the memory-test
        runs seeds 1 to 4 (``et13b``)
-     - RESULT_ET13
+     - 76 of 76 pass: 48 in 38 min 7 s and 28 in 34 min 42 s, with a model
+       each; runs of 15 to 175 s
 
 The harness fails on the frozen design's netlists with the three faults of
 the listed misses (ET2 to ET4). It passes on the patched RTL's synthesis (ET5,
