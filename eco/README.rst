@@ -528,9 +528,10 @@ stops with exit status 1 (ET11).
 Trials
 ~~~~~~
 
-Run on commits de6f809 and 35af6a1 (the same harness; the second writes its
-files only when they change), with at most two threads, pinned, on a machine
-shared with two 12-thread flow runs. Folders are named from the build folder.
+Run on commits de6f809 to 2545760 of this branch. After de6f809 the harness
+changed twice: its files are written only when they change (35af6a1), and the
+four-state check takes bus widths from the RTL (a42033b). At most two threads
+ran, pinned, on a machine that two 12-thread flow runs also used. Folders are named from the build folder.
 Run R12's final netlists (``tdec_top/final.v`` and ``tdec_lane/final.v`` of
 its build folder) were only read.
 
