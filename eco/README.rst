@@ -514,16 +514,20 @@ classify a change. On the trial netlist of ET6 it counts (trial ET11):
 
 ``stage2``'s ``Q`` still drives the next scan flop's ``SCD``, so its faults
 are reached as before. The 5 faults reached are reached only through the
-chain flush, which fails when test mode cannot be entered.
+chain flush, which fails when test mode cannot be entered. The scan
+simulation of two faulty copies agrees (ET12): with ``stage3``'s ``Q`` stuck
+at 0 it passes and unloads the same bits, with ``control_rst_n`` stuck at 0
+its flushes fail.
+
 The ECO's cost is 13 pin faults that the chains do not reach: the spare flop's
 8 and the 5 of the NAND2 and inverter that hold ``control_rst_n`` at 1. That
 is 19 per million of the 678,268 pin faults of the block and its 8 tiles in
 that netlist. A third stage made by the flow would have been a scan flop like
 ``stage2``, whose faults the chains reach. No buffer of ``trst_n``'s tree
 loses all its loads in run R12's netlist. The count holds for the ECO's own
-netlist only when ``scan_cost.py`` gives it again there. On a copy of the trial netlist
-with the gate's ``B`` tied high, so that ``stage3`` is no longer masked, it
-stops with exit status 1 (ET11).
+netlist only when ``scan_cost.py`` gives it again there. On a copy of the
+trial netlist with the gate's ``B`` tied high, so that ``stage3`` is no
+longer masked, it stops with exit status 1 (ET11).
 
 Trials
 ~~~~~~
