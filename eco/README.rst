@@ -652,10 +652,16 @@ its build folder) were only read.
        runs seeds 1 to 4 (``et13b``)
      - 76 of 76 pass: 48 in 38 min 7 s and 28 in 34 min 42 s, with a model
        each; runs of 15 to 175 s
+   * - ET14
+     - ``eco1-net-tests`` on the trial netlist with R12's tile, two threads
+       (``et4``; the reset bench's model of ET6 taken again)
+     - PASS for all four targets: the reset bench 11 of 11, the scan
+       simulation, the memory test 6 of 6, the four-state check 2 of 2;
+       41 min 5 s
 
 The harness fails on the frozen design's netlists with the three faults of
 the listed misses (ET2 to ET4). It passes on the patched RTL's synthesis (ET5,
-ET13) and on a trial netlist of the ECO's connections (ET6 to ET10). The
+ET13) and on a trial netlist of the ECO's connections (ET6 to ET10, ET14). The
 ECO's own ``final.v`` does not exist yet, and none of these tests has run on
 it. When it does, from the checkout's root::
 
