@@ -34,9 +34,10 @@ TOP_SLOW_LIBS = $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)/$(WIDE
 ECO1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile TDEC_ROOT=$(ROOT) TDEC_BUILD=$(B) \
   NUM_CORES=$(FLOW_CORES) DESIGN_CONFIG=$(ROOT)/flow/tdec_top/config.mk WORK_HOME=$(E)/orfs FLOW_VARIANT=eco1
 ECO1_RESULTS = $(E)/orfs/results/ihp-sg13g2/tdec_top/eco1
+ECO1_LOGS    = $(E)/orfs/logs/ihp-sg13g2/tdec_top/eco1
 
 .PHONY: eco1-layout eco1-synth eco1-map FORCE
-eco1-layout: $(E)/final.odb $(E)/final.gds
+eco1-layout: $(E)/final.odb $(E)/final.v $(E)/final.gds
 
 # the patched RTL (eco/apply.sh) and its synthesis, by the Makefile's own
 # synthesis target with the patched files (as trial E2Y1)
@@ -77,23 +78,32 @@ $(E)/final.odb: $(E)/layout.stamp
 	  RCX_RULES=$(RCX_RULES) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	  TDEC_ECO1_FANOUT=$(TDEC_ECO1_FANOUT) TDEC_ECO1_MAX_SLEW_NS=$(TDEC_ECO1_MAX_SLEW_NS) \
 	  openroad -exit -no_init -threads $(FLOW_CORES) eco/eco1_layout.tcl > $(E)/eco1_layout.log 2>&1 \
-	  || { tail -30 $(E)/eco1_layout.log; exit 1; }
+	  || { tail -30 $(E)/eco1_layout.log; rm -f $@; exit 1; }
 	@grep -E "^(control_rst_n|u_dft|check|spares used|slew|routing)" $(E)/eco1_layout.rpt
 
-$(E)/final.v $(E)/final.def: $(E)/final.odb ;
+# its netlist and DEF, as the flow writes them, and its slews on the flow's
+# extraction
+$(E)/final.def: $(E)/final.odb eco/eco1_outputs.tcl
+	@rm -f $@ $(E)/final.v
+	@TDEC_ROOT=$(ROOT) TDEC_ECO1_DIR=$(E) TDEC_SDC=flow/sdc/tdec_top.impl.sdc SLOW_LIB_FILES="$(TOP_SLOW_LIBS)" \
+	  RCX_RULES=$(RCX_RULES) openroad -exit -no_init -threads $(FLOW_CORES) eco/eco1_outputs.tcl > $(E)/eco1_outputs.log 2>&1 \
+	  || { tail -30 $(E)/eco1_outputs.log; rm -f $@; exit 1; }
+	@grep "^slew" $(E)/eco1_outputs.rpt
+
+$(E)/final.v: $(E)/final.def ;
 
 # The GDS as the block's: the flow's GDS stage (ORFS do-gds: the DEF merged
 # with the cells', the SRAM's and the tile's GDS by KLayout), then the fill of
 # flow/scripts/fill.py. The flow's stages before it (fill cells, final report)
 # change nothing that the DEF holds, so the DEF that the ECO script writes
 # takes the final report's place.
-$(E)/gds.stamp: $(E)/final.odb FORCE
+$(E)/gds.stamp: $(E)/final.def FORCE
 	@$(STAMP) $@ $(E)/final.def flow/scripts/fill.py flow/tdec_top/config.mk $(B)/tdec_lane/views/tdec_lane.gds \
 	  $(B)/tdec_lane/views/tdec_lane.lef
 
 $(E)/final.gds: $(E)/gds.stamp
 	@echo "GDS and fill of the ECO 1 layout"
-	@rm -rf $(E)/orfs && mkdir -p $(ECO1_RESULTS)
+	@rm -rf $(E)/orfs && mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS)
 	@cp $(E)/final.def $(ECO1_RESULTS)/6_final.def
 	@$(ECO1_ORFS) do-gds > $(E)/gds.log 2>&1 || { tail -30 $(E)/gds.log; exit 1; }
 	@$(PYTHON) flow/scripts/fill.py $(ECO1_RESULTS)/6_final.gds $@.tmp --report $(E)/fill.rpt \

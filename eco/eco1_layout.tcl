@@ -687,42 +687,9 @@ set antenna [check_antennas -verbose]
 note "routing: detailed route done; check_antennas: $antenna nets over the kit's ratios (the ECO adds no diode; sign-off's antenna check judges)"
 compare_cells $cells_before "after routing"
 
-# ---------------------------------------------------------------- outputs
+# ---------------------------------------------------------------- output
+# The database; eco1_outputs.tcl writes the netlist, the DEF and the slews
+# from it.
 write_db $out_dir/final.odb
-# as the flow's final report writes them (ORFS final_report.tcl)
-source $::env(FLOW_HOME)/scripts/util.tcl
-foreach obstruction [$block getObstructions] {
-  odb::dbObstruction_destroy $obstruction
-}
-write_def $out_dir/final.def
-write_verilog $out_dir/final.v -remove_cells [find_physical_only_masters]
-eco1_time "written"
-
-# slew on the flow's extraction of the routed nets
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out_dir/final.spef
-read_spef $out_dir/final.spef
-set worst 0.0
-set worst_pin ""
-foreach net $driver_nets {
-  foreach iterm [$net getITerms] {
-    set s [slew_of [pin_name $iterm]]
-    if { $s > $worst } {
-      set worst $s
-      set worst_pin [pin_name $iterm]
-    }
-  }
-}
-note [format "slew at the slow corner, flow's extraction: NAND output %.3f ns; RESET_B pins at most %.3f ns (%s)" \
-        [slew_of [pin_name [$nand findITerm Y]]] $worst $worst_pin]
-foreach name $changed {
-  set net [get_nets -quiet $name]
-  if { $net != "" } {
-    puts $report [format "net %s: %.1f fF of wire, %.1f fF of pins" $name \
-                    [expr { [$net wire_capacitance [sta::cmd_scene] max] * 1e15 }] \
-                    [expr { [$net pin_capacitance [sta::cmd_scene] max] * 1e15 }]]
-  }
-}
 close $report
-eco1_time "done"
+eco1_time "written"

@@ -14,14 +14,18 @@ odb = "build/eco1/tdec_top/final.odb"
 gds = "build/eco1/tdec_top/final.gds"
 
 # The ECO against release 1.3's final database: no port, pin, outline or
-# placed cell changes, and the base layers stay as they are. The logic and the
-# netlist change (the patched RTL), and so do the wires of the nets that the
-# ECO touched. The used spares change their connections only.
+# placed cell changes, the base layers stay as they are, and so does the clock
+# tree but for one sink. The logic and the netlist change (the patched RTL),
+# and so do the wires of the nets that the ECO touched. The spares that the
+# ECO uses (groups 6 and 8: a NAND2, two inverters and four NOR2 for
+# control_rst_n, and a flop) keep their places and masters and change only
+# their connections, which placement and base_layers do not count; an
+# exception that matches no change fails, so only the flop is listed.
 [frozen]
 start = "build/tdec_top/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
-except = ["spare_g06_*", "spare_g08_*"]
-reason = "ECO 1 uses spare cells of groups 6 and 8 in place (control_rst_n: a NAND2, two inverters and four NOR2; the sample side's third reset stage: a flop); their inputs leave their ties, and no cell is added, moved or resized"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+except = ["spare_g06_flop"]
+reason = "the spare flop spare_g06_flop is the sample side's third reset stage (ECO 1), clocked as the second stage from the sample clock's tree; it is a new sink of that tree and moves no tree cell"
 
 [[mode]]
 name = "func"
