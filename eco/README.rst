@@ -6,8 +6,9 @@ frozen RTL of release 1.3 (``rst-3``, ``rst-2``, ``edge3-1``). The RTL, the
 benches and the flow stay frozen, so that ``make`` rebuilds release 1.3's
 databases. The RTL change and the bench changes are patches in this folder,
 and ``eco/apply.sh`` applies them to a copy under the build folder. The
-metal-only ECO on release 1.3's databases, its sign-off configuration and its
-netlist tests come later. This note gives the design of the change and the
+metal-only ECO and its sign-off configuration are in Layout change and
+Sign-off of the ECO; its netlist tests come later. This note gives the
+design of the change and the
 tests run on the patched RTL. The change was revised after a fresh review
 (ECO 1 review (resets), findings RV1-1 to RV1-10), whose findings and their
 state are in the design review (ECO 1 review: the reset change).
@@ -180,10 +181,9 @@ fail flags). In run R11's final database they lie within 125 by 117 um
 their ``RESET_B`` pins hang on nine ``sg13g2_buf_1`` nets of ``trst_n``'s
 tree (``net9900`` to ``net9915``, 7 or 8 loads each), mixed with registers
 that stay on ``trst_n`` (trial E2P1). The spare group's inverter is
-``sg13g2_inv_2`` (``spare_g06_inv`` at 89.3, 1,173.7 um). The ECO script
-must check its slew into 36 loads; a second spare inverter or NOR2 (both
-inputs tied together) on the NAND's output can split the net, at one gate
-each.
+``sg13g2_inv_2`` (``spare_g06_inv`` at 89.3, 1,173.7 um). The kit's
+fanout limit of 8 splits that net in the layout: six inverting spares of
+at most 6 loads each (Layout change).
 
 .. list-table::
    :header-rows: 1
@@ -383,63 +383,247 @@ The first patch's results follow. They were run on commit 5a378b7.
      - cell and spare positions in run R11's ``final.odb`` (``spares/find.log``)
      - the table above
 
+Layout change
+-------------
+
+The layout change runs from the checkout's root as
+``make -f eco/eco1_layout.mk eco1-layout``. It reads the block's final
+database (``build/tdec_top/final.odb``, ``final.v``), the tile's views and
+the patched RTL, and writes ``build/eco1/tdec_top/`` (``final.odb``,
+``final.v``, ``final.def``, ``final.gds``, ``eco1_layout.rpt``). A stage is
+redone when the content of one of its inputs changes, as in the Makefile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - What it does
+   * - ``eco1-synth``
+     - ``eco/apply.sh``, then the Makefile's ``synth-top`` on the patched
+       files into ``build/eco1/synth`` (as trial E2Y1)
+   * - ``eco/eco1_map.py``
+     - reads the change from that synthesis by function and register name:
+       the NAND2 on the ports ``trst_n`` and ``rst_n``, its one inverter,
+       the registers whose ``RESET_B`` the inverter drives, and the one new
+       register of a chain (D from a frozen register's Q, the same clock and
+       reset). Registers that the synthesis names otherwise (the core
+       synchroniser's ``last_stage``, two merged ``u_track.segment_im`` bits)
+       are listed and left to ``equiv``. It fails on anything else
+   * - ``eco/eco1_layout.tcl``
+     - makes the change on free spares (inputs on their group's ties, no
+       output net), checks it, and routes the changed nets again
+   * - ``eco/eco1_outputs.tcl``
+     - the netlist and the DEF as the flow's final report writes them, and
+       the slews on the flow's extraction
+   * - GDS
+     - the flow's GDS stage (ORFS ``do-gds``: the DEF merged with the cells',
+       the SRAM's and the tile's GDS) in a work folder of its own (variant
+       ``eco1``), then ``flow/scripts/fill.py``. This is the least step: the
+       flow's fill-cell and report stages change nothing that the DEF holds,
+       and ``fill.py`` gives the same Activ fill, since no cell moves
+
+The change:
+
+* ``control_rst_n``: the spare NAND2 nearest the registers' centre, its
+  inputs on the nets of the two ports' buffer trees nearest its pins that
+  have room for one more load. The kit allows a fanout of 8 (sign-off's
+  ``electrical``), so the synthesis's one inverter into 36 pins becomes
+  several inverting spares, each into at most 6 ``RESET_B`` pins
+  (``TDEC_ECO1_FANOUT``): ``sg13g2_inv_2``, or ``sg13g2_nor2_1`` with its
+  input A on the NAND and B left on its group's low tie. The registers are
+  grouped by place (k-means with a capacity of 6). The spares come from the
+  NAND's group, then from the groups nearest the registers.
+* The third stage: the spare flop nearest its partners (the second stage's
+  Q, the clock net's driver, what the second stage fed, the reset net). D on
+  the second stage's Q, CLK and ``RESET_B`` on the second stage's nets, and
+  Q on a new net named as the synthesis names the register's output
+  (``u_dft.u_sync_sample_reset.g_third_stage.stage3``), which takes over
+  what the second stage fed, its scan-chain successor's SCD aside.
+* Checks, each of which stops the script: every cell keeps its master,
+  origin, orientation and status (after the change and after routing, fill
+  cells too); every register named by the synthesis is in the database with
+  ``RESET_B`` on ``trst_n``'s tree; no changed net has two drivers; no net
+  that gained a load has more than 8; the estimated slew at a moved
+  ``RESET_B`` pin is at most ``TDEC_ECO1_MAX_SLEW_NS`` (1.0 ns, slow corner);
+  every changed net has a global route and wires after the detailed route.
+* Routing: ``global_route -start_incremental`` before the change and
+  ``-end_incremental`` after it, with the changed nets' wires removed, then
+  ``detailed_route``, as the block's ECO does (``flow/scripts/eco.tcl``).
+  Fill cells stay. No antenna diode is added; ``check_antennas`` is printed.
+
+Trials on run R12's final database (copied into the build folder; R12's
+databases should match release 1.3's up to the block ECO's last round). The
+runs used at most three threads. Folders are named from the build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - What
+     - Result
+   * - EL1
+     - ``make -f eco/eco1_layout.mk eco1-layout FLOW_CORES=3``
+       (``eco1/tdec_top``, ``eco1/synth``)
+     - synthesis 44,121 cells (2 min 13 s), as E2Y1; 36 registers and the
+       third stage mapped. Spares of groups 6 and 8 (below). 24 nets changed,
+       16 wires removed; detailed route 154, 60, 60 and 0 violations in 4
+       iterations, 996 s; ``check_antennas`` 0 nets; 96,170 cells (40,015
+       fill) unchanged. Slew at the slow corner: 0.347 ns at most at the 36
+       pins on ``trst_n``'s tree before, 0.385 ns after (placement
+       estimate); on the flow's extraction the NAND's output 0.313 ns and
+       the ``RESET_B`` pins 0.708 ns at most (``test_mode``'s, a NOR2 into
+       26.3 fF of wire and 28.9 fF of pins), against Liberty's 2.507 ns. GDS:
+       ``do-gds`` 9 s, fill 475 s, Activ fill 15,614 shapes as in R12's GDS
+   * - EL2
+     - the checks on bad inputs (``eco1/bad``): ``eco1_map.py`` on the
+       frozen synthesis; ``eco1_layout.tcl`` with one used spare moved by
+       0.48 um after the change (``TDEC_ECO1_DRY=1``)
+     - both stop, exit status 1: "0 NAND2 gates on trst_n and rst_n",
+       and FLW-0202 "1 cells differ from the start: spare_g08_nand_a"
+
+EL1's database was written by the first version of ``eco1_layout.tcl``,
+whose netlist step then stopped (ORFS's ``util.tcl`` wants
+``REPORTS_DIR``). The change and the routing are as committed; the netlist,
+the DEF and the slews moved to ``eco1_outputs.tcl``, which ran on that
+database.
+
+Cells used in EL1 (run R12's names):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare cells
+     - Connections
+   * - ``control_rst_n``, NAND2
+     - ``spare_g08_nand_a`` (86.9, 1,162.6 um)
+     - A on ``net9902`` (``trst_n``'s tree, a pin 4.9 um away), B on
+       ``net5475`` (``rst_n``'s, 144.6 um), Y on ``eco1_control_rst_n_b``
+   * - ``control_rst_n``, 6 inverting gates
+     - ``spare_g06_inv``, ``spare_g08_inv`` (``sg13g2_inv_2``);
+       ``spare_g06_nor_a``, ``spare_g06_nor_b``, ``spare_g08_nor_a``,
+       ``spare_g08_nor_b`` (``sg13g2_nor2_1``, B on the group's low tie)
+     - 6 ``RESET_B`` pins each, nets ``eco1_control_rst_n_0`` to ``_5``
+       (7.9 to 26.3 fF of wire)
+   * - third stage
+     - ``spare_g06_flop`` (116.9, 1,169.9 um)
+     - D on ``u_dft.u_sync_sample_reset.stage2``, CLK on
+       ``clkreach_0_net9917``, ``RESET_B`` on ``net5475``, Q on
+       ``u_dft.u_sync_sample_reset.g_third_stage.stage3`` into
+       ``_54466_/A_N`` (``sample_rst_n``'s gate)
+
+The ECO thus uses 8 spare cells of 2 groups, where the synthesis has 3
+cells; the 5 more are inverting gates that the fanout limit asks for. No
+``trst_n`` buffer is left without a load (2 to 7 each).
+
 Sign-off of the ECO
 -------------------
 
-Nothing of the ECO's sign-off was run yet. Its configuration
-(``signoff/tdec_top.eco1.toml``) will need the following.
+``signoff/tdec_top.eco1.toml`` includes the block's locked limits. Its design
+is ``build/eco1/tdec_top.json`` (``apply.sh``), ``files.synth`` the patched
+RTL's synthesis, and its layout the ECO's. What differs from the block's
+configuration:
 
-* ``design`` names ``build/eco1/tdec_top.json``, which ``apply.sh`` writes.
-  ``files.synth`` is the patched RTL's synthesis, for ``equiv``. ``rtl``
-  reads the patched RTL through the same JSON.
-* ``crossings``: ``rst_n`` now also reaches the asynchronous resets of 36
-  ``tck``-domain registers through the NAND and inverter: ``test_mode``,
-  ``u_dft.request_tck``, ``scan_en`` and ``u_dft.test_clock_enable``, and
-  the 16 two-flop synchronisers of acknowledge, ``busy``, ``done`` and the
-  fail flags. The ``reset`` scheme allows the raw reset to reach
-  synchroniser chains only, which may take the 16 chains (not yet run). An
-  entry of scheme ``other`` in ``func``, before the ``reset`` entry, with
-  ``from = ["rst_n"]``, ``to`` the four TAP registers and the reason above
-  (next state 0 whenever ``rst_n`` can rise), takes them. The tool prints such an entry as not verified. The reset bench's
-  ``rst`` and ``mbist_rst`` runs cover the release. The ``shift`` entry's
-  reason must say that ``rst_n`` stays high while the chains shift, because
-  ``rst_n`` low ends test mode. The sample side's synchroniser chain grows to
-  three stages, and ``stage2`` then feeds only ``stage3`` in ``func``.
-* ``equiv`` matches registers by name. The spare flop must take the
-  synthesised register's name
-  (``u_dft.u_sync_sample_reset.g_third_stage.stage3``) or be shown to be
-  matched as a renamed register. The other 35 registers on ``control_rst_n``
-  keep their names and change only their reset.
-* ``[[inserted]]`` holds ``_54461_/A1``, a pin of release 1.3's netlist that
-  the ECO does not touch. The patched RTL's synthesis names its gates anew:
-  the same ``a21oi_1`` (``test_mode`` through a buffer, and lane 7's
-  ``scan_out``) is ``_54526_`` there, and ``_54461_`` is a NOR2. ``make
-  tdo-cone`` takes its hold from that entry and reads the synthesised
-  netlist, so for the ECO it needs the gate named as each netlist has it.
-* ``[frozen]`` on release 1.3's final database, with ``base_layers`` and
-  ``placement`` kept and ``except = ["spare*"]`` for the three used cells,
-  and ``logic`` not kept (the function changes).
-* The SDCs need no new constraint. ``set_max_delay 7.299`` from ``rst_n``
-  now also bounds the path to the 36 registers' ``RESET_B``, within 250 um
-  of wire and two gates. Their recovery and removal checks against ``tck``
-  (both edges) are new and must be read in the ECO's timing (RV1-5). The comment in the shift-mode SDC, "rst_n
-  reaches only the reset synchronisers", is no longer true of the ECO.
-* The spare distance is counted again without ``spare_g05`` and
-  ``spare_g06``.
+* ``[frozen]``: start release 1.3's final database
+  (``build/tdec_top/final.odb``); ``ports``, ``pins``, ``pin_order``,
+  ``outline``, ``placement``, ``base_layers`` and ``clock_tree`` kept;
+  ``logic`` and ``netlist`` not kept (the function changes). The used
+  spares keep their places and masters, which ``placement`` and
+  ``base_layers`` count, so they need no exception: sign-off fails an
+  exception that matches no change (EL6). The one listed change is
+  ``spare_g06_flop`` as a new sink of the sample clock's tree. The base
+  layers of the two GDS files follow: ``base_layers`` holds the ECO's
+  database to the start's, and ``drc`` and ``lvs`` hold each GDS to its
+  database.
+* ``crossings``: an entry of scheme ``other`` in ``func``, before the
+  ``reset`` entry, from ``rst_n`` to the four TAP registers (next state 0
+  whenever ``rst_n`` can rise); the ``reset`` entry takes the 16 ``tck``-side
+  synchronisers; the ``shift`` entry says that ``rst_n`` stays high while the
+  chains shift; the ``trst_n`` entry names ``control_rst_n``.
+* ``[[inserted]]``: the hold stays ``_54461_/A1``, the layout's gate. The
+  patched synthesis names that ``a21oi_1`` ``_54528_`` (``_54526_`` in
+  E2Y1's worktree: Yosys names follow the files' paths), and ``_54461_`` is a
+  ``nand2b_1`` there, with no A1. Each name is another gate with a pin A1 in
+  the other netlist (``_54528_`` is an ``o21ai_1`` in the layout), so no
+  hold serves both. ``equiv`` then finds the ``tdo`` register different, with
+  test mode free in the synthesis. This is in ``signoff/pending`` as a
+  ``tool:`` row. ``scripts/checks/tdo_cone.py`` stands in (EL5).
+* The spare flop keeps its name; its output net has the synthesised
+  register's. ``equiv`` matches it (EL3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - What
+     - Result
+   * - EL3
+     - ``signoff run signoff/tdec_top.eco1.toml --only
+       size,equiv,structure,crossings -j 2`` on EL1 (``eco1/so_el1_logic``)
+     - size, structure 7 of 7, crossings 12 of 12 (the three ``other``
+       entries on ``rst_n`` and ``trst_n`` printed as not verified) pass;
+       equiv 5 of 6: 1 of 5,736 registers differs, ``tdo`` (the hold above);
+       63 s
+   * - EL4
+     - ``--only rtl -j 2`` (``eco1/so_el1_rtl``)
+     - PASS, 7 of 7, 464 s; 114 of 20,571 compare points rest on 20,000
+       random cycles
+   * - EL5
+     - ``scripts/checks/tdo_cone.py`` on the patched synthesis and EL1's
+       ``final.v``, without ``--hold`` (``eco1/tdo_cone_el1``)
+     - PASS: the ``tdo`` register's D is the same function in both
+       netlists, with ``scan_chain_end`` for lane 7's ``scan_out`` and test
+       mode free; cones of 9 and 4 cells, 5 cut points
+   * - EL6
+     - ``--only frozen -j 3``: with ``except`` on the used groups
+       (``so_el1_frozen``), with ``clock_tree`` kept and no exception
+       (``so_el1_frozen2``), as committed (``so_el1_frozen3``)
+     - the first fails (2 exceptions match no change), the second fails
+       (``clock_tree``: ``spare_g06_flop`` moved from its tie to
+       ``clkreach_0_9918``), the third passes 8 of 8 in 38 s: 0 cells added,
+       removed, resized or moved, 44 nets rerouted (the 24 changed and 20
+       that the detailed router moved)
+   * - EL7
+     - ``--only timing,placement,macros,grid,routing,antenna -j 3``
+       (``eco1/so_el1_layout``)
+     - placement, antenna, grid, routing 6 of 6, macros, parasitics,
+       corners, slack 39 of 39, exceptions, constrained, sdc pass.
+       electrical and clocks fail with run R12's own misses and no new one:
+       ``A_DOUT[51]`` 64.13 fF against 64 fF; 175.12 ps of clock slew at 6 of
+       5,736 pins (typical corner). Setup +0.047 ns, hold +0.030 ns, as R12.
+       Worst recovery in shift at the slow corner: ``trst_n`` to
+       ``u_dft.g_fail[9].u_sync_fail.data_out``, +17.141 ns; in ``func``
+       ``rst_n`` is timed by its ``set_max_delay`` alone. 629 s
+   * - EL8
+     - ``--only drc,lvs -j 3`` (``eco1/so_el1_decks``)
+     - running
 
 Open
 ----
 
-* The metal-only ECO script, its sign-off configuration and the tests on its
-  netlist (reset bench on the netlist, scan, memory test, four-state check).
-* Review findings still open (design review, ECO 1 review): RV1-5, the
-  recovery and removal of ``control_rst_n`` at the TAP's flops, untested
-  until the ECO's timing runs. RV1-4 holds as specified.
+* Release 1.3's own databases: EL1 to EL8 ran on run R12's. The same make
+  command and sign-off run on release 1.3's final database when it lands.
+* ``equiv`` on the ECO fails at the ``tdo`` register by the hold's name
+  (``signoff/pending``, Sign-off of the ECO); ``tdo_cone.py`` stands in.
+  ``make tdo-cone`` reads its hold from ``signoff/tdec_top.toml`` and fails
+  on the patched synthesis, where ``_54461_`` has no A1.
+* The tests on the ECO's netlist (reset bench, scan, memory test,
+  four-state check) and ``make signoff`` of the ECO.
+* The spare distance without groups 6 and 8:
+  ``scripts/checks/check_spare_distance.py`` counts every group and reports
+  the used spares' untied inputs as faults; it has no way to leave used
+  groups out. Group 7 stands at the same place as groups 6 and 8.
+* The shift-mode SDC's comment "rst_n reaches only the reset
+  synchronisers" is no longer true of the ECO. The SDC stays frozen.
+* Review findings (design review, ECO 1 review): RV1-5, recovery and
+  removal of ``control_rst_n`` at the TAP's flops: sign-off's ``slack``
+  passes them in every mode and corner on EL1 (EL7); in ``func`` the paths
+  from ``rst_n`` are bounded by ``set_max_delay 7.299`` alone. RV1-4 holds
+  as specified.
 * ``tdo`` and ``tdo_en`` stay unknown after ``rst_n`` alone at power-up
   without ``trst_n`` and with ``tck`` stopped (E2R1, ``notrst``). They are
   the TAP's pins, and the integration notes already ask for ``trst_n`` at
   power-up.
-* The ECO's inverter drives 36 reset pins (Cells). Its slew is unchecked.
 * Test-Logic-Reset still does not clear the memory-test request, while
   ``trst_n`` does. ECO 1 does not need it for ``rst-2``, and it was left as
   it is.
