@@ -8,10 +8,10 @@ databases. The RTL change and the bench changes are patches in this folder,
 and ``eco/apply.sh`` applies them to a copy under the build folder. The
 metal-only ECO and its sign-off configuration are in Layout change and
 Sign-off of the ECO; its netlist tests come later. This note gives the
-design of the change and the
-tests run on the patched RTL. The change was revised after a fresh review
-(ECO 1 review (resets), findings RV1-1 to RV1-10), whose findings and their
-state are in the design review (ECO 1 review: the reset change).
+design of the change and the tests run on the patched RTL. The change was
+revised after a fresh review (ECO 1 review (resets), findings RV1-1 to
+RV1-10), whose findings and their state are in the design review (ECO 1
+review: the reset change).
 
 Note that the flow's own timing-repair steps also write ``eco1.odb`` to
 ``eco5.odb`` in each level's build folder. They have nothing to do with this
