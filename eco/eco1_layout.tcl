@@ -19,10 +19,12 @@
 # change lose their wires and are routed again, incrementally (global route)
 # and by the detailed router, as the block's ECO does (flow/scripts/eco.tcl).
 #
+# eco1_outputs.tcl then writes the netlist and the DEF from final.odb.
+#
 # Environment: TDEC_ROOT, TDEC_ODB_IN, TDEC_ECO1_MAP (eco1_map.py's output),
-# TDEC_ECO1_DIR (output folder: final.odb, final.v, final.def, reports),
-# TDEC_SDC, SLOW_LIB_FILES, FASTROUTE_TCL, RCX_RULES, MIN_ROUTING_LAYER,
-# MAX_ROUTING_LAYER; optional TDEC_ECO1_FANOUT (6), TDEC_ECO1_MAX_FANOUT (the
+# TDEC_ECO1_DIR (output folder: final.odb, eco1_nets.txt, eco1_layout.rpt,
+# the router's reports), TDEC_SDC, SLOW_LIB_FILES, FASTROUTE_TCL,
+# MIN_ROUTING_LAYER, MAX_ROUTING_LAYER; optional TDEC_ECO1_FANOUT (6), TDEC_ECO1_MAX_FANOUT (the
 # kit's 8), TDEC_ECO1_MAX_SLEW_NS (1.0, at the slow corner, estimated),
 # TDEC_ECO1_DRY (1: choose, connect and check, then stop without routing or
 # writing).
