@@ -596,7 +596,10 @@ configuration:
        ``rst_n`` is timed by its ``set_max_delay`` alone. 629 s
    * - EL8
      - ``--only drc,lvs -j 3`` (``eco1/so_el1_decks``)
-     - running
+     - lvs 11 of 12 items in 1,469 s: the block's pins, opens, shorts and
+       devices pass; ``inside/tdec_lane`` stops with an error, since no
+       sign-off of the tile lies in this build folder (``make signoff``
+       signs the tile off first). drc: see below
 
 Open
 ----
