@@ -596,10 +596,21 @@ configuration:
        ``rst_n`` is timed by its ``set_max_delay`` alone. 629 s
    * - EL8
      - ``--only drc,lvs -j 3`` (``eco1/so_el1_decks``)
-     - lvs 11 of 12 items in 1,469 s: the block's pins, opens, shorts and
-       devices pass; ``inside/tdec_lane`` stops with an error, since no
-       sign-off of the tile lies in this build folder (``make signoff``
-       signs the tile off first). drc: see below
+     - lvs in 1,469 s: 11 of 12 items pass (the GDS holds the database's
+       wires, cells and macros; 0 opens, 0 shorts, 0 port faults; 96,170
+       instances, 49,696 nets and 97 ports compared); ``inside/tdec_lane``
+       stops with an error, since no sign-off of the tile lies in this build
+       folder. drc in 6,637 s: 3 of 4 items pass (``gds/wires``,
+       ``gds/cells``, 862 rules and density); ``rule/metal1_pin_Offgrid``
+       fails with 4,096 markers from (2,304.63, 1,528.88) um, inside a tile
+       (1,832.64 to 2,430.72, 1,209.60 to 1,621.62 um), where the SRAM's
+       cell ``RM_IHPSG13_1P_BLDRV`` has Metal1 pin shapes off the 5 nm grid
+       (2,299.621 um). The same shapes are in R12's GDS. R12's own sign-off
+       took the tile as a black box, passed at its own level; here, without
+       the tile's report, the tile was checked flat. Not run again with it
+
+After EL8 the R12 trials' folders were moved to ``r12base/`` in the build
+folder, and the build folder took run R13's databases.
 
 Open
 ----
