@@ -610,13 +610,51 @@ configuration:
        the tile's report, the tile was checked flat. Not run again with it
 
 After EL8 the R12 trials' folders were moved to ``r12base/`` in the build
-folder, and the build folder took run R13's databases.
+folder, and the build folder took run R13's databases (release 1.3 being
+built at commit 26b028e, ``/work/r13``; copied when its ``final.gds``
+existed, 10:37 UTC). The patched synthesis of EL1 was kept.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - What
+     - Result
+   * - EL9
+     - ``make -f eco/eco1_layout.mk eco1-layout FLOW_CORES=3`` on R13's
+       final database (``eco1/tdec_top``)
+     - the same choice as EL1: the 8 spares of groups 6 and 8, the NAND on
+       ``net9902`` and ``net5475``, the flop on ``clkreach_0_net9917``. 24
+       nets changed; detailed route 143, 58, 58 and 0 violations, 982 s;
+       ``check_antennas`` 0 nets; 96,184 cells unchanged. Slew at the slow
+       corner on the flow's extraction: NAND output 0.313 ns, ``RESET_B``
+       pins 0.698 ns at most (``test_mode``'s). Fill 489 s, Activ fill
+       15,615 shapes as in R13's GDS
+   * - EL10
+     - ``--only frozen`` and ``--only size,equiv,structure,crossings``,
+       ``-j 3`` (``eco1/so_el10_frozen``, ``eco1/so_el10_logic``)
+     - frozen 8 of 8 (68 s; the one allowed change is the flop's clock);
+       size, structure 7 of 7 and crossings 12 of 12 pass; equiv OPEN, 5 of
+       6, ``tdo`` differs by the hold's name (``signoff/pending``)
+   * - EL11
+     - ``--only timing,placement,macros,grid,routing,antenna -j 3``
+       (``eco1/so_el11_layout``)
+     - all 13 checks pass in 545 s: electrical 19 of 19, clocks 16 of 16
+       (clock-pin slew 71.8 ps at most, typical corner), slack 39 of 39
+       (setup +0.044 ns, hold +0.029 ns; recovery in shift at the slow
+       corner, ``trst_n`` to ``u_dft.g_fail[9].u_sync_fail.data_out``,
+       +17.154 ns), routing 6 of 6, antenna
 Open
 ----
 
-* Release 1.3's own databases: EL1 to EL8 ran on run R12's. The same make
-  command and sign-off run on release 1.3's final database when it lands.
+* ``drc`` and ``lvs`` on R13's ECO database (EL9), with the tile's own
+  sign-off in the build folder (``build/signoff/tdec_lane``, which ``make
+  signoff`` writes first); EL8 ran without it. drc took 6,637 s on three
+  threads. ``lock``, ``design``, ``bench``, ``gatesim``, ``coverage``,
+  ``mutants``, ``power`` and ``ir`` were not run on the ECO's configuration.
+* The reset bench with no listed miss is not a target of the ECO's
+  configuration: sign-off's ``[[extra_bench]]`` counts for coverage and
+  mutants alone. The tests on the ECO's netlist stand beside it.
 * ``equiv`` on the ECO fails at the ``tdo`` register by the hold's name
   (``signoff/pending``, Sign-off of the ECO); ``tdo_cone.py`` stands in.
   ``make tdo-cone`` reads its hold from ``signoff/tdec_top.toml`` and fails
@@ -631,8 +669,9 @@ Open
   synchronisers" is no longer true of the ECO. The SDC stays frozen.
 * Review findings (design review, ECO 1 review): RV1-5, recovery and
   removal of ``control_rst_n`` at the TAP's flops: sign-off's ``slack``
-  passes them in every mode and corner on EL1 (EL7); in ``func`` the paths
-  from ``rst_n`` are bounded by ``set_max_delay 7.299`` alone. RV1-4 holds
+  passes them in every mode and corner on EL1 and EL9 (EL7, EL11); in
+  ``func`` the paths from ``rst_n`` are bounded by ``set_max_delay 7.299``
+  alone. RV1-4 holds
   as specified.
 * ``tdo`` and ``tdo_en`` stay unknown after ``rst_n`` alone at power-up
   without ``trst_n`` and with ``tck`` stopped (E2R1, ``notrst``). They are
