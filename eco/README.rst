@@ -644,14 +644,25 @@ existed, 10:37 UTC). The patched synthesis of EL1 was kept.
        (setup +0.044 ns, hold +0.029 ns; recovery in shift at the slow
        corner, ``trst_n`` to ``u_dft.g_fail[9].u_sync_fail.data_out``,
        +17.154 ns), routing 6 of 6, antenna
+   * - EL12
+     - ``--only rtl -j 3`` (``eco1/so_el12_rtl``)
+     - PASS, 7 of 7, 300 s; 114 of 20,571 compare points rest on 20,000
+       random cycles
+   * - EL13
+     - ``scripts/checks/tdo_cone.py`` on the patched synthesis and EL9's
+       ``final.v`` (``eco1/tdo_cone_el13``)
+     - PASS, cones of 9 and 4 cells, 5 cut points
+   * - EL14
+     - ``--only lock,design -j 3`` (``eco1/so_el14_design``)
+     - lock 1 of 1 and design 14 of 14 pass, 3 s
 Open
 ----
 
 * ``drc`` and ``lvs`` on R13's ECO database (EL9), with the tile's own
   sign-off in the build folder (``build/signoff/tdec_lane``, which ``make
   signoff`` writes first); EL8 ran without it. drc took 6,637 s on three
-  threads. ``lock``, ``design``, ``bench``, ``gatesim``, ``coverage``,
-  ``mutants``, ``power`` and ``ir`` were not run on the ECO's configuration.
+  threads. ``bench``, ``gatesim``, ``coverage``, ``mutants``, ``power``,
+  ``ir``, ``levels`` and ``goals`` were not run on the ECO's configuration.
 * The reset bench with no listed miss is not a target of the ECO's
   configuration: sign-off's ``[[extra_bench]]`` counts for coverage and
   mutants alone. The tests on the ECO's netlist stand beside it.
