@@ -655,6 +655,7 @@ existed, 10:37 UTC). The patched synthesis of EL1 was kept.
    * - EL14
      - ``--only lock,design -j 3`` (``eco1/so_el14_design``)
      - lock 1 of 1 and design 14 of 14 pass, 3 s
+
 Open
 ----
 
