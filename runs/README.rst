@@ -501,6 +501,42 @@ One row per run that decided something. Records are in ``records/``.
      - 0
      - 0
      - tile SIGNOFF PASS (29 passed); block SIGNOFF FAIL: ``electrical`` (``A_DOUT[51]`` 64.13 fF) and ``clocks`` (slew 175.12 ps at the typical corner, 6 pins); strict antenna 1 gate at 200.8; tile inputs' probe 0 shapes (r12.rst)
+   * - L1
+     - 1ac9d02
+     - block: the ECO's last round on R12's round-4 database
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 2 clock buffers, 10 SRAM output buffers, 6 hold buffers; ``repair_antennas -ratio_margin 10`` found 0 nets; stopped at its closing extraction on a script edited while it ran (l1.rst)
+   * - L2
+     - 26b028e
+     - block: the ECO's last round on R12's round-4 database, then the flow's fill and GDS and sign-off's timing and layout groups
+     - +0.044
+     - 0
+     - +0.030
+     - 0
+     - \-
+     - as L1 and 25 diodes at gate pins within 10% of the ratio; clocks (71.8 ps), electrical (57.53 fF), slack, antenna, routing, structure, equiv, grid pass; strict antenna deck 0 shapes (l1.rst)
+   * - C27
+     - 6da51d5
+     - CI-like from an empty build folder in the checkout, at the lowest priority beside R13, L2 and two helpers (load 25 on 15 cores)
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 21 of 21 steps, 33 min 1 s on the loaded machine; the new CI order and the tile's views side by side (100 s against C26's 164 s)
+   * - R13
+     - 26b028e
+     - both levels from an empty folder: ``make signoff``
+     - +0.044 (block)
+     - 0
+     - +0.030 (block)
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels (29 and 30 passed); 16 of 16 steps; strict antenna 0 shapes; IR sum 0.907%; databases up to the block's round 4 byte for byte R12's (r13.rst)
 
 R5: clean clone, empty build folder, ``make signoff FLOW_CORES=12``; stopped
 in the block's detailed route once its global route showed the lane
