@@ -4,18 +4,61 @@ Chugach-TDEC integration notes
 Chugach-TDEC reaches the chip as one hard block, ``tdec_top``, 2,440.32 x
 1,629.18 um, with its eight lane tiles (``tdec_lane``) and 13 SRAMs inside it.
 Signals enter on Metal3 at the west and east edges. Each supply enters at five
-TopMetal1 pins on the north edge. The block uses Metal1 to Metal5 for signals
-and Metal5 and TopMetal1 for its grid, and leaves TopMetal2 to the chip.
+TopMetal1 pins on the north edge, at fixed places. The block uses Metal1 to
+Metal5 for signals and Metal5 and TopMetal1 for its grid, and leaves TopMetal2
+to the chip.
 
-Both levels are signed off. Unless a figure names another run, it comes from
-run R11 (commit dfa1bbd, ``make signoff`` from a clean checkout and an empty
-build folder), the run of release 1.2: SIGNOFF PASS at ``tdec_lane`` and at
-``tdec_top``, flat timing met in both modes at both corners. Run R10's final
-databases, those of release 1.1, are the same bytes. The outline, the pins
-and the supply pins are the same in every run from R3c to R11; the supply
-pins move to fixed places after release 1.2 (see Supplies). The tile rows and
-the band are the floorplan generator's plan for runs R9 to R11 (trial FP5,
-see Outline and placement).
+These notes describe release 1.3. Both levels are signed off. Unless a
+figure names another run, it comes from run R13 (``make signoff`` from a
+clean checkout of commit 26b028e and an empty build folder), the run of
+release 1.3 (release commit 821abb6; R13 ran the RTL and the flow of
+26b028e): SIGNOFF PASS at ``tdec_lane`` (29 passed) and at ``tdec_top`` (30
+passed), flat timing met in both modes at both corners, 16 of 16 steps of
+``make signoff``. R13's databases up to the block's fourth ECO round are byte
+for byte run R12's. The views are those of run H6 (see Views). The outline,
+the signal pins, the tile rows and the band are the same in every run from
+R9 to R13 (run R13's ``floorplan.json`` compared with run R11's). The supply
+pins have fixed places since release 1.3 (see Supplies).
+
+Changes since release 1.2
+-------------------------
+
+Release 1.2 is run R11 with the views of run H5. What changed for the chip:
+
+- Supply pins. The ten TopMetal1 pins sit at fixed places, 488.06 um apart
+  (review FR-10, trial FP7, see Supplies). They no longer move with
+  ``LANES``. The block's grid has 54 TopMetal1 straps (release 1.2: 52).
+- Antenna diodes at the inputs. An ``sg13g2_antennanp`` diode sits in line
+  with every input pin: 207 in the tile and 27 at the block's inputs (run
+  R13). A diode also sits at each SRAM input whose own wiring is 10 or more by
+  the SRAM's LEF: 21 in the tile and 105 at the block (run R13; the SRAMs'
+  ``A_DLY`` is tied and keeps none). The method is that of trials AT1 to AT4.
+  A chip wire on a block input thus meets a diode at the pin. The probe with a
+  2,000 um wire on each input ran on the tile's 207 inputs (run R13: 0 gate
+  shapes), not on the block's.
+- Antenna areas on the tile's abstract. The flow's tile abstract
+  (``build/tdec_lane/views/tdec_lane.lef``) carries ``ANTENNAGATEAREA`` and
+  ``ANTENNADIFFAREA`` (the diode, 2.0154 um2) on each of its 207 inputs
+  (run R13). Sign-off's ``antenna`` at the block therefore checks the
+  tiles' inputs. The hand-off abstracts do not carry these areas (run H6,
+  see Known limits).
+- The block ECO's last round (the shift-mode hold round) mends what the rounds
+  before leave near a limit (trials L1 and L2, run R13): 2 clock buffers
+  (``sg13g2_buf_16``) near 12 ``u_ingest`` registers at the west edge, a
+  buffer at 10 of 320 SRAM outputs over 57.6 fF at the slow corner, 6 hold
+  buffers, and 25 diodes at gate pins within 10% of the kit's antenna ratio by
+  the router's own count. The worst clock slew at the typical corner is 71.8
+  ps, the worst SRAM output load 57.53 fF against 64 fF (run R13).
+- The kit's antenna deck made stricter lists 0 gate shapes on the block's
+  filled GDS with the tiles' copies counted (run R13; release 1.2: 28).
+- The block's setup slack is +0.044 ns, its hold slack +0.030 ns and its
+  power 90.634 mW (run R13; release 1.2, run R11: +0.182 ns, +0.033 ns,
+  90.279 mW). The IR drop on VDD rose with the fixed pins (see IR drop).
+- The hand-off SDCs name new reference registers, with new mean clock
+  latencies (run H6, see Clocks and Constraints).
+- The outline, the signal pins, the RTL and the flow's constraints
+  (``flow/sdc/``) are those of release 1.2. The clocks, resets, port
+  budgets and test access are therefore unchanged.
 
 Views
 -----
@@ -35,7 +78,8 @@ are not committed.
    * - ``LEVEL.lef``
      - abstract: outline, signal pins, the supply pins, and a blockage over the
        whole outline on every layer that the level uses (Metal1 to TopMetal1 for
-       the block, Metal1 to Metal5 for the tile), none on TopMetal2
+       the block, Metal1 to Metal5 for the tile), none on TopMetal2. It
+       carries no antenna areas (run H6, see Known limits)
    * - ``LEVEL.slow.lib``, ``LEVEL.typical.lib``, ``LEVEL.fast.lib``
      - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, with the
        tiles and SRAMs at the same corner
@@ -63,41 +107,46 @@ The views need the final databases of both levels. To build them from a run's
 results that were copied into the build folder, keep make from rebuilding the
 databases::
 
-    make handoff FLOW_CORES=1 RUN="R11 (commit dfa1bbd)" \
+    make handoff FLOW_CORES=1 RUN="R13 (commit 26b028e)" \
       -o $PWD/build/tdec_top/final.odb -o $PWD/build/tdec_lane/final.odb
 
-Run H5 built the views of run R11 at the release commit of release 1.2,
-064863b, in R11's own clone and build folder (``make handoff FLOW_CORES=4
-RUN="R11 (release 1.2, commit 064863b)"``) in 3 min 49 s beside a CI run,
-and both levels' stand-alone SDCs read in plain ``sta`` in each mode. Run H4
-had built them at commit dfa1bbd, whose scripts are the same, in 2 min 51 s. Run H3 built the views of run R8, release 1.0, in
-3 min 48 s on four threads. Run H2
-built run R3c's views on commit 70220f7 with two threads in about 4 min;
-run H1 built run R1's on commit afe2677 with one thread in 5 min 46 s, with
-at most 0.9 GB of memory. make prints each step's time, and each step's log
-is in ``build/handoff/LEVEL/logs``.
+Run H6 built the views of release 1.3 from run R13's databases, in R13's own
+clone (commit 26b028e) and build folder::
 
-.. list-table:: Run H1 step times, one thread
+    make handoff FLOW_CORES=3 RUN="R13 (release 1.3, flow at commit 26b028e)"
+
+It took 5 min 9 s, on 2026-12-26 from 11:36:57 to 11:42:06 UTC (the dates
+around make and the views' file times), beside run REL13's block sign-off on
+10 threads (load 11.3 on 15 cores at its end). The steps took 32 s for the
+tile, 254 s for the block and 20 s for the four ``sta`` reads. All four
+stand-alone SDCs read in plain ``sta`` with no warning or error. The scripts
+of the hand-off are those of release 1.2. Run H5 had built release 1.2's views
+from run R11 at commit 064863b in 3 min 49 s on four threads; runs H1 to H4
+built earlier views in 2 min 51 s to 5 min 46 s (H1: one thread, at most 0.9
+GB of memory). make prints each step's time, and each step's log is in
+``build/handoff/LEVEL/logs``.
+
+.. list-table:: Run H6 step times, three threads (make's output)
    :header-rows: 1
 
    * - Step
      - ``tdec_lane``
      - ``tdec_top``
    * - extraction at three corners (``signoff run --only parasitics``)
-     - 29 s
-     - 210 s
+     - 17 s
+     - 126 s
    * - two SDCs
-     - 6 s
-     - 47 s
-   * - three Liberty views
      - 8 s
-     - 31 s
+     - 68 s
+   * - three Liberty views
+     - 7 s
+     - 53 s
    * - abstract and netlists
      - under 1 s
-     - 4 s
+     - 7 s
    * - reading both SDCs in ``sta``
-     - 1 s
-     - 9 s
+     - 2 s
+     - 18 s
 
 Outline and placement
 ---------------------
@@ -106,9 +155,9 @@ The LEF origin is the lower-left corner of the die. The block is placed in
 R0, so that the supply pins face north, the sample stream and the TAP west,
 and the report stream east, as the specification places them.
 
-.. list-table:: Trial FP5's plan at ``LANES`` = 8 (the floorplan generator at
-   commit 50356b4 on run R8's synthesis statistics; byte for byte the plan of
-   commit 36b9c62 and of runs R9 to R11)
+.. list-table:: Run R13's plan at ``LANES`` = 8 (its ``floorplan.json``): the
+   die, rows and band of trial FP5 (the floorplan generator at commit 50356b4
+   on run R8's synthesis statistics), the same in runs R9 to R13
    :header-rows: 1
 
    * - Item
@@ -130,13 +179,13 @@ and the report stream east, as the specification places them.
      - 9.60, 7.56
      - 2,430.72, 419.58
 
-A tile is 598.08 x 412.02 um (trial FP5, runs R9 to R11). The die is
+A tile is 598.08 x 412.02 um (trial FP5, runs R9 to R13). The die is
 1.498:1 (the core is 1.5:1), was set at RTL freeze, and never grows. The
 derivation is in the floorplan notes (Chugach-TDEC floorplan, Sizes). Run
 R8's layout, release 1.0 (run H3), had the older tile of 598.08 x 400.68 um:
 the north row from y = 1,220.94 um, the south row up to y = 408.24 um, and
-the band from 432.24 to 1,196.94 um. The die, the pins and the supply pins
-are the same in both.
+the band from 432.24 to 1,196.94 um. The die and the signal pins are the
+same in both.
 
 Pins
 ----
@@ -145,7 +194,7 @@ Every signal pin is a Metal3 rectangle of 1.0 x 0.3 um at the die's edge, on
 a pitch of 2.52 um, with one empty place between groups. The y figure is the
 pin's centre, from the floorplan generator's output
 (``build/tdec_top/floorplan/floorplan.json``), the same in runs R1, R3c, R8
-and R9 to R11 and in trials P1 and FP5.
+and R9 to R13 and in trials P1 and FP5.
 
 .. list-table::
    :header-rows: 1
@@ -200,63 +249,53 @@ The chip's five TopMetal2 taps, one for each pin pair, have fixed places
 width, so the pairs are 2,440.32 / 5 = 488.06 um apart, with the VDD pin
 32 um west and the VSS pin 32 um east of the centre. The places follow the
 outline alone: at the locked outline they do not move with ``LANES``, and the
-floorplan generator keeps the pinned straps there or stops. The table gives
-them (trial FP7), and the places in release 1.2 (run R11), which sat on the
-grid's strap pairs, 504.4 um apart but for one gap of 403.5 um, and moved
-with ``LANES``. Release 1.2's views carry the old places. The new places have
-been placed (trial FP7), not yet routed or signed off.
+floorplan generator keeps the pinned straps there or stops (trial FP7).
+Release 1.3 carries these places: the table gives them from run R13's
+``floorplan.json``, and sign-off's floorplan check of R13 finds 5 pins of
+each net on the north edge on TopMetal1.
 
-.. list-table::
+.. list-table:: Supply pins, release 1.3 (run R13)
    :header-rows: 1
 
    * - Pair
      - ``VDD`` x (um)
      - ``VSS`` x (um)
-     - ``VDD`` x, release 1.2 (um)
-     - ``VSS`` x, release 1.2 (um)
    * - 1
      - 198.03 to 226.03
      - 262.03 to 290.03
-     - 222.58 to 250.58
-     - 273.02 to 301.02
    * - 2
      - 686.10 to 714.10
      - 750.10 to 778.10
-     - 726.98 to 754.98
-     - 777.42 to 805.42
    * - 3
      - 1,174.16 to 1,202.16
      - 1,238.16 to 1,266.16
-     - 1,231.38 to 1,259.38
-     - 1,281.82 to 1,309.82
    * - 4
      - 1,662.22 to 1,690.22
      - 1,726.22 to 1,754.22
-     - 1,634.90 to 1,662.90
-     - 1,685.34 to 1,713.34
    * - 5
      - 2,150.29 to 2,178.29
      - 2,214.29 to 2,242.29
-     - 2,139.30 to 2,167.30
-     - 2,189.74 to 2,217.74
+
+Release 1.2 (run R11, views of run H5) had the pins on the grid's strap
+pairs, VDD from x = 222.58 um, 504.4 um apart but for one gap of 403.5 um.
 
 Inside the block, 54 vertical TopMetal1 straps (ten of 28 um under the pins,
-the rest 10 um) carry the supplies over the whole core (trial FP7; release
-1.2 had 52, run R3c's grid 54, with eight over the west strip). No strap lies
-across the edge of a macro or of its halo. Metal5 straps cross every SRAM and
-every tile. The chip feeds each rail at its five pins, from its own TopMetal2
-through TopVia2. Sign-off's IR check feeds the grid at those pins only, so a
-drop figure below holds only when the chip feeds all ten.
+the rest 10 um) carry the supplies over the whole core (run R13, the plan of
+trial FP7; release 1.2 had 52). No strap lies across the edge of a macro or of
+its halo. Metal5 straps cross every SRAM and every tile. The chip feeds each
+rail at its five pins, from its own TopMetal2 through TopVia2. Sign-off's IR
+check feeds the grid at those pins only, so a drop figure below holds only
+when the chip feeds all ten.
 
 TopMetal2 over the block belongs to the chip. The block draws no TopMetal2
 wires, and its abstract has no blockage on TopMetal2, so the chip may route
-signals and its own grid there. A via down from TopMetal2 may land only on
-the ten pins, because the abstract blocks TopMetal1 over the rest of the
-block. The block's GDS carries floating TopMetal2 fill (TopMetal2:filler,
-134/22, squares of 5 x 10 um), drawn so that the block passes the kit's
-TopMetal2 density rule on its own (``flow/scripts/fill.py``). The chip removes
-that fill where it routes and fills TopMetal2 again at its own level.
-``fill.py --no-topmetal2`` writes the block without it.
+signals and its own grid there. A via down from TopMetal2 may land only on the
+ten pins, because the abstract blocks TopMetal1 over the rest of the block.
+The block's GDS carries floating TopMetal2 fill (TopMetal2:filler, 134/22,
+squares of 5 x 10 um; 37,572 shapes in run R13), drawn so that the block
+passes the kit's TopMetal2 density rule on its own (``flow/scripts/fill.py``).
+The chip removes that fill where it routes and fills TopMetal2 again at its
+own level. ``fill.py --no-topmetal2`` writes the block without it.
 
 IR drop
 -------
@@ -272,47 +311,54 @@ drops of the two levels add, and the budget is shared as below.
 
    * - Level
      - Share at peak-load power
-     - Sign-off ``ir``, run R11
-     - Sign-off ``ir``, run R3c
-     - Power at the peak-load workload, typical corner (R11)
+     - Sign-off ``ir``, run R13
+     - Sign-off ``ir``, run R11 (release 1.2)
+     - Power at the peak-load workload, typical corner (run R13)
    * - block grid, north pins to the tiles' and cells' pins
      - 1.2%
+     - 0.877% (10.5 mV), VDD, at ``delaybuf_57_clk`` (940.56, 804.63 um);
+       VSS 0.716% (8.59 mV)
      - 0.777% (9.32 mV), VSS; VDD 0.692% (8.31 mV)
-     - 2.80% (33.6 mV), VSS
-     - 90.279 mW: own cells and SRAMs 63.542 mW, tiles 8 x 3.342 mW
+     - 90.634 mW: own cells and SRAMs 63.788 mW, tiles 8 x 3.356 mW
    * - tile grid, tile's Metal5 to its worst cell
      - 0.4%
+     - 0.030% (0.360 mV), VDD; VSS 0.029% (0.343 mV)
      - 0.035% (0.415 mV), VDD; VSS 0.030% (0.364 mV)
-     - 0.029% (0.35 mV)
-     - 3.342 mW a tile
+     - 3.356 mW a tile
    * - sum
      - 1.6%
-     - 0.811% (the project's IR sum)
-     - 2.83%
+     - 0.907% on VDD, 0.744% on VSS (the project's IR sum)
+     - 0.811%
      -
 
-R3c's 2.80% missed the block's share. It lay in the west strip beside the
-sample buffer, where three of the four VSS straps were never drawn. The cause
-is fixed in the grid since commit d6bd28f (Chugach-TDEC floorplan, Power
-grid); R7 to R11 read 0.78% or less on the final block.
+The block's VDD drop rose from run R11's 0.692% to 0.877% with the fixed
+supply pins (run R13; trial FP7 had estimated 0.91% on the placed block). It
+keeps 0.32 points of the block's 1.2% share. Run R3c, before the grid fix of
+commit d6bd28f, read 2.80% on VSS in the west strip, where three of the four
+VSS straps were never drawn (Chugach-TDEC floorplan, Power grid); runs R7 to
+R13 read 0.88% or less on the final block.
 
 The block's figures include the tiles. The tiles' timing views carry no
 power, but sign-off gives each copy of a hardened block the power of that
-block's own sign-off run, at both ``power`` and ``ir``. In run R11 each
-``gen_lane[i].u_lane`` draws 3.342 mW at its supply pins in the block's
-analysis, and 90.279 mW = 63.542 mW + 8 x 3.342 mW (trial IR1, on R11's
-files). The tiles' current enters the block's grid at their Metal5 supply
-pins and flows in the TopMetal1 straps above. At the peak-load workload the
-block takes 90.279 mW, about 75 mA a rail at 1.2 V, or 15 mA a pin when the
-pins share it evenly, and 25% more at 1.25 times that power (arithmetic on
-R11's figure).
+block's own sign-off run, at both ``power`` and ``ir`` (trial IR1, on run
+R11's files). In run R13 each ``gen_lane[i].u_lane`` draws 3.356 mW at its
+supply pins in the block's analysis, and 90.634 mW = 63.788 mW + 8 x
+3.356 mW (the sum of R13's ``power/instances.tsv`` and the tile's own run).
+The tiles take 26.846 mW, 29.6% of the block's power (run R13). Their
+current enters the block's grid at their Metal5 supply pins and flows in the
+TopMetal1 straps above. At the peak-load workload the block takes
+90.634 mW, about 75.5 mA a rail at 1.2 V, or 15.1 mA a pin when the pins
+share it evenly, and 25% more at 1.25 times that power (arithmetic on run
+R13's figure).
 
-Trial IR1 measured the tiles' share of R11's worst drops: 1.257 mV on VSS
-and 1.559 mV on VDD. The worst drop at a tile's pins is 0.497% (5.968 mV) on
-VSS, at tile 6 in the south row; the block's worst lies between the rows.
-The IR sum is 0.811% (0.777% + 0.035%), and 1.014% at 1.25 times peak-load
-power, against 2%. Release 1.3's run, on its new grid (trial FP7), will
-give new figures.
+The drop at the tiles' pins (``scripts/ir_tiles.py``, step 16 of ``make
+signoff``) is worst at tile 6 in the south row: 0.609% (7.304 mV) on VDD
+and 0.539% (6.463 mV) on VSS (run R13; run R11: 0.497%, 5.968 mV, on VSS).
+The block's worst lies in the central band, between the rows. Trial IR1
+measured the tiles' own share of the worst drops by superposition on run
+R11 only (1.257 mV on VSS, 1.559 mV on VDD); no such trial ran on R13. The
+IR sum is 0.907% (0.877% + 0.030%), and 1.134% at 1.25 times peak-load
+power, against 2% (run R13).
 
 Clocks
 ------
@@ -323,19 +369,19 @@ Clocks
    * - Clock
      - Period (specification)
      - Registers it reaches
-     - Mean latency at the registers, slow / fast (runs H4 and H5 on R11)
+     - Mean latency at the registers, slow / fast (run H6 on R13)
    * - ``clk``
      - 7.299 ns (137 MHz)
      - the core, the tiles, the SRAMs
-     - 2.903 / 1.263 ns
+     - 2.976 / 1.290 ns
    * - ``s_axis_aclk``
      - 58.82 ns (17.0 MHz) or slower
      - the sample stream's input registers and the ingest FIFO's write side
-     - 1.441 / 0.603 ns
+     - 1.396 / 0.586 ns
    * - ``tck``
      - 50 ns (20 MHz)
      - the TAP, and in scan every register through the test clock gate
-     - 3.595 / 1.568 ns in func, 3.691 / 1.606 ns in shift
+     - 3.617 / 1.575 ns in func, 3.618 / 1.570 ns in shift
 
 The three clocks are asynchronous to each other and may start and stop in any
 order. Each path between two of them ends in a two-flop synchroniser or is a
@@ -344,10 +390,10 @@ crossing at one ``clk`` period without clock latency and check no hold across
 it. The chip needs no phase relation between the three clocks, and their
 frequencies need only one: a decode must end before the next window has
 arrived. A window is 2,048 sample clocks at least, and the bench's longest
-decode is 10,758 ``clk`` cycles (the sign-off bench, runs R1 to R11), so ``clk`` must
-run at least 10,758 / 2,048 = 5.25 times as fast as ``s_axis_aclk``
-(89.3 MHz at 17.0 MHz). This is a
-derivation from the bench's figure, and no run was made at a lower ``clk``.
+decode is 10,758 ``clk`` cycles (the sign-off bench, runs R1 to R13), so
+``clk`` must run at least 10,758 / 2,048 = 5.25 times as fast as
+``s_axis_aclk`` (89.3 MHz at 17.0 MHz). This is a derivation from the bench's
+figure, and no run was made at a lower ``clk``.
 
 Under the SCAN instruction both clock roots switch to ``tck`` through
 multiplexers that are not glitch-free. ``clk`` and ``s_axis_aclk`` may run
@@ -444,12 +490,15 @@ the sign-off library in another way stops the script.
 
 ``scripts/handoff_sdc_check.sh`` then reads each SDC in plain OpenSTA
 (``sta``) with the hand-off netlist, the slow Liberty and the slow SPEF, with
-``source`` disabled, and fails on any warning or error. In runs H1 and H2 all
-four SDCs read cleanly, and in runs H3 and H4. The check was seen to fail on a reference pin that
-does not exist and on the flow's own SDC, which sources the sign-off library,
-and the script was seen to stop on an SDC that calls ``mean_clock_arrival``.
+``source`` disabled, and fails on any warning or error. In every run from H1
+to H6 all four SDCs read cleanly. The check was seen to fail on a reference
+pin that does not exist and on the flow's own SDC, which sources the sign-off
+library, and the script was seen to stop on an SDC that calls
+``mean_clock_arrival``.
 
-In R11's layout the references are these clock pins (runs H4 and H5):
+In release 1.3's layout the references are these clock pins (run H6 on run
+R13's databases). Release 1.2's views (run H5) named other registers. A chip
+flow that copied those names must take these.
 
 .. list-table::
    :header-rows: 1
@@ -459,19 +508,19 @@ In R11's layout the references are these clock pins (runs H4 and H5):
      - Reference register
    * - ``tdec_top``, func
      - ``clk``
-     - ``u_cancel.queue_data[0][41]$_DFFE_PP_``
+     - ``u_score.a_code[0][7]$_DFF_P_``
    * - ``tdec_top``, func
      - ``s_axis_aclk``
-     - ``u_ingest.u_fifo.entry[1][2]$_DFFE_PP_``
+     - ``u_ingest.follow_count[3]$_DFFE_PN0P_``
    * - ``tdec_top``, func
      - ``tck``
-     - ``u_dft.u_tap.data_shift[13]$_DFFE_PN0P_``
+     - ``u_dft.u_tap.data_shift[20]$_DFFE_PN0P_``
    * - ``tdec_top``, shift
      - ``tck``
-     - ``u_mf.u_line.entry_q[23][1]$_DFFE_PP_``
+     - ``u_report.packet_open$_DFFE_PN0P_``
    * - ``tdec_lane``, func and shift
      - ``clk``, ``tck``
-     - ``chain_out[19]$_DFF_P_`` (1.303 / 0.560 ns, slow / fast)
+     - ``broadcast_sum_q[42]$_DFF_P_`` (1.313 / 0.563 ns, slow / fast)
 
 Test access
 -----------
@@ -491,7 +540,7 @@ shifted LSB first) at ``tck`` up to 20 MHz. The design for test notes
      - 32 bits, ``0x1DEC0001``; selected after ``trst_n``
    * - SCAN
      - 0010
-     - every scan chain in series, 9,849 bits in run R11: 527 in each tile,
+     - every scan chain in series, 9,849 bits in run R13: 527 in each tile,
        then 5,633 in the block's own logic (a lockup latch between its
        ``clk`` and ``s_axis_aclk`` roots adds no bit)
    * - MBIST_CTRL
@@ -510,8 +559,9 @@ one capture edge, and ``scan_en`` is high in Shift-DR. The chain order from
 ``tdi`` is lanes 0 to 7, then the block's ``clk`` root and its
 ``s_axis_aclk`` root, to ``tdo``. A pattern is one DR scan of 9,849 bits,
 492 us at 20 MHz: the capture at Capture-DR, then the shifts, which unload
-the response and load the next pattern. The scan simulation of R11's final
-netlists passed with each of two seeds (69,069 bits unloaded the same).
+the response and load the next pattern. The scan simulation of run R13's
+final netlists passed with each of two seeds (69,069 bits unloaded the
+same, 0 mismatches).
 
 To run the memory test, the tester loads MBIST_CTRL, shifts a 1 and goes
 through Update-DR, then loads MBIST_STATUS and scans it (20 ``tck`` cycles a
@@ -522,9 +572,9 @@ sample-buffer macros, bit 6 the codebook and bits 7 to 14 the lanes' banks.
 A bit is 1 for a failed macro. The fail bits and ``done`` hold until the next
 test. The test destroys the sample buffer and the codebook, so the host must
 load the codebook again, and samples are dropped until the next window
-starts. The memory-test simulation of R11's final netlists passed on all 13
-macros and caught stuck bits in a lane's bank and in the codebook (6 of 6
-runs).
+starts. The memory-test simulation of run R13's final netlists passed on
+all 13 macros and caught stuck bits in a lane's bank and in the codebook (6
+of 6 runs).
 
 Spare cells
 -----------
@@ -542,11 +592,11 @@ standard cell lies within 130 um of one, against the specification's 150 um.
    :header-rows: 1
 
    * - Level
-     - Groups (run R11's tree stage)
-     - Farthest cell from a group (run R11, project's check)
+     - Groups (run R13)
+     - Farthest cell from a group (run R13, project's check)
    * - ``tdec_top``, own logic
      - 94
-     - 128.9 um, with the tiles (190 groups)
+     - 129.5 um, with the tiles (190 groups)
    * - ``tdec_lane``, each tile
      - 12
      -
@@ -561,45 +611,45 @@ are base-layer changes that a metal-only change must leave out. A spare
 flop's clock is tied low, so its ``CLK`` must be taken from a nearby leaf of
 the clock tree. The eight tiles share one layout, so a change
 inside ``tdec_lane`` changes all eight lanes, and the block's GDS must be
-written again with the new tile. No metal-only change has been made on this
-block.
+written again with the new tile. Release 1.3 carries no metal-only change.
 
 Known limits of this release
 ----------------------------
 
-Both levels are signed off in run R11 (SIGNOFF PASS, 29 and 30 passed), and
-``signoff run --release`` passes at both levels on R11's databases (run
-REL12). The views were built from R11's databases at the release commit
-(run H5). The figures
-below are R11's. What the chip should know:
+Both levels are signed off in run R13 (SIGNOFF PASS, 29 and 30 passed).
+``signoff run --release`` passes at both levels on R13's databases (run
+REL13, 30 and 31 passed, commit 26b028e). The views were built from R13's
+databases (run H6). The figures below are R13's. What the chip should know:
 
-- Hold at the block is met by 0.033 ns at its worst (shift mode, fast
-  corner) and by 0.035 ns in functional mode at the fast corner. The ports'
-  hold budgets are 0 ns, so a chip-side hold margin must come from the chip's
-  own side of each port.
-- The sample buffer's read data pins carry up to 62.5 fF against their
-  64.0 fF limit (trial RM2, review finding FR-5); the read registers stand a
-  median 249.7 um from the macros. Timing from them passes by 0.256 ns.
-- By the kit's deck made stricter (trial AN1, ``make antenna-strict``), 28
-  gate shapes exceed the antenna ratio of 200. AN1 printed 14 (seven gates);
-  since commit 3fdd029 an item inside the tile counts once for each of the
-  eight copies. Twelve are six hold buffers inside the tiles on tile inputs,
-  which the block's wires extend, up to 281.8 behind lane 1's
-  ``bc_sum[89]``. Sixteen are a flip-flop inside each tile's SRAM behind
-  ``A_BIST_ADDR[6]``, at 215.3, where OpenROAD's check leaves out the SRAM's
-  own wiring (54.07 of the 215.3). Sign-off's ``antenna`` passes and does not
-  check the tiles' inputs. The fix, diodes at the tile's input pins and at
-  the SRAM's pins with 10 or more of own wiring, is for release 1.3.
-- The IR figures count the tiles' current (trial IR1): block 0.777% VSS and
-  0.692% VDD, IR sum 0.811% against 1.6% (run R11). They hold only when the
-  chip feeds all ten supply pins, and they are release 1.2's grid (see IR
-  drop).
-- The supply pins move to fixed places, 488.06 um apart, in the next release
-  (see Supplies, review FR-10). Release 1.2's views have the old places.
+- Hold at the block is met by 0.030 ns at its worst, in shift mode and in
+  functional mode at the fast corner (0.0295 ns in both, run R13). The
+  ports' hold budgets are 0 ns, so a chip-side hold margin must come from
+  the chip's own side of each port.
+- The sample buffer's read data pins carry up to 57.53 fF against their
+  64.0 fF limit at the slow corner (``gen_mem[1]`` ``A_DOUT[53]``, run R13;
+  review finding FR-5). The ECO's last round buffers each SRAM output over
+  57.6 fF (10 of 320 in R13). Release 1.2 read 62.5 fF.
+- The kit's deck made stricter (``make antenna-strict``, step 14 of ``make
+  signoff``) lists 0 gate shapes over 200 on the block's filled GDS, with
+  the tiles' copies counted (run R13; release 1.2: 28). The tile's 207
+  inputs, each with a 2,000 um wire, give 0 shapes (step 15, run R13).
+  Sign-off's ``antenna`` passes at both levels.
+- The hand-off abstracts carry no antenna areas: neither ``LEVEL.lef`` of
+  run H6 has an ``ANTENNA`` statement. ``scripts/handoff.sh`` writes them
+  with OpenROAD's ``write_abstract_lef``, while the flow adds the tile's
+  areas with ``flow/scripts/lef_antenna.py``. H6's ``tdec_lane.lef`` is the
+  flow's tile abstract without its 621 antenna lines (``ANTENNAMODEL``,
+  ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` on each of 207 inputs).
+  ``tdec_top.lef`` gives no gate or diode area on the block's 27 inputs. A
+  chip router that checks antennas from the LEF therefore sees none behind
+  those pins. In the layout each of them has a diode at the pin (run R13).
+- The IR figures count the tiles' current: block 0.877% VDD and 0.716%
+  VSS, IR sum 0.907% against 1.6% (run R13). They hold only when the chip
+  feeds all ten supply pins (see IR drop).
 - The block's GDS carries TopMetal2 fill (see Supplies).
 - Equivalence at the block holds but for the TAP's ``tdo`` register, which
   reads the chain's end in test mode. ``make tdo-cone`` proves it otherwise
-  equal.
+  equal (run R13, pass).
 - Resets (the reset bench's three listed misses). With ``rst_n`` alone at
   power-up and the TAP powered up in SCAN, test mode holds the synchronised
   resets off, and ``m_axis_tvalid`` can stay 1 until five ``tms``-high cycles
@@ -608,7 +658,8 @@ below are R11's. What the chip should know:
   ``rst_n`` alone. A sample beat on the third ``s_axis_aclk`` edge after
   release, 2 to 3 cycles after it, is taken, where the interface says that
   beats are ignored for 3 cycles. With ``trst_n`` asserted at power-up the
-  first two do not occur.
+  first two do not occur. ECO 1, aimed at the three, is not in release
+  1.3.
 - The bench's SCAN steps check what the specification defines (trial GS2);
-  gatesim passes 24 of 24 on R11's final netlists at both levels, and the
-  scan simulation passes.
+  gatesim passes 24 of 24 on run R13's final netlists at both levels, and
+  the scan simulation passes.

@@ -894,6 +894,11 @@ record gives the commands.
      - hand-off views of R11 at the release commit (``make handoff FLOW_CORES=4``)
      - both levels' views in 3 min 49 s beside C24; stand-alone SDCs read in ``sta``
      - integration.rst
+   * - H6
+     - 26b028e
+     - hand-off views of R13, release 1.3 (``make handoff FLOW_CORES=3``)
+     - both levels' views in 5 min 9 s beside REL13's block sign-off; stand-alone SDCs read in ``sta``
+     - integration.rst
    * - AN1
      - \-
      - the kit's antenna deck with diodes not counted, on R11's filled block GDS
