@@ -79,6 +79,12 @@ for level in $LEVELS; do
 
   # abstract, netlists and the filled GDS
   step "$logs/physical.log" env TDEC_STEP=physical TDEC_ODB="$odb" TDEC_CELL=$level TDEC_OUT="$dir" $SESSION
+  # antenna areas on the abstract's inputs: the gates and diodes behind each
+  # (the block's loads include the tile, whose hand-off abstract has its own)
+  cell_lefs="$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$BANK.lef"
+  [ "$level" = tdec_top ] && cell_lefs+=" $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$WIDE.lef $OUT/tdec_lane/tdec_lane.lef"
+  step "$logs/antenna_areas.log" python3 flow/scripts/lef_antenna.py "$dir/$level.lef" "$dir/$level.lef.pins" $cell_lefs
+  mv "$dir/$level.lef.pins" "$logs/$level.pins"
   cp "$BUILD/$level/final.gds" "$dir/$level.gds"
 done
 

@@ -136,6 +136,23 @@ if { $step eq "physical" } {
   set cell [env_or_fail TDEC_CELL]
   read_db $odb
   write_abstract_lef -bloat_occupied_layers $out/$cell.lef
+  # each signal pin's loads and drivers inside the level, for the antenna
+  # areas that handoff.sh adds to the abstract (flow/scripts/lef_antenna.py),
+  # as the flow adds them to the tile's own abstract (write_views.tcl); run
+  # H6's abstracts had none
+  set pins [open $out/$cell.lef.pins w]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if { $net == "NULL" || [$net getSigType] ni {SIGNAL CLOCK} } {
+      continue
+    }
+    set line [list [$bterm getName] [$bterm getIoType]]
+    foreach iterm [$net getITerms] {
+      lappend line "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+    }
+    puts $pins [join $line " "]
+  }
+  close $pins
 
   set physical {}
   foreach lib [[ord::get_db] getLibs] {
