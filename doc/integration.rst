@@ -15,7 +15,7 @@ release 1.3 (release commit 821abb6; R13 ran the RTL and the flow of
 26b028e): SIGNOFF PASS at ``tdec_lane`` (29 passed) and at ``tdec_top`` (30
 passed), flat timing met in both modes at both corners, 16 of 16 steps of
 ``make signoff``. R13's databases up to the block's fourth ECO round are byte
-for byte run R12's. The views are those of run H6 (see Views). The outline,
+for byte run R12's. The views are those of run H7 (see Views). The outline,
 the signal pins, the tile rows and the band are the same in every run from
 R9 to R13 (run R13's ``floorplan.json`` compared with run R11's). The supply
 pins have fixed places since release 1.3 (see Supplies).
@@ -40,8 +40,8 @@ Release 1.2 is run R11 with the views of run H5. What changed for the chip:
   (``build/tdec_lane/views/tdec_lane.lef``) carries ``ANTENNAGATEAREA`` and
   ``ANTENNADIFFAREA`` (the diode, 2.0154 um2) on each of its 207 inputs
   (run R13). Sign-off's ``antenna`` at the block therefore checks the
-  tiles' inputs. The hand-off abstracts do not carry these areas (run H6,
-  see Known limits).
+  tiles' inputs. The hand-off abstracts carry the same areas, and the block's
+  abstract carries them on its 27 inputs (run H7; run H6's had none).
 - The block ECO's last round (the shift-mode hold round) mends what the rounds
   before leave near a limit (trials L1 and L2, run R13): 2 clock buffers
   (``sg13g2_buf_16``) near 12 ``u_ingest`` registers at the west edge, a
@@ -55,7 +55,7 @@ Release 1.2 is run R11 with the views of run H5. What changed for the chip:
   power 90.634 mW (run R13; release 1.2, run R11: +0.182 ns, +0.033 ns,
   90.279 mW). The IR drop on VDD rose with the fixed pins (see IR drop).
 - The hand-off SDCs name new reference registers, with new mean clock
-  latencies (run H6, see Clocks and Constraints).
+  latencies (runs H6 and H7, see Clocks and Constraints).
 - The outline, the signal pins, the RTL and the flow's constraints
   (``flow/sdc/``) are those of release 1.2. The clocks, resets, port
   budgets and test access are therefore unchanged.
@@ -78,8 +78,10 @@ are not committed.
    * - ``LEVEL.lef``
      - abstract: outline, signal pins, the supply pins, and a blockage over the
        whole outline on every layer that the level uses (Metal1 to TopMetal1 for
-       the block, Metal1 to Metal5 for the tile), none on TopMetal2. It
-       carries no antenna areas (run H6, see Known limits)
+       the block, Metal1 to Metal5 for the tile), none on TopMetal2. Each
+       input carries ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA``: the gates
+       and the diode behind it (run H7: 207 inputs on the tile, 27 on the
+       block)
    * - ``LEVEL.slow.lib``, ``LEVEL.typical.lib``, ``LEVEL.fast.lib``
      - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, with the
        tiles and SRAMs at the same corner
@@ -125,6 +127,25 @@ from run R11 at commit 064863b in 3 min 49 s on four threads; runs H1 to H4
 built earlier views in 2 min 51 s to 5 min 46 s (H1: one thread, at most 0.9
 GB of memory). make prints each step's time, and each step's log is in
 ``build/handoff/LEVEL/logs``.
+
+H6's abstracts carried no antenna areas (``scripts/handoff.sh`` wrote them
+with ``write_abstract_lef`` alone). From commit 129b95e the hand-off dumps
+each pin's loads and adds the areas with ``flow/scripts/lef_antenna.py``,
+as the flow does for the tile's own abstract. Run H7 built the views again
+from R13's databases with those scripts, in R13's clone and build folder,
+with the two hand-off scripts of 129b95e copied in for the run and taken
+out after it::
+
+    BUILD=/work/r13/build CORES=3 RUN="R13 (release 1.3, flow at commit 26b028e; hand-off scripts of 129b95e)" bash scripts/handoff.sh
+
+It took 5 min 15 s, on 2026-12-26 from 12:26:36 to 12:31:51 UTC, alone but
+for a helper's runs on up to 4 threads. The steps took as in H6 within a
+few seconds (tile 55 s, block 245 s, the four ``sta`` reads 21 s); the
+antenna step took under 1 s a level. ``tdec_lane.lef`` carries the same 621
+antenna lines as the flow's tile abstract, and ``tdec_top.lef`` 81 on its 27
+inputs (a gate area, a diode area and the oxide model each). All four SDCs
+read in plain ``sta`` with no warning or error. H7's views replace H6's in
+the build folder.
 
 .. list-table:: Run H6 step times, three threads (make's output)
    :header-rows: 1
@@ -369,7 +390,7 @@ Clocks
    * - Clock
      - Period (specification)
      - Registers it reaches
-     - Mean latency at the registers, slow / fast (run H6 on R13)
+     - Mean latency at the registers, slow / fast (runs H6 and H7 on R13, the same figures)
    * - ``clk``
      - 7.299 ns (137 MHz)
      - the core, the tiles, the SRAMs
@@ -496,7 +517,7 @@ pin that does not exist and on the flow's own SDC, which sources the sign-off
 library, and the script was seen to stop on an SDC that calls
 ``mean_clock_arrival``.
 
-In release 1.3's layout the references are these clock pins (run H6 on run
+In release 1.3's layout the references are these clock pins (runs H6 and H7 on run
 R13's databases). Release 1.2's views (run H5) named other registers. A chip
 flow that copied those names must take these.
 
@@ -619,7 +640,7 @@ Known limits of this release
 Both levels are signed off in run R13 (SIGNOFF PASS, 29 and 30 passed).
 ``signoff run --release`` passes at both levels on R13's databases (run
 REL13, 30 and 31 passed, commit 26b028e). The views were built from R13's
-databases (run H6). The figures below are R13's. What the chip should know:
+databases (run H7). The figures below are R13's. What the chip should know:
 
 - Hold at the block is met by 0.030 ns at its worst, in shift mode and in
   functional mode at the fast corner (0.0295 ns in both, run R13). The
@@ -634,15 +655,10 @@ databases (run H6). The figures below are R13's. What the chip should know:
   the tiles' copies counted (run R13; release 1.2: 28). The tile's 207
   inputs, each with a 2,000 um wire, give 0 shapes (step 15, run R13).
   Sign-off's ``antenna`` passes at both levels.
-- The hand-off abstracts carry no antenna areas: neither ``LEVEL.lef`` of
-  run H6 has an ``ANTENNA`` statement. ``scripts/handoff.sh`` writes them
-  with OpenROAD's ``write_abstract_lef``, while the flow adds the tile's
-  areas with ``flow/scripts/lef_antenna.py``. H6's ``tdec_lane.lef`` is the
-  flow's tile abstract without its 621 antenna lines (``ANTENNAMODEL``,
-  ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` on each of 207 inputs).
-  ``tdec_top.lef`` gives no gate or diode area on the block's 27 inputs. A
-  chip router that checks antennas from the LEF therefore sees none behind
-  those pins. In the layout each of them has a diode at the pin (run R13).
+- The hand-off abstracts carry antenna areas on every input since run H7
+  (tile 207, block 27). Run H6's had none; a chip router that read H6's LEF
+  would have seen no gate behind those pins. In the layout each of them has
+  a diode at the pin (run R13).
 - The IR figures count the tiles' current: block 0.877% VDD and 0.716%
   VSS, IR sum 0.907% against 1.6% (run R13). They hold only when the chip
   feeds all ten supply pins (see IR drop).

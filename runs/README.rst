@@ -521,7 +521,7 @@ One row per run that decided something. Records are in ``records/``.
      - as L1 and 25 diodes at gate pins within 10% of the ratio; clocks (71.8 ps), electrical (57.53 fF), slack, antenna, routing, structure, equiv, grid pass; strict antenna deck 0 shapes (l1.rst)
    * - C27
      - 6da51d5
-     - CI-like from an empty build folder in the checkout, at the lowest priority beside R13, L2 and two helpers (load 25 on 15 cores)
+     - CI-like from an empty build folder in the checkout, at the lowest priority beside R13, L2 and helpers (load 25 on 15 cores)
      - \-
      - \-
      - \-
@@ -537,6 +537,24 @@ One row per run that decided something. Records are in ``records/``.
      - 0
      - 0
      - SIGNOFF PASS at both levels (29 and 30 passed); 16 of 16 steps; strict antenna 0 shapes; IR sum 0.907%; databases up to the block's round 4 byte for byte R12's (r13.rst)
+   * - REL13
+     - 26b028e
+     - both levels: ``signoff run --release`` on R13's databases
+     - +0.044
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels (30 and 31 passed); release 1.3, commit 821abb6 (r13.rst, ``excerpts/rel13_release.txt``)
+   * - C28
+     - 821abb6
+     - CI-like from an empty build folder in the checkout, beside a helper's runs on up to 4 threads
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 21 of 21 steps, 19 min 30 s; tile placement 205 s, early views 74 s, block placement 590 s, then the side-by-side group (memory test 295 s the longest)
 
 R5: clean clone, empty build folder, ``make signoff FLOW_CORES=12``; stopped
 in the block's detailed route once its global route showed the lane
@@ -898,6 +916,11 @@ record gives the commands.
      - 26b028e
      - hand-off views of R13, release 1.3 (``make handoff FLOW_CORES=3``)
      - both levels' views in 5 min 9 s beside REL13's block sign-off; stand-alone SDCs read in ``sta``
+     - integration.rst
+   * - H7
+     - 129b95e (hand-off scripts), 26b028e (flow)
+     - hand-off views of R13 again, with antenna areas on the abstracts
+     - 5 min 15 s on three threads; 621 antenna lines on the tile's LEF (as the flow's abstract), 81 on the block's 27 inputs; stand-alone SDCs read in ``sta`` with no warning
      - integration.rst
    * - AN1
      - \-

@@ -108,4 +108,20 @@ Release
 -------
 
 ``signoff run --release`` at both levels on R13's databases is run REL13
-(``runs/excerpts/rel13_release.txt``). The hand-off views are run H6.
+(``runs/excerpts/rel13_release.txt``), in R13's clone at 26b028e, 11:28 to
+12:03 UTC: SIGNOFF PASS at ``tdec_lane`` (30 passed) and ``tdec_top`` (31
+passed). The hand-off views are run H6 (``make handoff``, 5 min 9 s), whose
+abstracts carried no antenna areas, and run H7 (5 min 15 s), with the
+hand-off scripts of 129b95e, whose abstracts carry them
+(``doc/integration.rst``, Views).
+
+A start of H7 by ``make handoff`` from a second clone (``/work/h7``) with
+R13's build folder was stopped after about 10 s: the stages' stamps hash
+their input files' paths, which hold the checkout's folder, so make saw
+every stage's inputs as changed and began the tile's placement again. It
+rewrote three stamps and the floorplan files (same content) and emptied the
+tile's flow results folder; no database, GDS, view or report of R13 was
+touched (file times). The three stamps were written again from R13's own
+clone, with the hashes that its clone gives (the method gives the untouched
+``route.stamp`` exactly), and their file times set back before their
+targets. H7 then ran ``scripts/handoff.sh`` in R13's clone without make.
