@@ -15,12 +15,13 @@ classifies each, or exits 1 where it cannot:
 - a used spare flop: a scan flop (SCD pin) is refused. Each load of its Q must
   be masked in test mode: the A_N pin of a nand2b whose B is test_mode through
   an inverter (and buffers). Then none of its pins' faults is reached.
-- used spare gates (NAND2, inverter) whose inputs come from rst_n and trst_n
-  (through buffers and other such gates): each pin holds a known value in test
-  mode. Its stuck-at fault at that value is not reached. The other one forces
-  the gates' output to the value that holds its registers in reset; it is
-  reached when those registers include test_mode, since the chains then do not
-  shift (the chain flush fails).
+- used spare gates (NAND2, NOR2, inverter) whose inputs come from rst_n, trst_n
+  and tie cells (through buffers and other such gates): each pin holds a known
+  value in test mode. Its stuck-at fault at that value is not reached. The other
+  one is reached when it changes the gates' outputs down to test_mode's reset,
+  since the chains then do not shift (the chain flush fails). The gates may fan
+  out as a tree (one NAND2 into several inverting branches); a fault whose
+  change does not reach test_mode's reset is counted as not reached.
 - a rewired RESET_B pin: reached as before when the old and the new net both
   hold 1 in test mode (the faults of the pin itself do not change).
 - a rewired input masked in test mode both before and after: no change.
@@ -76,8 +77,21 @@ class Netlist:
         return count
 
 
+def gate_value(master, inputs):
+    """The output of a NAND2, NOR2, AND2 or inverter for the input values, else None."""
+    if master.startswith("sg13g2_inv_"):
+        return 1 - inputs["A"]
+    if master.startswith("sg13g2_nand2_"):
+        return 1 - (inputs["A"] & inputs["B"])
+    if master.startswith("sg13g2_nor2_"):
+        return 1 - (inputs["A"] | inputs["B"])
+    if master.startswith("sg13g2_and2_"):
+        return inputs["A"] & inputs["B"]
+    return None
+
+
 def test_mode_value(netlist, net, depth=0):
-    """The value of net in test mode when it is set by rst_n, trst_n and gates of them, else None."""
+    """The value of net in test mode when it is set by rst_n, trst_n, tie cells and gates of them, else None."""
     net = netlist.source(net)
     if net in ("rst_n", "trst_n"):
         return 1
@@ -85,16 +99,32 @@ def test_mode_value(netlist, net, depth=0):
     if found is None or depth > 4:
         return None
     master, pins = netlist.cells[found[0]]
+    if master.startswith("sg13g2_tielo"):
+        return 0
+    if master.startswith("sg13g2_tiehi"):
+        return 1
     inputs = {pin: test_mode_value(netlist, pins[pin], depth + 1) for pin in ("A", "B") if pin in pins}
     if None in inputs.values():
         return None
-    if master.startswith("sg13g2_inv_"):
-        return 1 - inputs["A"]
-    if master.startswith("sg13g2_nand2_"):
-        return 1 - (inputs["A"] & inputs["B"])
-    if master.startswith("sg13g2_and2_"):
-        return inputs["A"] & inputs["B"]
-    return None
+    return gate_value(master, inputs)
+
+
+def reset_when_flipped(netlist, net, gates, values, depth=0):
+    """The RESET_B loads that change value when net takes the other value than in test mode.
+
+    The change passes through the gates (used spares) whose other inputs hold their
+    test-mode values; a gate whose output does not change stops it."""
+    targets = []
+    for load, pin in netlist.loads.get(net, []):
+        if pin == "RESET_B":
+            targets.append(load)
+        elif load in gates and depth < 8:
+            master, pins = netlist.cells[load]
+            inputs = {p: values[load][p] for p in ("A", "B") if p in pins}
+            flipped = dict(inputs, **{pin: 1 - inputs[pin]})
+            if gate_value(master, flipped) != gate_value(master, inputs):
+                targets += reset_when_flipped(netlist, pins["Y"], gates, values, depth + 1)
+    return targets
 
 
 def masked(netlist, inst, pin):
@@ -131,6 +161,7 @@ def main():
     errors = []
 
     spares = [inst for inst in changed if inst.startswith("spare_")]
+    gates = {}
     for inst in new:
         errors.append(f"{inst} ({eco.cells[inst][0]}): a new cell, not a spare; not classified")
 
@@ -150,31 +181,38 @@ def main():
                   f"{', '.join(f'{l}/{p}' for l, p in loads)}, masked in test mode: "
                   f"the faults of its {len(pins)} pins are not reached")
             continue
-        out_pin = "Y"
-        values = {}
-        for pin in pins:
-            value = test_mode_value(eco, pins[pin]) if pin not in OUTPUTS else test_mode_value(eco, pins[pin])
-            values[pin] = value
-        if None in values.values() or out_pin not in pins:
+        values = {pin: test_mode_value(eco, net) for pin, net in pins.items()}
+        if None in values.values() or "Y" not in pins or gate_value(master, values) is None:
             errors.append(f"{inst} ({master}): pins {values}: values in test mode not known; not classified")
             continue
-        # the registers in reset when the gates' last output is forced to its other value
-        end = pins[out_pin]
-        while True:
-            next_gates = [l for l, p in eco.loads.get(end, []) if l in spares and l != inst]
-            if not next_gates:
-                break
-            end = eco.cells[next_gates[0]][1]["Y"]
-        targets = [l for l, p in eco.loads.get(end, []) if p == "RESET_B"]
-        holds_test_mode = any(l.startswith("\\test_mode$") for l in targets)
-        if not holds_test_mode:
-            errors.append(f"{inst}: its output does not reach test_mode's reset; not classified")
-            continue
+        gates[inst] = values
+    # each pin's stuck-at fault at its test-mode value is not reached; the other one
+    # is reached when it changes the gates' outputs down to test_mode's reset (the
+    # chain flush fails), else it is counted as not reached
+    for inst, values in gates.items():
+        master, pins = eco.cells[inst]
+        out = values["Y"]
+        reach = {}
         for pin, value in values.items():
+            if pin == "Y":
+                flips = True
+            else:
+                inputs = {p: v for p, v in values.items() if p != "Y"}
+                flips = gate_value(master, dict(inputs, **{pin: 1 - value})) != out
+            targets = reset_when_flipped(eco, pins["Y"], gates, gates) if flips else []
+            reach[pin] = any(t.startswith("\\test_mode$") for t in targets)
             not_reached.append(f"{inst}/{pin} stuck-at-{value}")
-            reached.append(f"{inst}/{pin} stuck-at-{1 - value}")
+            if reach[pin]:
+                reached.append(f"{inst}/{pin} stuck-at-{1 - value}")
+            else:
+                not_reached.append(f"{inst}/{pin} stuck-at-{1 - value}")
+        held = [pin for pin in values if reach[pin]]
         print(f"scan_cost: {inst} ({master}), values in test mode {values}: the stuck-at faults at these values "
-              f"are not reached, the others hold test_mode in reset and are reached by the chain flush")
+              f"are not reached; the others "
+              + (f"of {', '.join(held)} hold test_mode in reset and are reached by the chain flush"
+                 if held else "do not reach test_mode's reset")
+              + ("" if len(held) in (0, len(values)) else
+                 f"; those of {', '.join(p for p in values if p not in held)} do not and are not reached"))
 
     rewired = []
     for inst in changed:
