@@ -72,7 +72,7 @@ script) or "flow" (the flow's own estimate), or another run is named.
 | Fill, DRC and LVS clean | tile: DRC and LVS pass; block: DRC with density and fill (2,206 s), LVS pass, 0 router violations | met |
 | Scan and MBIST simulation on the final netlist | scan simulation (9,849 flops, 0 mismatches), tdo cone, memory test on 13 macros, four-state check pass | met |
 | Flat timing, both modes, both corners | at worst setup +0.044 ns (func slow), hold +0.012 ns (func fast) | met |
-| Reset tests of the statement of work | reset bench 8 of 11 runs, 3 listed misses (CI-like run C27); ECO 1 (issue 20) passes 11 of 11 on its patched RTL, not yet built into a release | open |
+| Reset tests of the statement of work | reset bench 8 of 11 runs, 3 listed misses (CI-like run C28); ECO 1 (issue 20) passes 11 of 11 with no listed miss on its patched RTL and on its own netlist (trial ET15), not yet released | open |
 | About 31,000 cells | 6,929 a tile and 44,083 at the block (synthesis); about 88,000 in all (`runs/README.rst`, Cell count) | plan corrected |
 | CI within 20 min | from an empty build folder in the checkout: 19 min 30 s, 21 of 21 steps (CI-like run C28, 821abb6, beside a helper's runs on up to 4 threads); the landing of the last session took 1,511 s on the CI machine, before the new step order | met (C28) |
 
