@@ -90,8 +90,8 @@ items below are the project's own.
   row, `tool:`; `scripts/checks/tdo_cone.py` stands in). On the ECO's own
   netlist the reset bench passes 11 of 11 runs with no listed miss, and the
   four-state check, the scan simulation and the memory test pass (trial
-  ET15); `lvs`, `gatesim`, `power` and `ir` pass in its configuration; its
-  `drc` did not finish (stopped after 55 min on 2 threads, trial EL15). The
+  ET15); `lvs`, `gatesim`, `power` and `ir` pass in its configuration, and `drc`
+  on 12 threads (28 min, trial EL18). The
   scan cost is at most 38 pin faults (56 per million). Release 1.4 wants one
   clean `make signoff` that builds and signs off the ECO too.
 - Floorplan review findings (`doc/design_review.rst`): FR-4 and FR3-6 (the
