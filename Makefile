@@ -455,8 +455,12 @@ mbist-sim: $(if $(filter command line,$(origin NETLIST_TOP) $(origin NETLIST_LAN
 	OUT=$(B)/mbist THREADS=$(FLOW_CORES) tests/mbist/run.sh $(NETLIST_TOP) $(NETLIST_LANE)
 
 # Sign-off of every level from a clean checkout to GDS, with the project's
-# own checks, flat timing and the netlist simulations
+# own checks, flat timing and the netlist simulations: the frozen design
+# (release 1.3's stages), then ECO 1's metal-only change on the block's final
+# database (eco/eco1_layout.mk), and both signed off (scripts/signoff_all.sh)
+ECO1_LAYOUT = $(MAKE) --no-print-directory -f eco/eco1_layout.mk ECO1_BUILD=$(B) FLOW_CORES=$(FLOW_CORES) LANES=$(LANES)
 signoff: $(B)/tdec_lane/final.odb $(B)/tdec_top/final.odb $(B)/tdec_top/final.gds
+	$(ECO1_LAYOUT) eco1-layout
 	CORES=$(FLOW_CORES) scripts/signoff_all.sh
 
 clean:

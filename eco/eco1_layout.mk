@@ -2,6 +2,7 @@
 # from the checkout's root:
 #   make -f eco/eco1_layout.mk eco1-layout
 # It builds build/eco1/tdec_top/final.odb, final.v, final.def and final.gds
+# (and synth.v, the synthesis as the ECO's sign-off reads it)
 # from build/tdec_top/final.odb, the tile's views (build/tdec_lane/views) and the patched RTL's
 # synthesis (build/eco1/synth/tdec_top/synth.v). The frozen design's stages are
 # not rebuilt here: build/tdec_top/final.odb must exist (make route-top).
@@ -37,7 +38,7 @@ ECO1_RESULTS = $(E)/orfs/results/ihp-sg13g2/tdec_top/eco1
 ECO1_LOGS    = $(E)/orfs/logs/ihp-sg13g2/tdec_top/eco1
 
 .PHONY: eco1-layout eco1-synth eco1-map FORCE
-eco1-layout: $(E)/final.odb $(E)/final.v $(E)/final.gds
+eco1-layout: $(E)/synth.v $(E)/final.odb $(E)/final.v $(E)/final.gds
 
 # the patched RTL (eco/apply.sh) and its synthesis, by the Makefile's own
 # synthesis target with the patched files (as trial E2Y1)
@@ -53,6 +54,16 @@ eco1-synth: $(B)/eco1/tdec_top.json
 	  TOP_RTL="$$($(PYTHON) -c "import json; print(' '.join(json.load(open('$(B)/eco1/tdec_top.json'))['files']))")"
 
 $(B)/eco1/synth/tdec_top/synth.v: eco1-synth ;
+
+# the synthesis as sign-off reads it (files.synth): release 1.3's name for the
+# gate that takes the scan chain's end into the tdo register, so that
+# [[inserted]] holds test mode on the same gate in both netlists
+# (eco1_names.py; the last lane's scan output is lane_scan[LANES])
+LANES ?= 8
+$(E)/synth.v: $(B)/eco1/synth/tdec_top/synth.v eco/eco1_names.py
+	@mkdir -p $(@D)
+	$(PYTHON) eco/eco1_names.py $< $@.tmp --name _54461_ --chain-end '\lane_scan[$(LANES)] '
+	@mv $@.tmp $@
 
 # what the change must make, by function and register name (eco1_map.py)
 eco1-map: $(E)/eco1_map.tcl

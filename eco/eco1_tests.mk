@@ -18,6 +18,8 @@ ECO1_BUILD   ?= $(abspath build)
 NETLIST_TOP  ?= $(ECO1_BUILD)/eco1/tdec_top/final.v
 NETLIST_LANE ?= $(ECO1_BUILD)/tdec_lane/final.v
 THREADS      ?= 2
+# reset-bench runs side by side (each takes one thread)
+RESET_JOBS   ?= 1
 # the folder of the results, one a netlist pair
 ECO1_NET     ?= $(ECO1_BUILD)/eco1/net
 
@@ -40,14 +42,16 @@ $(ECO1_NET_SRC).stamp: $(ECO1_INPUTS)
 
 eco1-net-src: $(ECO1_NET_SRC).stamp
 
-# the ECO's reset bench, every run of its CI with no listed miss
+# the ECO's reset bench, every run of its CI with no listed miss: the ECO's
+# bench lists none (MISSES is empty), so its target all, which fails when any
+# run fails, runs them, RESET_JOBS at a time
 eco1-net-reset: $(ECO1_NET_SRC).stamp
-	THREADS=$(THREADS) eco/netlist_reset.sh $(ECO1_NET_SRC) $(NETLIST_TOP) $(NETLIST_LANE) $(ECO1_NET)/reset ci
+	THREADS=$(THREADS) eco/netlist_reset.sh $(ECO1_NET_SRC) $(NETLIST_TOP) $(NETLIST_LANE) $(ECO1_NET)/reset all -k -j$(RESET_JOBS) MISSES=
 
 # the ECO's reset bench, 76 runs: rst, edge3, both and trst with seeds 1 to 16,
 # the three memory-test runs with seeds 1 to 4; every run must pass
 eco1-net-reset-seeds: $(ECO1_NET_SRC).stamp
-	THREADS=$(THREADS) eco/netlist_reset.sh $(ECO1_NET_SRC) $(NETLIST_TOP) $(NETLIST_LANE) $(ECO1_NET)/reset all -k \
+	THREADS=$(THREADS) eco/netlist_reset.sh $(ECO1_NET_SRC) $(NETLIST_TOP) $(NETLIST_LANE) $(ECO1_NET)/reset all -k -j$(RESET_JOBS) \
 	  RUNS="$(ECO1_SEED_RUNS)" MISSES=
 
 # the frozen reset bench (the checkout's, with its three listed misses); on the
@@ -75,6 +79,6 @@ eco1-net-fourstate: $(ECO1_NET_SRC).stamp
 eco1-net-tests: $(ECO1_NET_SRC).stamp
 	@status=0; for target in eco1-net-reset eco1-net-scan eco1-net-mbist eco1-net-fourstate; do \
 	  if $(MAKE) --no-print-directory -f eco/eco1_tests.mk $$target NETLIST_TOP=$(NETLIST_TOP) \
-	    NETLIST_LANE=$(NETLIST_LANE) ECO1_NET=$(ECO1_NET) THREADS=$(THREADS); then echo "PASS $$target"; \
+	    NETLIST_LANE=$(NETLIST_LANE) ECO1_NET=$(ECO1_NET) THREADS=$(THREADS) RESET_JOBS=$(RESET_JOBS); then echo "PASS $$target"; \
 	  else echo "FAIL $$target"; status=1; fi; \
 	done; exit $$status

@@ -1,7 +1,8 @@
 # Chugach-TDEC sign-off, level tdec_top after ECO 1 (resets): the metal-only
 # change on release 1.3's final database (eco/README.rst). The locked limits
 # are the block's. The design is the patched RTL (eco/apply.sh writes its
-# description), files.synth its synthesis, and the layout the ECO's
+# description), files.synth its synthesis with release 1.3's name for the
+# tdo register's input gate (eco/eco1_names.py), and the layout the ECO's
 # (make -f eco/eco1_layout.mk eco1-layout).
 include = "signoff/tdec_top.limits.toml"
 design = "build/eco1/tdec_top.json"
@@ -9,7 +10,7 @@ design = "build/eco1/tdec_top.json"
 patience = 3
 
 [files]
-synth = "build/eco1/synth/tdec_top/synth.v"
+synth = "build/eco1/tdec_top/synth.v"
 odb = "build/eco1/tdec_top/final.odb"
 gds = "build/eco1/tdec_top/final.gds"
 
@@ -84,8 +85,9 @@ reason = "the scan chain's lockup latch, where it passes from the clk root to th
 # chain's end into the TAP's tdo register. _54461_ is release 1.3's a21oi_1
 # whose A1 is test_mode (through a buffer) and whose A2 is the chain's end
 # (the buffer scan_chain_end in the layout); the ECO keeps it. The patched
-# RTL's synthesis names its own gates anew (there _54461_ is a NOR2 with no
-# pin A1), and the hold is on the layout alone.
+# RTL's synthesis names its gates anew; eco/eco1_names.py gives its gate of
+# the same function (A1 test mode, A2 the last lane's scan output) the name
+# _54461_, so that the hold takes the same gate in both netlists.
 [[inserted]]
 hold = { "sg13g2_sdf*/SCE" = 0, "_54461_/A1" = 0 }
 ports = ["tdo"]

@@ -25,6 +25,9 @@ def parser():
     result.add_argument("odb", help="placed or routed database")
     result.add_argument("--radius-um", type=float, default=150.0)
     result.add_argument("--prefix", default="spare_")
+    result.add_argument("--exclude", default="",
+                        help="comma-separated group numbers of this level (6,8) that an ECO has used: they "
+                             "count as no group, and their cells' inputs need not be tied")
     layout.add_tile_arguments(result)
     return result
 
@@ -52,8 +55,9 @@ def spare_function(master_name):
     return "gate"
 
 
-def read_level(block, prefix):
-    """Standard-cell centres, spare groups and faults of one database, in its own microns."""
+def read_level(block, prefix, exclude=()):
+    """Standard-cell centres, spare groups and faults of one database, in its own microns.
+    Groups whose numbers are in exclude are left out."""
     spare = re.compile(rf"^(?:.*/)?{re.escape(prefix)}g(\d+)_")
     cells = []
     groups = {}
@@ -70,6 +74,8 @@ def read_level(block, prefix):
         cells.append((inst.getName(), centre))
         found = spare.match(inst.getName())
         if not found:
+            continue
+        if int(found.group(1)) in exclude:
             continue
         group = groups.setdefault(int(found.group(1)), {"centres": [], "functions": set()})
         group["centres"].append(centre)
@@ -118,7 +124,16 @@ def placer(top, inst, tile):
 def judge(args):
     top = layout.load_block(args.odb)
     tiles = layout.placed_tiles(top, args)
-    cells, centroids, faults = read_level(top, args.prefix)
+    try:
+        exclude = {int(number) for number in args.exclude.split(",") if number.strip()}
+    except ValueError:
+        raise layout.CheckError(f"--exclude takes group numbers, not {args.exclude!r}")
+    cells, centroids, faults = read_level(top, args.prefix, exclude)
+    spare = re.compile(rf"^{re.escape(args.prefix)}g(\d+)_")
+    present = {int(found.group(1)) for found in (spare.match(inst.getName()) for inst in top.getInsts()) if found}
+    unknown = sorted(exclude - present)
+    if unknown:
+        raise layout.CheckError(f"--exclude names groups that {args.odb} does not hold: {unknown}")
     groups = [(f"g{number}", centre) for number, centre in centroids.items()]
     levels = {}
     for inst, tile in tiles:
@@ -149,7 +164,8 @@ def judge(args):
     for fault in faults:
         print(f"  {fault}")
     summary = (f"farthest cell {worst[0]:.1f} um from a spare group (limit {args.radius_um:g} um): "
-               f"{worst[1]} to {worst[2]}; {len(cells)} cells, {len(groups)} groups, {len(tiles)} tiles included")
+               f"{worst[1]} to {worst[2]}; {len(cells)} cells, {len(groups)} groups, {len(tiles)} tiles included"
+               + (f"; groups {','.join(str(number) for number in sorted(exclude))} left out" if exclude else ""))
     if faults:
         return False, f"{summary}; {faults[0]}" + (f" and {len(faults) - 1} more faults" if len(faults) > 1 else "")
     return True, summary
