@@ -470,9 +470,13 @@ FORCE:
 
 # Views for chip integration from both levels' final databases, into
 # $(B)/handoff (doc/integration.rst). RUN names the run in the SDCs' header.
+# The block's views come from ECO 1's databases (release 1.4); HANDOFF_ECO=
+# (empty) gives the frozen design's, as release 1.3 handed it off.
+HANDOFF_ECO ?= eco1
 .PHONY: handoff
 handoff: $(B)/tdec_lane/final.odb $(B)/tdec_top/final.odb
-	BUILD=$(B) CORES=$(FLOW_CORES) RUN="$(RUN)" scripts/handoff.sh
+	$(if $(HANDOFF_ECO),$(ECO1_LAYOUT) eco1-layout)
+	BUILD=$(B) CORES=$(FLOW_CORES) RUN="$(RUN)" ECO=$(HANDOFF_ECO) scripts/handoff.sh
 
 # Measurements for the floorplan reviews' open findings (doc/design_review.rst:
 # FR-4, FR-5, FR-6, FR3-1, FR3-5, FR3-6, FR3-9, FR3-10) on the block's final

@@ -13,6 +13,9 @@ BANK=RM_IHPSG13_1P_256x32_c2_bm_bist
 WIDE=RM_IHPSG13_1P_256x64_c2_bm_bist
 SESSION="openroad -exit -no_init -threads $CORES scripts/handoff.tcl"
 LEVELS=${LEVELS:-tdec_lane tdec_top}
+# ECO=eco1: the block's views from ECO 1's databases ($BUILD/eco1/tdec_top,
+# signed off by signoff/tdec_top.eco1.toml); empty: from the frozen design's
+ECO=${ECO:-}
 commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
 
 # corner: kit Liberty suffix, SRAM Liberty suffix, extraction
@@ -47,15 +50,24 @@ for level in $LEVELS; do
   dir=$OUT/$level
   logs=$dir/logs
   odb=$BUILD/$level/final.odb
-  for file in "$odb" "$BUILD/$level/final.gds"; do
+  gds=$BUILD/$level/final.gds
+  config=signoff/$level.toml
+  database=$level/final.odb
+  if [ "$level" = tdec_top ] && [ -n "$ECO" ]; then
+    odb=$BUILD/$ECO/tdec_top/final.odb
+    gds=$BUILD/$ECO/tdec_top/final.gds
+    config=signoff/tdec_top.$ECO.toml
+    database=$ECO/tdec_top/final.odb
+  fi
+  for file in "$odb" "$gds" "$config"; do
     [ -f "$file" ] || { echo "handoff: $file is missing"; exit 1; }
   done
   rm -rf "$dir"
   mkdir -p "$logs"
-  echo "$level"
+  echo "$level: $odb"
 
   # extraction at every corner, as sign-off times the level
-  step "$logs/extraction.log" signoff run "signoff/$level.toml" --only parasitics -D stage=final \
+  step "$logs/extraction.log" signoff run "$config" --only parasitics -D stage=final \
     --out "$dir/extraction" -j "$CORES"
   spef=$dir/extraction/parasitics
   cp "$spef/${STD[slow]}.spef" "$dir/$level.slow.spef"
@@ -65,7 +77,7 @@ for level in $LEVELS; do
   for mode in func shift; do
     step "$logs/sdc_$mode.log" env TDEC_STEP=sdc TDEC_ODB="$odb" TDEC_SDC="flow/sdc/$level.$mode.sdc" \
       TDEC_OUT="$dir/$level.$mode.sdc" TDEC_ORIGIN="flow/sdc/$level.$mode.sdc (commit $commit)" \
-      TDEC_DATABASE="$level/final.odb${RUN:+ of run $RUN}" \
+      TDEC_DATABASE="$database${RUN:+ of run $RUN}" \
       TDEC_SLOW_LIBS="$(libs $level slow)" TDEC_FAST_LIBS="$(libs $level fast)" \
       TDEC_SLOW_SPEF="$spef/${STD[slow]}.spef" TDEC_FAST_SPEF="$spef/${STD[fast]}.spef" $SESSION
   done
@@ -85,7 +97,7 @@ for level in $LEVELS; do
   [ "$level" = tdec_top ] && cell_lefs+=" $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$WIDE.lef $OUT/tdec_lane/tdec_lane.lef"
   step "$logs/antenna_areas.log" python3 flow/scripts/lef_antenna.py "$dir/$level.lef" "$dir/$level.lef.pins" $cell_lefs
   mv "$dir/$level.lef.pins" "$logs/$level.pins"
-  cp "$BUILD/$level/final.gds" "$dir/$level.gds"
+  cp "$gds" "$dir/$level.gds"
 done
 
 # Each SDC must read cleanly in plain OpenSTA with the hand-off netlist and Liberty.

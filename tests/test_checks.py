@@ -120,6 +120,21 @@ def test_spare_distance(databases, case, tile, passed, text):
     assert_verdict(check("check_spare_distance.py", *args), "check_spare_distance", passed, text)
 
 
+@pytest.mark.parametrize("case, exclude, text, absent", [
+    ("lane_good", "2", "groups 2 left out; 24 cells beyond 150 um", None),
+    ("lane_loose", "1", "groups 1 left out; 53 cells beyond 150 um", "not tied"),
+    ("lane_good", "7", "--exclude names groups that", None),
+    ("lane_good", "one", "--exclude takes group numbers", None),
+])
+def test_spare_distance_exclude(databases, case, exclude, text, absent):
+    """Groups that an ECO used count as no group, and their untied inputs are no fault; an
+    unknown group fails."""
+    code, line = check("check_spare_distance.py", databases / f"{case}.odb", "--exclude", exclude)
+    assert_verdict((code, line), "check_spare_distance", False, text)
+    if absent:
+        assert absent not in line, line
+
+
 @pytest.mark.parametrize("case, extra, passed, text", [
     ("outline_good", [], True, "aspect 1.5000:1"),
     ("outline_good", ["--config", CASES / "flow_metal5.mk"], True, "MAX_ROUTING_LAYER Metal5"),
