@@ -23,7 +23,7 @@ for tree in eco frozen; do
     $(for f in $DFT; do echo "$base/$f"; done) $MODELS > "$out/dft_$tree.compile.log" 2>&1 || exit 1
   iverilog -g2012 -DFUNCTIONAL -s tb_rv1_top -o "$out/top_$tree.vvp" "$here/tb_rv1_top.sv" \
     $(for f in $RTL; do echo "$base/$f"; done) $MODELS > "$out/top_$tree.compile.log" 2>&1 || exit 1
-  for c in powerup runt update held stale status; do
+  for c in powerup runt update held stale status trst; do
     vvp -n "$out/dft_$tree.vvp" +case=$c > "$out/dft_${tree}_$c.log" 2>&1
     grep RESULT "$out/dft_${tree}_$c.log" | sed "s/^/$tree /"
     grep CHECK "$out/dft_${tree}_$c.log" | sed "s/^CHECK /$tree /" >> "$out/verdicts"
@@ -42,8 +42,8 @@ done
 echo "verdicts:"
 sed "s/^/  /" "$out/verdicts"
 status=0
-# four CHECK lines and three top cases a tree; a case with no verdict fails
-if [ "$(grep -c '^eco .* PASS$' "$out/verdicts")" != 7 ]; then
+# five CHECK lines and three top cases a tree; a case with no verdict fails
+if [ "$(grep -c '^eco .* PASS$' "$out/verdicts")" != 8 ]; then
   echo "eco1_review: the patched copy fails a case, or a case gave no verdict"
   status=1
 fi

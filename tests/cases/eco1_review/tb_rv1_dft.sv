@@ -7,7 +7,11 @@
 // held     a request whose Update-DR falls while rst_n is low
 // stale    tck stopped with the acknowledge synchroniser at 1, rst_n, then the next request
 // status   tck stopped with done at 1, rst_n, then MBIST_STATUS at the first capture
-// Each case prints RESULT lines. powerup, held, stale and status also print a CHECK line
+// trst     trst_n alone (rst_n high), tck stopped in Shift-DR of SCAN with the status
+//          synchronisers at 1: while trst_n is low the TAP is in Test-Logic-Reset, so test mode,
+//          scan enable, the test clock and the request are off (IEEE 1149.1), and the tck
+//          side's status synchronisers are cleared (control_rst_n, trst_n with rst_n)
+// Each case prints RESULT lines. powerup, held, stale, status and trst also print a CHECK line
 // against the specification: in and after rst_n the TAP's controls to the core are 0 (tdo_en
 // is the TAP's pin and only trst_n sets it); a request made while rst_n is low is dropped; a
 // later request is taken; the first status read after rst_n shows the cleared core.
@@ -199,6 +203,29 @@ module tb_rv1_dft;
                  offset, dut.u_tap.instruction, test_mode, core_rst_n);
         tck_cycle(1'b0, 1'b0);
       end
+    end
+
+    if (test_case == "trst") begin
+      rst_n = 1'b1;
+      tap_reset();
+      mbist_busy = 1'b1;
+      mbist_done = 1'b1;
+      mbist_fail = '1;
+      load_ir(SCAN);
+      // Select-DR, Capture-DR, Shift-DR; then tck stops
+      tck_cycle(1'b1, 1'b0);
+      tck_cycle(1'b0, 1'b0);
+      tck_cycle(1'b0, 1'b0);
+      $display("RESULT trst before: test_mode %b scan_en %b test_clock_enable %b request %b busy %b done %b fail %b",
+               test_mode, scan_en, dut.test_clock_enable, dut.request_tck, dut.busy_tck, dut.done_tck, dut.fail_tck);
+      trst_n = 1'b0;
+      #(100);
+      $display("RESULT trst while trst_n is low: test_mode %b scan_en %b test_clock_enable %b request %b busy %b done %b fail %b core_clk-is-clk %b",
+               test_mode, scan_en, dut.test_clock_enable, dut.request_tck, dut.busy_tck, dut.done_tck, dut.fail_tck,
+               core_clk === clk);
+      check("trst", {test_mode, scan_en, dut.test_clock_enable, dut.request_tck} === 4'b0000
+            && dut.busy_tck === 1'b0 && dut.done_tck === 1'b0 && dut.fail_tck === '0 && core_clk === clk);
+      trst_n = 1'b1;
     end
 
     if (test_case == "held") begin
