@@ -53,11 +53,14 @@ for level in $LEVELS; do
   gds=$BUILD/$level/final.gds
   config=signoff/$level.toml
   database=$level/final.odb
+  # the frozen configurations name the stage's database by a variable
+  stage=(-D stage=final)
   if [ "$level" = tdec_top ] && [ -n "$ECO" ]; then
     odb=$BUILD/$ECO/tdec_top/final.odb
     gds=$BUILD/$ECO/tdec_top/final.gds
     config=signoff/tdec_top.$ECO.toml
     database=$ECO/tdec_top/final.odb
+    stage=()
   fi
   for file in "$odb" "$gds" "$config"; do
     [ -f "$file" ] || { echo "handoff: $file is missing"; exit 1; }
@@ -67,7 +70,7 @@ for level in $LEVELS; do
   echo "$level: $odb"
 
   # extraction at every corner, as sign-off times the level
-  step "$logs/extraction.log" signoff run "$config" --only parasitics -D stage=final \
+  step "$logs/extraction.log" signoff run "$config" --only parasitics "${stage[@]}" \
     --out "$dir/extraction" -j "$CORES"
   spef=$dir/extraction/parasitics
   cp "$spef/${STD[slow]}.spef" "$dir/$level.slow.spef"
