@@ -123,3 +123,13 @@ $(E)/final.gds: $(E)/gds.stamp
 	@cat $(E)/fill.rpt
 
 FORCE:
+
+# a picture of the changed nets' wires around the change (eco1_picture.py),
+# into $(E)/eco1_wires.png; BOX in um
+ECO1_PICTURE_BOX ?= 0 1000 300 1260
+ECO1_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(WIDE).lef $(B)/tdec_lane/views/tdec_lane.lef
+.PHONY: eco1-picture
+eco1-picture: $(E)/final.def
+	klayout -zz -r eco/eco1_picture.py -rd deffile=$(E)/final.def -rd nets=$(E)/eco1_nets.txt \
+	  -rd lefs="$(ECO1_LEFS)" -rd box="$(ECO1_PICTURE_BOX)" -rd png=$(E)/eco1_wires.png
