@@ -104,23 +104,29 @@ $(E)/final.def: $(E)/final.odb eco/eco1_outputs.tcl
 $(E)/final.v: $(E)/final.def ;
 
 # The GDS as the block's: the flow's GDS stage (ORFS do-gds: the DEF merged
-# with the cells', the SRAM's and the tile's GDS by KLayout), then the fill of
-# flow/scripts/fill.py. The flow's stages before it (fill cells, final report)
-# change nothing that the DEF holds, so the DEF that the ECO script writes
-# takes the final report's place.
+# with the cells', the SRAM's and the tile's GDS by KLayout), then the metal
+# fill of flow/scripts/fill.py. The flow's stages before it (fill cells, final
+# report) change nothing that the DEF holds, so the DEF that the ECO script
+# writes takes the final report's place. Activ fill, a base layer, is release
+# 1.3's: fill.py keeps Activ fill off every instance box in the top cell, vias
+# among them, so it would move with the new vias (trial EL9: 5 shapes);
+# eco1_activ.py copies the frozen block's Activ fill instead.
 $(E)/gds.stamp: $(E)/final.def FORCE
-	@$(STAMP) $@ $(E)/final.def flow/scripts/fill.py flow/tdec_top/config.mk $(B)/tdec_lane/views/tdec_lane.gds \
-	  $(B)/tdec_lane/views/tdec_lane.lef
+	@$(STAMP) $@ $(E)/final.def flow/scripts/fill.py eco/eco1_activ.py flow/tdec_top/config.mk \
+	  $(B)/tdec_lane/views/tdec_lane.gds $(B)/tdec_lane/views/tdec_lane.lef $(B)/tdec_top/final.gds
 
 $(E)/final.gds: $(E)/gds.stamp
 	@echo "GDS and fill of the ECO 1 layout"
 	@rm -rf $(E)/orfs && mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS)
 	@cp $(E)/final.def $(ECO1_RESULTS)/6_final.def
 	@$(ECO1_ORFS) do-gds > $(E)/gds.log 2>&1 || { tail -30 $(E)/gds.log; exit 1; }
-	@$(PYTHON) flow/scripts/fill.py $(ECO1_RESULTS)/6_final.gds $@.tmp --report $(E)/fill.rpt \
+	@$(PYTHON) flow/scripts/fill.py $(ECO1_RESULTS)/6_final.gds $(E)/metal_fill.gds --no-activ --report $(E)/fill.rpt \
 	  > $(E)/fill.log 2>&1 || { tail -20 $(E)/fill.log; exit 1; }
+	@$(PYTHON) eco/eco1_activ.py $(E)/metal_fill.gds $(B)/tdec_top/final.gds $@.tmp > $(E)/activ.log 2>&1 \
+	  || { tail -20 $(E)/activ.log; exit 1; }
+	@rm -f $(E)/metal_fill.gds
 	@mv $@.tmp $@
-	@cat $(E)/fill.rpt
+	@cat $(E)/fill.rpt $(E)/activ.log
 
 FORCE:
 

@@ -20,8 +20,9 @@ names=("" "signoff tdec_lane" "signoff tdec_top" "decap share" "hold buffer shar
   "signoff tdec_top.eco1" "ECO 1: spare distance without the used groups 6 and 8"
   "ECO 1: reset bench on the patched RTL, every run" "ECO 1: reset bench on the patched RTL, 76 runs and seeds"
   "ECO 1: tests on the final netlists (reset bench, scan, memory test, four-state)"
-  "ECO 1: strict antenna deck on the GDS" "ECO 1: IR sum" "ECO 1: flat timing" "ECO 1: IR at the tiles' pins")
-last=25
+  "ECO 1: strict antenna deck on the GDS" "ECO 1: IR sum" "ECO 1: flat timing" "ECO 1: IR at the tiles' pins"
+  "ECO 1: base layers of the two GDS files")
+last=26
 
 # run INDEX COMMAND...: step INDEX of names, its log and exit code in $logs
 run() {
@@ -64,6 +65,8 @@ signoff_pid=$!
   # ECO 1: the spare groups left once groups 6 and 8 are used, and the tests
   # on the ECO's final netlist of the block with the tile's
   run 18 python3 scripts/checks/check_spare_distance.py "$eco1" --tile "tdec_lane=$lane" --exclude 6,8
+  run 26 python3 scripts/checks/gds_base_layers.py build/tdec_top/final.gds build/eco1/tdec_top/final.gds \
+    --out build/eco1/gds_base_layers --threads "$side"
   run 21 make --no-print-directory -f eco/eco1_tests.mk eco1-net-tests THREADS="$side" RESET_JOBS="$side" \
     NETLIST_TOP=build/eco1/tdec_top/final.v NETLIST_LANE=build/tdec_lane/final.v
 ) &

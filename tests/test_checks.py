@@ -194,3 +194,36 @@ def test_unreadable_database_fails(script, database, text):
     outcome = check(script, CASES / database, "--utilisation-pct", "56") if "outline" in script \
         else check(script, CASES / database)
     assert_verdict(outcome, name, False, text)
+
+
+def small_gds(path, metal_shift=0, base_shift=0):
+    """A top cell with an Activ, a GatPoly and a Metal1 shape (kit layer numbers)."""
+    import klayout.db as db
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("top")
+    top.shapes(layout.layer(1, 0)).insert(db.Box(0, 0, 1000 + base_shift, 1000))
+    top.shapes(layout.layer(5, 0)).insert(db.Box(400, -200, 600, 1200))
+    top.shapes(layout.layer(8, 0)).insert(db.Box(0, 0, 2000 + metal_shift, 200))
+    top.shapes(layout.layer(1, 22)).insert(db.Box(3000, 3000, 4000, 4000))
+    layout.write(str(path))
+    return path
+
+
+@pytest.mark.parametrize("metal_shift, base_shift, passed, text", [
+    (0, 0, True, "0 metal and via layers differ"),
+    (500, 0, True, "1 metal and via layers differ"),
+    (500, 100, False, "1 base layers: 1/0 (1)"),
+])
+def test_gds_base_layers(tmp_path, metal_shift, base_shift, passed, text):
+    """A metal-only change passes; a change of Activ fails."""
+    start = small_gds(tmp_path / "start.gds")
+    changed = small_gds(tmp_path / "changed.gds", metal_shift, base_shift)
+    outcome = check("gds_base_layers.py", start, changed, "--out", tmp_path / "xor", "--threads", "1")
+    assert_verdict(outcome, "gds_base_layers", passed, text)
+
+
+def test_gds_base_layers_missing(tmp_path):
+    start = small_gds(tmp_path / "start.gds")
+    outcome = check("gds_base_layers.py", start, tmp_path / "none.gds", "--out", tmp_path / "xor")
+    assert_verdict(outcome, "gds_base_layers", False, "no file")
