@@ -8,20 +8,56 @@ TopMetal1 pins on the north edge, at fixed places. The block uses Metal1 to
 Metal5 for signals and Metal5 and TopMetal1 for its grid, and leaves TopMetal2
 to the chip.
 
-These notes describe release 1.3. Both levels are signed off. Unless a
-figure names another run, it comes from run R13 (``make signoff`` from a
-clean checkout of commit 26b028e and an empty build folder), the run of
-release 1.3 (release commit 821abb6; R13 ran the RTL and the flow of
-26b028e): SIGNOFF PASS at ``tdec_lane`` (29 passed) and at ``tdec_top`` (30
-passed), flat timing met in both modes at both corners, 16 of 16 steps of
-``make signoff``. R13's databases up to the block's fourth ECO round are byte
-for byte run R12's. The views are those of run H7 (see Views). The outline,
-the signal pins, the tile rows and the band are the same in every run from
-R9 to R13 (run R13's ``floorplan.json`` compared with run R11's). The supply
-pins have fixed places since release 1.3 (see Supplies).
+These notes describe release 1.4: release 1.3's layout with ECO 1, a
+metal-only change for the resets (``eco/README.rst``). Unless a figure names
+another run, it comes from run R14 (``make signoff`` from a clean checkout and
+an empty build folder; see the README for its commits), the run of release
+1.4: SIGNOFF PASS at ``tdec_lane``, at ``tdec_top`` (the frozen design) and
+at ``tdec_top.eco1`` (the block with ECO 1), @R14_STEPS@ steps of ``make
+signoff``. R14's frozen databases are byte for byte run R13's, the databases
+of release 1.3. The views are those of run H9, from the ECO's databases (see
+Views). The outline, the signal pins, the supply pins, the tile rows and the
+band are those of release 1.3.
 
-Changes since release 1.2
+Changes since release 1.3
 -------------------------
+
+Release 1.3 is run R13 with the views of run H7. Release 1.4 changes the
+block's wiring only: no cell is added, removed, resized or moved, and the
+base layers of the GDS are release 1.3's (sign-off's ``frozen`` check and
+the project's GDS comparison, run R14). What changed for the chip:
+
+- Resets (interface specification, Resets). ``rst_n`` now resets the core
+  in any state of the TAP: it clears test mode, scan enable, the test clock
+  enable and the memory-test request, and the ``tck`` side's copies of the
+  memory test's status, through the new net ``control_rst_n`` (``trst_n``
+  AND ``rst_n``). With ``rst_n`` alone at power-up, ``m_axis_tvalid`` is 0
+  from the first ``clk`` edge, and no memory test starts. The sample side's
+  reset synchroniser has three stages: the first beat taken after release
+  is the one on the 4th ``s_axis_aclk`` edge (the 5th when release falls
+  within the recovery time of the first edge). ``trst_n`` still resets the
+  TAP alone, and ``tdo`` and ``tdo_en`` still need ``trst_n`` (or five
+  ``tck`` cycles with ``tms`` high) to be known.
+- Spare cells. ECO 1 uses 8 spares of groups 6 and 8, near the TAP at the
+  west edge: ``spare_g08_nand_a`` (``control_rst_n``), ``spare_g06_inv``,
+  ``spare_g08_inv`` and four ``sg13g2_nor2_1`` (``spare_g06_nor_a``,
+  ``spare_g06_nor_b``, ``spare_g08_nor_a``, ``spare_g08_nor_b``), which drive
+  the 36 reset pins in six branches, and ``spare_g06_flop``, the sample
+  reset's third stage, clocked from the sample clock's tree. Groups 6 and 8
+  hold no free gate of those kinds now; every cell still lies within 150 um
+  of another whole group (@R14_SPARE@).
+- Scan. The spare flop joins no scan chain: the chain is release 1.3's
+  (9,849 bits). The cost is at most 38 stuck-at pin faults not tested by
+  scan (56 per million of the block's pin faults; ``eco/README.rst``).
+- Timing and power (run R14, ``tdec_top.eco1``): setup @R14_ECO_SETUP@,
+  hold @R14_ECO_HOLD@, power @R14_ECO_POWER@; release 1.3: +0.044 ns,
+  +0.030 ns, 90.634 mW.
+- Views: the block's netlist, SPEF and timing models carry the ECO's nets;
+  its GDS differs from release 1.3's on Metal1 to Metal5 and their vias and
+  fill only; the abstract, pins and outline are release 1.3's (run H9).
+
+Changes in release 1.3
+----------------------
 
 Release 1.2 is run R11 with the views of run H5. What changed for the chip:
 
@@ -139,7 +175,7 @@ out after it::
     BUILD=/work/r13/build CORES=3 RUN="R13 (release 1.3, flow at commit 26b028e; hand-off scripts of 129b95e)" bash scripts/handoff.sh
 
 It took 5 min 15 s, on 2026-12-26 from 12:26:36 to 12:31:51 UTC, alone but
-for a helper's runs on up to 4 threads. The steps took as in H6 within a
+for other runs on up to 4 threads. The steps took as in H6 within a
 few seconds (tile 55 s, block 245 s, the four ``sta`` reads 21 s); the
 antenna step took under 1 s a level. ``tdec_lane.lef`` carries the same 621
 antenna lines as the flow's tile abstract, and ``tdec_top.lef`` 81 on its 27
@@ -438,18 +474,24 @@ Resets
    * - ``rst_n``
      - 4 cycles of the slower running clock of ``clk`` and ``s_axis_aclk``
        (236 ns at 17.0 MHz)
-     - asserts at any time. Each domain releases it through its own
-       synchroniser. The stream is ignored until 3 ``s_axis_aclk`` cycles after
-       release, and ``m_axis_tvalid`` is 0 until 3 ``clk`` cycles after it.
+     - asserts at any time, in any state of the TAP, and ends test mode.
+       Each domain releases it through its own synchroniser (the sample
+       side's has three stages since release 1.4). The stream is ignored
+       until 3 ``s_axis_aclk`` cycles after release; the first beat taken is
+       the one on the 4th edge. ``m_axis_tvalid`` is 0 from the first ``clk``
+       edge of the reset until 3 ``clk`` cycles after release.
    * - ``trst_n``
      - 1 ``tck`` cycle (50 ns)
      - resets the TAP only and does not stop a memory test
 
 The chip must hold ``rst_n`` high while the SCAN instruction is loaded and
-must apply it after leaving SCAN, because the switch back to the functional
-clocks can cut a clock pulse short. The
-buffer and codebook contents survive ``rst_n``. At power-up the chip must
-assert ``trst_n`` together with ``rst_n`` (see Known limits). The full reset
+while the chains shift, since ``rst_n`` low ends test mode, and must apply it
+after leaving SCAN, because the switch back to the functional clocks can cut
+a clock pulse short. The buffer and codebook contents survive ``rst_n``. At
+power-up the chip should assert ``trst_n`` together with ``rst_n``: since
+release 1.4 ``rst_n`` alone resets the core whatever the TAP's state, but
+``tdo`` and ``tdo_en`` stay unknown until ``trst_n`` or five ``tck`` cycles
+with ``tms`` high (see Known limits). The full reset
 behaviour is in the interface specification (Chugach-TDEC interface,
 Resets).
 
@@ -633,6 +675,13 @@ flop's clock is tied low, so its ``CLK`` must be taken from a nearby leaf of
 the clock tree. The eight tiles share one layout, so a change
 inside ``tdec_lane`` changes all eight lanes, and the block's GDS must be
 written again with the new tile. Release 1.3 carries no metal-only change.
+
+Release 1.4 carries ECO 1 (see Changes since release 1.3): it uses 8 spares
+of groups 6 and 8 at the block's level, whose inputs now take the ECO's nets,
+and ``spare_g06_flop``'s clock comes from a leaf of the sample clock's tree.
+Without groups 6 and 8 the farthest cell lies @R14_SPARE_FAR@ from a whole
+group (run R14, ``check_spare_distance.py --exclude 6,8``). Group 7 stands
+beside them. The tiles' spares are all free.
 
 Known limits of this release
 ----------------------------

@@ -443,8 +443,9 @@ and ``tdo_en`` too, which only ``trst_n`` and Test-Logic-Reset reset, as IEEE
 1149.1 asks. The chip must therefore assert ``trst_n`` at power-up, or run
 ``tck`` with ``tms`` high for five cycles, before ``tdo_en`` is known.
 
-Release 1.3's netlist, built from the frozen RTL, differs from this table in
-four points, which ECO 1 corrects. With SCAN as the instruction, ``rst_n``
+Release 1.4 (release 1.3's layout with ECO 1, a metal-only change) follows
+this table. Release 1.3's netlist, built from the frozen RTL, differs from it
+in four points, which ECO 1 corrects. With SCAN as the instruction, ``rst_n``
 does not act until test mode ends. ``rst_n`` does not clear a memory-test
 request that the TAP holds. An MBIST_STATUS capture within 2 ``tck`` edges of
 release can show the status from before the reset. The beat on the 3rd

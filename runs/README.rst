@@ -521,7 +521,7 @@ One row per run that decided something. Records are in ``records/``.
      - as L1 and 25 diodes at gate pins within 10% of the ratio; clocks (71.8 ps), electrical (57.53 fF), slack, antenna, routing, structure, equiv, grid pass; strict antenna deck 0 shapes (l1.rst)
    * - C27
      - 6da51d5
-     - CI-like from an empty build folder in the checkout, at the lowest priority beside R13, L2 and helpers (load 25 on 15 cores)
+     - CI-like from an empty build folder in the checkout, at the lowest priority beside R13, L2 and ECO 1 trials (load 25 on 15 cores)
      - \-
      - \-
      - \-
@@ -548,7 +548,7 @@ One row per run that decided something. Records are in ``records/``.
      - SIGNOFF PASS at both levels (30 and 31 passed); release 1.3, commit 821abb6 (r13.rst, ``excerpts/rel13_release.txt``)
    * - C28
      - 821abb6
-     - CI-like from an empty build folder in the checkout, beside a helper's runs on up to 4 threads
+     - CI-like from an empty build folder in the checkout, beside ECO 1 trials on up to 4 threads
      - \-
      - \-
      - \-

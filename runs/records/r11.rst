@@ -10,7 +10,7 @@ block stages (d6e1a07 and 84b149c) and R9's synthesis and tile, with the
 later ``eco.tcl`` at both levels. Trial RM1 ran beside it on 3 threads
 (``runs/records/rm1.rst``).
 
-This is the check that issue 8's "done when" names: one ``make signoff``
+This is the release check: one ``make signoff``
 from a clean checkout and an empty build folder.
 
 Result

@@ -8,7 +8,7 @@ commit 26b028e (``/work/r13``) with an empty build folder
 was restarted. A first start at 1ac9d02 was stopped after 9 min, in the
 tile's routing, when trial L1 showed that its last ECO round's antenna step
 did nothing (``runs/records/l1.rst``); R13 then started again from an empty
-folder. Trial L2, CI-like run C27 and two helpers' runs (ECO 1, up to 3
+folder. Trial L2, CI-like run C27 and two streams of ECO 1 trials (up to 3
 threads each) shared the machine with R13's first 2 h 30 min; the block's
 routing took 64 min (R12: 55 min).
 
