@@ -99,6 +99,9 @@ def main():
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
+    # KLayout takes a relative report path from the input's folder
+    args.out = os.path.abspath(args.out)
+    args.gds = os.path.abspath(args.gds)
     report = args.report
     if report is None:
         kit_deck = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc")
