@@ -12,12 +12,13 @@ These notes describe release 1.4: release 1.3's layout with ECO 1, a
 metal-only change for the resets (``eco/README.rst``). Unless a figure names
 another run, it comes from run R14 (``make signoff`` from a clean checkout and
 an empty build folder; see the README for its commits), the run of release
-1.4: SIGNOFF PASS at ``tdec_lane``, at ``tdec_top`` (the frozen design) and
-at ``tdec_top.eco1`` (the block with ECO 1), @R14_STEPS@ steps of ``make
-signoff``. R14's frozen databases are byte for byte run R13's, the databases
-of release 1.3. The views are those of run H9, from the ECO's databases (see
-Views). The outline, the signal pins, the supply pins, the tile rows and the
-band are those of release 1.3.
+1.4: SIGNOFF PASS at ``tdec_lane``, at ``tdec_top`` (the frozen design) and at
+``tdec_top.eco1`` (the block with ECO 1), 25 of 26 steps of ``make signoff``
+(step 22, the strict antenna deck on the ECO's GDS, failed on its own report
+path and passes alone after the fix). R14's frozen databases are byte for byte
+run R13's, the databases of release 1.3. The views are those of run H9, from
+the ECO's databases (see Views). The outline, the signal pins, the supply
+pins, the tile rows and the band are those of release 1.3.
 
 Changes since release 1.3
 -------------------------
@@ -45,12 +46,12 @@ the project's GDS comparison, run R14). What changed for the chip:
   the 36 reset pins in six branches, and ``spare_g06_flop``, the sample
   reset's third stage, clocked from the sample clock's tree. Groups 6 and 8
   hold no free gate of those kinds now; every cell still lies within 150 um
-  of another whole group (@R14_SPARE@).
+  of another whole group (129.5 um at most, run R14).
 - Scan. The spare flop joins no scan chain: the chain is release 1.3's
   (9,849 bits). The cost is at most 38 stuck-at pin faults not tested by
   scan (56 per million of the block's pin faults; ``eco/README.rst``).
-- Timing and power (run R14, ``tdec_top.eco1``): setup @R14_ECO_SETUP@,
-  hold @R14_ECO_HOLD@, power @R14_ECO_POWER@; release 1.3: +0.044 ns,
+- Timing and power (run R14, ``tdec_top.eco1``): setup +0.044 ns,
+  hold +0.029 ns, power 90.637 mW; release 1.3: +0.044 ns,
   +0.030 ns, 90.634 mW.
 - Views: the block's netlist, SPEF and timing models carry the ECO's nets;
   its GDS differs from release 1.3's on Metal1 to Metal5 and their vias and
@@ -147,6 +148,14 @@ databases::
 
     make handoff FLOW_CORES=1 RUN="R13 (commit 26b028e)" \
       -o $PWD/build/tdec_top/final.odb -o $PWD/build/tdec_lane/final.odb
+
+Release 1.4's views are run H9, built from run R14's databases in R14's own
+clone and build folder::
+
+    make handoff FLOW_CORES=2 RUN="R14 (release 1.4, ECO 1)"
+
+The block's views come from ECO 1's databases (``build/eco1/tdec_top``,
+``HANDOFF_ECO=eco1``, the default), the tile's from its own. @H9_TEXT@
 
 Run H6 built the views of release 1.3 from run R13's databases, in R13's own
 clone (commit 26b028e) and build folder::
@@ -679,52 +688,57 @@ written again with the new tile. Release 1.3 carries no metal-only change.
 Release 1.4 carries ECO 1 (see Changes since release 1.3): it uses 8 spares
 of groups 6 and 8 at the block's level, whose inputs now take the ECO's nets,
 and ``spare_g06_flop``'s clock comes from a leaf of the sample clock's tree.
-Without groups 6 and 8 the farthest cell lies @R14_SPARE_FAR@ from a whole
+Without groups 6 and 8 the farthest cell lies 129.5 um from a whole
 group (run R14, ``check_spare_distance.py --exclude 6,8``). Group 7 stands
 beside them. The tiles' spares are all free.
 
 Known limits of this release
 ----------------------------
 
-Both levels are signed off in run R13 (SIGNOFF PASS, 29 and 30 passed).
-``signoff run --release`` passes at both levels on R13's databases (run
-REL13, 30 and 31 passed, commit 26b028e). The views were built from R13's
-databases (run H7). The figures below are R13's. What the chip should know:
+The tile, the frozen block and the block with ECO 1 are signed off in run R14
+(SIGNOFF PASS, 29, 30 and 31 passed). ``signoff run --release`` passes on
+R14's databases at all three (run REL14). The views were built from the
+ECO's databases (run H9). The figures below are R14's; the frozen design's
+are R13's to the last digit. What the chip should know:
 
-- Hold at the block is met by 0.030 ns at its worst, in shift mode and in
-  functional mode at the fast corner (0.0295 ns in both, run R13). The
-  ports' hold budgets are 0 ns, so a chip-side hold margin must come from
-  the chip's own side of each port.
+- Hold at the block is met by 0.029 ns at its worst, in shift mode and in
+  functional mode at the fast corner (0.0295 ns, run R14). The ports' hold
+  budgets are 0 ns, so a chip-side hold margin must come from the chip's
+  own side of each port.
 - The sample buffer's read data pins carry up to 57.53 fF against their
-  64.0 fF limit at the slow corner (``gen_mem[1]`` ``A_DOUT[53]``, run R13;
-  review finding FR-5). The ECO's last round buffers each SRAM output over
-  57.6 fF (10 of 320 in R13). Release 1.2 read 62.5 fF.
-- The kit's deck made stricter (``make antenna-strict``, step 14 of ``make
-  signoff``) lists 0 gate shapes over 200 on the block's filled GDS, with
-  the tiles' copies counted (run R13; release 1.2: 28). The tile's 207
-  inputs, each with a 2,000 um wire, give 0 shapes (step 15, run R13).
-  Sign-off's ``antenna`` passes at both levels.
-- The hand-off abstracts carry antenna areas on every input since run H7
-  (tile 207, block 27). Run H6's had none; a chip router that read H6's LEF
-  would have seen no gate behind those pins. In the layout each of them has
-  a diode at the pin (run R13).
-- The IR figures count the tiles' current: block 0.877% VDD and 0.716%
-  VSS, IR sum 0.907% against 1.6% (run R13). They hold only when the chip
-  feeds all ten supply pins (see IR drop).
+  64.0 fF limit at the slow corner (``gen_mem[1]`` ``A_DOUT[53]``, runs R13
+  and R14; review finding FR-5). The block ECO's last round buffers each
+  SRAM output over 57.6 fF (10 of 320). Release 1.2 read 62.5 fF.
+- The kit's deck made stricter (``make antenna-strict``, steps 14 and 22 of
+  ``make signoff``) lists 0 gate shapes over 200 on the frozen block's and
+  on the ECO's filled GDS, with the tiles' copies counted (run R14; the
+  ECO's by the step run again after its path fix). The tile's 207 inputs,
+  each with a 2,000 um wire, give 0 shapes (step 15). Sign-off's
+  ``antenna`` passes at both levels and for the ECO.
+- The hand-off abstracts carry antenna areas on every input (tile 207,
+  block 27; runs H7 and H9). In the layout each of them has a diode at the
+  pin.
+- The IR figures count the tiles' current: block 0.877% VDD, IR sum 0.907%
+  against 1.6% (run R14, with and without ECO 1). They hold only when the
+  chip feeds all ten supply pins (see IR drop).
 - The block's GDS carries TopMetal2 fill (see Supplies).
 - Equivalence at the block holds but for the TAP's ``tdo`` register, which
-  reads the chain's end in test mode. ``make tdo-cone`` proves it otherwise
-  equal (run R13, pass).
-- Resets (the reset bench's three listed misses). With ``rst_n`` alone at
-  power-up and the TAP powered up in SCAN, test mode holds the synchronised
-  resets off, and ``m_axis_tvalid`` can stay 1 until five ``tms``-high cycles
-  end SCAN, up to 275 ns against the 236 ns minimum reset. With the TAP's
-  memory-test request flop powered up at 1, a memory test starts after
-  ``rst_n`` alone. A sample beat on the third ``s_axis_aclk`` edge after
-  release, 2 to 3 cycles after it, is taken, where the interface says that
-  beats are ignored for 3 cycles. With ``trst_n`` asserted at power-up the
-  first two do not occur. ECO 1, aimed at the three, is not in release
-  1.3.
+  reads the chain's end in test mode; sign-off holds test mode at that gate
+  (``equiv`` 6 of 6 for the ECO, run R14).
+- Resets. Release 1.4 resets as the interface specification says (Resets):
+  ``rst_n`` alone clears both domains and the TAP's controls to the core in
+  any state of the TAP, and the first sample beat taken after release is the
+  one on the 4th ``s_axis_aclk`` edge. ``tdo`` and ``tdo_en`` still need
+  ``trst_n`` or five ``tck`` cycles with ``tms`` high after power-up.
+  Test-Logic-Reset reached by ``tms`` alone does not clear the memory-test
+  request; ``trst_n`` and ``rst_n`` do. Release 1.3's netlist, without ECO 1,
+  keeps the three reset faults that its reset bench lists (the TAP powered
+  up in SCAN holds the core's resets off for up to 275 ns of a 236 ns reset;
+  a memory-test request flop powered up at 1 starts a test after ``rst_n``;
+  the beat on the 3rd ``s_axis_aclk`` edge after release is taken).
+- ECO 1's spare flop joins no scan chain: at most 38 stuck-at pin faults
+  (56 per million of the block's) are not tested by scan (see Changes since
+  release 1.3).
 - The bench's SCAN steps check what the specification defines (trial GS2);
-  gatesim passes 24 of 24 on run R13's final netlists at both levels, and
-  the scan simulation passes.
+  gatesim passes 24 of 24 on run R14's final netlists at both levels and on
+  the ECO's, and the scan simulation passes on both blocks' netlists.

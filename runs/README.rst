@@ -555,6 +555,60 @@ One row per run that decided something. Records are in ``records/``.
      - 0
      - \-
      - 21 of 21 steps, 19 min 30 s; tile placement 205 s, early views 74 s, block placement 590 s, then the side-by-side group (memory test 295 s the longest)
+   * - EL23
+     - 0ec628c
+     - ECO 1: trial EL9's GDS against R13's by ``strmxor``; EL9's merged GDS filled again with R13's Activ fill
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - EL9's GDS moved 5 Activ fill shapes (a base layer): ``fill.py`` keeps Activ fill off the routing vias' instance boxes; with R13's Activ fill copied in, 0 base layers differ (``eco/README.rst``)
+   * - C29
+     - 069f34e
+     - CI's new ECO 1 steps alone, from an empty build folder
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 3 of 3: reset bench on the patched RTL, its 76 seeded runs, ``signoff run signoff/tdec_top.eco1.toml --only lock,design,bench,coverage,mutants``; 8 min 25 s
+   * - C30
+     - 022078a
+     - CI-like from an empty build folder in the checkout, at a lower priority beside R14's 12 threads
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 25 of 25 steps, 26 min 23 s; the benches lane with ECO 1's steps the longest (1,582 s), so ECO 1's steps got a lane of their own
+   * - C31
+     - 2afedad
+     - CI-like from an empty build folder in the checkout, at a lower priority beside R14's 12 threads
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 25 of 25 steps, 22 min 15 s; ECO 1's lane 745 s, the benches lane 901 s, block placement 629 s
+   * - R14
+     - 32fd9b5, moved to 5fcab8c during the block's routing
+     - both levels and ECO 1 from an empty folder: ``make signoff``
+     - +0.044 (ECO)
+     - 0
+     - +0.029 (ECO)
+     - 0
+     - 0
+     - SIGNOFF PASS at ``tdec_lane`` (29), ``tdec_top`` (30) and ``tdec_top.eco1`` (31 passed); 25 of 26 steps: step 22 (strict antenna deck on the ECO's GDS) failed on its own relative report path, and passed alone after the fix (fd4d0e8); frozen databases byte for byte R13's (r14.rst)
+   * - REL14
+     - 5fcab8c
+     - ``signoff run --release`` on R14's databases: tile, block, ECO 1
+     - +0.044
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - @REL14_ROW@
 
 R5: clean clone, empty build folder, ``make signoff FLOW_CORES=12``; stopped
 in the block's detailed route once its global route showed the lane
@@ -921,6 +975,16 @@ record gives the commands.
      - 129b95e (hand-off scripts), 26b028e (flow)
      - hand-off views of R13 again, with antenna areas on the abstracts
      - 5 min 15 s on three threads; 621 antenna lines on the tile's LEF (as the flow's abstract), 81 on the block's 27 inputs; stand-alone SDCs read in ``sta`` with no warning
+     - integration.rst
+   * - H8
+     - 541726e
+     - hand-off views with the block's from ECO 1's database (trial EL9), ``scripts/handoff.sh`` with ``ECO=eco1``
+     - the first start stopped on ``-D stage`` (the ECO's configuration has no such variable); after the fix both levels' views in 5 min 20 s on 2 threads; the abstract as H7's; stand-alone SDCs read in ``sta``
+     - eco/README.rst
+   * - H9
+     - 5fcab8c
+     - hand-off views of R14, release 1.4 (``make handoff FLOW_CORES=2``), the block's from ECO 1's databases
+     - @H9_ROW@
      - integration.rst
    * - AN1
      - \-

@@ -1,0 +1,44 @@
+# Figures that run R14 recorded (make signoff, --record); runs/signoff.csv holds the same
+name,figure,value
+tdec_lane,bench_decode_cycles,10758
+tdec_lane,cell_area_um2,108400
+tdec_lane,core_area_um2,229757
+tdec_lane,die_area_um2,246421
+tdec_lane,excepted_endpoints,320
+tdec_lane,exceptions,7
+tdec_lane,hold_slack_ns,0.01211
+tdec_lane,max_delays_ns,14.598
+tdec_lane,period_ns,7.299
+tdec_lane,power_mw,3.35574
+tdec_lane,setup_slack_ns,0.331015
+tdec_lane,synth_cells,6929
+tdec_lane,timed_endpoints,3185
+tdec_lane,wire_length_um,301786
+tdec_top,bench_decode_cycles,10758
+tdec_top,cell_area_um2,824371
+tdec_top,core_area_um2,3.90783e+06
+tdec_top,die_area_um2,3.97572e+06
+tdec_top,excepted_endpoints,485
+tdec_top,exceptions,20
+tdec_top,hold_slack_ns,0.029521
+tdec_top,max_delays_ns,57.299
+tdec_top,period_ns,7.299
+tdec_top,power_mw,90.6344
+tdec_top,setup_slack_ns,0.04379
+tdec_top,synth_cells,44083
+tdec_top,timed_endpoints,34520
+tdec_top,wire_length_um,3.74938e+06
+tdec_top.eco1,bench_decode_cycles,10758
+tdec_top.eco1,cell_area_um2,824371
+tdec_top.eco1,core_area_um2,3.90783e+06
+tdec_top.eco1,die_area_um2,3.97572e+06
+tdec_top.eco1,excepted_endpoints,633
+tdec_top.eco1,exceptions,20
+tdec_top.eco1,hold_slack_ns,0.029481
+tdec_top.eco1,max_delays_ns,57.299
+tdec_top.eco1,period_ns,7.299
+tdec_top.eco1,power_mw,90.6365
+tdec_top.eco1,setup_slack_ns,0.043832
+tdec_top.eco1,synth_cells,44108
+tdec_top.eco1,timed_endpoints,34524
+tdec_top.eco1,wire_length_um,3.75044e+06
