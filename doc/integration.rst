@@ -155,7 +155,13 @@ clone and build folder::
     make handoff FLOW_CORES=2 RUN="R14 (release 1.4, ECO 1)"
 
 The block's views come from ECO 1's databases (``build/eco1/tdec_top``,
-``HANDOFF_ECO=eco1``, the default), the tile's from its own. @H9_TEXT@
+``HANDOFF_ECO=eco1``, the default), the tile's from its own. It took 8 min 8
+s, on 2026-12-26 from 17:31:14 to 17:39:22 UTC, beside run REL14's block and
+ECO sign-offs on 10 threads (tile 122 s, block 343 s, the four ``sta`` reads
+18 s). All four stand-alone SDCs read in plain ``sta`` with no warning or
+error. The block's abstract is H7's line for line; its netlist, SPEF, timing
+models and GDS carry the ECO, and its SDCs name the reference registers of
+the ECO's layout (the core's is ``u_score.b_code[1][3]``).
 
 Run H6 built the views of release 1.3 from run R13's databases, in R13's own
 clone (commit 26b028e) and build folder::

@@ -984,7 +984,7 @@ record gives the commands.
    * - H9
      - 5fcab8c
      - hand-off views of R14, release 1.4 (``make handoff FLOW_CORES=2``), the block's from ECO 1's databases
-     - @H9_ROW@
+     - both levels' views in 8 min 8 s beside REL14's block sign-offs; the block's abstract as H7's, its netlist, SPEF, models and GDS the ECO's; stand-alone SDCs read in ``sta`` with no warning
      - integration.rst
    * - AN1
      - \-

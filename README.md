@@ -150,7 +150,7 @@ starts with an empty one. A link to a cache folder, made by hand, serves too.
   `build/handoff/` (`doc/integration.rst`): GDS, LEF, Liberty, netlists, SPEF
   and stand-alone SDCs, which it reads in plain `sta`. The block's views
   come from ECO 1's databases (`HANDOFF_ECO=` gives the frozen design's;
-  @H9_TIME@ in run H9).
+  8 min 8 s in run H9).
 - `make antenna-strict` and `make review-measures` measure open items on the
   routed block.
 
