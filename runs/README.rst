@@ -608,7 +608,7 @@ One row per run that decided something. Records are in ``records/``.
      - +0.029
      - 0
      - 0
-     - @REL14_ROW@
+     - SIGNOFF PASS at ``tdec_lane`` (30), ``tdec_top`` (31) and ``tdec_top.eco1`` (32 passed); 33 min beside H9 (r14.rst, ``excerpts/rel14_release.txt``)
 
 R5: clean clone, empty build folder, ``make signoff FLOW_CORES=12``; stopped
 in the block's detailed route once its global route showed the lane

@@ -130,4 +130,15 @@ Stage times (file times in the build folder)
 Release
 -------
 
-@RELEASE@
+``signoff run --release`` on R14's databases is run REL14
+(``runs/excerpts/rel14_release.txt``), in R14's clone at 5fcab8c, 17:17 to
+17:50 UTC, the tile on 2 threads and the block's two configurations on 5
+each side by side: SIGNOFF PASS at ``tdec_lane`` (30 passed), ``tdec_top``
+(31 passed) and ``tdec_top.eco1`` (32 passed). ``record`` compares each
+run's figures with R14's rows in ``runs/signoff.csv``.
+
+The hand-off views are run H9 (``make handoff FLOW_CORES=2``, 17:31 to 17:39
+UTC beside REL14's block runs, 8 min 8 s): the tile's views from its own
+databases and the block's from ECO 1's. The block's abstract is run H7's
+line for line; the four stand-alone SDCs read in plain ``sta`` with no
+warning or error.

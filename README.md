@@ -15,7 +15,7 @@ once and placed eight times.
 
 | Release | Commit | Run | Sign-off |
 |---|---|---|---|
-| 1.4 (current) | @REL_COMMIT@ | R14 | SIGNOFF PASS at `tdec_lane`, `tdec_top` (frozen design) and `tdec_top.eco1` (the block with ECO 1), 25 of 26 steps of `scripts/signoff_all.sh` (step 22 failed on its own report path and passes alone after the fix); `signoff run --release` passes at all three (@REL14@, run REL14) |
+| 1.4 (current) | @REL_COMMIT@ | R14 | SIGNOFF PASS at `tdec_lane`, `tdec_top` (frozen design) and `tdec_top.eco1` (the block with ECO 1), 25 of 26 steps of `scripts/signoff_all.sh` (step 22 failed on its own report path and passes alone after the fix); `signoff run --release` passes at all three (30, 31 and 32 passed, run REL14) |
 | 1.3 | 821abb6 | R13 | SIGNOFF PASS at `tdec_lane` and `tdec_top`; `--release` passed at both (run REL13) |
 | 1.2 | 064863b | R11 | SIGNOFF PASS at both levels; `--release` passed at both (run REL12) |
 
