@@ -15,7 +15,7 @@ once and placed eight times.
 
 | Release | Commit | Run | Sign-off |
 |---|---|---|---|
-| 1.4 (current) | @REL_COMMIT@ | R14 | SIGNOFF PASS at `tdec_lane`, `tdec_top` (frozen design) and `tdec_top.eco1` (the block with ECO 1), 25 of 26 steps of `scripts/signoff_all.sh` (step 22 failed on its own report path and passes alone after the fix); `signoff run --release` passes at all three (30, 31 and 32 passed, run REL14) |
+| 1.4 (current) | 127fd54 | R14 | SIGNOFF PASS at `tdec_lane`, `tdec_top` (frozen design) and `tdec_top.eco1` (the block with ECO 1), 25 of 26 steps of `scripts/signoff_all.sh` (step 22 failed on its own report path and passes alone after the fix); `signoff run --release` passes at all three (30, 31 and 32 passed, run REL14) |
 | 1.3 | 821abb6 | R13 | SIGNOFF PASS at `tdec_lane` and `tdec_top`; `--release` passed at both (run REL13) |
 | 1.2 | 064863b | R11 | SIGNOFF PASS at both levels; `--release` passed at both (run REL12) |
 
@@ -31,7 +31,7 @@ the run does not read. R14 rebuilt release 1.3's databases byte for byte
 22, the strict antenna deck on the ECO's GDS, failed after the deck had run,
 on its own relative report path; commit fd4d0e8 fixes the script, and the
 step run alone on R14's GDS passes (0 gate shapes). Release
-1.4 is commit @REL_COMMIT@, which holds R14's record on 5fcab8c's flow and
+1.4 is commit 127fd54, which holds R14's record on 5fcab8c's flow and
 ECO code. The hand-off views are run H9, from the ECO's databases. The run
 table is `runs/README.rst`; each run that decided something has a record in
 `runs/records/`.
