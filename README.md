@@ -32,7 +32,7 @@ the run does not read. R14 rebuilt release 1.3's databases byte for byte
 on its own relative report path; commit fd4d0e8 fixes the script, and the
 step run alone on R14's GDS passes (0 gate shapes). Release
 1.4 is commit 127fd54, which holds R14's record on 5fcab8c's flow and
-ECO code. The hand-off views are run H9, from the ECO's databases. The run
+ECO code and step 22's fix. The hand-off views are run H9, from the ECO's databases. The run
 table is `runs/README.rst`; each run that decided something has a record in
 `runs/records/`.
 
@@ -168,5 +168,5 @@ starts with an empty one. A link to a cache folder, made by hand, serves too.
 
 The machine's `signoff` command (the sign-off; only SIGNOFF PASS is signed
 off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
-`read_slang`, Verilator 5, Icarus Verilog, KLayout, Magic, Netgen, Python 3
+`read_slang`, Verilator 5, Icarus Verilog, KLayout (with `strmxor`), Magic, Netgen, Python 3
 with NumPy and pytest, and the IHP SG13G2 kit with its SRAMs in `$PDK_ROOT`.
