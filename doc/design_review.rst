@@ -707,5 +707,15 @@ the ECO's notes (ECO 1: resets, Tests on the patched RTL).
      - With the revised patch ``scan_en`` and the test clock enable share
        ``test_mode``'s clear, so only ``tdo`` remains, which drives no core
        logic.
-     - reasoning; sign-off's ``crossings`` on the ECO has not run
+     - reasoning; sign-off's ``crossings`` on the ECO, 12 of 12 (trials EL3
+       and EL10, run R14)
      - holds
+
+Sign-off's mutants on the ECO's configuration leave one survivor that the
+review's findings did not name: ``control_rst_n`` without ``trst_n`` (mutant
+21, trial EL19 and run R14). The reset bench does not kill it, since its
+``tck`` runs and Test-Logic-Reset then clears test mode at the next edge. The
+review bench's case ``trst`` (``trst_n`` alone with ``tck`` stopped in
+Shift-DR of SCAN) does: test mode stays 1 on the mutant (trial MU1). The case
+passes on the patched and the frozen RTL, and CI runs it. Sign-off's own
+bench does not reach it, so the survivor stays in sign-off's draw.
