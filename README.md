@@ -84,7 +84,8 @@ last digit shown, unless both are named.
 
 ## Open items
 
-`signoff/pending` is empty. The items below are the project's own.
+No item is pending in sign-off: `signoff/pending`, whose last row was ECO
+1's `equiv`, is gone (trial EL21). The items below are the project's own.
 
 - ECO 1 (`eco/README.rst`, Open): sign-off's mutant draw of the ECO's
   configuration leaves survivor 21 (`control_rst_n` without `trst_n`),
