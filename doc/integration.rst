@@ -45,8 +45,9 @@ the project's GDS comparison, run R14). What changed for the chip:
   ``spare_g06_nor_b``, ``spare_g08_nor_a``, ``spare_g08_nor_b``), which drive
   the 36 reset pins in six branches, and ``spare_g06_flop``, the sample
   reset's third stage, clocked from the sample clock's tree. Groups 6 and 8
-  hold no free gate of those kinds now; every cell still lies within 150 um
-  of another whole group (129.5 um at most, run R14).
+  keep their two muxes, three NAND2 and ``spare_g08_flop`` free, but count
+  as used; every cell still lies within 150 um of another whole group
+  (129.5 um at most, run R14).
 - Scan. The spare flop joins no scan chain: the chain is release 1.3's
   (9,849 bits). The cost is at most 38 stuck-at pin faults not tested by
   scan (56 per million of the block's pin faults; ``eco/README.rst``).
