@@ -15,10 +15,11 @@ an empty build folder; see the README for its commits), the run of release
 1.4: SIGNOFF PASS at ``tdec_lane``, at ``tdec_top`` (the frozen design) and at
 ``tdec_top.eco1`` (the block with ECO 1), 25 of 26 steps of ``make signoff``
 (step 22, the strict antenna deck on the ECO's GDS, failed on its own report
-path and passes alone after the fix). R14's frozen databases are byte for byte
-run R13's, the databases of release 1.3. The views are those of run H9, from
-the ECO's databases (see Views). The outline, the signal pins, the supply
-pins, the tile rows and the band are those of release 1.3.
+path; after its fix, run R14b passed all 26 steps on R14's databases). R14's
+frozen databases are byte for byte run R13's, the databases of release 1.3.
+The views are those of run H9, from the ECO's databases (see Views). The
+outline, the signal pins, the supply pins, the tile rows and the band are
+those of release 1.3.
 
 Changes since release 1.3
 -------------------------
@@ -719,7 +720,7 @@ are R13's to the last digit. What the chip should know:
 - The kit's deck made stricter (``make antenna-strict``, steps 14 and 22 of
   ``make signoff``) lists 0 gate shapes over 200 on the frozen block's and
   on the ECO's filled GDS, with the tiles' copies counted (run R14; the
-  ECO's by the step run again after its path fix). The tile's 207 inputs,
+  ECO's in run R14b, after the step's path fix). The tile's 207 inputs,
   each with a 2,000 um wire, give 0 shapes (step 15). Sign-off's
   ``antenna`` passes at both levels and for the ECO.
 - The hand-off abstracts carry antenna areas on every input (tile 207,

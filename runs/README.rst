@@ -609,6 +609,15 @@ One row per run that decided something. Records are in ``records/``.
      - 0
      - 0
      - SIGNOFF PASS at ``tdec_lane`` (30), ``tdec_top`` (31) and ``tdec_top.eco1`` (32 passed); 33 min beside H9 (r14.rst, ``excerpts/rel14_release.txt``)
+   * - R14b
+     - f987be3
+     - ``make signoff`` again in R14's clone and build folder, after step 22's fix; every stage up to date
+     - +0.044 (ECO)
+     - 0
+     - +0.029 (ECO)
+     - 0
+     - 0
+     - SIGNOFF PASS at ``tdec_lane`` (29), ``tdec_top`` (30) and ``tdec_top.eco1`` (31 passed); 26 of 26 steps, 56 min (r14.rst, ``excerpts/r14b_signoff.txt``)
 
 R5: clean clone, empty build folder, ``make signoff FLOW_CORES=12``; stopped
 in the block's detailed route once its global route showed the lane

@@ -94,6 +94,19 @@ wrote the figures of the three configurations to ``runs/signoff.csv``
   (17:00 to 17:17 UTC, 2 threads): PASS, 0 gate shapes over 200 with the
   tiles' copies counted.
 
+Run R14b: make signoff again with step 22's fix
+-----------------------------------------------
+
+After REL14 and H9, R14's clone was moved to commit f987be3 (step 22's
+script fixed in fd4d0e8, and documents), and ``make signoff FLOW_CORES=12
+CORES=12`` ran again in R14's build folder, from 17:55:15 to 18:51:43 UTC
+(56 min). Every stage was up to date by content: make rebuilt nothing and
+went straight to ``scripts/signoff_all.sh``
+(``runs/excerpts/r14b_signoff.txt``): **26 of 26 steps passed**, exit
+status 0. SIGNOFF PASS at ``tdec_lane`` (29), ``tdec_top`` (30) and
+``tdec_top.eco1`` (31 passed), with R14's figures (``runs/signoff.csv``
+unchanged by its ``--record``); step 22 passes with 0 gate shapes over 200.
+
 Stage times (file times in the build folder)
 --------------------------------------------
 

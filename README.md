@@ -15,7 +15,7 @@ once and placed eight times.
 
 | Release | Commit | Run | Sign-off |
 |---|---|---|---|
-| 1.4 (current) | 127fd54 | R14 | SIGNOFF PASS at `tdec_lane`, `tdec_top` (frozen design) and `tdec_top.eco1` (the block with ECO 1), 25 of 26 steps of `scripts/signoff_all.sh` (step 22 failed on its own report path and passes alone after the fix); `signoff run --release` passes at all three (30, 31 and 32 passed, run REL14) |
+| 1.4 (current) | 127fd54 | R14 | SIGNOFF PASS at `tdec_lane`, `tdec_top` (frozen design) and `tdec_top.eco1` (the block with ECO 1), 25 of 26 steps of `scripts/signoff_all.sh` (step 22 failed on its own report path); after the fix, `make signoff` again in R14's folder: 26 of 26 (run R14b); `signoff run --release` passes at all three (30, 31 and 32 passed, run REL14) |
 | 1.3 | 821abb6 | R13 | SIGNOFF PASS at `tdec_lane` and `tdec_top`; `--release` passed at both (run REL13) |
 | 1.2 | 064863b | R11 | SIGNOFF PASS at both levels; `--release` passed at both (run REL12) |
 
@@ -29,8 +29,10 @@ changes only the ECO's GDS stage, a check of `make signoff` and files that
 the run does not read. R14 rebuilt release 1.3's databases byte for byte
 (run R13's), then the ECO, and signed off all three configurations. Step
 22, the strict antenna deck on the ECO's GDS, failed after the deck had run,
-on its own relative report path; commit fd4d0e8 fixes the script, and the
-step run alone on R14's GDS passes (0 gate shapes). Release
+on its own relative report path; commit fd4d0e8 fixes the script. Run R14b
+ran `make signoff` again in R14's clone and build folder at f987be3, with
+the fix: every stage was up to date, and all 26 steps passed, the three
+sign-offs with R14's figures (56 min). Release
 1.4 is commit 127fd54, which holds R14's record on 5fcab8c's flow and
 ECO code and step 22's fix. The hand-off views are run H9, from the ECO's databases. The run
 table is `runs/README.rst`; each run that decided something has a record in
@@ -70,7 +72,7 @@ last digit shown, unless both are named.
 | Pins west, east, supplies north on TopMetal1 | floorplan check 13 of 13 on the final block (own check); the ECO moves no pin (`frozen`) | met |
 | Signals Metal1 to Metal5, grid Metal5 and TopMetal1 | floorplan check passes (own check); the ECO's wires on Metal1 to Metal5 | met |
 | Static IR within 1.6% (tile 0.4%, block 1.2%) | tile 0.030%; block 0.877% (VDD) at 90.637 mW with each tile's 3.356 mW at its supply pins; worst tile 6, 7.304 mV VDD at its pins (`scripts/ir_tiles.py`); sum 0.907% (own check) | met |
-| No antenna violations on the final GDS | `antenna` passes at both levels and for the ECO; the strict deck lists 0 gate shapes over 200 on the frozen block and on the ECO's GDS, copies counted (the ECO's by the step run again after its path fix); the tile's inputs against a 2,000 um wire: 0 (own checks) | met |
+| No antenna violations on the final GDS | `antenna` passes at both levels and for the ECO; the strict deck lists 0 gate shapes over 200 on the frozen block and on the ECO's GDS, copies counted (the ECO's in run R14b, after the step's path fix); the tile's inputs against a 2,000 um wire: 0 (own checks) | met |
 | Hold buffers under 10% of cell area | 1.72% with the tiles (own check) | met |
 | Spare-cell groups within 150 um of every cell | farthest cell 129.5 um, 190 groups; without the ECO's groups 6 and 8, 129.5 um, 188 groups (own check) | met |
 | Decap at least 4% of standard-cell area | 4.91% with the tiles (own check) | met |
