@@ -28,7 +28,7 @@ SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 BANK     := RM_IHPSG13_1P_256x32_c2_bm_bist
 WIDE     := RM_IHPSG13_1P_256x64_c2_bm_bist
 
-.PHONY: all model cases bench unit-lane unit-reset unit-track fourstate synth-lane synth-top floorplan place-lane route-lane views-lane place-top \
+.PHONY: all model cases bench unit-lane unit-reset unit-reset-seeds reset-review unit-track fourstate synth-lane synth-top floorplan place-lane route-lane views-lane place-top \
   route-top early ir-estimate netlists mbist-sim scan-check scan-netlists scan-sim scan-sim-mutant tdo-cone signoff clean FORCE
 all: place-top
 
@@ -49,6 +49,15 @@ unit-lane:
 	$(MAKE) -C tests/unit/lane BUILD=$(B)/unit/lane
 unit-reset:
 	$(MAKE) -C tests/unit/reset BUILD=$(B)/unit/reset ci
+# the reset bench's runs with seeds: rst, edge3, both and trst with seeds 1 to
+# 16, the three memory-test runs with seeds 1 to 4; every run must pass
+RESET_SEED_RUNS := $(foreach r,rst edge3 both trst,$(addprefix $(r)-,$(shell seq 1 16))) \
+                   $(foreach r,mbist_rst mbist_trst mbist_both,$(addprefix $(r)-,$(shell seq 1 4)))
+unit-reset-seeds:
+	$(MAKE) -C tests/unit/reset all -k BUILD=$(B)/unit/reset_seeds RUNS="$(RESET_SEED_RUNS)"
+# the reset review's directed cases (design review RV1)
+reset-review:
+	tests/cases/reset_review/run.sh $(B)/reset_review
 # the CORDIC and the tracker at their own ports: a start and a reset in each cycle
 # of a run, a 17th broadcast and chain word (tests/unit/README.rst)
 unit-track:
@@ -454,13 +463,21 @@ $(B)/%/netlist/placed.v: $(B)/%/placed.odb flow/scripts/write_netlist.tcl
 mbist-sim: $(if $(filter command line,$(origin NETLIST_TOP) $(origin NETLIST_LANE)),,$(SCAN_NETLISTS))
 	OUT=$(B)/mbist THREADS=$(FLOW_CORES) tests/mbist/run.sh $(NETLIST_TOP) $(NETLIST_LANE)
 
+# the reset bench and the four-state check on a netlist pair (the final ones in
+# make signoff); every reset run must pass, RESET_JOBS side by side
+RESET_JOBS ?= 1
+.PHONY: net-reset net-reset-seeds net-fourstate
+net-reset: $(if $(filter command line,$(origin NETLIST_TOP) $(origin NETLIST_LANE)),,$(SCAN_NETLISTS))
+	THREADS=$(FLOW_CORES) scripts/netlist_reset.sh . $(NETLIST_TOP) $(NETLIST_LANE) $(B)/net/reset all -k -j$(RESET_JOBS)
+net-reset-seeds: $(if $(filter command line,$(origin NETLIST_TOP) $(origin NETLIST_LANE)),,$(SCAN_NETLISTS))
+	THREADS=$(FLOW_CORES) scripts/netlist_reset.sh . $(NETLIST_TOP) $(NETLIST_LANE) $(B)/net/reset all -k -j$(RESET_JOBS) \
+	  RUNS="$(RESET_SEED_RUNS)"
+net-fourstate: $(if $(filter command line,$(origin NETLIST_TOP) $(origin NETLIST_LANE)),,$(SCAN_NETLISTS))
+	scripts/netlist_fourstate.sh . $(NETLIST_TOP) $(NETLIST_LANE) $(B)/net/fourstate
+
 # Sign-off of every level from a clean checkout to GDS, with the project's
-# own checks, flat timing and the netlist simulations: the frozen design
-# (release 1.3's stages), then ECO 1's metal-only change on the block's final
-# database (eco/eco1_layout.mk), and both signed off (scripts/signoff_all.sh)
-ECO1_LAYOUT = $(MAKE) --no-print-directory -f eco/eco1_layout.mk ECO1_BUILD=$(B) FLOW_CORES=$(FLOW_CORES) LANES=$(LANES)
+# own checks, flat timing and the netlist simulations (scripts/signoff_all.sh)
 signoff: $(B)/tdec_lane/final.odb $(B)/tdec_top/final.odb $(B)/tdec_top/final.gds
-	$(ECO1_LAYOUT) eco1-layout
 	CORES=$(FLOW_CORES) scripts/signoff_all.sh
 
 clean:
@@ -470,13 +487,9 @@ FORCE:
 
 # Views for chip integration from both levels' final databases, into
 # $(B)/handoff (doc/integration.rst). RUN names the run in the SDCs' header.
-# The block's views come from ECO 1's databases (release 1.4); HANDOFF_ECO=
-# (empty) gives the frozen design's, as release 1.3 handed it off.
-HANDOFF_ECO ?= eco1
 .PHONY: handoff
 handoff: $(B)/tdec_lane/final.odb $(B)/tdec_top/final.odb
-	$(if $(HANDOFF_ECO),$(ECO1_LAYOUT) eco1-layout)
-	BUILD=$(B) CORES=$(FLOW_CORES) RUN="$(RUN)" ECO=$(HANDOFF_ECO) scripts/handoff.sh
+	BUILD=$(B) CORES=$(FLOW_CORES) RUN="$(RUN)" scripts/handoff.sh
 
 # Measurements for the floorplan reviews' open findings (doc/design_review.rst:
 # FR-4, FR-5, FR-6, FR3-1, FR3-5, FR3-6, FR3-9, FR3-10) on the block's final
@@ -514,3 +527,19 @@ review-measures:
 .PHONY: antenna-strict
 antenna-strict:
 	python3 scripts/antenna_strict.py $(B)/tdec_top/final.gds --top tdec_top --out $(B)/antenna_strict --threads $(FLOW_CORES)
+
+# Area by unit and by kind at both levels: synthesis with the hierarchy kept,
+# each unit's arithmetic, multiplexers and tables counted apart
+# (scripts/area/breakdown.tcl). Not a stage of the flow.
+.PHONY: area-breakdown
+area-breakdown:
+	@mkdir -p $(B)/area
+	$(SYNTH_COMMON) $(SYNTH_LANE) SYNTH_REPORTS=$(B)/area/tdec_lane yosys -c scripts/area/breakdown.tcl > $(B)/area/tdec_lane.log 2>&1 \
+	  || { tail -5 $(B)/area/tdec_lane.log; exit 1; }
+	$(SYNTH_COMMON) $(SYNTH_TOP) SYNTH_REPORTS=$(B)/area/tdec_top yosys -c scripts/area/breakdown.tcl > $(B)/area/tdec_top.log 2>&1 \
+	  || { tail -5 $(B)/area/tdec_top.log; exit 1; }
+	$(PYTHON) scripts/area/table.py $(B)/area/tdec_lane/stat.json --top tdec_lane --depth 2 \
+	  --liberty $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib > $(B)/area/tdec_lane.md
+	$(PYTHON) scripts/area/table.py $(B)/area/tdec_top/stat.json --top tdec_top --depth 1 \
+	  --liberty $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib > $(B)/area/tdec_top.md
+	@cat $(B)/area/tdec_lane.md $(B)/area/tdec_top.md

@@ -1,6 +1,7 @@
-// Clock roots, reset synchronisers and the test access port. While SCAN is the
-// instruction both clock roots carry tck through a gate that opens only in
-// Capture-DR and Shift-DR, and the synchronised resets are held inactive.
+// Clock roots, reset synchronisers and the test access port. In test mode,
+// which Update-IR with SCAN sets, both clock roots carry tck through a gate
+// that opens only in Capture-DR and Shift-DR, and the synchronised resets are
+// held inactive. rst_n low ends test mode in any TAP state.
 // Memory test requests and status cross between tck and clk by a four-phase
 // handshake and two-flop synchronisers.
 module tdec_dft #(
@@ -29,6 +30,7 @@ module tdec_dft #(
   input  logic [LANES+4:0] mbist_fail
 );
 
+  logic             control_rst_n;
   logic             test_clock_enable;
   logic             test_clk;
   logic             request_tck;
@@ -39,12 +41,18 @@ module tdec_dft #(
   logic             done_tck;
   logic [LANES+4:0] fail_tck;
 
+  // The core's reset also clears what the TAP sends to the core and what it
+  // reads back from it, so that rst_n acts in any TAP state and the first
+  // status read after it shows the cleared core.
+  assign control_rst_n = trst_n && rst_n;
+
   // test access port
   tdec_tap #(
     .LANES (LANES)
   ) u_tap (
     .tck               (tck),
     .trst_n            (trst_n),
+    .control_rst_n     (control_rst_n),
     .tms               (tms),
     .tdi               (tdi),
     .tdo               (tdo),
@@ -91,7 +99,11 @@ module tdec_dft #(
     .rst_n_out (core_rst_n)
   );
 
-  tdec_reset_sync u_sync_sample_reset (
+  // A third stage on the sample side, so that no beat within 3 sample clocks
+  // of release is taken.
+  tdec_reset_sync #(
+    .STAGES (3)
+  ) u_sync_sample_reset (
     .clk       (sample_clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
@@ -122,21 +134,21 @@ module tdec_dft #(
   // acknowledge and status into tck
   tdec_sync u_sync_acknowledge (
     .clk      (tck),
-    .rst_n    (trst_n),
+    .rst_n    (control_rst_n),
     .data_in  (request_core),
     .data_out (acknowledge_tck)
   );
 
   tdec_sync u_sync_busy (
     .clk      (tck),
-    .rst_n    (trst_n),
+    .rst_n    (control_rst_n),
     .data_in  (mbist_busy),
     .data_out (busy_tck)
   );
 
   tdec_sync u_sync_done (
     .clk      (tck),
-    .rst_n    (trst_n),
+    .rst_n    (control_rst_n),
     .data_in  (mbist_done),
     .data_out (done_tck)
   );
@@ -144,7 +156,7 @@ module tdec_dft #(
   for (genvar index = 0; index < LANES + 5; index++) begin : g_fail
     tdec_sync u_sync_fail (
       .clk      (tck),
-      .rst_n    (trst_n),
+      .rst_n    (control_rst_n),
       .data_in  (mbist_fail[index]),
       .data_out (fail_tck[index])
     );

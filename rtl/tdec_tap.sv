@@ -7,6 +7,7 @@ module tdec_tap #(
 ) (
   input  logic             tck,
   input  logic             trst_n,
+  input  logic             control_rst_n,
   input  logic             tms,
   input  logic             tdi,
   output logic             tdo,
@@ -107,13 +108,24 @@ module tdec_tap #(
   always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= IDCODE;
-      test_mode   <= 1'b0;
     end else if (state == TEST_LOGIC_RESET) begin
       instruction <= IDCODE;
-      test_mode   <= 1'b0;
     end else if (state == UPDATE_IR) begin
       instruction <= instruction_shift;
-      test_mode   <= (instruction_shift == SCAN);
+    end
+  end
+
+  // Test mode, scan enable, the test clock enable and the memory-test request
+  // reach the core, so the core's reset clears them too (control_rst_n).
+  // Each has 0 as its next state when rst_n rises, unless SCAN or a request
+  // is loaded in that tck cycle.
+  always_ff @(negedge tck or negedge control_rst_n) begin
+    if (!control_rst_n) begin
+      test_mode <= 1'b0;
+    end else if (state == TEST_LOGIC_RESET) begin
+      test_mode <= 1'b0;
+    end else if (state == UPDATE_IR) begin
+      test_mode <= (instruction_shift == SCAN);
     end
   end
 
@@ -155,8 +167,8 @@ module tdec_tap #(
   end
 
   // memory test request, held until acknowledged
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  always_ff @(posedge tck or negedge control_rst_n) begin
+    if (!control_rst_n) begin
       mbist_request <= 1'b0;
     end else if (mbist_acknowledge) begin
       mbist_request <= 1'b0;
@@ -165,13 +177,11 @@ module tdec_tap #(
     end
   end
 
-  // pin and core controls on the falling edge
+  // pin controls on the falling edge
   always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       tdo               <= 1'b0;
       tdo_en            <= 1'b0;
-      scan_en           <= 1'b0;
-      test_clock_enable <= 1'b0;
     end else begin
       if (state == SHIFT_IR) begin
         tdo <= instruction_shift[0];
@@ -181,6 +191,15 @@ module tdec_tap #(
         tdo <= data_shift[0];
       end
       tdo_en            <= (state == SHIFT_IR) || (state == SHIFT_DR);
+    end
+  end
+
+  // core controls on the falling edge
+  always_ff @(negedge tck or negedge control_rst_n) begin
+    if (!control_rst_n) begin
+      scan_en           <= 1'b0;
+      test_clock_enable <= 1'b0;
+    end else begin
       scan_en           <= test_mode && (state == SHIFT_DR);
       test_clock_enable <= test_mode && ((state == SHIFT_DR) || (state == CAPTURE_DR));
     end

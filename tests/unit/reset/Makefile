@@ -20,8 +20,8 @@ RANDOM    = +verilator+rand+reset+2 +verilator+seed+$(1)
 # run-seed; every run starts from random register and memory contents of its seed
 RUNS := rst-1 rst-2 rst-3 trst-1 both-1 both-2 both-3 mbist_rst-1 mbist_trst-1 mbist_both-1 edge3-1
 
-# listed misses (tests/unit/README.rst): runs that fail on the frozen design
-MISSES := rst-2 rst-3 edge3-1
+# listed misses (tests/unit/README.rst): none with ECO 1's RTL
+MISSES :=
 
 .PHONY: all ci mutants $(RUNS)
 all: $(RUNS)

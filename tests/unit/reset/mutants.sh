@@ -1,8 +1,6 @@
 #!/bin/bash
 # Each check of tb_reset.sv seen to fail: the bench is built on a copy of the RTL with
 # one change (or run with a wrong expectation) and must fail with the named message.
-# sync_three_stages is the exception: it shows that the edge3 miss goes with a
-# third synchroniser stage, and must pass edge3.
 # Usage: mutants.sh [build folder]; logs go to BUILD/mutants.
 set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
@@ -18,11 +16,11 @@ macros="$srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v $srams/RM_IHPSG13_1P_256x64_c2_
 passed=0
 failed=0
 
-# mutant NAME FILE OLD NEW RUN EXPECT PATTERN: OLD's first occurrence in FILE becomes NEW, and
-# the run must end in BENCH EXPECT with an ERROR line holding PATTERN;
+# mutant NAME FILE OLD NEW RUN EXPECT PATTERN [SEED]: OLD's first occurrence in FILE becomes NEW,
+# and the run (seed 1 unless given) must end in BENCH EXPECT with an ERROR line holding PATTERN;
 # OLD and NEW may hold several parts, separated by '@@', changed in turn
 mutant() {
-  local name=$1 file=$2 old=$3 new=$4 run=$5 expect=$6 pattern=$7
+  local name=$1 file=$2 old=$3 new=$4 run=$5 expect=$6 pattern=$7 seed=${8:-1}
   local dir=$build/$name
   mkdir -p "$dir"
   local files=$rtl
@@ -53,7 +51,7 @@ PY
   fi
   local extra=""
   [ -z "$file" ] && extra=$old
-  "$dir/obj/tb_reset" +run=$run +seed=1 +verilator+rand+reset+2 +verilator+seed+1 $extra > "$dir/$run.log" 2>&1
+  "$dir/obj/tb_reset" +run=$run +seed=$seed +verilator+rand+reset+2 +verilator+seed+$seed $extra > "$dir/$run.log" 2>&1
   local verdict
   verdict=$(grep -o "^BENCH \(PASS\|FAIL\)" "$dir/$run.log" | tail -1)
   local first
@@ -68,7 +66,7 @@ PY
 }
 
 # sample port: beats in reset and on the first two edges after release
-mutant sync_one_stage rtl/tdec_reset_sync.sv "stage2 <= stage1;" "stage2 <= 1'b1;" \
+mutant sync_one_stage rtl/tdec_reset_sync.sv "stage2 <= stage1;@@stage3 <= stage2;" "stage2 <= 1'b1;@@stage3 <= 1'b1;" \
   rst FAIL "probe beat sent in reset"
 # the first beat that the port must take
 mutant sync_four_stages rtl/tdec_reset_sync.sv "logic stage2;@@stage1 <= 1'b0;@@stage1 <= 1'b1;" \
@@ -80,13 +78,26 @@ mutant sync_four_stages rtl/tdec_reset_sync.sv "logic stage2;@@stage1 <= 1'b0;@@
       stage0 <= stage00;
       stage1 <= stage0;" \
   rst FAIL "missing"
-# the edge3 miss and a third stage
-mutant sync_three_stages rtl/tdec_reset_sync.sv "logic stage2;@@stage1 <= 1'b0;@@stage1 <= 1'b1;" \
-  "logic stage2;
-  logic stage0;@@stage1 <= 1'b0;
-      stage0 <= 1'b0;@@stage0 <= 1'b1;
-      stage1 <= stage0;" \
-  edge3 PASS ""
+# the beat on the 3rd sample edge after release: two stages on the sample side
+mutant sample_sync_two_stages rtl/tdec_dft.sv ".STAGES (3)" ".STAGES (2)" \
+  edge3 FAIL "probe beat sent in reset or within 3 sample clocks of release was taken"
+# rst_n in test mode: the TAP powers up in SCAN in seed 3
+mutant test_mode_kept_by_rst rtl/tdec_tap.sv "always_ff @(negedge tck or negedge control_rst_n) begin
+    if (!control_rst_n) begin
+      test_mode" "always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      test_mode" rst FAIL "m_axis_tvalid 1 at clk edge 1 of the reset" 3
+# a memory-test request across rst_n: powered up at 1 in seed 2, and in the handshake sweep
+mutant request_kept_by_rst rtl/tdec_tap.sv "always_ff @(posedge tck or negedge control_rst_n) begin
+    if (!control_rst_n) begin
+      mbist_request" "always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      mbist_request" rst FAIL "words before the decode missing" 2
+mutant request_kept_by_rst_sweep rtl/tdec_tap.sv "always_ff @(posedge tck or negedge control_rst_n) begin
+    if (!control_rst_n) begin
+      mbist_request" "always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      mbist_request" mbist_rst FAIL "tests started after rst_n by a request made before it"
 # report port held at 0 in reset
 mutant report_valid_no_reset rtl/tdec_report.sv "      m_axis_tvalid <= 1'b0;
 " "" rst FAIL "m_axis_tvalid 1 at clk edge"

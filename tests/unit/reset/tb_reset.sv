@@ -615,10 +615,18 @@ module tb_reset;
   int tests_started = 0;
   int tests_finished = 0;
   int tests_aborted = 0;
+  int tests_since_release = 0;
   bit finished_since_rst = 1'b0;
 
   always @(posedge dut.mbist_busy) begin
     tests_started++;
+    tests_since_release++;
+  end
+
+  // rst_n drops a request that is still in its handshake: no test starts after release
+  // until a new request
+  always @(posedge rst_n) begin
+    tests_since_release = 0;
   end
 
   // a test finishes when done rises; one that busy leaves in reset is stopped
@@ -701,8 +709,10 @@ module tb_reset;
       if (kind == KIND_TRST) begin
         check(tests_finished == tests_started, $sformatf("%s: %0d tests started, %0d finished", label,
                                                          tests_started, tests_finished));
-      end else if (tests_started > started_at_reset) begin
-        restarted++;
+      end else begin
+        restarted += tests_since_release;
+        check(tests_since_release == 0, $sformatf("%s: %0d tests started after rst_n by a request made before it",
+                                                  label, tests_since_release));
       end
       read_status({label, ", after the reset"});
       // the handshake works again

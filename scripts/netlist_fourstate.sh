@@ -1,9 +1,9 @@
 #!/bin/bash
-# ECO 1: the four-state check (tests/fourstate/tb_fourstate.sv) on gate-level
+# The four-state check (tests/fourstate/tb_fourstate.sv) on gate-level
 # netlists of the block and of the tile, in Icarus.
-#   eco/netlist_fourstate.sh SRC NETLIST_TOP NETLIST_LANE OUT
-# SRC is a checkout or the ECO's copy (eco/apply.sh); its bench is used, not its
-# RTL. eco/netlist_wrap.py puts the netlist under the bench and gives it the
+#   scripts/netlist_fourstate.sh SRC NETLIST_TOP NETLIST_LANE OUT
+# SRC is a checkout; its bench is used, not its
+# RTL. scripts/netlist_wrap.py puts the netlist under the bench and gives it the
 # block's and the tiles' signals that the bench checks, by register or net name.
 # A signal that the netlist lacks is not checked: it is driven 0 and listed in
 # the log (wrap.log), with the bits that a bus lacks (its width from SRC's RTL
@@ -42,7 +42,7 @@ if ! python3 "$root/tests/mbist/cells_from_liberty.py" "$liberty" "$out/cells.v"
   echo "fourstate_netlist: 0 passed, 1 failed"
   exit 1
 fi
-if ! python3 "$root/eco/netlist_wrap.py" "$top" "$bench" "$out/wrap" --lane "$lane" --absent zero \
+if ! python3 "$root/scripts/netlist_wrap.py" "$top" "$bench" "$out/wrap" --lane "$lane" --absent zero \
     --rtl "$src/rtl/tdec_top.sv" --lane-rtl "$src/rtl/tdec_lane.sv" > "$out/wrap.log" 2>&1; then
   cat "$out/wrap.log"
   echo "fourstate_netlist: 0 passed, 1 failed"

@@ -1,11 +1,11 @@
 #!/bin/bash
-# ECO 1: the reset bench (tests/unit/reset) on gate-level netlists of the block
+# The reset bench (tests/unit/reset) on gate-level netlists of the block
 # and of the tile, in Verilator, with the bench's own Makefile, runs and listed
 # misses.
-#   eco/netlist_reset.sh SRC NETLIST_TOP NETLIST_LANE OUT [TARGET]
-# SRC is a checkout or the ECO's copy (eco/apply.sh): its tests/unit/reset
+#   scripts/netlist_reset.sh SRC NETLIST_TOP NETLIST_LANE OUT [TARGET]
+# SRC is a checkout: its tests/unit/reset
 # (bench, runs, MISSES) and tests/cases are used, its RTL is not. The block's
-# netlist is put under the bench by eco/netlist_wrap.py, which gives the bench
+# netlist is put under the bench by scripts/netlist_wrap.py, which gives the bench
 # the internal names it reads; the bench is not changed. Cells are modelled from
 # the kit's Liberty (tests/mbist/cells_from_liberty.py, as the memory test on
 # the netlists does), the macros by the kit's Verilog (FUNCTIONAL). Every
@@ -43,7 +43,7 @@ started=$SECONDS
 python3 "$root/tests/mbist/cells_from_liberty.py" "$liberty" "$out/cells.v.new" > "$out/cells.log" 2>&1 \
   || { cat "$out/cells.log"; exit 1; }
 if cmp -s "$out/cells.v.new" "$out/cells.v"; then rm "$out/cells.v.new"; else mv "$out/cells.v.new" "$out/cells.v"; fi
-python3 "$root/eco/netlist_wrap.py" "$top" "$bench/tb_reset.sv" "$out/wrap" \
+python3 "$root/scripts/netlist_wrap.py" "$top" "$bench/tb_reset.sv" "$out/wrap" \
   --need mbist_busy mbist_done u_dft.request_tck u_dft.request_core u_dft.acknowledge_tck | tee "$out/wrap.log"
 echo "netlist_reset: bench $bench"
 echo "netlist_reset: netlists $top $lane"

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// ECO 1 review: directed cases of tdec_dft around rst_n, selected by +case=.
+// Reset review: directed cases of tdec_dft around rst_n, selected by +case=.
 // powerup  trst_n never low, tck stopped, rst_n low from time 0: unknown controls
 // runt     rst_n falls in Shift-DR of SCAN at 40 phases: core_clk pulses at the switch
 // update   rst_n rises at offsets -20 to +20 ns from the falling tck edge in Update-IR (SCAN)

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// ECO 1 review: rst_n with the TAP in SCAN and tck stopped in Shift-DR (+case=scan_stop),
+// Reset review: rst_n with the TAP in SCAN and tck stopped in Shift-DR (+case=scan_stop),
 // against the same traffic with the TAP idle (+case=idle). Report words are printed and
 // checked against the interface's values; the four-state checks of tb_fourstate run from
 // the fourth clk edge of the second reset. After rst_n, test mode and scan enable must be 0.
