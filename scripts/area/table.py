@@ -44,6 +44,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--depth", type=int, default=1)
+    parser.add_argument("--rst", action="store_true", help="a reStructuredText list-table")
     args = parser.parse_args()
 
     data = json.load(open(args.stat))
@@ -73,19 +74,29 @@ def main():
             row[kind][0] += count
             row[kind][1] += count * areas[cell]
     total = {k: [0, 0.0] for k in KINDS}
-    print("| unit | cells | area um2 | " + " | ".join(f"{k} um2" for k in KINDS) + " | flops |")
-    print("|---" * (len(KINDS) + 4) + "|")
+    lines = []
     for unit, row in sorted(units.items(), key=lambda item: -sum(v[1] for v in item[1].values())):
-        cells = sum(v[0] for v in row.values())
-        area = sum(v[1] for v in row.values())
         for k in KINDS:
             total[k][0] += row[k][0]
             total[k][1] += row[k][1]
-        print(f"| {unit} | {cells:,} | {area:,.0f} | " + " | ".join(f"{row[k][1]:,.0f}" for k in KINDS) + f" | {row['flops'][0]:,} |")
-    cells = sum(v[0] for v in total.values())
-    area = sum(v[1] for v in total.values())
-    print(f"| total | {cells:,} | {area:,.0f} | " + " | ".join(f"{total[k][1]:,.0f}" for k in KINDS) + f" | {total['flops'][0]:,} |")
-
+        lines.append((unit, row))
+    lines.append(("total", total))
+    header = ["Unit", "Cells", "Area um2"] + [f"{k} um2" for k in KINDS] + ["Flops"]
+    if args.rst:
+        print(".. list-table::\n   :header-rows: 1\n")
+        print("   * - " + "\n     - ".join(header))
+    else:
+        print("| " + " | ".join(header) + " |")
+        print("|---" * len(header) + "|")
+    for unit, row in lines:
+        cells = sum(v[0] for v in row.values())
+        area = sum(v[1] for v in row.values())
+        fields = [unit, f"{cells:,}", f"{area:,.0f}"] + [f"{row[k][1]:,.0f}" for k in KINDS] + [f"{row['flops'][0]:,}"]
+        if args.rst:
+            fields[0] = f"``{unit}``" if unit not in ("total", "(glue)") else unit
+            print("   * - " + "\n     - ".join(fields))
+        else:
+            print("| " + " | ".join(fields) + " |")
 
 if __name__ == "__main__":
     main()
