@@ -316,22 +316,19 @@ $(B)/tdec_top/named.odb: $(B)/tdec_top/named.stamp
 	@mv $@.tmp $@
 	@grep FLW-0091 $(B)/tdec_top/named.log
 
-TOP_ECO_LAST = TDEC_ECO_LAST=1 TDEC_ECO_LAST_MACRO_CAP=0.0576 TDEC_ECO_LAST_ANTENNA_MARGIN=10 \
-  TDEC_CLOCK_REACH=$(shell awk '$$2 == "TDEC_CLOCK_REACH" { print $$4 }' flow/tdec_top/config.mk) \
-  TDEC_CLOCK_REACH_CELL=$(shell awk '$$2 == "TDEC_CLOCK_REACH_CELL" { print $$4 }' flow/tdec_top/config.mk)
+TOP_ECO_LAST = TDEC_ECO_LAST=1 TDEC_ECO_LAST_MACRO_CAP=0.0576 TDEC_ECO_LAST_ANTENNA_MARGIN=10
 
 $(B)/tdec_top/eco.stamp: $(B)/tdec_top/named.odb FORCE
-	@$(STAMP) $@ --value 'TDEC_ECO_REPAIR_MARGIN=$(TOP_ECO_REPAIR_MARGIN) TDEC_ECO_BUFFER_PASS=0 TDEC_ECO_DONT_USE=sg13g2_buf_1 rounds=4+shift-hold $(TOP_ECO_LAST)' $(B)/tdec_top/named.odb flow/scripts/eco.tcl flow/scripts/clock_reach.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/set_rc.tcl flow/scripts/split_fanout.tcl flow/scripts/fastroute_top.tcl flow/sdc/tdec_top.func.sdc \
+	@$(STAMP) $@ --value 'TDEC_ECO_REPAIR_MARGIN=$(TOP_ECO_REPAIR_MARGIN) TDEC_ECO_BUFFER_PASS=0 TDEC_ECO_DONT_USE=sg13g2_buf_1 rounds=4+shift-hold $(TOP_ECO_LAST)' $(B)/tdec_top/named.odb flow/scripts/eco.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/set_rc.tcl flow/scripts/split_fanout.tcl flow/scripts/fastroute_top.tcl flow/sdc/tdec_top.func.sdc \
 	  flow/sdc/tdec_top.impl.sdc flow/sdc/tdec_top.shift.sdc \
 	  $(B)/tdec_lane/views/tdec_lane.gds
 
 # The block's ECO: four functional rounds, each on sign-off's extraction of
 # the round before, then one of hold in shift mode (why: runs R7 to R9 and
 # trials E11, E12 in runs/README.rst). That last round also mends what the
-# others leave near a limit (eco.tcl, "last round"; run R12, trial L1): far
-# clock registers (the tree's reach and cell), SRAM outputs over 90% of
-# their 0.064 pF limit at the slow corner, antenna ratios over 90% of the
-# kit's.
+# others leave near a limit (eco.tcl, "last round"; run R12, trial L1): SRAM
+# outputs over 90% of their 0.064 pF limit at the slow corner, antenna ratios
+# over 90% of the kit's.
 # A round that changes nothing routes nothing.
 # top_eco ROUND,INPUT,OUTPUT,DIR[,SETTINGS]: one round of the block's ECO;
 # SETTINGS override the functional round's environment.

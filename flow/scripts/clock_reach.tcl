@@ -1,11 +1,10 @@
 # Buffers each clock net whose register sinks lie farther than TDEC_CLOCK_REACH
 # um from its driver (POST_CTS_TCL at the top; run R1's 880 um leaf,
-# runs/records/dft_timing.rst). A buffer that can't be inserted stops the flow.
-# At the tree a net whose sinks are all far is left alone; the block's last
-# ECO round sets TDEC_CLOCK_REACH_WHOLE=1 and buffers those too (run R12:
+# runs/records/dft_timing.rst). The far registers get a buffer of their own at
+# their centre, also where every sink of the net is far (runs R12 to R14:
 # clknet_5_0_0_sample_clk, a buf_16 1,000 um from its 6 registers, 175 ps of
-# slew at the typical corner).
-proc ::tdec_clock_reach {reach cell {whole 0} {prefix clkreach}} {
+# slew at the typical corner). A buffer that can't be inserted stops the flow.
+proc ::tdec_clock_reach {reach cell {prefix clkreach}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set count 0
@@ -43,7 +42,7 @@ proc ::tdec_clock_reach {reach cell {whole 0} {prefix clkreach}} {
         set sy [expr {$sy + $y}]
       }
     }
-    if { [llength $far] == 0 || (!$whole && [llength $far] == [llength $loads]) } {
+    if { [llength $far] == 0 } {
       continue
     }
     set x [expr {$sx / [llength $far] / double($dbu)}]
@@ -80,5 +79,4 @@ proc ::tdec_clock_reach {reach cell {whole 0} {prefix clkreach}} {
   return $count
 }
 ::tdec_clock_reach $::env(TDEC_CLOCK_REACH) $::env(TDEC_CLOCK_REACH_CELL) \
-  [expr { [info exists ::env(TDEC_CLOCK_REACH_WHOLE)] && $::env(TDEC_CLOCK_REACH_WHOLE) }] \
   [expr { [info exists ::env(TDEC_CLOCK_REACH_PREFIX)] ? $::env(TDEC_CLOCK_REACH_PREFIX) : "clkreach" }]
