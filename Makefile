@@ -127,7 +127,7 @@ ORFS_TOP  = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/tdec_top/config.mk WORK_HOME=$(B)
 LANE_RESULTS = $(B)/tdec_lane/orfs/results/ihp-sg13g2/tdec_lane/base
 TOP_RESULTS  = $(B)/tdec_top/orfs/results/ihp-sg13g2/tdec_top/base
 FLOW_SCRIPTS  = $(sort $(wildcard flow/scripts/*.tcl))
-LATE_SCRIPTS  = $(addprefix flow/scripts/,fastroute_top.tcl decap.tcl tile_diodes.tcl spef_names.tcl eco.tcl write_views.tcl ir_estimate.tcl write_netlist.tcl flat_timing.tcl cts_test_clock.tcl post_cts_top.tcl clock_reach.tcl sample_tap.tcl)
+LATE_SCRIPTS  = $(addprefix flow/scripts/,fastroute_top.tcl decap.tcl tile_diodes.tcl eco.tcl write_views.tcl ir_estimate.tcl write_netlist.tcl flat_timing.tcl cts_test_clock.tcl post_cts_top.tcl clock_reach.tcl sample_tap.tcl)
 PLACE_SCRIPTS = $(filter-out $(LATE_SCRIPTS),$(FLOW_SCRIPTS))
 ROUTE_SCRIPTS = $(addprefix flow/scripts/,fastroute.tcl fastroute_top.tcl decap.tcl tile_diodes.tcl pin_diodes.tcl)
 ECO           = openroad -exit -no_init -threads $(FLOW_CORES) flow/scripts/eco.tcl
@@ -305,21 +305,10 @@ $(B)/tdec_top/routed.odb: $(B)/tdec_top/route.stamp
 	@{ $(ORFS_TOP) do-cts && $(ORFS_TOP) SETUP_MOVE_SEQUENCE=$(TOP_GRT_SEQUENCE) do-route; } > $(B)/tdec_top/route.log 2>&1 || { tail -30 $(B)/tdec_top/route.log; exit 1; }
 	@cp $(TOP_RESULTS)/5_route.odb $@
 
-# Diode names that a SPEF reader takes (flow/scripts/spef_names.tcl), before
-# the ECO's first extraction.
-$(B)/tdec_top/named.stamp: $(B)/tdec_top/routed.odb FORCE
-	@$(STAMP) $@ $(B)/tdec_top/routed.odb flow/scripts/spef_names.tcl
-
-$(B)/tdec_top/named.odb: $(B)/tdec_top/named.stamp
-	@TDEC_ODB_IN=$(B)/tdec_top/routed.odb TDEC_ODB_OUT=$@.tmp openroad -exit -no_init flow/scripts/spef_names.tcl \
-	  > $(B)/tdec_top/named.log 2>&1 || { tail -5 $(B)/tdec_top/named.log; exit 1; }
-	@mv $@.tmp $@
-	@grep FLW-0091 $(B)/tdec_top/named.log
-
 TOP_ECO_LAST = TDEC_ECO_LAST=1 TDEC_ECO_LAST_MACRO_CAP=0.0576 TDEC_ECO_LAST_ANTENNA_MARGIN=10
 
-$(B)/tdec_top/eco.stamp: $(B)/tdec_top/named.odb FORCE
-	@$(STAMP) $@ --value 'TDEC_ECO_REPAIR_MARGIN=$(TOP_ECO_REPAIR_MARGIN) TDEC_ECO_BUFFER_PASS=0 TDEC_ECO_DONT_USE=sg13g2_buf_1 rounds=4+shift-hold $(TOP_ECO_LAST)' $(B)/tdec_top/named.odb flow/scripts/eco.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/set_rc.tcl flow/scripts/split_fanout.tcl flow/scripts/fastroute_top.tcl flow/sdc/tdec_top.func.sdc \
+$(B)/tdec_top/eco.stamp: $(B)/tdec_top/routed.odb FORCE
+	@$(STAMP) $@ --value 'TDEC_ECO_REPAIR_MARGIN=$(TOP_ECO_REPAIR_MARGIN) TDEC_ECO_BUFFER_PASS=0 TDEC_ECO_DONT_USE=sg13g2_buf_1 rounds=4+shift-hold $(TOP_ECO_LAST)' $(B)/tdec_top/routed.odb flow/scripts/eco.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/set_rc.tcl flow/scripts/split_fanout.tcl flow/scripts/fastroute_top.tcl flow/sdc/tdec_top.func.sdc \
 	  flow/sdc/tdec_top.impl.sdc flow/sdc/tdec_top.shift.sdc \
 	  $(B)/tdec_lane/views/tdec_lane.gds
 
@@ -347,7 +336,7 @@ endef
 $(B)/tdec_top/final.odb: $(B)/tdec_top/eco.stamp
 	@echo "ECO, fill and GDS of tdec_top"
 	@rm -rf $(TOP_ECO) $(foreach n,1 2 3 4,$(B)/tdec_top/eco$(n) $(B)/tdec_top/eco$(n).odb) && mkdir -p $(TOP_ECO)
-	$(call top_eco,1,$(B)/tdec_top/named.odb,$(B)/tdec_top/eco1.odb,$(B)/tdec_top/eco1)
+	$(call top_eco,1,$(B)/tdec_top/routed.odb,$(B)/tdec_top/eco1.odb,$(B)/tdec_top/eco1)
 	$(call top_eco,2,$(B)/tdec_top/eco1.odb,$(B)/tdec_top/eco2.odb,$(B)/tdec_top/eco2)
 	$(call top_eco,3,$(B)/tdec_top/eco2.odb,$(B)/tdec_top/eco3.odb,$(B)/tdec_top/eco3)
 	$(call top_eco,4,$(B)/tdec_top/eco3.odb,$(B)/tdec_top/eco4.odb,$(B)/tdec_top/eco4)

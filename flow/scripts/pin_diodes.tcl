@@ -18,8 +18,11 @@ set block [ord::get_db_block]
 set master [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_width [$master getWidth]
 
+# A plain name: a SPEF reader takes no backslash (run R12: STA-1670 on
+# "macro_diode_u_sbuf_gen_mem\_3\__u_mem_u_macro_A_BIST_MEN", from the SRAM's
+# escaped gen_mem\[3\]).
 proc tdec_diode_name { kind parts } {
-  return "${kind}_diode_[string map {[ _ ] _ / _ . _} [join $parts _]]"
+  return "${kind}_diode_[string map {\\ {} [ _ ] _ / _ . _} [join $parts _]]"
 }
 
 # The macros' own wiring behind each input pin, as their LEFs give it
