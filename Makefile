@@ -17,7 +17,7 @@ export FLOW_HOME PDK_ROOT
 
 ROOT  := $(CURDIR)
 B     := $(abspath $(BUILD))
-STAMP := $(PYTHON) flow/scripts/stamp.py
+STAMP := $(PYTHON) flow/scripts/stamp.py --build $(B)
 
 design_files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
 LANE_RTL := $(call design_files,tdec_lane)
