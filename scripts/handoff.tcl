@@ -1,6 +1,8 @@
 # Hand-off views of one level from its final database: TDEC_STEP is sdc,
 # liberty or physical, one openroad session each (scripts/handoff.sh)
 
+source [file join [file dirname [info script]] .. flow scripts pin_loads.tcl]
+
 proc fail {message} {
   puts stderr "handoff: $message"
   exit 1
@@ -140,19 +142,7 @@ if { $step eq "physical" } {
   # areas that handoff.sh adds to the abstract (flow/scripts/lef_antenna.py),
   # as the flow adds them to the tile's own abstract (write_views.tcl); run
   # H6's abstracts had none
-  set pins [open $out/$cell.lef.pins w]
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if { $net == "NULL" || [$net getSigType] ni {SIGNAL CLOCK} } {
-      continue
-    }
-    set line [list [$bterm getName] [$bterm getIoType]]
-    foreach iterm [$net getITerms] {
-      lappend line "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
-    }
-    puts $pins [join $line " "]
-  }
-  close $pins
+  tdec_write_pin_loads $out/$cell.lef.pins
 
   set physical {}
   foreach lib [[ord::get_db] getLibs] {

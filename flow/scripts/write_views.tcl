@@ -51,17 +51,6 @@ if { [info exists ::env(TDEC_LEF)] } {
   write_abstract_lef -bloat_occupied_layers $::env(TDEC_LEF)
   # each signal pin's loads and drivers inside the tile, for the antenna
   # values that flow/scripts/lef_antenna.py adds to the abstract
-  set pins [open $::env(TDEC_LEF).pins w]
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if { $net == "NULL" || [$net getSigType] ni {SIGNAL CLOCK} } {
-      continue
-    }
-    set line [list [$bterm getName] [$bterm getIoType]]
-    foreach iterm [$net getITerms] {
-      lappend line "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
-    }
-    puts $pins $line
-  }
-  close $pins
+  source [file join [file dirname [info script]] pin_loads.tcl]
+  tdec_write_pin_loads $::env(TDEC_LEF).pins
 }
