@@ -68,8 +68,11 @@ set_max_delay -ignore_clock_latency 30.0 -from [get_ports tdi] -to [get_clocks {
 
 # asynchronous resets
 # rst_n asserts at any time and is released through each domain's reset
-# synchroniser; trst_n resets the TAP at any time. Each keeps a bound of one
-# period of the fastest clock that it reaches, and has no hold check.
+# synchroniser (two stages on clk, three on s_axis_aclk). With trst_n it also
+# resets test mode, scan enable, the test clock enable, the memory-test request
+# and the tck side's status synchronisers, whose next state is 0 when it
+# rises. trst_n resets the TAP at any time. Each keeps a bound of one period
+# of the fastest clock that it reaches, and has no hold check.
 set_max_delay -ignore_clock_latency 7.299 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 20.0 -from [get_ports trst_n]

@@ -20,8 +20,12 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # asynchronous resets
-# rst_n reaches only the reset synchronisers, whose outputs test mode overrides;
-# trst_n resets the TAP at any time. Each keeps a bound and has no hold check.
+# rst_n stays high in scan: low, it ends test mode in any TAP state. With
+# trst_n it resets test mode, scan enable, the test clock enable, the
+# memory-test request and the tck side's status synchronisers; it also reaches
+# both domains' reset synchronisers (two stages on clk, three on s_axis_aclk),
+# whose outputs test mode overrides. trst_n resets the TAP at any time. Each
+# keeps a bound and has no hold check.
 set_max_delay -ignore_clock_latency 20.0 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 20.0 -from [get_ports trst_n]
