@@ -827,9 +827,18 @@ check_placement
 write_db $::env(TDEC_ODB_OUT)
 eco_time "written"
 
+# The flow's extraction, scaled at each corner as sign-off scales its own
+# (set_rc.tcl: capacitance 1.12 slow, 0.88 fast; runs/records/rc.rst). One
+# unscaled SPEF at both corners gave the slow corner 0.893 of sign-off's
+# capacitance: run R13's round 3 read +0.197 ns here, and round 4 +0.017 ns
+# on sign-off's extraction of the same database. adjust_rc scales the
+# extracted values, not the last adjusted ones.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(TDEC_ECO_DIR)/after.spef
-read_spef -corner slow $::env(TDEC_ECO_DIR)/after.spef
-read_spef -corner fast $::env(TDEC_ECO_DIR)/after.spef
+foreach corner {slow fast} {
+  set scale [dict get $::tdec_rc_scales $corner]
+  adjust_rc -cc_factor $scale -gndc_factor $scale
+  write_spef $::env(TDEC_ECO_DIR)/after.$corner.spef
+  read_spef -corner $corner $::env(TDEC_ECO_DIR)/after.$corner.spef
+}
 eco_report "after (flow's extraction)"
