@@ -11,9 +11,12 @@ the density minimums (trial F1 in runs/records/pwr.rst: Activ 33.2%, Metal2
 23.9%). This script keeps the kit's fill rules, with the die's box less 1 um
 as the frame:
 
-- Activ:filler (1/22) only where no cell stands: each cell's outline grown by
-  1.1 um keeps the fill off every device layer, NWell edge and contact inside
-  it (AFil.c, c1, d, e).
+- Activ:filler (1/22) only where no cell stands: the outline of each
+  instance in the top cell that holds a base layer (cells, SRAMs, tiles),
+  grown by 1.1 um, keeps the fill off every device layer, NWell edge and
+  contact inside it (AFil.c, c1, d, e). The routing vias are instances there
+  too, with metal and cut layers alone; they do not count, so that a change
+  of wiring alone leaves the Activ fill as it was.
 - Metal1 to Metal5 :filler (8, 10, 30, 50, 67 / 22), KEEPOUT from every
   drawn shape and pin of the layer (MnFil.c at least 0.42 um). Metal1, Metal4
   and Metal5 take squares of 4 um, then strips of 1 x 3 um along the layer's
@@ -38,6 +41,9 @@ import time
 
 import klayout.db as db
 
+# GDS layer numbers of the kit's metal and via layers (sg13g2.map); every
+# other layer is a base layer
+METAL_LAYERS = {8, 19, 10, 29, 30, 49, 50, 66, 67, 125, 126, 133, 134}
 EDGE_MARGIN = 1.0        # um kept free inside the die's edge
 KEEPOUT = 0.42           # um from a layer's own shapes to its fill (MnFil.c, as the kit draws it)
 
@@ -66,6 +72,23 @@ def region_of(layout, top, layer, datatype):
 
 def um(layout, value):
     return int(round(value / layout.dbu))
+
+
+def base_outlines(layout, top):
+    """The merged outlines of the top cell's instances whose cells hold a
+    shape on a base layer, at any depth."""
+    base = [index for index in layout.layer_indexes() if layout.get_info(index).layer not in METAL_LAYERS]
+    holds_base = {}
+    outlines = db.Region()
+    for inst in top.each_inst():
+        cell = inst.cell
+        index = cell.cell_index()
+        if index not in holds_base:
+            holds_base[index] = any(not cell.bbox_per_layer(layer).empty() for layer in base)
+        if holds_base[index]:
+            outlines.insert(inst.bbox())
+    outlines.merge()
+    return outlines
 
 
 def fill(layout, top, target, allowed, passes, name, space, min_space):
@@ -149,11 +172,7 @@ def main():
     frame = db.Region(frame_box).sized(-um(layout, EDGE_MARGIN))
     lines = [f"fill of {top.name}: frame {frame_box.to_dtype(layout.dbu)} um"]
 
-    # outlines of every placed cell
-    outlines = db.Region()
-    for inst in top.each_inst():
-        outlines.insert(inst.bbox())
-    outlines.merge()
+    outlines = base_outlines(layout, top)
     trans = region_of(layout, top, 26, 0)
     no_metal = region_of(layout, top, 160, 0)
 
