@@ -13,9 +13,6 @@ BANK=RM_IHPSG13_1P_256x32_c2_bm_bist
 WIDE=RM_IHPSG13_1P_256x64_c2_bm_bist
 SESSION="openroad -exit -no_init -threads $CORES scripts/handoff.tcl"
 LEVELS=${LEVELS:-tdec_lane tdec_top}
-# ECO=eco1: the block's views from ECO 1's databases ($BUILD/eco1/tdec_top,
-# signed off by signoff/tdec_top.eco1.toml); empty: from the frozen design's
-ECO=${ECO:-}
 commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
 
 # corner: kit Liberty suffix, SRAM Liberty suffix, extraction
@@ -53,15 +50,8 @@ for level in $LEVELS; do
   gds=$BUILD/$level/final.gds
   config=signoff/$level.toml
   database=$level/final.odb
-  # the frozen configurations name the stage's database by a variable
+  # the configurations name the stage's database by a variable
   stage=(-D stage=final)
-  if [ "$level" = tdec_top ] && [ -n "$ECO" ]; then
-    odb=$BUILD/$ECO/tdec_top/final.odb
-    gds=$BUILD/$ECO/tdec_top/final.gds
-    config=signoff/tdec_top.$ECO.toml
-    database=$ECO/tdec_top/final.odb
-    stage=()
-  fi
   for file in "$odb" "$gds" "$config"; do
     [ -f "$file" ] || { echo "handoff: $file is missing"; exit 1; }
   done
