@@ -55,7 +55,7 @@ puts $handle "set_load $::env(SYNTH_LOAD_FF)"
 close $handle
 abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $cell_lib {*}$dont_use -constr $constr -D $::env(SYNTH_PERIOD_PS)
 opt_clean -purge
-hilomap -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 
 set stat_libs {}
 foreach lib $::env(SYNTH_LIBS) {
