@@ -7,6 +7,7 @@
 module tdec_mf (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         pass_start,
   input  logic         pass_id,
   input  logic [11:0]  base,
@@ -54,6 +55,7 @@ module tdec_mf (
   logic         arrival_zero;
   logic [63:0]  arrival;
   logic [63:0]  current_q;
+  logic [2:0]   byte_index_q;
   logic [3:0]   bytes_left_q;
   logic         word_ready_q;
   logic         word_last_q;
@@ -179,7 +181,7 @@ module tdec_mf (
 
   // feed
   // bytes_left_q counts the parts still to feed from current_q; an odd count is
-  // a Q part. A replay's full words go in whole (word_ready_q), its last partial
+  // a Q part. byte_index_q is the byte of current_q that enters next. A replay's full words go in whole (word_ready_q), its last partial
   // word and one more sample, whose entry broadcasts the position, go in singly.
   assign feed      = (bytes_left_q != 4'd0) && !word_ready_q;
   assign feed_imag = feed && bytes_left_q[0];
@@ -218,10 +220,11 @@ module tdec_mf (
       arrival_word_q <= arrival_word_q + 10'd1;
     end
     if (rd_data_valid) begin
-      current_q   <= arrival;
-      word_last_q <= (arrival_word_q == request_end_q);
+      current_q    <= arrival;
+      word_last_q  <= (arrival_word_q == request_end_q);
+      byte_index_q <= 3'd0;
     end else if (feed) begin
-      current_q <= {8'd0, current_q[63:8]};
+      byte_index_q <= byte_index_q + 3'd1;
     end
   end
 
@@ -245,11 +248,13 @@ module tdec_mf (
 
   // delay line and segment trees
   tdec_mf_line u_line (
-    .clk        (clk),
-    .shift_byte (feed),
-    .shift_word (word_ready_q),
-    .word       (current_q),
-    .taps       (taps)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .shift_byte  (feed),
+    .shift_word  (word_ready_q),
+    .byte_index  (byte_index_q),
+    .word        (current_q),
+    .taps        (taps)
   );
 
   for (genvar j = 0; j < 4; j++) begin : g_segment

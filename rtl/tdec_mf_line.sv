@@ -1,66 +1,91 @@
-// Matched-filter delay line of pair sums, I and Q interleaved. Entry 2k holds
-// I[s] + I[s+1] and entry 2k+1 the same for Q, for the 61 newest samples, so a
-// chip's two samples are one tap. The line shifts one part (a byte) a cycle in a
-// pass, which presents the I taps and the Q taps on alternate cycles, or four
-// samples (a word) a cycle in a replay.
+// Matched-filter delay line of pair sums. A pair sum is x[j] + x[j+1] of one
+// part, so a chip's two samples are one tap. The pairs lie in eight columns,
+// one for each byte of the buffer word, so each part has four columns by
+// j mod 4. A column shifts only when its byte enters: one column a cycle in a
+// pass, all eight for a word in a replay. No register therefore has a
+// multiplexer in front of it, and each column has its own clock gate. The
+// taps select a part and the columns by the byte that enters next.
 module tdec_mf_line (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         shift_byte,
   input  logic         shift_word,
+  input  logic [2:0]   byte_index,
   input  logic [63:0]  word,
   output logic [278:0] taps
 );
 
-  logic signed [8:0] entry_q [122];
+  localparam int ROWS = 16;
+
   logic signed [7:0] part [8];
   logic signed [7:0] previous_q [2];
   logic signed [8:0] pair [8];
+  logic signed [8:0] entry [8][ROWS];
+  logic [7:0]        column_enable;
+  logic [2:0]        even_column;
+  logic [2:0]        odd_column;
 
-  // pair sums of the incoming parts
-  // previous_q[0] is the part that entered last and previous_q[1] the one before,
-  // which is the same part of the previous sample. A byte shift takes part[0].
+  // pair sums of the word's parts
+  // previous_q holds the parts of the previous word's last sample.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       part[b] = word[8*b +: 8];
     end
-    pair[0] = 9'(part[0]) + 9'(previous_q[1]);
-    pair[1] = 9'(part[1]) + 9'(previous_q[0]);
+    pair[0] = 9'(part[0]) + 9'(previous_q[0]);
+    pair[1] = 9'(part[1]) + 9'(previous_q[1]);
     for (int b = 2; b < 8; b++) begin
       pair[b] = 9'(part[b]) + 9'(part[b-2]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (shift_word) begin
-      previous_q[1] <= part[6];
-      previous_q[0] <= part[7];
-    end else if (shift_byte) begin
-      previous_q[1] <= previous_q[0];
-      previous_q[0] <= part[0];
+    if (shift_word || (shift_byte && (byte_index == 3'd6))) begin
+      previous_q[0] <= part[6];
+    end
+    if (shift_word || (shift_byte && (byte_index == 3'd7))) begin
+      previous_q[1] <= part[7];
     end
   end
 
-  // shift
-  always_ff @(posedge clk) begin
-    if (shift_word) begin
-      for (int m = 0; m < 114; m++) begin
-        entry_q[m] <= entry_q[m+8];
+  // columns, newest pair in row 0
+  for (genvar b = 0; b < 8; b++) begin : gen_column
+    logic              column_clk;
+    logic signed [8:0] entry_q [ROWS];
+
+    assign column_enable[b] = shift_word || (shift_byte && (byte_index == 3'(b)));
+
+    tdec_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (column_enable[b]),
+      .test_enable (test_enable),
+      .gated_clk   (column_clk)
+    );
+
+    always_ff @(posedge column_clk) begin
+      entry_q[0] <= pair[b];
+      for (int r = 1; r < ROWS; r++) begin
+        entry_q[r] <= entry_q[r-1];
       end
-      for (int b = 0; b < 8; b++) begin
-        entry_q[114+b] <= pair[b];
-      end
-    end else if (shift_byte) begin
-      for (int m = 0; m < 121; m++) begin
-        entry_q[m] <= entry_q[m+1];
-      end
-      entry_q[121] <= pair[0];
     end
+
+    assign entry[b] = entry_q;
   end
 
-  // taps: chip c at entry 4c
+  // taps
+  // Position n is taken while the byte of sample n + 62 enters, so the newest
+  // pair of the part, j = n + 60, lies in the column of the sample before it.
+  // The even chips 2k read that column at row 15 - k, and the odd chips 2k + 1
+  // the column two samples away (j = n + 58) at row 14 - k.
+  assign even_column = {byte_index[2:1] - 2'd1, byte_index[0]};
+  assign odd_column  = {byte_index[2:1] + 2'd1, byte_index[0]};
+
   always_comb begin
     for (int c = 0; c < 31; c++) begin
-      taps[9*c +: 9] = entry_q[4*c];
+      if (c % 2 == 0) begin
+        taps[9*c +: 9] = entry[even_column][15 - c/2];
+      end else begin
+        taps[9*c +: 9] = entry[odd_column][14 - c/2];
+      end
     end
   end
 

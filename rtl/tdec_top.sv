@@ -365,6 +365,7 @@ module tdec_top #(
   tdec_mf u_mf (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
+    .test_enable     (scan_en),
     .pass_start      (pass_start),
     .pass_id         (pass_id),
     .base            (base),

@@ -43,6 +43,7 @@ module tdec_mf_tb;
   tdec_mf u_mf (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (1'b0),
     .pass_start      (pass_start),
     .pass_id         (pass_id),
     .base            (base),
