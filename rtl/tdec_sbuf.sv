@@ -4,10 +4,12 @@
 // other requests then share each macro in the order canceller write,
 // matched-filter read, canceller read, one a cycle. Grants are decoded per
 // macro, and the held word's macro is kept one-hot, so that no address compare
-// lies between the holding register and the macro pins. Read data is
-// registered beside each macro and again after the macro select, so that the
-// long wires to the matched filter and the canceller get a cycle of their own.
-// A word is presented three cycles after its request is taken.
+// lies between the holding register and the macro pins. One read is taken a
+// cycle over all macros, the matched filter's first, so both readers share
+// one read pipeline. Read data is registered beside each macro and again
+// after the macro select, so that the long wires to the matched filter and
+// the canceller get a cycle of their own. A word is presented three cycles
+// after its request is taken.
 module tdec_sbuf (
   input  logic        clk,
   input  logic        rst_n,
@@ -61,15 +63,14 @@ module tdec_sbuf (
   logic [3:0]  cancel_wr_here;
   logic [3:0]  mf_here;
   logic [3:0]  cancel_rd_here;
+  logic        read_1;
+  logic        read_2;
   logic        mf_read_1;
   logic        mf_read_2;
-  logic        cancel_read_1;
-  logic        cancel_read_2;
-  logic [1:0]  mf_macro_1;
-  logic [1:0]  cancel_macro_1;
-  logic [1:0]  mf_macro_2;
-  logic [1:0]  cancel_macro_2;
+  logic [1:0]  read_macro_1;
+  logic [1:0]  read_macro_2;
   logic [63:0] read_data [4];
+  logic [63:0] read_word;
 
   // holding register, one-hot by macro
   always_ff @(posedge clk or negedge rst_n) begin
@@ -98,7 +99,7 @@ module tdec_sbuf (
 
     assign cancel_wr_here[m] = !mbist_busy && !held_macro[m] && cancel_wr_macro[m];
     assign mf_here[m]        = !mbist_busy && !held_macro[m] && !cancel_wr_macro[m] && mf_macro[m];
-    assign cancel_rd_here[m] = !mbist_busy && !held_macro[m] && !cancel_wr_macro[m] && !mf_macro[m]
+    assign cancel_rd_here[m] = !mbist_busy && !held_macro[m] && !cancel_wr_macro[m] && !mf_rd_ready
                             && cancel_rd_macro[m];
   end
 
@@ -163,34 +164,32 @@ module tdec_sbuf (
   // read pipeline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_1               <= 1'b0;
+      read_2               <= 1'b0;
       mf_read_1            <= 1'b0;
       mf_read_2            <= 1'b0;
-      cancel_read_1        <= 1'b0;
-      cancel_read_2        <= 1'b0;
       mf_rd_data_valid     <= 1'b0;
       cancel_rd_data_valid <= 1'b0;
-      mf_macro_1           <= 2'd0;
-      cancel_macro_1       <= 2'd0;
-      mf_macro_2           <= 2'd0;
-      cancel_macro_2       <= 2'd0;
+      read_macro_1         <= 2'd0;
+      read_macro_2         <= 2'd0;
     end else begin
+      read_1               <= mf_rd_ready || cancel_rd_ready;
+      read_2               <= read_1;
       mf_read_1            <= mf_rd_ready;
       mf_read_2            <= mf_read_1;
-      cancel_read_1        <= cancel_rd_ready;
-      cancel_read_2        <= cancel_read_1;
-      mf_rd_data_valid     <= mf_read_2;
-      cancel_rd_data_valid <= cancel_read_2;
-      mf_macro_1           <= mf_rd_addr[9:8];
-      cancel_macro_1       <= cancel_rd_addr[9:8];
-      mf_macro_2           <= mf_macro_1;
-      cancel_macro_2       <= cancel_macro_1;
+      mf_rd_data_valid     <= read_2 && mf_read_2;
+      cancel_rd_data_valid <= read_2 && !mf_read_2;
+      read_macro_1         <= mf_rd_ready ? mf_rd_addr[9:8] : cancel_rd_addr[9:8];
+      read_macro_2         <= read_macro_1;
     end
   end
 
-  // words registered after the select
+  // word registered after the select, for either reader
   always_ff @(posedge clk) begin
-    mf_rd_data     <= read_data[mf_macro_2];
-    cancel_rd_data <= read_data[cancel_macro_2];
+    read_word <= read_data[read_macro_2];
   end
+
+  assign mf_rd_data     = read_word;
+  assign cancel_rd_data = read_word;
 
 endmodule
