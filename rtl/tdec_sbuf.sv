@@ -1,15 +1,13 @@
 // Sample buffer: four 256x64 macros holding the 4,096-sample store, word w in
-// macro w[9:8]. Every ingest word is taken into a holding register and written
-// in the next cycle, ahead of every other request, so it is never lost. The
-// other requests then share each macro in the order canceller write,
-// matched-filter read, canceller read, one a cycle. Grants are decoded per
-// macro, and the held word's macro is kept one-hot, so that no address compare
-// lies between the holding register and the macro pins. One read is taken a
-// cycle over all macros, the matched filter's first, so both readers share
-// one read pipeline. Read data is registered beside each macro and again
-// after the macro select, so that the long wires to the matched filter and
-// the canceller get a cycle of their own. A word is presented three cycles
-// after its request is taken.
+// macro w[9:8]. Every ingest word is written in the cycle that it is presented,
+// from the frame's packing registers, ahead of every other request, so it is
+// never lost. The other requests then share each macro in the order canceller
+// write, matched-filter read, canceller read, one a cycle. One read is taken a
+// cycle over all macros, the matched filter's first, so both readers share one
+// read pipeline. Read data is registered beside each macro and again after the
+// macro select, so that the long wires to the matched filter and the canceller
+// get a cycle of their own. A word is presented three cycles after its request
+// is taken.
 module tdec_sbuf (
   input  logic        clk,
   input  logic        rst_n,
@@ -53,10 +51,7 @@ module tdec_sbuf (
   output logic [3:0]  bist_fail
 );
 
-  logic [3:0]  held_macro;
-  logic [7:0]  held_addr;
-  logic [63:0] held_data;
-  logic [3:0]  held_mask;
+  logic [3:0]  ingest_macro;
   logic [3:0]  cancel_wr_macro;
   logic [3:0]  mf_macro;
   logic [3:0]  cancel_rd_macro;
@@ -72,34 +67,16 @@ module tdec_sbuf (
   logic [63:0] read_data [4];
   logic [63:0] read_word;
 
-  // holding register, one-hot by macro
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_macro <= 4'd0;
-    end else if (in_valid && !mbist_busy) begin
-      held_macro <= 4'b0001 << in_addr[9:8];
-    end else begin
-      held_macro <= 4'd0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      held_addr <= in_addr[7:0];
-      held_data <= in_data;
-      held_mask <= in_mask;
-    end
-  end
-
-  // requests and grants by macro; the held word has its macro first
+  // requests and grants by macro; the ingest word has its macro first
   for (genvar m = 0; m < 4; m++) begin : gen_grant
+    assign ingest_macro[m]    = in_valid && !mbist_busy && (in_addr[9:8] == 2'(m));
     assign cancel_wr_macro[m] = cancel_wr_valid && (cancel_wr_addr[9:8] == 2'(m));
     assign mf_macro[m]        = mf_rd_valid && (mf_rd_addr[9:8] == 2'(m));
     assign cancel_rd_macro[m] = cancel_rd_valid && (cancel_rd_addr[9:8] == 2'(m));
 
-    assign cancel_wr_here[m] = !mbist_busy && !held_macro[m] && cancel_wr_macro[m];
-    assign mf_here[m]        = !mbist_busy && !held_macro[m] && !cancel_wr_macro[m] && mf_macro[m];
-    assign cancel_rd_here[m] = !mbist_busy && !held_macro[m] && !cancel_wr_macro[m] && !mf_rd_ready
+    assign cancel_wr_here[m] = !mbist_busy && !ingest_macro[m] && cancel_wr_macro[m];
+    assign mf_here[m]        = !mbist_busy && !ingest_macro[m] && !cancel_wr_macro[m] && mf_macro[m];
+    assign cancel_rd_here[m] = !mbist_busy && !ingest_macro[m] && !cancel_wr_macro[m] && !mf_rd_ready
                             && cancel_rd_macro[m];
   end
 
@@ -117,14 +94,14 @@ module tdec_sbuf (
     logic [3:0]  mask;
     logic [63:0] bm;
 
-    assign men = !mbist_busy && (held_macro[m] || cancel_wr_here[m] || mf_here[m] || cancel_rd_here[m]);
-    assign wen = held_macro[m] || cancel_wr_here[m];
+    assign men = !mbist_busy && (ingest_macro[m] || cancel_wr_here[m] || mf_here[m] || cancel_rd_here[m]);
+    assign wen = ingest_macro[m] || cancel_wr_here[m];
     assign ren = mf_here[m] || cancel_rd_here[m];
 
     always_comb begin
-      addr = held_addr;
-      din  = held_data;
-      mask = held_mask;
+      addr = in_addr[7:0];
+      din  = in_data;
+      mask = in_mask;
       if (cancel_wr_here[m]) begin
         addr = cancel_wr_addr[7:0];
         din  = cancel_wr_data;
