@@ -1,7 +1,9 @@
-// Codebook scorer. It reads the 256 codebook words in order, four codewords a word, and
-// correlates each codeword with the soft polarities through its even and odd partial sums
-// (corr_0 = E + O, corr_1 = E - O). Five pipeline stages give each codeword's value, half
-// turn and sign, sort the four in pairs, and merge them into the running best and second best.
+// Codebook scorer. It reads each of the 256 codebook words twice, in order, and
+// scores two of the word's four codewords after each read: slots 0 and 1, then
+// slots 2 and 3. A codeword is correlated with the soft polarities through its
+// even and odd partial sums (corr_0 = E + O, corr_1 = E - O). Three pipeline
+// stages give the sums, each codeword's value, half turn and sign, and the merge
+// of the pair into the running best and second best.
 // Since max(|E + O|, |E - O|) = |E| + |O| and |E + O| >= |E - O| exactly when E O >= 0,
 // the value, half turn and sign follow from |E|, |O| and their signs.
 module tdec_score (
@@ -28,7 +30,6 @@ module tdec_score (
   // A candidate's key is {valid, v}; an empty place has key 0 and loses to every codeword.
   typedef struct packed {
     logic [12:0] key;
-    logic [1:0]  slot;
     logic        half;
     logic        sign;
     logic [15:0] code;
@@ -36,73 +37,85 @@ module tdec_score (
 
   // reads
   logic        reading;
-  logic [7:0]  words_merged;
+  logic        read_half;
+  logic        data_half;
+  logic [31:0] pair_data;
+  logic [8:0]  pairs_merged;
   logic        merging;
 
   // A: even and odd sums, each plus 1024
   logic [7:0]  biased [16];
-  logic [11:0] even_sum [4];
-  logic [11:0] odd_sum [4];
+  logic [11:0] even_sum [2];
+  logic [11:0] odd_sum [2];
   logic        a_valid;
-  logic [11:0] a_even [4];
-  logic [11:0] a_odd [4];
-  logic [15:0] a_code [4];
+  logic [11:0] a_even [2];
+  logic [11:0] a_odd [2];
+  logic [15:0] a_code [2];
 
-  // B: |E|, |O| and their signs
-  logic signed [11:0] even [4];
-  logic signed [11:0] odd [4];
+  // B: each codeword's value, half turn and sign
+  logic signed [11:0] even [2];
+  logic signed [11:0] odd [2];
+  logic        even_negative [2];
+  logic        even_positive [2];
+  logic        odd_negative [2];
+  logic        odd_positive [2];
+  logic        same_sign [2];
+  logic        opposite_sign [2];
+  logic [10:0] even_size [2];
+  logic [10:0] odd_size [2];
+  candidate_t  pair_candidate [2];
+  logic [12:0] pair_key [2];
   logic        b_valid;
-  logic [10:0] b_even_size [4];
-  logic [10:0] b_odd_size [4];
-  logic        b_even_negative [4];
-  logic        b_even_positive [4];
-  logic        b_odd_negative [4];
-  logic        b_odd_positive [4];
-  logic [15:0] b_code [4];
+  candidate_t  b_candidate [2];
+  logic [12:0] b_key [2];
 
-  // C: each codeword's value, half turn and sign
-  logic        same_sign [4];
-  logic        opposite_sign [4];
-  candidate_t  word_candidate [4];
-  logic [12:0] word_key [4];
-  logic        c_valid;
-  candidate_t  c_candidate [4];
-  logic [12:0] c_key [4];
-
-  // D: sorted in pairs
-  logic        d_valid;
-  candidate_t  d_low_first;
-  candidate_t  d_low_second;
-  candidate_t  d_high_first;
-  candidate_t  d_high_second;
-
-  // E: top two of the word, merged with the running top two
-  candidate_t  word_first;
-  candidate_t  word_second;
+  // C: the pair in order, merged with the running top two
+  logic        pair_swap;
+  candidate_t  pair_first;
+  candidate_t  pair_second;
+  logic        first_from_second;
   candidate_t  run_first;
-  candidate_t  run_second;
-  logic [7:0]  first_word;
-  logic [7:0]  second_word;
+  logic [12:0] second_key;
+  logic [9:0]  first_index;
+  logic [9:0]  second_index_held;
 
-  // codebook reads in address order; a refused read is repeated
+  // codebook reads in address order, each word twice; a refused read is repeated
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reading <= 1'b0;
-      rd_addr <= 8'd0;
+      reading   <= 1'b0;
+      read_half <= 1'b0;
+      rd_addr   <= 8'd0;
     end else begin
       if (start) begin
-        reading <= 1'b1;
-        rd_addr <= 8'd0;
+        reading   <= 1'b1;
+        read_half <= 1'b0;
+        rd_addr   <= 8'd0;
       end else if (reading && rd_ready) begin
-        rd_addr <= rd_addr + 8'd1;
-        if (rd_addr == 8'd255) begin
-          reading <= 1'b0;
+        read_half <= !read_half;
+        if (read_half) begin
+          rd_addr <= rd_addr + 8'd1;
+          if (rd_addr == 8'd255) begin
+            reading <= 1'b0;
+          end
         end
       end
     end
   end
 
   assign rd_valid = reading;
+
+  // Read data returns in read order, so the halves alternate from the first.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_half <= 1'b0;
+    end else if (start) begin
+      data_half <= 1'b0;
+    end else if (rd_data_valid) begin
+      data_half <= !data_half;
+    end
+  end
+
+  assign pair_data = data_half ? rd_data[63:32] : rd_data[31:0];
 
   // A: term c_k s_k is s_k or ~s_k = -s_k - 1, so each zero bit adds one back;
   // flipping bit 7 makes every term s_k + 128 or -s_k - 1 + 128, unsigned
@@ -113,12 +126,12 @@ module tdec_score (
   end
 
   always_comb begin
-    for (int q = 0; q < 4; q++) begin
+    for (int q = 0; q < 2; q++) begin
       even_sum[q] = 12'd0;
       odd_sum[q]  = 12'd0;
       for (int k = 0; k < 16; k += 2) begin
-        even_sum[q] = even_sum[q] + {4'd0, biased[k] ^ {8{~rd_data[16*q+k]}}} + {11'd0, ~rd_data[16*q+k]};
-        odd_sum[q]  = odd_sum[q] + {4'd0, biased[k+1] ^ {8{~rd_data[16*q+k+1]}}} + {11'd0, ~rd_data[16*q+k+1]};
+        even_sum[q] = even_sum[q] + {4'd0, biased[k] ^ {8{~pair_data[16*q+k]}}} + {11'd0, ~pair_data[16*q+k]};
+        odd_sum[q]  = odd_sum[q] + {4'd0, biased[k+1] ^ {8{~pair_data[16*q+k+1]}}} + {11'd0, ~pair_data[16*q+k+1]};
       end
     end
   end
@@ -132,18 +145,41 @@ module tdec_score (
   end
 
   always_ff @(posedge clk) begin
-    for (int q = 0; q < 4; q++) begin
+    for (int q = 0; q < 2; q++) begin
       a_even[q] <= even_sum[q];
       a_odd[q]  <= odd_sum[q];
-      a_code[q] <= rd_data[16*q +: 16];
+      a_code[q] <= pair_data[16*q +: 16];
     end
   end
 
-  // B: E and O with the bias of 1024 removed
+  // B: E and O with the bias of 1024 removed; |E| and |O| are at most 1024.
+  // m_i = m_c unless the other correlation is strictly larger; corr_m is then
+  // E + O with E and O not of opposite signs, or E - O with E and -O not of opposite signs
+  // Icarus writes and reads no field of an array element: whole elements only
   always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      even[q] = a_even[q] - 12'd1024;
-      odd[q]  = a_odd[q] - 12'd1024;
+    for (int q = 0; q < 2; q++) begin
+      candidate_t candidate;
+      even[q]          = a_even[q] - 12'd1024;
+      odd[q]           = a_odd[q] - 12'd1024;
+      even_negative[q] = even[q][11];
+      even_positive[q] = !even[q][11] && (even[q] != 12'sd0);
+      odd_negative[q]  = odd[q][11];
+      odd_positive[q]  = !odd[q][11] && (odd[q] != 12'sd0);
+      even_size[q]     = 11'(even[q][11] ? -even[q] : even[q]);
+      odd_size[q]      = 11'(odd[q][11] ? -odd[q] : odd[q]);
+      same_sign[q]     = (even_negative[q] && odd_negative[q]) || (even_positive[q] && odd_positive[q]);
+      opposite_sign[q] = (even_negative[q] && odd_positive[q]) || (even_positive[q] && odd_negative[q]);
+      candidate.code = a_code[q];
+      candidate.key  = {1'b1, {1'b0, even_size[q]} + {1'b0, odd_size[q]}};
+      if (half_turn ? same_sign[q] : !opposite_sign[q]) begin
+        candidate.half = 1'b0;
+        candidate.sign = even_negative[q] || odd_negative[q];
+      end else begin
+        candidate.half = 1'b1;
+        candidate.sign = even_negative[q] || odd_positive[q];
+      end
+      pair_candidate[q] = candidate;
+      pair_key[q]       = candidate.key;
     end
   end
 
@@ -156,137 +192,63 @@ module tdec_score (
   end
 
   always_ff @(posedge clk) begin
-    for (int q = 0; q < 4; q++) begin
-      b_even_size[q]     <= 11'(even[q][11] ? -even[q] : even[q]);
-      b_odd_size[q]      <= 11'(odd[q][11] ? -odd[q] : odd[q]);
-      b_even_negative[q] <= even[q][11];
-      b_even_positive[q] <= !even[q][11] && (even[q] != 12'sd0);
-      b_odd_negative[q]  <= odd[q][11];
-      b_odd_positive[q]  <= !odd[q][11] && (odd[q] != 12'sd0);
-      b_code[q]          <= a_code[q];
+    for (int q = 0; q < 2; q++) begin
+      b_candidate[q] <= pair_candidate[q];
+      b_key[q]       <= pair_key[q];
     end
   end
 
-  // C: m_i = m_c unless the other correlation is strictly larger; corr_m is then
-  // E + O with E and O not of opposite signs, or E - O with E and -O not of opposite signs
-  // Icarus writes and reads no field of an array element: whole elements, keys apart
-  always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      candidate_t candidate;
-      same_sign[q]     = (b_even_negative[q] && b_odd_negative[q]) || (b_even_positive[q] && b_odd_positive[q]);
-      opposite_sign[q] = (b_even_negative[q] && b_odd_positive[q]) || (b_even_positive[q] && b_odd_negative[q]);
-      candidate.slot = 2'(q);
-      candidate.code = b_code[q];
-      candidate.key  = {1'b1, {1'b0, b_even_size[q]} + {1'b0, b_odd_size[q]}};
-      if (half_turn ? same_sign[q] : !opposite_sign[q]) begin
-        candidate.half = 1'b0;
-        candidate.sign = b_even_negative[q] || b_odd_negative[q];
-      end else begin
-        candidate.half = 1'b1;
-        candidate.sign = b_even_negative[q] || b_odd_positive[q];
-      end
-      word_candidate[q] = candidate;
-      word_key[q]       = candidate.key;
-    end
-  end
+  // C: the higher slot goes first only on a strictly larger value, then the
+  // pair is merged into the running top two (lower indices win ties)
+  assign pair_swap         = b_key[1] > b_key[0];
+  assign pair_first        = pair_swap ? b_candidate[1] : b_candidate[0];
+  assign pair_second       = pair_swap ? b_candidate[0] : b_candidate[1];
+  assign first_from_second = pair_second.key > run_first.key;
+  assign merging           = b_valid && !start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      c_valid <= 1'b0;
-    end else begin
-      c_valid <= b_valid && !start;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < 4; q++) begin
-      c_candidate[q] <= word_candidate[q];
-      c_key[q]       <= word_key[q];
-    end
-  end
-
-  // D: the higher slot of a pair goes first only on a strictly larger value
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      d_valid <= 1'b0;
-    end else begin
-      d_valid <= c_valid && !start;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (c_key[1] > c_key[0]) begin
-      d_low_first  <= c_candidate[1];
-      d_low_second <= c_candidate[0];
-    end else begin
-      d_low_first  <= c_candidate[0];
-      d_low_second <= c_candidate[1];
-    end
-    if (c_key[3] > c_key[2]) begin
-      d_high_first  <= c_candidate[3];
-      d_high_second <= c_candidate[2];
-    end else begin
-      d_high_first  <= c_candidate[2];
-      d_high_second <= c_candidate[3];
-    end
-  end
-
-  // E: merge the pairs, then the word into the running top two (lower indices win ties)
-  always_comb begin
-    if (d_high_first.key > d_low_first.key) begin
-      word_first  = d_high_first;
-      word_second = (d_high_second.key > d_low_first.key) ? d_high_second : d_low_first;
-    end else begin
-      word_first  = d_low_first;
-      word_second = (d_high_first.key > d_low_second.key) ? d_high_first : d_low_second;
-    end
-  end
-
-  assign merging = d_valid && !start;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      words_merged <= 8'd0;
+      pairs_merged <= 9'd0;
       done         <= 1'b0;
     end else begin
       done <= 1'b0;
       if (start) begin
-        words_merged <= 8'd0;
+        pairs_merged <= 9'd0;
       end else if (merging) begin
-        words_merged <= words_merged + 8'd1;
-        done         <= (words_merged == 8'd255);
+        pairs_merged <= pairs_merged + 9'd1;
+        done         <= (pairs_merged == 9'd511);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
-      run_first.key  <= 13'd0;
-      run_second.key <= 13'd0;
+      run_first.key <= 13'd0;
+      second_key    <= 13'd0;
     end else if (merging) begin
-      if (word_first.key > run_first.key) begin
-        run_first  <= word_first;
-        first_word <= words_merged;
-        if (word_second.key > run_first.key) begin
-          run_second  <= word_second;
-          second_word <= words_merged;
+      if (pair_first.key > run_first.key) begin
+        run_first   <= pair_first;
+        first_index <= {pairs_merged, pair_swap};
+        if (first_from_second) begin
+          second_key        <= pair_second.key;
+          second_index_held <= {pairs_merged, !pair_swap};
         end else begin
-          run_second  <= run_first;
-          second_word <= first_word;
+          second_key        <= run_first.key;
+          second_index_held <= first_index;
         end
-      end else if (word_first.key > run_second.key) begin
-        run_second  <= word_first;
-        second_word <= words_merged;
+      end else if (pair_first.key > second_key) begin
+        second_key        <= pair_first.key;
+        second_index_held <= {pairs_merged, pair_swap};
       end
     end
   end
 
-  assign best_index     = {first_word, run_first.slot};
+  assign best_index     = first_index;
   assign best_code      = run_first.code;
   assign best_value     = run_first.key[11:0];
   assign best_sign      = run_first.sign;
   assign best_half_turn = run_first.half;
-  assign second_value   = run_second.key[11:0];
-  assign second_index   = {second_word, run_second.slot};
+  assign second_value   = second_key[11:0];
+  assign second_index   = second_index_held;
 
 endmodule

@@ -1,4 +1,5 @@
-// Scorer bench: a codebook stand-in answers two cycles after each granted read
+// Scorer bench: a codebook stand-in answers two cycles after each granted read;
+// the scorer reads every word twice
 `timescale 1ns / 1ps
 
 module tb_score;
@@ -50,8 +51,8 @@ module tb_score;
     rd_data_valid <= granted;
     rd_data       <= granted ? vectors[base + 1 + int'(granted_addr)][63:0] : {$urandom, $urandom};
     if (rd_valid && rd_ready) begin
-      if (int'(rd_addr) != expected_addr) begin
-        $display("ERROR read %0d, expected %0d", rd_addr, expected_addr);
+      if (int'(rd_addr) != expected_addr / 2) begin
+        $display("ERROR read %0d, expected %0d", rd_addr, expected_addr / 2);
         errors <= errors + 1;
       end
       expected_addr <= expected_addr + 1;
@@ -112,7 +113,7 @@ module tb_score;
       expected = vectors[base + 257];
       if (best_index !== expected[9:0] || best_code !== expected[25:10] || best_value !== expected[37:26]
           || best_sign !== expected[38] || best_half_turn !== expected[39] || second_value !== expected[51:40]
-          || second_index !== expected[61:52] || expected_addr != 256) begin
+          || second_index !== expected[61:52] || expected_addr != 512) begin
         failures++;
         if (failures <= 5) begin
           $display("FAIL case %0d", c);
