@@ -40,9 +40,10 @@ module tdec_report (
   logic        push;
   logic        pop;
   logic [2:0]  write_pointer;
-  logic [2:0]  read_pointer;
+  logic [STORED-1:0] read_select;
   logic [2:0]  stored_count;
   logic [64:0] entry [STORED];
+  logic [64:0] head_word;
 
   // choose the word
   assign framing_ready  = !packet_open && framing_valid;
@@ -82,14 +83,14 @@ module tdec_report (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 3'd0;
-      read_pointer  <= 3'd0;
+      read_select   <= STORED'(1);
       stored_count  <= 3'd0;
     end else begin
       if (push) begin
         write_pointer <= (write_pointer == 3'(STORED - 1)) ? 3'd0 : write_pointer + 3'd1;
       end
       if (pop) begin
-        read_pointer <= (read_pointer == 3'(STORED - 1)) ? 3'd0 : read_pointer + 3'd1;
+        read_select <= {read_select[STORED-2:0], read_select[STORED-1]};
       end
       if (push && !pop) begin
         stored_count <= stored_count + 3'd1;
@@ -118,6 +119,15 @@ module tdec_report (
     assign entry[e] = stored_word;
   end
 
+  // The head entry is chosen by a one-hot read pointer, an AND-OR of seven
+  // words in place of a multiplexer tree decoded from a binary pointer.
+  always_comb begin
+    head_word = '0;
+    for (int e = 0; e < STORED; e++) begin
+      head_word |= {65{read_select[e]}} & entry[e];
+    end
+  end
+
   // drop count
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -134,7 +144,7 @@ module tdec_report (
       m_axis_tlast  <= 1'b0;
     end else if (pop) begin
       m_axis_tvalid <= 1'b1;
-      m_axis_tlast  <= entry[read_pointer][64];
+      m_axis_tlast  <= head_word[64];
     end else if (m_axis_tready) begin
       m_axis_tvalid <= 1'b0;
     end
@@ -142,7 +152,7 @@ module tdec_report (
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      m_axis_tdata <= entry[read_pointer][63:0];
+      m_axis_tdata <= head_word[63:0];
     end
   end
 
