@@ -50,7 +50,7 @@ module tdec_frame (
 
   logic [11:0] sample_count;
   logic [11:0] count_next;
-  logic [11:0] window_start;
+  logic [5:0]  window_start;
   logic        long_drop;
   logic        resync;
   logic        after_good;
@@ -147,10 +147,12 @@ module tdec_frame (
   end
 
   // window position and base
+  // A window starts 2,048 or 64 samples past the previous start, so the start
+  // is held in units of 64 samples (bits 11:6 of the sample address).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_count <= 12'd0;
-      window_start <= 12'd0;
+      window_start <= 6'd0;
       long_drop    <= 1'b0;
       after_good   <= 1'b0;
       pack_mask    <= 4'd0;
@@ -161,13 +163,13 @@ module tdec_frame (
       after_good   <= 1'b0;
       pack_mask    <= 4'd0;
       if (after_good && continued_next) begin
-        window_start <= window_start + 12'd64;
+        window_start <= window_start + 6'd1;
       end
     end else if (window_good) begin
       sample_count <= 12'd0;
       after_good   <= 1'b1;
       pack_mask    <= 4'd0;
-      window_start <= window_start + 12'd2048;
+      window_start <= window_start + 6'd32;
     end else if (window_sample) begin
       sample_count <= count_next;
       long_drop    <= count_at_last;
@@ -202,7 +204,7 @@ module tdec_frame (
 
   always_ff @(posedge clk) begin
     if (write_word) begin
-      in_addr <= window_start[11:2] + sample_count[11:2];
+      in_addr <= {window_start + sample_count[11:6], sample_count[5:2]};
       in_mask <= pack_mask | slot_bit;
     end
   end
@@ -216,15 +218,17 @@ module tdec_frame (
   end
 
   // window hand-over
+  // While a window waits no beat is taken, so the next window's start stays
+  // 2,048 samples past the waiting window's base.
+  assign window_base = {~window_start[5], window_start[4:0], 6'd0};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_wait  <= 1'b0;
       window_ready <= 1'b0;
-      window_base  <= 12'd0;
     end else begin
       if (window_good) begin
         window_wait <= 1'b1;
-        window_base <= window_start;
       end else if (window_take || mbist_busy) begin
         window_wait <= 1'b0;
       end

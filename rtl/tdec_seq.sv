@@ -111,6 +111,7 @@ module tdec_seq #(
   logic [4:0]  drain_count;
   logic        mbist_pending;
   logic [7:0]  window_number;
+  logic [5:0]  base_block;
   logic        detected_1;
   logic        detected_2;
 
@@ -287,11 +288,15 @@ module tdec_seq #(
     end
   end
 
+  // Framing starts every window 2,048 or 64 samples past the previous one,
+  // from 0, so a window base is a multiple of 64 and bits 5:0 are not kept.
   always_ff @(posedge clk) begin
     if (state == LOAD) begin
-      base <= window_base;
+      base_block <= window_base[11:6];
     end
   end
+
+  assign base = {base_block, 6'd0};
 
   // selected lane as an offset
   assign select_offset = 5'(2 * peak_lane) - 5'(LANES - 1);
