@@ -2,8 +2,9 @@
 // i[9:2] at slot i[1:0]. A configuration write takes the port in the cycle it
 // arrives, a configuration read comes next and scorer reads last. Read data is
 // registered beside the macro and returned to configuration two cycles after
-// the request. The scorer gets it a cycle later, registered again beside the
-// scorer, whose first stage is a long adder.
+// the request. The scorer asks for one half of a word, slots 0 and 1 or slots
+// 2 and 3, and gets it a cycle later, registered again beside the scorer,
+// whose first stage is a long adder.
 module tdec_cbook (
   input  logic        clk,
   input  logic        rst_n,
@@ -20,9 +21,10 @@ module tdec_cbook (
   // scorer
   input  logic        rd_valid,
   input  logic [7:0]  rd_addr,
+  input  logic        rd_half,
   output logic        rd_ready,
   output logic        rd_data_valid,
-  output logic [63:0] rd_data,
+  output logic [31:0] rd_data,
 
   // memory test
   input  logic        bist_en,
@@ -49,6 +51,8 @@ module tdec_cbook (
   logic        score_read_2;
   logic [1:0]  slot_1;
   logic [1:0]  slot_2;
+  logic        half_1;
+  logic        half_2;
 
   // port order
   assign cfg_access = (cfg_we || cfg_re) && !mbist_busy;
@@ -91,6 +95,8 @@ module tdec_cbook (
       rd_data_valid <= 1'b0;
       slot_1        <= 2'd0;
       slot_2        <= 2'd0;
+      half_1        <= 1'b0;
+      half_2        <= 1'b0;
     end else begin
       cfg_read_1    <= cfg_read;
       score_read_1  <= rd_ready;
@@ -99,12 +105,14 @@ module tdec_cbook (
       rd_data_valid <= score_read_2;
       slot_1        <= cfg_index[1:0];
       slot_2        <= slot_1;
+      half_1        <= rd_half;
+      half_2        <= half_1;
     end
   end
 
-  // the scorer's word
+  // the scorer's half word
   always_ff @(posedge clk) begin
-    rd_data <= read_data;
+    rd_data <= half_2 ? read_data[63:32] : read_data[31:0];
   end
 
   assign cfg_rdata = read_data[16*slot_2+:16];

@@ -1,6 +1,5 @@
 // Codebook scorer. It reads each of the 256 codebook words twice, in order, and
-// scores two of the word's four codewords after each read: slots 0 and 1, then
-// slots 2 and 3. A codeword is correlated with the soft polarities through its
+// scores the half word that each read returns: slots 0 and 1, then slots 2 and 3. A codeword is correlated with the soft polarities through its
 // even and odd partial sums (corr_0 = E + O, corr_1 = E - O). Three pipeline
 // stages give the sums, each codeword's value, half turn and sign, and the merge
 // of the pair into the running best and second best.
@@ -14,9 +13,10 @@ module tdec_score (
   input  logic         half_turn,
   output logic         rd_valid,
   output logic [7:0]   rd_addr,
+  output logic         rd_half,
   input  logic         rd_ready,
   input  logic         rd_data_valid,
-  input  logic [63:0]  rd_data,
+  input  logic [31:0]  rd_data,
   output logic         done,
   output logic [9:0]   best_index,
   output logic [15:0]  best_code,
@@ -38,7 +38,6 @@ module tdec_score (
   // reads
   logic        reading;
   logic        read_half;
-  logic        data_half;
   logic [31:0] pair_data;
   logic [8:0]  pairs_merged;
   logic        merging;
@@ -102,20 +101,9 @@ module tdec_score (
     end
   end
 
-  assign rd_valid = reading;
-
-  // Read data returns in read order, so the halves alternate from the first.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      data_half <= 1'b0;
-    end else if (start) begin
-      data_half <= 1'b0;
-    end else if (rd_data_valid) begin
-      data_half <= !data_half;
-    end
-  end
-
-  assign pair_data = data_half ? rd_data[63:32] : rd_data[31:0];
+  assign rd_valid  = reading;
+  assign rd_half   = read_half;
+  assign pair_data = rd_data;
 
   // A: term c_k s_k is s_k or ~s_k = -s_k - 1, so each zero bit adds one back;
   // flipping bit 7 makes every term s_k + 128 or -s_k - 1 + 128, unsigned

@@ -141,9 +141,10 @@ module tdec_top #(
   logic                score_done;
   logic                score_rd_valid;
   logic [7:0]          score_rd_addr;
+  logic                score_rd_half;
   logic                score_rd_ready;
   logic                score_rd_data_valid;
-  logic [63:0]         score_rd_data;
+  logic [31:0]         score_rd_data;
   logic [9:0]          best_index;
   logic [15:0]         best_code;
   logic [11:0]         best_value;
@@ -346,6 +347,7 @@ module tdec_top #(
     .cfg_rdata     (cb_rdata),
     .rd_valid      (score_rd_valid),
     .rd_addr       (score_rd_addr),
+    .rd_half       (score_rd_half),
     .rd_ready      (score_rd_ready),
     .rd_data_valid (score_rd_data_valid),
     .rd_data       (score_rd_data),
@@ -502,6 +504,7 @@ module tdec_top #(
     .half_turn      (half_turn),
     .rd_valid       (score_rd_valid),
     .rd_addr        (score_rd_addr),
+    .rd_half        (score_rd_half),
     .rd_ready       (score_rd_ready),
     .rd_data_valid  (score_rd_data_valid),
     .rd_data        (score_rd_data),

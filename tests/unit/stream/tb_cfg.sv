@@ -36,9 +36,10 @@ module tb_cfg;
   logic [15:0]      reports_dropped = 16'd0;
   logic             rd_valid = 1'b0;
   logic [7:0]       rd_addr = '0;
+  logic             rd_half = 1'b0;
   logic             rd_ready;
   logic             rd_data_valid;
-  logic [63:0]      rd_data;
+  logic [31:0]      rd_data;
   logic             bist_fail;
 
   tdec_cfg #(
@@ -85,6 +86,7 @@ module tb_cfg;
     .cfg_rdata     (cb_rdata),
     .rd_valid      (rd_valid),
     .rd_addr       (rd_addr),
+    .rd_half       (rd_half),
     .rd_ready      (rd_ready),
     .rd_data_valid (rd_data_valid),
     .rd_data       (rd_data),
@@ -119,7 +121,7 @@ module tb_cfg;
   int          flushes = 0;
   logic [31:0] exp_readback [$];
   logic [15:0] exp_phasor [$];
-  logic [63:0] exp_score [$];
+  logic [31:0] exp_score [$];
   int          score_due [$];
   int          readbacks = 0;
   int          phasor_writes = 0;
@@ -195,8 +197,7 @@ module tb_cfg;
         readbacks = readbacks + 1;
       end
       if (rd_taken) begin
-        exp_score.push_back({codebook[{rd_addr, 2'd3}], codebook[{rd_addr, 2'd2}],
-                             codebook[{rd_addr, 2'd1}], codebook[{rd_addr, 2'd0}]});
+        exp_score.push_back({codebook[{rd_addr, rd_half, 1'b1}], codebook[{rd_addr, rd_half, 1'b0}]});
         score_due.push_back(cycle + 3);
         score_reads = score_reads + 1;
       end
@@ -248,6 +249,7 @@ module tb_cfg;
     if (!rd_valid || rd_taken) begin
       rd_valid = scoring && ($urandom_range(3) != 0);
       rd_addr  = 8'($urandom);
+      rd_half  = 1'($urandom);
     end
     if ($urandom_range(50) == 0) begin
       samples_dropped = 16'($urandom);

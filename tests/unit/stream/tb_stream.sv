@@ -69,7 +69,7 @@ module tb_stream;
   logic        cancel_wr_ready;
   logic        score_rd_ready;
   logic        score_rd_data_valid;
-  logic [63:0] score_rd_data;
+  logic [31:0] score_rd_data;
   logic [3:0]  sbuf_fail;
   logic        cbook_fail;
 
@@ -163,6 +163,7 @@ module tb_stream;
     .cfg_rdata     (cb_rdata),
     .rd_valid      (1'b0),
     .rd_addr       (8'd0),
+    .rd_half       (1'b0),
     .rd_ready      (score_rd_ready),
     .rd_data_valid (score_rd_data_valid),
     .rd_data       (score_rd_data),

@@ -14,9 +14,10 @@ module tb_score;
   logic         half_turn;
   logic         rd_valid;
   logic [7:0]   rd_addr;
+  logic         rd_half;
   logic         rd_ready;
   logic         rd_data_valid;
-  logic [63:0]  rd_data;
+  logic [31:0]  rd_data;
   logic         done;
   logic [9:0]   best_index;
   logic [15:0]  best_code;
@@ -34,6 +35,8 @@ module tb_score;
   int           errors;
   logic         granted;
   logic [7:0]   granted_addr;
+  logic         granted_half;
+  logic [63:0]  granted_word;
 
   tdec_score dut (.*);
 
@@ -48,11 +51,14 @@ module tb_score;
     rd_ready      <= ($urandom_range(0, 99) < ready_percent);
     granted       <= rd_valid && rd_ready;
     granted_addr  <= rd_addr;
+    granted_half  <= rd_half;
     rd_data_valid <= granted;
-    rd_data       <= granted ? vectors[base + 1 + int'(granted_addr)][63:0] : {$urandom, $urandom};
+    granted_word  =  vectors[base + 1 + int'(granted_addr)][63:0];
+    rd_data       <= granted ? (granted_half ? granted_word[63:32] : granted_word[31:0]) : $urandom;
     if (rd_valid && rd_ready) begin
-      if (int'(rd_addr) != expected_addr / 2) begin
-        $display("ERROR read %0d, expected %0d", rd_addr, expected_addr / 2);
+      if (int'(rd_addr) != expected_addr / 2 || rd_half != expected_addr[0]) begin
+        $display("ERROR read %0d half %0d, expected %0d half %0d", rd_addr, rd_half, expected_addr / 2,
+                 expected_addr % 2);
         errors <= errors + 1;
       end
       expected_addr <= expected_addr + 1;
