@@ -1,8 +1,9 @@
 // Codebook scorer. It reads each of the 256 codebook words twice, in order, and
-// scores the half word that each read returns: slots 0 and 1, then slots 2 and 3. A codeword is correlated with the soft polarities through its
-// even and odd partial sums (corr_0 = E + O, corr_1 = E - O). Three pipeline
-// stages give the sums, each codeword's value, half turn and sign, and the merge
-// of the pair into the running best and second best.
+// scores the half word that each read returns: slots 0 and 1, then slots 2 and
+// 3. A codeword is correlated with the soft polarities through its even and odd
+// partial sums (corr_0 = E + O, corr_1 = E - O). Three pipeline stages give the
+// sums, each codeword's value, half turn and sign, and the merge of the pair
+// into the running best and second best.
 // Since max(|E + O|, |E - O|) = |E| + |O| and |E + O| >= |E - O| exactly when E O >= 0,
 // the value, half turn and sign follow from |E|, |O| and their signs.
 module tdec_score (
