@@ -1,9 +1,10 @@
 // Radix-4 Booth rows of one 13 x 5 signed product, aligned in 19-bit columns.
-// The weight gives three digits in -2..2 (the top one in -1..1); each row is
-// +-S or +-2S as 14 bits with its sign bit inverted, which leaves -2^13 per row
-// for the caller's constant. A negative row is inverted here and needs +1 at its
-// first column: the first two are placed in the free low columns of the third
-// row, the third is returned as top_negative. Row k is rows[19*k +: 19].
+// The weight gives three digits in -2..2; the top one is in -1..1, so its row
+// is +-S alone. Rows 0 and 1 are +-S or +-2S as 14 bits, row 2 is +-S as 13
+// bits, each with its sign bit inverted, which leaves -2^13, -2^15 and -2^16
+// for the caller's constant. A negative row is inverted here and needs +1 at
+// its first column: the first two are placed in the free low columns of the
+// third row, the third is returned as top_negative. Row k is rows[19*k +: 19].
 module tdec_lane_booth (
   input  logic [12:0] operand,
   input  logic [4:0]  weight,
@@ -20,7 +21,11 @@ module tdec_lane_booth (
   assign extended = {weight[4], weight};
 
   always_comb begin
-    for (int k = 0; k < 3; k++) begin
+    logic        top_one;
+    logic [12:0] top_row;
+
+    // rows 0 and 1: digits in -2..2
+    for (int k = 0; k < 2; k++) begin
       logic        high;
       logic        middle;
       logic        low;
@@ -40,9 +45,18 @@ module tdec_lane_booth (
       row[13] = !row[13];
       rows[19*k +: 19] = 19'(row) << (2*k);
     end
-    rows[38]     = negative[0];
-    rows[40]     = negative[1];
-    top_negative = negative[2];
+
+    // row 2: digit weight[3] - weight[4]
+    top_one     = weight[3] ^ weight[4];
+    negative[2] = weight[4] ^ negate;
+    for (int i = 0; i < 13; i++) begin
+      top_row[i] = (top_one && operand[i]) ^ negative[2];
+    end
+    top_row[12] = !top_row[12];
+    rows[38 +: 19] = 19'(top_row) << 4;
+    rows[38]       = negative[0];
+    rows[40]       = negative[1];
+    top_negative   = negative[2];
   end
 
 endmodule

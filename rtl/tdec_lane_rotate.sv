@@ -12,8 +12,8 @@ module tdec_lane_rotate (
   output logic signed [18:0] lane_sum
 );
 
-  // -2^13 (1 + 4 + 16) for the three rows of each product, modulo 2^19
-  localparam logic [18:0] BIAS = 19'(-(8 * 21 * 8192));
+  // -2^13 (1 + 4 + 8) for the three rows of each product, modulo 2^19
+  localparam logic [18:0] BIAS = 19'(-(8 * 13 * 8192));
 
   logic [12:0] operand [8];
   logic [4:0]  weight [8];
