@@ -60,10 +60,9 @@ module tdec_lane (
   logic [3:0]   metric_shift_q;
   logic              peak_clear;
   logic [6:1]        stage_q;
-  position_tag       tag_q [1:5];
-  position_tag       tag_2;
-  position_tag       tag_3;
-  position_tag       tag_5;
+  position_tag       tag_1_q;
+  position_tag       tag_3_q;
+  position_tag       tag_5_q;
   logic [39:0]       grid;
   logic [4:0]        shadow_q [8];
   logic [4:0]        in_use_q [8];
@@ -123,17 +122,21 @@ module tdec_lane (
     end
   end
 
+  // tags, taken once a position
+  // Positions come at least two cycles apart, so each tag register holds its
+  // position for two stages: tag_1_q for stages 1 and 2, tag_3_q for 3 and 4,
+  // tag_5_q for 5 and 6.
   always_ff @(posedge lane_clk) begin
-    tag_q[1] <= broadcast_tag_q;
-    for (int k = 2; k <= 5; k++) begin
-      tag_q[k] <= tag_q[k-1];
+    if (broadcast_valid_q) begin
+      tag_1_q <= broadcast_tag_q;
+    end
+    if (stage_q[2]) begin
+      tag_3_q <= tag_1_q;
+    end
+    if (stage_q[4]) begin
+      tag_5_q <= tag_3_q;
     end
   end
-
-  // stages read by field; Icarus selects no field of an array element
-  assign tag_2 = tag_q[2];
-  assign tag_3 = tag_q[3];
-  assign tag_5 = tag_q[5];
 
   // phasors
   // Shadow and in-use registers reset to zero and hold the difference (XOR)
@@ -194,13 +197,13 @@ module tdec_lane (
   // later. Odd positions read one cycle ahead of their metric and even ones in
   // step with it, so a pair runs read, read, write, write and the metric
   // register holds each value for the cycle its write needs.
-  assign read_odd   = stage_q[3] && tag_3.bin[0] && !tag_3.replay && !tag_3.first;
-  assign read_even  = stage_q[4] && !tag_3.bin[0] && !tag_3.replay && !tag_3.first;
-  assign write_odd  = stage_q[5] && tag_5.bin[0] && !tag_5.replay;
-  assign write_even = stage_q[6] && !tag_5.bin[0] && !tag_5.replay;
+  assign read_odd   = stage_q[3] && tag_3_q.bin[0] && !tag_3_q.replay && !tag_3_q.first;
+  assign read_even  = stage_q[4] && !tag_3_q.bin[0] && !tag_3_q.replay && !tag_3_q.first;
+  assign write_odd  = stage_q[5] && tag_5_q.bin[0] && !tag_5_q.replay;
+  assign write_even = stage_q[6] && !tag_5_q.bin[0] && !tag_5_q.replay;
 
   // exclusion window around exclude_bin, modulo 128
-  assign bin_offset = tag_5.bin - exclude_bin;
+  assign bin_offset = tag_5_q.bin - exclude_bin;
   assign excluded   = exclude && ((bin_offset == 7'd0) || (bin_offset == 7'd1) || (bin_offset == 7'd127));
 
   tdec_lane_bank u_bank (
@@ -208,9 +211,9 @@ module tdec_lane (
     .rst_n        (rst_n),
     .read         (read_odd || read_even),
     .write        (write_odd || write_even),
-    .address      ((read_odd || read_even) ? {tag_3.pass, tag_3.bin} : {tag_5.pass, tag_5.bin}),
-    .accumulate   (!tag_5.first),
-    .candidate    (tag_5.last && !excluded),
+    .address      ((read_odd || read_even) ? {tag_3_q.pass, tag_3_q.bin} : {tag_5_q.pass, tag_5_q.bin}),
+    .accumulate   (!tag_5_q.first),
+    .candidate    (tag_5_q.last && !excluded),
     .peak_clear   (peak_clear),
     .metric       (metric),
     .peak_value   (peak_value),
@@ -232,8 +235,8 @@ module tdec_lane (
   // The selected lane takes the chain for the two cycles of a replayed
   // position: the real part is parked in the low half, then the imaginary part
   // completes the word with valid.
-  assign chain_real = track_select && stage_q[2] && tag_2.replay;
-  assign chain_imag = track_select && stage_q[3] && tag_2.replay;
+  assign chain_real = track_select && stage_q[2] && tag_1_q.replay;
+  assign chain_imag = track_select && stage_q[3] && tag_3_q.replay;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
