@@ -183,11 +183,12 @@ module tdec_lane (
     .lane_sum     (lane_sum)
   );
 
-  // metric, loaded when both squares are ready
+  // metric, squared from stage 3 and loaded when both squares are summed
   tdec_lane_metric u_metric (
     .clk         (lane_clk),
     .lane_sum    (lane_sum),
     .shift       (metric_shift_q),
+    .real_square (stage_q[3]),
     .metric_load (stage_q[5]),
     .metric      (metric)
   );
