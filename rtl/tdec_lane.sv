@@ -56,7 +56,7 @@ module tdec_lane (
   logic              lane_clk;
   logic              broadcast_valid_q;
   position_tag       broadcast_tag_q;
-  logic [103:0]      broadcast_sum_q;
+  logic [95:0]       broadcast_sum_q;
   logic [3:0]   metric_shift_q;
   logic              peak_clear;
   logic [6:1]        stage_q;
@@ -105,8 +105,17 @@ module tdec_lane (
     broadcast_tag_q.bin    <= bc_bin;
     broadcast_tag_q.first  <= (bc_pulse == 4'd0);
     broadcast_tag_q.last   <= (bc_pulse == 4'd15);
-    broadcast_sum_q        <= bc_sum;
     metric_shift_q         <= metric_shift;
+  end
+
+  // segment sums, 12 bits a part
+  // The matched filter clips every sample part to -127..127 before its delay
+  // line, and a segment sum adds at most 16 parts with weights of +-1, so each
+  // part of bc_sum lies in -2,032..2,032 and its bit 12 repeats bit 11.
+  always_ff @(posedge lane_clk) begin
+    for (int k = 0; k < 8; k++) begin
+      broadcast_sum_q[12*k +: 12] <= bc_sum[13*k +: 12];
+    end
   end
 
   assign peak_clear = broadcast_valid_q && !broadcast_tag_q.replay && broadcast_tag_q.first && (broadcast_tag_q.bin == 7'd0);

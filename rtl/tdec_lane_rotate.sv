@@ -6,16 +6,16 @@
 // first cycle and added in the second.
 module tdec_lane_rotate (
   input  logic               clk,
-  input  logic [103:0]       segment_sums,
+  input  logic [95:0]        segment_sums,
   input  logic [39:0]        phasors,
   input  logic               real_part,
   output logic signed [18:0] lane_sum
 );
 
-  // -2^13 (1 + 4 + 8) for the three rows of each product, modulo 2^19
-  localparam logic [18:0] BIAS = 19'(-(8 * 13 * 8192));
+  // -2^12 (1 + 4 + 8) for the three rows of each product, modulo 2^19
+  localparam logic [18:0] BIAS = 19'(-(8 * 13 * 4096));
 
-  logic [12:0] operand [8];
+  logic [11:0] operand [8];
   logic [4:0]  weight [8];
   logic [56:0] booth_rows [8];
   logic [7:0]  top_negative;
@@ -29,8 +29,8 @@ module tdec_lane_rotate (
   // multipliers 0-3 take Sr_j, 4-7 take Si_j
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      operand[j]     = segment_sums[26*j +: 13];
-      operand[4 + j] = segment_sums[26*j + 13 +: 13];
+      operand[j]     = segment_sums[24*j +: 12];
+      operand[4 + j] = segment_sums[24*j + 12 +: 12];
       weight[j]      = real_part ? phasors[10*j +: 5] : phasors[10*j + 5 +: 5];
       weight[4 + j]  = real_part ? phasors[10*j + 5 +: 5] : phasors[10*j +: 5];
     end

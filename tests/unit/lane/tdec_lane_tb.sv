@@ -192,11 +192,17 @@ module tdec_lane_tb;
     return exclude[lane] && (offset == 0 || offset == 1 || offset == 127);
   endfunction
 
-  // segment sums as the matched filter gives them: up to 2,032 a part
+  // segment sums as the matched filter gives them: up to 2,032 a part; a
+  // negative limit puts every part at -limit or limit
   function automatic logic [103:0] random_sums(input int limit);
     logic [103:0] sums;
     for (int k = 0; k < 8; k++) begin
-      int value = $urandom_range(2 * limit) - limit;
+      int value;
+      if (limit < 0) begin
+        value = $urandom_range(1) ? -limit : limit;
+      end else begin
+        value = $urandom_range(2 * limit) - limit;
+      end
       sums[13*k +: 13] = 13'(value);
     end
     return sums;
@@ -408,10 +414,11 @@ module tdec_lane_tb;
     check(bank[0][128] == 24'hFFFFFF, "saturation reached in the reference");
     check_lanes("saturating accumulate");
 
-    // full 13-bit sums: the lane sum wraps at 19 bits
-    metric_shift = 4'd6;
-    run_pass(0, 0, 2047, 4095);
-    check_lanes("full-range sums");
+    // sums at the matched filter's limit, every part -2,032 or 2,032: the
+    // widest lane sums, which the tile's 12-bit operands must still carry
+    metric_shift = 4'd9;
+    run_pass(0, 0, 2047, -2032);
+    check_lanes("sums at the limit");
 
     // every rounding shift over two pulses
     for (int shift = 0; shift < 16; shift++) begin
