@@ -77,6 +77,7 @@ module tdec_lane (
   logic              excluded;
   logic              chain_real;
   logic              chain_imag;
+  logic [18:0]       chain_part_q;
 
   // scan chains are stitched by the flow
   assign scan_out = 1'b0;
@@ -242,9 +243,10 @@ module tdec_lane (
   );
 
   // tracking chain
-  // The selected lane takes the chain for the two cycles of a replayed
-  // position: the real part is parked in the low half, then the imaginary part
-  // completes the word with valid.
+  // The chain carries one part a cycle in chain_out[37:19]. The selected lane
+  // puts on it the real part of a replayed position, then the imaginary part
+  // with valid; the other lanes pass it on. The top keeps the real part for
+  // the tracker, so chain_out[18:0] is 0 and chain_in[18:0] is not used.
   assign chain_real = track_select && stage_q[2] && tag_1_q.replay;
   assign chain_imag = track_select && stage_q[3] && tag_3_q.replay;
 
@@ -259,16 +261,13 @@ module tdec_lane (
   end
 
   always_ff @(posedge lane_clk) begin
-    if (chain_real) begin
-      chain_out[18:0] <= lane_sum;
-    end else if (!chain_imag) begin
-      chain_out[18:0] <= chain_in[18:0];
-    end
-    if (chain_imag) begin
-      chain_out[37:19] <= lane_sum;
+    if (chain_real || chain_imag) begin
+      chain_part_q <= lane_sum;
     end else begin
-      chain_out[37:19] <= chain_in[37:19];
+      chain_part_q <= chain_in[37:19];
     end
   end
+
+  assign chain_out = {chain_part_q, 19'd0};
 
 endmodule

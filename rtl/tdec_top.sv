@@ -111,6 +111,8 @@ module tdec_top #(
   logic [LANES*7-1:0]  lane_peak_bin;
   logic [LANES:0]      chain_valid;
   logic [38*LANES+37:0] chain_data;
+  logic [18:0]         chain_real_q;
+  logic [37:0]         chain_word;
   logic [LANES:0]      lane_scan;
   logic [LANES-1:0]    lane_bist_fail;
   logic                lanes_pass;
@@ -451,6 +453,15 @@ module tdec_top #(
 
   assign scan_chain_out = lane_scan[LANES];
 
+  // chain word for the tracker
+  // The last lane gives the real part one cycle ahead of the imaginary part
+  // and valid, both in chain bits 37:19; the real part is kept here.
+  always_ff @(posedge core_clk) begin
+    chain_real_q <= chain_data[38*LANES + 19 +: 19];
+  end
+
+  assign chain_word = {chain_data[38*LANES + 19 +: 19], chain_real_q};
+
   // best lane
   tdec_peak #(
     .LANES (LANES)
@@ -483,7 +494,7 @@ module tdec_top #(
     .bc_valid     (bc_valid),
     .bc_sum       (bc_sum),
     .chain_valid  (chain_valid[LANES]),
-    .chain_data   (chain_data[38*LANES +: 38]),
+    .chain_data   (chain_word),
     .done         (track_done),
     .soft_values  (soft_values),
     .half_turn    (half_turn),

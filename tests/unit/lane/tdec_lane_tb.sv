@@ -315,7 +315,10 @@ module tdec_lane_tb;
   endtask
 
   // chain monitor at the second lane's output
+  // The chain carries one part a cycle in bits 37:19, the real part one cycle
+  // ahead of the imaginary part and valid; bits 18:0 stay 0.
   int chain_seen = 0;
+  logic [18:0] chain_real_part;
   always @(posedge clk) begin
     if (chain_valid[LANES] === 1'b1) begin
       chain_seen++;
@@ -323,10 +326,14 @@ module tdec_lane_tb;
         check(1'b0, "chain word without a replay");
       end else begin
         logic [37:0] expected;
+        logic [37:0] word;
         expected = chain_expected.pop_front();
-        check(chain[LANES] == expected, $sformatf("chain word %h, expected %h", chain[LANES], expected));
+        word = {chain[LANES][37:19], chain_real_part};
+        check(word == expected && chain[LANES][18:0] == 19'd0,
+              $sformatf("chain word %h with bits 18:0 %h, expected %h", word, chain[LANES][18:0], expected));
       end
     end
+    chain_real_part <= chain[LANES][37:19];
   end
 
   initial begin
