@@ -68,7 +68,11 @@ mutant phasor_load_lost tdec_lane.sv "in_use_q[i] <= shadow_q[i];" "in_use_q[i] 
   "bank words wrong"
 mutant test_mode_ignored tdec_lane_bank.sv "((read_q || write_q) && !test_mode)" "(read_q || write_q)" \
   "test mode"
-mutant chain_imaginary_part_lost tdec_lane.sv "chain_out[37:19] <= lane_sum;" "chain_out[37:19] <= chain_in[37:19];" \
+mutant replay_writes_odd_bin tdec_lane.sv "stage_q[5] && tag_5_q.bin[0] && !tag_5_q.replay" "stage_q[5] && tag_5_q.bin[0]" \
+  "after replays"
+mutant replay_writes_even_bin tdec_lane.sv "stage_q[6] && !tag_5_q.bin[0] && !tag_5_q.replay" "stage_q[6] && !tag_5_q.bin[0]" \
+  "after replays"
+mutant chain_imaginary_part_lost tdec_lane.sv "if (chain_real || chain_imag) begin" "if (chain_real) begin" \
   "chain word"
 
 echo "mutants: $passed caught, $failed not"

@@ -452,9 +452,17 @@ module tdec_lane_tb;
       broadcast(1'b1, 1, 77 + 128 * k, sums);
       repeat (4) @(negedge clk);
     end
+    // an even bin, whose bank write would come a cycle later than an odd one's
+    for (int k = 12; k < 16; k++) begin
+      logic [103:0] sums;
+      sums = random_sums(2032);
+      reference(1'b1, 1, 42 + 128 * k, sums);
+      broadcast(1'b1, 1, 42 + 128 * k, sums);
+      repeat (4) @(negedge clk);
+    end
     repeat (12) @(negedge clk);
     track_select[1] = 1'b0;
-    check(chain_seen == 20 && chain_expected.size() == 0, $sformatf("%0d chain words seen of 20", chain_seen));
+    check(chain_seen == 24 && chain_expected.size() == 0, $sformatf("%0d chain words seen of 24", chain_seen));
     check_lanes("after replays");
 
     // clock gate shut: broadcasts are not seen
