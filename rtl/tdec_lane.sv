@@ -56,14 +56,13 @@ module tdec_lane (
   logic              lane_clk;
   logic              broadcast_valid_q;
   position_tag       broadcast_tag_q;
-  logic [103:0]      broadcast_sum_q;
+  logic [95:0]       broadcast_sum_q;
   logic [3:0]   metric_shift_q;
   logic              peak_clear;
   logic [6:1]        stage_q;
-  position_tag       tag_q [1:5];
-  position_tag       tag_2;
-  position_tag       tag_3;
-  position_tag       tag_5;
+  position_tag       tag_1_q;
+  position_tag       tag_3_q;
+  position_tag       tag_5_q;
   logic [39:0]       grid;
   logic [4:0]        shadow_q [8];
   logic [4:0]        in_use_q [8];
@@ -78,6 +77,7 @@ module tdec_lane (
   logic              excluded;
   logic              chain_real;
   logic              chain_imag;
+  logic [18:0]       chain_part_q;
 
   // scan chains are stitched by the flow
   assign scan_out = 1'b0;
@@ -106,8 +106,17 @@ module tdec_lane (
     broadcast_tag_q.bin    <= bc_bin;
     broadcast_tag_q.first  <= (bc_pulse == 4'd0);
     broadcast_tag_q.last   <= (bc_pulse == 4'd15);
-    broadcast_sum_q        <= bc_sum;
     metric_shift_q         <= metric_shift;
+  end
+
+  // segment sums, 12 bits a part
+  // The matched filter clips every sample part to -127..127 before its delay
+  // line, and a segment sum adds at most 16 parts with weights of +-1, so each
+  // part of bc_sum lies in -2,032..2,032 and its bit 12 repeats bit 11.
+  always_ff @(posedge lane_clk) begin
+    for (int k = 0; k < 8; k++) begin
+      broadcast_sum_q[12*k +: 12] <= bc_sum[13*k +: 12];
+    end
   end
 
   assign peak_clear = broadcast_valid_q && !broadcast_tag_q.replay && broadcast_tag_q.first && (broadcast_tag_q.bin == 7'd0);
@@ -123,17 +132,21 @@ module tdec_lane (
     end
   end
 
+  // tags, taken once a position
+  // Positions come at least two cycles apart, so each tag register holds its
+  // position for two stages: tag_1_q for stages 1 and 2, tag_3_q for 3 and 4,
+  // tag_5_q for 5 and 6.
   always_ff @(posedge lane_clk) begin
-    tag_q[1] <= broadcast_tag_q;
-    for (int k = 2; k <= 5; k++) begin
-      tag_q[k] <= tag_q[k-1];
+    if (broadcast_valid_q) begin
+      tag_1_q <= broadcast_tag_q;
+    end
+    if (stage_q[2]) begin
+      tag_3_q <= tag_1_q;
+    end
+    if (stage_q[4]) begin
+      tag_5_q <= tag_3_q;
     end
   end
-
-  // stages read by field; Icarus selects no field of an array element
-  assign tag_2 = tag_q[2];
-  assign tag_3 = tag_q[3];
-  assign tag_5 = tag_q[5];
 
   // phasors
   // Shadow and in-use registers reset to zero and hold the difference (XOR)
@@ -180,11 +193,12 @@ module tdec_lane (
     .lane_sum     (lane_sum)
   );
 
-  // metric, loaded when both squares are ready
+  // metric, squared from stage 3 and loaded when both squares are summed
   tdec_lane_metric u_metric (
     .clk         (lane_clk),
     .lane_sum    (lane_sum),
     .shift       (metric_shift_q),
+    .real_square (stage_q[3]),
     .metric_load (stage_q[5]),
     .metric      (metric)
   );
@@ -194,13 +208,13 @@ module tdec_lane (
   // later. Odd positions read one cycle ahead of their metric and even ones in
   // step with it, so a pair runs read, read, write, write and the metric
   // register holds each value for the cycle its write needs.
-  assign read_odd   = stage_q[3] && tag_3.bin[0] && !tag_3.replay && !tag_3.first;
-  assign read_even  = stage_q[4] && !tag_3.bin[0] && !tag_3.replay && !tag_3.first;
-  assign write_odd  = stage_q[5] && tag_5.bin[0] && !tag_5.replay;
-  assign write_even = stage_q[6] && !tag_5.bin[0] && !tag_5.replay;
+  assign read_odd   = stage_q[3] && tag_3_q.bin[0] && !tag_3_q.replay && !tag_3_q.first;
+  assign read_even  = stage_q[4] && !tag_3_q.bin[0] && !tag_3_q.replay && !tag_3_q.first;
+  assign write_odd  = stage_q[5] && tag_5_q.bin[0] && !tag_5_q.replay;
+  assign write_even = stage_q[6] && !tag_5_q.bin[0] && !tag_5_q.replay;
 
   // exclusion window around exclude_bin, modulo 128
-  assign bin_offset = tag_5.bin - exclude_bin;
+  assign bin_offset = tag_5_q.bin - exclude_bin;
   assign excluded   = exclude && ((bin_offset == 7'd0) || (bin_offset == 7'd1) || (bin_offset == 7'd127));
 
   tdec_lane_bank u_bank (
@@ -208,9 +222,9 @@ module tdec_lane (
     .rst_n        (rst_n),
     .read         (read_odd || read_even),
     .write        (write_odd || write_even),
-    .address      ((read_odd || read_even) ? {tag_3.pass, tag_3.bin} : {tag_5.pass, tag_5.bin}),
-    .accumulate   (!tag_5.first),
-    .candidate    (tag_5.last && !excluded),
+    .address      ((read_odd || read_even) ? {tag_3_q.pass, tag_3_q.bin} : {tag_5_q.pass, tag_5_q.bin}),
+    .accumulate   (!tag_5_q.first),
+    .candidate    (tag_5_q.last && !excluded),
     .peak_clear   (peak_clear),
     .metric       (metric),
     .peak_value   (peak_value),
@@ -229,11 +243,12 @@ module tdec_lane (
   );
 
   // tracking chain
-  // The selected lane takes the chain for the two cycles of a replayed
-  // position: the real part is parked in the low half, then the imaginary part
-  // completes the word with valid.
-  assign chain_real = track_select && stage_q[2] && tag_2.replay;
-  assign chain_imag = track_select && stage_q[3] && tag_2.replay;
+  // The chain carries one part a cycle in chain_out[37:19]. The selected lane
+  // puts on it the real part of a replayed position, then the imaginary part
+  // with valid; the other lanes pass it on. The top keeps the real part for
+  // the tracker, so chain_out[18:0] is 0 and chain_in[18:0] is not used.
+  assign chain_real = track_select && stage_q[2] && tag_1_q.replay;
+  assign chain_imag = track_select && stage_q[3] && tag_3_q.replay;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -246,16 +261,13 @@ module tdec_lane (
   end
 
   always_ff @(posedge lane_clk) begin
-    if (chain_real) begin
-      chain_out[18:0] <= lane_sum;
-    end else if (!chain_imag) begin
-      chain_out[18:0] <= chain_in[18:0];
-    end
-    if (chain_imag) begin
-      chain_out[37:19] <= lane_sum;
+    if (chain_real || chain_imag) begin
+      chain_part_q <= lane_sum;
     end else begin
-      chain_out[37:19] <= chain_in[37:19];
+      chain_part_q <= chain_in[37:19];
     end
   end
+
+  assign chain_out = {chain_part_q, 19'd0};
 
 endmodule

@@ -192,11 +192,17 @@ module tdec_lane_tb;
     return exclude[lane] && (offset == 0 || offset == 1 || offset == 127);
   endfunction
 
-  // segment sums as the matched filter gives them: up to 2,032 a part
+  // segment sums as the matched filter gives them: up to 2,032 a part; a
+  // negative limit puts every part at -limit or limit
   function automatic logic [103:0] random_sums(input int limit);
     logic [103:0] sums;
     for (int k = 0; k < 8; k++) begin
-      int value = $urandom_range(2 * limit) - limit;
+      int value;
+      if (limit < 0) begin
+        value = $urandom_range(1) ? -limit : limit;
+      end else begin
+        value = $urandom_range(2 * limit) - limit;
+      end
       sums[13*k +: 13] = 13'(value);
     end
     return sums;
@@ -309,7 +315,10 @@ module tdec_lane_tb;
   endtask
 
   // chain monitor at the second lane's output
+  // The chain carries one part a cycle in bits 37:19, the real part one cycle
+  // ahead of the imaginary part and valid; bits 18:0 stay 0.
   int chain_seen = 0;
+  logic [18:0] chain_real_part;
   always @(posedge clk) begin
     if (chain_valid[LANES] === 1'b1) begin
       chain_seen++;
@@ -317,10 +326,14 @@ module tdec_lane_tb;
         check(1'b0, "chain word without a replay");
       end else begin
         logic [37:0] expected;
+        logic [37:0] word;
         expected = chain_expected.pop_front();
-        check(chain[LANES] == expected, $sformatf("chain word %h, expected %h", chain[LANES], expected));
+        word = {chain[LANES][37:19], chain_real_part};
+        check(word == expected && chain[LANES][18:0] == 19'd0,
+              $sformatf("chain word %h with bits 18:0 %h, expected %h", word, chain[LANES][18:0], expected));
       end
     end
+    chain_real_part <= chain[LANES][37:19];
   end
 
   initial begin
@@ -408,10 +421,11 @@ module tdec_lane_tb;
     check(bank[0][128] == 24'hFFFFFF, "saturation reached in the reference");
     check_lanes("saturating accumulate");
 
-    // full 13-bit sums: the lane sum wraps at 19 bits
-    metric_shift = 4'd6;
-    run_pass(0, 0, 2047, 4095);
-    check_lanes("full-range sums");
+    // sums at the matched filter's limit, every part -2,032 or 2,032: the
+    // widest lane sums, which the tile's 12-bit operands must still carry
+    metric_shift = 4'd9;
+    run_pass(0, 0, 2047, -2032);
+    check_lanes("sums at the limit");
 
     // every rounding shift over two pulses
     for (int shift = 0; shift < 16; shift++) begin
@@ -438,9 +452,17 @@ module tdec_lane_tb;
       broadcast(1'b1, 1, 77 + 128 * k, sums);
       repeat (4) @(negedge clk);
     end
+    // an even bin, whose bank write would come a cycle later than an odd one's
+    for (int k = 12; k < 16; k++) begin
+      logic [103:0] sums;
+      sums = random_sums(2032);
+      reference(1'b1, 1, 42 + 128 * k, sums);
+      broadcast(1'b1, 1, 42 + 128 * k, sums);
+      repeat (4) @(negedge clk);
+    end
     repeat (12) @(negedge clk);
     track_select[1] = 1'b0;
-    check(chain_seen == 20 && chain_expected.size() == 0, $sformatf("%0d chain words seen of 20", chain_seen));
+    check(chain_seen == 24 && chain_expected.size() == 0, $sformatf("%0d chain words seen of 24", chain_seen));
     check_lanes("after replays");
 
     // clock gate shut: broadcasts are not seen
