@@ -26,9 +26,9 @@ module tdec_lane (
   output logic [6:0]   peak_bin,
   input  logic         track_select,
   input  logic         chain_in_valid,
-  input  logic [37:0]  chain_in,
+  input  logic [18:0]  chain_in,
   output logic         chain_out_valid,
-  output logic [37:0]  chain_out,
+  output logic [18:0]  chain_out,
   input  logic         bist_en,
   input  logic         bist_men,
   input  logic         bist_wen,
@@ -243,10 +243,9 @@ module tdec_lane (
   );
 
   // tracking chain
-  // The chain carries one part a cycle in chain_out[37:19]. The selected lane
-  // puts on it the real part of a replayed position, then the imaginary part
-  // with valid; the other lanes pass it on. The top keeps the real part for
-  // the tracker, so chain_out[18:0] is 0 and chain_in[18:0] is not used.
+  // The chain carries one part a cycle. The selected lane puts on it the real
+  // part of a replayed position, then the imaginary part with valid; the other
+  // lanes pass it on. The top keeps the real part for the tracker.
   assign chain_real = track_select && stage_q[2] && tag_1_q.replay;
   assign chain_imag = track_select && stage_q[3] && tag_3_q.replay;
 
@@ -264,10 +263,10 @@ module tdec_lane (
     if (chain_real || chain_imag) begin
       chain_part_q <= lane_sum;
     end else begin
-      chain_part_q <= chain_in[37:19];
+      chain_part_q <= chain_in;
     end
   end
 
-  assign chain_out = {chain_part_q, 19'd0};
+  assign chain_out = chain_part_q;
 
 endmodule

@@ -110,7 +110,7 @@ module tdec_top #(
   logic [LANES*24-1:0] lane_peak_value;
   logic [LANES*7-1:0]  lane_peak_bin;
   logic [LANES:0]      chain_valid;
-  logic [38*LANES+37:0] chain_data;
+  logic [19*LANES+18:0] chain_data;
   logic [18:0]         chain_real_q;
   logic [37:0]         chain_word;
   logic [LANES:0]      lane_scan;
@@ -395,7 +395,7 @@ module tdec_top #(
   // Doppler lanes
   // The tracking chain enters lane 0 and leaves the last lane for the tracker.
   assign chain_valid[0]   = 1'b0;
-  assign chain_data[37:0] = 38'd0;
+  assign chain_data[18:0] = 19'd0;
   assign lane_scan[0]     = scan_chain_in;
 
   for (genvar h = 0; h < LANES; h++) begin : gen_lane
@@ -434,9 +434,9 @@ module tdec_top #(
       .peak_bin        (lane_peak_bin[7*h +: 7]),
       .track_select    (lane_select[h]),
       .chain_in_valid  (chain_valid[h]),
-      .chain_in        (chain_data[38*h +: 38]),
+      .chain_in        (chain_data[19*h +: 19]),
       .chain_out_valid (chain_valid[h+1]),
-      .chain_out       (chain_data[38*(h+1) +: 38]),
+      .chain_out       (chain_data[19*(h+1) +: 19]),
       .bist_en         (bist_en),
       .bist_men        (bist_men),
       .bist_wen        (bist_wen),
@@ -458,12 +458,12 @@ module tdec_top #(
 
   // chain word for the tracker
   // The last lane gives the real part one cycle ahead of the imaginary part
-  // and valid, both in chain bits 37:19; the real part is kept here.
+  // and valid; the real part is kept here.
   always_ff @(posedge core_clk) begin
-    chain_real_q <= chain_data[38*LANES + 19 +: 19];
+    chain_real_q <= chain_data[19*LANES +: 19];
   end
 
-  assign chain_word = {chain_data[38*LANES + 19 +: 19], chain_real_q};
+  assign chain_word = {chain_data[19*LANES +: 19], chain_real_q};
 
   // best lane
   tdec_peak #(

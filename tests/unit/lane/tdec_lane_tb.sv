@@ -28,7 +28,7 @@ module tdec_lane_tb;
   logic [6:0]   peak_bin [LANES];
   logic         track_select [LANES];
   logic         chain_valid [LANES+1];
-  logic [37:0]  chain [LANES+1];
+  logic [18:0]  chain [LANES+1];
   logic         bist_en = 1'b0;
   logic         bist_men = 1'b0;
   logic         bist_wen = 1'b0;
@@ -315,8 +315,8 @@ module tdec_lane_tb;
   endtask
 
   // chain monitor at the second lane's output
-  // The chain carries one part a cycle in bits 37:19, the real part one cycle
-  // ahead of the imaginary part and valid; bits 18:0 stay 0.
+  // The chain carries one part a cycle, the real part one cycle ahead of the
+  // imaginary part and valid.
   int chain_seen = 0;
   logic [18:0] chain_real_part;
   always @(posedge clk) begin
@@ -328,12 +328,12 @@ module tdec_lane_tb;
         logic [37:0] expected;
         logic [37:0] word;
         expected = chain_expected.pop_front();
-        word = {chain[LANES][37:19], chain_real_part};
-        check(word == expected && chain[LANES][18:0] == 19'd0,
-              $sformatf("chain word %h with bits 18:0 %h, expected %h", word, chain[LANES][18:0], expected));
+        word = {chain[LANES], chain_real_part};
+        check(word == expected,
+              $sformatf("chain word %h, expected %h", word, expected));
       end
     end
-    chain_real_part <= chain[LANES][37:19];
+    chain_real_part <= chain[LANES];
   end
 
   initial begin
