@@ -83,14 +83,16 @@ module tdec_track (
   logic               coarse_finished;
   logic               turn_ready;
 
-  // per-pulse store: alpha, and magnitude r_k, later {b_k = -1, s_k}
+  // per-pulse store: alpha, and r_k as {scale, mantissa}, later {b_k = -1, s_k}
   logic [15:0]        ring_alpha [16];
-  logic [13:0]        ring_value [16];
+  logic [9:0]         ring_value [16];
   logic               alpha_shift;
   logic               value_shift;
   logic [15:0]        alpha_tail;
-  logic [13:0]        value_tail;
+  logic [9:0]         value_tail;
   logic [13:0]        pulse_magnitude;
+  logic [2:0]         pulse_scale;
+  logic [6:0]         pulse_mantissa;
   logic [26:0]        magnitude_sum;
   logic [13:0]        magnitude_max;
 
@@ -123,7 +125,8 @@ module tdec_track (
   logic               l1_valid;
   logic               l1_first;
   logic [15:0]        l1_beta;
-  logic [13:0]        l1_magnitude;
+  logic [6:0]         l1_mantissa;
+  logic [2:0]         l1_shift;
   logic [15:0]        phi_now;
   logic [15:0]        error;
   logic [15:0]        error_used;
@@ -306,6 +309,12 @@ module tdec_track (
 
   assign pulse_magnitude = cordic_magnitude[19:6];
 
+  // Stored r_k. The loop needs only r_k >> u, where u = scale_of(max r) is at least
+  // e_k = scale_of(r_k), so r_k >> u = (r_k >> e_k) >> (u - e_k) and the seven bits
+  // of r_k >> e_k, with e_k, give it exactly.
+  assign pulse_scale    = scale_of(pulse_magnitude);
+  assign pulse_mantissa = 7'(pulse_magnitude >> pulse_scale);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cordic_job      <= JOB_PULSE;
@@ -454,23 +463,7 @@ module tdec_track (
   // soft-value shift u and amplitude, once every magnitude is in
   always_ff @(posedge clk) begin
     if (cordic_done && (cordic_job == JOB_FINE)) begin
-      if (magnitude_max[13]) begin
-        soft_shift <= 3'd7;
-      end else if (magnitude_max[12]) begin
-        soft_shift <= 3'd6;
-      end else if (magnitude_max[11]) begin
-        soft_shift <= 3'd5;
-      end else if (magnitude_max[10]) begin
-        soft_shift <= 3'd4;
-      end else if (magnitude_max[9]) begin
-        soft_shift <= 3'd3;
-      end else if (magnitude_max[8]) begin
-        soft_shift <= 3'd2;
-      end else if (magnitude_max[7]) begin
-        soft_shift <= 3'd1;
-      end else begin
-        soft_shift <= 3'd0;
-      end
+      soft_shift <= scale_of(magnitude_max);
       amplitude <= (amplitude_product[26:24] != 3'd0) ? 8'd255 : amplitude_product[23:16];
     end
   end
@@ -511,7 +504,8 @@ module tdec_track (
     l1_valid     <= loop_active && (loop_count < 5'd16);
     l1_first     <= (loop_count == 5'd0);
     l1_beta      <= ring_alpha[0] - theta_sum;
-    l1_magnitude <= ring_value[0];
+    l1_mantissa  <= ring_value[0][6:0];
+    l1_shift     <= soft_shift - ring_value[0][9:7];
   end
 
   // L1: decision and phase update; e' is e with bit 15 taken from bit 14
@@ -526,7 +520,7 @@ module tdec_track (
     end
     l2_error  <= error_used;
     l2_flip   <= error[15] ^ error[14];
-    l2_scaled <= 7'(l1_magnitude >> soft_shift);
+    l2_scaled <= l1_mantissa >> l1_shift;
   end
 
   // L2: COS[idx(e')]
@@ -549,7 +543,7 @@ module tdec_track (
   assign alpha_shift = (loop_active && (loop_count < 5'd16)) || (cordic_done && (cordic_job == JOB_PULSE));
   assign value_shift = loop_active || (cordic_done && (cordic_job == JOB_PULSE));
   assign alpha_tail  = loop_active ? ring_alpha[0] : cordic_angle;
-  assign value_tail  = loop_active ? {5'd0, l4_flip, pulse_soft} : pulse_magnitude;
+  assign value_tail  = loop_active ? {1'b0, l4_flip, pulse_soft} : {pulse_scale, pulse_mantissa};
 
   always_ff @(posedge clk) begin
     if (alpha_shift) begin
@@ -573,5 +567,26 @@ module tdec_track (
       phase[16*k +: 16]     = {ring_alpha[k][15] ^ ring_value[k][8], ring_alpha[k][14:0]};
     end
   end
+
+  // u = max(0, bitlength(value) - 7)
+  function automatic logic [2:0] scale_of(input logic [13:0] value);
+    if (value[13]) begin
+      scale_of = 3'd7;
+    end else if (value[12]) begin
+      scale_of = 3'd6;
+    end else if (value[11]) begin
+      scale_of = 3'd5;
+    end else if (value[10]) begin
+      scale_of = 3'd4;
+    end else if (value[9]) begin
+      scale_of = 3'd3;
+    end else if (value[8]) begin
+      scale_of = 3'd2;
+    end else if (value[7]) begin
+      scale_of = 3'd1;
+    end else begin
+      scale_of = 3'd0;
+    end
+  endfunction
 
 endmodule
