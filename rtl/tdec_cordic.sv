@@ -1,8 +1,12 @@
-// Vectoring CORDIC with one iteration a cycle and a 28-bit signed state. A vector
-// with negative x is negated first and its angle starts at a half turn. Fourteen
-// iterations then turn the vector onto the x axis, so the result is a 16-bit binary
-// angle and the magnitude with the CORDIC gain of 1.6468. done follows start by 15 cycles.
-module tdec_cordic (
+// Vectoring CORDIC with one iteration a cycle and a signed state of WIDTH bits, 28 by
+// default. A vector with negative x is negated first and its angle starts at a half
+// turn. Fourteen iterations then turn the vector onto the x axis, so the result is a
+// 16-bit binary angle and the magnitude with the CORDIC gain of 1.6468. done follows
+// start by 15 cycles. A narrower state gives the same results when every vector's
+// parts fit in WIDTH - 3 bits signed.
+module tdec_cordic #(
+  parameter int WIDTH = 28
+) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               start,
@@ -14,14 +18,14 @@ module tdec_cordic (
   output logic [27:0]        magnitude
 );
 
-  logic signed [27:0] x;
-  logic signed [27:0] y;
+  logic signed [WIDTH-1:0] x;
+  logic signed [WIDTH-1:0] y;
   logic [15:0]        z;
   logic [3:0]         step;
   logic [3:0]         x_step;
   logic [3:0]         y_step;
-  logic signed [27:0] x_shifted;
-  logic signed [27:0] y_shifted;
+  logic signed [WIDTH-1:0] x_shifted;
+  logic signed [WIDTH-1:0] y_shifted;
   logic [15:0]        step_angle;
 
   // each shifter has its own copy of the step, to keep its select fanout low
@@ -79,12 +83,12 @@ module tdec_cordic (
   always_ff @(posedge clk) begin
     if (start) begin
       if (x_in < 0) begin
-        x <= -x_in;
-        y <= -y_in;
+        x <= WIDTH'(-x_in);
+        y <= WIDTH'(-y_in);
         z <= 16'd32768;
       end else begin
-        x <= x_in;
-        y <= y_in;
+        x <= WIDTH'(x_in);
+        y <= WIDTH'(y_in);
         z <= 16'd0;
       end
     end else if (busy) begin
@@ -101,6 +105,6 @@ module tdec_cordic (
   end
 
   assign angle     = z;
-  assign magnitude = x;
+  assign magnitude = 28'(x);
 
 endmodule

@@ -295,7 +295,12 @@ module tdec_track (
     end
   end
 
-  tdec_cordic u_cordic (
+  // Every vector's parts fit in 23 bits signed (the coarse sum; a pulse's y has 19, F 12),
+  // so after the negation |v| <= 2^22.5, and the truncated iterations keep |x| and |y|
+  // below 1.6468 |v| + 40 < 2^24: a 25-bit state holds every value of the 28-bit one.
+  tdec_cordic #(
+    .WIDTH (25)
+  ) u_cordic (
     .clk       (clk),
     .rst_n     (rst_n),
     .start     (cordic_start),
