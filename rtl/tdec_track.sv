@@ -108,6 +108,9 @@ module tdec_track (
 
   // lane step and coarse estimate
   logic [12:0]        offset_product;
+  logic [4:0]         offset_bits;
+  logic               offset_take;
+  logic [12:0]        offset_addend;
   logic [15:0]        lane_step;
   logic [15:0]        coarse_residual;
   logic [15:0]        turn_difference;
@@ -414,9 +417,29 @@ module tdec_track (
     end
   end
 
-  // lane step L = 64 o DPHI; the coarse estimate needs o DPHI modulo 8192
-  assign offset_product = {{8{lane_offset[4]}}, lane_offset} * dphi[12:0];
-  assign lane_step      = {offset_product[9:0], 6'd0};
+  // Lane step L = 64 o DPHI; the coarse estimate needs o DPHI modulo 8192. The product
+  // is formed a bit of o a cycle, sign bit first, in the five cycles after start; the
+  // first pulse's CORDIC result, its first use, comes a replay and a CORDIC run later.
+  assign offset_take   = (lane_offset & offset_bits) != 5'd0;
+  assign offset_addend = (offset_take ? dphi[12:0] : 13'd0) ^ {13{offset_bits[4]}};
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      offset_bits <= 5'b10000;
+    end else if (offset_bits != 5'd0) begin
+      offset_bits <= offset_bits >> 1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      offset_product <= 13'd0;
+    end else if (offset_bits != 5'd0) begin
+      offset_product <= {offset_product[11:0], 1'b0} + offset_addend + {12'd0, offset_bits[4]};
+    end
+  end
+
+  assign lane_step = {offset_product[9:0], 6'd0};
 
   // fine estimate: F = sum of (COS, SIN) at idx(2 (alpha_k+1 - alpha_k - L))
   assign pulse_step = cordic_angle - ring_alpha[15] - lane_step;
