@@ -93,7 +93,7 @@ module tdec_track (
   logic [13:0]        pulse_magnitude;
   logic [2:0]         pulse_scale;
   logic [6:0]         pulse_mantissa;
-  logic [26:0]        magnitude_sum;
+  logic [17:0]        magnitude_sum;
   logic [13:0]        magnitude_max;
 
   // fine estimate
@@ -121,8 +121,9 @@ module tdec_track (
   logic [2:0]         soft_shift;
   logic [4:0]         offset_size;
   logic [8:0]         amplitude_gain;
-  logic [8:0]         gain_bits;
-  logic [26:0]        amplitude_product;
+  logic [9:0]         gain_bits;
+  logic [17:0]        amplitude_product;
+  logic [18:0]        amplitude_sum;
   logic [15:0]        theta_sum;
   logic [15:0]        phi;
   logic               l1_valid;
@@ -369,18 +370,16 @@ module tdec_track (
     end
   end
 
-  // magnitude statistics
+  // magnitude statistics; 16 values of 14 bits sum to less than 2^18
   always_ff @(posedge clk) begin
     if (start) begin
-      magnitude_sum <= 27'd0;
+      magnitude_sum <= 18'd0;
       magnitude_max <= 14'd0;
     end else if (cordic_done && (cordic_job == JOB_PULSE)) begin
-      magnitude_sum <= magnitude_sum + 27'(pulse_magnitude);
+      magnitude_sum <= magnitude_sum + 18'(pulse_magnitude);
       if (pulse_magnitude > magnitude_max) begin
         magnitude_max <= pulse_magnitude;
       end
-    end else if (gain_bits != 9'd0) begin
-      magnitude_sum <= {magnitude_sum[25:0], 1'b0};
     end
   end
 
@@ -402,18 +401,20 @@ module tdec_track (
     endcase
   end
 
-  // sum of r_k times K by shift and add, one bit of K a cycle during the fine estimate
+  // Sum of r_k times K by shift and add, one bit of K a cycle from the lowest during the
+  // fine estimate. Each step adds and halves, so the 9 steps leave the product >> 9; the
+  // bits shifted out are final and never needed. The marker bit above K counts the steps.
+  assign amplitude_sum = {1'b0, amplitude_product} + (gain_bits[0] ? {1'b0, magnitude_sum} : 19'd0);
+
   always_ff @(posedge clk) begin
     if (start) begin
-      gain_bits <= 9'd0;
+      gain_bits <= 10'd0;
     end else if (cordic_start && (next_job == JOB_FINE)) begin
-      gain_bits         <= amplitude_gain;
-      amplitude_product <= 27'd0;
-    end else if (gain_bits != 9'd0) begin
-      gain_bits <= gain_bits >> 1;
-      if (gain_bits[0]) begin
-        amplitude_product <= amplitude_product + magnitude_sum;
-      end
+      gain_bits         <= {1'b1, amplitude_gain};
+      amplitude_product <= 18'd0;
+    end else if (gain_bits[9:1] != 9'd0) begin
+      gain_bits         <= gain_bits >> 1;
+      amplitude_product <= amplitude_sum[18:1];
     end
   end
 
@@ -492,7 +493,7 @@ module tdec_track (
   always_ff @(posedge clk) begin
     if (cordic_done && (cordic_job == JOB_FINE)) begin
       soft_shift <= scale_of(magnitude_max);
-      amplitude <= (amplitude_product[26:24] != 3'd0) ? 8'd255 : amplitude_product[23:16];
+      amplitude <= (amplitude_product[17:15] != 3'd0) ? 8'd255 : amplitude_product[14:7];
     end
   end
 
