@@ -1,6 +1,6 @@
 // Canceller. It regenerates the decoded tag, pulse by pulse, and subtracts it from the
 // sample store by read-modify-write of the 16 or 17 words that hold each pulse. A phase
-// generator computes a word's four corrections, two samples a cycle, while the word before
+// generator computes a word's four corrections, a sample a cycle, while the word before
 // it is read; the read data, three cycles after the grant, then meets them and the result
 // waits in a two-word write queue. At most two words are between read and write, so the
 // queue never overflows.
@@ -41,7 +41,6 @@ module tdec_cancel (
   logic        kick;
   logic        producing;
   logic        read_pending;
-  logic        fresh;
   logic        reads_finished;
   logic [1:0]  outstanding;
   logic        read_grant;
@@ -77,43 +76,32 @@ module tdec_cancel (
   logic [15:0] init_phase;
   logic [23:0] pulse_init;
   logic [23:0] accumulator;
-  logic        second_half;
-  logic [3:0]  half_pulse;
-  logic [6:0]  half_position;
-  logic [23:0] phase_a;
-  logic [23:0] phase_b;
+  logic        generating;
+  logic [1:0]  slot;
+  logic [3:0]  sample_pulse;
+  logic [6:0]  sample_position;
+  logic [23:0] sample_phase;
   logic        sigma_negative;
-  logic [6:0]  time_a;
-  logic [6:0]  time_b;
-  logic        negative_a;
-  logic        negative_b;
+  logic [6:0]  sample_time;
+  logic        sample_negative;
 
   // correction pipeline
   logic        q_live;
-  logic        q_half;
-  logic [7:0]  q_index_a;
-  logic [7:0]  q_index_b;
+  logic [1:0]  q_slot;
+  logic [7:0]  q_index;
   logic        t_live;
-  logic        t_half;
+  logic [1:0]  t_slot;
   logic        p_live;
-  logic        p_half;
-  logic signed [7:0] cos_a;
-  logic signed [7:0] sin_a;
-  logic signed [7:0] cos_b;
-  logic signed [7:0] sin_b;
-  logic signed [7:0] table_cos_a;
-  logic signed [7:0] table_sin_a;
-  logic signed [7:0] table_cos_b;
-  logic signed [7:0] table_sin_b;
+  logic [1:0]  p_slot;
+  logic signed [7:0] cos;
+  logic signed [7:0] sin;
+  logic signed [7:0] table_cos;
+  logic signed [7:0] table_sin;
   logic signed [8:0] weight;
-  logic signed [16:0] product_re_a;
-  logic signed [16:0] product_im_a;
-  logic signed [16:0] product_re_b;
-  logic signed [16:0] product_im_b;
-  logic signed [8:0] part_re_a;
-  logic signed [8:0] part_im_a;
-  logic signed [8:0] part_re_b;
-  logic signed [8:0] part_im_b;
+  logic signed [16:0] product_re;
+  logic signed [16:0] product_im;
+  logic signed [8:0] part_re;
+  logic signed [8:0] part_im;
   logic signed [8:0] correction_re [4];
   logic signed [8:0] correction_im [4];
 
@@ -232,7 +220,7 @@ module tdec_cancel (
     end
   end
 
-  // The phase generator starts a word when the word before it is granted, two cycles
+  // The phase generator starts a word when the word before it is granted, four cycles
   // before that word may be read; word and pulse name the next word to read.
   assign start_of_pulse = kick || pulse_end;
   assign start_pulse    = kick ? 4'd0 : (pulse_end ? pulse + 4'd1 : pulse);
@@ -242,14 +230,10 @@ module tdec_cancel (
     if (!rst_n) begin
       producing      <= 1'b0;
       read_pending   <= 1'b0;
-      fresh          <= 1'b0;
       reads_finished <= 1'b0;
-      second_half    <= 1'b0;
       pulse          <= 4'd0;
       word           <= 5'd0;
     end else begin
-      second_half <= 1'b0;
-      fresh       <= 1'b0;
       if (start) begin
         producing      <= 1'b0;
         read_pending   <= 1'b0;
@@ -257,8 +241,6 @@ module tdec_cancel (
       end else if (kick || (read_grant && !words_end)) begin
         producing    <= 1'b1;
         read_pending <= 1'b1;
-        fresh        <= 1'b1;
-        second_half  <= 1'b1;
         pulse        <= start_pulse;
         word         <= start_word;
       end else if (read_grant) begin
@@ -268,7 +250,21 @@ module tdec_cancel (
     end
   end
 
-  assign rd_valid = read_pending && !fresh && (outstanding != 2'd2);
+  // slots 1 to 3 of the word in the three cycles after slot 0; slot is 0 between words
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      generating <= 1'b0;
+      slot       <= 2'd0;
+    end else if (kick || (read_grant && !words_end)) begin
+      generating <= 1'b1;
+      slot       <= 2'd1;
+    end else if (generating) begin
+      generating <= (slot != 2'd3);
+      slot       <= slot + 2'd1;
+    end
+  end
+
+  assign rd_valid = read_pending && !generating && (outstanding != 2'd2);
 
   // words between read grant and write grant
   always_ff @(posedge clk or negedge rst_n) begin
@@ -283,24 +279,21 @@ module tdec_cancel (
     end
   end
 
-  // phases of two slots a cycle: slots 0 and 1, then 2 and 3
-  assign half_pulse    = second_half ? pulse : start_pulse;
-  assign half_position = second_half ? {word, 2'd2} : {start_word, 2'd0};
-  assign phase_a       = (!second_half && start_of_pulse) ? pulse_init : accumulator;
-  assign phase_b       = phase_a + w24;
+  // phase of one slot a cycle
+  assign sample_pulse    = generating ? pulse : start_pulse;
+  assign sample_position = {generating ? word : start_word, slot};
+  assign sample_phase    = (!generating && start_of_pulse) ? pulse_init : accumulator;
 
   always_ff @(posedge clk) begin
-    if (kick || read_grant || second_half) begin
-      accumulator <= phase_a + {w24[22:0], 1'b0};
+    if (kick || read_grant || generating) begin
+      accumulator <= sample_phase + w24;
     end
   end
 
   // sigma_k chip[t/2] = -1 turns the weight by a half turn of the table
-  assign sigma_negative = !code[half_pulse] ^ sign ^ (half_turn && half_pulse[0]);
-  assign time_a         = half_position - {5'd0, first_slot};
-  assign time_b         = time_a + 7'd1;
-  assign negative_a     = sigma_negative ^ !CHIPS[time_a[5:1]];
-  assign negative_b     = sigma_negative ^ !CHIPS[time_b[5:1]];
+  assign sigma_negative  = !code[sample_pulse] ^ sign ^ (half_turn && sample_pulse[0]);
+  assign sample_time     = sample_position - {5'd0, first_slot};
+  assign sample_negative = sigma_negative ^ !CHIPS[sample_time[5:1]];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -308,37 +301,28 @@ module tdec_cancel (
       t_live <= 1'b0;
       p_live <= 1'b0;
     end else begin
-      q_live <= (kick || (read_grant && !words_end)) || second_half;
+      q_live <= (kick || (read_grant && !words_end)) || generating;
       t_live <= q_live;
       p_live <= t_live;
     end
   end
 
   always_ff @(posedge clk) begin
-    q_half    <= second_half;
-    q_index_a <= {phase_a[23] ^ negative_a, phase_a[22:16]};
-    q_index_b <= {phase_b[23] ^ negative_b, phase_b[22:16]};
+    q_slot  <= slot;
+    q_index <= {sample_phase[23] ^ sample_negative, sample_phase[22:16]};
   end
 
   // table
-  tdec_trig_rom u_table_a (
-    .index  (q_index_a),
-    .cosine (table_cos_a),
-    .sine   (table_sin_a)
-  );
-
-  tdec_trig_rom u_table_b (
-    .index  (q_index_b),
-    .cosine (table_cos_b),
-    .sine   (table_sin_b)
+  tdec_trig_rom u_table (
+    .index  (q_index),
+    .cosine (table_cos),
+    .sine   (table_sin)
   );
 
   always_ff @(posedge clk) begin
-    t_half <= q_half;
-    cos_a  <= table_cos_a;
-    sin_a  <= table_sin_a;
-    cos_b  <= table_cos_b;
-    sin_b  <= table_sin_b;
+    t_slot <= q_slot;
+    cos    <= table_cos;
+    sin    <= table_sin;
   end
 
   // r = (A (COS, SIN) + 64) >>> 7
@@ -347,33 +331,21 @@ module tdec_cancel (
     weight <= {1'b0, amplitude};
   end
 
-  assign product_re_a = weight * cos_a + 17'sd64;
-  assign product_im_a = weight * sin_a + 17'sd64;
-  assign product_re_b = weight * cos_b + 17'sd64;
-  assign product_im_b = weight * sin_b + 17'sd64;
+  assign product_re = weight * cos + 17'sd64;
+  assign product_im = weight * sin + 17'sd64;
 
   always_ff @(posedge clk) begin
-    p_half    <= t_half;
-    part_re_a <= 9'(product_re_a >>> 7);
-    part_im_a <= 9'(product_im_a >>> 7);
-    part_re_b <= 9'(product_re_b >>> 7);
-    part_im_b <= 9'(product_im_b >>> 7);
+    p_slot  <= t_slot;
+    part_re <= 9'(product_re >>> 7);
+    part_im <= 9'(product_im >>> 7);
   end
 
-  // A word's corrections are written at the fourth and fifth edges after the grant of the
-  // word before it, which is the cycle after that word's read data has met its own.
+  // A word's corrections are written at the fourth to seventh edges after the grant of
+  // the word before it; the first is the edge that takes that word's read data.
   always_ff @(posedge clk) begin
-    if (p_live && !p_half) begin
-      correction_re[0] <= part_re_a;
-      correction_im[0] <= part_im_a;
-      correction_re[1] <= part_re_b;
-      correction_im[1] <= part_im_b;
-    end
-    if (p_live && p_half) begin
-      correction_re[2] <= part_re_a;
-      correction_im[2] <= part_im_a;
-      correction_re[3] <= part_re_b;
-      correction_im[3] <= part_im_b;
+    if (p_live) begin
+      correction_re[p_slot] <= part_re;
+      correction_im[p_slot] <= part_im;
     end
   end
 
