@@ -3,7 +3,8 @@
 // generator computes a word's four corrections, a sample a cycle, while the word before
 // it is read; the read data, three cycles after the grant, then meets them and the result
 // waits in a two-word write queue. At most two words are between read and write, so the
-// queue never overflows.
+// queue never overflows. The tracker's pulse store gives the per-pulse phases in order:
+// pulse_phase is the next pulse's, and phase_advance moves it on, 16 times a run.
 module tdec_cancel (
   input  logic         clk,
   input  logic         rst_n,
@@ -18,7 +19,8 @@ module tdec_cancel (
   input  logic         half_turn,
   input  logic         sign,
   input  logic [15:0]  code,
-  input  logic [255:0] phase,
+  input  logic [15:0]  pulse_phase,
+  output logic         phase_advance,
   input  logic [7:0]   amplitude,
   output logic         rd_valid,
   output logic [9:0]   rd_addr,
@@ -72,8 +74,6 @@ module tdec_cancel (
   logic [23:0] setup_sum;
   logic [23:0] w24;
   logic [23:0] pulse_offset;
-  logic [3:0]  init_pulse;
-  logic [15:0] init_phase;
   logic [23:0] pulse_init;
   logic [23:0] accumulator;
   logic        generating;
@@ -189,13 +189,13 @@ module tdec_cancel (
     end
   end
 
-  // Start of the next pulse, 256 P_k + pulse_offset, in two stages. It is needed only
-  // once the current pulse's first two words have started.
-  assign init_pulse = producing ? pulse + 4'd1 : 4'd0;
+  // Start of the next pulse, 256 P_k + pulse_offset. The store turns at the kick and at
+  // each pulse's first word, so pulse_phase is pulse 0's before the kick and then the one
+  // after the pulse in production; the last turn brings pulse 0 back.
+  assign phase_advance = kick || (read_grant && !words_end && pulse_end);
 
   always_ff @(posedge clk) begin
-    init_phase <= phase[16*init_pulse +: 16];
-    pulse_init <= {init_phase + pulse_offset[23:8], pulse_offset[7:0]};
+    pulse_init <= {pulse_phase + pulse_offset[23:8], pulse_offset[7:0]};
   end
 
   // sequencing

@@ -135,7 +135,8 @@ module tdec_top #(
   logic                half_turn;
   logic [15:0]         theta_f;
   logic [18:0]         delta_c;
-  logic [255:0]        phase;
+  logic [15:0]         pulse_phase;
+  logic                phase_advance;
   logic [7:0]          amplitude;
   logic                score_start;
   logic                score_done;
@@ -489,7 +490,9 @@ module tdec_top #(
     .half_turn    (half_turn),
     .theta_f      (theta_f),
     .delta_c      (delta_c),
-    .phase        (phase),
+    .phase        (),
+    .phase_head   (pulse_phase),
+    .phase_advance (phase_advance),
     .amplitude    (amplitude)
   );
 
@@ -530,7 +533,8 @@ module tdec_top #(
     .half_turn     (best_half_turn),
     .sign          (best_sign),
     .code          (best_code),
-    .phase         (phase),
+    .pulse_phase   (pulse_phase),
+    .phase_advance (phase_advance),
     .amplitude     (amplitude),
     .rd_valid      (cancel_rd_valid),
     .rd_addr       (cancel_rd_addr),

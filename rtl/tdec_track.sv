@@ -3,7 +3,8 @@
 // turns each pulse's y from the tracking chain into angle and magnitude (fine frequency
 // from squared pulse-to-pulse steps, less the lane's own step). A decision-directed loop
 // over the stored pulses then gives each pulse's polarity, soft value and phase; one
-// multiplier serves both the coarse products and the loop.
+// multiplier serves both the coarse products and the loop. The canceller reads the
+// per-pulse phases in order at the head of the pulse store, turning it a pulse at a time.
 module tdec_track (
   input  logic         clk,
   input  logic         rst_n,
@@ -25,6 +26,8 @@ module tdec_track (
   output logic [15:0]  theta_f,
   output logic [18:0]  delta_c,
   output logic [255:0] phase,
+  output logic [15:0]  phase_head,
+  input  logic         phase_advance,
   output logic [7:0]   amplitude
 );
 
@@ -86,6 +89,7 @@ module tdec_track (
   // per-pulse store: alpha, and r_k as {scale, mantissa}, later {b_k = -1, s_k}
   logic [15:0]        ring_alpha [16];
   logic [9:0]         ring_value [16];
+  logic               pulse_in;
   logic               alpha_shift;
   logic               value_shift;
   logic [15:0]        alpha_tail;
@@ -568,11 +572,22 @@ module tdec_track (
   assign soft_magnitude = product[14:7];
   assign pulse_soft     = l4_flip ? -soft_magnitude : soft_magnitude;
 
-  // pulse store
-  assign alpha_shift = (loop_active && (loop_count < 5'd16)) || (cordic_done && (cordic_job == JOB_PULSE));
-  assign value_shift = loop_active || (cordic_done && (cordic_job == JOB_PULSE));
-  assign alpha_tail  = loop_active ? ring_alpha[0] : cordic_angle;
-  assign value_tail  = loop_active ? {1'b0, l4_flip, pulse_soft} : {pulse_scale, pulse_mantissa};
+  // Pulse store. After the loop the canceller turns it once more, 16 steps, so that it
+  // ends in order again.
+  assign pulse_in    = cordic_done && (cordic_job == JOB_PULSE);
+  assign alpha_shift = (loop_active && (loop_count < 5'd16)) || pulse_in || phase_advance;
+  assign value_shift = loop_active || pulse_in || phase_advance;
+  assign alpha_tail  = pulse_in ? cordic_angle : ring_alpha[0];
+
+  always_comb begin
+    if (loop_active) begin
+      value_tail = {1'b0, l4_flip, pulse_soft};
+    end else if (pulse_in) begin
+      value_tail = {pulse_scale, pulse_mantissa};
+    end else begin
+      value_tail = ring_value[0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (alpha_shift) begin
@@ -596,6 +611,8 @@ module tdec_track (
       phase[16*k +: 16]     = {ring_alpha[k][15] ^ ring_value[k][8], ring_alpha[k][14:0]};
     end
   end
+
+  assign phase_head = phase[15:0];
 
   // u = max(0, bitlength(value) - 7)
   function automatic logic [2:0] scale_of(input logic [13:0] value);

@@ -20,6 +20,9 @@ module tb_cancel;
   logic         sign;
   logic [15:0]  code;
   logic [255:0] phase;
+  logic [15:0]  pulse_phase;
+  logic         phase_advance;
+  int           advances;
   logic [7:0]   amplitude;
   logic         rd_valid;
   logic [9:0]   rd_addr;
@@ -48,6 +51,16 @@ module tb_cancel;
   logic [63:0]  granted_data_2;
 
   tdec_cancel dut (.*);
+
+  // the tracker's pulse store as the canceller sees it: the next pulse's phase, turned
+  // on by phase_advance
+  assign pulse_phase = phase[16*(advances % 16) +: 16];
+
+  always @(posedge clk) begin
+    if (phase_advance) begin
+      advances <= advances + 1;
+    end
+  end
 
   always #5 clk = ~clk;
 
@@ -112,6 +125,7 @@ module tb_cancel;
     cycle    = 0;
     rst_n    = 1'b0;
     start    = 1'b0;
+    advances = 0;
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
     repeat (2) @(posedge clk);
@@ -136,6 +150,7 @@ module tb_cancel;
       amplitude   <= vectors[b][82:75];
       delta_c     <= vectors[b][101:83];
       phase       <= vectors[b + 1];
+      advances    <= 0;
       start       <= 1'b1;
       @(posedge clk);
       start   <= 1'b0;
@@ -155,6 +170,10 @@ module tb_cancel;
         longest = cycle - started;
       end
       @(posedge clk);
+      if (advances != 16) begin
+        $display("ERROR case %0d: the pulse store turned %0d times, expected 16", c, advances);
+        errors <= errors + 1;
+      end
       wrong = 0;
       for (int w = 0; w < 1024; w++) begin
         if (store[w] !== vectors[b + 1026 + w][63:0]) begin

@@ -30,6 +30,8 @@ module tb_track;
   logic [15:0]  theta_f;
   logic [18:0]  delta_c;
   logic [255:0] phase;
+  logic [15:0]  phase_head;
+  logic         phase_advance;
   logic [7:0]   amplitude;
 
   logic [255:0] vectors [RECORD * MAX_CASES];
@@ -137,8 +139,9 @@ module tb_track;
     for (int k = 0; k < 16; k++) begin
       chain_at[k] = -1;
     end
-    rst_n = 1'b0;
-    start = 1'b0;
+    rst_n         = 1'b0;
+    start         = 1'b0;
+    phase_advance = 1'b0;
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
     repeat (2) @(posedge clk);
@@ -204,6 +207,26 @@ module tb_track;
                    amplitude, delta_c, vectors[base + 35][0], vectors[base + 35][16:1], vectors[base + 35][24:17],
                    vectors[base + 35][43:25]);
         end
+      end
+      // the canceller's reading: each phase at the head in turn, and the store in order after 16 turns
+      // (driven and read at the falling edge)
+      repeat ($urandom_range(0, 3)) @(posedge clk);
+      for (int k = 0; k < 16; k++) begin
+        @(negedge clk);
+        if (phase_head !== vectors[base + 34][16*k +: 16]) begin
+          errors <= errors + 1;
+          $display("ERROR case %0d: phase_head %h after %0d turns, expected %h", c, phase_head, k,
+                   vectors[base + 34][16*k +: 16]);
+        end
+        phase_advance = 1'b1;
+        @(negedge clk);
+        phase_advance = 1'b0;
+        repeat ($urandom_range(0, 2)) @(negedge clk);
+      end
+      @(negedge clk);
+      if (soft_values !== vectors[base + 33][127:0] || phase !== vectors[base + 34]) begin
+        errors <= errors + 1;
+        $display("ERROR case %0d: pulse store out of order after 16 turns", c);
       end
       @(posedge clk);
       repeat ($urandom_range(0, 5)) @(posedge clk);
