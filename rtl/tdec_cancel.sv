@@ -4,7 +4,8 @@
 // it is read; the read data, three cycles after the grant, then meets them and the result
 // waits in a two-word write queue. At most two words are between read and write, so the
 // queue never overflows. The tracker's pulse store gives the per-pulse phases in order:
-// pulse_phase is the next pulse's, and phase_advance moves it on, 16 times a run.
+// pulse_phase is the next pulse's, and phase_advance moves it on, 16 times a run. The
+// trigonometric table is the tracker's, which is idle while the canceller runs.
 module tdec_cancel (
   input  logic         clk,
   input  logic         rst_n,
@@ -32,7 +33,10 @@ module tdec_cancel (
   output logic [63:0]  wr_data,
   output logic [3:0]   wr_mask,
   input  logic         wr_ready,
-  output logic         done
+  output logic         done,
+  output logic [7:0]   table_index,
+  input  logic [7:0]   table_cosine,
+  input  logic [7:0]   table_sine
 );
 
   localparam logic [31:0] CHIPS = 32'h167C6EA1;
@@ -95,8 +99,6 @@ module tdec_cancel (
   logic [1:0]  p_slot;
   logic signed [7:0] cos;
   logic signed [7:0] sin;
-  logic signed [7:0] table_cos;
-  logic signed [7:0] table_sin;
   logic signed [8:0] weight;
   logic signed [16:0] product_re;
   logic signed [16:0] product_im;
@@ -312,17 +314,13 @@ module tdec_cancel (
     q_index <= {sample_phase[23] ^ sample_negative, sample_phase[22:16]};
   end
 
-  // table
-  tdec_trig_rom u_table (
-    .index  (q_index),
-    .cosine (table_cos),
-    .sine   (table_sin)
-  );
+  // table, the tracker's
+  assign table_index = q_index;
 
   always_ff @(posedge clk) begin
     t_slot <= q_slot;
-    cos    <= table_cos;
-    sin    <= table_sin;
+    cos    <= table_cosine;
+    sin    <= table_sine;
   end
 
   // r = (A (COS, SIN) + 64) >>> 7

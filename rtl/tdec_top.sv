@@ -137,6 +137,9 @@ module tdec_top #(
   logic [18:0]         delta_c;
   logic [15:0]         pulse_phase;
   logic                phase_advance;
+  logic [7:0]          table_index;
+  logic [7:0]          table_cosine;
+  logic [7:0]          table_sine;
   logic [7:0]          amplitude;
   logic                score_start;
   logic                score_done;
@@ -493,7 +496,10 @@ module tdec_top #(
     .phase        (),
     .phase_head   (pulse_phase),
     .phase_advance (phase_advance),
-    .amplitude    (amplitude)
+    .amplitude    (amplitude),
+    .shared_index (table_index),
+    .shared_cosine(table_cosine),
+    .shared_sine  (table_sine)
   );
 
   // codebook scorer
@@ -546,7 +552,10 @@ module tdec_top #(
     .wr_data       (cancel_wr_data),
     .wr_mask       (cancel_wr_mask),
     .wr_ready      (cancel_wr_ready),
-    .done          (cancel_done)
+    .done          (cancel_done),
+    .table_index   (table_index),
+    .table_cosine  (table_cosine),
+    .table_sine    (table_sine)
   );
 
   // decode sequence

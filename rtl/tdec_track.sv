@@ -4,7 +4,8 @@
 // from squared pulse-to-pulse steps, less the lane's own step). A decision-directed loop
 // over the stored pulses then gives each pulse's polarity, soft value and phase; one
 // multiplier serves both the coarse products and the loop. The canceller reads the
-// per-pulse phases in order at the head of the pulse store, turning it a pulse at a time.
+// per-pulse phases in order at the head of the pulse store, turning it a pulse at a time,
+// and uses the trigonometric table while the tracker is idle.
 module tdec_track (
   input  logic         clk,
   input  logic         rst_n,
@@ -28,7 +29,10 @@ module tdec_track (
   output logic [255:0] phase,
   output logic [15:0]  phase_head,
   input  logic         phase_advance,
-  output logic [7:0]   amplitude
+  output logic [7:0]   amplitude,
+  input  logic [7:0]   shared_index,
+  output logic [7:0]   shared_cosine,
+  output logic [7:0]   shared_sine
 );
 
   localparam logic [1:0] JOB_PULSE  = 2'd0;
@@ -455,7 +459,16 @@ module tdec_track (
     end
   end
 
-  assign table_index = loop_active ? loop_rounded[15:8] : fine_index;
+  // the canceller's index once the tracker is done
+  always_comb begin
+    if (loop_active) begin
+      table_index = loop_rounded[15:8];
+    end else if (active) begin
+      table_index = fine_index;
+    end else begin
+      table_index = shared_index;
+    end
+  end
 
   tdec_trig_rom u_table (
     .index  (table_index),
@@ -472,6 +485,9 @@ module tdec_track (
       fine_im <= fine_im + 12'(table_sin);
     end
   end
+
+  assign shared_cosine = table_cos;
+  assign shared_sine   = table_sin;
 
   // theta_f = wrap(angle of F) >>> 1
   always_ff @(posedge clk) begin

@@ -23,6 +23,9 @@ module tb_cancel;
   logic [15:0]  pulse_phase;
   logic         phase_advance;
   int           advances;
+  logic [7:0]   table_index;
+  logic [7:0]   table_cosine;
+  logic [7:0]   table_sine;
   logic [7:0]   amplitude;
   logic         rd_valid;
   logic [9:0]   rd_addr;
@@ -51,6 +54,13 @@ module tb_cancel;
   logic [63:0]  granted_data_2;
 
   tdec_cancel dut (.*);
+
+  // the tracker's table
+  tdec_trig_rom u_table (
+    .index  (table_index),
+    .cosine (table_cosine),
+    .sine   (table_sine)
+  );
 
   // the tracker's pulse store as the canceller sees it: the next pulse's phase, turned
   // on by phase_advance

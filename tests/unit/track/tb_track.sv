@@ -32,11 +32,23 @@ module tb_track;
   logic [255:0] phase;
   logic [15:0]  phase_head;
   logic         phase_advance;
+  logic [7:0]   shared_index;
+  logic [7:0]   shared_cosine;
+  logic [7:0]   shared_sine;
+  logic [7:0]   reference_cosine;
+  logic [7:0]   reference_sine;
   logic [7:0]   amplitude;
 
   logic [255:0] vectors [RECORD * MAX_CASES];
 
   tdec_track dut (.*);
+
+  // the table the canceller reads through the idle tracker
+  tdec_trig_rom u_reference (
+    .index  (shared_index),
+    .cosine (reference_cosine),
+    .sine   (reference_sine)
+  );
 
   always #5 clk = ~clk;
 
@@ -142,6 +154,7 @@ module tb_track;
     rst_n         = 1'b0;
     start         = 1'b0;
     phase_advance = 1'b0;
+    shared_index  = 8'd0;
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
     repeat (2) @(posedge clk);
@@ -209,8 +222,9 @@ module tb_track;
         end
       end
       // the canceller's reading: each phase at the head in turn, and the store in order after 16 turns
-      // (driven and read at the falling edge)
-      repeat ($urandom_range(0, 3)) @(posedge clk);
+      // (driven and read at the falling edge), and the shared table from the cycle after
+      // the done, once the tracker is idle
+      repeat ($urandom_range(1, 3)) @(posedge clk);
       for (int k = 0; k < 16; k++) begin
         @(negedge clk);
         if (phase_head !== vectors[base + 34][16*k +: 16]) begin
@@ -218,7 +232,13 @@ module tb_track;
           $display("ERROR case %0d: phase_head %h after %0d turns, expected %h", c, phase_head, k,
                    vectors[base + 34][16*k +: 16]);
         end
+        if (shared_cosine !== reference_cosine || shared_sine !== reference_sine) begin
+          errors <= errors + 1;
+          $display("ERROR case %0d: shared table at index %0d gives %h %h, expected %h %h", c, shared_index,
+                   shared_cosine, shared_sine, reference_cosine, reference_sine);
+        end
         phase_advance = 1'b1;
+        shared_index  = 8'($urandom);
         @(negedge clk);
         phase_advance = 1'b0;
         repeat ($urandom_range(0, 2)) @(negedge clk);
