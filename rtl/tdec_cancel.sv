@@ -5,7 +5,8 @@
 // waits in a two-word write queue. At most two words are between read and write, so the
 // queue never overflows. The tracker's pulse store gives the per-pulse phases in order:
 // pulse_phase is the next pulse's, and phase_advance moves it on, 16 times a run. The
-// trigonometric table is the tracker's, which is idle while the canceller runs.
+// trigonometric table is the tracker's, which is idle while the canceller runs, and so
+// is the multiplier of the sine's product.
 module tdec_cancel (
   input  logic         clk,
   input  logic         rst_n,
@@ -36,7 +37,7 @@ module tdec_cancel (
   output logic         done,
   output logic [7:0]   table_index,
   input  logic [7:0]   table_cosine,
-  input  logic [7:0]   table_sine
+  input  logic [17:0]  sine_product
 );
 
   localparam logic [31:0] CHIPS = 32'h167C6EA1;
@@ -98,12 +99,9 @@ module tdec_cancel (
   logic        p_live;
   logic [1:0]  p_slot;
   logic signed [7:0] cos;
-  logic signed [7:0] sin;
   logic signed [8:0] weight;
   logic signed [16:0] product_re;
-  logic signed [16:0] product_im;
   logic signed [8:0] part_re;
-  logic signed [8:0] part_im;
   logic signed [8:0] correction_re [4];
   logic signed [8:0] correction_im [4];
 
@@ -320,22 +318,20 @@ module tdec_cancel (
   always_ff @(posedge clk) begin
     t_slot <= q_slot;
     cos    <= table_cosine;
-    sin    <= table_sine;
   end
 
-  // r = (A (COS, SIN) + 64) >>> 7
+  // r = (A (COS, SIN) + 64) >>> 7; A SIN comes registered from the tracker's multiplier,
+  // in step with part_re
   // A is held from the tracker's end, so a local copy a cycle late serves.
   always_ff @(posedge clk) begin
     weight <= {1'b0, amplitude};
   end
 
   assign product_re = weight * cos + 17'sd64;
-  assign product_im = weight * sin + 17'sd64;
 
   always_ff @(posedge clk) begin
     p_slot  <= t_slot;
     part_re <= 9'(product_re >>> 7);
-    part_im <= 9'(product_im >>> 7);
   end
 
   // A word's corrections are written at the fourth to seventh edges after the grant of
@@ -343,7 +339,7 @@ module tdec_cancel (
   always_ff @(posedge clk) begin
     if (p_live) begin
       correction_re[p_slot] <= part_re;
-      correction_im[p_slot] <= part_im;
+      correction_im[p_slot] <= 9'((signed'(sine_product) + 18'sd64) >>> 7);
     end
   end
 

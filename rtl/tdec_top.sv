@@ -139,7 +139,7 @@ module tdec_top #(
   logic                phase_advance;
   logic [7:0]          table_index;
   logic [7:0]          table_cosine;
-  logic [7:0]          table_sine;
+  logic [17:0]         sine_product;
   logic [7:0]          amplitude;
   logic                score_start;
   logic                score_done;
@@ -498,8 +498,8 @@ module tdec_top #(
     .phase_advance (phase_advance),
     .amplitude    (amplitude),
     .shared_index (table_index),
-    .shared_cosine(table_cosine),
-    .shared_sine  (table_sine)
+    .shared_cosine (table_cosine),
+    .shared_product(sine_product)
   );
 
   // codebook scorer
@@ -555,7 +555,7 @@ module tdec_top #(
     .done          (cancel_done),
     .table_index   (table_index),
     .table_cosine  (table_cosine),
-    .table_sine    (table_sine)
+    .sine_product  (sine_product)
   );
 
   // decode sequence

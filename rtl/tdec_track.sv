@@ -5,7 +5,7 @@
 // over the stored pulses then gives each pulse's polarity, soft value and phase; one
 // multiplier serves both the coarse products and the loop. The canceller reads the
 // per-pulse phases in order at the head of the pulse store, turning it a pulse at a time,
-// and uses the trigonometric table while the tracker is idle.
+// and uses the trigonometric table and the multiplier while the tracker is idle.
 module tdec_track (
   input  logic         clk,
   input  logic         rst_n,
@@ -32,7 +32,7 @@ module tdec_track (
   output logic [7:0]   amplitude,
   input  logic [7:0]   shared_index,
   output logic [7:0]   shared_cosine,
-  output logic [7:0]   shared_sine
+  output logic [17:0]  shared_product
 );
 
   localparam logic [1:0] JOB_PULSE  = 2'd0;
@@ -227,14 +227,18 @@ module tdec_track (
   assign pair_b_imaginary = pair_step[0];
 
   // Shared multiplier: segment products, then the loop's soft values. In the loop the
-  // factors are the L3 stage: r_k >> u and COS[idx(e')].
+  // factors are the L3 stage: r_k >> u and COS[idx(e')]. Once the tracker is done, the
+  // canceller's A SIN[i] for the index it gives the table.
   always_ff @(posedge clk) begin
     if (loop_active) begin
       factor_a <= {2'b00, l2_scaled};
       factor_b <= {table_cos[7], table_cos};
-    end else begin
+    end else if (active) begin
       factor_a <= pair_a_imaginary ? segment_im[pair_segment + 2'd1] : segment_re[pair_segment + 2'd1];
       factor_b <= pair_b_imaginary ? segment_im[pair_segment] : segment_re[pair_segment];
+    end else begin
+      factor_a <= {1'b0, amplitude};
+      factor_b <= {table_sin[7], table_sin};
     end
     factor_imaginary  <= pair_step[1];
     factor_subtract   <= (pair_step[1:0] == 2'd3);
@@ -486,8 +490,8 @@ module tdec_track (
     end
   end
 
-  assign shared_cosine = table_cos;
-  assign shared_sine   = table_sin;
+  assign shared_cosine  = table_cos;
+  assign shared_product = product;
 
   // theta_f = wrap(angle of F) >>> 1
   always_ff @(posedge clk) begin

@@ -26,6 +26,9 @@ module tb_cancel;
   logic [7:0]   table_index;
   logic [7:0]   table_cosine;
   logic [7:0]   table_sine;
+  logic [8:0]   sine_weight;
+  logic [8:0]   sine_factor;
+  logic [17:0]  sine_product;
   logic [7:0]   amplitude;
   logic         rd_valid;
   logic [9:0]   rd_addr;
@@ -55,12 +58,18 @@ module tb_cancel;
 
   tdec_cancel dut (.*);
 
-  // the tracker's table
+  // the tracker's table, and its multiplier with registered factors and product
   tdec_trig_rom u_table (
     .index  (table_index),
     .cosine (table_cosine),
     .sine   (table_sine)
   );
+
+  always @(posedge clk) begin
+    sine_weight  <= {1'b0, amplitude};
+    sine_factor  <= {table_sine[7], table_sine};
+    sine_product <= 18'(signed'(sine_weight) * signed'(sine_factor));
+  end
 
   // the tracker's pulse store as the canceller sees it: the next pulse's phase, turned
   // on by phase_advance

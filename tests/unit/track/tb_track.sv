@@ -34,7 +34,8 @@ module tb_track;
   logic         phase_advance;
   logic [7:0]   shared_index;
   logic [7:0]   shared_cosine;
-  logic [7:0]   shared_sine;
+  logic [17:0]  shared_product;
+  logic [17:0]  expected_product;
   logic [7:0]   reference_cosine;
   logic [7:0]   reference_sine;
   logic [7:0]   amplitude;
@@ -232,10 +233,12 @@ module tb_track;
           $display("ERROR case %0d: phase_head %h after %0d turns, expected %h", c, phase_head, k,
                    vectors[base + 34][16*k +: 16]);
         end
-        if (shared_cosine !== reference_cosine || shared_sine !== reference_sine) begin
+        // the index has been held for two edges: A SIN[i] is in the product register
+        expected_product = 18'(signed'({1'b0, amplitude}) * signed'({reference_sine[7], reference_sine}));
+        if (shared_cosine !== reference_cosine || (k != 0 && shared_product !== expected_product)) begin
           errors <= errors + 1;
-          $display("ERROR case %0d: shared table at index %0d gives %h %h, expected %h %h", c, shared_index,
-                   shared_cosine, shared_sine, reference_cosine, reference_sine);
+          $display("ERROR case %0d: shared table at index %0d gives %h, product %h, expected %h %h", c, shared_index,
+                   shared_cosine, shared_product, reference_cosine, expected_product);
         end
         phase_advance = 1'b1;
         shared_index  = 8'($urandom);
