@@ -27,6 +27,7 @@ module tdec_cordic #(
   logic signed [WIDTH-1:0] x_shifted;
   logic signed [WIDTH-1:0] y_shifted;
   logic [15:0]        step_angle;
+  logic               turn;
 
   // each shifter has its own copy of the step, to keep its select fanout low
   assign x_shifted = x >>> x_step;
@@ -79,7 +80,10 @@ module tdec_cordic #(
     end
   end
 
-  // rotation
+  // rotation: with y >= 0 add y_shifted to x, subtract x_shifted from y and add the angle;
+  // with y < 0 the opposite, each by one adder with its operand inverted
+  assign turn = y[WIDTH-1];
+
   always_ff @(posedge clk) begin
     if (start) begin
       if (x_in < 0) begin
@@ -92,15 +96,9 @@ module tdec_cordic #(
         z <= 16'd0;
       end
     end else if (busy) begin
-      if (y >= 0) begin
-        x <= x + y_shifted;
-        y <= y - x_shifted;
-        z <= z + step_angle;
-      end else begin
-        x <= x - y_shifted;
-        y <= y + x_shifted;
-        z <= z - step_angle;
-      end
+      x <= x + (y_shifted ^ {WIDTH{turn}}) + WIDTH'(turn);
+      y <= y + (x_shifted ^ {WIDTH{!turn}}) + WIDTH'(!turn);
+      z <= z + (step_angle ^ {16{turn}}) + 16'(turn);
     end
   end
 
