@@ -79,7 +79,7 @@ module tdec_cancel (
   logic [23:0] setup_sum;
   logic [23:0] w24;
   logic [23:0] pulse_offset;
-  logic [23:0] pulse_init;
+  logic [15:0] pulse_init;
   logic [23:0] accumulator;
   logic        generating;
   logic [1:0]  slot;
@@ -195,7 +195,7 @@ module tdec_cancel (
   assign phase_advance = kick || (read_grant && !words_end && pulse_end);
 
   always_ff @(posedge clk) begin
-    pulse_init <= {pulse_phase + pulse_offset[23:8], pulse_offset[7:0]};
+    pulse_init <= pulse_phase + pulse_offset[23:8];
   end
 
   // sequencing
@@ -282,7 +282,7 @@ module tdec_cancel (
   // phase of one slot a cycle
   assign sample_pulse    = generating ? pulse : start_pulse;
   assign sample_position = {generating ? word : start_word, slot};
-  assign sample_phase    = (!generating && start_of_pulse) ? pulse_init : accumulator;
+  assign sample_phase    = (!generating && start_of_pulse) ? {pulse_init, pulse_offset[7:0]} : accumulator;
 
   always_ff @(posedge clk) begin
     if (kick || read_grant || generating) begin
