@@ -102,7 +102,6 @@ module tdec_track (
   logic [2:0]         pulse_scale;
   logic [6:0]         pulse_mantissa;
   logic [17:0]        magnitude_sum;
-  logic [13:0]        magnitude_max;
 
   // fine estimate
   logic [15:0]        pulse_step;
@@ -382,15 +381,16 @@ module tdec_track (
     end
   end
 
-  // magnitude statistics; 16 values of 14 bits sum to less than 2^18
+  // Magnitude statistics; 16 values of 14 bits sum to less than 2^18. The soft-value
+  // shift u = scale_of(max r_k) is the largest e_k, since scale_of never falls as r grows.
   always_ff @(posedge clk) begin
     if (start) begin
       magnitude_sum <= 18'd0;
-      magnitude_max <= 14'd0;
-    end else if (cordic_done && (cordic_job == JOB_PULSE)) begin
+      soft_shift    <= 3'd0;
+    end else if (pulse_in) begin
       magnitude_sum <= magnitude_sum + 18'(pulse_magnitude);
-      if (pulse_magnitude > magnitude_max) begin
-        magnitude_max <= pulse_magnitude;
+      if (pulse_scale > soft_shift) begin
+        soft_shift <= pulse_scale;
       end
     end
   end
@@ -513,10 +513,9 @@ module tdec_track (
     end
   end
 
-  // soft-value shift u and amplitude, once every magnitude is in
+  // amplitude, once the product is in
   always_ff @(posedge clk) begin
     if (cordic_done && (cordic_job == JOB_FINE)) begin
-      soft_shift <= scale_of(magnitude_max);
       amplitude <= (amplitude_product[17:15] != 3'd0) ? 8'd255 : amplitude_product[14:7];
     end
   end
