@@ -43,6 +43,7 @@ module tdec_track (
   logic        active;
   logic [6:0]  bin_held;
   logic [4:0]  replays_issued;
+  logic [3:0]  replay_pulse;
   logic [4:0]  sums_taken;
   logic [4:0]  chain_taken;
   logic [4:0]  pulses_done;
@@ -161,7 +162,7 @@ module tdec_track (
       bin_held       <= 7'd0;
       replays_issued <= 5'd0;
       replay_start   <= 1'b0;
-      replay_pos     <= 11'd0;
+      replay_pulse   <= 4'd0;
     end else begin
       replay_start <= 1'b0;
       if (start) begin
@@ -169,16 +170,19 @@ module tdec_track (
         bin_held       <= bin;
         replays_issued <= 5'd1;
         replay_start   <= 1'b1;
-        replay_pos     <= {4'd0, bin};
+        replay_pulse   <= 4'd0;
       end else if (active && replay_done && (replays_issued != 5'd16)) begin
         replays_issued <= replays_issued + 5'd1;
         replay_start   <= 1'b1;
-        replay_pos     <= {replays_issued[3:0], bin_held};
+        replay_pulse   <= replays_issued[3:0];
       end else if (done) begin
         active <= 1'b0;
       end
     end
   end
+
+  // a replay's position, with the bin held from the start
+  assign replay_pos = {replay_pulse, bin_held};
 
   // broadcast capture: S' = S >>> 4 of each part
   always_ff @(posedge clk) begin
