@@ -189,10 +189,18 @@ module tdec_cancel (
     end
   end
 
-  // Start of the next pulse, 256 P_k + pulse_offset. The store turns at the kick and at
-  // each pulse's first word, so pulse_phase is pulse 0's before the kick and then the one
-  // after the pulse in production; the last turn brings pulse 0 back.
-  assign phase_advance = kick || (read_grant && !words_end && pulse_end);
+  // Start of the next pulse, 256 P_k + pulse_offset; the lower 8 bits are pulse_offset's
+  // own. The store turns after the kick and after each pulse's first word starts, so
+  // pulse_phase is pulse 0's until the kick and then the one after the pulse in
+  // production; the last turn brings pulse 0 back. The turn is registered, so that the
+  // sample buffer's grant does not reach the tracker's store in the same cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_advance <= 1'b0;
+    end else begin
+      phase_advance <= kick || (read_grant && !words_end && pulse_end);
+    end
+  end
 
   always_ff @(posedge clk) begin
     pulse_init <= pulse_phase + pulse_offset[23:8];
