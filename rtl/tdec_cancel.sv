@@ -66,8 +66,10 @@ module tdec_cancel (
   logic [3:0]  start_pulse;
   logic [4:0]  start_word;
   logic        start_of_pulse;
+  logic [3:0]  write_pulse;
+  logic [4:0]  write_word;
+  logic [4:0]  write_last;
   logic [6:0]  first_position;
-  logic [3:0]  read_mask;
 
   // phase: psi + 32768 for slot 0 of a word, in 1/2^24 turn
   logic [15:0] step_turn;
@@ -106,18 +108,10 @@ module tdec_cancel (
   logic signed [8:0] correction_im [4];
 
   // read-to-write path
-  logic [9:0]  addr_d1;
-  logic [9:0]  addr_d2;
-  logic [9:0]  addr_d3;
-  logic [3:0]  mask_d1;
-  logic [3:0]  mask_d2;
-  logic [3:0]  mask_d3;
   logic [63:0] result;
   logic [1:0]  queue_count;
   logic        queue_in;
   logic        queue_out;
-  logic [9:0]  queue_addr [2];
-  logic [3:0]  queue_mask [2];
   logic [63:0] queue_data [2];
 
   assign read_grant  = rd_valid && rd_ready;
@@ -351,24 +345,38 @@ module tdec_cancel (
     end
   end
 
-  // Samples d + 128k + t with t in 0..61; words past the window's end are never read
-  // unless the window is continued.
-  assign first_position = {word, 2'd0} - {5'd0, first_slot};
-  always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      read_mask[q] = (signed'(first_position) >= 7'(-q)) && (signed'(first_position) <= 7'(61 - q));
+  assign rd_addr = word_base + {1'b0, pulse, 5'd0} + {5'd0, word};
+
+  // Words are written in the order they are read, one write a read, so the write side
+  // counts pulse and word again in place of carrying each read's address and mask.
+  assign write_last = ((write_pulse == 4'd15) && !continued && (window_last < normal_last)) ? window_last : normal_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pulse <= 4'd0;
+      write_word  <= 5'd0;
+    end else if (start) begin
+      write_pulse <= 4'd0;
+      write_word  <= 5'd0;
+    end else if (write_grant) begin
+      if (write_word == write_last) begin
+        write_pulse <= write_pulse + 4'd1;
+        write_word  <= 5'd0;
+      end else begin
+        write_word <= write_word + 5'd1;
+      end
     end
   end
 
-  assign rd_addr = word_base + {1'b0, pulse, 5'd0} + {5'd0, word};
+  assign wr_addr = word_base + {1'b0, write_pulse, 5'd0} + {5'd0, write_word};
 
-  always_ff @(posedge clk) begin
-    addr_d1 <= rd_addr;
-    mask_d1 <= read_mask;
-    addr_d2 <= addr_d1;
-    mask_d2 <= mask_d1;
-    addr_d3 <= addr_d2;
-    mask_d3 <= mask_d2;
+  // Samples d + 128k + t with t in 0..61; words past the window's end are never read
+  // unless the window is continued.
+  assign first_position = {write_word, 2'd0} - {5'd0, first_slot};
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      wr_mask[q] = (signed'(first_position) >= 7'(-q)) && (signed'(first_position) <= 7'(61 - q));
+    end
   end
 
   // x = clamp(x - r, -128, 127)
@@ -381,7 +389,7 @@ module tdec_cancel (
 
   // Two-word write queue. A result goes into the entry at queue_in and the
   // entry at queue_out drives the write port, so a write grant moves only the
-  // pointer and never the 78 bits of a word.
+  // pointer and never the 64 bits of a word.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= 2'd0;
@@ -408,15 +416,11 @@ module tdec_cancel (
 
   always_ff @(posedge clk) begin
     if (rd_data_valid) begin
-      queue_addr[queue_in] <= addr_d3;
-      queue_mask[queue_in] <= mask_d3;
       queue_data[queue_in] <= result;
     end
   end
 
   assign wr_valid = (queue_count != 2'd0);
-  assign wr_addr  = queue_addr[queue_out];
-  assign wr_mask  = queue_mask[queue_out];
   assign wr_data  = queue_data[queue_out];
 
   function automatic logic [7:0] clamp(input logic signed [7:0] sample, input logic signed [8:0] correction);
