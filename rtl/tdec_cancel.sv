@@ -81,7 +81,7 @@ module tdec_cancel (
   logic [23:0] setup_sum;
   logic [23:0] w24;
   logic [23:0] pulse_offset;
-  logic [15:0] pulse_init;
+  logic [23:0] pulse_init;
   logic [23:0] accumulator;
   logic        generating;
   logic [1:0]  slot;
@@ -183,11 +183,10 @@ module tdec_cancel (
     end
   end
 
-  // Start of the next pulse, 256 P_k + pulse_offset; the lower 8 bits are pulse_offset's
-  // own. The store turns after the kick and after each pulse's first word starts, so
-  // pulse_phase is pulse 0's until the kick and then the one after the pulse in
-  // production; the last turn brings pulse 0 back. The turn is registered, so that the
-  // sample buffer's grant does not reach the tracker's store in the same cycle.
+  // Start of a pulse, 256 P_k + pulse_offset. The store turns two cycles after the kick
+  // and after each pulse's first word starts, so pulse_phase is that of the pulse whose
+  // first word starts next; the last turn brings pulse 0 back. The turn is registered,
+  // so that the sample buffer's grant does not reach the tracker's store in the same cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_advance <= 1'b0;
@@ -196,9 +195,7 @@ module tdec_cancel (
     end
   end
 
-  always_ff @(posedge clk) begin
-    pulse_init <= pulse_phase + pulse_offset[23:8];
-  end
+  assign pulse_init = {pulse_phase + pulse_offset[23:8], pulse_offset[7:0]};
 
   // sequencing
   always_ff @(posedge clk or negedge rst_n) begin
@@ -284,7 +281,7 @@ module tdec_cancel (
   // phase of one slot a cycle
   assign sample_pulse    = generating ? pulse : start_pulse;
   assign sample_position = {generating ? word : start_word, slot};
-  assign sample_phase    = (!generating && start_of_pulse) ? {pulse_init, pulse_offset[7:0]} : accumulator;
+  assign sample_phase    = (!generating && start_of_pulse) ? pulse_init : accumulator;
 
   always_ff @(posedge clk) begin
     if (kick || read_grant || generating) begin
