@@ -417,7 +417,9 @@ module tdec_cancel (
     end
   end
 
-  assign wr_valid = (queue_count != 2'd0);
+  // A write waits while a read is asked, so that a word's write falls in the gap before
+  // the next read rather than on it; with two words outstanding no read is asked.
+  assign wr_valid = (queue_count != 2'd0) && !rd_valid;
   assign wr_data  = queue_data[queue_out];
 
   function automatic logic [7:0] clamp(input logic signed [7:0] sample, input logic signed [8:0] correction);
