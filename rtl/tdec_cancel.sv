@@ -69,6 +69,8 @@ module tdec_cancel (
   logic [3:0]  write_pulse;
   logic [4:0]  write_word;
   logic [4:0]  write_last;
+  logic [3:0]  next_write_pulse;
+  logic [4:0]  next_write_word;
   logic [6:0]  first_position;
 
   // phase: psi + 32768 for slot 0 of a word, in 1/2^24 turn
@@ -345,27 +347,28 @@ module tdec_cancel (
   assign rd_addr = word_base + {1'b0, pulse, 5'd0} + {5'd0, word};
 
   // Words are written in the order they are read, one write a read, so the write side
-  // counts pulse and word again in place of carrying each read's address and mask.
-  assign write_last = ((write_pulse == 4'd15) && !continued && (window_last < normal_last)) ? window_last : normal_last;
+  // counts pulse and word again in place of carrying each read's address and mask. The
+  // address is registered, from the next pulse and word, to keep the adder out of the
+  // sample buffer's grant.
+  assign write_last       = ((write_pulse == 4'd15) && !continued && (window_last < normal_last)) ? window_last : normal_last;
+  assign next_write_pulse = (write_word == write_last) ? write_pulse + 4'd1 : write_pulse;
+  assign next_write_word  = (write_word == write_last) ? 5'd0 : write_word + 5'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pulse <= 4'd0;
       write_word  <= 5'd0;
+      wr_addr     <= 10'd0;
     end else if (start) begin
       write_pulse <= 4'd0;
       write_word  <= 5'd0;
+      wr_addr     <= word_base;
     end else if (write_grant) begin
-      if (write_word == write_last) begin
-        write_pulse <= write_pulse + 4'd1;
-        write_word  <= 5'd0;
-      end else begin
-        write_word <= write_word + 5'd1;
-      end
+      write_pulse <= next_write_pulse;
+      write_word  <= next_write_word;
+      wr_addr     <= word_base + {1'b0, next_write_pulse, 5'd0} + {5'd0, next_write_word};
     end
   end
-
-  assign wr_addr = word_base + {1'b0, write_pulse, 5'd0} + {5'd0, write_word};
 
   // Samples d + 128k + t with t in 0..61; words past the window's end are never read
   // unless the window is continued.
