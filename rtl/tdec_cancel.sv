@@ -1,9 +1,12 @@
 // Canceller. It regenerates the decoded tag, pulse by pulse, and subtracts it from the
 // sample store by read-modify-write of the 16 or 17 words that hold each pulse. A phase
-// generator computes a word's four corrections, two samples a cycle, while the word before
+// generator computes a word's four corrections, a sample a cycle, while the word before
 // it is read; the read data, three cycles after the grant, then meets them and the result
 // waits in a two-word write queue. At most two words are between read and write, so the
-// queue never overflows.
+// queue never overflows. The tracker's pulse store gives the per-pulse phases in order:
+// pulse_phase is the next pulse's, and phase_advance moves it on, 16 times a run. The
+// trigonometric table is the tracker's, which is idle while the canceller runs, and so
+// is the multiplier of the sine's product.
 module tdec_cancel (
   input  logic         clk,
   input  logic         rst_n,
@@ -18,7 +21,8 @@ module tdec_cancel (
   input  logic         half_turn,
   input  logic         sign,
   input  logic [15:0]  code,
-  input  logic [255:0] phase,
+  input  logic [15:0]  pulse_phase,
+  output logic         phase_advance,
   input  logic [7:0]   amplitude,
   output logic         rd_valid,
   output logic [9:0]   rd_addr,
@@ -30,7 +34,10 @@ module tdec_cancel (
   output logic [63:0]  wr_data,
   output logic [3:0]   wr_mask,
   input  logic         wr_ready,
-  output logic         done
+  output logic         done,
+  output logic [7:0]   table_index,
+  input  logic [7:0]   table_cosine,
+  input  logic [17:0]  sine_product
 );
 
   localparam logic [31:0] CHIPS = 32'h167C6EA1;
@@ -41,7 +48,6 @@ module tdec_cancel (
   logic        kick;
   logic        producing;
   logic        read_pending;
-  logic        fresh;
   logic        reads_finished;
   logic [1:0]  outstanding;
   logic        read_grant;
@@ -60,8 +66,12 @@ module tdec_cancel (
   logic [3:0]  start_pulse;
   logic [4:0]  start_word;
   logic        start_of_pulse;
+  logic [3:0]  write_pulse;
+  logic [4:0]  write_word;
+  logic [4:0]  write_last;
+  logic [3:0]  next_write_pulse;
+  logic [4:0]  next_write_word;
   logic [6:0]  first_position;
-  logic [3:0]  read_mask;
 
   // phase: psi + 32768 for slot 0 of a word, in 1/2^24 turn
   logic [15:0] step_turn;
@@ -73,63 +83,37 @@ module tdec_cancel (
   logic [23:0] setup_sum;
   logic [23:0] w24;
   logic [23:0] pulse_offset;
-  logic [3:0]  init_pulse;
-  logic [15:0] init_phase;
   logic [23:0] pulse_init;
   logic [23:0] accumulator;
-  logic        second_half;
-  logic [3:0]  half_pulse;
-  logic [6:0]  half_position;
-  logic [23:0] phase_a;
-  logic [23:0] phase_b;
+  logic        generating;
+  logic [1:0]  slot;
+  logic [3:0]  sample_pulse;
+  logic [6:0]  sample_position;
+  logic [23:0] sample_phase;
   logic        sigma_negative;
-  logic [6:0]  time_a;
-  logic [6:0]  time_b;
-  logic        negative_a;
-  logic        negative_b;
+  logic [6:0]  sample_time;
+  logic        sample_negative;
 
   // correction pipeline
   logic        q_live;
-  logic        q_half;
-  logic [7:0]  q_index_a;
-  logic [7:0]  q_index_b;
+  logic [1:0]  q_slot;
+  logic [7:0]  q_index;
   logic        t_live;
-  logic        t_half;
+  logic [1:0]  t_slot;
   logic        p_live;
-  logic        p_half;
-  logic signed [7:0] cos_a;
-  logic signed [7:0] sin_a;
-  logic signed [7:0] cos_b;
-  logic signed [7:0] sin_b;
-  logic signed [7:0] table_cos_a;
-  logic signed [7:0] table_sin_a;
-  logic signed [7:0] table_cos_b;
-  logic signed [7:0] table_sin_b;
+  logic [1:0]  p_slot;
+  logic signed [7:0] cos;
   logic signed [8:0] weight;
-  logic signed [16:0] product_re_a;
-  logic signed [16:0] product_im_a;
-  logic signed [16:0] product_re_b;
-  logic signed [16:0] product_im_b;
-  logic signed [8:0] part_re_a;
-  logic signed [8:0] part_im_a;
-  logic signed [8:0] part_re_b;
-  logic signed [8:0] part_im_b;
+  logic signed [16:0] product_re;
+  logic signed [8:0] part_re;
   logic signed [8:0] correction_re [4];
   logic signed [8:0] correction_im [4];
 
   // read-to-write path
-  logic [9:0]  addr_d1;
-  logic [9:0]  addr_d2;
-  logic [9:0]  addr_d3;
-  logic [3:0]  mask_d1;
-  logic [3:0]  mask_d2;
-  logic [3:0]  mask_d3;
   logic [63:0] result;
   logic [1:0]  queue_count;
   logic        queue_in;
   logic        queue_out;
-  logic [9:0]  queue_addr [2];
-  logic [3:0]  queue_mask [2];
   logic [63:0] queue_data [2];
 
   assign read_grant  = rd_valid && rd_ready;
@@ -201,14 +185,19 @@ module tdec_cancel (
     end
   end
 
-  // Start of the next pulse, 256 P_k + pulse_offset, in two stages. It is needed only
-  // once the current pulse's first two words have started.
-  assign init_pulse = producing ? pulse + 4'd1 : 4'd0;
-
-  always_ff @(posedge clk) begin
-    init_phase <= phase[16*init_pulse +: 16];
-    pulse_init <= {init_phase + pulse_offset[23:8], pulse_offset[7:0]};
+  // Start of a pulse, 256 P_k + pulse_offset. The store turns two cycles after the kick
+  // and after each pulse's first word starts, so pulse_phase is that of the pulse whose
+  // first word starts next; the last turn brings pulse 0 back. The turn is registered,
+  // so that the sample buffer's grant does not reach the tracker's store in the same cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_advance <= 1'b0;
+    end else begin
+      phase_advance <= kick || (read_grant && !words_end && pulse_end);
+    end
   end
+
+  assign pulse_init = {pulse_phase + pulse_offset[23:8], pulse_offset[7:0]};
 
   // sequencing
   always_ff @(posedge clk or negedge rst_n) begin
@@ -232,7 +221,7 @@ module tdec_cancel (
     end
   end
 
-  // The phase generator starts a word when the word before it is granted, two cycles
+  // The phase generator starts a word when the word before it is granted, four cycles
   // before that word may be read; word and pulse name the next word to read.
   assign start_of_pulse = kick || pulse_end;
   assign start_pulse    = kick ? 4'd0 : (pulse_end ? pulse + 4'd1 : pulse);
@@ -242,14 +231,10 @@ module tdec_cancel (
     if (!rst_n) begin
       producing      <= 1'b0;
       read_pending   <= 1'b0;
-      fresh          <= 1'b0;
       reads_finished <= 1'b0;
-      second_half    <= 1'b0;
       pulse          <= 4'd0;
       word           <= 5'd0;
     end else begin
-      second_half <= 1'b0;
-      fresh       <= 1'b0;
       if (start) begin
         producing      <= 1'b0;
         read_pending   <= 1'b0;
@@ -257,8 +242,6 @@ module tdec_cancel (
       end else if (kick || (read_grant && !words_end)) begin
         producing    <= 1'b1;
         read_pending <= 1'b1;
-        fresh        <= 1'b1;
-        second_half  <= 1'b1;
         pulse        <= start_pulse;
         word         <= start_word;
       end else if (read_grant) begin
@@ -268,7 +251,21 @@ module tdec_cancel (
     end
   end
 
-  assign rd_valid = read_pending && !fresh && (outstanding != 2'd2);
+  // slots 1 to 3 of the word in the three cycles after slot 0; slot is 0 between words
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      generating <= 1'b0;
+      slot       <= 2'd0;
+    end else if (kick || (read_grant && !words_end)) begin
+      generating <= 1'b1;
+      slot       <= 2'd1;
+    end else if (generating) begin
+      generating <= (slot != 2'd3);
+      slot       <= slot + 2'd1;
+    end
+  end
+
+  assign rd_valid = read_pending && !generating && (outstanding != 2'd2);
 
   // words between read grant and write grant
   always_ff @(posedge clk or negedge rst_n) begin
@@ -283,24 +280,21 @@ module tdec_cancel (
     end
   end
 
-  // phases of two slots a cycle: slots 0 and 1, then 2 and 3
-  assign half_pulse    = second_half ? pulse : start_pulse;
-  assign half_position = second_half ? {word, 2'd2} : {start_word, 2'd0};
-  assign phase_a       = (!second_half && start_of_pulse) ? pulse_init : accumulator;
-  assign phase_b       = phase_a + w24;
+  // phase of one slot a cycle
+  assign sample_pulse    = generating ? pulse : start_pulse;
+  assign sample_position = {generating ? word : start_word, slot};
+  assign sample_phase    = (!generating && start_of_pulse) ? pulse_init : accumulator;
 
   always_ff @(posedge clk) begin
-    if (kick || read_grant || second_half) begin
-      accumulator <= phase_a + {w24[22:0], 1'b0};
+    if (kick || read_grant || generating) begin
+      accumulator <= sample_phase + w24;
     end
   end
 
   // sigma_k chip[t/2] = -1 turns the weight by a half turn of the table
-  assign sigma_negative = !code[half_pulse] ^ sign ^ (half_turn && half_pulse[0]);
-  assign time_a         = half_position - {5'd0, first_slot};
-  assign time_b         = time_a + 7'd1;
-  assign negative_a     = sigma_negative ^ !CHIPS[time_a[5:1]];
-  assign negative_b     = sigma_negative ^ !CHIPS[time_b[5:1]];
+  assign sigma_negative  = !code[sample_pulse] ^ sign ^ (half_turn && sample_pulse[0]);
+  assign sample_time     = sample_position - {5'd0, first_slot};
+  assign sample_negative = sigma_negative ^ !CHIPS[sample_time[5:1]];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -308,93 +302,81 @@ module tdec_cancel (
       t_live <= 1'b0;
       p_live <= 1'b0;
     end else begin
-      q_live <= (kick || (read_grant && !words_end)) || second_half;
+      q_live <= (kick || (read_grant && !words_end)) || generating;
       t_live <= q_live;
       p_live <= t_live;
     end
   end
 
   always_ff @(posedge clk) begin
-    q_half    <= second_half;
-    q_index_a <= {phase_a[23] ^ negative_a, phase_a[22:16]};
-    q_index_b <= {phase_b[23] ^ negative_b, phase_b[22:16]};
+    q_slot  <= slot;
+    q_index <= {sample_phase[23] ^ sample_negative, sample_phase[22:16]};
   end
 
-  // table
-  tdec_trig_rom u_table_a (
-    .index  (q_index_a),
-    .cosine (table_cos_a),
-    .sine   (table_sin_a)
-  );
-
-  tdec_trig_rom u_table_b (
-    .index  (q_index_b),
-    .cosine (table_cos_b),
-    .sine   (table_sin_b)
-  );
+  // table, the tracker's
+  assign table_index = q_index;
 
   always_ff @(posedge clk) begin
-    t_half <= q_half;
-    cos_a  <= table_cos_a;
-    sin_a  <= table_sin_a;
-    cos_b  <= table_cos_b;
-    sin_b  <= table_sin_b;
+    t_slot <= q_slot;
+    cos    <= table_cosine;
   end
 
-  // r = (A (COS, SIN) + 64) >>> 7
+  // r = (A (COS, SIN) + 64) >>> 7; A SIN comes registered from the tracker's multiplier,
+  // in step with part_re
   // A is held from the tracker's end, so a local copy a cycle late serves.
   always_ff @(posedge clk) begin
     weight <= {1'b0, amplitude};
   end
 
-  assign product_re_a = weight * cos_a + 17'sd64;
-  assign product_im_a = weight * sin_a + 17'sd64;
-  assign product_re_b = weight * cos_b + 17'sd64;
-  assign product_im_b = weight * sin_b + 17'sd64;
+  assign product_re = weight * cos + 17'sd64;
 
   always_ff @(posedge clk) begin
-    p_half    <= t_half;
-    part_re_a <= 9'(product_re_a >>> 7);
-    part_im_a <= 9'(product_im_a >>> 7);
-    part_re_b <= 9'(product_re_b >>> 7);
-    part_im_b <= 9'(product_im_b >>> 7);
+    p_slot  <= t_slot;
+    part_re <= 9'(product_re >>> 7);
   end
 
-  // A word's corrections are written at the fourth and fifth edges after the grant of the
-  // word before it, which is the cycle after that word's read data has met its own.
+  // A word's corrections are written at the fourth to seventh edges after the grant of
+  // the word before it; the first is the edge that takes that word's read data.
   always_ff @(posedge clk) begin
-    if (p_live && !p_half) begin
-      correction_re[0] <= part_re_a;
-      correction_im[0] <= part_im_a;
-      correction_re[1] <= part_re_b;
-      correction_im[1] <= part_im_b;
-    end
-    if (p_live && p_half) begin
-      correction_re[2] <= part_re_a;
-      correction_im[2] <= part_im_a;
-      correction_re[3] <= part_re_b;
-      correction_im[3] <= part_im_b;
-    end
-  end
-
-  // Samples d + 128k + t with t in 0..61; words past the window's end are never read
-  // unless the window is continued.
-  assign first_position = {word, 2'd0} - {5'd0, first_slot};
-  always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      read_mask[q] = (signed'(first_position) >= 7'(-q)) && (signed'(first_position) <= 7'(61 - q));
+    if (p_live) begin
+      correction_re[p_slot] <= part_re;
+      correction_im[p_slot] <= 9'((signed'(sine_product) + 18'sd64) >>> 7);
     end
   end
 
   assign rd_addr = word_base + {1'b0, pulse, 5'd0} + {5'd0, word};
 
-  always_ff @(posedge clk) begin
-    addr_d1 <= rd_addr;
-    mask_d1 <= read_mask;
-    addr_d2 <= addr_d1;
-    mask_d2 <= mask_d1;
-    addr_d3 <= addr_d2;
-    mask_d3 <= mask_d2;
+  // Words are written in the order they are read, one write a read, so the write side
+  // counts pulse and word again in place of carrying each read's address and mask. The
+  // address is registered, from the next pulse and word, to keep the adder out of the
+  // sample buffer's grant.
+  assign write_last       = ((write_pulse == 4'd15) && !continued && (window_last < normal_last)) ? window_last : normal_last;
+  assign next_write_pulse = (write_word == write_last) ? write_pulse + 4'd1 : write_pulse;
+  assign next_write_word  = (write_word == write_last) ? 5'd0 : write_word + 5'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pulse <= 4'd0;
+      write_word  <= 5'd0;
+      wr_addr     <= 10'd0;
+    end else if (start) begin
+      write_pulse <= 4'd0;
+      write_word  <= 5'd0;
+      wr_addr     <= word_base;
+    end else if (write_grant) begin
+      write_pulse <= next_write_pulse;
+      write_word  <= next_write_word;
+      wr_addr     <= word_base + {1'b0, next_write_pulse, 5'd0} + {5'd0, next_write_word};
+    end
+  end
+
+  // Samples d + 128k + t with t in 0..61; words past the window's end are never read
+  // unless the window is continued.
+  assign first_position = {write_word, 2'd0} - {5'd0, first_slot};
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      wr_mask[q] = (signed'(first_position) >= 7'(-q)) && (signed'(first_position) <= 7'(61 - q));
+    end
   end
 
   // x = clamp(x - r, -128, 127)
@@ -407,7 +389,7 @@ module tdec_cancel (
 
   // Two-word write queue. A result goes into the entry at queue_in and the
   // entry at queue_out drives the write port, so a write grant moves only the
-  // pointer and never the 78 bits of a word.
+  // pointer and never the 64 bits of a word.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= 2'd0;
@@ -434,15 +416,13 @@ module tdec_cancel (
 
   always_ff @(posedge clk) begin
     if (rd_data_valid) begin
-      queue_addr[queue_in] <= addr_d3;
-      queue_mask[queue_in] <= mask_d3;
       queue_data[queue_in] <= result;
     end
   end
 
-  assign wr_valid = (queue_count != 2'd0);
-  assign wr_addr  = queue_addr[queue_out];
-  assign wr_mask  = queue_mask[queue_out];
+  // A write waits while a read is asked, so that a word's write falls in the gap before
+  // the next read rather than on it; with two words outstanding no read is asked.
+  assign wr_valid = (queue_count != 2'd0) && !rd_valid;
   assign wr_data  = queue_data[queue_out];
 
   function automatic logic [7:0] clamp(input logic signed [7:0] sample, input logic signed [8:0] correction);

@@ -137,7 +137,11 @@ module tdec_top #(
   logic                half_turn;
   logic [15:0]         theta_f;
   logic [18:0]         delta_c;
-  logic [255:0]        phase;
+  logic [15:0]         pulse_phase;
+  logic                phase_advance;
+  logic [7:0]          table_index;
+  logic [7:0]          table_cosine;
+  logic [17:0]         sine_product;
   logic [7:0]          amplitude;
   logic                score_start;
   logic                score_done;
@@ -503,8 +507,13 @@ module tdec_top #(
     .half_turn    (half_turn),
     .theta_f      (theta_f),
     .delta_c      (delta_c),
-    .phase        (phase),
-    .amplitude    (amplitude)
+    .phase        (),
+    .phase_head   (pulse_phase),
+    .phase_advance (phase_advance),
+    .amplitude    (amplitude),
+    .shared_index (table_index),
+    .shared_cosine (table_cosine),
+    .shared_product(sine_product)
   );
 
   // codebook scorer
@@ -545,7 +554,8 @@ module tdec_top #(
     .half_turn     (best_half_turn),
     .sign          (best_sign),
     .code          (best_code),
-    .phase         (phase),
+    .pulse_phase   (pulse_phase),
+    .phase_advance (phase_advance),
     .amplitude     (amplitude),
     .rd_valid      (cancel_rd_valid),
     .rd_addr       (cancel_rd_addr),
@@ -557,7 +567,10 @@ module tdec_top #(
     .wr_data       (cancel_wr_data),
     .wr_mask       (cancel_wr_mask),
     .wr_ready      (cancel_wr_ready),
-    .done          (cancel_done)
+    .done          (cancel_done),
+    .table_index   (table_index),
+    .table_cosine  (table_cosine),
+    .sine_product  (sine_product)
   );
 
   // decode sequence

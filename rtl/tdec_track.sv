@@ -3,7 +3,9 @@
 // turns each pulse's y from the tracking chain into angle and magnitude (fine frequency
 // from squared pulse-to-pulse steps, less the lane's own step). A decision-directed loop
 // over the stored pulses then gives each pulse's polarity, soft value and phase; one
-// multiplier serves both the coarse products and the loop.
+// multiplier serves both the coarse products and the loop. The canceller reads the
+// per-pulse phases in order at the head of the pulse store, turning it a pulse at a time,
+// and uses the trigonometric table and the multiplier while the tracker is idle.
 module tdec_track (
   input  logic         clk,
   input  logic         rst_n,
@@ -25,7 +27,12 @@ module tdec_track (
   output logic [15:0]  theta_f,
   output logic [18:0]  delta_c,
   output logic [255:0] phase,
-  output logic [7:0]   amplitude
+  output logic [15:0]  phase_head,
+  input  logic         phase_advance,
+  output logic [7:0]   amplitude,
+  input  logic [7:0]   shared_index,
+  output logic [7:0]   shared_cosine,
+  output logic [17:0]  shared_product
 );
 
   localparam logic [1:0] JOB_PULSE  = 2'd0;
@@ -36,6 +43,7 @@ module tdec_track (
   logic        active;
   logic [6:0]  bin_held;
   logic [4:0]  replays_issued;
+  logic [3:0]  replay_pulse;
   logic [4:0]  sums_taken;
   logic [4:0]  chain_taken;
   logic [4:0]  pulses_done;
@@ -83,16 +91,18 @@ module tdec_track (
   logic               coarse_finished;
   logic               turn_ready;
 
-  // per-pulse store: alpha, and magnitude r_k, later {b_k = -1, s_k}
+  // per-pulse store: alpha, and r_k as {scale, mantissa}, later {b_k = -1, s_k}
   logic [15:0]        ring_alpha [16];
-  logic [13:0]        ring_value [16];
+  logic [9:0]         ring_value [16];
+  logic               pulse_in;
   logic               alpha_shift;
   logic               value_shift;
   logic [15:0]        alpha_tail;
-  logic [13:0]        value_tail;
+  logic [9:0]         value_tail;
   logic [13:0]        pulse_magnitude;
-  logic [26:0]        magnitude_sum;
-  logic [13:0]        magnitude_max;
+  logic [2:0]         pulse_scale;
+  logic [6:0]         pulse_mantissa;
+  logic [17:0]        magnitude_sum;
 
   // fine estimate
   logic [15:0]        pulse_step;
@@ -106,6 +116,9 @@ module tdec_track (
 
   // lane step and coarse estimate
   logic [12:0]        offset_product;
+  logic [4:0]         offset_bits;
+  logic               offset_take;
+  logic [12:0]        offset_addend;
   logic [15:0]        lane_step;
   logic [15:0]        coarse_residual;
   logic [15:0]        turn_difference;
@@ -116,14 +129,16 @@ module tdec_track (
   logic [2:0]         soft_shift;
   logic [4:0]         offset_size;
   logic [8:0]         amplitude_gain;
-  logic [8:0]         gain_bits;
-  logic [26:0]        amplitude_product;
+  logic [9:0]         gain_bits;
+  logic [17:0]        amplitude_product;
+  logic [18:0]        amplitude_sum;
   logic [15:0]        theta_sum;
   logic [15:0]        phi;
   logic               l1_valid;
   logic               l1_first;
   logic [15:0]        l1_beta;
-  logic [13:0]        l1_magnitude;
+  logic [6:0]         l1_mantissa;
+  logic [2:0]         l1_shift;
   logic [15:0]        phi_now;
   logic [15:0]        error;
   logic [15:0]        error_used;
@@ -147,7 +162,7 @@ module tdec_track (
       bin_held       <= 7'd0;
       replays_issued <= 5'd0;
       replay_start   <= 1'b0;
-      replay_pos     <= 11'd0;
+      replay_pulse   <= 4'd0;
     end else begin
       replay_start <= 1'b0;
       if (start) begin
@@ -155,16 +170,19 @@ module tdec_track (
         bin_held       <= bin;
         replays_issued <= 5'd1;
         replay_start   <= 1'b1;
-        replay_pos     <= {4'd0, bin};
+        replay_pulse   <= 4'd0;
       end else if (active && replay_done && (replays_issued != 5'd16)) begin
         replays_issued <= replays_issued + 5'd1;
         replay_start   <= 1'b1;
-        replay_pos     <= {replays_issued[3:0], bin_held};
+        replay_pulse   <= replays_issued[3:0];
       end else if (done) begin
         active <= 1'b0;
       end
     end
   end
+
+  // a replay's position, with the bin held from the start
+  assign replay_pos = {replay_pulse, bin_held};
 
   // broadcast capture: S' = S >>> 4 of each part
   always_ff @(posedge clk) begin
@@ -212,14 +230,18 @@ module tdec_track (
   assign pair_b_imaginary = pair_step[0];
 
   // Shared multiplier: segment products, then the loop's soft values. In the loop the
-  // factors are the L3 stage: r_k >> u and COS[idx(e')].
+  // factors are the L3 stage: r_k >> u and COS[idx(e')]. Once the tracker is done, the
+  // canceller's A SIN[i] for the index it gives the table.
   always_ff @(posedge clk) begin
     if (loop_active) begin
       factor_a <= {2'b00, l2_scaled};
       factor_b <= {table_cos[7], table_cos};
-    end else begin
+    end else if (active) begin
       factor_a <= pair_a_imaginary ? segment_im[pair_segment + 2'd1] : segment_re[pair_segment + 2'd1];
       factor_b <= pair_b_imaginary ? segment_im[pair_segment] : segment_re[pair_segment];
+    end else begin
+      factor_a <= {1'b0, amplitude};
+      factor_b <= {table_sin[7], table_sin};
     end
     factor_imaginary  <= pair_step[1];
     factor_subtract   <= (pair_step[1:0] == 2'd3);
@@ -292,7 +314,12 @@ module tdec_track (
     end
   end
 
-  tdec_cordic u_cordic (
+  // Every vector's parts fit in 23 bits signed (the coarse sum; a pulse's y has 19, F 12),
+  // so after the negation |v| <= 2^22.5, and the truncated iterations keep |x| and |y|
+  // below 1.6468 |v| + 40 < 2^24: a 25-bit state holds every value of the 28-bit one.
+  tdec_cordic #(
+    .WIDTH (25)
+  ) u_cordic (
     .clk       (clk),
     .rst_n     (rst_n),
     .start     (cordic_start),
@@ -305,6 +332,12 @@ module tdec_track (
   );
 
   assign pulse_magnitude = cordic_magnitude[19:6];
+
+  // Stored r_k. The loop needs only r_k >> u, where u = scale_of(max r) is at least
+  // e_k = scale_of(r_k), so r_k >> u = (r_k >> e_k) >> (u - e_k) and the seven bits
+  // of r_k >> e_k, with e_k, give it exactly.
+  assign pulse_scale    = scale_of(pulse_magnitude);
+  assign pulse_mantissa = 7'(pulse_magnitude >> pulse_scale);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -352,18 +385,17 @@ module tdec_track (
     end
   end
 
-  // magnitude statistics
+  // Magnitude statistics; 16 values of 14 bits sum to less than 2^18. The soft-value
+  // shift u = scale_of(max r_k) is the largest e_k, since scale_of never falls as r grows.
   always_ff @(posedge clk) begin
     if (start) begin
-      magnitude_sum <= 27'd0;
-      magnitude_max <= 14'd0;
-    end else if (cordic_done && (cordic_job == JOB_PULSE)) begin
-      magnitude_sum <= magnitude_sum + 27'(pulse_magnitude);
-      if (pulse_magnitude > magnitude_max) begin
-        magnitude_max <= pulse_magnitude;
+      magnitude_sum <= 18'd0;
+      soft_shift    <= 3'd0;
+    end else if (pulse_in) begin
+      magnitude_sum <= magnitude_sum + 18'(pulse_magnitude);
+      if (pulse_scale > soft_shift) begin
+        soft_shift <= pulse_scale;
       end
-    end else if (gain_bits != 9'd0) begin
-      magnitude_sum <= {magnitude_sum[25:0], 1'b0};
     end
   end
 
@@ -385,24 +417,46 @@ module tdec_track (
     endcase
   end
 
-  // sum of r_k times K by shift and add, one bit of K a cycle during the fine estimate
+  // Sum of r_k times K by shift and add, one bit of K a cycle from the lowest during the
+  // fine estimate. Each step adds and halves, so the 9 steps leave the product >> 9; the
+  // bits shifted out are final and never needed. The marker bit above K counts the steps.
+  assign amplitude_sum = {1'b0, amplitude_product} + (gain_bits[0] ? {1'b0, magnitude_sum} : 19'd0);
+
   always_ff @(posedge clk) begin
     if (start) begin
-      gain_bits <= 9'd0;
+      gain_bits <= 10'd0;
     end else if (cordic_start && (next_job == JOB_FINE)) begin
-      gain_bits         <= amplitude_gain;
-      amplitude_product <= 27'd0;
-    end else if (gain_bits != 9'd0) begin
-      gain_bits <= gain_bits >> 1;
-      if (gain_bits[0]) begin
-        amplitude_product <= amplitude_product + magnitude_sum;
-      end
+      gain_bits         <= {1'b1, amplitude_gain};
+      amplitude_product <= 18'd0;
+    end else if (gain_bits[9:1] != 9'd0) begin
+      gain_bits         <= gain_bits >> 1;
+      amplitude_product <= amplitude_sum[18:1];
     end
   end
 
-  // lane step L = 64 o DPHI; the coarse estimate needs o DPHI modulo 8192
-  assign offset_product = {{8{lane_offset[4]}}, lane_offset} * dphi[12:0];
-  assign lane_step      = {offset_product[9:0], 6'd0};
+  // Lane step L = 64 o DPHI; the coarse estimate needs o DPHI modulo 8192. The product
+  // is formed a bit of o a cycle, sign bit first, in the five cycles after start; the
+  // first pulse's CORDIC result, its first use, comes a replay and a CORDIC run later.
+  assign offset_take   = (lane_offset & offset_bits) != 5'd0;
+  assign offset_addend = (offset_take ? dphi[12:0] : 13'd0) ^ {13{offset_bits[4]}};
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      offset_bits <= 5'b10000;
+    end else if (offset_bits != 5'd0) begin
+      offset_bits <= offset_bits >> 1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      offset_product <= 13'd0;
+    end else if (offset_bits != 5'd0) begin
+      offset_product <= {offset_product[11:0], 1'b0} + offset_addend + {12'd0, offset_bits[4]};
+    end
+  end
+
+  assign lane_step = {offset_product[9:0], 6'd0};
 
   // fine estimate: F = sum of (COS, SIN) at idx(2 (alpha_k+1 - alpha_k - L))
   assign pulse_step = cordic_angle - ring_alpha[15] - lane_step;
@@ -413,7 +467,16 @@ module tdec_track (
     end
   end
 
-  assign table_index = loop_active ? loop_rounded[15:8] : fine_index;
+  // the canceller's index once the tracker is done
+  always_comb begin
+    if (loop_active) begin
+      table_index = loop_rounded[15:8];
+    end else if (active) begin
+      table_index = fine_index;
+    end else begin
+      table_index = shared_index;
+    end
+  end
 
   tdec_trig_rom u_table (
     .index  (table_index),
@@ -430,6 +493,9 @@ module tdec_track (
       fine_im <= fine_im + 12'(table_sin);
     end
   end
+
+  assign shared_cosine  = table_cos;
+  assign shared_product = product;
 
   // theta_f = wrap(angle of F) >>> 1
   always_ff @(posedge clk) begin
@@ -451,27 +517,10 @@ module tdec_track (
     end
   end
 
-  // soft-value shift u and amplitude, once every magnitude is in
+  // amplitude, once the product is in
   always_ff @(posedge clk) begin
     if (cordic_done && (cordic_job == JOB_FINE)) begin
-      if (magnitude_max[13]) begin
-        soft_shift <= 3'd7;
-      end else if (magnitude_max[12]) begin
-        soft_shift <= 3'd6;
-      end else if (magnitude_max[11]) begin
-        soft_shift <= 3'd5;
-      end else if (magnitude_max[10]) begin
-        soft_shift <= 3'd4;
-      end else if (magnitude_max[9]) begin
-        soft_shift <= 3'd3;
-      end else if (magnitude_max[8]) begin
-        soft_shift <= 3'd2;
-      end else if (magnitude_max[7]) begin
-        soft_shift <= 3'd1;
-      end else begin
-        soft_shift <= 3'd0;
-      end
-      amplitude <= (amplitude_product[26:24] != 3'd0) ? 8'd255 : amplitude_product[23:16];
+      amplitude <= (amplitude_product[17:15] != 3'd0) ? 8'd255 : amplitude_product[14:7];
     end
   end
 
@@ -511,7 +560,8 @@ module tdec_track (
     l1_valid     <= loop_active && (loop_count < 5'd16);
     l1_first     <= (loop_count == 5'd0);
     l1_beta      <= ring_alpha[0] - theta_sum;
-    l1_magnitude <= ring_value[0];
+    l1_mantissa  <= ring_value[0][6:0];
+    l1_shift     <= soft_shift - ring_value[0][9:7];
   end
 
   // L1: decision and phase update; e' is e with bit 15 taken from bit 14
@@ -526,7 +576,7 @@ module tdec_track (
     end
     l2_error  <= error_used;
     l2_flip   <= error[15] ^ error[14];
-    l2_scaled <= 7'(l1_magnitude >> soft_shift);
+    l2_scaled <= l1_mantissa >> l1_shift;
   end
 
   // L2: COS[idx(e')]
@@ -545,11 +595,22 @@ module tdec_track (
   assign soft_magnitude = product[14:7];
   assign pulse_soft     = l4_flip ? -soft_magnitude : soft_magnitude;
 
-  // pulse store
-  assign alpha_shift = (loop_active && (loop_count < 5'd16)) || (cordic_done && (cordic_job == JOB_PULSE));
-  assign value_shift = loop_active || (cordic_done && (cordic_job == JOB_PULSE));
-  assign alpha_tail  = loop_active ? ring_alpha[0] : cordic_angle;
-  assign value_tail  = loop_active ? {5'd0, l4_flip, pulse_soft} : pulse_magnitude;
+  // Pulse store. After the loop the canceller turns it once more, 16 steps, so that it
+  // ends in order again.
+  assign pulse_in    = cordic_done && (cordic_job == JOB_PULSE);
+  assign alpha_shift = (loop_active && (loop_count < 5'd16)) || pulse_in || phase_advance;
+  assign value_shift = loop_active || pulse_in || phase_advance;
+  assign alpha_tail  = pulse_in ? cordic_angle : ring_alpha[0];
+
+  always_comb begin
+    if (loop_active) begin
+      value_tail = {1'b0, l4_flip, pulse_soft};
+    end else if (pulse_in) begin
+      value_tail = {pulse_scale, pulse_mantissa};
+    end else begin
+      value_tail = ring_value[0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (alpha_shift) begin
@@ -573,5 +634,28 @@ module tdec_track (
       phase[16*k +: 16]     = {ring_alpha[k][15] ^ ring_value[k][8], ring_alpha[k][14:0]};
     end
   end
+
+  assign phase_head = phase[15:0];
+
+  // u = max(0, bitlength(value) - 7)
+  function automatic logic [2:0] scale_of(input logic [13:0] value);
+    if (value[13]) begin
+      scale_of = 3'd7;
+    end else if (value[12]) begin
+      scale_of = 3'd6;
+    end else if (value[11]) begin
+      scale_of = 3'd5;
+    end else if (value[10]) begin
+      scale_of = 3'd4;
+    end else if (value[9]) begin
+      scale_of = 3'd3;
+    end else if (value[8]) begin
+      scale_of = 3'd2;
+    end else if (value[7]) begin
+      scale_of = 3'd1;
+    end else begin
+      scale_of = 3'd0;
+    end
+  endfunction
 
 endmodule

@@ -30,11 +30,26 @@ module tb_track;
   logic [15:0]  theta_f;
   logic [18:0]  delta_c;
   logic [255:0] phase;
+  logic [15:0]  phase_head;
+  logic         phase_advance;
+  logic [7:0]   shared_index;
+  logic [7:0]   shared_cosine;
+  logic [17:0]  shared_product;
+  logic [17:0]  expected_product;
+  logic [7:0]   reference_cosine;
+  logic [7:0]   reference_sine;
   logic [7:0]   amplitude;
 
   logic [255:0] vectors [RECORD * MAX_CASES];
 
   tdec_track dut (.*);
+
+  // the table the canceller reads through the idle tracker
+  tdec_trig_rom u_reference (
+    .index  (shared_index),
+    .cosine (reference_cosine),
+    .sine   (reference_sine)
+  );
 
   always #5 clk = ~clk;
 
@@ -137,8 +152,10 @@ module tb_track;
     for (int k = 0; k < 16; k++) begin
       chain_at[k] = -1;
     end
-    rst_n = 1'b0;
-    start = 1'b0;
+    rst_n         = 1'b0;
+    start         = 1'b0;
+    phase_advance = 1'b0;
+    shared_index  = 8'd0;
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
     repeat (2) @(posedge clk);
@@ -204,6 +221,35 @@ module tb_track;
                    amplitude, delta_c, vectors[base + 35][0], vectors[base + 35][16:1], vectors[base + 35][24:17],
                    vectors[base + 35][43:25]);
         end
+      end
+      // the canceller's reading: each phase at the head in turn, and the store in order after 16 turns
+      // (driven and read at the falling edge), and the shared table from the cycle after
+      // the done, once the tracker is idle
+      repeat ($urandom_range(1, 3)) @(posedge clk);
+      for (int k = 0; k < 16; k++) begin
+        @(negedge clk);
+        if (phase_head !== vectors[base + 34][16*k +: 16]) begin
+          errors <= errors + 1;
+          $display("ERROR case %0d: phase_head %h after %0d turns, expected %h", c, phase_head, k,
+                   vectors[base + 34][16*k +: 16]);
+        end
+        // the index has been held for two edges: A SIN[i] is in the product register
+        expected_product = 18'(signed'({1'b0, amplitude}) * signed'({reference_sine[7], reference_sine}));
+        if (shared_cosine !== reference_cosine || (k != 0 && shared_product !== expected_product)) begin
+          errors <= errors + 1;
+          $display("ERROR case %0d: shared table at index %0d gives %h, product %h, expected %h %h", c, shared_index,
+                   shared_cosine, shared_product, reference_cosine, expected_product);
+        end
+        phase_advance = 1'b1;
+        shared_index  = 8'($urandom);
+        @(negedge clk);
+        phase_advance = 1'b0;
+        repeat ($urandom_range(0, 2)) @(negedge clk);
+      end
+      @(negedge clk);
+      if (soft_values !== vectors[base + 33][127:0] || phase !== vectors[base + 34]) begin
+        errors <= errors + 1;
+        $display("ERROR case %0d: pulse store out of order after 16 turns", c);
       end
       @(posedge clk);
       repeat ($urandom_range(0, 5)) @(posedge clk);
