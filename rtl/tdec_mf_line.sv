@@ -68,7 +68,10 @@ module tdec_mf_line (
       end
     end
 
-    assign entry[b] = entry_q;
+    // one row at a time; Icarus takes no whole-array assignment
+    for (genvar r = 0; r < ROWS; r++) begin : gen_row
+      assign entry[b][r] = entry_q[r];
+    end
   end
 
   // taps
