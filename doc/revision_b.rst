@@ -1,0 +1,279 @@
+Chugach-TDEC revision B: area recovery
+======================================
+
+Revision B is the same block on a smaller outline. The statement of work
+says that die cost rides on this block (Physical requirements, Outline), and
+release 1.4's die is 3,975,721 um2. Revision B aims at 3,379,000 um2 or
+less, 15% under it. The outline is still a 1.5:1 core at 56% utilisation of
+revision B's own netlist (floorplan notes, Sizes), so the standard-cell area
+of both levels together must fall by about 25%: from 1,318,699 um2 (the
+generator's input, after scan and without synthesis buffers, run R8's
+synthesis) to about 995,000 um2.
+
+Nothing that the block does changes. Every report word of every test case
+stays bit for bit that of release 1.4, and the testbench files and cases are
+not edited. The fixed parts stay: 13 SRAM macros, ``LANES`` = 8, the bank's
+accumulate at two cycles from read to write, the ports and the interface
+specification. Cycles that a recovery costs count against the 12,000-cycle
+bound on the peak workload.
+
+Where the area goes
+-------------------
+
+Trial AB1 (``runs/records/ab1.rst``) synthesised release 1.4's RTL with the
+hierarchy kept. Registers hold 41% of the block's area before scan. The
+matched filter's delay line (139,000 um2), the tracker (130,000 um2 with
+its CORDIC), the scorer (91,000 um2) and the canceller (86,000 um2) are the
+largest units. In the tile, the rotation's eight Booth multipliers and
+carry-save tree hold half of its 90,000 um2, and the tile is placed eight
+times.
+
+Recoveries
+----------
+
+Each recovery is one commit on the revision B branch, measured by a trial
+synthesis of its unit before and after (flat, the flow's script), unless the
+table says otherwise. Slack is the worst setup slack into the unit's
+registers by OpenSTA on the synthesised netlist at the slow corner, without
+wires. Synthesis moves a flat total by about 2,000 um2 between runs of
+similar RTL, so small rows are estimates.
+
+.. list-table:: Round one
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Saving um2
+     - Cycles
+     - Slack
+     - Proof or check
+   * - matched filter
+     - The delay line lies in eight columns, one for each byte of the buffer
+       word, each behind its own clock gate. A column shifts only when its
+       byte enters, so no register has a multiplexer in front of it. The taps
+       select the part and the columns by the byte that enters next.
+     - 13,600
+     - 0
+     - tree path 2.08 to 0.70-1.26 ns
+     - unit bench of ``tdec_mf`` (10,445 checks) and the block bench
+   * - sample buffer
+     - One read a cycle over all four macros, the matched filter's first, so
+       that the matched filter and the canceller share one read pipeline and
+       one read-data register after the macro select.
+     - 7,400
+     - 0
+     - ``A_REN`` 3.62 to 2.92 ns
+     - the canceller never reads while the matched filter runs
+   * - sample buffer
+     - An ingest word is written in the cycle that the frame presents it,
+       from the frame's packing registers, ahead of every other request. The
+       80-flop holding register goes.
+     - 5,700
+     - +2 on one run, 0 on the peak workload
+     - ``A_ADDR`` 3.80 to 3.43 ns
+     - the frame registers address, data and mask with their valid
+   * - scorer
+     - Two codewords a cycle in place of four. Each codebook word is read
+       twice, and three pipeline stages in place of five form each
+       codeword's value, half turn and sign and merge the pair into the best
+       two. Only the best candidate carries its codeword.
+     - 44,900
+     - +254 a search, +508 a window
+     - 1.57 to 1.48 ns
+     - unit bench of the scorer (56 cases at 100% and 60% ready)
+   * - codebook
+     - The scorer's read returns the 32-bit half word that it asks for.
+     - 3,200
+     - 0
+     - unchanged
+     - block bench
+   * - report
+     - The FIFO's head word is chosen by a one-hot read pointer and an AND-OR
+       of the entries.
+     - 800
+     - 0
+     - 2.10 to 2.14 ns
+     - block bench (backpressure)
+   * - framing, sequencer
+     - Window start and base are kept in units of 64 samples.
+     - 700
+     - 0
+     - over 3 ns
+     - starts move by 2,048 or 64 samples from 0 (proof in the RTL)
+   * - trig table
+     - One quarter wave (65 entries) gives the 256-entry cosine and sine
+       tables by symmetry.
+     - 2,100 for three copies
+     - 0
+     - unchanged
+     - the generator checks all 256 entries of each table
+   * - tracker
+     - Each pulse's magnitude ``r_k`` is stored as a 3-bit scale and a 7-bit
+       mantissa, which give ``r_k >> u`` exactly (10 bits a pulse, not 14).
+     - 3,900
+     - 0
+     - unchanged
+     - proof in the RTL
+   * - CORDIC
+     - The tracker's copy is 25 bits wide in place of 28, which holds every
+       value its vectors reach; one adder a variable with the operand
+       inverted by ``y``'s sign.
+     - 3,200
+     - 0
+     - -0.34 to +1.07 ns (tracker's worst)
+     - proof in the RTL; 30,000 random vectors, 25 against 28 bits, 0 mismatches
+   * - tracker
+     - ``o DPHI`` formed a bit a cycle after start; the amplitude product by
+       add and halve (18 bits, not 27); the soft-value shift from the largest
+       stored scale; a replay takes its bin from the held bin.
+     - 4,300
+     - 0
+     - unchanged
+     - proofs in the RTL; a 200,000-case check of the amplitude product
+   * - canceller
+     - One sample a cycle through one table and two multipliers, in place of
+       two samples through two tables and four multipliers. A write waits
+       while a read is asked, so that it takes the gap before the next read.
+     - 12,500
+     - +401 a window
+     - +0.87 to +1.27 ns
+     - unit bench of the canceller (40 cases at two ready rates)
+   * - canceller, tracker
+     - The per-pulse phases are read at the head of the tracker's pulse
+       store, which the canceller turns a pulse at a time (no 16-way select).
+       The canceller uses the tracker's table and multiplier, which are idle
+       once the tracker is done. The write side counts pulse and word for its
+       address and mask.
+     - 14,700
+     - 0
+     - new paths at least 2.0 ns
+     - unit benches drive and check the 16 turns; the sequencer runs track,
+       score and cancel in that order and never restarts the canceller
+   * - tile
+     - The segment sums are carried at 12 bits a part: samples are clipped
+       to -127..127, so a segment of at most 16 pair terms lies in
+       -2,032..2,032. The top Booth digit's row is 13 bits.
+     - 1,000 a tile
+     - 0
+     - unchanged
+     - proof in the RTL; the tile's unit bench drives the limit
+   * - tile
+     - Tags are taken once a position (three registers for five stages);
+       the real part's square is kept in the squarer's sum, with one
+       increment for rounding and magnitude.
+     - 1,300 a tile
+     - 0
+     - ``magnitude_q`` 1.78 to 2.65 ns
+     - the folded rounding checked for all 11-bit values
+   * - tile, block
+     - The tracking chain carries one part a cycle on 19 bits; the block
+       keeps the real part for the tracker.
+     - 800 a tile
+     - 0
+     - unchanged
+     - unit bench of the tile (chain words), block bench
+
+Synthesis setting
+-----------------
+
+The flow maps with the kit flow's area script, whose ``map -B 0.9`` maps
+for delay on this kit. In the tile's XOR-heavy arithmetic this costs area.
+Trial AB2 mapped the tile for area (``map -a``) and then sized it for the
+clock (``buffer``, ``upsize``, ``dnsize`` with the same delay target). The
+setting is recorded apart from the RTL changes.
+
+.. list-table:: Trial AB2, round one's RTL
+   :header-rows: 1
+
+   * - Level
+     - Mapping
+     - Generator input um2
+     - Worst slack, no wires
+     - Slack into the rotation's register
+   * - ``tdec_lane``
+     - kit flow's area script
+     - 81,314
+     - +1.19 ns
+     - +2.33 ns
+   * - ``tdec_lane``
+     - area, then sized for the clock
+     - 71,442
+     - +1.19 ns
+     - +2.03 ns
+   * - ``tdec_top``
+     - area, then sized for the clock
+     - 4,000 less than the kit flow's script
+     - not measured
+     - \-
+
+The tile takes the area mapping. The block keeps the kit flow's script,
+since it gains only 4,000 um2 there.
+
+Cycle budget
+------------
+
+The bench's ``decode_cycles`` on the peak workload measures the whole
+budget. Two recoveries cost cycles, and their costs add:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cycles a window, peak workload
+   * - release 1.4
+     - 10,758
+   * - scorer: two codewords a cycle, 512 reads a search
+     - +508 (two searches; 11,266 measured alone)
+   * - canceller: 4 cycles a word, writes in the read gaps
+     - +401 (11,159 measured alone)
+   * - round one together, against 12,000
+     - 11,667 (measured)
+
+The minimum ratio of ``clk`` to ``s_axis_aclk`` follows: 11,667 / 2,048 =
+5.70, so 96.8 MHz at a 17.0 MHz sample clock (release 1.4: 5.25, 89.3 MHz).
+
+Result of round one
+-------------------
+
+.. list-table:: Generator input (standard cells after scan, without synthesis buffers)
+   :header-rows: 1
+
+   * - Level
+     - Release 1.4
+     - Round one
+     - With AB2
+   * - ``tdec_top``
+     - 628,851
+     - 506,653
+     - 506,653
+   * - ``tdec_lane``, each
+     - 86,231
+     - 81,314
+     - 71,442
+   * - both levels, 8 tiles
+     - 1,318,699
+     - 1,157,165
+     - 1,078,189
+
+At 56%, 1,078,189 um2 gives a core of about 3,464,000 um2 and a die of about
+3,540,000 um2, 11% under release 1.4's and 4.8% over the aim.
+
+What is checked
+---------------
+
+Each helper's branch and the integrated branch pass: the block's and the
+tile's sign-off groups ``lock``, ``design``, ``bench``, ``coverage`` and
+``mutants``; the reference model's tests; the unit benches of the tile, the
+matched filter, the CORDIC, the tracker, the scorer and the canceller; the
+reset bench (11 runs and 76 seeded runs with no listed miss) and the reset
+review's cases; and the four-state check in Icarus.
+
+Risks
+-----
+
+- Cycle margin: 333 cycles (2.8%) under the bound on the peak workload.
+- The matched filter's tap select drives 279 multiplexers; synthesis
+  buffers it, and its no-wire slack is 0.70 ns at worst.
+- The canceller now relies on the order track, score, cancel, with the
+  tracker idle while it runs.
+- The tile's rotation has 0.3 ns less no-wire slack with the area mapping.
