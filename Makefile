@@ -72,7 +72,9 @@ fourstate:
 # selects the flow's area script, which maps for delay on this kit.
 SYNTH_COMMON = SYNTH_DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
   SYNTH_DRIVER=sg13g2_buf_4 SYNTH_LOAD_FF=10 SYNTH_PERIOD_PS=7299 ABC_AREA=1 TMPDIR=/tmp
-SYNTH_LANE = SYNTH_TOP=tdec_lane SYNTH_RTL="$(LANE_RTL)" \
+# The tile is mapped for area and then sized for the clock (trial AB2): its
+# arithmetic maps to 12% less area than with the kit flow's delay mapping.
+SYNTH_LANE = SYNTH_TOP=tdec_lane SYNTH_RTL="$(LANE_RTL)" ABC_SCRIPT=flow/scripts/abc_area_sized.script \
   SYNTH_LIBS="$(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)/$(BANK)_slow_1p08V_125C.lib"
 SYNTH_TOP = SYNTH_TOP=tdec_top SYNTH_RTL="$(TOP_RTL)" SYNTH_BLACKBOXES=tdec_lane SYNTH_PARAMS="LANES=$(LANES)" \
   SYNTH_LIBS="$(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)/$(WIDE)_slow_1p08V_125C.lib $(SRAM_LIB)/$(BANK)_slow_1p08V_125C.lib"
@@ -81,7 +83,7 @@ synth-lane: $(B)/tdec_lane/synth.v
 synth-top: $(B)/tdec_top/synth.v
 
 $(B)/tdec_lane/synth.stamp: FORCE
-	@$(STAMP) $@ --value '$(SYNTH_COMMON) $(SYNTH_LANE)' flow/scripts/synth.tcl designs/tdec_lane.json $(LANE_RTL)
+	@$(STAMP) $@ --value '$(SYNTH_COMMON) $(SYNTH_LANE)' flow/scripts/synth.tcl flow/scripts/abc_area_sized.script designs/tdec_lane.json $(LANE_RTL)
 
 $(B)/tdec_top/synth.stamp: FORCE
 	@$(STAMP) $@ --value '$(SYNTH_COMMON) $(SYNTH_TOP)' flow/scripts/synth.tcl designs/tdec_top.json $(TOP_RTL)

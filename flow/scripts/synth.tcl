@@ -60,13 +60,16 @@ dfflibmap -liberty $cell_lib {*}$dont_use
 opt
 setundef -zero
 
-# ABC_AREA selects the kit flow's area script, which maps for delay on this kit.
+# ABC_SCRIPT names the mapping script; else ABC_AREA selects the kit flow's
+# area script, which maps for delay on this kit.
 set constr $reports/abc.constr
 set handle [open $constr w]
 puts $handle "set_driving_cell $::env(SYNTH_DRIVER)"
 puts $handle "set_load $::env(SYNTH_LOAD_FF)"
 close $handle
-if { $::env(ABC_AREA) } {
+if { [env_or ABC_SCRIPT] ne "" } {
+  set abc_script $::env(ABC_SCRIPT)
+} elseif { $::env(ABC_AREA) } {
   set abc_script $::env(FLOW_HOME)/scripts/abc_area.script
 } else {
   set abc_script $::env(FLOW_HOME)/scripts/abc_speed.script
