@@ -86,22 +86,25 @@ $(B)/%/synth.v: $(B)/%/synth.stamp
 	@grep -E "cells$$|Chip area" $(@D)/synth/stat.txt
 
 # floorplans, from both levels' synthesised areas
-# The locked outline is the one that 56% gave the frozen netlist at LANES = 8;
-# another LANES takes the outline that 56% gives it.
-OUTLINE ?= $(if $(filter 8,$(LANES)),2440.32 1629.18)
-FLOORPLAN_DIE = $(if $(strip $(OUTLINE)),--die $(OUTLINE))
+# The outline is the 1.5:1 core that 56% gives the synthesised netlist.
+# OUTLINE (die width and height in um) pins a frozen one instead, such as
+# release 1.4's 2440.32 1629.18. AREA_SCALE scales both levels' cell areas,
+# for a trial outline of a netlist of another size.
+OUTLINE ?=
+AREA_SCALE ?= 1
+FLOORPLAN_DIE = $(if $(strip $(OUTLINE)),--die $(OUTLINE)) --area-scale $(AREA_SCALE)
 FLOORPLAN_INPUTS = flow/floorplan.py $(B)/tdec_lane/synth/stat.json $(B)/tdec_top/synth/stat.json rtl/tdec_lane.sv rtl/tdec_top.sv
 floorplan: $(B)/tdec_lane/floorplan/floorplan.json $(B)/tdec_top/floorplan/floorplan.json
 
 $(B)/tdec_lane/floorplan.stamp: $(B)/tdec_lane/synth.v $(B)/tdec_top/synth.v FORCE
-	@$(STAMP) $@ --value 'LANES=$(LANES) OUTLINE=$(OUTLINE)' $(FLOORPLAN_INPUTS)
+	@$(STAMP) $@ --value 'LANES=$(LANES) OUTLINE=$(OUTLINE) AREA_SCALE=$(AREA_SCALE)' $(FLOORPLAN_INPUTS)
 
 $(B)/tdec_lane/floorplan/floorplan.json: $(B)/tdec_lane/floorplan.stamp
 	$(PYTHON) flow/floorplan.py lane --lanes $(LANES) --stat $(B)/tdec_lane/synth/stat.json \
 	  --top-stat $(B)/tdec_top/synth/stat.json --rtl rtl/tdec_lane.sv $(FLOORPLAN_DIE) --out $(@D)
 
 $(B)/tdec_top/floorplan.stamp: $(B)/tdec_lane/floorplan/floorplan.json FORCE
-	@$(STAMP) $@ --value 'LANES=$(LANES) CODEBOOK=$(CODEBOOK) OUTLINE=$(OUTLINE)' $(FLOORPLAN_INPUTS) $(B)/tdec_lane/floorplan/floorplan.json
+	@$(STAMP) $@ --value 'LANES=$(LANES) CODEBOOK=$(CODEBOOK) OUTLINE=$(OUTLINE) AREA_SCALE=$(AREA_SCALE)' $(FLOORPLAN_INPUTS) $(B)/tdec_lane/floorplan/floorplan.json
 
 $(B)/tdec_top/floorplan/floorplan.json: $(B)/tdec_top/floorplan.stamp
 	$(PYTHON) flow/floorplan.py top --lanes $(LANES) --codebook $(CODEBOOK) --stat $(B)/tdec_top/synth/stat.json \

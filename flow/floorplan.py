@@ -36,11 +36,17 @@ SCAN_TWIN = {
 # against 64.75% planned with 1.20, that is 1.221. The plan takes 1.25.
 TREE_AND_REPAIR = 1.25
 LANE_DENSITY = 0.65
-# The block's own logic, with the same allowance for tree and repair, over the
-# rows outside every macro's and tile's halo and the hard blockages (review
-# FR3-3). The ceiling is the tile's rule. It is printed with its verdict and
-# does not stop the generator: at LANES = 8 the band is over it (trial FP5).
-BAND_DENSITY = 0.65
+# The block's own logic over the rows outside every macro's and tile's halo
+# and the hard blockages (review FR3-3). The band grows more than the tile:
+# run R14's final block holds 800,559 um2 of logic (decap, diodes, spares and
+# fill aside) against 628,851 um2 after scan by this count, 1.273. That is
+# 70.9% of the band's 1,129,723 um2 of free rows, and R14 routed without
+# overflow and met sign-off. The halos and the codebook's channel take a fixed
+# share of the band, so the band cannot reach the tile's 65% at 56% overall;
+# its ceiling is the density at which it has routed and closed, and a plan
+# over it stops.
+BAND_TREE_AND_REPAIR = 1.273
+BAND_DENSITY = 0.71
 UTILISATION = 0.56
 # At a given outline the utilisation may lie up to one point under the
 # specification's 56%, the tolerance that the project's outline check allows
@@ -85,7 +91,6 @@ MAIN_STRAP = 28.0         # TopMetal1 straps that carry a north pin; the kit wan
                           # TopMetal1 wider than 30 um (Slt.c.TM1), so they stay under that
 STRAP = 10.0              # other TopMetal1 straps
 MIN_STRAP = 10.0          # straps added over the strips beside the band's SRAMs
-MAX_RAIL = 15.0           # about the farthest a rail point in such a strip lies from a strap of its net
 STRAP_PAIR_PITCH = 100.0
 STRAP_SPACING = 4.5       # least gap between two straps: pdngen dropped VSS straps 2.5 um from VDD
                           # straps (their via stacks clash), and drew them 4.5 um apart (run R4)
@@ -114,10 +119,12 @@ def snap(value, grid, up=False):
     return round(steps * grid, 4)
 
 
-def cover_strip(straps, a, b):
+def cover_strip(straps, a, b, reach, report):
     """Replaces the straps over the rails of [a, b] by VDD and VSS in turn at an
-    even pitch, so that no rail point lies more than about MAX_RAIL from a strap
-    of its net, where the strip has room."""
+    even pitch. The rails there end at the macros' halo, so each is fed only
+    by the straps over the strip. The count of pairs is the least that keeps
+    every rail point within reach of a strap of its net, where the strip has
+    room for it; report gets one entry for each strip."""
     inside = [s for s in straps if s["x"] + s["width"] / 2 > a and s["x"] - s["width"] / 2 < b]
     pinned = sorted((s for s in inside if s["pin"]), key=lambda s: s["x"])
     if pinned:
@@ -133,11 +140,15 @@ def cover_strip(straps, a, b):
         for low, high in pieces:
             # a piece too narrow for a strap pair keeps the straps it has
             if high - low >= 2 * (MIN_STRAP + STRAP_SPACING):
-                cover_strip(straps, low, high)
+                cover_strip(straps, low, high, reach, report)
         return
-    room = int((b - a) // (2 * (MIN_STRAP + STRAP_SPACING)))
-    pairs = max(1, min(math.ceil((b - a) / (2 * MAX_RAIL)), room))
-    step = (b - a) / (2 * pairs)
+    # At an even step s = (b - a) / (2 pairs), the farthest rail point lies
+    # 1.5 s from a strap of its net, at the strip's ends.
+    length = b - a
+    room = int(length // (2 * (MIN_STRAP + STRAP_SPACING)))
+    need = max(1, math.ceil(0.75 * length / reach - 1e-9))
+    pairs = max(1, min(need, room))
+    step = length / (2 * pairs)
     if step < MIN_STRAP + STRAP_SPACING:
         raise FloorplanError(f"no room for {pairs} strap pairs over the strip {a:.1f} to {b:.1f} um")
     for strap in inside:
@@ -145,6 +156,8 @@ def cover_strip(straps, a, b):
     for index in range(2 * pairs):
         straps.append({"net": ("VDD", "VSS")[index % 2], "x": snap(a + (index + 0.5) * step, 0.01),
                        "width": MIN_STRAP, "pin": False})
+    report.append({"strip_um": [round(a, 2), round(b, 2)], "pairs_needed": need, "pairs": pairs,
+                   "farthest_um": round(1.5 * step, 2), "reach_um": round(reach, 2), "clamped": pairs < need})
 
 
 def free_strips(low, high, spans):
@@ -194,8 +207,9 @@ def kit_paths():
     return pathlib.Path(flow) / STDCELL_LEF, pathlib.Path(pdk) / SRAM_LEF
 
 
-def placed_area(stat_path, cell_sizes, level):
-    """Standard-cell area after scan, without ABC's buffers, from a yosys stat -json."""
+def placed_area(stat_path, cell_sizes, level, scale=1.0):
+    """Standard-cell area after scan, without ABC's buffers, from a yosys stat -json,
+    times scale (a trial outline for a netlist of another size)."""
     stat = json.loads(pathlib.Path(stat_path).read_text())
     name = f"\\{level}"
     if name not in stat.get("modules", {}):
@@ -217,7 +231,7 @@ def placed_area(stat_path, cell_sizes, level):
         width, height = cell_sizes[SCAN_TWIN.get(cell, cell)]
         area += count * width * height
         cells += count
-    return area, cells
+    return area * scale, round(cells * scale)
 
 
 def pin_edge_y(y, height, orient):
@@ -309,14 +323,14 @@ def lane_floorplan(args):
     cell_lef, sram_dir = kit_paths()
     cells = lef_sizes(cell_lef)
     bank_w, bank_h = lef_sizes(sram_dir / f"{BANK}.lef")[BANK]
-    area, count = placed_area(args.stat, cells, "tdec_lane")
+    area, count = placed_area(args.stat, cells, "tdec_lane", args.area_scale)
     logic = area * TREE_AND_REPAIR / LANE_DENSITY
 
     # Rows of four tiles span the top's core, so the tile is as wide as that allows.
     if args.die and not args.top_stat:
         raise FloorplanError("--die needs --top-stat, for the block's utilisation at that outline")
     if args.top_stat:
-        top_area, _ = placed_area(args.top_stat, cells, "tdec_top")
+        top_area, _ = placed_area(args.top_stat, cells, "tdec_top", args.area_scale)
         cell_area = top_area + args.lanes * area
         core_w, _, _ = block_core(args.die, cell_area + macro_area(args.lanes, sram_dir), args.utilisation)
         slots = min(ROW_SLOTS, math.ceil(min(args.lanes, 2 * ROW_SLOTS) / 2))
@@ -394,7 +408,7 @@ def top_floorplan(args):
         raise FloorplanError(f"LANES = {lanes} is outside the accepted range 6 to 10")
 
     # core from the utilisation target, or the given outline
-    top_area, top_cells = placed_area(args.stat, cells, "tdec_top")
+    top_area, top_cells = placed_area(args.stat, cells, "tdec_top", args.area_scale)
     lane_area = tile["figures"]["cell_area_um2"]
     macros_area = macro_area(lanes, sram_dir)
     cell_area = top_area + lanes * lane_area
@@ -407,7 +421,13 @@ def top_floorplan(args):
     core = box(CORE_MARGIN_X, CORE_MARGIN_Y, core_w, core_h)
     left, bottom, right, top = core
 
-    # tile rows: up to four in each, banks outward, south row mirrored
+    # Tile rows: up to four in each, banks outward. The tracking chain runs
+    # lane to lane from chain_out at a tile's east end (in R0) to chain_in at
+    # the next one's west end. The north row is numbered west to east; the
+    # south row stands in R180 and is numbered east to west, so that its
+    # chain pins run the other way and lane 3 to 4 is a hop down the east
+    # side, not across the die (review FR-4). An odd LANES leaves the south
+    # row's west slot empty.
     in_rows = min(lanes, 2 * ROW_SLOTS)
     slots = math.ceil(in_rows / 2)
     row_w = slots * tile_w + (slots - 1) * TILE_GAP
@@ -416,15 +436,15 @@ def top_floorplan(args):
             f"LANES = {lanes} does not fit: a row of {slots} tiles of {tile_w} um needs {row_w:.0f} um, "
             f"the core is {core_w:.0f} um wide")
     row_x = snap(left + (core_w - row_w) / 2, SITE_W)
-    macros = []
-    lane = 0
-    for row, (y, orient) in enumerate([(top - tile_h, "R0"), (bottom, "MX")]):
-        count = math.ceil(in_rows / 2) if row == 0 else in_rows // 2
-        for slot in range(count):
-            x = row_x + slot * (tile_w + TILE_GAP)
-            macros.append({"name": "*", "index": lane, "master": "tdec_lane", "orient": orient,
-                           "box": box(x, y, tile_w, tile_h), "row": "north" if row == 0 else "south"})
-            lane += 1
+    north, south = [], []
+    for slot in range(math.ceil(in_rows / 2)):
+        x = row_x + slot * (tile_w + TILE_GAP)
+        north.append({"name": "*", "master": "tdec_lane", "orient": "R0",
+                      "box": box(x, top - tile_h, tile_w, tile_h), "row": "north"})
+    for slot in range(in_rows // 2):
+        x = row_x + (slots - 1 - slot) * (tile_w + TILE_GAP)
+        south.append({"name": "*", "master": "tdec_lane", "orient": "R180",
+                      "box": box(x, bottom, tile_w, tile_h), "row": "south"})
     empty_slot = in_rows % 2 == 1
 
     # central band
@@ -441,23 +461,30 @@ def top_floorplan(args):
     # Tiles beyond eight stand at the band's ends, mirrored like the south row at
     # the band's floor, so that their Metal5 supply straps still cross the
     # TopMetal1 straps and their pins face the centre.
+    # In the chain, an east end tile comes between the rows and a west end
+    # tile last. Each is turned so that its chain_in lies at the end nearer
+    # the lane before it: the east one as the south row, the west one
+    # mirrored (MX).
     extra = lanes - in_rows
     free = {"west": (band_bottom, band_top), "east": (band_bottom, band_top)}
+    ends = {}
     if extra > 0:
         if tile_h > band_h:
             raise FloorplanError(
                 f"LANES = {lanes} does not fit: an end tile stands {tile_h:.0f} um tall, "
                 f"the band has {band_h:.0f} um")
         y = snap(band_bottom, ROW_H, up=True)
-        ends = [("west", left)] + ([("east", snap(right - tile_w, SITE_W))] if extra > 1 else [])
-        for side, x in ends:
-            macros.append({"name": "*", "index": lane, "master": "tdec_lane", "orient": "MX",
-                           "box": box(x, y, tile_w, tile_h), "row": side})
+        places = [("west", left, "MX")] + ([("east", snap(right - tile_w, SITE_W), "R180")] if extra > 1 else [])
+        for side, x, orient in places:
+            ends[side] = {"name": "*", "master": "tdec_lane", "orient": orient,
+                          "box": box(x, y, tile_w, tile_h), "row": side}
             free[side] = (y + tile_h + EDGE_PIN_PITCH, band_top)
-            lane += 1
         band_left = left + tile_w + ROW_CHANNEL
         if extra > 1:
             band_right = right - tile_w - ROW_CHANNEL
+    macros = north + ([ends["east"]] if "east" in ends else []) + south + ([ends["west"]] if "west" in ends else [])
+    for lane, tile in enumerate(macros):
+        tile["index"] = lane
 
     # The codebook stands upright, pins facing west to the scorer, where the band
     # is tall enough; otherwise it lies along the band with its pins facing down.
@@ -475,10 +502,15 @@ def top_floorplan(args):
             f"LANES = {lanes} does not fit: the band needs {need:.0f} um from west to east "
             f"(ingest, sample buffer, logic, codebook, report), {have:.0f} um are left")
 
+    # The pinned straps stand where the chip's taps are, so the SRAMs move
+    # off them: the column east, the codebook west.
+    pinned = supply_pin_places(die_w)
+    column_x = snap(band_left + west_strip, SITE_W)
+    column_x = clear_of_straps(column_x, wide_w, pinned, column_x, band_right - need + west_strip)
+
     # sample buffer: two face-to-face pairs, pins in the shared channels. From
     # the top down, each SRAM moves down onto the gcell rule, so that no
     # channel or gap comes out narrower than planned.
-    column_x = snap(band_left + west_strip, SITE_W)
     y = snap(band_bottom + (band_h - column_h) / 2, ROW_H)
     sbuf = []
     below = y + column_h
@@ -512,6 +544,7 @@ def top_floorplan(args):
         # (0.43 pF on a buf_1, -1.44 ns at m_axis_tdata). The gap east of it
         # is wider.
         cbook_x = snap(band_right - CBOOK_EAST_GAP - cbook_w, SITE_W)
+    cbook_x = clear_of_straps(cbook_x, cbook_w, pinned, column_x + wide_w + 2 * HALO + MIN_LOGIC, cbook_x)
     if upright:
         cbook_y = snap(band_bottom + (band_h - wide_w) / 2, ROW_H)
         macros.append({"name": "*cbook*", "index": 0, "master": WIDE, "orient": "R270",
@@ -554,8 +587,9 @@ def top_floorplan(args):
         y0, y1 = lower["box"][3] + HALO, upper["box"][1] - HALO
         if y1 > y0:
             blockages.append(box(x0, y0, x1 - x0, y1 - y0))
-    for first, second in zip(macros, macros[1:]):
-        if first.get("row") == second.get("row") and first.get("row") in ("north", "south"):
+    for row in (north, south):
+        tiles = sorted(row, key=lambda t: t["box"][0])
+        for first, second in zip(tiles, tiles[1:]):
             blockages.append(box(first["box"][2], first["box"][1], second["box"][0] - first["box"][2],
                                  first["box"][3] - first["box"][1]))
     if diode_rows is not None:
@@ -603,14 +637,17 @@ def top_floorplan(args):
     # regular pitch, off every macro and halo edge
     pairs = max(SUPPLY_PINS, int(core_w // STRAP_PAIR_PITCH))
     pitch = core_w / pairs
-    straps = place_straps(core, supply_pin_places(die_w, None if args.die else macros), pitch / 2, macros)
+    straps = place_straps(core, pinned, pitch / 2, macros)
     # Rails in the strips beside the band's macros stop at the halo, and the
     # regular pitch leaves one net or both without a strap over them: each strip
     # gets VDD and VSS in turn at its own pitch, so that its rails stay short.
     spans = [(m["box"][0] - HALO, m["box"][2] + HALO) for m in macros if m["master"] == WIDE]
+    # Each rail point lies at most half the pair pitch from a strap of its net
+    # between two regular straps, and a strip's rails get the same reach.
+    strips = []
     for a, b in free_strips(band_left, band_right, spans):
         if b - a < pitch:
-            cover_strip(straps, a, b)
+            cover_strip(straps, a, b, pitch / 2, strips)
     straps.sort(key=lambda s: s["x"])
     check_straps(straps, macros, core)
     supply_pins = [{"net": s["net"], "layer": "TopMetal1",
@@ -625,36 +662,49 @@ def top_floorplan(args):
         "figures": {"top_cell_area_um2": round(top_area, 1), "top_cells": top_cells,
                     "lane_cell_area_um2": lane_area, "macro_area_um2": round(macros_area, 1),
                     "utilisation": round(utilisation, 4), "core_um": [core_w, core_h]},
+        "strips": strips,
     }
+    band = band_density(plan)
+    plan["band_density"] = band
+    if band["planned"] > band["ceiling"]:
+        raise FloorplanError(
+            f"the band's own logic, {top_area * BAND_TREE_AND_REPAIR:.0f} um2 with {BAND_TREE_AND_REPAIR} for tree and "
+            f"repair, fills {band['planned']:.1%} of its {band['free_rows_um2']} um2 of free rows, over the "
+            f"ceiling of {BAND_DENSITY:.0%}")
     return plan
 
 
-def supply_pin_places(die_w, macros=None):
+def supply_pin_places(die_w):
     """Centre lines of the pinned straps, west to east, as (net, x): the five
-    VDD and VSS pairs at fixed fractions of the die's width. Given the macros
-    (an outline from the utilisation, not a fixed one), a pair whose straps
-    would cross a macro or halo edge moves as a whole by the least distance that
-    keeps both EDGE_CLEARANCE off the edges. With a fixed outline the places
-    never move, and check_straps stops the generator instead."""
-    edges = macro_edges(macros) if macros else []
+    VDD and VSS pairs at fixed fractions of the die's width, where the chip's
+    taps land (Chugach-TDEC integration notes, Supplies). They follow the
+    width alone; the macros move off them (clear_of_straps)."""
     half = PIN_PAIR_SPACING / 2
     places = []
     for pair in range(SUPPLY_PINS):
         centre = die_w * (2 * pair + 1) / (2 * SUPPLY_PINS)
-
-        def clear(c):
-            return not any(crossed(c + side * half, MAIN_STRAP, edges, EDGE_CLEARANCE - 1e-6) for side in (-1, 1))
-
-        if not clear(centre):
-            reach = MAIN_STRAP / 2 + EDGE_CLEARANCE
-            shifts = [e + side * (half + s * reach) - centre for e, _ in edges for side in (-1, 1) for s in (-1, 1)]
-            shifts = sorted((d for d in shifts if clear(centre + d)), key=lambda d: (abs(d), d))
-            if not shifts:
-                raise FloorplanError(f"no place off the macro and halo edges for supply pin pair {pair + 1}")
-            centre += shifts[0]
         places.append(("VDD", round(centre - half, 2)))
         places.append(("VSS", round(centre + half, 2)))
     return places
+
+
+def clear_of_straps(x, width, pinned, low, high):
+    """The lower left x nearest to x, between low and high, at which no pinned
+    strap lies across the macro's west or east edge or its halo's, with
+    EDGE_CLEARANCE to spare."""
+    offsets = (-HALO, 0.0, width, width + HALO)
+    reach = MAIN_STRAP / 2 + EDGE_CLEARANCE
+
+    def clear(at):
+        return all(abs(at + offset - centre) >= reach - 1e-6 for _, centre in pinned for offset in offsets)
+
+    candidates = [x] + [snap(centre + side * reach - offset, SITE_W, up=side > 0)
+                        for _, centre in pinned for offset in offsets for side in (-1, 1)]
+    candidates = [c for c in candidates if low - 1e-6 <= c <= high + 1e-6 and clear(c)]
+    if not candidates:
+        raise FloorplanError(f"no place for a macro {width:.2f} um wide between x = {low:.2f} and "
+                             f"{high + width:.2f} um off the pinned supply straps")
+    return min(candidates, key=lambda c: (abs(c - x), c))
 
 
 def macro_edges(macros):
@@ -765,8 +815,8 @@ def band_density(plan):
     kept += [clipped(b) for b in plan.get("hard_blockages", [])]
     rows = (right - left) * (top - bottom) - union_area(kept)
     own = plan["figures"]["top_cell_area_um2"]
-    return {"free_rows_um2": round(rows), "after_scan": own / rows, "planned": own * TREE_AND_REPAIR / rows,
-            "ceiling": BAND_DENSITY}
+    return {"free_rows_um2": round(rows), "after_scan": round(own / rows, 4),
+            "planned": round(own * BAND_TREE_AND_REPAIR / rows, 4), "ceiling": BAND_DENSITY}
 
 
 # output
@@ -848,6 +898,8 @@ def main():
     lane.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
                       help="the block's fixed outline in um, with --top-stat; by default it follows from the utilisation")
     lane.add_argument("--utilisation", type=float, default=UTILISATION)
+    lane.add_argument("--area-scale", type=float, default=1.0,
+                      help="scales both levels' cell areas, for a trial outline of a smaller or larger netlist")
     lane.add_argument("--out", required=True, type=pathlib.Path)
     top = sub.add_parser("top", help="tdec_top")
     top.add_argument("--lanes", type=int, default=8)
@@ -857,6 +909,8 @@ def main():
     top.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
                      help="a fixed outline in um; by default it follows from the utilisation")
     top.add_argument("--utilisation", type=float, default=UTILISATION)
+    top.add_argument("--area-scale", type=float, default=1.0,
+                     help="scales the block's cell area, as --area-scale of the lane")
     top.add_argument("--codebook", choices=["middle", "top"], default="middle",
                      help="where the lying codebook stands: the band's middle (runs R1, R2), or its top with a "
                           "routing channel above it (trial CB1)")
@@ -881,11 +935,15 @@ def main():
     die = plan["die"]
     print(f"{plan['level']}: die {die[2]} x {die[3]} um; {figures}")
     if plan["level"] == "tdec_top":
-        band = band_density(plan)
-        verdict = "over" if band["planned"] > band["ceiling"] else "under"
+        band = plan["band_density"]
         print(f"tdec_top band: own logic in {band['free_rows_um2']} um2 of free rows, {band['after_scan']:.1%} "
-              f"after scan, {band['planned']:.1%} with {TREE_AND_REPAIR} for tree and repair, "
-              f"{verdict} the ceiling of {band['ceiling']:.0%}")
+              f"after scan, {band['planned']:.1%} with {BAND_TREE_AND_REPAIR} for tree and repair, "
+              f"ceiling {band['ceiling']:.0%}")
+        for strip in plan["strips"]:
+            a, b = strip["strip_um"]
+            clamp = f", clamped from {strip['pairs_needed']} by the room" if strip["clamped"] else ""
+            print(f"tdec_top strip x = {a} to {b} um: {strip['pairs']} strap pairs{clamp}, farthest rail point "
+                  f"{strip['farthest_um']} um from a strap of its net (reach {strip['reach_um']} um)")
 
 
 if __name__ == "__main__":
