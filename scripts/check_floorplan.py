@@ -2,9 +2,10 @@
 """Holds a placed database and the flow's settings to the floorplan and scan targets.
 
 usage: check_floorplan.py LEVEL ODB FLOORPLAN_JSON CONFIG_MK [--grid GRID_ODB]
-Checks utilisation, keep-outs around macros, pin sides and layers, supply pins,
-macro places and orientations, the block SRAMs' pin edges, routing layers, the
-flow's settings and scan replacement. Prints a line for each check and closes
+Checks utilisation, keep-outs around macros, pin sides and layers, supply pins
+and their places at the chip's taps, macro places and orientations, the block
+SRAMs' pin edges and read registers, routing layers, the flow's settings and
+scan replacement. Prints a line for each check and closes
 with 'N passed, N failed'.
 
 The block SRAMs' pin edges are held to the global router's gcell grid as the
@@ -40,6 +41,14 @@ GCELL = 7.2
 PIN_GCELL_COVER = 2.0
 PIN_GCELL_INSET = 0.4
 PIN_EDGE = {"R0": "south", "MX": "north"}
+# The specification's read-data register sits within READ_REACH of its
+# SRAM's A_DOUT pin (pin to the register's D pin, x plus y).
+READ_REACH = 50.0
+# The chip's taps: supply pin pair k (k = 0 to 4) centred at (2k + 1) / 10 of
+# the die's width, VDD half of PIN_PAIR_SPACING west and VSS as far east
+# (Chugach-TDEC integration notes, Supplies).
+SUPPLY_PAIRS = 5
+PIN_PAIR_SPACING = 64.0
 # The same rule on the grid that global routing stored in the database (review
 # FR-9): GCELL above is the generator's assumption, 15 Metal2 pitches from the
 # origin; a router that takes another pitch or origin moves the gcell rows.
@@ -117,6 +126,22 @@ foreach inst [$block getInsts] {
   }
   puts $out "$kind [rect [$inst getBBox]] [$inst getOrient] [$inst getPlacementStatus] [$master getName] [$master getType] {$sce} {$clock} [$inst getName]"
 }
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } { continue }
+  foreach iterm [$inst getITerms] {
+    if { ![string match {A_DOUT*} [[$iterm getMTerm] getName]] || [$iterm getNet] == "NULL" } { continue }
+    lassign [$iterm getAvgXY] found px py
+    set register ""
+    foreach load [[$iterm getNet] getITerms] {
+      if { [$load getIoType] == "INPUT" && [[$load getMTerm] getName] == "D"
+           && [regexp {^sg13g2_s?df} [[[$load getInst] getMaster] getName]] } {
+        lassign [$load getAvgXY] found x y
+        set register "[um $x] [um $y] [[$load getInst] getName]"
+      }
+    }
+    puts $out "DOUT [um $px] [um $py] [$inst getName]/[[$iterm getMTerm] getName] $register"
+  }
+}
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
@@ -181,7 +206,7 @@ def dump(odb, enable, script_text=DUMP):
 
 def parse(lines):
     design = {"cells": [], "macros": [], "pins": [], "swire_layers": set(), "signal_wires": 0, "straps": [],
-              "gcells": None}
+              "gcells": None, "read_pins": []}
     for line in lines:
         words = line.split()
         kind = words[0]
@@ -210,6 +235,10 @@ def parse(lines):
                                    "name": " ".join(words[7:])})
         elif kind == "STRAP":
             design["straps"].append({"box": [float(v) for v in words[1:5]], "net": " ".join(words[5:])})
+        elif kind == "DOUT":
+            register = [float(v) for v in words[4:6]] if len(words) >= 7 else None
+            design["read_pins"].append({"pin": [float(v) for v in words[1:3]], "name": words[3],
+                                        "register": register})
         elif kind == "SWIRE":
             design["swire_layers"].add(words[1])
         elif kind == "WIRE":
@@ -422,6 +451,26 @@ def main():
             grid_db = parse(dump(grid_odb, "", GRID_DUMP))
             gcells, source, grid_die = grid_db["gcells"], grid_odb, grid_db["die"]
         checks.item("SRAM pins on the router's gcells", *sram_pin_gcells(macros, die, gcells, source, grid_die))
+    # read registers
+    if level == "tdec_top":
+        far = []
+        loose = [r["name"] for r in design["read_pins"] if r["register"] is None]
+        distances = []
+        for read in design["read_pins"]:
+            if read["register"] is None:
+                continue
+            distance = abs(read["pin"][0] - read["register"][0]) + abs(read["pin"][1] - read["register"][1])
+            distances.append(distance)
+            if distance > READ_REACH + TOLERANCE:
+                far.append(f"{read['name']} {distance:.1f} um")
+        distances.sort()
+        checks.item("read registers", bool(distances) and not far and not loose,
+                    f"{len(distances)} SRAM A_DOUT pins, register D pin "
+                    f"{f'median {distances[len(distances) // 2]:.1f} um, worst {distances[-1]:.1f} um' if distances else 'none'} "
+                    f"away (x plus y), limit {READ_REACH:.0f} um"
+                    f"{'; ' + str(len(far)) + ' farther: ' + ', '.join(far[:3]) if far else ''}"
+                    f"{'; ' + str(len(loose)) + ' with no register: ' + ', '.join(loose[:3]) if loose else ''}")
+
     # pins
     signal_pins = [p for p in design["pins"] if p["sig"] not in ("POWER", "GROUND")]
     planned = {p["name"]: p for p in plan["pins"]}
@@ -440,8 +489,16 @@ def main():
     if level == "tdec_top":
         bad = [p for p in supply if p["layer"] != "TopMetal1" or edge_of(p["box"], die) != "north"]
         counts = {net: sum(1 for p in supply if p["name"] == net) for net in ("VDD", "VSS")}
-        checks.item("supply pins", not bad and counts == {"VDD": 5, "VSS": 5},
-                    f"{counts}, {len(bad)} off the north edge or TopMetal1")
+        width = die[2] - die[0]
+        places = sorted([("VDD", width * (2 * k + 1) / (2 * SUPPLY_PAIRS) - PIN_PAIR_SPACING / 2)
+                         for k in range(SUPPLY_PAIRS)] +
+                        [("VSS", width * (2 * k + 1) / (2 * SUPPLY_PAIRS) + PIN_PAIR_SPACING / 2)
+                         for k in range(SUPPLY_PAIRS)], key=lambda place: place[1])
+        off = [f"{net} at x = {x:.2f} um" for net, x in places
+               if not any(p["name"] == net and abs((p["box"][0] + p["box"][2]) / 2 - x) < TOLERANCE for p in supply)]
+        checks.item("supply pins", not bad and counts == {"VDD": 5, "VSS": 5} and not off,
+                    f"{counts}, {len(bad)} off the north edge or TopMetal1; "
+                    f"{'no pin centred at ' + ', '.join(off[:4]) if off else 'each centred at its tap, (2k + 1) / 10 of the width, VDD 32 um west and VSS 32 um east'}")
     else:
         bad = [p for p in supply if p["layer"] != "Metal5"]
         counts = {net: sum(1 for p in supply if p["name"] == net) for net in ("VDD", "VSS")}

@@ -65,7 +65,10 @@ export TDEC_TIE_PLACE        = 1
 export PDN_TCL      = $(TDEC_ROOT)/flow/scripts/pdn_top.tcl
 export POST_PDN_TCL = $(TDEC_ROOT)/flow/scripts/supply_pins.tcl
 
-# placement: timing-driven placement stays off with scan flops on this kit
+# placement: timing-driven placement stays off with scan flops on this kit.
+# Each SRAM's read registers are placed first, in the rows in front of its
+# A_DOUT pins (flow/scripts/read_registers.tcl).
+export PRE_GLOBAL_PLACE_TCL = $(TDEC_ROOT)/flow/scripts/read_registers.tcl
 export PLACE_DENSITY     = 0.60
 export GPL_TIMING_DRIVEN = 0
 
