@@ -587,11 +587,14 @@ ECO 1 review: the reset change
 A separate review task, given only the statement of work, the specification
 and ECO 1's change (commit 6be8af4), tried to break the change on a patched
 copy before the ECO was built. Its record (ECO 1 review (resets)) and its
-directed benches (``tests/cases/eco1_review/``) stay as written. The change was then
-revised (``eco/eco1_reset.patch``). ``tests/cases/eco1_review/run.sh`` runs the
-benches on the revised copy and on the frozen RTL, and it fails unless the copy
-passes every case and the frozen RTL fails RV1-1's three. Trials are those of
-the ECO's notes (ECO 1: resets, Tests on the patched RTL).
+directed benches (now ``tests/cases/reset_review/``) stay as written. The change
+was then revised (``eco/eco1_reset.patch`` at release 1.4's commit 127fd54).
+Until release 1.4, the review's script ran the benches on the revised copy and
+on the frozen RTL, and it failed unless the copy passed every case and the
+frozen RTL failed RV1-1's three. Revision B carries the change in ``rtl/``, and
+``tests/cases/reset_review/run.sh`` runs the benches on the checkout. Trials
+are those of the ECO's notes (ECO 1: resets, Tests on the patched RTL, at
+commit 127fd54).
 
 .. list-table::
    :header-rows: 1
@@ -719,3 +722,103 @@ review bench's case ``trst`` (``trst_n`` alone with ``tck`` stopped in
 Shift-DR of SCAN) does: test mode stays 1 on the mutant (trial MU1). The case
 passes on the patched and the frozen RTL, and CI runs it. Sign-off's own
 bench does not reach it, so the survivor stays in sign-off's draw.
+
+Revision B review: area recovery
+--------------------------------
+
+A separate review task, given only the statement of work, the specification
+(release 1.4's, with the interface and design for test notes) and the plan
+for revision B (``doc/revision_b.rst`` at commit dd3db58), tried to break the
+plan before the RTL changed on the main line. It read no RTL. It checked the
+width cuts and tables of the plan by its own calculation and found no
+bit-exactness fault. Its findings concern the cycle budget, the interface and
+the checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - RB-1
+     - 11,667 cycles is the peak workload's figure, not the worst case.
+       Codebook writes arriving through both searches make the scorer
+       repeat about 72 reads a search, and a first tag at ``d1`` mod 4 = 3
+       gives the canceller 17 words a pulse. The reviewer's estimate is
+       11,876 cycles, or 11,949 at the lowest clock ratio.
+     - medium
+     - Measure the worst case and take the margin and the minimum clock
+       ratio from it.
+     - a block case with ``CB_WRITE`` beats through both searches,
+       ``d1`` = 127 and a continued window, at 137/17.0 MHz and at the
+       minimum ratio
+     - open
+   * - RB-2
+     - The minimum ``clk`` to ``s_axis_aclk`` ratio rises from 5.25 to
+       about 5.7. A chip that ran release 1.4 at 92 MHz with 17.0 MHz
+       samples overflows the ingest FIFO with revision B.
+     - medium
+     - State it as an interface change in the integration notes, from
+       RB-1's figure.
+     - the block case of RB-1 at the published ratio
+     - open
+   * - RB-3
+     - Outcomes that follow the decode's length move at the ports: a
+       read-back word can now leave before a window's packet, drop counts
+       cover a later time, a codebook write can fall inside a search (SR-5),
+       and a held memory test starts later. Each is legal under the
+       interface, but not identical to release 1.4.
+     - low
+     - Narrow the plan's claim: each decode is bit-exact for the same
+       settings and codebook; interleaving follows the decode's length.
+     - the block bench's cases, unchanged
+     - fixed in the plan
+   * - RB-4
+     - The plan listed no scan or memory-test run for the delay line's
+       eight new column clock gates. A gate with its test enable tied low
+       would pass every listed check and drop bits in shift.
+     - medium
+     - The columns use the ``tdec_clock_gate`` wrapper with its test enable
+       on ``scan_en``. Run the scan and memory-test simulations and the scan
+       chain check on revision B's netlists.
+     - ``make scan-check``, ``scan-sim``, ``mbist-sim`` on trial FP9's
+       placed netlists; CI runs them on every landing
+     - open
+   * - RB-5
+     - If the amplitude ``A`` were formed from the stored scale and
+       mantissa, ``r_k`` = 2,015 in all 16 pulses at ``|o|`` = 1 would give
+       83 in place of 84.
+     - low
+     - None needed: the tracker sums the full ``r_k`` as each pulse comes
+       in, before the store compresses it.
+     - a tracker unit case with that input, expecting 84
+     - open
+   * - RB-6
+     - The folded rounding was checked for its 11-bit input; for
+       ``METRIC_SHIFT`` = 0 that input must be ``2v``.
+     - low
+     - Show the input's forming at shift 0.
+     - the tile's unit bench at shifts 0, 1 and 15 with rounding and clamp
+       edges
+     - open
+   * - RB-7
+     - The specification and the interface notes describe release 1.4's
+       microarchitecture in several places (four codewords a read, a 28-bit
+       CORDIC, a 38-bit chain, the ingest holding register, the budget
+       table, the tracker's ``phase`` output).
+     - low
+     - Revise the specification with the RTL.
+     - the unit benches against the revised text
+     - open
+   * - RB-8
+     - The plan did not give the width of the tracker multiplier that the
+       canceller borrows: the tracker needs 7 bits of amplitude, the
+       canceller 8.
+     - low
+     - A canceller case with ``A`` of 128 or more.
+     - canceller unit case
+     - open

@@ -10,9 +10,13 @@ of both levels together must fall by about 25%: from 1,318,699 um2 (the
 generator's input, after scan and without synthesis buffers, run R8's
 synthesis) to about 995,000 um2.
 
-Nothing that the block does changes. Every report word of every test case
-stays bit for bit that of release 1.4, and the testbench files and cases are
-not edited. The fixed parts stay: 13 SRAM macros, ``LANES`` = 8, the bank's
+Each decode is bit for bit that of release 1.4 for the same samples,
+settings and codebook: every report word of every test case stays as it was,
+and the testbench files and cases are not edited. What follows the decode's
+length moves with it (design review RB-3): a read-back word can leave before
+a window's packet where it used to follow it, a drop count covers a later
+time, a codebook write can fall inside a search, and a held memory test
+starts later. Each of these is legal under the interface specification. The fixed parts stay: 13 SRAM macros, ``LANES`` = 8, the bank's
 accumulate at two cycles from read to write, the ports and the interface
 specification. Cycles that a recovery costs count against the 12,000-cycle
 bound on the peak workload.
@@ -266,7 +270,9 @@ tile's sign-off groups ``lock``, ``design``, ``bench``, ``coverage`` and
 ``mutants``; the reference model's tests; the unit benches of the tile, the
 matched filter, the CORDIC, the tracker, the scorer and the canceller; the
 reset bench (11 runs and 76 seeded runs with no listed miss) and the reset
-review's cases; and the four-state check in Icarus.
+review's cases; and the four-state check in Icarus. The scan chain check,
+the scan simulation and the memory test run on the placed netlists (trial
+FP9 and CI), since the delay line's column clock gates are new (RB-4).
 
 Risks
 -----
