@@ -480,6 +480,33 @@ def case_restart():
     return case
 
 
+# The cycle budget's worst case: the peak workload with the first tag at bin
+# 127, so that the canceller touches 17 store words a pulse, and the second at
+# a bin of 1 mod 4, whose replays take the longest track. Each window is
+# continued, and a codebook write comes on every sample clock from the spill
+# decision until after the decode ends, also at a clock ratio of 5.25. Each
+# write puts back the stored codeword, so the searches give one result
+# whenever it lands.
+BUDGET_WRITES = 2300
+
+
+def rewrite_codebook(count):
+    return codebook_write(0, [CODEBOOK[index % model.CODEBOOK_SIZE] for index in range(count)])
+
+
+def case_budget():
+    case = Case("budget", 114, 3.0)
+    case.load(60000)
+    first = peak_tags(range(500, 508), (2, 1), [44, 33, 127, 61, 47, 39, 58, 40])
+    case.window(first)
+    second = peak_tags(range(600, 608), (6, 1), [20, 33, 12, 57, 9, 26, 99, 45])
+    case.window(second, inserts={model.SPILL: rewrite_codebook(BUDGET_WRITES)})
+    case.window(inserts={model.SPILL: rewrite_codebook(BUDGET_WRITES)})
+    for window in case.windows:
+        window.expect = {tag.index for tag in window.tags if tag.amplitude > 20}
+    return case
+
+
 CASES = {
     "clean": case_clean,
     "offsets": case_offsets,
@@ -494,6 +521,7 @@ CASES = {
     "mbist": case_mbist,
     "reset": case_reset,
     "restart": case_restart,
+    "budget": case_budget,
 }
 
 
