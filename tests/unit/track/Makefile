@@ -3,7 +3,9 @@
 #   make cordic   tb_cordic: results, handshake, a start and a reset in each cycle of a run
 #   make track    tb_track on tests/cases/track (30 cases), as given and with a 17th
 #                 broadcast and chain word in each case (+extra)
-#   make ci       both (CI's unit-track step)
+#   make joint    tb_track_cancel: the tracker and the canceller wired together, on the
+#                 cases of gen_vectors.py --joint (amplitude 84 from r_k = 2,015, and 128 to 255)
+#   make ci       all three (CI's unit-track step)
 #   make mutants  each bench fails on a copy of the RTL with one change (mutants.sh)
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -19,8 +21,8 @@ VERILATOR := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
 CORDIC_RTL := $(ROOT)/rtl/tdec_cordic.sv
 TRACK_RTL  := $(addprefix $(ROOT)/rtl/, tdec_track.sv tdec_cordic.sv tdec_trig_rom.sv)
 
-.PHONY: ci cordic track mutants
-ci: cordic track
+.PHONY: ci cordic track joint mutants
+ci: cordic track joint
 
 $(BUILD)/cordic/Vtb_cordic: tb_cordic.sv $(CORDIC_RTL)
 	mkdir -p $(BUILD)/cordic
@@ -46,6 +48,21 @@ cordic: $(BUILD)/cordic/Vtb_cordic
 track: $(BUILD)/track/Vtb_track
 	$(call bench_run,$< +vectors=$(CASES)/track.hex +cases=$$(cat $(CASES)/counts.txt | cut -d' ' -f1),$(BUILD)/track/cases.log)
 	$(call bench_run,$< +vectors=$(CASES)/track.hex +cases=$$(cat $(CASES)/counts.txt | cut -d' ' -f1) +extra,$(BUILD)/track/extra.log)
+
+JOINT_RTL := $(addprefix $(ROOT)/rtl/, tdec_track.sv tdec_cordic.sv tdec_trig_rom.sv tdec_cancel.sv)
+
+$(BUILD)/joint/Vtb_track_cancel: tb_track_cancel.sv $(JOINT_RTL)
+	mkdir -p $(BUILD)/joint
+	$(VERILATOR) --top-module tb_track_cancel -Mdir $(BUILD)/joint $^ > $(BUILD)/joint/compile.log 2>&1 \
+	  || (tail -40 $(BUILD)/joint/compile.log; false)
+
+$(BUILD)/joint/joint.hex: gen_vectors.py ref.py
+	mkdir -p $(BUILD)/joint
+	python3 gen_vectors.py $(BUILD)/joint --joint
+
+joint: $(BUILD)/joint/Vtb_track_cancel $(BUILD)/joint/joint.hex
+	$(call bench_run,$< +vectors=$(BUILD)/joint/joint.hex +cases=$$(cat $(BUILD)/joint/joint_count.txt),$(BUILD)/joint/ready.log)
+	$(call bench_run,$< +vectors=$(BUILD)/joint/joint.hex +cases=$$(cat $(BUILD)/joint/joint_count.txt) +ready=60,$(BUILD)/joint/stall.log)
 
 mutants:
 	./mutants.sh $(BUILD)

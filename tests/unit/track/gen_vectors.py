@@ -246,6 +246,57 @@ def cancel_case(rng, kind):
     return words + before + after
 
 
+# tracker and canceller together
+
+def magnitude_input(target):
+    """The smallest x whose CORDIC magnitude gives r = rho >> 6 = target for the vector (x, 0)."""
+    for x in range(int(target * 64 / 1.6468) - 64, 1 << 18):
+        if ref.cordic(x, 0)[1] >> 6 == target:
+            return x
+    raise ValueError("no x for r = %d" % target)
+
+
+def joint_case(rng, offset, size, amplitude):
+    """A tracker case whose pulses all have r_k = size and a codeword's polarities, then a
+    cancel of it with the tracker's results and the tracker's own multiplier."""
+    d = 127 if amplitude >= 128 else rng.randrange(128)
+    dphi = 512
+    gain = 2
+    codeword = rng.randrange(65536)
+    x = magnitude_input(size) if size < 6745 else (1 << 18) - 1
+    y = [(x if (codeword >> k) & 1 else -x, 0) for k in range(16)]
+    sums = [[(rng.randint(-300, 300), rng.randint(-300, 300)) for _ in range(4)] for _ in range(16)]
+    result = ref.track(y, sums, offset, dphi, gain)
+    assert result["amplitude"] == amplitude, (result["amplitude"], amplitude)
+    chain_latency = rng.randint(1, MAX_LANES + 6)
+    words = [pack([(d, 7), (offset, 5), (dphi, 16), (gain, 3), (chain_latency, 8)])]
+    for pulse in sums:
+        words.append(pack([(v, 13) for pair in pulse for v in pair]))
+    for re, im in y:
+        words.append(pack([(re, 19), (im, 19)]))
+    words.append(pack([(s, 8) for s in result["soft"]]))
+    words.append(pack([(p, 16) for p in result["phase"]]))
+    words.append(pack([(result["half_turn"], 1), (result["theta_f"], 16), (result["amplitude"], 8),
+                       (result["delta_c"], 19)]))
+    base = 4 * rng.randrange(1024)
+    continued = 1
+    half_turn = rng.randrange(2)
+    sign = rng.randrange(2)
+    code = rng.randrange(65536)
+    store = [(rng.randint(-128, 127), rng.randint(-128, 127)) for _ in range(4096)]
+    before = store_words(store)
+    ref.cancel(store, base, d, continued, offset, dphi, result["theta_f"], result["delta_c"], half_turn, sign,
+               code, result["phase"], result["amplitude"])
+    words.append(pack([(base, 12), (continued, 1), (half_turn, 1), (sign, 1), (code, 16)]))
+    return words + before + store_words(store)
+
+
+# r_k = 2,015 in every pulse at |o| = 1: (16 x 2,015 x 172) >> 16 = 84, where the
+# stored form of r_k (scale 4, mantissa 125, 2,000) would give 83; then amplitudes
+# of 128 and more, which the canceller takes through the tracker's multiplier
+JOINT_CASES = ((1, 2015, 84), (-1, 2015, 84))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out", type=pathlib.Path)
@@ -253,9 +304,19 @@ def main():
     parser.add_argument("--track", type=int, default=400)
     parser.add_argument("--score", type=int, default=56)
     parser.add_argument("--cancel", type=int, default=40)
+    parser.add_argument("--joint", action="store_true",
+                        help="write only joint.hex, the tracker and canceller cases of JOINT_CASES")
     args = parser.parse_args()
     rng = random.Random(args.seed)
     args.out.mkdir(parents=True, exist_ok=True)
+
+    if args.joint:
+        words = []
+        for offset, size, amplitude in JOINT_CASES:
+            words += joint_case(rng, offset, size, amplitude)
+        write_hex(args.out / "joint.hex", words)
+        (args.out / "joint_count.txt").write_text(f"{len(JOINT_CASES)}\n")
+        return
 
     words = []
     for i in range(args.track):
