@@ -294,7 +294,7 @@ def joint_case(rng, offset, size, amplitude):
 # r_k = 2,015 in every pulse at |o| = 1: (16 x 2,015 x 172) >> 16 = 84, where the
 # stored form of r_k (scale 4, mantissa 125, 2,000) would give 83; then amplitudes
 # of 128 and more, which the canceller takes through the tracker's multiplier
-JOINT_CASES = ((1, 2015, 84), (-1, 2015, 84))
+JOINT_CASES = ((1, 2015, 84), (-1, 2015, 84), (1, 3049, 128), (-3, 4763, 210), (1, 6745, 255))
 
 
 def main():
