@@ -295,6 +295,75 @@ module tdec_lane_tb;
     end
   endtask
 
+  // Segment sums whose lane sum in the first lane is exactly (re, im), with that
+  // lane's phasors at (-16, 0) for segments 0 to 2 and (1, 0) for segment 3: each
+  // part is -16 (S_0 + S_1 + S_2) + S_3, at most 97,536 in size here.
+  function automatic logic [103:0] sums_for(input longint re, input longint im);
+    logic [103:0] sums;
+    longint target [2];
+    target[0] = re;
+    target[1] = im;
+    for (int q = 0; q < 2; q++) begin
+      longint coarse = -(target[q] >>> 4);
+      longint fine = target[q] + 16 * coarse;
+      for (int j = 0; j < 3; j++) begin
+        longint share = (coarse > 2032) ? 2032 : (coarse < -2032) ? -2032 : coarse;
+        sums[26*j + 13*q +: 13] = 13'(share);
+        coarse -= share;
+      end
+      sums[26*3 + 13*q +: 13] = 13'(fine);
+    end
+    return sums;
+  endfunction
+
+  // Lane sums at every rounding and clamp edge of one shift s, one bin each at
+  // pulse 0, so that each bank word is one metric: v and v +- 1 for
+  // v = +-511 x 2^s +- 2^(s-1) and for the ties k 2^s + 2^(s-1), k = -3..2,
+  // and the largest sizes that these phasors give.
+  task automatic run_edges(input int shift, input int pass);
+    longint values [$];
+    longint centres [$];
+    int position = 0;
+    for (int sign = -1; sign <= 1; sign += 2) begin
+      longint half = (shift == 0) ? 0 : (longint'(1) << (shift - 1));
+      centres.push_back(sign * (longint'(511) << shift) - half);
+      centres.push_back(sign * (longint'(511) << shift) + half);
+    end
+    for (int k = -3; k <= 2; k++) begin
+      centres.push_back(k * (longint'(1) << shift) + ((shift == 0) ? 0 : (longint'(1) << (shift - 1))));
+    end
+    foreach (centres[i]) begin
+      for (int d = -1; d <= 1; d++) begin
+        if (centres[i] + d >= -97536 && centres[i] + d <= 97536) begin
+          values.push_back(centres[i] + d);
+        end
+      end
+    end
+    values.push_back(97536);
+    values.push_back(-97536);
+    values.push_back(0);
+    metric_shift = 4'(shift);
+    foreach (values[i]) begin
+      for (int j = 0; j < 2; j++) begin
+        logic [103:0] sums;
+        longint re = values[i];
+        longint im = values[(i + j + 1) % values.size()];
+        check(position < 128, "edge values fit in one pulse");
+        sums = sums_for(j == 0 ? re : im, j == 0 ? im : re);
+        check(lane_y(0, sums, 0) == (j == 0 ? re : im) && lane_y(0, sums, 1) == (j == 0 ? im : re),
+              $sformatf("shift %0d: sums for lane sum %0d", shift, j == 0 ? re : im));
+        reference(1'b0, pass, position, sums);
+        broadcast(1'b0, pass, position, sums);
+        if (position % 2 == 1) begin
+          repeat (2) @(negedge clk);
+        end
+        position++;
+      end
+    end
+    repeat (12) @(negedge clk);
+    check_lanes($sformatf("rounding and clamp edges, shift %0d (%0d lane sums)", shift, position));
+  endtask
+
   // configuration write of one shadow phasor
   task automatic write_phasor(input int lane, input int address, input int value);
     @(negedge clk);
@@ -433,6 +502,19 @@ module tdec_lane_tb;
       run_pass(shift % 2, 0, 255, 2032);
       check_lanes($sformatf("shift %0d", shift));
     end
+
+    // rounding and clamp edges at shifts 0, 1 and 15 (at 15 the clamp lies
+    // beyond every lane sum, so only the ties are reached)
+    for (int j = 0; j < 3; j++) begin
+      write_phasor(0, 2 * j, -16);
+      write_phasor(0, 2 * j + 1, 0);
+    end
+    write_phasor(0, 6, 1);
+    write_phasor(0, 7, 0);
+    load_phasors();
+    run_edges(0, 0);
+    run_edges(1, 1);
+    run_edges(15, 0);
 
     // replays: no bank access, y on the chain from the selected lane
     track_select[0] = 1'b1;
