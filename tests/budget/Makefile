@@ -1,0 +1,38 @@
+# The block's longest known decode (case budget, tests/cases/README.rst) on the
+# locked testbench, at the core clock and at the lowest clock ratio that the
+# integration notes allow. Each run must pass and print decode_cycles of
+# at most 12,000 (statement of work, Function).
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+ROOT  := $(abspath ../..)
+BUILD ?= $(ROOT)/build/budget
+SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+RTL    := $(shell cd $(ROOT) && python3 -c "import json; print(' '.join(json.load(open('designs/tdec_top.json'))['files']))")
+CELLS  := $(ROOT)/tests/unit/top/sg13g2_slgcp_1.sv $(ROOT)/tests/unit/top/sg13g2_mux2_2.sv
+MACROS := $(SRAMS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(SRAMS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+          $(SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+VERILATOR := verilator --binary --timing -j 2 +define+FUNCTIONAL -Wno-fatal -Wno-lint -Wno-style
+
+# core clock periods in ns: 137 MHz, and 5.85 times the 58.82 ns sample clock
+PERIODS := 7.299 10.055
+LIMIT   := 12000
+
+.PHONY: all $(PERIODS)
+all: $(PERIODS)
+
+$(BUILD)/obj/tdec_tb: $(ROOT)/tb/tdec_tb.sv $(CELLS) $(addprefix $(ROOT)/,$(RTL))
+	mkdir -p $(BUILD)/obj
+	$(VERILATOR) --top-module tdec_tb -Mdir $(BUILD)/obj -o tdec_tb $^ $(MACROS) > $(BUILD)/compile.log 2>&1 \
+	  || (tail -40 $(BUILD)/compile.log; false)
+
+$(PERIODS): %: $(BUILD)/obj/tdec_tb $(ROOT)/tests/cases/budget.stim.hex $(ROOT)/tests/cases/budget.expect.hex
+	cd $(ROOT) && $(BUILD)/obj/tdec_tb +test=budget +period_ns=$@ > $(BUILD)/budget_$@.log 2>&1 || true
+	@cycles=$$(sed -n 's/^FIGURE decode_cycles \([0-9]*\)$$/\1/p' $(BUILD)/budget_$@.log | tail -1); \
+	  if grep -q "BENCH PASS" $(BUILD)/budget_$@.log && ! grep -q "BENCH FAIL" $(BUILD)/budget_$@.log \
+	    && [ -n "$$cycles" ] && [ "$$cycles" -le $(LIMIT) ]; then \
+	    echo "budget at $@ ns: PASS, decode_cycles $$cycles of $(LIMIT)"; \
+	  else \
+	    tail -5 $(BUILD)/budget_$@.log; echo "budget at $@ ns: FAIL, decode_cycles '$$cycles' of $(LIMIT)"; false; \
+	  fi
