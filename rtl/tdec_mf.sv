@@ -35,6 +35,20 @@ module tdec_mf (
   localparam logic [9:0]  LAST_WORD   = 10'd527;
   localparam logic [11:0] FIRST_EMIT  = 12'd62;
   localparam logic [11:0] LAST_SAMPLE = 12'd2109;
+  localparam logic [30:0] FLIPS       = flips(CODE);
+
+  // chips 2k and 2k - 1 of one segment whose chips differ
+  function automatic logic [30:0] flips(logic [30:0] code);
+    logic [30:0] result;
+    result = '0;
+    for (int k = 1; k < 16; k++) begin
+      if (((2*k) % 8 != 0) && (code[2*k] != code[2*k-1])) begin
+        result[2*k]   = 1'b1;
+        result[2*k-1] = 1'b1;
+      end
+    end
+    return result;
+  endfunction
 
   logic         start_pass;
   logic         start_replay;
@@ -68,6 +82,7 @@ module tdec_mf (
   logic         emit_last;
   logic         emit_last_q;
   logic [278:0] taps;
+  logic         flip;
   logic [12:0]  segment_sum [4];
   logic [12:0]  real_sum_q [4];
 
@@ -254,16 +269,19 @@ module tdec_mf (
     .shift_word  (word_ready_q),
     .byte_index  (byte_index_q),
     .word        (current_q),
-    .taps        (taps)
+    .taps        (taps),
+    .flip        (flip)
   );
 
   for (genvar j = 0; j < 4; j++) begin : g_segment
     localparam int CHIPS = (j == 3) ? 7 : 8;
     tdec_mf_segment #(
       .CHIPS (CHIPS),
-      .SIGNS (8'(CODE >> (8*j)))
+      .SIGNS (8'(CODE >> (8*j))),
+      .FLIPS (8'(FLIPS >> (8*j)))
     ) u_segment (
       .taps (taps[72*j +: 9*CHIPS]),
+      .flip (flip),
       .sum  (segment_sum[j])
     );
   end

@@ -12,7 +12,8 @@ module tdec_mf_line (
   input  logic         shift_word,
   input  logic [2:0]   byte_index,
   input  logic [63:0]  word,
-  output logic [278:0] taps
+  output logic [278:0] taps,
+  output logic         flip
 );
 
   localparam int ROWS = 16;
@@ -22,8 +23,9 @@ module tdec_mf_line (
   logic signed [8:0] pair [8];
   logic signed [8:0] entry [8][ROWS];
   logic [7:0]        column_enable;
-  logic [2:0]        even_column;
-  logic [2:0]        odd_column;
+  logic signed [8:0] low [ROWS];
+  logic signed [8:0] high [ROWS];
+  logic [1:0]        even_phase;
 
   // pair sums of the word's parts
   // previous_q holds the parts of the previous word's last sample.
@@ -77,17 +79,39 @@ module tdec_mf_line (
   // taps
   // Position n is taken while the byte of sample n + 62 enters, so the newest
   // pair of the part, j = n + 60, lies in the column of the sample before it.
-  // The even chips 2k read that column at row 15 - k, and the odd chips 2k + 1
-  // the column two samples away (j = n + 58) at row 14 - k.
-  assign even_column = {byte_index[2:1] - 2'd1, byte_index[0]};
-  assign odd_column  = {byte_index[2:1] + 2'd1, byte_index[0]};
+  // The even chips 2k read that column at row 15 - k, and the odd chips 2k - 1
+  // the column two samples away (j = n + 58) at the same row. Those two columns
+  // are the low and high pair of the part, {0, p, part} and {1, p, part}, so
+  // each row needs a 4:1 select of each. The even chip reads the high one when
+  // flip is set. Chips 2k and 2k - 1 of one segment take the low and high
+  // values as they are; their weighted sum is the same under a flip when their
+  // chips are equal, and changes sign when they differ, which the segment
+  // applies. A chip whose partner lies in another segment (c mod 8 = 0 or 7)
+  // takes its own column.
+  assign even_phase = byte_index[2:1] - 2'd1;
+  assign flip       = even_phase[1];
+
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      low[r]  = entry[{1'b0, even_phase[0], byte_index[0]}][r];
+      high[r] = entry[{1'b1, even_phase[0], byte_index[0]}][r];
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < 31; c++) begin
       if (c % 2 == 0) begin
-        taps[9*c +: 9] = entry[even_column][15 - c/2];
+        if (c % 8 == 0) begin
+          taps[9*c +: 9] = flip ? high[15 - c/2] : low[15 - c/2];
+        end else begin
+          taps[9*c +: 9] = low[15 - c/2];
+        end
       end else begin
-        taps[9*c +: 9] = entry[odd_column][14 - c/2];
+        if (c % 8 == 7) begin
+          taps[9*c +: 9] = flip ? low[14 - c/2] : high[14 - c/2];
+        end else begin
+          taps[9*c +: 9] = high[14 - c/2];
+        end
       end
     end
   end

@@ -1,11 +1,15 @@
 // Segment sum of pair-sum taps weighted by the chips (bit set: +1, clear: -1).
 // Each 9-bit signed tap enters as an unsigned number with its sign bit inverted
 // (and all bits inverted for a -1 chip); the offsets this leaves are one constant.
+// A chip in FLIPS has its weight negated while flip is set. FLIPS holds pairs
+// of chips with opposite weights, so the count of -1 chips and the offset stay.
 module tdec_mf_segment #(
   parameter int         CHIPS = 8,
-  parameter logic [7:0] SIGNS = 8'hFF
+  parameter logic [7:0] SIGNS = 8'hFF,
+  parameter logic [7:0] FLIPS = 8'h00
 ) (
   input  logic [9*CHIPS-1:0] taps,
+  input  logic               flip,
   output logic [12:0]        sum
 );
 
@@ -24,12 +28,10 @@ module tdec_mf_segment #(
     sum = offset();
     for (int c = 0; c < CHIPS; c++) begin
       logic [8:0] tap;
-      tap = taps[9*c +: 9];
-      if (SIGNS[c]) begin
-        sum = sum + 13'({!tap[8], tap[7:0]});
-      end else begin
-        sum = sum + 13'({tap[8], ~tap[7:0]});
-      end
+      logic       negative;
+      tap      = taps[9*c +: 9];
+      negative = !SIGNS[c] ^ (FLIPS[c] && flip);
+      sum      = sum + 13'({!tap[8], tap[7:0]} ^ {9{negative}});
     end
   end
 
