@@ -63,18 +63,27 @@ module tdec_sbuf (
   logic        mf_read_1;
   logic        mf_read_2;
   logic [1:0]  read_macro_1;
+  logic        ingest_write;
+  logic [63:0] write_data;
+  logic [3:0]  write_mask;
   logic [63:0] read_data [4];
   logic [63:0] selected_word;
   logic [63:0] read_word;
 
   // requests and grants by macro; the ingest word has its macro first
+  // A canceller write waits for a cycle without an ingest write, on any macro,
+  // so that all macros share one write-data select.
+  assign ingest_write = in_valid && !mbist_busy;
+  assign write_data   = ingest_write ? in_data : cancel_wr_data;
+  assign write_mask   = ingest_write ? in_mask : cancel_wr_mask;
+
   for (genvar m = 0; m < 4; m++) begin : gen_grant
     assign ingest_macro[m]    = in_valid && !mbist_busy && (in_addr[9:8] == 2'(m));
     assign cancel_wr_macro[m] = cancel_wr_valid && (cancel_wr_addr[9:8] == 2'(m));
     assign mf_macro[m]        = mf_rd_valid && (mf_rd_addr[9:8] == 2'(m));
     assign cancel_rd_macro[m] = cancel_rd_valid && (cancel_rd_addr[9:8] == 2'(m));
 
-    assign cancel_wr_here[m] = !mbist_busy && !ingest_macro[m] && cancel_wr_macro[m];
+    assign cancel_wr_here[m] = !mbist_busy && !ingest_write && cancel_wr_macro[m];
     assign mf_here[m]        = !mbist_busy && !ingest_macro[m] && !cancel_wr_macro[m] && mf_macro[m];
     assign cancel_rd_here[m] = !mbist_busy && !ingest_macro[m] && !cancel_wr_macro[m] && !mf_rd_ready
                             && cancel_rd_macro[m];
@@ -90,8 +99,6 @@ module tdec_sbuf (
     logic        wen;
     logic        ren;
     logic [7:0]  addr;
-    logic [63:0] din;
-    logic [3:0]  mask;
     logic [63:0] bm;
 
     assign men = !mbist_busy && (ingest_macro[m] || cancel_wr_here[m] || mf_here[m] || cancel_rd_here[m]);
@@ -100,12 +107,8 @@ module tdec_sbuf (
 
     always_comb begin
       addr = in_addr[7:0];
-      din  = in_data;
-      mask = in_mask;
       if (cancel_wr_here[m]) begin
         addr = cancel_wr_addr[7:0];
-        din  = cancel_wr_data;
-        mask = cancel_wr_mask;
       end else if (mf_here[m]) begin
         addr = mf_rd_addr[7:0];
       end else if (cancel_rd_here[m]) begin
@@ -113,7 +116,7 @@ module tdec_sbuf (
       end
     end
 
-    assign bm = {{16{mask[3]}}, {16{mask[2]}}, {16{mask[1]}}, {16{mask[0]}}};
+    assign bm = {{16{write_mask[3]}}, {16{write_mask[2]}}, {16{write_mask[1]}}, {16{write_mask[0]}}};
 
     tdec_sram_256x64 #(
       .REGISTERED (1'b0)
@@ -124,7 +127,7 @@ module tdec_sbuf (
       .wen          (wen),
       .ren          (ren),
       .addr         (addr),
-      .din          (din),
+      .din          (write_data),
       .bm           (bm),
       .dout         (read_data[m]),
       .bist_en      (bist_en),
