@@ -1,7 +1,7 @@
 // Core-side framing of the sample stream. Beats from the ingest FIFO are split
-// into configuration words, passed on in order, and samples, which are packed
-// four to a store word and counted into windows of 2,048; short and long
-// windows are discarded and reported. The 61 samples after a good window decide
+// into configuration words, passed on in order, and samples, which are written
+// one at a time into their slot of a store word and counted into windows of
+// 2,048; short and long windows are discarded and reported. The 61 samples after a good window decide
 // whether its spill is continued, and the beat after a window's last sample
 // waits until the sequencer takes the window.
 module tdec_frame (
@@ -55,7 +55,7 @@ module tdec_frame (
   logic        resync;
   logic        after_good;
   logic        window_wait;
-  logic [3:0]  pack_mask;
+  logic [15:0] sample_data;
   logic [3:0]  slot_bit;
   logic        decision_known;
   logic        decision_continued;
@@ -77,7 +77,6 @@ module tdec_frame (
   logic        discard;
   logic        spill_sample;
   logic        decide_stop;
-  logic        write_word;
   logic        drop;
 
   // beat classes; a flush is applied alone, before the beat behind it
@@ -155,25 +154,21 @@ module tdec_frame (
       window_start <= 6'd0;
       long_drop    <= 1'b0;
       after_good   <= 1'b0;
-      pack_mask    <= 4'd0;
     end else if (discard) begin
       // a discarded window behind a continued one keeps that window's spill
       sample_count <= 12'd0;
       long_drop    <= 1'b0;
       after_good   <= 1'b0;
-      pack_mask    <= 4'd0;
       if (after_good && continued_next) begin
         window_start <= window_start + 6'd1;
       end
     end else if (window_good) begin
       sample_count <= 12'd0;
       after_good   <= 1'b1;
-      pack_mask    <= 4'd0;
       window_start <= window_start + 6'd32;
     end else if (window_sample) begin
       sample_count <= count_next;
       long_drop    <= count_at_last;
-      pack_mask    <= write_word ? 4'd0 : (pack_mask | slot_bit);
     end else if (sample_beat && long_drop) begin
       sample_count <= count_next;
     end
@@ -190,32 +185,32 @@ module tdec_frame (
     end
   end
 
-  // packing into store words
-  assign slot_bit   = 4'b0001 << sample_count[1:0];
-  assign write_word = window_sample && ((sample_count[1:0] == 2'd3) || spill_sample);
+  // store writes, one sample each
+  // The sample is repeated in all four slots and the mask picks its own.
+  assign slot_bit = 4'b0001 << sample_count[1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
     end else begin
-      in_valid <= write_word;
+      in_valid <= window_sample;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_word) begin
+    if (window_sample) begin
       in_addr <= {window_start + sample_count[11:6], sample_count[5:2]};
-      in_mask <= pack_mask | slot_bit;
+      in_mask <= slot_bit;
     end
   end
 
-  for (genvar q = 0; q < 4; q++) begin : gen_slot
-    always_ff @(posedge clk) begin
-      if (window_sample && (sample_count[1:0] == 2'(q))) begin
-        in_data[16*q+15:16*q] <= beat_data;
-      end
+  always_ff @(posedge clk) begin
+    if (window_sample) begin
+      sample_data <= beat_data;
     end
   end
+
+  assign in_data = {4{sample_data}};
 
   // window hand-over
   // While a window waits no beat is taken, so the next window's start stays

@@ -1,6 +1,6 @@
 // Sample buffer: four 256x64 macros holding the 4,096-sample store, word w in
 // macro w[9:8]. Every ingest word is written in the cycle that it is presented,
-// from the frame's packing registers, ahead of every other request, so it is
+// from the frame's sample register, ahead of every other request, so it is
 // never lost. The other requests then share each macro in the order canceller
 // write, matched-filter read, canceller read, one a cycle. One read is taken a
 // cycle over all macros, the matched filter's first, so both readers share one
