@@ -1,13 +1,13 @@
 // Sample buffer: four 256x64 macros holding the 4,096-sample store, word w in
 // macro w[9:8]. Every ingest word is written in the cycle that it is presented,
-// from the frame's packing registers, ahead of every other request, so it is
+// from the frame's sample register, ahead of every other request, so it is
 // never lost. The other requests then share each macro in the order canceller
 // write, matched-filter read, canceller read, one a cycle. One read is taken a
 // cycle over all macros, the matched filter's first, so both readers share one
-// read pipeline. Read data is registered beside each macro and again after the
-// macro select, so that the long wires to the matched filter and the canceller
-// get a cycle of their own. A word is presented three cycles after its request
-// is taken.
+// read pipeline. Read data is registered once after the macro select, in the
+// cycle after the read edge, and again, so that the long wires to the matched
+// filter and the canceller get a cycle of their own. A word is presented three
+// cycles after its request is taken.
 module tdec_sbuf (
   input  logic        clk,
   input  logic        rst_n,
@@ -63,18 +63,27 @@ module tdec_sbuf (
   logic        mf_read_1;
   logic        mf_read_2;
   logic [1:0]  read_macro_1;
-  logic [1:0]  read_macro_2;
+  logic        ingest_write;
+  logic [63:0] write_data;
+  logic [3:0]  write_mask;
   logic [63:0] read_data [4];
+  logic [63:0] selected_word;
   logic [63:0] read_word;
 
   // requests and grants by macro; the ingest word has its macro first
+  // A canceller write waits for a cycle without an ingest write, on any macro,
+  // so that all macros share one write-data select.
+  assign ingest_write = in_valid && !mbist_busy;
+  assign write_data   = ingest_write ? in_data : cancel_wr_data;
+  assign write_mask   = ingest_write ? in_mask : cancel_wr_mask;
+
   for (genvar m = 0; m < 4; m++) begin : gen_grant
     assign ingest_macro[m]    = in_valid && !mbist_busy && (in_addr[9:8] == 2'(m));
     assign cancel_wr_macro[m] = cancel_wr_valid && (cancel_wr_addr[9:8] == 2'(m));
     assign mf_macro[m]        = mf_rd_valid && (mf_rd_addr[9:8] == 2'(m));
     assign cancel_rd_macro[m] = cancel_rd_valid && (cancel_rd_addr[9:8] == 2'(m));
 
-    assign cancel_wr_here[m] = !mbist_busy && !ingest_macro[m] && cancel_wr_macro[m];
+    assign cancel_wr_here[m] = !mbist_busy && !ingest_write && cancel_wr_macro[m];
     assign mf_here[m]        = !mbist_busy && !ingest_macro[m] && !cancel_wr_macro[m] && mf_macro[m];
     assign cancel_rd_here[m] = !mbist_busy && !ingest_macro[m] && !cancel_wr_macro[m] && !mf_rd_ready
                             && cancel_rd_macro[m];
@@ -90,8 +99,6 @@ module tdec_sbuf (
     logic        wen;
     logic        ren;
     logic [7:0]  addr;
-    logic [63:0] din;
-    logic [3:0]  mask;
     logic [63:0] bm;
 
     assign men = !mbist_busy && (ingest_macro[m] || cancel_wr_here[m] || mf_here[m] || cancel_rd_here[m]);
@@ -100,12 +107,8 @@ module tdec_sbuf (
 
     always_comb begin
       addr = in_addr[7:0];
-      din  = in_data;
-      mask = in_mask;
       if (cancel_wr_here[m]) begin
         addr = cancel_wr_addr[7:0];
-        din  = cancel_wr_data;
-        mask = cancel_wr_mask;
       end else if (mf_here[m]) begin
         addr = mf_rd_addr[7:0];
       end else if (cancel_rd_here[m]) begin
@@ -113,16 +116,18 @@ module tdec_sbuf (
       end
     end
 
-    assign bm = {{16{mask[3]}}, {16{mask[2]}}, {16{mask[1]}}, {16{mask[0]}}};
+    assign bm = {{16{write_mask[3]}}, {16{write_mask[2]}}, {16{write_mask[1]}}, {16{write_mask[0]}}};
 
-    tdec_sram_256x64 u_mem (
+    tdec_sram_256x64 #(
+      .REGISTERED (1'b0)
+    ) u_mem (
       .clk          (clk),
       .rst_n        (rst_n),
       .men          (men),
       .wen          (wen),
       .ren          (ren),
       .addr         (addr),
-      .din          (din),
+      .din          (write_data),
       .bm           (bm),
       .dout         (read_data[m]),
       .bist_en      (bist_en),
@@ -148,7 +153,6 @@ module tdec_sbuf (
       mf_rd_data_valid     <= 1'b0;
       cancel_rd_data_valid <= 1'b0;
       read_macro_1         <= 2'd0;
-      read_macro_2         <= 2'd0;
     end else begin
       read_1               <= mf_rd_ready || cancel_rd_ready;
       read_2               <= read_1;
@@ -157,13 +161,15 @@ module tdec_sbuf (
       mf_rd_data_valid     <= read_2 && mf_read_2;
       cancel_rd_data_valid <= read_2 && !mf_read_2;
       read_macro_1         <= mf_rd_ready ? mf_rd_addr[9:8] : cancel_rd_addr[9:8];
-      read_macro_2         <= read_macro_1;
     end
   end
 
   // word registered after the select, for either reader
+  // The macro's output reaches the select without a register, so the select
+  // takes the macro of the read one cycle back.
   always_ff @(posedge clk) begin
-    read_word <= read_data[read_macro_2];
+    selected_word <= read_data[read_macro_1];
+    read_word     <= selected_word;
   end
 
   assign mf_rd_data     = read_word;
