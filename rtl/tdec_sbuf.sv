@@ -4,10 +4,10 @@
 // never lost. The other requests then share each macro in the order canceller
 // write, matched-filter read, canceller read, one a cycle. One read is taken a
 // cycle over all macros, the matched filter's first, so both readers share one
-// read pipeline. Read data is registered once after the macro select, in the
-// cycle after the read edge, and again, so that the long wires to the matched
-// filter and the canceller get a cycle of their own. A word is presented three
-// cycles after its request is taken.
+// read pipeline. Read data is registered beside each macro and again after the
+// macro select, so that the long wires to the matched filter and the canceller
+// get a cycle of their own. A word is presented three cycles after its request
+// is taken.
 module tdec_sbuf (
   input  logic        clk,
   input  logic        rst_n,
@@ -66,8 +66,8 @@ module tdec_sbuf (
   logic        ingest_write;
   logic [63:0] write_data;
   logic [3:0]  write_mask;
+  logic [1:0]  read_macro_2;
   logic [63:0] read_data [4];
-  logic [63:0] selected_word;
   logic [63:0] read_word;
 
   // requests and grants by macro; the ingest word has its macro first
@@ -118,9 +118,7 @@ module tdec_sbuf (
 
     assign bm = {{16{write_mask[3]}}, {16{write_mask[2]}}, {16{write_mask[1]}}, {16{write_mask[0]}}};
 
-    tdec_sram_256x64 #(
-      .REGISTERED (1'b0)
-    ) u_mem (
+    tdec_sram_256x64 u_mem (
       .clk          (clk),
       .rst_n        (rst_n),
       .men          (men),
@@ -153,6 +151,7 @@ module tdec_sbuf (
       mf_rd_data_valid     <= 1'b0;
       cancel_rd_data_valid <= 1'b0;
       read_macro_1         <= 2'd0;
+      read_macro_2         <= 2'd0;
     end else begin
       read_1               <= mf_rd_ready || cancel_rd_ready;
       read_2               <= read_1;
@@ -161,15 +160,13 @@ module tdec_sbuf (
       mf_rd_data_valid     <= read_2 && mf_read_2;
       cancel_rd_data_valid <= read_2 && !mf_read_2;
       read_macro_1         <= mf_rd_ready ? mf_rd_addr[9:8] : cancel_rd_addr[9:8];
+      read_macro_2         <= read_macro_1;
     end
   end
 
   // word registered after the select, for either reader
-  // The macro's output reaches the select without a register, so the select
-  // takes the macro of the read one cycle back.
   always_ff @(posedge clk) begin
-    selected_word <= read_data[read_macro_1];
-    read_word     <= selected_word;
+    read_word <= read_data[read_macro_2];
   end
 
   assign mf_rd_data     = read_word;

@@ -1,9 +1,5 @@
-// Sample-buffer or codebook macro with its read-data register and memory-test
-// comparator. With REGISTERED clear, dout is the macro's output itself and the
-// user registers it.
-module tdec_sram_256x64 #(
-  parameter bit REGISTERED = 1'b1
-) (
+// Sample-buffer or codebook macro with its read-data register and memory-test comparator
+module tdec_sram_256x64 (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        men,
@@ -51,6 +47,14 @@ module tdec_sram_256x64 #(
     .A_BIST_BM   ({64{1'b1}})
   );
 
+  // read-data register beside the macro; the macro holds its output between reads
+  always_ff @(posedge clk) begin
+    dout <= macro_dout;
+  end
+
+  // Compare in two steps: the read-data register is reduced a byte at a time
+  // into registers, since a 64-bit compare tree across the macro's width does
+  // not fit in one cycle. The flag therefore sets two cycles after bist_compare.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       compare_q <= 1'b0;
@@ -61,47 +65,13 @@ module tdec_sram_256x64 #(
     end
   end
 
-  if (REGISTERED) begin : gen_registered
-    // read-data register beside the macro; the macro holds its output between reads
-    always_ff @(posedge clk) begin
-      dout <= macro_dout;
-    end
-
-    // Compare in two steps: the read-data register is reduced a byte at a time
-    // into registers, since a 64-bit compare tree across the macro's width does
-    // not fit in one cycle. The flag therefore sets two cycles after bist_compare.
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        byte_miss <= '0;
-      end else begin
-        for (int i = 0; i < 8; i++) begin
-          byte_miss[i] <= compare_q && (expect_q ? !(&dout[8*i +: 8]) : (|dout[8*i +: 8]));
-        end
-      end
-    end
-  end else begin : gen_unregistered
-    logic [7:0] byte_ones;
-    logic [7:0] byte_zeros;
-
-    assign dout = macro_dout;
-
-    // Each byte of the macro's output is reduced into a register in the cycle
-    // after the read edge, as the read-data register would hold it, so the
-    // misses and the flag come in the same cycles as with that register.
-    always_ff @(posedge clk) begin
+  // byte misses
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      byte_miss <= '0;
+    end else begin
       for (int i = 0; i < 8; i++) begin
-        byte_ones[i]  <= &macro_dout[8*i +: 8];
-        byte_zeros[i] <= !(|macro_dout[8*i +: 8]);
-      end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        byte_miss <= '0;
-      end else begin
-        for (int i = 0; i < 8; i++) begin
-          byte_miss[i] <= compare_q && (expect_q ? !byte_ones[i] : !byte_zeros[i]);
-        end
+        byte_miss[i] <= compare_q && (expect_q ? !(&dout[8*i +: 8]) : (|dout[8*i +: 8]));
       end
     end
   end
