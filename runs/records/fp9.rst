@@ -1,0 +1,97 @@
+Trials FP9 and FP10: revision B's outline through global route
+================================================================
+
+Trials FP9a and FP9b took revision B's round-one RTL with the tile mapped
+for area (commit f58e880, trial AB2) through synthesis, the floorplan
+generator, the tile's placement and tree, the tile's early views and the
+block's placement (``make place-lane views-lane place-top FLOW_CORES=4``
+with ``TILE_VIEWS=early``, as CI runs them), then the block's tree and
+global route in the flow (``do-cts``, then ``do-5_1_grt`` with the
+route's repair moves of ``TOP_GRT_SEQUENCE``). Each ran in its own clone
+and build folder on four threads. FP9a places the sample buffer's read
+registers FIRM in the two rows in front of their ``A_DOUT`` pins before
+global placement (``flow/scripts/read_registers.tcl``); FP9b does not.
+
+Outline
+-------
+
+With ``OUTLINE`` empty the generator derives the outline from the netlist
+at 56%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4 (run R14)
+     - FP9
+   * - generator input, block's own cells
+     - 628,851 um2
+     - 507,301 um2
+   * - generator input, a tile
+     - 86,231 um2
+     - 71,442 um2
+   * - tile
+     - 598.08 x 412.02 um
+     - 564.00 x 385.56 um, logic density 64.5%
+   * - die
+     - 2,440.32 x 1,629.18 um (3,975,721 um2)
+     - 2,304.48 x 1,538.46 um (3,545,370 um2), utilisation 55.75%
+   * - band density, own logic with 1.273 for tree and repair
+     - 69.6% (generator estimate, R13)
+     - 68.6%, ceiling 71%
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - FP9a (read registers FIRM)
+     - FP9b
+   * - tile after its tree (flow, slow corner)
+     - setup +0.113 ns, hold +0.045 ns
+     - the same netlist and tile
+   * - block placed, before repair
+     - WNS -5.284 ns, TNS -1,320 ns
+     - about the same
+   * - CI's global route of the placed block
+     - 0 overflow, 3.60 m of wire
+     - 0 overflow, 3.64 m of wire
+   * - global route after the tree
+     - 236 to 1,348 congested gcells in the reports of iterations 5 to
+       25, clock nets' NDR dropped; stopped at iteration 25
+     - routed; after the route's repair WNS -1.286 ns at ``bc_sum[49]``,
+       TNS -9.9 ns (flow)
+
+FP9b's worst path runs from ``u_mf.byte_index_q`` through the select's
+decode and fanout buffers (1.15 ns), the tap multiplexer, three XOR levels
+of a segment tree and a 12-stage NAND2 ripple carry into ``bc_sum``: 7.9 ns.
+Release 1.4 had no tap multiplexer there. The fix is in the RTL (the next
+section of the plan, ``doc/revision_b.rst``).
+
+FP9b at global route (``scripts/placed_measures.tcl`` with global-route
+parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - FP9b
+     - Release 1.4
+   * - FR-4, FR3-6: chain hops, pin to pin
+     - 255.4 um; hop 3 to 4 754 to 780 um (south row in R180, numbered east
+       to west)
+     - hop 3 to 4 2,975 to 3,100 um routed (R10)
+   * - FR-5, FR3-1: ``A_DOUT`` to its farthest load
+     - median 121 to 145 um a sample-buffer macro, worst 233 um; codebook
+       median 77 um
+     - median 250 um, worst 831 um (R10)
+   * - FR-5: ``A_DOUT`` net load
+     - worst 57.76 fF (``u_sbuf.gen_mem[3]``, ``A_DOUT[36]``)
+     - 64.13 fF (R12)
+
+The scan chain check on FP9a's placed netlists found the chain complete:
+8,598 flops from ``tdi`` to ``tdo`` (4,894 in the block, 463 in each tile)
+and one lockup latch. The scan simulation passed, and the memory test passed
+6 of 6 runs on those netlists (design review RB-4).
