@@ -1,6 +1,6 @@
 // Doppler lane tile. Each broadcast position passes through the lane in two
-// cycles, real part then imaginary part: rotation by the lane's phasors, rounding,
-// squaring and the sum of squares. The metric is accumulated into the bank at the
+// cycles, real part then imaginary part: rotation by the lane's phasors, the
+// carry-propagate add with rounding, squaring and the sum of squares. The metric is accumulated into the bank at the
 // position's bin; the bank port runs read, read, write, write for each pair of
 // positions. The lane keeps the peak of the last pulse and, when selected in
 // track, puts its lane sum on the tracking chain.
@@ -59,10 +59,9 @@ module tdec_lane (
   logic [95:0]       broadcast_sum_q;
   logic [3:0]   metric_shift_q;
   logic              peak_clear;
-  logic [6:1]        stage_q;
-  position_tag       tag_1_q;
-  position_tag       tag_3_q;
-  position_tag       tag_5_q;
+  logic [5:1]        stage_q;
+  position_tag       tag_2_q;
+  position_tag       tag_4_q;
   logic [39:0]       grid;
   logic [4:0]        shadow_q [8];
   logic [4:0]        in_use_q [8];
@@ -90,8 +89,11 @@ module tdec_lane (
   );
 
   // broadcast at the inner edge
-  // The sums are taken every cycle: the matched filter holds its broadcast for
-  // at least two cycles, which covers both parts of a position.
+  // The sums and tags are taken every cycle. The matched filter loads its
+  // broadcast only as it emits, at least two cycles apart, and its pass bit only
+  // at a pass start, which the sequencer issues no sooner than DRAIN cycles after
+  // the matched filter's done. So the broadcast registers hold a position for
+  // stages 0 and 1, which covers both parts of it.
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       broadcast_valid_q <= 1'b0;
@@ -128,23 +130,20 @@ module tdec_lane (
     if (!rst_n) begin
       stage_q <= '0;
     end else begin
-      stage_q <= {stage_q[5:1], broadcast_valid_q};
+      stage_q <= {stage_q[4:1], broadcast_valid_q};
     end
   end
 
   // tags, taken once a position
   // Positions come at least two cycles apart, so each tag register holds its
-  // position for two stages: tag_1_q for stages 1 and 2, tag_3_q for 3 and 4,
-  // tag_5_q for 5 and 6.
+  // position for two stages: broadcast_tag_q for stages 0 and 1, tag_2_q for
+  // 2 and 3, tag_4_q for 4 and 5.
   always_ff @(posedge lane_clk) begin
-    if (broadcast_valid_q) begin
-      tag_1_q <= broadcast_tag_q;
+    if (stage_q[1]) begin
+      tag_2_q <= broadcast_tag_q;
     end
-    if (stage_q[2]) begin
-      tag_3_q <= tag_1_q;
-    end
-    if (stage_q[4]) begin
-      tag_5_q <= tag_3_q;
+    if (stage_q[3]) begin
+      tag_4_q <= tag_2_q;
     end
   end
 
@@ -193,28 +192,29 @@ module tdec_lane (
     .lane_sum     (lane_sum)
   );
 
-  // metric, squared from stage 3 and loaded when both squares are summed
+  // metric, rounded from stage 1, squared from stage 2 and loaded when both
+  // squares are summed
   tdec_lane_metric u_metric (
     .clk         (lane_clk),
     .lane_sum    (lane_sum),
     .shift       (metric_shift_q),
-    .real_square (stage_q[3]),
-    .metric_load (stage_q[5]),
+    .real_square (stage_q[2]),
+    .metric_load (stage_q[4]),
     .metric      (metric)
   );
 
   // bank schedule
-  // The metric of an even position is ready at stage 6, of an odd one two cycles
+  // The metric of an even position is ready at stage 5, of an odd one two cycles
   // later. Odd positions read one cycle ahead of their metric and even ones in
   // step with it, so a pair runs read, read, write, write and the metric
   // register holds each value for the cycle its write needs.
-  assign read_odd   = stage_q[3] && tag_3_q.bin[0] && !tag_3_q.replay && !tag_3_q.first;
-  assign read_even  = stage_q[4] && !tag_3_q.bin[0] && !tag_3_q.replay && !tag_3_q.first;
-  assign write_odd  = stage_q[5] && tag_5_q.bin[0] && !tag_5_q.replay;
-  assign write_even = stage_q[6] && !tag_5_q.bin[0] && !tag_5_q.replay;
+  assign read_odd   = stage_q[2] && tag_2_q.bin[0] && !tag_2_q.replay && !tag_2_q.first;
+  assign read_even  = stage_q[3] && !tag_2_q.bin[0] && !tag_2_q.replay && !tag_2_q.first;
+  assign write_odd  = stage_q[4] && tag_4_q.bin[0] && !tag_4_q.replay;
+  assign write_even = stage_q[5] && !tag_4_q.bin[0] && !tag_4_q.replay;
 
   // exclusion window around exclude_bin, modulo 128
-  assign bin_offset = tag_5_q.bin - exclude_bin;
+  assign bin_offset = tag_4_q.bin - exclude_bin;
   assign excluded   = exclude && ((bin_offset == 7'd0) || (bin_offset == 7'd1) || (bin_offset == 7'd127));
 
   tdec_lane_bank u_bank (
@@ -222,9 +222,9 @@ module tdec_lane (
     .rst_n        (rst_n),
     .read         (read_odd || read_even),
     .write        (write_odd || write_even),
-    .address      ((read_odd || read_even) ? {tag_3_q.pass, tag_3_q.bin} : {tag_5_q.pass, tag_5_q.bin}),
-    .accumulate   (!tag_5_q.first),
-    .candidate    (tag_5_q.last && !excluded),
+    .address      ((read_odd || read_even) ? {tag_2_q.pass, tag_2_q.bin} : {tag_4_q.pass, tag_4_q.bin}),
+    .accumulate   (!tag_4_q.first),
+    .candidate    (tag_4_q.last && !excluded),
     .peak_clear   (peak_clear),
     .metric       (metric),
     .peak_value   (peak_value),
@@ -246,8 +246,8 @@ module tdec_lane (
   // The chain carries one part a cycle. The selected lane puts on it the real
   // part of a replayed position, then the imaginary part with valid; the other
   // lanes pass it on. The top keeps the real part for the tracker.
-  assign chain_real = track_select && stage_q[2] && tag_1_q.replay;
-  assign chain_imag = track_select && stage_q[3] && tag_3_q.replay;
+  assign chain_real = track_select && stage_q[1] && broadcast_tag_q.replay;
+  assign chain_imag = track_select && stage_q[2] && tag_2_q.replay;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin

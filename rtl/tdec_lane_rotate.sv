@@ -3,7 +3,8 @@
 // four; the weights swap between the cycles:
 //   real part: sum(wr Sr) + sum(-wi Si), imaginary part: sum(wi Sr) + sum(wr Si).
 // The 24 Booth rows and one constant row are reduced to carry-save form in the
-// first cycle and added in the second.
+// first cycle. The carry-propagate add is left to the caller's next stage, which
+// takes lane_sum from the carry-save register.
 module tdec_lane_rotate (
   input  logic               clk,
   input  logic [95:0]        segment_sums,
@@ -82,8 +83,6 @@ module tdec_lane_rotate (
   end
 
   // carry-propagate add
-  always_ff @(posedge clk) begin
-    lane_sum <= sum_q + carry_q;
-  end
+  assign lane_sum = sum_q + carry_q;
 
 endmodule
