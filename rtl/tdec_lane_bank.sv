@@ -1,5 +1,5 @@
 // Accumulation bank: read-modify-write of one bin in two cycles, and the running peak
-// one cycle behind the write
+// compared and updated as the bin is written
 module tdec_lane_bank (
   input  logic        clk,
   input  logic        rst_n,
@@ -34,10 +34,6 @@ module tdec_lane_bank (
   logic [24:0] total;
   logic [23:0] new_value;
   logic        peak_found_q;
-  logic        peak_clear_q;
-  logic        compare_q;
-  logic [23:0] compare_value_q;
-  logic [6:0]  compare_bin_q;
 
   // port controls
   always_ff @(posedge clk or negedge rst_n) begin
@@ -88,40 +84,23 @@ module tdec_lane_bank (
     .bist_fail    (bist_fail)
   );
 
-  // peak compare stage
-  // The written value, its bin and the clear are registered, so the peak
-  // compare has its own cycle after the write; the order is kept.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      peak_clear_q <= 1'b0;
-      compare_q    <= 1'b0;
-    end else begin
-      peak_clear_q <= peak_clear;
-      compare_q    <= write_q && candidate_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    compare_value_q <= new_value;
-    compare_bin_q   <= address_q[6:0];
-  end
-
-  // running peak over the last pulse
+  // running peak over the last pulse, in the write's cycle
   // The first candidate of a pass is taken whatever its value, so that all-zero
-  // banks report their lowest bin that is not left out.
+  // banks report their lowest bin that is not left out. Clear and compare both
+  // act in the cycle they come, so they keep their order.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_found_q <= 1'b0;
       peak_value   <= 24'd0;
       peak_bin     <= 7'd0;
-    end else if (peak_clear_q) begin
+    end else if (peak_clear) begin
       peak_found_q <= 1'b0;
       peak_value   <= 24'd0;
       peak_bin     <= 7'd0;
-    end else if (compare_q && (!peak_found_q || compare_value_q > peak_value)) begin
+    end else if (write_q && candidate_q && (!peak_found_q || new_value > peak_value)) begin
       peak_found_q <= 1'b1;
-      peak_value   <= compare_value_q;
-      peak_bin     <= compare_bin_q;
+      peak_value   <= new_value;
+      peak_bin     <= address_q[6:0];
     end
   end
 
