@@ -74,6 +74,7 @@ module tdec_lane (
   logic              write_even;
   logic [6:0]        bin_offset;
   logic              excluded;
+  logic              candidate_q;
   logic              chain_real;
   logic              chain_imag;
   logic [18:0]       chain_part_q;
@@ -192,30 +193,39 @@ module tdec_lane (
     .lane_sum     (lane_sum)
   );
 
-  // metric, rounded from stage 1, squared from stage 2 and loaded when both
-  // squares are summed
+  // metric, rounded from stage 1, squared from stage 2 and loaded as the
+  // second square is summed
   tdec_lane_metric u_metric (
     .clk         (lane_clk),
     .lane_sum    (lane_sum),
     .shift       (metric_shift_q),
     .real_square (stage_q[2]),
-    .metric_load (stage_q[4]),
+    .metric_load (stage_q[3]),
     .metric      (metric)
   );
 
   // bank schedule
-  // The metric of an even position is ready at stage 5, of an odd one two cycles
-  // later. Odd positions read one cycle ahead of their metric and even ones in
-  // step with it, so a pair runs read, read, write, write and the metric
-  // register holds each value for the cycle its write needs.
+  // Reads and writes drive the macro in the cycle they come. A position's metric
+  // is ready at stage 4 and held for stages 4 and 5. Odd positions write at
+  // stage 4 and even ones at stage 5, each two cycles after its read, so a pair
+  // runs read, read, write, write.
   assign read_odd   = stage_q[2] && tag_2_q.bin[0] && !tag_2_q.replay && !tag_2_q.first;
   assign read_even  = stage_q[3] && !tag_2_q.bin[0] && !tag_2_q.replay && !tag_2_q.first;
   assign write_odd  = stage_q[4] && tag_4_q.bin[0] && !tag_4_q.replay;
   assign write_even = stage_q[5] && !tag_4_q.bin[0] && !tag_4_q.replay;
 
   // exclusion window around exclude_bin, modulo 128
-  assign bin_offset = tag_4_q.bin - exclude_bin;
+  // The candidate flag is taken with tag_4_q, so that the exclusion inputs end
+  // at a register. The sequencer holds exclude and exclude_bin over a pass and
+  // its drain.
+  assign bin_offset = tag_2_q.bin - exclude_bin;
   assign excluded   = exclude && ((bin_offset == 7'd0) || (bin_offset == 7'd1) || (bin_offset == 7'd127));
+
+  always_ff @(posedge lane_clk) begin
+    if (stage_q[3]) begin
+      candidate_q <= tag_2_q.last && !excluded;
+    end
+  end
 
   tdec_lane_bank u_bank (
     .clk          (lane_clk),
@@ -223,8 +233,7 @@ module tdec_lane (
     .read         (read_odd || read_even),
     .write        (write_odd || write_even),
     .address      ((read_odd || read_even) ? {tag_2_q.pass, tag_2_q.bin} : {tag_4_q.pass, tag_4_q.bin}),
-    .accumulate   (!tag_4_q.first),
-    .candidate    (tag_4_q.last && !excluded),
+    .candidate    (candidate_q),
     .peak_clear   (peak_clear),
     .metric       (metric),
     .peak_value   (peak_value),

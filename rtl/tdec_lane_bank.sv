@@ -1,12 +1,12 @@
 // Accumulation bank: read-modify-write of one bin in two cycles, and the running peak
-// compared and updated as the bin is written
+// compared and updated as the bin is written. The caller's read and write drive
+// the macro in the cycle they come.
 module tdec_lane_bank (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        read,
   input  logic        write,
   input  logic [7:0]  address,
-  input  logic        accumulate,
   input  logic        candidate,
   input  logic        peak_clear,
   input  logic [18:0] metric,
@@ -26,37 +26,25 @@ module tdec_lane_bank (
 );
 
   logic        read_q;
-  logic        write_q;
-  logic [7:0]  address_q;
-  logic        candidate_q;
   logic [31:0] read_word;
   logic [23:0] read_data_q;
   logic [24:0] total;
   logic [23:0] new_value;
   logic        peak_found_q;
 
-  // port controls
+  // read data straight from the macro pins
+  // Pulse 0 starts from zero: its positions do not read, so the read data is
+  // masked as it is registered unless a read came in the cycle before.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_q       <= 1'b0;
-      write_q      <= 1'b0;
-      candidate_q  <= 1'b0;
+      read_q <= 1'b0;
     end else begin
-      read_q       <= read;
-      write_q      <= write;
-      candidate_q  <= candidate;
+      read_q <= read;
     end
   end
 
   always_ff @(posedge clk) begin
-    address_q <= address;
-  end
-
-  // read data straight from the macro pins
-  // Pulse 0 starts from zero. The read data is masked as it is registered,
-  // since accumulate comes in the cycle before its write.
-  always_ff @(posedge clk) begin
-    read_data_q <= accumulate ? read_word[23:0] : 24'd0;
+    read_data_q <= read_q ? read_word[23:0] : 24'd0;
   end
 
   // saturating accumulate
@@ -66,10 +54,10 @@ module tdec_lane_bank (
   tdec_sram_256x32 u_bank (
     .clk          (clk),
     .rst_n        (rst_n),
-    .men          ((read_q || write_q) && !test_mode),
-    .wen          (write_q),
-    .ren          (read_q),
-    .addr         (address_q),
+    .men          ((read || write) && !test_mode),
+    .wen          (write),
+    .ren          (read),
+    .addr         (address),
     .din          ({8'd0, new_value}),
     .dout         (read_word),
     .bist_en      (bist_en),
@@ -97,10 +85,10 @@ module tdec_lane_bank (
       peak_found_q <= 1'b0;
       peak_value   <= 24'd0;
       peak_bin     <= 7'd0;
-    end else if (write_q && candidate_q && (!peak_found_q || new_value > peak_value)) begin
+    end else if (write && candidate && (!peak_found_q || new_value > peak_value)) begin
       peak_found_q <= 1'b1;
       peak_value   <= new_value;
-      peak_bin     <= address_q[6:0];
+      peak_bin     <= address[6:0];
     end
   end
 

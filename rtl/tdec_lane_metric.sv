@@ -1,4 +1,5 @@
-// Lane metric: each part rounded to 10 bits and squared, then the two squares summed.
+// Lane metric: each part rounded to 10 bits and squared, then the two squares summed
+// and loaded into the metric register in the imaginary part's square cycle.
 // The part is shifted by s - 1 first, so the rounding add works on 11 bits; its
 // magnitude, limited to 511, is the squarer's operand.
 module tdec_lane_metric (
@@ -20,7 +21,7 @@ module tdec_lane_metric (
   logic [8:0]         magnitude;
   logic [8:0]         magnitude_q;
   logic [18:0]        total;
-  logic [18:0]        total_q;
+  logic [16:0]        real_square_q;
 
   // round half up: (y >>> (s - 1) + 1) >>> 1, or y itself for s = 0
   assign pre_shift = (shift == 4'd0) ? 4'd0 : shift - 4'd1;
@@ -48,7 +49,7 @@ module tdec_lane_metric (
   // square one part a cycle: diagonal terms and doubled cross terms, with the
   // real part's square added in when the imaginary part is squared
   always_comb begin
-    total = real_square ? 19'd0 : total_q;
+    total = real_square ? 19'd0 : {1'b0, real_square_q[16:1], 1'b0, real_square_q[0]};
     for (int i = 0; i < 9; i++) begin
       total = total + (19'(magnitude_q[i]) << (2*i));
       for (int j = i + 1; j < 9; j++) begin
@@ -57,15 +58,19 @@ module tdec_lane_metric (
     end
   end
 
+  // real part's square
+  // It is at most 511^2 = 261,121 < 2^18, and bit 1 of a square is always zero
+  // (x^2 mod 4 is 0 or 1), so 17 bits hold it. The register is loaded every
+  // cycle; only its value after a real part's cycle is used.
   always_ff @(posedge clk) begin
-    magnitude_q <= magnitude;
-    total_q     <= total;
+    magnitude_q   <= magnitude;
+    real_square_q <= {total[17:2], total[0]};
   end
 
   // sum of squares, held for the bank's write
   always_ff @(posedge clk) begin
     if (metric_load) begin
-      metric <= total_q;
+      metric <= total;
     end
   end
 
