@@ -54,6 +54,8 @@ module tdec_lane (
   } position_tag;
 
   logic              lane_clk;
+  logic [7:0]        shadow_clk;
+  logic              in_use_clk;
   logic              broadcast_valid_q;
   position_tag       broadcast_tag_q;
   logic [95:0]       broadcast_sum_q;
@@ -156,22 +158,38 @@ module tdec_lane (
     .phasors     (grid)
   );
 
-  always_ff @(posedge lane_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 8; i++) begin
+  // The phasor registers change only at configuration writes and loads, so
+  // their enables are clock gates in place of a multiplexer at each flop.
+  for (genvar i = 0; i < 8; i++) begin : g_shadow
+    tdec_clock_gate u_clock_gate (
+      .clk         (lane_clk),
+      .enable      (phasor_we && (phasor_addr == 3'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (shadow_clk[i])
+    );
+
+    always_ff @(posedge shadow_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
         shadow_q[i] <= 5'd0;
+      end else begin
+        shadow_q[i] <= phasor_data ^ grid[5*i +: 5];
       end
-    end else if (phasor_we) begin
-      shadow_q[phasor_addr] <= phasor_data ^ grid[5*phasor_addr +: 5];
     end
   end
 
-  always_ff @(posedge lane_clk or negedge rst_n) begin
+  tdec_clock_gate u_in_use_clock_gate (
+    .clk         (lane_clk),
+    .enable      (phasor_load),
+    .test_enable (scan_en),
+    .gated_clk   (in_use_clk)
+  );
+
+  always_ff @(posedge in_use_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 8; i++) begin
         in_use_q[i] <= 5'd0;
       end
-    end else if (phasor_load) begin
+    end else begin
       for (int i = 0; i < 8; i++) begin
         in_use_q[i] <= shadow_q[i];
       end
