@@ -56,6 +56,8 @@ module tdec_lane (
   logic              lane_clk;
   logic [7:0]        shadow_clk;
   logic              in_use_clk;
+  logic              stage_1_clk;
+  logic              stage_3_clk;
   logic              broadcast_valid_q;
   position_tag       broadcast_tag_q;
   logic [95:0]       broadcast_sum_q;
@@ -140,14 +142,28 @@ module tdec_lane (
   // tags, taken once a position
   // Positions come at least two cycles apart, so each tag register holds its
   // position for two stages: broadcast_tag_q for stages 0 and 1, tag_2_q for
-  // 2 and 3, tag_4_q for 4 and 5.
-  always_ff @(posedge lane_clk) begin
-    if (stage_q[1]) begin
-      tag_2_q <= broadcast_tag_q;
-    end
-    if (stage_q[3]) begin
-      tag_4_q <= tag_2_q;
-    end
+  // 2 and 3, tag_4_q for 4 and 5. The registers taken once a position are
+  // clocked through gates that open at stage 1 and at stage 3.
+  tdec_clock_gate u_stage_1_clock_gate (
+    .clk         (lane_clk),
+    .enable      (stage_q[1]),
+    .test_enable (scan_en),
+    .gated_clk   (stage_1_clk)
+  );
+
+  tdec_clock_gate u_stage_3_clock_gate (
+    .clk         (lane_clk),
+    .enable      (stage_q[3]),
+    .test_enable (scan_en),
+    .gated_clk   (stage_3_clk)
+  );
+
+  always_ff @(posedge stage_1_clk) begin
+    tag_2_q <= broadcast_tag_q;
+  end
+
+  always_ff @(posedge stage_3_clk) begin
+    tag_4_q <= tag_2_q;
   end
 
   // phasors
@@ -215,10 +231,10 @@ module tdec_lane (
   // second square is summed
   tdec_lane_metric u_metric (
     .clk         (lane_clk),
+    .metric_clk  (stage_3_clk),
     .lane_sum    (lane_sum),
     .shift       (metric_shift_q),
     .real_square (stage_q[2]),
-    .metric_load (stage_q[3]),
     .metric      (metric)
   );
 
@@ -239,10 +255,8 @@ module tdec_lane (
   assign bin_offset = tag_2_q.bin - exclude_bin;
   assign excluded   = exclude && ((bin_offset == 7'd0) || (bin_offset == 7'd1) || (bin_offset == 7'd127));
 
-  always_ff @(posedge lane_clk) begin
-    if (stage_q[3]) begin
-      candidate_q <= tag_2_q.last && !excluded;
-    end
+  always_ff @(posedge stage_3_clk) begin
+    candidate_q <= tag_2_q.last && !excluded;
   end
 
   tdec_lane_bank u_bank (

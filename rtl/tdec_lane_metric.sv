@@ -4,10 +4,10 @@
 // magnitude, limited to 511, is the squarer's operand.
 module tdec_lane_metric (
   input  logic               clk,
+  input  logic               metric_clk,
   input  logic signed [18:0] lane_sum,
   input  logic [3:0]         shift,
   input  logic               real_square,
-  input  logic               metric_load,
   output logic [18:0]        metric
 );
 
@@ -68,10 +68,9 @@ module tdec_lane_metric (
   end
 
   // sum of squares, held for the bank's write
-  always_ff @(posedge clk) begin
-    if (metric_load) begin
-      metric <= total;
-    end
+  // metric_clk ticks only in the imaginary part's square cycle.
+  always_ff @(posedge metric_clk) begin
+    metric <= total;
   end
 
 endmodule
