@@ -271,6 +271,7 @@ module tdec_lane (
     .peak_value   (peak_value),
     .peak_bin     (peak_bin),
     .test_mode    (test_mode),
+    .test_enable  (scan_en),
     .bist_en      (bist_en),
     .bist_men     (bist_men),
     .bist_wen     (bist_wen),

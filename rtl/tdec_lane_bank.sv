@@ -13,6 +13,7 @@ module tdec_lane_bank (
   output logic [23:0] peak_value,
   output logic [6:0]  peak_bin,
   input  logic        test_mode,
+  input  logic        test_enable,
   input  logic        bist_en,
   input  logic        bist_men,
   input  logic        bist_wen,
@@ -31,6 +32,8 @@ module tdec_lane_bank (
   logic [24:0] total;
   logic [23:0] new_value;
   logic        peak_found_q;
+  logic        peak_update;
+  logic        peak_clk;
 
   // read data straight from the macro pins
   // Pulse 0 starts from zero: its positions do not read, so the read data is
@@ -75,8 +78,18 @@ module tdec_lane_bank (
   // running peak over the last pulse, in the write's cycle
   // The first candidate of a pass is taken whatever its value, so that all-zero
   // banks report their lowest bin that is not left out. Clear and compare both
-  // act in the cycle they come, so they keep their order.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // act in the cycle they come, so they keep their order. The peak registers
+  // are clocked through a gate that opens for a clear or an update.
+  assign peak_update = write && candidate && (!peak_found_q || new_value > peak_value);
+
+  tdec_clock_gate u_peak_clock_gate (
+    .clk         (clk),
+    .enable      (peak_clear || peak_update),
+    .test_enable (test_enable),
+    .gated_clk   (peak_clk)
+  );
+
+  always_ff @(posedge peak_clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_found_q <= 1'b0;
       peak_value   <= 24'd0;
@@ -85,7 +98,7 @@ module tdec_lane_bank (
       peak_found_q <= 1'b0;
       peak_value   <= 24'd0;
       peak_bin     <= 7'd0;
-    end else if (write && candidate && (!peak_found_q || new_value > peak_value)) begin
+    end else begin
       peak_found_q <= 1'b1;
       peak_value   <= new_value;
       peak_bin     <= address[6:0];
