@@ -60,18 +60,20 @@ PY
 
 mutant saturation_lost tdec_lane_bank.sv "total[24] ? 24'hFFFFFF : total[23:0]" "total[23:0]" \
   "saturating accumulate"
-mutant peak_ties_to_later_bin tdec_lane_bank.sv "compare_value_q > peak_value" "compare_value_q >= peak_value" \
+mutant peak_ties_to_later_bin tdec_lane_bank.sv "new_value > peak_value" "new_value >= peak_value" \
   "peak [0-9]* at"
 mutant exclusion_window_shifted tdec_lane.sv "(bin_offset == 7'd127)" "(bin_offset == 7'd126)" \
   "peak [0-9]* at"
 mutant phasor_load_lost tdec_lane.sv "in_use_q[i] <= shadow_q[i];" "in_use_q[i] <= in_use_q[i];" \
   "bank words wrong"
-mutant test_mode_ignored tdec_lane_bank.sv "((read_q || write_q) && !test_mode)" "(read_q || write_q)" \
+mutant test_mode_ignored tdec_lane_bank.sv "((read || write) && !test_mode)" "(read || write)" \
   "test mode"
-mutant replay_writes_odd_bin tdec_lane.sv "stage_q[5] && tag_5_q.bin[0] && !tag_5_q.replay" "stage_q[5] && tag_5_q.bin[0]" \
+mutant replay_writes_odd_bin tdec_lane.sv "stage_q[4] && tag_4_q.bin[0] && !tag_4_q.replay" "stage_q[4] && tag_4_q.bin[0]" \
   "after replays"
-mutant replay_writes_even_bin tdec_lane.sv "stage_q[6] && !tag_5_q.bin[0] && !tag_5_q.replay" "stage_q[6] && !tag_5_q.bin[0]" \
+mutant replay_writes_even_bin tdec_lane.sv "stage_q[5] && !tag_4_q.bin[0] && !tag_4_q.replay" "stage_q[5] && !tag_4_q.bin[0]" \
   "after replays"
+mutant shadow_bit_0_lost tdec_lane.sv "shadow_q[i] <= phasor_data ^ grid[5*i +: 5];" "shadow_q[i] <= {phasor_data[4:1] ^ grid[5*i+1 +: 4], 1'b0};" \
+  "bank words wrong"
 mutant chain_imaginary_part_lost tdec_lane.sv "if (chain_real || chain_imag) begin" "if (chain_real) begin" \
   "chain word"
 
