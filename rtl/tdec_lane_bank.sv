@@ -1,18 +1,19 @@
 // Accumulation bank: read-modify-write of one bin in two cycles, and the running peak
-// one cycle behind the write
+// compared and updated as the bin is written. The caller's read and write drive
+// the macro in the cycle they come.
 module tdec_lane_bank (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        read,
   input  logic        write,
   input  logic [7:0]  address,
-  input  logic        accumulate,
   input  logic        candidate,
   input  logic        peak_clear,
   input  logic [18:0] metric,
   output logic [23:0] peak_value,
   output logic [6:0]  peak_bin,
   input  logic        test_mode,
+  input  logic        test_enable,
   input  logic        bist_en,
   input  logic        bist_men,
   input  logic        bist_wen,
@@ -26,41 +27,27 @@ module tdec_lane_bank (
 );
 
   logic        read_q;
-  logic        write_q;
-  logic [7:0]  address_q;
-  logic        candidate_q;
   logic [31:0] read_word;
   logic [23:0] read_data_q;
   logic [24:0] total;
   logic [23:0] new_value;
   logic        peak_found_q;
-  logic        peak_clear_q;
-  logic        compare_q;
-  logic [23:0] compare_value_q;
-  logic [6:0]  compare_bin_q;
+  logic        peak_update;
+  logic        peak_clk;
 
-  // port controls
+  // read data straight from the macro pins
+  // Pulse 0 starts from zero: its positions do not read, so the read data is
+  // masked as it is registered unless a read came in the cycle before.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_q       <= 1'b0;
-      write_q      <= 1'b0;
-      candidate_q  <= 1'b0;
+      read_q <= 1'b0;
     end else begin
-      read_q       <= read;
-      write_q      <= write;
-      candidate_q  <= candidate;
+      read_q <= read;
     end
   end
 
   always_ff @(posedge clk) begin
-    address_q <= address;
-  end
-
-  // read data straight from the macro pins
-  // Pulse 0 starts from zero. The read data is masked as it is registered,
-  // since accumulate comes in the cycle before its write.
-  always_ff @(posedge clk) begin
-    read_data_q <= accumulate ? read_word[23:0] : 24'd0;
+    read_data_q <= read_q ? read_word[23:0] : 24'd0;
   end
 
   // saturating accumulate
@@ -70,10 +57,10 @@ module tdec_lane_bank (
   tdec_sram_256x32 u_bank (
     .clk          (clk),
     .rst_n        (rst_n),
-    .men          ((read_q || write_q) && !test_mode),
-    .wen          (write_q),
-    .ren          (read_q),
-    .addr         (address_q),
+    .men          ((read || write) && !test_mode),
+    .wen          (write),
+    .ren          (read),
+    .addr         (address),
     .din          ({8'd0, new_value}),
     .dout         (read_word),
     .bist_en      (bist_en),
@@ -88,40 +75,33 @@ module tdec_lane_bank (
     .bist_fail    (bist_fail)
   );
 
-  // peak compare stage
-  // The written value, its bin and the clear are registered, so the peak
-  // compare has its own cycle after the write; the order is kept.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      peak_clear_q <= 1'b0;
-      compare_q    <= 1'b0;
-    end else begin
-      peak_clear_q <= peak_clear;
-      compare_q    <= write_q && candidate_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    compare_value_q <= new_value;
-    compare_bin_q   <= address_q[6:0];
-  end
-
-  // running peak over the last pulse
+  // running peak over the last pulse, in the write's cycle
   // The first candidate of a pass is taken whatever its value, so that all-zero
-  // banks report their lowest bin that is not left out.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // banks report their lowest bin that is not left out. Clear and compare both
+  // act in the cycle they come, so they keep their order. The peak registers
+  // are clocked through a gate that opens for a clear or an update.
+  assign peak_update = write && candidate && (!peak_found_q || new_value > peak_value);
+
+  tdec_clock_gate u_peak_clock_gate (
+    .clk         (clk),
+    .enable      (peak_clear || peak_update),
+    .test_enable (test_enable),
+    .gated_clk   (peak_clk)
+  );
+
+  always_ff @(posedge peak_clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_found_q <= 1'b0;
       peak_value   <= 24'd0;
       peak_bin     <= 7'd0;
-    end else if (peak_clear_q) begin
+    end else if (peak_clear) begin
       peak_found_q <= 1'b0;
       peak_value   <= 24'd0;
       peak_bin     <= 7'd0;
-    end else if (compare_q && (!peak_found_q || compare_value_q > peak_value)) begin
+    end else begin
       peak_found_q <= 1'b1;
-      peak_value   <= compare_value_q;
-      peak_bin     <= compare_bin_q;
+      peak_value   <= new_value;
+      peak_bin     <= address[6:0];
     end
   end
 
