@@ -177,6 +177,76 @@ similar RTL, so small rows are estimates.
      - unchanged
      - unit bench of the tile (chain words), block bench
 
+.. list-table:: Round two
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Saving um2
+     - Cycles
+     - Slack
+     - Proof or check
+   * - matched filter
+     - Each tap selects its part's low or high column pair by a 4:1 select
+       in place of an 8:1. The two chips of a pair read the same row of two
+       columns, so the segment tree adds the pair, or subtracts it where the
+       chips differ.
+     - 1,900
+     - 0
+     - unchanged
+     - algebra in the RTL; unit bench of ``tdec_mf`` (10,445 checks)
+   * - sample buffer
+     - A canceller write waits for a cycle without an ingest write, so the
+       four macros share one write-data and mask select.
+     - 4,200
+     - +1 on one case, 0 on the peak workload
+     - mask pins 5.03 to 2.14 ns
+     - block bench
+   * - framing
+     - Each sample is written into its slot of a store word as it comes,
+       under a one-slot mask, from one 16-bit register in place of four
+       packed into a 64-bit word. A discarded window's last partial word (1
+       to 3 samples) is now written too, into slots that the next window's
+       samples then overwrite.
+     - 4,600
+     - +2 on three cases, 0 on the peak workload
+     - over 3 ns
+     - block bench (framing, near-far, offsets)
+   * - tile
+     - The carry-propagate add of the lane sum joins the metric's rounding
+       stage, so the 19-bit ``lane_sum`` register goes; the bank schedule,
+       the tags and the chain move one stage earlier.
+     - 6,000 a tile
+     - -2
+     - ``magnitude_q`` 2.55 to 2.30 ns
+     - the matched filter loads its broadcast at least 2 cycles apart
+       (RTL comment)
+   * - tile
+     - The peak is compared and updated in the write's cycle (33 registers
+       go). Reads and writes drive the bank in the cycle they come, from the
+       stage registers, in place of registered port controls and address.
+       The bank loop stays read at edge t, data registered at t + 1 at the
+       macro's pins, write at t + 2.
+     - 3,000 a tile
+     - 0
+     - macro address 5.47 ns, ``A_DIN`` 4.58 ns
+     - ``511^2 < 2^18``; the sequencer holds ``exclude`` over a pass
+   * - tile
+     - The phasor shadow and in-use registers, the tags, the candidate flag,
+       the metric register and the peak registers are clocked through 12
+       clock gates (``tdec_clock_gate``, test enable on ``scan_en``) in
+       place of an enable multiplexer at each of 152 flops.
+     - 3,700 a tile
+     - 0
+     - gate enables 2.40 ns or more
+     - tile and block benches; scan simulation of the netlists
+
+Round two also tried one read-data register after the sample buffer's macro
+select in place of one beside each macro (8,000 um2). It is not taken: the
+architecture keeps the read-data register within 50 um of ``A_DOUT``
+(Budgets to watch), and four macros' outputs cannot all lie that close to
+one register.
+
 Synthesis setting
 -----------------
 
