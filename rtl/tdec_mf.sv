@@ -82,7 +82,7 @@ module tdec_mf (
   logic         emit_last;
   logic         emit_last_q;
   logic [278:0] taps;
-  logic         flip;
+  logic [3:0]   flip;
   logic [12:0]  segment_sum [4];
   logic [12:0]  real_sum_q [4];
 
@@ -267,6 +267,7 @@ module tdec_mf (
     .test_enable (test_enable),
     .shift_byte  (feed),
     .shift_word  (word_ready_q),
+    .load_word   (rd_data_valid),
     .byte_index  (byte_index_q),
     .word        (current_q),
     .taps        (taps),
@@ -281,7 +282,7 @@ module tdec_mf (
       .FLIPS (8'(FLIPS >> (8*j)))
     ) u_segment (
       .taps (taps[72*j +: 9*CHIPS]),
-      .flip (flip),
+      .flip (flip[j]),
       .sum  (segment_sum[j])
     );
   end

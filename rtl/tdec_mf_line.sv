@@ -4,19 +4,22 @@
 // j mod 4. A column shifts only when its byte enters: one column a cycle in a
 // pass, all eight for a word in a replay. No register therefore has a
 // multiplexer in front of it, and each column has its own clock gate. The
-// taps select a part and the columns by the byte that enters next.
+// taps select a part and the columns by the byte that enters next, through
+// select registers that step with byte_index.
 module tdec_mf_line (
   input  logic         clk,
   input  logic         test_enable,
   input  logic         shift_byte,
   input  logic         shift_word,
+  input  logic         load_word,
   input  logic [2:0]   byte_index,
   input  logic [63:0]  word,
   output logic [278:0] taps,
-  output logic         flip
+  output logic [3:0]   flip
 );
 
-  localparam int ROWS = 16;
+  localparam int ROWS   = 16;
+  localparam int GROUPS = 4;
 
   logic signed [7:0] part [8];
   logic signed [7:0] previous_q [2];
@@ -25,7 +28,8 @@ module tdec_mf_line (
   logic [7:0]        column_enable;
   logic signed [8:0] low [ROWS];
   logic signed [8:0] high [ROWS];
-  logic [1:0]        even_phase;
+  logic [3:0]        select [GROUPS];
+  logic [GROUPS-1:0] flip_group;
 
   // pair sums of the word's parts
   // previous_q holds the parts of the previous word's last sample.
@@ -76,39 +80,67 @@ module tdec_mf_line (
     end
   end
 
-  // taps
+  // tap selects
   // Position n is taken while the byte of sample n + 62 enters, so the newest
-  // pair of the part, j = n + 60, lies in the column of the sample before it.
-  // The even chips 2k read that column at row 15 - k, and the odd chips 2k - 1
-  // the column two samples away (j = n + 58) at the same row. Those two columns
-  // are the low and high pair of the part, {0, p, part} and {1, p, part}, so
-  // each row needs a 4:1 select of each. The even chip reads the high one when
-  // flip is set. Chips 2k and 2k - 1 of one segment take the low and high
-  // values as they are; their weighted sum is the same under a flip when their
-  // chips are equal, and changes sign when they differ, which the segment
-  // applies. A chip whose partner lies in another segment (c mod 8 = 0 or 7)
-  // takes its own column.
-  assign even_phase = byte_index[2:1] - 2'd1;
-  assign flip       = even_phase[1];
+  // pair of the part, j = n + 60, lies in column e = byte_index - 2 (mod 8) of
+  // the sample before it. The even chips 2k read column e at row 15 - k, and
+  // the odd chips 2k - 1 column e xor 4 (j = n + 58) at the same row. Those two
+  // columns are the low and high pair of the part, {0, e[1:0]} and
+  // {1, e[1:0]}, so each row needs a 4:1 select of each, and flip = e[2].
+  // Each group of four rows has its own copy of the select: a one-hot ring of
+  // e[1:0] and the flip, loaded with byte_index (e = 6) and stepped with it.
+  // The taps' multiplexers then take register outputs with no decode and a
+  // quarter of the fanout.
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_select
+    logic [3:0] select_q;
+    logic       flip_q;
 
+    always_ff @(posedge clk) begin
+      if (load_word) begin
+        select_q <= 4'b0100;
+        flip_q   <= 1'b1;
+      end else if (shift_byte) begin
+        select_q <= {select_q[2:0], select_q[3]};
+        flip_q   <= flip_q ^ select_q[3];
+      end
+    end
+
+    assign select[g]     = select_q;
+    assign flip_group[g] = flip_q;
+  end
+
+  assign flip = flip_group;
+
+  // low and high pair of each row, rows 15 - 4g to 12 - 4g in group g
+  // one-hot AND-OR select, in two pairs
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
-      low[r]  = entry[{1'b0, even_phase[0], byte_index[0]}][r];
-      high[r] = entry[{1'b1, even_phase[0], byte_index[0]}][r];
+      logic [3:0] row_select;
+      row_select = select[3 - r/4];
+      low[r]     = ((entry[0][r] & {9{row_select[0]}}) | (entry[1][r] & {9{row_select[1]}}))
+                 | ((entry[2][r] & {9{row_select[2]}}) | (entry[3][r] & {9{row_select[3]}}));
+      high[r]    = ((entry[4][r] & {9{row_select[0]}}) | (entry[5][r] & {9{row_select[1]}}))
+                 | ((entry[6][r] & {9{row_select[2]}}) | (entry[7][r] & {9{row_select[3]}}));
     end
   end
 
+  // taps
+  // The even chip reads the high pair when flip is set. Chips 2k and 2k - 1 of
+  // one segment take the low and high values as they are; their weighted sum
+  // is the same under a flip when their chips are equal, and changes sign when
+  // they differ, which the segment applies. A chip whose partner lies in
+  // another segment (c mod 8 = 0 or 7) takes its own column.
   always_comb begin
     for (int c = 0; c < 31; c++) begin
       if (c % 2 == 0) begin
         if (c % 8 == 0) begin
-          taps[9*c +: 9] = flip ? high[15 - c/2] : low[15 - c/2];
+          taps[9*c +: 9] = flip_group[c/8] ? high[15 - c/2] : low[15 - c/2];
         end else begin
           taps[9*c +: 9] = low[15 - c/2];
         end
       end else begin
         if (c % 8 == 7) begin
-          taps[9*c +: 9] = flip ? low[14 - c/2] : high[14 - c/2];
+          taps[9*c +: 9] = flip_group[c/8] ? low[14 - c/2] : high[14 - c/2];
         end else begin
           taps[9*c +: 9] = high[14 - c/2];
         end

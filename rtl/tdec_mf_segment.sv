@@ -3,6 +3,8 @@
 // (and all bits inverted for a -1 chip); the offsets this leaves are one constant.
 // A chip in FLIPS has its weight negated while flip is set. FLIPS holds pairs
 // of chips with opposite weights, so the count of -1 chips and the offset stay.
+// A carry-save tree reduces the taps and the offset to two rows, which one
+// adder sums.
 module tdec_mf_segment #(
   parameter int         CHIPS = 8,
   parameter logic [7:0] SIGNS = 8'hFF,
@@ -12,6 +14,10 @@ module tdec_mf_segment #(
   input  logic               flip,
   output logic [12:0]        sum
 );
+
+  logic [12:0] rows [CHIPS + 1];
+  logic [12:0] sum_row;
+  logic [12:0] carry_row;
 
   function automatic logic [12:0] offset();
     int total;
@@ -25,14 +31,25 @@ module tdec_mf_segment #(
   endfunction
 
   always_comb begin
-    sum = offset();
     for (int c = 0; c < CHIPS; c++) begin
       logic [8:0] tap;
       logic       negative;
       tap      = taps[9*c +: 9];
       negative = !SIGNS[c] ^ (FLIPS[c] && flip);
-      sum      = sum + 13'({!tap[8], tap[7:0]} ^ {9{negative}});
+      rows[c]  = 13'({!tap[8], tap[7:0]} ^ {9{negative}});
     end
+    rows[CHIPS] = offset();
   end
+
+  tdec_lane_compress #(
+    .ROWS  (CHIPS + 1),
+    .WIDTH (13)
+  ) u_compress (
+    .rows  (rows),
+    .sum   (sum_row),
+    .carry (carry_row)
+  );
+
+  assign sum = sum_row + carry_row;
 
 endmodule

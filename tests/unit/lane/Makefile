@@ -14,7 +14,7 @@ LANE_RTL := $(addprefix $(ROOT)/rtl/, tdec_lane.sv tdec_lane_rotate.sv tdec_lane
               tdec_lane_metric.sv tdec_lane_bank.sv tdec_lane_phasor_table.sv tdec_sram_256x32.sv tdec_clock_gate.sv)
 lane_FILES := tdec_lane_tb.sv sg13g2_slgcp_1.sv $(LANE_RTL)
 lane_MODELS := $(SRAMS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-mf_FILES := tdec_mf_tb.sv sg13g2_slgcp_1.sv $(addprefix $(ROOT)/rtl/, tdec_mf.sv tdec_mf_line.sv tdec_mf_segment.sv tdec_clock_gate.sv)
+mf_FILES := tdec_mf_tb.sv sg13g2_slgcp_1.sv $(addprefix $(ROOT)/rtl/, tdec_mf.sv tdec_mf_line.sv tdec_mf_segment.sv tdec_lane_compress.sv tdec_clock_gate.sv)
 mf_MODELS :=
 
 .PHONY: all lane mf mutants
