@@ -62,7 +62,7 @@ ASPECT = 1.5
 ROW_SLOTS = 4
 TILE_GAP = 9.6            # between tiles in a row
 ROW_CHANNEL = 24.0        # between a tile row and the band's macros
-PAIR_CHANNEL = 60.0       # shared pin channel of a face-to-face macro pair
+PAIR_CHANNEL = 90.0       # shared pin channel of a face-to-face macro pair, with the read registers in it (trial FP10)
 BACK_GAP = 20.0           # between the backs of the two pairs
 WEST_STRIP = 120.0        # ingest, TAP and resets at the west pins, and the nets that leave the pin channels westward
 MIN_WEST_STRIP = 80.0     # the west strip before trial FP2, where the band is too short for 120 um (LANES = 10)
