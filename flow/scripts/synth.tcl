@@ -30,6 +30,21 @@ foreach param [split [string trim [env_or SYNTH_PARAMS]]] {
 read_slang {*}$slang_args {*}$::env(SYNTH_RTL)
 hierarchy -check -top $top
 
+# read_slang gives a black box's instances the variables of the box's own
+# generate loops as parameters (the tile's g_shadow loop gave every tile a
+# parameter i), which the flow's netlist reader refuses. The hardened levels
+# have no parameters, so every one is taken off.
+foreach module [split [string trim [env_or SYNTH_BLACKBOXES]]] {
+  tee -q -o $reports/blackbox_cells.il dump t:$module
+  set handle [open $reports/blackbox_cells.il]
+  set text [read $handle]
+  close $handle
+  foreach name [lsort -unique [regexp -all -inline {parameter \\\S+} $text]] {
+    setparam -unset [string range [lindex $name 1] 1 end] t:$module
+  }
+  select -assert-none t:$module r:* %i
+}
+
 # Arrays of registers become one register per element, named as in the RTL
 # (NAME[element][bit]), before synth's memory passes can merge neighbouring
 # elements into wide words. Widened, the matched filter's 122-entry delay line
