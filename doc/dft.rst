@@ -79,7 +79,13 @@ through Update-DR and Run-Test/Idle therefore leaves the chains alone.
 ``rst_n`` clears it and the test clock enable together with ``test_mode``,
 whether ``tck`` runs or not. It changes half a ``tck`` period (25 ns) before the core's next
 rising edge. It also drives the test enable of the functional clock gates,
-which keeps them all open while shifting.
+which keeps them all open while shifting. In revision B these are 13 gates
+in each lane tile (the tile's gate, and gates for the stage registers, the
+phasor registers and the peak registers), one for each of the matched
+filter's 8 delay-line columns, and one for each of the report FIFO's 7
+stored entries (Chugach-TDEC specification, Clock structure). Release 1.4
+had one gate a tile and the report FIFO's gates. The test clock gate's own
+test enable is tied low.
 
 A pattern is one DR scan of the total chain length ``L``. The core captures at
 Capture-DR, and the ``L`` shifts unload the response at ``tdo`` (the chain's last
@@ -429,6 +435,14 @@ The simulation has no delays. It shows the order, length and connections of
 the chain, the test clock from the TAP and the capture. Timing is left to the
 sign-off of ``shift`` mode.
 
+The figures above are release 1.4's. On revision B's round-one RTL with the
+matched filter's column gates (commit f58e880, placed netlists of trial
+FP9a), the scan chain check found 8,598 flops from ``tdi`` to ``tdo`` (4,894
+in the block, 463 in each tile) and one lockup latch, and the scan
+simulation passed (record of trials FP9 and FP10). The tile's 12 gates of
+round two came later; no scan run on netlists with them is recorded here
+(design review RB-4).
+
 Memory test
 -----------
 
@@ -696,6 +710,9 @@ The summary line was ``mbist: 6 passed, 0 failed``. On the placed netlists of
 commit e36eb21, the runs other than ``stuck_missed`` gave the same figures, and
 ``stream`` gave the same count with seeds 2, 3 and 4.
 
+On revision B's round-one RTL (commit f58e880, placed netlists of trial
+FP9a) the memory test passed 6 of 6 runs (record of trials FP9 and FP10).
+
 In Icarus (``SIM=icarus``), on the synthesised netlists of commit e36eb21,
 ``pass`` and two stuck runs (lane 3's bank, ``0x0100``; sample buffer macro 2,
 word 90 bit 41 stuck at 0, ``0x0004``) passed in 41 s each. The ``stream`` run took
@@ -724,6 +741,12 @@ samples on each falling ``clk`` edge, and an X or Z on any of these fails it:
 * in each lane, the gated clock, ``broadcast_valid_q``, ``stage_q``,
   ``chain_out_valid`` and ``bist_fail``.
 
+The list holds one gated clock a lane, the tile's own. Revision B's other 12
+gates of each tile and the matched filter's 8 column gates are not on it. The
+run makes no phasor write and no decode, so those gates pass no edge after
+the reset, and the run does not show an unknown enable at their first opening
+(design review RB-4).
+
 After the reset the bench reads IDCODE, reads ``ID``, writes and reads
 ``THRESH_LO`` (the read-back with the sink stalled for 200 cycles), and sends
 40 samples that a ``FLUSH`` discards. It expects the three report words. A
@@ -750,10 +773,10 @@ equivalent form in the RTL:
      - Where
      - Form in the RTL
    * - a field of an element of an array of structures
-     - ``tag_q[3].bin`` in ``tdec_lane``, ``word_candidate[q].key`` in
-       ``tdec_score``
-     - the elements are copied to single structures, or built whole, and the
-       keys kept apart
+     - ``pair_candidate[q]`` and ``b_candidate[q]`` in ``tdec_score``
+       (release 1.4 also ``tag_q[3].bin`` in ``tdec_lane``, whose tags are
+       single registers in revision B)
+     - the elements are built whole, and the keys kept apart
    * - an unpacked array as a port
      - ``rows`` of ``tdec_lane_booth``
      - one packed vector, row ``k`` at ``rows[19*k +: 19]``
@@ -770,4 +793,6 @@ function they had at commit e36eb21, with the clock gate and the macros as
 stubs alike on both sides. With ``--bad`` the scorer's reference breaks ties
 the other way, and the proof must fail. At commit db4af46 the proof passed
 with 5,737, 2,698 and 1,153 equivalence points (2 min 4 s), and ``--bad``
-failed on the scorer (55 s).
+failed on the scorer (55 s). Revision B's tile and scorer have other cycle
+timing than at commit e36eb21, and the proof was not run on revision B's
+RTL.

@@ -21,6 +21,26 @@ The views are those of run H9, from the ECO's databases (see Views). The
 outline, the signal pins, the supply pins, the tile rows and the band are
 those of release 1.3.
 
+Changes in revision B
+---------------------
+
+Revision B (Chugach-TDEC revision B: area recovery) changes the RTL to shrink
+the block. It has no layout yet, so every layout figure in these notes is
+release 1.4's. Its ports and registers are release 1.4's. What changes for
+the chip:
+
+- Clock ratio. ``clk`` must run at least 5.85 times as fast as
+  ``s_axis_aclk``, 99.5 MHz at a 17.0 MHz sample clock, in place of
+  release 1.4's 5.25 (89.3 MHz). This is an interface change against release
+  1.4 (design review RB-2). A chip that ran release 1.4 between the two
+  ratios must raise ``clk``. See Clocks.
+- Timing at the ports. A decode takes longer (11,665 cycles on the peak
+  workload against 10,758), so the order of read-back and framing-error words
+  against a window's packet, the drop counts in a window-end word, whether a
+  codebook write falls inside a search, and the start of a held memory test
+  can differ from release 1.4 for the same stream, within the interface's
+  rules (design review RB-3; interface specification, Where requests meet).
+
 Changes since release 1.3
 -------------------------
 
@@ -463,11 +483,20 @@ FIFO entry read after its synchronised pointer. The constraints bound each
 crossing at one ``clk`` period without clock latency and check no hold across
 it. The chip needs no phase relation between the three clocks, and their
 frequencies need only one: a decode must end before the next window has
-arrived. A window is 2,048 sample clocks at least, and the bench's longest
-decode is 10,758 ``clk`` cycles (the sign-off bench, runs R1 to R13), so
-``clk`` must run at least 10,758 / 2,048 = 5.25 times as fast as
-``s_axis_aclk`` (89.3 MHz at 17.0 MHz). This is a derivation from the bench's
-figure, and no run was made at a lower ``clk``.
+arrived. A window is 2,048 sample clocks at least. Revision B's longest known
+decode is the specification's case ``budget`` (Chugach-TDEC specification,
+Cycle budget): 11,866 ``clk`` cycles at 137 MHz and 11,930 at a ratio of 5.85
+(``make budget`` at commit 804047a). Its codebook writes make the decode
+depend on the ratio. ``clk`` must therefore run at least 5.85 times as fast as
+``s_axis_aclk``, 99.5 MHz at 17.0 MHz: at that ratio a window lasts
+2,048 x 5.85 = 11,981 ``clk`` cycles, 51 more than the decode. This is an interface change against
+release 1.4 (design review RB-2). Release 1.4's longest decode on the bench
+was 10,758 cycles (the sign-off bench, runs R1 to R13), which gave a ratio of
+10,758 / 2,048 = 5.25 (89.3 MHz at 17.0 MHz). The ratio of 5.85 is derived
+from the case's figure at that ratio; no run was made at a lower ratio at
+commit 804047a. At a lower ratio the ingest FIFO can overflow, and the
+interface leaves the outcome undefined (interface specification, Where
+requests meet).
 
 Under the SCAN instruction both clock roots switch to ``tck`` through
 multiplexers that are not glitch-free. ``clk`` and ``s_axis_aclk`` may run

@@ -532,6 +532,20 @@ Where requests meet
        data register is the 1-bit bypass register until the next Update-IR or
        Test-Logic-Reset. ``rst_n`` must be high while SCAN is loaded.
    * - Samples and a decode on the sample buffer
-     - No conflict is visible. The buffer holds each ingest write for one
-       cycle and then writes it ahead of the other requests, and no sample is
-       lost.
+     - No conflict is visible. The buffer writes each sample in the cycle
+       that the framing presents it, ahead of the other requests, and no
+       sample is lost.
+
+Several outcomes above follow the decode's length: the order of a read-back
+or framing-error word against a window's packet, the drops that a
+window-end word's ``REPORTS_DROPPED`` counts, whether a codebook write falls
+inside a search (and so may be seen by it), and the start of a held memory
+test. Revision B's decode is longer than release 1.4's: 11,665 against
+10,758 cycles on the peak workload of the sign-off bench (Chugach-TDEC
+specification, Cycle budget). For the same stream, a read-back word can
+therefore leave before a window's packet where release 1.4 sent it after the
+packet, a drop count can cover a later time, a codebook write can fall
+inside a search, and a held memory test starts later. Each of these follows
+the rules above (design review RB-3). The lowest clock ratio at which a
+decode ends before the next window is complete rises with the decode's
+length (Chugach-TDEC integration notes, Clocks).

@@ -19,6 +19,9 @@ registers is specified in the interface specification (Chugach-TDEC
 interface), and the floorplan in the floorplan notes (Chugach-TDEC
 floorplan).
 
+This text describes revision B's RTL (Chugach-TDEC revision B: area
+recovery). Where a figure or a structure is release 1.4's, the text says so.
+
 .. contents::
    :local:
    :depth: 1
@@ -81,11 +84,23 @@ clocks only the sample pins' registers and the write side of the ingest
 FIFO. The TAP's registers take ``tck`` directly, and ``tdo`` leaves on its
 falling edge.
 
-Three kinds of clock gate sit behind the ``tdec_clock_gate`` wrapper
-(``sg13g2_slgcp_1``): one in each lane tile (``clock_enable``), one for each
-entry of the report FIFO, and the test clock gate on ``tck``. ``scan_en``
-drives the test enable of every functional gate, so that all are open while
-the chains shift.
+Every clock gate sits behind the ``tdec_clock_gate`` wrapper
+(``sg13g2_slgcp_1``). There are four kinds:
+
+- In each lane tile, the tile's gate (``clock_enable``), and behind it 12
+  gates in place of enable multiplexers: two that open at stage 1 and stage 3
+  of a position (the tags, the candidate flag and the metric register), one
+  for each of the 8 shadow phasor registers, one for the phasors in use, and
+  one in the bank for the peak registers, which opens for a clear or an
+  update. That is 13 gates a tile.
+- In the matched filter, one gate for each of the delay line's 8 columns
+  (``u_line.gen_column[b].u_gate``), open while its byte enters.
+- In the report FIFO, one gate for each of its 7 stored entries.
+- The test clock gate on ``tck`` (``u_test_clock_gate`` in ``tdec_dft``).
+
+``scan_en`` drives the test enable of every functional gate, so that all are
+open while the chains shift. Release 1.4 had the lane tile's gate, the report
+FIFO's gates and the test clock gate only.
 
 The crossings go through two wrappers, ``tdec_sync`` (two flops) for the
 ingest FIFO's 4-bit Gray write pointer and for the memory test's request,
@@ -136,7 +151,9 @@ The segment sums at position ``n`` are, for each part separately,
     ``S_j(n) = sum over k in segment j of t[k] x[n+k]``
 
 with segments ``k = 0..15``, ``16..31``, ``32..47`` and ``48..61``. Each is 13 bits
-signed. The four complex sums, the bin ``n mod 128``, the pulse ``n div 128`` and
+signed on the broadcast. Since a segment adds at most 16 clipped parts with
+weights of +-1, each lies in -2,032..2,032, and the lane tile keeps 12 bits a
+part. The four complex sums, the bin ``n mod 128``, the pulse ``n div 128`` and
 the pass are broadcast to every lane. Positions come in pairs ``2m, 2m+1``
 two cycles apart, and pairs are at least four cycles apart.
 
@@ -172,11 +189,18 @@ vector is negated and the angle starts at 32,768, else at 0. Then for
 else ``(x - (y >>> i), y + (x >>> i), z - A_i)``, with
 ``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1``.
 The angle is the start plus ``z``, and the magnitude is the final ``x`` (gain 1.6468).
-Arithmetic is 28 bits signed.
+Arithmetic is 28 bits signed. The tracker's copy of the CORDIC has a 25-bit
+state and gives the same results: every vector it turns has parts within 23
+bits signed (the coarse sum ``C``; ``y_k`` has 19 bits and ``F`` 12), so no
+state value reaches 2^24.
 
 *Trigonometric table.* ``COS[i] = round(127 cos(2 pi i / 256))`` and
 ``SIN[i] = round(127 sin(2 pi i / 256))`` for ``i = 0..255``. The table index of
-an angle ``a`` is ``idx(a) = ((a + 128) >> 8) mod 256``.
+an angle ``a`` is ``idx(a) = ((a + 128) >> 8) mod 256``. The RTL
+(``tdec_trig_rom``) forms both tables from one quarter wave, ``Q[j] = COS[j]``
+for ``j = 0..64``, by symmetry, and its generator checks all 256 entries of
+each. The tracker holds the one table of the decode, and the canceller reads
+it once the tracker is done.
 
 The lane removes its frequency within a pulse but not from pulse to pulse.
 ``y_k`` therefore turns by the lane step ``L = 64 o DPHI`` (modulo 65,536) a
@@ -187,6 +211,9 @@ part and at its centre for the residual.
 Per pulse ``k``:
 
 * ``(alpha_k, rho_k) = cordic(y_k.re, y_k.im)`` and ``r_k = rho_k >> 6`` (14 bits).
+  The tracker adds the full ``r_k`` into the amplitude's sum as the pulse
+  comes in, and then stores it as a 3-bit scale ``e_k`` and a 7-bit mantissa
+  ``r_k >> e_k``, which give ``r_k >> u`` of step 5 exactly.
 * ``C += sum over j = 0..2 of S'_j+1 conj(S'_j)``, with ``S' = S >>> 4`` for each
   part (23 bits signed a part).
 
@@ -215,8 +242,11 @@ After the 16 pulses:
 Score
 ~~~~~
 
-The scorer reads the codebook, four codewords a word, and for each codeword
-index ``i`` with bits ``c`` (``c_k = +1`` where bit ``k`` is 1):
+The scorer reads each codebook word twice, two codewords a read (slots 0
+and 1, then slots 2 and 3), so a search makes 512 reads (release 1.4: 256
+reads of four codewords). Three pipeline stages form each codeword's sums, its
+value, half turn and sign, and merge the pair into the best two. For each
+codeword index ``i`` with bits ``c`` (``c_k = +1`` where bit ``k`` is 1):
 
 * ``corr_0 = sum of s_k c_k`` and ``corr_1 = sum of s_k c_k (-1)^k``;
 * ``m_i = m_c`` if ``|corr_m_c| >= |corr_(1-m_c)|``, else ``1 - m_c``;
@@ -227,8 +257,9 @@ second-best is the next in that order. The report gives the best index, its
 sign and ``m``, and both values. A codeword and its complement are the same tag.
 
 A codebook write takes the port in the cycle it arrives, and the scorer
-repeats the read it lost. A search that overlaps a write to codeword ``i`` may use the old or
-the new value of ``i`` (design review SR-5). Every other codeword is read as stored.
+repeats the read it lost. Each codeword is still read once a search. A
+search that overlaps a write to codeword ``i`` may use the old or the new
+value of ``i`` (design review SR-5). Every other codeword is read as stored.
 
 Cancel
 ~~~~~~
@@ -262,24 +293,60 @@ Cycle budget
    :header-rows: 1
 
    * - Phase
-     - Cycles
+     - Cycles, release 1.4
+     - Cycles, revision B
    * - pass 1 (2,109 samples at 2 cycles, and fill)
      - 4,240
-   * - peak 1, track 1 (16 pulses of about 24 cycles, estimates), score 1 (256 reads)
+     - 4,240
+   * - peak 1, track 1 (16 pulses of about 24 cycles, estimates), score 1
+       (release 1.4: 256 reads; revision B: 512 reads, +254)
      - 800
-   * - cancel (16 pulses of about 17 words, read and write)
+     - 1,054
+   * - cancel (16 pulses of about 17 words, read and write; release 1.4: 2
+       cycles a word; revision B: 4 cycles a word, +401)
      - 600
+     - 1,001
    * - pass 2
      - 4,240
-   * - peak 2, track 2, score 2, report
+     - 4,240
+   * - peak 2, track 2, score 2 (as score 1), report
      - 810
-   * - total, against 12,000
+     - 1,064
+   * - the tile's pipeline one stage shorter (revision B)
+     -
+     - -2
+   * - total of the rows, against 12,000
      - 10,690
+     - 11,597
+   * - measured: the peak workload (the bench's ``decode_cycles``)
+     - 10,758
+     - 11,665
+   * - measured: the longest known decode (case ``budget``) at 137 MHz
+     - not run
+     - 11,866
+   * - measured: case ``budget`` at a ``clk`` to ``s_axis_aclk`` ratio of
+       5.85
+     - not run
+     - 11,930
 
 The testbench prints ``FIGURE decode_cycles N``: the largest number of core cycles
 from the sample clock edge that delivers a window's last sample to the core
 clock edge on which that window's end word is taken. Because it includes the
 FIFO crossing, it is a little above the decode itself.
+
+Release 1.4's figure is that of the sign-off bench (runs R1 to R13).
+Revision B's rows add the changes that its plan measured one at a time
+(Chugach-TDEC revision B: area recovery, Cycle budget) to release 1.4's
+estimates. Its measured figures are from commit 804047a: the testbench's
+``peak`` case at 137 MHz, and ``make budget`` at 137 MHz and at a ``clk``
+period of 10.055 ns (5.85 times the 58.82 ns sample clock). Among the
+bench's cases, ``offsets`` has the longest decode, 11,688 cycles. The
+``budget`` case is the peak workload with the first tag at bin 127 and the
+second at a bin of 1 mod 4, both windows continued, and a codebook write on
+every sample clock through both searches. The scorer repeats each read that
+a write takes, and a write can fall in every sample clock, so the decode
+depends on the ratio of the two clocks. The margin to 12,000 cycles is 134
+cycles (1.1%) at 137 MHz and 70 cycles (0.6%) at ratio 5.85.
 
 Design for test
 ---------------
@@ -361,7 +428,8 @@ domain unless stated. ``valid`` strobes are one cycle wide.
    * - ``bc_sum``
      - in
      - 104
-     - ``S_j`` re at ``[26j+12:26j]``, im at ``[26j+25:26j+13]``
+     - ``S_j`` re at ``[26j+12:26j]``, im at ``[26j+25:26j+13]``; the tile
+       keeps bits 11:0 of each part
    * - ``metric_shift``
      - in
      - 4
@@ -381,18 +449,19 @@ domain unless stated. ``valid`` strobes are one cycle wide.
    * - ``peak_value``, ``peak_bin``
      - out
      - 24, 7
-     - registered running peak, final two cycles after pulse 15's last write
+     - registered running peak, final the cycle after pulse 15's last write
    * - ``track_select``
      - in
      - 1
      - this lane puts its ``y`` on the chain
    * - ``chain_in_valid``, ``chain_in``
      - in
-     - 1, 38
-     - tracking chain from the previous lane (``{im, re}``, 19 bits each)
+     - 1, 19
+     - tracking chain from the previous lane, one part a cycle: the real part,
+       then the imaginary part with valid
    * - ``chain_out_valid``, ``chain_out``
      - out
-     - 1, 38
+     - 1, 19
      - registered chain to the next lane
    * - ``bist_*``
      - in
@@ -413,16 +482,32 @@ domain unless stated. ``valid`` strobes are one cycle wide.
      - 1
      - scan, tied low in the RTL and stitched by the flow
 
-Bank and peak timing. The bank port runs read, read, write, write for each
-pair of positions. A bin's read-modify-write takes two cycles: the macro's read
-data is registered (as 0 for pulse 0), then the saturating 24-bit add drives
-the macro's write inputs in the next cycle. The peak compare runs one cycle
-behind the write. The written value, its bin, the candidate flag and the peak
-clear are registered once more, and the 24-bit compare and the peak update take
-the cycle after. Clear and compare keep their order.
+Tile pipeline. A position passes the tile one part a cycle: the rotation
+takes the real part in the cycle that the tile's broadcast register holds the
+position, and the imaginary part in the next. It leaves each part's lane sum
+in carry-save form in a register. The carry-propagate add of the lane sum then shares a stage with
+the rounding, the squarer takes one part a cycle, and the metric register is
+loaded as the second square is summed. The selected lane puts each part of a
+replayed position's lane sum on the tracking chain as it is formed, and the
+top keeps the real part for a cycle, so that the tracker sees ``{im, re}``
+with the valid.
 
-The last write of a pass is 7 cycles after the last broadcast, and
-``peak_value`` and ``peak_bin`` are final 9 cycles after it. The sequencer's
+Bank and peak timing. The bank port runs read, read, write, write for each
+pair of positions. Reads and writes drive the macro in the cycle they come,
+from the stage registers, with no register between them and the macro's
+port. A bin's read-modify-write takes two cycles: the macro's read data is
+registered (as 0 for pulse 0), then the saturating 24-bit add drives the
+macro's write inputs in the next cycle. The peak is compared and updated in
+the write's cycle. A candidate of pulse 15 replaces the peak when it is the
+pass's first candidate or strictly larger, so the lowest bin among equals is
+kept. The peak registers are clocked through a gate that opens for a clear or
+an update. Clear and compare keep their order. Release 1.4 registered the
+port controls and compared a cycle behind the write.
+
+The last write of a pass is 5 cycles after the last broadcast (release 1.4:
+7), and ``peak_value`` and ``peak_bin`` are final 6 cycles after it (release
+1.4: 9). The sequencer holds ``exclude`` and ``exclude_bin`` over a pass and
+its drain. The sequencer's
 drain (``DRAIN`` = 16 cycles after the matched filter's ``done``) keeps the
 lane clocks running until 17 cycles after the last broadcast. The peak unit
 reads lane 0 at the earliest 19 cycles after it.
@@ -432,9 +517,10 @@ reads lane 0 at the earliest 19 cycles after it.
 =====================  ===  =====  ==============================================================
 Port                   Dir  Width  Function
 =====================  ===  =====  ==============================================================
+``test_enable``        in   1      ``scan_en``, the test enable of the column clock gates
 ``pass_start``         in   1      start a pass over the window at ``base``
 ``pass_id``            in   1      pass number, copied to ``bc_pass``
-``base``               in   12     window base sample address (multiple of 4)
+``base``               in   12     window base sample address (multiple of 64)
 ``spill_known``        in   1      the continuation decision is made
 ``spill_continued``    in   1      the window is continued (spill is read, else zero)
 ``replay_start``       in   1      replay one position ``replay_pos`` (track)
@@ -450,6 +536,18 @@ Port                   Dir  Width  Function
 
 The matched filter waits for ``spill_known`` before it takes a word that holds a
 spill sample. Spill samples read zero when ``spill_continued`` is 0.
+
+The delay line holds pair sums ``x[j] + x[j+1]`` of each part, so that a
+chip's two samples are one tap. The pairs lie in eight columns, one for each
+byte of the buffer word, and each column is clocked through its own gate. A
+column shifts only when its byte enters: one column a cycle in a pass, all
+eight for a word in a replay. No delay-line register therefore has a
+multiplexer in front of it. Each tap takes its part's low or high column pair
+by a one-hot 4:1 AND-OR select. The selects come from one-hot select
+registers, a copy for each group of four rows, loaded with each word and
+stepped with each byte. Where the two chips of a pair in one segment differ,
+the segment negates the pair's sum under a flip. Each segment reduces its
+taps and a constant to two rows in carry-save form and adds them once.
 
 *Tracker* ``tdec_track``:
 
@@ -495,11 +593,13 @@ spill sample. Spill samples read zero when ``spill_continued`` is 0.
    * - ``chain_data``
      - in
      - 38
-     - ``y_k`` as ``{im, re}``
+     - ``y_k`` as ``{im, re}``: the last lane's imaginary part and the real
+       part that the top kept from the cycle before
    * - ``done``
      - out
      - 1
-     - results valid until the next ``start``
+     - results valid until the next ``start``; ``soft_values`` and ``phase``
+       only until the pulse store turns (below)
    * - ``soft_values``
      - out
      - 128
@@ -519,11 +619,34 @@ spill sample. Spill samples read zero when ``spill_continued`` is 0.
    * - ``phase``
      - out
      - 256
-     - ``P_k`` at ``[16k+15:16k]``
+     - ``P_k`` at ``[16k+15:16k]``, in pulse order while the store is not
+       turned (left open in the top)
+   * - ``phase_head``
+     - out
+     - 16
+     - the phase at the head of the pulse store: ``P_0`` after ``done``, and
+       ``P_j`` after ``j`` turns
+   * - ``phase_advance``
+     - in
+     - 1
+     - turns the pulse store by one pulse
    * - ``amplitude``
      - out
      - 8
      - ``A``
+   * - ``shared_index``
+     - in
+     - 8
+     - the canceller's index into the trigonometric table
+   * - ``shared_cosine``
+     - out
+     - 8
+     - ``COS[shared_index]``, in the same cycle
+   * - ``shared_product``
+     - out
+     - 18
+     - ``A SIN[i]`` from the tracker's multiplier, signed, for the index ``i``
+       of two cycles before
 
 Counts. After ``start`` the tracker asks for 16 replays, one with
 ``start`` and one after each ``replay_done`` until 16 are asked. It takes the
@@ -533,6 +656,19 @@ broadcast, chain word or ``replay_done`` until the next ``start``. A 17th of
 either changes no result and does not delay ``done``. The block sequencer
 shows the tracker only the 16 replays it asked for, but the tracker does not
 rely on it.
+
+Pulse store. The tracker keeps ``alpha_k`` and ``r_k`` (as scale and
+mantissa, later ``b_k`` and ``s_k``) of each pulse in a 16-entry store that
+turns a pulse at a time. ``soft_values`` and ``phase`` show the store in
+pulse order after ``done``. Each ``phase_advance`` turns it by one pulse, so
+after ``j`` turns entry ``k`` holds pulse ``k + j`` (modulo 16), and after 16
+turns the store is in order again. The canceller turns it 16 times a cancel
+and reads ``phase_head``. One multiplier serves the segment products, the
+phase loop's soft values and, once the tracker is done, the canceller's
+``A SIN[i]``. The trigonometric table serves the canceller in the same way.
+Both are the canceller's from the cycle after ``done`` until the next
+``start``. The sequencer runs track, score and cancel in that order, so the
+scorer reads ``soft_values`` before the canceller turns the store.
 
 *CORDIC* ``tdec_cordic`` (inside the tracker, ``cordic(x, y)`` of Track):
 
@@ -551,6 +687,10 @@ rely on it.
      - in
      - 1
      - take ``x_in`` and ``y_in`` and start a run
+   * - ``WIDTH``
+     - parameter
+     -
+     - width of the signed state, 28 by default; the tracker's copy is 25
    * - ``x_in``, ``y_in``
      - in
      - 28, 28
@@ -606,6 +746,11 @@ result of that job.
      - out
      - 8
      -
+   * - ``rd_half``
+     - out
+     - 1
+     - the half word: 0 for codewords ``4w`` and ``4w+1``, 1 for ``4w+2``
+       and ``4w+3``
    * - ``rd_ready``
      - in
      - 1
@@ -616,8 +761,8 @@ result of that job.
      - three cycles after ``rd_ready``
    * - ``rd_data``
      - in
-     - 64
-     - codeword ``4w+q`` at ``[16q+15:16q]``
+     - 32
+     - codeword ``4w+2h+q`` at ``[16q+15:16q]``, ``h`` being ``rd_half``
    * - ``done``
      - out
      - 1
@@ -696,14 +841,30 @@ result of that job.
      - in
      - 16
      - from the scorer
-   * - ``phase``
+   * - ``pulse_phase``
      - in
-     - 256
-     - from the tracker
+     - 16
+     - the tracker's ``phase_head``
+   * - ``phase_advance``
+     - out
+     - 1
+     - turns the tracker's pulse store, 16 times a cancel
    * - ``amplitude``
      - in
      - 8
      -
+   * - ``table_index``
+     - out
+     - 8
+     - index into the tracker's trigonometric table
+   * - ``table_cosine``
+     - in
+     - 8
+     - the tracker's ``shared_cosine``
+   * - ``sine_product``
+     - in
+     - 18
+     - the tracker's ``shared_product``
    * - ``rd_valid``, ``rd_addr``, ``rd_ready``, ``rd_data_valid``, ``rd_data``
      -
      -
@@ -733,29 +894,44 @@ result of that job.
      - 1
      -
 
-*Sample buffer* ``tdec_sbuf`` takes each ingest write (``in_valid``,
-``in_addr[9:0]``, ``in_data[63:0]``, ``in_mask[3:0]``) into a one-word holding
-register and writes it in the next cycle, ahead of the other requests. An
-ingest write is therefore not refused. The other requests share each macro in
-this order: canceller write, matched-filter read, canceller read. The grants
-are decoded per macro from the one-hot macro select of the held word and the
-address bits of the requests. No address compare lies between the holding
-register and the macro pins. Read data is registered beside each macro and
-once more after the macro select, which gives the long wires to the matched
-filter and the canceller a cycle each. A word is therefore presented three
-cycles after its request is taken. The filter asks for its next word one
-cycle earlier in the word to keep the pass rate. The canceller writes the
-corrections of a word a cycle later to match, so that they still meet the
-read data of that word. In MBIST the macros are driven by the ``bist_*``
-signals, as in the lane.
+The canceller forms one sample's correction a cycle, so a word's four take 4
+cycles (release 1.4: two samples a cycle through two tables and four
+multipliers, 2 cycles a word). It reads ``P_k`` at the head of the tracker's
+pulse store as pulse ``k``'s first word starts, and turns the store a pulse
+at a time; the 16th turn brings pulse 0 back to the head. It keeps one
+multiplier, for ``A COS``, and takes ``A SIN`` from the tracker's multiplier
+and both table values from the tracker's table, which are idle once the
+tracker is done. A word's result waits in a two-word write queue. A write
+waits while a read is asked, so that it takes the gap before the next read,
+and with two words between read and write no read is asked. The write side
+counts pulse and word again for its address and mask, since words are
+written in the order they are read.
+
+*Sample buffer* ``tdec_sbuf`` writes each ingest write (``in_valid``,
+``in_addr[9:0]``, ``in_data[63:0]``, ``in_mask[3:0]``) in the cycle that the
+frame presents it, from the frame's registers, ahead of every other request.
+An ingest write is therefore not refused. Release 1.4 held it a cycle in a
+one-word holding register first. A canceller write waits for a cycle without
+an ingest write, on any macro, so that the four macros share one write-data
+and mask select. The other requests share each macro in this order:
+canceller write, matched-filter read, canceller read. One read is taken a
+cycle over all four macros, the matched filter's first, so that the matched
+filter and the canceller share one read pipeline. The grants are decoded per
+macro from the address bits of the requests. Read data is registered beside
+each macro and once more after the macro select, which gives the long wires
+to the matched filter and the canceller a cycle each. A word is therefore
+presented three cycles after its request is taken. The filter asks for its
+next word one cycle earlier in the word to keep the pass rate. In MBIST the
+macros are driven by the ``bist_*`` signals, as in the lane.
 
 *Codebook* ``tdec_cbook``. A configuration write (``cfg_we``,
 ``cfg_index[9:0]``, ``cfg_data[15:0]``) takes the port in the cycle it
 arrives. A configuration read (``cfg_re``, ``cfg_index``) returns
 ``cfg_rdata`` with ``cfg_rvalid`` two cycles after the request and is served
-before scorer reads. The scorer port is as above. Its word is registered
-again beside the scorer, whose first stage is a long adder, and so arrives a
-cycle after the word of a configuration read.
+before scorer reads. The scorer port is as above: it asks for one half of a
+word, slots 0 and 1 or slots 2 and 3. The 32 bits are registered again
+beside the scorer, whose first stage is a long adder, and so arrive a cycle
+after the word of a configuration read.
 
 *DFT and clocks* ``tdec_dft`` holds the TAP and the clock and reset structure:
 
@@ -830,7 +1006,7 @@ cycle after the word of a configuration read.
      - gathered from the flags of the macros
 
 *Stream-side contracts.* The units ``tdec_ingest`` (sample side, FIFO, core-side
-beat output), ``tdec_frame`` (framing, packing, continuation), ``tdec_cfg``
+beat output), ``tdec_frame`` (framing, store writes, continuation), ``tdec_cfg``
 (registers), ``tdec_seq`` (decode control) and ``tdec_report`` meet on these
 signals, all in the ``clk`` domain:
 
@@ -851,7 +1027,8 @@ signals, all in the ``clk`` domain:
      - one-cycle pulse for a ``FLUSH`` packet
    * - ``in_valid``, ``in_addr[9:0]``, ``in_data[63:0]``, ``in_mask[3:0]``
      - frame -> sbuf
-     - word write, never refused
+     - one sample a write, never refused: the sample in all four slots of
+       ``in_data``, its own slot set in ``in_mask``
    * - ``window_ready``, ``window_base[11:0]``
      - frame -> seq
      - level, a complete window waits
@@ -894,6 +1071,13 @@ signals, all in the ``clk`` domain:
    * - ``seq_idle``
      - seq -> mbist
      - no decode runs
+
+``frame`` writes each sample into its slot of a store word as it comes, from
+one 16-bit register, under a one-slot mask. A window's start and base are
+kept in units of 64 samples. A discarded window's samples are written too, its
+last partial word of 1 to 3 samples included. Release 1.4 packed four samples
+into a 64-bit word and wrote it when its fourth sample came or at the 61st
+sample after a good window, so it did not write such a last partial word.
 
 ``frame`` does not take the beat that follows a window's last sample until
 ``seq`` has answered ``window_ready`` with ``window_take``. Settings are therefore
