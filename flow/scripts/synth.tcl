@@ -39,8 +39,8 @@ foreach module [split [string trim [env_or SYNTH_BLACKBOXES]]] {
   set handle [open $reports/blackbox_cells.il]
   set text [read $handle]
   close $handle
-  foreach name [lsort -unique [regexp -all -inline {parameter \\\S+} $text]] {
-    setparam -unset [string range [lindex $name 1] 1 end] t:$module
+  foreach {line name} [regexp -all -inline {parameter \\(\S+)} $text] {
+    setparam -unset $name t:$module
   }
   select -assert-none t:$module r:* %i
 }
