@@ -28,7 +28,7 @@ SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 BANK     := RM_IHPSG13_1P_256x32_c2_bm_bist
 WIDE     := RM_IHPSG13_1P_256x64_c2_bm_bist
 
-.PHONY: all model cases bench budget unit-lane unit-reset unit-reset-seeds reset-review unit-track fourstate synth-lane synth-top floorplan place-lane route-lane views-lane place-top \
+.PHONY: all model cases bench budget spill unit-lane unit-reset unit-reset-seeds reset-review unit-track fourstate synth-lane synth-top floorplan place-lane route-lane views-lane place-top \
   route-top early ir-estimate netlists mbist-sim scan-check scan-netlists scan-sim scan-sim-mutant tdo-cone signoff clean FORCE
 all: place-top
 
@@ -59,6 +59,10 @@ unit-reset-seeds:
 # (tests/budget, design review RB-1)
 budget:
 	$(MAKE) -C tests/budget BUILD=$(B)/budget
+# continuation into a discarded window, and late spill samples (tests/budget,
+# design review RB2-1)
+spill:
+	$(MAKE) -C tests/budget BUILD=$(B)/budget spill
 # the reset review's directed cases (design review RV1)
 reset-review:
 	tests/cases/reset_review/run.sh $(B)/reset_review

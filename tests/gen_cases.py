@@ -507,6 +507,43 @@ def case_budget():
     return case
 
 
+# Continuation into a discarded window (design review RB2-1). Each window with
+# its tag at bin 127 reads its last spill sample, x[2108], at position 2047 of
+# both passes, and its canceller changes that sample. The short window behind
+# it has no tlast on the 60 samples that follow the window's last, so the
+# window is continued, and x[2108] is the short window's sample 60. A window of
+# 62 or 63 samples gives the same spill.
+SPILL_TAG_BIN = model.WINDOW - model.PULSE_SPACING * (model.PULSES - 1) - 1
+
+
+def case_spill_short():
+    case = Case("spill_short", 115, 3.0)
+    case.load(0x4000)
+    # a window without tags, whose sample 60 lies where the first window's x[2108] does
+    case.window()
+    for number, length in enumerate((61, 62, 63)):
+        case.window([Tag(SPILL_TAG_BIN, 45, 2 + 2 * number, 0.1, 710 + number)])
+        case.window(length=length, decoded=False)
+    return case
+
+
+# A good window whose samples 61 to 63 come only after the decode before it:
+# configuration beats, which do not break continuity, follow its sample 60, the
+# last spill sample of the window before. Each beat writes back a stored
+# codeword, so the searches give one result whenever it lands.
+SPILL_LATE_WRITES = 2300
+
+
+def case_spill_late():
+    case = Case("spill_late", 116, 3.0)
+    case.load(0x4000)
+    case.window()
+    case.window([Tag(SPILL_TAG_BIN, 45, 5, -0.1, 720)])
+    case.window([Tag(40, 40, 1, 0.2, 721)],
+                inserts={model.SPILL: rewrite_codebook(SPILL_LATE_WRITES)})
+    return case
+
+
 CASES = {
     "clean": case_clean,
     "offsets": case_offsets,
@@ -522,6 +559,8 @@ CASES = {
     "reset": case_reset,
     "restart": case_restart,
     "budget": case_budget,
+    "spill_short": case_spill_short,
+    "spill_late": case_spill_late,
 }
 
 
@@ -576,6 +615,60 @@ def check_settings_held(words):
         "settings: the second window does not depend on lane 5's held phasors"
 
 
+class MovedWrites(model.TdecModel):
+    """The model with chosen samples' store writes moved to a later sample, or dropped.
+
+    moves maps a sample's number in the stream to the number of the sample whose
+    beat writes it, or to None.
+    """
+
+    def __init__(self, moves):
+        super().__init__(LANES)
+        self.moves = dict(moves)
+        self.number = 0
+        self.held = {}
+
+    def sample(self, data, last):
+        number = self.number
+        self.number += 1
+        if number not in self.moves:
+            super().sample(data, last)
+        else:
+            address = (self.base + self.count) % model.STORE
+            write = self.store.write
+            self.store.write = lambda *_: None
+            try:
+                super().sample(data, last)
+            finally:
+                self.store.write = write
+            if self.moves[number] is not None:
+                self.held[self.moves[number]] = (address, data)
+        if number in self.held:
+            self.store.write(*self.held.pop(number))
+
+
+def moved_words(entries, moves):
+    state = MovedWrites(moves)
+    for entry in entries:
+        state.step(entry)
+    return state.finish()
+
+
+def check_spill_read(case, entries, words):
+    """Each tag window's packet depends on when its last spill sample, x[2108], is
+    stored: the case fails a design that drops that write or makes it late."""
+    windows = case.windows
+    for position, window in enumerate(windows[:-1]):
+        if not window.tags or window.tags[0].bin != SPILL_TAG_BIN:
+            continue
+        after = windows[position + 1]
+        spill = after.start + model.SPILL - 1
+        late = spill + 3 if after.length >= model.SPILL + 3 else None
+        moved = moved_words(entries, {spill: late})
+        assert window_words(moved, window.number) != window_words(words, window.number), \
+            "%s: window %d does not depend on its sample x[2108]" % (case.name, window.number)
+
+
 def generate(name):
     """Stimulus and expected words of one case, checked against what was planted."""
     case = CASES[name]()
@@ -585,6 +678,8 @@ def generate(name):
     check_silence(case, model_state)
     if name == "settings":
         check_settings_held(words)
+    if name.startswith("spill_"):
+        check_spill_read(case, entries, words)
     return entries, words, found
 
 

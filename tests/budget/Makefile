@@ -1,7 +1,8 @@
 # The block's longest known decode (case budget, tests/cases/README.rst) on the
 # locked testbench, at the core clock and at the lowest clock ratio that the
 # integration notes allow. Each run must pass and print decode_cycles of
-# at most 12,000 (statement of work, Function).
+# at most 12,000 (statement of work, Function). Target spill runs the cases
+# spill_short and spill_late at both clocks; each run must pass.
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
@@ -19,7 +20,7 @@ VERILATOR := verilator --binary --timing -j 2 +define+FUNCTIONAL -Wno-fatal -Wno
 PERIODS := 7.299 10.055
 LIMIT   := 12000
 
-.PHONY: all $(PERIODS)
+.PHONY: all spill $(PERIODS)
 all: $(PERIODS)
 
 $(BUILD)/obj/tdec_tb: $(ROOT)/tb/tdec_tb.sv $(CELLS) $(addprefix $(ROOT)/,$(RTL))
@@ -35,4 +36,19 @@ $(PERIODS): %: $(BUILD)/obj/tdec_tb $(ROOT)/tests/cases/budget.stim.hex $(ROOT)/
 	    echo "budget at $@ ns: PASS, decode_cycles $$cycles of $(LIMIT)"; \
 	  else \
 	    tail -5 $(BUILD)/budget_$@.log; echo "budget at $@ ns: FAIL, decode_cycles '$$cycles' of $(LIMIT)"; false; \
+	  fi
+
+# continuation into a discarded window, and spill samples that come late
+SPILL_CASES := spill_short spill_late
+SPILL_RUNS  := $(foreach c,$(SPILL_CASES),$(addprefix $(c)@,$(PERIODS)))
+spill: $(SPILL_RUNS)
+
+.PHONY: $(SPILL_RUNS)
+$(SPILL_RUNS): %: $(BUILD)/obj/tdec_tb
+	@case=$(word 1,$(subst @, ,$@)); period=$(word 2,$(subst @, ,$@)); log=$(BUILD)/$${case}_$${period}.log; \
+	  (cd $(ROOT) && $(BUILD)/obj/tdec_tb +test=$$case +period_ns=$$period > $$log 2>&1) || true; \
+	  if grep -q "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "$$case at $$period ns: PASS"; \
+	  else \
+	    tail -5 $$log; echo "$$case at $$period ns: FAIL"; false; \
 	  fi
