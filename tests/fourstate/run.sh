@@ -1,9 +1,11 @@
 #!/bin/bash
 # Four-state check of tdec_top after reset, in Icarus (tb_fourstate.sv).
-# Run 1 simulates the RTL of designs/tdec_top.json and must pass. Run 2 takes a
-# copy of tdec_lane.sv whose reset leaves broadcast_valid_q unknown, and must
-# fail with that register unknown in every lane: the check is seen to catch a
-# register left without reset. Logs go to build/fourstate. Exit status 0 only if both hold.
+# Run 1 simulates the RTL of designs/tdec_top.json and must pass. Each failing
+# copy must fail with its own message: broadcast_valid_q without its reset
+# (tdec_lane.sv), peak_found_q without its reset (tdec_lane_bank.sv), the delay
+# line's column gates enabled by byte_index alone, which is unknown until the
+# first word (tdec_mf_line.sv), and the bank enable without its test_mode term
+# (tdec_lane_bank.sv). Logs go to build/fourstate. Exit status 0 only if all hold.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 ROOT=$(pwd)
@@ -60,6 +62,32 @@ else
     failed=$((failed + 1))
   fi
 fi
+
+# mutant NAME FILE SED MESSAGE: a copy of rtl/FILE edited by SED must fail and
+# print MESSAGE
+mutant() {
+  local name=$1 file=$2 edit=$3 message=$4
+  mkdir -p "$OUT/$name"
+  sed "$edit" "rtl/$file" > "$OUT/$name/$file"
+  if cmp -s "rtl/$file" "$OUT/$name/$file"; then
+    echo "fourstate $name: the edit did not change rtl/$file"
+    failed=$((failed + 1))
+    return
+  fi
+  run "$name" FAIL $(echo "$RTL" | sed "s|rtl/$file|$OUT/$name/$file|")
+  if ! grep -q "$message" "$OUT/$name.log"; then
+    echo "fourstate $name: '$message' not reported"
+    failed=$((failed + 1))
+  fi
+}
+
+# run 3: the first line that clears peak_found_q is its reset
+mutant no_reset_peak tdec_lane_bank.sv "0,/^      peak_found_q <= 1'b0;$/{//d}" "UNKNOWN lane 0 peak_found_q"
+# run 4: column gates enabled outside a feed
+mutant column_enable tdec_mf_line.sv "s/shift_word || (shift_byte \&\& (byte_index == 3'(b)))/shift_word || (byte_index == 3'(b))/" \
+  "UNKNOWN delay line column [0-7] column_clk"
+# run 5: bank enable without test_mode
+mutant bank_enable tdec_lane_bank.sv "s/((read || write) \&\& !test_mode)/(read || write)/" "A_MEN of lane [0-9]'s bank is [1x] in test mode"
 
 echo "fourstate: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -5,8 +5,16 @@
 // the units or lanes is X or Z. After the reset the bench reads IDCODE through
 // the TAP, reads and writes a register, and sends a short window that a flush
 // ends, so that read-back and framing-error words leave, one with the sink
-// stalled. Each unknown is printed with its name and time; the last line says
-// FOURSTATE PASS or FOURSTATE FAIL.
+// stalled. It then writes every lane's phasors and sends one window, which is
+// decoded. Each of the 20 gated clocks of the tiles and the delay line, the
+// phasor, peak and column registers and the tags, candidate flag and metric
+// are watched too: gated clocks and registers with a reset from the reset on,
+// the others at the stages that use them and everywhere after the window's
+// packet. Last, SCAN is loaded and data shifted, with random values put into
+// each lane's stage and tag registers on every shift clock as the chain would
+// put them there; while test_mode is 1 every bank's A_MEN must be 0. Each
+// unknown is printed with its name and time; the last line says FOURSTATE PASS
+// or FOURSTATE FAIL.
 module tb_fourstate;
 
   localparam int LANES = 8;
@@ -18,6 +26,12 @@ module tb_fourstate;
   localparam int TAIL_CYCLES = 3000;
   localparam int PRINT_LIMIT = 20;
   localparam logic [31:0] IDCODE_VALUE = 32'h1DEC0001;
+  localparam int WINDOW = 2048;
+  localparam int DECODE_CYCLES = 14000;
+  localparam logic [11:0] PHASOR_BASE = 12'h100;
+  localparam logic [3:0] WINDOW_END = 4'd3;
+  localparam logic [3:0] SCAN = 4'b0010;
+  localparam int SHIFT_BITS = 200;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
@@ -68,6 +82,11 @@ module tb_fourstate;
   int     unknowns = 0;
   int     samples = 0;
   int     words = 0;
+  int     window_ends = 0;
+  bit     decoded = 1'b0;
+  bit     scanning = 1'b0;
+  int     men_checks = 0;
+  int     men_on = 0;
   longint edges = 0;
 
   task automatic known(input logic [63:0] value, input int width, input string name);
@@ -170,6 +189,76 @@ module tb_fourstate;
         known(dut.gen_lane[h].u_lane.stage_q, 6, $sformatf("lane %0d stage_q", h));
         known(dut.gen_lane[h].u_lane.chain_out_valid, 1, $sformatf("lane %0d chain_out_valid", h));
         known(dut.gen_lane[h].u_lane.bist_fail, 1, $sformatf("lane %0d bist_fail", h));
+        // registers behind the gated clocks
+        for (int i = 0; i < 8; i++) begin
+          known(dut.gen_lane[h].u_lane.shadow_q[i], 5, $sformatf("lane %0d shadow_q[%0d]", h, i));
+          known(dut.gen_lane[h].u_lane.in_use_q[i], 5, $sformatf("lane %0d in_use_q[%0d]", h, i));
+        end
+        known(dut.gen_lane[h].u_lane.u_bank.peak_found_q, 1, $sformatf("lane %0d peak_found_q", h));
+        known(dut.gen_lane[h].u_lane.u_bank.peak_value, 24, $sformatf("lane %0d peak_value", h));
+        known(dut.gen_lane[h].u_lane.u_bank.peak_bin, 7, $sformatf("lane %0d peak_bin", h));
+        // registers without a reset, where they are used and after the decode
+        if (decoded || dut.gen_lane[h].u_lane.stage_q[2] === 1'b1 || dut.gen_lane[h].u_lane.stage_q[3] === 1'b1) begin
+          known(dut.gen_lane[h].u_lane.tag_2_q, 11, $sformatf("lane %0d tag_2_q", h));
+        end
+        if (decoded || dut.gen_lane[h].u_lane.stage_q[4] === 1'b1 || dut.gen_lane[h].u_lane.stage_q[5] === 1'b1) begin
+          known(dut.gen_lane[h].u_lane.tag_4_q, 11, $sformatf("lane %0d tag_4_q", h));
+          known(dut.gen_lane[h].u_lane.candidate_q, 1, $sformatf("lane %0d candidate_q", h));
+          known(dut.gen_lane[h].u_lane.metric, 19, $sformatf("lane %0d metric", h));
+        end
+      end
+    end
+  end
+
+  // gated clocks, sampled while clk is high, when a gate passes its latched enable
+  for (genvar h = 0; h < LANES; h++) begin : g_lane_clock
+    always @(posedge clk) begin
+      #(CLK_PERIOD_NS / 4.0);
+      if (checking) begin
+        known(dut.gen_lane[h].u_lane.shadow_clk, 8, $sformatf("lane %0d shadow_clk", h));
+        known(dut.gen_lane[h].u_lane.in_use_clk, 1, $sformatf("lane %0d in_use_clk", h));
+        known(dut.gen_lane[h].u_lane.stage_1_clk, 1, $sformatf("lane %0d stage_1_clk", h));
+        known(dut.gen_lane[h].u_lane.stage_3_clk, 1, $sformatf("lane %0d stage_3_clk", h));
+        known(dut.gen_lane[h].u_lane.u_bank.peak_clk, 1, $sformatf("lane %0d peak_clk", h));
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_column_clock
+    always @(posedge clk) begin
+      #(CLK_PERIOD_NS / 4.0);
+      if (checking) begin
+        known(dut.u_mf.u_line.gen_column[b].column_clk, 1, $sformatf("delay line column %0d column_clk", b));
+      end
+    end
+  end
+
+  // delay line columns after the decode
+  for (genvar b = 0; b < 8; b++) begin : g_column
+    always @(negedge clk) begin
+      if (checking) begin
+        if (decoded) begin
+          for (int r = 0; r < 16; r++) begin
+            known(dut.u_mf.u_line.gen_column[b].entry_q[r], 9, $sformatf("delay line column %0d row %0d", b, r));
+          end
+        end
+      end
+    end
+  end
+
+  // bank enables in test mode
+  for (genvar h = 0; h < LANES; h++) begin : g_bank_enable
+    always @(negedge clk) begin
+      if (scanning && dut.test_mode === 1'b1) begin
+        men_checks++;
+        if (dut.gen_lane[h].u_lane.u_bank.u_bank.u_macro.A_MEN !== 1'b0) begin
+          men_on++;
+          unknowns++;
+          if (men_on <= PRINT_LIMIT) begin
+            $display("[%0t] A_MEN of lane %0d's bank is %b in test mode", $time, h,
+                     dut.gen_lane[h].u_lane.u_bank.u_bank.u_macro.A_MEN);
+          end
+        end
       end
     end
   end
@@ -177,6 +266,9 @@ module tb_fourstate;
   always @(posedge clk) begin
     if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
       words++;
+      if (m_axis_tdata[63:60] == WINDOW_END) begin
+        window_ends++;
+      end
       $display("[%0t] report word %016h", $time, m_axis_tdata);
     end
   end
@@ -219,6 +311,53 @@ module tb_fourstate;
     s_axis_tdata  = '0;
   endtask
 
+  // consecutive beats, one a sample clock
+  task automatic stream(input logic user, input logic last, input logic [15:0] data);
+    @(negedge s_axis_aclk);
+    s_axis_tvalid = 1'b1;
+    s_axis_tuser  = user;
+    s_axis_tlast  = last;
+    s_axis_tdata  = data;
+  endtask
+
+  task automatic stream_idle();
+    @(negedge s_axis_aclk);
+    s_axis_tvalid = 1'b0;
+    s_axis_tuser  = 1'b0;
+    s_axis_tlast  = 1'b0;
+    s_axis_tdata  = '0;
+  endtask
+
+  // TAP instruction from Run-Test/Idle, back to Run-Test/Idle
+  task automatic tap_load(input logic [3:0] value);
+    logic out;
+    tap_clock(1'b1, 1'b0, out);
+    tap_clock(1'b1, 1'b0, out);
+    tap_clock(1'b0, 1'b0, out);
+    tap_clock(1'b0, 1'b0, out);
+    for (int i = 0; i < 4; i++) begin
+      tap_clock(i == 3, value[i], out);
+    end
+    tap_clock(1'b1, 1'b0, out);
+    tap_clock(1'b0, 1'b0, out);
+  endtask
+
+  // scan stand-in: random stage and tag registers in every lane
+  task automatic scramble_lanes();
+    for (int h = 0; h < LANES; h++) begin
+      case (h)
+        0: begin dut.gen_lane[0].u_lane.stage_q = $random; dut.gen_lane[0].u_lane.tag_2_q = $random; dut.gen_lane[0].u_lane.tag_4_q = $random; end
+        1: begin dut.gen_lane[1].u_lane.stage_q = $random; dut.gen_lane[1].u_lane.tag_2_q = $random; dut.gen_lane[1].u_lane.tag_4_q = $random; end
+        2: begin dut.gen_lane[2].u_lane.stage_q = $random; dut.gen_lane[2].u_lane.tag_2_q = $random; dut.gen_lane[2].u_lane.tag_4_q = $random; end
+        3: begin dut.gen_lane[3].u_lane.stage_q = $random; dut.gen_lane[3].u_lane.tag_2_q = $random; dut.gen_lane[3].u_lane.tag_4_q = $random; end
+        4: begin dut.gen_lane[4].u_lane.stage_q = $random; dut.gen_lane[4].u_lane.tag_2_q = $random; dut.gen_lane[4].u_lane.tag_4_q = $random; end
+        5: begin dut.gen_lane[5].u_lane.stage_q = $random; dut.gen_lane[5].u_lane.tag_2_q = $random; dut.gen_lane[5].u_lane.tag_4_q = $random; end
+        6: begin dut.gen_lane[6].u_lane.stage_q = $random; dut.gen_lane[6].u_lane.tag_2_q = $random; dut.gen_lane[6].u_lane.tag_4_q = $random; end
+        7: begin dut.gen_lane[7].u_lane.stage_q = $random; dut.gen_lane[7].u_lane.tag_2_q = $random; dut.gen_lane[7].u_lane.tag_4_q = $random; end
+      endcase
+    end
+  endtask
+
   initial begin
     logic [31:0] idcode;
     logic        unused;
@@ -257,13 +396,47 @@ module tb_fourstate;
     beat(1'b1, 1'b1, {4'd5, 12'h000});
 
     repeat (TAIL_CYCLES) @(posedge clk);
-    checking = 1'b0;
-    $display("tb_fourstate: %0d samples of %0d lanes' and the top's controls, %0d report words, %0d unknown",
-             samples, LANES, words, unknowns);
     if (words != 3) begin
       $display("expected 3 report words: two read-backs and a framing error");
       unknowns++;
     end
+
+    // every lane's phasors, then one window, decoded
+    stream(1'b1, 1'b0, {4'd1, PHASOR_BASE});
+    for (int i = 0; i < 8 * LANES; i++) begin
+      stream(1'b1, i == 8 * LANES - 1, 16'((i * 7 + 3) & 5'h1F));
+    end
+    for (int i = 0; i < WINDOW; i++) begin
+      stream(1'b0, i == WINDOW - 1, {8'($random % 20), 8'($random % 20)});
+    end
+    stream_idle();
+    repeat (DECODE_CYCLES) @(posedge clk);
+    if (window_ends != 1) begin
+      $display("expected one window-end word, saw %0d", window_ends);
+      unknowns++;
+    end
+    decoded = 1'b1;
+    repeat (100) @(posedge clk);
+    checking = 1'b0;
+
+    // scan shift with the lanes' stage and tag registers scrambled
+    scanning = 1'b1;
+    tap_load(SCAN);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    for (int i = 0; i < SHIFT_BITS; i++) begin
+      scramble_lanes();
+      tap_clock(1'b0, 1'($random), unused);
+    end
+    scanning = 1'b0;
+    if (men_checks == 0) begin
+      $display("test_mode never rose in the scan shift");
+      unknowns++;
+    end
+    $display("tb_fourstate: %0d samples of %0d lanes' and the top's controls, %0d report words, %0d unknown",
+             samples, LANES, words, unknowns);
+    $display("tb_fourstate: %0d bank enables checked in test mode, %0d on", men_checks, men_on);
     if (unknowns == 0) begin
       $display("FOURSTATE PASS");
     end else begin
