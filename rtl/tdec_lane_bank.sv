@@ -1,6 +1,6 @@
 // Accumulation bank: read-modify-write of one bin in two cycles, and the running peak
-// compared and updated as the bin is written. The caller's read and write drive
-// the macro in the cycle they come.
+// one cycle behind the write. The caller's read and write drive the macro in the
+// cycle they come.
 module tdec_lane_bank (
   input  logic        clk,
   input  logic        rst_n,
@@ -32,6 +32,10 @@ module tdec_lane_bank (
   logic [24:0] total;
   logic [23:0] new_value;
   logic        peak_found_q;
+  logic        peak_clear_q;
+  logic        compare_q;
+  logic [23:0] compare_value_q;
+  logic [6:0]  compare_bin_q;
   logic        peak_update;
   logic        peak_clk;
 
@@ -75,16 +79,35 @@ module tdec_lane_bank (
     .bist_fail    (bist_fail)
   );
 
-  // running peak over the last pulse, in the write's cycle
+  // peak compare stage
+  // The written value, its bin and the clear are registered, so the compare
+  // has its own cycle after the write. Neither the peak registers nor their
+  // gate's enable then lie behind the write data's buffering to the macro.
+  // Clear and compare move by the same cycle and keep their order.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak_clear_q <= 1'b0;
+      compare_q    <= 1'b0;
+    end else begin
+      peak_clear_q <= peak_clear;
+      compare_q    <= write && candidate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    compare_value_q <= new_value;
+    compare_bin_q   <= address[6:0];
+  end
+
+  // running peak over the last pulse
   // The first candidate of a pass is taken whatever its value, so that all-zero
-  // banks report their lowest bin that is not left out. Clear and compare both
-  // act in the cycle they come, so they keep their order. The peak registers
+  // banks report their lowest bin that is not left out. The peak registers
   // are clocked through a gate that opens for a clear or an update.
-  assign peak_update = write && candidate && (!peak_found_q || new_value > peak_value);
+  assign peak_update = compare_q && (!peak_found_q || compare_value_q > peak_value);
 
   tdec_clock_gate u_peak_clock_gate (
     .clk         (clk),
-    .enable      (peak_clear || peak_update),
+    .enable      (peak_clear_q || peak_update),
     .test_enable (test_enable),
     .gated_clk   (peak_clk)
   );
@@ -94,14 +117,14 @@ module tdec_lane_bank (
       peak_found_q <= 1'b0;
       peak_value   <= 24'd0;
       peak_bin     <= 7'd0;
-    end else if (peak_clear) begin
+    end else if (peak_clear_q) begin
       peak_found_q <= 1'b0;
       peak_value   <= 24'd0;
       peak_bin     <= 7'd0;
     end else begin
       peak_found_q <= 1'b1;
-      peak_value   <= new_value;
-      peak_bin     <= address[6:0];
+      peak_value   <= compare_value_q;
+      peak_bin     <= compare_bin_q;
     end
   end
 

@@ -60,7 +60,7 @@ PY
 
 mutant saturation_lost tdec_lane_bank.sv "total[24] ? 24'hFFFFFF : total[23:0]" "total[23:0]" \
   "saturating accumulate"
-mutant peak_ties_to_later_bin tdec_lane_bank.sv "new_value > peak_value" "new_value >= peak_value" \
+mutant peak_ties_to_later_bin tdec_lane_bank.sv "compare_value_q > peak_value" "compare_value_q >= peak_value" \
   "peak [0-9]* at"
 mutant exclusion_window_shifted tdec_lane.sv "(bin_offset == 7'd127)" "(bin_offset == 7'd126)" \
   "peak [0-9]* at"
