@@ -222,12 +222,13 @@ similar RTL, so small rows are estimates.
      - the matched filter loads its broadcast at least 2 cycles apart
        (RTL comment)
    * - tile
-     - The peak is compared and updated in the write's cycle (33 registers
-       go). Reads and writes drive the bank in the cycle they come, from the
+     - Reads and writes drive the bank in the cycle they come, from the
        stage registers, in place of registered port controls and address.
        The bank loop stays read at edge t, data registered at t + 1 at the
-       macro's pins, write at t + 2.
-     - 3,000 a tile
+       macro's pins, write at t + 2. (Round two also compared the peak in
+       the write's cycle; trial FP11's routed tile read -1.379 ns there, so
+       the compare has its stage again, at 2,170 um2 a tile.)
+     - 800 a tile
      - 0
      - macro address 5.47 ns, ``A_DIN`` 4.58 ns
      - ``511^2 < 2^18``; the sequencer holds ``exclude`` over a pass

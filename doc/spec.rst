@@ -449,7 +449,7 @@ domain unless stated. ``valid`` strobes are one cycle wide.
    * - ``peak_value``, ``peak_bin``
      - out
      - 24, 7
-     - registered running peak, final the cycle after pulse 15's last write
+     - registered running peak, final two cycles after pulse 15's last write
    * - ``track_select``
      - in
      - 1
@@ -497,15 +497,17 @@ pair of positions. Reads and writes drive the macro in the cycle they come,
 from the stage registers, with no register between them and the macro's
 port. A bin's read-modify-write takes two cycles: the macro's read data is
 registered (as 0 for pulse 0), then the saturating 24-bit add drives the
-macro's write inputs in the next cycle. The peak is compared and updated in
-the write's cycle. A candidate of pulse 15 replaces the peak when it is the
-pass's first candidate or strictly larger, so the lowest bin among equals is
-kept. The peak registers are clocked through a gate that opens for a clear or
-an update. Clear and compare keep their order. Release 1.4 registered the
-port controls and compared a cycle behind the write.
+macro's write inputs in the next cycle. The written value and bin, the
+compare flag and the clear are registered in the write's cycle, and the peak
+is compared and updated in the next one, so that no peak register follows the
+write data. A candidate of pulse 15 replaces the peak when it is the pass's
+first candidate or strictly larger, so the lowest bin among equals is kept.
+The peak registers are clocked through a gate that opens for a clear or an
+update, with an enable from those registers. Clear and compare keep their
+order. Release 1.4 also registered the port controls.
 
 The last write of a pass is 5 cycles after the last broadcast (release 1.4:
-7), and ``peak_value`` and ``peak_bin`` are final 6 cycles after it (release
+7), and ``peak_value`` and ``peak_bin`` are final 7 cycles after it (release
 1.4: 9). The sequencer holds ``exclude`` and ``exclude_bin`` over a pass and
 its drain. The sequencer's
 drain (``DRAIN`` = 16 cycles after the matched filter's ``done``) keeps the
