@@ -172,7 +172,7 @@ similar RTL, so small rows are estimates.
    * - tile, block
      - The tracking chain carries one part a cycle on 19 bits; the block
        keeps the real part for the tracker.
-     - 800 a tile
+     - 700 a tile, net of the restored compare
      - 0
      - unchanged
      - unit bench of the tile (chain words), block bench
@@ -228,7 +228,7 @@ similar RTL, so small rows are estimates.
        macro's pins, write at t + 2. (Round two also compared the peak in
        the write's cycle; trial FP11's routed tile read -1.379 ns there, so
        the compare has its stage again, at 2,170 um2 a tile.)
-     - 800 a tile
+     - 700 a tile, net of the restored compare
      - 0
      - macro address 5.47 ns, ``A_DIN`` 4.58 ns
      - ``511^2 < 2^18``; the sequencer holds ``exclude`` over a pass

@@ -15,45 +15,73 @@ once and placed eight times.
 
 | Release | Commit | Run | Sign-off |
 |---|---|---|---|
-| 1.4 (current) | 127fd54 | R14 | SIGNOFF PASS at `tdec_lane`, `tdec_top` (frozen design) and `tdec_top.eco1` (the block with ECO 1), 25 of 26 steps of `scripts/signoff_all.sh` (step 22 failed on its own report path); after the fix, `make signoff` again in R14's folder: 26 of 26 (run R14b); `signoff run --release` passes at all three (30, 31 and 32 passed, run REL14) |
+| revision B (main, in progress) | RTL freeze at this landing's commit | trials AB1, AB2, FP9 to FP11 | not signed off: no `make signoff` has run; trials reach the block's global route |
+| 1.4 (current release) | 127fd54 | R14 | SIGNOFF PASS at `tdec_lane`, `tdec_top` (frozen design) and `tdec_top.eco1` (the block with ECO 1), 25 of 26 steps of `scripts/signoff_all.sh` (step 22 failed on its own report path); after the fix, `make signoff` again in R14's folder: 26 of 26 (run R14b); `signoff run --release` passes at all three (30, 31 and 32 passed, run REL14) |
 | 1.3 | 821abb6 | R13 | SIGNOFF PASS at `tdec_lane` and `tdec_top`; `--release` passed at both (run REL13) |
 | 1.2 | 064863b | R11 | SIGNOFF PASS at both levels; `--release` passed at both (run REL12) |
 
-Release 1.4 is release 1.3's layout with ECO 1, a metal-only change on the
-block's spare cells that corrects the three reset faults of the frozen RTL
-(`eco/README.rst`). Run R14 is `make signoff FLOW_CORES=12 CORES=12` in a
-clean clone with an empty build folder, from 13:41 to 17:15 UTC on
-2026-12-26 (3 h 34 min, `runs/records/r14.rst`). It started at commit
-32fd9b5; during the block's routing its clone was moved to 5fcab8c, which
-changes only the ECO's GDS stage, a check of `make signoff` and files that
-the run does not read. R14 rebuilt release 1.3's databases byte for byte
-(run R13's), then the ECO, and signed off all three configurations. Step
-22, the strict antenna deck on the ECO's GDS, failed after the deck had run,
-on its own relative report path; commit fd4d0e8 fixes the script. Run R14b
-ran `make signoff` again in R14's clone and build folder at f987be3, with
-the fix: every stage was up to date, and all 26 steps passed, the three
-sign-offs with R14's figures (56 min). Release
-1.4 is commit 127fd54, which holds R14's record on 5fcab8c's flow and
-ECO code and step 22's fix. The hand-off views are run H9, from the ECO's databases. The run
-table is `runs/README.rst`; each run that decided something has a record in
-`runs/records/`.
+Release 1.4 is the signed-off release. It is release 1.3's layout with ECO 1,
+a metal-only change on the block's spare cells that corrects the three reset
+faults of release 1.3's RTL. Run R14 built it from a clean clone with an
+empty build folder on 2026-12-26 (3 h 34 min, `runs/records/r14.rst`), and
+run H9 wrote its hand-off views. Release 1.4 is built from its own commit:
+`git checkout 127fd54`, then `make signoff FLOW_CORES=12 CORES=12` and
+`make handoff` with an empty build folder. Its ECO scripts (`eco/`) and
+the ECO's sign-off configuration stay at that commit.
 
-![ECO 1's changed wires near the TAP, run R14](runs/img/tdec_top_eco1_wires_r14.png)
+Main holds revision B, the same block on a smaller outline. Its RTL carries
+ECO 1's reset fix and the area recoveries of the revision B plan
+(`doc/revision_b.rst`). It is not signed off: release 2.0 needs one
+`make signoff` of revision B from a clean clone, then `signoff run
+--release` at both levels and `make handoff`.
 
-Release 1.4 against release 1.3:
+## Revision B
 
-- `rst_n` resets the core in any state of the TAP, clears the memory-test
-  request, and the sample side's reset synchroniser has three stages: the
-  reset bench passes every run with no listed miss on the patched RTL and
-  on the ECO's final netlist (it listed 3 misses on release 1.3).
-- The change is made on 8 spare cells of groups 6 and 8 (a NAND2, two
-  inverters, four NOR2 and a flop) with new wires on Metal1 to Metal5. No
-  cell is added, removed, resized or moved; sign-off's `frozen` check and
-  the project's GDS comparison find no base-layer change.
-- `make signoff` builds the ECO after the frozen design and signs off both
-  (26 steps); `make handoff` takes the block's views from the ECO.
+| Item | Release 1.4 | Revision B |
+|---|---|---|
+| generator input, block's own cells (after scan, without synthesis buffers) | 628,851 um2 | 501,957 um2 |
+| generator input, a tile | 86,231 um2 | 63,658 um2 (FP11) |
+| both levels, 8 tiles | 1,318,699 um2 | 1,011,221 um2 (-23.3%) |
+| tile | 598.08 x 412.02 um | 553.92 x 362.88 um (FP11) |
+| die at 56% utilisation | 2,440.32 x 1,629.18 um, 3,975,721 um2 | 2,264.64 x 1,512.00 um, 3,424,136 um2 (-13.9%), 55.73% (FP11) |
+| registers (synthesis) | 5,734 at the block, 527 a tile | 4,963 at the block, 386 a tile |
+| `decode_cycles`, peak workload (bench) | 10,758 | 11,665 |
+| longest known decode (case `budget`, `make budget`) | not measured | 11,866 at 137 MHz; 11,930 at a clock ratio of 5.85 |
+| minimum `clk` / `s_axis_aclk` ratio (integration notes) | 5.25 | 5.85 (99.5 MHz at 17.0 MHz), an interface change |
 
-## Targets against results
+What revision B has reached:
+
+- Area by unit and kind, trial AB1 (`runs/records/ab1.rst`, floorplan
+  notes, Sizes). Registers hold 41% of the block, the tile's rotation half
+  the tile, the matched filter's delay line 139,000 um2.
+- Recoveries in two rounds, each measured by a trial synthesis of its unit,
+  and the tile mapped for area and then sized for the clock (trial AB2,
+  `runs/records/ab2.rst`). The plan (`doc/revision_b.rst`) lists each with
+  its saving, cycles and slack.
+- Two reviews of the plan by fresh reviewers (design review, sections
+  "Revision B review"): RB-1 to RB-8 and RB2-1 to RB2-4. Each finding has a
+  test or run: the longest known decode (`make budget`), continuation into
+  short windows (`make spill`, both releases pass), the four-state check
+  with a decode, the 20 new clock gates and the banks' enables in scan
+  shift, and unit cases of the tracker, the canceller and the tile's metric.
+- The locked bench (`tb/`, the 12 cases) passes unchanged at both levels;
+  coverage and mutants pass their bars; the reset bench lists no miss (11
+  runs and 76 seeded runs); the reset review's cases pass.
+- The specification, interface, design-for-test and integration notes follow
+  revision B's RTL.
+- Floorplan: the outline follows the netlist at 56%; the south tile row
+  stands in R180, numbered east to west, so the tracking chain's longest hop
+  is 767 um (release 1.4: 2,975 um); the supply taps lie at fixed fractions
+  of the width; the sample buffer's read registers are placed in front of
+  `A_DOUT` in 90 um channels (32 to 35 um, at most 9.3 fF, trial FP10).
+- Flow faults of release 1.4 fixed where they arise: `clock_reach.tcl`
+  takes nets whose registers all lie far; plain diode names (no renaming
+  stage); `fill.py` keeps Activ fill off base-layer instances only; stamps
+  hash content and relative paths; the block ECO reads its extraction
+  scaled per corner as sign-off does; one pin dump; SDC comments describe
+  the design as built.
+
+## Targets against results (release 1.4)
 
 Figures are from run R14 by sign-off, unless marked "own check" (a project
 script) or "flow" (the flow's own estimate), or another run is named. The
@@ -86,47 +114,38 @@ last digit shown, unless both are named.
 
 ## Open items
 
-No item is pending in sign-off: `signoff/pending`, whose last row was ECO
-1's `equiv`, is gone (trial EL21). The items below are the project's own.
+`signoff/pending` holds one row, the project's own: revision B's die aim.
 
-- ECO 1 (`eco/README.rst`, Open): sign-off's mutant draw of the ECO's
-  configuration leaves survivor 21 (`control_rst_n` without `trst_n`),
-  which the review case `trst` kills but the sign-off bench does not reach;
-  the reset bench counts in `make signoff` (steps 19 to 21), not in
-  sign-off's own configuration, where an extra bench counts for coverage and
-  mutants only; the 76 seeded reset runs on a netlist ran on trial EL9's
-  netlist (ET19, 76 of 76), not in `make signoff`; the spare flop costs at
-  most 38 stuck-at pin faults of scan coverage (56 per million); the
-  shift-mode SDC's comment on `rst_n` describes the frozen design.
-- Floorplan review findings (`doc/design_review.rst`): FR-4 and FR3-6 (the
-  chain hop, setup +2.859 ns, no miss); FR-5 and FR3-1 (read registers far
-  from `A_DOUT`): in R12 `A_DOUT[51]` read 64.13 fF, and the block ECO's
-  last round now buffers each SRAM output over 57.6 fF (10 in R13 and R14);
-  FR3-3 (band density 69.6% against 65%, generator estimate); FR3-9 (not
-  measured); FR-7.
-- The tree's `clock_reach.tcl` still leaves a net whose registers are all
-  far; the block ECO's last round buffers them (2 nets in R13 and R14).
-- `flow/scripts/pin_diodes.tcl` builds diode names with backslashes, made
-  plain before the block ECO by `flow/scripts/spef_names.tcl`.
-- `flow/scripts/fill.py` keeps Activ fill off the routing vias' instance
-  boxes too, so a change of wiring moves Activ fill; ECO 1 keeps release
-  1.3's Activ fill instead (`eco/eco1_activ.py`, trial EL23). `fill.py`
-  stays as frozen.
-- A stage's stamp hashes its input files' paths with their content, and a
-  build folder's paths hold the checkout's folder. A second checkout that
-  links to the same build folder therefore rebuilds every stage (seen in
-  H7's first start, `runs/records/r13.rst`). A fresh checkout with its own
-  build folder, as CI and `make signoff` use, is not affected.
-- The frozen reset bench keeps its 3 listed misses, design faults of the
-  frozen RTL (`tests/unit/README.rst`) that release 1.4 corrects.
+- Die aim: 3,424,136 um2 (trial FP11) against 3,379,000 um2, 15% under
+  release 1.4's die: 1.3% over after three attempts (round one of RTL
+  recoveries, the tile mapped for area, round two). What limits it: the 13
+  SRAMs (861,811 um2, 46% of the core at 56%), registers (4,963 at the block
+  and 386 a tile, 64 um2 each after scan), the tile's rotation at its bit
+  count, and the delay line's 1,176 registers that the 62-sample window
+  fixes. Release 2.0 goes on at this outline.
+- Release 2.0 is not built: no `make signoff` of revision B has run, so no
+  figure of routed timing, IR, antenna, DRC, LVS, hold share, spares or
+  decap exists for it. The trials end at the block's global route (FP11).
+- Timing before detailed routing (trial FP11, flow, early tile views):
+  FPTIMING
+- The tile after routing (trial FP11's first tile, before its ECO): the
+  rotation's paths from `broadcast_valid_q` read -0.09 ns with the area
+  mapping (design review RB2-3); the peak path that read -1.379 ns is fixed
+  in the RTL (the compare has its stage again).
+- Cycle margin: the longest known decode leaves 70 cycles (0.6%) at the
+  lowest clock ratio of 5.85 and 134 at 137 MHz.
+- The sample buffer's and the codebook's macro enables have no test-mode
+  term; the banks' have, and the four-state check holds them at 0 in scan
+  shift. The scan simulation has not run on round two's netlists.
 - Half-turn choice at -12 dB SNR: 94% against a 95% goal (design review SR-3,
   `tests/test_half_turn.py`, a listed expected failure).
-- Block mutants: 3 control survivors (93, 97 and 106, in `u_track`) in the
-  draws of R13, R14 and the ECO's configuration; 17 of 20 against a bar of
-  14 in trial M4.
-- The block ECO's own view is optimistic: R13's round 4 read +0.017 ns
-  before its repair by sign-off's extraction, and sign-off +0.044 ns at the
-  end.
+- Block mutants: survivors in the block's draw: 22 and 25 (scan enable at a
+  tile's clock gate, `trst_n` in the status synchronisers' reset) and the
+  three control survivors of `u_track` (92, 97 and 107 in revision B's
+  draw); the tile's draw leaves 16 and 91. Each bar holds on the design's
+  own bench.
+- FR3-9 is not measured. FR-7 and FR3-7: the strips' straps follow the rail
+  length (2 pairs in the west strip), with no IR figure yet.
 
 ## Build, test and views
 
@@ -135,27 +154,26 @@ starts with an empty one. A link to a cache folder, made by hand, serves too.
 
 - `bash .ci/run` is the test command. It installs what it uses, runs
   `python3 -m pytest -q tests/`, `signoff run --only
-  lock,design,bench,coverage,mutants` at both levels and for ECO 1's
-  configuration, the unit benches, the reset bench on the frozen and on the
-  patched RTL, ECO 1's review cases, the tile and the block through
-  placement, `signoff run --early`, the floorplan, scan and four-state
-  checks and the netlist simulations. It ends with a line `N passed, N
-  failed`.
+  lock,design,bench,coverage,mutants` at both levels, the unit benches, the
+  reset bench (11 runs and 76 seeded runs), the reset review's cases, the
+  longest known decode (`make budget`), the continuation cases (`make
+  spill`), the four-state check, the tile and the block through placement,
+  `signoff run --early`, the floorplan and scan checks and the netlist
+  simulations. It ends with a line `N passed, N failed`.
 - `make signoff FLOW_CORES=12 CORES=12` rebuilds both levels from a clean
-  checkout to a filled GDS, builds ECO 1 on the block's final database
-  (`eco/eco1_layout.mk`), and runs `scripts/signoff_all.sh`: `signoff run`
-  for the tile, the block and the ECO's configuration, the project's
-  checks, flat timing and the netlist simulations, and the ECO's reset
-  bench, netlist tests, spare distance and GDS comparison (26 steps). It
-  runs outside CI (3 h 34 min in run R14; 3 h 49 min in run R13 on a
-  shared machine).
+  checkout to a filled GDS and runs `scripts/signoff_all.sh`: `signoff run`
+  for the tile and the block, the project's checks, flat timing, the
+  netlist simulations, and the reset bench and four-state check on the
+  final netlists (18 steps). It runs outside CI; on main it builds revision
+  B, which has not run it yet (release 1.4's run R14 took 3 h 34 min).
 - `make handoff FLOW_CORES=4` writes the views for chip integration into
-  `build/handoff/` (`doc/integration.rst`): GDS, LEF, Liberty, netlists, SPEF
-  and stand-alone SDCs, which it reads in plain `sta`. The block's views
-  come from ECO 1's databases (`HANDOFF_ECO=` gives the frozen design's;
-  8 min 8 s in run H9).
+  `build/handoff/` (`doc/integration.rst`): GDS, LEF, Liberty, netlists,
+  SPEF and stand-alone SDCs, which it reads in plain `sta`.
+- `make area-breakdown` synthesises both levels with the hierarchy kept and
+  tabulates area by unit and kind (trial AB1).
 - `make antenna-strict` and `make review-measures` measure open items on the
-  routed block.
+  routed block; `scripts/placed_measures.tcl` measures the floorplan
+  findings on a placed or global-routed block.
 
 ## Repository
 
