@@ -172,7 +172,7 @@ similar RTL, so small rows are estimates.
    * - tile, block
      - The tracking chain carries one part a cycle on 19 bits; the block
        keeps the real part for the tracker.
-     - 700 a tile, net of the restored compare
+     - 800 a tile
      - 0
      - unchanged
      - unit bench of the tile (chain words), block bench
@@ -354,3 +354,60 @@ Risks
 - The canceller now relies on the order track, score, cancel, with the
   tracker idle while it runs.
 - The tile's rotation has 0.3 ns less no-wire slack with the area mapping.
+
+RTL freeze
+----------
+
+Revision B's RTL is frozen at commit 6d19bbf, after both rounds, the matched
+filter's timing fix (one-hot tap selects in four groups, segment trees in
+carry-save form: no-wire slack into ``bc_sum`` 1.61 to 2.40 ns, 5,300 um2)
+and the tile's compare stage (trial FP11). The Makefile pins the outline
+that 56% gives this netlist.
+
+.. list-table:: Synthesis at the freeze against release 1.4 (run R14)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Revision B
+   * - ``tdec_top``: cells (with buffers and ties)
+     - 44,096
+     - 27,472
+   * - ``tdec_top``: generator input um2
+     - 628,851
+     - 501,957
+   * - ``tdec_top``: registers
+     - 5,734
+     - 4,963
+   * - ``tdec_lane``: cells
+     - 6,930
+     - 4,818
+   * - ``tdec_lane``: generator input um2
+     - 86,231
+     - 65,828
+   * - ``tdec_lane``: registers
+     - 527
+     - 419
+   * - both levels, 8 tiles, generator input um2
+     - 1,318,699
+     - 1,028,581 (-22.0%)
+   * - tile
+     - 598.08 x 412.02 um
+     - 555.36 x 370.44 um
+   * - die
+     - 2,440.32 x 1,629.18 um, 3,975,721 um2
+     - 2,270.40 x 1,515.78 um, 3,441,427 um2 (-13.4%), 55.96%
+   * - ``decode_cycles``, peak workload
+     - 10,758
+     - 11,665
+   * - longest known decode (``make budget``)
+     - \-
+     - 11,866 at 137 MHz, 11,930 at a ratio of 5.85
+
+The aim of 3,379,000 um2 is missed by 62,427 um2 (1.8%) after three
+attempts: round one of RTL recoveries, the tile's area mapping and round
+two. What limits it: the 13 SRAMs hold 861,811 um2, 46% of the core at 56%;
+the block's 4,963 registers and each tile's 419 take 64 um2 each after scan;
+the tile's rotation is at its bit count for one position every two cycles;
+and the 62-sample window fixes the delay line's 1,176 registers. Release 2.0
+goes on at the frozen outline, and the miss stands in ``signoff/pending``.

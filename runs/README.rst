@@ -618,6 +618,60 @@ One row per run that decided something. Records are in ``records/``.
      - 0
      - 0
      - SIGNOFF PASS at ``tdec_lane`` (29), ``tdec_top`` (30) and ``tdec_top.eco1`` (31 passed); 26 of 26 steps, 56 min (r14.rst, ``excerpts/r14b_signoff.txt``)
+   * - AB1
+     - b4a1785
+     - synthesis of both levels with the hierarchy kept, area by unit and kind (``records/ab1.rst``)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - block 696,595 before scan (flat: 616,000); tile 90,027
+   * - AB2
+     - f58e880
+     - the tile mapped for area and then sized (``records/ab2.rst``)
+     - +1.19 (no wires)
+     - \-
+     - \-
+     - \-
+     - \-
+     - tile 71,442 after scan, against 81,314
+   * - FP9a
+     - f58e880
+     - block: global route after the tree, read registers FIRM in 60 um channels (``records/fp9.rst``)
+     - \-
+     - \-
+     - \-
+     - 236 to 1,348 gcells through iteration 25, stopped
+     - \-
+     - die 3,545,370
+   * - FP9b
+     - f58e880
+     - block: global route after the tree and its repair
+     - -1.286
+     - -9.9
+     - \-
+     - 0
+     - \-
+     - die 3,545,370
+   * - FP10
+     - f58e880 with 90 um channels
+     - block: global route after the tree, read registers FIRM
+     - -1.905 (matched filter's path)
+     - -65.8
+     - \-
+     - 0 from iteration 15
+     - \-
+     - die 3,545,370
+   * - FP11
+     - 4feca26 with the synthesis fix of d1f34e9 and 016c2e5
+     - tile routed; block: global route after the tree and its repair
+     - tile -1.379 (peak, before its ECO); block -0.125
+     - block -0.5
+     - tile +0.054 after its tree
+     - 0 from iteration 15
+     - tile 0
+     - die 3,424,136
 
 R5: clean clone, empty build folder, ``make signoff FLOW_CORES=12``; stopped
 in the block's detailed route once its global route showed the lane
@@ -1170,6 +1224,16 @@ One synthesis change followed: arrays keep one register per element
 filter's delay-line registers correctly (``records/equiv.rst``). The outline,
 2,440.32 x 1,629.18 um (3,975,721 um2), is a locked goal on
 ``die_area_um2``.
+
+Revision B's RTL freeze
+-----------------------
+
+Revision B's RTL freeze is declared at commit 6d19bbf (``doc/revision_b.rst``,
+RTL freeze): 27,472 cells at the block and 4,818 a tile in synthesis, 1,028,581
+um2 of standard cells after scan in all (release 1.4: 1,318,699). The
+Makefile pins its outline, 2,270.40 x 1,515.78 um (3,441,427 um2), at
+``LANES`` = 8. The locked goal on ``die_area_um2`` stays release 1.4's
+3,975,721 um2, which the outline never exceeds.
 
 Reference model
 ---------------

@@ -1,5 +1,5 @@
-Trials FP9 and FP10: revision B's outline through global route
-================================================================
+Trials FP9 to FP11: revision B's outline through global route
+==============================================================
 
 Trials FP9a and FP9b took revision B's round-one RTL with the tile mapped
 for area (commit f58e880, trial AB2) through synthesis, the floorplan
@@ -95,3 +95,52 @@ The scan chain check on FP9a's placed netlists found the chain complete:
 8,598 flops from ``tdi`` to ``tdo`` (4,894 in the block, 463 in each tile)
 and one lockup latch. The scan simulation passed, and the memory test passed
 6 of 6 runs on those netlists (design review RB-4).
+
+Trial FP10: read registers in 90 um channels
+--------------------------------------------
+
+FP10 repeated FP9a in the same clone with the sample buffer's shared pin
+channels 90 um wide in place of 60 um (``PAIR_CHANNEL``). The global route
+after the tree reported 749 congested gcells at its 5th iteration, 12 at
+its 10th and none after. At global route (``scripts/placed_measures.tcl``)
+each 256x64 macro's ``A_DOUT`` reaches its farthest load within 32.0 to
+34.6 um, and the worst ``A_DOUT`` net loads 9.32 fF (FR-5 and FR3-1; release
+1.4: 64.13 fF). Its worst slack was FP9's matched-filter path. Commit
+4feca26 takes the 90 um channels.
+
+Trial FP11: round two
+---------------------
+
+FP11 ran the same stages on revision B's RTL after round two and the
+matched filter's timing fix (commit 4feca26, with the synthesis fix of
+d1f34e9 and its successor), on six threads. The generator gave a tile of 553.92 x
+362.88 um and a die of 2,264.64 x 1,512.00 um (3,424,136 um2, 55.73%); the
+band's own logic was 66.7% with 1.273 for tree and repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - FP11
+   * - tile after its tree (flow)
+     - setup -1.231 ns, hold +0.054 ns: the peak compare in the write's cycle
+   * - tile routed, sign-off's slow extraction, before its ECO
+     - -1.379 ns at the peak gate's enable through the write data's buffer
+       chain; -0.167 ns into ``peak_value``; the rotation from
+       ``broadcast_valid_q`` -0.092 to +0.094 ns; 0 router violations
+   * - block's global route after the tree
+     - 380 congested gcells at the 5th iteration, 6 at the 10th, none after
+   * - block after the route's repair (flow)
+     - WNS -0.125 ns at ``u_track.u_cordic.y[22]``, TNS -0.5 ns
+   * - the same with global-route parasitics (``scripts/placed_measures.tcl``)
+     - worst slack +0.071 ns, TNS 0
+   * - chain hops
+     - 245.3 um; hop 3 to 4 774 to 800 um
+   * - read registers
+     - ``A_DOUT`` to its farthest load 32.7 to 33.9 um; worst net 8.38 fF
+
+The tile's peak path led to commit e859b5a: the compare has its stage again,
+and neither the peak registers nor their gate's enable follow the write
+data (no-wire slack into the enable 1.484 to 4.960 ns, 2,170 um2 a tile).
+That tile sets revision B's frozen outline, 2,270.40 x 1,515.78 um
+(3,441,427 um2, 55.96%). FP11's block ran on its earlier tile's views.

@@ -15,7 +15,7 @@ once and placed eight times.
 
 | Release | Commit | Run | Sign-off |
 |---|---|---|---|
-| revision B (main, in progress) | RTL freeze at this landing's commit | trials AB1, AB2, FP9 to FP11 | not signed off: no `make signoff` has run; trials reach the block's global route |
+| revision B (main, in progress) | RTL freeze at this landing's commit (the RTL of 6d19bbf) | trials AB1, AB2, FP9 to FP11 | not signed off: no `make signoff` has run; trials reach the block's global route |
 | 1.4 (current release) | 127fd54 | R14 | SIGNOFF PASS at `tdec_lane`, `tdec_top` (frozen design) and `tdec_top.eco1` (the block with ECO 1), 25 of 26 steps of `scripts/signoff_all.sh` (step 22 failed on its own report path); after the fix, `make signoff` again in R14's folder: 26 of 26 (run R14b); `signoff run --release` passes at all three (30, 31 and 32 passed, run REL14) |
 | 1.3 | 821abb6 | R13 | SIGNOFF PASS at `tdec_lane` and `tdec_top`; `--release` passed at both (run REL13) |
 | 1.2 | 064863b | R11 | SIGNOFF PASS at both levels; `--release` passed at both (run REL12) |
@@ -40,11 +40,12 @@ ECO 1's reset fix and the area recoveries of the revision B plan
 | Item | Release 1.4 | Revision B |
 |---|---|---|
 | generator input, block's own cells (after scan, without synthesis buffers) | 628,851 um2 | 501,957 um2 |
-| generator input, a tile | 86,231 um2 | 63,658 um2 (FP11) |
-| both levels, 8 tiles | 1,318,699 um2 | 1,011,221 um2 (-23.3%) |
-| tile | 598.08 x 412.02 um | 553.92 x 362.88 um (FP11) |
-| die at 56% utilisation | 2,440.32 x 1,629.18 um, 3,975,721 um2 | 2,264.64 x 1,512.00 um, 3,424,136 um2 (-13.9%), 55.73% (FP11) |
-| registers (synthesis) | 5,734 at the block, 527 a tile | 4,963 at the block, 386 a tile |
+| generator input, a tile | 86,231 um2 | 65,828 um2 |
+| both levels, 8 tiles | 1,318,699 um2 | 1,028,581 um2 (-22.0%) |
+| tile | 598.08 x 412.02 um | 555.36 x 370.44 um |
+| die at 56% utilisation | 2,440.32 x 1,629.18 um, 3,975,721 um2 | 2,270.40 x 1,515.78 um, 3,441,427 um2 (-13.4%), 55.96% |
+| cells (synthesis, with buffers and ties) | 44,096 at the block, 6,930 a tile | 27,472 at the block, 4,818 a tile |
+| registers (synthesis) | 5,734 at the block, 527 a tile | 4,963 at the block, 419 a tile |
 | `decode_cycles`, peak workload (bench) | 10,758 | 11,665 |
 | longest known decode (case `budget`, `make budget`) | not measured | 11,866 at 137 MHz; 11,930 at a clock ratio of 5.85 |
 | minimum `clk` / `s_axis_aclk` ratio (integration notes) | 5.25 | 5.85 (99.5 MHz at 17.0 MHz), an interface change |
@@ -116,18 +117,20 @@ last digit shown, unless both are named.
 
 `signoff/pending` holds one row, the project's own: revision B's die aim.
 
-- Die aim: 3,424,136 um2 (trial FP11) against 3,379,000 um2, 15% under
-  release 1.4's die: 1.3% over after three attempts (round one of RTL
+- Die aim: 3,441,427 um2 (the frozen outline) against 3,379,000 um2, 15%
+  under release 1.4's die: 62,427 um2 (1.8%) over after three attempts (round one of RTL
   recoveries, the tile mapped for area, round two). What limits it: the 13
   SRAMs (861,811 um2, 46% of the core at 56%), registers (4,963 at the block
-  and 386 a tile, 64 um2 each after scan), the tile's rotation at its bit
+  and 419 a tile, 64 um2 each after scan), the tile's rotation at its bit
   count, and the delay line's 1,176 registers that the 62-sample window
   fixes. Release 2.0 goes on at this outline.
 - Release 2.0 is not built: no `make signoff` of revision B has run, so no
   figure of routed timing, IR, antenna, DRC, LVS, hold share, spares or
   decap exists for it. The trials end at the block's global route (FP11).
-- Timing before detailed routing (trial FP11, flow, early tile views):
-  FPTIMING
+- Timing before detailed routing: trial FP11's block after global route
+  and its repair read WNS -0.125 ns and TNS -0.5 ns (flow; +0.071 ns by
+  `scripts/placed_measures.tcl`), within 5% of the period; it ran on the
+  tile before the peak fix, with early tile views.
 - The tile after routing (trial FP11's first tile, before its ECO): the
   rotation's paths from `broadcast_valid_q` read -0.09 ns with the area
   mapping (design review RB2-3); the peak path that read -1.379 ns is fixed
