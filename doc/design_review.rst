@@ -756,7 +756,7 @@ the checks.
      - a block case with ``CB_WRITE`` beats through both searches,
        ``d1`` = 127 and a continued window, at 137/17.0 MHz and at the
        minimum ratio
-     - open
+     - fixed: case ``budget`` (``make budget``, in CI) reads 11,866 cycles at 137 MHz and 11,930 at a ratio of 5.85 on the frozen RTL
    * - RB-2
      - The minimum ``clk`` to ``s_axis_aclk`` ratio rises from 5.25 to
        about 5.7. A chip that ran release 1.4 at 92 MHz with 17.0 MHz
@@ -765,7 +765,7 @@ the checks.
      - State it as an interface change in the integration notes, from
        RB-1's figure.
      - the block case of RB-1 at the published ratio
-     - open
+     - fixed: the integration notes give 5.85 (99.5 MHz at 17.0 MHz) as an interface change
    * - RB-3
      - Outcomes that follow the decode's length move at the ports: a
        read-back word can now leave before a window's packet, drop counts
@@ -787,7 +787,7 @@ the checks.
        chain check on revision B's netlists.
      - ``make scan-check``, ``scan-sim``, ``mbist-sim`` on trial FP9's
        placed netlists; CI runs them on every landing
-     - open
+     - partly: the chain check, scan simulation and memory test passed on trial FP9's placed netlists (round one); not yet on round two's
    * - RB-5
      - If the amplitude ``A`` were formed from the stored scale and
        mantissa, ``r_k`` = 2,015 in all 16 pulses at ``|o|`` = 1 would give
@@ -796,7 +796,7 @@ the checks.
      - None needed: the tracker sums the full ``r_k`` as each pulse comes
        in, before the store compresses it.
      - a tracker unit case with that input, expecting 84
-     - open
+     - holds: the unit case gives 84 (``tb_track_cancel``)
    * - RB-6
      - The folded rounding was checked for its 11-bit input; for
        ``METRIC_SHIFT`` = 0 that input must be ``2v``.
@@ -804,7 +804,7 @@ the checks.
      - Show the input's forming at shift 0.
      - the tile's unit bench at shifts 0, 1 and 15 with rounding and clamp
        edges
-     - open
+     - holds: the tile's unit bench passes the edges at shifts 0, 1 and 15, and fails with the clamp moved to 512
    * - RB-7
      - The specification and the interface notes describe release 1.4's
        microarchitecture in several places (four codewords a read, a 28-bit
@@ -813,7 +813,7 @@ the checks.
      - low
      - Revise the specification with the RTL.
      - the unit benches against the revised text
-     - open
+     - fixed: the four documents follow revision B's RTL
    * - RB-8
      - The plan did not give the width of the tracker multiplier that the
        canceller borrows: the tracker needs 7 bits of amplitude, the
@@ -821,4 +821,56 @@ the checks.
      - low
      - A canceller case with ``A`` of 128 or more.
      - canceller unit case
-     - open
+     - holds: cancels at 128, 210 and 255 pass, and fail with a signed 8-bit factor
+
+A second fresh review took the plan with round two and the synthesis setting
+(``doc/revision_b.rst`` at commit 94f3747), with the same documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - RB2-1
+     - A continued window followed by a short window of 61 to 63 samples:
+       the review held that release 1.4 drops the short window's partial
+       word at base + 2108, so that the two releases decode the window
+       differently.
+     - medium
+     - None needed: release 1.4 also writes that partial word (its frame
+       writes a word on a spill sample).
+     - cases ``spill_short`` and ``spill_late`` (``make spill``, in CI):
+       both pass on revision B's and release 1.4's RTL, and fail on a copy
+       of each without that write
+     - refuted by runs
+   * - RB2-2
+     - The budget was measured only at the bench's ratio after round two,
+       which adds ingest writes that block canceller writes.
+     - medium
+     - Measure round two together at the lowest ratio.
+     - ``make budget`` on the frozen RTL: 11,930 cycles at 5.85, under
+       12,000 and under 2,048 x 5.85 = 11,981
+     - holds, with 51 cycles to spare at that ratio
+   * - RB2-3
+     - The area mapping of the tile was judged without wires.
+     - medium
+     - Place and route the tile before adopting it.
+     - trial FP11: the routed tile's rotation paths read -0.09 to +0.09 ns
+       before its ECO; its peak path (-1.379 ns) came from round two's
+       compare in the write cycle, which is undone
+     - open until the tile's sign-off in release 2.0
+   * - RB2-4
+     - The four-state check opened none of the 20 new clock gates, and
+       nothing checked that the banks stay disabled in scan shift.
+     - low
+     - A phasor write and a decode in the four-state run; a check of every
+       bank's ``A_MEN`` in test mode.
+     - ``make fourstate``: 5 of 5 as expected, with failing copies for
+       ``peak_found_q`` without reset, a column gate enabled outside a feed
+       and a bank enable without test mode
+     - fixed
