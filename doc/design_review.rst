@@ -285,7 +285,9 @@ placed or routed for this review.
        review-measures``) reads 2,975 to 3,100 um for the hop's 39 nets, 117
        buffers, setup +2.859 ns at the slow corner (the chain's tightest; other
        hops +4.398 ns or more) and hold +1.040 ns at the fast corner. The R180
-       row was not made
+       row was not made. Revision B: the south row stands in R180, numbered
+       east to west; the hop reads 774 to 800 um pin to pin at global route
+       (trial FP11), other hops 245 um; routed length not yet measured
    * - FR-5
      - Pins in the middle of each sample-buffer SRAM's edge are far from any
        row outside its channel. 22 of its 64 ``A_DOUT`` pins lie more than
@@ -312,7 +314,11 @@ placed or routed for this review.
        most. The channels hold four spare groups each (farthest cell 89.1 um).
        No placement region was made. Run R12 (release 1.3's rebuild) misses:
        ``u_sbuf.gen_mem[2].u_mem.u_macro/A_DOUT[51]`` carries 64.13 fF
-       against 64 fF (sign-off ``electrical``, slow corner, both modes)
+       against 64 fF (sign-off ``electrical``, slow corner, both modes).
+       Revision B: the read registers are placed FIRM in front of ``A_DOUT``
+       in 90 um channels (``flow/scripts/read_registers.tcl``), 32.7 to
+       33.9 um from their pins, worst net 8.38 fF at global route (trial
+       FP11); in 60 um channels the route did not converge (FP9a)
    * - FR-6
      - The east pins face the codebook. The 67 report pins span y = 732.48
        to 898.80 um, and 43 of them lie within the codebook's height and
@@ -343,7 +349,9 @@ placed or routed for this review.
        and report a clamp.
      - Blocked tracks from the grid over the west strip, and a generator
        message on each clamp.
-     - open
+     - partly: revision B's generator counts a strip's strap pairs from its
+       rail length (2 in the west strip, farthest rail point 37.5 um) and
+       prints each clamp; the blocked tracks are not measured
    * - FR-8
      - The floorplan notes give three grids and two bands. They state 40 x
        10 um supply pins (Pins), 23 pairs at 104.03 um and 50 straps with
@@ -445,8 +453,9 @@ shows, where it shows it.
        region for the read registers.
      - Distance from each ``u_sbuf`` read register to its ``A_DOUT`` pin after
        placement, and the slack of those paths at the slow corner.
-     - open (FR-5); trial RM1 measured it on run R10's routed block: median
-       249.7 um, worst 831.2 um, setup from ``A_DOUT`` +0.256 ns
+     - measured (FR-5); trial RM1 measured it on run R10's routed block:
+       median 249.7 um, worst 831.2 um, setup from ``A_DOUT`` +0.256 ns;
+       revision B, trial FP11 at global route: 32.7 to 33.9 um
    * - FR3-2
      - The tile is sized with 20% for tree and repair; the last tile ECO
        measured 23%. At 23% the tile's logic density is 66.4%, against 65%.
@@ -463,7 +472,11 @@ shows, where it shows it.
      - medium
      - Add the band's density to the generator's figures, with a ceiling.
      - Generator figure against placement's reported utilisation.
-     - open; figure in since 6f8765b (stdout): trial FP5 reads 55.7% after
+     - measured: revision B's generator takes the block's measured growth
+       (1.273, run R14) and stops over a ceiling of 71%, the density that
+       release 1.4 routed and signed off at; the frozen floorplan reads
+       53.6% after scan and 68.2% with the growth. Earlier: figure in since
+       6f8765b (stdout): trial FP5 reads 55.7% after
        scan, 69.6% with 1.25, over the 65% ceiling, which therefore only
        prints its verdict (a stop would withhold the ``LANES`` = 8 plan of run
        R9). On R8's plan 53.0% after scan; R8's global placement read 59.25%
@@ -502,7 +515,8 @@ shows, where it shows it.
      - medium
      - South row in R180, numbered east to west.
      - Routed length and slack of the chain nets.
-     - open (FR-4); no miss in trial RM1 (setup +2.859 ns on R10)
+     - fixed in revision B's floorplan (FR-4): 774 to 800 um at global
+       route (trial FP11); no miss in trial RM1 (setup +2.859 ns on R10)
    * - FR3-7
      - The west strip's six 10 um straps cover 60% of the strip, and their via
        stacks block about 9.5% of its vertical tracks, three times the
@@ -511,7 +525,8 @@ shows, where it shows it.
      - One strap pair in strips below the pair pitch, once an IR figure
        supports it.
      - Vertical usage over the strip at global route.
-     - open (FR-7)
+     - partly (FR-7): revision B's strips get their pairs from the rail
+       length; the vertical usage over the strip is not measured
    * - FR3-8
      - The tile's width follows the block's synthesis at 56%: 0.11% less area
        gives a 596.64 um tile without a message, 0.36% more makes the block's
