@@ -142,5 +142,8 @@ band's own logic was 66.7% with 1.273 for tree and repair.
 The tile's peak path led to commit e859b5a: the compare has its stage again,
 and neither the peak registers nor their gate's enable follow the write
 data (no-wire slack into the enable 1.484 to 4.960 ns, 2,170 um2 a tile).
+.. image:: ../img/tdec_top_grt_fp11.png
+   :alt: revision B's block after its tree and global route, trial FP11
+
 That tile sets revision B's frozen outline, 2,270.40 x 1,515.78 um
 (3,441,427 um2, 55.96%). FP11's block ran on its earlier tile's views.

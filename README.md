@@ -50,6 +50,8 @@ ECO 1's reset fix and the area recoveries of the revision B plan
 | longest known decode (case `budget`, `make budget`) | not measured | 11,866 at 137 MHz; 11,930 at a clock ratio of 5.85 |
 | minimum `clk` / `s_axis_aclk` ratio (integration notes) | 5.25 | 5.85 (99.5 MHz at 17.0 MHz), an interface change |
 
+![tdec_top of revision B after its tree and global route, trial FP11: tiles in two rows (the south row in R180), the sample buffer's two macro pairs with their 90 um channels at the west, the codebook at the band's top east; grid straps drawn](runs/img/tdec_top_grt_fp11.png)
+
 What revision B has reached:
 
 - Area by unit and kind, trial AB1 (`runs/records/ab1.rst`, floorplan
