@@ -672,6 +672,24 @@ One row per run that decided something. Records are in ``records/``.
      - 0 from iteration 15
      - tile 0
      - die 3,424,136
+   * - C32
+     - 9a6dc2c
+     - CI-like from an empty build folder in a clean clone, empty HOME, beside trial FP12
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 25 of 25 steps, 13 min 49 s; the four-state check 612 s in the resets lane
+   * - FP12
+     - 9a6dc2c
+     - tile: ``make route-lane`` and ``signoff run signoff/tdec_lane.toml`` (``records/fp9.rst``)
+     - +0.152
+     - 0
+     - +0.052
+     - \-
+     - 0
+     - 28 passed; ``structure`` (8 unread bits, now allowed) and ``record`` (release 1.4's figures) failed; die 205,730
 
 R5: clean clone, empty build folder, ``make signoff FLOW_CORES=12``; stopped
 in the block's detailed route once its global route showed the lane

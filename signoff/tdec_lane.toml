@@ -64,6 +64,15 @@ reason = "scan flops are swapped in and stitched after synthesis"
 # peak's clear by position 0 alone, a shut clock gate, the memory-test flag on
 # a mismatch and across a reset, no bank read in pulse 0, a replay or idle).
 # It counts for coverage and mutants, but not at a release.
+# The tile carries the segment sums at 12 bits a part (revision B): samples
+# are clipped to -127..127, so a segment of at most 16 pair terms lies in
+# -2,032..2,032, and bit 12 of each 13-bit part on the broadcast equals its
+# bit 11. The block's broadcast keeps 13 bits, which its tracker reads.
+[[allow]]
+what = "unread_input"
+names = ["bc_sum[12]", "bc_sum[25]", "bc_sum[38]", "bc_sum[51]", "bc_sum[64]", "bc_sum[77]", "bc_sum[90]", "bc_sum[103]"]
+reason = "bit 12 of each segment sum is its sign extension: every sum lies in -2,032..2,032 (specification, Pass), and the tile takes 12 bits a part"
+
 [[extra_bench]]
 top = "tdec_lane_port_tb"
 files = ["tb/tdec_lane_port_tb.sv"]

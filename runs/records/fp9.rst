@@ -1,4 +1,4 @@
-Trials FP9 to FP11: revision B's outline through global route
+Trials FP9 to FP12: revision B's outline through global route
 ==============================================================
 
 Trials FP9a and FP9b took revision B's round-one RTL with the tile mapped
@@ -142,8 +142,49 @@ band's own logic was 66.7% with 1.273 for tree and repair.
 The tile's peak path led to commit e859b5a: the compare has its stage again,
 and neither the peak registers nor their gate's enable follow the write
 data (no-wire slack into the enable 1.484 to 4.960 ns, 2,170 um2 a tile).
+
 .. image:: ../img/tdec_top_grt_fp11.png
    :alt: revision B's block after its tree and global route, trial FP11
 
 That tile sets revision B's frozen outline, 2,270.40 x 1,515.78 um
 (3,441,427 um2, 55.96%). FP11's block ran on its earlier tile's views.
+
+Trial FP12: the frozen tile routed
+----------------------------------
+
+FP12 ran ``make route-lane FLOW_CORES=4`` on the frozen RTL (commit
+9a6dc2c) in a clean clone with an empty build folder: synthesis, the
+pinned floorplan, placement, tree, routing, the tile's ECO on sign-off's
+extraction, fill and GDS, in about 10 min.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup
+     - Hold
+   * - routed, before the ECO (sign-off's extraction)
+     - -0.067 ns, TNS -0.192 ns
+     - +0.016 ns
+   * - after the ECO (flow's extraction)
+     - +0.152 ns, TNS 0
+     - +0.035 ns
+
+The router ended with 0 violations. The compare stage holds: the peak path
+of FP11 no longer appears, and the area mapping's rotation paths close in
+the ECO (design review RB2-3).
+
+Sign-off of FP12's tile, ``signoff run signoff/tdec_lane.toml -j 4`` in
+FP12's clone: 28 checks passed, among them ``equiv`` (6 of 6), ``slack``,
+``antenna``, ``drc`` and ``lvs``; setup +0.152 ns, hold +0.052 ns, 2.358 mW.
+Two failed:
+
+- ``structure``: 8 unread inputs, bit 12 of each segment sum's part on
+  ``bc_sum``, which the tile no longer reads since it carries 12 bits a part.
+  ``signoff/tdec_lane.toml`` now lists them under ``[[allow]]`` with the range proof;
+  ``--only structure`` then passed 7 of 7 on the same database.
+- ``record``: the figures differ from release 1.4's row in
+  ``runs/signoff.csv`` (for example 4,817 synthesised cells against 6,929),
+  as a new design's must; a whole ``make signoff`` run records revision B's.
+
+The tile is therefore not signed off; release 2.0's run signs it off.

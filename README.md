@@ -15,7 +15,7 @@ once and placed eight times.
 
 | Release | Commit | Run | Sign-off |
 |---|---|---|---|
-| revision B (main, in progress) | RTL freeze at this landing's commit (the RTL of 6d19bbf) | trials AB1, AB2, FP9 to FP11 | not signed off: no `make signoff` has run; trials reach the block's global route |
+| revision B (main, in progress) | RTL freeze at this landing's commit (the RTL of 6d19bbf) | trials AB1, AB2, FP9 to FP12, CI-like run C32 | not signed off: no `make signoff` has run; trials reach the block's global route and the tile's sign-off (28 checks passed, FP12) |
 | 1.4 (current release) | 127fd54 | R14 | SIGNOFF PASS at `tdec_lane`, `tdec_top` (frozen design) and `tdec_top.eco1` (the block with ECO 1), 25 of 26 steps of `scripts/signoff_all.sh` (step 22 failed on its own report path); after the fix, `make signoff` again in R14's folder: 26 of 26 (run R14b); `signoff run --release` passes at all three (30, 31 and 32 passed, run REL14) |
 | 1.3 | 821abb6 | R13 | SIGNOFF PASS at `tdec_lane` and `tdec_top`; `--release` passed at both (run REL13) |
 | 1.2 | 064863b | R11 | SIGNOFF PASS at both levels; `--release` passed at both (run REL12) |
@@ -133,10 +133,12 @@ last digit shown, unless both are named.
   and its repair read WNS -0.125 ns and TNS -0.5 ns (flow; +0.071 ns by
   `scripts/placed_measures.tcl`), within 5% of the period; it ran on the
   tile before the peak fix, with early tile views.
-- The tile after routing (trial FP11's first tile, before its ECO): the
-  rotation's paths from `broadcast_valid_q` read -0.09 ns with the area
-  mapping (design review RB2-3); the peak path that read -1.379 ns is fixed
-  in the RTL (the compare has its stage again).
+- The frozen tile, routed with its ECO (trial FP12): setup +0.152 ns,
+  hold +0.052 ns by sign-off, 28 checks passed; `structure` failed on the 8
+  unread sign bits of `bc_sum`, now listed under `[[allow]]` with their range
+  proof, and `record` on release 1.4's recorded figures. Not signed off
+  until release 2.0's run. The peak path that read -1.379 ns in FP11 is
+  fixed in the RTL (the compare has its stage again).
 - Cycle margin: the longest known decode leaves 70 cycles (0.6%) at the
   lowest clock ratio of 5.85 and 134 at 137 MHz.
 - The sample buffer's and the codebook's macro enables have no test-mode
