@@ -680,7 +680,7 @@ One row per run that decided something. Records are in ``records/``.
      - \-
      - 0
      - \-
-     - 25 of 25 steps, 13 min 49 s; the four-state check 612 s in the resets lane
+     - 25 of 25 steps, 13 min 49 s; the four-state check 612 s in the resets lane (``excerpts/c32_ci.txt``)
    * - FP12
      - 9a6dc2c
      - tile: ``make route-lane`` and ``signoff run signoff/tdec_lane.toml`` (``records/fp9.rst``)
@@ -689,7 +689,7 @@ One row per run that decided something. Records are in ``records/``.
      - +0.052
      - \-
      - 0
-     - 28 passed; ``structure`` (8 unread bits, now allowed) and ``record`` (release 1.4's figures) failed; die 205,730
+     - 28 passed; ``structure`` (8 unread bits, now allowed) and ``record`` (release 1.4's figures) failed; die 205,730 (``excerpts/fp12_lane_signoff.txt``)
 
 R5: clean clone, empty build folder, ``make signoff FLOW_CORES=12``; stopped
 in the block's detailed route once its global route showed the lane
