@@ -802,7 +802,7 @@ the checks.
        chain check on revision B's netlists.
      - ``make scan-check``, ``scan-sim``, ``mbist-sim`` on trial FP9's
        placed netlists; CI runs them on every landing
-     - partly: the chain check, scan simulation and memory test passed on trial FP9's placed netlists (round one); not yet on round two's
+     - fixed: the chain check, scan simulation and memory test passed on trial FP9's placed netlists (round one) and on the frozen RTL's in CI-like run C32
    * - RB-5
      - If the amplitude ``A`` were formed from the stored scale and
        mantissa, ``r_k`` = 2,015 in all 16 pulses at ``|o|`` = 1 would give

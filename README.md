@@ -143,7 +143,8 @@ last digit shown, unless both are named.
   lowest clock ratio of 5.85 and 134 at 137 MHz.
 - The sample buffer's and the codebook's macro enables have no test-mode
   term; the banks' have, and the four-state check holds them at 0 in scan
-  shift. The scan simulation has not run on round two's netlists.
+  shift. The scan simulation and the memory test pass on the frozen RTL's
+  placed netlists (CI-like run C32), not yet on final ones.
 - Half-turn choice at -12 dB SNR: 94% against a 95% goal (design review SR-3,
   `tests/test_half_turn.py`, a listed expected failure).
 - Block mutants: survivors in the block's draw: 22 and 25 (scan enable at a
