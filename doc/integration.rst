@@ -25,9 +25,18 @@ Changes in revision B
 ---------------------
 
 Revision B (Chugach-TDEC revision B: area recovery) changes the RTL to shrink
-the block. It has no layout yet, so every layout figure in these notes is
-release 1.4's. Its ports and registers are release 1.4's. What changes for
-the chip:
+the block. It has no signed-off layout yet, so every layout figure in these
+notes is release 1.4's unless this section gives it. Its ports and registers
+are release 1.4's. What changes for the chip:
+
+- Outline. Revision B's die is 2,270.40 x 1,515.78 um (release 1.4:
+  2,440.32 x 1,629.18 um), pinned at its RTL freeze. Pins keep their sides.
+- Supply taps. The five TopMetal1 pins of each rail lie on the north edge,
+  28 um wide and 10 um deep, centred 32 um west (``VDD``) and 32 um east
+  (``VSS``) of (2k + 1)/10 of the die's width, k = 0 to 4: ``VDD`` at x =
+  195.04, 649.12, 1,103.20, 1,557.28 and 2,011.36 um, ``VSS`` at 259.04,
+  713.12, 1,167.20, 1,621.28 and 2,075.36 um (pin centres, frozen floorplan).
+- Views, power and clock latency come with release 2.0's run.
 
 - Clock ratio. ``clk`` must run at least 5.85 times as fast as
   ``s_axis_aclk``, 99.5 MHz at a 17.0 MHz sample clock, in place of
