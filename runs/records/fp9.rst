@@ -188,3 +188,33 @@ Two failed:
   as a new design's must; a whole ``make signoff`` run records revision B's.
 
 The tile is therefore not signed off; release 2.0's run signs it off.
+
+FP12's block
+------------
+
+FP12 then ran ``make route-top FLOW_CORES=12 TILE_VIEWS=final`` in the same
+clone, on the signed-to-28-checks tile's views. The global route after the
+tree reported 854 congested gcells at its 5th iteration, 21 at its 10th and
+none after. After the route's repair the flow read WNS -0.671 ns at
+``bc_sum[23]`` and TNS -11.0 ns, outside 5% of the period. With
+global-route parasitics (``set_rc.tcl``) the worst endpoints are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack
+     - Path
+   * - -1.208 ns
+     - ``mbist_busy`` -> ``u_sbuf.gen_mem[1]``'s ``A_ADDR[7]`` (the macro's
+       port select between the memory test and the function)
+   * - -0.723 to -0.452 ns
+     - ``u_mf.u_line.gen_select[0].select_q[2]`` -> segment 0's sums in
+       ``bc_sum`` and ``u_mf.real_sum_q[0]``
+   * - -0.244 ns
+     - ``gen_select[1].select_q[3]`` -> ``bc_sum[49]``
+   * - -0.208 ns
+     - ``u_cancel.generating`` -> ``u_cancel.accumulator[23]``
+
+Chain hops read 246.7 um and 762 to 788 um for hop 3 to 4; the read
+registers lie 32.7 to 33.9 um from ``A_DOUT``, worst net 8.47 fF. Detailed
+routing started; its figures are in the run table.

@@ -129,10 +129,13 @@ last digit shown, unless both are named.
 - Release 2.0 is not built: no `make signoff` of revision B has run, so no
   figure of routed timing, IR, antenna, DRC, LVS, hold share, spares or
   decap exists for it. The trials end at the block's global route (FP11).
-- Timing before detailed routing: trial FP11's block after global route
-  and its repair read WNS -0.125 ns and TNS -0.5 ns (flow; +0.071 ns by
-  `scripts/placed_measures.tcl`), within 5% of the period; it ran on the
-  tile before the peak fix, with early tile views.
+- Timing before detailed routing is not within 5% of the period on the
+  frozen RTL: trial FP12's block after global route and its repair read
+  WNS -0.671 ns and TNS -11.0 ns (flow). The worst paths are `mbist_busy`
+  into a sample-buffer macro's address select (-1.208 ns with global-route
+  parasitics) and segment 0 of the matched filter from its tap select into
+  `bc_sum` (-0.723 ns). Trial FP11, on the earlier tile and outline, read
+  -0.125 ns.
 - The frozen tile, routed with its ECO (trial FP12): setup +0.152 ns,
   hold +0.052 ns by sign-off, 28 checks passed; `structure` failed on the 8
   unread sign bits of `bc_sum`, now listed under `[[allow]]` with their range
