@@ -690,6 +690,15 @@ One row per run that decided something. Records are in ``records/``.
      - \-
      - 0
      - 28 passed; ``structure`` (8 unread bits, now allowed) and ``record`` (release 1.4's figures) failed; die 205,730 (``excerpts/fp12_lane_signoff.txt``)
+   * - FP12
+     - 9a6dc2c
+     - block: ``make route-top`` on FP12's tile, stopped in the block ECO's rounds
+     - -1.479 routed (sign-off's extraction); -1.064 after ECO round 1's repair (its own view)
+     - -791.3 routed; -18.4 after round 1
+     - +0.049
+     - 0 from the 15th iteration
+     - 0 (detailed route)
+     - die 3,441,427 (``records/fp9.rst``)
 
 R5: clean clone, empty build folder, ``make signoff FLOW_CORES=12``; stopped
 in the block's detailed route once its global route showed the lane

@@ -216,5 +216,14 @@ global-route parasitics (``set_rc.tcl``) the worst endpoints are:
      - ``u_cancel.generating`` -> ``u_cancel.accumulator[23]``
 
 Chain hops read 246.7 um and 762 to 788 um for hop 3 to 4; the read
-registers lie 32.7 to 33.9 um from ``A_DOUT``, worst net 8.47 fF. Detailed
-routing started; its figures are in the run table.
+registers lie 32.7 to 33.9 um from ``A_DOUT``, worst net 8.47 fF.
+
+Detailed routing converged as release 1.4's did: 25,252, 11,814 and 10,816
+violations in the first three iterations (R14: 25,976, 13,205, 11,623),
+then 0 in each of its rounds. On the routed block (``routed.odb``) the block
+ECO's first round read, by sign-off's extraction, setup -1.479 ns and TNS
+-791.3 ns before its repair (R14: -0.355 ns and -8.5 ns), hold +0.049 ns;
+its repair's own view after it read -1.064 ns and TNS -18.4 ns. The worst
+path runs from ``u_mf.u_line.gen_select[0].select_q[2]`` into
+``bc_sum[25]``. The run was stopped during the ECO's later rounds, before
+the session's end.

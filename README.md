@@ -135,7 +135,10 @@ last digit shown, unless both are named.
   into a sample-buffer macro's address select (-1.208 ns with global-route
   parasitics) and segment 0 of the matched filter from its tap select into
   `bc_sum` (-0.723 ns). Trial FP11, on the earlier tile and outline, read
-  -0.125 ns.
+  -0.125 ns. FP12's detailed route ended with 0 violations; on the routed
+  block the ECO's first round read -1.479 ns by sign-off's extraction
+  (release 1.4: -0.355 ns) and -1.064 ns after its repair, on the same
+  matched-filter path.
 - The frozen tile, routed with its ECO (trial FP12): setup +0.152 ns,
   hold +0.052 ns by sign-off, 28 checks passed; `structure` failed on the 8
   unread sign bits of `bc_sum`, now listed under `[[allow]]` with their range
