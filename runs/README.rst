@@ -698,7 +698,7 @@ One row per run that decided something. Records are in ``records/``.
      - +0.049
      - 0 from the 15th iteration
      - 0 (detailed route)
-     - die 3,441,427 (``records/fp9.rst``)
+     - die 3,441,427 (``records/fp9.rst``, ``excerpts/fp12_top_route.txt``)
 
 R5: clean clone, empty build folder, ``make signoff FLOW_CORES=12``; stopped
 in the block's detailed route once its global route showed the lane
