@@ -15,7 +15,7 @@ once and placed eight times.
 
 | Release | Commit | Run | Sign-off |
 |---|---|---|---|
-| revision B (main, in progress) | RTL freeze at this landing's commit (the RTL of 6d19bbf) | trials AB1, AB2, FP9 to FP12, CI-like run C32 | not signed off: no `make signoff` has run; trials reach the block's global route and the tile's sign-off (28 checks passed, FP12) |
+| revision B (main, in progress) | RTL frozen at 6d19bbf; main at this landing | trials AB1, AB2, FP9 to FP12, CI-like run C32 | not signed off: no `make signoff` has run; trials reach the block's detailed route and the tile's sign-off (28 checks passed, FP12); the block misses setup at routing (-1.479 ns, FP12) |
 | 1.4 (current release) | 127fd54 | R14 | SIGNOFF PASS at `tdec_lane`, `tdec_top` (frozen design) and `tdec_top.eco1` (the block with ECO 1), 25 of 26 steps of `scripts/signoff_all.sh` (step 22 failed on its own report path); after the fix, `make signoff` again in R14's folder: 26 of 26 (run R14b); `signoff run --release` passes at all three (30, 31 and 32 passed, run REL14) |
 | 1.3 | 821abb6 | R13 | SIGNOFF PASS at `tdec_lane` and `tdec_top`; `--release` passed at both (run REL13) |
 | 1.2 | 064863b | R11 | SIGNOFF PASS at both levels; `--release` passed at both (run REL12) |
