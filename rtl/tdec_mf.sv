@@ -4,6 +4,10 @@
 // the first cycle, the Q sums in the second. A replay loads the words that hold
 // x[n..n+61] a word a cycle, feeds the last samples singly so that x[n+61] is
 // the newest, and broadcasts that one position.
+// The segment trees register their carry-save rows, so a segment sum comes one
+// cycle after its taps. The broadcast, its tag and done follow one cycle later
+// in step: every bc_ output is the one a tree without that register would give,
+// one cycle later.
 module tdec_mf (
   input  logic         clk,
   input  logic         rst_n,
@@ -81,6 +85,11 @@ module tdec_mf (
   logic         emit;
   logic         emit_last;
   logic         emit_last_q;
+  logic         emit_last_qq;
+  logic         emit_q;
+  logic         emit_replay_q;
+  logic [10:0]  emit_position_q;
+  logic         pass_id_q;
   logic [278:0] taps;
   logic [3:0]   flip;
   logic [12:0]  segment_sum [4];
@@ -96,10 +105,12 @@ module tdec_mf (
       pass_mode_q   <= 1'b0;
       replay_mode_q <= 1'b0;
       emit_last_q   <= 1'b0;
+      emit_last_qq  <= 1'b0;
       done          <= 1'b0;
     end else begin
-      emit_last_q <= emit_last;
-      done        <= emit_last_q;
+      emit_last_q  <= emit_last;
+      emit_last_qq <= emit_last_q;
+      done         <= emit_last_qq;
       if (start_pass) begin
         pass_mode_q <= 1'b1;
       end else if (start_replay) begin
@@ -111,10 +122,12 @@ module tdec_mf (
     end
   end
 
+  // bc_pass follows the pass's start one cycle later, as the broadcasts do
   always_ff @(posedge clk) begin
     if (start_pass) begin
-      bc_pass <= pass_id;
+      pass_id_q <= pass_id;
     end
+    bc_pass <= pass_id_q;
   end
 
   // word requests
@@ -281,32 +294,38 @@ module tdec_mf (
       .SIGNS (8'(CODE >> (8*j))),
       .FLIPS (8'(FLIPS >> (8*j)))
     ) u_segment (
-      .taps (taps[72*j +: 9*CHIPS]),
+      .clk  (clk),
+    .taps (taps[72*j +: 9*CHIPS]),
       .flip (flip[j]),
       .sum  (segment_sum[j])
     );
   end
 
-  // broadcast: I sums from the first cycle of the sample, Q sums from the second
+  // broadcast: I sums from the first cycle of the sample, Q sums from the second,
+  // each a cycle after its taps; emit and its tag wait the same cycle
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
       real_sum_q[j] <= segment_sum[j];
     end
+    emit_replay_q   <= replay_mode_q;
+    emit_position_q <= position_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      emit_q   <= 1'b0;
       bc_valid <= 1'b0;
     end else begin
-      bc_valid <= emit;
+      emit_q   <= emit;
+      bc_valid <= emit_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (emit) begin
-      bc_replay <= replay_mode_q;
-      bc_pulse  <= position_q[10:7];
-      bc_bin    <= position_q[6:0];
+    if (emit_q) begin
+      bc_replay <= emit_replay_q;
+      bc_pulse  <= emit_position_q[10:7];
+      bc_bin    <= emit_position_q[6:0];
       for (int j = 0; j < 4; j++) begin
         bc_sum[26*j +: 13]      <= real_sum_q[j];
         bc_sum[26*j + 13 +: 13] <= segment_sum[j];

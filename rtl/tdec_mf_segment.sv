@@ -3,13 +3,15 @@
 // (and all bits inverted for a -1 chip); the offsets this leaves are one constant.
 // A chip in FLIPS has its weight negated while flip is set. FLIPS holds pairs
 // of chips with opposite weights, so the count of -1 chips and the offset stay.
-// A carry-save tree reduces the taps and the offset to two rows, which one
-// adder sums.
+// A carry-save tree reduces the taps and the offset to two rows. The two rows
+// are registered, and one adder sums them in the next cycle, so sum is the
+// segment sum of the taps one cycle before.
 module tdec_mf_segment #(
   parameter int         CHIPS = 8,
   parameter logic [7:0] SIGNS = 8'hFF,
   parameter logic [7:0] FLIPS = 8'h00
 ) (
+  input  logic               clk,
   input  logic [9*CHIPS-1:0] taps,
   input  logic               flip,
   output logic [12:0]        sum
@@ -18,6 +20,8 @@ module tdec_mf_segment #(
   logic [12:0] rows [CHIPS + 1];
   logic [12:0] sum_row;
   logic [12:0] carry_row;
+  logic [12:0] sum_row_q;
+  logic [12:0] carry_row_q;
 
   function automatic logic [12:0] offset();
     int total;
@@ -50,6 +54,11 @@ module tdec_mf_segment #(
     .carry (carry_row)
   );
 
-  assign sum = sum_row + carry_row;
+  always_ff @(posedge clk) begin
+    sum_row_q   <= sum_row;
+    carry_row_q <= carry_row;
+  end
+
+  assign sum = sum_row_q + carry_row_q;
 
 endmodule
