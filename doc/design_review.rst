@@ -771,7 +771,7 @@ the checks.
      - a block case with ``CB_WRITE`` beats through both searches,
        ``d1`` = 127 and a continued window, at 137/17.0 MHz and at the
        minimum ratio
-     - fixed: case ``budget`` (``make budget``, in CI) reads 11,866 cycles at 137 MHz and 11,930 at a ratio of 5.85 on the frozen RTL
+     - fixed: case ``budget`` (``make budget``, in CI) reads 11,866 cycles at 137 MHz and 11,930 at a ratio of 5.85 at commit 6d19bbf, and 11,899 and 11,965 with the matched filter's tree register (commit effa5f0)
    * - RB-2
      - The minimum ``clk`` to ``s_axis_aclk`` ratio rises from 5.25 to
        about 5.7. A chip that ran release 1.4 at 92 MHz with 17.0 MHz
@@ -868,9 +868,11 @@ A second fresh review took the plan with round two and the synthesis setting
        which adds ingest writes that block canceller writes.
      - medium
      - Measure round two together at the lowest ratio.
-     - ``make budget`` on the frozen RTL: 11,930 cycles at 5.85, under
-       12,000 and under 2,048 x 5.85 = 11,981
-     - holds, with 51 cycles to spare at that ratio
+     - ``make budget``: 11,930 cycles at 5.85 at commit 6d19bbf and
+       11,965 with the matched filter's tree register (commit effa5f0),
+       under 12,000 and under 2,048 x 5.85 = 11,981
+     - holds, with 16 cycles to spare at that ratio (51 before the tree
+       register)
    * - RB2-3
      - The area mapping of the tile was judged without wires.
      - medium

@@ -29,13 +29,14 @@ the block. It has no signed-off layout yet, so every layout figure in these
 notes is release 1.4's unless this section gives it. Its ports and registers
 are release 1.4's. What changes for the chip:
 
-- Outline. Revision B's die is 2,270.40 x 1,515.78 um (release 1.4:
-  2,440.32 x 1,629.18 um), pinned at its RTL freeze. Pins keep their sides.
+- Outline. Revision B's die is 2,276.16 x 1,519.56 um (release 1.4:
+  2,440.32 x 1,629.18 um), pinned at its RTL freeze with the matched
+  filter's tree register. Pins keep their sides.
 - Supply taps. The five TopMetal1 pins of each rail lie on the north edge,
   28 um wide and 10 um deep, centred 32 um west (``VDD``) and 32 um east
   (``VSS``) of (2k + 1)/10 of the die's width, k = 0 to 4: ``VDD`` at x =
-  195.04, 649.12, 1,103.20, 1,557.28 and 2,011.36 um, ``VSS`` at 259.04,
-  713.12, 1,167.20, 1,621.28 and 2,075.36 um (pin centres, frozen floorplan).
+  195.62, 650.85, 1,106.08, 1,561.31 and 2,016.54 um, ``VSS`` at 259.62,
+  714.85, 1,170.08, 1,625.31 and 2,080.54 um (pin centres, frozen floorplan).
 - Views, power and clock latency come with release 2.0's run.
 
 - Clock ratio. ``clk`` must run at least 5.85 times as fast as
@@ -43,7 +44,7 @@ are release 1.4's. What changes for the chip:
   release 1.4's 5.25 (89.3 MHz). This is an interface change against release
   1.4 (design review RB-2). A chip that ran release 1.4 between the two
   ratios must raise ``clk``. See Clocks.
-- Timing at the ports. A decode takes longer (11,665 cycles on the peak
+- Timing at the ports. A decode takes longer (11,699 cycles on the peak
   workload against 10,758), so the order of read-back and framing-error words
   against a window's packet, the drop counts in a window-end word, whether a
   codebook write falls inside a search, and the start of a held memory test
@@ -494,16 +495,17 @@ it. The chip needs no phase relation between the three clocks, and their
 frequencies need only one: a decode must end before the next window has
 arrived. A window is 2,048 sample clocks at least. Revision B's longest known
 decode is the specification's case ``budget`` (Chugach-TDEC specification,
-Cycle budget): 11,866 ``clk`` cycles at 137 MHz and 11,930 at a ratio of 5.85
-(``make budget`` at commit 804047a). Its codebook writes make the decode
+Cycle budget): 11,899 ``clk`` cycles at 137 MHz and 11,965 at a ratio of 5.85
+(``make budget`` at commit effa5f0, with the matched filter's tree register;
+11,866 and 11,930 before it, at commit 804047a). Its codebook writes make the decode
 depend on the ratio. ``clk`` must therefore run at least 5.85 times as fast as
 ``s_axis_aclk``, 99.5 MHz at 17.0 MHz: at that ratio a window lasts
-2,048 x 5.85 = 11,981 ``clk`` cycles, 51 more than the decode. This is an interface change against
+2,048 x 5.85 = 11,981 ``clk`` cycles, 16 more than the decode. This is an interface change against
 release 1.4 (design review RB-2). Release 1.4's longest decode on the bench
 was 10,758 cycles (the sign-off bench, runs R1 to R13), which gave a ratio of
 10,758 / 2,048 = 5.25 (89.3 MHz at 17.0 MHz). The ratio of 5.85 is derived
-from the case's figure at that ratio; no run was made at a lower ratio at
-commit 804047a. At a lower ratio the ingest FIFO can overflow, and the
+from the case's figure at that ratio before the tree register; no run was
+made at a lower ratio at commit 804047a or effa5f0. At a lower ratio the ingest FIFO can overflow, and the
 interface leaves the outcome undefined (interface specification, Where
 requests meet).
 

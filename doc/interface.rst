@@ -540,7 +540,7 @@ Several outcomes above follow the decode's length: the order of a read-back
 or framing-error word against a window's packet, the drops that a
 window-end word's ``REPORTS_DROPPED`` counts, whether a codebook write falls
 inside a search (and so may be seen by it), and the start of a held memory
-test. Revision B's decode is longer than release 1.4's: 11,665 against
+test. Revision B's decode is longer than release 1.4's: 11,699 against
 10,758 cycles on the peak workload of the sign-off bench (Chugach-TDEC
 specification, Cycle budget). For the same stream, a read-back word can
 therefore leave before a window's packet where release 1.4 sent it after the

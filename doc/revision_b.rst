@@ -348,7 +348,8 @@ FP9 and CI), since the delay line's column clock gates are new (RB-4).
 Risks
 -----
 
-- Cycle margin: 333 cycles (2.8%) under the bound on the peak workload.
+- Cycle margin: 333 cycles (2.8%) under the bound on the peak workload
+  (301 after the matched filter's tree register, 11,699 cycles).
 - The matched filter's tap select drives 279 multiplexers; synthesis
   buffers it, and its no-wire slack is 0.70 ns at worst.
 - The canceller now relies on the order track, score, cancel, with the
@@ -411,3 +412,58 @@ the block's 4,963 registers and each tile's 419 take 64 um2 each after scan;
 the tile's rotation is at its bit count for one position every two cycles;
 and the 62-sample window fixes the delay line's 1,176 registers. Release 2.0
 goes on at the frozen outline, and the miss stands in ``signoff/pending``.
+
+The matched filter's tree register
+----------------------------------
+
+Trial FP12 took the frozen RTL through the block's detailed route. Sign-off's
+extraction then read -1.479 ns at the slow corner (release 1.4's routed
+block: -0.355 ns), and the ECO's first round left -1.064 ns, on one path:
+select register, tap select, carry-save tree, adder and the enable into
+``bc_sum``, 7.8 ns of a 7.3 ns period. The ECO sizes cells and adds
+buffers; it cannot shorten that logic. The RTL therefore changes after the
+freeze (commit effa5f0): each segment registers its two carry-save rows and
+adds them in the next cycle, and the broadcast, its tag, ``bc_pass`` and
+``done`` follow a cycle later in step. Every ``bc_*`` output and ``done`` is
+the earlier filter's, one cycle later. On FP12's path the register takes
+the adder and the enable off it, about 2.0 ns.
+
+.. list-table:: The tree register's cost (synthesis of run R20 against commit 6d19bbf)
+   :header-rows: 1
+
+   * - Figure
+     - Commit 6d19bbf
+     - Commit effa5f0
+   * - ``tdec_top``: cells
+     - 27,472
+     - 27,611
+   * - ``tdec_top``: registers
+     - 4,963
+     - 5,076
+   * - ``tdec_top``: generator input um2
+     - 501,957
+     - 509,148
+   * - both levels, 8 tiles, generator input um2
+     - 1,028,581 (-22.0%)
+     - 1,035,774 (-21.5%)
+   * - die
+     - 2,270.40 x 1,515.78 um, 3,441,427 um2
+     - 2,276.16 x 1,519.56 um, 3,458,762 um2 (-13.0%), 55.89%
+   * - tile
+     - 555.36 x 370.44 um
+     - 556.80 x 370.44 um
+   * - ``decode_cycles``, peak workload
+     - 11,665
+     - 11,699
+   * - longest known decode (``make budget``)
+     - 11,866 at 137 MHz, 11,930 at a ratio of 5.85
+     - 11,899 at 137 MHz, 11,965 at a ratio of 5.85
+
+At the frozen outline the new netlist reads 56.17%, outside the floorplan
+generator's 55% to 56%, so the outline is the one that 56% gives it, and the
+Makefile pins it. The tile's width follows the core's. The die aim is now
+missed by 79,762 um2 (2.4%). A decode takes 34 cycles more on the peak
+workload: 2 passes and 32 replays. At the lowest clock ratio of 5.85 the
+longest known decode leaves 16 cycles to the next window (51 before).
+The sign-off bench, the unit bench of the matched filter and ``make budget``
+pass at commit effa5f0. Release 2.0 is built from this RTL.

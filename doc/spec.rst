@@ -315,19 +315,23 @@ Cycle budget
    * - the tile's pipeline one stage shorter (revision B)
      -
      - -2
+   * - the matched filter's tree register: a cycle a pass and a replay, 2
+       passes and 32 replays (revision B)
+     -
+     - +34
    * - total of the rows, against 12,000
      - 10,690
-     - 11,597
+     - 11,631
    * - measured: the peak workload (the bench's ``decode_cycles``)
      - 10,758
-     - 11,665
+     - 11,699
    * - measured: the longest known decode (case ``budget``) at 137 MHz
      - not run
-     - 11,866
+     - 11,899
    * - measured: case ``budget`` at a ``clk`` to ``s_axis_aclk`` ratio of
        5.85
      - not run
-     - 11,930
+     - 11,965
 
 The testbench prints ``FIGURE decode_cycles N``: the largest number of core cycles
 from the sample clock edge that delivers a window's last sample to the core
@@ -549,7 +553,12 @@ by a one-hot 4:1 AND-OR select. The selects come from one-hot select
 registers, a copy for each group of four rows, loaded with each word and
 stepped with each byte. Where the two chips of a pair in one segment differ,
 the segment negates the pair's sum under a flip. Each segment reduces its
-taps and a constant to two rows in carry-save form and adds them once.
+taps and a constant to two rows in carry-save form, registers the two rows
+and adds them in the next cycle. The broadcast, its tag, ``bc_pass`` and
+``done`` follow one cycle later in step, so each ``bc_*`` output and ``done``
+is what the filter without that register gives, one cycle later. This costs
+one cycle a pass and one a replay (revision B after its freeze: trial FP12's
+routed block read -1.479 ns into ``bc_sum`` through select, tree and adder).
 
 *Tracker* ``tdec_track``:
 
