@@ -871,8 +871,8 @@ A second fresh review took the plan with round two and the synthesis setting
      - ``make budget``: 11,930 cycles at 5.85 at commit 6d19bbf and
        11,965 with the matched filter's tree register (commit effa5f0),
        under 12,000 and under 2,048 x 5.85 = 11,981
-     - holds, with 16 cycles to spare at that ratio (51 before the tree
-       register)
+     - holds, with 15 whole cycles to spare at that ratio (2,048 x 5.85
+       = 11,980.8; 50 before the tree register)
    * - RB2-3
      - The area mapping of the tile was judged without wires.
      - medium
@@ -891,3 +891,102 @@ A second fresh review took the plan with round two and the synthesis setting
        ``peak_found_q`` without reset, a column gate enabled outside a feed
        and a bank enable without test mode
      - fixed
+
+A third fresh review took the matched filter's segment-sum register (commit
+effa5f0, the revision B plan, The matched filter's tree register) with its
+consumers in the RTL, the same documents and short runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - RB3-1
+     - Some output of ``tdec_mf`` other than a one-cycle delay of the
+       earlier filter's, in some mode.
+     - high
+     - A bench of both filters on one stimulus.
+     - ``make mf-delay`` (in CI): 4 seeds of 400,000 cycles in Verilator,
+       1,599,821 cycles, 533,600 broadcasts, 2,586 replays, 67 resets, and
+       20,000 four-state cycles in Icarus: 0 mismatches; ``busy`` and the
+       read port in the same cycle, every ``bc_*`` and ``done`` a cycle
+       later. Four faulty copies fail (``bc_pass`` undelayed, ``done``
+       early, live position, sum unregistered).
+     - refuted by runs
+   * - RB3-2
+     - A reset in the cycle after an emit drops a broadcast that the
+       earlier filter had loaded.
+     - low
+     - None: every consumer takes the same ``core_rst_n``.
+     - ``make mf-delay``: 19 of 67 resets; the payload differs only while
+       ``bc_valid`` is 0
+     - holds
+   * - RB3-3
+     - ``busy`` falls two cycles before the last ``bc_valid``.
+     - low
+     - None: ``busy`` is unconnected at the block.
+     - reading; ``make mf-delay`` with 1,454 back-to-back starts
+     - holds
+   * - RB3-4
+     - The sequencer's drain, the tracker's replay spacing and the lanes'
+       capture every cycle could depend on the moved timing.
+     - medium
+     - None: ``done`` stays one cycle after the last broadcast; replays
+       are one cycle further apart; emits stay two cycles apart.
+     - reading; sign-off bench 17 of 17; ``make fourstate`` 5 of 5 (694 s)
+     - holds
+   * - RB3-5
+     - The new flops without reset leave ``bc_pass`` unknown one cycle
+       longer after reset.
+     - medium
+     - None: a lane reads it only where the four-state check sees it known.
+     - ``make fourstate`` 5 of 5; ``make mf-delay`` in four states
+     - holds
+   * - RB3-6
+     - The margin at the lowest ratio was given as 16 cycles; it is 15.8,
+       so 15 whole cycles. One more change of this size would not fit.
+     - medium
+     - State 15 cycles.
+     - ``make budget``: 11,899 at 137 MHz and 11,965 at 5.85 (11,866 and
+       11,930 at commit 8a2a9e9)
+     - fixed
+   * - RB3-7
+     - The documents gave the figures before the register.
+     - medium
+     - Revise the specification, the integration and interface notes, the
+       plan and this review.
+     - reading
+     - fixed
+   * - RB3-8
+     - The scan chain grows by up to 119 flops; the scan simulation and the
+       chain figures must be redone.
+     - medium
+     - Run the scan simulation on release 2.0's netlists.
+     - ``make signoff`` step 9 (run R20)
+     - open until run R20
+   * - RB3-9
+     - Routed timing of the split paths is not measured.
+     - medium
+     - Route the block.
+     - run R20
+     - open until run R20
+   * - RB3-10
+     - The unit bench of the matched filter bounds no cycle count, so it
+       passes with and without the register.
+     - low
+     - None: ``make mf-delay`` checks the delay.
+     - unit bench 10,445 checks at both commits
+     - holds
+   * - RB3-11
+     - One port line of ``g_segment`` in ``tdec_mf.sv`` is indented by 4
+       spaces where its neighbours have 6.
+     - low
+     - Cosmetic; left for the next RTL change, since release 2.0 is built
+       from this RTL.
+     - reading
+     - open

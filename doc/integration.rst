@@ -500,7 +500,7 @@ Cycle budget): 11,899 ``clk`` cycles at 137 MHz and 11,965 at a ratio of 5.85
 11,866 and 11,930 before it, at commit 804047a). Its codebook writes make the decode
 depend on the ratio. ``clk`` must therefore run at least 5.85 times as fast as
 ``s_axis_aclk``, 99.5 MHz at 17.0 MHz: at that ratio a window lasts
-2,048 x 5.85 = 11,981 ``clk`` cycles, 16 more than the decode. This is an interface change against
+2,048 x 5.85 = 11,980.8 ``clk`` cycles, 15 whole cycles more than the decode. This is an interface change against
 release 1.4 (design review RB-2). Release 1.4's longest decode on the bench
 was 10,758 cycles (the sign-off bench, runs R1 to R13), which gave a ratio of
 10,758 / 2,048 = 5.25 (89.3 MHz at 17.0 MHz). The ratio of 5.85 is derived

@@ -464,6 +464,10 @@ generator's 55% to 56%, so the outline is the one that 56% gives it, and the
 Makefile pins it. The tile's width follows the core's. The die aim is now
 missed by 79,762 um2 (2.4%). A decode takes 34 cycles more on the peak
 workload: 2 passes and 32 replays. At the lowest clock ratio of 5.85 the
-longest known decode leaves 16 cycles to the next window (51 before).
+longest known decode leaves 15 whole cycles to the next window (11,980.8
+cycles at 5.85; 50 before).
 The sign-off bench, the unit bench of the matched filter and ``make budget``
-pass at commit effa5f0. Release 2.0 is built from this RTL.
+pass at commit effa5f0. A fresh review (design review RB3) found no output
+of the filter other than the earlier one's a cycle later: ``make mf-delay``
+runs both filters on one random stimulus and compares them. Release 2.0 is
+built from this RTL.
