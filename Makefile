@@ -528,6 +528,24 @@ review-measures:
 	@mv $(REVIEW_OUT).tmp $(REVIEW_OUT)
 	@echo "review-measures: $(REVIEW_OUT)"
 
+# Blocked tracks in the global router's grid (scripts/grid_blockage.tcl):
+# Metal5 at the TopMetal1 strap columns (design review FR3-9), Metal2 and
+# Metal4 over the west strip (FR-7). GRID_ODB is a global-routed database,
+# GRID_FLOORPLAN its generator's floorplan.json; the report goes to GRID_OUT.
+GRID_ODB       ?= $(TOP_RESULTS)/5_1_grt.odb
+GRID_FLOORPLAN ?= $(B)/tdec_top/floorplan/floorplan.json
+GRID_OUT       ?= $(B)/tdec_top/grid_blockage.rpt
+GRID_THREADS   ?= 3
+.PHONY: grid-blockage
+grid-blockage:
+	@mkdir -p $(dir $(GRID_OUT))
+	@TDEC_ODB=$(GRID_ODB) TDEC_FLOORPLAN=$(GRID_FLOORPLAN) TDEC_FASTROUTE=flow/scripts/fastroute_top.tcl TDEC_HALO=20 \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  openroad -exit -no_init -threads $(GRID_THREADS) scripts/grid_blockage.tcl > $(GRID_OUT).tmp 2>&1 \
+	  || { tail -5 $(GRID_OUT).tmp; echo "grid-blockage failed: $(GRID_OUT).tmp"; exit 1; }
+	@mv $(GRID_OUT).tmp $(GRID_OUT)
+	@grep -v '^\[\(INFO\|WARNING\)' $(GRID_OUT) | sed -n '/: gcell grid /,$$p'
+
 # The block's filled GDS against the kit's antenna deck with diodes under
 # 0.16 um2 and driver diffusion joined only by a higher metal not counted
 # (make signoff runs it too).
