@@ -349,9 +349,12 @@ placed or routed for this review.
        and report a clamp.
      - Blocked tracks from the grid over the west strip, and a generator
        message on each clamp.
-     - partly: revision B's generator counts a strip's strap pairs from its
+     - fixed: revision B's generator counts a strip's strap pairs from its
        rail length (2 in the west strip, farthest rail point 37.5 um) and
-       prints each clamp; the blocked tracks are not measured
+       prints each clamp; measured at run R20's global route (trial GB1,
+       ``make grid-blockage``): the strip's via stacks block 6.4% of its
+       Metal2 and Metal4 tracks against 2.7% in the rest of the core, and no
+       gcell is over capacity
    * - FR-8
      - The floorplan notes give three grids and two bands. They state 40 x
        10 um supply pins (Pins), 23 pairs at 104.03 um and 50 straps with
@@ -543,10 +546,11 @@ shows, where it shows it.
      - low
      - None proposed; runs R3b and R4 routed with the same stacks.
      - Global router's Metal5 capacity at strap columns.
-     - open, not measured: the stored gcell grid counts blocked tracks as
-       used, so the via stacks' share needs a new global route (trial RM1).
-       Metal5 reads 26.3% used or blocked under the straps and 24.4%
-       elsewhere on R10's block, no gcell over capacity
+     - measured, holds: at run R20's global route (trial GB1, ``make
+       grid-blockage``) the pads block 2.87 of 17.15 Metal5 tracks (16.7%)
+       where a route crosses a strap column, and the router counts 1.96
+       (11.4%); Metal5 is 15.4% used under the straps and 15.8% elsewhere,
+       no gcell over capacity
    * - FR3-10
      - Cells in the channels' middle rows lie more than 150 um from any other
        row, so a spare group must stand inside each channel.

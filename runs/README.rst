@@ -1046,6 +1046,11 @@ record gives the commands.
      - ``make review-measures`` on R11's final block, slow and fast
      - the same figures as RM1, line for line
      - rm1.rst
+   * - GB1
+     - da9c2f7
+     - ``make grid-blockage`` on a copy of R20's global-routed block
+     - FR3-9: the pads block 16.7% of Metal5 tracks at a strap column, the router counts 11.4%; FR-7: the west strip's via stacks block 6.4% of Metal2 and Metal4 tracks, the core 2.7%; no gcell over capacity; 4.2 s
+     - gb1.rst
    * - H4
      - dfa1bbd
      - hand-off views of R11 (``make handoff FLOW_CORES=4``)
