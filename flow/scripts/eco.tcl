@@ -366,8 +366,20 @@ if { !$hold_only } {
   # Unbuffering and rebuffering build a tree from the global router's routes,
   # which on the routed database reach one pin of two on some nets (RSZ-0074,
   # net _01831_ of the tile): sizing, pin swaps, cloning and load splitting only.
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_buffer_percent 2 \
-    -sequence sizeup,swap,clone,split
+  # The trim round (TDEC_ECO_TRIM, at most that many moves) sizes cells only,
+  # each move judged on sign-off's extraction (trim_sizes.tcl): the repair
+  # estimates every net that a move touches from placement, over sign-off's
+  # extraction, and in run R20's fourth round 24 pin swaps alone lifted
+  # u_track.fine_re[11] from -0.011 to +0.202 ns in its view; it read -0.015 ns
+  # by sign-off after routing.
+  if { [info exists ::env(TDEC_ECO_TRIM)] && $::env(TDEC_ECO_TRIM) } {
+    source $::env(TDEC_ROOT)/flow/scripts/trim_sizes.tcl
+    set trimmed [tdec_trim_sizes $setup_margin $::env(TDEC_SPEF_DIR)/slow_1p08V_125C.spef $::env(TDEC_ECO_TRIM)]
+    utl::info FLW 91 "eco: trim, $trimmed cells upsized"
+  } else {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_buffer_percent 2 \
+      -sequence sizeup,swap,clone,split
+  }
   # Long wires behind small drivers get a buffer each (eco_wire_buffers above):
   # in run R2 the second pass below could not build one (RSZ-0075 on the
   # tile's bank compare, a nand4_1 into 57 fF).
