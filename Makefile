@@ -148,7 +148,7 @@ ORFS_TOP  = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/tdec_top/config.mk WORK_HOME=$(B)
 LANE_RESULTS = $(B)/tdec_lane/orfs/results/ihp-sg13g2/tdec_lane/base
 TOP_RESULTS  = $(B)/tdec_top/orfs/results/ihp-sg13g2/tdec_top/base
 FLOW_SCRIPTS  = $(sort $(wildcard flow/scripts/*.tcl))
-LATE_SCRIPTS  = $(addprefix flow/scripts/,fastroute_top.tcl decap.tcl tile_diodes.tcl eco.tcl trim_sizes.tcl write_views.tcl ir_estimate.tcl write_netlist.tcl flat_timing.tcl cts_test_clock.tcl post_cts_top.tcl clock_reach.tcl sample_tap.tcl pin_loads.tcl)
+LATE_SCRIPTS  = $(addprefix flow/scripts/,fastroute_top.tcl decap.tcl tile_diodes.tcl eco.tcl trim_sizes.tcl last_mend.tcl write_views.tcl ir_estimate.tcl write_netlist.tcl flat_timing.tcl cts_test_clock.tcl post_cts_top.tcl clock_reach.tcl sample_tap.tcl pin_loads.tcl)
 PLACE_SCRIPTS = $(filter-out $(LATE_SCRIPTS),$(FLOW_SCRIPTS))
 ROUTE_SCRIPTS = $(addprefix flow/scripts/,fastroute.tcl fastroute_top.tcl decap.tcl tile_diodes.tcl pin_diodes.tcl)
 ECO           = openroad -exit -no_init -threads $(FLOW_CORES) flow/scripts/eco.tcl
@@ -327,10 +327,10 @@ $(B)/tdec_top/routed.odb: $(B)/tdec_top/route.stamp
 	@cp $(TOP_RESULTS)/5_route.odb $@
 
 TOP_ECO_TRIM = TDEC_ECO_TRIM=20 TDEC_ECO_SETUP_MARGIN=0.1 TDEC_ECO_WIRE_BUFFERS=0
-TOP_ECO_LAST = TDEC_ECO_LAST=1 TDEC_ECO_LAST_MACRO_CAP=0.0576 TDEC_ECO_LAST_ANTENNA_MARGIN=10
+TOP_ECO_LAST = TDEC_ECO_LAST=1 TDEC_ECO_LAST_MACRO_CAP=0.0576 TDEC_ECO_LAST_ANTENNA_MARGIN=10 TDEC_ECO_LAST_CLOCK_SPAN=600
 
 $(B)/tdec_top/eco.stamp: $(B)/tdec_top/routed.odb FORCE
-	@$(STAMP) $@ --value 'TDEC_ECO_REPAIR_MARGIN=$(TOP_ECO_REPAIR_MARGIN) TDEC_ECO_BUFFER_PASS=0 TDEC_ECO_DONT_USE=sg13g2_buf_1 rounds=4+trim+shift-hold $(TOP_ECO_TRIM) $(TOP_ECO_LAST)' $(B)/tdec_top/routed.odb flow/scripts/eco.tcl flow/scripts/trim_sizes.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/set_rc.tcl flow/scripts/split_fanout.tcl flow/scripts/fastroute_top.tcl flow/sdc/tdec_top.func.sdc \
+	@$(STAMP) $@ --value 'TDEC_ECO_REPAIR_MARGIN=$(TOP_ECO_REPAIR_MARGIN) TDEC_ECO_BUFFER_PASS=0 TDEC_ECO_DONT_USE=sg13g2_buf_1 rounds=4+trim+shift-hold $(TOP_ECO_TRIM) $(TOP_ECO_LAST)' $(B)/tdec_top/routed.odb flow/scripts/eco.tcl flow/scripts/trim_sizes.tcl flow/scripts/last_mend.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/set_rc.tcl flow/scripts/split_fanout.tcl flow/scripts/fastroute_top.tcl flow/sdc/tdec_top.func.sdc \
 	  flow/sdc/tdec_top.impl.sdc flow/sdc/tdec_top.shift.sdc \
 	  $(B)/tdec_lane/views/tdec_lane.gds
 

@@ -52,6 +52,7 @@ grep -E "names found|not in the netlist|partly" "$out/wrap.log" | sed "s/^netlis
 echo "fourstate_netlist: bench $bench"
 echo "fourstate_netlist: netlists $top $lane"
 
+echo "fourstate_netlist: left out at the netlist (RTL only): the delay line's column clocks and entries (generate scopes), the lanes' scrambled stage and tag registers in the scan shift (a stand-in that writes RTL variables)"
 passed=0
 failed=0
 # run NAME EXPECT LANE_NETLIST: EXPECT is PASS or FAIL, the bench's last word
@@ -59,7 +60,7 @@ run() {
   local name=$1 expect=$2 lane_netlist=$3
   local start=$SECONDS
   # shellcheck disable=SC2086
-  if ! iverilog -g2012 -DFUNCTIONAL -s tb_fourstate -o "$out/$name.vvp" "$bench" "$out/wrap/tdec_top_wrap.sv" \
+  if ! iverilog -g2012 -DFUNCTIONAL -DNETLIST -s tb_fourstate -o "$out/$name.vvp" "$bench" "$out/wrap/tdec_top_wrap.sv" \
       "$out/wrap/tdec_top_netlist.v" "$lane_netlist" "$out/cells.v" $macros > "$out/$name.compile.log" 2>&1; then
     echo "fourstate_netlist $name: compile failed (see $out/$name.compile.log)"
     grep -v "sorry" "$out/$name.compile.log" | head -5

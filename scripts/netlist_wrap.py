@@ -37,7 +37,9 @@ FLOP_MASTER = re.compile(r"sg13g2_s?df\w+$")
 PORT = re.compile(r"^\s*(input|output|inout)\s+(\[[^\]]*\]\s*)?(\S+)\s*;", re.M)
 WIRE = re.compile(r"^\s*wire\s+(\[[^\]]*\]\s*)?(\\\S+|[\w$]+)\s*;", re.M)
 REFERENCE = re.compile(r"\bdut\.([A-Za-z_]\w*(?:\.[A-Za-z_]\w*)*)")
-LANE_REFERENCE = re.compile(r"\bdut\.gen_lane\[\w+\]\.u_lane\.([A-Za-z_]\w*)")
+MACRO = re.compile(r"^\s*RM_IHPSG13_\w+\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+MACRO_PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
+LANE_REFERENCE = re.compile(r"\bdut\.gen_lane\[\w+\]\.u_lane\.([A-Za-z_]\w*(?:\.[A-Za-z_]\w*)*)")
 
 
 def write(path, text):
@@ -75,13 +77,29 @@ def rtl_widths(paths, lanes=8):
     return {name: span for name, span in found.items() if name not in twice}
 
 
+UNPACKED = re.compile(r"^\s*(?:logic|wire|reg)\s+(?:signed\s+)?\[[^\]]+\]\s*([A-Za-z_]\w*)\s*\[(\d+)\]\s*;", re.M)
+
+
+def rtl_arrays(paths):
+    """Element counts of the RTL's unpacked arrays of vectors (name [N]); names declared twice are dropped."""
+    found = {}
+    twice = set()
+    for path in paths or []:
+        for name, count in UNPACKED.findall(pathlib.Path(path).read_text()):
+            if name in found:
+                twice.add(name)
+            found[name] = int(count)
+    return {name: count for name, count in found.items() if name not in twice}
+
+
 class Netlist:
     """Flops by register name and nets by name of one flat module."""
 
-    def __init__(self, path, module, absent="1'bx", widths=None):
+    def __init__(self, path, module, absent="1'bx", widths=None, arrays=None):
         self.path = path
         self.absent = absent
         self.widths = widths or {}
+        self.arrays = arrays or {}
         self.partial = []
         self.text = pathlib.Path(path).read_text()
         modules = re.findall(r"^module\s+([\w$]+)", self.text, re.M)
@@ -99,9 +117,41 @@ class Netlist:
         self.wires = {}
         for width, name in WIRE.findall(self.text):
             self.wires[name.lstrip("\\")] = width.strip()
+        # the pins of the SRAM instances, by instance name: the net on each pin
+        self.macro_pins = {}
+        for inst, body in MACRO.findall(self.text):
+            self.macro_pins[inst.lstrip("\\")] = {pin: net.strip() for pin, net in MACRO_PIN.findall(body)}
 
     def resolve(self, name, prefix, errors):
-        """(width, expression, source) of a register or net NAME, reached through prefix; None if absent."""
+        """(width, expression, source) of a register or net NAME, reached through prefix; None if absent.
+        An unpacked array of the RTL (NAME [N] of W bits), flattened by synthesis into the
+        flops NAME[0] to NAME[N*W-1], gives (W, [expression of element 0, ...], source), element i
+        taken as bits i*W to i*W+W-1."""
+        if name in self.arrays and name in self.widths:
+            high, low = self.widths[name]
+            width = abs(high - low) + 1
+            count = self.arrays[name]
+            flat = {}
+            for register, entries in self.flops.items():
+                match = re.fullmatch(re.escape(name) + r"\[(\d+)\]", register)
+                if match:
+                    flat[int(match.group(1))] = entries
+            if flat:
+                if max(flat) >= count * width:
+                    errors.append(f"{self.path}: {name}: bit {max(flat)} beyond {count} x {width}")
+                elements = []
+                for index in range(count):
+                    parts = []
+                    for bit in range(index * width + width - 1, index * width - 1, -1):
+                        entries = flat.get(bit)
+                        parts.append(f"{prefix}{entries[0][0]} .Q" if entries else self.absent)
+                        if entries and len(entries) != 1:
+                            errors.append(f"{self.path}: {name}[{bit}]: {len(entries)} flops")
+                    elements.append("{" + ", ".join(parts) + "}")
+                lacking = count * width - len(flat)
+                source = f"{len(flat)} flops {name}[0:{count * width - 1}] as {count} x {width} bits" + \
+                         (f", {lacking} absent" if lacking else "")
+                return width, elements, source
         bits = {}
         if name in self.flops:
             bits[None] = self.flops[name]
@@ -140,6 +190,14 @@ class Netlist:
                 inst, master, _ = bits[order[0]][0]
                 return 1, parts[0], f"{inst} ({master}) Q"
             return len(parts), "{" + ", ".join(parts) + "}", f"{len(parts)} flops {name}[{order[0]}:{order[-1]}]"
+        # a pin of an SRAM instance: the net on it (one bit)
+        instance, _, pin = name.rpartition(".")
+        if instance in self.macro_pins and pin in self.macro_pins[instance]:
+            net = self.macro_pins[instance][pin]
+            if not net or "{" in net:
+                errors.append(f"{self.path}: {name}: pin tied to '{net}', not one net")
+                return None
+            return 1, f"{prefix}{net} ", f"net on pin {pin} of {instance}"
         if name in self.wires:
             match = re.fullmatch(r"\[(\d+):(\d+)\]", self.wires[name]) if self.wires[name] else None
             width = abs(int(match.group(1)) - int(match.group(2))) + 1 if match else 1
@@ -203,7 +261,7 @@ def main():
             sys.exit(f"netlist_wrap.py: the bench reads the tiles ({', '.join(lane_refs)}); give --lane")
         if lanes != list(range(8)):
             sys.exit(f"netlist_wrap.py: tiles {lanes} in {args.netlist}, expected 0 to 7")
-        lane = Netlist(args.lane, "tdec_lane", absent, rtl_widths(args.lane_rtl))
+        lane = Netlist(args.lane, "tdec_lane", absent, rtl_widths(args.lane_rtl), rtl_arrays(args.lane_rtl))
         for name in lane_refs:
             found = lane.resolve(name, "", errors)
             if found:
@@ -246,6 +304,8 @@ def main():
         if found is None:
             return [f"{indent}logic [63:0] {leaf};", f"{indent}assign {leaf} = {{64{{{absent}}}}};"]
         width, expression, source = found
+        if isinstance(expression, list):
+            sys.exit(f"netlist_wrap.py: {leaf}: an unpacked array at the block, not written")
         range_text = f"[{width - 1}:0] " if width > 1 else ""
         return [f"{indent}// {source}", f"{indent}logic {range_text}{leaf};", f"{indent}assign {leaf} = {expression};"]
 
@@ -263,28 +323,53 @@ def main():
         for depth in range(len(scope), 0, -1):
             lines.append("  " * depth + "end")
     if lane_refs:
+        # names in a tile's submodule (u_bank.peak_value) get a named block for
+        # each scope, each with its own choice of tile
         lines.append("  for (genvar h = 0; h < 8; h++) begin : gen_lane")
         lines.append("    if (1) begin : u_lane")
+        tree = {}
         for name in lane_refs:
-            found = lane_probes.get(name)
-            if found is None:
-                lines += declare("      ", name, None)
-                continue
-            width, expression, source = found
-            range_text = f"[{width - 1}:0] " if width > 1 else ""
-            lines.append(f"      // {source}")
-            lines.append(f"      logic {range_text}{name};")
-        for index in range(8):
-            keyword = "if" if index == 0 else "end else if"
-            lines.append(f"      {keyword} (h == {index}) begin : g_tile")
-            for name in lane_refs:
-                if name in lane_probes:
-                    expression = lane_probes[name][1]
-                    tile = f"u_netlist.\\gen_lane[{index}].u_lane ."
-                    expression = re.sub(r"(\\\S+ \.Q|\b[A-Za-z_][\w$]* ?(?=[,}]|$))",
-                                        lambda m: tile + m.group(1), expression)
-                    lines.append(f"        assign {name} = {expression};")
-        lines.append("      end")
+            node = tree
+            for part in name.split(".")[:-1]:
+                node = node.setdefault(part, {})
+            node.setdefault("", []).append(name)
+
+        def emit(node, depth):
+            base = "  " * depth
+            names = node.get("", [])
+            for name in names:
+                leaf = name.split(".")[-1]
+                found = lane_probes.get(name)
+                if found is None:
+                    lines.extend(declare(base, leaf, None))
+                    continue
+                width, expression, source = found
+                range_text = f"[{width - 1}:0] " if width > 1 else ""
+                array_text = f" [{len(expression)}]" if isinstance(expression, list) else ""
+                lines.append(f"{base}// {source}")
+                lines.append(f"{base}logic {range_text}{leaf}{array_text};")
+            found_here = [name for name in names if name in lane_probes]
+            if found_here:
+                for index in range(8):
+                    keyword = "if" if index == 0 else "end else if"
+                    lines.append(f"{base}{keyword} (h == {index}) begin : g_tile")
+                    for name in found_here:
+                        expression = lane_probes[name][1]
+                        tile = f"u_netlist.\\gen_lane[{index}].u_lane ."
+                        leaf = name.split(".")[-1]
+                        pieces = expression if isinstance(expression, list) else [expression]
+                        for element, piece in enumerate(pieces):
+                            piece = re.sub(r"(\\\S+ (?:\.Q)?|(?<!')\b[A-Za-z_][\w$]* ?(?=[,}]|$))",
+                                           lambda m: tile + m.group(1), piece)
+                            target = f"{leaf}[{element}]" if isinstance(expression, list) else leaf
+                            lines.append(f"{base}  assign {target} = {piece};")
+                lines.append(f"{base}end")
+            for part in sorted(key for key in node if key):
+                lines.append(f"{base}if (1) begin : {part}")
+                emit(node[part], depth + 1)
+                lines.append(f"{base}end")
+
+        emit(tree, 3)
         lines.append("    end")
         lines.append("  end")
     lines.append("endmodule")

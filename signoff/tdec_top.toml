@@ -101,18 +101,32 @@ reason = "FIFO words, read only once the synchronised write pointer shows them w
 scheme = "other"
 modes = ["shift"]
 from = ["rst_n", "trst_n"]
-reason = "in test mode the core and sample resets are held inactive after their synchronisers, and trst_n stays high while the chains shift"
+reason = "in test mode the core and sample resets are held inactive after their synchronisers, trst_n stays high while the chains shift, and rst_n stays high while they shift, since rst_n low ends test mode (control_rst_n)"
+
+# rst_n, with trst_n, clears the TAP's tck registers through control_rst_n
+# (u_dft: trst_n and rst_n): test mode, the memory-test request, scan enable
+# and the test clock enable. Their next state is 0 whenever rst_n can rise,
+# since each is ANDed with test mode or set only in an Update-IR or Update-DR,
+# which the specification keeps apart from the release (interface, Resets and
+# Where requests meet). The reset bench's rst and mbist_rst runs cover the
+# release.
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_n"]
+to = ["test_mode", "u_dft.request_tck", "scan_en", "u_dft.test_clock_enable"]
+reason = "rst_n reaches the asynchronous clears of test mode, the memory-test request, scan enable and the test clock enable through control_rst_n; their next state is 0 whenever rst_n can rise, so the release is no race"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n"]
-reason = "core and sample resets assert at once and release through u_dft's reset synchronisers"
+reason = "core and sample resets assert at once and release through u_dft's reset synchronisers (the sample side's of three stages); through control_rst_n, rst_n also clears the tck side's two-flop synchronisers of acknowledge, busy, done and the fail flags"
 
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "the TAP's reset is asynchronous to every clock by IEEE 1149.1 and resets the TAP's own registers directly"
+reason = "the TAP's reset is asynchronous to every clock by IEEE 1149.1 and resets the TAP's own registers directly, and with rst_n (control_rst_n) the tck side's synchronisers"
 
 # In func, scan_en is held at 0, so the scan paths (the lockup latch, the scan
 # inputs) are no crossings; shift mode has tck alone. tdi stays asynchronous in

@@ -556,6 +556,9 @@ if { $last_round } {
     incr buffered
   }
   utl::info FLW 88 "last round: $buffered of [llength $macro_outs] SRAM outputs over $macro_cap pF buffered"
+  # clock nets with far flops (last_mend.tcl)
+  source $::env(TDEC_ROOT)/flow/scripts/last_mend.tcl
+  utl::info FLW 96 "last round: [mend_clock_spread $::env(TDEC_ECO_LAST_CLOCK_SPAN)] flops or parts of clock nets moved or buffered"
 }
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
 if { $hold_only } {

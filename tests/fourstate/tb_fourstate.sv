@@ -195,8 +195,9 @@ module tb_fourstate;
           known(dut.gen_lane[h].u_lane.in_use_q[i], 5, $sformatf("lane %0d in_use_q[%0d]", h, i));
         end
         known(dut.gen_lane[h].u_lane.u_bank.peak_found_q, 1, $sformatf("lane %0d peak_found_q", h));
-        known(dut.gen_lane[h].u_lane.u_bank.peak_value, 24, $sformatf("lane %0d peak_value", h));
-        known(dut.gen_lane[h].u_lane.u_bank.peak_bin, 7, $sformatf("lane %0d peak_bin", h));
+        // the bank's peak registers drive the tile's ports of the same names
+        known(dut.gen_lane[h].u_lane.peak_value, 24, $sformatf("lane %0d peak_value", h));
+        known(dut.gen_lane[h].u_lane.peak_bin, 7, $sformatf("lane %0d peak_bin", h));
         // registers without a reset, where they are used and after the decode
         if (decoded || dut.gen_lane[h].u_lane.stage_q[2] === 1'b1 || dut.gen_lane[h].u_lane.stage_q[3] === 1'b1) begin
           known(dut.gen_lane[h].u_lane.tag_2_q, 11, $sformatf("lane %0d tag_2_q", h));
@@ -224,6 +225,10 @@ module tb_fourstate;
     end
   end
 
+  // The delay line's columns lie in generate scopes of the RTL, which a flat
+  // netlist does not have: the netlist run (scripts/netlist_fourstate.sh,
+  // NETLIST) leaves these two checks out and says so.
+`ifndef NETLIST
   for (genvar b = 0; b < 8; b++) begin : g_column_clock
     always @(posedge clk) begin
       #(CLK_PERIOD_NS / 4.0);
@@ -245,6 +250,7 @@ module tb_fourstate;
       end
     end
   end
+`endif
 
   // bank enables in test mode
   for (genvar h = 0; h < LANES; h++) begin : g_bank_enable
@@ -342,8 +348,10 @@ module tb_fourstate;
     tap_clock(1'b0, 1'b0, out);
   endtask
 
-  // scan stand-in: random stage and tag registers in every lane
+  // scan stand-in: random stage and tag registers in every lane (RTL only:
+  // a netlist's registers are not variables, and the netlist run leaves it out)
   task automatic scramble_lanes();
+`ifndef NETLIST
     for (int h = 0; h < LANES; h++) begin
       case (h)
         0: begin dut.gen_lane[0].u_lane.stage_q = $random; dut.gen_lane[0].u_lane.tag_2_q = $random; dut.gen_lane[0].u_lane.tag_4_q = $random; end
@@ -356,6 +364,7 @@ module tb_fourstate;
         7: begin dut.gen_lane[7].u_lane.stage_q = $random; dut.gen_lane[7].u_lane.tag_2_q = $random; dut.gen_lane[7].u_lane.tag_4_q = $random; end
       endcase
     end
+`endif
   endtask
 
   initial begin
