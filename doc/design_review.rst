@@ -971,14 +971,19 @@ consumers in the RTL, the same documents and short runs.
        chain figures must be redone.
      - medium
      - Run the scan simulation on release 2.0's netlists.
-     - ``make signoff`` step 9 (run R20)
-     - open until run R20
+     - ``make signoff`` step 9 on run R20's final netlists: scan
+       simulation passes, both seeds unload the same 58,411 bits
+     - holds
    * - RB3-9
      - Routed timing of the split paths is not measured.
      - medium
      - Route the block.
-     - run R20
-     - open until run R20
+     - run R20: global route WNS -0.051 ns after its repair (flow; trial
+       FP12 before the register: -0.671 ns); on the routed block before the
+       ECO, -0.505 ns into segment 0's row registers by sign-off's
+       extraction (FP12: -1.479 ns into ``bc_sum``), met after the ECO's
+       second round
+     - holds
    * - RB3-10
      - The unit bench of the matched filter bounds no cycle count, so it
        passes with and without the register.

@@ -1,0 +1,138 @@
+Runs R20 and R21: revision B from a clean checkout
+==================================================
+
+Run R20 ran ``make signoff FLOW_CORES=12 CORES=12`` in a clean clone of
+commit 3fd07d4 (``/work/r20``) with an empty build folder
+(``/var/cache/tdec/r20``), from 00:53:13 to 03:42:19 UTC on 2026-12-27
+(2 h 49 min, exit status 2). It builds revision B with the matched filter's
+tree register (commit effa5f0) on the outline that 56% gives that netlist
+(2,276.16 x 1,519.56 um). At 00:58 UTC, during the tile's route, the clone
+was moved to commit ef66779 by ``git pull --ff-only``; that commit changes
+only ``signoff/tdec_top.toml`` (the name of the tdo select gate in the new
+netlist, ``_32329_``), which no stage reads before sign-off.
+
+A first start at effa5f0 stopped at the floorplan: at the outline of commit
+6d19bbf the new netlist read 56.17%, outside the generator's 55% to 56%.
+Commit 94743e1 pins the outline that 56% gives it.
+
+Stage times (file times in the build folder)
+--------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - End (UTC)
+   * - synthesis, both levels
+     - 00:53:14
+   * - tile: placement and tree; routing; ECO, fill, GDS and views
+     - 00:56:54; 01:00:46; 01:05:27
+   * - block: placement
+     - 01:16:32
+   * - block: tree, global and detailed route
+     - 02:09:55
+   * - block: ECO, four functional rounds and the hold round
+     - 03:01:34
+   * - block: fill and GDS
+     - 03:10:04
+   * - ``signoff_all.sh``: the tile's sign-off; the block's
+     - 03:15:35; 03:40:17
+
+Block before the ECO
+--------------------
+
+Global route converged in 44 s with no overflow. After the route's repair the
+flow read WNS -0.051 ns and TNS -0.1 ns at ``u_track.u_cordic.y[22]``
+(trial FP12 on the RTL before the tree register: -0.671 ns and -11.0 ns at
+``bc_sum``). Detailed routing ended with 0 violations. Sign-off's extraction
+of the routed block read -2.068 ns, on ``scan_en`` into a tile's scan enable
+through a chain of ``buf_1`` fanout buffers (a max-delay path), which the
+first round's repair mended. The matched filter's worst path read -0.505 ns,
+into segment 0's row registers (trial FP12 before the tree register: -1.479
+ns into ``bc_sum``); the others were the canceller's read data (-0.889 ns)
+and the peak unit's candidate (-0.650 ns). After round 2 all of them met.
+
+.. list-table:: The ECO's rounds (setup by sign-off's extraction of each round's output, slow corner)
+   :header-rows: 1
+
+   * - Round
+     - Setup, ns
+     - Hold, ns
+   * - routed (round 1's input)
+     - -2.068
+     - +0.033
+   * - 1
+     - -0.329
+     - +0.040
+   * - 2
+     - +0.024
+     - +0.037
+   * - 3
+     - -0.011
+     - +0.034
+   * - 4
+     - -0.015
+     - +0.036
+
+Round 4 swapped pins on 24 cells and no more; its own view read +0.202 ns at
+``u_track.fine_re[11]``, and sign-off read -0.015 ns there after routing. The
+repair estimates each net that a move touches from placement, over
+sign-off's extraction, so a pin swap shows a gain that routing does not keep.
+
+Result of R20
+-------------
+
+``runs/excerpts/r20_signoff.txt``: 14 of 18 steps passed.
+
+- **SIGNOFF PASS tdec_lane**, 29 passed: setup +0.044 ns, hold +0.046 ns,
+  2.344 mW, die 556.80 x 370.44 um.
+- **SIGNOFF FAIL tdec_top**, 26 passed, 4 failed:
+
+  - ``slack``: -0.018 ns at ``u_track.fine_re[11]`` (1 of 12,485 endpoints);
+  - ``crossings``: ``rst_n`` into the TAP's ``scan_en``, ``test_mode`` and
+    ``u_dft.request_tck``, which ECO 1's configuration listed with their
+    reason and the block's did not;
+  - ``clocks``: 213.41 ps of slew at the typical corner at
+    ``u_ingest.pin_user``, 6 of 5,077 clock pins: the tree's reach step hung
+    six flops on one buffer, 1,602 um apart;
+  - ``electrical``: 2.631 ns of slew against 2.507 ns at the loads of
+    ``lane_peak_bin[3]`` (see Open).
+
+  DRC with density and fill (1,477 s), LVS, antenna, IR, gatesim 24 of 24,
+  mutants (93.3% and 85%), power 64.809 mW, equiv and rtl pass.
+- Step 6, the tile's floorplan check, failed: the tile holds 65.6% of its
+  free area in logic against the plan's 65%. The area-mapped tile grows
+  1.271 times its synthesis area through tree, repair and ECO (83,685 um2
+  of logic against 65,828 um2), where the generator plans 1.25.
+- Step 13, flat timing, failed on the same setup path.
+- Step 18, the four-state check on the final netlists, failed to compile:
+  the netlist wrapper took names in a tile's submodule (``u_bank``) as one
+  name.
+- Passed: decap 4.90%, hold buffers 2.50%, spare distance 127.9 um, the
+  block's floorplan check, the four-state check of the RTL, scan simulation
+  (58,411 bits unloaded alike by both seeds), the tdo cone, memory test (6 of
+  6), IR sum 0.575% (block 0.545%, tile 0.029%), the strict antenna deck (0
+  gate shapes over 200), the tile's inputs against a 2,000 um wire (0), IR at
+  the tiles' pins (worst 0.447%, VSS, tile 4), the reset bench on the final
+  netlists.
+
+Trials on R20's databases
+-------------------------
+
+Trial T1 (commit 33d4c5a's trim round, in a copy of R20's build folder, 3
+threads): the trim round on R20's round-4 database upsized 9 cells on the
+path into ``u_track.fine_re[11]``, each judged on sign-off's extraction read
+again after the move, from -0.015 to +0.106 ns in that view. After routing,
+sign-off's extraction read setup +0.093 ns and hold +0.036 ns. T1 kept moves
+of 2 ps; the committed round keeps moves of 5 ps or more and checks the worst
+slack of the whole block after each move, which T1's script read in the
+wrong unit.
+
+Trial M2 (commit e30dd7f's last round, on R20's round-4 database, 12
+threads): the clock step moved ``u_ingest.pin_user``, ``pin_last`` and
+``pin_data[7]`` onto the reach nets of their neighbours and
+``u_ingest.pin_valid`` and two FIFO entries onto sample-clock leaf nets
+within 73 um; ``clocks`` passed 16 of 16. M2 also buffered five tile
+outputs at their pins. The buffers were placed 190 um from the pins, and
+their input nets still went round the tile (0.368 pF): 2.72 ns of slew at a
+buffer's input. That step is not committed.
