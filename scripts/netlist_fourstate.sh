@@ -10,8 +10,14 @@
 # declarations, rtl/tdec_top.sv and rtl/tdec_lane.sv). The top's outputs are
 # always checked. Cells are modelled from the kit's Liberty
 # (tests/mbist/cells_from_liberty.py), the macros by the kit's Verilog
-# (FUNCTIONAL); registers without reset start unknown.
-# Run 1 must end in FOURSTATE PASS. Run 2 takes a copy of the tile's netlist in
+# (FUNCTIONAL); registers without reset start unknown, but for the tile's
+# tag_4_q: its flops start at a random 0 or 1, as silicon powers up. At the
+# gate level the tile's write decode reads tag_4_q's bin bit along two paths
+# that meet again, and a four-state simulator gives X where stage_q[4] and
+# stage_q[5] at 0 make the decode 0 for either value (run R20: the peak clock
+# of every tile unknown from its first lane-clock edge). The RTL run keeps
+# tag_4_q unknown and checks it where it is used.
+# Run 1 runs with start seeds 1 and 2, and each must end in FOURSTATE PASS. Run 2 takes a copy of the tile's netlist in
 # which broadcast_valid_q's flop has its reset pin tied high, and must end in
 # FOURSTATE FAIL with that register unknown in every lane: the check is seen to
 # catch a register left without reset in a netlist. Exit status 0 only if both
@@ -43,21 +49,22 @@ if ! python3 "$root/tests/mbist/cells_from_liberty.py" "$liberty" "$out/cells.v"
   exit 1
 fi
 if ! python3 "$root/scripts/netlist_wrap.py" "$top" "$bench" "$out/wrap" --lane "$lane" --absent zero \
-    --rtl "$src/rtl/tdec_top.sv" --lane-rtl "$src/rtl/tdec_lane.sv" > "$out/wrap.log" 2>&1; then
+    --rtl "$src/rtl/tdec_top.sv" --lane-rtl "$src/rtl/tdec_lane.sv" --random-start tag_4_q > "$out/wrap.log" 2>&1; then
   cat "$out/wrap.log"
   echo "fourstate_netlist: 0 passed, 1 failed"
   exit 1
 fi
-grep -E "names found|not in the netlist|partly" "$out/wrap.log" | sed "s/^netlist_wrap/fourstate_netlist/"
+grep -E "names found|not in the netlist|partly|power-up" "$out/wrap.log" | sed "s/^netlist_wrap/fourstate_netlist/"
 echo "fourstate_netlist: bench $bench"
 echo "fourstate_netlist: netlists $top $lane"
 
 echo "fourstate_netlist: left out at the netlist (RTL only): the delay line's column clocks and entries (generate scopes), the lanes' scrambled stage and tag registers in the scan shift (a stand-in that writes RTL variables)"
 passed=0
 failed=0
-# run NAME EXPECT LANE_NETLIST: EXPECT is PASS or FAIL, the bench's last word
+# run NAME EXPECT LANE_NETLIST [PLUSARG ...]: EXPECT is PASS or FAIL, the bench's last word
 run() {
   local name=$1 expect=$2 lane_netlist=$3
+  shift 3
   local start=$SECONDS
   # shellcheck disable=SC2086
   if ! iverilog -g2012 -DFUNCTIONAL -DNETLIST -s tb_fourstate -o "$out/$name.vvp" "$bench" "$out/wrap/tdec_top_wrap.sv" \
@@ -67,7 +74,7 @@ run() {
     failed=$((failed + 1))
     return
   fi
-  vvp -n "$out/$name.vvp" > "$out/$name.log" 2>&1
+  vvp -n "$out/$name.vvp" "$@" > "$out/$name.log" 2>&1
   local verdict
   verdict=$(grep -o "FOURSTATE \(PASS\|FAIL\)" "$out/$name.log" | tail -1)
   grep -E "UNKNOWN|tb_fourstate:|IDCODE|expected" "$out/$name.log" | head -6
@@ -80,8 +87,9 @@ run() {
   fi
 }
 
-# run 1: the netlists
-run netlist PASS "$lane"
+# run 1: the netlists, with two start seeds for tag_4_q
+run netlist PASS "$lane" +start_seed=1
+run netlist_seed2 PASS "$lane" +start_seed=2
 
 # run 2: the tile with broadcast_valid_q's reset pin tied high
 bad=$out/bad

@@ -232,6 +232,9 @@ def main():
                         help="RTL files of the tile, likewise for the tiles' names")
     parser.add_argument("--absent", choices=["unknown", "zero"], default="unknown",
                         help="what drives a name that the netlist lacks (default unknown)")
+    parser.add_argument("--random-start", nargs="*", default=[],
+                        help="registers of the tile whose flops start at a random 0 or 1 in every tile, "
+                             "as silicon powers up, from the plusarg +start_seed=N (default 1)")
     args = parser.parse_args()
 
     absent = "1'bx" if args.absent == "unknown" else "1'b0"
@@ -372,6 +375,29 @@ def main():
         emit(tree, 3)
         lines.append("    end")
         lines.append("  end")
+    if args.random_start:
+        if not lane_refs and args.lane is None:
+            sys.exit("netlist_wrap.py: --random-start names tile registers; give --lane")
+        lane = lane if lane_refs else Netlist(args.lane, "tdec_lane", absent)
+        starts = []
+        for register in args.random_start:
+            found = sorted((inst for name, entries in lane.flops.items()
+                            if re.fullmatch(re.escape(register) + r"(\[\d+\])?", name)
+                            for inst, _, _ in entries), key=lambda inst: [int(n) for n in re.findall(r"\d+", inst)])
+            if not found:
+                sys.exit(f"netlist_wrap.py: --random-start {register}: no flop of this register in {args.lane}")
+            starts += found
+        lines.append(f"  // power-up state of {len(starts)} flops a tile: {', '.join(args.random_start)}")
+        lines.append("  int unsigned start_seed = 1;")
+        lines.append("  initial begin")
+        lines.append("    void'($value$plusargs(\"start_seed=%d\", start_seed));")
+        for index in range(8):
+            for inst in starts:
+                lines.append(f"    u_netlist.\\gen_lane[{index}].u_lane .{inst} .IQ = $urandom(start_seed);")
+        lines.append(f"    $display(\"netlist_wrap: {len(starts)} flops a tile ({', '.join(args.random_start)}) "
+                     f"start at random values, seed %0d\", start_seed);")
+        lines.append("  end")
+        print(f"netlist_wrap: power-up start, random: {len(starts)} flops a tile: {', '.join(starts)}")
     lines.append("endmodule")
     write(out / "tdec_top_wrap.sv", "\n".join(lines) + "\n")
     for name in references:
