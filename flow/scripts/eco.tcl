@@ -40,6 +40,16 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 53 "eco: $fills fill cells removed"
 
+# Last round: clock nets with far flops (last_mend.tcl). Their flops move to
+# other nets in the database before the parasitics are set up: a move after
+# them left the estimator inconsistent (EST-0104 in the hold repair, run R21).
+# Sign-off's extraction then still holds the moved pins on their old nets;
+# the round routes those nets again, and sign-off extracts them anew.
+if { [info exists ::env(TDEC_ECO_LAST)] && $::env(TDEC_ECO_LAST) } {
+  source $::env(TDEC_ROOT)/flow/scripts/last_mend.tcl
+  utl::info FLW 96 "last round: [mend_clock_spread $::env(TDEC_ECO_LAST_CLOCK_SPAN)] flops or parts of clock nets moved or buffered"
+}
+
 # Parasitics: a placement estimate for every net first, so that the repair has
 # a source for the nets it changes; then sign-off's extraction over it for
 # every net that the routing holds.
@@ -556,9 +566,6 @@ if { $last_round } {
     incr buffered
   }
   utl::info FLW 88 "last round: $buffered of [llength $macro_outs] SRAM outputs over $macro_cap pF buffered"
-  # clock nets with far flops (last_mend.tcl)
-  source $::env(TDEC_ROOT)/flow/scripts/last_mend.tcl
-  utl::info FLW 96 "last round: [mend_clock_spread $::env(TDEC_ECO_LAST_CLOCK_SPAN)] flops or parts of clock nets moved or buffered"
 }
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
 if { $hold_only } {
@@ -621,6 +628,27 @@ foreach inst [$block getInsts] {
 dict for {name pins} [net_state] {
   if { ![dict exists $nets_before $name] || [dict get $nets_before $name] != $pins } {
     dict set dirty $name [$block findNet $name]
+  }
+}
+# The last round's clock nets, changed before the lists above were taken
+# (last_mend.tcl): routed again, and touched at one load so that the global
+# router routes them anew. The tree's cells are dont_touch, which the touch
+# lifts for its moment.
+if { [info exists ::mend_nets] } {
+  foreach name [lsort -unique $::mend_nets] {
+    set net [$block findNet $name]
+    dict set dirty $name $net
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        set inst [$iterm getInst]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $net
+        $inst setDoNotTouch $kept
+        break
+      }
+    }
   }
 }
 set destroyed 0

@@ -4,12 +4,13 @@
 # x = 1,514 um): 213 ps of clock slew at the typical corner against 150 ps.
 # The flops of a clock net whose span (width plus height of their box)
 # exceeds TDEC_ECO_LAST_CLOCK_SPAN um are split at the widest gap along the
-# box's longer side. Each flop moves to the nearest leaf net (flops alone) of
-# the same root with room under the tree's fanout of 8 whose driver lies
+# box's longer side. The part nearest the driver stays. Each flop of the other
+# moves to the nearest leaf net (flops alone) of the same root with room
+# under the tree's fanout of 8 whose driver lies
 # within TDEC_ECO_LAST_CLOCK_SPAN / 4 of it, so that its latency is its
-# neighbours'. The flops of a part that find no such net and lie over half
-# the span from the driver go behind a buffer of the driver's cell at their
-# centre.
+# neighbours'. A flop that finds no such net stays, with a warning. The moves
+# come before the round sets up its parasitics (eco.tcl); the nets they
+# change are listed in ::mend_nets for the round's routing.
 
 proc mend_pin { iterm } {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -74,6 +75,7 @@ proc mend_centre { iterms } {
 
 proc mend_clock_spread { span } {
   set block [ord::get_db_block]
+  set ::mend_nets {}
   # clock nets with their root, driver place and load count
   set drivers {}
   foreach net [$block getNets] {
@@ -119,14 +121,24 @@ proc mend_clock_spread { span } {
     }
     set parts [list [lmap pair [lrange $order 0 [expr { $cut - 1 }]] { lindex $pair 0 }] \
                     [lmap pair [lrange $order $cut end] { lindex $pair 0 }]]
-    set driver_cell ""
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver_cell [[[$iterm getInst] getMaster] getName]
+    # the part nearest the driver stays on its net
+    lassign $entry net root driver_xy
+    lassign $driver_xy dx dy
+    set nearest ""
+    set nearest_distance 1e30
+    foreach part $parts {
+      lassign [mend_centre $part] cx cy
+      set distance [expr { abs($dx - $cx) + abs($dy - $cy) }]
+      if { $distance < $nearest_distance } {
+        set nearest $part
+        set nearest_distance $distance
       }
     }
     set rests {}
     foreach part $parts {
+      if { $part eq $nearest } {
+        continue
+      }
       # each flop to the nearest leaf net of the same root with room
       set rest {}
       foreach iterm $part {
@@ -156,32 +168,18 @@ proc mend_clock_spread { span } {
         set name [[$iterm getInst] getName]
         $iterm disconnect
         $iterm connect $best
+        lappend ::mend_nets [$net getName] [$best getName]
         utl::info FLW 93 [format "last round: %s: %s moved to %s, its driver %.1f um away" \
                             [$net getName] $name [$best getName] $best_distance]
         incr moves
       }
       lappend rests $rest
     }
-    # flops left far from the driver go behind a buffer of the driver's cell
-    # at their centre
-    lassign $entry net root driver_xy
-    lassign $driver_xy dx dy
+    # flops that found no net stay, and are listed
     foreach rest $rests {
-      if { [llength $rest] == 0 } {
-        continue
+      if { [llength $rest] > 0 } {
+        utl::warn FLW 94 "last round: [$net getName]: [join [lmap iterm $rest { [$iterm getInst] getName }] {, }] found no leaf net with room and stay"
       }
-      lassign [mend_centre $rest] cx cy
-      if { abs($dx - $cx) + abs($dy - $cy) <= $span / 2.0 } {
-        continue
-      }
-      set pins [lmap iterm $rest { mend_pin $iterm }]
-      set names [lmap iterm $rest { [$iterm getInst] getName }]
-      insert_buffer -buffer_cell $driver_cell -load_pins $pins -location [list $cx $cy] \
-        -buffer_name eco_clk_part -net_name eco_clk_part_net
-      [[lindex $rest 0] getNet] setSigType CLOCK
-      utl::info FLW 94 [format "last round: %s: %s behind %s at (%.1f, %.1f) um" \
-                          [$net getName] [join $names ", "] $driver_cell $cx $cy]
-      incr moves
     }
   }
   return $moves

@@ -136,3 +136,31 @@ within 73 um; ``clocks`` passed 16 of 16. M2 also buffered five tile
 outputs at their pins. The buffers were placed 190 um from the pins, and
 their input nets still went round the tile (0.368 pF): 2.72 ns of slew at a
 buffer's input. That step is not committed.
+
+Run R21: the trim round and the clock step on R20's routed block
+----------------------------------------------------------------
+
+Run R21 ran ``make signoff FLOW_CORES=12 CORES=12`` at commit e30dd7f in a
+copy of R20's build folder (``/var/cache/tdec/r20b``, taken at 02:56 UTC with
+R20's databases up to its fourth ECO round), from 04:14:13 UTC. Every stage
+before the ECO was up to date by content. The tile's ECO ran again, since
+``eco.tcl`` is one of its inputs, and wrote the same ``final.odb`` and
+``final.v`` byte for byte (``cmp``), so its views and the block's placement
+and route stood. The block's ECO ran from its routed database. At 05:06 UTC
+the clone moved to commit fd4716b (the netlist four-state run's scripts and
+documents; no stage input).
+
+- Rounds 1 to 4 repeated R20's: the same figures at each round (-2.068,
+  -0.329, +0.024, -0.011 and -0.015 ns by sign-off's extraction).
+- The trim round upsized 4 cells on the path into ``u_track.fine_re[11]``
+  (-0.015 to +0.077 ns in its view, moves of 5 ps or more). Sign-off's
+  extraction of its output read setup +0.030 ns (func, slow corner) and hold
+  +0.036 ns (func, fast corner).
+- The last round moved the six flops of ``clkreach_10_net8042`` onto leaf
+  nets of their neighbours and then stopped in its hold repair: ``EST-0104
+  inconsistent parasitics state``. The moves were made on the database after
+  the parasitics were set up. R21 ended there; it has no final block.
+
+Commit 5d0f0c6 makes the moves before the round sets up its parasitics and
+routes the changed nets again. Trial M3 ran that last round on R20's
+round-4 database.

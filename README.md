@@ -15,7 +15,7 @@ once and placed eight times.
 
 | Release | Commit | Run | Sign-off |
 |---|---|---|---|
-| revision B (main, in progress) | RTL frozen at 6d19bbf; main at this landing | trials AB1, AB2, FP9 to FP12, CI-like run C32 | not signed off: no `make signoff` has run; trials reach the block's detailed route and the tile's sign-off (28 checks passed, FP12); the block misses setup at routing (-1.479 ns, FP12) |
+| revision B (main, in progress) | RTL frozen at effa5f0 (the matched filter's tree register after the freeze at 6d19bbf); main at this landing | `make signoff` runs R20 and R21, trials T1, M2, M3, GB1, CI-like run C33 | not signed off: `tdec_lane` SIGNOFF PASS (R20: setup +0.044 ns, hold +0.046 ns, 29 passed); `tdec_top` SIGNOFF FAIL in R20 on slack (-0.018 ns), crossings, clocks and electrical (26 passed); the fixes of the first three are on main (trials T1, M2, M3); the electrical miss needs a new floorplan (Open items) |
 | 1.4 (current release) | 127fd54 | R14 | SIGNOFF PASS at `tdec_lane`, `tdec_top` (frozen design) and `tdec_top.eco1` (the block with ECO 1), 25 of 26 steps of `scripts/signoff_all.sh` (step 22 failed on its own report path); after the fix, `make signoff` again in R14's folder: 26 of 26 (run R14b); `signoff run --release` passes at all three (30, 31 and 32 passed, run REL14) |
 | 1.3 | 821abb6 | R13 | SIGNOFF PASS at `tdec_lane` and `tdec_top`; `--release` passed at both (run REL13) |
 | 1.2 | 064863b | R11 | SIGNOFF PASS at both levels; `--release` passed at both (run REL12) |
@@ -30,25 +30,50 @@ run H9 wrote its hand-off views. Release 1.4 is built from its own commit:
 the ECO's sign-off configuration stay at that commit.
 
 Main holds revision B, the same block on a smaller outline. Its RTL carries
-ECO 1's reset fix and the area recoveries of the revision B plan
-(`doc/revision_b.rst`). It is not signed off: release 2.0 needs one
-`make signoff` of revision B from a clean clone, then `signoff run
---release` at both levels and `make handoff`.
+ECO 1's reset fix, the area recoveries of the revision B plan and, after the
+freeze, a register in the matched filter's segment trees
+(`doc/revision_b.rst`). It is not signed off. Run R20, `make signoff` from a
+clean clone and an empty build folder (2 h 49 min, `runs/records/r20.rst`),
+signed off the tile and failed the block on four checks. Three have fixes on
+main: a trim round of the block's ECO that sizes cells by sign-off's
+extraction (run R21, which repeated R20's rounds on R20's routed block:
+setup +0.030 ns and hold +0.036 ns after it by sign-off's extraction), a
+last-round step
+that moves far clock sinks onto their neighbours' leaf nets (trial M2 on
+R20's databases: clocks 16 of 16), and the crossings of `rst_n` into the TAP
+that ECO 1 had listed (crossings 12 of 12 on R20's databases). The fourth, 2.631 ns of slew against 2.507 ns on one
+tile output, comes from the floorplan: the north row's pins face the sample
+buffer's top SRAM across 37.2 um, and the nets go round. Release 2.0 needs
+that floorplan fix and one more `make signoff`, then `signoff run --release`
+at both levels and `make handoff`.
 
 ## Revision B
 
-| Item | Release 1.4 | Revision B |
+Synthesis at the freeze (commit effa5f0) and run R20's sign-off against
+release 1.4 (run R14). R20's block failed sign-off (State), so its layout
+figures are those of a block one step short of closure.
+
+| Item | Release 1.4 (R14) | Revision B (R20) |
 |---|---|---|
-| generator input, block's own cells (after scan, without synthesis buffers) | 628,851 um2 | 501,957 um2 |
+| generator input, block's own cells (after scan, without synthesis buffers) | 628,851 um2 | 509,148 um2 |
 | generator input, a tile | 86,231 um2 | 65,828 um2 |
-| both levels, 8 tiles | 1,318,699 um2 | 1,028,581 um2 (-22.0%) |
-| tile | 598.08 x 412.02 um | 555.36 x 370.44 um |
-| die at 56% utilisation | 2,440.32 x 1,629.18 um, 3,975,721 um2 | 2,270.40 x 1,515.78 um, 3,441,427 um2 (-13.4%), 55.96% |
-| cells (synthesis, with buffers and ties) | 44,096 at the block, 6,930 a tile | 27,472 at the block, 4,818 a tile |
-| registers (synthesis) | 5,734 at the block, 527 a tile | 4,963 at the block, 419 a tile |
-| `decode_cycles`, peak workload (bench) | 10,758 | 11,665 |
-| longest known decode (case `budget`, `make budget`) | not measured | 11,866 at 137 MHz; 11,930 at a clock ratio of 5.85 |
+| both levels, 8 tiles | 1,318,699 um2 | 1,035,774 um2 (-21.5%) |
+| tile | 598.08 x 412.02 um | 556.80 x 370.44 um |
+| die at 56% utilisation | 2,440.32 x 1,629.18 um, 3,975,721 um2 | 2,276.16 x 1,519.56 um, 3,458,762 um2 (-13.0%), 55.89% |
+| cells (sign-off's count of the synthesised netlist) | 44,083 at the block, 6,929 a tile | 27,598 at the block, 4,817 a tile |
+| registers (synthesis) | 5,734 at the block, 527 a tile | 5,076 at the block, 419 a tile |
+| standard-cell area by sign-off | 824,371 um2 at the block, 108,400 um2 a tile | 691,770 um2 at the block, 85,504 um2 a tile |
+| power by sign-off | 90.634 mW at the block, 3.356 mW a tile | 64.809 mW at the block (-28.5%), 2.344 mW a tile |
+| setup, slow corner | +0.044 ns block, +0.331 ns tile | -0.018 ns block (R20; +0.030 ns after the trim round, R21), +0.044 ns tile |
+| hold, fast corner | +0.030 ns block, +0.012 ns tile | +0.034 ns block, +0.046 ns tile |
+| IR, sum of block and tile | 0.907% | 0.575% |
+| wire length, block | 3.749 m | 3.515 m |
+| `make signoff`, clean folder | 3 h 34 min (R14, with ECO 1) | 2 h 49 min (R20) |
+| `decode_cycles`, peak workload (bench) | 10,758 | 11,699 |
+| longest known decode (case `budget`, `make budget`) | not measured | 11,899 at 137 MHz; 11,965 at a clock ratio of 5.85 |
 | minimum `clk` / `s_axis_aclk` ratio (integration notes) | 5.25 | 5.85 (99.5 MHz at 17.0 MHz), an interface change |
+
+![tdec_lane routed and filled, run R20: the bank SRAM at the top, the pins on the bottom edge](runs/img/tdec_lane_final_r20.png)
 
 ![tdec_top of revision B after its tree and global route, trial FP11: tiles in two rows (the south row in R180), the sample buffer's two macro pairs with their 90 um channels at the west, the codebook at the band's top east; grid straps drawn](runs/img/tdec_top_grt_fp11.png)
 
@@ -72,6 +97,20 @@ What revision B has reached:
   runs and 76 seeded runs); the reset review's cases pass.
 - The specification, interface, design-for-test and integration notes follow
   revision B's RTL.
+- After the freeze, a register in the matched filter's segment trees
+  (commit effa5f0): trial FP12's routed block had read -1.479 ns into
+  `bc_sum`; R20's global route read -0.051 ns (flow). A third fresh review
+  (design review RB3) and `make mf-delay`, which runs both filters on one
+  random stimulus, find every output the earlier filter's a cycle later.
+  The outline follows the new netlist (2,276.16 x 1,519.56 um).
+- Run R20 from a clean clone: the tile signs off; the block's sign-off
+  found four faults (State). The block ECO gained a trim round that sizes
+  cells by sign-off's extraction read again after each move, and a
+  last-round step for clock nets whose flops lie far apart; the netlist
+  four-state run gained names in submodules, SRAM pins, unpacked arrays and
+  a seeded power-up state for `tag_4_q`.
+- FR-7 and FR3-9 measured at R20's global route (trial GB1, `make
+  grid-blockage`).
 - Floorplan: the outline follows the netlist at 56%; the south tile row
   stands in R180, numbered east to west, so the tracking chain's longest hop
   is 767 um (release 1.4: 2,975 um); the supply taps lie at fixed fractions
@@ -119,47 +158,62 @@ last digit shown, unless both are named.
 
 `signoff/pending` holds one row, the project's own: revision B's die aim.
 
-- Die aim: 3,441,427 um2 (the frozen outline) against 3,379,000 um2, 15%
-  under release 1.4's die: 62,427 um2 (1.8%) over after three attempts (round one of RTL
-  recoveries, the tile mapped for area, round two). What limits it: the 13
-  SRAMs (861,811 um2, 46% of the core at 56%), registers (4,963 at the block
-  and 419 a tile, 64 um2 each after scan), the tile's rotation at its bit
-  count, and the delay line's 1,176 registers that the 62-sample window
-  fixes. Release 2.0 goes on at this outline.
-- Release 2.0 is not built: no `make signoff` of revision B has run, so no
-  figure of routed timing, IR, antenna, DRC, LVS, hold share, spares or
-  decap exists for it. The trials end at the block's global route (FP11).
-- Timing before detailed routing is not within 5% of the period on the
-  frozen RTL: trial FP12's block after global route and its repair read
-  WNS -0.671 ns and TNS -11.0 ns (flow). The worst paths are `mbist_busy`
-  into a sample-buffer macro's address select (-1.208 ns with global-route
-  parasitics) and segment 0 of the matched filter from its tap select into
-  `bc_sum` (-0.723 ns). Trial FP11, on the earlier tile and outline, read
-  -0.125 ns. FP12's detailed route ended with 0 violations; on the routed
-  block the ECO's first round read -1.479 ns by sign-off's extraction
-  (release 1.4: -0.355 ns) and -1.064 ns after its repair, on the same
-  matched-filter path.
-- The frozen tile, routed with its ECO (trial FP12): setup +0.152 ns,
-  hold +0.052 ns by sign-off, 28 checks passed; `structure` failed on the 8
-  unread sign bits of `bc_sum`, now listed under `[[allow]]` with their range
-  proof, and `record` on release 1.4's recorded figures. Not signed off
-  until release 2.0's run. The peak path that read -1.379 ns in FP11 is
-  fixed in the RTL (the compare has its stage again).
-- Cycle margin: the longest known decode leaves 70 cycles (0.6%) at the
-  lowest clock ratio of 5.85 and 134 at 137 MHz.
+- Die aim: 3,458,762 um2 (the frozen outline, 2,276.16 x 1,519.56 um at
+  55.89%) against 3,379,000 um2, 15% under release 1.4's die: 79,762 um2
+  (2.4%) over after three attempts (round one of RTL recoveries, the tile
+  mapped for area, round two); the matched filter's tree register added
+  17,335 um2 of die. What limits it: the 13 SRAMs (861,811 um2, 46% of the
+  core at 56%), registers (5,076 at the block and 419 a tile, 64 um2 each
+  after scan), the tile's rotation at its bit count, and the delay line's
+  1,176 registers that the 62-sample window fixes.
+- Release 2.0 is not signed off. Run R20 (`runs/records/r20.rst`) signed off
+  the tile and failed the block on four checks; three have fixes on main,
+  seen on R20's databases (trim round: R21, +0.030 ns setup; clock step:
+  trials M2 and M3; crossings: 12 of 12). No `make signoff` has run with all
+  of them, so revision B has no final block.
+- Electrical, the fourth: in R20, `lane_peak_bin[3]` (tile 0's output
+  `peak_bin[3]` to the peak unit) carries 0.412 pF and gives 2.631 ns of slew
+  at its far loads against the kit's 2.507 ns; four more tile outputs read
+  2.27 to 2.40 ns. The tile drives its outputs with `sg13g2_buf_1` (its
+  constraints give each output 10 fF), and the north row's pins face the
+  sample buffer's top SRAM across 37.2 um (tiles 0 and 1 over x = 129.6 to
+  914.1 um). In trial M2 a buffer at such a pin was placed 190 um away, under
+  the SRAM, and its input net went round the tile (0.368 pF, 2.72 ns): that
+  step is not on main. The fix belongs in the next layout: the tile's
+  outputs driven for the block's loads, or room between the north row and
+  the SRAMs.
+- The tile holds 65.6% of its free area in logic against the floorplan's 65%
+  (step 6 of `make signoff`, own check): the area-mapped tile grows 1.271
+  times through tree, repair and ECO, where the generator plans 1.25. It
+  routes with 0 violations and signs off.
+- The four-state check on the final netlists had not run on revision B:
+  R20's step 18 stopped at the netlist wrapper. With the wrapper fixed the
+  netlist made every tile's peak clock unknown, an artefact of gate-level
+  X (the tile's write decode on `tag_4_q`, which has no reset, evaluated on
+  two reconverging paths; equal to the RTL in all 16 two-valued cases). The
+  netlist run now starts `tag_4_q` at a random 0 or 1 with two seeds; it
+  leaves out the delay line's column checks and the scan stand-in, which
+  read RTL scopes, and says so. Not yet run on a final netlist with these
+  changes. Giving `tag_4_q` a reset at the next tile run would remove the
+  seeded start.
+- Timing at routing: in R20 the block's routed database read -2.068 ns
+  before the ECO (`scan_en` into a tile through `buf_1` fanout buffers,
+  mended by the first round); the matched filter's worst path read
+  -0.505 ns (trial FP12 before the tree register: -1.479 ns).
+- Cycle margin: the longest known decode leaves 15 whole cycles at the
+  lowest clock ratio of 5.85 (11,965 against 11,980.8) and 101 at 137 MHz.
 - The sample buffer's and the codebook's macro enables have no test-mode
   term; the banks' have, and the four-state check holds them at 0 in scan
-  shift. The scan simulation and the memory test pass on the frozen RTL's
-  placed netlists (CI-like run C32), not yet on final ones.
+  shift. Scan simulation and memory test pass on R20's final netlists.
 - Half-turn choice at -12 dB SNR: 94% against a 95% goal (design review SR-3,
   `tests/test_half_turn.py`, a listed expected failure).
-- Block mutants: survivors in the block's draw: 22 and 25 (scan enable at a
-  tile's clock gate, `trst_n` in the status synchronisers' reset) and the
-  three control survivors of `u_track` (92, 97 and 107 in revision B's
-  draw); the tile's draw leaves 16 and 91. Each bar holds on the design's
-  own bench.
-- FR3-9 is not measured. FR-7 and FR3-7: the strips' straps follow the rail
-  length (2 pairs in the west strip), with no IR figure yet.
+- Block mutants: survivors in the block's draw (R20): 22 and 26 (scan
+  enable at a tile's clock gate, `trst_n` in the status synchronisers'
+  reset) and the three control survivors of `u_track` (92, 97 and 107);
+  93.3% and 85% against bars of 85% and 70%.
+- FR-7 and FR3-9 are measured (trial GB1 at R20's global route); FR3-7's IR
+  in the strips has no figure of its own beyond the block's IR (R20: 0.575%
+  summed).
 
 ## Build, test and views
 
@@ -179,7 +233,7 @@ starts with an empty one. A link to a cache folder, made by hand, serves too.
   for the tile and the block, the project's checks, flat timing, the
   netlist simulations, and the reset bench and four-state check on the
   final netlists (18 steps). It runs outside CI; on main it builds revision
-  B, which has not run it yet (release 1.4's run R14 took 3 h 34 min).
+  B (run R20: 2 h 49 min; release 1.4's run R14: 3 h 34 min).
 - `make handoff FLOW_CORES=4` writes the views for chip integration into
   `build/handoff/` (`doc/integration.rst`): GDS, LEF, Liberty, netlists,
   SPEF and stand-alone SDCs, which it reads in plain `sta`.
