@@ -336,7 +336,7 @@ At 56%, 1,078,189 um2 gives a core of about 3,464,000 um2 and a die of about
 What is checked
 ---------------
 
-Each helper's branch and the integrated branch pass: the block's and the
+Each unit's branch and the integrated branch pass: the block's and the
 tile's sign-off groups ``lock``, ``design``, ``bench``, ``coverage`` and
 ``mutants``; the reference model's tests; the unit benches of the tile, the
 matched filter, the CORDIC, the tracker, the scorer and the canceller; the

@@ -699,6 +699,69 @@ One row per run that decided something. Records are in ``records/``.
      - 0 from the 15th iteration
      - 0 (detailed route)
      - die 3,441,427 (``records/fp9.rst``, ``excerpts/fp12_top_route.txt``)
+   * - R20
+     - 3fd07d4, moved to ef66779 in the tile's route
+     - ``make signoff FLOW_CORES=12 CORES=12``, clean clone, empty folder, 2 h 49 min
+     - tile +0.044; block -0.018 (``u_track.fine_re[11]``)
+     - block -0.018
+     - tile +0.046; block +0.034
+     - 0 (global route in 44 s)
+     - 0
+     - ``tdec_lane`` SIGNOFF PASS (29); ``tdec_top`` SIGNOFF FAIL (26 passed; slack, crossings, clocks, electrical); 14 of 18 steps (``records/r20.rst``, ``excerpts/r20_signoff.txt``)
+   * - T1
+     - 33d4c5a's trim round (2 ps moves)
+     - the trim round on R20's round-4 database, 3 threads
+     - +0.093 (sign-off's extraction)
+     - 0
+     - +0.036
+     - \-
+     - 0
+     - 9 cells upsized (``records/r20.rst``)
+   * - R21
+     - e30dd7f, moved to fd4716b
+     - ``make signoff`` in a copy of R20's folder, from the block's routed database
+     - +0.030 after the trim round (sign-off's extraction)
+     - 0
+     - +0.036
+     - \-
+     - 0
+     - rounds 1 to 4 as R20's; stopped in the last round (``EST-0104``); no final block (``records/r20.rst``)
+   * - M2, M3, M3a, M4
+     - e30dd7f to 92de535
+     - the last round's clock step on R20's round-4 database
+     - M4: -0.016 (no trim)
+     - \-
+     - M4: +0.033
+     - \-
+     - 0
+     - M2 and M4: ``clocks`` 16 of 16 (M4: 86.4 ps at the typical corner); M3, M3a stopped (``ODB-0370``, ``DRT-0222``); M4 ``electrical``: ``lane_peak_bin[3]`` and 300.3 fF at ``fanout7013/X`` (``records/r20.rst``)
+   * - N1
+     - fd4716b
+     - ``make net-fourstate`` on R20's final netlists
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 3 of 3: start seeds 1 and 2 pass, the copy without a reset fails; 1,683 s
+   * - C33
+     - 14af9c5
+     - CI-like from an empty build folder in a clean clone, empty HOME, at a lower priority beside R21
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 26 of 26 steps, 15 min 40 s
+   * - R22
+     - 92de535
+     - ``make signoff`` in R21's folder, every ECO round again
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - stopped at the landing, before its final block
 
 R5: clean clone, empty build folder, ``make signoff FLOW_CORES=12``; stopped
 in the block's detailed route once its global route showed the lane

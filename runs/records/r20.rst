@@ -161,6 +161,33 @@ documents; no stage input).
   inconsistent parasitics state``. The moves were made on the database after
   the parasitics were set up. R21 ended there; it has no final block.
 
-Commit 5d0f0c6 makes the moves before the round sets up its parasitics and
-routes the changed nets again. Trial M3 ran that last round on R20's
-round-4 database.
+Commit 92de535 makes the moves before the round sets up its parasitics,
+routes the changed nets again and keeps the part of the flops nearest the
+driver on its net. Trials on R20's round-4 database, with the last round of
+the commit before each fix:
+
+- M3 (moves before the parasitics, every part moved): the touch of the
+  changed nets took their first pin, the tree buffer's output, which is
+  dont_touch (``ODB-0370``).
+- M3a (as M3, touching a load, and the driver left without loads removed):
+  the detailed router stopped on the removed driver's input net
+  (``DRT-0222``, no guide at ``clkbuf_5_11_0_sample_clk/X``).
+- M4 (commit 92de535's last round): the three west flops moved onto
+  ``clkreach_7`` and ``clkreach_8``, the three east ones stayed; detailed
+  route 0 violations. Sign-off on its output: ``clocks`` 16 of 16, worst
+  clock slew 86.4 ps at the typical corner (R20: 213.41 ps); setup -0.016 ns
+  (no trim round in this trial); ``electrical`` failed on
+  ``lane_peak_bin[3]`` as in R20 and on ``fanout7013/X``, 300.3 fF against
+  300 fF, which R20's final did not show.
+
+Run R22 started ``make signoff FLOW_CORES=12 CORES=12`` at commit 92de535
+in the same folder at 05:44:39 UTC, with every round of the ECO to run
+again. It was stopped at this landing, before its final block.
+
+The four-state check on R20's final netlists
+--------------------------------------------
+
+``make net-fourstate`` with R20's ``final.v`` files at commit fd4716b (run
+N1, 1,683 s): the netlist runs with start seeds 1 and 2 pass (503 s and
+581 s), and the copy without ``broadcast_valid_q``'s reset fails as it must
+(596 s): 3 of 3. The wrapper found 57 of 86 names and listed the others.

@@ -15,7 +15,7 @@ once and placed eight times.
 
 | Release | Commit | Run | Sign-off |
 |---|---|---|---|
-| revision B (main, in progress) | RTL frozen at effa5f0 (the matched filter's tree register after the freeze at 6d19bbf); main at this landing | `make signoff` runs R20 and R21, trials T1, M2, M3, GB1, CI-like run C33 | not signed off: `tdec_lane` SIGNOFF PASS (R20: setup +0.044 ns, hold +0.046 ns, 29 passed); `tdec_top` SIGNOFF FAIL in R20 on slack (-0.018 ns), crossings, clocks and electrical (26 passed); the fixes of the first three are on main (trials T1, M2, M3); the electrical miss needs a new floorplan (Open items) |
+| revision B (main, in progress) | RTL frozen at effa5f0 (the matched filter's tree register after the freeze at 6d19bbf); main at this landing | `make signoff` runs R20, R21 and R22 (stopped at the landing), trials T1, M2 to M4, GB1, N1, CI-like run C33 | not signed off: `tdec_lane` SIGNOFF PASS (R20: setup +0.044 ns, hold +0.046 ns, 29 passed); `tdec_top` SIGNOFF FAIL in R20 on slack (-0.018 ns), crossings, clocks and electrical (26 passed); the fixes of the first three are on main, each seen on R20's databases (R21, M4, crossings 12 of 12); the electrical miss needs a new layout (Open items) |
 | 1.4 (current release) | 127fd54 | R14 | SIGNOFF PASS at `tdec_lane`, `tdec_top` (frozen design) and `tdec_top.eco1` (the block with ECO 1), 25 of 26 steps of `scripts/signoff_all.sh` (step 22 failed on its own report path); after the fix, `make signoff` again in R14's folder: 26 of 26 (run R14b); `signoff run --release` passes at all three (30, 31 and 32 passed, run REL14) |
 | 1.3 | 821abb6 | R13 | SIGNOFF PASS at `tdec_lane` and `tdec_top`; `--release` passed at both (run REL13) |
 | 1.2 | 064863b | R11 | SIGNOFF PASS at both levels; `--release` passed at both (run REL12) |
@@ -39,8 +39,8 @@ main: a trim round of the block's ECO that sizes cells by sign-off's
 extraction (run R21, which repeated R20's rounds on R20's routed block:
 setup +0.030 ns and hold +0.036 ns after it by sign-off's extraction), a
 last-round step
-that moves far clock sinks onto their neighbours' leaf nets (trial M2 on
-R20's databases: clocks 16 of 16), and the crossings of `rst_n` into the TAP
+that moves far clock sinks onto their neighbours' leaf nets (trial M4 on
+R20's databases: clocks 16 of 16, 86.4 ps at the typical corner), and the crossings of `rst_n` into the TAP
 that ECO 1 had listed (crossings 12 of 12 on R20's databases). The fourth, 2.631 ns of slew against 2.507 ns on one
 tile output, comes from the floorplan: the north row's pins face the sample
 buffer's top SRAM across 37.2 um, and the nets go round. Release 2.0 needs
@@ -169,8 +169,9 @@ last digit shown, unless both are named.
 - Release 2.0 is not signed off. Run R20 (`runs/records/r20.rst`) signed off
   the tile and failed the block on four checks; three have fixes on main,
   seen on R20's databases (trim round: R21, +0.030 ns setup; clock step:
-  trials M2 and M3; crossings: 12 of 12). No `make signoff` has run with all
-  of them, so revision B has no final block.
+  trial M4, clocks 16 of 16; crossings: 12 of 12). No `make signoff` has
+  run with all of them to its end (R22 was stopped at this landing), so
+  revision B has no final block.
 - Electrical, the fourth: in R20, `lane_peak_bin[3]` (tile 0's output
   `peak_bin[3]` to the peak unit) carries 0.412 pF and gives 2.631 ns of slew
   at its far loads against the kit's 2.507 ns; four more tile outputs read
@@ -186,16 +187,18 @@ last digit shown, unless both are named.
   (step 6 of `make signoff`, own check): the area-mapped tile grows 1.271
   times through tree, repair and ECO, where the generator plans 1.25. It
   routes with 0 violations and signs off.
-- The four-state check on the final netlists had not run on revision B:
-  R20's step 18 stopped at the netlist wrapper. With the wrapper fixed the
-  netlist made every tile's peak clock unknown, an artefact of gate-level
-  X (the tile's write decode on `tag_4_q`, which has no reset, evaluated on
-  two reconverging paths; equal to the RTL in all 16 two-valued cases). The
-  netlist run now starts `tag_4_q` at a random 0 or 1 with two seeds; it
-  leaves out the delay line's column checks and the scan stand-in, which
-  read RTL scopes, and says so. Not yet run on a final netlist with these
-  changes. Giving `tag_4_q` a reset at the next tile run would remove the
-  seeded start.
+- The four-state check on the final netlists: R20's step 18 stopped at the
+  netlist wrapper. With the wrapper fixed, the netlist made every tile's
+  peak clock unknown, an artefact of gate-level X (the tile's write decode
+  reads `tag_4_q`, which has no reset, on two paths that meet again; equal
+  to the RTL in all 16 two-valued cases). The netlist run now starts
+  `tag_4_q` at a random 0 or 1 with two seeds, and leaves out the delay
+  line's column checks and the scan stand-in, which read RTL scopes, and
+  says so. On R20's final netlists: 3 of 3 (run N1). Giving `tag_4_q` a
+  reset at the next tile run would remove the seeded start.
+- The last round's clock step, seen in trial M4 only: a new capacitance
+  miss, `fanout7013/X` at 300.3 fF against 300 fF, which R20's final did not
+  show; not traced.
 - Timing at routing: in R20 the block's routed database read -2.068 ns
   before the ECO (`scan_en` into a tile through `buf_1` fanout buffers,
   mended by the first round); the matched filter's worst path read
