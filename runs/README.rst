@@ -753,6 +753,15 @@ One row per run that decided something. Records are in ``records/``.
      - 0
      - \-
      - 26 of 26 steps, 15 min 40 s
+   * - C34
+     - df1bb34
+     - CI-like from an empty build folder in a clean clone, empty HOME, at a lower priority beside R22
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 26 of 26 steps, 17 min 10 s
    * - R22
      - 92de535
      - ``make signoff`` in R21's folder, every ECO round again

@@ -15,7 +15,7 @@ once and placed eight times.
 
 | Release | Commit | Run | Sign-off |
 |---|---|---|---|
-| revision B (main, in progress) | RTL frozen at effa5f0 (the matched filter's tree register after the freeze at 6d19bbf); main at this landing | `make signoff` runs R20, R21 and R22 (stopped at the landing), trials T1, M2 to M4, GB1, N1, CI-like run C33 | not signed off: `tdec_lane` SIGNOFF PASS (R20: setup +0.044 ns, hold +0.046 ns, 29 passed); `tdec_top` SIGNOFF FAIL in R20 on slack (-0.018 ns), crossings, clocks and electrical (26 passed); the fixes of the first three are on main, each seen on R20's databases (R21, M4, crossings 12 of 12); the electrical miss needs a new layout (Open items) |
+| revision B (main, in progress) | RTL frozen at effa5f0 (the matched filter's tree register after the freeze at 6d19bbf); main at this landing | `make signoff` runs R20, R21 and R22 (stopped at the landing), trials T1, M2 to M4, GB1, N1, CI-like runs C33 and C34 (26 of 26 at df1bb34) | not signed off: `tdec_lane` SIGNOFF PASS (R20: setup +0.044 ns, hold +0.046 ns, 29 passed); `tdec_top` SIGNOFF FAIL in R20 on slack (-0.018 ns), crossings, clocks and electrical (26 passed); the fixes of the first three are on main, each seen on R20's databases (R21, M4, crossings 12 of 12); the electrical miss needs a new layout (Open items) |
 | 1.4 (current release) | 127fd54 | R14 | SIGNOFF PASS at `tdec_lane`, `tdec_top` (frozen design) and `tdec_top.eco1` (the block with ECO 1), 25 of 26 steps of `scripts/signoff_all.sh` (step 22 failed on its own report path); after the fix, `make signoff` again in R14's folder: 26 of 26 (run R14b); `signoff run --release` passes at all three (30, 31 and 32 passed, run REL14) |
 | 1.3 | 821abb6 | R13 | SIGNOFF PASS at `tdec_lane` and `tdec_top`; `--release` passed at both (run REL13) |
 | 1.2 | 064863b | R11 | SIGNOFF PASS at both levels; `--release` passed at both (run REL12) |
