@@ -488,8 +488,10 @@ Clocks
      - 3.617 / 1.575 ns in func, 3.618 / 1.570 ns in shift
 
 The three clocks are asynchronous to each other and may start and stop in any
-order. Each path between two of them ends in a two-flop synchroniser or is a
-FIFO entry read after its synchronised pointer. The constraints bound each
+order, except that ``s_axis_aclk`` must give one more edge after a stream's
+last beat or idle clock before it stops (interface specification, Sample
+stream and windows). Each path between two of them ends in a two-flop
+synchroniser or is a FIFO entry read after its synchronised pointer. The constraints bound each
 crossing at one ``clk`` period without clock latency and check no hold across
 it. The chip needs no phase relation between the three clocks, and their
 frequencies need only one: a decode must end before the next window has

@@ -120,6 +120,7 @@ a sample, and one with ``s_axis_tuser`` = 1 is a configuration word. Configurati
 words may appear anywhere, also inside a window, and do not count as samples.
 
 A window is 2,048 consecutive samples, the last with ``s_axis_tlast`` = 1.
+Idle sample clocks and configuration beats inside a window pause it.
 Samples are written into a circular store of 4,096 samples. Each window starts at
 a base address, a multiple of 4. After a good window the next base is
 ``base + 2048``.
@@ -147,15 +148,18 @@ event that breaks continuity, and before any spill sample is read. For a window
 that is not continued, spill reads return zero and the canceller leaves the
 spill samples alone. A decode that reaches its spill before the decision waits
 for it. A host that ends a stream holds ``s_axis_tvalid`` low for a sample clock or
-sends a flush.
+sends a flush. Each beat, and the idle clock that ends a stream, reaches the
+core on the next ``s_axis_aclk`` edge, so the sample clock must give one more
+edge before it stops.
 
 The ingest logic marks the first idle sample clock after a window's end, while
 fewer than 61 samples have followed, by a gap entry in the FIFO. This is how the
 core sees an idle clock.
 
 **Flush.** A flush command ends the stream and writes nothing into the store.
-Its effect on a window that awaits its continuation decision and on a partial
-window is given under Where requests meet.
+A flush acts at its header. Its effect on a window that awaits its
+continuation decision and on a partial window is given under Where requests
+meet.
 
 Configuration packets
 ---------------------
@@ -173,7 +177,8 @@ first beat is the header ``{op[3:0], addr[11:0]}``.
    * - 1
      - ``WRITE``
      - 1 or more
-     - writes register ``addr``, then ``addr + 1`` and so on, one 16-bit beat each
+     - writes register ``addr``, then ``addr + 1`` and so on, wrapping from
+       0xFFF to 0x000, one 16-bit beat each
    * - 2
      - ``READ``
      - 0
@@ -181,7 +186,8 @@ first beat is the header ``{op[3:0], addr[11:0]}``.
    * - 3
      - ``CB_WRITE``
      - 1 or more
-     - writes codeword ``addr[9:0]``, then the next indices
+     - writes codeword ``addr[9:0]``, then the next indices, wrapping from
+       1023 to 0
    * - 4
      - ``CB_READ``
      - 0
@@ -193,9 +199,9 @@ first beat is the header ``{op[3:0], addr[11:0]}``.
 
 A packet of another op is ignored up to its last beat. Data beats after the
 header of a ``READ``, ``CB_READ`` or ``FLUSH`` are ignored. A write to an
-unmapped or read-only address does nothing. A sample between the beats of a
-packet ends nothing, because configuration beats and samples are decoded
-independently.
+unmapped or read-only address does nothing. A read of an unmapped address
+returns 0. A sample between the beats of a packet ends nothing, because
+configuration beats and samples are decoded independently.
 
 Registers
 ---------
@@ -260,6 +266,8 @@ Phasors are write only, because their shadow copies sit in the lane tiles.
      - yes
      - lane ``h``, segment ``j``, part ``q`` (0 real, 1 imaginary), bits 4:0
        signed, write only, reads 0
+
+Bits that the table does not list are not stored and read as 0.
 
 Phasor reset values are ``round(15 cos a)`` and ``round(15 sin a)`` with
 ``a = -2 pi o c_j / 256``, where ``o = 2h - (LANES - 1)`` is the lane's offset in
@@ -389,7 +397,7 @@ word type.
    * -
      -
      - 47:36
-     - address
+     - the header's 12-bit address, for a ``CB_READ`` too
    * -
      -
      - 35:32
@@ -482,17 +490,20 @@ Where requests meet
        of the same packet's earlier words are in it.
    * - A memory-test request while a decode runs or a complete window waits
      - The request is held, and the test starts once no decode runs and no
-       complete window waits. A second request while the test runs is ignored.
+       complete window waits. A request while another is held or running is
+       ignored.
    * - Samples while the memory test runs
      - Every beat is dropped and counted in ``SAMPLES_DROPPED``. A partial
-       window is discarded without a framing-error word. After the test,
-       samples are dropped (and counted) up to and including the next sample
-       with ``s_axis_tlast`` = 1, and the next window starts after it. The
+       or long window is discarded without a framing-error word. After the
+       test, samples are dropped (and counted) up to and including the next
+       sample with ``s_axis_tlast`` = 1, and the next window starts after it.
+       A flush also ends the drop after the test, and is not counted. The
        codebook must be loaded again after a memory test.
    * - A configuration packet and the memory test
      - Configuration beats during the test are dropped and counted with the
        samples. A packet whose beats straddle the test is not ended by it, and
-       it goes on with the first configuration beat after the test.
+       it goes on with the first configuration beat after the test. Dropped
+       beats do not advance the packet's address.
    * - A window's last sample while the previous window's decode runs
      - The beats behind it wait in the 8-entry sample FIFO until the decode
        ends and the new one starts. The FIFO has no full flag. At the clock
@@ -504,9 +515,12 @@ Where requests meet
      - The window is not continued, and its spill reads zero.
    * - A flush during a partial window
      - The partial window is discarded (a framing error), and a
-       framing-error word gives its count.
+       framing-error word gives its count. A flush also ends a long window,
+       and its framing-error word gives the count so far.
    * - ``trst_n`` during a memory test
-     - The test runs on, and its status can be read after the TAP reset.
+     - The test runs on, and its status can be read after the TAP reset. A
+       request whose Update-DR falls in the ``tck`` cycle before ``trst_n``
+       falls may be taken or dropped.
    * - ``rst_n`` during a decode
      - The decode is abandoned and no packet is written for it.
    * - ``rst_n`` during a memory test

@@ -130,7 +130,7 @@ A decode runs, for each window in order:
 3. Track and score run on lane ``h1`` at bin ``d1``.
 4. The canceller subtracts the tag.
 5. Pass 2 runs (bank words 128 to 255), leaving out bins ``d1-1..d1+1``
-   (modulo 128) of lanes ``h1-1..h1+1``.
+   (modulo 128) of lanes ``h1-1..h1+1`` that exist (lanes do not wrap).
 6. Peak 2 finds ``h2``, ``d2`` and ``v2``, and track and score run on ``h2``
    if ``v2 >= THRESH``.
 7. The report packet is sent.
