@@ -28,7 +28,7 @@ SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 BANK     := RM_IHPSG13_1P_256x32_c2_bm_bist
 WIDE     := RM_IHPSG13_1P_256x64_c2_bm_bist
 
-.PHONY: all model cases bench budget spill mf-delay unit-lane unit-reset unit-reset-seeds reset-review unit-track fourstate synth-lane synth-top floorplan place-lane route-lane views-lane place-top \
+.PHONY: all model cases bench budget spill mf-delay power-window unit-lane unit-reset unit-reset-seeds reset-review unit-track fourstate synth-lane synth-top floorplan place-lane route-lane views-lane place-top \
   route-top early ir-estimate netlists mbist-sim scan-check scan-netlists scan-sim scan-sim-mutant tdo-cone signoff clean FORCE
 all: place-top
 
@@ -71,6 +71,10 @@ reset-review:
 # (tests/cases/mf_delay, design review RB3)
 mf-delay:
 	tests/cases/mf_delay/run.sh $(B)/mf_delay
+# the power window of both levels' sign-off configurations: one decode of case
+# peak at the signed-off period (tests/power_window)
+power-window:
+	$(MAKE) -C tests/power_window BUILD=$(B)/power_window
 # the CORDIC and the tracker at their own ports: a start and a reset in each cycle
 # of a run, a 17th broadcast and chain word (tests/unit/README.rst)
 unit-track:

@@ -44,8 +44,14 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# Peak load (statement of work, Physical requirements): both passes back to
+# back on a window of overlapping tags, with all lanes live. The window is the
+# first decode of case peak at 7.299 ns, from its LOAD to its return to IDLE;
+# `make power-window` measures it on the RTL and fails if these times differ.
 [power]
 workload = "test=peak"
+from_ns = 181990
+to_ns = 266729
 
 # The levels' drops add, so the budget is shared: this tile 0.4% and the top
 # level 1.2%, within the specification's 1.6% at peak-load power. A goal holds

@@ -51,8 +51,14 @@ lef = "build/tdec_lane/views/tdec_lane.lef"
 gds = "build/tdec_lane/views/tdec_lane.gds"
 lib = { slow = "build/tdec_lane/views/tdec_lane.slow.lib", typical = "build/tdec_lane/views/tdec_lane.typical.lib", fast = "build/tdec_lane/views/tdec_lane.fast.lib" }
 
+# Peak load (statement of work, Physical requirements): both passes back to
+# back on a window of overlapping tags, with all lanes live. The window is the
+# first decode of case peak at 7.299 ns, from its LOAD to its return to IDLE;
+# `make power-window` measures it on the RTL and fails if these times differ.
 [power]
 workload = "test=peak"
+from_ns = 181990
+to_ns = 266729
 
 # The levels' drops add, so the budget is shared: this level 1.2% and each
 # tile 0.4%, within the specification's 1.6% at peak-load power. A goal holds
