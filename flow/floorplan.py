@@ -31,10 +31,10 @@ SCAN_TWIN = {
     "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1",
 }
 
-# Clock tree, repair, hold cells and the ECO add 22% to the synthesised lane's
-# area on this kit: run R8's final tile holds 65.9% of its free area in logic
-# against 64.75% planned with 1.20, that is 1.221. The plan takes 1.25.
-TREE_AND_REPAIR = 1.25
+# Clock tree, repair, hold cells and the ECO grow the synthesised lane's area
+# on this kit: run R20's final tile held 65.6% of its free area in logic
+# against 64.5% planned with 1.25, that is 1.271. The plan takes 1.28.
+TREE_AND_REPAIR = 1.28
 LANE_DENSITY = 0.65
 # The block's own logic over the rows outside every macro's and tile's halo
 # and the hard blockages (review FR3-3). The band grows more than the tile:

@@ -21,14 +21,15 @@ sdc = ["flow/sdc/tdec_lane.shift.sdc"]
 
 # Tile ports are budgeted against half the core period in func, with the
 # rest left for the top level's wire and registers; shift mode times the
-# scan ports at the test clock.
+# scan ports at the test clock. Each output drives 0.5 pF, the top's net
+# behind it (the tile's SDC).
 [[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 3.6]
 output_ns = [0.0, 3.6]
 driver = "sg13g2_buf_4"
-load_ff = 10
+load_ff = 500
 
 [[timing.port]]
 name = "*"
@@ -36,7 +37,7 @@ modes = ["shift"]
 input_ns = [0.0, 30.0]
 output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
-load_ff = 10
+load_ff = 500
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

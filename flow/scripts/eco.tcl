@@ -385,7 +385,7 @@ if { !$hold_only } {
   if { [info exists ::env(TDEC_ECO_TRIM)] && $::env(TDEC_ECO_TRIM) } {
     source $::env(TDEC_ROOT)/flow/scripts/trim_sizes.tcl
     set trimmed [tdec_trim_sizes $setup_margin $::env(TDEC_SPEF_DIR)/slow_1p08V_125C.spef $::env(TDEC_ECO_TRIM)]
-    utl::info FLW 91 "eco: trim, $trimmed cells upsized"
+    utl::info FLW 97 "eco: trim, $trimmed cells upsized"
   } else {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_buffer_percent 2 \
       -sequence sizeup,swap,clone,split

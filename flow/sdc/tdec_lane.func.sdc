@@ -25,8 +25,11 @@ if { ![info exists ::tdec_views] } {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
 
-# 10 fF stands for the top's wire and repeater input behind each output.
-set_load 0.010 [all_outputs]
+# 0.5 pF stands for the top's net behind each output: the north row's outputs
+# run round the sample buffer's top SRAM, and run R20's lane_peak_bin[3]
+# carried 0.412 pF (2.631 ns of slew behind sg13g2_buf_1). The flow sizes each
+# output's driver for it.
+set_load 0.5 [all_outputs]
 
 # on-chip variation
 set_timing_derate -early 0.95

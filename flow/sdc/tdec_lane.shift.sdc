@@ -13,7 +13,7 @@ set data_inputs [get_ports -filter "direction == input && name != clk && name !~
 if { ![info exists ::tdec_views] } {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
-set_load 0.010 [all_outputs]
+set_load 0.5 [all_outputs]
 
 # on-chip variation
 set_timing_derate -early 0.95
