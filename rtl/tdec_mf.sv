@@ -295,7 +295,7 @@ module tdec_mf (
       .FLIPS (8'(FLIPS >> (8*j)))
     ) u_segment (
       .clk  (clk),
-    .taps (taps[72*j +: 9*CHIPS]),
+      .taps (taps[72*j +: 9*CHIPS]),
       .flip (flip[j]),
       .sum  (segment_sum[j])
     );
