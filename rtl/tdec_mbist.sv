@@ -1,8 +1,11 @@
 // March C- memory test of every macro at once, one access a cycle, with a solid
 // background. The wrappers compare A_DOUT in the cycle after the read edge, so
-// compare and expect trail the read by one register. The 256x64 wrappers set
-// their flags a cycle after the 256x32 ones, so a settle phase follows the last
-// compare before done. A request waits for an idle
+// compare and expect trail the read by one register. The last read's flag sets
+// 2 edges after the read edge in a 256x32 wrapper and 3 in a 256x64 one. The
+// settle phase of 3 cycles puts done 5 edges after the read edge, 2 clk cycles
+// after the last flag that can change: done and each flag cross to tck through
+// their own synchroniser within one clk period, so every flag reaches the tck
+// side before done. A request waits for an idle
 // sequencer. The fail flags are cleared for two cycles, so that a lane clock gate
 // that opens a cycle late still sees the clear.
 module tdec_mbist #(
@@ -45,6 +48,7 @@ module tdec_mbist #(
   logic       write;
   logic       address_last;
   logic       element_last;
+  logic [1:0] settle;
 
   // elements 0-5: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0
   assign descending   = (element == 3'd3) || (element == 3'd4);
@@ -82,9 +86,18 @@ module tdec_mbist #(
         ENTER:   phase <= RUN;
         RUN:     phase <= (element_last && address_last) ? LEAVE : RUN;
         LEAVE:   phase <= SETTLE;
-        SETTLE:  phase <= EXIT;
+        SETTLE:  phase <= (settle == 2'd2) ? EXIT : SETTLE;
         default: phase <= IDLE;
       endcase
+    end
+  end
+
+  // settle cycles
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= 2'd0;
+    end else begin
+      settle <= (phase == SETTLE) ? settle + 2'd1 : 2'd0;
     end
   end
 

@@ -1,4 +1,6 @@
-// Unit testbench of the memory test: tdec_dft, tdec_mbist and 5 + LANES macro wrappers, driven through the TAP
+// Unit testbench of the memory test: tdec_dft, tdec_mbist and 5 + LANES macro wrappers, driven through the TAP.
+// With TILE_BANK defined, each lane's macro is a tile's bank (tdec_lane_bank) on a clock that a gate passes
+// while mbist_busy is 1, as the lane tile's clock during a test.
 `timescale 1ns/1ps
 
 module tb_dft_mbist;
@@ -9,6 +11,10 @@ module tb_dft_mbist;
   localparam real TCK_HALF    = 25.0;
   localparam real CLK_HALF    = 3.6495;
   localparam real SAMPLE_HALF = 29.41;
+  // Each fail flag and done cross to tck through their own two-flop synchroniser, each path bounded by one
+  // clk period (7.299 ns, without clock latency). A flag must be up this many clk cycles before done: one
+  // for the bound, one for the launch clocks' latency difference and the synchronisers' aperture.
+  localparam int FLAG_LEAD = 2;
 
   localparam logic [3:0] MBIST_CTRL   = 4'b0011;
   localparam logic [3:0] MBIST_STATUS = 4'b0100;
@@ -167,6 +173,41 @@ module tb_dft_mbist;
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_bank
+`ifdef TILE_BANK
+    logic lane_clk;
+
+    tdec_clock_gate u_clock_gate (
+      .clk         (core_clk),
+      .enable      (mbist_busy),
+      .test_enable (1'b0),
+      .gated_clk   (lane_clk)
+    );
+
+    tdec_lane_bank u_bank (
+      .clk          (lane_clk),
+      .rst_n        (core_rst_n),
+      .read         (1'b0),
+      .write        (1'b0),
+      .address      (8'd0),
+      .candidate    (1'b0),
+      .peak_clear   (1'b0),
+      .metric       (19'd0),
+      .peak_value   (),
+      .peak_bin     (),
+      .test_mode    (1'b0),
+      .test_enable  (1'b0),
+      .bist_en      (bist_en),
+      .bist_men     (bist_men),
+      .bist_wen     (bist_wen),
+      .bist_ren     (bist_ren),
+      .bist_addr    (bist_addr),
+      .bist_data    (bist_data),
+      .bist_compare (bist_compare),
+      .bist_expect  (bist_expect),
+      .bist_clear   (bist_clear),
+      .bist_fail    (macro_fail[5+lane])
+    );
+`else
     tdec_sram_256x32 u_bank (
       .clk          (core_clk),
       .rst_n        (core_rst_n),
@@ -187,6 +228,7 @@ module tb_dft_mbist;
       .bist_clear   (bist_clear),
       .bist_fail    (macro_fail[5+lane])
     );
+`endif
   end
 
   // protocol monitor, on the values of each cycle
@@ -207,6 +249,11 @@ module tb_dft_mbist;
   int   request_cycle = 0;
   int   done_cycle = 0;
   logic [MACROS-1:0] fail_at_done = '0;
+  logic [MACROS-1:0] previous_fail = '0;
+  int   fail_rise_cycle [MACROS];
+  int   lead_misses = 0;
+  int   late_rises = 0;
+  int   least_lead = -1;
   bit   monitor_on = 1'b0;
 
   // reference March C- access: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0
@@ -264,11 +311,33 @@ module tb_dft_mbist;
       if (bist_en && !previous_en) runs++;
       if (mbist_busy) busy_cycles++;
       if (mbist_request) request_cycle = cycle;
+      for (int index = 0; index < MACROS; index++) begin
+        if (mbist_fail[index] && !previous_fail[index]) begin
+          fail_rise_cycle[index] = cycle;
+          if (previous_done) begin
+            late_rises++;
+            $display("MISS fail bit %0d rises at %0t ps, after done", index, $time);
+          end
+        end
+      end
       if (mbist_done && !previous_done) begin
         done_cycle = cycle;
         fail_at_done = mbist_fail;
+        for (int index = 0; index < MACROS; index++) begin
+          if (mbist_fail[index]) begin
+            if (least_lead < 0 || cycle - fail_rise_cycle[index] < least_lead) begin
+              least_lead = cycle - fail_rise_cycle[index];
+            end
+            if (cycle - fail_rise_cycle[index] < FLAG_LEAD) begin
+              lead_misses++;
+              $display("MISS fail bit %0d up %0d clk cycles before done at %0t ps, %0d required", index,
+                       cycle - fail_rise_cycle[index], $time, FLAG_LEAD);
+            end
+          end
+        end
       end
     end
+    previous_fail = mbist_fail;
     previous_en = bist_en;
     previous_quiet = quiet;
     previous_ren = bist_men && bist_ren;
@@ -409,7 +478,7 @@ module tb_dft_mbist;
     check(fail_at_done == fail, $sformatf("first run fail vector %04h as done rises", fail_at_done));
     busy_first = busy_cycles;
     $display("FIGURE mbist_busy_cycles %0d", busy_cycles);
-    check(busy_cycles == 2566, "March C- takes 2,566 busy cycles");
+    check(busy_cycles == 2568, "March C- takes 2,568 busy cycles");
     check(reads == 5 * 256 && writes == 5 * 256 && compares == reads, "March C-: 1,280 reads, 1,280 writes, a compare for each read");
     check(clears == 2 && runs == 1, "one run, flags cleared for two cycles before it");
     #(3000);
@@ -429,6 +498,11 @@ module tb_dft_mbist;
     check(quiet_misses == 0, "men and bist_men low a cycle either side of each bist_en change");
     check(compare_misses == 0, "compare one cycle after each read, with the read's background");
     check(sequence_misses == 0, "every access in March C- order");
+    check(lead_misses == 0, $sformatf("every fail flag up at least %0d clk cycles before done", FLAG_LEAD));
+    check(late_rises == 0, "no fail flag rises after done");
+    if (least_lead >= 0) begin
+      $display("FIGURE mbist_fail_lead_cycles %0d", least_lead);
+    end
 
     $display("tb_dft_mbist: %0d checks, %0d failed", checks, failures);
     if (failures != 0) begin
