@@ -28,7 +28,7 @@ SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 BANK     := RM_IHPSG13_1P_256x32_c2_bm_bist
 WIDE     := RM_IHPSG13_1P_256x64_c2_bm_bist
 
-.PHONY: all model cases bench budget spill mf-delay unit-lane unit-dft unit-reset unit-reset-seeds reset-review unit-track fourstate synth-lane synth-top floorplan place-lane route-lane views-lane place-top \
+.PHONY: all model cases bench budget spill mf-delay unit-lane unit-dft mbist-lead unit-reset unit-reset-seeds reset-review unit-track fourstate synth-lane synth-top floorplan place-lane route-lane views-lane place-top \
   route-top early ir-estimate netlists mbist-sim scan-check scan-netlists scan-sim scan-sim-mutant tdo-cone signoff clean FORCE
 all: place-top
 
@@ -54,6 +54,10 @@ unit-reset:
 # a tile's bank; every fail flag up 2 clk cycles before done; every run passes
 unit-dft:
 	$(MAKE) -C tests/unit/dft BUILD=$(B)/unit/dft
+# the same lead in the block's RTL, through the top's ports: a cell that only
+# the last read finds in a buffer macro, the codebook and lane 3's tile bank
+mbist-lead:
+	OUT=$(B)/mbist_lead tests/mbist/lead.sh
 # the reset bench's runs with seeds: rst, edge3, both and trst with seeds 1 to
 # 16, the three memory-test runs with seeds 1 to 4; every run must pass
 RESET_SEED_RUNS := $(foreach r,rst edge3 both trst,$(addprefix $(r)-,$(shell seq 1 16))) \
