@@ -3,7 +3,9 @@
 // one at a time into their slot of a store word and counted into windows of
 // 2,048; short and long windows are discarded and reported. The 61 samples after a good window decide
 // whether its spill is continued, and the beat after a window's last sample
-// waits until the sequencer takes the window.
+// waits until the sequencer takes the window. While mbist_busy is 1, from the
+// cycle after the sequencer chooses a memory test until the test ends, every
+// beat is dropped and counted, and a partial window is discarded.
 module tdec_frame (
   input  logic        clk,
   input  logic        rst_n,
@@ -30,6 +32,7 @@ module tdec_frame (
 
   // windows
   output logic        window_ready,
+  output logic        window_complete,
   output logic [11:0] window_base,
   input  logic        window_take,
   output logic        spill_known,
@@ -40,7 +43,7 @@ module tdec_frame (
   output logic [11:0] framing_count,
   input  logic        framing_ready,
 
-  // memory test
+  // memory test chosen or running (the sequencer's mbist_hold)
   input  logic        mbist_busy,
   output logic [15:0] samples_dropped
 );
@@ -230,6 +233,10 @@ module tdec_frame (
       window_ready <= window_wait && !window_take && !mbist_busy;
     end
   end
+
+  // a window that completes in this cycle or waits; the sequencer chooses no
+  // memory test while it is 1
+  assign window_complete = window_good || window_wait;
 
   // framing-error word
   always_ff @(posedge clk or negedge rst_n) begin

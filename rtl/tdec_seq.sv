@@ -2,7 +2,9 @@
 // score, cancel, pass 2 with the exclusion, peak, track and score, and its
 // report packet is then written in consecutive cycles. Pass 1's detection is
 // kept here, while pass 2's is read from the units, which hold their results.
-// A memory-test request waits until no decode runs and no window waits.
+// A memory-test request waits until no decode runs and no window completes or
+// waits. From the cycle after the test is chosen until it ends, mbist_hold is
+// 1: framing drops every beat, and a further request is ignored.
 module tdec_seq #(
   parameter int LANES = 8,
   // cycles from the last broadcast of a pass to the lanes' final peaks
@@ -13,6 +15,7 @@ module tdec_seq #(
 
   // window and settings
   input  logic        window_ready,
+  input  logic        window_complete,
   input  logic [11:0] window_base,
   output logic        window_take,
   output logic        settings_load,
@@ -73,6 +76,7 @@ module tdec_seq #(
   input  logic        mbist_request,
   input  logic        mbist_busy,
   output logic        mbist_start,
+  output logic        mbist_hold,
   output logic        seq_idle
 );
 
@@ -144,7 +148,7 @@ module tdec_seq #(
         IDLE: begin
           if (window_ready && !mbist_busy) begin
             state <= PREPARE;
-          end else if (mbist_pending || mbist_request) begin
+          end else if ((mbist_pending || mbist_request) && !window_complete) begin
             state <= MBIST_START;
           end
         end
@@ -242,19 +246,20 @@ module tdec_seq #(
   assign cancel_start  = (state == CANCEL_START);
   assign mbist_start   = (state == MBIST_START);
   assign packet_valid  = (state == PACKET);
+  assign mbist_hold    = (state == MBIST_START) || (state == MBIST_ENTER) || mbist_busy;
   assign seq_idle      = (state == IDLE) || (state == MBIST_START) || (state == MBIST_ENTER)
                       || (state == MBIST_WAIT);
   assign lanes_track   = (state == TRACK_START) || (state == TRACK);
   assign lanes_pass    = (state == PREPARE) || (state == LOAD) || (state == PASS_START)
                       || (state == PASS) || (state == DRAIN_WAIT);
 
-  // memory-test request
+  // memory-test request; one made while a test is chosen or runs is ignored
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mbist_pending <= 1'b0;
     end else if (state == MBIST_START) begin
       mbist_pending <= 1'b0;
-    end else if (mbist_request) begin
+    end else if (mbist_request && !mbist_hold) begin
       mbist_pending <= 1'b1;
     end
   end

@@ -56,6 +56,7 @@ module tdec_top #(
   logic [63:0]         in_data;
   logic [3:0]          in_mask;
   logic                window_ready;
+  logic                window_complete;
   logic [11:0]         window_base;
   logic                window_take;
   logic                spill_known;
@@ -182,6 +183,7 @@ module tdec_top #(
   logic                seq_idle;
   logic                mbist_start;
   logic                mbist_busy;
+  logic                mbist_hold;
   logic                mbist_done;
   logic [LANES+4:0]    mbist_fail;
   logic [LANES+4:0]    macro_fail;
@@ -260,6 +262,7 @@ module tdec_top #(
     .in_data         (in_data),
     .in_mask         (in_mask),
     .window_ready    (window_ready),
+    .window_complete (window_complete),
     .window_base     (window_base),
     .window_take     (window_take),
     .spill_known     (spill_known),
@@ -267,7 +270,7 @@ module tdec_top #(
     .framing_valid   (framing_valid),
     .framing_count   (framing_count),
     .framing_ready   (framing_ready),
-    .mbist_busy      (mbist_busy),
+    .mbist_busy      (mbist_hold),
     .samples_dropped (samples_dropped)
   );
 
@@ -580,6 +583,7 @@ module tdec_top #(
     .clk                (core_clk),
     .rst_n              (core_rst_n),
     .window_ready       (window_ready),
+    .window_complete    (window_complete),
     .window_base        (window_base),
     .window_take        (window_take),
     .settings_load      (settings_load),
@@ -624,6 +628,7 @@ module tdec_top #(
     .mbist_request      (mbist_request),
     .mbist_busy         (mbist_busy),
     .mbist_start        (mbist_start),
+    .mbist_hold         (mbist_hold),
     .seq_idle           (seq_idle)
   );
 
