@@ -28,7 +28,7 @@ SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 BANK     := RM_IHPSG13_1P_256x32_c2_bm_bist
 WIDE     := RM_IHPSG13_1P_256x64_c2_bm_bist
 
-.PHONY: all model cases bench budget spill mf-delay unit-lane unit-reset unit-reset-seeds reset-review unit-track fourstate synth-lane synth-top floorplan place-lane route-lane views-lane place-top \
+.PHONY: all model cases bench budget spill straddle mf-delay unit-lane unit-reset unit-reset-seeds reset-review unit-track fourstate synth-lane synth-top floorplan place-lane route-lane views-lane place-top \
   route-top early ir-estimate netlists mbist-sim scan-check scan-netlists scan-sim scan-sim-mutant tdo-cone signoff clean FORCE
 all: place-top
 
@@ -63,6 +63,10 @@ budget:
 # design review RB2-1)
 spill:
 	$(MAKE) -C tests/budget BUILD=$(B)/budget spill
+# WRITE packets of settings and of phasors across a window's last sample
+# (tests/budget, interface specification, Where requests meet)
+straddle:
+	$(MAKE) -C tests/budget BUILD=$(B)/budget straddle
 # the reset review's directed cases (design review RV1)
 reset-review:
 	tests/cases/reset_review/run.sh $(B)/reset_review

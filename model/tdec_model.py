@@ -576,6 +576,7 @@ class TdecModel:
         self.last_window = None
         self.pending = None
         self.packet = None
+        self.packet_writes = []
         self.output = []
         self.decodes = []
         self.ignore = 0
@@ -635,6 +636,7 @@ class TdecModel:
     # Configuration packets
 
     def config_beat(self, data, last):
+        """A WRITE packet's register and phasor writes take effect together at its last beat."""
         if self.packet is None:
             op, address = data >> 12, data & 0xFFF
             self.packet = [op, address, 0]
@@ -650,7 +652,7 @@ class TdecModel:
         else:
             op, address, index = self.packet
             if op == OP_WRITE:
-                self.write_register((address + index) & 0xFFF, data)
+                self.packet_writes.append(((address + index) & 0xFFF, data))
             elif op == OP_CB_WRITE:
                 entry = (address + index) & (CODEBOOK_SIZE - 1)
                 self.check_codebook_write(entry, data)
@@ -658,6 +660,9 @@ class TdecModel:
                 self.codebook_valid[entry] = True
             self.packet[2] += 1
         if last:
+            for address, value in self.packet_writes:
+                self.write_register(address, value)
+            self.packet_writes = []
             self.packet = None
 
     def check_codebook_write(self, index, data):

@@ -1,9 +1,11 @@
 // Configuration packets and registers. A packet's header gives the op and the
 // first address; WRITE and CB_WRITE data beats go to consecutive addresses,
-// READ and CB_READ become read-back words and FLUSH a one-cycle pulse. Held
-// settings are written into shadow registers and copied into use on
-// settings_load; phasor writes are passed to the lanes, which keep their own
-// shadow copies. Read-back words wait in a two-entry queue for the report unit.
+// READ and CB_READ become read-back words and FLUSH a one-cycle pulse. A
+// WRITE packet's beats go into pending registers, which its last beat commits
+// into the shadow registers all together (phasor_commit); settings_load copies
+// the shadows into use. Phasor writes are passed to the lanes, which keep their
+// own pending and shadow copies and commit them on the same pulse. Read-back
+// words wait in a two-entry queue for the report unit.
 module tdec_cfg #(
   parameter int LANES = 8
 ) (
@@ -27,6 +29,7 @@ module tdec_cfg #(
   output logic [LANES-1:0] phasor_we,
   output logic [2:0]       phasor_addr,
   output logic [4:0]       phasor_data,
+  output logic             phasor_commit,
 
   // codebook
   output logic             cb_we,
@@ -67,6 +70,14 @@ module tdec_cfg #(
   logic        read_request;
   logic        cb_read_request;
   logic [15:0] read_value;
+
+  logic        write_end_q;
+
+  logic [15:0] thresh_lo_pending;
+  logic [7:0]  thresh_hi_pending;
+  logic [3:0]  metric_shift_pending;
+  logic [15:0] dphi_pending;
+  logic [2:0]  gain_pending;
 
   logic [15:0] thresh_lo_shadow;
   logic [7:0]  thresh_hi_shadow;
@@ -123,6 +134,46 @@ module tdec_cfg #(
     end
   end
 
+  // pending registers, written beat by beat
+  // Between packets they equal the shadow registers: a WRITE packet's beats
+  // change them, and its end copies them into the shadows.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      thresh_lo_pending    <= 16'h4000;
+      thresh_hi_pending    <= 8'h00;
+      metric_shift_pending <= 4'd8;
+      dphi_pending         <= 16'd512;
+      gain_pending         <= 3'd2;
+    end else if (reg_write) begin
+      case (addr)
+        12'h000: thresh_lo_pending    <= cfg_data;
+        12'h001: thresh_hi_pending    <= cfg_data[7:0];
+        12'h002: metric_shift_pending <= cfg_data[3:0];
+        12'h003: dphi_pending         <= cfg_data;
+        12'h004: gain_pending         <= cfg_data[2:0];
+        default: ;
+      endcase
+    end
+  end
+
+  // commit at a WRITE packet's end
+  // phasor_commit comes two cycles after the packet's last data beat: the
+  // lanes write a phasor beat into their pending registers a cycle after the
+  // beat (phasor_we is registered). A window's decode starts (settings_load)
+  // at least five cycles after the last beat before the window's last sample,
+  // and no beat after that sample is taken until settings_load. So a packet
+  // that ends before the last sample is committed before the decode starts,
+  // and one that ends after it, at least three cycles after.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_end_q   <= 1'b0;
+      phasor_commit <= 1'b0;
+    end else begin
+      write_end_q   <= reg_write && cfg_last;
+      phasor_commit <= write_end_q;
+    end
+  end
+
   // shadow registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -131,15 +182,12 @@ module tdec_cfg #(
       metric_shift_shadow <= 4'd8;
       dphi_shadow         <= 16'd512;
       gain_shadow         <= 3'd2;
-    end else if (reg_write) begin
-      case (addr)
-        12'h000: thresh_lo_shadow    <= cfg_data;
-        12'h001: thresh_hi_shadow    <= cfg_data[7:0];
-        12'h002: metric_shift_shadow <= cfg_data[3:0];
-        12'h003: dphi_shadow         <= cfg_data;
-        12'h004: gain_shadow         <= cfg_data[2:0];
-        default: ;
-      endcase
+    end else if (phasor_commit) begin
+      thresh_lo_shadow    <= thresh_lo_pending;
+      thresh_hi_shadow    <= thresh_hi_pending;
+      metric_shift_shadow <= metric_shift_pending;
+      dphi_shadow         <= dphi_pending;
+      gain_shadow         <= gain_pending;
     end
   end
 
@@ -197,13 +245,15 @@ module tdec_cfg #(
   end
 
   // register read at the header
+  // A READ header comes between packets, where the pending registers hold
+  // the shadow value, also in the two cycles before a commit lands.
   always_comb begin
     case (header_addr)
-      12'h000: read_value = thresh_lo_shadow;
-      12'h001: read_value = {8'd0, thresh_hi_shadow};
-      12'h002: read_value = {12'd0, metric_shift_shadow};
-      12'h003: read_value = dphi_shadow;
-      12'h004: read_value = {13'd0, gain_shadow};
+      12'h000: read_value = thresh_lo_pending;
+      12'h001: read_value = {8'd0, thresh_hi_pending};
+      12'h002: read_value = {12'd0, metric_shift_pending};
+      12'h003: read_value = dphi_pending;
+      12'h004: read_value = {13'd0, gain_pending};
       12'h005: read_value = ID_VALUE;
       12'h006: read_value = samples_dropped;
       12'h007: read_value = reports_dropped;

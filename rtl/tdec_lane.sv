@@ -19,6 +19,7 @@ module tdec_lane (
   input  logic         phasor_we,
   input  logic [2:0]   phasor_addr,
   input  logic [4:0]   phasor_data,
+  input  logic         phasor_commit,
   input  logic         phasor_load,
   input  logic         exclude,
   input  logic [6:0]   exclude_bin,
@@ -54,7 +55,8 @@ module tdec_lane (
   } position_tag;
 
   logic              lane_clk;
-  logic [7:0]        shadow_clk;
+  logic [7:0]        pending_clk;
+  logic              shadow_clk;
   logic              in_use_clk;
   logic              stage_1_clk;
   logic              stage_3_clk;
@@ -67,6 +69,7 @@ module tdec_lane (
   position_tag       tag_2_q;
   position_tag       tag_4_q;
   logic [39:0]       grid;
+  logic [4:0]        pending_q [8];
   logic [4:0]        shadow_q [8];
   logic [4:0]        in_use_q [8];
   logic [39:0]       phasors;
@@ -167,28 +170,51 @@ module tdec_lane (
   end
 
   // phasors
-  // Shadow and in-use registers reset to zero and hold the difference (XOR)
-  // from the grid value of this lane, so reset needs no data from lane_offset.
+  // Pending, shadow and in-use registers reset to zero and hold the difference
+  // (XOR) from the grid value of this lane, so reset needs no data from
+  // lane_offset. A phasor beat goes into its pending register; the end of its
+  // packet (phasor_commit) copies all eight into the shadow registers, and a
+  // decode's start (phasor_load) copies the shadows into use.
   tdec_lane_phasor_table u_grid (
     .lane_offset (lane_offset),
     .phasors     (grid)
   );
 
-  // The phasor registers change only at configuration writes and loads, so
-  // their enables are clock gates in place of a multiplexer at each flop.
-  for (genvar i = 0; i < 8; i++) begin : g_shadow
+  // The phasor registers change only at configuration writes, commits and
+  // loads, so their enables are clock gates in place of a multiplexer at each
+  // flop.
+  for (genvar i = 0; i < 8; i++) begin : g_pending
     tdec_clock_gate u_clock_gate (
       .clk         (lane_clk),
       .enable      (phasor_we && (phasor_addr == 3'(i))),
       .test_enable (scan_en),
-      .gated_clk   (shadow_clk[i])
+      .gated_clk   (pending_clk[i])
     );
 
-    always_ff @(posedge shadow_clk[i] or negedge rst_n) begin
+    always_ff @(posedge pending_clk[i] or negedge rst_n) begin
       if (!rst_n) begin
-        shadow_q[i] <= 5'd0;
+        pending_q[i] <= 5'd0;
       end else begin
-        shadow_q[i] <= phasor_data ^ grid[5*i +: 5];
+        pending_q[i] <= phasor_data ^ grid[5*i +: 5];
+      end
+    end
+  end
+
+  tdec_clock_gate u_shadow_clock_gate (
+    .clk         (lane_clk),
+    .enable      (phasor_commit),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 8; i++) begin
+        shadow_q[i] <= 5'd0;
+      end
+    end else begin
+      for (int i = 0; i < 8; i++) begin
+        shadow_q[i] <= pending_q[i];
       end
     end
   end

@@ -72,6 +72,7 @@ module tdec_top #(
   logic [LANES-1:0]    phasor_we;
   logic [2:0]          phasor_addr;
   logic [4:0]          phasor_data;
+  logic                phasor_commit;
   logic                cb_we;
   logic                cb_re;
   logic [9:0]          cb_index;
@@ -289,6 +290,7 @@ module tdec_top #(
     .phasor_we       (phasor_we),
     .phasor_addr     (phasor_addr),
     .phasor_data     (phasor_data),
+    .phasor_commit   (phasor_commit),
     .cb_we           (cb_we),
     .cb_re           (cb_re),
     .cb_index        (cb_index),
@@ -405,13 +407,15 @@ module tdec_top #(
   for (genvar h = 0; h < LANES; h++) begin : gen_lane
     // clock enable
     // In track, lanes from the selected one to the end of the chain run. A
-    // phasor write needs only its own cycle, since the lane writes the shadow
-    // register on the edge that the gate passes at the end of that cycle.
+    // phasor write or commit needs only its own cycle, since the lane writes
+    // the pending or shadow registers on the edge that the gate passes at the
+    // end of that cycle.
     assign lane_select[h]  = lanes_track && (peak_lane == 4'(h));
     assign lane_enable[h]  = lanes_pass
                           || (lanes_track && (peak_lane <= 4'(h)))
                           || mbist_busy
-                          || phasor_we[h];
+                          || phasor_we[h]
+                          || phasor_commit;
     assign lane_exclude[h] = exclude_active
                           && ((exclude_lane == 4'(h - 1)) || (exclude_lane == 4'(h))
                            || (exclude_lane == 4'(h + 1)));
@@ -431,6 +435,7 @@ module tdec_top #(
       .phasor_we       (phasor_we[h]),
       .phasor_addr     (phasor_addr),
       .phasor_data     (phasor_data),
+      .phasor_commit   (phasor_commit),
       .phasor_load     (settings_load),
       .exclude         (lane_exclude[h]),
       .exclude_bin     (exclude_bin),

@@ -544,6 +544,79 @@ def case_spill_late():
     return case
 
 
+# WRITE packets that straddle a window's last sample (interface specification,
+# Where requests meet): the header and the first data beats come before the
+# window's last sample, the rest after it. The packet applies to the next
+# window only, all of it. A packet that ends on the beat before the last
+# sample applies to that window.
+STRADDLE_THRESHOLD = 0xFFFF
+STRADDLE_THRESHOLD_HI = 0x00FF
+# read-backs after the decode before them at the lowest clock ratio too: a
+# decode of 10,625 cycles at 10.055 ns, from the 61st sample on, ends 1,875
+# sample clocks after the window's last sample
+READBACK_OFFSET = 2000
+
+
+def straddle(window_inserts, packet, before):
+    """Header and the first before data beats ahead of the window's last sample."""
+    window_inserts[model.WINDOW - 1] = packet[:1 + before]
+    return packet[1 + before:]
+
+
+def case_straddle_settings():
+    """THRESH_LO and THRESH_HI in one packet across the last sample of a tag window.
+
+    Window 0 decodes at the reset threshold 0x004000 and finds its tag, whose
+    peak lies between 0x4000 and 0xFFFF; window 1 decodes at 0xFFFFFF and finds
+    nothing; window 2 at 0x004000 again, from a packet that ends on the beat
+    before its last sample.
+    """
+    case = Case("straddle_settings", 117, 3.0)
+    case.beats(codebook_write(0, CODEBOOK))
+    inserts = {}
+    rest = straddle(inserts, threshold(STRADDLE_THRESHOLD_HI << 16 | STRADDLE_THRESHOLD), 1)
+    case.window([Tag(60, 14, 3, 0.1, 230)], inserts=inserts)
+    case.beats(rest)
+    later = {READBACK_OFFSET: read(model.THRESH_LO) + read(model.THRESH_HI),
+             model.WINDOW - 1: threshold(0x4000)}
+    case.window([Tag(60, 14, 3, 0.1, 231)], inserts={READBACK_OFFSET: later.pop(READBACK_OFFSET)})
+    case.windows[-1].expect = set()
+    case.window([Tag(60, 14, 3, 0.1, 232)], inserts=later)
+    return case
+
+
+def case_straddle_phasor(before=3, late_before=7):
+    """Lane 5's eight phasors in one packet across the last sample of a tag window.
+
+    Window 0 decodes with the grid phasors, with before of the zero phasors'
+    eight beats ahead of its last sample; window 1 with lane 5 at zero. The
+    grid phasors written back across window 2's last sample, late_before beats
+    ahead of it, apply from window 3.
+    """
+    case = Case("straddle_phasor", 118, 3.0)
+    case.load(0x4000)
+    lane5 = model.PHASOR_BASE + 8 * 5
+    grid = reset_phasor_values(5)
+    inserts = {}
+    rest = straddle(inserts, write(lane5, [0] * 8), before)
+    case.window([Tag(70, 40, 5, 0.0, 470)], inserts=inserts)
+    case.beats(rest)
+    case.window([Tag(70, 40, 5, 0.0, 471)])
+    case.windows[-1].expect = None
+    inserts = {}
+    rest = straddle(inserts, write(lane5, grid), late_before)
+    case.window([Tag(70, 40, 5, 0.0, 472)], inserts=inserts)
+    case.windows[-1].expect = None
+    case.beats(rest)
+    case.window([Tag(70, 40, 5, 0.0, 473)])
+    return case
+
+
+def reset_phasor_values(lane):
+    phasors = model.reset_phasors(LANES)
+    return [int(phasors[lane, segment, part]) & 0x1F for segment in range(4) for part in range(2)]
+
+
 CASES = {
     "clean": case_clean,
     "offsets": case_offsets,
@@ -561,6 +634,8 @@ CASES = {
     "budget": case_budget,
     "spill_short": case_spill_short,
     "spill_late": case_spill_late,
+    "straddle_settings": case_straddle_settings,
+    "straddle_phasor": case_straddle_phasor,
 }
 
 
@@ -669,6 +744,29 @@ def check_spill_read(case, entries, words):
             "%s: window %d does not depend on its sample x[2108]" % (case.name, window.number)
 
 
+class EarlyWrites(model.TdecModel):
+    """The model with each WRITE data beat applied as it comes, as release 1.4 does."""
+
+    def config_beat(self, data, last):
+        super().config_beat(data, last)
+        for address, value in self.packet_writes:
+            self.write_register(address, value)
+        self.packet_writes = []
+
+
+def check_straddle(case, entries, words):
+    """Each window behind a straddling packet decodes otherwise when the packet's
+    early beats act at once: the case fails a design that lets them."""
+    state = EarlyWrites(LANES)
+    for entry in entries:
+        state.step(entry)
+    early = state.finish()
+    numbers = [window.number for window in case.windows if window.number is not None]
+    changed = [number for number in numbers if window_words(early, number) != window_words(words, number)]
+    assert changed, "%s: no window depends on when the packet's writes act" % case.name
+    return changed
+
+
 def generate(name):
     """Stimulus and expected words of one case, checked against what was planted."""
     case = CASES[name]()
@@ -680,6 +778,8 @@ def generate(name):
         check_settings_held(words)
     if name.startswith("spill_"):
         check_spill_read(case, entries, words)
+    if name.startswith("straddle_"):
+        check_straddle(case, entries, words)
     return entries, words, found
 
 

@@ -2,7 +2,8 @@
 # locked testbench, at the core clock and at the lowest clock ratio that the
 # integration notes allow. Each run must pass and print decode_cycles of
 # at most 12,000 (statement of work, Function). Target spill runs the cases
-# spill_short and spill_late at both clocks; each run must pass.
+# spill_short and spill_late at both clocks, and target straddle the cases
+# straddle_settings and straddle_phasor; each run must pass.
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
@@ -20,7 +21,7 @@ VERILATOR := verilator --binary --timing -j 2 +define+FUNCTIONAL -Wno-fatal -Wno
 PERIODS := 7.299 10.055
 LIMIT   := 12000
 
-.PHONY: all spill $(PERIODS)
+.PHONY: all spill straddle $(PERIODS)
 all: $(PERIODS)
 
 $(BUILD)/obj/tdec_tb: $(ROOT)/tb/tdec_tb.sv $(CELLS) $(addprefix $(ROOT)/,$(RTL))
@@ -43,8 +44,13 @@ SPILL_CASES := spill_short spill_late
 SPILL_RUNS  := $(foreach c,$(SPILL_CASES),$(addprefix $(c)@,$(PERIODS)))
 spill: $(SPILL_RUNS)
 
-.PHONY: $(SPILL_RUNS)
-$(SPILL_RUNS): %: $(BUILD)/obj/tdec_tb
+# WRITE packets of settings and of phasors across a window's last sample
+STRADDLE_CASES := straddle_settings straddle_phasor
+STRADDLE_RUNS  := $(foreach c,$(STRADDLE_CASES),$(addprefix $(c)@,$(PERIODS)))
+straddle: $(STRADDLE_RUNS)
+
+.PHONY: $(SPILL_RUNS) $(STRADDLE_RUNS)
+$(SPILL_RUNS) $(STRADDLE_RUNS): %: $(BUILD)/obj/tdec_tb
 	@case=$(word 1,$(subst @, ,$@)); period=$(word 2,$(subst @, ,$@)); log=$(BUILD)/$${case}_$${period}.log; \
 	  (cd $(ROOT) && $(BUILD)/obj/tdec_tb +test=$$case +period_ns=$$period > $$log 2>&1) || true; \
 	  if grep -q "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \

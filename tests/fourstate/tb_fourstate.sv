@@ -132,6 +132,7 @@ module tb_fourstate;
       known(dut.framing_ready, 1, "framing_ready");
       known(dut.settings_load, 1, "settings_load");
       known(dut.phasor_we, LANES, "phasor_we");
+      known(dut.phasor_commit, 1, "phasor_commit");
       known(dut.cb_we, 1, "cb_we");
       known(dut.cb_re, 1, "cb_re");
       known(dut.cb_rvalid, 1, "cb_rvalid");
@@ -191,6 +192,7 @@ module tb_fourstate;
         known(dut.gen_lane[h].u_lane.bist_fail, 1, $sformatf("lane %0d bist_fail", h));
         // registers behind the gated clocks
         for (int i = 0; i < 8; i++) begin
+          known(dut.gen_lane[h].u_lane.pending_q[i], 5, $sformatf("lane %0d pending_q[%0d]", h, i));
           known(dut.gen_lane[h].u_lane.shadow_q[i], 5, $sformatf("lane %0d shadow_q[%0d]", h, i));
           known(dut.gen_lane[h].u_lane.in_use_q[i], 5, $sformatf("lane %0d in_use_q[%0d]", h, i));
         end
@@ -216,7 +218,8 @@ module tb_fourstate;
     always @(posedge clk) begin
       #(CLK_PERIOD_NS / 4.0);
       if (checking) begin
-        known(dut.gen_lane[h].u_lane.shadow_clk, 8, $sformatf("lane %0d shadow_clk", h));
+        known(dut.gen_lane[h].u_lane.pending_clk, 8, $sformatf("lane %0d pending_clk", h));
+        known(dut.gen_lane[h].u_lane.shadow_clk, 1, $sformatf("lane %0d shadow_clk", h));
         known(dut.gen_lane[h].u_lane.in_use_clk, 1, $sformatf("lane %0d in_use_clk", h));
         known(dut.gen_lane[h].u_lane.stage_1_clk, 1, $sformatf("lane %0d stage_1_clk", h));
         known(dut.gen_lane[h].u_lane.stage_3_clk, 1, $sformatf("lane %0d stage_3_clk", h));

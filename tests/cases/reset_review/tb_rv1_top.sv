@@ -132,6 +132,7 @@ module tb_rv1_top;
       known(dut.framing_ready, 1, "framing_ready");
       known(dut.settings_load, 1, "settings_load");
       known(dut.phasor_we, LANES, "phasor_we");
+      known(dut.phasor_commit, 1, "phasor_commit");
       known(dut.cb_we, 1, "cb_we");
       known(dut.cb_re, 1, "cb_re");
       known(dut.cb_rvalid, 1, "cb_rvalid");

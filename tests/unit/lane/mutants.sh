@@ -72,7 +72,11 @@ mutant replay_writes_odd_bin tdec_lane.sv "stage_q[4] && tag_4_q.bin[0] && !tag_
   "after replays"
 mutant replay_writes_even_bin tdec_lane.sv "stage_q[5] && !tag_4_q.bin[0] && !tag_4_q.replay" "stage_q[5] && !tag_4_q.bin[0]" \
   "after replays"
-mutant shadow_bit_0_lost tdec_lane.sv "shadow_q[i] <= phasor_data ^ grid[5*i +: 5];" "shadow_q[i] <= {phasor_data[4:1] ^ grid[5*i+1 +: 4], 1'b0};" \
+mutant pending_bit_0_lost tdec_lane.sv "pending_q[i] <= phasor_data ^ grid[5*i +: 5];" "pending_q[i] <= {phasor_data[4:1] ^ grid[5*i+1 +: 4], 1'b0};" \
+  "bank words wrong"
+mutant shadow_without_commit tdec_lane.sv ".enable      (phasor_commit)," ".enable      (1'b1)," \
+  "bank words wrong"
+mutant phasor_commit_lost tdec_lane.sv "shadow_q[i] <= pending_q[i];" "shadow_q[i] <= shadow_q[i];" \
   "bank words wrong"
 mutant chain_imaginary_part_lost tdec_lane.sv "if (chain_real || chain_imag) begin" "if (chain_real) begin" \
   "chain word"

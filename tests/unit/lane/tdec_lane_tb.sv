@@ -21,6 +21,7 @@ module tdec_lane_tb;
   logic         phasor_we [LANES];
   logic [2:0]   phasor_addr = '0;
   logic [4:0]   phasor_data = '0;
+  logic         phasor_commit = 1'b0;
   logic         phasor_load = 1'b0;
   logic         exclude [LANES];
   logic [6:0]   exclude_bin = '0;
@@ -49,6 +50,7 @@ module tdec_lane_tb;
   int errors = 0;
 
   // reference state
+  int pending [LANES][8];
   int shadow [LANES][8];
   int in_use [LANES][8];
   int bank [LANES][256];
@@ -78,6 +80,7 @@ module tdec_lane_tb;
       .phasor_we       (phasor_we[h]),
       .phasor_addr     (phasor_addr),
       .phasor_data     (phasor_data),
+      .phasor_commit   (phasor_commit),
       .phasor_load     (phasor_load),
       .exclude         (exclude[h]),
       .exclude_bin     (exclude_bin),
@@ -364,15 +367,24 @@ module tdec_lane_tb;
     check_lanes($sformatf("rounding and clamp edges, shift %0d (%0d lane sums)", shift, position));
   endtask
 
-  // configuration write of one shadow phasor
+  // configuration write of one pending phasor
   task automatic write_phasor(input int lane, input int address, input int value);
     @(negedge clk);
     phasor_we[lane] = 1'b1;
     phasor_addr     = 3'(address);
     phasor_data     = 5'(value);
-    shadow[lane][address] = value;
+    pending[lane][address] = value;
     @(negedge clk);
     phasor_we[lane] = 1'b0;
+  endtask
+
+  // the end of a configuration packet: pending phasors into the shadows
+  task automatic commit_phasors();
+    @(negedge clk);
+    phasor_commit = 1'b1;
+    shadow = pending;
+    @(negedge clk);
+    phasor_commit = 1'b0;
   endtask
 
   task automatic load_phasors();
@@ -419,7 +431,8 @@ module tdec_lane_tb;
     // grid phasors from reset
     for (int h = 0; h < LANES; h++) begin
       for (int i = 0; i < 8; i++) begin
-        shadow[h][i] = grid_phasor(OFFSET[h], i);
+        pending[h][i] = grid_phasor(OFFSET[h], i);
+        shadow[h][i] = pending[h][i];
         in_use[h][i] = shadow[h][i];
       end
     end
@@ -453,6 +466,7 @@ module tdec_lane_tb;
       write_phasor(0, i, $urandom_range(31) - 16);
     end
     write_phasor(1, 3, -16);
+    commit_phasors();
     load_phasors();
     exclude[0] = 1'b1;
     exclude_bin = 7'd0;
@@ -460,7 +474,12 @@ module tdec_lane_tb;
     run_pass(1, 0, 2047, 2032);
     check_lanes("pass 2, shift 4, bins 127..1 left out");
 
-    // the peak bin of a lane left out in the next pass
+    // the peak bin of a lane left out in the next pass; phasors written but
+    // not committed stay out of use
+    for (int i = 0; i < 8; i++) begin
+      write_phasor(1, i, (i % 2) ? 0 : -16);
+    end
+    load_phasors();
     exclude[0] = 1'b0;
     exclude[1] = 1'b1;
     exclude_bin = 7'(peak_ref_bin[1]);
@@ -483,6 +502,7 @@ module tdec_lane_tb;
       write_phasor(0, i, 15);
       write_phasor(1, i, -16);
     end
+    commit_phasors();
     load_phasors();
     run_pass(1, 0, 2047, 2032);
     run_pass(1, 128, 2047, 2032);
@@ -511,6 +531,7 @@ module tdec_lane_tb;
     end
     write_phasor(0, 6, 1);
     write_phasor(0, 7, 0);
+    commit_phasors();
     load_phasors();
     run_edges(0, 0);
     run_edges(1, 1);

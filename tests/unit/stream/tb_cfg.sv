@@ -21,6 +21,7 @@ module tb_cfg;
   logic [LANES-1:0] phasor_we;
   logic [2:0]       phasor_addr;
   logic [4:0]       phasor_data;
+  logic             phasor_commit;
   logic             cb_we;
   logic             cb_re;
   logic [9:0]       cb_index;
@@ -59,6 +60,7 @@ module tb_cfg;
     .phasor_we       (phasor_we),
     .phasor_addr     (phasor_addr),
     .phasor_data     (phasor_data),
+    .phasor_commit   (phasor_commit),
     .cb_we           (cb_we),
     .cb_re           (cb_re),
     .cb_index        (cb_index),
@@ -110,8 +112,12 @@ module tb_cfg;
   int errors = 0;
   int cycle = 0;
 
-  // reference registers
+  // reference registers: a WRITE packet's beats go into pending, and its
+  // last data beat commits pending into shadow two cycles later
+  logic [15:0] pending [5];
   logic [15:0] shadow [5];
+  int          commit_due [$];
+  int          commits = 0;
   logic [15:0] held [5];
   logic [15:0] codebook [1024];
   bit          in_packet = 1'b0;
@@ -136,11 +142,11 @@ module tb_cfg;
 
   function automatic logic [15:0] reference_read(input logic [11:0] addr);
     case (addr)
-      12'h000: return shadow[0];
-      12'h001: return shadow[1];
-      12'h002: return shadow[2];
-      12'h003: return shadow[3];
-      12'h004: return shadow[4];
+      12'h000: return pending[0];
+      12'h001: return pending[1];
+      12'h002: return pending[2];
+      12'h003: return pending[3];
+      12'h004: return pending[4];
       12'h005: return 16'h7D00 | 16'(LANES);
       12'h006: return samples_dropped;
       12'h007: return reports_dropped;
@@ -150,11 +156,11 @@ module tb_cfg;
 
   function automatic void reference_write(input logic [11:0] addr, input logic [15:0] data);
     case (addr)
-      12'h000: shadow[0] = data;
-      12'h001: shadow[1] = {8'd0, data[7:0]};
-      12'h002: shadow[2] = {12'd0, data[3:0]};
-      12'h003: shadow[3] = data;
-      12'h004: shadow[4] = {13'd0, data[2:0]};
+      12'h000: pending[0] = data;
+      12'h001: pending[1] = {8'd0, data[7:0]};
+      12'h002: pending[2] = {12'd0, data[3:0]};
+      12'h003: pending[3] = data;
+      12'h004: pending[4] = {13'd0, data[2:0]};
       default: begin
         if (addr[11:8] == 4'h1 && int'(addr[7:3]) < LANES) begin
           exp_phasor.push_back({3'd0, addr[7:3], addr[2:0], data[4:0]});
@@ -178,6 +184,10 @@ module tb_cfg;
         errors = errors + 1;
       end
       flushes = flushes + int'(flush);
+      if (phasor_commit !== (commit_due.size() != 0 && commit_due[0] == cycle)) begin
+        $display("FAIL cycle %0d: phasor_commit %b", cycle, phasor_commit);
+        errors = errors + 1;
+      end
       if (phasor_we != '0) begin
         automatic logic [15:0] want = (exp_phasor.size() != 0) ? exp_phasor.pop_front() : 16'hFFFF;
         if ($countones(phasor_we) != 1 || phasor_we != LANES'(1) << want[12:8]
@@ -215,6 +225,11 @@ module tb_cfg;
       if (settings_load) begin
         held = shadow;
       end
+      if (commit_due.size() != 0 && commit_due[0] == cycle) begin
+        void'(commit_due.pop_front());
+        shadow = pending;
+        commits = commits + 1;
+      end
       if (cfg_valid) begin
         if (!in_packet) begin
           packet_op   = cfg_data[15:12];
@@ -228,6 +243,9 @@ module tb_cfg;
         end else if (packet_op == 4'd1) begin
           reference_write(packet_addr, cfg_data);
           packet_addr = packet_addr + 12'd1;
+          if (cfg_last) begin
+            commit_due.push_back(cycle + 2);
+          end
         end else if (packet_op == 4'd3) begin
           codebook[packet_addr[9:0]] = cfg_data;
           packet_addr = packet_addr + 12'd1;
@@ -333,6 +351,7 @@ module tb_cfg;
     shadow[2] = 16'd8;
     shadow[3] = 16'd512;
     shadow[4] = 16'd2;
+    pending   = shadow;
     held      = shadow;
     for (int i = 0; i < 1024; i++) begin
       codebook[i] = 16'($urandom);
@@ -352,14 +371,15 @@ module tb_cfg;
     repeat (40) @(negedge clk);
     scoring = 1'b0;
     repeat (10) @(negedge clk);
-    if (exp_readback.size() != 0 || exp_phasor.size() != 0 || score_due.size() != 0) begin
+    if (exp_readback.size() != 0 || exp_phasor.size() != 0 || score_due.size() != 0
+        || commit_due.size() != 0) begin
       $display("FAIL left over: %0d read-backs, %0d phasor writes, %0d scorer reads", exp_readback.size(),
                exp_phasor.size(), score_due.size());
       errors = errors + 1;
     end
     if (errors == 0) begin
-      $display("PASS tb_cfg: %0d packets, %0d read-backs, %0d phasor writes, %0d flushes, %0d scorer reads",
-               PACKETS, readbacks, phasor_writes, flushes, score_reads);
+      $display("PASS tb_cfg: %0d packets, %0d read-backs, %0d phasor writes, %0d commits, %0d flushes, %0d scorer reads",
+               PACKETS, readbacks, phasor_writes, commits, flushes, score_reads);
     end else begin
       $display("FAIL tb_cfg: %0d errors", errors);
     end

@@ -46,6 +46,7 @@ module tb_stream;
   logic [7:0]  phasor_we;
   logic [2:0]  phasor_addr;
   logic [4:0]  phasor_data;
+  logic        phasor_commit;
   logic        cb_we;
   logic        cb_re;
   logic [9:0]  cb_index;
@@ -136,6 +137,7 @@ module tb_stream;
     .phasor_we       (phasor_we),
     .phasor_addr     (phasor_addr),
     .phasor_data     (phasor_data),
+    .phasor_commit   (phasor_commit),
     .cb_we           (cb_we),
     .cb_re           (cb_re),
     .cb_index        (cb_index),
