@@ -552,7 +552,7 @@ def case_spill_late():
 STRADDLE_THRESHOLD = 0xFFFF
 STRADDLE_THRESHOLD_HI = 0x00FF
 # read-backs after the decode before them at the lowest clock ratio too: a
-# decode of 10,625 cycles at 10.055 ns, from the 61st sample on, ends 1,875
+# decode of 10,625 cycles at 10.055 ns, from the 61st sample on, ends about 1,880
 # sample clocks after the window's last sample
 READBACK_OFFSET = 2000
 

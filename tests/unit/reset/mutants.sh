@@ -107,7 +107,7 @@ mutant wrong_report_recovery "" "+report_recovery=400" "" rst FAIL "after releas
 # what the reset clears, against the model
 mutant window_number_no_reset rtl/tdec_seq.sv "      window_number <= 8'd0;
 " "" rst FAIL "expected"
-mutant thresh_lo_reset_value rtl/tdec_cfg.sv "thresh_lo_shadow    <= 16'h4000;" "thresh_lo_shadow    <= 16'h4001;" \
+mutant thresh_lo_reset_value rtl/tdec_cfg.sv "thresh_lo_pending    <= 16'h4000;" "thresh_lo_pending    <= 16'h4001;" \
   rst FAIL "expected"
 mutant wrong_expectation "" "+wrong_expect" "" rst FAIL "expected"
 # no beat or word of before the reset after it
