@@ -451,14 +451,19 @@ level, which crosses into ``clk`` through ``u_sync_request``. Its rising edge gi
 the one-cycle pulse ``mbist_request``. The synchronised level returns through
 ``u_sync_acknowledge`` and clears the request, and the handshake is back at zero
 about five ``tck`` cycles after Update-DR. A request made during the handshake,
-or while a test runs, is ignored. ``rst_n`` clears the request and the
+or from the cycle in which the sequencer chooses a test until ``busy`` falls, is
+ignored; one made after ``done`` starts a new test. ``rst_n`` clears the request and the
 ``tck``-side synchronisers with the core (``control_rst_n``, the AND of
 ``trst_n`` and ``rst_n``), so a request made while ``rst_n`` is low is dropped,
 and the first MBIST_STATUS capture after release reads what the cleared core
 holds.
 
 The sequencer passes the request to ``tdec_mbist`` as ``start`` once no decode
-runs, and the controller also waits for ``seq_idle``. ``start`` clears ``done``.
+runs and no window completes or waits, and the controller also waits for
+``seq_idle``. A window whose last sample is taken in the cycle in which the test
+would be chosen is decoded first. From the cycle after the choice, three cycles
+before ``busy`` rises, the sequencer's ``mbist_hold`` makes framing drop and
+count every beat. ``start`` clears ``done``.
 The controller then runs these phases, one ``clk`` cycle each except the march:
 
 .. list-table::
@@ -495,18 +500,19 @@ The controller then runs these phases, one ``clk`` cycle each except the march:
      - 0
      - the last read is compared
    * - settle
-     - 1
+     - 3
      - 0
      - 0
-     - the sample-buffer and codebook wrappers reduce the last compare's bytes
+     - the wrappers set the last compare's flags; ``done`` follows the last
+       flag by 2 cycles
    * - exit
      - 1
      - 0
      - 0
      - ``busy`` falls and ``done`` rises at the end
 
-The test holds ``busy`` for 1 + 1 + 1 + 2,560 + 1 + 1 + 1 = 2,566 cycles,
-18.7 us at 137 MHz. Units must hold
+The test holds ``busy`` for 1 + 1 + 1 + 2,560 + 1 + 3 + 1 = 2,568 cycles,
+18.7 us at 137 MHz. ``done`` rises 2,570 cycles after ``mbist_request``. Units must hold
 ``A_MEN`` at 0 from the first cycle after ``mbist_busy`` rises until it falls.
 Then ``A_MEN`` and ``A_BIST_MEN`` are both 0 for a cycle either side of each change
 of ``A_BIST_EN``.
@@ -532,8 +538,15 @@ reduces ``A_DOUT`` a byte at a time into registers at the end of that cycle and
 sets its sticky ``bist_fail`` one cycle later. A sample-buffer or codebook
 wrapper (256x64) registers ``A_DOUT`` beside the macro, compares that register a
 byte at a time into 8 registers in the next cycle, and sets ``bist_fail`` one
-cycle after that. The settle phase lets the last compare reach the flags before
-``done``.
+cycle after that. The last read's flag thus sets 2 edges after the read edge in
+a bank wrapper, and 3 in a sample-buffer or codebook wrapper. The settle phase
+of 3 cycles puts ``done`` 5 edges after the read edge, 2 ``clk`` cycles after the
+last flag that can change. ``done`` and each fail flag cross to ``tck`` through
+their own two-flop synchroniser, and the constraints bound each crossing at one
+``clk`` period (7.299 ns) without clock latency. The second cycle covers the
+launch clocks' latency difference (at most the mean ``clk`` latency, 2.976 ns at
+the slow corner) and the synchronisers' aperture, so every flag reaches the
+``tck`` side before ``done``.
 
 The host then loads MBIST_STATUS and scans it until ``done`` is 1. Each scan
 takes 20 ``tck`` cycles (1 us). The fail bits are valid once ``done`` is 1, and
@@ -559,7 +572,7 @@ Running the tests
 The unit testbenches are in ``tests/unit/dft`` and run with Icarus Verilog and
 the PDK's cell and SRAM models (``FUNCTIONAL``)::
 
-    make -C tests/unit/dft            # all five runs
+    make unit-dft                     # all nine runs (make -C tests/unit/dft), in CI
     make -C tests/unit/dft tap        # TAP, test clock, scan path, resets, handshake
     make -C tests/unit/dft mbist      # memory test on 13 macros, passing
 
@@ -568,7 +581,17 @@ macro model in which one cell reads stuck (``sram_stuck_cell.sv``). The instance
 is named by ``+stuck_macro=PATH``, and the word, bit and value by
 ``+stuck_address``, ``+stuck_bit`` and ``+stuck_value``. ``+stuck_read=N``
 limits the fault to the N-th read of a test. The same model serves a netlist
-simulation. Logs go to ``build/unit/dft``.
+simulation. Logs go to ``build/unit/dft``. ``mbist_last_read_codebook`` and
+``mbist_last_read_bank`` put the last-read fault in the codebook and in lane
+3's bank; ``mbist_tile`` and ``mbist_last_read_tile`` build the lanes as tile
+banks (``tdec_lane_bank``) on a clock gated by ``mbist_busy``. Every memory-test
+run requires each fail flag up 2 ``clk`` cycles before ``done``. ``make
+mbist-lead`` (in CI) checks the same in the block's RTL through its ports, on
+sample buffer macro 2, the codebook and lane 3's bank in its tile. ``make
+mbist-race`` (in CI) moves a second request across a running test, and a
+request across a window's last sample and across the end of a decode that
+holds it, at ``clk`` 10.054 ns and 7.299 ns (``tests/unit/top``,
+``tb_mbist_race.sv``).
 
 The chain check and the scan simulation of the netlists (``make scan-check``,
 ``make scan-sim``) are under Scan chains above. Their logs go to

@@ -206,11 +206,13 @@ configuration beats and samples are decoded independently.
 Registers
 ---------
 
-All registers are 16 bits. Settings marked *held* are written into shadow
-registers and copied into use, all together, when a decode starts its first pass
-(design review SR-4). A decode uses one set of settings
-from its first pass to its last report word. Reads return the shadow value.
-Phasors are write only, because their shadow copies sit in the lane tiles.
+All registers are 16 bits. Settings marked *held* are written into pending
+registers; a ``WRITE`` packet's last beat copies its writes into shadow
+registers, all together, and the shadows are copied into use, all together,
+when a decode starts its first pass (design review SR-4). A decode uses one
+set of settings from its first pass to its last report word. Reads return the
+value that the last ended packet wrote. Phasors are write only, because their
+pending and shadow copies sit in the lane tiles.
 
 .. list-table::
    :header-rows: 1
@@ -468,11 +470,14 @@ Where requests meet
    * - Requests
      - Outcome
    * - A setting or phasor write while a decode runs
-     - The write goes to the shadow register. The running decode keeps its
-       settings, and the next decode uses the new value.
+     - The write goes to the pending register, and the packet's last beat
+       copies the packet's writes into the shadow registers together. The
+       running decode keeps its settings, and the next decode uses the new
+       value.
    * - A setting write and a window's last sample
      - A packet that ends before the last sample of the window applies to
-       the decode of that window. One that ends after it applies to the next.
+       the decode of that window. One that ends after it applies to the next,
+       also for the beats that came before the last sample.
    * - A codebook write while a search reads the codebook
      - The write is done in the cycle it arrives and the search repeats its lost
        read. The search may see the old or the new value of the written
@@ -490,10 +495,14 @@ Where requests meet
        of the same packet's earlier words are in it.
    * - A memory-test request while a decode runs or a complete window waits
      - The request is held, and the test starts once no decode runs and no
-       complete window waits. A request while another is held or running is
-       ignored.
+       complete window waits. A window whose last sample is taken in the cycle
+       in which the test would be chosen counts as waiting and is decoded
+       first. A request while another is held or running is ignored; one
+       after ``done`` starts a new test.
    * - Samples while the memory test runs
-     - Every beat is dropped and counted in ``SAMPLES_DROPPED``. A partial
+     - From the cycle after the sequencer chooses the test, three ``clk``
+       cycles before ``busy`` rises, until ``busy`` falls, every beat is
+       dropped and counted in ``SAMPLES_DROPPED``. A partial
        or long window is discarded without a framing-error word. After the
        test, samples are dropped (and counted) up to and including the next
        sample with ``s_axis_tlast`` = 1, and the next window starts after it.
@@ -503,7 +512,8 @@ Where requests meet
      - Configuration beats during the test are dropped and counted with the
        samples. A packet whose beats straddle the test is not ended by it, and
        it goes on with the first configuration beat after the test. Dropped
-       beats do not advance the packet's address.
+       beats do not advance the packet's address. Its writes take effect at
+       its last beat.
    * - A window's last sample while the previous window's decode runs
      - The beats behind it wait in the 8-entry sample FIFO until the decode
        ends and the new one starts. The FIFO has no full flag. At the clock
@@ -523,6 +533,8 @@ Where requests meet
        falls may be taken or dropped.
    * - ``rst_n`` during a decode
      - The decode is abandoned and no packet is written for it.
+   * - ``rst_n`` during a configuration packet
+     - The packet is dropped; none of its writes take effect.
    * - ``rst_n`` during a memory test
      - The test stops, and ``busy``, ``done`` and the fail flags clear. The
        sample buffer and codebook contents are undefined. A request still in

@@ -87,12 +87,12 @@ falling edge.
 Every clock gate sits behind the ``tdec_clock_gate`` wrapper
 (``sg13g2_slgcp_1``). There are four kinds:
 
-- In each lane tile, the tile's gate (``clock_enable``), and behind it 12
+- In each lane tile, the tile's gate (``clock_enable``), and behind it 13
   gates in place of enable multiplexers: two that open at stage 1 and stage 3
   of a position (the tags, the candidate flag and the metric register), one
-  for each of the 8 shadow phasor registers, one for the phasors in use, and
-  one in the bank for the peak registers, which opens for a clear or an
-  update. That is 13 gates a tile.
+  for each of the 8 pending phasor registers, one for the shadow phasors, one
+  for the phasors in use, and one in the bank for the peak registers, which
+  opens for a clear or an update. That is 14 gates a tile.
 - In the matched filter, one gate for each of the delay line's 8 columns
   (``u_line.gen_column[b].u_gate``), open while its byte enters.
 - In the report FIFO, one gate for each of its 7 stored entries.
@@ -441,7 +441,11 @@ domain unless stated. ``valid`` strobes are one cycle wide.
    * - ``phasor_we``, ``phasor_addr``, ``phasor_data``
      - in
      - 1, 3, 5
-     - shadow phasor write (``addr = 2j + q``)
+     - pending phasor write (``addr = 2j + q``)
+   * - ``phasor_commit``
+     - in
+     - 1
+     - copy all 8 pending phasors into the shadows, at a ``WRITE`` packet's end
    * - ``phasor_load``
      - in
      - 1
@@ -1006,7 +1010,7 @@ after the word of a configuration read.
    * - Port
      - Function
    * - ``start``
-     - from ``mbist_request`` once the sequencer is idle
+     - from ``mbist_request`` once no decode runs and no window completes or waits
    * - ``busy``
      -
    * - ``done``
@@ -1043,6 +1047,10 @@ signals, all in the ``clk`` domain:
    * - ``window_ready``, ``window_base[11:0]``
      - frame -> seq
      - level, a complete window waits
+   * - ``window_complete``
+     - frame -> seq
+     - level: a window's last sample is taken in this cycle, or a complete
+       window waits; no memory test is chosen while it is 1
    * - ``window_take``
      - seq -> frame
      - one-cycle pulse when the decode starts
@@ -1063,7 +1071,11 @@ signals, all in the ``clk`` domain:
      - held settings
    * - ``phasor_we[LANES-1:0]``, ``phasor_addr[2:0]``, ``phasor_data[4:0]``
      - cfg -> lanes
-     - shadow phasor write
+     - pending phasor write
+   * - ``phasor_commit``
+     - cfg -> lanes
+     - one-cycle pulse two cycles after a ``WRITE`` packet's last data beat:
+       pending settings and phasors into the shadows
    * - ``cb_we``, ``cb_re``, ``cb_index[9:0]``, ``cb_wdata[15:0]``, ``cb_rvalid``, ``cb_rdata[15:0]``
      - cfg <-> cbook
      - codebook write and read
@@ -1077,8 +1089,12 @@ signals, all in the ``clk`` domain:
      - report -> cfg, seq
      - saturating count
    * - ``mbist_busy``
-     - mbist -> frame, cbook, sbuf, lanes
+     - mbist -> cbook, sbuf, lanes, seq
      -
+   * - ``mbist_hold``
+     - seq -> frame (frame's ``mbist_busy`` input)
+     - level, from the cycle after the test is chosen until ``busy`` falls;
+       frame drops and counts every beat
    * - ``seq_idle``
      - seq -> mbist
      - no decode runs
@@ -1091,8 +1107,12 @@ into a 64-bit word and wrote it when its fourth sample came or at the 61st
 sample after a good window, so it did not write such a last partial word.
 
 ``frame`` does not take the beat that follows a window's last sample until
-``seq`` has answered ``window_ready`` with ``window_take``. Settings are therefore
-those of every packet that ended before the window's last sample. ``report``
+``seq`` has answered ``window_ready`` with ``window_take``. ``cfg`` writes a
+``WRITE`` packet's beats into pending registers, and the lanes their phasor
+beats, and ``phasor_commit`` copies them into the shadows two cycles after the
+packet's last data beat. At ``settings_load`` the shadows therefore hold the
+settings of every packet that ended before the window's last sample, and
+none of a packet that straddles it. ``report``
 takes a packet from ``seq`` whole: once its first word is taken, ``packet_ready``
 stays 1 until the last, and framing and read-back words wait. The report FIFO
 drops words only at the limit of its output side. A word offered when the

@@ -9,7 +9,7 @@
 //   busy    a request, then a second Update-DR at an offset from the first:
 //           back to back during the handshake, in steps of 100 cycles over the
 //           test, in steps of 2 cycles around its end, and after it. Before
-//           done: one test, done 2,566 to 2,590 cycles after the first
+//           done: one test, done 2,568 to 2,592 cycles after the first
 //           Update-DR and no test after it. After done: a second test. Within
 //           5 cycles of done either. One case polls MBIST_STATUS until busy
 //           is 1 first, as a host does.
@@ -27,7 +27,7 @@
 //           before the next window completes. Only a few beats wait in the
 //           sample FIFO.
 //
-// In every window and held case: one test of 2,566 cycles, no framing-error
+// In every window and held case: one test of 2,568 cycles, no framing-error
 // word, and no window lost without a count. With N windows sent, P window-end
 // words and U = N - P, SAMPLES_DROPPED (read back at the end) D must satisfy
 // 2,048 * (U - 1) < D <= 2,048 * U: each window not decoded has at least its
@@ -40,7 +40,7 @@ module tb_mbist_race;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b0011;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b0100;
   localparam int STATUS_BITS = LANES + 7;
-  localparam int TEST_CYCLES = 2566;
+  localparam int TEST_CYCLES = 2568;
   localparam int WINDOW = 2048;
 
   int  clk_ps = 10054;
