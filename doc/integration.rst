@@ -688,7 +688,7 @@ same, 0 mismatches).
 To run the memory test, the tester loads MBIST_CTRL, shifts a 1 and goes
 through Update-DR, then loads MBIST_STATUS and scans it (20 ``tck`` cycles a
 scan, 1 us) until ``done`` (bit 1) is 1. The test runs at ``clk`` and holds
-``busy`` for 2,566 ``clk`` cycles (18.7 us at 137 MHz). It starts only once
+``busy`` for 2,568 ``clk`` cycles (18.7 us at 137 MHz). It starts only once
 no decode runs and no complete window waits. Status bits 2 to 5 are the
 sample-buffer macros, bit 6 the codebook and bits 7 to 14 the lanes' banks.
 A bit is 1 for a failed macro. The fail bits and ``done`` hold until the next

@@ -62,7 +62,6 @@ module tdec_lane_port_tb;
     .phasor_we       (1'b0),
     .phasor_addr     (3'd0),
     .phasor_data     (5'd0),
-    .phasor_commit   (1'b0),
     .phasor_load     (1'b0),
     .exclude         (1'b0),
     .exclude_bin     (7'd0),
