@@ -79,9 +79,9 @@ through Update-DR and Run-Test/Idle therefore leaves the chains alone.
 ``rst_n`` clears it and the test clock enable together with ``test_mode``,
 whether ``tck`` runs or not. It changes half a ``tck`` period (25 ns) before the core's next
 rising edge. It also drives the test enable of the functional clock gates,
-which keeps them all open while shifting. In revision B these are 13 gates
+which keeps them all open while shifting. In revision B these are 14 gates
 in each lane tile (the tile's gate, and gates for the stage registers, the
-phasor registers and the peak registers), one for each of the matched
+pending, shadow and in-use phasor registers and the peak registers), one for each of the matched
 filter's 8 delay-line columns, and one for each of the report FIFO's 7
 stored entries (Chugach-TDEC specification, Clock structure). Release 1.4
 had one gate a tile and the report FIFO's gates. The test clock gate's own
@@ -687,8 +687,9 @@ seed ``SEED``, default 1).
 
 While the test runs, every beat is dropped and counted, and after it samples
 are dropped up to window 0's last sample (Chugach-TDEC interface, Where
-requests meet). The count therefore runs from the first beat that meets ``busy`` in
-the core to sample 2,047. That beat comes after the sample count at the start
+requests meet). The count therefore runs from the first beat that meets the
+sequencer's ``mbist_hold`` in the core (the cycle after it chooses the test)
+to sample 2,047. That beat comes after the sample count at the start
 of the request's DR scan, less 3 beats that may already be in the ingest
 register and the FIFO, and no later than the sample count at the end of the
 first status scan that shows ``busy``.
