@@ -995,7 +995,117 @@ consumers in the RTL, the same documents and short runs.
      - One port line of ``g_segment`` in ``tdec_mf.sv`` is indented by 4
        spaces where its neighbours have 6.
      - low
-     - Cosmetic; left for the next RTL change, since release 2.0 is built
-       from this RTL.
+     - Indent the line as its neighbours (commit cd319de, whitespace only).
      - reading
-     - open
+     - fixed
+
+Review RB4: the four mends at the ports
+---------------------------------------
+
+Four faults at the ports were mended in the RTL after the freeze at effa5f0:
+a ``WRITE`` packet's beats take effect together at its last beat (pending
+registers in ``tdec_cfg`` and in each tile, ``phasor_commit``, merged in
+33d454f); a request while a test runs is ignored, and the test is chosen only
+when no window completes or waits (``tdec_seq``, ``tdec_frame``, merged in
+34d4a4b); the settle phase lasts 3 cycles, so ``done`` follows the last fail
+flag by 2 ``clk`` cycles (``tdec_mbist``, merged in 531a8f8). A separate review
+task took the mends at commit 13d7998 with the statement of work, the
+architecture, the specification, the interface and design-for-test notes, and
+short runs of the project's benches and its own scratch benches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - RB4-1
+     - ``make mbist-race`` fails on the merged RTL: its bench counts a test
+       of 2,566 cycles, and the settle phase makes it 2,568.
+     - high
+     - The bench counts 2,568 cycles (commit f4996ac).
+     - ``make mbist-race``: 195 of 1,343 checks failed at 10.054 ns before;
+       RACE PASS at 10.054 and 7.299 ns after, 1,343 checks, 0 failed
+     - fixed
+   * - RB4-2
+     - A ``FLUSH`` header taken in the cycle before framing's memory-test
+       input rises: the flush pulse meets the hold, and the partial window
+       is discarded without the framing-error word that "A flush during a
+       partial window" asks for. Release 1.4 has the same race, one cycle
+       earlier.
+     - low
+     - Register the hold for the flush's term in ``tdec_frame``, or choose
+       no test in a cycle that decodes a ``FLUSH`` header. Not made: it
+       needs an RTL change and a new layout.
+     - review's scratch bench, a request swept 0 to 800 ns after a flush in
+       2.5 ns steps: 3 of 321 cases fail at 7.299 ns and 5 at 10.055 ns;
+       the RTL before the mends fails 4 at 7.299 ns
+     - holds (open)
+   * - RB4-3
+     - No test fails when ``phasor_commit`` is left out of a lane's clock
+       enable, which loses a phasor packet that ends while the lanes are
+       gated.
+     - medium
+     - A case whose phasor packet ends while no decode runs.
+     - the review's copy without the term passes every locked case, both
+       straddle cases and the top smoke bench; its scratch bench fails 24
+       of 231 checks
+     - holds (test gap; the RTL is correct)
+   * - RB4-4
+     - A commit lands in or after the ``LOAD`` of the wrong window.
+     - high
+     - None: ``LOAD`` comes 4 cycles after a window's last sample at the
+       earliest, a commit 2 cycles after its packet's last beat, and framing
+       takes no beat after the last sample until ``LOAD``.
+     - scratch bench, 0 to 3 beats before the last sample, 3 sample-clock
+       phases, at 10.055 and 7.299 ns: 231 checks, 0 failed each; ``make
+       straddle`` 4 of 4
+     - refuted by runs
+   * - RB4-5
+     - A ``WRITE`` split by a memory test, a ``READ`` right after a
+       ``WRITE``, a header-only ``WRITE``, a ``CB_WRITE``, a reset in a
+       packet.
+     - medium
+     - None.
+     - scratch bench: 7 checks, 0 failed; ``tests/unit/stream`` cfg, frame
+       and stream pass; the reset by reading
+     - refuted by runs
+   * - RB4-6
+     - The documents gave the memory test's old length, 13 clock gates a
+       tile, no ``phasor_commit``, reads of the shadow value and the drop
+       count from ``busy``.
+     - low
+     - Revise the specification, the interface and design-for-test notes
+       and the integration notes.
+     - reading
+     - fixed
+   * - RB4-7
+     - The new paths into the sequencer (framing to ``window_complete`` to
+       its state) and from it (``mbist_hold`` to framing) at 137 MHz.
+     - low
+     - Watch them in the layout run.
+     - the review's estimate on the synthesised top at the slow corner, ideal
+       clocks, no wires: +3.998 ns and +3.796 ns
+     - refuted by estimate
+   * - RB4-8
+     - A request in the cycle of ``done``, a held request with windows back
+       to back, the beats dropped under ``mbist_hold`` before ``busy``,
+       ``SAMPLES_DROPPED``, flags after ``done``.
+     - medium
+     - None.
+     - ``make mbist-race`` (both clocks), ``make unit-dft`` and ``make
+       mbist-lead`` pass
+     - refuted by runs
+   * - RB4-9
+     - The tile's new gate in scan and test mode; the scan chain's length
+       with the new flops.
+     - low
+     - Run the scan simulation on netlists with the new gates.
+     - reading: the gate's test enable is ``scan_en`` as at the others;
+       pending and shadow reset to equal values
+     - open until a layout run's scan simulation
+
