@@ -76,8 +76,9 @@ spill:
 # sample, at the lowest clock ratio and at 137 MHz (tests/unit/top, target race)
 mbist-race:
 	$(MAKE) -C tests/unit/top BUILD=$(B)/unit/top race
-# WRITE packets of settings and of phasors across a window's last sample
-# (tests/budget, interface specification, Where requests meet)
+# WRITE packets of settings and of phasors across a window's last sample, and
+# phasor packets that end while no decode runs (tests/budget, interface
+# specification, Where requests meet)
 straddle:
 	$(MAKE) -C tests/budget BUILD=$(B)/budget straddle
 # the reset review's directed cases (design review RV1)

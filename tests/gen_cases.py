@@ -612,6 +612,43 @@ def case_straddle_phasor(before=3, late_before=7):
     return case
 
 
+# Phasor packets that end while no decode runs, so that every lane's clock is
+# gated: the end of the packet must still reach the lanes' shadow registers.
+# The gap lasts past window 0's decode at the lowest clock ratio too (about
+# 1,880 sample clocks after its last sample at 10.055 ns, as above).
+IDLE_GAP = 2000
+
+
+def case_idle_phasor(first=True, second=True):
+    """Zero phasors for lane 5 before window 0's samples, and for lane 2 in the
+    gap after window 0's decode.
+
+    Window 0 holds a tag in lane 5 and window 1 one in lane 2; each reports its
+    tag in another lane. first or second False puts idle beats in place of
+    that packet: the words of a design whose lanes miss the packet's end.
+    """
+    case = Case("idle_phasor", 119, 3.0)
+    case.load(0x4000)
+    lane5 = write(model.PHASOR_BASE + 8 * 5, [0] * 8)
+    case.beats(lane5 if first else [0] * len(lane5))
+    case.idle(10)
+    case.window([Tag(70, 40, 5, 0.0, 480)])
+    case.idle(IDLE_GAP)
+    lane2 = write(model.PHASOR_BASE + 8 * 2, [0] * 8)
+    case.beats(lane2 if second else [0] * len(lane2))
+    case.idle(10)
+    case.window([Tag(70, 40, 2, 0.0, 481)])
+    return case
+
+
+def check_idle_commit(words):
+    """Each window's packet changes when the phasor packet before it is left out."""
+    for number, leave_out in ((0, dict(first=False)), (1, dict(second=False))):
+        other, _ = model.run_entries(case_idle_phasor(**leave_out).entries(), LANES)
+        assert window_words(other, number) != window_words(words, number), \
+            "idle_phasor: window %d does not depend on the phasor packet before it" % number
+
+
 def reset_phasor_values(lane):
     phasors = model.reset_phasors(LANES)
     return [int(phasors[lane, segment, part]) & 0x1F for segment in range(4) for part in range(2)]
@@ -636,6 +673,7 @@ CASES = {
     "spill_late": case_spill_late,
     "straddle_settings": case_straddle_settings,
     "straddle_phasor": case_straddle_phasor,
+    "idle_phasor": case_idle_phasor,
 }
 
 
@@ -780,6 +818,8 @@ def generate(name):
         check_spill_read(case, entries, words)
     if name.startswith("straddle_"):
         check_straddle(case, entries, words)
+    if name == "idle_phasor":
+        check_idle_commit(words)
     return entries, words, found
 
 

@@ -3,7 +3,7 @@
 # integration notes allow. Each run must pass and print decode_cycles of
 # at most 12,000 (statement of work, Function). Target spill runs the cases
 # spill_short and spill_late at both clocks, and target straddle the cases
-# straddle_settings and straddle_phasor; each run must pass.
+# straddle_settings, straddle_phasor and idle_phasor; each run must pass.
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
@@ -44,8 +44,9 @@ SPILL_CASES := spill_short spill_late
 SPILL_RUNS  := $(foreach c,$(SPILL_CASES),$(addprefix $(c)@,$(PERIODS)))
 spill: $(SPILL_RUNS)
 
-# WRITE packets of settings and of phasors across a window's last sample
-STRADDLE_CASES := straddle_settings straddle_phasor
+# WRITE packets of settings and of phasors across a window's last sample, and
+# phasor packets that end while every lane's clock is gated
+STRADDLE_CASES := straddle_settings straddle_phasor idle_phasor
 STRADDLE_RUNS  := $(foreach c,$(STRADDLE_CASES),$(addprefix $(c)@,$(PERIODS)))
 straddle: $(STRADDLE_RUNS)
 
