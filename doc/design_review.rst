@@ -1053,8 +1053,11 @@ short runs of the project's benches and its own scratch benches.
      - A case whose phasor packet ends while no decode runs.
      - the review's copy without the term passes every locked case, both
        straddle cases and the top smoke bench; its scratch bench fails 24
-       of 231 checks
-     - holds (test gap; the RTL is correct)
+       of 231 checks. Case ``idle_phasor`` (``make straddle``, in CI): two
+       phasor packets end while the lanes are gated; it passes on the RTL
+       at 7.299 and 10.055 ns and fails on the copy without the term (4
+       errors at each clock)
+     - fixed (test added)
    * - RB4-4
      - A commit lands in or after the ``LOAD`` of the wrong window.
      - high
