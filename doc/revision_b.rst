@@ -469,5 +469,58 @@ cycles at 5.85; 50 before).
 The sign-off bench, the unit bench of the matched filter and ``make budget``
 pass at commit effa5f0. A fresh review (design review RB3) found no output
 of the filter other than the earlier one's a cycle later: ``make mf-delay``
-runs both filters on one random stimulus and compares them. Release 2.0 is
-built from this RTL.
+runs both filters on one random stimulus and compares them.
+
+The mends at the ports
+----------------------
+
+Four faults at the ports, present in release 1.4 too, were mended after the
+tree register (design review RB4). A ``WRITE`` packet's beats go into pending
+registers in ``tdec_cfg`` and in each tile, and ``phasor_commit`` copies them
+into the shadows at the packet's end: 40 flops and a clock gate a tile, 49
+flops at the block. A second memory-test request while a test runs is
+ignored, and the test is chosen only when no window completes or waits. The
+settle phase lasts 3 cycles (a 2-bit counter). Release 2.0 is built from
+this RTL (commit 13d7998).
+
+.. list-table:: The mends' cost (synthesis at commit 13d7998 against effa5f0)
+   :header-rows: 1
+
+   * - Figure
+     - Commit effa5f0
+     - Commit 13d7998
+   * - ``tdec_top``: cells
+     - 27,611
+     - 27,800
+   * - ``tdec_top``: registers
+     - 5,076
+     - 5,127
+   * - ``tdec_lane``: cells
+     - 4,818
+     - 4,852
+   * - ``tdec_lane``: registers
+     - 419
+     - 459
+   * - generator input um2, block; tile
+     - 509,148; 65,828
+     - 513,515; 68,125
+   * - both levels, 8 tiles, generator input um2
+     - 1,035,774 (-21.5%)
+     - 1,058,515 (-19.7%)
+   * - tile
+     - 556.80 x 370.44 um
+     - 559.68 x 381.78 um
+   * - die
+     - 2,276.16 x 1,519.56 um, 3,458,762 um2, 55.89%
+     - 2,287.20 x 1,527.12 um, 3,492,829 um2 (-12.1%), 56.0%
+   * - ``decode_cycles``, peak workload
+     - 11,699
+     - 11,699
+   * - longest known decode (``make budget``)
+     - 11,899 at 137 MHz, 11,965 at a ratio of 5.85
+     - 11,899 at 137 MHz, 11,965 at a ratio of 5.85
+
+The tile's plan now takes 1.28 for tree and repair (run R20's tile grew
+1.271 times), which adds one row of 3.78 um to the tile. At the earlier
+outline the new netlist reads 56.56%, so the outline is the one that 56%
+gives it. The die aim is now missed by 113,829 um2 (3.4%).
