@@ -352,17 +352,21 @@ TOP_ECO_TRIM = TDEC_ECO_TRIM=20 TDEC_ECO_SETUP_MARGIN=0.1 TDEC_ECO_WIRE_BUFFERS=
 TOP_ECO_LAST = TDEC_ECO_LAST=1 TDEC_ECO_LAST_MACRO_CAP=0.0576 TDEC_ECO_LAST_ANTENNA_MARGIN=10 TDEC_ECO_LAST_CLOCK_SPAN=600
 
 $(B)/tdec_top/eco.stamp: $(B)/tdec_top/routed.odb FORCE
-	@$(STAMP) $@ --value 'TDEC_ECO_REPAIR_MARGIN=$(TOP_ECO_REPAIR_MARGIN) TDEC_ECO_BUFFER_PASS=0 TDEC_ECO_DONT_USE=sg13g2_buf_1 rounds=4+trim+shift-hold $(TOP_ECO_TRIM) $(TOP_ECO_LAST)' $(B)/tdec_top/routed.odb flow/scripts/eco.tcl flow/scripts/trim_sizes.tcl flow/scripts/last_mend.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/set_rc.tcl flow/scripts/split_fanout.tcl flow/scripts/fastroute_top.tcl flow/sdc/tdec_top.func.sdc \
+	@$(STAMP) $@ --value 'TDEC_ECO_REPAIR_MARGIN=$(TOP_ECO_REPAIR_MARGIN) TDEC_ECO_BUFFER_PASS=0 TDEC_ECO_DONT_USE=sg13g2_buf_1 rounds=2+trim+shift-hold $(TOP_ECO_TRIM) $(TOP_ECO_LAST)' $(B)/tdec_top/routed.odb flow/scripts/eco.tcl flow/scripts/trim_sizes.tcl flow/scripts/last_mend.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/set_rc.tcl flow/scripts/split_fanout.tcl flow/scripts/fastroute_top.tcl flow/sdc/tdec_top.func.sdc \
 	  flow/sdc/tdec_top.impl.sdc flow/sdc/tdec_top.shift.sdc \
 	  $(B)/tdec_lane/views/tdec_lane.gds
 
-# The block's ECO: four functional rounds, each on sign-off's extraction of
+# The block's ECO: two functional rounds, each on sign-off's extraction of
 # the round before, a trim round, then one of hold in shift mode (why: runs R7
 # to R9 and trials E11, E12 in runs/README.rst). The trim round gives larger
 # sizes to cells on paths within 0.1 ns of the limit, each judged on sign-off's
-# extraction (flow/scripts/trim_sizes.tcl): the rounds before it judge their
-# moves on a placement estimate of the nets they touch (run R20's fourth
-# round: -0.011 ns, +0.202 ns in the repair's view, -0.015 ns after routing).
+# extraction (flow/scripts/trim_sizes.tcl): the functional rounds judge their
+# moves on a placement estimate of the nets they touch, and after the second
+# they lose more than they gain. Run R24's third and fourth rounds read +0.133
+# and -0.046 ns in the repair's view and -0.918 and -0.400 ns by sign-off
+# after routing, from -0.232 ns after round two; trial T24a's trim round on
+# round two's output read -0.095 ns after routing (run R20's fourth round:
+# -0.011 ns, +0.202 ns in the repair's view, -0.015 ns after routing).
 # The hold round also mends what the others leave near a limit (eco.tcl, "last
 # round"; run R12, trial L1): SRAM
 # outputs over 90% of their 0.064 pF limit at the slow corner, antenna ratios
@@ -387,10 +391,8 @@ $(B)/tdec_top/final.odb: $(B)/tdec_top/eco.stamp
 	@rm -rf $(TOP_ECO) $(foreach n,1 2 3 4 5,$(B)/tdec_top/eco$(n) $(B)/tdec_top/eco$(n).odb) && mkdir -p $(TOP_ECO)
 	$(call top_eco,1,$(B)/tdec_top/routed.odb,$(B)/tdec_top/eco1.odb,$(B)/tdec_top/eco1)
 	$(call top_eco,2,$(B)/tdec_top/eco1.odb,$(B)/tdec_top/eco2.odb,$(B)/tdec_top/eco2)
-	$(call top_eco,3,$(B)/tdec_top/eco2.odb,$(B)/tdec_top/eco3.odb,$(B)/tdec_top/eco3)
-	$(call top_eco,4,$(B)/tdec_top/eco3.odb,$(B)/tdec_top/eco4.odb,$(B)/tdec_top/eco4)
-	$(call top_eco,5,$(B)/tdec_top/eco4.odb,$(B)/tdec_top/eco5.odb,$(B)/tdec_top/eco5,$(TOP_ECO_TRIM))
-	$(call top_eco,6,$(B)/tdec_top/eco5.odb,$(TOP_ECO)/5_route.odb,$(TOP_ECO),TDEC_SDC=flow/sdc/tdec_top.shift.sdc TDEC_ECO_HOLD_ONLY=1 $(TOP_ECO_LAST))
+	$(call top_eco,3,$(B)/tdec_top/eco2.odb,$(B)/tdec_top/eco3.odb,$(B)/tdec_top/eco3,$(TOP_ECO_TRIM))
+	$(call top_eco,4,$(B)/tdec_top/eco3.odb,$(TOP_ECO)/5_route.odb,$(TOP_ECO),TDEC_SDC=flow/sdc/tdec_top.shift.sdc TDEC_ECO_HOLD_ONLY=1 $(TOP_ECO_LAST))
 	@cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO)/5_route.sdc
 	@$(ORFS_TOP) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
 	  > $(B)/tdec_top/final.log 2>&1 || { tail -30 $(B)/tdec_top/final.log; exit 1; }
