@@ -84,7 +84,8 @@ the project's GDS comparison, run R14). What changed for the chip:
   scan (56 per million of the block's pin faults; ``eco/README.rst``).
 - Timing and power (run R14, ``tdec_top.eco1``): setup +0.044 ns,
   hold +0.029 ns, power 90.637 mW; release 1.3: +0.044 ns,
-  +0.030 ns, 90.634 mW.
+  +0.030 ns, 90.634 mW. These powers average the whole run of case
+  ``peak``, not peak load (see IR drop).
 - Views: the block's netlist, SPEF and timing models carry the ECO's nets;
   its GDS differs from release 1.3's on Metal1 to Metal5 and their vias and
   fill only; the abstract, pins and outline are release 1.3's (run H9).
@@ -121,8 +122,9 @@ Release 1.2 is run R11 with the views of run H5. What changed for the chip:
 - The kit's antenna deck made stricter lists 0 gate shapes on the block's
   filled GDS with the tiles' copies counted (run R13; release 1.2: 28).
 - The block's setup slack is +0.044 ns, its hold slack +0.030 ns and its
-  power 90.634 mW (run R13; release 1.2, run R11: +0.182 ns, +0.033 ns,
-  90.279 mW). The IR drop on VDD rose with the fixed pins (see IR drop).
+  power 90.634 mW, averaged over the whole run of case ``peak`` (run R13;
+  release 1.2, run R11: +0.182 ns, +0.033 ns, 90.279 mW). The IR drop on
+  VDD rose with the fixed pins.
 - The hand-off SDCs name new reference registers, with new mean clock
   latencies (runs H6 and H7, see Clocks and Constraints).
 - The outline, the signal pins, the RTL and the flow's constraints
@@ -415,54 +417,45 @@ drops of the two levels add, and the budget is shared as below.
 
    * - Level
      - Share at peak-load power
-     - Sign-off ``ir``, run R13
-     - Sign-off ``ir``, run R11 (release 1.2)
-     - Power at the peak-load workload, typical corner (run R13)
+     - Sign-off ``ir`` at peak load, revision B (run R24)
+     - Power at peak load, typical corner (run R24)
    * - block grid, north pins to the tiles' and cells' pins
      - 1.2%
-     - 0.877% (10.5 mV), VDD, at ``delaybuf_57_clk`` (940.56, 804.63 um);
-       VSS 0.716% (8.59 mV)
-     - 0.777% (9.32 mV), VSS; VDD 0.692% (8.31 mV)
-     - 90.634 mW: own cells and SRAMs 63.788 mW, tiles 8 x 3.356 mW
+     - 0.814% (9.77 mV), VDD; VSS 0.78% (9.39 mV)
+     - 107.940 mW: own cells and SRAMs 54.302 mW, tiles 8 x 6.705 mW
    * - tile grid, tile's Metal5 to its worst cell
      - 0.4%
-     - 0.030% (0.360 mV), VDD; VSS 0.029% (0.343 mV)
-     - 0.035% (0.415 mV), VDD; VSS 0.030% (0.364 mV)
-     - 3.356 mW a tile
+     - 0.06% (0.74 mV), VDD; VSS 0.08% (0.91 mV)
+     - 6.705 mW a tile
    * - sum
      - 1.6%
-     - 0.907% on VDD, 0.744% on VSS (the project's IR sum)
-     - 0.811%
+     - IR_SUM_TEXT
      -
 
-The block's VDD drop rose from run R11's 0.692% to 0.877% with the fixed
-supply pins (run R13; trial FP7 had estimated 0.91% on the placed block). It
-keeps 0.32 points of the block's 1.2% share. Run R3c, before the grid fix of
-commit d6bd28f, read 2.80% on VSS in the west strip, where three of the four
-VSS straps were never drawn (Chugach-TDEC floorplan, Power grid); runs R7 to
-R13 read 0.88% or less on the final block.
+Peak load is both passes back to back on a window of overlapping tags, with
+all lanes live (statement of work, Physical requirements). Sign-off takes
+power and IR over one decode of case ``peak`` at 7.299 ns, from its ``LOAD``
+to its return to ``IDLE`` (181,990 to 266,729 ns of the run, 84,739 ns;
+``make power-window`` measures the window and fails when a level's
+configuration differs). Release 1.4's figures (run R14: 90.637 mW, IR sum
+0.907%) average the whole run of case ``peak``, in which the sequencer
+decodes in 40% of the cycles; they are not peak-load figures, and release
+1.4's peak-load power is not measured.
 
 The block's figures include the tiles. The tiles' timing views carry no
 power, but sign-off gives each copy of a hardened block the power of that
 block's own sign-off run, at both ``power`` and ``ir`` (trial IR1, on run
-R11's files). In run R13 each ``gen_lane[i].u_lane`` draws 3.356 mW at its
-supply pins in the block's analysis, and 90.634 mW = 63.788 mW + 8 x
-3.356 mW (the sum of R13's ``power/instances.tsv`` and the tile's own run).
-The tiles take 26.846 mW, 29.6% of the block's power (run R13). Their
+R11's files). In run R24 each ``gen_lane[i].u_lane`` draws 6.705 mW at its
+supply pins in the block's analysis, and 107.940 mW = 54.302 mW + 8 x
+6.705 mW (the sum of R24's ``power/instances.tsv`` and the tile's own run).
+The tiles take 53.638 mW, 49.7% of the block's power at peak load. Their
 current enters the block's grid at their Metal5 supply pins and flows in the
-TopMetal1 straps above. At the peak-load workload the block takes
-90.634 mW, about 75.5 mA a rail at 1.2 V, or 15.1 mA a pin when the pins
-share it evenly, and 25% more at 1.25 times that power (arithmetic on run
-R13's figure).
+TopMetal1 straps above. At peak load the block takes 107.940 mW, about
+90.0 mA a rail at 1.2 V, or 18.0 mA a pin when the pins share it evenly,
+and 25% more at 1.25 times that power: 134.9 mW, 112.4 mA a rail
+(arithmetic on run R24's figure).
 
-The drop at the tiles' pins (``scripts/ir_tiles.py``, step 16 of ``make
-signoff``) is worst at tile 6 in the south row: 0.609% (7.304 mV) on VDD
-and 0.539% (6.463 mV) on VSS (run R13; run R11: 0.497%, 5.968 mV, on VSS).
-The block's worst lies in the central band, between the rows. Trial IR1
-measured the tiles' own share of the worst drops by superposition on run
-R11 only (1.257 mV on VSS, 1.559 mV on VDD); no such trial ran on R13. The
-IR sum is 0.907% (0.877% + 0.030%), and 1.134% at 1.25 times peak-load
-power, against 2% (run R13).
+IR_TILES_TEXT
 
 Clocks
 ------
@@ -768,9 +761,11 @@ are R13's to the last digit. What the chip should know:
 - The hand-off abstracts carry antenna areas on every input (tile 207,
   block 27; runs H7 and H9). In the layout each of them has a diode at the
   pin.
-- The IR figures count the tiles' current: block 0.877% VDD, IR sum 0.907%
-  against 1.6% (run R14, with and without ECO 1). They hold only when the
-  chip feeds all ten supply pins (see IR drop).
+- The IR figures count the tiles' current. Release 1.4's (run R14, with
+  and without ECO 1: block 0.877% VDD, IR sum 0.907%) average the whole run
+  of case ``peak`` and are not peak-load figures; revision B's at peak load
+  are in IR drop (run R24). They hold only when the chip feeds all ten
+  supply pins.
 - The block's GDS carries TopMetal2 fill (see Supplies).
 - Equivalence at the block holds but for the TAP's ``tdo`` register, which
   reads the chain's end in test mode; sign-off holds test mode at that gate

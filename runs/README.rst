@@ -772,6 +772,52 @@ One row per run that decided something. Records are in ``records/``.
      - \-
      - stopped at the landing, before its final block
 
+   * - R23
+     - a83bb03 with the tile's output load and the plan's 1.28 (trial)
+     - ``make signoff FLOW_CORES=8``, clean clone; stopped in the block's tree and route
+     - tile +0.089 (flow's extraction)
+     - \-
+     - \-
+     - \-
+     - \-
+     - stopped once the RTL mends were merged (``records/r24.rst``)
+   * - R24
+     - 13d7998, moved to 937af28 and 0875b90
+     - ``make signoff FLOW_CORES=12 CORES=12``, clean clone, empty folder, R24_TIME
+     - tile +0.178; block -0.419 (``u_mf.g_segment[0].u_segment.sum_row_q[3]``)
+     - block -1.067 (7 endpoints)
+     - tile +0.038; block +0.032
+     - 0
+     - 0
+     - ``tdec_lane`` SIGNOFF PASS (29); ``tdec_top`` SIGNOFF FAIL (29 passed; slack); R24_STEPS; power 107.940 mW at peak load (``records/r24.rst``, ``excerpts/r24_signoff.txt``)
+   * - T24a
+     - 13d7998
+     - the trim round (40 moves) on R24's round-2 output, 3 threads
+     - -0.095 (sign-off's extraction after routing; ``mbist_busy`` into ``mf_rd_addr[9]``)
+     - -0.095 (1 endpoint)
+     - +0.032
+     - \-
+     - 0
+     - 12 cells upsized; rounds 3 and 4 of R24 left -0.400 before its trim round (``records/r24.rst``)
+   * - C35
+     - 69b0c33
+     - CI-like from an empty build folder in a clean clone, empty HOME, 3 pinned cores, beside R24
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 31 of 31 steps, 29 min 39 s
+   * - C36
+     - c6ea5d2
+     - CI-like from an empty build folder in a clean clone, empty HOME, 3 pinned cores, beside R24's sign-off
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 31 of 31 steps, 26 min 1 s
+
 R5: clean clone, empty build folder, ``make signoff FLOW_CORES=12``; stopped
 in the block's detailed route once its global route showed the lane
 multiplexer's placement fault (runs/records/r5.rst). (3) By the flow: the

@@ -1,0 +1,107 @@
+Run R24: release 2.0's RTL from a clean checkout
+================================================
+
+Run R24 ran ``make signoff FLOW_CORES=12 CORES=12`` in a clean clone of
+commit 13d7998 (``/work/r24``) with an empty build folder
+(``/var/cache/tdec/r24``), from 14:57:55 UTC on 2026-12-27. It builds
+revision B with the four mends at the ports (design review RB4), the tile's
+outputs constrained to 0.5 pF, the tile plan's 1.28 for tree and repair, and
+the outline that 56% gives the netlist (2,287.20 x 1,527.12 um; tile 559.68 x
+381.78 um). The clone was moved by ``git pull --ff-only`` to commit 937af28
+at 15:13 UTC (the tile's port bench back to its locked text, the race
+bench's test length, documents) and to 0875b90 at 15:43 UTC (cases,
+documents, the pending row); none of these files is an input of a flow
+stage.
+
+Trial R23, started at 14:07 UTC at commit a83bb03 with the tile's output
+load and the tile plan's 1.28, was stopped at 14:57 UTC in the block's tree
+and route, once the RTL mends were merged: its tile's ECO read setup
++0.089 ns by the flow's extraction.
+
+Stage times (file times in the build folder)
+--------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - End (UTC)
+   * - synthesis, both levels
+     - 14:58:16
+   * - tile: placement and tree; routing; ECO, fill, GDS and views
+     - 14:59:11; 15:01:46; 15:03:31
+   * - block: placement
+     - 15:10:12
+   * - block: tree, global and detailed route
+     - 15:53:16
+   * - block: ECO, four functional rounds, the trim round and the hold round
+     - RESULT_ECO_END
+   * - block: fill and GDS
+     - RESULT_GDS_END
+   * - ``signoff_all.sh``
+     - RESULT_SIGNOFF_END
+
+Block before the ECO
+--------------------
+
+Global route ended with no overflow. The route stage's repair read WNS
+-0.178 ns before and +0.050 ns after its hold pass in its own view (0.3 ns
+setup margin; 132 hold buffers). Detailed routing ended with 0 violations.
+Sign-off's extraction of the routed block read -0.807 ns (run R20: -2.068
+ns), into ``cancel_rd_data[46]`` from the sample buffer's read register.
+
+.. list-table:: The ECO's rounds (setup and hold by sign-off's extraction of each round's input, func, slow corner; the repair's own view after its moves)
+   :header-rows: 1
+
+   * - Round
+     - Input setup, ns
+     - Input hold, ns
+     - Repair's view after, ns
+   * - 1
+     - -0.807
+     - +0.032
+     - -0.061
+   * - 2
+     - -0.653 (``u_peak.candidate_value[16]``)
+     - -0.027
+     - +0.230
+   * - 3
+     - -0.232 (``u_mf.g_segment[0].u_segment.sum_row_q[3]``)
+     - +0.032
+     - -0.046
+   * - 4
+     - -0.918 (the same endpoint)
+     - +0.032
+     - +0.133
+   * - 5, trim
+     - -0.400 (the same endpoint)
+     - +0.032
+     - -0.091 (11 cells upsized, each judged on sign-off's extraction)
+   * - 6, hold (shift mode)
+     - -0.370 (the same endpoint; ``signoff run --only slack`` on the trim
+       round's output)
+     - +0.032
+     - \-
+
+Rounds 3 and 4 each read a gain in the repair's view and a loss after
+routing: round 3 went from -0.232 to -0.918 ns. On the endpoint's path the
+round swapped pins and upsized cells, and the rerouted nets grew: the output
+of ``_31315_`` (``sg13g2_xnor2_1``) from 0.034 to 0.055 pF, that of
+``_31323_`` from 0.022 to 0.051 pF. The trim round judged its 11 moves on
+sign-off's extraction, from -0.400 to -0.091 ns at the worst endpoint; after
+its touched nets were routed, sign-off read -0.370 ns. The path is the
+matched filter's select register through the tap select and the segment's
+carry-save tree into segment 0's row register, 6.5 ns of logic with two
+``sg13g2_xnor2_1`` stages into 0.055 to 0.064 pF of wire; the kit has no
+larger ``xnor2``.
+
+Trial T24a (3 threads, in ``/var/cache/tdec/t24``): the trim round with 40
+moves on round 2's output (-0.232 ns) in place of rounds 3 and 4. It
+upsized 12 cells, from -0.232 to -0.056 ns in its view; the worst endpoint
+was then ``mf_rd_addr[9]`` from ``mbist_busy``, whose ``sg13g2_nor2_2``
+drives 0.127 pF and has no larger size. RESULT_T24A
+
+Result of R24
+-------------
+
+RESULT_BODY
