@@ -1109,6 +1109,9 @@ short runs of the project's benches and its own scratch benches.
      - low
      - Run the scan simulation on netlists with the new gates.
      - reading: the gate's test enable is ``scan_en`` as at the others;
-       pending and shadow reset to equal values
-     - open until a layout run's scan simulation
+       pending and shadow reset to equal values. Run R24's final netlists:
+       the scan chain has 8,698 flops (5,026 in the block, 459 in each
+       tile), and the scan simulation passes with both seeds (step 9 of
+       ``make signoff``)
+     - refuted by runs
 

@@ -429,7 +429,7 @@ drops of the two levels add, and the budget is shared as below.
      - 6.705 mW a tile
    * - sum
      - 1.6%
-     - IR_SUM_TEXT
+     - 0.890% (0.814% + 0.076%), the project's IR sum; by rail VDD 0.876%, VSS 0.858%
      -
 
 Peak load is both passes back to back on a window of overlapping tags, with
@@ -455,7 +455,11 @@ TopMetal1 straps above. At peak load the block takes 107.940 mW, about
 and 25% more at 1.25 times that power: 134.9 mW, 112.4 mA a rail
 (arithmetic on run R24's figure).
 
-IR_TILES_TEXT
+The drop at the tiles' pins (``scripts/ir_tiles.py``, step 16 of ``make
+signoff``) is worst at tile 5 in the south row on VDD: 0.707% (8.483 mV),
+and at tile 6 on VSS: 0.649% (7.791 mV) (run R24). The IR sum is 0.890%
+(0.814% + 0.076%), and 1.113% at 1.25 times peak-load power, against 2%
+(run R24).
 
 Clocks
 ------

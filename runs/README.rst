@@ -783,13 +783,13 @@ One row per run that decided something. Records are in ``records/``.
      - stopped once the RTL mends were merged (``records/r24.rst``)
    * - R24
      - 13d7998, moved to 937af28 and 0875b90
-     - ``make signoff FLOW_CORES=12 CORES=12``, clean clone, empty folder, R24_TIME
+     - ``make signoff FLOW_CORES=12 CORES=12``, clean clone, empty folder, 3 h 33 min
      - tile +0.178; block -0.419 (``u_mf.g_segment[0].u_segment.sum_row_q[3]``)
      - block -1.067 (7 endpoints)
      - tile +0.038; block +0.032
      - 0
      - 0
-     - ``tdec_lane`` SIGNOFF PASS (29); ``tdec_top`` SIGNOFF FAIL (29 passed; slack); R24_STEPS; power 107.940 mW at peak load (``records/r24.rst``, ``excerpts/r24_signoff.txt``)
+     - ``tdec_lane`` SIGNOFF PASS (29); ``tdec_top`` SIGNOFF FAIL (29 passed; slack); 16 of 18 steps (the block's sign-off and flat timing failed, both on setup); power 107.940 mW at peak load (``records/r24.rst``, ``excerpts/r24_signoff.txt``)
    * - T24a
      - 13d7998
      - the trim round (40 moves) on R24's round-2 output, 3 threads

@@ -35,11 +35,11 @@ Stage times (file times in the build folder)
    * - block: tree, global and detailed route
      - 15:53:16
    * - block: ECO, four functional rounds, the trim round and the hold round
-     - RESULT_ECO_END
+     - 17:36:09
    * - block: fill and GDS
-     - RESULT_GDS_END
+     - 17:38:33 (flow); 17:42:41 (own fill)
    * - ``signoff_all.sh``
-     - RESULT_SIGNOFF_END
+     - 17:46 the tile's sign-off; 18:05:52 the block's; 18:30:39 the last step
 
 Block before the ECO
 --------------------
@@ -99,9 +99,48 @@ Trial T24a (3 threads, in ``/var/cache/tdec/t24``): the trim round with 40
 moves on round 2's output (-0.232 ns) in place of rounds 3 and 4. It
 upsized 12 cells, from -0.232 to -0.056 ns in its view; the worst endpoint
 was then ``mf_rd_addr[9]`` from ``mbist_busy``, whose ``sg13g2_nor2_2``
-drives 0.127 pF and has no larger size. RESULT_T24A
+drives 0.127 pF and has no larger size. Sign-off's extraction of its output after routing (``signoff run --only slack``) read -0.095 ns at ``mf_rd_addr[9]``, 1 of 12,594 endpoints; the matched filter's segment path met. Main's ECO now runs that order (two functional rounds, then the trim round).
 
 Result of R24
 -------------
 
-RESULT_BODY
+The run ended at 18:30:39 UTC (3 h 33 min, exit status 2);
+``runs/excerpts/r24_signoff.txt`` holds each step's verdict lines. 16 of 18
+steps passed.
+
+- **SIGNOFF PASS tdec_lane**, 29 passed: setup +0.178 ns, hold +0.038 ns,
+  6.705 mW at peak load, IR 0.06% on VDD and 0.08% on VSS, die 559.68 x
+  381.78 um, 4,851 cells by sign-off's count of the synthesised netlist.
+- **SIGNOFF FAIL tdec_top**, 29 passed, ``slack`` failed: -0.419 ns at the
+  slow corner, ``u_mf.u_line.gen_select[0].select_q[1]`` into
+  ``u_mf.g_segment[0].u_segment.sum_row_q[3]``, 7 of 12,594 endpoints, 1.067
+  ns in all. Hold +0.032 ns (fast corner). ``electrical`` 19 of 19 (run R20:
+  2.631 ns of slew on ``lane_peak_bin[3]``), ``clocks`` 16 of 16 (worst clock
+  slew 70.9 ps; R20: 213.41 ps), ``crossings`` 12 of 12. DRC with density and
+  fill (0 violations), LVS, antenna, routing (0 router violations), gatesim
+  24 of 24, equiv, rtl, coverage and mutants (96.7% and 80%; survivors 25,
+  93, 98, 102, 109) pass. Power 107.940 mW at peak load (one decode of case
+  ``peak``, 84,739 ns): own cells and SRAMs 54.302 mW, tiles 8 x 6.705 mW;
+  IR 0.814% (9.77 mV) on VDD and 0.78% on VSS. 27,787 cells by sign-off's
+  count, 62,281 at all levels; wire 3.590 m.
+- Step 12, the IR sum: 0.890% (block 0.814% with each tile at 6.705 mW, tile
+  0.076%), against 1.6%; by rail VDD 0.876%, VSS 0.858%.
+- Step 13, flat timing, failed on the same setup path (func, slow corner:
+  -0.419 ns); the other three modes and corners pass (hold +0.031 ns at
+  the fast corner).
+- Step 6, the tile's floorplan check: logic density 64.6% against 65% (R20:
+  65.6%).
+- Passed as well: decap 4.91%, hold buffers 2.49%, spare distance 130.6 um,
+  the block's floorplan check, the four-state check of the RTL (5 of 5), the
+  scan simulation (8,698 flops from ``tdi`` to ``tdo``: 5,026 in the block, 459
+  in each tile, one lockup latch; both seeds unloaded the same 61,010 bits),
+  the tdo cone, the memory test on the final netlists (6 of 6), the strict
+  antenna deck (0 gate shapes over 200), the tile's 189 inputs against a
+  2,000 um wire (0), IR at the tiles' pins (worst 0.707% on VDD at tile 5,
+  0.649% on VSS at tile 6), the reset bench on the final netlists, and the
+  four-state check on the final netlists (3 of 3).
+
+``runs/signoff.csv`` keeps release 1.4's recorded figures: R24's block did
+not sign off, and its ``--record`` figures stay in this record and the
+excerpt.
+

@@ -39,7 +39,7 @@ a `WRITE` packet's beats take effect together at its last beat, a memory-test
 request while a test runs is ignored, no window is lost to a test that
 starts as it completes, and every fail flag reaches the TAP's side before
 `done`. It is not signed off. Run R24, `make signoff` from a clean clone and an
-empty build folder (RUN_TIME, `runs/records/r24.rst`), signed off the tile and
+empty build folder (3 h 33 min, `runs/records/r24.rst`), signed off the tile and
 failed the block on setup slack alone: -0.419 ns into segment 0's row
 register of the matched filter. The ECO's third and fourth rounds lost there
 what their own view gained (-0.232 ns after round two, -0.918 ns after round
@@ -72,9 +72,9 @@ figures are those of a block one step short of closure.
 | power by sign-off | 90.634 mW at the block, 3.356 mW a tile, averaged over the whole run of case `peak` | 107.940 mW at the block, 6.705 mW a tile, at peak load (one decode of case `peak`) |
 | setup, slow corner | +0.044 ns block, +0.331 ns tile | -0.419 ns block, +0.178 ns tile |
 | hold, fast corner | +0.030 ns block, +0.012 ns tile | +0.032 ns block, +0.038 ns tile |
-| IR, sum of block and tile | 0.907% (whole-run average) | IR_SUM at peak load (block VDD 0.81%, tile 0.06%) |
+| IR, sum of block and tile | 0.907% (whole-run average) | 0.890% at peak load (block VDD 0.81%, tile 0.06%) |
 | wire length, block | 3.749 m | 3.590 m |
-| `make signoff`, clean folder | 3 h 34 min (R14, with ECO 1) | RUN_TIME (R24) |
+| `make signoff`, clean folder | 3 h 34 min (R14, with ECO 1) | 3 h 33 min (R24) |
 | `decode_cycles`, peak workload (bench) | 10,758 | 11,699 |
 | longest known decode (case `budget`, `make budget`) | not measured | 11,899 at 137 MHz; 11,965 at a clock ratio of 5.85 |
 | minimum `clk` / `s_axis_aclk` ratio (integration notes) | 5.25 | 5.85 (99.5 MHz at 17.0 MHz), an interface change |
@@ -132,7 +132,7 @@ last digit shown, unless both are named.
 | 1.5:1 outline at 56% utilisation | die 2,440.32 x 1,629.18 um (core 1.5:1), 55.8% (own check) | met |
 | Pins west, east, supplies north on TopMetal1 | floorplan check 13 of 13 on the final block (own check); the ECO moves no pin (`frozen`) | met |
 | Signals Metal1 to Metal5, grid Metal5 and TopMetal1 | floorplan check passes (own check); the ECO's wires on Metal1 to Metal5 | met |
-| Static IR within 1.6% (tile 0.4%, block 1.2%) at peak-load power | tile 0.030%; block 0.877% (VDD) at 90.637 mW with each tile's 3.356 mW at its supply pins; sum 0.907% (own check); all averaged over the whole run of case `peak`, not at peak load | not shown at peak load for release 1.4; revision B at peak load: sum IR_SUM (run R24) |
+| Static IR within 1.6% (tile 0.4%, block 1.2%) at peak-load power | tile 0.030%; block 0.877% (VDD) at 90.637 mW with each tile's 3.356 mW at its supply pins; sum 0.907% (own check); all averaged over the whole run of case `peak`, not at peak load | not shown at peak load for release 1.4; revision B at peak load: sum 0.890% (run R24) |
 | No antenna violations on the final GDS | `antenna` passes at both levels and for the ECO; the strict deck lists 0 gate shapes over 200 on the frozen block and on the ECO's GDS, copies counted (the ECO's in run R14b, after the step's path fix); the tile's inputs against a 2,000 um wire: 0 (own checks) | met |
 | Hold buffers under 10% of cell area | 1.72% with the tiles (own check) | met |
 | Spare-cell groups within 150 um of every cell | farthest cell 129.5 um, 190 groups; without the ECO's groups 6 and 8, 129.5 um, 188 groups (own check) | met |
@@ -224,7 +224,7 @@ starts with an empty one. A link to a cache folder, made by hand, serves too.
   for the tile and the block, the project's checks, flat timing, the
   netlist simulations, and the reset bench and four-state check on the
   final netlists (18 steps). It runs outside CI; on main it builds revision
-  B (run R24: RUN_TIME; release 1.4's run R14: 3 h 34 min).
+  B (run R24: 3 h 33 min; release 1.4's run R14: 3 h 34 min).
 - `make handoff FLOW_CORES=4` writes the views for chip integration into
   `build/handoff/` (`doc/integration.rst`): GDS, LEF, Liberty, netlists,
   SPEF and stand-alone SDCs, which it reads in plain `sta`.
