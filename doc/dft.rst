@@ -600,9 +600,8 @@ The chain check and the scan simulation of the netlists (``make scan-check``,
 ``make scan-sim``) are under Scan chains above. Their logs go to
 ``build/scan``.
 
-The results below were written here with the benches' RTL (the ``tap`` run
-at commit 4574dbf, the memory-test runs at commit f07f922). No run record
-keeps them, and the benches have not been run again for these notes.
+The results below are those of ``make unit-dft`` at commit 245552e (9 runs,
+0 failed).
 
 .. list-table:: Unit benches of the TAP and the memory test
    :header-rows: 1
@@ -617,14 +616,14 @@ keeps them, and the benches have not been run again for these notes.
        the test clock, ``scan_en``, ``tdo_en`` and ``test_mode`` against a
        reference TAP over a random TMS walk; a capture and shift through a
        chain on both roots; resets held in test mode
-     - 76 checks, 0 failed
+     - 80 checks, 0 failed
    * - ``mbist``
      - every access in March C- order; compares one cycle after each read;
        enables low around each ``bist_en`` change; a request waiting for the
        sequencer; ``trst_n`` and a second request in mid-test; the fail
-       vector final as ``done`` rises
-     - 19 checks, 0 failed; 2,566 busy cycles, 2,568 cycles from
-       ``mbist_request`` to ``done``
+       vector final as ``done`` rises; each set flag up 2 ``clk`` cycles
+       before ``done``
+     - 21 checks, 0 failed; 2,568 busy cycles
    * - ``mbist_stuck_bank``
      - lane 3's bank, word 90 bit 7 stuck at 1 in the first test only
      - fail vector ``0x0100`` (lane 3), then ``0x0000`` in a second test
@@ -634,8 +633,25 @@ keeps them, and the benches have not been run again for these notes.
    * - ``mbist_last_read``
      - sample buffer macro 2, word 255 bit 41 stuck at 1 in the last read only
        (read 1,280)
-     - fail vector ``0x0004`` in both tests, already as ``done`` rises. Without
-       the settle phase the vector at ``done`` is ``0x0000`` (3 checks failed)
+     - fail vector ``0x0004`` in both tests, the flag up 2 ``clk`` cycles
+       before ``done``
+   * - ``mbist_last_read_codebook``
+     - the codebook, word 255 bit 50, last read only
+     - ``0x0010``, 2 cycles before ``done``
+   * - ``mbist_last_read_bank``
+     - lane 3's bank wrapper, word 255 bit 7, last read only
+     - ``0x0100``, 3 cycles before ``done``
+   * - ``mbist_tile``
+     - the lanes as tile banks (``tdec_lane_bank``) on a clock gated by
+       ``mbist_busy``, passing
+     - fail vector 0; 2,570 cycles from ``mbist_request`` to ``done``
+   * - ``mbist_last_read_tile``
+     - as ``mbist_tile``, lane 3's bank, word 255 bit 7, last read only
+     - ``0x0100``, 3 cycles before ``done``
+
+On the RTL before the settle phase of 3 cycles (commit a83bb03) the
+last-read runs' leads were 0 cycles (buffer and codebook) and 1 (bank and
+tile bank), and each failed the lead check.
 
 Memory test of the netlists
 ---------------------------
