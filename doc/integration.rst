@@ -29,15 +29,23 @@ the block. It has no signed-off layout yet, so every layout figure in these
 notes is release 1.4's unless this section gives it. Its ports and registers
 are release 1.4's. What changes for the chip:
 
-- Outline. Revision B's die is 2,276.16 x 1,519.56 um (release 1.4:
-  2,440.32 x 1,629.18 um), pinned at its RTL freeze with the matched
-  filter's tree register. Pins keep their sides.
+- Outline. Revision B's die is 2,287.20 x 1,527.12 um (release 1.4:
+  2,440.32 x 1,629.18 um), the outline that 56% gives the netlist with the
+  mends at the ports (commit 13d7998). Pins keep their sides.
 - Supply taps. The five TopMetal1 pins of each rail lie on the north edge,
   28 um wide and 10 um deep, centred 32 um west (``VDD``) and 32 um east
   (``VSS``) of (2k + 1)/10 of the die's width, k = 0 to 4: ``VDD`` at x =
-  195.62, 650.85, 1,106.08, 1,561.31 and 2,016.54 um, ``VSS`` at 259.62,
-  714.85, 1,170.08, 1,625.31 and 2,080.54 um (pin centres, frozen floorplan).
-- Views, power and clock latency come with release 2.0's run.
+  196.72, 654.16, 1,111.60, 1,569.04 and 2,026.48 um, ``VSS`` at 260.72,
+  718.16, 1,175.60, 1,633.04 and 2,090.48 um (pin centres).
+- Power at peak load: 107.940 mW, about 90.0 mA a rail (run R24, see IR
+  drop). Views and clock latency come with release 2.0's run.
+- Behaviour at the ports (interface specification, Where requests meet): a
+  ``WRITE`` packet's writes take effect together at its last beat; a
+  memory-test request while a test runs is ignored, and a window whose last
+  sample is taken as a test would start is decoded first; the test holds
+  ``busy`` for 2,568 cycles, and every fail flag reaches the ``tck`` side
+  before ``done``. Release 1.4 has none of these four mends (design review
+  RB4).
 
 - Clock ratio. ``clk`` must run at least 5.85 times as fast as
   ``s_axis_aclk``, 99.5 MHz at a 17.0 MHz sample clock, in place of
