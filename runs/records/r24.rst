@@ -140,7 +140,7 @@ steps passed.
   0.649% on VSS at tile 6), the reset bench on the final netlists, and the
   four-state check on the final netlists (3 of 3).
 
-``runs/signoff.csv`` keeps release 1.4's recorded figures: R24's block did
-not sign off, and its ``--record`` figures stay in this record and the
-excerpt.
+``runs/signoff.csv`` holds the tile's figures of R24, whose sign-off
+passed. Its block rows stay release 1.4's: R24's block did not sign off, and
+its figures stay in this record and the excerpt.
 
