@@ -799,6 +799,15 @@ One row per run that decided something. Records are in ``records/``.
      - \-
      - 0
      - 12 cells upsized; rounds 3 and 4 of R24 left -0.400 before its trim round (``records/r24.rst``)
+   * - REL24L
+     - 245552e's recorded figures, R24's tile
+     - ``signoff run signoff/tdec_lane.toml --release``
+     - tile +0.178
+     - 0
+     - tile +0.038
+     - \-
+     - 0
+     - ``tdec_lane`` SIGNOFF PASS, 30 passed (``excerpts/rel24_lane_release.txt``)
    * - C35
      - 69b0c33
      - CI-like from an empty build folder in a clean clone, empty HOME, 3 pinned cores, beside R24

@@ -144,3 +144,6 @@ steps passed.
 passed. Its block rows stay release 1.4's: R24's block did not sign off, and
 its figures stay in this record and the excerpt.
 
+Run REL24L, ``signoff run signoff/tdec_lane.toml --release`` on R24's tile
+with those recorded figures (``runs/excerpts/rel24_lane_release.txt``):
+SIGNOFF PASS, 30 passed. The block has no release run: its sign-off fails.

@@ -15,7 +15,7 @@ once and placed eight times.
 
 | Release | Commit | Run | Sign-off |
 |---|---|---|---|
-| revision B (main, in progress) | RTL at 13d7998 (the mends at the ports, design review RB4, after the tree register of effa5f0); main at this landing | `make signoff` run R24 from a clean clone (13d7998, moved to 0875b90 before sign-off; `runs/records/r24.rst`), trial T24a on its databases, CI-like runs C35 (31 of 31 at 69b0c33) and C36 (31 of 31 at c6ea5d2, 26 min on 3 pinned cores beside R24's sign-off) | not signed off: `tdec_lane` SIGNOFF PASS (R24: 29 passed, setup +0.178 ns, hold +0.038 ns); `tdec_top` SIGNOFF FAIL in R24 on `slack` alone (-0.419 ns, 7 of 12,594 endpoints, the matched filter's segment 0; 29 passed); electrical, clocks and crossings, R20's other misses, pass |
+| revision B (main, in progress) | RTL at 13d7998 (the mends at the ports, design review RB4, after the tree register of effa5f0); main at this landing | `make signoff` run R24 from a clean clone (13d7998, moved to 0875b90 before sign-off; `runs/records/r24.rst`), trial T24a on its databases, CI-like runs C35 (31 of 31 at 69b0c33) and C36 (31 of 31 at c6ea5d2, 26 min on 3 pinned cores beside R24's sign-off) | not signed off: `tdec_lane` SIGNOFF PASS (R24: 29 passed, setup +0.178 ns, hold +0.038 ns; `--release` 30 passed, run REL24L); `tdec_top` SIGNOFF FAIL in R24 on `slack` alone (-0.419 ns, 7 of 12,594 endpoints, the matched filter's segment 0; 29 passed); electrical, clocks and crossings, R20's other misses, pass |
 | 1.4 (current release) | 127fd54 | R14 | SIGNOFF PASS at `tdec_lane`, `tdec_top` (frozen design) and `tdec_top.eco1` (the block with ECO 1), 25 of 26 steps of `scripts/signoff_all.sh` (step 22 failed on its own report path); after the fix, `make signoff` again in R14's folder: 26 of 26 (run R14b); `signoff run --release` passes at all three (30, 31 and 32 passed, run REL14) |
 | 1.3 | 821abb6 | R13 | SIGNOFF PASS at `tdec_lane` and `tdec_top`; `--release` passed at both (run REL13) |
 | 1.2 | 064863b | R11 | SIGNOFF PASS at both levels; `--release` passed at both (run REL12) |
