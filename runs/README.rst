@@ -800,7 +800,7 @@ One row per run that decided something. Records are in ``records/``.
      - 0
      - 12 cells upsized; rounds 3 and 4 of R24 left -0.400 before its trim round (``records/r24.rst``)
    * - REL24L
-     - 245552e's recorded figures, R24's tile
+     - 7592134 (the tile's R24 figures recorded), R24's tile
      - ``signoff run signoff/tdec_lane.toml --release``
      - tile +0.178
      - 0
