@@ -99,7 +99,12 @@ Trial T24a (3 threads, in ``/var/cache/tdec/t24``): the trim round with 40
 moves on round 2's output (-0.232 ns) in place of rounds 3 and 4. It
 upsized 12 cells, from -0.232 to -0.056 ns in its view; the worst endpoint
 was then ``mf_rd_addr[9]`` from ``mbist_busy``, whose ``sg13g2_nor2_2``
-drives 0.127 pF and has no larger size. Sign-off's extraction of its output after routing (``signoff run --only slack``) read -0.095 ns at ``mf_rd_addr[9]``, 1 of 12,594 endpoints; the matched filter's segment path met. Main's ECO now runs that order (two functional rounds, then the trim round).
+drives 0.127 pF and has no larger size. Sign-off's extraction of its output after routing (``signoff run --only slack``) read -0.095 ns at ``mf_rd_addr[9]``, 1 of 12,594 endpoints; the matched filter's segment path met. Main's ECO now runs that order (two functional rounds, then the trim round). Probe T24b on T24a's routed block, sizes changed in place and sign-off's
+extraction read again: the ``sg13g2_nor2_2`` drives ``fanout6347``
+(``sg13g2_buf_16``, the head of the ``mbist_busy`` enable's tree) and
+``fanout6340``; ``fanout6347`` at ``sg13g2_buf_8`` reads -0.139 ns and at
+``sg13g2_buf_4`` -0.351 ns (-0.095 ns as routed), so a smaller load does not
+mend the path; a buffer behind the gate or a register does.
 
 Result of R24
 -------------
