@@ -5,7 +5,8 @@
 // whether its spill is continued, and the beat after a window's last sample
 // waits until the sequencer takes the window. While mbist_busy is 1, from the
 // cycle after the sequencer chooses a memory test until the test ends, every
-// beat is dropped and counted, and a partial window is discarded.
+// beat is dropped and counted, and a partial window is discarded; a flush
+// that comes then still gives its framing-error word.
 module tdec_frame (
   input  logic        clk,
   input  logic        rst_n,
@@ -100,7 +101,8 @@ module tdec_frame (
   assign window_good   = window_sample && beat_last && count_at_last;
   assign window_short  = window_sample && beat_last && !count_at_last;
   assign long_end      = sample_beat && long_drop && beat_last;
-  assign flush_partial = flush && !mbist_busy && (sample_count != 12'd0);
+  // A flush comes from a header taken before the hold, so it acts whenever it comes.
+  assign flush_partial = flush && (sample_count != 12'd0);
   assign mbist_partial = mbist_busy && (sample_count != 12'd0);
   assign framing_error = window_short || long_end || flush_partial;
   assign discard       = framing_error || mbist_partial;

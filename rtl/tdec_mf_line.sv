@@ -19,7 +19,7 @@ module tdec_mf_line (
 );
 
   localparam int ROWS   = 16;
-  localparam int GROUPS = 4;
+  localparam int GROUPS = 8;
 
   logic signed [7:0] part [8];
   logic signed [7:0] previous_q [2];
@@ -87,10 +87,10 @@ module tdec_mf_line (
   // the odd chips 2k - 1 column e xor 4 (j = n + 58) at the same row. Those two
   // columns are the low and high pair of the part, {0, e[1:0]} and
   // {1, e[1:0]}, so each row needs a 4:1 select of each, and flip = e[2].
-  // Each group of four rows has its own copy of the select: a one-hot ring of
+  // Each group of two rows has its own copy of the select: a one-hot ring of
   // e[1:0] and the flip, loaded with byte_index (e = 6) and stepped with it.
-  // The taps' multiplexers then take register outputs with no decode and a
-  // quarter of the fanout.
+  // The taps' multiplexers then take register outputs with no decode and an
+  // eighth of the fanout.
   for (genvar g = 0; g < GROUPS; g++) begin : gen_select
     logic [3:0] select_q;
     logic       flip_q;
@@ -109,14 +109,17 @@ module tdec_mf_line (
     assign flip_group[g] = flip_q;
   end
 
-  assign flip = flip_group;
+  // segment s's flip from the group of its first two rows
+  for (genvar s = 0; s < 4; s++) begin : gen_flip
+    assign flip[s] = flip_group[2*s];
+  end
 
-  // low and high pair of each row, rows 15 - 4g to 12 - 4g in group g
+  // low and high pair of each row, rows 15 - 2g and 14 - 2g in group g
   // one-hot AND-OR select, in two pairs
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
       logic [3:0] row_select;
-      row_select = select[3 - r/4];
+      row_select = select[(15 - r) / 2];
       low[r]     = ((entry[0][r] & {9{row_select[0]}}) | (entry[1][r] & {9{row_select[1]}}))
                  | ((entry[2][r] & {9{row_select[2]}}) | (entry[3][r] & {9{row_select[3]}}));
       high[r]    = ((entry[4][r] & {9{row_select[0]}}) | (entry[5][r] & {9{row_select[1]}}))
@@ -134,13 +137,13 @@ module tdec_mf_line (
     for (int c = 0; c < 31; c++) begin
       if (c % 2 == 0) begin
         if (c % 8 == 0) begin
-          taps[9*c +: 9] = flip_group[c/8] ? high[15 - c/2] : low[15 - c/2];
+          taps[9*c +: 9] = flip_group[c/4] ? high[15 - c/2] : low[15 - c/2];
         end else begin
           taps[9*c +: 9] = low[15 - c/2];
         end
       end else begin
         if (c % 8 == 7) begin
-          taps[9*c +: 9] = flip_group[c/8] ? low[14 - c/2] : high[14 - c/2];
+          taps[9*c +: 9] = flip_group[(c/2 + 1)/2] ? low[14 - c/2] : high[14 - c/2];
         end else begin
           taps[9*c +: 9] = high[14 - c/2];
         end

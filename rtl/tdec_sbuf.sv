@@ -64,6 +64,7 @@ module tdec_sbuf (
   logic        mf_read_2;
   logic [1:0]  read_macro_1;
   logic        ingest_write;
+  logic [3:0]  ingest_request;
   logic [63:0] write_data;
   logic [3:0]  write_mask;
   logic [1:0]  read_macro_2;
@@ -78,13 +79,16 @@ module tdec_sbuf (
   assign write_mask   = ingest_write ? in_mask : cancel_wr_mask;
 
   for (genvar m = 0; m < 4; m++) begin : gen_grant
-    assign ingest_macro[m]    = in_valid && !mbist_busy && (in_addr[9:8] == 2'(m));
+    assign ingest_request[m]  = in_valid && (in_addr[9:8] == 2'(m));
+    assign ingest_macro[m]    = ingest_request[m] && !mbist_busy;
     assign cancel_wr_macro[m] = cancel_wr_valid && (cancel_wr_addr[9:8] == 2'(m));
     assign mf_macro[m]        = mf_rd_valid && (mf_rd_addr[9:8] == 2'(m));
     assign cancel_rd_macro[m] = cancel_rd_valid && (cancel_rd_addr[9:8] == 2'(m));
 
     assign cancel_wr_here[m] = !mbist_busy && !ingest_write && cancel_wr_macro[m];
-    assign mf_here[m]        = !mbist_busy && !ingest_macro[m] && !cancel_wr_macro[m] && mf_macro[m];
+    // The matched filter never reads while the memory test holds the block, so
+    // its grant leaves mbist_busy out, and the macro enable below keeps it.
+    assign mf_here[m]        = !ingest_request[m] && !cancel_wr_macro[m] && mf_macro[m];
     assign cancel_rd_here[m] = !mbist_busy && !ingest_macro[m] && !cancel_wr_macro[m] && !mf_rd_ready
                             && cancel_rd_macro[m];
   end
