@@ -134,12 +134,13 @@ $(B)/%/synth.v: $(B)/%/synth.stamp
 # floorplans, from both levels' synthesised areas
 # The outline is the 1.5:1 core that 56% gives the synthesised netlist.
 # OUTLINE (die width and height in um) pins a frozen one instead: at
-# LANES = 8, revision B's, which 56% gave its netlist with the packet commit's
-# pending registers, the memory-test mends and the tile plan's 1.28 (2276.16
-# 1519.56 at commit effa5f0, release 1.4's 2440.32 1629.18). Another LANES
+# LANES = 8, revision B's, which 56% gave its netlist with the mends at the
+# ports, the flush mend, the tap selects in eight groups and the tile plan's
+# 1.28 (2287.20 1527.12 before the last two, release 1.4's 2440.32
+# 1629.18). Another LANES
 # takes the outline that 56% gives it. AREA_SCALE scales both levels' cell
 # areas, for a trial outline of a netlist of another size.
-OUTLINE ?= $(if $(filter 8,$(LANES)),2287.20 1527.12)
+OUTLINE ?= $(if $(filter 8,$(LANES)),2292.96 1530.90)
 AREA_SCALE ?= 1
 FLOORPLAN_DIE = $(if $(strip $(OUTLINE)),--die $(OUTLINE)) --area-scale $(AREA_SCALE)
 FLOORPLAN_INPUTS = flow/floorplan.py $(B)/tdec_lane/synth/stat.json $(B)/tdec_top/synth/stat.json rtl/tdec_lane.sv rtl/tdec_top.sv
