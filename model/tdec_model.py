@@ -15,6 +15,16 @@ SPILL = 61
 
 # Amplitude scale by |lane offset|: 171 over the segments' coherent gain at DPHI = 512
 AMPLITUDE_GAIN = (171, 172, 175, 181, 189, 200, 215, 235, 261, 296)
+# Aliases. Segment sums 16 samples apart cannot tell frequencies fs/16 apart, so at
+# DPHI = 512 lanes h and h + 8 see the same tag. The tracker finds the sample step
+# from the 16-sample and 15-sample segment steps and moves the tag to the lane
+# fs/16 away when the step is closer to that lane's frequency.
+ALIAS_LANES = 8
+ALIAS_DPHI = 512
+ALIAS_LIMIT = 2048
+# The phase of y in lane h less its phase in lane h + 8, for a tag at lane h + 8's
+# frequency: the segment centres turn by c_j / 16 of a turn, weighted by length.
+ALIAS_PHASE = 29805
 STORE = 4096
 PULSES = 16
 PULSE_SPACING = 128
@@ -161,6 +171,7 @@ class TrackResult:
     delta_c: int
     phase: list
     amplitude: int
+    lane: int
 
 
 @dataclass
@@ -252,8 +263,18 @@ def best_lane(peaks):
     return best, peaks[best][1], peaks[best][0]
 
 
-def excluded_bins(lane, first_lane, first_bin):
-    if first_lane is None or abs(lane - first_lane) > 1:
+def alias_lanes(lane, lanes, dphi):
+    """Lanes fs/16 from lane, which see its tags too."""
+    if dphi != ALIAS_DPHI:
+        return ()
+    return tuple(other for other in (lane - ALIAS_LANES, lane + ALIAS_LANES) if 0 <= other < lanes)
+
+
+def excluded_bins(lane, first_lane, first_bin, lanes=LANES, dphi=ALIAS_DPHI):
+    if first_lane is None:
+        return ()
+    centres = (first_lane,) + alias_lanes(first_lane, lanes, dphi)
+    if all(abs(lane - centre) > 1 for centre in centres):
         return ()
     return tuple((first_bin + offset) % BINS for offset in (-1, 0, 1))
 
@@ -268,18 +289,19 @@ def run_pass(real, imag, settings, first=None):
         y_real, y_imag = lane_sum(sums_real, sums_imag, settings.phasors[lane])
         bank = accumulate_bank(lane_metric(y_real, y_imag, settings.metric_shift))
         first_lane, first_bin = first if first else (None, None)
-        peaks.append(lane_peak(bank, excluded_bins(lane, first_lane, first_bin)))
+        peaks.append(lane_peak(bank, excluded_bins(lane, first_lane, first_bin, lanes,
+                                                   settings.dphi)))
         lane_outputs.append((y_real, y_imag))
     return (sums_real, sums_imag), lane_outputs, peaks
 
 
 # Track
 
-def coarse_product(sums_real, sums_imag, position):
+def coarse_product(sums_real, sums_imag, position, segments=range(3)):
     """Sum over j of S'_j+1 conj(S'_j) at one position, S' = S >>> 4."""
     real = 0
     imag = 0
-    for segment in range(3):
+    for segment in segments:
         a = int(sums_real[segment + 1, position]) >> 4
         b = int(sums_imag[segment + 1, position]) >> 4
         c = int(sums_real[segment, position]) >> 4
@@ -301,6 +323,8 @@ def track(sums, lane_output, lane, bin_, settings):
     magnitudes = []
     coarse_real = 0
     coarse_imag = 0
+    short_real = 0
+    short_imag = 0
     for position in positions:
         alpha, rho = cordic(int(y_real[position]), int(y_imag[position]))
         alphas.append(alpha)
@@ -308,6 +332,9 @@ def track(sums, lane_output, lane, bin_, settings):
         real, imag = coarse_product(sums_real, sums_imag, position)
         coarse_real += real
         coarse_imag += imag
+        real, imag = coarse_product(sums_real, sums_imag, position, (2,))
+        short_real += real
+        short_imag += imag
 
     # Coarse estimate, relative to the lane
     theta_c, _ = cordic(coarse_real, coarse_imag)
@@ -351,10 +378,26 @@ def track(sums, lane_output, lane, bin_, settings):
         size = ((magnitudes[k] >> shift) * COS[table_index(errors[k])]) >> 7
         soft.append(decisions[k] * size)
 
+    # Alias: the sample step is the 16-sample step less the 15-sample step of
+    # segments 2 to 3; a step 2,048 or more from the lane's own moves the tag to
+    # the lane fs/16 away, where there is one.
+    turns = 0
+    lanes = settings.phasors.shape[0]
+    if alias_lanes(lane, lanes, settings.dphi):
+        long_step, _ = cordic(coarse_real - short_real, coarse_imag - short_imag)
+        short_step, _ = cordic(short_real, short_imag)
+        error = wrap(long_step - short_step - ((offset * settings.dphi) >> 1))
+        turns = 1 if error >= ALIAS_LIMIT else (-1 if error < -ALIAS_LIMIT else 0)
+        if lane + ALIAS_LANES * turns not in alias_lanes(lane, lanes, settings.dphi):
+            turns = 0
+    lane += ALIAS_LANES * turns
+    offset += 2 * ALIAS_LANES * turns
+
     # Per-pulse phase and amplitude
-    phase = [(alphas[k] + (HALF_TURN if decisions[k] < 0 else 0)) % TURN for k in range(PULSES)]
+    phase = [(alphas[k] + (HALF_TURN if decisions[k] < 0 else 0) - turns * ALIAS_PHASE) % TURN
+             for k in range(PULSES)]
     amplitude = min(255, (sum(magnitudes) * AMPLITUDE_GAIN[abs(offset)]) >> 16)
-    return TrackResult(soft, half_turn, theta_f, delta_c, phase, amplitude)
+    return TrackResult(soft, half_turn, theta_f, delta_c, phase, amplitude, lane)
 
 
 # Score
@@ -463,7 +506,7 @@ def detect(store, base, continued, settings, codebook, codebook_valid, first=Non
         return None, value
     track_result = track(sums, lane_outputs[lane], lane, bin_, settings)
     score_result = score(track_result.soft, track_result.half_turn, codebook, codebook_valid)
-    return Detection(lane, bin_, value, track_result, score_result), value
+    return Detection(track_result.lane, bin_, value, track_result, score_result), value
 
 
 def decode(store, base, continued, settings, codebook, codebook_valid):

@@ -1,7 +1,8 @@
 // Best lane peak after a pass, compared with the detection threshold.
 // The lanes are visited one a cycle: the selected lane's peak is registered,
 // then compared with the best so far, so a later lane wins only when strictly
-// larger. The threshold compare takes one more cycle before done.
+// larger. The threshold compare takes one more cycle before done. Above 8 lanes
+// the tracker may move the best lane 8 up or down, to the tag's alias.
 module tdec_peak #(
   parameter int LANES = 8
 ) (
@@ -11,6 +12,8 @@ module tdec_peak #(
   input  logic [LANES*24-1:0]   lane_value,
   input  logic [LANES*7-1:0]    lane_bin,
   input  logic [23:0]           threshold,
+  input  logic                  move,
+  input  logic                  move_up,
   output logic                  done,
   output logic [3:0]            best_lane,
   output logic [6:0]            best_bin,
@@ -104,6 +107,8 @@ module tdec_peak #(
     end else if (candidate_valid && (candidate_first || candidate_value > best_value)) begin
       best_lane <= candidate_lane;
       best_bin  <= candidate_bin;
+    end else if ((LANES > 8) && move) begin
+      best_lane <= move_up ? (best_lane + 4'd8) : (best_lane - 4'd8);
     end
   end
 

@@ -2,8 +2,14 @@
 // the sample buffer; the sequencer runs each window through the matched filter,
 // the Doppler lanes, peak, track, score and cancel, and the report unit sends
 // the results. Each lane's clock is opened only while it has work.
+// TDEC_LANES sets LANES' default, so that a bench can build the block at
+// another lane count; synthesis sets LANES itself.
+`ifndef TDEC_LANES
+`define TDEC_LANES 8
+`endif
+
 module tdec_top #(
-  parameter int LANES = 8
+  parameter int LANES = `TDEC_LANES
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -127,6 +133,8 @@ module tdec_top #(
   logic                peak_start;
   logic                peak_done;
   logic [3:0]          peak_lane;
+  logic                lane_move;
+  logic                lane_move_up;
   logic [6:0]          peak_bin;
   logic [23:0]         peak_value;
   logic                peak_detected;
@@ -419,9 +427,32 @@ module tdec_top #(
                           || mbist_busy
                           || phasor_we[h]
                           || phasor_commit;
-    assign lane_exclude[h] = exclude_active
-                          && ((exclude_lane == 4'(h - 1)) || (exclude_lane == 4'(h))
-                           || (exclude_lane == 4'(h + 1)));
+    // Pass 2 leaves out bins around pass 1's tag in the lanes next to its lane and,
+    // above 8 lanes at DPHI = 512, next to its alias 8 lanes away, where the
+    // residue shows as well.
+    if (LANES > 8) begin : gen_alias_exclude
+      logic alias_near;
+
+      always_comb begin
+        alias_near = 1'b0;
+        for (int d = -1; d <= 1; d++) begin
+          if ((h + d >= 0) && (h + d < LANES) && (h + d - 8 >= 0)) begin
+            alias_near = alias_near || (exclude_lane == 4'(h + d - 8));
+          end
+          if ((h + d >= 0) && (h + d < LANES) && (h + d + 8 < LANES)) begin
+            alias_near = alias_near || (exclude_lane == 4'(h + d + 8));
+          end
+        end
+      end
+
+      assign lane_exclude[h] = exclude_active
+                            && ((exclude_lane == 4'(h - 1)) || (exclude_lane == 4'(h))
+                             || (exclude_lane == 4'(h + 1)) || (alias_near && (dphi == 16'd512)));
+    end else begin : gen_exclude
+      assign lane_exclude[h] = exclude_active
+                            && ((exclude_lane == 4'(h - 1)) || (exclude_lane == 4'(h))
+                             || (exclude_lane == 4'(h + 1)));
+    end
 
     tdec_lane u_lane (
       .clk             (core_clk),
@@ -487,6 +518,8 @@ module tdec_top #(
     .lane_value (lane_peak_value),
     .lane_bin   (lane_peak_bin),
     .threshold  (threshold),
+    .move       (lane_move),
+    .move_up    (lane_move_up),
     .done       (peak_done),
     .best_lane  (peak_lane),
     .best_bin   (peak_bin),
@@ -495,7 +528,9 @@ module tdec_top #(
   );
 
   // phase tracker
-  tdec_track u_track (
+  tdec_track #(
+    .LANES (LANES)
+  ) u_track (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
     .start        (track_start),
@@ -519,6 +554,8 @@ module tdec_top #(
     .phase_head   (pulse_phase),
     .phase_advance (phase_advance),
     .amplitude    (amplitude),
+    .lane_move    (lane_move),
+    .lane_move_up (lane_move_up),
     .shared_index (table_index),
     .shared_cosine (table_cosine),
     .shared_product(sine_product)

@@ -6,7 +6,13 @@
 // multiplier serves both the coarse products and the loop. The canceller reads the
 // per-pulse phases in order at the head of the pulse store, turning it a pulse at a time,
 // and uses the trigonometric table and the multiplier while the tracker is idle.
-module tdec_track (
+// Above 8 lanes, lanes 8 apart (fs/16 at DPHI = 512) see the same tag. After done the
+// tracker then turns the two halves of the coarse sum, the 16-sample steps and the
+// 15-sample step, into the sample step, and moves the tag to the lane fs/16 away when
+// the step is 2,048 or more from its lane's: the lane, the amplitude's K and the phases.
+module tdec_track #(
+  parameter int LANES = 8
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         start,
@@ -30,6 +36,8 @@ module tdec_track (
   output logic [15:0]  phase_head,
   input  logic         phase_advance,
   output logic [7:0]   amplitude,
+  output logic         lane_move,
+  output logic         lane_move_up,
   input  logic [7:0]   shared_index,
   output logic [7:0]   shared_cosine,
   output logic [17:0]  shared_product
@@ -38,6 +46,11 @@ module tdec_track (
   localparam logic [1:0] JOB_PULSE  = 2'd0;
   localparam logic [1:0] JOB_FINE   = 2'd1;
   localparam logic [1:0] JOB_COARSE = 2'd2;
+  localparam logic [1:0] JOB_ALIAS  = 2'd3;
+  localparam bit         ALIAS      = (LANES > 8);
+  // the phase of y in lane h less that in lane h + 8 for a tag at lane h + 8's
+  // frequency: the segment centres turn by c_j / 16 of a turn, weighted by length
+  localparam logic [15:0] ALIAS_PHASE = 16'd29805;
 
   // control
   logic        active;
@@ -90,6 +103,12 @@ module tdec_track (
   logic               coarse_started;
   logic               coarse_finished;
   logic               turn_ready;
+  logic               alias_start;
+  logic signed [27:0] alias_x;
+  logic signed [27:0] alias_y;
+  logic               alias_refresh;
+  logic               alias_refreshing;
+  logic [15:0]        alias_phase;
 
   // per-pulse store: alpha, and r_k as {scale, mantissa}, later {b_k = -1, s_k}
   logic [15:0]        ring_alpha [16];
@@ -311,6 +330,11 @@ module tdec_track (
         cordic_x     = 28'(coarse_re);
         cordic_y     = 28'(coarse_im);
       end
+    end else if (ALIAS && alias_start) begin
+      cordic_start = 1'b1;
+      next_job     = JOB_ALIAS;
+      cordic_x     = alias_x;
+      cordic_y     = alias_y;
     end
   end
 
@@ -425,7 +449,7 @@ module tdec_track (
   always_ff @(posedge clk) begin
     if (start) begin
       gain_bits <= 10'd0;
-    end else if (cordic_start && (next_job == JOB_FINE)) begin
+    end else if ((cordic_start && (next_job == JOB_FINE)) || (ALIAS && alias_refresh)) begin
       gain_bits         <= {1'b1, amplitude_gain};
       amplitude_product <= 18'd0;
     end else if (gain_bits[9:1] != 9'd0) begin
@@ -519,7 +543,8 @@ module tdec_track (
 
   // amplitude, once the product is in
   always_ff @(posedge clk) begin
-    if (cordic_done && (cordic_job == JOB_FINE)) begin
+    if ((cordic_done && (cordic_job == JOB_FINE))
+        || (ALIAS && alias_refreshing && (gain_bits[9:1] == 9'd0))) begin
       amplitude <= (amplitude_product[17:15] != 3'd0) ? 8'd255 : amplitude_product[14:7];
     end
   end
@@ -635,7 +660,112 @@ module tdec_track (
     end
   end
 
-  assign phase_head = phase[15:0];
+  assign phase_head = ALIAS ? (phase[15:0] - alias_phase) : phase[15:0];
+
+  // Alias. The 15-sample step of segments 2 to 3 accumulates beside the coarse sum;
+  // the coarse sum less it holds the 16-sample steps. After the coarse job the CORDIC
+  // turns the two, and the sample step is their difference. The lane 8 away takes the
+  // tag when it exists, DPHI is 512 (so the lane's own step is 256 o) and the step is
+  // 2,048 or more off the lane's toward it. The peak then moves its lane, and a cycle
+  // later the amplitude's product runs again with the new lane's K.
+  if (ALIAS) begin : gen_alias
+    localparam int UP_LIMIT   = LANES - 17;
+    localparam int DOWN_LIMIT = 17 - LANES;
+
+    logic [1:0]         factor_segment;
+    logic [1:0]         product_segment;
+    logic signed [22:0] short_re;
+    logic signed [22:0] short_im;
+    logic signed [22:0] short_operand;
+    logic signed [22:0] short_sum;
+    logic [2:0]         step;
+    logic [15:0]        long_angle;
+    logic [15:0]        error;
+    logic               up_allowed;
+    logic               down_allowed;
+
+    always_ff @(posedge clk) begin
+      factor_segment  <= pair_segment;
+      product_segment <= factor_segment;
+    end
+
+    assign short_operand = product_imaginary ? short_im : short_re;
+    assign short_sum     = short_operand + (23'(product) ^ {23{product_subtract}}) + {22'd0, product_subtract};
+
+    always_ff @(posedge clk) begin
+      if (start) begin
+        short_re <= 23'sd0;
+        short_im <= 23'sd0;
+      end else if (product_pair && (product_segment == 2'd2) && product_imaginary) begin
+        short_im <= short_sum;
+      end else if (product_pair && (product_segment == 2'd2)) begin
+        short_re <= short_sum;
+      end
+    end
+
+    // lane h + 8 exists when o <= LANES - 17, lane h - 8 when o >= 17 - LANES
+    assign up_allowed   = (dphi == 16'd512) && ($signed(lane_offset) <= UP_LIMIT);
+    assign down_allowed = (dphi == 16'd512) && ($signed(lane_offset) >= DOWN_LIMIT);
+
+    // step 0 idle, 1 long job waiting, 2 long job running, 3 short job waiting,
+    // 4 short job running; the CORDIC is free once the tracker is done
+    assign alias_start = !cordic_busy && ((step == 3'd1) || (step == 3'd3));
+    assign alias_x     = (step == 3'd1) ? 28'(coarse_re - short_re) : 28'(short_re);
+    assign alias_y     = (step == 3'd1) ? 28'(coarse_im - short_im) : 28'(short_im);
+    assign error       = long_angle - cordic_angle - {{3{lane_offset[4]}}, lane_offset, 8'd0};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        step             <= 3'd0;
+        lane_move        <= 1'b0;
+        lane_move_up     <= 1'b0;
+        alias_refresh    <= 1'b0;
+        alias_refreshing <= 1'b0;
+        alias_phase      <= 16'd0;
+        long_angle       <= 16'd0;
+      end else begin
+        lane_move     <= 1'b0;
+        alias_refresh <= lane_move;
+        if (alias_refresh) begin
+          alias_refreshing <= 1'b1;
+        end else if (alias_refreshing && (gain_bits[9:1] == 9'd0)) begin
+          alias_refreshing <= 1'b0;
+        end
+        if (start) begin
+          step             <= 3'd0;
+          alias_refreshing <= 1'b0;
+          alias_phase      <= 16'd0;
+        end else if (turn_ready) begin
+          step <= (up_allowed || down_allowed) ? 3'd1 : 3'd0;
+        end else if (cordic_start && (next_job == JOB_ALIAS)) begin
+          step <= step + 3'd1;
+        end else if (cordic_done && (cordic_job == JOB_ALIAS) && (step == 3'd2)) begin
+          long_angle <= cordic_angle;
+          step       <= 3'd3;
+        end else if (cordic_done && (cordic_job == JOB_ALIAS) && (step == 3'd4)) begin
+          step <= 3'd0;
+          if (up_allowed && (signed'(error) >= 16'sd2048)) begin
+            lane_move    <= 1'b1;
+            lane_move_up <= 1'b1;
+            alias_phase  <= ALIAS_PHASE;
+          end else if (down_allowed && (signed'(error) < -16'sd2048)) begin
+            lane_move    <= 1'b1;
+            lane_move_up <= 1'b0;
+            alias_phase  <= -ALIAS_PHASE;
+          end
+        end
+      end
+    end
+  end else begin : gen_no_alias
+    assign alias_start      = 1'b0;
+    assign alias_x          = 28'd0;
+    assign alias_y          = 28'd0;
+    assign alias_refresh    = 1'b0;
+    assign alias_refreshing = 1'b0;
+    assign alias_phase      = 16'd0;
+    assign lane_move        = 1'b0;
+    assign lane_move_up     = 1'b0;
+  end
 
   // u = max(0, bitlength(value) - 7)
   function automatic logic [2:0] scale_of(input logic [13:0] value);

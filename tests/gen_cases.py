@@ -53,12 +53,13 @@ class Tag:
     start: int = 0
     stop: int = None
     phase: float = 0.0
+    lanes: int = LANES
 
     @property
     def frequency(self):
         """Tag frequency in units of fs: lane centre plus the offset in lane spacings."""
         spacing = self.dphi / 65536
-        return model.lane_offset(self.lane, LANES) * spacing / 2 + self.offset * spacing
+        return model.lane_offset(self.lane, self.lanes) * spacing / 2 + self.offset * spacing
 
     @property
     def codeword(self):
@@ -151,8 +152,9 @@ class Window:
 class Case:
     """A stimulus: configuration beats, idle clocks and windows of samples."""
 
-    def __init__(self, name, seed, sigma):
+    def __init__(self, name, seed, sigma, lanes=LANES):
         self.name = name
+        self.lanes = lanes
         self.rng = np.random.default_rng(seed)
         self.sigma = sigma
         self.segments = []
@@ -674,7 +676,59 @@ CASES = {
     "straddle_settings": case_straddle_settings,
     "straddle_phasor": case_straddle_phasor,
     "idle_phasor": case_idle_phasor,
+    "alias_10": lambda: case_alias(10),
+    "alias_9": lambda: case_alias(9),
+    "alias_9_weak": lambda: case_alias_weak(),
 }
+
+
+def case_alias(lanes):
+    """At LANES 9 and 10, lanes 8 apart are fs/16 apart and see the same tag.
+
+    One window for each lane and offset: a tag of amplitude 70 at the lane's
+    centre and 0.12 of a half spacing (0.06 of a spacing) to either side, and a
+    second tag of amplitude 24 at the centre of the lane four on, 40 bins away.
+    The first window is the one of the statement: amplitude 70 at lane 1's
+    centre less 0.06 of a spacing, and the second tag at lane 4's centre.
+    Reset settings; the bench builds the block with TDEC_LANES set to lanes.
+    """
+    case = Case("alias_%d" % lanes, 9000 + lanes, 2.0, lanes)
+    case.load(0x4000)
+    index = 0
+    plan = [(1, -0.06, 4)]
+    for lane in range(lanes):
+        for offset in (-0.06, 0.0, 0.06):
+            plan.append((lane, offset, (lane + 4) % lanes))
+    for number, (lane, offset, second) in enumerate(plan):
+        first_bin = (17 * number + 5) % 80
+        case.window([Tag(first_bin, 70, lane, offset, 3 * index + 1, lanes=lanes),
+                     Tag(first_bin + 40, 24, second, 0.0, 3 * index + 2, lanes=lanes)])
+        index += 1
+    return case
+
+
+def case_alias_weak():
+    """At LANES 9, lanes 0 and 8 are fs/16 apart: weak tags there, amplitude 15
+    in noise of 3 rms a part, threshold 0x1000. The noise draw makes pass 1 of
+    window 3 (lane 8, 0.06 of a spacing up) peak in lane 0.
+    """
+    case = Case("alias_9_weak", 527, 3.0, 9)
+    case.load(0x1000)
+    for lane in (0, 8):
+        for offset in (-0.06, 0.06):
+            case.window([Tag(20, 15, lane, offset, 108 + lane + int(offset > 0), lanes=9)])
+    return case
+
+
+def check_lanes(case, model_state):
+    """Each window's first detection is its strong tag in its own lane, the second the weak one."""
+    decoded = {window.number: detections for window, detections in model_state.decodes}
+    for window in case.windows:
+        detections = decoded.get(window.number)
+        planted = [(tag.lane, tag.index) for tag in window.tags]
+        found = [(detection.lane, detection.score.index) for detection in detections]
+        assert found == planted, "%s: window %d: found %s, planted %s" % (
+            case.name, window.number, found, planted)
 
 
 # Checks
@@ -809,9 +863,11 @@ def generate(name):
     """Stimulus and expected words of one case, checked against what was planted."""
     case = CASES[name]()
     entries = case.entries()
-    words, model_state = model.run_entries(entries, LANES)
+    words, model_state = model.run_entries(entries, case.lanes)
     found = check_decodes(case, model_state)
     check_silence(case, model_state)
+    if name.startswith("alias_"):
+        check_lanes(case, model_state)
     if name == "settings":
         check_settings_held(words)
     if name.startswith("spill_"):

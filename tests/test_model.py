@@ -37,7 +37,8 @@ def test_case_regenerates(name, tmp_path):
 @pytest.mark.parametrize("name", list(gen_cases.CASES))
 def test_expect_from_stimulus(name):
     """The model reproduces the committed expected words from the committed stimulus."""
-    words, _ = model.run_entries(model.read_hex(CASES_DIR / (name + ".stim.hex")))
+    lanes = gen_cases.CASES[name]().lanes
+    words, _ = model.run_entries(model.read_hex(CASES_DIR / (name + ".stim.hex")), lanes)
     assert model.compare_expect(words, CASES_DIR / (name + ".expect.hex")) == []
 
 

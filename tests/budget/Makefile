@@ -21,7 +21,7 @@ VERILATOR := verilator --binary --timing -j 2 +define+FUNCTIONAL -Wno-fatal -Wno
 PERIODS := 7.299 10.055
 LIMIT   := 12000
 
-.PHONY: all spill straddle $(PERIODS)
+.PHONY: all spill straddle alias $(PERIODS)
 all: $(PERIODS)
 
 $(BUILD)/obj/tdec_tb: $(ROOT)/tb/tdec_tb.sv $(CELLS) $(addprefix $(ROOT)/,$(RTL))
@@ -58,4 +58,28 @@ $(SPILL_RUNS) $(STRADDLE_RUNS): %: $(BUILD)/obj/tdec_tb
 	    echo "$$case at $$period ns: PASS"; \
 	  else \
 	    tail -5 $$log; echo "$$case at $$period ns: FAIL"; false; \
+	  fi
+
+# Lanes fs/16 apart (statement of work, Function; the specification's Track):
+# cases alias_10, alias_9 and alias_9_weak on the locked testbench, built with
+# TDEC_LANES at the case's lane count, at both clocks; each run must pass.
+ALIAS_CASES := alias_10@10 alias_9@9 alias_9_weak@9
+ALIAS_RUNS  := $(foreach c,$(ALIAS_CASES),$(addprefix $(c)@,$(PERIODS)))
+alias: $(ALIAS_RUNS)
+
+$(BUILD)/obj_lanes_%/tdec_tb: $(ROOT)/tb/tdec_tb.sv $(CELLS) $(addprefix $(ROOT)/,$(RTL))
+	mkdir -p $(BUILD)/obj_lanes_$*
+	$(VERILATOR) +define+TDEC_LANES=$* --top-module tdec_tb -Mdir $(BUILD)/obj_lanes_$* -o tdec_tb $^ $(MACROS) \
+	  > $(BUILD)/compile_lanes_$*.log 2>&1 || (tail -40 $(BUILD)/compile_lanes_$*.log; false)
+
+.PHONY: $(ALIAS_RUNS)
+.SECONDEXPANSION:
+$(ALIAS_RUNS): %: $(BUILD)/obj_lanes_$$(word 2,$$(subst @, ,$$*))/tdec_tb
+	@case=$(word 1,$(subst @, ,$@)); lanes=$(word 2,$(subst @, ,$@)); period=$(word 3,$(subst @, ,$@)); \
+	  log=$(BUILD)/$${case}_$${period}.log; \
+	  (cd $(ROOT) && $(BUILD)/obj_lanes_$${lanes}/tdec_tb +test=$$case +period_ns=$$period > $$log 2>&1) || true; \
+	  if grep -q "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "$$case at LANES $$lanes, $$period ns: PASS"; \
+	  else \
+	    tail -5 $$log; echo "$$case at LANES $$lanes, $$period ns: FAIL"; false; \
 	  fi

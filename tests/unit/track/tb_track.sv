@@ -39,6 +39,8 @@ module tb_track;
   logic [7:0]   reference_cosine;
   logic [7:0]   reference_sine;
   logic [7:0]   amplitude;
+  logic         lane_move;
+  logic         lane_move_up;
 
   logic [255:0] vectors [RECORD * MAX_CASES];
 
