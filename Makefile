@@ -72,8 +72,9 @@ budget:
 # design review RB2-1)
 spill:
 	$(MAKE) -C tests/budget BUILD=$(B)/budget spill
-# memory-test requests against a running test and against a window's last
-# sample, at the lowest clock ratio and at 137 MHz (tests/unit/top, target race)
+# memory-test requests against a running test, a window's last sample and a
+# FLUSH header, at the lowest clock ratio and at 137 MHz (tests/unit/top,
+# target race)
 mbist-race:
 	$(MAKE) -C tests/unit/top BUILD=$(B)/unit/top race
 # WRITE packets of settings and of phasors across a window's last sample, and

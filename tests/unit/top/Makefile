@@ -24,10 +24,10 @@ $(BUILD)/smoke/Vtb_top_smoke: tb_top_smoke.sv $(CELLS) $(RTL)
 	$(VERILATOR) --top-module tb_top_smoke -Mdir $(BUILD)/smoke $^ $(MACROS) > $(BUILD)/smoke.compile.log 2>&1 \
 	  || (tail -40 $(BUILD)/smoke.compile.log; false)
 
-# Memory-test requests against a running test and a completing window
-# (tb_mbist_race.sv): at the lowest clock ratio of the integration notes
-# (clk 10.054 ns, s_axis_aclk 58.82 ns) and at 137 MHz with a 17.0 MHz sample
-# clock. RTL_DIR selects another copy of the RTL.
+# Memory-test requests against a running test, a completing window and a
+# FLUSH header (tb_mbist_race.sv): at the lowest clock ratio of the
+# integration notes (clk 10.054 ns, s_axis_aclk 58.82 ns) and at 137 MHz with
+# a 17.0 MHz sample clock. RTL_DIR selects another copy of the RTL.
 RACE_CLOCKS := 10054 7299
 RACE_RUNS   := $(addprefix race-,$(RACE_CLOCKS))
 .PHONY: race $(RACE_RUNS)
@@ -41,7 +41,7 @@ $(BUILD)/race/Vtb_mbist_race: tb_mbist_race.sv $(CELLS) $(RTL)
 $(RACE_RUNS): race-%: $(BUILD)/race/Vtb_mbist_race
 	$< +clk_ps=$* +sample_ps=58820 > $(BUILD)/race_$*.log 2>&1 || true
 	@awk '/^CASE .*FAIL$$/ && n++ < 30' $(BUILD)/race_$*.log
-	@for g in busy window held; do \
+	@for g in busy window flush held; do \
 	  echo "race at clk $* ps, $$g: $$(grep -c "^CASE $$g" $(BUILD)/race_$*.log) cases, $$(grep "^CASE $$g" $(BUILD)/race_$*.log | grep -c 'FAIL$$') failed"; \
 	done
 	@grep -E "^([0-9]+ checks|RACE)" $(BUILD)/race_$*.log || echo "race at clk $* ps: no summary line"

@@ -18,6 +18,15 @@
 //           from 60 ns before to 180 ns after the edge that takes A's last
 //           sample, and at 1,000, 100, 3 and 2 sample clocks before it and 4,
 //           5, 100 and 1,000 after it.
+//   flush   a partial window of 22 samples, three idle sample clocks and a
+//           FLUSH header, no decode running, and Update-DR moved in steps of
+//           1 ns from 60 ns before to 160 ns after the edge that takes the
+//           header, and at 2.5 and 2 sample clocks before it and 2, 5, 100 and
+//           1,000 after it. Once the test is done, one sample with tlast ends
+//           the drop. A header taken before the hold gives a framing-error
+//           word of 22 samples and SAMPLES_DROPPED reads 1; a header dropped
+//           gives no word and 2. The sweep must meet the hold's rise in each
+//           clk cycle from 3 before the header's cycle to 3 after it.
 //   held    a request during window A's decode, and window B's last sample
 //           moved across the end of that decode, in whole sample clocks and
 //           thirds of one (the sample clock's phase). The sample period is set
@@ -32,7 +41,9 @@
 // words and U = N - P, SAMPLES_DROPPED (read back at the end) D must satisfy
 // 2,048 * (U - 1) < D <= 2,048 * U: each window not decoded has at least its
 // last sample dropped and counted. MBIST_STATUS reads done 1, busy 0 and no
-// fail at the end. The run ends with RACE PASS or RACE FAIL.
+// fail at the end. In every case of every group the matched filter and the
+// canceller request no access to the sample buffer while the memory test
+// holds it (mbist_busy). The run ends with RACE PASS or RACE FAIL.
 module tb_mbist_race;
 
   localparam int LANES = 8;
@@ -94,16 +105,25 @@ module tb_mbist_race;
   longint      busy_rises [$];
   longint      busy_falls [$];
   longint      done_rises [$];
+  longint      hold_rises [$];
+  longint      header_cycles [$];
   logic        busy_q = 1'b0;
   logic        done_q = 1'b0;
+  logic        hold_q = 1'b0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
     busy_q <= dut.mbist_busy;
     done_q <= dut.mbist_done;
+    hold_q <= dut.mbist_hold;
     if (dut.mbist_busy && !busy_q) busy_rises.push_back(cycle);
     if (!dut.mbist_busy && busy_q) busy_falls.push_back(cycle);
     if (dut.mbist_done && !done_q) done_rises.push_back(cycle);
+    if (dut.mbist_hold && !hold_q) hold_rises.push_back(cycle);
+    // a FLUSH header at framing, taken or dropped
+    if (dut.u_frame.beat_taken && dut.u_frame.beat_user && dut.u_frame.beat_data == 16'h5000) begin
+      header_cycles.push_back(cycle);
+    end
     if (m_axis_tvalid && m_axis_tready) begin
       words.push_back(m_axis_tdata);
       word_cycles.push_back(cycle);
@@ -123,6 +143,28 @@ module tb_mbist_race;
       errors++;
       case_errors++;
     end
+  endtask
+
+  // sample buffer requests while the memory test holds it
+  // The matched filter's grant leaves mbist_busy out: a read then would be
+  // granted, and its word would not come from the macro.
+  int busy_requests = 0;
+  int case_requests = 0;
+
+  always @(posedge clk) begin
+    if (dut.u_sbuf.mbist_busy && (dut.u_sbuf.mf_rd_valid || dut.u_sbuf.cancel_rd_valid
+                                  || dut.u_sbuf.cancel_wr_valid)) begin
+      busy_requests++;
+      case_requests++;
+      if (busy_requests <= 10) begin
+        $display("FAIL %s: sample buffer request while mbist_busy at cycle %0d (mf_rd_valid %b, cancel_rd_valid %b, cancel_wr_valid %b)",
+                 case_name, cycle, dut.u_sbuf.mf_rd_valid, dut.u_sbuf.cancel_rd_valid, dut.u_sbuf.cancel_wr_valid);
+      end
+    end
+  end
+
+  task automatic check_buffer();
+    check(case_requests == 0, $sformatf("%0d sample buffer requests while mbist_busy", case_requests));
   endtask
 
   // sample stream: a beat on a falling edge, taken on the next rising edge
@@ -220,8 +262,9 @@ module tb_mbist_race;
 
   task automatic start_case(input string name, input real sample_shift_ns);
     logic unused;
-    case_name   = name;
-    case_errors = 0;
+    case_name     = name;
+    case_errors   = 0;
+    case_requests = 0;
     rst_n  = 1'b0;
     trst_n = 1'b0;
     s_axis_tvalid = 1'b0;
@@ -241,6 +284,8 @@ module tb_mbist_race;
     busy_rises.delete();
     busy_falls.delete();
     done_rises.delete();
+    hold_rises.delete();
+    header_cycles.delete();
   endtask
 
   function automatic int count_type(input logic [3:0] kind);
@@ -315,6 +360,7 @@ module tb_mbist_race;
         ends++;
       end
     end
+    check_buffer();
     $display("CASE %s: %s, tests %0d, windows %0d decoded of %0d, SAMPLES_DROPPED %0d, %s",
              case_name, outcome, busy_rises.size(), packets, sent, dropped,
              case_errors == 0 ? "pass" : "FAIL");
@@ -368,6 +414,7 @@ module tb_mbist_race;
       if (i < busy_falls.size()) check(busy_falls[i] - busy_rises[i] == TEST_CYCLES, "test length");
     end
     check_status();
+    check_buffer();
     $display("CASE %s: second Update-DR at done %0d cycles, tests %0d, done %0d cycles after the first request, %s",
              case_name, second_cycle - done_cycle, busy_rises.size(), done_cycle - first_cycle,
              case_errors == 0 ? "pass" : "FAIL");
@@ -392,6 +439,87 @@ module tb_mbist_race;
       end
     join
     check_windows(3, 0);
+  endtask
+
+  // flush: Update-DR at offset_ns from the rising edge that takes the FLUSH
+  // header; relations counts the cases by the hold's rise against the
+  // header's cycle
+  localparam int PARTIAL = 22;
+  int relations [int];
+
+  task automatic flush_case(input real offset_ns);
+    real         header_ns;
+    logic [31:0] status;
+    int          scans;
+    int          dropped;
+    int          framing;
+    int          count;
+    int          relation;
+    string       outcome;
+    start_case($sformatf("flush offset %0.1f ns", offset_ns), 0.0);
+    idle(1);
+    header_ns = $realtime + sample_ns / 2.0 + real'(PARTIAL + 4) * sample_ns;
+    fork
+      begin
+        samples(PARTIAL, 1'b0);
+        idle(3);
+        beat({4'd5, 12'h000}, 1'b1, 1'b1);
+        idle(1);
+      end
+      begin
+        request_at(header_ns + offset_ns);
+        tck_idle(10);
+      end
+    join
+
+    // MBIST_STATUS until done, then the sample that ends the drop
+    tap_instruction(IR_MBIST_STATUS);
+    status = '0;
+    scans  = 0;
+    while (!status[1] && scans < 400) begin
+      tap_data(32'd0, STATUS_BITS, status);
+      scans++;
+    end
+    check(status[1], "done within 400 MBIST_STATUS scans");
+    samples(1, 1'b1);
+    idle(1);
+    read_dropped(dropped);
+
+    framing = count_type(4'd4);
+    count   = -1;
+    foreach (words[i]) if (words[i][63:60] == 4'd4) count = int'(words[i][11:0]);
+    check(dropped >= 0, "SAMPLES_DROPPED read back");
+    check(header_cycles.size() == 1, $sformatf("the header reached framing once (%0d)", header_cycles.size()));
+    check(hold_rises.size() == 1, $sformatf("the hold rose once (%0d)", hold_rises.size()));
+    check(busy_rises.size() == 1, $sformatf("one test (%0d)", busy_rises.size()));
+    if (busy_rises.size() >= 1 && busy_falls.size() >= 1) begin
+      check(busy_falls[0] - busy_rises[0] == TEST_CYCLES,
+            $sformatf("test of %0d cycles (%0d)", TEST_CYCLES, busy_falls[0] - busy_rises[0]));
+    end
+    check(count_type(4'd3) == 0, "no window-end word");
+    // a header taken acts: its word and only the last sample dropped; a
+    // header dropped is counted with that sample
+    check((framing == 1 && count == PARTIAL && dropped == 1) || (framing == 0 && dropped == 2),
+          $sformatf("framing-error words %0d (count %0d), SAMPLES_DROPPED %0d: a word of %0d and 1, or no word and 2",
+                    framing, count, dropped, PARTIAL));
+    relation = 0;
+    if (header_cycles.size() >= 1 && hold_rises.size() >= 1) begin
+      relation = int'(hold_rises[0] - header_cycles[0]);
+      check((relation >= 1) == (framing == 1), $sformatf("word %0d with the hold rise %0d cycles from the header",
+                                               framing, relation));
+      if (relations.exists(relation)) relations[relation]++;
+      else relations[relation] = 1;
+    end
+    check_status();
+    if (framing == 1) begin
+      outcome = $sformatf("header taken, framing-error word %0d", count);
+    end else begin
+      outcome = "header dropped, no framing-error word";
+    end
+    check_buffer();
+    $display("CASE %s: hold rise %0d cycles from the header, %s, tests %0d, SAMPLES_DROPPED %0d, %s",
+             case_name, relation, outcome, busy_rises.size(), dropped,
+             case_errors == 0 ? "pass" : "FAIL");
   endtask
 
   // calibration: A alone, no request; the time from its last sample to its
@@ -443,6 +571,7 @@ module tb_mbist_race;
 
   string group = "all";
   real   coarse [8] = '{-1000.0, -100.0, -3.0, -2.0, 4.0, 5.0, 100.0, 1000.0};
+  real   flush_far [6] = '{-2.5, -2.0, 2.0, 5.0, 100.0, 1000.0};
 
   initial begin
     void'($value$plusargs("clk_ps=%d", clk_ps));
@@ -467,6 +596,15 @@ module tb_mbist_race;
       for (real offset = -60.0; offset <= 180.0; offset += 5.0) window_case(offset);
       foreach (coarse[i]) window_case(coarse[i] * sample_ns);
     end
+    if (group == "all" || group == "flush") begin
+      for (int offset = -60; offset <= 160; offset++) flush_case(real'(offset));
+      foreach (flush_far[i]) flush_case(flush_far[i] * sample_ns);
+      case_name = "flush sweep";
+      foreach (relations[r]) $display("flush: hold rise %0d cycles from the header in %0d cases", r, relations[r]);
+      for (int r = -3; r <= 3; r++) begin
+        check(relations.exists(r), $sformatf("a case with the hold rise %0d cycles from the header", r));
+      end
+    end
     if (group == "all" || group == "held") begin
       calibrate();
       // the sample period is set so that B's 2,048th sample on consecutive
@@ -478,6 +616,9 @@ module tb_mbist_race;
       end
     end
 
+    case_name = "all groups";
+    check(busy_requests == 0, $sformatf("%0d sample buffer requests while mbist_busy in the run", busy_requests));
+    $display("%0d sample buffer requests while mbist_busy", busy_requests);
     $display("%0d checks, %0d failed", checks, errors);
     if (errors == 0 && checks > 0) begin
       $display("RACE PASS");
@@ -487,13 +628,20 @@ module tb_mbist_race;
     $finish;
   end
 
-  // +debug prints the request path
+  // +debug prints the request path and the beats at framing
   bit debug = 1'b0;
   initial void'($value$plusargs("debug=%d", debug));
   always @(dut.u_dft.request_tck or dut.u_dft.request_core or dut.mbist_busy or dut.core_rst_n or rst_n or dut.u_dft.u_tap.state) begin
     if (debug) $display("[%0t] request_tck %b request_core %b busy %b core_rst_n %b rst_n %b tap %0d seq %0d",
                         $realtime, dut.u_dft.request_tck, dut.u_dft.request_core, dut.mbist_busy, dut.core_rst_n,
                         rst_n, dut.u_dft.u_tap.state, dut.u_seq.state);
+  end
+  always @(posedge clk) begin
+    if (debug && dut.u_frame.beat_taken) begin
+      $display("[%0t] cycle %0d beat at framing: user %b last %b gap %b data %h, hold %b", $realtime, cycle,
+               dut.u_frame.beat_user, dut.u_frame.beat_last, dut.u_frame.beat_gap, dut.u_frame.beat_data,
+               dut.u_frame.mbist_busy);
+    end
   end
 
   // watchdog
