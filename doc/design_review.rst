@@ -1038,13 +1038,18 @@ short runs of the project's benches and its own scratch benches.
        partial window" asks for. Release 1.4 has the same race, one cycle
        earlier.
      - low
-     - Register the hold for the flush's term in ``tdec_frame``, or choose
-       no test in a cycle that decodes a ``FLUSH`` header. Not made: it
-       needs an RTL change and a new layout.
-     - review's scratch bench, a request swept 0 to 800 ns after a flush in
-       2.5 ns steps: 3 of 321 cases fail at 7.299 ns and 5 at 10.055 ns;
-       the RTL before the mends fails 4 at 7.299 ns
-     - holds (open)
+     - A flush acts whatever the hold, since its header was taken before
+       the hold rose: ``flush_partial`` in ``tdec_frame`` no longer reads
+       ``mbist_busy`` (commit 7c7b6ea). Run R24's layout is of the RTL
+       before it.
+     - ``make mbist-race``, group ``flush`` (commit e1db6c2): Update-DR
+       from 60 ns before to 160 ns after the edge that takes the header in
+       1 ns steps, and at 6 far offsets, 227 cases a clock. The RTL before
+       the mend fails 11 cases at 10.054 ns and 7 at 7.299 ns, each with
+       the hold rising in the cycle after the header's. At 7c7b6ea all 227
+       pass at both clocks (header taken in 101 and 102 cases, dropped in
+       126 and 125)
+     - fixed
    * - RB4-3
      - No test fails when ``phasor_commit`` is left out of a lane's clock
        enable, which loses a phasor packet that ends while the lanes are

@@ -592,9 +592,11 @@ run requires each fail flag up 2 ``clk`` cycles before ``done``. ``make
 mbist-lead`` (in CI) checks the same in the block's RTL through its ports, on
 sample buffer macro 2, the codebook and lane 3's bank in its tile. ``make
 mbist-race`` (in CI) moves a second request across a running test, and a
-request across a window's last sample and across the end of a decode that
-holds it, at ``clk`` 10.054 ns and 7.299 ns (``tests/unit/top``,
-``tb_mbist_race.sv``).
+request across a window's last sample, across a ``FLUSH`` header and across
+the end of a decode that holds it, at ``clk`` 10.054 ns and 7.299 ns
+(``tests/unit/top``, ``tb_mbist_race.sv``). In every case it also requires
+that neither the matched filter nor the canceller requests the sample buffer
+while ``mbist_busy`` is 1.
 
 The chain check and the scan simulation of the netlists (``make scan-check``,
 ``make scan-sim``) are under Scan chains above. Their logs go to

@@ -503,7 +503,11 @@ Where requests meet
      - From the cycle after the sequencer chooses the test, three ``clk``
        cycles before ``busy`` rises, until ``busy`` falls, every beat is
        dropped and counted in ``SAMPLES_DROPPED``. A partial
-       or long window is discarded without a framing-error word. After the
+       or long window is discarded without a framing-error word. A
+       ``FLUSH`` header taken before that cycle still acts, and a partial
+       window before it gets its framing-error word. A header that arrives
+       as the test is chosen is therefore either taken, with the word, or
+       dropped and counted, without it. After the
        test, samples are dropped (and counted) up to and including the next
        sample with ``s_axis_tlast`` = 1, and the next window starts after it.
        A flush also ends the drop after the test, and is not counted. The
