@@ -98,9 +98,9 @@ What revision B has reached:
 - The four mends at the ports, each with a test that fails on the RTL before
   it and passes after: cases `straddle_settings`, `straddle_phasor` and
   `idle_phasor` (`make straddle`), the block bench of memory-test requests
-  (`make mbist-race`, 178 cases at two clocks), and each fail flag's lead on
-  `done` (`make unit-dft`, `make mbist-lead`). The longest known decode is
-  unchanged.
+  (`make mbist-race`, 405 cases at each of two clocks), and each fail
+  flag's lead on `done` (`make unit-dft`, `make mbist-lead`). The longest
+  known decode is unchanged.
 - The locked bench (`tb/`, the 12 cases) passes unchanged at both levels;
   coverage and mutants pass their bars; the reset bench lists no miss.
 - Power and IR at peak load: both levels' sign-off window is one decode of
@@ -175,8 +175,10 @@ last digit shown, unless both are named.
   the whole run of case `peak`, of which 40% decodes; its peak-load figures
   are not measured. Revision B's are at peak load (run R24, Revision B).
 - A `FLUSH` header taken in the cycle before framing's memory-test hold
-  rises loses its framing-error word (design review RB4-2, low; release 1.4
-  has the same race one cycle earlier). Not mended: it needs an RTL change.
+  rises gives its framing-error word in the RTL from 7c7b6ea on (design
+  review RB4-2, low; `make mbist-race`, group `flush`). Run R24's layout
+  predates that RTL and loses the word, as release 1.4 does for a header
+  one cycle earlier.
 - The cases `straddle_settings`, `straddle_phasor` and `idle_phasor` run in
   `make straddle` (CI), not in sign-off's bench, whose list of runs is the
   locked one; sign-off's mutants of the commit path are judged by the
