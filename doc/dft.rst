@@ -651,9 +651,9 @@ The results below are those of ``make unit-dft`` at commit 245552e (9 runs,
      - as ``mbist_tile``, lane 3's bank, word 255 bit 7, last read only
      - ``0x0100``, 3 cycles before ``done``
 
-On the RTL before the settle phase of 3 cycles (commit a83bb03) the
-last-read runs' leads were 0 cycles (buffer and codebook) and 1 (bank and
-tile bank), and each failed the lead check.
+The lead check fails on an RTL without the settle phase, where the
+last-read runs' leads are 0 cycles (buffer and codebook) and 1 (bank and
+tile bank).
 
 Memory test of the netlists
 ---------------------------

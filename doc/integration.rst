@@ -44,8 +44,15 @@ are release 1.4's. What changes for the chip:
   memory-test request while a test runs is ignored, and a window whose last
   sample is taken as a test would start is decoded first; the test holds
   ``busy`` for 2,568 cycles, and every fail flag reaches the ``tck`` side
-  before ``done``. Release 1.4 has none of these four mends (design review
-  RB4).
+  before ``done``. A ``FLUSH`` header taken as a memory test is chosen still
+  gives its framing-error word. Release 1.4 has none of these five mends
+  (design review RB4).
+- Lane count. Above 8 lanes at ``DPHI`` = 512, lanes 8 apart (fs/16) see the
+  same tag; the tracker finds which of the two holds it, and the report, the
+  amplitude and the canceller use that lane (specification, Track, Alias).
+  Release 1.4 built at ``LANES`` 9 or 10 reports such a tag in either lane of
+  the pair and may leave it in the buffer (design review RB5). The planned
+  block has 8 lanes, where no two lanes alias.
 
 - Clock ratio. ``clk`` must run at least 5.85 times as fast as
   ``s_axis_aclk``, 99.5 MHz at a 17.0 MHz sample clock, in place of
@@ -799,3 +806,15 @@ are R13's to the last digit. What the chip should know:
 - The bench's SCAN steps check what the specification defines (trial GS2);
   gatesim passes 24 of 24 on run R14's final netlists at both levels and on
   the ECO's, and the scan simulation passes on both blocks' netlists.
+- A ``FLUSH`` header taken in the cycle before the sequencer chooses a memory
+  test is taken but its flush does nothing: the partial window is dropped
+  without its framing-error word (design review RB4-2). Revision B mends it.
+- Built at ``LANES`` 9 or 10, release 1.4 can report a tag in the lane 8 away
+  from its own (fs/16 at ``DPHI`` = 512), with that lane's amplitude scale,
+  and its canceller then leaves the tag in the buffer, so that pass 2 reports
+  it again and misses a weaker tag (design review RB5). At the planned 8
+  lanes no two lanes alias. Revision B mends it.
+- Lanes alias wherever ``LANES`` times ``DPHI`` exceeds 4,096 (a Doppler span
+  over fs/16). Revision B resolves the alias only at ``DPHI`` = 512, the
+  planned spacing, where it occurs above 8 lanes; a host that widens the
+  spacing at 8 lanes or fewer meets the same fault in both releases.

@@ -127,10 +127,13 @@ A decode runs, for each window in order:
 
 1. Pass 1 runs over the window (bank words 0 to 127).
 2. Peak 1 finds the best lane ``h1``, bin ``d1`` and value ``v1``.
-3. Track and score run on lane ``h1`` at bin ``d1``.
+3. Track and score run on lane ``h1`` at bin ``d1``. Above 8 lanes the
+   tracker may move ``h1`` to its alias (Track, Alias).
 4. The canceller subtracts the tag.
 5. Pass 2 runs (bank words 128 to 255), leaving out bins ``d1-1..d1+1``
-   (modulo 128) of lanes ``h1-1..h1+1`` that exist (lanes do not wrap).
+   (modulo 128) of lanes ``h1-1..h1+1`` that exist (lanes do not wrap). At
+   ``DPHI`` = 512 it also leaves them out of lanes ``a-1..a+1`` that exist,
+   for each lane ``a = h1 - 8`` or ``a = h1 + 8`` that exists.
 6. Peak 2 finds ``h2``, ``d2`` and ``v2``, and track and score run on ``h2``
    if ``v2 >= THRESH``.
 7. The report packet is sent.
@@ -238,6 +241,37 @@ After the 16 pulses:
    ``K = 171, 172, 175, 181, 189, 200, 215, 235, 261, 296`` for ``|o| = 0..9``.
    ``K`` is 171 over the coherent gain of the segments at the lane frequency
    (``DPHI`` = 512), so that ``A`` is the sample amplitude in every lane.
+
+*Alias.* A segment sum covers 16 samples, so frequencies fs/16 apart give the
+same segment sums but for segment 3's 15-sample step. At ``DPHI`` = 512, lanes
+``h`` and ``h + 8`` are fs/16 apart and see the same tag, and peak 1 can pick
+either. This happens only above 8 lanes (lanes 0 and 8 at ``LANES`` = 9, and
+also 1 and 9 at 10). The tracker then also keeps
+
+* ``C3 += S'_3 conj(S'_2)`` per pulse, the 15-sample step alone (23 bits signed
+  a part),
+
+and after done, when ``DPHI`` = 512 and lane ``h - 8`` or ``h + 8`` exists:
+
+1. ``theta_16 = angle of cordic(C - C3)`` and ``theta_15 = angle of cordic(C3)``.
+2. ``e = wrap(theta_16 - theta_15 - 256 o)``, the sample step less the lane's.
+3. If ``e >= 2048`` and lane ``h + 8`` exists, the tag moves up: ``n = 1``. If
+   ``e < -2048`` and lane ``h - 8`` exists, it moves down: ``n = -1``. Else
+   ``n = 0``.
+4. With ``n`` not 0 the lane becomes ``h + 8n`` and ``o`` becomes ``o + 16n``.
+   ``A`` is formed again with the new ``K[|o|]``, and every ``P_k`` becomes
+   ``P_k - 29805 n``. The report gives the new lane, and the canceller uses
+   its frequency.
+
+29,805 is the phase of ``y`` in lane ``h`` less its phase in lane ``h + 8``
+for a tag at lane ``h + 8``'s frequency: segment ``j``'s centre turns by
+``c_j / 16`` of a turn, and the four turns averaged by segment length give
+0.4548 of a turn. The steps ``theta_f`` and ``delta_c`` need no change, since
+the lane step ``L`` and ``8 o DPHI`` modulo 8,192 are equal for ``o`` and
+``o + 16``. The two CORDIC runs and the new product for ``A`` end about 50
+cycles after done, during the search, so the decode takes no more cycles. With
+another ``DPHI`` no lane is moved; lanes then alias where ``LANES DPHI``
+exceeds 4,096 (Known limits of the integration notes).
 
 Score
 ~~~~~
