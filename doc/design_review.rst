@@ -1120,3 +1120,83 @@ short runs of the project's benches and its own scratch benches.
        ``make signoff``)
      - refuted by runs
 
+
+Review RB5: lanes fs/16 apart
+-----------------------------
+
+Above 8 lanes at ``DPHI`` = 512, lanes 8 apart are fs/16 apart and see the
+same tag, so peak 1 could report a tag in the wrong lane of the pair, with
+that lane's ``K``, and the canceller left it in the buffer. The tracker now
+finds the sample step from the 16-sample and 15-sample segment steps and
+moves the tag to the lane 8 away when the step lies there (specification,
+Track, Alias; commit 10a3941). A separate review task took the change with the
+statement of work, the architecture, the specification and the interface
+specification, and ran the model and the locked testbench at ``LANES`` 9
+and 10 on cases of its own. The decision moves few tags wrongly: at amplitude
+8 in noise of 3 rms a part, peak 1 picks the wrong lane for 258 of 645 tags
+in lanes 0, 1, 8 and 9 at ``LANES`` 10, and after the move 8 end in the wrong
+lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - RB5-1
+     - Pass 2 leaves out bins ``d1-1..d1+1`` of the alias lanes too, so a
+       second tag within a bin of the first in the alias pair's lanes is
+       lost: ``LANES`` 10, 70 in lane 1 at bin d and 24 in lane 9 at d + 1,
+       both found in 0 of 20 draws (20 of 20 without the alias step). At
+       ``LANES`` 10 the cells left out grow from 6 to 9 to 15 of 1,280.
+     - low
+     - None: this is design review DR-5's trade, over the alias lanes. The
+       residue shows in both lanes of the pair. A near-far pair at
+       ``LANES`` 10 (64 in lanes 0, 1, 8 or 9, the far tag in another lane
+       30 bins on, noise 1 rms, 20 draws each) is decoded in 80 of 80 at
+       28 dB and 60 of 80 at 30 dB, and in 40 of 80 at both without the
+       alias lanes left out. The specification (Decode) states the rule.
+     - model runs of the review and of the near-far pair
+     - accepted
+   * - RB5-2
+     - After a move the cancellation is shallower than in the tag's own
+       lane, and the amplitude lower: a noiseless tag of 70 in lane 8 at
+       -0.25 of a spacing, ``LANES`` 10, cancels by 35.1 to 37.5 dB tracked
+       in its lane and 26.9 to 27.6 dB moved from lane 0; amplitude 68
+       against 70 to 72. 29,805 is exact only for unrounded phasors; the
+       5-bit reset phasors leave 0.7 to 1.5 degrees (``LANES`` 10) and 2.7 to
+       3.3 degrees (``LANES`` 9), and the pulse magnitudes differ by up to
+       5.5%.
+     - low
+     - None made: the residue lies in the bins that pass 2 leaves out. A
+       phase and gain correction for each lane pair, from its phasors, would
+       close most of it.
+     - model, ``cancellation_depth_db``
+     - accepted
+   * - RB5-3
+     - Near the threshold, noise moves a tag that peak 1 had right: the
+       spread of ``e`` is 1,080 to 1,360 at amplitude 6 in noise of 3 rms a
+       part, against a margin of 2,048 less 256 a half spacing off centre.
+       ``LANES`` 10, threshold 0x1000, lanes 0, 1, 8 and 9 at -0.5 to +0.5
+       of a spacing: 6 of 134 tags at amplitude 6 (4.5%), 8 of 387 at 8
+       (2.1%), 1 of 404 at 10; ``LANES`` 9 at 8: 0 of 241.
+     - low
+     - None: segment 3's 14 samples limit the estimate.
+     - model runs of the review; one such window on the locked testbench
+       at ``LANES`` 10 matched the model
+     - accepted
+   * - RB5-4
+     - A tag past the span's edge aliases into a lane with no partner 8
+       away, where no move is possible, and is reported there and not
+       cancelled: ``LANES`` 10, 70 in lane 9 at +0.75 of a spacing, peak 1
+       picks lane 2 in 30 of 30 draws, and in 13 of 30 the tag is reported
+       twice and a weaker one lost. ``LANES`` 8, lane 7 at +0.75: 20 of 20.
+     - low
+     - None: the tag lies outside the Doppler span (statement of work,
+       Function). The integration notes' known limits state it.
+     - model and locked testbench runs of the review
+     - accepted

@@ -818,3 +818,9 @@ are R13's to the last digit. What the chip should know:
   over fs/16). Revision B resolves the alias only at ``DPHI`` = 512, the
   planned spacing, where it occurs above 8 lanes; a host that widens the
   spacing at 8 lanes or fewer meets the same fault in both releases.
+- A tag more than half a spacing outside the span's edge lanes aliases into
+  a lane fs/16 away that has no partner, and is reported there and not
+  cancelled, at any lane count (design review RB5-4). Near the threshold
+  the alias step moves 2% to 5% of the tags in the pair lanes wrongly (RB5-3),
+  and after a move the cancellation is about 27 dB against 35 dB in the
+  tag's own lane (RB5-2).
