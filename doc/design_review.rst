@@ -1152,7 +1152,7 @@ lane.
        second tag within a bin of the first in the alias pair's lanes is
        lost: ``LANES`` 10, 70 in lane 1 at bin d and 24 in lane 9 at d + 1,
        both found in 0 of 20 draws (20 of 20 without the alias step). At
-       ``LANES`` 10 the cells left out grow from 6 to 9 to 15 of 1,280.
+       ``LANES`` 10 the cells left out grow from 6 or 9 to 15 of 1,280.
      - low
      - None: this is design review DR-5's trade, over the alias lanes. The
        residue shows in both lanes of the pair. A near-far pair at
