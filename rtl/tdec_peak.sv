@@ -73,8 +73,7 @@ module tdec_peak #(
 
   // The visited lane one-hot, registered beside the index: the lane fields
   // come from tiles all over the die, and a select decoded from the index
-  // cost 3.6 ns of the 7.3 ns period before the wide multiplexer began
-  // (sign-off of run R4: -0.682 ns at u_peak.candidate_value[13]).
+  // would take half the period before the wide multiplexer begins.
   // While scanning, visit[h] is 1 exactly when index is h.
   always_ff @(posedge clk) begin
     if (start) begin
