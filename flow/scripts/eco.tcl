@@ -333,6 +333,25 @@ proc eco_trunk_sinks {} {
 if { !$hold_only } {
   utl::info FLW 77 "eco: [eco_trunk_sinks] registers on tree trunks buffered"
 }
+# Last round: each far flop that found no leaf net (last_mend.tcl) gets a clock
+# buffer midway between its net's driver and its clock pin, so that neither
+# half of the wire sets a slow edge. Its latency rises by the buffer's delay.
+if { $last_round && [info exists ::mend_far] } {
+  set far_cell [expr { [info exists ::env(TDEC_ECO_LAST_CLOCK_CELL)] ? $::env(TDEC_ECO_LAST_CLOCK_CELL) : "sg13g2_buf_8" }]
+  foreach entry $::mend_far {
+    lassign $entry pin_name dx dy
+    set pin [get_pins $pin_name]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok px py
+    set x [expr { ($dx + double($px) / $dbu) / 2.0 }]
+    set y [expr { ($dy + double($py) / $dbu) / 2.0 }]
+    insert_buffer -buffer_cell $far_cell -load_pins $pin -location [list $x $y] \
+      -buffer_name eco_far_clk_buf -net_name eco_far_clk_net
+    set new_net [[sta::sta_to_db_pin $pin] getNet]
+    $new_net setSigType CLOCK
+    utl::info FLW 98 [format "last round: %s: %s at (%.1f, %.1f) um, net %s" \
+                        $pin_name $far_cell $x $y [$new_net getName]]
+  }
+}
 # Fanout splitting on a routed database adds buffers whose new nets the
 # router must fit between existing wires: at the block, 196 split buffers
 # spread the ECO's first routing iteration to 39,444 violations (trial B1)

@@ -8,9 +8,12 @@
 # moves to the nearest leaf net (flops alone) of the same root with room
 # under the tree's fanout of 8 whose driver lies
 # within TDEC_ECO_LAST_CLOCK_SPAN / 4 of it, so that its latency is its
-# neighbours'. A flop that finds no such net stays, with a warning. The moves
-# come before the round sets up its parasitics (eco.tcl); the nets they
-# change are listed in ::mend_nets for the round's routing.
+# neighbours'. A flop that finds no such net stays on its net, and the round
+# gives it a clock buffer of its own midway along its wire (eco.tcl): in run
+# R26, u_ingest.pin_user stood 1,100 um from the other five flops of its net
+# with no leaf net within reach, at 212 ps of slew. The moves come before the
+# round sets up its parasitics (eco.tcl); the nets they change are listed in
+# ::mend_nets for the round's routing, the flops left in ::mend_far.
 
 proc mend_pin { iterm } {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -76,6 +79,7 @@ proc mend_centre { iterms } {
 proc mend_clock_spread { span } {
   set block [ord::get_db_block]
   set ::mend_nets {}
+  set ::mend_far {}
   # clock nets with their root, driver place and load count
   set drivers {}
   foreach net [$block getNets] {
@@ -175,10 +179,13 @@ proc mend_clock_spread { span } {
       }
       lappend rests $rest
     }
-    # flops that found no net stay, and are listed
+    # flops that found no net stay, and are buffered later
     foreach rest $rests {
       if { [llength $rest] > 0 } {
         utl::warn FLW 94 "last round: [$net getName]: [join [lmap iterm $rest { [$iterm getInst] getName }] {, }] found no leaf net with room and stay"
+        foreach iterm $rest {
+          lappend ::mend_far [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] {*}$driver_xy]
+        }
       }
     }
   }
