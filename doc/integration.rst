@@ -29,15 +29,15 @@ the block. It has no signed-off layout yet, so every layout figure in these
 notes is release 1.4's unless this section gives it. Its ports and registers
 are release 1.4's. What changes for the chip:
 
-- Outline. Revision B's die is 2,287.20 x 1,527.12 um (release 1.4:
-  2,440.32 x 1,629.18 um), the outline that 56% gives the netlist with the
-  mends at the ports (commit 13d7998). Pins keep their sides.
+- Outline. Revision B's die is 2,292.96 x 1,530.90 um (release 1.4:
+  2,440.32 x 1,629.18 um), the outline that 56% gives the netlist with every
+  mend of revision B (commit 36c734a). Pins keep their sides.
 - Supply taps. The five TopMetal1 pins of each rail lie on the north edge,
   28 um wide and 10 um deep, centred 32 um west (``VDD``) and 32 um east
   (``VSS``) of (2k + 1)/10 of the die's width, k = 0 to 4: ``VDD`` at x =
   196.72, 654.16, 1,111.60, 1,569.04 and 2,026.48 um, ``VSS`` at 260.72,
   718.16, 1,175.60, 1,633.04 and 2,090.48 um (pin centres).
-- Power at peak load: 107.940 mW, about 90.0 mA a rail (run R24, see IR
+- Power at peak load: 113.559 mW, about 94.6 mA a rail (run R26, see IR
   drop). Views and clock latency come with release 2.0's run.
 - Behaviour at the ports (interface specification, Where requests meet): a
   ``WRITE`` packet's writes take effect together at its last beat; a
@@ -432,19 +432,19 @@ drops of the two levels add, and the budget is shared as below.
 
    * - Level
      - Share at peak-load power
-     - Sign-off ``ir`` at peak load, revision B (run R24)
-     - Power at peak load, typical corner (run R24)
+     - Sign-off ``ir`` at peak load, revision B (run R26)
+     - Power at peak load, typical corner (run R26)
    * - block grid, north pins to the tiles' and cells' pins
      - 1.2%
-     - 0.814% (9.77 mV), VDD; VSS 0.78% (9.39 mV)
-     - 107.940 mW: own cells and SRAMs 54.302 mW, tiles 8 x 6.705 mW
+     - 0.80% (9.62 mV), VDD; VSS 0.78% (9.36 mV)
+     - 113.559 mW: own cells and SRAMs 59.218 mW, tiles 8 x 6.793 mW
    * - tile grid, tile's Metal5 to its worst cell
      - 0.4%
-     - 0.06% (0.74 mV), VDD; VSS 0.08% (0.91 mV)
-     - 6.705 mW a tile
+     - 0.07% (0.84 mV), VDD; VSS 0.06% (0.70 mV)
+     - 6.793 mW a tile
    * - sum
      - 1.6%
-     - 0.890% (0.814% + 0.076%), the project's IR sum; by rail VDD 0.876%, VSS 0.858%
+     - 0.872% (0.802% + 0.070%), the project's IR sum; by rail VDD 0.872%, VSS 0.838%
      -
 
 Peak load is both passes back to back on a window of overlapping tags, with
@@ -460,21 +460,21 @@ decodes in 40% of the cycles; they are not peak-load figures, and release
 The block's figures include the tiles. The tiles' timing views carry no
 power, but sign-off gives each copy of a hardened block the power of that
 block's own sign-off run, at both ``power`` and ``ir`` (trial IR1, on run
-R11's files). In run R24 each ``gen_lane[i].u_lane`` draws 6.705 mW at its
-supply pins in the block's analysis, and 107.940 mW = 54.302 mW + 8 x
-6.705 mW (the sum of R24's ``power/instances.tsv`` and the tile's own run).
-The tiles take 53.638 mW, 49.7% of the block's power at peak load. Their
+R11's files). In run R26 each ``gen_lane[i].u_lane`` draws 6.793 mW at its
+supply pins in the block's analysis, and 113.559 mW = 59.218 mW + 8 x
+6.793 mW (the block's figure less the tile's own run, eight times).
+The tiles take 54.341 mW, 47.9% of the block's power at peak load. Their
 current enters the block's grid at their Metal5 supply pins and flows in the
-TopMetal1 straps above. At peak load the block takes 107.940 mW, about
-90.0 mA a rail at 1.2 V, or 18.0 mA a pin when the pins share it evenly,
-and 25% more at 1.25 times that power: 134.9 mW, 112.4 mA a rail
-(arithmetic on run R24's figure).
+TopMetal1 straps above. At peak load the block takes 113.559 mW, about
+94.6 mA a rail at 1.2 V, or 18.9 mA a pin when the pins share it evenly,
+and 25% more at 1.25 times that power: 141.9 mW, 118.3 mA a rail
+(arithmetic on run R26's figure).
 
 The drop at the tiles' pins (``scripts/ir_tiles.py``, step 16 of ``make
 signoff``) is worst at tile 5 in the south row on VDD: 0.707% (8.483 mV),
-and at tile 6 on VSS: 0.649% (7.791 mV) (run R24). The IR sum is 0.890%
-(0.814% + 0.076%), and 1.113% at 1.25 times peak-load power, against 2%
-(run R24).
+and at tile 6 on VSS: 0.649% (7.791 mV) (run R24). The IR sum is 0.872%
+(0.802% + 0.070%), and 1.090% at 1.25 times peak-load power, against 2%
+(run R26).
 
 Clocks
 ------
@@ -783,7 +783,7 @@ are R13's to the last digit. What the chip should know:
 - The IR figures count the tiles' current. Release 1.4's (run R14, with
   and without ECO 1: block 0.877% VDD, IR sum 0.907%) average the whole run
   of case ``peak`` and are not peak-load figures; revision B's at peak load
-  are in IR drop (run R24). They hold only when the chip feeds all ten
+  are in IR drop (run R26). They hold only when the chip feeds all ten
   supply pins.
 - The block's GDS carries TopMetal2 fill (see Supplies).
 - Equivalence at the block holds but for the TAP's ``tdo`` register, which

@@ -480,8 +480,7 @@ registers in ``tdec_cfg`` and in each tile, and ``phasor_commit`` copies them
 into the shadows at the packet's end: 40 flops and a clock gate a tile, 49
 flops at the block. A second memory-test request while a test runs is
 ignored, and the test is chosen only when no window completes or waits. The
-settle phase lasts 3 cycles (a 2-bit counter). Release 2.0 is built from
-this RTL (commit 13d7998).
+settle phase lasts 3 cycles (a 2-bit counter).
 
 .. list-table:: The mends' cost (synthesis at commit 13d7998 against effa5f0)
    :header-rows: 1
@@ -524,3 +523,46 @@ The tile's plan now takes 1.28 for tree and repair (run R20's tile grew
 1.271 times), which adds one row of 3.78 um to the tile. At the earlier
 outline the new netlist reads 56.56%, so the outline is the one that 56%
 gives it. The die aim is now missed by 113,829 um2 (3.4%).
+
+The flush, the aliases and the tap selects
+------------------------------------------
+
+Three more changes follow run R24. A flush acts whenever its pulse comes,
+since its header was taken before the memory test's hold rose (design
+review RB4-2). Above 8 lanes the tracker moves a tag to the lane fs/16 away
+when its sample step lies there (RB5; generated only above 8 lanes). For
+R24's setup miss, the delay line's tap selects come in eight groups of two
+rows, which halves each select bit's fanout to 36, and the sample buffer's
+matched-filter grant leaves out ``mbist_busy``, which took that register out
+of ``mf_rd_ready``'s cone (the filter never reads during a test; a check in
+``make mbist-race`` stands behind it). Release 2.0 is built from this RTL
+(commit 36c734a).
+
+.. list-table:: The changes' cost (synthesis at commit 36c734a against 13d7998)
+   :header-rows: 1
+
+   * - Figure
+     - Commit 13d7998
+     - Commit 36c734a
+   * - ``tdec_top``: cells (synthesis; sign-off's count)
+     - 27,800; 27,787
+     - 27,882; 27,869
+   * - ``tdec_top``: registers
+     - 5,127
+     - 5,143
+   * - ``tdec_lane``: cells, registers
+     - 4,852, 459
+     - 4,852, 459
+   * - generator input um2, block
+     - 513,515
+     - 514,500
+   * - die
+     - 2,287.20 x 1,527.12 um, 3,492,829 um2, 56.0%
+     - 2,292.96 x 1,530.90 um, 3,510,292 um2, 55.75%
+   * - longest known decode (``make budget``)
+     - 11,899 at 137 MHz, 11,965 at a ratio of 5.85
+     - 11,899 at 137 MHz, 11,965 at a ratio of 5.85
+
+The earlier outline reads 56.03% with the new netlist, so the outline is the
+one that 56% gives it, one step larger. The die aim is now missed by
+131,292 um2 (3.9%).

@@ -15,7 +15,7 @@ once and placed eight times.
 
 | Release | Commit | Run | Sign-off |
 |---|---|---|---|
-| revision B (main, in progress) | RTL at 13d7998 (the mends at the ports, design review RB4, after the tree register of effa5f0); main at this landing | `make signoff` run R24 from a clean clone (13d7998, moved to 0875b90 before sign-off; `runs/records/r24.rst`), trial T24a on its databases, CI-like runs C35 (31 of 31 at 69b0c33) and C36 (31 of 31 at c6ea5d2, 26 min on 3 pinned cores beside R24's sign-off) | not signed off: `tdec_lane` SIGNOFF PASS (R24: 29 passed, setup +0.178 ns, hold +0.038 ns; `--release` 30 passed, run REL24L); `tdec_top` SIGNOFF FAIL in R24 on `slack` alone (-0.419 ns, 7 of 12,594 endpoints, the matched filter's segment 0; 29 passed); electrical, clocks and crossings, R20's other misses, pass |
+| revision B (main, in progress) | RTL at 36c734a (the four mends at the ports, the flush mend, the alias step above 8 lanes, the tap selects in eight groups); main at this landing | `make signoff` run R26 from a clean clone (36c734a; `runs/records/r26.rst`), trial T26a on its databases, CI-like run C37 (32 of 32 at 145ba07) | not signed off: `tdec_lane` SIGNOFF PASS (R26: 29 passed, setup +0.033 ns, hold +0.027 ns; `--release`: run REL26L); `tdec_top` SIGNOFF FAIL in R26 on `slack` (-0.046 ns, 1 of 12,626 endpoints, a tap select of the matched filter) and `clocks` (212 ps of clock slew at one flop, typical corner); 28 passed |
 | 1.4 (current release) | 127fd54 | R14 | SIGNOFF PASS at `tdec_lane`, `tdec_top` (frozen design) and `tdec_top.eco1` (the block with ECO 1), 25 of 26 steps of `scripts/signoff_all.sh` (step 22 failed on its own report path); after the fix, `make signoff` again in R14's folder: 26 of 26 (run R14b); `signoff run --release` passes at all three (30, 31 and 32 passed, run REL14) |
 | 1.3 | 821abb6 | R13 | SIGNOFF PASS at `tdec_lane` and `tdec_top`; `--release` passed at both (run REL13) |
 | 1.2 | 064863b | R11 | SIGNOFF PASS at both levels; `--release` passed at both (run REL12) |
@@ -26,62 +26,68 @@ faults of release 1.3's RTL. Run R14 built it from a clean clone with an
 empty build folder on 2026-12-26 (3 h 34 min, `runs/records/r14.rst`), and
 run H9 wrote its hand-off views. Release 1.4 is built from its own commit:
 `git checkout 127fd54`, then `make signoff FLOW_CORES=12 CORES=12` and
-`make handoff` with an empty build folder. Its ECO scripts (`eco/`) and
-the ECO's sign-off configuration stay at that commit. Release 1.4 carries
-the four RTL faults at the ports that revision B mends (design review RB4),
-and its power and IR figures average the whole run of case `peak`, not peak
-load (Open items).
+`make handoff` with an empty build folder. Its ECO scripts and patches and
+the ECO's sign-off configuration are kept in `eco/` as they run at that
+commit, outside main's build and CI. Release 1.4 has the faults that
+revision B mends: the four at the ports (design review RB4), a `FLUSH`
+header taken as the memory test is chosen that loses its framing-error word
+(RB4-2), and, built at `LANES` 9 or 10, tags reported in the lane fs/16 from
+their own and left in the buffer (RB5). Its power and IR figures average the
+whole run of case `peak`, not peak load (Open items).
 
 Main holds revision B, the same block on a smaller outline. Its RTL carries
-ECO 1's reset fix, the area recoveries of the revision B plan, the matched
-filter's tree register and the four mends at the ports (`doc/revision_b.rst`):
-a `WRITE` packet's beats take effect together at its last beat, a memory-test
-request while a test runs is ignored, no window is lost to a test that
-starts as it completes, and every fail flag reaches the TAP's side before
-`done`. It is not signed off. Run R24, `make signoff` from a clean clone and an
-empty build folder (3 h 33 min, `runs/records/r24.rst`), signed off the tile and
-failed the block on setup slack alone: -0.419 ns into segment 0's row
-register of the matched filter. The ECO's third and fourth rounds lost there
-what their own view gained (-0.232 ns after round two, -0.918 ns after round
-three, by sign-off's extraction after routing). Trial T24a ran the trim round
-on round two's output instead: -0.095 ns, one endpoint (`mbist_busy` into
-`mf_rd_addr[9]`). Main now runs two functional rounds before the trim round;
-no `make signoff` has run with that change.
+ECO 1's reset fix, the area recoveries of the revision B plan
+(`doc/revision_b.rst`), the matched filter's tree register, the four mends
+at the ports (a `WRITE` packet's beats take effect together at its last
+beat, a memory-test request while a test runs is ignored, no window is lost
+to a test that starts as it completes, every fail flag reaches the TAP's
+side before `done`), the flush mend, and the tracker's alias step, which
+above 8 lanes moves a tag to the lane fs/16 away when its sample step lies
+there (specification, Track, Alias). The alias step is generated only above
+8 lanes, so the planned block's netlist has none of it.
 
-The fixes of run R20's other misses hold in R24: `electrical` 19 of 19 (the
-tile's outputs are constrained to 0.5 pF, and the flow sizes their drivers),
-`clocks` 16 of 16 (the last round's clock step), `crossings` 12 of 12, and
-the tile's logic density 64.6% against 65% (the plan's 1.28).
+Revision B is not signed off. Run R26, `make signoff` from a clean clone and
+an empty build folder (`runs/records/r26.rst`), signed off the tile and
+failed the block on two items. Setup misses by 0.046 ns at one endpoint, a
+tap select of the matched filter into segment 0's row register: the trim
+round ended at +0.008 ns, and the hold round and fill after it took 0.054
+ns. One flop, `u_ingest.pin_user`, sees 212 ps of clock slew at the typical
+corner against 150 ps: it stands 1,100 um from the other flops of its leaf
+net, and the ECO's last round found no leaf net near it. Main's last round
+now gives such a flop a clock buffer midway along its wire; trial T26a ran
+it on R26's databases (Open items). Every other check and step of R26
+passes, among them electrical, crossings, DRC, LVS, the scan simulation and
+the memory test on the final netlists.
 
 ## Revision B
 
-Synthesis at commit 13d7998 and run R24's sign-off against release 1.4 (run
-R14). R24's block failed sign-off on setup slack (State), so its layout
-figures are those of a block one step short of closure.
+Synthesis at commit 36c734a and run R26's sign-off against release 1.4 (run
+R14). R26's block failed sign-off on setup slack and one clock pin (State),
+so its layout figures are those of a block one step short of closure.
 
-| Item | Release 1.4 (R14) | Revision B (R24) |
+| Item | Release 1.4 (R14) | Revision B (R26) |
 |---|---|---|
-| generator input, block's own cells (after scan, without synthesis buffers) | 628,851 um2 | 513,515 um2 |
+| generator input, block's own cells (after scan, without synthesis buffers) | 628,851 um2 | 514,500 um2 |
 | generator input, a tile | 86,231 um2 | 68,125 um2 |
-| both levels, 8 tiles | 1,318,699 um2 | 1,058,515 um2 (-19.7%) |
-| tile | 598.08 x 412.02 um | 559.68 x 381.78 um |
-| die at 56% utilisation | 2,440.32 x 1,629.18 um, 3,975,721 um2 | 2,287.20 x 1,527.12 um, 3,492,829 um2 (-12.1%), 56.0% |
-| cells (sign-off's count of the synthesised netlist) | 44,083 at the block, 6,929 a tile | 27,787 at the block, 4,851 a tile |
-| registers (synthesis) | 5,734 at the block, 527 a tile | 5,127 at the block, 459 a tile |
-| standard-cell area by sign-off | 824,371 um2 at the block, 108,400 um2 a tile | 693,870 um2 at the block, 89,593 um2 a tile |
-| power by sign-off | 90.634 mW at the block, 3.356 mW a tile, averaged over the whole run of case `peak` | 107.940 mW at the block, 6.705 mW a tile, at peak load (one decode of case `peak`) |
-| setup, slow corner | +0.044 ns block, +0.331 ns tile | -0.419 ns block, +0.178 ns tile |
-| hold, fast corner | +0.030 ns block, +0.012 ns tile | +0.032 ns block, +0.038 ns tile |
-| IR, sum of block and tile | 0.907% (whole-run average) | 0.890% at peak load (block VDD 0.81%, tile 0.06%) |
-| wire length, block | 3.749 m | 3.590 m |
-| `make signoff`, clean folder | 3 h 34 min (R14, with ECO 1) | 3 h 33 min (R24) |
+| both levels, 8 tiles | 1,318,699 um2 | 1,059,500 um2 (-19.7%) |
+| tile | 598.08 x 412.02 um | 561.12 x 381.78 um |
+| die at 56% utilisation | 2,440.32 x 1,629.18 um, 3,975,721 um2 | 2,292.96 x 1,530.90 um, 3,510,292 um2 (-11.7%), 55.8% |
+| cells (sign-off's count of the synthesised netlist) | 44,083 at the block, 6,929 a tile | 27,869 at the block, 4,851 a tile |
+| registers (synthesis) | 5,734 at the block, 527 a tile | 5,143 at the block, 459 a tile |
+| standard-cell area by sign-off | 824,371 um2 at the block, 108,400 um2 a tile | 707,068 um2 at the block, 90,207 um2 a tile |
+| power by sign-off | 90.634 mW at the block, 3.356 mW a tile, averaged over the whole run of case `peak` | 113.559 mW at the block, 6.793 mW a tile, at peak load (one decode of case `peak`) |
+| setup, slow corner | +0.044 ns block, +0.331 ns tile | -0.046 ns block, +0.033 ns tile |
+| hold, fast corner | +0.030 ns block, +0.012 ns tile | +0.041 ns block, +0.027 ns tile |
+| IR, sum of block and tile | 0.907% (whole-run average) | 0.872% at peak load (block VDD 0.80%, tile 0.07%) |
+| wire length, block | 3.749 m | 3.639 m |
+| `make signoff`, clean folder, to the block's verdict | 3 h 34 min (R14, with ECO 1) | 3 h 25 min (R26) |
 | `decode_cycles`, peak workload (bench) | 10,758 | 11,699 |
-| longest known decode (case `budget`, `make budget`) | not measured | 11,899 at 137 MHz; 11,965 at a clock ratio of 5.85 |
+| longest known decode (case `budget`, `make budget`) | not measured | 11,899 at 137 MHz; 11,965 at a clock ratio of 5.85 (commit 10a3941) |
 | minimum `clk` / `s_axis_aclk` ratio (integration notes) | 5.25 | 5.85 (99.5 MHz at 17.0 MHz), an interface change |
 
-![tdec_lane routed and filled, run R24: the bank SRAM at the top, the pins on the bottom edge](runs/img/tdec_lane_final_r24.png)
+![tdec_lane routed and filled, run R26: the bank SRAM at the top, the pins on the bottom edge](runs/img/tdec_lane_final_r26.png)
 
-![tdec_top of revision B routed and filled, run R24 (tiles as abstracts): tiles in two rows, the sample buffer's two macro pairs at the west, the codebook at the band's top east; grid straps drawn](runs/img/tdec_top_final_r24.png)
+![tdec_top of revision B routed and filled, run R26 (tiles as abstracts): tiles in two rows, the sample buffer's two macro pairs at the west, the codebook at the band's top east; grid straps drawn](runs/img/tdec_top_final_r26.png)
 
 What revision B has reached:
 
@@ -92,9 +98,16 @@ What revision B has reached:
   and the tile mapped for area and then sized for the clock (trial AB2,
   `runs/records/ab2.rst`). The plan (`doc/revision_b.rst`) lists each with
   its saving, cycles and slack.
-- Fresh reviews (design review, sections "Revision B review" and "Review
-  RB4"): RB-1 to RB-8, RB2-1 to RB2-4, RB3-1 to RB3-11 and RB4-1 to RB4-9.
-  Each finding has a test or run.
+- Fresh reviews (design review, sections "Revision B review", "Review
+  RB4" and "Review RB5"): RB-1 to RB-8, RB2-1 to RB2-4, RB3-1 to RB3-11,
+  RB4-1 to RB4-9 and RB5-1 to RB5-4. Each finding has a test or run.
+- The flush mend (RB4-2): `make mbist-race`, group `flush`, 227 cases at
+  each of two clocks, fails 11 and 7 cases on the RTL before it and none
+  after. The alias step (RB5): cases `alias_10`, `alias_9` and
+  `alias_9_weak` (`make alias`, the locked bench built at 10 and 9 lanes)
+  fail on the RTL without it (`alias_10` and `alias_9_weak`) and pass with
+  it; `alias_9` passes on both. The longest known decode is unchanged:
+  11,899 cycles at 137 MHz, 11,965 at the ratio 5.85.
 - The four mends at the ports, each with a test that fails on the RTL before
   it and passes after: cases `straddle_settings`, `straddle_phasor` and
   `idle_phasor` (`make straddle`), the block bench of memory-test requests
@@ -132,7 +145,7 @@ last digit shown, unless both are named.
 | 1.5:1 outline at 56% utilisation | die 2,440.32 x 1,629.18 um (core 1.5:1), 55.8% (own check) | met |
 | Pins west, east, supplies north on TopMetal1 | floorplan check 13 of 13 on the final block (own check); the ECO moves no pin (`frozen`) | met |
 | Signals Metal1 to Metal5, grid Metal5 and TopMetal1 | floorplan check passes (own check); the ECO's wires on Metal1 to Metal5 | met |
-| Static IR within 1.6% (tile 0.4%, block 1.2%) at peak-load power | tile 0.030%; block 0.877% (VDD) at 90.637 mW with each tile's 3.356 mW at its supply pins; sum 0.907% (own check); all averaged over the whole run of case `peak`, not at peak load | not shown at peak load for release 1.4; revision B at peak load: sum 0.890% (run R24) |
+| Static IR within 1.6% (tile 0.4%, block 1.2%) at peak-load power | tile 0.030%; block 0.877% (VDD) at 90.637 mW with each tile's 3.356 mW at its supply pins; sum 0.907% (own check); all averaged over the whole run of case `peak`, not at peak load | not shown at peak load for release 1.4; revision B at peak load: sum 0.872% (run R26) |
 | No antenna violations on the final GDS | `antenna` passes at both levels and for the ECO; the strict deck lists 0 gate shapes over 200 on the frozen block and on the ECO's GDS, copies counted (the ECO's in run R14b, after the step's path fix); the tile's inputs against a 2,000 um wire: 0 (own checks) | met |
 | Hold buffers under 10% of cell area | 1.72% with the tiles (own check) | met |
 | Spare-cell groups within 150 um of every cell | farthest cell 129.5 um, 190 groups; without the ECO's groups 6 and 8, 129.5 um, 188 groups (own check) | met |
@@ -147,38 +160,42 @@ last digit shown, unless both are named.
 
 ## Open items
 
-`signoff/pending` holds one row, the project's own: revision B's die aim.
+`signoff/pending` holds three rows: the block's `slack` and `clocks` in run
+R26, and the project's own row for revision B's die aim.
 
-- Die aim: 3,492,829 um2 (2,287.20 x 1,527.12 um at 56.0%) against
-  3,379,000 um2, 15% under release 1.4's die: 113,829 um2 (3.4%) over after
+- Block setup: -0.046 ns at one endpoint in run R26 (`gen_select[1].select_q[2]`
+  into segment 0's row register), the third attempt at closure of the mended
+  RTL's kind (runs R20, -0.018 ns before the mends; R24, -0.419 ns; R26).
+  The tap select's fanout of 36 limits it; the ECO's hold round and fill
+  take about 0.05 ns after the trim round (R24 0.049 ns, R26 0.054 ns).
+  Trial T26a's figures are below.
+- Block clocks: 211.96 ps of clock slew at `u_ingest.pin_user` at the
+  typical corner in run R26. Main's last ECO round now buffers a far flop
+  that finds no leaf net; no `make signoff` has run with it.
+- Release 2.0 therefore has no block release run and no hand-off views.
+  `make signoff`, `signoff run --release` at both levels and `make handoff`
+  follow once the block signs off.
+- Die aim: 3,510,292 um2 (2,292.96 x 1,530.90 um at 55.8%) against
+  3,379,000 um2, 15% under release 1.4's die: 131,292 um2 (3.9%) over after
   three attempts (round one of RTL recoveries, the tile mapped for area,
   round two). The tree register added 17,335 um2 of die, the mends' pending
   registers, the settle counter, the tile plan's 1.28 and the outline at 56%
-  another 34,067 um2. What limits it: the 13 SRAMs (861,811 um2, 46% of the
-  core at 56%), registers (5,127 at the block and 459 a tile, 64 um2 each
-  after scan), the tile's rotation at its bit count, and the delay line's
-  1,176 registers that the 62-sample window fixes.
-- Release 2.0 is not signed off. Run R24's block misses setup by 0.419 ns
-  at segment 0's row register of the matched filter (7 of 12,594
-  endpoints, 1.067 ns in all), after the ECO's third and fourth rounds lost
-  there what their own view gained. Main's ECO now runs two functional
-  rounds and then the trim round; trial T24a ran that order on R24's
-  databases and read -0.095 ns after routing on one endpoint, `mbist_busy`
-  into `mf_rd_addr[9]`, whose `sg13g2_nor2_2` drives 0.127 pF and has no
-  larger size. That path still needs a fix (a buffer behind the gate, or a
-  register in the sample buffer's `mf_rd_ready`), then one `make signoff`,
-  `signoff run --release` at both levels and `make handoff`. Two attempts
-  at closure (R20, R24) are recorded; the die and the netlist grew between
-  them.
-- Release 1.4's power and IR (90.634 mW, IR sum 0.907%, and the
-  integration notes' figures derived from them until this landing) average
-  the whole run of case `peak`, of which 40% decodes; its peak-load figures
-  are not measured. Revision B's are at peak load (run R24, Revision B).
-- A `FLUSH` header taken in the cycle before framing's memory-test hold
-  rises gives its framing-error word in the RTL from 7c7b6ea on (design
-  review RB4-2, low; `make mbist-race`, group `flush`). Run R24's layout
-  predates that RTL and loses the word, as release 1.4 does for a header
-  one cycle earlier.
+  another 34,067 um2, and the tap selects in eight groups 17,463 um2 (one
+  outline step). What limits it: the 13 SRAMs (861,811 um2, 46% of the core
+  at 56%), registers (5,143 at the block and 459 a tile, 64 um2 each after
+  scan), the tile's rotation at its bit count, and the delay line's 1,176
+  registers that the 62-sample window fixes.
+- Release 1.4's power and IR (90.634 mW, IR sum 0.907%) average the whole
+  run of case `peak`, of which 40% decodes; its peak-load figures are not
+  measured. Revision B's are at peak load (run R26, Revision B).
+- The alias step (design review RB5): after a move the cancellation is
+  about 27 dB against 35 dB in the tag's own lane and the amplitude 3% low
+  (RB5-2); near the threshold it moves 2% to 5% of the tags in the pair
+  lanes wrongly (RB5-3); a tag past the span's edge is still reported in a
+  lane fs/16 away (RB5-4); pass 2 leaves out a bin either side of pass 1's
+  tag in the alias lanes too (RB5-1). It resolves aliases only at `DPHI` =
+  512. Sign-off's bench and mutants run at 8 lanes, where it is not
+  generated; `make alias` is its test.
 - The cases `straddle_settings`, `straddle_phasor` and `idle_phasor` run in
   `make straddle` (CI), not in sign-off's bench, whose list of runs is the
   locked one; sign-off's mutants of the commit path are judged by the
@@ -193,10 +210,10 @@ last digit shown, unless both are named.
   lowest clock ratio of 5.85 (11,965 against 11,980.8) and 101 at 137 MHz.
 - The sample buffer's and the codebook's macro enables have no test-mode
   term; the banks' have, and the four-state check holds them at 0 in scan
-  shift. Scan simulation and memory test pass on R24's final netlists.
+  shift. Scan simulation and memory test pass on R26's final netlists.
 - Half-turn choice at -12 dB SNR: 94% against a 95% goal (design review SR-3,
   `tests/test_half_turn.py`, a listed expected failure).
-- Block mutants (R24's draw): survivors 25 (`trst_n` in the status
+- Block mutants (R26's draw): survivors 25 (`trst_n` in the status
   synchronisers' reset), 93, 98 and 109 (the tracker and CORDIC controls)
   and 102 (above); 96.7% and 80% against bars of 85% and 70%.
 - `tests/unit/stream`'s `tb_sbuf` does not compile (it reads a register that
@@ -220,13 +237,14 @@ starts with an empty one. A link to a cache folder, made by hand, serves too.
   power window (`make power-window`), the four-state check, the tile and the
   block through placement, `signoff run --early`, the floorplan and scan
   checks and the netlist simulations. It ends with a line `N passed, N
-  failed` (31 steps).
+  failed` (32 steps).
 - `make signoff FLOW_CORES=12 CORES=12` rebuilds both levels from a clean
   checkout to a filled GDS and runs `scripts/signoff_all.sh`: `signoff run`
   for the tile and the block, the project's checks, flat timing, the
   netlist simulations, and the reset bench and four-state check on the
   final netlists (18 steps). It runs outside CI; on main it builds revision
-  B (run R24: 3 h 33 min; release 1.4's run R14: 3 h 34 min).
+  B (run R26: 3 h 25 min to the block's verdict; release 1.4's run R14:
+  3 h 34 min).
 - `make handoff FLOW_CORES=4` writes the views for chip integration into
   `build/handoff/` (`doc/integration.rst`): GDS, LEF, Liberty, netlists,
   SPEF and stand-alone SDCs, which it reads in plain `sta`.
