@@ -826,6 +826,33 @@ One row per run that decided something. Records are in ``records/``.
      - 0
      - \-
      - 31 of 31 steps, 26 min 1 s
+   * - R25
+     - ee25dd9
+     - ``make signoff FLOW_CORES=12 CORES=12``, clean clone, empty folder; stopped in the block's route
+     - block -5.265 at placement (R24: -8.872)
+     - block -621.7 at placement (R24: -2,031.6)
+     - \-
+     - \-
+     - \-
+     - stopped for R26 once the alias step changed the netlist (``records/r25.rst``)
+   * - R26
+     - 36c734a
+     - ``make signoff FLOW_CORES=12 CORES=12``, clean clone, empty folder, empty HOME, 3 h 25 min to the block's verdict
+     - tile +0.033; block -0.046 (``u_mf.g_segment[0].u_segment.sum_row_q[1]``)
+     - block -0.046 (1 endpoint)
+     - tile +0.027; block +0.041
+     - 0
+     - 0
+     - ``tdec_lane`` SIGNOFF PASS (29); ``tdec_top`` SIGNOFF FAIL (28 passed; slack, clocks: 212 ps at ``u_ingest.pin_user``); steps 3 to 17 pass; power 113.559 mW at peak load (``records/r26.rst``, ``excerpts/r26_signoff.txt``)
+   * - C37
+     - 145ba07
+     - CI-like from an empty build folder in a clean clone, empty HOME, 3 pinned cores, beside R26
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 32 of 32 steps, 40 min 31 s
 
 R5: clean clone, empty build folder, ``make signoff FLOW_CORES=12``; stopped
 in the block's detailed route once its global route showed the lane
