@@ -1040,8 +1040,7 @@ short runs of the project's benches and its own scratch benches.
      - low
      - A flush acts whatever the hold, since its header was taken before
        the hold rose: ``flush_partial`` in ``tdec_frame`` no longer reads
-       ``mbist_busy`` (commit 7c7b6ea). Run R24's layout is of the RTL
-       before it.
+       ``mbist_busy`` (commit 7c7b6ea). Run R26 lays it out.
      - ``make mbist-race``, group ``flush`` (commit e1db6c2): Update-DR
        from 60 ns before to 160 ns after the edge that takes the header in
        1 ns steps, and at 6 far offsets, 227 cases a clock. The RTL before

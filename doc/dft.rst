@@ -161,9 +161,9 @@ the layout.
      -
 
 The chain from ``tdi`` to ``tdo`` is 9,841 flops long (8 x 527 + 5,625).
-In revision B (run R24's final netlists) it is 8,698 flops long (8 x 459 +
-5,026) with the one lockup latch, and the scan simulation passes with both
-seeds (61,010 bits unloaded alike).
+In revision B (run R26's final netlists) it is 8,714 flops long (8 x 459 +
+5,042) with the one lockup latch, and the scan simulation passes with both
+seeds (61,122 bits unloaded alike).
 In trial EQ1 the stitch measured 134,134 um of Manhattan distance between
 flop centres of the top's segment after global placement. In the tile, a buffer
 (``scan_out_buffer``) takes the place of the tie cell that held ``scan_out``
