@@ -844,6 +844,24 @@ One row per run that decided something. Records are in ``records/``.
      - 0
      - 0
      - ``tdec_lane`` SIGNOFF PASS (29); ``tdec_top`` SIGNOFF FAIL (28 passed; slack, clocks: 212 ps at ``u_ingest.pin_user``); steps 3 to 17 pass; power 113.559 mW at peak load (``records/r26.rst``, ``excerpts/r26_signoff.txt``)
+   * - REL26L
+     - 3e34dbd (the tile's R26 figures recorded), R26's tile
+     - ``signoff run signoff/tdec_lane.toml --release``
+     - tile +0.033
+     - 0
+     - tile +0.027
+     - \-
+     - 0
+     - ``tdec_lane`` SIGNOFF PASS, 30 passed (``excerpts/rel26_lane_release.txt``)
+   * - T26a
+     - 436f5ea, R26's databases
+     - the last round with the far-flop clock buffer on R26's round-3 output, then a trim round, 8 threads
+     - block -0.046, then -0.321 after the trim
+     - block -0.046, then -0.321
+     - block +0.041, then +0.042
+     - \-
+     - \-
+     - ``clocks`` 16 of 16 after each (``records/r26.rst``, ``excerpts/t26a.txt``)
    * - C37
      - 145ba07
      - CI-like from an empty build folder in a clean clone, empty HOME, 3 pinned cores, beside R26

@@ -112,3 +112,33 @@ Causes and what follows
   its wire (commit after R26).
 - Both stay in ``signoff/pending`` until a run signs them off. The block has
   no release run and no hand-off views from R26.
+
+Trial T26a
+----------
+
+Trial T26a (``runs/excerpts/t26a.txt``) ran the block's last round of commit
+436f5ea, which gives a far flop with no leaf net a clock buffer midway along
+its wire, on R26's round-3 output with R26's own settings, and then one more
+trim round (20 moves, margin 0.1 ns) on its output, with ``signoff run
+--only slack,clocks`` on each. The databases are unfilled; 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Setup (sign-off)
+     - ``clocks``
+   * - R26 final (last round of 36c734a, filled)
+     - -0.046 ns
+     - 14 of 16 (212 ps at ``u_ingest.pin_user``)
+   * - T26a, last round of 436f5ea
+     - -0.046 ns
+     - 16 of 16 (``sg13g2_buf_8`` at (812.4, 880.8) um)
+   * - T26a, then a trim round
+     - -0.321 ns (the same endpoint; its own view -0.007 ns)
+     - 16 of 16
+
+The new last round mends the clock miss. A trim after it does not mend the
+setup miss: the rerouted nets of its 8 upsized cells lose 0.3 ns. Main keeps
+R26's order of rounds. The setup miss needs another change at the tap
+selects, such as a copy of each select for every row, and a new layout.
