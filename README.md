@@ -55,7 +55,7 @@ ns. One flop, `u_ingest.pin_user`, sees 212 ps of clock slew at the typical
 corner against 150 ps: it stands 1,100 um from the other flops of its leaf
 net, and the ECO's last round found no leaf net near it. Main's last round
 now gives such a flop a clock buffer midway along its wire; trial T26a ran
-it on R26's databases (Open items). Every other check and step of R26
+it on R26's databases and passed `clocks` (Open items). Every other check and step of R26
 passes, among them electrical, crossings, DRC, LVS, the scan simulation and
 the memory test on the final netlists.
 
@@ -168,10 +168,14 @@ R26, and the project's own row for revision B's die aim.
   RTL's kind (runs R20, -0.018 ns before the mends; R24, -0.419 ns; R26).
   The tap select's fanout of 36 limits it; the ECO's hold round and fill
   take about 0.05 ns after the trim round (R24 0.049 ns, R26 0.054 ns).
-  Trial T26a's figures are below.
+  Trial T26a ran a trim round after the hold round: -0.007 ns in its own
+  view, -0.321 ns by sign-off after routing, so main keeps R26's order. The
+  next step is at the tap selects (a copy for every row) and a new layout.
 - Block clocks: 211.96 ps of clock slew at `u_ingest.pin_user` at the
   typical corner in run R26. Main's last ECO round now buffers a far flop
-  that finds no leaf net; no `make signoff` has run with it.
+  that finds no leaf net (commit 436f5ea); trial T26a ran it on R26's
+  databases: `clocks` 16 of 16, setup unchanged. No `make signoff` has run
+  with it.
 - Release 2.0 therefore has no block release run and no hand-off views.
   `make signoff`, `signoff run --release` at both levels and `make handoff`
   follow once the block signs off.
