@@ -109,7 +109,7 @@ Causes and what follows
   other five flops and driver lie at the west edge. The last round looked for
   a leaf net of the same root within 150 um and found none, and left the flop
   (warning FLW-0094). Main's last round now buffers such a flop midway along
-  its wire (commit after R26).
+  its wire (commit 436f5ea; trial T26a below).
 - Both stay in ``signoff/pending`` until a run signs them off. The block has
   no release run and no hand-off views from R26.
 
