@@ -471,8 +471,8 @@ and 25% more at 1.25 times that power: 141.9 mW, 118.3 mA a rail
 (arithmetic on run R26's figure).
 
 The drop at the tiles' pins (``scripts/ir_tiles.py``, step 16 of ``make
-signoff``) is worst at tile 5 in the south row on VDD: 0.707% (8.483 mV),
-and at tile 6 on VSS: 0.649% (7.791 mV) (run R24). The IR sum is 0.872%
+signoff``) is worst at tile 5 in the south row on VDD: 0.738% (8.857 mV),
+and at tile 6 on VSS: 0.698% (8.373 mV) (run R26). The IR sum is 0.872%
 (0.802% + 0.070%), and 1.090% at 1.25 times peak-load power, against 2%
 (run R26).
 

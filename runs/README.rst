@@ -843,7 +843,7 @@ One row per run that decided something. Records are in ``records/``.
      - tile +0.027; block +0.041
      - 0
      - 0
-     - ``tdec_lane`` SIGNOFF PASS (29); ``tdec_top`` SIGNOFF FAIL (28 passed; slack, clocks: 212 ps at ``u_ingest.pin_user``); steps 3 to 17 pass; power 113.559 mW at peak load (``records/r26.rst``, ``excerpts/r26_signoff.txt``)
+     - ``tdec_lane`` SIGNOFF PASS (29); ``tdec_top`` SIGNOFF FAIL (28 passed; slack, clocks: 212 ps at ``u_ingest.pin_user``); 16 of 18 steps (the block's sign-off and flat timing, -0.125 ns at ``gen_lane[7].u_lane/bist_data``, failed); 4 h 9 min in all; power 113.559 mW at peak load (``records/r26.rst``, ``excerpts/r26_signoff.txt``)
    * - REL26L
      - 3e34dbd (the tile's R26 figures recorded), R26's tile
      - ``signoff run signoff/tdec_lane.toml --release``

@@ -51,11 +51,18 @@ Results
   - ``clocks``: 211.96 ps of clock slew against 150 ps at the typical corner
     at ``u_ingest.pin_user``'s clock pin, in both modes.
 
-- Steps 3 to 17 pass: decap 4.91%, hold buffers 2.55%, spare distance
+- Step 13, flat timing of the block with the tiles' netlists: FAIL at the
+  slow corner, setup -0.125 ns. Two tile inputs miss in flat timing and pass
+  by the tile's view: ``gen_lane[7].u_lane/bist_data`` (view +0.070 ns, flat
+  -0.125 ns) and ``gen_lane[0].u_lane/bist_data`` (+0.177 ns, -0.031 ns).
+- The other 16 steps pass: decap 4.91%, hold buffers 2.55%, spare distance
   136.3 um, both floorplan checks (10 and 14 of 14), four-state check of the
-  RTL (5 of 5), scan simulation, tdo cone, memory test on the final netlists
-  (6 of 6), strict antenna deck (0 gate shapes over 200), the tile's inputs
-  against a 2,000 um wire (0), reset bench on the final netlists.
+  RTL (5 of 5), scan simulation (8,714 flops), tdo cone, memory test on the
+  final netlists (6 of 6), IR sum 0.872% (step 12), strict antenna deck (0
+  gate shapes over 200), the tile's inputs against a 2,000 um wire (0), IR
+  at the tiles' pins (worst 0.738% on VDD at tile 5, 0.698% on VSS at tile
+  6), reset bench and four-state check (3 of 3) on the final netlists.
+  ``make signoff`` ended at 00:22:18 UTC, 4 h 9 min in all, 16 of 18 steps.
 - Figures of the block by sign-off: 27,869 cells, 5,143 registers, die
   3,510,292 um2, standard-cell area 707,068 um2, wire 3.639 m, 113.559 mW in
   the power window (8 tiles at 6.793 mW), IR 0.802% of VDD at the block, so
@@ -110,7 +117,10 @@ Causes and what follows
   a leaf net of the same root within 150 um and found none, and left the flop
   (warning FLW-0094). Main's last round now buffers such a flop midway along
   its wire (commit 436f5ea; trial T26a below).
-- Both stay in ``signoff/pending`` until a run signs them off. The block has
+- The flat-timing miss is the memory test's data into the tiles at the
+  ends of the rows: the tile's view holds a budget for ``bist_data`` that the
+  block's wire to tiles 0 and 7 exceeds at the slow corner.
+- Both sign-off misses stay in ``signoff/pending`` until a run signs them off. The block has
   no release run and no hand-off views from R26.
 
 Trial T26a

@@ -56,8 +56,10 @@ corner against 150 ps: it stands 1,100 um from the other flops of its leaf
 net, and the ECO's last round found no leaf net near it. Main's last round
 now gives such a flop a clock buffer midway along its wire; trial T26a ran
 it on R26's databases and passed `clocks` (Open items). Every other check and step of R26
-passes, among them electrical, crossings, DRC, LVS, the scan simulation and
-the memory test on the final netlists.
+passes but flat timing, among them electrical, crossings, DRC, LVS, the scan
+simulation and the memory test on the final netlists. Flat timing (step 13)
+reads -0.125 ns at the memory test's data into tile 7, which the tile's view
+passes by 0.070 ns.
 
 ## Revision B
 
@@ -176,6 +178,10 @@ R26, and the project's own row for revision B's die aim.
   that finds no leaf net (commit 436f5ea); trial T26a ran it on R26's
   databases: `clocks` 16 of 16, setup unchanged. No `make signoff` has run
   with it.
+- Flat timing (step 13 of `make signoff`): -0.125 ns at
+  `gen_lane[7].u_lane/bist_data` and -0.031 ns at tile 0's, which pass by
+  the tile's view (+0.070 and +0.177 ns): the block's wire to the tiles at
+  the rows' ends is longer than the tile's input budget assumes.
 - Release 2.0 therefore has no block release run and no hand-off views.
   `make signoff`, `signoff run --release` at both levels and `make handoff`
   follow once the block signs off.
