@@ -118,8 +118,9 @@ Causes and what follows
   (warning FLW-0094). Main's last round now buffers such a flop midway along
   its wire (commit 436f5ea; trial T26a below).
 - The flat-timing miss is the memory test's data into the tiles at the
-  ends of the rows: the tile's view holds a budget for ``bist_data`` that the
-  block's wire to tiles 0 and 7 exceeds at the slow corner.
+  ends of the rows: the tile's view gives ``bist_data`` 0.195 ns (tile 7)
+  and 0.208 ns (tile 0) more slack than the flat netlists. The paths were
+  not read further in this run.
 - Both sign-off misses stay in ``signoff/pending`` until a run signs them off. The block has
   no release run and no hand-off views from R26.
 
