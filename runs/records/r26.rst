@@ -119,8 +119,12 @@ Causes and what follows
   its wire (commit 436f5ea; trial T26a below).
 - The flat-timing miss is the memory test's data into the tiles at the
   ends of the rows: the tile's view gives ``bist_data`` 0.195 ns (tile 7)
-  and 0.208 ns (tile 0) more slack than the flat netlists. The paths were
-  not read further in this run.
+  and 0.208 ns (tile 0) more slack than the flat netlists. In the flat
+  path from ``u_mbist.element[0]`` to tile 7's ``A_BIST_DIN[31]``, two hold
+  delay cells at the block (1.40 ns) and three in the tile (hold1059 to
+  hold1061, 2.31 ns) lie on the one path: both levels' hold repairs delayed
+  it. The memory test's data path is a multicycle candidate, but it has no
+  exception now.
 - Both sign-off misses stay in ``signoff/pending`` until a run signs them off. The block has
   no release run and no hand-off views from R26.
 

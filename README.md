@@ -180,8 +180,9 @@ R26, and the project's own row for revision B's die aim.
   with it.
 - Flat timing (step 13 of `make signoff`): -0.125 ns at
   `gen_lane[7].u_lane/bist_data` and -0.031 ns at tile 0's, which pass by
-  the tile's view (+0.070 and +0.177 ns). The two views differ by about
-  0.2 ns on that input; the paths are not yet read.
+  the tile's view (+0.070 and +0.177 ns). On that path both levels' hold
+  repairs put delay cells, 1.40 ns at the block and 2.31 ns in the tile,
+  and the two views differ by about 0.2 ns on it (`runs/records/r26.rst`).
 - Release 2.0 therefore has no block release run and no hand-off views.
   `make signoff`, `signoff run --release` at both levels and `make handoff`
   follow once the block signs off.
