@@ -123,8 +123,7 @@ Causes and what follows
   path from ``u_mbist.element[0]`` to tile 7's ``A_BIST_DIN[31]``, two hold
   delay cells at the block (1.40 ns) and three in the tile (hold1059 to
   hold1061, 2.31 ns) lie on the one path: both levels' hold repairs delayed
-  it. The memory test's data path is a multicycle candidate, but it has no
-  exception now.
+  it. No timing exception covers the memory test's data.
 - Both sign-off misses stay in ``signoff/pending`` until a run signs them off. The block has
   no release run and no hand-off views from R26.
 
