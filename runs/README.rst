@@ -871,6 +871,15 @@ One row per run that decided something. Records are in ``records/``.
      - 0
      - \-
      - 32 of 32 steps, 40 min 31 s
+   * - C38
+     - 3e34dbd
+     - CI-like from an empty build folder in a clean clone, empty HOME, 3 pinned cores, beside trial T26a
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 32 of 32 steps, 35 min 59 s
 
 R5: clean clone, empty build folder, ``make signoff FLOW_CORES=12``; stopped
 in the block's detailed route once its global route showed the lane
