@@ -15,7 +15,7 @@ once and placed eight times.
 
 | Release | Commit | Run | Sign-off |
 |---|---|---|---|
-| revision B (main, in progress) | RTL at 36c734a (the four mends at the ports, the flush mend, the alias step above 8 lanes, the tap selects in eight groups); main at this landing | `make signoff` run R26 from a clean clone (36c734a; `runs/records/r26.rst`), trial T26a on its databases, CI-like runs C37 (32 of 32 at 145ba07) and C38 (32 of 32 at 3e34dbd; later commits change documents, run records and the pending rows' text) | not signed off: `tdec_lane` SIGNOFF PASS (R26: 29 passed, setup +0.033 ns, hold +0.027 ns; `--release`: run REL26L); `tdec_top` SIGNOFF FAIL in R26 on `slack` (-0.046 ns, 1 of 12,626 endpoints, a tap select of the matched filter) and `clocks` (212 ps of clock slew at one flop, typical corner); 28 passed |
+| revision B (main, in progress) | RTL at 36c734a (the four mends at the ports, the flush mend, the alias step above 8 lanes, the tap selects in eight groups); main at this landing | `make signoff` run R26 from a clean clone (36c734a; `runs/records/r26.rst`), trial T26a on its databases, CI-like runs C37 (32 of 32 at 145ba07) and C38 (32 of 32 at 3e34dbd; later commits change documents, run records and the pending rows' text) | not signed off: `tdec_lane` SIGNOFF PASS (R26: 29 passed, setup +0.033 ns, hold +0.027 ns; `--release` 30 passed, run REL26L); `tdec_top` SIGNOFF FAIL in R26 on `slack` (-0.046 ns, 1 of 12,626 endpoints, a tap select of the matched filter) and `clocks` (212 ps of clock slew at one flop, typical corner); 28 passed |
 | 1.4 (current release) | 127fd54 | R14 | SIGNOFF PASS at `tdec_lane`, `tdec_top` (frozen design) and `tdec_top.eco1` (the block with ECO 1), 25 of 26 steps of `scripts/signoff_all.sh` (step 22 failed on its own report path); after the fix, `make signoff` again in R14's folder: 26 of 26 (run R14b); `signoff run --release` passes at all three (30, 31 and 32 passed, run REL14) |
 | 1.3 | 821abb6 | R13 | SIGNOFF PASS at `tdec_lane` and `tdec_top`; `--release` passed at both (run REL13) |
 | 1.2 | 064863b | R11 | SIGNOFF PASS at both levels; `--release` passed at both (run REL12) |
