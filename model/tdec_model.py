@@ -15,16 +15,11 @@ SPILL = 61
 
 # Amplitude scale by |lane offset|: 171 over the segments' coherent gain at DPHI = 512
 AMPLITUDE_GAIN = (171, 172, 175, 181, 189, 200, 215, 235, 261, 296)
-# Aliases. Segment sums 16 samples apart cannot tell frequencies fs/16 apart, so at
-# DPHI = 512 lanes h and h + 8 see the same tag. The tracker finds the sample step
-# from the 16-sample and 15-sample segment steps and moves the tag to the lane
-# fs/16 away when the step is closer to that lane's frequency.
-ALIAS_LANES = 8
-ALIAS_DPHI = 512
-ALIAS_LIMIT = 2048
-# The phase of y in lane h less its phase in lane h + 8, for a tag at lane h + 8's
-# frequency: the segment centres turn by c_j / 16 of a turn, weighted by length.
-ALIAS_PHASE = 29805
+# Aliases. Segment sums 16 samples apart cannot tell frequencies fs/16 apart, so a
+# lane whose centre lies n fs/16 from a tag's (n not 0) sees the tag too. The tracker
+# finds the sample step from the 16-sample and 15-sample segment steps and moves the
+# tag to the lane nearest its frequency when the step lies near such an alias.
+ALIAS_STEP = 4096
 STORE = 4096
 PULSES = 16
 PULSE_SPACING = 128
@@ -263,20 +258,77 @@ def best_lane(peaks):
     return best, peaks[best][1], peaks[best][0]
 
 
-def alias_lanes(lane, lanes, dphi):
-    """Lanes fs/16 from lane, which see its tags too."""
-    if dphi != ALIAS_DPHI:
-        return ()
-    return tuple(other for other in (lane - ALIAS_LANES, lane + ALIAS_LANES) if 0 <= other < lanes)
+def alias_phase(turns):
+    """Phase of y in a lane less its phase in the lane turns fs/16 above, for a tag at
+    the upper lane's frequency: each segment's centre turns by turns c_j / 16 of a
+    turn, and the four are summed with the segments' lengths as weights."""
+    total = sum((stop - start) * np.exp(2j * np.pi * turns * centre / 16)
+                for (start, stop), centre in zip(SEGMENTS, SEGMENT_CENTRES))
+    return int(round(math.atan2(total.imag, total.real) * TURN / (2 * math.pi))) % TURN
 
 
-def excluded_bins(lane, first_lane, first_bin, lanes=LANES, dphi=ALIAS_DPHI):
+ALIAS_PHASES = tuple(alias_phase(turns) for turns in range(-8, 8))
+
+
+def image_lanes(lane, lanes, dphi):
+    """Lanes other than lane whose centre lies within half a spacing of lane's centre
+    plus a nonzero multiple of fs/16: they see lane's tags too."""
+    images = []
+    for other in range(lanes):
+        step = (other - lane) * dphi
+        near = ((step + ALIAS_STEP // 2) % ALIAS_STEP) - ALIAS_STEP // 2
+        if abs(step) >= ALIAS_STEP // 2 and 2 * abs(near) <= dphi:
+            images.append(other)
+    return tuple(images)
+
+
+def excluded_bins(lane, first_lane, first_bin, lanes=LANES, dphi=512):
     if first_lane is None:
         return ()
-    centres = (first_lane,) + alias_lanes(first_lane, lanes, dphi)
+    centres = (first_lane,) + image_lanes(first_lane, lanes, dphi)
     if all(abs(lane - centre) > 1 for centre in centres):
         return ()
     return tuple((first_bin + offset) % BINS for offset in (-1, 0, 1))
+
+
+def alias_guard(amplitude):
+    """Largest error of the step next to an alias: 2^16 >> bitlength(A), at most 2,048.
+    Both the rounding of the segment sums and noise at a given floor move the step by
+    amounts that scale as 1 / A."""
+    return min(ALIAS_STEP // 2, (1 << 16) >> amplitude.bit_length())
+
+
+def alias_move(offset, lanes, dphi, long_step, short_step, delta_c, amplitude):
+    """Lanes to move by, the multiple n of fs/16 and the new coarse residual, or
+    (0, 0, delta_c).
+
+    The sample step less the lane's centre, less the 16-sample step's residual a
+    sample, is n fs/16 and an error. With n not 0, the error within the guard and
+    that residual within a spacing,
+    the lanes are searched from the lane toward the tag's frequency for the one
+    nearest it; the tag moves there if that lane is another and the tag lies within
+    half a spacing of its centre."""
+    error = wrap(long_step - short_step - ((offset * dphi) >> 1))
+    residual = wrap(long_step - 8 * offset * dphi) >> 4
+    distance = wrap(error - residual)
+    turns = (distance + ALIAS_STEP // 2) >> 12
+    if (turns == 0 or abs(distance - ALIAS_STEP * turns) > alias_guard(amplitude)
+            or abs(residual) > dphi):
+        return 0, 0, delta_c
+    target = delta_c + turns * (1 << 19)
+    spacing = dphi * 128
+    direction = 1 if target > 0 else -1
+    moved = 0
+    residual = target
+    while abs(offset + 2 * (moved + direction)) <= lanes - 1:
+        candidate = target - (moved + direction) * spacing
+        if abs(candidate) >= abs(residual):
+            break
+        moved += direction
+        residual = candidate
+    if moved == 0 or 2 * abs(residual) > spacing or not -(1 << 18) <= residual < (1 << 18):
+        return 0, 0, delta_c
+    return moved, turns, residual
 
 
 def run_pass(real, imag, settings, first=None):
@@ -379,22 +431,25 @@ def track(sums, lane_output, lane, bin_, settings):
         soft.append(decisions[k] * size)
 
     # Alias: the sample step is the 16-sample step less the 15-sample step of
-    # segments 2 to 3; a step 2,048 or more from the lane's own moves the tag to
-    # the lane fs/16 away, where there is one.
-    turns = 0
+    # segments 2 to 3. Near a nonzero multiple of fs/16 from the lane's own, the tag
+    # moves to the lane nearest its frequency: the lane, the coarse and fine residuals,
+    # the amplitude's K and the phases.
     lanes = settings.phasors.shape[0]
-    if alias_lanes(lane, lanes, settings.dphi):
-        long_step, _ = cordic(coarse_real - short_real, coarse_imag - short_imag)
-        short_step, _ = cordic(short_real, short_imag)
-        error = wrap(long_step - short_step - ((offset * settings.dphi) >> 1))
-        turns = 1 if error >= ALIAS_LIMIT else (-1 if error < -ALIAS_LIMIT else 0)
-        if lane + ALIAS_LANES * turns not in alias_lanes(lane, lanes, settings.dphi):
-            turns = 0
-    lane += ALIAS_LANES * turns
-    offset += 2 * ALIAS_LANES * turns
+    long_step, _ = cordic(coarse_real - short_real, coarse_imag - short_imag)
+    short_step, _ = cordic(short_real, short_imag)
+    amplitude = min(255, (sum(magnitudes) * AMPLITUDE_GAIN[abs(offset)]) >> 16)
+    moved, turns, residual = alias_move(offset, lanes, settings.dphi, long_step, short_step,
+                                        delta_c, amplitude)
+    correction = 0
+    if moved:
+        correction = (ALIAS_PHASES[turns + 8] + ((61 * (delta_c - residual)) >> 8)) % TURN
+        theta_f = wrap(theta_f + residual - delta_c)
+        delta_c = residual
+    lane += moved
+    offset += 2 * moved
 
     # Per-pulse phase and amplitude
-    phase = [(alphas[k] + (HALF_TURN if decisions[k] < 0 else 0) - turns * ALIAS_PHASE) % TURN
+    phase = [(alphas[k] + (HALF_TURN if decisions[k] < 0 else 0) - correction) % TURN
              for k in range(PULSES)]
     amplitude = min(255, (sum(magnitudes) * AMPLITUDE_GAIN[abs(offset)]) >> 16)
     return TrackResult(soft, half_turn, theta_f, delta_c, phase, amplitude, lane)

@@ -1,8 +1,9 @@
 // Best lane peak after a pass, compared with the detection threshold.
 // The lanes are visited one a cycle: the selected lane's peak is registered,
 // then compared with the best so far, so a later lane wins only when strictly
-// larger. The threshold compare takes one more cycle before done. Above 8 lanes
-// the tracker may move the best lane 8 up or down, to the tag's alias.
+// larger. The threshold compare takes one more cycle before done. The tracker
+// may move the best lane by move_by lanes, to the lane of the tag's frequency
+// when the peak found it at an alias n fs/16 away.
 module tdec_peak #(
   parameter int LANES = 8
 ) (
@@ -13,7 +14,7 @@ module tdec_peak #(
   input  logic [LANES*7-1:0]    lane_bin,
   input  logic [23:0]           threshold,
   input  logic                  move,
-  input  logic                  move_up,
+  input  logic [4:0]            move_by,
   output logic                  done,
   output logic [3:0]            best_lane,
   output logic [6:0]            best_bin,
@@ -106,8 +107,8 @@ module tdec_peak #(
     end else if (candidate_valid && (candidate_first || candidate_value > best_value)) begin
       best_lane <= candidate_lane;
       best_bin  <= candidate_bin;
-    end else if ((LANES > 8) && move) begin
-      best_lane <= move_up ? (best_lane + 4'd8) : (best_lane - 4'd8);
+    end else if (move) begin
+      best_lane <= best_lane + move_by[3:0];
     end
   end
 

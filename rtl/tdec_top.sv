@@ -134,7 +134,8 @@ module tdec_top #(
   logic                peak_done;
   logic [3:0]          peak_lane;
   logic                lane_move;
-  logic                lane_move_up;
+  logic [4:0]          lane_move_by;
+  logic [9:0]          image_at;
   logic [6:0]          peak_bin;
   logic [23:0]         peak_value;
   logic                peak_detected;
@@ -427,32 +428,29 @@ module tdec_top #(
                           || mbist_busy
                           || phasor_we[h]
                           || phasor_commit;
-    // Pass 2 leaves out bins around pass 1's tag in the lanes next to its lane and,
-    // above 8 lanes at DPHI = 512, next to its alias 8 lanes away, where the
-    // residue shows as well.
-    if (LANES > 8) begin : gen_alias_exclude
-      logic alias_near;
+    // Pass 2 leaves out bins around pass 1's tag in its lane and the lanes next
+    // to it, and in the lanes next to each image of its lane, a lane k away
+    // whose centre lies within half a spacing of a nonzero multiple of fs/16
+    // (image_at[k]), where the residue shows as well.
+    logic image_near;
 
-      always_comb begin
-        alias_near = 1'b0;
-        for (int d = -1; d <= 1; d++) begin
-          if ((h + d >= 0) && (h + d < LANES) && (h + d - 8 >= 0)) begin
-            alias_near = alias_near || (exclude_lane == 4'(h + d - 8));
+    always_comb begin
+      image_near = 1'b0;
+      for (int d = -1; d <= 1; d++) begin
+        for (int k = 1; k < LANES; k++) begin
+          if ((h + d >= 0) && (h + d < LANES) && (h + d - k >= 0)) begin
+            image_near = image_near || (image_at[k] && (exclude_lane == 4'(h + d - k)));
           end
-          if ((h + d >= 0) && (h + d < LANES) && (h + d + 8 < LANES)) begin
-            alias_near = alias_near || (exclude_lane == 4'(h + d + 8));
+          if ((h + d >= 0) && (h + d < LANES) && (h + d + k < LANES)) begin
+            image_near = image_near || (image_at[k] && (exclude_lane == 4'(h + d + k)));
           end
         end
       end
-
-      assign lane_exclude[h] = exclude_active
-                            && ((exclude_lane == 4'(h - 1)) || (exclude_lane == 4'(h))
-                             || (exclude_lane == 4'(h + 1)) || (alias_near && (dphi == 16'd512)));
-    end else begin : gen_exclude
-      assign lane_exclude[h] = exclude_active
-                            && ((exclude_lane == 4'(h - 1)) || (exclude_lane == 4'(h))
-                             || (exclude_lane == 4'(h + 1)));
     end
+
+    assign lane_exclude[h] = exclude_active
+                          && ((exclude_lane == 4'(h - 1)) || (exclude_lane == 4'(h))
+                           || (exclude_lane == 4'(h + 1)) || image_near);
 
     tdec_lane u_lane (
       .clk             (core_clk),
@@ -519,13 +517,33 @@ module tdec_top #(
     .lane_bin   (lane_peak_bin),
     .threshold  (threshold),
     .move       (lane_move),
-    .move_up    (lane_move_up),
+    .move_by    (lane_move_by),
     .done       (peak_done),
     .best_lane  (peak_lane),
     .best_bin   (peak_bin),
     .best_value (peak_value),
     .detected   (peak_detected)
   );
+
+  // Images: image_at[k] is set when lanes k apart have centres within half a
+  // spacing of a nonzero multiple of fs/16 (k DPHI at least 2,048 and within
+  // DPHI / 2 of a multiple of 4,096). Registered: DPHI changes only between
+  // decodes, and pass 2 reads it hundreds of cycles later.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      image_at <= 10'd0;
+    end else begin
+      for (int k = 0; k < 10; k++) begin
+        logic [19:0] step;
+        logic [11:0] near;
+        logic [11:0] size;
+        step = 20'(k) * {4'd0, dphi};
+        near = step[11:0];
+        size = near[11] ? (12'd0 - near) : near;
+        image_at[k] <= (k != 0) && (step >= 20'd2048) && ({4'd0, size} <= {1'b0, dphi[15:1]});
+      end
+    end
+  end
 
   // phase tracker
   tdec_track #(
@@ -555,7 +573,7 @@ module tdec_top #(
     .phase_advance (phase_advance),
     .amplitude    (amplitude),
     .lane_move    (lane_move),
-    .lane_move_up (lane_move_up),
+    .lane_move_by (lane_move_by),
     .shared_index (table_index),
     .shared_cosine (table_cosine),
     .shared_product(sine_product)

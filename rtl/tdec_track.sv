@@ -6,10 +6,11 @@
 // multiplier serves both the coarse products and the loop. The canceller reads the
 // per-pulse phases in order at the head of the pulse store, turning it a pulse at a time,
 // and uses the trigonometric table and the multiplier while the tracker is idle.
-// Above 8 lanes, lanes 8 apart (fs/16 at DPHI = 512) see the same tag. After done the
-// tracker then turns the two halves of the coarse sum, the 16-sample steps and the
-// 15-sample step, into the sample step, and moves the tag to the lane fs/16 away when
-// the step is 2,048 or more from its lane's: the lane, the amplitude's K and the phases.
+// A lane whose centre lies a nonzero multiple of fs/16 from a tag's sees the tag too.
+// After done the tracker turns the two halves of the coarse sum, the 16-sample steps
+// and the 15-sample step, into the sample step. When that lies near such an alias it
+// searches the lanes for the one nearest the tag's frequency and moves the tag there:
+// the lane, the coarse and fine residuals, the amplitude's K and the phases.
 module tdec_track #(
   parameter int LANES = 8
 ) (
@@ -37,7 +38,7 @@ module tdec_track #(
   input  logic         phase_advance,
   output logic [7:0]   amplitude,
   output logic         lane_move,
-  output logic         lane_move_up,
+  output logic [4:0]   lane_move_by,
   input  logic [7:0]   shared_index,
   output logic [7:0]   shared_cosine,
   output logic [17:0]  shared_product
@@ -47,10 +48,6 @@ module tdec_track #(
   localparam logic [1:0] JOB_FINE   = 2'd1;
   localparam logic [1:0] JOB_COARSE = 2'd2;
   localparam logic [1:0] JOB_ALIAS  = 2'd3;
-  localparam bit         ALIAS      = (LANES > 8);
-  // the phase of y in lane h less that in lane h + 8 for a tag at lane h + 8's
-  // frequency: the segment centres turn by c_j / 16 of a turn, weighted by length
-  localparam logic [15:0] ALIAS_PHASE = 16'd29805;
 
   // control
   logic        active;
@@ -109,6 +106,9 @@ module tdec_track #(
   logic               alias_refresh;
   logic               alias_refreshing;
   logic [15:0]        alias_phase;
+  logic               alias_apply;
+  logic [18:0]        alias_delta_c;
+  logic [15:0]        alias_theta_step;
 
   // per-pulse store: alpha, and r_k as {scale, mantissa}, later {b_k = -1, s_k}
   logic [15:0]        ring_alpha [16];
@@ -134,10 +134,10 @@ module tdec_track #(
   logic signed [7:0]  table_sin;
 
   // lane step and coarse estimate
-  logic [12:0]        offset_product;
+  logic [16:0]        offset_product;
   logic [4:0]         offset_bits;
   logic               offset_take;
-  logic [12:0]        offset_addend;
+  logic [16:0]        offset_addend;
   logic [15:0]        lane_step;
   logic [15:0]        coarse_residual;
   logic [15:0]        turn_difference;
@@ -330,7 +330,7 @@ module tdec_track #(
         cordic_x     = 28'(coarse_re);
         cordic_y     = 28'(coarse_im);
       end
-    end else if (ALIAS && alias_start) begin
+    end else if (alias_start) begin
       cordic_start = 1'b1;
       next_job     = JOB_ALIAS;
       cordic_x     = alias_x;
@@ -449,7 +449,7 @@ module tdec_track #(
   always_ff @(posedge clk) begin
     if (start) begin
       gain_bits <= 10'd0;
-    end else if ((cordic_start && (next_job == JOB_FINE)) || (ALIAS && alias_refresh)) begin
+    end else if ((cordic_start && (next_job == JOB_FINE)) || alias_refresh) begin
       gain_bits         <= {1'b1, amplitude_gain};
       amplitude_product <= 18'd0;
     end else if (gain_bits[9:1] != 9'd0) begin
@@ -458,11 +458,12 @@ module tdec_track #(
     end
   end
 
-  // Lane step L = 64 o DPHI; the coarse estimate needs o DPHI modulo 8192. The product
+  // Lane step L = 64 o DPHI; the coarse estimate needs o DPHI modulo 8192, and the
+  // alias step the lane's centre, o DPHI / 2 modulo 65,536. The product
   // is formed a bit of o a cycle, sign bit first, in the five cycles after start; the
   // first pulse's CORDIC result, its first use, comes a replay and a CORDIC run later.
   assign offset_take   = (lane_offset & offset_bits) != 5'd0;
-  assign offset_addend = (offset_take ? dphi[12:0] : 13'd0) ^ {13{offset_bits[4]}};
+  assign offset_addend = (offset_take ? {1'b0, dphi} : 17'd0) ^ {17{offset_bits[4]}};
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -474,9 +475,9 @@ module tdec_track #(
 
   always_ff @(posedge clk) begin
     if (start) begin
-      offset_product <= 13'd0;
+      offset_product <= 17'd0;
     end else if (offset_bits != 5'd0) begin
-      offset_product <= {offset_product[11:0], 1'b0} + offset_addend + {12'd0, offset_bits[4]};
+      offset_product <= {offset_product[15:0], 1'b0} + offset_addend + {16'd0, offset_bits[4]};
     end
   end
 
@@ -521,20 +522,24 @@ module tdec_track #(
   assign shared_cosine  = table_cos;
   assign shared_product = product;
 
-  // theta_f = wrap(angle of F) >>> 1
+  // theta_f = wrap(angle of F) >>> 1; a move adds the change of the coarse residual
   always_ff @(posedge clk) begin
     if (cordic_done && (cordic_job == JOB_FINE)) begin
       theta_f <= {cordic_angle[15], cordic_angle[15:1]};
+    end else if (alias_apply) begin
+      theta_f <= theta_f + alias_theta_step;
     end
   end
 
   // delta_c = 8 wrap(theta_c - 8 o DPHI); m_c = 1 when |wrap(delta_c - theta_f)| > 16384
-  assign coarse_residual = cordic_angle - {offset_product, 3'd0};
+  assign coarse_residual = cordic_angle - {offset_product[12:0], 3'd0};
   assign turn_difference = delta_c[15:0] - theta_f;
 
   always_ff @(posedge clk) begin
     if (cordic_done && (cordic_job == JOB_COARSE)) begin
       delta_c <= {coarse_residual, 3'd0};
+    end else if (alias_apply) begin
+      delta_c <= alias_delta_c;
     end
     if (turn_ready) begin
       half_turn <= (signed'(turn_difference) > 16'sd16384) || (signed'(turn_difference) < -16'sd16384);
@@ -544,7 +549,7 @@ module tdec_track #(
   // amplitude, once the product is in
   always_ff @(posedge clk) begin
     if ((cordic_done && (cordic_job == JOB_FINE))
-        || (ALIAS && alias_refreshing && (gain_bits[9:1] == 9'd0))) begin
+        || (alias_refreshing && (gain_bits[9:1] == 9'd0))) begin
       amplitude <= (amplitude_product[17:15] != 3'd0) ? 8'd255 : amplitude_product[14:7];
     end
   end
@@ -660,111 +665,196 @@ module tdec_track #(
     end
   end
 
-  assign phase_head = ALIAS ? (phase[15:0] - alias_phase) : phase[15:0];
+  assign phase_head = phase[15:0] - alias_phase;
 
   // Alias. The 15-sample step of segments 2 to 3 accumulates beside the coarse sum;
   // the coarse sum less it holds the 16-sample steps. After the coarse job the CORDIC
-  // turns the two, and the sample step is their difference. The lane 8 away takes the
-  // tag when it exists, DPHI is 512 (so the lane's own step is 256 o) and the step is
-  // 2,048 or more off the lane's toward it. The peak then moves its lane, and a cycle
-  // later the amplitude's product runs again with the new lane's K.
-  if (ALIAS) begin : gen_alias
-    localparam int UP_LIMIT   = LANES - 17;
-    localparam int DOWN_LIMIT = 17 - LANES;
+  // turns the two, and the sample step is their difference. Less the lane's centre
+  // o DPHI / 2 and less the 16-sample step's residual a sample, it is a multiple n of
+  // fs/16 (4,096) and an error. With n not 0, the error within the guard and the
+  // residual within a spacing, the lanes are searched, one a cycle, from the lane
+  // toward the tag's frequency, delta_c + n 2^19 in units of 1/128 a sample, for the
+  // lane nearest it. The tag moves there when that is another lane and the tag lies
+  // within half a spacing of its centre: the peak moves its lane, a cycle later the
+  // amplitude's product runs again with the new lane's K, delta_c becomes the
+  // residual in the new lane, theta_f changes by as much, and the phases turn back
+  // by the phase of y in the old lane less that in the new one.
+  localparam logic signed [5:0] OFFSET_LIMIT = 6'(LANES - 1);
 
-    logic [1:0]         factor_segment;
-    logic [1:0]         product_segment;
-    logic signed [22:0] short_re;
-    logic signed [22:0] short_im;
-    logic signed [22:0] short_operand;
-    logic signed [22:0] short_sum;
-    logic [2:0]         step;
-    logic [15:0]        long_angle;
-    logic [15:0]        error;
-    logic               up_allowed;
-    logic               down_allowed;
+  logic [1:0]         factor_segment;
+  logic [1:0]         product_segment;
+  logic signed [22:0] short_re;
+  logic signed [22:0] short_im;
+  logic signed [22:0] short_operand;
+  logic signed [22:0] short_sum;
+  logic [2:0]         step;
+  logic [15:0]        long_angle;
+  logic [15:0]        step_error;
+  logic [15:0]        long_residual;
+  logic [11:0]        sample_residual;
+  logic [11:0]        residual_size;
+  logic [15:0]        distance;
+  logic [15:0]        distance_biased;
+  logic [3:0]         turns_now;
+  logic [11:0]        miss;
+  logic [11:0]        miss_size;
+  logic [11:0]        guard;
+  logic               near_alias;
+  logic [3:0]         turns;
+  logic signed [25:0] spacing;
+  logic signed [25:0] residual;
+  logic signed [25:0] candidate;
+  logic [25:0]        residual_size_q;
+  logic [25:0]        candidate_size;
+  logic               direction_down;
+  logic signed [4:0]  moved;
+  logic signed [4:0]  moved_next;
+  logic signed [5:0]  offset_next;
+  logic               step_ok;
+  logic signed [25:0] shift_total;
+  logic signed [29:0] shift_weighted;
+  logic [15:0]        alias_base;
+  logic               move_ok;
 
-    always_ff @(posedge clk) begin
-      factor_segment  <= pair_segment;
-      product_segment <= factor_segment;
+  always_ff @(posedge clk) begin
+    factor_segment  <= pair_segment;
+    product_segment <= factor_segment;
+  end
+
+  assign short_operand = product_imaginary ? short_im : short_re;
+  assign short_sum     = short_operand + (23'(product) ^ {23{product_subtract}}) + {22'd0, product_subtract};
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      short_re <= 23'sd0;
+      short_im <= 23'sd0;
+    end else if (product_pair && (product_segment == 2'd2) && product_imaginary) begin
+      short_im <= short_sum;
+    end else if (product_pair && (product_segment == 2'd2)) begin
+      short_re <= short_sum;
     end
+  end
 
-    assign short_operand = product_imaginary ? short_im : short_re;
-    assign short_sum     = short_operand + (23'(product) ^ {23{product_subtract}}) + {22'd0, product_subtract};
+  // step 0 idle, 1 long job waiting, 2 long job running, 3 short job waiting,
+  // 4 short job running, 5 search, 6 decision; the CORDIC is free once the
+  // tracker is done
+  assign alias_start = !cordic_busy && ((step == 3'd1) || (step == 3'd3));
+  assign alias_x     = (step == 3'd1) ? 28'(coarse_re - short_re) : 28'(short_re);
+  assign alias_y     = (step == 3'd1) ? 28'(coarse_im - short_im) : 28'(short_im);
 
-    always_ff @(posedge clk) begin
-      if (start) begin
-        short_re <= 23'sd0;
-        short_im <= 23'sd0;
-      end else if (product_pair && (product_segment == 2'd2) && product_imaginary) begin
-        short_im <= short_sum;
-      end else if (product_pair && (product_segment == 2'd2)) begin
-        short_re <= short_sum;
+  // at the short job's end: the error's multiple n of 4,096 and its miss
+  assign step_error      = long_angle - cordic_angle - offset_product[16:1];
+  assign long_residual   = long_angle - {offset_product[12:0], 3'd0};
+  assign sample_residual = long_residual[15:4];
+  assign residual_size   = sample_residual[11] ? (12'd0 - sample_residual) : sample_residual;
+  assign distance        = step_error - {{4{sample_residual[11]}}, sample_residual};
+  assign distance_biased = distance + 16'd2048;
+  assign turns_now       = distance_biased[15:12];
+  assign miss            = distance_biased[11:0] - 12'd2048;
+  assign miss_size       = miss[11] ? (12'd0 - miss) : miss;
+  // guard 2^16 >> bitlength(A), at most 2,048
+  assign guard           = amplitude[7] ? 12'd256 : (amplitude[6] ? 12'd512 : (amplitude[5] ? 12'd1024 : 12'd2048));
+  assign near_alias      = (turns_now != 4'd0) && (miss_size <= guard) && ({4'd0, residual_size} <= dphi);
+
+  // search: one lane a cycle toward the target while the residual shrinks
+  assign spacing        = 26'({dphi, 7'd0});
+  assign moved_next     = direction_down ? (moved - 5'sd1) : (moved + 5'sd1);
+  assign offset_next    = 6'(signed'(lane_offset)) + 6'(2 * moved_next);
+  assign candidate      = direction_down ? (residual + spacing) : (residual - spacing);
+  assign candidate_size = candidate[25] ? (26'd0 - candidate) : candidate;
+  assign residual_size_q = residual[25] ? (26'd0 - residual) : residual;
+  assign step_ok        = (offset_next <= OFFSET_LIMIT) && (offset_next >= -OFFSET_LIMIT)
+                        && (candidate_size < residual_size_q);
+
+  // decision: another lane, the tag within half a spacing of its centre, and the
+  // residual within delta_c's 19 bits
+  assign move_ok = (moved != 5'sd0) && ({residual_size_q, 1'b0} <= {1'b0, spacing})
+                && (residual >= -26'sd262144) && (residual < 26'sd262144);
+
+  // phase of y in the old lane less that in the new: ALIAS_PHASES[n] plus 30.5 times
+  // the change of the residual a sample, (61 (delta_c - residual)) >>> 8
+  assign shift_total    = 26'(signed'(delta_c)) - residual;
+  assign shift_weighted = (30'(shift_total) <<< 6) - (30'(shift_total) <<< 2) + 30'(shift_total);
+
+  always_comb begin
+    case (turns)
+      4'd8:    alias_base = 16'd16384;
+      4'd9:    alias_base = 16'd48685;
+      4'd10:   alias_base = 16'd14939;
+      4'd11:   alias_base = 16'd46080;
+      4'd12:   alias_base = 16'd11152;
+      4'd13:   alias_base = 16'd41393;
+      4'd14:   alias_base = 16'd5862;
+      4'd15:   alias_base = 16'd35731;
+      4'd1:    alias_base = 16'd29805;
+      4'd2:    alias_base = 16'd59674;
+      4'd3:    alias_base = 16'd24143;
+      4'd4:    alias_base = 16'd54384;
+      4'd5:    alias_base = 16'd19456;
+      4'd6:    alias_base = 16'd50597;
+      4'd7:    alias_base = 16'd16851;
+      default: alias_base = 16'd0;
+    endcase
+  end
+
+  assign alias_apply      = (step == 3'd6) && move_ok;
+  assign alias_delta_c    = residual[18:0];
+  assign alias_theta_step = 16'(residual - 26'(signed'(delta_c)));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step             <= 3'd0;
+      lane_move        <= 1'b0;
+      lane_move_by     <= 5'd0;
+      alias_refresh    <= 1'b0;
+      alias_refreshing <= 1'b0;
+      alias_phase      <= 16'd0;
+      long_angle       <= 16'd0;
+      turns            <= 4'd0;
+      residual         <= 26'sd0;
+      direction_down   <= 1'b0;
+      moved            <= 5'sd0;
+    end else begin
+      lane_move     <= 1'b0;
+      alias_refresh <= lane_move;
+      if (alias_refresh) begin
+        alias_refreshing <= 1'b1;
+      end else if (alias_refreshing && (gain_bits[9:1] == 9'd0)) begin
+        alias_refreshing <= 1'b0;
       end
-    end
-
-    // lane h + 8 exists when o <= LANES - 17, lane h - 8 when o >= 17 - LANES
-    assign up_allowed   = (dphi == 16'd512) && ($signed(lane_offset) <= UP_LIMIT);
-    assign down_allowed = (dphi == 16'd512) && ($signed(lane_offset) >= DOWN_LIMIT);
-
-    // step 0 idle, 1 long job waiting, 2 long job running, 3 short job waiting,
-    // 4 short job running; the CORDIC is free once the tracker is done
-    assign alias_start = !cordic_busy && ((step == 3'd1) || (step == 3'd3));
-    assign alias_x     = (step == 3'd1) ? 28'(coarse_re - short_re) : 28'(short_re);
-    assign alias_y     = (step == 3'd1) ? 28'(coarse_im - short_im) : 28'(short_im);
-    assign error       = long_angle - cordic_angle - {{3{lane_offset[4]}}, lane_offset, 8'd0};
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+      if (start) begin
         step             <= 3'd0;
-        lane_move        <= 1'b0;
-        lane_move_up     <= 1'b0;
-        alias_refresh    <= 1'b0;
         alias_refreshing <= 1'b0;
         alias_phase      <= 16'd0;
-        long_angle       <= 16'd0;
-      end else begin
-        lane_move     <= 1'b0;
-        alias_refresh <= lane_move;
-        if (alias_refresh) begin
-          alias_refreshing <= 1'b1;
-        end else if (alias_refreshing && (gain_bits[9:1] == 9'd0)) begin
-          alias_refreshing <= 1'b0;
+      end else if (turn_ready) begin
+        step <= 3'd1;
+      end else if (cordic_start && (next_job == JOB_ALIAS)) begin
+        step <= step + 3'd1;
+      end else if (cordic_done && (cordic_job == JOB_ALIAS) && (step == 3'd2)) begin
+        long_angle <= cordic_angle;
+        step       <= 3'd3;
+      end else if (cordic_done && (cordic_job == JOB_ALIAS) && (step == 3'd4)) begin
+        turns          <= turns_now;
+        residual       <= 26'(signed'(delta_c)) + 26'(signed'({turns_now, 19'd0}));
+        direction_down <= !((26'(signed'(delta_c)) + 26'(signed'({turns_now, 19'd0}))) > 26'sd0);
+        moved          <= 5'sd0;
+        step           <= near_alias ? 3'd5 : 3'd0;
+      end else if (step == 3'd5) begin
+        if (step_ok) begin
+          moved    <= moved_next;
+          residual <= candidate;
+        end else begin
+          step <= 3'd6;
         end
-        if (start) begin
-          step             <= 3'd0;
-          alias_refreshing <= 1'b0;
-          alias_phase      <= 16'd0;
-        end else if (turn_ready) begin
-          step <= (up_allowed || down_allowed) ? 3'd1 : 3'd0;
-        end else if (cordic_start && (next_job == JOB_ALIAS)) begin
-          step <= step + 3'd1;
-        end else if (cordic_done && (cordic_job == JOB_ALIAS) && (step == 3'd2)) begin
-          long_angle <= cordic_angle;
-          step       <= 3'd3;
-        end else if (cordic_done && (cordic_job == JOB_ALIAS) && (step == 3'd4)) begin
-          step <= 3'd0;
-          if (up_allowed && (signed'(error) >= 16'sd2048)) begin
-            lane_move    <= 1'b1;
-            lane_move_up <= 1'b1;
-            alias_phase  <= ALIAS_PHASE;
-          end else if (down_allowed && (signed'(error) < -16'sd2048)) begin
-            lane_move    <= 1'b1;
-            lane_move_up <= 1'b0;
-            alias_phase  <= -ALIAS_PHASE;
-          end
+      end else if (step == 3'd6) begin
+        step <= 3'd0;
+        if (move_ok) begin
+          lane_move    <= 1'b1;
+          lane_move_by <= 5'(moved);
+          alias_phase  <= alias_base + shift_weighted[23:8];
         end
       end
     end
-  end else begin : gen_no_alias
-    assign alias_start      = 1'b0;
-    assign alias_x          = 28'd0;
-    assign alias_y          = 28'd0;
-    assign alias_refresh    = 1'b0;
-    assign alias_refreshing = 1'b0;
-    assign alias_phase      = 16'd0;
-    assign lane_move        = 1'b0;
-    assign lane_move_up     = 1'b0;
   end
 
   // u = max(0, bitlength(value) - 7)

@@ -679,6 +679,13 @@ CASES = {
     "alias_10": lambda: case_alias(10),
     "alias_9": lambda: case_alias(9),
     "alias_9_weak": lambda: case_alias_weak(),
+    "alias_10_505": lambda: case_alias_dphi(10, 505),
+    "alias_10_509": lambda: case_alias_dphi(10, 509),
+    "alias_10_520": lambda: case_alias_dphi(10, 520),
+    "alias_8_600": lambda: case_alias_dphi(8, 600),
+    "alias_8_605": lambda: case_alias_dphi(8, 605),
+    "alias_overlap_a": lambda: case_alias_overlap("alias_overlap_a", 9101),
+    "alias_overlap_b": lambda: case_alias_overlap("alias_overlap_b", 9102),
 }
 
 
@@ -717,6 +724,57 @@ def case_alias_weak():
     for lane in (0, 8):
         for offset in (-0.06, 0.06):
             case.window([Tag(20, 15, lane, offset, 108 + lane + int(offset > 0), lanes=9)])
+    return case
+
+
+def case_alias_dphi(lanes, dphi):
+    """Lanes fs/16 apart at a lane spacing other than 512, with matching phasors.
+
+    One window for each lane and offset: a tag of amplitude 70 at the lane's
+    centre and 0.25 of a half spacing (0.125 of a spacing) to either side, and
+    a second tag of amplitude 24 in a lane of offset -5 to 5, 62 to 66 bins on,
+    so that the two tags' pulses do not overlap. Noise of 2 rms a part; the
+    bench builds the block with TDEC_LANES set to lanes.
+    """
+    case = Case("alias_%d_%d" % (lanes, dphi), 9200 + dphi + lanes, 2.0, lanes)
+    case.load(0x4000)
+    case.beats(write(model.DPHI, [dphi]) + phasor_writes(exact_phasors(dphi, lanes)))
+    inner = [lane for lane in range(lanes) if abs(model.lane_offset(lane, lanes)) <= 5]
+    index = 0
+    for lane in range(lanes):
+        for offset in (-0.125, 0.0, 0.125):
+            first_bin = int(case.rng.integers(0, 61))
+            second = inner[int(case.rng.integers(0, len(inner)))]
+            gap = 62 + int(case.rng.integers(0, 5))
+            case.window([Tag(first_bin, 70, lane, offset, 2 * index + 1, dphi=dphi, lanes=lanes),
+                         Tag(first_bin + gap, 24, second, 0.0, 2 * index + 2, dphi=dphi,
+                             lanes=lanes)])
+            index += 1
+    return case
+
+
+def case_alias_overlap(name, seed, count=160):
+    """At LANES 10 and reset settings, a strong tag in the outer lanes, whose
+    alias lanes exist, overlapped by a weaker tag.
+
+    Each window: a tag of amplitude 70 at the centre of lane 0 or lane 9 (in
+    turn) at bin d, and a second tag of amplitude 24 to 30 whose pulses start
+    12 to 51 samples after the first tag's, in a lane of offset -5 to 5 at
+    least two lanes away. Noise of 2 rms a part. The two cases together hold
+    320 windows.
+    """
+    case = Case(name, seed, 2.0, 10)
+    case.load(0x4000)
+    for number in range(count):
+        lane = (0, 9)[number % 2]
+        first_bin = int(case.rng.integers(0, 77))
+        others = [other for other in range(10)
+                  if abs(model.lane_offset(other, 10)) <= 5 and abs(other - lane) >= 2]
+        second = others[int(case.rng.integers(0, len(others)))]
+        delay = 12 + int(case.rng.integers(0, 40))
+        amplitude = float(case.rng.uniform(24, 30))
+        case.window([Tag(first_bin, 70, lane, 0.0, 2 * number + 1, lanes=10),
+                     Tag(first_bin + delay, amplitude, second, 0.0, 2 * number + 2, lanes=10)])
     return case
 
 

@@ -40,7 +40,7 @@ module tb_track;
   logic [7:0]   reference_sine;
   logic [7:0]   amplitude;
   logic         lane_move;
-  logic         lane_move_up;
+  logic [4:0]   lane_move_by;
 
   logic [255:0] vectors [RECORD * MAX_CASES];
 
