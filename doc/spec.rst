@@ -286,9 +286,12 @@ codeword index ``i`` with bits ``c`` (``c_k = +1`` where bit ``k`` is 1):
 * ``m_i = m_c`` if ``|corr_m_c| >= |corr_(1-m_c)|``, else ``1 - m_c``;
 * ``v_i = |corr_m_i|``, and ``sign_i = 1`` if ``corr_m_i < 0``.
 
-The best index has the largest ``v_i``, the lowest index among equals. The
-second-best is the next in that order. The report gives the best index, its
-sign and ``m``, and both values. A codeword and its complement are the same tag.
+The best index has the largest ``v_i``. Among equal ``v_i``, an index with
+``m_i = m_c`` comes first, then the lowest index. The second-best is the next
+in that order. A codeword ``c`` and its twins ``c ^ 0xAAAA`` and ``c ^ 0x5555``
+have equal values with the other half turn, so ``m_c`` and not the index tells
+them apart. The report gives the best index, its sign and ``m``, and both
+values. A codeword and its complement are the same tag.
 
 A codebook write takes the port in the cycle it arrives, and the scorer
 repeats the read it lost. Each codeword is still read once a search. A

@@ -479,7 +479,9 @@ def score(soft, half_turn, codebook, valid):
     chosen = np.where(keep, preferred, other)
     half_turns = np.where(keep, half_turn, 1 - half_turn)
     values = np.abs(chosen)
-    order = np.lexsort((np.arange(len(values)), -values))
+    # largest value first; among equals, m_i = m_c first (a codeword before its
+    # twin c ^ 0xAAAA or c ^ 0x5555), then the lowest index
+    order = np.lexsort((np.arange(len(values)), half_turns != half_turn, -values))
     best, second = int(order[0]), int(order[1])
     return ScoreResult(best, int(codebook[best]), int(values[best]), int(chosen[best] < 0),
                        int(half_turns[best]), int(values[second]), second)

@@ -6,6 +6,9 @@
 // into the running best and second best.
 // Since max(|E + O|, |E - O|) = |E| + |O| and |E + O| >= |E - O| exactly when E O >= 0,
 // the value, half turn and sign follow from |E|, |O| and their signs.
+// Among equal values a codeword whose half turn is the preferred one comes
+// first, then the lowest index: c goes before its twin c ^ 0xAAAA or c ^ 0x5555,
+// whose value is the same with the other half turn.
 module tdec_score (
   input  logic         clk,
   input  logic         rst_n,
@@ -28,9 +31,10 @@ module tdec_score (
   output logic [9:0]   second_index
 );
 
-  // A candidate's key is {valid, v}; an empty place has key 0 and loses to every codeword.
+  // A candidate's key is {valid, v, m_i == m_c}; an empty place has key 0 and
+  // loses to every codeword.
   typedef struct packed {
-    logic [12:0] key;
+    logic [13:0] key;
     logic        half;
     logic        sign;
     logic [15:0] code;
@@ -64,10 +68,10 @@ module tdec_score (
   logic [10:0] even_size [2];
   logic [10:0] odd_size [2];
   candidate_t  pair_candidate [2];
-  logic [12:0] pair_key [2];
+  logic [13:0] pair_key [2];
   logic        b_valid;
   candidate_t  b_candidate [2];
-  logic [12:0] b_key [2];
+  logic [13:0] b_key [2];
 
   // C: the pair in order, merged with the running top two
   logic        pair_swap;
@@ -75,7 +79,7 @@ module tdec_score (
   candidate_t  pair_second;
   logic        first_from_second;
   candidate_t  run_first;
-  logic [12:0] second_key;
+  logic [13:0] second_key;
   logic [9:0]  first_index;
   logic [9:0]  second_index_held;
 
@@ -159,7 +163,6 @@ module tdec_score (
       same_sign[q]     = (even_negative[q] && odd_negative[q]) || (even_positive[q] && odd_positive[q]);
       opposite_sign[q] = (even_negative[q] && odd_positive[q]) || (even_positive[q] && odd_negative[q]);
       candidate.code = a_code[q];
-      candidate.key  = {1'b1, {1'b0, even_size[q]} + {1'b0, odd_size[q]}};
       if (half_turn ? same_sign[q] : !opposite_sign[q]) begin
         candidate.half = 1'b0;
         candidate.sign = even_negative[q] || odd_negative[q];
@@ -167,6 +170,7 @@ module tdec_score (
         candidate.half = 1'b1;
         candidate.sign = even_negative[q] || odd_positive[q];
       end
+      candidate.key  = {1'b1, {1'b0, even_size[q]} + {1'b0, odd_size[q]}, candidate.half == half_turn};
       pair_candidate[q] = candidate;
       pair_key[q]       = candidate.key;
     end
@@ -187,8 +191,8 @@ module tdec_score (
     end
   end
 
-  // C: the higher slot goes first only on a strictly larger value, then the
-  // pair is merged into the running top two (lower indices win ties)
+  // C: the higher slot goes first only on a strictly larger key, then the
+  // pair is merged into the running top two (lower indices win equal keys)
   assign pair_swap         = b_key[1] > b_key[0];
   assign pair_first        = pair_swap ? b_candidate[1] : b_candidate[0];
   assign pair_second       = pair_swap ? b_candidate[0] : b_candidate[1];
@@ -212,8 +216,8 @@ module tdec_score (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      run_first.key <= 13'd0;
-      second_key    <= 13'd0;
+      run_first.key <= 14'd0;
+      second_key    <= 14'd0;
     end else if (merging) begin
       if (pair_first.key > run_first.key) begin
         run_first   <= pair_first;
@@ -234,10 +238,10 @@ module tdec_score (
 
   assign best_index     = first_index;
   assign best_code      = run_first.code;
-  assign best_value     = run_first.key[11:0];
+  assign best_value     = run_first.key[12:1];
   assign best_sign      = run_first.sign;
   assign best_half_turn = run_first.half;
-  assign second_value   = second_key[11:0];
+  assign second_value   = second_key[12:1];
   assign second_index   = second_index_held;
 
 endmodule

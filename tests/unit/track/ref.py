@@ -132,7 +132,7 @@ def score(soft, half_turn, codebook):
         m = half_turn if abs(corr[half_turn]) >= abs(corr[1 - half_turn]) else 1 - half_turn
         values.append(abs(corr[m]))
         details.append((m, 1 if corr[m] < 0 else 0))
-    order = sorted(range(len(codebook)), key=lambda i: (-values[i], i))
+    order = sorted(range(len(codebook)), key=lambda i: (-values[i], details[i][0] != half_turn, i))
     best = order[0]
     second = order[1]
     return {
