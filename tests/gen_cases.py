@@ -54,6 +54,7 @@ class Tag:
     stop: int = None
     phase: float = 0.0
     lanes: int = LANES
+    codebook: list = None
 
     @property
     def frequency(self):
@@ -63,7 +64,7 @@ class Tag:
 
     @property
     def codeword(self):
-        return CODEBOOK[self.index]
+        return (CODEBOOK if self.codebook is None else self.codebook)[self.index]
 
 
 def synthesize(count, tags, sigma, rng):
@@ -200,9 +201,9 @@ class Case:
         self.samples += length
         return window
 
-    def load(self, threshold_value):
+    def load(self, threshold_value, codebook=CODEBOOK):
         """Full codebook and the threshold, as every case begins."""
-        self.beats(codebook_write(0, CODEBOOK))
+        self.beats(codebook_write(0, codebook))
         self.beats(threshold(threshold_value))
 
     def silence(self):
@@ -686,6 +687,7 @@ CASES = {
     "alias_8_605": lambda: case_alias_dphi(8, 605),
     "alias_overlap_a": lambda: case_alias_overlap("alias_overlap_a", 9101),
     "alias_overlap_b": lambda: case_alias_overlap("alias_overlap_b", 9102),
+    "twin": lambda: case_twin(),
 }
 
 
@@ -776,6 +778,89 @@ def case_alias_overlap(name, seed, count=160):
         case.window([Tag(first_bin, 70, lane, 0.0, 2 * number + 1, lanes=10),
                      Tag(first_bin + delay, amplitude, second, 0.0, 2 * number + 2, lanes=10)])
     return case
+# Twins (specification, Score): c ^ 0xAAAA and c ^ 0x5555 give c's value with
+# the other half turn. Each window's two tags have codewords whose twin is in
+# the codebook, below or above them: (mask, twin index less tag index).
+TWIN_PLAN = [
+    # strong tag: lane, offset, index, mask, twin step; weak tag: index, mask, twin step
+    (1, -0.06, 301, 0xAAAA, -200, 651, 0x5555, 100),
+    (2, 0.0, 303, 0x5555, -1, 653, 0xAAAA, 1),
+    (3, 0.06, 305, 0xAAAA, 200, 655, 0x5555, -100),
+    (4, -0.06, 307, 0x5555, 1, 657, 0xAAAA, -1),
+    (5, 0.0, 309, 0xAAAA, -309, 659, 0x5555, 300),
+    (6, 0.06, 311, 0x5555, 712, 661, 0xAAAA, -150),
+    (7, 0.0, 316, 0xAAAA, 1, 664, 0x5555, 1),
+    (0, 0.06, 320, 0x5555, -1, 668, 0xAAAA, -2),
+    (0, -0.06, 323, 0xAAAA, -2, 670, 0x5555, 3),
+    (3, 0.0, 326, 0x5555, 3, 672, 0xAAAA, -3),
+    (6, -0.06, 330, 0xAAAA, 250, 675, 0x5555, -250),
+    (2, 0.06, 332, 0x5555, -250, 677, 0xAAAA, 250),
+]
+
+
+def twin_codebook():
+    """The codebook with each planted codeword's twin written over another class's word."""
+    book = list(CODEBOOK)
+    tags = set()
+    for _, _, strong, strong_mask, strong_step, weak, weak_mask, weak_step in TWIN_PLAN:
+        for index, mask, step in ((strong, strong_mask, strong_step), (weak, weak_mask, weak_step)):
+            tags.add(index)
+            book[index + step] = CODEBOOK[index] ^ mask
+    twins = [index + step for _, _, s, _, ss, w, _, ws in TWIN_PLAN for index, step in ((s, ss), (w, ws))]
+    assert len(set(twins)) == len(twins) and not tags & set(twins), "twin: indices collide"
+    for index in tags:
+        word = book[index]
+        alike = [other for other, code in enumerate(book) if other != index
+                 and code in (word, word ^ 0xFFFF, word ^ 0xAAAA, word ^ 0x5555)]
+        assert len(alike) == 1, "twin: index %d has %s alike" % (index, alike)
+    return book
+
+
+TWIN_CODEBOOK = twin_codebook()
+
+
+def case_twin():
+    """Tags whose codeword's twin, c ^ 0xAAAA or c ^ 0x5555, is in the codebook.
+
+    One window each row of TWIN_PLAN: a tag of amplitude 70 at 0.12 of a half
+    spacing or less from its lane's centre, so that the tracker's preferred
+    half turn is 0, and a tag of amplitude 30 at the centre of the lane four
+    on, 40 bins away, in noise of 2 rms a part. The twins lie below and above
+    their tags' indices, in the same read (slots 0 and 1, or 2 and 3) and in
+    the next or the previous one, with the edge indices 0 and 1023 among them.
+    Reset settings.
+    """
+    case = Case("twin", 9100, 2.0)
+    case.load(0x4000, TWIN_CODEBOOK)
+    for number, (lane, offset, strong, _, _, weak, _, _) in enumerate(TWIN_PLAN):
+        first_bin = (17 * number + 5) % 80
+        case.window([Tag(first_bin, 70, lane, offset, strong, codebook=TWIN_CODEBOOK),
+                     Tag(first_bin + 40, 30, (lane + 4) % LANES, 0.0, weak, codebook=TWIN_CODEBOOK)])
+    return case
+
+
+def check_twins(case, model_state):
+    """Each window gives its strong tag, then its weak one, each by its own index
+    with half turn 0, the tracker's preferred one, and the tag's residual step."""
+    decoded = {window.number: detections for window, detections in model_state.decodes}
+    wrong = []
+    for window in case.windows:
+        detections = decoded.get(window.number) or []
+        for detection in detections:
+            assert detection.track.half_turn == 0, "%s: window %d: preferred half turn 1" % (
+                case.name, window.number)
+        planted = [(tag.index, 0) for tag in window.tags]
+        found = [(detection.score.index, detection.score.half_turn) for detection in detections]
+        # the report's residual step against the tag's, an eighth of a turn a pulse at most
+        steps = [(detection.track.theta_f + detection.score.half_turn * model.HALF_TURN) % model.TURN
+                 for detection in detections]
+        tag_steps = [round(tag.offset * tag.dphi * model.PULSE_SPACING) % model.TURN for tag in window.tags]
+        if found != planted or len(steps) != len(tag_steps) or any(
+                abs(model.wrap(step - tag_step)) > model.TURN // 8 for step, tag_step in zip(steps, tag_steps)):
+            wrong.append("window %d: found %s with steps %s, planted %s with steps %s" % (
+                window.number, found, steps, planted, tag_steps))
+    assert not wrong, "%s: %d of %d windows wrong: %s" % (
+        case.name, len(wrong), len(case.windows), "; ".join(wrong))
 
 
 def check_lanes(case, model_state):
@@ -922,6 +1007,8 @@ def generate(name):
     case = CASES[name]()
     entries = case.entries()
     words, model_state = model.run_entries(entries, case.lanes)
+    if name == "twin":
+        check_twins(case, model_state)
     found = check_decodes(case, model_state)
     check_silence(case, model_state)
     if name.startswith("alias_"):

@@ -132,3 +132,22 @@ def test_codebook_write_during_search_is_checked():
     case.window(inserts={600: gen_cases.codebook_write(5, [gen_cases.CODEBOOK[5] ^ 0x00F0])})
     with pytest.raises(model.ModelError):
         model.run_entries(case.entries())
+
+
+@pytest.mark.parametrize("half_turn", [0, 1])
+@pytest.mark.parametrize("mask", [0xAAAA, 0x5555])
+@pytest.mark.parametrize("twin", [100, 299, 301, 900])
+def test_score_twin_order(half_turn, mask, twin):
+    """A codeword before its twin c ^ 0xAAAA or c ^ 0x5555, below or above it:
+    equal values, and the preferred half turn decides (specification, Score)."""
+    rng = np.random.default_rng(3)
+    codebook = np.array(gen_cases.CODEBOOK)
+    code = int(codebook[300])
+    codebook[twin] = code ^ mask
+    signs = np.array([1 if (code >> k) & 1 else -1 for k in range(model.PULSES)])
+    if half_turn:
+        signs[1::2] *= -1
+    soft = signs * rng.integers(20, 120, model.PULSES)
+    result = model.score(soft, half_turn, codebook, np.ones(len(codebook), dtype=bool))
+    assert (result.index, result.half_turn, result.sign) == (300, half_turn, 0)
+    assert (result.second_index, result.second_value) == (twin, result.value)

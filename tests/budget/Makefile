@@ -21,7 +21,7 @@ VERILATOR := verilator --binary --timing -j 2 +define+FUNCTIONAL -Wno-fatal -Wno
 PERIODS := 7.299 10.055
 LIMIT   := 12000
 
-.PHONY: all spill straddle alias $(PERIODS)
+.PHONY: all spill straddle alias twin $(PERIODS)
 all: $(PERIODS)
 
 $(BUILD)/obj/tdec_tb: $(ROOT)/tb/tdec_tb.sv $(CELLS) $(addprefix $(ROOT)/,$(RTL))
@@ -50,8 +50,16 @@ STRADDLE_CASES := straddle_settings straddle_phasor idle_phasor
 STRADDLE_RUNS  := $(foreach c,$(STRADDLE_CASES),$(addprefix $(c)@,$(PERIODS)))
 straddle: $(STRADDLE_RUNS)
 
-.PHONY: $(SPILL_RUNS) $(STRADDLE_RUNS)
-$(SPILL_RUNS) $(STRADDLE_RUNS): %: $(BUILD)/obj/tdec_tb
+# Tags whose codeword's twin, c ^ 0xAAAA or c ^ 0x5555, lies in the codebook
+# below or above it (the specification's Score): case twin on the locked
+# testbench at 137 MHz and at 10.054 ns, within the lowest clock ratio of 5.85
+# (58.82 / 5.85 = 10.0547 ns); each run must pass.
+TWIN_PERIODS := 7.299 10.054
+TWIN_RUNS    := $(addprefix twin@,$(TWIN_PERIODS))
+twin: $(TWIN_RUNS)
+
+.PHONY: $(SPILL_RUNS) $(STRADDLE_RUNS) $(TWIN_RUNS)
+$(SPILL_RUNS) $(STRADDLE_RUNS) $(TWIN_RUNS): %: $(BUILD)/obj/tdec_tb
 	@case=$(word 1,$(subst @, ,$@)); period=$(word 2,$(subst @, ,$@)); log=$(BUILD)/$${case}_$${period}.log; \
 	  (cd $(ROOT) && $(BUILD)/obj/tdec_tb +test=$$case +period_ns=$$period > $$log 2>&1) || true; \
 	  if grep -q "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \

@@ -175,6 +175,18 @@ def score_case(rng, kind):
         codebook[place[1]] = code ^ 0xFFFF
         codebook[place[2]] = code ^ (1 << rng.randrange(16))
         codebook[place[3]] = code
+    elif kind == "twin":
+        # c and its twin c ^ 0xAAAA or c ^ 0x5555 have equal values with the
+        # other half turn; the soft values favour c at the preferred half turn
+        code = rng.randrange(65536)
+        soft = []
+        for k in range(16):
+            bit = 1 if (code >> k) & 1 else -1
+            flip = -1 if (half_turn and k % 2) else 1
+            soft.append(max(-126, min(126, bit * flip * rng.randint(20, 126) + rng.randint(-30, 30))))
+        place = rng.sample(range(1024), 2)
+        codebook[place[0]] = code
+        codebook[place[1]] = code ^ rng.choice([0xAAAA, 0x5555])
     else:
         soft = [rng.randint(-128, 127) for _ in range(16)]
         for _ in range(20):
@@ -325,7 +337,7 @@ def main():
     write_hex(args.out / "track.hex", words)
 
     # --score 0 and --cancel 0 write no file for that bench
-    kinds = ["tag", "random", "zero", "small", "extreme", "even_zero", "odd_zero"]
+    kinds = ["tag", "random", "zero", "small", "extreme", "even_zero", "odd_zero", "twin"]
     words = []
     for i in range(args.score):
         case, _ = score_case(rng, kinds[i % len(kinds)])

@@ -244,11 +244,12 @@ starts with an empty one. A link to a cache folder, made by hand, serves too.
   a completing window (`make mbist-race`), the reset review's cases, the
   longest known decode (`make budget`), the continuation cases (`make
   spill`), the packets across a window's last sample (`make straddle`), the
+  codewords with their twins in the codebook (`make twin`), the
   matched filter against the one before its register (`make mf-delay`), the
   power window (`make power-window`), the four-state check, the tile and the
   block through placement, `signoff run --early`, the floorplan and scan
   checks and the netlist simulations. It ends with a line `N passed, N
-  failed` (32 steps).
+  failed` (33 steps).
 - `make signoff FLOW_CORES=12 CORES=12` rebuilds both levels from a clean
   checkout to a filled GDS and runs `scripts/signoff_all.sh`: `signoff run`
   for the tile and the block, the project's checks, flat timing, the
