@@ -47,12 +47,21 @@ are release 1.4's. What changes for the chip:
   before ``done``. A ``FLUSH`` header taken as a memory test is chosen still
   gives its framing-error word. Release 1.4 has none of these five mends
   (design review RB4).
-- Lane count. Above 8 lanes at ``DPHI`` = 512, lanes 8 apart (fs/16) see the
-  same tag; the tracker finds which of the two holds it, and the report, the
-  amplitude and the canceller use that lane (specification, Track, Alias).
-  Release 1.4 built at ``LANES`` 9 or 10 reports such a tag in either lane of
-  the pair and may leave it in the buffer (design review RB5). The planned
-  block has 8 lanes, where no two lanes alias.
+- Lane count and lane spacing. Lanes whose centres lie a multiple of fs/16
+  apart see the same tag: at ``DPHI`` = 512 lanes 8 apart at ``LANES`` 9 and
+  10, and at any ``LANES`` once ``(LANES - 1/2) DPHI`` reaches 4,096 (at 8
+  lanes from ``DPHI`` = 547). The tracker finds which lane holds the tag, and
+  the report, the amplitude and the canceller use that lane (specification,
+  Track, Alias). Release 1.4 built at ``LANES`` 9 or 10, or run with such a
+  ``DPHI``, reports such a tag in the other lane and may leave it in the
+  buffer (design review RB5, RB6). At the planned 8 lanes and ``DPHI`` = 512
+  no two lanes alias.
+- Codeword twins. A codeword ``c`` and its twins ``c ^ 0xAAAA`` and
+  ``c ^ 0x5555`` score equal values with opposite half turns; the scorer
+  takes the one whose half turn is the tracker's preferred one
+  (specification, Score). Release 1.4 takes the lower index, so it reports
+  a tag by its twin's index, half a turn a pulse off, when the twin lies
+  below it in the codebook (design review RB6).
 
 - Clock ratio. ``clk`` must run at least 5.85 times as fast as
   ``s_axis_aclk``, 99.5 MHz at a 17.0 MHz sample clock, in place of
@@ -809,18 +818,21 @@ are R13's to the last digit. What the chip should know:
 - A ``FLUSH`` header taken in the cycle before the sequencer chooses a memory
   test is taken but its flush does nothing: the partial window is dropped
   without its framing-error word (design review RB4-2). Revision B mends it.
-- Built at ``LANES`` 9 or 10, release 1.4 can report a tag in the lane 8 away
-  from its own (fs/16 at ``DPHI`` = 512), with that lane's amplitude scale,
-  and its canceller then leaves the tag in the buffer, so that pass 2 reports
-  it again and misses a weaker tag (design review RB5). At the planned 8
-  lanes no two lanes alias. Revision B mends it.
-- Lanes alias wherever ``LANES`` times ``DPHI`` exceeds 4,096 (a Doppler span
-  over fs/16). Revision B resolves the alias only at ``DPHI`` = 512, the
-  planned spacing, where it occurs above 8 lanes; a host that widens the
-  spacing at 8 lanes or fewer meets the same fault in both releases.
+- Built at ``LANES`` 9 or 10, or run with a ``DPHI`` at which lanes lie
+  fs/16 apart, release 1.4 can report a tag in a lane fs/16 from its own, with
+  that lane's amplitude scale, and its canceller then leaves the tag in the
+  buffer, so that pass 2 reports it again and misses a weaker tag (design
+  review RB5, RB6). Revision B mends it.
+- Release 1.4 reports a tag by the index of a codeword twin (``c ^ 0xAAAA``
+  or ``c ^ 0x5555``) that lies below it in the codebook, with the other half
+  turn, and its canceller then works half a turn a pulse off (design review
+  RB6). A codebook with one codeword of each twin class avoids it. Revision
+  B mends it.
 - A tag more than half a spacing outside the span's edge lanes aliases into
-  a lane fs/16 away that has no partner, and is reported there and not
-  cancelled, at any lane count (design review RB5-4). Near the threshold
-  the alias step moves 2% to 5% of the tags in the pair lanes wrongly (RB5-3),
-  and after a move the cancellation is about 27 dB against 35 dB in the
-  tag's own lane (RB5-2).
+  a lane fs/16 away, and is reported there and not cancelled, at any lane
+  count (design review RB5-4). A weaker tag whose pulses overlap a strong
+  tag's segment 3 can still move the strong tag to an image lane: 1 of 2,500
+  such windows in the reference model at ``LANES`` = 10 (design review RB6).
+  After a move the cancellation is about 27 dB against 35 dB in the tag's own
+  lane (RB5-2). With a wrong preferred half turn (low SNR) the scorer takes a
+  codeword's twin, where the codebook holds one (RB6).

@@ -127,13 +127,12 @@ A decode runs, for each window in order:
 
 1. Pass 1 runs over the window (bank words 0 to 127).
 2. Peak 1 finds the best lane ``h1``, bin ``d1`` and value ``v1``.
-3. Track and score run on lane ``h1`` at bin ``d1``. Above 8 lanes the
-   tracker may move ``h1`` to its alias (Track, Alias).
+3. Track and score run on lane ``h1`` at bin ``d1``. The tracker may move
+   ``h1`` to the lane of the tag's frequency (Track, Alias).
 4. The canceller subtracts the tag.
 5. Pass 2 runs (bank words 128 to 255), leaving out bins ``d1-1..d1+1``
-   (modulo 128) of lanes ``h1-1..h1+1`` that exist (lanes do not wrap). At
-   ``DPHI`` = 512 it also leaves them out of lanes ``a-1..a+1`` that exist,
-   for each lane ``a = h1 - 8`` or ``a = h1 + 8`` that exists.
+   (modulo 128) of lanes ``h1-1..h1+1`` that exist (lanes do not wrap), and of
+   lanes ``a-1..a+1`` that exist for each image ``a`` of ``h1`` (Track, Alias).
 6. Peak 2 finds ``h2``, ``d2`` and ``v2``, and track and score run on ``h2``
    if ``v2 >= THRESH``.
 7. The report packet is sent.
@@ -243,35 +242,60 @@ After the 16 pulses:
    (``DPHI`` = 512), so that ``A`` is the sample amplitude in every lane.
 
 *Alias.* A segment sum covers 16 samples, so frequencies fs/16 apart give the
-same segment sums but for segment 3's 15-sample step. At ``DPHI`` = 512, lanes
-``h`` and ``h + 8`` are fs/16 apart and see the same tag, and peak 1 can pick
-either. This happens only above 8 lanes (lanes 0 and 8 at ``LANES`` = 9, and
-also 1 and 9 at 10). The tracker then also keeps
+same segment sums but for segment 3's 15-sample step. A lane whose centre lies
+a nonzero multiple of fs/16 (4,096 a sample) from a tag's sees the tag too,
+and peak 1 can pick it. Lane ``a`` is an *image* of lane ``h`` when
+``v = |a - h| DPHI`` is at least 2,048 and ``2 |w| <= DPHI``, with
+``w = ((v + 2048) mod 4096) - 2048``: its centre lies within half a spacing of
+a nonzero multiple of fs/16 from ``h``'s. Images exist once
+``(LANES - 1/2) DPHI`` reaches 4,096: at ``LANES`` = 10 from ``DPHI`` = 432,
+at 8 from 547, at 6 from 745. At ``DPHI`` = 512 the images are the lanes
+``h - 8`` and ``h + 8`` that exist, at ``LANES`` 9 and 10. The tracker also keeps
 
 * ``C3 += S'_3 conj(S'_2)`` per pulse, the 15-sample step alone (23 bits signed
   a part),
 
-and after done, when ``DPHI`` = 512 and lane ``h - 8`` or ``h + 8`` exists:
+and after done, for every lane and ``DPHI``:
 
 1. ``theta_16 = angle of cordic(C - C3)`` and ``theta_15 = angle of cordic(C3)``.
-2. ``e = wrap(theta_16 - theta_15 - 256 o)``, the sample step less the lane's.
-3. If ``e >= 2048`` and lane ``h + 8`` exists, the tag moves up: ``n = 1``. If
-   ``e < -2048`` and lane ``h - 8`` exists, it moves down: ``n = -1``. Else
-   ``n = 0``.
-4. With ``n`` not 0 the lane becomes ``h + 8n`` and ``o`` becomes ``o + 16n``.
-   ``A`` is formed again with the new ``K[|o|]``, and every ``P_k`` becomes
-   ``P_k - 29805 n``. The report gives the new lane, and the canceller uses
-   its frequency.
+2. ``e = wrap(theta_16 - theta_15 - ((o DPHI) >> 1))``, the sample step less the
+   lane's centre; ``r = wrap(theta_16 - 8 o DPHI) >>> 4``, the 16-sample step's
+   residual a sample; ``z = wrap(e - r)``.
+3. ``n = (z + 2048) >>> 12`` (-8 to 7), the multiple of fs/16, and
+   ``g = z - 4096 n``, its miss. The guard is ``G = min(2048, 65536 >> bitlength(A))``,
+   with ``A`` of step 7: 2,048 up to ``A`` = 31, then 1,024, 512 and 256 from
+   ``A`` = 128. The errors of ``z`` from the rounding of ``S'`` and from noise
+   at a given floor both scale as ``1 / A``, and a weaker tag that overlaps
+   the tag's segment 3 moves ``z`` by up to about 3,700 (design review RB6).
+   The step goes on only if ``n`` is not 0, ``|g| <= G`` and ``|r| <= DPHI``.
+4. Search. The tag's frequency is ``T = delta_c + n 2^19`` from the lane's
+   centre, in units of 1/128 a sample. Starting at ``m = 0`` and ``E = T``, and
+   going up if ``T > 0``, else down, one lane a cycle: the next lane
+   ``m' = m +- 1`` is taken while its offset ``o + 2 m'`` lies within
+   ``+-(LANES - 1)`` and ``|T - 128 m' DPHI| < |E|``; then ``m = m'`` and
+   ``E = T - 128 m' DPHI``.
+5. The tag moves if ``m`` is not 0, ``2 |E| <= 128 DPHI`` (it lies within half
+   a spacing of the new lane's centre) and ``-2^18 <= E < 2^18``. The lane
+   becomes ``h + m`` and ``o`` becomes ``o + 2m``. ``A`` is formed again with
+   the new ``K[|o|]``; ``theta_f`` becomes ``wrap(theta_f + E - delta_c)`` and
+   then ``delta_c`` becomes ``E``, so that ``R`` of the canceller grows by
+   ``n 2^19 - 128 m DPHI``; every ``P_k`` becomes ``P_k - X`` with
+   ``X = (Q[n] + ((61 (delta_c - E)) >>> 8)) mod 65536`` (``delta_c`` before the
+   move). The report gives the new lane, and the canceller uses its frequency.
 
-29,805 is the phase of ``y`` in lane ``h`` less its phase in lane ``h + 8``
-for a tag at lane ``h + 8``'s frequency: segment ``j``'s centre turns by
-``c_j / 16`` of a turn, and the four turns averaged by segment length give
-0.4548 of a turn. The steps ``theta_f`` and ``delta_c`` need no change, since
-the lane step ``L`` and ``8 o DPHI`` modulo 8,192 are equal for ``o`` and
-``o + 16``. The two CORDIC runs and the new product for ``A`` end about 50
-cycles after done, during the search, so the decode takes no more cycles. With
-another ``DPHI`` no lane is moved; lanes then alias where ``LANES DPHI``
-exceeds 4,096 (Known limits of the integration notes).
+``Q[n]`` is the phase of ``y`` in a lane less its phase in the lane ``n`` fs/16
+above, for a tag at the upper lane's frequency: the angle of
+``sum over j of L_j exp(2 pi i n c_j / 16)`` with segment lengths
+``L = 16, 16, 16, 14``, in binary angle, rounded. For ``n`` = -8 to 7 it is
+16,384, 48,685, 14,939, 46,080, 11,152, 41,393, 5,862, 35,731, 0, 29,805,
+59,674, 24,143, 54,384, 19,456, 50,597 and 16,851 (at ``n`` = 1, 0.4548 of a
+turn). The second term is 30.5 samples, the segments' weighted centre, times
+the change of the residual a sample: ``y``'s phase is the carrier phase at the
+first sample for the lane's part and at the centre for the residual. At
+``DPHI`` = 512 the lanes ``n`` fs/16 apart are exactly ``8n`` lanes apart, so
+``E = delta_c`` and ``X = Q[n]``. The two CORDIC runs, the search (at most
+``LANES - 1`` cycles) and the new product for ``A`` end about 60 cycles after
+done, during the search of the codebook, so the decode takes no more cycles.
 
 Score
 ~~~~~

@@ -687,6 +687,8 @@ CASES = {
     "alias_8_605": lambda: case_alias_dphi(8, 605),
     "alias_overlap_a": lambda: case_alias_overlap("alias_overlap_a", 9101),
     "alias_overlap_b": lambda: case_alias_overlap("alias_overlap_b", 9102),
+    "alias_overlap_c": lambda: case_alias_overlap("alias_overlap_c", 9103),
+    "alias_overlap_d": lambda: case_alias_overlap("alias_overlap_d", 9104),
     "twin": lambda: case_twin(),
 }
 
@@ -755,15 +757,15 @@ def case_alias_dphi(lanes, dphi):
     return case
 
 
-def case_alias_overlap(name, seed, count=160):
+def case_alias_overlap(name, seed, count=80):
     """At LANES 10 and reset settings, a strong tag in the outer lanes, whose
     alias lanes exist, overlapped by a weaker tag.
 
     Each window: a tag of amplitude 70 at the centre of lane 0 or lane 9 (in
     turn) at bin d, and a second tag of amplitude 24 to 30 whose pulses start
     12 to 51 samples after the first tag's, in a lane of offset -5 to 5 at
-    least two lanes away. Noise of 2 rms a part. The two cases together hold
-    320 windows.
+    least two lanes away. Noise of 2 rms a part. The four cases together
+    hold 320 windows (the locked bench takes 262,144 stimulus entries).
     """
     case = Case(name, seed, 2.0, 10)
     case.load(0x4000)
