@@ -689,6 +689,7 @@ CASES = {
     "alias_overlap_b": lambda: case_alias_overlap("alias_overlap_b", 9102),
     "alias_overlap_c": lambda: case_alias_overlap("alias_overlap_c", 9103),
     "alias_overlap_d": lambda: case_alias_overlap("alias_overlap_d", 9104),
+    "alias_overlap_moved": lambda: case_alias_overlap_moved(),
     "twin": lambda: case_twin(),
 }
 
@@ -863,6 +864,53 @@ def check_twins(case, model_state):
                 window.number, found, steps, planted, tag_steps))
     assert not wrong, "%s: %d of %d windows wrong: %s" % (
         case.name, len(wrong), len(case.windows), "; ".join(wrong))
+
+
+# Draws of case_alias_overlap's distribution (seeds 9105 to 9164, 4,800 windows)
+# in which the alias rule before the guard moved the strong tag, by the model
+# of that rule: (lane, bin, second lane, delay, amplitude, first index).
+OVERLAP_MOVED = (
+    (9, 33, 4, 36, 29.280, 31),
+    (9, 63, 5, 42, 27.343, 31),
+    (9, 70, 4, 34, 27.797, 31),
+    (9, 40, 6, 36, 29.471, 63),
+    (0, 45, 6, 36, 27.015, 45),
+    (9, 60, 7, 18, 28.061, 107),
+    (0, 34, 4, 32, 28.692, 45),
+    (0, 42, 2, 18, 27.716, 129),
+    (0, 23, 7, 36, 25.133, 45),
+    (0, 66, 7, 34, 24.937, 129),
+    (0, 67, 6, 22, 25.573, 45),
+    (0, 52, 5, 30, 29.321, 105),
+    (9, 68, 7, 13, 29.305, 31),
+    (0, 72, 5, 34, 24.516, 45),
+    (9, 67, 4, 33, 27.615, 107),
+    (9, 71, 4, 32, 27.751, 31),
+    (0, 51, 7, 36, 28.686, 45),
+    (0, 5, 7, 17, 26.056, 129),
+    (0, 51, 4, 35, 24.016, 45),
+    (0, 35, 6, 34, 28.940, 13),
+    (9, 44, 7, 15, 25.028, 31),
+    (0, 44, 6, 32, 24.919, 45),
+    (9, 2, 7, 36, 29.099, 63),
+    (9, 6, 3, 18, 26.228, 31),
+    (9, 43, 5, 16, 26.112, 31),
+    (9, 55, 3, 36, 28.000, 63),
+)
+
+
+def case_alias_overlap_moved():
+    """The 26 windows of OVERLAP_MOVED, each with its two tags' codewords
+    (indices i and i + 1), whose polarities agree in enough pulses for the
+    weaker tag to turn the strong tag's 15-sample step. A new noise draw of
+    2 rms a part; LANES 10, reset settings.
+    """
+    case = Case("alias_overlap_moved", 9199, 2.0, 10)
+    case.load(0x4000)
+    for lane, first_bin, second, delay, amplitude, index in OVERLAP_MOVED:
+        case.window([Tag(first_bin, 70, lane, 0.0, index, lanes=10),
+                     Tag(first_bin + delay, amplitude, second, 0.0, index + 1, lanes=10)])
+    return case
 
 
 def check_lanes(case, model_state):

@@ -72,12 +72,14 @@ $(SPILL_RUNS) $(STRADDLE_RUNS) $(TWIN_RUNS): %: $(BUILD)/obj/tdec_tb
 # cases alias_10, alias_9 and alias_9_weak at reset settings, alias_10_505,
 # alias_10_509, alias_10_520, alias_8_600 and alias_8_605 at other lane
 # spacings, and alias_overlap_a to alias_overlap_d (320 windows of a strong
-# tag in an outer lane overlapped by a weaker one) on the locked testbench,
+# tag in an outer lane overlapped by a weaker one) and alias_overlap_moved
+# (26 such windows in which the rule before the guard moved the tag) on the
+# locked testbench,
 # built with TDEC_LANES at the case's lane count, at both clocks; each run must
 # pass.
 ALIAS_CASES := alias_10@10 alias_9@9 alias_9_weak@9 alias_10_505@10 alias_10_509@10 alias_10_520@10 \
                alias_8_600@8 alias_8_605@8 alias_overlap_a@10 alias_overlap_b@10 \
-               alias_overlap_c@10 alias_overlap_d@10
+               alias_overlap_c@10 alias_overlap_d@10 alias_overlap_moved@10
 ALIAS_RUNS  := $(foreach c,$(ALIAS_CASES),$(addprefix $(c)@,$(PERIODS)))
 alias: $(ALIAS_RUNS)
 
