@@ -19,7 +19,7 @@ module tdec_mf_line (
 );
 
   localparam int ROWS   = 16;
-  localparam int GROUPS = 8;
+  localparam int GROUPS = 16;
 
   logic signed [7:0] part [8];
   logic signed [7:0] previous_q [2];
@@ -87,10 +87,11 @@ module tdec_mf_line (
   // the odd chips 2k - 1 column e xor 4 (j = n + 58) at the same row. Those two
   // columns are the low and high pair of the part, {0, e[1:0]} and
   // {1, e[1:0]}, so each row needs a 4:1 select of each, and flip = e[2].
-  // Each group of two rows has its own copy of the select: a one-hot ring of
-  // e[1:0] and the flip, loaded with byte_index (e = 6) and stepped with it.
-  // The taps' multiplexers then take register outputs with no decode and an
-  // eighth of the fanout.
+  // Each row has its own copy of the select: a one-hot ring of e[1:0] and the
+  // flip, loaded with byte_index (e = 6) and stepped with it. The rows'
+  // multiplexers then take register outputs with no decode, and each select
+  // bit drives one row's 18 bits. Only rows 15, 11, 7 and 3 read their flip,
+  // so synthesis keeps those four flip copies and drops the rest.
   for (genvar g = 0; g < GROUPS; g++) begin : gen_select
     logic [3:0] select_q;
     logic       flip_q;
@@ -109,17 +110,17 @@ module tdec_mf_line (
     assign flip_group[g] = flip_q;
   end
 
-  // segment s's flip from the group of its first two rows
+  // segment s's flip from the copy of its first row
   for (genvar s = 0; s < 4; s++) begin : gen_flip
-    assign flip[s] = flip_group[2*s];
+    assign flip[s] = flip_group[15 - 4*s];
   end
 
-  // low and high pair of each row, rows 15 - 2g and 14 - 2g in group g
+  // low and high pair of each row, from the row's own select
   // one-hot AND-OR select, in two pairs
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
       logic [3:0] row_select;
-      row_select = select[(15 - r) / 2];
+      row_select = select[r];
       low[r]     = ((entry[0][r] & {9{row_select[0]}}) | (entry[1][r] & {9{row_select[1]}}))
                  | ((entry[2][r] & {9{row_select[2]}}) | (entry[3][r] & {9{row_select[3]}}));
       high[r]    = ((entry[4][r] & {9{row_select[0]}}) | (entry[5][r] & {9{row_select[1]}}))
@@ -132,18 +133,19 @@ module tdec_mf_line (
   // one segment take the low and high values as they are; their weighted sum
   // is the same under a flip when their chips are equal, and changes sign when
   // they differ, which the segment applies. A chip whose partner lies in
-  // another segment (c mod 8 = 0 or 7) takes its own column.
+  // another segment (c mod 8 = 0 or 7) takes its own column, by the flip of
+  // the row that it reads.
   always_comb begin
     for (int c = 0; c < 31; c++) begin
       if (c % 2 == 0) begin
         if (c % 8 == 0) begin
-          taps[9*c +: 9] = flip_group[c/4] ? high[15 - c/2] : low[15 - c/2];
+          taps[9*c +: 9] = flip_group[15 - c/2] ? high[15 - c/2] : low[15 - c/2];
         end else begin
           taps[9*c +: 9] = low[15 - c/2];
         end
       end else begin
         if (c % 8 == 7) begin
-          taps[9*c +: 9] = flip_group[(c/2 + 1)/2] ? low[14 - c/2] : high[14 - c/2];
+          taps[9*c +: 9] = flip_group[14 - c/2] ? low[14 - c/2] : high[14 - c/2];
         end else begin
           taps[9*c +: 9] = high[14 - c/2];
         end
