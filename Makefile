@@ -148,7 +148,7 @@ $(B)/%/synth.v: $(B)/%/synth.stamp
 # 1629.18). Another LANES
 # takes the outline that 56% gives it. AREA_SCALE scales both levels' cell
 # areas, for a trial outline of a netlist of another size.
-OUTLINE ?= $(if $(filter 8,$(LANES)),2292.96 1530.90)
+OUTLINE ?= $(if $(filter 8,$(LANES)),2321.28 1549.80)
 AREA_SCALE ?= 1
 FLOORPLAN_DIE = $(if $(strip $(OUTLINE)),--die $(OUTLINE)) --area-scale $(AREA_SCALE)
 FLOORPLAN_INPUTS = flow/floorplan.py $(B)/tdec_lane/synth/stat.json $(B)/tdec_top/synth/stat.json rtl/tdec_lane.sv rtl/tdec_top.sv

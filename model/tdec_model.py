@@ -270,23 +270,25 @@ def alias_phase(turns):
 ALIAS_PHASES = tuple(alias_phase(turns) for turns in range(-8, 8))
 
 
-def image_lanes(lane, lanes, dphi):
-    """Lanes other than lane whose centre lies within half a spacing of lane's centre
-    plus a nonzero multiple of fs/16: they see lane's tags too."""
-    images = []
-    for other in range(lanes):
-        step = (other - lane) * dphi
-        near = ((step + ALIAS_STEP // 2) % ALIAS_STEP) - ALIAS_STEP // 2
-        if abs(step) >= ALIAS_STEP // 2 and 2 * abs(near) <= dphi:
-            images.append(other)
-    return tuple(images)
+def image_at(distance, lanes, dphi):
+    """Lanes distance apart are images of each other: their centres lie within half a
+    spacing of a nonzero multiple of fs/16. The tracker finds this for distances 1 to
+    LANES - 1."""
+    if not 1 <= distance <= lanes - 1:
+        return False
+    step = distance * dphi
+    near = ((step + ALIAS_STEP // 2) % ALIAS_STEP) - ALIAS_STEP // 2
+    return step >= ALIAS_STEP // 2 and 2 * abs(near) <= dphi
 
 
 def excluded_bins(lane, first_lane, first_bin, lanes=LANES, dphi=512):
+    """Pass 2 leaves out bins next to pass 1's tag in lanes within one lane of it or of
+    one of its images, by distance."""
     if first_lane is None:
         return ()
-    centres = (first_lane,) + image_lanes(first_lane, lanes, dphi)
-    if all(abs(lane - centre) > 1 for centre in centres):
+    distance = abs(lane - first_lane)
+    if distance > 1 and not any(image_at(other, lanes, dphi)
+                                for other in (distance - 1, distance, distance + 1)):
         return ()
     return tuple((first_bin + offset) % BINS for offset in (-1, 0, 1))
 

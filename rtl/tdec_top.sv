@@ -136,6 +136,7 @@ module tdec_top #(
   logic                lane_move;
   logic [4:0]          lane_move_by;
   logic [9:0]          image_at;
+  logic [15:0]         image_window;
   logic [6:0]          peak_bin;
   logic [23:0]         peak_value;
   logic                peak_detected;
@@ -428,29 +429,13 @@ module tdec_top #(
                           || mbist_busy
                           || phasor_we[h]
                           || phasor_commit;
-    // Pass 2 leaves out bins around pass 1's tag in its lane and the lanes next
-    // to it, and in the lanes next to each image of its lane, a lane k away
-    // whose centre lies within half a spacing of a nonzero multiple of fs/16
-    // (image_at[k]), where the residue shows as well.
-    logic image_near;
+    // Pass 2 leaves out bins around pass 1's tag in the lanes within one lane of
+    // its lane or of an image of it, by distance: lanes k apart are images when
+    // image_at[k] is set (the tracker's, for the decode's DPHI).
+    logic [3:0] exclude_distance;
 
-    always_comb begin
-      image_near = 1'b0;
-      for (int d = -1; d <= 1; d++) begin
-        for (int k = 1; k < LANES; k++) begin
-          if ((h + d >= 0) && (h + d < LANES) && (h + d - k >= 0)) begin
-            image_near = image_near || (image_at[k] && (exclude_lane == 4'(h + d - k)));
-          end
-          if ((h + d >= 0) && (h + d < LANES) && (h + d + k < LANES)) begin
-            image_near = image_near || (image_at[k] && (exclude_lane == 4'(h + d + k)));
-          end
-        end
-      end
-    end
-
-    assign lane_exclude[h] = exclude_active
-                          && ((exclude_lane == 4'(h - 1)) || (exclude_lane == 4'(h))
-                           || (exclude_lane == 4'(h + 1)) || image_near);
+    assign exclude_distance = (exclude_lane > 4'(h)) ? (exclude_lane - 4'(h)) : (4'(h) - exclude_lane);
+    assign lane_exclude[h]  = exclude_active && image_window[exclude_distance];
 
     tdec_lane u_lane (
       .clk             (core_clk),
@@ -525,23 +510,14 @@ module tdec_top #(
     .detected   (peak_detected)
   );
 
-  // Images: image_at[k] is set when lanes k apart have centres within half a
-  // spacing of a nonzero multiple of fs/16 (k DPHI at least 2,048 and within
-  // DPHI / 2 of a multiple of 4,096). Registered: DPHI changes only between
-  // decodes, and pass 2 reads it hundreds of cycles later.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      image_at <= 10'd0;
-    end else begin
-      for (int k = 0; k < 10; k++) begin
-        logic [19:0] step;
-        logic [11:0] near;
-        logic [11:0] size;
-        step = 20'(k) * {4'd0, dphi};
-        near = step[11:0];
-        size = near[11] ? (12'd0 - near) : near;
-        image_at[k] <= (k != 0) && (step >= 20'd2048) && ({4'd0, size} <= {1'b0, dphi[15:1]});
-      end
+  // distances k at which pass 2 leaves out bins: 0 and 1, and within one of an image
+  always_comb begin
+    image_window = 16'd0;
+    for (int k = 0; k < 16; k++) begin
+      image_window[k] = (k <= 1)
+                     || ((k >= 1) && (k - 1 < 10) && image_at[(k >= 1) ? (k - 1) : 0])
+                     || ((k < 10) && image_at[(k < 10) ? k : 0])
+                     || ((k + 1 < 10) && image_at[(k + 1 < 10) ? (k + 1) : 0]);
     end
   end
 
@@ -574,6 +550,7 @@ module tdec_top #(
     .amplitude    (amplitude),
     .lane_move    (lane_move),
     .lane_move_by (lane_move_by),
+    .image_at     (image_at),
     .shared_index (table_index),
     .shared_cosine (table_cosine),
     .shared_product(sine_product)

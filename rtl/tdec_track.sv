@@ -39,6 +39,7 @@ module tdec_track #(
   output logic [7:0]   amplitude,
   output logic         lane_move,
   output logic [4:0]   lane_move_by,
+  output logic [9:0]   image_at,
   input  logic [7:0]   shared_index,
   output logic [7:0]   shared_cosine,
   output logic [17:0]  shared_product
@@ -687,7 +688,11 @@ module tdec_track #(
   logic signed [22:0] short_im;
   logic signed [22:0] short_operand;
   logic signed [22:0] short_sum;
-  logic [2:0]         step;
+  logic [3:0]         step;
+  logic [15:0]        distance_q;
+  logic               residual_ok_q;
+  logic               move_q;
+  logic [15:0]        shift_q;
   logic [15:0]        long_angle;
   logic [15:0]        step_error;
   logic [15:0]        long_residual;
@@ -701,20 +706,26 @@ module tdec_track #(
   logic [11:0]        guard;
   logic               near_alias;
   logic [3:0]         turns;
-  logic signed [25:0] spacing;
-  logic signed [25:0] residual;
-  logic signed [25:0] candidate;
-  logic [25:0]        residual_size_q;
-  logic [25:0]        candidate_size;
+  logic signed [20:0] target_now;
+  logic signed [20:0] residual;
+  logic signed [22:0] residual_twice;
+  logic signed [22:0] spacing;
+  logic               above_half;
+  logic               below_half;
   logic               direction_down;
   logic signed [4:0]  moved;
   logic signed [4:0]  moved_next;
   logic signed [5:0]  offset_next;
-  logic               step_ok;
-  logic signed [25:0] shift_total;
-  logic signed [29:0] shift_weighted;
-  logic [15:0]        alias_base;
   logic               move_ok;
+  logic signed [20:0] shift_total;
+  logic [26:0]        shift_weighted;
+  logic [15:0]        alias_base;
+  logic [15:0]        coarse_sixteenths;
+  logic [15:0]        theta_change;
+  logic [3:0]         image_distance;
+  logic [19:0]        image_step;
+  logic [11:0]        image_near;
+  logic [11:0]        image_size;
 
   always_ff @(posedge clk) begin
     factor_segment  <= pair_segment;
@@ -735,46 +746,71 @@ module tdec_track #(
     end
   end
 
-  // step 0 idle, 1 long job waiting, 2 long job running, 3 short job waiting,
-  // 4 short job running, 5 search, 6 decision; the CORDIC is free once the
-  // tracker is done
-  assign alias_start = !cordic_busy && ((step == 3'd1) || (step == 3'd3));
-  assign alias_x     = (step == 3'd1) ? 28'(coarse_re - short_re) : 28'(short_re);
-  assign alias_y     = (step == 3'd1) ? 28'(coarse_im - short_im) : 28'(short_im);
+  // Images: lanes k apart (k = 1 .. LANES - 1) whose centres lie within half a
+  // spacing of a nonzero multiple of fs/16, k DPHI at least 2,048 and within
+  // DPHI / 2 of a multiple of 4,096; one k a cycle after start. The held DPHI
+  // changes only between decodes, so each track writes the bits it already has.
+  assign image_near = image_step[11:0];
+  assign image_size = image_near[11] ? (12'd0 - image_near) : image_near;
 
-  // at the short job's end: the error's multiple n of 4,096 and its miss
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      image_at       <= 10'd0;
+      image_distance <= 4'd0;
+      image_step     <= 20'd0;
+    end else if (start) begin
+      image_distance <= 4'd1;
+      image_step     <= {4'd0, dphi};
+    end else if ((image_distance != 4'd0) && (image_distance < 4'(LANES))) begin
+      image_at[image_distance] <= (image_step >= 20'd2048) && ({4'd0, image_size} <= {1'b0, dphi[15:1]});
+      image_distance           <= image_distance + 4'd1;
+      image_step               <= image_step + {4'd0, dphi};
+    end
+  end
+
+  // step 0 idle, 1 long job waiting, 2 long job running, 3 short job waiting,
+  // 4 short job running, 5 multiple and miss, 6 search, 7 decision, 8 move; the
+  // CORDIC is free once the tracker is done
+  assign alias_start = !cordic_busy && ((step == 4'd1) || (step == 4'd3));
+  assign alias_x     = (step == 4'd1) ? 28'(coarse_re - short_re) : 28'(short_re);
+  assign alias_y     = (step == 4'd1) ? 28'(coarse_im - short_im) : 28'(short_im);
+
+  // at the short job's end the distance, a cycle later its multiple n of 4,096 and
+  // its miss
   assign step_error      = long_angle - cordic_angle - offset_product[16:1];
   assign long_residual   = long_angle - {offset_product[12:0], 3'd0};
   assign sample_residual = long_residual[15:4];
   assign residual_size   = sample_residual[11] ? (12'd0 - sample_residual) : sample_residual;
   assign distance        = step_error - {{4{sample_residual[11]}}, sample_residual};
-  assign distance_biased = distance + 16'd2048;
+  assign distance_biased = distance_q + 16'd2048;
   assign turns_now       = distance_biased[15:12];
   assign miss            = distance_biased[11:0] - 12'd2048;
   assign miss_size       = miss[11] ? (12'd0 - miss) : miss;
   // guard 2^16 >> bitlength(A), at most 2,048
   assign guard           = amplitude[7] ? 12'd256 : (amplitude[6] ? 12'd512 : (amplitude[5] ? 12'd1024 : 12'd2048));
-  assign near_alias      = (turns_now != 4'd0) && (miss_size <= guard) && ({4'd0, residual_size} <= dphi);
+  assign near_alias      = (turns_now != 4'd0) && (miss_size <= guard) && residual_ok_q;
 
-  // search: one lane a cycle toward the target while the residual shrinks
-  assign spacing        = 26'({dphi, 7'd0});
+  // The search works in sixteenths of a step a sample: the tag's frequency from the
+  // lane's centre is delta_c / 8 + 65,536 n, and a lane is 16 DPHI. A lane is taken
+  // while the residual is more than half a spacing off toward it.
+  assign coarse_sixteenths = delta_c[18:3];
+  assign target_now     = 21'(signed'(coarse_sixteenths)) + 21'(signed'({turns_now, 16'd0}));
+  assign spacing        = 23'({dphi, 4'd0});
+  assign residual_twice = 23'(residual) <<< 1;
+  assign above_half     = residual_twice > spacing;
+  assign below_half     = residual_twice < -spacing;
   assign moved_next     = direction_down ? (moved - 5'sd1) : (moved + 5'sd1);
   assign offset_next    = 6'(signed'(lane_offset)) + 6'(2 * moved_next);
-  assign candidate      = direction_down ? (residual + spacing) : (residual - spacing);
-  assign candidate_size = candidate[25] ? (26'd0 - candidate) : candidate;
-  assign residual_size_q = residual[25] ? (26'd0 - residual) : residual;
-  assign step_ok        = (offset_next <= OFFSET_LIMIT) && (offset_next >= -OFFSET_LIMIT)
-                        && (candidate_size < residual_size_q);
 
   // decision: another lane, the tag within half a spacing of its centre, and the
   // residual within delta_c's 19 bits
-  assign move_ok = (moved != 5'sd0) && ({residual_size_q, 1'b0} <= {1'b0, spacing})
-                && (residual >= -26'sd262144) && (residual < 26'sd262144);
+  assign move_ok = (moved != 5'sd0) && !above_half && !below_half
+                && (residual >= -21'sd32768) && (residual < 21'sd32768);
 
-  // phase of y in the old lane less that in the new: ALIAS_PHASES[n] plus 30.5 times
-  // the change of the residual a sample, (61 (delta_c - residual)) >>> 8
-  assign shift_total    = 26'(signed'(delta_c)) - residual;
-  assign shift_weighted = (30'(shift_total) <<< 6) - (30'(shift_total) <<< 2) + 30'(shift_total);
+  // phase of y in the old lane less that in the new: Q[n] plus 30.5 times the change
+  // of the residual a sample, (61 (delta_c / 8 - residual)) >>> 5
+  assign shift_total    = 21'(signed'(coarse_sixteenths)) - residual;
+  assign shift_weighted = (27'(shift_total) <<< 6) - (27'(shift_total) <<< 2) + 27'(shift_total);
 
   always_comb begin
     case (turns)
@@ -797,13 +833,18 @@ module tdec_track #(
     endcase
   end
 
-  assign alias_apply      = (step == 3'd6) && move_ok;
-  assign alias_delta_c    = residual[18:0];
-  assign alias_theta_step = 16'(residual - 26'(signed'(delta_c)));
+  assign alias_apply      = (step == 4'd7) && move_ok;
+  assign alias_delta_c    = {residual[15:0], 3'd0};
+  assign theta_change     = 16'(residual) - coarse_sixteenths;
+  assign alias_theta_step = {theta_change[12:0], 3'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step             <= 3'd0;
+      step             <= 4'd0;
+      distance_q       <= 16'd0;
+      residual_ok_q    <= 1'b0;
+      move_q           <= 1'b0;
+      shift_q          <= 16'd0;
       lane_move        <= 1'b0;
       lane_move_by     <= 5'd0;
       alias_refresh    <= 1'b0;
@@ -811,7 +852,7 @@ module tdec_track #(
       alias_phase      <= 16'd0;
       long_angle       <= 16'd0;
       turns            <= 4'd0;
-      residual         <= 26'sd0;
+      residual         <= 21'sd0;
       direction_down   <= 1'b0;
       moved            <= 5'sd0;
     end else begin
@@ -823,35 +864,44 @@ module tdec_track #(
         alias_refreshing <= 1'b0;
       end
       if (start) begin
-        step             <= 3'd0;
+        step             <= 4'd0;
         alias_refreshing <= 1'b0;
         alias_phase      <= 16'd0;
       end else if (turn_ready) begin
-        step <= 3'd1;
+        step <= 4'd1;
       end else if (cordic_start && (next_job == JOB_ALIAS)) begin
-        step <= step + 3'd1;
-      end else if (cordic_done && (cordic_job == JOB_ALIAS) && (step == 3'd2)) begin
+        step <= step + 4'd1;
+      end else if (cordic_done && (cordic_job == JOB_ALIAS) && (step == 4'd2)) begin
         long_angle <= cordic_angle;
-        step       <= 3'd3;
-      end else if (cordic_done && (cordic_job == JOB_ALIAS) && (step == 3'd4)) begin
+        step       <= 4'd3;
+      end else if (cordic_done && (cordic_job == JOB_ALIAS) && (step == 4'd4)) begin
+        distance_q    <= distance;
+        residual_ok_q <= ({4'd0, residual_size} <= dphi);
+        step          <= 4'd5;
+      end else if (step == 4'd5) begin
         turns          <= turns_now;
-        residual       <= 26'(signed'(delta_c)) + 26'(signed'({turns_now, 19'd0}));
-        direction_down <= !((26'(signed'(delta_c)) + 26'(signed'({turns_now, 19'd0}))) > 26'sd0);
+        residual       <= target_now;
+        direction_down <= !(target_now > 21'sd0);
         moved          <= 5'sd0;
-        step           <= near_alias ? 3'd5 : 3'd0;
-      end else if (step == 3'd5) begin
-        if (step_ok) begin
+        step           <= near_alias ? 4'd6 : 4'd0;
+      end else if (step == 4'd6) begin
+        if ((direction_down ? below_half : above_half)
+            && (offset_next <= OFFSET_LIMIT) && (offset_next >= -OFFSET_LIMIT)) begin
           moved    <= moved_next;
-          residual <= candidate;
+          residual <= direction_down ? (residual + 21'(spacing)) : (residual - 21'(spacing));
         end else begin
-          step <= 3'd6;
+          step <= 4'd7;
         end
-      end else if (step == 3'd6) begin
-        step <= 3'd0;
-        if (move_ok) begin
+      end else if (step == 4'd7) begin
+        move_q  <= move_ok;
+        shift_q <= shift_weighted[20:5];
+        step    <= 4'd8;
+      end else if (step == 4'd8) begin
+        step <= 4'd0;
+        if (move_q) begin
           lane_move    <= 1'b1;
           lane_move_by <= 5'(moved);
-          alias_phase  <= alias_base + shift_weighted[23:8];
+          alias_phase  <= alias_base + shift_q;
         end
       end
     end

@@ -41,6 +41,7 @@ module tb_track;
   logic [7:0]   amplitude;
   logic         lane_move;
   logic [4:0]   lane_move_by;
+  logic [9:0]   image_at;
 
   logic [255:0] vectors [RECORD * MAX_CASES];
 
