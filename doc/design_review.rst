@@ -1219,8 +1219,11 @@ changes the architecture (statement of work, Design review). A separate review
 task took the four commits with the statement of work, the architecture, the
 specification and the interface specification. It worked the rule through by
 hand and ran the reference model on noiseless and noisy tags of its own. Each
-figure below comes from those model runs and names its seeds. The review ran
-neither the RTL nor the locked testbench. The decision itself holds up. At
+figure below comes from those model runs and names its seeds. Six of the
+review's failing windows (RB6-4, RB6-5, RB6-8) also ran on the locked
+testbench built at ``LANES`` 10, at 10.055 and 7.299 ns. The RTL gave the
+model's words in each, wrong lanes included, and the bench failed on a copy
+with one lane bit changed. The decision itself holds up. At
 ``LANES`` 10 with ``DPHI`` 505, 512, 520, 546 and 600, at 9 with 512 and at 8
 with 546 and 600, no tag of amplitude 30 or 70 ended in the wrong lane (400 a
 setting, seeds 7130, 7170, 7230 and 7270). Peak 1 had picked an image for 57
@@ -1324,26 +1327,30 @@ tag at any amplitude.
        specification, for example ``(LANES - 1) DPHI`` at most 5,600 (edge
        centres within 0.68 fs/16). Above it the lane reported is not
        specified.
-     - model runs of the review, seeds 7800, 7908 and 7910
+     - model runs of the review, seeds 7800, 7908 and 7910; two windows at
+       ``LANES`` 10, ``DPHI`` 750 (seeds 7712 and 7713, a tag in lane 0 found
+       only in pass 2 and a tag in lane 9 reported in lane 2) on the locked
+       testbench
      - open
    * - RB6-5
      - The guard against an overlapping tag is narrow. ``LANES`` 10, a tag
        of 70 at lane 0 or 9 centre, a weaker tag (24 to 30) starting 12 to
        51 samples later in a lane of offset -5 to 5 at least two lanes away,
        noise 2 rms. At ``DPHI`` 512 the strong tag was moved to an image in
-       3 of 24,000 windows, and 2 of those decoded a wrong ID set. At
-       ``DPHI`` 520 none of 4,000 moved. The moves had ``z`` of 3,673, 3,682
-       and -4,062 with ``A`` 68 and 69 (guard 512). In the tag's own lane
-       ``|z|`` reached 4,851, where the specification says "up to about
-       3,700". 6 of 24,000 windows had ``|z|`` above 3,584. The integration
-       notes give 1 of 2,500. These runs give 1 in 8,000.
+       10 of 48,000 windows, and 7 of those decoded a wrong ID set (in
+       the two read, the strong tag twice and the weaker one lost). At ``DPHI`` 520 none of
+       12,000 moved. The moves had ``A`` 65 to 75 (guard 512) and misses
+       ``|g|`` of 34 to 434. In the tag's own lane ``|z|`` reached 4,851,
+       where the specification says "up to about 3,700". 15 of 48,000
+       windows had ``|z|`` above 3,584. The integration notes give 1 of
+       2,500. These runs give 1 in 4,800.
      - low
-     - None in the RTL: a guard of 256 at ``A`` 64 to 127 would also refuse
-       true moves at low ``A``, which these runs did not measure. Revise the
-       figures in the specification (Track, Alias) and in the integration
-       notes' known limits to these runs'.
-     - model runs of the review, seeds 9301 to 9305 (``DPHI`` 512) and 9306
-       (520)
+     - None in the RTL: two of the moves had misses of 34 and 57, which no
+       guard refuses. Revise the figures in the specification (Track,
+       Alias) and in the integration notes' known limits to these runs'.
+     - model runs of the review, seeds 9301 to 9305 and 9307 to 9309
+       (``DPHI`` 512), 9306 and 9310 (520); windows 1538 and 2549 of seed
+       9304 and 5955 of seed 9305 on the locked testbench
      - open
    * - RB6-6
      - RB5-1 under the new rule, at ``DPHI`` 520. Pass 2 leaves out bins
@@ -1390,7 +1397,8 @@ tag at any amplitude.
      - low
      - None: the tag lies outside the Doppler span (statement of work,
        Function), as in RB5-4.
-     - model runs of the review, seeds 7701 to 7705
+     - model runs of the review, seeds 7701 to 7705; one such window (seed
+       7711, reported in lane 2) on the locked testbench
      - accepted
    * - RB6-9
      - The twin order follows ``m_c``, so a wrong preferred half turn
