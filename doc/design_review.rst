@@ -1242,158 +1242,155 @@ tag at any amplitude.
      - State
    * - RB6-1
      - RB5-3 under the new rule. Near the threshold, noise still moves a tag
-       that peak 1 had right, or leaves one it had wrong. The guard is
-       2,048 up to ``A`` = 31, so for weak tags it checks nothing that ``n``
-       does not. Tags in lanes with images at -0.5 to +0.5 of a spacing,
-       noise 3 rms a part, threshold 0x1000, 400 a row. A tag counts as wrong
-       when it is reported 2 or more lanes from its own. ``LANES`` 10,
-       ``DPHI`` 512: 1 of 63 detected wrong at amplitude 6, 7 of 322 at 8 (5
-       moved by the step), 3 of 400 at 10. The previous rule on the same
-       draws gives 2, 6 and 2. ``LANES`` 9 at 8: 8 of 397 (previous rule 5).
-       ``DPHI`` 520: 2 of 62, 6 of 329 and 3 of 399. ``DPHI`` 505 at 8: 7
-       of 347. ``LANES`` 8, ``DPHI`` 600: 6 of 335 at 8, 2 of 400 at 10.
-       ``LANES`` 10, ``DPHI`` 546 at 8: 8 of 278. At amplitude 15 the step
-       moved 3 of 400 wrongly at ``LANES`` 10, ``DPHI`` 600, and 1 of 400 at
-       546. The commit's figure for weak alias tags is 0 of 1,440.
-       ``LANES`` 8, ``DPHI`` 512: 0 at every amplitude. Every ID was right.
+       that peak 1 had right, or leaves one it had wrong. The guard is 2,048 up
+       to ``A`` = 31, so for weak tags it checks nothing that ``n`` does not.
+       Tags in lanes with images at -0.5 to +0.5 of a spacing, noise 3 rms a
+       part, threshold 0x1000, 400 a row. A tag counts as wrong when it is
+       reported 2 or more lanes from its own. ``LANES`` 10, ``DPHI`` 512: 1 of
+       63 detected wrong at amplitude 6, 7 of 322 at 8 (5 moved by the step), 3
+       of 400 at 10. The previous rule on the same draws gives 2, 6 and 2.
+       ``LANES`` 9 at 8: 8 of 397 (previous rule 5). ``DPHI`` 520: 2 of 62, 6
+       of 329 and 3 of 399. ``DPHI`` 505 at 8: 7 of 347. ``LANES`` 8, ``DPHI``
+       600: 6 of 335 at 8, 2 of 400 at 10. ``LANES`` 10, ``DPHI`` 546 at 8: 8
+       of 278. At amplitude 15 the step moved 3 of 400 wrongly at ``LANES`` 10,
+       ``DPHI`` 600, and 1 of 400 at 546. The commit's figure for weak alias
+       tags is 0 of 1,440. ``LANES`` 8, ``DPHI`` 512: 0 at every amplitude.
+       Every ID was right.
      - low
      - None: segment 3's 14 samples limit the estimate, as in RB5-3.
-     - model runs of the review, seeds 7100 + amplitude (``DPHI`` 512) and
-       7200 + amplitude (others); the previous rule from the model at
-       8d0324f
+     - model runs of the review, seeds 7100 plus the amplitude (``DPHI`` 512)
+       and 7200 plus the amplitude (others); the previous rule from the model at 8d0324f
      - accepted
    * - RB6-2
      - RB5-2 under the new rule. After a move the cancellation is still
-       shallower than in the tag's own lane. The phase correction
-       ``Q[n] + 30.5`` times the change is right. ``P_k`` after a move lies
-       within 0.4 to 1.3 degrees of the own lane's, modulo the pulse
-       decisions' half turns, at ``DPHI`` 512, 520, 546,
-       547 and 600. The loss is in ``A``, which is formed from the old lane's
-       ``r_k`` with the new ``K``, so it keeps the old lane's mismatch loss.
-       Noiseless tag of 70, tracked in its own lane and in its image:
-       ``LANES`` 10, ``DPHI`` 512, lane 8 at -0.25 of a spacing, 35.3 to 37.5
-       dB against 27.0 to 27.4 dB moved (as RB5-2). ``DPHI`` 520, lane 0
-       centre, 31.6 to 32.7 against 25.0 to 25.3 dB. ``LANES`` 8, ``DPHI``
-       547, lane 0 at +0.25: 30.0 against 10.3 dB, ``A`` 69 against 49. With
-       the own lane's ``A`` the moved tag cancels by 32.2, 31.0 and 32.1 dB.
-       In decodes as peak 1 chooses (offsets -0.45 to +0.45), the median
-       depth of moved tags is 19.4 dB against 32.0 dB not moved at ``LANES``
-       10, ``DPHI`` 512, and 15.5 against 27.2 dB at ``LANES`` 8, ``DPHI``
-       547.
+       shallower than in the tag's own lane. The phase correction, ``Q[n]``
+       plus 30.5 times the change, is right. ``P_k`` after a move lies within 0.4
+       to 1.3 degrees of the own lane's, modulo the pulse decisions' half
+       turns, at ``DPHI`` 512, 520, 546, 547 and 600. The loss is in ``A``,
+       which is formed from the old lane's ``r_k`` with the new ``K``, so it
+       keeps the old lane's mismatch loss. Noiseless tag of 70, tracked in its
+       own lane and in its image: ``LANES`` 10, ``DPHI`` 512, lane 8 at -0.25
+       of a spacing, 35.3 to 37.5 dB against 27.0 to 27.4 dB moved (as RB5-2).
+       ``DPHI`` 520, lane 0 centre, 31.6 to 32.7 against 25.0 to 25.3 dB.
+       ``LANES`` 8, ``DPHI`` 547, lane 0 at +0.25: 30.0 against 10.3 dB, ``A``
+       69 against 49. With the own lane's ``A`` the moved tag cancels by 32.2,
+       31.0 and 32.1 dB. In decodes as peak 1 chooses (offsets -0.45 to +0.45),
+       the median depth of moved tags is 19.4 dB against 32.0 dB not moved at
+       ``LANES`` 10, ``DPHI`` 512, and 15.5 against 27.2 dB at ``LANES`` 8,
+       ``DPHI`` 547.
      - low
-     - Form ``A`` after a move from the new lane's pulse magnitudes, or
-       scale it by the ratio of the two lanes' responses at the tag's
-       residual. This is a change in ``tdec_track``. The residue lies in the
-       bins that pass 2 leaves out.
+     - Form ``A`` after a move from the new lane's pulse magnitudes, or scale
+       it by the ratio of the two lanes' responses at the tag's residual. This
+       is a change in ``tdec_track``. The residue lies in the bins that pass 2
+       leaves out.
      - model, ``cancellation_depth_db`` and forced-lane runs of the review,
        seeds 6001, 6101 and 6201
      - open
    * - RB6-3
      - ``K`` is the segments' gain at ``DPHI`` = 512. At any other spacing
-       ``A`` is off in the tag's own lane too, so a tag that the step has
-       put in its right lane is still cancelled shallowly. Noiseless tag of
-       70 in its own lane: ``LANES`` 8, ``DPHI`` 600, lane 0 centre 17.5 dB
-       (``A`` 61), at -0.25 of a spacing 13.2 dB (``A`` 55). ``LANES`` 10,
-       ``DPHI`` 600, lane 0 at -0.25: 9.5 dB (``A`` 47). ``LANES`` 8,
-       ``DPHI`` 1000, lane 0 centre: -0.6 to -0.3 dB (``A`` 25). ``LANES`` 10,
-       ``DPHI`` 512, lane 0 centre: 29.7 to 31.2 dB. Pass 2 still found no tag twice in these
-       runs. A tag of 70 in an edge lane with a tag of 24 62 to 66 bins on
-       gave no duplicate and no lost tag in 100 windows each at ``LANES`` 8,
+       ``A`` is off in the tag's own lane too, so a tag that the step has put
+       in its right lane is still cancelled shallowly. Noiseless tag of 70 in
+       its own lane: ``LANES`` 8, ``DPHI`` 600, lane 0 centre 17.5 dB (``A``
+       61), at -0.25 of a spacing 13.2 dB (``A`` 55). ``LANES`` 10, ``DPHI``
+       600, lane 0 at -0.25: 9.5 dB (``A`` 47). ``LANES`` 8, ``DPHI`` 1000,
+       lane 0 centre: -0.6 to -0.3 dB (``A`` 25). ``LANES`` 10, ``DPHI`` 512,
+       lane 0 centre: 29.7 to 31.2 dB. Pass 2 still found no tag twice in these
+       runs. A tag of 70 in an edge lane with a tag of 24 62 to 66 bins on gave
+       no duplicate and no lost tag in 100 windows each at ``LANES`` 8,
        ``DPHI`` 530 and 546, and at ``LANES`` 10, ``DPHI`` 520 and 546.
      - medium
      - A ``K`` table for the ``DPHI`` in use, written by the host with the
        phasors or formed at a ``DPHI`` write. This is a change in the RTL and
        the interface. Until then the specification should say that the
        cancellation depth holds at ``DPHI`` = 512 only.
-     - forced-lane runs of the review, seed 6001; pass-2 runs, seeds 7301
-       to 7304
+     - forced-lane runs of the review, seed 6001; pass-2 runs, seeds 7301 to
+       7304
      - open
    * - RB6-4
-     - The specification runs the step "for every lane and ``DPHI``" and
-       gives no range of ``DPHI``. Once an edge lane's centre passes about
-       0.7 fs/16, the 16-sample segments see its tags mainly through side
-       lobes. Peak 1 then finds them in a lane that is no image, and the
-       step cannot mend it. Tags of 70 in noise 2 rms, lanes 0, 1,
-       ``LANES``-2 and ``LANES``-1, 48 a row: ``LANES`` 8 right in 48 of 48
-       up to ``DPHI`` 800, 47 at 850, 40 at 900. ``LANES`` 10 right in 48
-       up to 650, 42 at 700, 40 at 750. ``LANES`` 8, ``DPHI`` 1000: lanes 0
-       and 7 wrong in 18 of 18. Peak 1 is in lane 2, which is no image,
-       and ``z`` is 27,459 (``n`` = 7). All lanes: 55 of 72 right at 2,048, 18 of 72 at 4,096
-       and 2 of 72 at 8,192. The IDs stay mostly right (68 to 71 of 72 at ``LANES`` 8).
-       ``LANES`` 6 and 7 at ``DPHI`` 745 and 1000 gave 54 and 63 of each
-       right.
+     - The specification runs the step "for every lane and ``DPHI``" and gives
+       no range of ``DPHI``. Once an edge lane's centre passes about 0.7 fs/16,
+       the 16-sample segments' gain falls toward its null at fs/16 (by
+       arithmetic, -16 dB at 0.85 fs/16). Peak 1 then finds the tag in a lane
+       that is no image, and the step cannot mend it. Tags of 70 in noise 2
+       rms, lanes 0, 1, ``LANES``-2 and ``LANES``-1, 48 a row: ``LANES`` 8
+       right in 48 of 48 up to ``DPHI`` 800, 47 at 850, 40 at 900. ``LANES`` 10
+       right in 48 up to 650, 42 at 700, 40 at 750. ``LANES`` 8, ``DPHI`` 1000:
+       lanes 0 and 7 wrong in 18 of 18. In a noiseless draw peak 1 is in lane
+       2, which is no image, and ``z`` is 27,459 (``n`` = 7). ``LANES`` 8, all
+       lanes: 55 of 72 right at ``DPHI`` 2,048, 18 of 72 at 4,096 and 2 of 72
+       at 8,192. The IDs stay mostly right (68 to 71 of 72). ``LANES`` 6 and 7
+       at ``DPHI`` 745 and 1000 gave 54 and 63 of each right.
      - low
-     - State the range in the specification and the interface
-       specification, for example ``(LANES - 1) DPHI`` at most 5,600 (edge
-       centres within 0.68 fs/16). Above it the lane reported is not
-       specified.
+     - State the range in the specification and the interface specification,
+       for example ``(LANES - 1) DPHI`` at most 5,600 (edge centres within 0.68
+       fs/16). Above it the lane reported is not specified.
      - model runs of the review, seeds 7800, 7908 and 7910; two windows at
        ``LANES`` 10, ``DPHI`` 750 (seeds 7712 and 7713, a tag in lane 0 found
        only in pass 2 and a tag in lane 9 reported in lane 2) on the locked
        testbench
      - open
    * - RB6-5
-     - The guard against an overlapping tag is narrow. ``LANES`` 10, a tag
-       of 70 at lane 0 or 9 centre, a weaker tag (24 to 30) starting 12 to
-       51 samples later in a lane of offset -5 to 5 at least two lanes away,
-       noise 2 rms. At ``DPHI`` 512 the strong tag was moved to an image in
-       10 of 48,000 windows, and 7 of those decoded a wrong ID set (in
-       the two read, the strong tag twice and the weaker one lost). At ``DPHI`` 520 none of
+     - The guard against an overlapping tag is narrow. ``LANES`` 10, a tag of
+       70 at lane 0 or 9 centre, a weaker tag (24 to 30) starting 12 to 51
+       samples later in a lane of offset -5 to 5 at least two lanes away, noise
+       2 rms. At ``DPHI`` 512 the strong tag was moved to an image in 10 of
+       48,000 windows, and 7 of those decoded a wrong ID set (in the two read,
+       the strong tag twice and the weaker one lost). At ``DPHI`` 520 none of
        12,000 moved. The moves had ``A`` 65 to 75 (guard 512) and misses
-       ``|g|`` of 34 to 434. In the tag's own lane ``|z|`` reached 4,851,
-       where the specification says "up to about 3,700". 15 of 48,000
-       windows had ``|z|`` above 3,584. The integration notes give 1 of
-       2,500. These runs give 1 in 4,800.
+       ``|g|`` of 34 to 434. In the tag's own lane ``|z|`` reached 4,851, where
+       the specification says "up to about 3,700". 15 of 48,000 windows had
+       ``|z|`` above 3,584. The integration notes give 1 of 2,500. These runs
+       give 1 in 4,800.
      - low
      - None in the RTL: two of the moves had misses of 34 and 57, which no
-       guard refuses. Revise the figures in the specification (Track,
-       Alias) and in the integration notes' known limits to these runs'.
-     - model runs of the review, seeds 9301 to 9305 and 9307 to 9309
-       (``DPHI`` 512), 9306 and 9310 (520); windows 1538 and 2549 of seed
-       9304 and 5955 of seed 9305 on the locked testbench
+       guard refuses. Revise the figures in the specification (Track, Alias)
+       and in the integration notes' known limits to these runs'.
+     - model runs of the review, seeds 9301 to 9305 and 9307 to 9309 (``DPHI``
+       512), 9306 and 9310 (520); windows 1538 and 2549 of seed 9304 and 5955
+       of seed 9305 on the locked testbench
      - open
    * - RB6-6
      - RB5-1 under the new rule, at ``DPHI`` 520. Pass 2 leaves out bins
-       ``d1-1..d1+1`` around each image, so a second tag within a bin there
-       is lost. 70 in lane 1 at bin d and 24 in lane 9 at d + 1: both found
-       in 0 of 20 at ``DPHI`` 520 and 512, and in 16 of 20 at 520 without the
-       image exclusion. Near-far pair at ``LANES`` 10: 64 in lanes 0, 1, 8 or 9 at
-       -0.5 to +0.5 of a spacing, the far tag 30 bins on in a lane at least
-       two from the near tag and its image, noise 1 rms, threshold 0x100,
-       20 draws a lane. Both decoded in 63 of 80 at 30 dB, 49 at 33 dB and 0
-       at 36 dB. Without the exclusion the counts are 44, 37 and 0. With the
-       near tag at its lane's centre, 80 of 80 at 25, 28 and 30 dB both ways,
-       at ``DPHI`` 512 and 520.
+       ``d1-1..d1+1`` around each image, so a second tag within a bin there is
+       lost. 70 in lane 1 at bin d and 24 in lane 9 at d + 1: both found in 0
+       of 20 at ``DPHI`` 520 and 512, and in 16 of 20 at 520 without the image
+       exclusion. Near-far pair at ``LANES`` 10: 64 in lanes 0, 1, 8 or 9 at
+       -0.5 to +0.5 of a spacing, the far tag 30 bins on in a lane at least two
+       from the near tag and its image, noise 1 rms, threshold 0x100, 20 draws
+       a lane. Both decoded in 63 of 80 at 30 dB, 49 at 33 dB and 0 at 36 dB.
+       Without the exclusion the counts are 44, 37 and 0. With the near tag at
+       its lane's centre, 80 of 80 at 25, 28 and 30 dB both ways, at ``DPHI``
+       512 and 520.
      - low
      - None: the trade of design review DR-5 and RB5-1, over the images.
      - model runs of the review, seeds 7600, 7425 to 7430 and 7530 to 7536
      - accepted
    * - RB6-7
-     - An image can fall just beyond half a spacing from every lane, so
-       that no image is listed although tags alias. At ``LANES`` 8 and
-       ``DPHI`` 546 no lane has an image, yet lane 0's centre plus fs/16 lies
-       0.502 of a spacing above lane 7's. By arithmetic, tags in the span
-       alias from ``LANES DPHI`` above 4,096, not from ``(LANES - 1/2) DPHI``
-       at 4,096, which the specification gives as the onset. Peak 1 picked the far edge lane for 57 of 400 tags of 70
-       in lanes 0 and 7. The search runs at every lane, and the step moved
-       all 57 back. Pass 2 leaves nothing out in the far lane there.
+     - An image can fall just beyond half a spacing from every lane, so that no
+       image is listed although tags alias. At ``LANES`` 8 and ``DPHI`` 546 no
+       lane has an image, yet lane 0's centre plus fs/16 lies 0.502 of a
+       spacing above lane 7's. By arithmetic, tags in the span alias from
+       ``LANES DPHI`` above 4,096, not from ``(LANES - 1/2) DPHI`` at 4,096,
+       which the specification gives as the onset. Peak 1 picked the far edge
+       lane for 57 of 400 tags of 70 in lanes 0 and 7. The search runs at every
+       lane, and the step moved all 57 back. Pass 2 leaves nothing out in the
+       far lane there.
      - low
-     - None: pass 2 found no tag twice (RB6-3's runs at ``DPHI`` 530 and
-       546, and ``LANES`` 10 lanes 2 and 7 at 546). The specification should
-       give the onset as ``LANES DPHI`` above 4,096 for the step.
+     - None: pass 2 found no tag twice (RB6-3's runs at ``DPHI`` 530 and 546,
+       and ``LANES`` 10 lanes 2 and 7 at 546). The specification should give
+       the onset as ``LANES DPHI`` above 4,096 for the step.
      - model runs of the review, seeds 7270 and 7301 to 7303
      - refuted by runs
    * - RB6-8
-     - RB5-4 under the new rule. A tag past the span's edge is still
-       reported in a lane fs/16 away and not cancelled. Its nearest lane is
-       more than half a spacing away, so no move is made. Tag of 70 at +0.75
-       of a spacing with a tag of 24 62 to 66 bins on, 30 draws each.
-       ``LANES`` 10, ``DPHI`` 512, lane 9: reported in lane 2 in 30 of 30,
-       and reported twice with the weaker tag lost in 24. ``LANES`` 8,
-       ``DPHI`` 512, lane 7: 30 and 30. ``LANES`` 10, ``DPHI`` 520: 30 and
-       28. ``LANES`` 8, ``DPHI`` 600: 30 and 30. The previous rule gives the
-       same on the same draws. At +0.55 (``LANES`` 8, 512) none of 30 is
-       wrong.
+     - RB5-4 under the new rule. A tag past the span's edge is still reported
+       in a lane fs/16 away and not cancelled. Its nearest lane is more than
+       half a spacing away, so no move is made. Tag of 70 at +0.75 of a spacing
+       with a tag of 24 62 to 66 bins on, 30 draws each. ``LANES`` 10, ``DPHI``
+       512, lane 9: reported in lane 2 in 30 of 30, and reported twice with the
+       weaker tag lost in 24. ``LANES`` 8, ``DPHI`` 512, lane 7: 30 and 30.
+       ``LANES`` 10, ``DPHI`` 520: 30 and 28. ``LANES`` 8, ``DPHI`` 600: 30 and
+       30. The previous rule gives the same on the same draws. At +0.55
+       (``LANES`` 8, 512) none of 30 is wrong.
      - low
      - None: the tag lies outside the Doppler span (statement of work,
        Function), as in RB5-4.
@@ -1401,20 +1398,20 @@ tag at any amplitude.
        7711, reported in lane 2) on the locked testbench
      - accepted
    * - RB6-9
-     - The twin order follows ``m_c``, so a wrong preferred half turn
-       reports the twin wherever it lies. When the twin lies above the tag,
-       this does worse than the lowest index did. A tag whose twin
-       ``c ^ 0xAAAA`` or ``c ^ 0x5555`` is at index +-1 or +-37, 100 trials
-       each. At amplitude 70 in noise 2 rms the new order is right in 100 of
-       100 everywhere. The previous order was right in 0 of 100 with the twin
-       at -1 and 4 at -37 (index wraps), and in 99 to 100 above. At -12 dB
-       (as the model's half-turn test, seed 11) the new order is right in 71
-       with the twin in 15 (other IDs 14) at every place. The previous order
-       was right in 2 and 0 below (twin 84 and 86), and 82 and 86 above.
+     - The twin order follows ``m_c``, so a wrong preferred half turn reports
+       the twin wherever it lies. When the twin lies above the tag, this does
+       worse than the lowest index did. A tag whose twin ``c ^ 0xAAAA`` or ``c
+       ^ 0x5555`` is at index +-1 or +-37, 100 trials each. At amplitude 70 in
+       noise 2 rms the new order is right in 100 of 100 everywhere. The
+       previous order was right in 0 of 100 with the twin at -1 and 4 at -37
+       (index wraps), and in 99 to 100 above. At -12 dB (as the model's
+       half-turn test, seed 11) the new order is right in 71 with the twin in
+       15 (other IDs 14) at every place. The previous order was right in 2 and
+       0 below (twin 84 and 86), and 82 and 86 above.
      - low
-     - None: the two values are equal by construction, and ``m_c`` is the
-       only evidence. Its 15 of 100 errors at -12 dB are the listed miss
-       SR-3.
-     - model runs of the review, seeds 11 (-12 dB) and 12; the previous
-       order from the model at c8d8113
+     - None: the two values are equal by construction, and ``m_c`` breaks the
+       tie, as design review SR-3's fix intends. SR-3 gives about 13% of coarse
+       estimates wrong at -12 dB, and these runs 15 of 100.
+     - model runs of the review, seeds 11 (-12 dB) and 12; the previous order
+       from the model at c8d8113
      - accepted
