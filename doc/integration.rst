@@ -49,8 +49,8 @@ are release 1.4's. What changes for the chip:
   (design review RB4).
 - Lane count and lane spacing. Lanes whose centres lie a multiple of fs/16
   apart see the same tag: at ``DPHI`` = 512 lanes 8 apart at ``LANES`` 9 and
-  10, and at any ``LANES`` once ``(LANES - 1/2) DPHI`` reaches 4,096 (at 8
-  lanes from ``DPHI`` = 547). The tracker finds which lane holds the tag, and
+  10, and at any ``LANES`` once ``LANES DPHI`` exceeds 4,096 (at 8 lanes from
+  ``DPHI`` = 513). The tracker finds which lane holds the tag, and
   the report, the amplitude and the canceller use that lane (specification,
   Track, Alias). Release 1.4 built at ``LANES`` 9 or 10, or run with such a
   ``DPHI``, reports such a tag in the other lane and may leave it in the
@@ -831,8 +831,18 @@ are R13's to the last digit. What the chip should know:
 - A tag more than half a spacing outside the span's edge lanes aliases into
   a lane fs/16 away, and is reported there and not cancelled, at any lane
   count (design review RB5-4). A weaker tag whose pulses overlap a strong
-  tag's segment 3 can still move the strong tag to an image lane: 1 of 2,500
-  such windows in the reference model at ``LANES`` = 10 (design review RB6).
-  After a move the cancellation is about 27 dB against 35 dB in the tag's own
-  lane (RB5-2). With a wrong preferred half turn (low SNR) the scorer takes a
-  codeword's twin, where the codebook holds one (RB6).
+  tag's segment 3 can still move the strong tag to an image lane: 10 of
+  48,000 such windows in the reference model at ``LANES`` = 10 and ``DPHI`` =
+  512, none of 12,000 at 520 (design review RB6-5).
+- After a move the amplitude comes from the old lane's pulse magnitudes with
+  the new lane's ``K``, so the cancellation is shallower: 27.0 to 27.4 dB
+  against 35.3 to 37.5 dB in the tag's own lane at ``DPHI`` = 512, and 10.3
+  dB against 30.0 dB at ``LANES`` = 8 and ``DPHI`` = 547 (design review
+  RB6-2). ``K`` holds for ``DPHI`` = 512 only, so at other spacings a tag
+  cancels shallowly in its own lane too: 17.5 dB at ``LANES`` = 8 and
+  ``DPHI`` = 600, lane 0's centre (RB6-3).
+- ``DPHI`` has no stated range. Edge-lane tags were reported in their own
+  lanes up to ``DPHI`` = 800 at 8 lanes and 650 at 10; at 8 lanes and
+  ``DPHI`` = 1,000 lanes 0 and 7 were wrong in 18 of 18 (RB6-4).
+- With a wrong preferred half turn (low SNR) the scorer takes a codeword's
+  twin, where the codebook holds one (RB6-9).

@@ -250,7 +250,10 @@ and peak 1 can pick it. Lane ``a`` is an *image* of lane ``h`` when
 a nonzero multiple of fs/16 from ``h``'s. Images exist once
 ``(LANES - 1/2) DPHI`` reaches 4,096: at ``LANES`` = 10 from ``DPHI`` = 432,
 at 8 from 547, at 6 from 745. At ``DPHI`` = 512 the images are the lanes
-``h - 8`` and ``h + 8`` that exist, at ``LANES`` 9 and 10. The tracker also keeps
+``h - 8`` and ``h + 8`` that exist, at ``LANES`` 9 and 10. A tag can alias once
+``LANES DPHI`` exceeds 4,096 (a span over fs/16), image or not: at ``LANES`` = 8
+and ``DPHI`` = 546 peak 1 can pick the far edge lane, and the step below moves
+the tag back (design review RB6-7). The tracker also keeps
 
 * ``C3 += S'_3 conj(S'_2)`` per pulse, the 15-sample step alone (23 bits signed
   a part),
@@ -266,7 +269,7 @@ and after done, for every lane and ``DPHI``:
    with ``A`` of step 7: 2,048 up to ``A`` = 31, then 1,024, 512 and 256 from
    ``A`` = 128. The errors of ``z`` from the rounding of ``S'`` and from noise
    at a given floor both scale as ``1 / A``, and a weaker tag that overlaps
-   the tag's segment 3 moves ``z`` by up to about 3,700 (design review RB6).
+   the tag's segment 3 moves ``z`` by up to about 4,900 (design review RB6-5).
    The step goes on only if ``n`` is not 0, ``|g| <= G`` and ``|r| <= DPHI``.
 4. Search. The tag's frequency is ``T = delta_c + n 2^19`` from the lane's
    centre, in units of 1/128 a sample. Starting at ``m = 0`` and ``E = T``, and
