@@ -19,7 +19,13 @@ script puts the numbers side by side:
 - the clock tree's insertion (min and max_clock_tree_path) stays a number, at
   the smallest clock transition.
 
-usage: view_tables.py OUT.lib DATA,CLOCK:FILE.lib [DATA,CLOCK:FILE.lib ...]
+write_timing_model leaves out the SDC's on-chip derates. With --derates, each
+setup or recovery check (and each hold or removal check) of a pin is raised at
+every point of the grid by the derated minus the nominal slack of that pin's
+rising or falling edge, as write_views.tcl read it: lines of
+"DATA,CLOCK PIN slack_max_rise|slack_max_fall|slack_min_rise|slack_min_fall DELTA".
+
+usage: view_tables.py [--derates FILE] OUT.lib DATA,CLOCK:FILE.lib [DATA,CLOCK:FILE.lib ...]
 The grid must be complete, and the files may differ only in the numbers of
 those groups and in the library's name; anything else is an error.
 """
@@ -32,13 +38,40 @@ CHECK = re.compile(r"^(\s*)(rise|fall)_constraint\(scalar\) \{$")
 DELAY = re.compile(r"^(\s*)(cell_rise|cell_fall|rise_transition|fall_transition)\(template_1\) \{$")
 INDEX = re.compile(r'^(\s*)index_1\("([^"]+)"\);$')
 VALUE = re.compile(r'^(\s*)values\("([^"]+)"\);$')
+PIN = re.compile(r'^\s*pin\("([^"]+)"\) \{$')
+TYPE = re.compile(r"^\s*timing_type : (\w+);$")
+# the slack that moves each kind of check, by the data pin's edge
+SIDE = {"setup": "max", "recovery": "max", "hold": "min", "removal": "min"}
 
 
 def fail(text):
     sys.exit(f"view_tables: {text}")
 
 
+def read_derates(path):
+    deltas = {}
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words:
+            continue
+        if len(words) != 4 or not words[2].startswith(("slack_max_", "slack_min_")):
+            fail(f"{path} line {number} is no derate line: {line.strip()}")
+        data, clock = (float(word) for word in words[0].split(","))
+        try:
+            delta = float(words[3])
+        except ValueError:
+            fail(f"{path} line {number} has no number: {line.strip()}")
+        deltas[((data, clock), words[1], words[2])] = delta
+    if not deltas:
+        fail(f"{path} holds no derate line")
+    return deltas
+
+
 def main(argv):
+    deltas = None
+    if len(argv) > 2 and argv[1] == "--derates":
+        deltas = read_derates(argv[2])
+        argv = argv[:1] + argv[3:]
     if len(argv) < 3:
         sys.exit(__doc__)
     out = argv[1]
@@ -74,15 +107,29 @@ def main(argv):
     clock_index = ", ".join(f"{clock:.5f}" for clock in clocks)
     load_index = None
     merged = []
-    checks = delays = 0
+    checks = delays = derated = 0
+    pin = kind = None
     number = 0
     while number < len(base):
         line = base[number]
+        if PIN.match(line):
+            pin = PIN.match(line).group(1)
+        if TYPE.match(line):
+            kind = TYPE.match(line).group(1)
         check = CHECK.match(line)
         delay = DELAY.match(line)
         if check:
             found = values(number + 1)
             indent = VALUE.match(base[number + 1]).group(1)
+            side = SIDE.get((kind or "").split("_")[0])
+            if deltas is not None and side is not None:
+                moved = False
+                for key in keys:
+                    delta = deltas.get((key, pin, f"slack_{side}_{check.group(2)}"))
+                    if delta is not None:
+                        found[key] = f"{float(found[key]) + delta:.5f}"
+                        moved = True
+                derated += moved
             rows = []
             for data in datas:
                 row = [found[(data, clock)] for clock in clocks]
@@ -152,7 +199,10 @@ def main(argv):
         fail("no table template in the view")
     with open(out, "w") as stream:
         stream.write("\n".join(merged))
-    print(f"view_tables: {checks} checks over {len(datas)} data and {len(clocks)} clock transitions, "
+    if deltas is not None and derated == 0:
+        fail("no check took a derate")
+    print(f"view_tables: {checks} checks over {len(datas)} data and {len(clocks)} clock transitions"
+          f"{f' ({derated} derated)' if deltas is not None else ''}, "
           f"{delays} delays over {len(clocks)} clock transitions, in {out}")
 
 

@@ -43,7 +43,49 @@ foreach clock_slew $clock_slews {
     lappend parts $data_slew,$clock_slew:$part
   }
 }
-exec python3 [file join [file dirname [info script]] view_tables.py] $::env(TDEC_VIEW) {*}$parts >@ stdout
+# write_timing_model leaves out the SDC's on-chip derates, with which sign-off
+# and flat timing time the tile's own cells and wires: run R26's slow view gave
+# bist_data a setup check of 0.291 ns and a hold check of 0.540 ns, the nominal
+# figures, where the derated tile needs 0.474 and 0.693 ns, and the block's own
+# derates reach no check inside a view. At every point of the grid, each input's
+# slack from an edge at the clk port (no budget, no clock uncertainty taken out)
+# is read derated and nominal, and view_tables.py raises that pin's checks by
+# the difference.
+set_input_delay -clock clk 0.0 $data_inputs
+set slacks [dict create]
+foreach state {derated nominal} {
+  if { $state eq "nominal" } {
+    unset_timing_derate
+  }
+  foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew [get_ports clk]
+    foreach data_slew $data_slews {
+      set_input_transition $data_slew $data_inputs
+      foreach port $data_inputs {
+        foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+          dict set slacks $state $data_slew,$clock_slew [get_full_name $port] $property [get_property $port $property]
+        }
+      }
+    }
+  }
+}
+set derates $::env(TDEC_VIEW).derates
+set stream [open $derates w]
+dict for {grid by_port} [dict get $slacks derated] {
+  dict for {name by_property} $by_port {
+    dict for {property derated} $by_property {
+      set nominal [dict get $slacks nominal $grid $name $property]
+      # an unconstrained edge reads INF, which Tcl takes for a number
+      if { [string is double -strict $derated] && [string is double -strict $nominal]
+           && abs($derated) < 1e6 && abs($nominal) < 1e6 } {
+        puts $stream [format "%s %s %s %.5f" $grid $name $property [expr {$nominal - $derated}]]
+      }
+    }
+  }
+}
+close $stream
+exec python3 [file join [file dirname [info script]] view_tables.py] --derates $derates $::env(TDEC_VIEW) {*}$parts >@ stdout
+file delete $derates
 foreach part $parts {
   file delete [lindex [split $part :] 1]
 }
