@@ -31,9 +31,12 @@ the ECO's sign-off configuration are kept in `eco/` as they run at that
 commit, outside main's build and CI. Release 1.4 has the faults that
 revision B mends: the four at the ports (design review RB4), a `FLUSH`
 header taken as the memory test is chosen that loses its framing-error word
-(RB4-2), and, built at `LANES` 9 or 10, tags reported in the lane fs/16 from
-their own and left in the buffer (RB5). Its power and IR figures average the
-whole run of case `peak`, not peak load (Open items).
+(RB4-2), a tag reported by the index of its codeword's twin (`c ^ 0xAAAA`
+or `c ^ 0x5555`) when the twin lies below it in the codebook (RB6), and,
+built at `LANES` 9 or 10 or run with a `DPHI` at which lanes lie fs/16
+apart, tags reported in a lane fs/16 from their own and left in the buffer
+(RB5, RB6). Its power and IR figures average the whole run of case `peak`,
+not peak load (Open items).
 
 Main holds revision B, the same block on a smaller outline. Its RTL carries
 ECO 1's reset fix, the area recoveries of the revision B plan
@@ -41,10 +44,14 @@ ECO 1's reset fix, the area recoveries of the revision B plan
 at the ports (a `WRITE` packet's beats take effect together at its last
 beat, a memory-test request while a test runs is ignored, no window is lost
 to a test that starts as it completes, every fail flag reaches the TAP's
-side before `done`), the flush mend, and the tracker's alias step, which
-above 8 lanes moves a tag to the lane fs/16 away when its sample step lies
-there (specification, Track, Alias). The alias step is generated only above
-8 lanes, so the planned block's netlist has none of it.
+side before `done`), the flush mend, the scorer's twin order (among equal
+values the preferred half turn first; specification, Score), the delay
+line's tap selects with a copy for each row, and the tracker's alias step.
+At every lane count and spacing, when a tag's sample step lies near a
+nonzero multiple of fs/16 from its lane's centre, the step moves the tag to
+the lane nearest its frequency (specification, Track, Alias). The step's
+logic is in the planned block too, and its outline grew to 2,321.28 x
+1,549.80 um to hold it at 56%.
 
 Revision B is not signed off. Run R26, `make signoff` from a clean clone and
 an empty build folder (`runs/records/r26.rst`), signed off the tile and
