@@ -29,9 +29,10 @@ the block. It has no signed-off layout yet, so every layout figure in these
 notes is release 1.4's unless this section gives it. Its ports and registers
 are release 1.4's. What changes for the chip:
 
-- Outline. Revision B's die is 2,292.96 x 1,530.90 um (release 1.4:
-  2,440.32 x 1,629.18 um), the outline that 56% gives the netlist with every
-  mend of revision B (commit 36c734a). Pins keep their sides.
+- Outline. Revision B's die is 2,321.28 x 1,549.80 um (release 1.4:
+  2,440.32 x 1,629.18 um), the outline that 56% and the band's ceiling give
+  the netlist with every mend of revision B (commit 6cdce5c). Pins keep
+  their sides.
 - Supply taps. The five TopMetal1 pins of each rail lie on the north edge,
   28 um wide and 10 um deep, centred 32 um west (``VDD``) and 32 um east
   (``VSS``) of (2k + 1)/10 of the die's width, k = 0 to 4: ``VDD`` at x =

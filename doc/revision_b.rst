@@ -566,3 +566,54 @@ of ``mf_rd_ready``'s cone (the filter never reads during a test; a check in
 The earlier outline reads 56.03% with the new netlist, so the outline is the
 one that 56% gives it, one step larger. The die aim is now missed by
 131,292 um2 (3.9%).
+
+The alias step at every spacing, the twin order and a select a row
+------------------------------------------------------------------
+
+Three more changes follow design review RB6. The tracker's alias step is
+generated at every lane count and works at any ``DPHI``: near a nonzero
+multiple of fs/16 it searches for the lane nearest the tag's frequency, with
+a guard that scales as 1/A against a weaker tag that overlaps the tag's
+segment 3 (specification, Track, Alias). Pass 2 leaves out bins by distance
+from pass 1's lane and its images. The scorer takes, among equal values,
+the codeword whose half turn is the preferred one (specification, Score).
+For run R26's setup miss, each row of the delay line has its own tap
+select, so each select bit drives one row's 18 bits. Run R27 lays out this
+RTL (commit 6cdce5c).
+
+.. list-table:: The changes' cost (synthesis at commit 6cdce5c against 36c734a)
+   :header-rows: 1
+
+   * - Figure
+     - Commit 36c734a
+     - Commit 6cdce5c
+   * - ``tdec_top``: cells (synthesis, without synthesis's buffers)
+     - 25,771
+     - 29,523
+   * - ``tdec_top``: synthesis's buffers (removed before placement)
+     - 2,111
+     - 7,786
+   * - ``tdec_top``: registers
+     - 5,143
+     - 5,376
+   * - generator input um2, block (after scan, without synthesis's buffers)
+     - 514,500
+     - 559,510
+   * - die
+     - 2,292.96 x 1,530.90 um, 3,510,292 um2, 55.75%
+     - 2,321.28 x 1,549.80 um, 3,597,520 um2, 55.66%
+   * - tile
+     - 561.12 x 381.78 um
+     - 568.32 x 378.00 um
+   * - longest known decode (``make budget``)
+     - 11,899 at 137 MHz, 11,965 at a ratio of 5.85
+     - 11,899 at 137 MHz, 11,965 at a ratio of 5.85
+
+The step's logic, about 3,300 generic cells in synthesis, is now in the
+planned block. The block's netlist crossed into the kit's next wire-load
+table in synthesis (ABC's delay 45.8 ns for 20,736 gates at 36c734a, 88.9 ns
+for 24,114), which explains most of the growth in synthesis's buffers; the
+flow removes those before placement. At the earlier outline the netlist
+reads 57.05%, so the outline grows two steps. The die aim is now missed by
+218,520 um2 (6.5%).
+
