@@ -610,10 +610,10 @@ RTL (commit 6cdce5c).
      - 11,899 at 137 MHz, 11,965 at a ratio of 5.85
 
 The step's logic, about 3,300 generic cells in synthesis, is now in the
-planned block. The block's netlist crossed into the kit's next wire-load
-table in synthesis (ABC's delay 45.8 ns for 20,736 gates at 36c734a, 88.9 ns
-for 24,114), which explains most of the growth in synthesis's buffers; the
-flow removes those before placement. At the earlier outline the netlist
+planned block. In synthesis ABC took the kit's next wire-load table ("50k"
+for "30k") and reported a delay of 88.9 ns for 24,114 gates, against 45.8 ns
+for 20,736 at 36c734a; its buffers grew from 2,111 to 7,786, and the flow
+removes them before placement. At the earlier outline the netlist
 reads 57.05%, so the outline grows two steps. The die aim is now missed by
 218,520 um2 (6.5%).
 
