@@ -119,7 +119,11 @@ SYNTH_COMMON = SYNTH_DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g
 # arithmetic maps to 12% less area than with the kit flow's delay mapping.
 SYNTH_LANE = SYNTH_TOP=tdec_lane SYNTH_RTL="$(LANE_RTL)" ABC_SCRIPT=flow/scripts/abc_area_sized.script \
   SYNTH_LIBS="$(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)/$(BANK)_slow_1p08V_125C.lib"
-SYNTH_TOP = SYNTH_TOP=tdec_top SYNTH_RTL="$(TOP_RTL)" SYNTH_BLACKBOXES=tdec_lane SYNTH_PARAMS="LANES=$(LANES)" \
+# The block's ABC maps with the kit's "30k" wire-load table: the kit selects a
+# table by the level's area, and at 216,912 um2 of ABC's gates the block lies
+# past the edge (190,512) into "50k", where the shared multiplier of the
+# tracker mapped 0.65 ns slower at placement (run R27, trial T27w).
+SYNTH_TOP = SYNTH_TOP=tdec_top SYNTH_RTL="$(TOP_RTL)" SYNTH_BLACKBOXES=tdec_lane SYNTH_PARAMS="LANES=$(LANES)" SYNTH_WIRE_LOAD=30k \
   SYNTH_LIBS="$(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)/$(WIDE)_slow_1p08V_125C.lib $(SRAM_LIB)/$(BANK)_slow_1p08V_125C.lib"
 
 synth-lane: $(B)/tdec_lane/synth.v

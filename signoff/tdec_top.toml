@@ -73,16 +73,15 @@ names = ["scan_lockup_0"]
 reason = "the scan chain's lockup latch, where it passes from the clk root to the s_axis_aclk root; open while the clk root's clock is low"
 
 # Functional mode: scan enable at 0, and test mode at 0 where it selects the
-# chain's end into the TAP's tdo register. _44567_ is the synthesised
-# netlist's a21oi_1 whose A1 is test_mode (through one of synthesis's
-# buffers, which the flow removes before placement) and whose A2 is
+# chain's end into the TAP's tdo register. _36642_ is the synthesised
+# netlist's a21oi_1 whose A1 is test_mode and whose A2 is
 # the chain's end: lane 7's scan_out in the synthesised netlist, the buffer
 # scan_chain_end in the layout (flow/scripts/scan_stitch.tcl). test_mode is a
 # register, so the hold is on the gate's pin. make tdo-cone proves the
 # register's D equal with the chain's end in place of lane 7's scan_out, and
 # the scan simulation runs the chain through it.
 [[inserted]]
-hold = { "sg13g2_sdf*/SCE" = 0, "_44567_/A1" = 0 }
+hold = { "sg13g2_sdf*/SCE" = 0, "_36642_/A1" = 0 }
 ports = ["tdo"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; in SCAN the chain runs from tdi through the tiles, as in the RTL, and then through the block's own flops to tdo"

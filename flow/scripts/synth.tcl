@@ -89,7 +89,33 @@ if { [env_or ABC_SCRIPT] ne "" } {
 } else {
   set abc_script $::env(FLOW_HOME)/scripts/abc_speed.script
 }
-abc -script $abc_script -liberty $cell_lib {*}$dont_use -constr $constr -D $::env(SYNTH_PERIOD_PS)
+# SYNTH_WIRE_LOAD pins ABC's wire-load table. The kit's selection goes by the
+# whole level's area, and the block's netlist lies at the edge between "30k"
+# and "50k": a copy of the Liberty for ABC alone, in the reports folder, drops
+# the selection and makes the named table the default.
+set abc_lib $cell_lib
+if { [env_or SYNTH_WIRE_LOAD] ne "" } {
+  set abc_lib $reports/abc_wire_load.lib
+  set in [open $cell_lib]
+  set lib_out [open $abc_lib w]
+  set replaced 0
+  while { [gets $in line] >= 0 } {
+    if { [regexp {^\s*default_wire_load_selection\s*:} $line] } {
+      continue
+    }
+    if { [regexp {^(\s*)default_wire_load\s*:} $line -> indent] } {
+      set line "${indent}default_wire_load : \"$::env(SYNTH_WIRE_LOAD)\";"
+      incr replaced
+    }
+    puts $lib_out $line
+  }
+  close $in
+  close $lib_out
+  if { $replaced != 1 } {
+    error "synth.tcl: $cell_lib has $replaced default_wire_load lines, not 1"
+  }
+}
+abc -script $abc_script -liberty $abc_lib {*}$dont_use -constr $constr -D $::env(SYNTH_PERIOD_PS)
 
 splitnets
 opt_clean -purge
