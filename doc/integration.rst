@@ -36,9 +36,10 @@ are release 1.4's. What changes for the chip:
 - Supply taps. The five TopMetal1 pins of each rail lie on the north edge,
   28 um wide and 10 um deep, centred 32 um west (``VDD``) and 32 um east
   (``VSS``) of (2k + 1)/10 of the die's width, k = 0 to 4: ``VDD`` at x =
-  196.72, 654.16, 1,111.60, 1,569.04 and 2,026.48 um, ``VSS`` at 260.72,
-  718.16, 1,175.60, 1,633.04 and 2,090.48 um (pin centres).
-- Power at peak load: 113.559 mW, about 94.6 mA a rail (run R26, see IR
+  200.13, 664.38, 1,128.64, 1,592.90 and 2,057.15 um, ``VSS`` at 264.13,
+  728.38, 1,192.64, 1,656.90 and 2,121.15 um (pin centres, run R27's
+  floorplan).
+- Power at peak load: 116.013 mW, about 96.7 mA a rail (run R27, see IR
   drop). Views and clock latency come with release 2.0's run.
 - Behaviour at the ports (interface specification, Where requests meet): a
   ``WRITE`` packet's writes take effect together at its last beat; a

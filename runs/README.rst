@@ -880,6 +880,42 @@ One row per run that decided something. Records are in ``records/``.
      - 0
      - \-
      - 32 of 32 steps, 35 min 59 s
+   * - R27
+     - 6cdce5c
+     - ``make signoff FLOW_CORES=12 CORES=12``, clean clone, empty folder, empty HOME
+     - tile +0.084; block -2.555 (``u_track.factor_b[8]`` into ``sine_product[17]``)
+     - block -8.213 (6 endpoints)
+     - tile +0.020; block passes
+     - 0
+     - DRCPENDING
+     - ``tdec_lane`` SIGNOFF PASS (29); ``tdec_top`` SIGNOFF FAIL (slack; gatesim 14 of 24: the final netlist from seed 2); step 5 spare distance 150.3 um (``records/r27.rst``, ``excerpts/r27_signoff.txt``)
+   * - REL27L
+     - 6cdce5c with R27's tile figures in ``runs/signoff.csv``, R27's tile
+     - ``signoff run signoff/tdec_lane.toml --release``
+     - tile +0.084
+     - 0
+     - tile +0.020
+     - \-
+     - 0
+     - see ``excerpts/rel27_lane_release.txt``
+   * - T27w
+     - 72dde3a's synthesis, R27's RTL
+     - the block's ABC with the "30k" wire-load table; ``make place-top TILE_VIEWS=early``, 3 threads
+     - block -5.571 at placement; the multiplier path +0.515
+     - \-
+     - \-
+     - \-
+     - \-
+     - TNS -1,453 ns at placement (R27 -1,846) (``records/r27.rst``)
+   * - C39
+     - 6cdce5c
+     - CI-like from an empty build folder in a clean clone, empty HOME, 3 pinned cores, beside R27
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 33 of 33 steps, 45 min 29 s
 
 R5: clean clone, empty build folder, ``make signoff FLOW_CORES=12``; stopped
 in the block's detailed route once its global route showed the lane

@@ -1,18 +1,18 @@
 name,figure,value
 tdec_lane,bench_decode_cycles,11699
-tdec_lane,cell_area_um2,90206.5
-tdec_lane,core_area_um2,198700
-tdec_lane,die_area_um2,214224
+tdec_lane,cell_area_um2,90549.4
+tdec_lane,core_area_um2,199265
+tdec_lane,die_area_um2,214825
 tdec_lane,excepted_endpoints,324
 tdec_lane,exceptions,7
-tdec_lane,hold_slack_ns,0.026937
+tdec_lane,hold_slack_ns,0.020122
 tdec_lane,max_delays_ns,14.598
 tdec_lane,period_ns,7.299
-tdec_lane,power_mw,6.79268
-tdec_lane,setup_slack_ns,0.032861
+tdec_lane,power_mw,6.86148
+tdec_lane,setup_slack_ns,0.083968
 tdec_lane,synth_cells,4851
 tdec_lane,timed_endpoints,2922
-tdec_lane,wire_length_um,245394
+tdec_lane,wire_length_um,247098
 tdec_top,bench_decode_cycles,10758
 tdec_top,cell_area_um2,824371
 tdec_top,core_area_um2,3.90783e+06

@@ -15,7 +15,7 @@ once and placed eight times.
 
 | Release | Commit | Run | Sign-off |
 |---|---|---|---|
-| revision B (main, in progress) | RTL at 36c734a (the four mends at the ports, the flush mend, the alias step above 8 lanes, the tap selects in eight groups); main at this landing | `make signoff` run R26 from a clean clone (36c734a; `runs/records/r26.rst`), trial T26a on its databases, CI-like runs C37 (32 of 32 at 145ba07) and C38 (32 of 32 at 3e34dbd; later commits change documents, run records and the pending rows' text) | not signed off: `tdec_lane` SIGNOFF PASS (R26: 29 passed, setup +0.033 ns, hold +0.027 ns; `--release` 30 passed, run REL26L); `tdec_top` SIGNOFF FAIL in R26 on `slack` (-0.046 ns, 1 of 12,626 endpoints, a tap select of the matched filter) and `clocks` (212 ps of clock slew at one flop, typical corner); 28 passed |
+| revision B (main, in progress) | RTL at 6cdce5c (the four mends at the ports, the flush mend, the alias step at every lane count and spacing, the twin order, a tap select a row); block synthesis with the "30k" wire-load table at 72dde3a; main at this landing | `make signoff` run R27 from a clean clone (6cdce5c; `runs/records/r27.rst`), trial T27w (72dde3a's synthesis, placement only), CI-like runs C39 (33 of 33 at 6cdce5c) and C40 (at 72dde3a; later commits change documents, run records and the pending rows) | not signed off: `tdec_lane` SIGNOFF PASS (R27: 29 passed, setup +0.084 ns, hold +0.020 ns; `--release` 30 passed, run REL27L); `tdec_top` SIGNOFF FAIL in R27 on `slack` (-2.555 ns, 6 of 13,092 endpoints, the tracker's shared multiplier) and `gatesim` (14 of 24: the final netlist from one random start); 28 passed |
 | 1.4 (current release) | 127fd54 | R14 | SIGNOFF PASS at `tdec_lane`, `tdec_top` (frozen design) and `tdec_top.eco1` (the block with ECO 1), 25 of 26 steps of `scripts/signoff_all.sh` (step 22 failed on its own report path); after the fix, `make signoff` again in R14's folder: 26 of 26 (run R14b); `signoff run --release` passes at all three (30, 31 and 32 passed, run REL14) |
 | 1.3 | 821abb6 | R13 | SIGNOFF PASS at `tdec_lane` and `tdec_top`; `--release` passed at both (run REL13) |
 | 1.2 | 064863b | R11 | SIGNOFF PASS at both levels; `--release` passed at both (run REL12) |
@@ -53,50 +53,54 @@ the lane nearest its frequency (specification, Track, Alias). The step's
 logic is in the planned block too, and its outline grew to 2,321.28 x
 1,549.80 um to hold it at 56%.
 
-Revision B is not signed off. Run R26, `make signoff` from a clean clone and
-an empty build folder (`runs/records/r26.rst`), signed off the tile and
-failed the block on two items. Setup misses by 0.046 ns at one endpoint, a
-tap select of the matched filter into segment 0's row register: the trim
-round ended at +0.008 ns, and the hold round and fill after it took 0.054
-ns. One flop, `u_ingest.pin_user`, sees 212 ps of clock slew at the typical
-corner against 150 ps: it stands 1,100 um from the other flops of its leaf
-net, and the ECO's last round found no leaf net near it. Main's last round
-now gives such a flop a clock buffer midway along its wire; trial T26a ran
-it on R26's databases and passed `clocks` (Open items). Every other check and step of R26
-passes but flat timing, among them electrical, crossings, DRC, LVS, the scan
-simulation and the memory test on the final netlists. Flat timing (step 13)
-reads -0.125 ns at the memory test's data into tile 7, which the tile's view
-passes by 0.070 ns.
+Revision B is not signed off. Run R27, `make signoff` from a clean clone and
+an empty build folder at 6cdce5c (`runs/records/r27.rst`), signed off the
+tile (and `--release`, run REL27L) and failed the block on two items. Setup
+misses by 2.555 ns at the tracker's shared multiplier into its product
+register: the block's netlist had crossed into the kit's "50k" wire-load
+table in synthesis, the multiplier read -0.132 ns at placement (R26:
++0.646 ns), its gates lie along the band's south row over 450 um, and no
+ECO round held its repair after routing. Main's block synthesis now maps
+with the "30k" table (commit 72dde3a); trial T27w reads +0.515 ns on that
+path at placement, and no layout has run with it. Gate-level simulation
+of the final netlist fails 10 of 12 tests from one of its three random
+starts (seed 2), in pass 1 of the first window, while the synthesised
+netlist passes from all four starts and equivalence holds; its cause is
+not found. `clocks` passes (38.8 ps worst clock slew): the far-flop clock
+buffer of the ECO's last round mended R26's miss. The project's spare-cell
+check misses by 0.3 um (150.3 um). Every other check of R27's sign-off
+passes, among them electrical, crossings, DRC, LVS, IR and power (116.013
+mW at peak load).
 
 ## Revision B
 
-Synthesis at commit 36c734a and run R26's sign-off against release 1.4 (run
-R14). R26's block failed sign-off on setup slack and one clock pin (State),
-so its layout figures are those of a block one step short of closure.
+Synthesis at commit 6cdce5c and run R27's sign-off against release 1.4 (run
+R14). R27's block failed sign-off on setup slack and gate-level simulation
+(State), so its layout figures are those of a block short of closure.
 
-| Item | Release 1.4 (R14) | Revision B (R26) |
+| Item | Release 1.4 (R14) | Revision B (R27) |
 |---|---|---|
-| generator input, block's own cells (after scan, without synthesis buffers) | 628,851 um2 | 514,500 um2 |
+| generator input, block's own cells (after scan, without synthesis buffers) | 628,851 um2 | 559,510 um2 |
 | generator input, a tile | 86,231 um2 | 68,125 um2 |
-| both levels, 8 tiles | 1,318,699 um2 | 1,059,500 um2 (-19.7%) |
-| tile | 598.08 x 412.02 um | 561.12 x 381.78 um |
-| die at 56% utilisation | 2,440.32 x 1,629.18 um, 3,975,721 um2 | 2,292.96 x 1,530.90 um, 3,510,292 um2 (-11.7%), 55.8% |
-| cells (sign-off's count of the synthesised netlist) | 44,083 at the block, 6,929 a tile | 27,869 at the block, 4,851 a tile |
-| registers (synthesis) | 5,734 at the block, 527 a tile | 5,143 at the block, 459 a tile |
-| standard-cell area by sign-off | 824,371 um2 at the block, 108,400 um2 a tile | 707,068 um2 at the block, 90,207 um2 a tile |
-| power by sign-off | 90.634 mW at the block, 3.356 mW a tile, averaged over the whole run of case `peak` | 113.559 mW at the block, 6.793 mW a tile, at peak load (one decode of case `peak`) |
-| setup, slow corner | +0.044 ns block, +0.331 ns tile | -0.046 ns block, +0.033 ns tile |
-| hold, fast corner | +0.030 ns block, +0.012 ns tile | +0.041 ns block, +0.027 ns tile |
-| IR, sum of block and tile | 0.907% (whole-run average) | 0.872% at peak load (block VDD 0.80%, tile 0.07%) |
-| wire length, block | 3.749 m | 3.639 m |
-| `make signoff`, clean folder, to the block's verdict | 3 h 34 min (R14, with ECO 1) | 3 h 25 min (R26) |
+| both levels, 8 tiles | 1,318,699 um2 | 1,104,510 um2 (-16.2%) |
+| tile | 598.08 x 412.02 um | 568.32 x 378.00 um |
+| die at 56% utilisation | 2,440.32 x 1,629.18 um, 3,975,721 um2 | 2,321.28 x 1,549.80 um, 3,597,520 um2 (-9.5%), 55.7% |
+| cells (sign-off's count of the synthesised netlist) | 44,083 at the block, 6,929 a tile | 37,296 at the block (29,507 logic cells), 4,851 a tile |
+| registers (synthesis) | 5,734 at the block, 527 a tile | 5,376 at the block, 459 a tile |
+| standard-cell area by sign-off | 824,371 um2 at the block, 108,400 um2 a tile | 755,199 um2 at the block, 90,549 um2 a tile |
+| power by sign-off | 90.634 mW at the block, 3.356 mW a tile, averaged over the whole run of case `peak` | 116.013 mW at the block, 6.861 mW a tile, at peak load (one decode of case `peak`) |
+| setup, slow corner | +0.044 ns block, +0.331 ns tile | -2.555 ns block, +0.084 ns tile |
+| hold, fast corner | +0.030 ns block, +0.012 ns tile | +0.035 ns block, +0.020 ns tile |
+| IR, block by sign-off | 0.877% (whole-run average) | 0.878% at peak load |
+| wire length, block | 3.749 m | 3.688 m |
+| `make signoff`, clean folder, to the block's verdict | 3 h 34 min (R14, with ECO 1) | 3 h 20 min (R27) |
 | `decode_cycles`, peak workload (bench) | 10,758 | 11,699 |
-| longest known decode (case `budget`, `make budget`) | not measured | 11,899 at 137 MHz; 11,965 at a clock ratio of 5.85 (commit 10a3941) |
+| longest known decode (case `budget`, `make budget`) | not measured | 11,899 at 137 MHz; 11,965 at a clock ratio of 5.85 (commit 3d4e72e) |
 | minimum `clk` / `s_axis_aclk` ratio (integration notes) | 5.25 | 5.85 (99.5 MHz at 17.0 MHz), an interface change |
 
-![tdec_lane routed and filled, run R26: the bank SRAM at the top, the pins on the bottom edge](runs/img/tdec_lane_final_r26.png)
+![tdec_lane routed and filled, run R27: the bank SRAM at the top, the pins on the bottom edge](runs/img/tdec_lane_final_r27.png)
 
-![tdec_top of revision B routed and filled, run R26 (tiles as abstracts): tiles in two rows, the sample buffer's two macro pairs at the west, the codebook at the band's top east; grid straps drawn](runs/img/tdec_top_final_r26.png)
+![tdec_top of revision B routed and filled, run R27 (tiles as abstracts): tiles in two rows, the sample buffer's two macro pairs at the west, the codebook at the band's top east; grid straps drawn](runs/img/tdec_top_final_r27.png)
 
 What revision B has reached:
 
@@ -108,15 +112,23 @@ What revision B has reached:
   `runs/records/ab2.rst`). The plan (`doc/revision_b.rst`) lists each with
   its saving, cycles and slack.
 - Fresh reviews (design review, sections "Revision B review", "Review
-  RB4" and "Review RB5"): RB-1 to RB-8, RB2-1 to RB2-4, RB3-1 to RB3-11,
-  RB4-1 to RB4-9 and RB5-1 to RB5-4. Each finding has a test or run.
+  RB4", "Review RB5" and "Review RB6"): RB-1 to RB-8, RB2-1 to RB2-4, RB3-1
+  to RB3-11, RB4-1 to RB4-9, RB5-1 to RB5-4 and RB6-1 to RB6-9. Each
+  finding has a test or run.
 - The flush mend (RB4-2): `make mbist-race`, group `flush`, 227 cases at
   each of two clocks, fails 11 and 7 cases on the RTL before it and none
   after. The alias step (RB5): cases `alias_10`, `alias_9` and
   `alias_9_weak` (`make alias`, the locked bench built at 10 and 9 lanes)
   fail on the RTL without it (`alias_10` and `alias_9_weak`) and pass with
-  it; `alias_9` passes on both. The longest known decode is unchanged:
-  11,899 cycles at 137 MHz, 11,965 at the ratio 5.85.
+  it; `alias_9` passes on both. The alias step at every spacing (RB6):
+  cases `alias_10_505`, `alias_10_509`, `alias_10_520`, `alias_8_600` and
+  `alias_8_605` fail on the RTL before it (8d0324f) and pass with it;
+  `alias_overlap_moved` (26 windows in which the rule before the guard
+  moved an overlapped tag) fails before and passes after; the 320 windows
+  of `alias_overlap_a` to `_d` pass on both (`tests/cases/README.rst`).
+  The twin order: case `twin` (`make twin`) fails before (11 of 12 windows
+  wrong in the model) and passes after. The longest known decode is
+  unchanged: 11,899 cycles at 137 MHz, 11,965 at the ratio 5.85.
 - The four mends at the ports, each with a test that fails on the RTL before
   it and passes after: cases `straddle_settings`, `straddle_phasor` and
   `idle_phasor` (`make straddle`), the block bench of memory-test requests
@@ -169,55 +181,66 @@ last digit shown, unless both are named.
 
 ## Open items
 
-`signoff/pending` holds three rows: the block's `slack` and `clocks` in run
-R26, and the project's own row for revision B's die aim.
+`signoff/pending` holds five rows: the block's `slack` and `gatesim` in run
+R27, and the project's own rows for revision B's die aim, flat timing and
+the spare-cell distance.
 
-- Block setup: -0.046 ns at one endpoint in run R26 (`gen_select[1].select_q[2]`
-  into segment 0's row register), the third attempt at closure of the mended
-  RTL's kind (runs R20, -0.018 ns before the mends; R24, -0.419 ns; R26).
-  The tap select's fanout of 36 limits it; the ECO's hold round and fill
-  take about 0.05 ns after the trim round (R24 0.049 ns, R26 0.054 ns).
-  Trial T26a ran a trim round after the hold round: -0.007 ns in its own
-  view, -0.321 ns by sign-off after routing, so main keeps R26's order. The
-  next step is at the tap selects (a copy for every row) and a new layout.
-- Block clocks: 211.96 ps of clock slew at `u_ingest.pin_user` at the
-  typical corner in run R26. Main's last ECO round now buffers a far flop
-  that finds no leaf net (commit 436f5ea); trial T26a ran it on R26's
-  databases: `clocks` 16 of 16, setup unchanged. No `make signoff` has run
-  with it.
-- Flat timing (step 13 of `make signoff`): -0.125 ns at
-  `gen_lane[7].u_lane/bist_data` and -0.031 ns at tile 0's, which pass by
-  the tile's view (+0.070 and +0.177 ns). On that path both levels' hold
-  repairs put delay cells, 1.40 ns at the block and 2.31 ns in the tile,
-  and the two views differ by about 0.2 ns on it (`runs/records/r26.rst`).
+- Block setup: -2.555 ns in run R27 at the tracker's shared multiplier
+  (`u_track.factor_b[8]` into `sine_product[17]`, 6 of 13,092 endpoints),
+  the fourth attempt at closure of the mended RTL's kind (runs R20, -0.018
+  ns before the mends; R24, -0.419 ns; R26, -0.046 ns; R27). The block's
+  netlist crossed into the kit's "50k" wire-load table in synthesis, the
+  multiplier read -0.132 ns at placement (R26: +0.646 ns), and its gates lie
+  along the band's south row over 450 um. Main's block synthesis now maps
+  with the "30k" table (72dde3a): +0.515 ns on that path at placement
+  (trial T27w); the next `make signoff` lays it out. R26's tap-select miss
+  is gone: a select a row.
+- Block gate-level simulation: the final netlist fails 10 of 12 tests from
+  random start seed 2 (pass 1 of the first window picks lane 4 where lane 3
+  holds the tag) and passes from seeds 1 and 3 and all ones; the synthesised
+  netlist passes all 48 runs; equivalence holds. Not explained.
+- Flat timing (step 13 of `make signoff`): R27's result is in
+  `runs/records/r27.rst`. R26's miss at `bist_data` (-0.125 ns) came from
+  views without the on-chip derates; R27's views carry them. Both levels'
+  hold delays on `bist_data` are real repairs (the tile's against its 0 ns
+  minimum input delay, the block's for its own SRAMs on the shared trunk).
+- Spare-cell distance (step 5, own check): 150.3 um against 150 um at one
+  wire buffer in R27.
 - Release 2.0 therefore has no block release run and no hand-off views.
   `make signoff`, `signoff run --release` at both levels and `make handoff`
   follow once the block signs off.
-- Die aim: 3,510,292 um2 (2,292.96 x 1,530.90 um at 55.8%) against
-  3,379,000 um2, 15% under release 1.4's die: 131,292 um2 (3.9%) over after
+- Die aim: 3,597,520 um2 (2,321.28 x 1,549.80 um at 55.7%) against
+  3,379,000 um2, 15% under release 1.4's die: 218,520 um2 (6.5%) over after
   three attempts (round one of RTL recoveries, the tile mapped for area,
   round two). The tree register added 17,335 um2 of die, the mends' pending
   registers, the settle counter, the tile plan's 1.28 and the outline at 56%
-  another 34,067 um2, and the tap selects in eight groups 17,463 um2 (one
-  outline step). What limits it: the 13 SRAMs (861,811 um2, 46% of the core
-  at 56%), registers (5,143 at the block and 459 a tile, 64 um2 each after
-  scan), the tile's rotation at its bit count, and the delay line's 1,176
-  registers that the 62-sample window fixes.
+  another 34,067 um2, the tap selects in eight groups 17,463 um2, and the
+  alias step at every lane count 87,228 um2 (two outline steps). What limits
+  it: the 13 SRAMs (861,811 um2, 45% of the core at 56%), registers (5,376
+  at the block and 459 a tile, 64 um2 each after scan), the tile's rotation
+  at its bit count, and the delay line's 1,176 registers that the 62-sample
+  window fixes.
 - Release 1.4's power and IR (90.634 mW, IR sum 0.907%) average the whole
   run of case `peak`, of which 40% decodes; its peak-load figures are not
-  measured. Revision B's are at peak load (run R26, Revision B).
-- The alias step (design review RB5): after a move the cancellation is
-  about 27 dB against 35 dB in the tag's own lane and the amplitude 3% low
-  (RB5-2); near the threshold it moves 2% to 5% of the tags in the pair
-  lanes wrongly (RB5-3); a tag past the span's edge is still reported in a
-  lane fs/16 away (RB5-4); pass 2 leaves out a bin either side of pass 1's
-  tag in the alias lanes too (RB5-1). It resolves aliases only at `DPHI` =
-  512. Sign-off's bench and mutants run at 8 lanes, where it is not
-  generated; `make alias` is its test.
+  measured. Revision B's are at peak load (run R27, Revision B).
+- The alias step (design review RB5, RB6): after a move the amplitude keeps
+  the old lane's magnitudes, so the cancellation is about 27 dB against 35
+  dB in the tag's own lane at `DPHI` = 512 and 10 dB at 8 lanes and `DPHI`
+  = 547 (RB6-2); `K` holds for `DPHI` = 512 only (RB6-3); `DPHI` has no
+  stated range (RB6-4); a weaker tag overlapping a strong tag's segment 3
+  still moves it in 10 of 48,000 model windows at `DPHI` = 512 (RB6-5);
+  near the threshold about 2% of tags in lanes with images end in the wrong
+  lane (RB6-1); a tag past the span's edge is still reported in a lane fs/16
+  away (RB6-8). Sign-off's bench and mutants run at 8 lanes and reset
+  settings, where no tag moves; `make alias` is its test.
+- The twin order: with a wrong preferred half turn (low SNR) the scorer
+  takes a codeword's twin wherever it lies (RB6-9): at -12 dB, 71 right and
+  15 twins of 100, against 83 and 3 with the old order when the twin lies
+  above.
 - The cases `straddle_settings`, `straddle_phasor` and `idle_phasor` run in
   `make straddle` (CI), not in sign-off's bench, whose list of runs is the
   locked one; sign-off's mutants of the commit path are judged by the
-  locked bench alone. Survivor 102 of the block's draw (lane 0's pending
+  locked bench alone. Survivor 104 of R27's draw (lane 0's pending
   entry 7 never written) is one such.
 - The four-state check on the final netlists starts `tag_4_q` at a random 0
   or 1 with two seeds (the tile's write decode reads it on two paths that
@@ -228,12 +251,13 @@ R26, and the project's own row for revision B's die aim.
   lowest clock ratio of 5.85 (11,965 against 11,980.8) and 101 at 137 MHz.
 - The sample buffer's and the codebook's macro enables have no test-mode
   term; the banks' have, and the four-state check holds them at 0 in scan
-  shift. Scan simulation and memory test pass on R26's final netlists.
+  shift. Scan simulation and memory test pass on R27's final netlists.
 - Half-turn choice at -12 dB SNR: 94% against a 95% goal (design review SR-3,
   `tests/test_half_turn.py`, a listed expected failure).
-- Block mutants (R26's draw): survivors 25 (`trst_n` in the status
-  synchronisers' reset), 93, 98 and 109 (the tracker and CORDIC controls)
-  and 102 (above); 96.7% and 80% against bars of 85% and 70%.
+- Block mutants (R27's draw): survivors 25 (`trst_n` in the status
+  synchronisers' reset), 92, 94 and 99 (the tracker's amplitude condition and
+  the CORDIC's controls) and 104 (lane 0's pending entry 7 never written,
+  R26's 102); 96.7% and 75% against bars of 85% and 70%.
 - `tests/unit/stream`'s `tb_sbuf` does not compile (it reads a register that
   `tdec_sbuf` no longer has); it is not in CI.
 
@@ -262,7 +286,7 @@ starts with an empty one. A link to a cache folder, made by hand, serves too.
   for the tile and the block, the project's checks, flat timing, the
   netlist simulations, and the reset bench and four-state check on the
   final netlists (18 steps). It runs outside CI; on main it builds revision
-  B (run R26: 3 h 25 min to the block's verdict; release 1.4's run R14:
+  B (run R27: 3 h 20 min to the block's verdict; release 1.4's run R14:
   3 h 34 min).
 - `make handoff FLOW_CORES=4` writes the views for chip integration into
   `build/handoff/` (`doc/integration.rst`): GDS, LEF, Liberty, netlists,
