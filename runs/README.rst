@@ -887,7 +887,7 @@ One row per run that decided something. Records are in ``records/``.
      - block -8.213 (6 endpoints)
      - tile +0.020; block passes
      - 0
-     - DRCPENDING
+     - 0
      - ``tdec_lane`` SIGNOFF PASS (29); ``tdec_top`` SIGNOFF FAIL (slack; gatesim 14 of 24: the final netlist from seed 2); step 5 spare distance 150.3 um (``records/r27.rst``, ``excerpts/r27_signoff.txt``)
    * - REL27L
      - 6cdce5c with R27's tile figures in ``runs/signoff.csv``, R27's tile
