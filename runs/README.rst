@@ -916,6 +916,15 @@ One row per run that decided something. Records are in ``records/``.
      - 0
      - \-
      - 33 of 33 steps, 45 min 29 s
+   * - C40
+     - 72dde3a
+     - CI-like from an empty build folder in a clean clone, empty HOME, 3 pinned cores, beside R27's sign-off
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 33 of 33 steps, 50 min 54 s
 
 R5: clean clone, empty build folder, ``make signoff FLOW_CORES=12``; stopped
 in the block's detailed route once its global route showed the lane

@@ -15,7 +15,7 @@ once and placed eight times.
 
 | Release | Commit | Run | Sign-off |
 |---|---|---|---|
-| revision B (main, in progress) | RTL at 6cdce5c (the four mends at the ports, the flush mend, the alias step at every lane count and spacing, the twin order, a tap select a row); block synthesis with the "30k" wire-load table at 72dde3a; main at this landing | `make signoff` run R27 from a clean clone (6cdce5c; `runs/records/r27.rst`), trial T27w (72dde3a's synthesis, placement only), CI-like runs C39 (33 of 33 at 6cdce5c) and C40 (at 72dde3a; later commits change documents, run records and the pending rows) | not signed off: `tdec_lane` SIGNOFF PASS (R27: 29 passed, setup +0.084 ns, hold +0.020 ns; `--release` 30 passed, run REL27L); `tdec_top` SIGNOFF FAIL in R27 on `slack` (-2.555 ns, 6 of 13,092 endpoints, the tracker's shared multiplier) and `gatesim` (14 of 24: the final netlist from one random start); 28 passed |
+| revision B (main, in progress) | RTL at 6cdce5c (the four mends at the ports, the flush mend, the alias step at every lane count and spacing, the twin order, a tap select a row); block synthesis with the "30k" wire-load table at 72dde3a; main at this landing | `make signoff` run R27 from a clean clone (6cdce5c; `runs/records/r27.rst`), trial T27w (72dde3a's synthesis, placement only), CI-like runs C39 (33 of 33 at 6cdce5c) and C40 (33 of 33 at 72dde3a; later commits change documents, run records and the pending rows) | not signed off: `tdec_lane` SIGNOFF PASS (R27: 29 passed, setup +0.084 ns, hold +0.020 ns; `--release` 30 passed, run REL27L); `tdec_top` SIGNOFF FAIL in R27 on `slack` (-2.555 ns, 6 of 13,092 endpoints, the tracker's shared multiplier) and `gatesim` (14 of 24: the final netlist from one random start); 28 passed |
 | 1.4 (current release) | 127fd54 | R14 | SIGNOFF PASS at `tdec_lane`, `tdec_top` (frozen design) and `tdec_top.eco1` (the block with ECO 1), 25 of 26 steps of `scripts/signoff_all.sh` (step 22 failed on its own report path); after the fix, `make signoff` again in R14's folder: 26 of 26 (run R14b); `signoff run --release` passes at all three (30, 31 and 32 passed, run REL14) |
 | 1.3 | 821abb6 | R13 | SIGNOFF PASS at `tdec_lane` and `tdec_top`; `--release` passed at both (run REL13) |
 | 1.2 | 064863b | R11 | SIGNOFF PASS at both levels; `--release` passed at both (run REL12) |
