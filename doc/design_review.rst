@@ -1214,8 +1214,13 @@ leaves out bins around each image of pass 1's lane. Among equal values the
 scorer now takes the index with ``m_i = m_c`` first, then the lowest index
 (specification, Score; commit c633b71). Case ``twin`` covers it (commit
 ecbcc96), and commit 99255c2 revised the specification and the integration
-notes. The statement of work asks for the same review of later work that
-changes the architecture (statement of work, Design review). A separate review
+notes. The review ran on commit 99255c2. Commit 3d4e72e then had pass 2
+leave out lanes by distance (a lane within one lane of a distance at which
+lanes are images) in place of the lanes next to each image lane that exists,
+and staged the decision over more cycles; every case file is byte-identical
+under both models, and the review's figures are those of 99255c2. The
+statement of work asks for the same review of later work that changes the
+architecture (statement of work, Design review). A separate review
 task took the four commits with the statement of work, the architecture, the
 specification and the interface specification. It worked the rule through by
 hand and ran the reference model on noiseless and noisy tags of its own. Each
