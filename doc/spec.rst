@@ -131,8 +131,9 @@ A decode runs, for each window in order:
    ``h1`` to the lane of the tag's frequency (Track, Alias).
 4. The canceller subtracts the tag.
 5. Pass 2 runs (bank words 128 to 255), leaving out bins ``d1-1..d1+1``
-   (modulo 128) of lanes ``h1-1..h1+1`` that exist (lanes do not wrap), and of
-   lanes ``a-1..a+1`` that exist for each image ``a`` of ``h1`` (Track, Alias).
+   (modulo 128) of each lane ``h`` whose distance ``k = |h - h1|`` is 0 or 1,
+   or lies within one of a distance at which lanes are images (``k - 1``,
+   ``k`` or ``k + 1`` in ``1..LANES-1``; Track, Alias). Lanes do not wrap.
 6. Peak 2 finds ``h2``, ``d2`` and ``v2``, and track and score run on ``h2``
    if ``v2 >= THRESH``.
 7. The report packet is sent.
@@ -244,13 +245,14 @@ After the 16 pulses:
 *Alias.* A segment sum covers 16 samples, so frequencies fs/16 apart give the
 same segment sums but for segment 3's 15-sample step. A lane whose centre lies
 a nonzero multiple of fs/16 (4,096 a sample) from a tag's sees the tag too,
-and peak 1 can pick it. Lane ``a`` is an *image* of lane ``h`` when
-``v = |a - h| DPHI`` is at least 2,048 and ``2 |w| <= DPHI``, with
-``w = ((v + 2048) mod 4096) - 2048``: its centre lies within half a spacing of
-a nonzero multiple of fs/16 from ``h``'s. Images exist once
-``(LANES - 1/2) DPHI`` reaches 4,096: at ``LANES`` = 10 from ``DPHI`` = 432,
-at 8 from 547, at 6 from 745. At ``DPHI`` = 512 the images are the lanes
-``h - 8`` and ``h + 8`` that exist, at ``LANES`` 9 and 10. A tag can alias once
+and peak 1 can pick it. Lanes ``k`` apart (``k`` = 1 to ``LANES - 1``) are
+*images* of each other when ``v = k DPHI`` is at least 2,048 and
+``2 |w| <= DPHI``, with ``w = ((v + 2048) mod 4096) - 2048``: their centres
+lie within half a spacing of a nonzero multiple of fs/16. The tracker finds
+this for each ``k``, one a cycle after each start, from the held ``DPHI``.
+Images exist once ``(LANES - 1/2) DPHI`` reaches 4,096: at ``LANES`` = 10
+from ``DPHI`` = 432, at 8 from 547, at 6 from 745. At ``DPHI`` = 512 lanes 8
+apart are images, at ``LANES`` 9 and 10. A tag can alias once
 ``LANES DPHI`` exceeds 4,096 (a span over fs/16), image or not: at ``LANES`` = 8
 and ``DPHI`` = 546 peak 1 can pick the far edge lane, and the step below moves
 the tag back (design review RB6-7). The tracker also keeps
