@@ -443,19 +443,19 @@ drops of the two levels add, and the budget is shared as below.
 
    * - Level
      - Share at peak-load power
-     - Sign-off ``ir`` at peak load, revision B (run R26)
-     - Power at peak load, typical corner (run R26)
+     - Sign-off ``ir`` at peak load, revision B (run R27)
+     - Power at peak load, typical corner (run R27)
    * - block grid, north pins to the tiles' and cells' pins
      - 1.2%
-     - 0.80% (9.62 mV), VDD; VSS 0.78% (9.36 mV)
-     - 113.559 mW: own cells and SRAMs 59.218 mW, tiles 8 x 6.793 mW
+     - 0.878% (sign-off's figure)
+     - 116.013 mW: own cells and SRAMs 61.125 mW, tiles 8 x 6.861 mW
    * - tile grid, tile's Metal5 to its worst cell
      - 0.4%
-     - 0.07% (0.84 mV), VDD; VSS 0.06% (0.70 mV)
-     - 6.793 mW a tile
+     - 0.058%
+     - 6.861 mW a tile
    * - sum
      - 1.6%
-     - 0.872% (0.802% + 0.070%), the project's IR sum; by rail VDD 0.872%, VSS 0.838%
+     - 0.936% (0.878% + 0.058%), the project's IR sum; by rail VDD 0.936%, VSS 0.839%
      -
 
 Peak load is both passes back to back on a window of overlapping tags, with
@@ -471,21 +471,20 @@ decodes in 40% of the cycles; they are not peak-load figures, and release
 The block's figures include the tiles. The tiles' timing views carry no
 power, but sign-off gives each copy of a hardened block the power of that
 block's own sign-off run, at both ``power`` and ``ir`` (trial IR1, on run
-R11's files). In run R26 each ``gen_lane[i].u_lane`` draws 6.793 mW at its
-supply pins in the block's analysis, and 113.559 mW = 59.218 mW + 8 x
-6.793 mW (the block's figure less the tile's own run, eight times).
-The tiles take 54.341 mW, 47.9% of the block's power at peak load. Their
+R11's files). In run R27 each ``gen_lane[i].u_lane`` draws 6.861 mW at its
+supply pins in the block's analysis, and 116.013 mW = 61.125 mW + 8 x
+6.861 mW (the block's figure less the tile's own run, eight times).
+The tiles take 54.888 mW, 47.3% of the block's power at peak load. Their
 current enters the block's grid at their Metal5 supply pins and flows in the
-TopMetal1 straps above. At peak load the block takes 113.559 mW, about
-94.6 mA a rail at 1.2 V, or 18.9 mA a pin when the pins share it evenly,
-and 25% more at 1.25 times that power: 141.9 mW, 118.3 mA a rail
-(arithmetic on run R26's figure).
+TopMetal1 straps above. At peak load the block takes 116.013 mW, about
+96.7 mA a rail at 1.2 V, or 19.3 mA a pin when the pins share it evenly,
+and 25% more at 1.25 times that power: 145.0 mW, 120.8 mA a rail
+(arithmetic on run R27's figure).
 
 The drop at the tiles' pins (``scripts/ir_tiles.py``, step 16 of ``make
-signoff``) is worst at tile 5 in the south row on VDD: 0.738% (8.857 mV),
-and at tile 6 on VSS: 0.698% (8.373 mV) (run R26). The IR sum is 0.872%
-(0.802% + 0.070%), and 1.090% at 1.25 times peak-load power, against 2%
-(run R26).
+signoff``) is worst at tile 5 in the south row: 0.759% (9.108 mV) on VDD
+and 0.704% (8.443 mV) on VSS (run R27). The IR sum is 0.936% (0.878% +
+0.058%) against 1.6% (run R27).
 
 Clocks
 ------
@@ -794,7 +793,7 @@ are R13's to the last digit. What the chip should know:
 - The IR figures count the tiles' current. Release 1.4's (run R14, with
   and without ECO 1: block 0.877% VDD, IR sum 0.907%) average the whole run
   of case ``peak`` and are not peak-load figures; revision B's at peak load
-  are in IR drop (run R26). They hold only when the chip feeds all ten
+  are in IR drop (run R27). They hold only when the chip feeds all ten
   supply pins.
 - The block's GDS carries TopMetal2 fill (see Supplies).
 - Equivalence at the block holds but for the TAP's ``tdo`` register, which

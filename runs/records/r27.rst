@@ -32,7 +32,9 @@ Stage times (file times in the build folder)
    * - block: ECO, two functional rounds, the trim round, the last round
      - 04:29:09, 04:43:29, 04:58:35; fill and GDS to 05:34:22
    * - sign-off, tile (step 1) and block (step 2)
-     - 05:39:53 and (see Results)
+     - 05:39:53 and 06:12:57 (3 h 20 min after the start)
+   * - ``make signoff``'s last step
+     - 06:54:51 (4 h 2 min in all)
 
 Results
 -------
@@ -63,12 +65,32 @@ Results
 - Step 5, spare distance (own check): FAIL, farthest cell 150.3 um from a
   spare group against 150 um (``wire6196`` to group g40; 94,893 cells, 177
   groups).
-- Steps 3, 4 and 6 to 11 pass: decap 4.91%, hold buffers 2.45%, both
-  floorplan checks (10 and 14 of 14), four-state check of the RTL (5 of 5),
-  scan simulation on the final netlists (both seeds unload the same 62,751
+- Step 13, flat timing of the block with the tiles' netlists: FAIL at the
+  slow corner in functional mode, setup -2.555 ns on the same multiplier
+  path; hold +0.153 ns; fast corner +2.450 ns and +0.020 ns; shift mode
+  passes (setup +2.233 and +2.582 ns, hold +0.153 and +0.035 ns). At every
+  corner and mode no pin misses in flat timing that the view passes: at the
+  tiles' inputs, flat less view is a median -0.004 ns for setup at the slow
+  corner (R26: -0.127 ns by the views without derates). R26's miss at
+  ``bist_data`` is gone.
+- ``make signoff``: 15 of 18 steps pass (steps 2, 5 and 13 fail). Steps 3,
+  4 and 6 to 11 pass: decap 4.91%, hold buffers 2.45%, both floorplan
+  checks (10 and 14 of 14), four-state check of the RTL (5 of 5), scan
+  simulation on the final netlists (both seeds unload the same 62,751
   bits), tdo cone (held pin ``_44567_/A1``), memory test on the final
-  netlists (6 of 6). Steps 14 and 15 pass: strict antenna deck 0 gate
-  shapes over 200; the tile's inputs against a 2,000 um wire, 0.
+  netlists (6 of 6). Step 12, IR sum: 0.936% (block 0.878% with each tile
+  at 6.861 mW, tile 0.058%; by rail VDD 0.936%, VSS 0.839%) against 1.6%.
+  Steps 14 and 15 pass: strict antenna deck 0 gate shapes over 200; the
+  tile's inputs against a 2,000 um wire, 0. Step 16, IR at the tiles' pins:
+  worst VDD 0.759% (9.108 mV) and VSS 0.704% (8.443 mV), both at tile 5.
+  Steps 17 and 18 pass: reset bench and four-state check (3 of 3) on the
+  final netlists.
+- Figures of the block by sign-off: 37,296 cells in the synthesised netlist
+  (29,507 logic cells), 5,376 registers, 44,509 placed cells, die 3,597,520
+  um2, standard-cell area 755,199 um2, wire 3.688 m, 116.013 mW in the power
+  window (8 tiles at 6.861 mW), IR 0.878%, clock slew 38.8 ps, DRC and
+  router violations 0; mutants 96.7% and 75% (survivors 25, 92, 94, 99 and
+  104).
 
 The ECO by rounds
 -----------------

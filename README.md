@@ -68,9 +68,10 @@ starts (seed 2), in pass 1 of the first window, while the synthesised
 netlist passes from all four starts and equivalence holds; its cause is
 not found. `clocks` passes (38.8 ps worst clock slew): the far-flop clock
 buffer of the ECO's last round mended R26's miss. The project's spare-cell
-check misses by 0.3 um (150.3 um). Every other check of R27's sign-off
-passes, among them electrical, crossings, DRC, LVS, IR and power (116.013
-mW at peak load).
+check misses by 0.3 um (150.3 um), and flat timing fails on the same
+multiplier path; `make signoff` passes 15 of its 18 steps (4 h 2 min).
+Every other check of R27's sign-off passes, among them electrical,
+crossings, DRC, LVS, IR (sum 0.936%) and power (116.013 mW at peak load).
 
 ## Revision B
 
@@ -91,7 +92,7 @@ R14). R27's block failed sign-off on setup slack and gate-level simulation
 | power by sign-off | 90.634 mW at the block, 3.356 mW a tile, averaged over the whole run of case `peak` | 116.013 mW at the block, 6.861 mW a tile, at peak load (one decode of case `peak`) |
 | setup, slow corner | +0.044 ns block, +0.331 ns tile | -2.555 ns block, +0.084 ns tile |
 | hold, fast corner | +0.030 ns block, +0.012 ns tile | +0.035 ns block, +0.020 ns tile |
-| IR, block by sign-off | 0.877% (whole-run average) | 0.878% at peak load |
+| IR, block by sign-off; sum of block and tile (own check) | 0.877%; 0.907% (whole-run average) | 0.878%; 0.936% at peak load (tile 0.058%) |
 | wire length, block | 3.749 m | 3.688 m |
 | `make signoff`, clean folder, to the block's verdict | 3 h 34 min (R14, with ECO 1) | 3 h 20 min (R27) |
 | `decode_cycles`, peak workload (bench) | 10,758 | 11,699 |
@@ -166,7 +167,7 @@ last digit shown, unless both are named.
 | 1.5:1 outline at 56% utilisation | die 2,440.32 x 1,629.18 um (core 1.5:1), 55.8% (own check) | met |
 | Pins west, east, supplies north on TopMetal1 | floorplan check 13 of 13 on the final block (own check); the ECO moves no pin (`frozen`) | met |
 | Signals Metal1 to Metal5, grid Metal5 and TopMetal1 | floorplan check passes (own check); the ECO's wires on Metal1 to Metal5 | met |
-| Static IR within 1.6% (tile 0.4%, block 1.2%) at peak-load power | tile 0.030%; block 0.877% (VDD) at 90.637 mW with each tile's 3.356 mW at its supply pins; sum 0.907% (own check); all averaged over the whole run of case `peak`, not at peak load | not shown at peak load for release 1.4; revision B at peak load: sum 0.872% (run R26) |
+| Static IR within 1.6% (tile 0.4%, block 1.2%) at peak-load power | tile 0.030%; block 0.877% (VDD) at 90.637 mW with each tile's 3.356 mW at its supply pins; sum 0.907% (own check); all averaged over the whole run of case `peak`, not at peak load | not shown at peak load for release 1.4; revision B at peak load: sum 0.936% (run R27) |
 | No antenna violations on the final GDS | `antenna` passes at both levels and for the ECO; the strict deck lists 0 gate shapes over 200 on the frozen block and on the ECO's GDS, copies counted (the ECO's in run R14b, after the step's path fix); the tile's inputs against a 2,000 um wire: 0 (own checks) | met |
 | Hold buffers under 10% of cell area | 1.72% with the tiles (own check) | met |
 | Spare-cell groups within 150 um of every cell | farthest cell 129.5 um, 190 groups; without the ECO's groups 6 and 8, 129.5 um, 188 groups (own check) | met |
@@ -199,11 +200,13 @@ the spare-cell distance.
   random start seed 2 (pass 1 of the first window picks lane 4 where lane 3
   holds the tag) and passes from seeds 1 and 3 and all ones; the synthesised
   netlist passes all 48 runs; equivalence holds. Not explained.
-- Flat timing (step 13 of `make signoff`): R27's result is in
-  `runs/records/r27.rst`. R26's miss at `bist_data` (-0.125 ns) came from
-  views without the on-chip derates; R27's views carry them. Both levels'
-  hold delays on `bist_data` are real repairs (the tile's against its 0 ns
-  minimum input delay, the block's for its own SRAMs on the shared trunk).
+- Flat timing (step 13 of `make signoff`): -2.555 ns in R27 on the same
+  multiplier path, at the slow corner in functional mode; every other corner
+  and mode passes, and no pin misses in flat timing that the tile's view
+  passes. R26's miss at `bist_data` (-0.125 ns) came from views without the
+  on-chip derates; R27's views carry them. Both levels' hold delays on
+  `bist_data` are real repairs (the tile's against its 0 ns minimum input
+  delay, the block's for its own SRAMs on the shared trunk).
 - Spare-cell distance (step 5, own check): 150.3 um against 150 um at one
   wire buffer in R27.
 - Release 2.0 therefore has no block release run and no hand-off views.
