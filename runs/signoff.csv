@@ -27,17 +27,3 @@ tdec_top,setup_slack_ns,0.04379
 tdec_top,synth_cells,44083
 tdec_top,timed_endpoints,34520
 tdec_top,wire_length_um,3.74938e+06
-tdec_top.eco1,bench_decode_cycles,10758
-tdec_top.eco1,cell_area_um2,824371
-tdec_top.eco1,core_area_um2,3.90783e+06
-tdec_top.eco1,die_area_um2,3.97572e+06
-tdec_top.eco1,excepted_endpoints,633
-tdec_top.eco1,exceptions,20
-tdec_top.eco1,hold_slack_ns,0.029481
-tdec_top.eco1,max_delays_ns,57.299
-tdec_top.eco1,period_ns,7.299
-tdec_top.eco1,power_mw,90.6365
-tdec_top.eco1,setup_slack_ns,0.043832
-tdec_top.eco1,synth_cells,44108
-tdec_top.eco1,timed_endpoints,34524
-tdec_top.eco1,wire_length_um,3.75044e+06

@@ -26,6 +26,45 @@ proc eco_time { what } {
   utl::info FLW 52 [format "eco: %s at %d s" $what [expr { [clock seconds] - $::t_start }]]
 }
 
+# The incremental global router of OpenROAD 26Q2 can stop with GRT-0183,
+# "heap underflow during 3D maze routing", when its 3D search for a changed
+# net finds no free edge inside the region that it reroutes (OpenROAD issue
+# 10273). eco_grt runs a global-route step; on GRT-0183, and on no other
+# error, it routes the whole block anew: the wires of every signal net are
+# removed, a global route of all nets (no region, no old wires counted) gives
+# each net a new guide, and the detailed route after it routes them all.
+# ::eco_full_route is then 1, and the check for open nets covers every net
+# that had wires (::eco_full_nets).
+set ::eco_full_route 0
+set ::eco_full_nets {}
+proc eco_grt { what args } {
+  if { ![catch { uplevel 1 $args } message] } {
+    return
+  }
+  if { ![string match "*GRT-0183*" $message] } {
+    error $message $::errorInfo
+  }
+  set block [ord::get_db_block]
+  set destroyed 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+      lappend ::eco_full_nets [$net getName]
+      incr destroyed
+    }
+    $net clearGuides
+  }
+  set ::eco_full_nets [lsort -unique $::eco_full_nets]
+  utl::warn FLW 120 "eco: $what stopped with $message; the wires of $destroyed nets removed, global route of every net"
+  global_route -congestion_report_file $::env(TDEC_ECO_DIR)/congestion_full.rpt {*}$::env(TDEC_GRT_ARGS)
+  set ::eco_full_route 1
+  eco_time "full global route done"
+}
+
 # Fill cells out, decap kept (remove_fillers also takes the decap placed
 # before routing: run R1 lost all of the tile's that way). This comes before
 # the parasitics are read: in run R8 the block's second round, whose input
@@ -684,7 +723,7 @@ dict for {name net} $dirty {
 # The global router's callbacks take the wires of the nets they mark as the
 # repair changes them; this loop removes what is left.
 utl::info FLW 55 "eco: $moved cells moved, [dict size $dirty] nets to route, $destroyed wires left to remove"
-global_route -end_incremental -congestion_report_file $::env(TDEC_ECO_DIR)/congestion.rpt {*}$::env(TDEC_GRT_ARGS)
+eco_grt "the incremental global route" global_route -end_incremental -congestion_report_file $::env(TDEC_ECO_DIR)/congestion.rpt {*}$::env(TDEC_GRT_ARGS)
 
 # Every net to route needs a global route. In trial E7 two nets left by the
 # removal of chained rebuffer cells (their first cell's output, now driving
@@ -715,7 +754,7 @@ if { [llength $unguided] > 0 } {
     $iterm disconnect
     $iterm connect $net
   }
-  global_route -end_incremental {*}$::env(TDEC_GRT_ARGS)
+  eco_grt "the second incremental global route" global_route -end_incremental {*}$::env(TDEC_GRT_ARGS)
   set unguided [eco_unguided [dict keys $dirty]]
   if { [llength $unguided] > 0 } {
     utl::error FLW 80 "eco: [llength $unguided] nets still without a global route: [lmap n $unguided { $n getName }]"
@@ -738,7 +777,8 @@ if { [dict size $dirty] > 0 } {
   eco_time "detailed route done"
   # no routed net may stay open
   set open {}
-  foreach name [dict keys $dirty] {
+  set routed [lsort -unique [concat [dict keys $dirty] $::eco_full_nets]]
+  foreach name $routed {
     set net [$block findNet $name]
     if { $net != "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] == "NULL" } {
       lappend open $name
@@ -842,7 +882,7 @@ if { $last_round } {
     }
     global_connect
   }
-  global_route -end_incremental {*}$::env(TDEC_GRT_ARGS)
+  eco_grt "the last round's incremental global route" global_route -end_incremental {*}$::env(TDEC_GRT_ARGS)
   if { [llength $new_diodes] > 0 } {
     detailed_route {*}$route_args
   }
@@ -850,7 +890,7 @@ if { $last_round } {
   eco_time "last round's antenna diodes done"
 }
 for { set pass 0 } { $pass < 5 && [check_antennas -verbose] } { incr pass } {
-  repair_antennas -ratio_margin $antenna_margin
+  eco_grt "the antenna repair" repair_antennas -ratio_margin $antenna_margin
   detailed_placement
   detailed_route {*}$route_args
 }
