@@ -29,40 +29,21 @@ proc eco_time { what } {
 # The incremental global router of OpenROAD 26Q2 can stop with GRT-0183,
 # "heap underflow during 3D maze routing", when its 3D search for a changed
 # net finds no free edge inside the region that it reroutes (OpenROAD issue
-# 10273). eco_grt runs a global-route step; on GRT-0183, and on no other
-# error, it routes the whole block anew: the wires of every signal net are
-# removed, a global route of all nets (no region, no old wires counted) gives
-# each net a new guide, and the detailed route after it routes them all.
-# ::eco_full_route is then 1, and the check for open nets covers every net
-# that had wires (::eco_full_nets).
-set ::eco_full_route 0
-set ::eco_full_nets {}
-proc eco_grt { what args } {
-  if { ![catch { uplevel 1 $args } message] } {
+# 10273). eco_end_incremental runs -end_incremental; on GRT-0183, and on no
+# other error, it runs it once more, which closes the incremental session:
+# the nets that the first call routed keep their new guides, the others
+# their old ones. eco_unguided below then lists each changed net with a pin
+# that no guide of its own reaches; those get a second incremental pass, and
+# a net still so stops the round. A second GRT-0183 stops the round too.
+proc eco_end_incremental { what args } {
+  if { ![catch { global_route -end_incremental {*}$args } message] } {
     return
   }
   if { ![string match "*GRT-0183*" $message] } {
     error $message $::errorInfo
   }
-  set block [ord::get_db_block]
-  set destroyed 0
-  foreach net [$block getNets] {
-    if { [$net isSpecial] } {
-      continue
-    }
-    set wire [$net getWire]
-    if { $wire != "NULL" } {
-      odb::dbWire_destroy $wire
-      lappend ::eco_full_nets [$net getName]
-      incr destroyed
-    }
-    $net clearGuides
-  }
-  set ::eco_full_nets [lsort -unique $::eco_full_nets]
-  utl::warn FLW 120 "eco: $what stopped with $message; the wires of $destroyed nets removed, global route of every net"
-  global_route -congestion_report_file $::env(TDEC_ECO_DIR)/congestion_full.rpt {*}$::env(TDEC_GRT_ARGS)
-  set ::eco_full_route 1
-  eco_time "full global route done"
+  utl::warn FLW 120 "eco: $what stopped with $message; -end_incremental once more, then each changed net's guides are checked against its pins"
+  global_route -end_incremental {*}$args
 }
 
 # Fill cells out, decap kept (remove_fillers also takes the decap placed
@@ -723,41 +704,82 @@ dict for {name net} $dirty {
 # The global router's callbacks take the wires of the nets they mark as the
 # repair changes them; this loop removes what is left.
 utl::info FLW 55 "eco: $moved cells moved, [dict size $dirty] nets to route, $destroyed wires left to remove"
-eco_grt "the incremental global route" global_route -end_incremental -congestion_report_file $::env(TDEC_ECO_DIR)/congestion.rpt {*}$::env(TDEC_GRT_ARGS)
+eco_end_incremental "the incremental global route" -congestion_report_file $::env(TDEC_ECO_DIR)/congestion.rpt {*}$::env(TDEC_GRT_ARGS)
 
-# Every net to route needs a global route. In trial E7 two nets left by the
-# removal of chained rebuffer cells (their first cell's output, now driving
-# the chain's last) got none, so the detailed router left them open, and
-# sign-off's extraction found them unrouted. Such a net is touched again in
-# a second incremental pass (one pin off and on, which marks it for the
-# global router); a net still without a route stops the ECO.
+# Every net to route needs a global route that reaches each of its pins. In
+# trial E7 two nets left by the removal of chained rebuffer cells (their
+# first cell's output, now driving the chain's last) got none, so the
+# detailed router left them open, and sign-off's extraction found them
+# unrouted; a net that keeps its old guides after GRT-0183 (above) may miss
+# a new pin. A pin counts as reached when a guide of its net, widened by one
+# global-routing cell, holds the pin's centre: the router may take a pin
+# into the cell next to its centre (on run R28's routed block all 42,254
+# nets with two pins or more pass, and 5,788 would fail without the
+# widening). Each such net is touched again in a second incremental pass
+# (one pin off and on, which marks it for the global router); a net still
+# so stops the ECO.
 proc eco_unguided { names } {
   set block [ord::get_db_block]
+  set step [[$block getGCellGrid] getGridX]
+  set step [expr { [llength $step] > 1 ? [lindex $step 1] - [lindex $step 0] : 0 }]
   set missing {}
   foreach name $names {
     set net [$block findNet $name]
-    if { $net == "NULL" } {
+    if { $net == "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
       continue
     }
-    if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0 } {
-      lappend missing $net
+    set boxes {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend boxes [list [expr { [$box xMin] - $step }] [expr { [$box yMin] - $step }] \
+                       [expr { [$box xMax] + $step }] [expr { [$box yMax] + $step }]]
+    }
+    set points {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] ok x y
+      if { !$ok } {
+        utl::error FLW 124 "eco: no position for a pin of $name"
+      }
+      lappend points [list $x $y]
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] ok x y
+      if { !$ok } {
+        utl::error FLW 125 "eco: no position for port [$bterm getName]"
+      }
+      lappend points [list $x $y]
+    }
+    foreach point $points {
+      lassign $point x y
+      set reached 0
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if { $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } {
+          set reached 1
+          break
+        }
+      }
+      if { !$reached } {
+        lappend missing $net
+        break
+      }
     }
   }
   return $missing
 }
 set unguided [eco_unguided [dict keys $dirty]]
 if { [llength $unguided] > 0 } {
-  utl::warn FLW 79 "eco: [llength $unguided] nets without a global route, touched again: [lmap n $unguided { $n getName }]"
+  utl::warn FLW 79 "eco: [llength $unguided] nets with a pin that no guide reaches, touched again: [lmap n $unguided { $n getName }]"
   global_route -start_incremental
   foreach net $unguided {
     set iterm [lindex [$net getITerms] 0]
     $iterm disconnect
     $iterm connect $net
   }
-  eco_grt "the second incremental global route" global_route -end_incremental {*}$::env(TDEC_GRT_ARGS)
+  eco_end_incremental "the second incremental global route" {*}$::env(TDEC_GRT_ARGS)
   set unguided [eco_unguided [dict keys $dirty]]
   if { [llength $unguided] > 0 } {
-    utl::error FLW 80 "eco: [llength $unguided] nets still without a global route: [lmap n $unguided { $n getName }]"
+    utl::error FLW 80 "eco: [llength $unguided] nets still with a pin that no guide reaches: [lmap n $unguided { $n getName }]"
   }
 }
 eco_time "global route done"
@@ -777,8 +799,7 @@ if { [dict size $dirty] > 0 } {
   eco_time "detailed route done"
   # no routed net may stay open
   set open {}
-  set routed [lsort -unique [concat [dict keys $dirty] $::eco_full_nets]]
-  foreach name $routed {
+  foreach name [dict keys $dirty] {
     set net [$block findNet $name]
     if { $net != "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] == "NULL" } {
       lappend open $name
@@ -882,7 +903,7 @@ if { $last_round } {
     }
     global_connect
   }
-  eco_grt "the last round's incremental global route" global_route -end_incremental {*}$::env(TDEC_GRT_ARGS)
+  eco_end_incremental "the last round's incremental global route" {*}$::env(TDEC_GRT_ARGS)
   if { [llength $new_diodes] > 0 } {
     detailed_route {*}$route_args
   }
@@ -890,7 +911,7 @@ if { $last_round } {
   eco_time "last round's antenna diodes done"
 }
 for { set pass 0 } { $pass < 5 && [check_antennas -verbose] } { incr pass } {
-  eco_grt "the antenna repair" repair_antennas -ratio_margin $antenna_margin
+  repair_antennas -ratio_margin $antenna_margin
   detailed_placement
   detailed_route {*}$route_args
 }
