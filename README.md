@@ -15,7 +15,7 @@ once and placed eight times.
 
 | Release | Commit | Run | Sign-off |
 |---|---|---|---|
-| revision B (main, in progress) | RTL at 6cdce5c (the four mends at the ports, the flush mend, the alias step at every lane count and spacing, the twin order, a tap select a row); block synthesis with the "30k" wire-load table at 72dde3a; main at this landing | `make signoff` run R27 from a clean clone (6cdce5c; `runs/records/r27.rst`), trial T27w (72dde3a's synthesis, placement only), CI-like runs C39 (33 of 33 at 6cdce5c) and C40 (33 of 33 at 72dde3a; later commits change documents, run records and the pending rows) | not signed off: `tdec_lane` SIGNOFF PASS (R27: 29 passed, setup +0.084 ns, hold +0.020 ns; `--release` 30 passed, run REL27L); `tdec_top` SIGNOFF FAIL in R27 on `slack` (-2.555 ns, 6 of 13,092 endpoints, the tracker's shared multiplier) and `gatesim` (14 of 24: the final netlist from one random start); 28 passed |
+| revision B (main, in progress) | RTL at 6cdce5c; block synthesis with the "30k" wire-load table at 72dde3a; the ECO's answer to GRT-0183 at 9060e21; main at this landing | `make signoff` run R28 (a clean clone of 9dfdfe4 and an empty folder, moved to b39f5e6 and then 9060e21 in the same folder, `runs/records/r28.rst`); run R27 (6cdce5c, `runs/records/r27.rst`) for the block's last sign-off | not signed off: `tdec_lane` SIGNOFF PASS in R28 at 9060e21 (30 passed, setup +0.084 ns, hold +0.020 ns); `tdec_top`: no sign-off since R27 (SIGNOFF FAIL on `slack`, -2.555 ns, and `gatesim`, 14 of 24; 28 passed); R28's `make signoff` at 9060e21 had passed the block's first ECO round when this landed |
 | 1.4 (current release) | 127fd54 | R14 | SIGNOFF PASS at `tdec_lane`, `tdec_top` (frozen design) and `tdec_top.eco1` (the block with ECO 1), 25 of 26 steps of `scripts/signoff_all.sh` (step 22 failed on its own report path); after the fix, `make signoff` again in R14's folder: 26 of 26 (run R14b); `signoff run --release` passes at all three (30, 31 and 32 passed, run REL14) |
 | 1.3 | 821abb6 | R13 | SIGNOFF PASS at `tdec_lane` and `tdec_top`; `--release` passed at both (run REL13) |
 | 1.2 | 064863b | R11 | SIGNOFF PASS at both levels; `--release` passed at both (run REL12) |
@@ -53,25 +53,42 @@ the lane nearest its frequency (specification, Track, Alias). The step's
 logic is in the planned block too, and its outline grew to 2,321.28 x
 1,549.80 um to hold it at 56%.
 
-Revision B is not signed off. Run R27, `make signoff` from a clean clone and
-an empty build folder at 6cdce5c (`runs/records/r27.rst`), signed off the
-tile (and `--release`, run REL27L) and failed the block on two items. Setup
+Revision B is not signed off. `make signoff` at 9dfdfe4 stopped in the
+block's first ECO round with GRT-0183 ("heap underflow during 3D maze
+routing") on `net10671`, and ended with no sign-off at either level. Run
+R28 met the same stop on the same net (`runs/records/r28.rst`). The
+incremental global router of OpenROAD 26Q2 stops so when its 3D search
+for a changed net finds no free edge in the region that it reroutes. The
+ECO (`flow/scripts/eco.tcl`) now runs `-end_incremental` once more after
+GRT-0183, which closes the session, and then checks that a guide of each
+changed net reaches each of its pins; a net that fails gets a second
+incremental pass, and a second stop or an unreached pin stops the round.
+A full reroute in its place routed clean but did not converge in its
+antenna passes (76, then 109 nets over the ratio) and was dropped. With
+the mend, R28's first ECO round passed GRT-0183 on `net10671` and routed
+to 0 violations. R28 did not reach the block's sign-off before this
+landing, so the block's last sign-off is run R27's.
+
+Run R27, `make signoff` from a clean clone and an empty build folder at
+6cdce5c (`runs/records/r27.rst`), signed off the tile (and `--release`,
+run REL27L) and failed the block on two items. Setup
 misses by 2.555 ns at the tracker's shared multiplier into its product
 register: the block's netlist had crossed into the kit's "50k" wire-load
 table in synthesis, the multiplier read -0.132 ns at placement (R26:
 +0.646 ns), its gates lie along the band's south row over 450 um, and no
 ECO round held its repair after routing. Main's block synthesis now maps
 with the "30k" table (commit 72dde3a); trial T27w reads +0.515 ns on that
-path at placement, and no layout has run with it. Gate-level simulation
-of the final netlist fails 10 of 12 tests from one of its three random
-starts (seed 2), in pass 1 of the first window, while the synthesised
-netlist passes from all four starts and equivalence holds; its cause is
-not found. `clocks` passes (38.8 ps worst clock slew): the far-flop clock
-buffer of the ECO's last round mended R26's miss. The project's spare-cell
-check misses by 0.3 um (150.3 um), and flat timing fails on the same
-multiplier path; `make signoff` passes 15 of its 18 steps (4 h 2 min).
-Every other check of R27's sign-off passes, among them electrical,
-crossings, DRC, LVS, IR (sum 0.936%) and power (116.013 mW at peak load).
+path at placement, and no layout of it has reached sign-off. Gate-level
+simulation of the final netlist fails 10 of 12 tests from one of its three
+random starts (seed 2), in pass 1 of the first window, while the
+synthesised netlist passes from all four starts and equivalence holds; its
+cause is not found. `clocks` passes (38.8 ps worst clock slew): the
+far-flop clock buffer of the ECO's last round mended R26's miss. The
+project's spare-cell check misses by 0.3 um (150.3 um), and flat timing
+fails on the same multiplier path; `make signoff` passes 15 of its 18
+steps (4 h 2 min). Every other check of R27's sign-off passes, among them
+electrical, crossings, DRC, LVS, IR (sum 0.936%) and power (116.013 mW at
+peak load).
 
 ## Revision B
 
@@ -209,6 +226,12 @@ the spare-cell distance.
   delay, the block's for its own SRAMs on the shared trunk).
 - Spare-cell distance (step 5, own check): 150.3 um against 150 um at one
   wire buffer in R27.
+- The ECO's answer to GRT-0183 (run R28) rests on what the router holds
+  after the stop: the second `-end_incremental` routes nothing, so a net
+  whose route the first call did not finish keeps its old guides. The
+  guide check against each pin guards that; in R28's first round no net
+  failed it. The fault is the router's (OpenROAD issue 10273); this flow
+  cannot mend it.
 - Release 2.0 therefore has no block release run and no hand-off views.
   `make signoff`, `signoff run --release` at both levels and `make handoff`
   follow once the block signs off.
@@ -290,7 +313,7 @@ starts with an empty one. A link to a cache folder, made by hand, serves too.
   netlist simulations, and the reset bench and four-state check on the
   final netlists (18 steps). It runs outside CI; on main it builds revision
   B (run R27: 3 h 20 min to the block's verdict; release 1.4's run R14:
-  3 h 34 min).
+  3 h 34 min). A stage is redone when the content of its inputs changes.
 - `make handoff FLOW_CORES=4` writes the views for chip integration into
   `build/handoff/` (`doc/integration.rst`): GDS, LEF, Liberty, netlists,
   SPEF and stand-alone SDCs, which it reads in plain `sta`.
