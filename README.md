@@ -53,21 +53,16 @@ the lane nearest its frequency (specification, Track, Alias). The step's
 logic is in the planned block too, and its outline grew to 2,321.28 x
 1,549.80 um to hold it at 56%.
 
-Revision B is not signed off. `make signoff` at 9dfdfe4 stopped in the
-block's first ECO round with GRT-0183 ("heap underflow during 3D maze
-routing") on `net10671`, and ended with no sign-off at either level. Run
-R28 met the same stop on the same net (`runs/records/r28.rst`). The
-incremental global router of OpenROAD 26Q2 stops so when its 3D search
-for a changed net finds no free edge in the region that it reroutes. The
-ECO (`flow/scripts/eco.tcl`) now runs `-end_incremental` once more after
-GRT-0183, which closes the session, and then checks that a guide of each
-changed net reaches each of its pins; a net that fails gets a second
-incremental pass, and a second stop or an unreached pin stops the round.
-A full reroute in its place routed clean but did not converge in its
-antenna passes (76, then 109 nets over the ratio) and was dropped. With
-the mend, R28's first ECO round passed GRT-0183 on `net10671` and routed
-to 0 violations. R28 did not reach the block's sign-off before this
-landing, so the block's last sign-off is run R27's.
+Revision B is not signed off. The block's ECO (`flow/scripts/eco.tcl`)
+meets GRT-0183 ("heap underflow during 3D maze routing", OpenROAD 26Q2) in
+its first round on `net10671`: the incremental global router's 3D search
+finds no free edge in the region that it reroutes. The round then runs
+`-end_incremental` once more, which closes the session, and checks that a
+guide of each changed net reaches each of its pins; a net that fails gets
+a second incremental pass, and a second stop or an unreached pin stops
+the round. Run R28 (`runs/records/r28.rst`) passed that round so and
+routed it to 0 violations; it had not reached the block's sign-off when
+this landed, so the block's last sign-off is run R27's.
 
 Run R27, `make signoff` from a clean clone and an empty build folder at
 6cdce5c (`runs/records/r27.rst`), signed off the tile (and `--release`,
@@ -226,12 +221,12 @@ the spare-cell distance.
   delay, the block's for its own SRAMs on the shared trunk).
 - Spare-cell distance (step 5, own check): 150.3 um against 150 um at one
   wire buffer in R27.
-- The ECO's answer to GRT-0183 (run R28) rests on what the router holds
-  after the stop: the second `-end_incremental` routes nothing, so a net
-  whose route the first call did not finish keeps its old guides. The
-  guide check against each pin guards that; in R28's first round no net
-  failed it. The fault is the router's (OpenROAD issue 10273); this flow
-  cannot mend it.
+- The ECO's answer to GRT-0183 rests on what the router holds after the
+  stop. In run R28 the second `-end_incremental` printed nothing and
+  returned within the same few seconds, so a net whose route the first
+  call did not finish may keep its old guides. The check of guides against
+  pins guards that; in R28's first round no net failed it. The fault is
+  the router's (OpenROAD issue 10273); this flow cannot mend it.
 - Release 2.0 therefore has no block release run and no hand-off views.
   `make signoff`, `signoff run --release` at both levels and `make handoff`
   follow once the block signs off.
