@@ -222,9 +222,9 @@ the spare-cell distance.
 - Spare-cell distance (step 5, own check): 150.3 um against 150 um at one
   wire buffer in R27.
 - The ECO's answer to GRT-0183 rests on what the router holds after the
-  stop. In run R28 the second `-end_incremental` printed nothing and
-  returned within the same few seconds, so a net whose route the first
-  call did not finish may keep its old guides. The check of guides against
+  stop. In run R28 the second `-end_incremental` printed nothing, so it
+  may route nothing, and a net whose route the first call did not finish
+  may keep its old guides. The check of guides against
   pins guards that; in R28's first round no net failed it. The fault is
   the router's (OpenROAD issue 10273); this flow cannot mend it.
 - Release 2.0 therefore has no block release run and no hand-off views.
