@@ -75,6 +75,39 @@ listed, or a second GRT-0183, stops the round.
 - Round 1: GRT-0183 on the same net, then ``-end_incremental`` once more;
   no changed net was listed; the detailed route ended at 0 violations in
   about 9 min (596 s into the round); the antenna pass found 7 nets.
+  Round written at 18:50.
+- Rounds 2, 3 (trim) and 4 (hold in shift mode, the last round): no
+  GRT-0183, no net listed by the guide check. Written at 19:06, 19:36 and
+  19:56; round 3's trim took 19 min of its 28. Round 4 added 18 diodes at
+  gate pins near the ratio. Fill and GDS followed.
+
+Worst setup slack by the flow's extraction (the ECO's constraints; round
+4 reads shift mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Before
+     - After routing
+   * - 1
+     - -2.312 ns (``scan_en`` into a tile)
+     - -1.916 ns
+   * - 2
+     - -1.916 ns
+     - -2.379 ns
+   * - 3 (trim)
+     - -2.379 ns
+     - -2.247 ns
+   * - 4 (shift mode)
+     - +2.154 ns
+     - +2.149 ns
+
+Among each round's worst paths after routing are a recovery path from
+``u_dft.u_sync_core_reset.last_stage`` to the ingest FIFO's gray-code
+synchronisers, ``scan_en`` into a tile, and a matched-filter segment path
+(``u_mf.u_line`` entries into ``u_mf.g_segment[0]``'s sum row). The
+tracker's multiplier, R27's worst path, is not among them.
 
 Tile sign-off beside the run
 ----------------------------
