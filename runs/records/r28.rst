@@ -116,3 +116,11 @@ Tile sign-off beside the run
 in R28's clone at 9060e21, on the tile built in part 3: **SIGNOFF PASS**,
 30 passed (setup +0.084 ns, hold +0.020 ns, 6.861 mW, 4,851 cells; the
 ``record`` check passes its 16 figures against ``runs/signoff.csv``).
+
+Layout picture
+--------------
+
+``runs/img/tdec_top_final_r28.png``: the block's ``final.odb`` after the
+four ECO rounds and fill (tiles as abstracts, grid straps drawn), written
+by ``scripts/layout_picture.py`` from its DEF. It is not a signed-off
+layout.
