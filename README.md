@@ -194,9 +194,8 @@ last digit shown, unless both are named.
 
 ## Open items
 
-`signoff/pending` holds five rows: the block's `slack` and `gatesim` in run
-R27, and the project's own rows for revision B's die aim, flat timing and
-the spare-cell distance.
+`signoff/pending` holds four rows: the block's `slack` and `gatesim` in run
+R27, and the project's own rows for revision B's die aim and flat timing.
 
 - Block setup: -2.555 ns in run R27 at the tracker's shared multiplier
   (`u_track.factor_b[8]` into `sine_product[17]`, 6 of 13,092 endpoints),
@@ -219,8 +218,8 @@ the spare-cell distance.
   on-chip derates; R27's views carry them. Both levels' hold delays on
   `bist_data` are real repairs (the tile's against its 0 ns minimum input
   delay, the block's for its own SRAMs on the shared trunk).
-- Spare-cell distance (step 5, own check): 150.3 um against 150 um at one
-  wire buffer in R27.
+- Spare-cell distance (step 5, own check): passes in run R28 at 145.9 um
+  (178 groups); R27 missed at 150.3 um.
 - The ECO's answer to GRT-0183 rests on what the router holds after the
   stop. In run R28 the second `-end_incremental` printed nothing, so it
   may route nothing, and a net whose route the first call did not finish
