@@ -124,3 +124,24 @@ Layout picture
 four ECO rounds and fill (tiles as abstracts, grid straps drawn), written
 by ``scripts/layout_picture.py`` from its DEF. It is not a signed-off
 layout.
+
+Sign-off (scripts/signoff_all.sh, from 20:10)
+---------------------------------------------
+
+- Step 1, ``tdec_lane`` with ``--record``: **SIGNOFF PASS**, 29 passed;
+  the figures it wrote into the clone's ``runs/signoff.csv`` equal main's
+  rows.
+- Steps 3 to 7 pass: decap 4.91%, hold buffers 2.49%, spare distance
+  145.9 um (178 groups; R27 150.3 um), both floorplan checks (10 and 14).
+- Step 2, ``tdec_top``, as read at 20:28 while it ran: 22 checks passed
+  (among them equiv, crossings, clocks, power, routing, IR and LVS);
+  ``slack`` fails at -2.2702 ns at the slow corner in functional mode,
+  ``u_mf.u_line.gen_column[7].entry_q[12][2]`` to
+  ``u_mf.g_segment[0].u_segment.sum_row_q[3]``, 14 of 13,092 endpoints,
+  10.51 ns in all; ``electrical`` fails on slew at the slow corner, 3 pins
+  over in functional and shift mode, worst ``wire6212/A`` and
+  ``ANTENNA_112/A`` at 3.357 ns against 2.507 ns; ``gatesim`` 14 of 24,
+  the final netlist fails from seed 2 as in R27 (test ``mbist`` reads the
+  same wrong word).
+- The run was stopped at 20:30 at this landing, before the block's DRC,
+  mutants and verdict and before steps 8 to 18.

@@ -15,7 +15,7 @@ once and placed eight times.
 
 | Release | Commit | Run | Sign-off |
 |---|---|---|---|
-| revision B (main, in progress) | RTL at 6cdce5c; block synthesis with the "30k" wire-load table at 72dde3a; the ECO's answer to GRT-0183 at 9060e21; main at this landing | `make signoff` run R28 (a clean clone of 9dfdfe4 and an empty folder, moved to b39f5e6 and then 9060e21 in the same folder, `runs/records/r28.rst`); run R27 (6cdce5c, `runs/records/r27.rst`) for the block's last sign-off; CI-like run C41 (33 of 33 at 3a4b534; later commits change documents and pending rows) | not signed off: `tdec_lane` SIGNOFF PASS in R28 at 9060e21 (30 passed, setup +0.084 ns, hold +0.020 ns); `tdec_top`: no sign-off since R27 (SIGNOFF FAIL on `slack`, -2.555 ns, and `gatesim`, 14 of 24; 28 passed); R28's `make signoff` at 9060e21 had passed the block's first ECO round when this landed |
+| revision B (main, in progress) | RTL at 6cdce5c; block synthesis with the "30k" wire-load table at 72dde3a; the ECO's answer to GRT-0183 at 9060e21; main at this landing | `make signoff` run R28 (a clean clone of 9dfdfe4 and an empty folder, moved to b39f5e6 and then 9060e21 in the same folder, `runs/records/r28.rst`); run R27 (6cdce5c, `runs/records/r27.rst`) for the block's last sign-off; CI-like run C41 (33 of 33 at 3a4b534; later commits change documents and pending rows) | not signed off: `tdec_lane` SIGNOFF PASS in R28 at 9060e21 (29 passed with `--record`, and 30 passed in R28L; setup +0.084 ns, hold +0.020 ns); `tdec_top` in R28's `make signoff`: `slack` -2.270 ns (14 of 13,092 endpoints, a matched-filter segment path), `electrical` (slew 3.357 ns against 2.507 ns at 3 pins) and `gatesim` (14 of 24, seed 2) fail, 22 checks passed (among them LVS, IR, power and clocks); the run was stopped at this landing before its DRC, mutants and the block's verdict |
 | 1.4 (current release) | 127fd54 | R14 | SIGNOFF PASS at `tdec_lane`, `tdec_top` (frozen design) and `tdec_top.eco1` (the block with ECO 1), 25 of 26 steps of `scripts/signoff_all.sh` (step 22 failed on its own report path); after the fix, `make signoff` again in R14's folder: 26 of 26 (run R14b); `signoff run --release` passes at all three (30, 31 and 32 passed, run REL14) |
 | 1.3 | 821abb6 | R13 | SIGNOFF PASS at `tdec_lane` and `tdec_top`; `--release` passed at both (run REL13) |
 | 1.2 | 064863b | R11 | SIGNOFF PASS at both levels; `--release` passed at both (run REL12) |
@@ -60,9 +60,10 @@ finds no free edge in the region that it reroutes. The round then runs
 `-end_incremental` once more, which closes the session, and checks that a
 guide of each changed net reaches each of its pins; a net that fails gets
 a second incremental pass, and a second stop or an unreached pin stops
-the round. Run R28 (`runs/records/r28.rst`) passed that round so and
-routed it to 0 violations; it had not reached the block's sign-off when
-this landed, so the block's last sign-off is run R27's.
+the round. Run R28 (`runs/records/r28.rst`) passed that round so, ran
+all four ECO rounds, fill and GDS, and signed off the tile. The block's
+sign-off had failed `slack` (-2.270 ns), `electrical` and `gatesim` when
+the run was stopped at this landing, before its DRC and verdict.
 
 Run R27, `make signoff` from a clean clone and an empty build folder at
 6cdce5c (`runs/records/r27.rst`), signed off the tile (and `--release`,
