@@ -195,10 +195,12 @@ last digit shown, unless both are named.
 
 ## Open items
 
-`signoff/pending` holds four rows: the block's `slack` and `gatesim` in run
-R27, and the project's own rows for revision B's die aim and flat timing.
+`signoff/pending` holds five rows: the block's `slack`, `gatesim` and
+`electrical` (run R28; `slack` and `gatesim` also R27), and the project's
+own rows for revision B's die aim and flat timing (R27).
 
-- Block setup: -2.555 ns in run R27 at the tracker's shared multiplier
+- Block setup: -2.270 ns in run R28 at a matched-filter segment path
+  (14 of 13,092 endpoints), the "30k" netlist; -2.555 ns in run R27 at the tracker's shared multiplier
   (`u_track.factor_b[8]` into `sine_product[17]`, 6 of 13,092 endpoints),
   the fourth attempt at closure of the mended RTL's kind (runs R20, -0.018
   ns before the mends; R24, -0.419 ns; R26, -0.046 ns; R27). The block's
@@ -219,6 +221,8 @@ R27, and the project's own rows for revision B's die aim and flat timing.
   on-chip derates; R27's views carry them. Both levels' hold delays on
   `bist_data` are real repairs (the tile's against its 0 ns minimum input
   delay, the block's for its own SRAMs on the shared trunk).
+- Block slew (`electrical`, run R28): 3 pins over at the slow corner,
+  worst `wire6212/A` at 3.357 ns against 2.507 ns; R27 passed it.
 - Spare-cell distance (step 5, own check): passes in run R28 at 145.9 um
   (178 groups); R27 missed at 150.3 um.
 - The ECO's answer to GRT-0183 rests on what the router holds after the
