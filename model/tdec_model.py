@@ -17,9 +17,12 @@ SPILL = 61
 AMPLITUDE_GAIN = (171, 172, 175, 181, 189, 200, 215, 235, 261, 296)
 # Aliases. Segment sums 16 samples apart cannot tell frequencies fs/16 apart, so a
 # lane whose centre lies n fs/16 from a tag's (n not 0) sees the tag too. The tracker
-# finds the sample step from the 16-sample and 15-sample segment steps and moves the
-# tag to the lane nearest its frequency when the step lies near such an alias.
+# finds the sample step from the 8-sample step between the halves of segments 0 to 2
+# and moves the tag to the lane nearest its frequency when the step lies n fs/16 from
+# the lane's.
 ALIAS_STEP = 4096
+HALF_SEGMENTS = 3
+HALF_LENGTH = 8
 STORE = 4096
 PULSES = 16
 PULSE_SPACING = 128
@@ -207,6 +210,20 @@ def segment_sums(real, imag):
     return parts[0], parts[1]
 
 
+def half_sums(real, imag):
+    """U_j(n), the sum over the first 8 samples of segment j = 0..2, for n = 0..2047,
+    each part shaped (3, 2048)."""
+    parts = []
+    for part in (clip_to_line(real), clip_to_line(imag)):
+        sums = np.zeros((HALF_SEGMENTS, WINDOW), dtype=np.int64)
+        for segment in range(HALF_SEGMENTS):
+            first = SEGMENTS[segment][0]
+            for k in range(first, first + HALF_LENGTH):
+                sums[segment] += TEMPLATE[k] * part[k:k + WINDOW]
+        parts.append(sums)
+    return parts[0], parts[1]
+
+
 def lane_sum(sums_real, sums_imag, phasors):
     """y = sum of w_j S_j for one lane, each part shaped (2048,)."""
     weight_real = phasors[:, 0][:, None]
@@ -293,29 +310,21 @@ def excluded_bins(lane, first_lane, first_bin, lanes=LANES, dphi=512):
     return tuple((first_bin + offset) % BINS for offset in (-1, 0, 1))
 
 
-def alias_guard(amplitude):
-    """Largest error of the step next to an alias: 2^16 >> bitlength(A), at most 2,048.
-    Both the rounding of the segment sums and noise at a given floor move the step by
-    amounts that scale as 1 / A."""
-    return min(ALIAS_STEP // 2, (1 << 16) >> amplitude.bit_length())
-
-
-def alias_move(offset, lanes, dphi, long_step, short_step, delta_c, amplitude):
+def alias_move(offset, lanes, dphi, long_step, half_step, delta_c):
     """Lanes to move by, the multiple n of fs/16 and the new coarse residual, or
     (0, 0, delta_c).
 
-    The sample step less the lane's centre, less the 16-sample step's residual a
-    sample, is n fs/16 and an error. With n not 0, the error within the guard and
-    that residual within a spacing,
-    the lanes are searched from the lane toward the tag's frequency for the one
-    nearest it; the tag moves there if that lane is another and the tag lies within
-    half a spacing of its centre."""
-    error = wrap(long_step - short_step - ((offset * dphi) >> 1))
+    The 8-sample step over 8 is the sample step, within +-fs/16. Less the lane's
+    centre and less the 16-sample step's residual a sample, it is n fs/16 and an
+    error. With n not 0 and that residual within a spacing, the lanes are searched
+    from the lane toward the tag's frequency for the one nearest it; the tag moves
+    there if that lane is another and the tag lies within half a spacing of its
+    centre."""
+    sample_step = wrap(half_step) >> 3
     residual = wrap(long_step - 8 * offset * dphi) >> 4
-    distance = wrap(error - residual)
+    distance = wrap(sample_step - ((offset * dphi) >> 1) - residual)
     turns = (distance + ALIAS_STEP // 2) >> 12
-    if (turns == 0 or abs(distance - ALIAS_STEP * turns) > alias_guard(amplitude)
-            or abs(residual) > dphi):
+    if turns == 0 or abs(residual) > dphi:
         return 0, 0, delta_c
     target = delta_c + turns * (1 << 19)
     spacing = dphi * 128
@@ -336,6 +345,7 @@ def alias_move(offset, lanes, dphi, long_step, short_step, delta_c, amplitude):
 def run_pass(real, imag, settings, first=None):
     """One pass over the window: segment sums, lane sums and lane peaks."""
     sums_real, sums_imag = segment_sums(real, imag)
+    half_real, half_imag = half_sums(real, imag)
     lanes = settings.phasors.shape[0]
     lane_outputs = []
     peaks = []
@@ -346,7 +356,7 @@ def run_pass(real, imag, settings, first=None):
         peaks.append(lane_peak(bank, excluded_bins(lane, first_lane, first_bin, lanes,
                                                    settings.dphi)))
         lane_outputs.append((y_real, y_imag))
-    return (sums_real, sums_imag), lane_outputs, peaks
+    return (sums_real, sums_imag, half_real, half_imag), lane_outputs, peaks
 
 
 # Track
@@ -365,9 +375,26 @@ def coarse_product(sums_real, sums_imag, position, segments=range(3)):
     return real, imag
 
 
+def half_product(sums_real, sums_imag, half_real, half_imag, position):
+    """Sum over j = 0..2 of V'_j conj(U'_j) at one position: U the segment's first
+    8 samples, V = S - U its last 8, U' = U >>> 3 and V' = V >>> 3."""
+    real = 0
+    imag = 0
+    for segment in range(HALF_SEGMENTS):
+        first_real = int(half_real[segment, position])
+        first_imag = int(half_imag[segment, position])
+        a = (int(sums_real[segment, position]) - first_real) >> 3
+        b = (int(sums_imag[segment, position]) - first_imag) >> 3
+        c = first_real >> 3
+        d = first_imag >> 3
+        real += a * c + b * d
+        imag += b * c - a * d
+    return real, imag
+
+
 def track(sums, lane_output, lane, bin_, settings):
     """Carrier tracking over the 16 pulses of the tag at (lane, bin)."""
-    sums_real, sums_imag = sums
+    sums_real, sums_imag, half_real, half_imag = sums
     y_real, y_imag = lane_output
     offset = lane_offset(lane, settings.phasors.shape[0])
     positions = [bin_ + PULSE_SPACING * k for k in range(PULSES)]
@@ -379,6 +406,8 @@ def track(sums, lane_output, lane, bin_, settings):
     coarse_imag = 0
     short_real = 0
     short_imag = 0
+    half_step_real = 0
+    half_step_imag = 0
     for position in positions:
         alpha, rho = cordic(int(y_real[position]), int(y_imag[position]))
         alphas.append(alpha)
@@ -389,6 +418,9 @@ def track(sums, lane_output, lane, bin_, settings):
         real, imag = coarse_product(sums_real, sums_imag, position, (2,))
         short_real += real
         short_imag += imag
+        real, imag = half_product(sums_real, sums_imag, half_real, half_imag, position)
+        half_step_real += real
+        half_step_imag += imag
 
     # Coarse estimate, relative to the lane
     theta_c, _ = cordic(coarse_real, coarse_imag)
@@ -432,16 +464,15 @@ def track(sums, lane_output, lane, bin_, settings):
         size = ((magnitudes[k] >> shift) * COS[table_index(errors[k])]) >> 7
         soft.append(decisions[k] * size)
 
-    # Alias: the sample step is the 16-sample step less the 15-sample step of
-    # segments 2 to 3. Near a nonzero multiple of fs/16 from the lane's own, the tag
-    # moves to the lane nearest its frequency: the lane, the coarse and fine residuals,
-    # the amplitude's K and the phases.
+    # Alias: the sample step is the 8-sample step between the halves of segments 0
+    # to 2, over 8. Near a nonzero multiple of fs/16 from the lane's own, the tag
+    # moves to the lane nearest its frequency: the lane, the coarse and fine
+    # residuals, the amplitude's K and the phases.
     lanes = settings.phasors.shape[0]
     long_step, _ = cordic(coarse_real - short_real, coarse_imag - short_imag)
-    short_step, _ = cordic(short_real, short_imag)
-    amplitude = min(255, (sum(magnitudes) * AMPLITUDE_GAIN[abs(offset)]) >> 16)
-    moved, turns, residual = alias_move(offset, lanes, settings.dphi, long_step, short_step,
-                                        delta_c, amplitude)
+    half_step, _ = cordic(half_step_real, half_step_imag)
+    moved, turns, residual = alias_move(offset, lanes, settings.dphi, long_step, half_step,
+                                        delta_c)
     correction = 0
     if moved:
         correction = (ALIAS_PHASES[turns + 8] + ((61 * (delta_c - residual)) >> 8)) % TURN
