@@ -243,9 +243,9 @@ After the 16 pulses:
    (``DPHI`` = 512), so that ``A`` is the sample amplitude in every lane.
 
 *Alias.* A segment sum covers 16 samples, so frequencies fs/16 apart give the
-same segment sums but for segment 3's 15-sample step. A lane whose centre lies
-a nonzero multiple of fs/16 (4,096 a sample) from a tag's sees the tag too,
-and peak 1 can pick it. Lanes ``k`` apart (``k`` = 1 to ``LANES - 1``) are
+same steps from segment to segment. A lane whose centre lies a nonzero multiple
+of fs/16 (4,096 a sample) from a tag's sees the tag too, and peak 1 can pick it.
+Lanes ``k`` apart (``k`` = 1 to ``LANES - 1``) are
 *images* of each other when ``v = k DPHI`` is at least 2,048 and
 ``2 |w| <= DPHI``, with ``w = ((v + 2048) mod 4096) - 2048``: their centres
 lie within half a spacing of a nonzero multiple of fs/16. The tracker finds
@@ -255,24 +255,34 @@ from ``DPHI`` = 432, at 8 from 547, at 6 from 745. At ``DPHI`` = 512 lanes 8
 apart are images, at ``LANES`` 9 and 10. A tag can alias once
 ``LANES DPHI`` exceeds 4,096 (a span over fs/16), image or not: at ``LANES`` = 8
 and ``DPHI`` = 546 peak 1 can pick the far edge lane, and the step below moves
-the tag back (design review RB6-7). The tracker also keeps
+the tag back. The step below finds the sample step within +-fs/16, so it holds
+while every tag lies within fs/16 of zero frequency: for tags within half a
+spacing of the span, while ``LANES DPHI`` is at most 8,192.
 
-* ``C3 += S'_3 conj(S'_2)`` per pulse, the 15-sample step alone (23 bits signed
-  a part),
+The matched filter also gives, for segments ``j`` = 0 to 2, the half sums
+
+    ``U_j(n) = sum over k = 16 j .. 16 j + 7 of t[k] x[n+k]``
+
+the sum over the segment's first 8 samples, each part (12 bits signed;
+``|U_j| <= 1,016``). ``V_j = S_j - U_j`` is the sum over its last 8. The
+tracker keeps, per pulse,
+
+* ``C3 += S'_3 conj(S'_2)``, segment 3's 15-sample step (23 bits signed a
+  part), so that ``C - C3`` holds the 16-sample steps alone;
+* ``C8 += sum over j = 0..2 of V'_j conj(U'_j)``, with ``U' = U >>> 3`` and
+  ``V' = V >>> 3`` for each part, the 8-sample step (23 bits signed a part);
 
 and after done, for every lane and ``DPHI``:
 
-1. ``theta_16 = angle of cordic(C - C3)`` and ``theta_15 = angle of cordic(C3)``.
-2. ``e = wrap(theta_16 - theta_15 - ((o DPHI) >> 1))``, the sample step less the
-   lane's centre; ``r = wrap(theta_16 - 8 o DPHI) >>> 4``, the 16-sample step's
-   residual a sample; ``z = wrap(e - r)``.
-3. ``n = (z + 2048) >>> 12`` (-8 to 7), the multiple of fs/16, and
-   ``g = z - 4096 n``, its miss. The guard is ``G = min(2048, 65536 >> bitlength(A))``,
-   with ``A`` of step 7: 2,048 up to ``A`` = 31, then 1,024, 512 and 256 from
-   ``A`` = 128. The errors of ``z`` from the rounding of ``S'`` and from noise
-   at a given floor both scale as ``1 / A``, and a weaker tag that overlaps
-   the tag's segment 3 moves ``z`` by up to about 4,900 (design review RB6-5).
-   The step goes on only if ``n`` is not 0, ``|g| <= G`` and ``|r| <= DPHI``.
+1. ``theta_16 = angle of cordic(C - C3)`` and ``theta_8 = angle of cordic(C8)``.
+2. ``w8 = wrap(theta_8) >>> 3``, the sample step (-4,096 to 4,095);
+   ``r = wrap(theta_16 - 8 o DPHI) >>> 4``, the 16-sample step's residual a
+   sample; ``z = wrap(w8 - ((o DPHI) >> 1) - r)``, the sample step less the
+   lane's centre and less that residual.
+3. ``n = (z + 2048) >>> 12`` (-8 to 7), the multiple of fs/16. The step goes
+   on only if ``n`` is not 0 and ``|r| <= DPHI``. An error of ``theta_8`` up to
+   a quarter turn leaves ``n`` right; a weaker tag that overlaps the tag moves
+   ``theta_8`` by a small part of that (design review RB7).
 4. Search. The tag's frequency is ``T = delta_c + n 2^19`` from the lane's
    centre, in units of 1/128 a sample. Starting at ``m = 0`` and ``E = T``, and
    going up if ``T > 0``, else down, one lane a cycle: the next lane
