@@ -692,6 +692,11 @@ CASES = {
     "alias_overlap_moved": lambda: case_alias_overlap_moved(),
     "twin": lambda: case_twin(),
 }
+for _letter, _seed in zip("abcdefgh", range(9401, 9409)):
+    CASES["alias_image_" + _letter] = (
+        lambda name="alias_image_" + _letter, seed=_seed: case_alias_image(name, seed))
+CASES["alias_image_8_600"] = lambda: case_alias_image("alias_image_8_600", 9409, 8, 600,
+                                                      IMAGE_PLAN_8_600)
 
 
 def case_alias(lanes):
@@ -910,6 +915,50 @@ def case_alias_overlap_moved():
     for lane, first_bin, second, delay, amplitude, index in OVERLAP_MOVED:
         case.window([Tag(first_bin, 70, lane, 0.0, index, lanes=10),
                      Tag(first_bin + delay, amplitude, second, 0.0, index + 1, lanes=10)])
+    return case
+
+
+# Tags next to an image lane with a weaker tag overlapping them (specification,
+# Track, Alias): LANES 10 at reset settings, tag A of 70 at the centres of lanes 0,
+# 1, 8 and 9 and 0.06 of a spacing (0.12 of a half spacing) to either side of lanes
+# 1 and 8; LANES 8 at DPHI 600, lane 0 plus and lane 7 less 0.125 of a spacing.
+IMAGE_PLAN_10 = ((0, 0.0), (1, 0.0), (8, 0.0), (9, 0.0),
+                 (1, -0.06), (1, 0.06), (8, -0.06), (8, 0.06))
+IMAGE_PLAN_8_600 = ((0, 0.125), (7, -0.125))
+
+
+def same_class(first, second):
+    """A codeword, its complement and its twins look alike to the scorer."""
+    return any(first ^ mask == second for mask in (0x0000, 0xFFFF, 0xAAAA, 0x5555))
+
+
+def case_alias_image(name, seed, lanes=10, dphi=DEFAULT_DPHI, plan=IMAGE_PLAN_10, count=120):
+    """Tag A of amplitude 70 in turn at each (lane, offset) of plan, at bin 0 to 76,
+    and tag B of amplitude 24 to 35 with a codeword of another class, in a lane of
+    offset -5 to 5 at least two lanes from A's, starting 12 to 51 samples after A,
+    so that each of its pulses overlaps one of A's. Noise of 2 rms a part; windows
+    continued by the next. Phasors for dphi by the reset-value formula; the bench
+    builds the block with TDEC_LANES set to lanes.
+    """
+    case = Case(name, seed, 2.0, lanes)
+    case.load(0x4000)
+    if dphi != DEFAULT_DPHI:
+        case.beats(write(model.DPHI, [dphi]) + phasor_writes(exact_phasors(dphi, lanes)))
+    for number in range(count):
+        lane, offset = plan[number % len(plan)]
+        first_bin = int(case.rng.integers(0, 77))
+        index = int(case.rng.integers(0, model.CODEBOOK_SIZE))
+        second_index = int(case.rng.integers(0, model.CODEBOOK_SIZE))
+        while same_class(CODEBOOK[index], CODEBOOK[second_index]):
+            second_index = int(case.rng.integers(0, model.CODEBOOK_SIZE))
+        others = [other for other in range(lanes)
+                  if abs(model.lane_offset(other, lanes)) <= 5 and abs(other - lane) >= 2]
+        second = others[int(case.rng.integers(0, len(others)))]
+        delay = 12 + int(case.rng.integers(0, 40))
+        amplitude = float(case.rng.uniform(24, 35))
+        case.window([Tag(first_bin, 70, lane, offset, index, dphi=dphi, lanes=lanes),
+                     Tag(first_bin + delay, amplitude, second, 0.0, second_index, dphi=dphi,
+                         lanes=lanes)])
     return case
 
 

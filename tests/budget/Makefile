@@ -83,14 +83,23 @@ ALIAS_CASES := alias_10@10 alias_9@9 alias_9_weak@9 alias_10_505@10 alias_10_509
 ALIAS_RUNS  := $(foreach c,$(ALIAS_CASES),$(addprefix $(c)@,$(PERIODS)))
 alias: $(ALIAS_RUNS)
 
+# Tags next to an image lane with a weaker tag overlapping each pulse (the
+# specification's Track, Alias): cases alias_image_a to alias_image_h (960
+# windows at LANES 10, reset settings) and alias_image_8_600 (120 windows at
+# LANES 8, DPHI 600), at both clocks; each run must pass.
+IMAGE_CASES := $(addsuffix @10,$(addprefix alias_image_,a b c d e f g h)) alias_image_8_600@8
+IMAGE_RUNS  := $(foreach c,$(IMAGE_CASES),$(addprefix $(c)@,$(PERIODS)))
+.PHONY: alias-image
+alias-image: $(IMAGE_RUNS)
+
 $(BUILD)/obj_lanes_%/tdec_tb: $(ROOT)/tb/tdec_tb.sv $(CELLS) $(addprefix $(ROOT)/,$(RTL))
 	mkdir -p $(BUILD)/obj_lanes_$*
 	$(VERILATOR) +define+TDEC_LANES=$* --top-module tdec_tb -Mdir $(BUILD)/obj_lanes_$* -o tdec_tb $^ $(MACROS) \
 	  > $(BUILD)/compile_lanes_$*.log 2>&1 || (tail -40 $(BUILD)/compile_lanes_$*.log; false)
 
-.PHONY: $(ALIAS_RUNS)
+.PHONY: $(ALIAS_RUNS) $(IMAGE_RUNS)
 .SECONDEXPANSION:
-$(ALIAS_RUNS): %: $(BUILD)/obj_lanes_$$(word 2,$$(subst @, ,$$*))/tdec_tb
+$(ALIAS_RUNS) $(IMAGE_RUNS): %: $(BUILD)/obj_lanes_$$(word 2,$$(subst @, ,$$*))/tdec_tb
 	@case=$(word 1,$(subst @, ,$@)); lanes=$(word 2,$(subst @, ,$@)); period=$(word 3,$(subst @, ,$@)); \
 	  log=$(BUILD)/$${case}_$${period}.log; \
 	  (cd $(ROOT) && $(BUILD)/obj_lanes_$${lanes}/tdec_tb +test=$$case +period_ns=$$period > $$log 2>&1) || true; \
