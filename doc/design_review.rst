@@ -1420,3 +1420,230 @@ tag at any amplitude.
      - model runs of the review, seeds 11 (-12 dB) and 12; the previous order
        from the model at c8d8113
      - accepted
+
+
+Review RB7: the alias step from the 8-sample step
+-------------------------------------------------
+
+The tracker's alias step now takes the sample step from the 8-sample step
+between the halves of segments 0 to 2. The matched filter gives the half sums
+``U_j``, the tracker accumulates ``C8`` beside ``C`` and ``C3``, and
+``w8 = wrap(theta_8) >>> 3`` less the lane's centre and less the 16-sample
+step's residual gives ``n``. The guard on the miss goes (specification, Track,
+Alias; commits 86b5ec7 and c187827, with the tests of commit 4a5f608). The RTL
+is not yet changed. A separate review task took the three commits with the
+statement of work, the architecture and the specification, and the review ran
+on commit 4a5f608. It worked the rule through by hand, and it ran the
+reference model on draws of its own. Every draw was decoded by the model at
+4a5f608 and by the model at ec83a94 (the guarded rule on 15-sample and
+16-sample steps) on the same samples. Each figure below names its seeds. No
+window of this review ran on the locked testbench. A tag counts as wrong when
+it is reported 2 or more lanes from its own. The change does what it claims
+next to the image lanes. It moved no tag wrongly and missed no move in 12,000
+windows of the alias-image distribution at ``LANES`` 10 and ``DPHI`` 512
+(seed 9701), where the earlier rule had 567 wrong, and it moved no weak tag
+wrongly in 28,988 detections near the threshold, where the earlier rule had
+197 wrong. Two faults are new. The step is exact only when the replay is
+aligned with the tag, and the range that the specification gives, ``LANES
+DPHI`` up to 8,192, does not hold. The RTL does not have the step yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - RB7-1
+     - The 8-sample step is exact only when the replay positions ``d + 128 k``
+       start on the tag's first sample. Off that, the half sums carry the
+       products of neighbouring chips, and ``theta_8`` takes their phase as
+       well as the tag's. By arithmetic, for a noiseless tone and the pulse
+       code, the replay 1 sample off moves ``w8`` by up to 454 (at 3,700, 0.9 fs/16), and
+       2 samples late moves it by 4,096 at zero frequency (a whole fs/16). Peak
+       1 takes such a bin where an edge lane's gain falls near fs/16. ``LANES``
+       10, ``DPHI`` 750, tags of 70 in noise 2 rms, every lane at -0.45 to
+       +0.45 of a spacing, 120 tags: peak 1's bin was 6 samples early for 9,
+       and for 7 of them in the tag's own lane the step moved the tag about
+       fs/16 (``w8`` off by about 3,100, ``z`` 2,988 to 3,099). Over 12
+       settings with ``LANES DPHI`` from 7,000 to 8,190 at ``LANES`` 6 to 10
+       (1,440 tags), the step moved 26 tags that peak 1 had right, and the
+       earlier rule none.
+     - medium
+     - Keep a guard on the miss ``|z - 4096 n|``. Aligned tags of 70 had
+       misses of at most 236 (RB7-3), and the 7 wrong moves above 997 to
+       1,108. A variant of the model with a guard of 768 moved none of the
+       26 wrongly and left the six settings' counts at the earlier rule's
+       (110, 107, 96, 115, 116, 116). With 1,024 it still moved 19. With 768
+       the weak tags of RB7-4 at ``LANES`` 10 and ``DPHI`` 512 (amplitudes 6
+       and 8) were all right, every image pick moved back. The model, the
+       specification and the RTL change together.
+     - model runs of the review, seeds 110700, 110750, 110819, 100800, 81000
+       and 71200 (range runs, RB7-2); the variant with the guard on the same
+       seeds, and on seeds 9806 and 9808
+     - open
+   * - RB7-2
+     - The specification says that the step holds while ``LANES DPHI`` is at
+       most 8,192. The 8-sample step does hold there, but RB6-4 remains, and
+       RB7-1 adds to it. Tags of 70 in noise 2 rms, every lane at -0.45 to
+       +0.45 of a spacing, 120 a setting, reported in their own lane: 119 or
+       120 at every setting up to ``LANES DPHI`` 6,500 (``LANES`` 10 at 512
+       and 650, 9 at 600, 8 at 600 and 800, 7 at 745, 6 at 745 and 1,000),
+       under both rules. At 7,000 to 7,500: ``LANES`` 10, ``DPHI`` 700, 109
+       (earlier rule 110); 750, 100 (107); 9 at 800, 109 (115); 8 at 900, 105
+       (105); 7 at 1,000, 114 (116); 6 at 1,200, 110 (116). At 8,190 to
+       8,192: 92, 93, 90, 92 and 90 at ``LANES`` 10, 9, 8, 7 and 6 (earlier
+       rule 96, 93, 90, 92 and 90). Most of the rest had peak 1 in a lane that
+       is no image. From 7,000 to 8,192 the new rule moved 133 of those to a
+       third lane, the earlier rule 14. Above 8,192, where ``w8`` aliases as the specification
+       says, 72 to 87 of 120 (earlier rule 72 to 89).
+     - medium
+     - State the range in the specification and the interface specification
+       as ``LANES DPHI`` at most 6,500 (RB6-4 gave ``(LANES - 1) DPHI`` at most
+       5,600), with the lane reported above it not specified. The integration
+       notes' known limits should follow.
+     - model runs of the review, seed ``10000 + 10,000 LANES + DPHI`` at each
+       setting (for example 110750)
+     - open
+   * - RB7-3
+     - RB6-5 under the new rule. A weaker tag overlapping the tag no longer
+       moves it. Alias-image draws (``tests/alias_image.py``), noise 2 rms,
+       tag A wrong in 0 of 12,000 windows at ``LANES`` 10, ``DPHI`` 512
+       (plan of the test, peak 1 in an image for 2,563), where the earlier rule
+       had 567 wrong (565 not moved back, 2 moved wrongly). Lanes with images
+       at -0.06 to +0.06 of a spacing, 3,000 each: ``DPHI`` 520, 0 (earlier
+       rule 378); 600, 0 (87); 546, 0 (0); 432, 0 (0); ``LANES`` 9 at 512, 0
+       (8); ``LANES`` 8 at 547, 0 (0). ``LANES`` 8, ``DPHI`` 600, test plan,
+       0 (302). Tag B was right in every window but 2 of 3,000 at ``DPHI``
+       600. RB6-5's distribution (70 at lane 0 or 9 centre, 12,000 windows):
+       0 wrong, where the earlier rule moved 6 to an image. The miss of ``z``
+       was at most 236 (99th percentile 98), against 4,779 under the earlier
+       rule. At -0.45 to +0.45 of a spacing, 3,000 windows each, no tag ended
+       2 or more lanes off at ``LANES`` 10 with ``DPHI`` 512 (earlier rule
+       390) or at ``LANES`` 8 with 600 (255). 346 and 653 ended in the next
+       lane, as peak 1 reports such tags in any lane.
+     - none
+     - None: this closes RB6-5. The integration notes' known limits still
+       give RB6-5's 10 of 48,000 and segment 3, and should follow.
+     - model runs of the review, seeds 9701 to 9711 and 9717
+     - closed
+   * - RB7-4
+     - RB6-1 under the new rule. Weak tags near the threshold are no longer
+       moved wrongly. Tags in lanes with images at -0.5 to +0.5 of a spacing,
+       noise 3 rms a part, threshold 0x1000, 1,200 a row at amplitudes 6, 8,
+       10 and 15, at ``LANES`` 10 with ``DPHI`` 505, 512, 520 and 546, at 9
+       with 512, and at 8 with 512 (lanes 0 and 7), 547 and 600. Of 28,988
+       detections none was wrong under the new rule. The earlier rule on the
+       same draws had 197 wrong, 73 of them moved by its step: 26 of 1,455 at
+       amplitude 6, 125 of 8,412 at 8, 43 of 9,521 at 10 and 3 of 9,600 at
+       15. Peak 1 had put 9,716 of them in an image, and the new rule moved
+       every one back. Every ID was right.
+     - none
+     - None: this closes RB6-1 and RB5-3.
+     - model runs of the review, seed 9800 plus the amplitude (``LANES`` 10,
+       512), 9820 (9, 512), 9840 (10, 520), 9860 (10, 505), 9880 (8, 600),
+       9900 (10, 546), 9920 (8, 512) and 9940 (8, 547) plus the amplitude
+     - closed
+   * - RB7-5
+     - A strong tag overlapping the tracked one, and near-far pairs. A tag of
+       30 at the places of the test plan, with a tag of 70 in a lane at least
+       two away that starts 12 to 51 samples before it, so that pass 1 takes
+       the 70 and pass 2 tracks the 30 beside its residue, 1,000 windows each:
+       the 30 was right in 1,000 at ``LANES`` 10 with ``DPHI`` 512 (earlier
+       rule 996) and 520 (994), and at ``LANES`` 8 with ``DPHI`` 600 (1,000). Peak 1 had put it in an image in 212, 750 and 958. RB6-6's
+       near-far pair (64 in lanes 0, 1, 8 or 9, noise 1 rms, threshold 0x100,
+       80 pairs): both decoded in 65 and 58 of 80 at 30 and 33 dB at ``DPHI``
+       512, and 61 and 60 at 520, the same under both rules.
+     - none
+     - None: the change makes neither worse.
+     - model runs of the review, seeds 9921 to 9923 (strong tag), 9931,
+       9932, 9941 and 9942 (near-far)
+     - refuted by runs
+   * - RB7-6
+     - RB6-8 under the new rule. A tag past the span's edge is still reported
+       in a lane fs/16 away and not cancelled. Tag of 70 at +0.75 of a spacing
+       with a tag of 24 62 to 66 bins on, 60 draws each. ``LANES`` 10,
+       ``DPHI`` 512, lane 9: reported in lane 2 in 60 of 60, and reported
+       twice with the weaker tag lost in 51. ``LANES`` 8, 512, lane 7: 60 and
+       60. ``LANES`` 10, 520: 60 and 59. ``LANES`` 8, 600: 60 and 60. The
+       earlier rule gives the same on the same draws. At +0.55 (``LANES`` 8,
+       512) none of 60 is wrong. The step now knows such a tag's frequency
+       within fs/16, but the search refuses the edge lane because the tag lies
+       more than half a spacing from it.
+     - low
+     - None: the tag lies outside the Doppler span (statement of work,
+       Function), as in RB5-4. A move to the edge lane when the tag lies past
+       it, with ``E`` within ``delta_c``'s 19 bits, would report and cancel
+       it there. That is a change of the rule and was not run.
+     - model runs of the review, seeds 9901 to 9905
+     - accepted
+   * - RB7-7
+     - Noise alone at threshold 0. The step moves a noise peak more often: at
+       ``LANES`` 10, ``DPHI`` 512, noise 3 rms, 26 of 2,000 detections moved
+       (earlier rule 1); noise 2 rms, 0 of 2,000 under both, and at ``LANES``
+       8, 0 of 2,000. The lane of a noise peak has no right value.
+     - none
+     - None.
+     - model runs of the review, seeds 9941 to 9943 (noise alone)
+     - accepted
+   * - RB7-8
+     - ``n = (z + 2048) >>> 12`` is given as -8 to 7, which holds only if
+       ``z + 2048`` is taken modulo 65,536. The model adds without the wrap and
+       gets ``n`` = 8 for ``z`` of 30,720 or more. When such a tag moves, the
+       model then reads ``Q[8]``, which does not exist, and stops with an
+       error. The RTL takes bits 15:12 (``n`` = -8) and searches the other
+       way. At ``LANES`` 10 and ``DPHI`` 4,096, noise 2 rms, threshold 0, the
+       earlier model stopped in 18 of 1,000 windows (seed 9944) and the new one
+       in none, but by arithmetic the new one reaches ``z`` of 30,720 at
+       ``LANES`` 10 from ``DPHI`` of about 6,144, and at 3 lanes from 29,184.
+       400 windows at ``LANES`` 10 and ``DPHI`` 6,400 (seed 9951) did not
+       reach it. Both values lie far above the range of RB7-2.
+     - low
+     - In the model, take ``n`` from ``z + 2048`` wrapped to 16 bits, as the
+       specification and the RTL do. The case generator then gives an answer
+       at every ``DPHI``.
+     - model runs of the review, seeds 9944 and 9951; ``alias_move`` called
+       on a grid of ``LANES`` and ``DPHI``
+     - open
+   * - RB7-9
+     - The text is enough to build the step bit-exactly, with four gaps. By
+       hand: ``|U_j|`` and ``|V_j|`` are at most 1,016 (11 bits signed; 12
+       given); ``U'`` and ``V'`` lie in -127..127 (8 bits); a part of ``C8``
+       is at most 16 x 3 x 2 x 127^2 = 1,548,384 (22 bits; 23 given); the
+       CORDIC's state then stays below 1.6468 x 2^0.5 x 2^22 < 2^24, so 25
+       bits hold. ``w8`` lies in -4,096..4,095 and ``r`` in -2,048..2,047.
+       The gaps: ``(o DPHI) >> 1`` must be taken of the signed product (17
+       bits at least) and then reduced modulo 65,536. Reduced first, it is off
+       by half a turn for a negative ``o``, and ``n`` by 8 (the RTL takes bits
+       16:1 of a 17-bit product, which is right). ``x`` in ``U_j`` is the
+       clipped sample of Pass. The CORDIC paragraph lists the vectors it turns
+       without ``C8``. "An error of ``theta_8`` up to a quarter turn leaves
+       ``n`` right" holds only with ``r`` exact, since ``r``'s error adds.
+     - low
+     - Revise the specification (Track, Alias and CORDIC) on these four
+       points.
+     - by hand
+     - open
+   * - RB7-10
+     - The RTL does not yet have the step, so the cases ``alias_image_a`` to
+       ``_h`` and ``alias_image_8_600`` (``make alias-image``, a CI step)
+       fail on it. Commit 4a5f608 records 24 word errors in ``alias_image_a``
+       on the RTL at ec83a94, which the RTL at 4a5f608 still is. The tracker
+       will need the half sums from the matched filter, 3 segments x 2 parts
+       of 11 bits, which no port table of the specification lists, and 12 more
+       products a pulse (3 pairs, 4 each). The shared multiplier now takes 12
+       products a pulse, and a replay lasts about 20 cycles (DR-1), so 24
+       products a pulse do not fit. A pulse that waits 4 or more cycles costs
+       128 or more over two tracks, and the longest known decode, 11,899
+       cycles, would pass the goal of 12,000.
+     - medium
+     - A second 8 x 8 multiplier for ``C8`` in ``tdec_track``, or products
+       of ``C8`` in the matched filter. Add the half sums to the port tables
+       of the matched filter and the tracker. Run ``make alias-image`` and
+       the cycle budget on the new RTL.
+     - ``make alias-image`` and ``FIGURE decode_cycles`` once the RTL has the
+       step; not run by this review
+     - open
