@@ -831,10 +831,11 @@ are R13's to the last digit. What the chip should know:
   B mends it.
 - A tag more than half a spacing outside the span's edge lanes aliases into
   a lane fs/16 away, and is reported there and not cancelled, at any lane
-  count (design review RB5-4). A weaker tag whose pulses overlap a strong
-  tag's segment 3 can still move the strong tag to an image lane: 10 of
-  48,000 such windows in the reference model at ``LANES`` = 10 and ``DPHI`` =
-  512, none of 12,000 at 520 (design review RB6-5).
+  count (design review RB5-4).
+- The alias step (specification, Track, Alias) is specified while ``LANES
+  DPHI`` is at most 6,500. From 7,000 to 8,192 peak 1 can put an edge lane's
+  tag in a lane that is no image, and the step can move it to a third lane
+  (design review RB6-4, RB7-2).
 - After a move the amplitude comes from the old lane's pulse magnitudes with
   the new lane's ``K``, so the cancellation is shallower: 27.0 to 27.4 dB
   against 35.3 to 37.5 dB in the tag's own lane at ``DPHI`` = 512, and 10.3
@@ -842,8 +843,8 @@ are R13's to the last digit. What the chip should know:
   RB6-2). ``K`` holds for ``DPHI`` = 512 only, so at other spacings a tag
   cancels shallowly in its own lane too: 17.5 dB at ``LANES`` = 8 and
   ``DPHI`` = 600, lane 0's centre (RB6-3).
-- ``DPHI`` has no stated range. Edge-lane tags were reported in their own
-  lanes up to ``DPHI`` = 800 at 8 lanes and 650 at 10; at 8 lanes and
-  ``DPHI`` = 1,000 lanes 0 and 7 were wrong in 18 of 18 (RB6-4).
+- Edge-lane tags were reported in their own lanes up to ``DPHI`` = 800 at 8
+  lanes and 650 at 10; at 8 lanes and ``DPHI`` = 1,000 lanes 0 and 7 were
+  wrong in 18 of 18 (RB6-4).
 - With a wrong preferred half turn (low SNR) the scorer takes a codeword's
   twin, where the codebook holds one (RB6-9).

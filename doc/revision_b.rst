@@ -571,10 +571,11 @@ The alias step at every spacing, the twin order and a select a row
 ------------------------------------------------------------------
 
 Three more changes follow design review RB6. The tracker's alias step is
-generated at every lane count and works at any ``DPHI``: near a nonzero
-multiple of fs/16 it searches for the lane nearest the tag's frequency, with
-a guard that scales as 1/A against a weaker tag that overlaps the tag's
-segment 3 (specification, Track, Alias). Pass 2 leaves out bins by distance
+generated at every lane count and works at any ``DPHI``: when the tag's
+sample step lies a nonzero multiple of fs/16 from its lane's centre, it
+searches for the lane nearest the tag's frequency (specification, Track,
+Alias). The sample step comes from the 8-sample step between the halves of
+segments 0 to 2, which the matched filter gives as half sums. Pass 2 leaves out bins by distance
 from pass 1's lane and its images. The scorer takes, among equal values,
 the codeword whose half turn is the preferred one (specification, Score).
 For run R26's setup miss, each row of the delay line has its own tap

@@ -194,8 +194,8 @@ else ``(x - (y >>> i), y + (x >>> i), z - A_i)``, with
 The angle is the start plus ``z``, and the magnitude is the final ``x`` (gain 1.6468).
 Arithmetic is 28 bits signed. The tracker's copy of the CORDIC has a 25-bit
 state and gives the same results: every vector it turns has parts within 23
-bits signed (the coarse sum ``C``; ``y_k`` has 19 bits and ``F`` 12), so no
-state value reaches 2^24.
+bits signed (the coarse sum ``C``, ``C - C3`` and ``C8``; ``y_k`` has 19 bits
+and ``F`` 12), so no state value reaches 2^24.
 
 *Trigonometric table.* ``COS[i] = round(127 cos(2 pi i / 256))`` and
 ``SIN[i] = round(127 sin(2 pi i / 256))`` for ``i = 0..255``. The table index of
@@ -255,16 +255,18 @@ from ``DPHI`` = 432, at 8 from 547, at 6 from 745. At ``DPHI`` = 512 lanes 8
 apart are images, at ``LANES`` 9 and 10. A tag can alias once
 ``LANES DPHI`` exceeds 4,096 (a span over fs/16), image or not: at ``LANES`` = 8
 and ``DPHI`` = 546 peak 1 can pick the far edge lane, and the step below moves
-the tag back. The step below finds the sample step within +-fs/16, so it holds
-while every tag lies within fs/16 of zero frequency: for tags within half a
-spacing of the span, while ``LANES DPHI`` is at most 8,192.
+the tag back. The step below finds the sample step within +-fs/16. It is
+specified while ``LANES DPHI`` is at most 6,500: edge lanes then keep their
+tags in peak 1, and the step places tags near a lane's centre in their own
+lane (design review RB7-2). Above that the lane reported is not specified.
 
 The matched filter also gives, for segments ``j`` = 0 to 2, the half sums
 
     ``U_j(n) = sum over k = 16 j .. 16 j + 7 of t[k] x[n+k]``
 
-the sum over the segment's first 8 samples, each part (12 bits signed;
-``|U_j| <= 1,016``). ``V_j = S_j - U_j`` is the sum over its last 8. The
+the sum over the segment's first 8 clipped samples (as in Pass), each part
+(12 bits signed; ``|U_j| <= 1,016``), broadcast with ``S_j`` to the tracker
+alone (``bc_half``). ``V_j = S_j - U_j`` is the sum over its last 8. The
 tracker keeps, per pulse,
 
 * ``C3 += S'_3 conj(S'_2)``, segment 3's 15-sample step (23 bits signed a
@@ -278,11 +280,15 @@ and after done, for every lane and ``DPHI``:
 2. ``w8 = wrap(theta_8) >>> 3``, the sample step (-4,096 to 4,095);
    ``r = wrap(theta_16 - 8 o DPHI) >>> 4``, the 16-sample step's residual a
    sample; ``z = wrap(w8 - ((o DPHI) >> 1) - r)``, the sample step less the
-   lane's centre and less that residual.
-3. ``n = (z + 2048) >>> 12`` (-8 to 7), the multiple of fs/16. The step goes
-   on only if ``n`` is not 0 and ``|r| <= DPHI``. An error of ``theta_8`` up to
-   a quarter turn leaves ``n`` right; a weaker tag that overlaps the tag moves
-   ``theta_8`` by a small part of that (design review RB7).
+   lane's centre and less that residual, with ``(o DPHI) >> 1`` taken of the
+   signed product before the wrap.
+3. ``n = wrap(z + 2048) >>> 12`` (-8 to 7), the multiple of fs/16, and
+   ``g = wrap(z - 4096 n)`` (-2,048 to 2,047), its miss. The step goes on only
+   if ``n`` is not 0, ``|g| <= 768`` and ``|r| <= DPHI``. A weaker tag that
+   overlaps the tag moved ``g`` by at most 236 in 12,000 model windows; a
+   replay that starts off the tag's first sample biases ``theta_8``, and by
+   about 4,096 in ``z`` at 2 samples, which the guard refuses (design review
+   RB7-1, RB7-3).
 4. Search. The tag's frequency is ``T = delta_c + n 2^19`` from the lane's
    centre, in units of 1/128 a sample. Starting at ``m = 0`` and ``E = T``, and
    going up if ``T > 0``, else down, one lane a cycle: the next lane
@@ -618,6 +624,7 @@ Port                   Dir  Width  Function
 ``rd_data_valid``      in   1      read data present (three cycles after ``rd_ready``)
 ``rd_data``            in   64     four samples, sample ``4w+q`` at ``[16q+15:16q]``
 ``bc_*``               out         broadcast, registered (see the lane ports)
+``bc_half``            out  72     half sums ``U_j``, ``j`` = 0 to 2, with ``bc_sum`` (see the tracker)
 =====================  ===  =====  ==============================================================
 
 The matched filter waits for ``spill_known`` before it takes a word that holds a
@@ -677,6 +684,11 @@ routed block read -1.479 ns into ``bc_sum`` through select, tree and adder).
      - in
      -
      - the matched filter's broadcast (for ``S_j,k``)
+   * - ``bc_half``
+     - in
+     - 72
+     - the matched filter's half sums ``U_j`` of the broadcast, re at
+       ``[24j+11:24j]``, im at ``[24j+23:24j+12]`` for ``j`` = 0 to 2
    * - ``chain_valid``
      - in
      - 1

@@ -21,6 +21,9 @@ AMPLITUDE_GAIN = (171, 172, 175, 181, 189, 200, 215, 235, 261, 296)
 # and moves the tag to the lane nearest its frequency when the step lies n fs/16 from
 # the lane's.
 ALIAS_STEP = 4096
+# Largest miss of the sample step from its multiple of fs/16 that the step takes: a
+# replay off the tag's first sample biases the 8-sample step (design review RB7-1).
+ALIAS_GUARD = 768
 HALF_SEGMENTS = 3
 HALF_LENGTH = 8
 STORE = 4096
@@ -315,16 +318,18 @@ def alias_move(offset, lanes, dphi, long_step, half_step, delta_c):
     (0, 0, delta_c).
 
     The 8-sample step over 8 is the sample step, within +-fs/16. Less the lane's
-    centre and less the 16-sample step's residual a sample, it is n fs/16 and an
-    error. With n not 0 and that residual within a spacing, the lanes are searched
+    centre and less the 16-sample step's residual a sample, it is n fs/16 and a
+    miss. With n not 0, the miss within the guard and that residual within a
+    spacing, the lanes are searched
     from the lane toward the tag's frequency for the one nearest it; the tag moves
     there if that lane is another and the tag lies within half a spacing of its
     centre."""
     sample_step = wrap(half_step) >> 3
     residual = wrap(long_step - 8 * offset * dphi) >> 4
     distance = wrap(sample_step - ((offset * dphi) >> 1) - residual)
-    turns = (distance + ALIAS_STEP // 2) >> 12
-    if turns == 0 or abs(residual) > dphi:
+    turns = wrap(distance + ALIAS_STEP // 2) >> 12
+    miss = wrap(distance - ALIAS_STEP * turns)
+    if turns == 0 or abs(miss) > ALIAS_GUARD or abs(residual) > dphi:
         return 0, 0, delta_c
     target = delta_c + turns * (1 << 19)
     spacing = dphi * 128
