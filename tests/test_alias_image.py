@@ -45,8 +45,9 @@ def test_image_lanes_apart():
 # overlapping. Tag A must be reported in its own lane, once; tag B is not
 # checked, since away from DPHI 512 K leaves the cancellation shallow (design
 # review RB6-3) and the second decode can miss.
-SPACINGS = [(10, 432), (10, 512), (10, 546), (10, 600), (9, 512), (9, 600), (8, 512),
-            (8, 547), (8, 600), (8, 700), (7, 600), (7, 745), (6, 745), (6, 800)]
+SPACINGS = [(10, 432), (10, 512), (10, 546), (10, 600), (10, 650), (9, 512), (9, 600),
+            (9, 700), (8, 512), (8, 547), (8, 600), (8, 700), (8, 800), (7, 600), (7, 745),
+            (7, 900), (6, 745), (6, 800), (6, 1000), (6, 1080)]
 
 
 @pytest.mark.parametrize("lanes,dphi", SPACINGS)
@@ -63,3 +64,16 @@ def test_check_fails_without_the_step(monkeypatch):
     count, wrong_first, wrong_second, _ = alias_image.run(
         model, 10, 512, alias_image.PLAN_10, 200, seed=9501, strict=False)
     assert wrong_first > 0
+
+
+def test_multiple_wraps():
+    """n is taken from wrap(z + 2048), so a z of 30,720 or more gives n = -8, not 8
+    (design review RB7-8). LANES 10, DPHI 6,400, r = 0: lane 0 (centre -28,800)
+    with w8 = 3,200 has z = 32,000, n = -8 and g = -768, and no lane lies below
+    it, so the tag stays (n = 8 would move it 5 lanes up); lane 9 with w8 = -3,200
+    has z = -32,000, n = -8, and moves 5 lanes down."""
+    for lane, half_step, expected in ((0, 8 * 3200, (0, 0)), (9, -8 * 3200, (-5, -8))):
+        offset = model.lane_offset(lane, 10)
+        long_step = (8 * offset * 6400) % model.TURN
+        moved, turns, _ = model.alias_move(offset, 10, 6400, long_step, half_step % model.TURN, 0)
+        assert (moved, turns) == expected, (lane, moved, turns)
