@@ -89,9 +89,14 @@ module tdec_lane (
   // scan chains are stitched by the flow
   assign scan_out = 1'b0;
 
+  // Every gate of the tile whose registers have an asynchronous reset is open
+  // while rst_n is low, so those registers also take the reset at a clock
+  // edge. A reset that is already low when the simulation starts gives no
+  // falling edge, and a register behind a closed gate would keep its start
+  // value.
   tdec_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (clock_enable),
+    .enable      (clock_enable || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (lane_clk)
   );
@@ -181,12 +186,12 @@ module tdec_lane (
   );
 
   // The phasor registers change only at configuration writes, commits and
-  // loads, so their enables are clock gates in place of a multiplexer at each
-  // flop.
+  // loads, and in reset, so their enables are clock gates in place of a
+  // multiplexer at each flop.
   for (genvar i = 0; i < 8; i++) begin : g_pending
     tdec_clock_gate u_clock_gate (
       .clk         (lane_clk),
-      .enable      (phasor_we && (phasor_addr == 3'(i))),
+      .enable      ((phasor_we && (phasor_addr == 3'(i))) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (pending_clk[i])
     );
@@ -202,7 +207,7 @@ module tdec_lane (
 
   tdec_clock_gate u_shadow_clock_gate (
     .clk         (lane_clk),
-    .enable      (phasor_commit),
+    .enable      (phasor_commit || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (shadow_clk)
   );
@@ -221,7 +226,7 @@ module tdec_lane (
 
   tdec_clock_gate u_in_use_clock_gate (
     .clk         (lane_clk),
-    .enable      (phasor_load),
+    .enable      (phasor_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (in_use_clk)
   );

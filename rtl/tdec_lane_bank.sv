@@ -102,12 +102,12 @@ module tdec_lane_bank (
   // running peak over the last pulse
   // The first candidate of a pass is taken whatever its value, so that all-zero
   // banks report their lowest bin that is not left out. The peak registers
-  // are clocked through a gate that opens for a clear or an update.
+  // are clocked through a gate that opens for a clear, an update or the reset.
   assign peak_update = compare_q && (!peak_found_q || compare_value_q > peak_value);
 
   tdec_clock_gate u_peak_clock_gate (
     .clk         (clk),
-    .enable      (peak_clear_q || peak_update),
+    .enable      (peak_clear_q || peak_update || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (peak_clk)
   );
