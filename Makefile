@@ -28,7 +28,7 @@ SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 BANK     := RM_IHPSG13_1P_256x32_c2_bm_bist
 WIDE     := RM_IHPSG13_1P_256x64_c2_bm_bist
 
-.PHONY: all model cases bench budget spill straddle alias alias-image twin mf-delay power-window mbist-race unit-lane unit-dft mbist-lead unit-reset unit-reset-seeds reset-review unit-track fourstate synth-lane synth-top floorplan place-lane route-lane views-lane place-top \
+.PHONY: all model cases bench budget spill straddle alias alias-image random-start twin mf-delay power-window mbist-race unit-lane unit-dft mbist-lead unit-reset unit-reset-seeds reset-review unit-track fourstate synth-lane synth-top floorplan place-lane route-lane views-lane place-top \
   route-top early ir-estimate netlists mbist-sim scan-check scan-netlists scan-sim scan-sim-mutant tdo-cone signoff clean FORCE
 all: place-top
 
@@ -85,6 +85,9 @@ straddle:
 # lanes fs/16 apart at LANES 10 and 9 (tests/budget, specification, Track)
 alias:
 	$(MAKE) -C tests/budget BUILD=$(B)/budget alias
+# test clean from 60 random power-up states, RTL (tests/budget)
+random-start:
+	$(MAKE) -C tests/budget BUILD=$(B)/budget random-start
 # tags next to an image lane with a weaker tag overlapping each pulse
 # (tests/budget, specification, Track, Alias)
 alias-image:

@@ -21,7 +21,7 @@ VERILATOR := verilator --binary --timing -j 2 +define+FUNCTIONAL -Wno-fatal -Wno
 PERIODS := 7.299 10.055
 LIMIT   := 12000
 
-.PHONY: all spill straddle alias twin $(PERIODS)
+.PHONY: all spill straddle alias twin random-start $(PERIODS)
 all: $(PERIODS)
 
 $(BUILD)/obj/tdec_tb: $(ROOT)/tb/tdec_tb.sv $(CELLS) $(addprefix $(ROOT)/,$(RTL))
@@ -107,4 +107,29 @@ $(ALIAS_RUNS) $(IMAGE_RUNS): %: $(BUILD)/obj_lanes_$$(word 2,$$(subst @, ,$$*))/
 	    echo "$$case at LANES $$lanes, $$period ns: PASS"; \
 	  else \
 	    tail -5 $$log; echo "$$case at LANES $$lanes, $$period ns: FAIL"; false; \
+	  fi
+
+# Test clean on the locked testbench from random power-up states: the RTL built
+# with every register and memory at a random start (--x-initial unique) and
+# each run reseeded, seeds 1 to 60, at 137 MHz; each run must pass. A core
+# reset that is already low at the start gives the tiles no falling edge, so
+# their registers behind closed gates must reset at a clock edge.
+START_SEEDS := $(shell seq 1 60)
+START_RUNS  := $(addprefix start@,$(START_SEEDS))
+random-start: $(START_RUNS)
+
+$(BUILD)/obj_start/tdec_tb: $(ROOT)/tb/tdec_tb.sv $(CELLS) $(addprefix $(ROOT)/,$(RTL))
+	mkdir -p $(BUILD)/obj_start
+	$(VERILATOR) --x-initial unique --x-assign unique --top-module tdec_tb -Mdir $(BUILD)/obj_start -o tdec_tb \
+	  $^ $(MACROS) > $(BUILD)/compile_start.log 2>&1 || (tail -40 $(BUILD)/compile_start.log; false)
+
+.PHONY: $(START_RUNS)
+$(START_RUNS): start@%: $(BUILD)/obj_start/tdec_tb
+	@log=$(BUILD)/start_$*.log; \
+	  (cd $(ROOT) && $(BUILD)/obj_start/tdec_tb +test=clean +period_ns=7.299 +verilator+rand+reset+2 \
+	    +verilator+seed+$* > $$log 2>&1) || true; \
+	  if grep -q "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "clean from random start, seed $*: PASS"; \
+	  else \
+	    tail -3 $$log; echo "clean from random start, seed $*: FAIL"; false; \
 	  fi
