@@ -8,6 +8,11 @@
 // cycle after its taps. The broadcast, its tag and done follow one cycle later
 // in step: every bc_ output is the one a tree without that register would give,
 // one cycle later.
+// Segments 0 to 2 have a second tree, over their first 4 chips (8 samples),
+// with the same chip weights and registers: bc_half holds these half sums U_j,
+// each part 12 bits, {im, re} for j = 0..2, broadcast with bc_sum. A flip pair
+// of chips 3 and 4 straddles the half boundary, so the line gives chip 3 by
+// itself (half_taps).
 module tdec_mf (
   input  logic         clk,
   input  logic         rst_n,
@@ -31,7 +36,8 @@ module tdec_mf (
   output logic         bc_pass,
   output logic [3:0]   bc_pulse,
   output logic [6:0]   bc_bin,
-  output logic [103:0] bc_sum
+  output logic [103:0] bc_sum,
+  output logic [71:0]  bc_half
 );
 
   localparam logic [30:0] CODE        = 31'h167C6EA1;
@@ -94,6 +100,10 @@ module tdec_mf (
   logic [3:0]   flip;
   logic [12:0]  segment_sum [4];
   logic [12:0]  real_sum_q [4];
+  logic [26:0]  half_taps;
+  logic [2:0]   half_flip;
+  logic [11:0]  half_sum [3];
+  logic [11:0]  real_half_q [3];
 
   assign start_pass   = pass_start && !busy;
   assign start_replay = replay_start && !busy && !pass_start;
@@ -284,7 +294,9 @@ module tdec_mf (
     .byte_index  (byte_index_q),
     .word        (current_q),
     .taps        (taps),
-    .flip        (flip)
+    .flip        (flip),
+    .half_taps   (half_taps),
+    .half_flip   (half_flip)
   );
 
   for (genvar j = 0; j < 4; j++) begin : g_segment
@@ -301,11 +313,30 @@ module tdec_mf (
     );
   end
 
+  // half segments: chips 0 to 2 from the segment's taps, chip 3 by itself;
+  // only the pair of chips 1 and 2 flips
+  for (genvar j = 0; j < 3; j++) begin : g_half
+    tdec_mf_segment #(
+      .CHIPS (4),
+      .WIDTH (12),
+      .SIGNS (8'(CODE >> (8*j)) & 8'h0F),
+      .FLIPS (8'(FLIPS >> (8*j)) & 8'h07)
+    ) u_half (
+      .clk  (clk),
+      .taps ({half_taps[9*j +: 9], taps[72*j +: 27]}),
+      .flip (half_flip[j]),
+      .sum  (half_sum[j])
+    );
+  end
+
   // broadcast: I sums from the first cycle of the sample, Q sums from the second,
   // each a cycle after its taps; emit and its tag wait the same cycle
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
       real_sum_q[j] <= segment_sum[j];
+    end
+    for (int j = 0; j < 3; j++) begin
+      real_half_q[j] <= half_sum[j];
     end
     emit_replay_q   <= replay_mode_q;
     emit_position_q <= position_q;
@@ -329,6 +360,10 @@ module tdec_mf (
       for (int j = 0; j < 4; j++) begin
         bc_sum[26*j +: 13]      <= real_sum_q[j];
         bc_sum[26*j + 13 +: 13] <= segment_sum[j];
+      end
+      for (int j = 0; j < 3; j++) begin
+        bc_half[24*j +: 12]      <= real_half_q[j];
+        bc_half[24*j + 12 +: 12] <= half_sum[j];
       end
     end
   end

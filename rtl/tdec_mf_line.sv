@@ -5,7 +5,9 @@
 // pass, all eight for a word in a replay. No register therefore has a
 // multiplexer in front of it, and each column has its own clock gate. The
 // taps select a part and the columns by the byte that enters next, through
-// select registers that step with byte_index.
+// select registers that step with byte_index. For the half segments it also
+// gives chip 3 of segments 0 to 2 by itself (half_taps), and a flip for their
+// chips 1 and 2 (half_flip).
 module tdec_mf_line (
   input  logic         clk,
   input  logic         test_enable,
@@ -15,7 +17,9 @@ module tdec_mf_line (
   input  logic [2:0]   byte_index,
   input  logic [63:0]  word,
   output logic [278:0] taps,
-  output logic [3:0]   flip
+  output logic [3:0]   flip,
+  output logic [26:0]  half_taps,
+  output logic [2:0]   half_flip
 );
 
   localparam int ROWS   = 16;
@@ -90,8 +94,9 @@ module tdec_mf_line (
   // Each row has its own copy of the select: a one-hot ring of e[1:0] and the
   // flip, loaded with byte_index (e = 6) and stepped with it. The rows'
   // multiplexers then take register outputs with no decode, and each select
-  // bit drives one row's 18 bits. Only rows 15, 11, 7 and 3 read their flip,
-  // so synthesis keeps those four flip copies and drops the rest.
+  // bit drives one row's 18 bits. Rows 15, 11, 7 and 3 read their flip for the
+  // segments, rows 14, 13, 10, 9, 6 and 5 for the half segments; synthesis
+  // keeps the flip copies that are read and drops the rest.
   for (genvar g = 0; g < GROUPS; g++) begin : gen_select
     logic [3:0] select_q;
     logic       flip_q;
@@ -110,9 +115,14 @@ module tdec_mf_line (
     assign flip_group[g] = flip_q;
   end
 
-  // segment s's flip from the copy of its first row
+  // segment s's flip from the copy of its first row; the half segment's from
+  // that of its second row, which chips 1 and 2 read
   for (genvar s = 0; s < 4; s++) begin : gen_flip
     assign flip[s] = flip_group[15 - 4*s];
+  end
+
+  for (genvar s = 0; s < 3; s++) begin : gen_half_flip
+    assign half_flip[s] = flip_group[14 - 4*s];
   end
 
   // low and high pair of each row, from the row's own select
@@ -150,6 +160,17 @@ module tdec_mf_line (
           taps[9*c +: 9] = high[14 - c/2];
         end
       end
+    end
+  end
+
+  // half taps
+  // Chip 3 of segment s (c = 8s + 3) and chip 4, its partner across the half
+  // boundary, read row 13 - 4s. The half segment needs chip 3 alone, so it
+  // takes the high pair, or the low one under a flip, by that row's own flip
+  // copy; the segment's taps and flips carry no extra select.
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      half_taps[9*s +: 9] = flip_group[13 - 4*s] ? low[13 - 4*s] : high[13 - 4*s];
     end
   end
 

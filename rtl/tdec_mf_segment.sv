@@ -5,25 +5,27 @@
 // of chips with opposite weights, so the count of -1 chips and the offset stay.
 // A carry-save tree reduces the taps and the offset to two rows. The two rows
 // are registered, and one adder sums them in the next cycle, so sum is the
-// segment sum of the taps one cycle before.
+// segment sum of the taps one cycle before. The sum is modulo 2^WIDTH: 13 bits
+// hold a segment's 8 chips, 12 bits the 4 chips of a half segment.
 module tdec_mf_segment #(
   parameter int         CHIPS = 8,
+  parameter int         WIDTH = 13,
   parameter logic [7:0] SIGNS = 8'hFF,
   parameter logic [7:0] FLIPS = 8'h00
 ) (
   input  logic               clk,
   input  logic [9*CHIPS-1:0] taps,
   input  logic               flip,
-  output logic [12:0]        sum
+  output logic [WIDTH-1:0]   sum
 );
 
-  logic [12:0] rows [CHIPS + 1];
-  logic [12:0] sum_row;
-  logic [12:0] carry_row;
-  logic [12:0] sum_row_q;
-  logic [12:0] carry_row_q;
+  logic [WIDTH-1:0] rows [CHIPS + 1];
+  logic [WIDTH-1:0] sum_row;
+  logic [WIDTH-1:0] carry_row;
+  logic [WIDTH-1:0] sum_row_q;
+  logic [WIDTH-1:0] carry_row_q;
 
-  function automatic logic [12:0] offset();
+  function automatic logic [WIDTH-1:0] offset();
     int total;
     total = -256 * CHIPS;
     for (int c = 0; c < CHIPS; c++) begin
@@ -31,7 +33,7 @@ module tdec_mf_segment #(
         total += 1;
       end
     end
-    return 13'(total);
+    return WIDTH'(total);
   endfunction
 
   always_comb begin
@@ -40,14 +42,14 @@ module tdec_mf_segment #(
       logic       negative;
       tap      = taps[9*c +: 9];
       negative = !SIGNS[c] ^ (FLIPS[c] && flip);
-      rows[c]  = 13'({!tap[8], tap[7:0]} ^ {9{negative}});
+      rows[c]  = WIDTH'({!tap[8], tap[7:0]} ^ {9{negative}});
     end
     rows[CHIPS] = offset();
   end
 
   tdec_lane_compress #(
     .ROWS  (CHIPS + 1),
-    .WIDTH (13)
+    .WIDTH (WIDTH)
   ) u_compress (
     .rows  (rows),
     .sum   (sum_row),

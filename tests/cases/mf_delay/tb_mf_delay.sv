@@ -3,6 +3,7 @@
 // waits, read refusals, test_enable and resets in mid-pass. The broadcast and
 // done of tdec_mf must equal the reference's one cycle earlier, and busy,
 // rd_valid and rd_addr must equal the reference's in the same cycle.
+// The reference has no half sums; the lane unit bench checks bc_half.
 `timescale 1ns/1ps
 module tb_mf_delay;
 
@@ -83,7 +84,8 @@ module tb_mf_delay;
     .bc_pass         (d_bc_pass),
     .bc_pulse        (d_bc_pulse),
     .bc_bin          (d_bc_bin),
-    .bc_sum          (d_bc_sum)
+    .bc_sum          (d_bc_sum),
+    .bc_half         ()
   );
 
   // sample store, answering the reference's reads three cycles after the grant

@@ -1,4 +1,4 @@
-// Unit testbench of tdec_mf against segment sums computed directly
+// Unit testbench of tdec_mf against segment sums and half sums computed directly
 // A behavioural sample store answers word reads three cycles after they are
 // taken, with random refusals in some runs. Passes check every position's sums,
 // its order and the pair timing; replays check single positions at every
@@ -29,6 +29,7 @@ module tdec_mf_tb;
   logic [3:0]   bc_pulse;
   logic [6:0]   bc_bin;
   logic [103:0] bc_sum;
+  logic [71:0]  bc_half;
 
   logic [63:0]  store [1024];
   logic [2:0]   granted_q = '0;
@@ -37,6 +38,7 @@ module tdec_mf_tb;
   int           cycle = 0;
   int           checks = 0;
   int           errors = 0;
+  int           half_checks = 0;
 
   always #5 clk = !clk;
 
@@ -63,7 +65,8 @@ module tdec_mf_tb;
     .bc_pass         (bc_pass),
     .bc_pulse        (bc_pulse),
     .bc_bin          (bc_bin),
-    .bc_sum          (bc_sum)
+    .bc_sum          (bc_sum),
+    .bc_half         (bc_half)
   );
 
   // sample store: data three cycles after the read is taken
@@ -121,6 +124,22 @@ module tdec_mf_tb;
     return sums;
   endfunction
 
+  // half sums: the first 8 samples of segments 0 to 2, the segment's chip weights
+  function automatic logic [71:0] expected_half(input int n);
+    logic [71:0] sums = '0;
+    for (int j = 0; j < 3; j++) begin
+      for (int p = 0; p < 2; p++) begin
+        int total = 0;
+        for (int k = 16 * j; k <= 16 * j + 7; k++) begin
+          int chip = CODE[k / 2] ? 1 : -1;
+          total += chip * window_part(n + k, p);
+        end
+        sums[24 * j + 12 * p +: 12] = 12'(total);
+      end
+    end
+    return sums;
+  endfunction
+
   task automatic fill_store();
     for (int w = 0; w < 1024; w++) begin
       store[w] = {$urandom, $urandom};
@@ -137,25 +156,29 @@ module tdec_mf_tb;
   int           seen_position [$];
   int           seen_cycle [$];
   logic [103:0] seen_sums [$];
+  logic [71:0]  seen_half [$];
   bit           seen_replay [$];
   bit           seen_pass [$];
   int           done_count;
   int           done_cycle;
   logic [103:0] held_sums;
+  logic [71:0]  held_half;
   bit           held_check = 1'b0;
 
   always @(posedge clk) begin
     if (held_check) begin
-      check(bc_sum == held_sums, "broadcast sums held for two cycles");
+      check(bc_sum == held_sums && bc_half == held_half, "broadcast sums held for two cycles");
     end
     held_check = 1'b0;
     if (bc_valid === 1'b1) begin
       seen_position.push_back(128 * int'(bc_pulse) + int'(bc_bin));
       seen_cycle.push_back(cycle);
       seen_sums.push_back(bc_sum);
+      seen_half.push_back(bc_half);
       seen_replay.push_back(bc_replay);
       seen_pass.push_back(bc_pass);
       held_sums = bc_sum;
+      held_half = bc_half;
       held_check = 1'b1;
     end
     if (done === 1'b1) begin
@@ -168,6 +191,7 @@ module tdec_mf_tb;
     seen_position.delete();
     seen_cycle.delete();
     seen_sums.delete();
+    seen_half.delete();
     seen_replay.delete();
     seen_pass.delete();
     done_count = 0;
@@ -202,12 +226,15 @@ module tdec_mf_tb;
     repeat (3) @(negedge clk);
     check(seen_position.size() == 2048, $sformatf("%s: %0d positions broadcast", label, seen_position.size()));
     for (int n = 0; n < seen_position.size(); n++) begin
-      if (seen_position[n] != n || seen_replay[n] || seen_pass[n] != id || seen_sums[n] != expected_sums(n)) begin
+      if (seen_position[n] != n || seen_replay[n] || seen_pass[n] != id || seen_sums[n] != expected_sums(n)
+          || seen_half[n] != expected_half(n)) begin
         mismatches++;
         if (mismatches <= 3) begin
-          $display("  %s: broadcast %0d is position %0d, sums %h, expected %h", label, n, seen_position[n], seen_sums[n], expected_sums(n));
+          $display("  %s: broadcast %0d is position %0d, sums %h, half sums %h, expected %h %h", label, n,
+                   seen_position[n], seen_sums[n], seen_half[n], expected_sums(n), expected_half(n));
         end
       end
+      half_checks++;
       if (n % 2 == 1 && seen_cycle[n] - seen_cycle[n-1] != 2) begin
         pair_faults++;
       end
@@ -236,8 +263,9 @@ module tdec_mf_tb;
     end
     cycles = done_cycle - start_cycle;
     check(seen_position.size() == 1 && seen_position[0] == position && seen_replay[0]
-          && seen_sums[0] == expected_sums(position),
+          && seen_sums[0] == expected_sums(position) && seen_half[0] == expected_half(position),
           $sformatf("replay of position %0d: %0d broadcasts", position, seen_position.size()));
+    half_checks++;
     check(done_count == 1 && done_cycle == seen_cycle[0] + 1, $sformatf("replay of position %0d: done", position));
   endtask
 
@@ -274,7 +302,7 @@ module tdec_mf_tb;
     end
     refuse_percent = 0;
 
-    $display("tdec_mf_tb: %0d checks, %0d errors", checks, errors);
+    $display("tdec_mf_tb: %0d checks, %0d errors; half sums compared at %0d broadcasts", checks, errors, half_checks);
     if (errors == 0) begin
       $display("PASS");
     end else begin
