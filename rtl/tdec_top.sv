@@ -110,6 +110,7 @@ module tdec_top #(
   logic [3:0]          bc_pulse;
   logic [6:0]          bc_bin;
   logic [103:0]        bc_sum;
+  logic [71:0]         bc_half;
 
   // lanes
   logic [LANES-1:0]    lane_enable;
@@ -408,7 +409,8 @@ module tdec_top #(
     .bc_pass         (bc_pass),
     .bc_pulse        (bc_pulse),
     .bc_bin          (bc_bin),
-    .bc_sum          (bc_sum)
+    .bc_sum          (bc_sum),
+    .bc_half         (bc_half)
   );
 
   // Doppler lanes
@@ -537,6 +539,7 @@ module tdec_top #(
     .replay_done  (mf_done),
     .bc_valid     (bc_valid),
     .bc_sum       (bc_sum),
+    .bc_half      (bc_half),
     .chain_valid  (chain_valid[LANES]),
     .chain_data   (chain_word),
     .done         (track_done),

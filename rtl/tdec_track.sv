@@ -7,10 +7,12 @@
 // per-pulse phases in order at the head of the pulse store, turning it a pulse at a time,
 // and uses the trigonometric table and the multiplier while the tracker is idle.
 // A lane whose centre lies a nonzero multiple of fs/16 from a tag's sees the tag too.
-// After done the tracker turns the two halves of the coarse sum, the 16-sample steps
-// and the 15-sample step, into the sample step. When that lies near such an alias it
-// searches the lanes for the one nearest the tag's frequency and moves the tag there:
-// the lane, the coarse and fine residuals, the amplitude's K and the phases.
+// Beside the coarse products a second multiplier accumulates the 8-sample step between
+// the halves of segments 0 to 2. After done the tracker turns the 16-sample steps and
+// the 8-sample step into the sample step. When that lies a nonzero multiple of fs/16
+// from the lane's it searches the lanes for the one nearest the tag's frequency and
+// moves the tag there: the lane, the coarse and fine residuals, the amplitude's K and
+// the phases.
 module tdec_track #(
   parameter int LANES = 8
 ) (
@@ -26,6 +28,7 @@ module tdec_track #(
   input  logic         replay_done,
   input  logic         bc_valid,
   input  logic [103:0] bc_sum,
+  input  logic [71:0]  bc_half,
   input  logic         chain_valid,
   input  logic [37:0]  chain_data,
   output logic         done,
@@ -83,6 +86,19 @@ module tdec_track #(
   logic signed [22:0] coarse_operand;
   logic signed [22:0] coarse_sum;
   logic               pairs_finished;
+
+  // half-segment products
+  logic signed [7:0]  first_re [3];
+  logic signed [7:0]  first_im [3];
+  logic signed [7:0]  last_re [3];
+  logic signed [7:0]  last_im [3];
+  logic signed [7:0]  half_factor_a;
+  logic signed [7:0]  half_factor_b;
+  logic signed [15:0] half_product;
+  logic signed [22:0] half_re;
+  logic signed [22:0] half_im;
+  logic signed [22:0] half_operand;
+  logic signed [22:0] half_sum;
 
   // CORDIC jobs
   logic               chain_held;
@@ -204,12 +220,24 @@ module tdec_track #(
   // a replay's position, with the bin held from the start
   assign replay_pos = {replay_pulse, bin_held};
 
-  // broadcast capture: S' = S >>> 4 of each part
+  // broadcast capture: S' = S >>> 4 of each part; for j = 0..2 the halves U' = U >>> 3
+  // and V' = (S - U) >>> 3, U over the segment's first 8 samples and S - U over its
+  // last 8. |U| and |S - U| are at most 1,016, so 8 bits hold U' and V'.
   always_ff @(posedge clk) begin
     if (take_sums) begin
       for (int j = 0; j < 4; j++) begin
         segment_re[j] <= bc_sum[26*j+4 +: 9];
         segment_im[j] <= bc_sum[26*j+17 +: 9];
+      end
+      for (int j = 0; j < 3; j++) begin
+        logic [12:0] rest_re;
+        logic [12:0] rest_im;
+        rest_re     = bc_sum[26*j +: 13] - 13'(signed'(bc_half[24*j +: 12]));
+        rest_im     = bc_sum[26*j+13 +: 13] - 13'(signed'(bc_half[24*j+12 +: 12]));
+        first_re[j] <= bc_half[24*j+3 +: 8];
+        first_im[j] <= bc_half[24*j+15 +: 8];
+        last_re[j]  <= rest_re[10:3];
+        last_im[j]  <= rest_im[10:3];
       end
     end
   end
@@ -270,6 +298,15 @@ module tdec_track #(
     product_subtract  <= factor_subtract;
   end
 
+  // Half-segment multiplier, in step with the coarse products: step 4j + 0..3 takes
+  // V'_j and U'_j as the coarse products take S'_j+1 and S'_j, so C8, the sum of
+  // V'_j conj(U'_j), accumulates with the same parts and signs.
+  always_ff @(posedge clk) begin
+    half_factor_a <= pair_a_imaginary ? last_im[pair_segment] : last_re[pair_segment];
+    half_factor_b <= pair_b_imaginary ? first_im[pair_segment] : first_re[pair_segment];
+    half_product  <= half_factor_a * half_factor_b;
+  end
+
   // coarse accumulation, 23 bits a part, one part a cycle
   assign coarse_operand = product_imaginary ? coarse_im : coarse_re;
   assign coarse_sum     = coarse_operand + (23'(product) ^ {23{product_subtract}}) + {22'd0, product_subtract};
@@ -282,6 +319,21 @@ module tdec_track #(
       coarse_im <= coarse_sum;
     end else if (product_pair) begin
       coarse_re <= coarse_sum;
+    end
+  end
+
+  // C8 accumulation, 23 bits a part
+  assign half_operand = product_imaginary ? half_im : half_re;
+  assign half_sum     = half_operand + (23'(half_product) ^ {23{product_subtract}}) + {22'd0, product_subtract};
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      half_re <= 23'sd0;
+      half_im <= 23'sd0;
+    end else if (product_pair && product_imaginary) begin
+      half_im <= half_sum;
+    end else if (product_pair) begin
+      half_re <= half_sum;
     end
   end
 
@@ -668,14 +720,16 @@ module tdec_track #(
 
   assign phase_head = phase[15:0] - alias_phase;
 
-  // Alias. The 15-sample step of segments 2 to 3 accumulates beside the coarse sum;
-  // the coarse sum less it holds the 16-sample steps. After the coarse job the CORDIC
-  // turns the two, and the sample step is their difference. Less the lane's centre
-  // o DPHI / 2 and less the 16-sample step's residual a sample, it is a multiple n of
-  // fs/16 (4,096) and an error. With n not 0, the error within the guard and the
-  // residual within a spacing, the lanes are searched, one a cycle, from the lane
-  // toward the tag's frequency, delta_c + n 2^19 in units of 1/128 a sample, for the
-  // lane nearest it. The tag moves there when that is another lane and the tag lies
+  // Alias. The product of segments 2 and 3 accumulates beside the coarse sum C as C3,
+  // and C - C3 holds the 16-sample steps of segments 0 to 2. After the coarse job the
+  // CORDIC turns C - C3 (theta_16) and then C8 (theta_8), the 8-sample step between
+  // the halves of segments 0 to 2. The sample step is wrap(theta_8) >>> 3, within
+  // +-fs/16. Less the lane's centre o DPHI / 2 and less the 16-sample step's residual
+  // a sample, r = wrap(theta_16 - 8 o DPHI) >>> 4, it is a multiple n of fs/16
+  // (4,096) and an error. With n not 0 and |r| within a spacing, the lanes are
+  // searched, one a cycle, from the lane toward the tag's frequency,
+  // delta_c + n 2^19 in units of 1/128 a sample, for the lane nearest it. The tag
+  // moves there when that is another lane and the tag lies
   // within half a spacing of its centre: the peak moves its lane, a cycle later the
   // amplitude's product runs again with the new lane's K, delta_c becomes the
   // residual in the new lane, theta_f changes by as much, and the phases turn back
@@ -694,16 +748,12 @@ module tdec_track #(
   logic               move_q;
   logic [15:0]        shift_q;
   logic [15:0]        long_angle;
-  logic [15:0]        step_error;
+  logic [15:0]        sample_step;
   logic [15:0]        long_residual;
   logic [11:0]        sample_residual;
   logic [11:0]        residual_size;
   logic [15:0]        distance;
-  logic [15:0]        distance_biased;
   logic [3:0]         turns_now;
-  logic [11:0]        miss;
-  logic [11:0]        miss_size;
-  logic [11:0]        guard;
   logic               near_alias;
   logic [3:0]         turns;
   logic signed [20:0] target_now;
@@ -768,27 +818,22 @@ module tdec_track #(
     end
   end
 
-  // step 0 idle, 1 long job waiting, 2 long job running, 3 short job waiting,
-  // 4 short job running, 5 multiple and miss, 6 search, 7 decision, 8 move; the
-  // CORDIC is free once the tracker is done
+  // step 0 idle, 1 long job waiting, 2 long job running, 3 half job waiting,
+  // 4 half job running, 5 multiple, 6 search, 7 decision, 8 move; the CORDIC is
+  // free once the tracker is done
   assign alias_start = !cordic_busy && ((step == 4'd1) || (step == 4'd3));
-  assign alias_x     = (step == 4'd1) ? 28'(coarse_re - short_re) : 28'(short_re);
-  assign alias_y     = (step == 4'd1) ? 28'(coarse_im - short_im) : 28'(short_im);
+  assign alias_x     = (step == 4'd1) ? 28'(coarse_re - short_re) : 28'(half_re);
+  assign alias_y     = (step == 4'd1) ? 28'(coarse_im - short_im) : 28'(half_im);
 
-  // at the short job's end the distance, a cycle later its multiple n of 4,096 and
-  // its miss
-  assign step_error      = long_angle - cordic_angle - offset_product[16:1];
+  // at the half job's end the distance z = wrap(w - o DPHI / 2 - r), w the sample
+  // step; a cycle later its multiple n = (z + 2,048) >>> 12 of 4,096
+  assign sample_step     = {{3{cordic_angle[15]}}, cordic_angle[15:3]};
   assign long_residual   = long_angle - {offset_product[12:0], 3'd0};
   assign sample_residual = long_residual[15:4];
   assign residual_size   = sample_residual[11] ? (12'd0 - sample_residual) : sample_residual;
-  assign distance        = step_error - {{4{sample_residual[11]}}, sample_residual};
-  assign distance_biased = distance_q + 16'd2048;
-  assign turns_now       = distance_biased[15:12];
-  assign miss            = distance_biased[11:0] - 12'd2048;
-  assign miss_size       = miss[11] ? (12'd0 - miss) : miss;
-  // guard 2^16 >> bitlength(A), at most 2,048
-  assign guard           = amplitude[7] ? 12'd256 : (amplitude[6] ? 12'd512 : (amplitude[5] ? 12'd1024 : 12'd2048));
-  assign near_alias      = (turns_now != 4'd0) && (miss_size <= guard) && residual_ok_q;
+  assign distance        = sample_step - offset_product[16:1] - {{4{sample_residual[11]}}, sample_residual};
+  assign turns_now       = distance_q[15:12] + {3'd0, distance_q[11]};
+  assign near_alias      = (turns_now != 4'd0) && residual_ok_q;
 
   // The search works in sixteenths of a step a sample: the tag's frequency from the
   // lane's centre is delta_c / 8 + 65,536 n, and a lane is 16 DPHI. A lane is taken

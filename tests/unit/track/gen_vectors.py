@@ -1,20 +1,35 @@
 #!/usr/bin/env python3
-"""Writes stimulus and expected results for the tracker, scorer and canceller benches."""
+"""Writes stimulus and expected results for the tracker, scorer and canceller benches.
+
+The tracker's results at its done come from ref.py; those after the alias step (the
+lane move, the residuals, the amplitude and the phase correction) from the reference
+model's track (model/tdec_model.py)."""
 
 import argparse
 import math
 import pathlib
 import random
+import sys
+
+import numpy as np
 
 import ref
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3] / "model"))
+import tdec_model as model  # noqa: E402
+
 MAX_LANES = 10
+# |U| and |S - U| of a segment's halves are at most 8 x 127
+HALF_LIMIT = 1016
 
 
-def random_offset(rng):
-    """A lane offset 2h - (LANES - 1) for LANES from 6 to 10."""
-    lanes = rng.randint(6, MAX_LANES)
+def random_offset(rng, lanes=None):
+    """A lane offset 2h - (LANES - 1), for LANES given or from 6 to 10."""
+    if lanes is None:
+        lanes = rng.randint(6, MAX_LANES)
     return 2 * rng.randrange(lanes) - (lanes - 1)
+
+
 SEGMENTS = [(0, 16), (16, 32), (32, 48), (48, 62)]
 CENTRES = [7.5, 23.5, 39.5, 54.5]
 
@@ -24,10 +39,11 @@ def template(k):
 
 
 def phasors(offset, dphi=512):
-    """Lane phasors as the reset grid gives them (rounded halves away from zero)."""
+    """Lane phasors for the lane's centre o DPHI / 2 a sample (rounded halves away from
+    zero); at DPHI 512 those of the reset grid."""
     result = []
     for centre in CENTRES:
-        a = -2 * math.pi * offset * centre / 256
+        a = -2 * math.pi * offset * dphi * centre / 131072
         result.append((ref.round_away(15 * math.cos(a)), ref.round_away(15 * math.sin(a))))
     return result
 
@@ -36,9 +52,10 @@ def clip8(value):
     return max(-128, min(127, value))
 
 
-def tag_window(rng, d, offset, dphi, amplitude, noise, codeword):
-    """Samples 0..2108 of a window holding one tag at bin d, pulses at d + 128k."""
-    residual = rng.uniform(-0.5, 0.5) * dphi / 65536
+def tag_window(rng, d, offset, dphi, amplitude, noise, codeword, spread=0.5):
+    """Samples 0..2108 of a window holding one tag at bin d, pulses at d + 128k, within
+    spread of a lane spacing from the centre of the lane at offset."""
+    residual = rng.uniform(-spread, spread) * dphi / 65536
     turns = offset * dphi / 131072 + residual
     start = rng.random()
     samples = []
@@ -68,6 +85,72 @@ def segment_sums(samples, position):
     return sums
 
 
+def half_sums(samples, position):
+    """U_j over the first 8 samples of segments 0 to 2."""
+    sums = []
+    for first, _ in SEGMENTS[:3]:
+        re = 0
+        im = 0
+        for k in range(first, first + 8):
+            x_re, x_im = samples[position + k]
+            re += template(k) * max(-127, min(127, x_re))
+            im += template(k) * max(-127, min(127, x_im))
+        sums.append((re, im))
+    return sums
+
+
+def random_halves(rng, sums, limit=HALF_LIMIT):
+    """Half sums U_j for the segment sums S_j, j = 0..2, with |U| and |S - U| at most
+    limit (and HALF_LIMIT)."""
+    halves = []
+    for s_re, s_im in sums[:3]:
+        pair = []
+        for part in (s_re, s_im):
+            low = max(-limit, part - HALF_LIMIT, -HALF_LIMIT)
+            high = min(limit, part + HALF_LIMIT, HALF_LIMIT)
+            pair.append(rng.randint(low, high) if low <= high else max(-HALF_LIMIT, min(HALF_LIMIT, part)))
+        halves.append(tuple(pair))
+    return halves
+
+
+def model_track(y, sums, halves, d, offset, lanes, dphi, gain):
+    """The reference model's track of one case, from the values at the 16 positions."""
+    sums_real = np.zeros((4, 2048), dtype=np.int64)
+    sums_imag = np.zeros((4, 2048), dtype=np.int64)
+    half_real = np.zeros((3, 2048), dtype=np.int64)
+    half_imag = np.zeros((3, 2048), dtype=np.int64)
+    y_real = np.zeros(2048, dtype=np.int64)
+    y_imag = np.zeros(2048, dtype=np.int64)
+    for k in range(16):
+        position = d + 128 * k
+        for j in range(4):
+            sums_real[j, position], sums_imag[j, position] = sums[k][j]
+        for j in range(3):
+            half_real[j, position], half_imag[j, position] = halves[k][j]
+        y_real[position], y_imag[position] = y[k]
+    settings = model.Settings(threshold=0, metric_shift=0, dphi=dphi, gain=gain,
+                              phasors=np.zeros((lanes, 4, 2), dtype=np.int64))
+    lane = (offset + lanes - 1) // 2
+    return model.track((sums_real, sums_imag, half_real, half_imag), (y_real, y_imag), lane, d,
+                       settings), lane
+
+
+def after_alias(result, y, sums, halves, d, offset, lanes, dphi, gain):
+    """The model's results after the alias step: lanes moved by, theta_f, delta_c,
+    amplitude, and the phase correction, the one that the model's phases less the
+    phases at done show at every pulse."""
+    final, lane = model_track(y, sums, halves, d, offset, lanes, dphi, gain)
+    moved = final.lane - lane
+    correction = (result["phase"][0] - final.phase[0]) % 65536
+    assert all((p - q) % 65536 == correction for p, q in zip(result["phase"], final.phase))
+    assert final.soft == result["soft"] and final.half_turn == result["half_turn"]
+    if moved == 0:
+        assert correction == 0 and final.theta_f % 65536 == result["theta_f"]
+        assert final.delta_c == result["delta_c"] and final.amplitude == result["amplitude"]
+    return {"moved": moved, "theta_f": final.theta_f % 65536, "delta_c": final.delta_c,
+            "amplitude": final.amplitude, "correction": correction}
+
+
 def lane_output(sums, weights):
     re = 0
     im = 0
@@ -87,45 +170,81 @@ def pack(fields):
     return word
 
 
-def write_hex(path, words):
-    path.write_text("".join(f"{w:x}\n" for w in words))
+def write_hex(path, words, note=""):
+    path.write_text(note + "".join(f"{w:x}\n" for w in words))
 
 
 # tracker
 
-def track_case(rng, kind):
-    offset = random_offset(rng)
+# spacings at which lanes lie near a nonzero multiple of fs/16 apart, by lane count
+ALIAS_SPACINGS = {8: (600, 605, 683, 820, 1024, 1365), 10: (512, 505, 509, 520, 455, 600)}
+
+
+def alias_lanes(rng, lanes, dphi):
+    """A tag's lane and a lane that sees it as an image: lanes k apart, k DPHI near a
+    nonzero multiple of fs/16; or, one time in four, the tag's own lane twice."""
+    pairs = [(tag, tag + sign * k) for k in range(1, lanes) if model.image_at(k, lanes, dphi)
+             for tag in range(lanes) for sign in (1, -1) if 0 <= tag + sign * k < lanes]
+    if rng.random() < 0.25:
+        # the tag in its own lane at such a spacing: it stays
+        tag = rng.randrange(lanes)
+        return tag, tag
+    return rng.choice(pairs)
+
+
+def track_case(rng, kind, lanes):
+    offset = random_offset(rng, lanes)
     dphi = 512 if rng.random() < 0.7 else rng.randrange(256, 1024)
     gain = 2 if rng.random() < 0.5 else rng.randrange(8)
     d = rng.randrange(128)
-    if kind == "tag":
+    if kind in ("tag", "alias"):
         codeword = rng.randrange(65536)
-        amplitude = rng.choice([3, 8, 20, 40, 90])
-        noise = rng.choice([0.0, 2.0, 8.0, 20.0])
-        samples = tag_window(rng, d, offset, dphi, amplitude, noise, codeword)
+        if kind == "alias":
+            dphi = rng.choice(ALIAS_SPACINGS[lanes])
+            tag_lane, lane = alias_lanes(rng, lanes, dphi)
+            offset = 2 * lane - (lanes - 1)
+            tag_offset = 2 * tag_lane - (lanes - 1)
+            amplitude = rng.choice([20, 40, 90])
+            noise = rng.choice([0.0, 2.0, 8.0])
+        else:
+            tag_offset = offset
+            amplitude = rng.choice([3, 8, 20, 40, 90])
+            noise = rng.choice([0.0, 2.0, 8.0, 20.0])
+        samples = tag_window(rng, d, tag_offset, dphi, amplitude, noise, codeword)
         sums = [segment_sums(samples, d + 128 * k) for k in range(16)]
-        weights = phasors(offset)
+        halves = [half_sums(samples, d + 128 * k) for k in range(16)]
+        weights = phasors(offset, dphi)
         y = [lane_output(s, weights) for s in sums]
     else:
         limit = rng.choice([2032, 300, 40])
-        sums = [[(rng.randint(-limit, limit), rng.randint(-limit, limit)) for _ in range(4)] for _ in range(16)]
+        sums = []
+        halves = []
+        for _ in range(16):
+            first = [(rng.randint(-limit // 2, limit // 2), rng.randint(-limit // 2, limit // 2)) for _ in range(3)]
+            last = [(rng.randint(-limit // 2, limit // 2), rng.randint(-limit // 2, limit // 2)) for _ in range(3)]
+            sums.append([(u[0] + v[0], u[1] + v[1]) for u, v in zip(first, last)]
+                        + [(rng.randint(-limit, limit), rng.randint(-limit, limit))])
+            halves.append(first)
         span = rng.choice([1 << 18, 1 << 12, 1 << 6])
         y = [(rng.randrange(-span, span), rng.randrange(-span, span)) for _ in range(16)]
     if kind == "boundary":
         dphi, y, sums = half_turn_boundary(rng, y, offset, gain)
+        halves = [random_halves(rng, pulse) for pulse in sums]
     result = ref.track(y, sums, offset, dphi, gain)
+    final = after_alias(result, y, sums, halves, d, offset, lanes, dphi, gain)
     # the chain takes up to about LANES + 6 cycles
     chain_latency = rng.randint(1, MAX_LANES + 6)
-    words = [pack([(d, 7), (offset, 5), (dphi, 16), (gain, 3), (chain_latency, 8)])]
-    for pulse in sums:
-        words.append(pack([(v, 13) for pair in pulse for v in pair]))
+    words = [pack([(d, 7), (offset, 5), (dphi, 16), (gain, 3), (chain_latency, 8), (lanes, 4)])]
+    for pulse, half in zip(sums, halves):
+        words.append(pack([(v, 13) for pair in pulse for v in pair] + [(v, 12) for pair in half for v in pair]))
     for re, im in y:
         words.append(pack([(re, 19), (im, 19)]))
     words.append(pack([(s, 8) for s in result["soft"]]))
     words.append(pack([(p, 16) for p in result["phase"]]))
     words.append(pack([(result["half_turn"], 1), (result["theta_f"], 16), (result["amplitude"], 8),
-                       (result["delta_c"], 19)]))
-    return words, result
+                       (result["delta_c"], 19), (final["theta_f"], 16), (final["amplitude"], 8),
+                       (final["delta_c"], 19), (final["moved"], 5), (final["correction"], 16)]))
+    return words, final
 
 
 def half_turn_boundary(rng, y, offset, gain):
@@ -280,10 +399,15 @@ def joint_case(rng, offset, size, amplitude):
     sums = [[(rng.randint(-300, 300), rng.randint(-300, 300)) for _ in range(4)] for _ in range(16)]
     result = ref.track(y, sums, offset, dphi, gain)
     assert result["amplitude"] == amplitude, (result["amplitude"], amplitude)
+    # the canceller starts at the tracker's done, so the tag must stay in its lane
+    while True:
+        halves = [random_halves(rng, pulse, 300) for pulse in sums]
+        if after_alias(result, y, sums, halves, d, offset, 8, dphi, gain)["moved"] == 0:
+            break
     chain_latency = rng.randint(1, MAX_LANES + 6)
-    words = [pack([(d, 7), (offset, 5), (dphi, 16), (gain, 3), (chain_latency, 8)])]
-    for pulse in sums:
-        words.append(pack([(v, 13) for pair in pulse for v in pair]))
+    words = [pack([(d, 7), (offset, 5), (dphi, 16), (gain, 3), (chain_latency, 8), (8, 4)])]
+    for pulse, half in zip(sums, halves):
+        words.append(pack([(v, 13) for pair in pulse for v in pair] + [(v, 12) for pair in half for v in pair]))
     for re, im in y:
         words.append(pack([(re, 19), (im, 19)]))
     words.append(pack([(s, 8) for s in result["soft"]]))
@@ -314,6 +438,9 @@ def main():
     parser.add_argument("out", type=pathlib.Path)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--track", type=int, default=400)
+    parser.add_argument("--lanes", type=int, default=8,
+                        help="LANES of the tracker cases; other than 8, they go to track_LANES.hex "
+                             "and counts_LANES.txt")
     parser.add_argument("--score", type=int, default=56)
     parser.add_argument("--cancel", type=int, default=40)
     parser.add_argument("--joint", action="store_true",
@@ -331,10 +458,17 @@ def main():
         return
 
     words = []
+    moves = 0
     for i in range(args.track):
-        case, _ = track_case(rng, ["tag", "random", "boundary"][i % 3])
+        case, final = track_case(rng, ["tag", "random", "boundary", "alias"][i % 4], args.lanes)
         words += case
-    write_hex(args.out / "track.hex", words)
+        moves += final["moved"] != 0
+    suffix = "" if args.lanes == 8 else f"_{args.lanes}"
+    command = " ".join(["python3 tests/unit/track/gen_vectors.py"] + sys.argv[1:])
+    note = (f"// Generated by {command}: {args.track} tracker cases at LANES {args.lanes}, "
+            f"{moves} with a lane move. Do not edit.\n")
+    write_hex(args.out / f"track{suffix}.hex", words, note)
+    print(f"track{suffix}.hex: {args.track} cases at LANES {args.lanes}, {moves} with a lane move")
 
     # --score 0 and --cancel 0 write no file for that bench
     kinds = ["tag", "random", "zero", "small", "extreme", "even_zero", "odd_zero", "twin"]
@@ -352,7 +486,7 @@ def main():
     if args.cancel:
         write_hex(args.out / "cancel.hex", words)
 
-    (args.out / "counts.txt").write_text(f"{args.track} {args.score} {args.cancel}\n")
+    (args.out / f"counts{suffix}.txt").write_text(f"{args.track} {args.score} {args.cancel}\n")
 
 
 if __name__ == "__main__":

@@ -1,7 +1,8 @@
 #!/bin/bash
 # The CORDIC and tracker benches seen to fail: each is built on a copy of the RTL,
 # outside the repository, with one of the block's surviving control mutants
-# (sign-off 1.6d's draw, trial M4) made by hand, and must end with BENCH FAIL.
+# (sign-off 1.6d's draw, trial M4) or a change of the alias step made by hand, and
+# must end as listed.
 # Usage: mutants.sh [build folder]; copies and logs go to BUILD/mutants.
 set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
@@ -113,6 +114,25 @@ mutant track_140_17th_broadcast tb_track "$cases +extra" FAIL tdec_track.sv \
 mutant track_140_17th_broadcast_cases_alone tb_track "$cases" PASS tdec_track.sv \
   "assign take_sums  = active && bc_valid && (sums_taken != 5'd16);" \
   "assign take_sums  = active && bc_valid && 1'b1;"
+
+# the alias step's second job turns C3, the product of segments 2 and 3, instead of C8
+mutant track_alias_turns_c3 tb_track "$cases" FAIL tdec_track.sv \
+  "28'(coarse_re - short_re) : 28'(half_re);" \
+  "28'(coarse_re - short_re) : 28'(short_re);" \
+  "28'(coarse_im - short_im) : 28'(half_im);" \
+  "28'(coarse_im - short_im) : 28'(short_im);"
+
+# the sample step is theta_8 itself, not wrap(theta_8) >>> 3
+mutant track_alias_step_unscaled tb_track "$cases" FAIL tdec_track.sv \
+  "assign sample_step     = {{3{cordic_angle[15]}}, cordic_angle[15:3]};" \
+  "assign sample_step     = cordic_angle;"
+
+# V' taken as S >>> 3, the whole segment, not (S - U) >>> 3
+mutant track_alias_last_whole tb_track "$cases" FAIL tdec_track.sv \
+  "        last_re[j]  <= rest_re[10:3];" \
+  "        last_re[j]  <= bc_sum[26*j+3 +: 8];" \
+  "        last_im[j]  <= rest_im[10:3];" \
+  "        last_im[j]  <= bc_sum[26*j+16 +: 8];"
 
 echo "mutants: $passed as expected, $failed not"
 [ "$failed" -eq 0 ]

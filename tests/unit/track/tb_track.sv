@@ -2,13 +2,21 @@
 // With +extra, each case also gets a 17th broadcast (with a matched-filter done) and a
 // 17th chain word after the 16th, before the tracker's done; by the specification
 // (Unit interfaces, Tracker) it takes only the first 16 of each, so its results and its
-// 16 replay requests stay those of the case. Prints BENCH PASS or BENCH FAIL last.
+// 16 replay requests stay those of the case. After the done it waits for the alias
+// step and checks the lane move, theta_f, delta_c, the amplitude and the phases at
+// the head against the reference model's. Build with LANES as in the cases' header.
+// Prints BENCH PASS or BENCH FAIL last.
 `timescale 1ns / 1ps
 
-module tb_track;
+module tb_track #(
+  parameter int LANES = 8
+);
 
   localparam int RECORD    = 36;
   localparam int MAX_CASES = 2000;
+  // the alias step ends within 2 CORDIC runs, LANES search cycles and the
+  // amplitude's 9 steps after the done
+  localparam int ALIAS_WAIT = 120;
 
   logic         clk = 1'b0;
   logic         rst_n;
@@ -22,6 +30,7 @@ module tb_track;
   logic         replay_done;
   logic         bc_valid;
   logic [103:0] bc_sum;
+  logic [71:0]  bc_half;
   logic         chain_valid;
   logic [37:0]  chain_data;
   logic         done;
@@ -45,7 +54,9 @@ module tb_track;
 
   logic [255:0] vectors [RECORD * MAX_CASES];
 
-  tdec_track dut (.*);
+  tdec_track #(
+    .LANES (LANES)
+  ) dut (.*);
 
   // the table the canceller reads through the idle tracker
   tdec_trig_rom u_reference (
@@ -71,6 +82,9 @@ module tb_track;
   logic [3:0]  replay_pulse;
   int          replays_seen;
   int          errors;
+  int          moves_seen;
+  logic [4:0]  moved_by;
+  logic [15:0] correction;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -82,6 +96,7 @@ module tb_track;
     replay_done <= 1'b0;
     chain_valid <= 1'b0;
     bc_sum      <= 104'({$urandom, $urandom, $urandom, $urandom});
+    bc_half     <= 72'({$urandom, $urandom, $urandom});
     chain_data  <= 38'({$urandom, $urandom});
     if (replay_start) begin
       if (replay_pos != {replays_seen[3:0], vectors[base][6:0]} || broadcast_at >= 0) begin
@@ -97,6 +112,7 @@ module tb_track;
       delay                  = $urandom_range(0, 2);
       bc_valid               <= 1'b1;
       bc_sum                 <= vectors[base + 1 + int'(replay_pulse)][103:0];
+      bc_half                <= vectors[base + 1 + int'(replay_pulse)][175:104];
       replay_done            <= (delay == 0);
       done_at                <= cycle + delay;
       chain_at[replay_pulse] <= cycle + chain_latency;
@@ -127,12 +143,25 @@ module tb_track;
     end
   end
 
+  // lane moves: as the block's peak moves its lane, the offset follows on the same edge,
+  // so the amplitude's product runs again with the new lane's K
+  always @(posedge clk) begin
+    if (start) begin
+      moves_seen <= 0;
+    end else if (lane_move) begin
+      moves_seen  <= moves_seen + 1;
+      moved_by    <= lane_move_by;
+      lane_offset <= lane_offset + 5'(2 * lane_move_by);
+    end
+  end
+
   initial begin
     string path;
     int    cases;
     int    failures;
     int    longest;
     int    started;
+    int    moves;
     if (!$value$plusargs("vectors=%s", path)) begin
       $fatal(1, "no +vectors");
     end
@@ -142,6 +171,7 @@ module tb_track;
     extra = $test$plusargs("extra") ? 1 : 0;
     $readmemh(path, vectors, 0, RECORD * cases - 1);
     failures     = 0;
+    moves        = 0;
     longest      = 0;
     errors       = 0;
     cycle        = 0;
@@ -166,6 +196,11 @@ module tb_track;
     for (int c = 0; c < cases; c++) begin
       base          = c * RECORD;
       chain_latency = int'(vectors[base][38:31]);
+      if (int'(vectors[base][42:39]) != LANES) begin
+        $display("ERROR case %0d: made for LANES %0d, bench built with LANES %0d", c, vectors[base][42:39], LANES);
+        $display("BENCH FAIL");
+        $finish;
+      end
       replays_seen  = 0;
       extra_bc_given    = 1'b0;
       extra_chain_given = 1'b0;
@@ -225,16 +260,34 @@ module tb_track;
                    vectors[base + 35][43:25]);
         end
       end
-      // the canceller's reading: each phase at the head in turn, and the store in order after 16 turns
-      // (driven and read at the falling edge), and the shared table from the cycle after
-      // the done, once the tracker is idle
+      // the alias step: the model's lane move, residuals, amplitude and phase correction
+      repeat (ALIAS_WAIT) @(posedge clk);
+      correction = vectors[base + 35][107:92];
+      if (theta_f !== vectors[base + 35][59:44] || amplitude !== vectors[base + 35][67:60]
+          || delta_c !== vectors[base + 35][86:68]
+          || moves_seen != ((vectors[base + 35][91:87] != 5'd0) ? 1 : 0)
+          || (moves_seen != 0 && moved_by !== vectors[base + 35][91:87])) begin
+        failures++;
+        if (failures <= 5) begin
+          $display("FAIL case %0d after the alias step", c);
+          $display("  moves %0d by %0d, theta_f %h amplitude %0d delta_c %h expected by %0d, %h %0d %h", moves_seen,
+                   $signed(moved_by), theta_f, amplitude, delta_c, $signed(vectors[base + 35][91:87]),
+                   vectors[base + 35][59:44], vectors[base + 35][67:60], vectors[base + 35][86:68]);
+        end
+      end
+      if (vectors[base + 35][91:87] != 5'd0) begin
+        moves++;
+      end
+      // the canceller's reading: each phase at the head in turn, less the correction, and
+      // the store in order after 16 turns (driven and read at the falling edge), and the
+      // shared table, once the tracker is idle
       repeat ($urandom_range(1, 3)) @(posedge clk);
       for (int k = 0; k < 16; k++) begin
         @(negedge clk);
-        if (phase_head !== vectors[base + 34][16*k +: 16]) begin
+        if (phase_head !== 16'(vectors[base + 34][16*k +: 16] - correction)) begin
           errors <= errors + 1;
           $display("ERROR case %0d: phase_head %h after %0d turns, expected %h", c, phase_head, k,
-                   vectors[base + 34][16*k +: 16]);
+                   16'(vectors[base + 34][16*k +: 16] - correction));
         end
         // the index has been held for two edges: A SIN[i] is in the product register
         expected_product = 18'(signed'({1'b0, amplitude}) * signed'({reference_sine[7], reference_sine}));
@@ -258,10 +311,11 @@ module tb_track;
       repeat ($urandom_range(0, 5)) @(posedge clk);
     end
     if (extra != 0) begin
-      $display("track, a 17th broadcast and chain word in each case: %0d cases, %0d failed, %0d protocol errors, longest %0d cycles",
-               cases, failures, errors, longest);
+      $display("track at LANES %0d, a 17th broadcast and chain word in each case: %0d cases (%0d with a lane move), %0d failed, %0d protocol errors, longest %0d cycles",
+               LANES, cases, moves, failures, errors, longest);
     end else begin
-      $display("track: %0d cases, %0d failed, %0d protocol errors, longest %0d cycles", cases, failures, errors, longest);
+      $display("track at LANES %0d: %0d cases (%0d with a lane move), %0d failed, %0d protocol errors, longest %0d cycles",
+               LANES, cases, moves, failures, errors, longest);
     end
     if (failures == 0 && errors == 0) begin
       $display("PASS tdec_track");

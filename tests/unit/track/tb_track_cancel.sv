@@ -1,7 +1,9 @@
 // Tracker and canceller bench: the canceller reads the tracker's pulse store, table and
 // multiplier, wired as in the block. Each case is tracked, then cancelled from a
 // behavioural sample store, and the amplitude, the tracker's results and every store
-// word are compared with ref.py. Prints BENCH PASS or BENCH FAIL last.
+// word are compared with ref.py. The cases' half sums keep the tag in its lane (the
+// reference model's alias step), as the canceller starts at the tracker's done. Prints
+// BENCH PASS or BENCH FAIL last.
 `timescale 1ns / 1ps
 
 module tb_track_cancel;
@@ -23,6 +25,7 @@ module tb_track_cancel;
   logic         replay_done;
   logic         bc_valid;
   logic [103:0] bc_sum;
+  logic [71:0]  bc_half;
   logic         chain_valid;
   logic [37:0]  chain_data;
   logic         track_done;
@@ -78,6 +81,7 @@ module tb_track_cancel;
     .replay_done   (replay_done),
     .bc_valid      (bc_valid),
     .bc_sum        (bc_sum),
+    .bc_half       (bc_half),
     .chain_valid   (chain_valid),
     .chain_data    (chain_data),
     .done          (track_done),
@@ -147,6 +151,7 @@ module tb_track_cancel;
     replay_done <= 1'b0;
     chain_valid <= 1'b0;
     bc_sum      <= 104'({$urandom, $urandom, $urandom, $urandom});
+    bc_half     <= 72'({$urandom, $urandom, $urandom});
     chain_data  <= 38'({$urandom, $urandom});
     if (replay_start) begin
       replay_pulse <= replay_pos[10:7];
@@ -156,6 +161,7 @@ module tb_track_cancel;
     if (cycle == broadcast_at) begin
       bc_valid               <= 1'b1;
       bc_sum                 <= vectors[record_base + 1 + int'(replay_pulse)][103:0];
+      bc_half                <= vectors[record_base + 1 + int'(replay_pulse)][175:104];
       replay_done            <= 1'b1;
       chain_at[replay_pulse] <= cycle + chain_latency;
       broadcast_at           <= -1;
