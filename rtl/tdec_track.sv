@@ -9,10 +9,10 @@
 // A lane whose centre lies a nonzero multiple of fs/16 from a tag's sees the tag too.
 // Beside the coarse products a second multiplier accumulates the 8-sample step between
 // the halves of segments 0 to 2. After done the tracker turns the 16-sample steps and
-// the 8-sample step into the sample step. When that lies a nonzero multiple of fs/16
-// from the lane's it searches the lanes for the one nearest the tag's frequency and
-// moves the tag there: the lane, the coarse and fine residuals, the amplitude's K and
-// the phases.
+// the 8-sample step into the sample step. When that lies near a nonzero multiple of
+// fs/16 from the lane's it searches the lanes for the one nearest the tag's frequency
+// and moves the tag there: the lane, the coarse and fine residuals, the amplitude's K
+// and the phases.
 module tdec_track #(
   parameter int LANES = 8
 ) (
@@ -726,8 +726,8 @@ module tdec_track #(
   // the halves of segments 0 to 2. The sample step is wrap(theta_8) >>> 3, within
   // +-fs/16. Less the lane's centre o DPHI / 2 and less the 16-sample step's residual
   // a sample, r = wrap(theta_16 - 8 o DPHI) >>> 4, it is a multiple n of fs/16
-  // (4,096) and an error. With n not 0 and |r| within a spacing, the lanes are
-  // searched, one a cycle, from the lane toward the tag's frequency,
+  // (4,096) and a miss g. With n not 0, |g| <= 768 and |r| within a spacing, the
+  // lanes are searched, one a cycle, from the lane toward the tag's frequency,
   // delta_c + n 2^19 in units of 1/128 a sample, for the lane nearest it. The tag
   // moves there when that is another lane and the tag lies
   // within half a spacing of its centre: the peak moves its lane, a cycle later the
@@ -735,6 +735,9 @@ module tdec_track #(
   // residual in the new lane, theta_f changes by as much, and the phases turn back
   // by the phase of y in the old lane less that in the new one.
   localparam logic signed [5:0] OFFSET_LIMIT = 6'(LANES - 1);
+  // largest miss that the step takes: a replay off the tag's first sample biases
+  // the 8-sample step
+  localparam logic [11:0]       ALIAS_GUARD  = 12'd768;
 
   logic [1:0]         factor_segment;
   logic [1:0]         product_segment;
@@ -753,7 +756,10 @@ module tdec_track #(
   logic [11:0]        sample_residual;
   logic [11:0]        residual_size;
   logic [15:0]        distance;
+  logic [15:0]        distance_biased;
   logic [3:0]         turns_now;
+  logic [11:0]        miss;
+  logic [11:0]        miss_size;
   logic               near_alias;
   logic [3:0]         turns;
   logic signed [20:0] target_now;
@@ -819,21 +825,25 @@ module tdec_track #(
   end
 
   // step 0 idle, 1 long job waiting, 2 long job running, 3 half job waiting,
-  // 4 half job running, 5 multiple, 6 search, 7 decision, 8 move; the CORDIC is
-  // free once the tracker is done
+  // 4 half job running, 5 multiple and miss, 6 search, 7 decision, 8 move; the
+  // CORDIC is free once the tracker is done
   assign alias_start = !cordic_busy && ((step == 4'd1) || (step == 4'd3));
   assign alias_x     = (step == 4'd1) ? 28'(coarse_re - short_re) : 28'(half_re);
   assign alias_y     = (step == 4'd1) ? 28'(coarse_im - short_im) : 28'(half_im);
 
   // at the half job's end the distance z = wrap(w - o DPHI / 2 - r), w the sample
-  // step; a cycle later its multiple n = (z + 2,048) >>> 12 of 4,096
+  // step; a cycle later its multiple n = wrap(z + 2,048) >>> 12 of 4,096 and its
+  // miss g = wrap(z - 4,096 n), -2,048 to 2,047
   assign sample_step     = {{3{cordic_angle[15]}}, cordic_angle[15:3]};
   assign long_residual   = long_angle - {offset_product[12:0], 3'd0};
   assign sample_residual = long_residual[15:4];
   assign residual_size   = sample_residual[11] ? (12'd0 - sample_residual) : sample_residual;
   assign distance        = sample_step - offset_product[16:1] - {{4{sample_residual[11]}}, sample_residual};
-  assign turns_now       = distance_q[15:12] + {3'd0, distance_q[11]};
-  assign near_alias      = (turns_now != 4'd0) && residual_ok_q;
+  assign distance_biased = distance_q + 16'd2048;
+  assign turns_now       = distance_biased[15:12];
+  assign miss            = distance_biased[11:0] - 12'd2048;
+  assign miss_size       = miss[11] ? (12'd0 - miss) : miss;
+  assign near_alias      = (turns_now != 4'd0) && (miss_size <= ALIAS_GUARD) && residual_ok_q;
 
   // The search works in sixteenths of a step a sample: the tag's frequency from the
   // lane's centre is delta_c / 8 + 65,536 n, and a lane is 16 DPHI. A lane is taken

@@ -134,5 +134,10 @@ mutant track_alias_last_whole tb_track "$cases" FAIL tdec_track.sv \
   "        last_im[j]  <= rest_im[10:3];" \
   "        last_im[j]  <= bc_sum[26*j+16 +: 8];"
 
+# the guard left out: a miss of more than 768 no longer stops the step
+mutant track_alias_no_guard tb_track "$cases" FAIL tdec_track.sv \
+  "(turns_now != 4'd0) && (miss_size <= ALIAS_GUARD) && residual_ok_q;" \
+  "(turns_now != 4'd0) && residual_ok_q;"
+
 echo "mutants: $passed as expected, $failed not"
 [ "$failed" -eq 0 ]
