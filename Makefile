@@ -153,13 +153,13 @@ $(B)/%/synth.v: $(B)/%/synth.stamp
 # floorplans, from both levels' synthesised areas
 # The outline is the 1.5:1 core that 56% gives the synthesised netlist.
 # OUTLINE (die width and height in um) pins a frozen one instead: at
-# LANES = 8, revision B's, which 56% gave its netlist with the mends at the
-# ports, the flush mend, the tap selects in eight groups and the tile plan's
-# 1.28 (2287.20 1527.12 before the last two, release 1.4's 2440.32
-# 1629.18). Another LANES
+# LANES = 8, revision B's, which 56% gives its netlist with the alias step
+# from the 8-sample step and the tile's gates open in reset (2321.28 1549.80
+# before those two, 2287.20 1527.12 before the tap selects in eight groups and
+# the tile plan's 1.28, release 1.4's 2440.32 1629.18). Another LANES
 # takes the outline that 56% gives it. AREA_SCALE scales both levels' cell
 # areas, for a trial outline of a netlist of another size.
-OUTLINE ?= $(if $(filter 8,$(LANES)),2321.28 1549.80)
+OUTLINE ?= $(if $(filter 8,$(LANES)),2344.32 1564.92)
 AREA_SCALE ?= 1
 FLOORPLAN_DIE = $(if $(strip $(OUTLINE)),--die $(OUTLINE)) --area-scale $(AREA_SCALE)
 FLOORPLAN_INPUTS = flow/floorplan.py $(B)/tdec_lane/synth/stat.json $(B)/tdec_top/synth/stat.json rtl/tdec_lane.sv rtl/tdec_top.sv
