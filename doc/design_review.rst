@@ -1265,7 +1265,7 @@ tag at any amplitude.
      - None: segment 3's 14 samples limit the estimate, as in RB5-3.
      - model runs of the review, seeds 7100 plus the amplitude (``DPHI`` 512)
        and 7200 plus the amplitude (others); the previous rule from the model at 8d0324f
-     - accepted
+     - closed by the step from the 8-sample step (RB7-4)
    * - RB6-2
      - RB5-2 under the new rule. After a move the cancellation is still
        shallower than in the tag's own lane. The phase correction, ``Q[n]``
@@ -1353,7 +1353,7 @@ tag at any amplitude.
      - model runs of the review, seeds 9301 to 9305 and 9307 to 9309 (``DPHI``
        512), 9306 and 9310 (520); windows 1538 and 2549 of seed 9304 and 5955
        of seed 9305 on the locked testbench
-     - open
+     - closed by the step from the 8-sample step (RB7-3)
    * - RB6-6
      - RB5-1 under the new rule, at ``DPHI`` 520. Pass 2 leaves out bins
        ``d1-1..d1+1`` around each image, so a second tag within a bin there is
@@ -1484,7 +1484,9 @@ DPHI`` up to 8,192, does not hold. The RTL does not have the step yet.
      - model runs of the review, seeds 110700, 110750, 110819, 100800, 81000
        and 71200 (range runs, RB7-2); the variant with the guard on the same
        seeds, and on seeds 9806 and 9808
-     - open
+     - closed: the guard of 768 in the specification and the model (289bca7)
+       and the RTL (8724285); the tracker's unit bench holds cases that start
+       2 samples after the tracked bin, where the guard alone keeps the tag
    * - RB7-2
      - The specification says that the step holds while ``LANES DPHI`` is at
        most 8,192. The 8-sample step does hold there, but RB6-4 remains, and
@@ -1507,7 +1509,9 @@ DPHI`` up to 8,192, does not hold. The RTL does not have the step yet.
        notes' known limits should follow.
      - model runs of the review, seed ``10000 + 10,000 LANES + DPHI`` at each
        setting (for example 110750)
-     - open
+     - closed: the specification (Track, Alias) and the integration notes give
+       ``LANES DPHI`` at most 6,500 (289bca7); ``tests/test_alias_image.py``
+       runs 20 lane counts and spacings up to 6,500
    * - RB7-3
      - RB6-5 under the new rule. A weaker tag overlapping the tag no longer
        moves it. Alias-image draws (``tests/alias_image.py``), noise 2 rms,
@@ -1607,7 +1611,8 @@ DPHI`` up to 8,192, does not hold. The RTL does not have the step yet.
        at every ``DPHI``.
      - model runs of the review, seeds 9944 and 9951; ``alias_move`` called
        on a grid of ``LANES`` and ``DPHI``
-     - open
+     - closed: the model wraps (289bca7); ``test_multiple_wraps`` fails on the
+       model without the wrap (d2c3b10)
    * - RB7-9
      - The text is enough to build the step bit-exactly, with four gaps. By
        hand: ``|U_j|`` and ``|V_j|`` are at most 1,016 (11 bits signed; 12
@@ -1626,7 +1631,7 @@ DPHI`` up to 8,192, does not hold. The RTL does not have the step yet.
      - Revise the specification (Track, Alias and CORDIC) on these four
        points.
      - by hand
-     - open
+     - closed: the specification states the four points (289bca7)
    * - RB7-10
      - The RTL does not yet have the step, so the cases ``alias_image_a`` to
        ``_h`` and ``alias_image_8_600`` (``make alias-image``, a CI step)
@@ -1646,4 +1651,8 @@ DPHI`` up to 8,192, does not hold. The RTL does not have the step yet.
        the cycle budget on the new RTL.
      - ``make alias-image`` and ``FIGURE decode_cycles`` once the RTL has the
        step; not run by this review
-     - open
+     - closed: the RTL has the half sums (e5a67e0), a second 8 x 8 multiplier
+       for ``C8`` in step with the coarse products (f94e99c) and the guard
+       (8724285); ``make alias-image`` passes 18 of 18 runs, and
+       ``decode_cycles`` is 11,899 at 7.299 ns and 11,965 at 10.055 ns, as
+       before
