@@ -47,11 +47,23 @@ to a test that starts as it completes, every fail flag reaches the TAP's
 side before `done`), the flush mend, the scorer's twin order (among equal
 values the preferred half turn first; specification, Score), the delay
 line's tap selects with a copy for each row, and the tracker's alias step.
-At every lane count and spacing, when a tag's sample step lies near a
-nonzero multiple of fs/16 from its lane's centre, the step moves the tag to
-the lane nearest its frequency (specification, Track, Alias). The step's
-logic is in the planned block too, and its outline grew to 2,321.28 x
-1,549.80 um to hold it at 56%.
+At every lane count and spacing, when a tag's sample step lies a nonzero
+multiple of fs/16 from its lane's centre, the step moves the tag to the
+lane nearest its frequency (specification, Track, Alias). Since 8724285 the
+step takes the sample step from the 8-sample step between the halves of
+segments 0 to 2, which the matched filter gives as half sums, with a guard
+of 768 on its miss (design review RB7). Segment 3's 15-sample step, which
+it used before, let a weaker tag overlapping the tag leave the tag in an
+image lane or move it into one: 45 of 960 windows of cases `alias_image_a`
+to `_h` and 8 of 120 of `alias_image_8_600` wrong in the model before, 0
+after. Since 8036d0e the lane tile's clock gates are open while its reset
+is low, so that its registers with an asynchronous reset behind a gate
+also reset at a clock edge: a core reset already low at the start of a
+simulation gave the tiles no falling edge, and their phasor registers kept
+their start values (the cause of the final netlist's gate-level failure
+from seed 2 in runs R27 and R28). The two mends add 342 registers, and the
+outline that 56% gives the block is now 2,344.32 x 1,564.92 um. No layout
+of this RTL has run yet.
 
 Revision B is not signed off. The block's ECO (`flow/scripts/eco.tcl`)
 meets GRT-0183 ("heap underflow during 3D maze routing", OpenROAD 26Q2) in
@@ -210,10 +222,15 @@ own rows for revision B's die aim and flat timing (R27).
   with the "30k" table (72dde3a): +0.515 ns on that path at placement
   (trial T27w); the next `make signoff` lays it out. R26's tap-select miss
   is gone: a select a row.
-- Block gate-level simulation: the final netlist fails 10 of 12 tests from
-  random start seed 2 (pass 1 of the first window picks lane 4 where lane 3
-  holds the tag) and passes from seeds 1 and 3 and all ones; the synthesised
-  netlist passes all 48 runs; equivalence holds. Not explained.
+- Block gate-level simulation (runs R27 and R28): the final netlist fails
+  10 of 12 tests from random start seed 2 and passes from seeds 1 and 3 and
+  all ones. Cause: from that start the core reset is low from time 0, so the
+  tiles see no falling edge, and the phasor registers behind their closed
+  clock gates keep their random start values; the RTL fails test `clean`
+  from 4 of 60 random starts the same way (`make random-start`, seeds 11,
+  17, 54 and 59 at ec83a94). Main's tile opens its gates in reset (8036d0e):
+  60 of 60 starts pass, and R28's final netlist with the mended tile passes
+  all 48 runs. No layout has the mended tile yet.
 - Flat timing (step 13 of `make signoff`): -2.555 ns in R27 on the same
   multiplier path, at the slow corner in functional mode; every other corner
   and mode passes, and no pin misses in flat timing that the tile's view
@@ -234,30 +251,31 @@ own rows for revision B's die aim and flat timing (R27).
 - Release 2.0 therefore has no block release run and no hand-off views.
   `make signoff`, `signoff run --release` at both levels and `make handoff`
   follow once the block signs off.
-- Die aim: 3,597,520 um2 (2,321.28 x 1,549.80 um at 55.7%) against
-  3,379,000 um2, 15% under release 1.4's die: 218,520 um2 (6.5%) over after
-  three attempts (round one of RTL recoveries, the tile mapped for area,
-  round two). The tree register added 17,335 um2 of die, the mends' pending
-  registers, the settle counter, the tile plan's 1.28 and the outline at 56%
-  another 34,067 um2, the tap selects in eight groups 17,463 um2, and the
-  alias step at every lane count 87,228 um2 (two outline steps). What limits
-  it: the 13 SRAMs (861,811 um2, 45% of the core at 56%), registers (5,376
-  at the block and 459 a tile, 64 um2 each after scan), the tile's rotation
-  at its bit count, and the delay line's 1,176 registers that the 62-sample
-  window fixes.
+- Die aim: 3,668,673 um2 (2,344.32 x 1,564.92 um at 55.75% by the
+  floorplan's rule, main's RTL) against 3,379,000 um2, 15% under release
+  1.4's die: 289,673 um2 (8.6%) over after three attempts (round one of RTL
+  recoveries, the tile mapped for area, round two). The tree register added
+  17,335 um2 of die, the mends' pending registers, the settle counter, the
+  tile plan's 1.28 and the outline at 56% another 34,067 um2, the tap
+  selects in eight groups 17,463 um2, the alias step at every lane count
+  87,228 um2 (two outline steps), and the half sums and the 8-sample step
+  71,154 um2 (one outline step). What limits it: the 13 SRAMs (861,811 um2,
+  45% of the core at 56%), registers (about 5,700 at the block and 459 a
+  tile, 64 um2 each after scan), the tile's rotation at its bit count, and
+  the delay line's 1,176 registers that the 62-sample window fixes.
 - Release 1.4's power and IR (90.634 mW, IR sum 0.907%) average the whole
   run of case `peak`, of which 40% decodes; its peak-load figures are not
   measured. Revision B's are at peak load (run R27, Revision B).
-- The alias step (design review RB5, RB6): after a move the amplitude keeps
-  the old lane's magnitudes, so the cancellation is about 27 dB against 35
-  dB in the tag's own lane at `DPHI` = 512 and 10 dB at 8 lanes and `DPHI`
-  = 547 (RB6-2); `K` holds for `DPHI` = 512 only (RB6-3); `DPHI` has no
-  stated range (RB6-4); a weaker tag overlapping a strong tag's segment 3
-  still moves it in 10 of 48,000 model windows at `DPHI` = 512 (RB6-5);
-  near the threshold about 2% of tags in lanes with images end in the wrong
-  lane (RB6-1); a tag past the span's edge is still reported in a lane fs/16
-  away (RB6-8). Sign-off's bench and mutants run at 8 lanes and reset
-  settings, where no tag moves; `make alias` is its test.
+- The alias step (design review RB5, RB6, RB7): after a move the amplitude
+  keeps the old lane's magnitudes, so the cancellation is about 27 dB
+  against 35 dB in the tag's own lane at `DPHI` = 512 and 10 dB at 8 lanes
+  and `DPHI` = 547 (RB6-2); `K` holds for `DPHI` = 512 only (RB6-3); the step
+  is specified while `LANES DPHI` is at most 6,500 (RB6-4, RB7-2); a tag
+  past the span's edge is still reported in a lane fs/16 away (RB6-8,
+  RB7-6); a noise peak at threshold 0 moves more often (26 of 2,000 at noise
+  3 rms, RB7-7). Sign-off's bench and mutants run at 8 lanes and reset
+  settings, where no tag moves; `make alias` and `make alias-image` are its
+  tests, and `tests/test_alias_image.py` runs 8,000 model windows.
 - The twin order: with a wrong preferred half turn (low SNR) the scorer
   takes a codeword's twin wherever it lies (RB6-9): at -12 dB, 71 right and
   15 twins of 100, against 83 and 3 with the old order when the twin lies
@@ -300,12 +318,14 @@ starts with an empty one. A link to a cache folder, made by hand, serves too.
   a completing window (`make mbist-race`), the reset review's cases, the
   longest known decode (`make budget`), the continuation cases (`make
   spill`), the packets across a window's last sample (`make straddle`), the
-  codewords with their twins in the codebook (`make twin`), the
+  codewords with their twins in the codebook (`make twin`), the alias cases
+  (`make alias`, `make alias-image`), test `clean` from 60 random power-up
+  states (`make random-start`), the
   matched filter against the one before its register (`make mf-delay`), the
   power window (`make power-window`), the four-state check, the tile and the
   block through placement, `signoff run --early`, the floorplan and scan
   checks and the netlist simulations. It ends with a line `N passed, N
-  failed` (33 steps).
+  failed` (35 steps).
 - `make signoff FLOW_CORES=12 CORES=12` rebuilds both levels from a clean
   checkout to a filled GDS and runs `scripts/signoff_all.sh`: `signoff run`
   for the tile and the block, the project's checks, flat timing, the
