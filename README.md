@@ -297,10 +297,14 @@ own rows for revision B's die aim and flat timing (R27).
   shift. Scan simulation and memory test pass on R27's final netlists.
 - Half-turn choice at -12 dB SNR: 94% against a 95% goal (design review SR-3,
   `tests/test_half_turn.py`, a listed expected failure).
-- Block mutants (R27's draw): survivors 25 (`trst_n` in the status
-  synchronisers' reset), 92, 94 and 99 (the tracker's amplitude condition and
-  the CORDIC's controls) and 104 (lane 0's pending entry 7 never written,
-  R26's 102); 96.7% and 75% against bars of 85% and 70%.
+- Sign-off mutants (run C42's draw, main's RTL): tile survivor 92
+  (`peak_found_q` never reset; a pass start clears it); block survivors 2
+  (a bit of a half-sum tree, `u_mf.g_half[1]`: the locked bench runs at 8
+  lanes and reset settings, where no tag moves, so the half sums reach no
+  output; the matched filter's unit bench checks them at 10,300
+  broadcasts), 25 (`trst_n` in the status synchronisers' reset), 92, 93 and
+  100 (the tracker's amplitude condition and the CORDIC's controls) and 98
+  (the move's residual bound); both levels pass their bars.
 - `tests/unit/stream`'s `tb_sbuf` does not compile (it reads a register that
   `tdec_sbuf` no longer has); it is not in CI.
 
