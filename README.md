@@ -15,7 +15,7 @@ once and placed eight times.
 
 | Release | Commit | Run | Sign-off |
 |---|---|---|---|
-| revision B (main, in progress) | RTL at 6cdce5c; block synthesis with the "30k" wire-load table at 72dde3a; the ECO's answer to GRT-0183 at 9060e21; main at this landing | `make signoff` run R28 (a clean clone of 9dfdfe4 and an empty folder, moved to b39f5e6 and then 9060e21 in the same folder, `runs/records/r28.rst`); run R27 (6cdce5c, `runs/records/r27.rst`) for the block's last sign-off; CI-like run C41 (33 of 33 at 3a4b534; later commits change documents and pending rows) | not signed off: `tdec_lane` SIGNOFF PASS in R28 at 9060e21 (29 passed with `--record`, and 30 passed in R28L; setup +0.084 ns, hold +0.020 ns); `tdec_top` in R28's `make signoff`: `slack` -2.270 ns (14 of 13,092 endpoints, a matched-filter segment path), `electrical` (slew 3.357 ns against 2.507 ns at 3 pins) and `gatesim` (14 of 24, seed 2) fail, 22 checks passed (among them LVS, IR, power and clocks); the run was stopped at this landing before its DRC, mutants and the block's verdict |
+| revision B (main, in progress) | main at this landing: RTL with the alias step from the 8-sample step and the tile's gates open in reset (8724285), outline 2,344.32 x 1,564.92 um; no layout of it yet. Last finished layout: ec83a94 (RTL of 6cdce5c, block synthesis with the "30k" table, the ECO's answer to GRT-0183) | `make signoff` run R29 at ec83a94 from a clean clone and an empty folder, to its end (`runs/records/r29.rst`); CI-like run C42 (35 of 35 at 73a499d; later commits change documents, records and pending rows) | not signed off. R29: `tdec_lane` SIGNOFF PASS (29 passed; setup +0.084 ns, hold +0.020 ns); `tdec_top` SIGNOFF OPEN, 27 passed (among them DRC, LVS, equiv, IR 0.797%, power 115.902 mW), `slack` -2.270 ns (14 of 13,092 endpoints, a matched-filter segment path), `electrical` (slew 3.357 ns against 2.507 ns at 3 pins) and `gatesim` (14 of 24, seed 2) pending; `scripts/signoff_all.sh` 17 of 18 (flat timing fails on the same path), so `make signoff` exits 2 |
 | 1.4 (current release) | 127fd54 | R14 | SIGNOFF PASS at `tdec_lane`, `tdec_top` (frozen design) and `tdec_top.eco1` (the block with ECO 1), 25 of 26 steps of `scripts/signoff_all.sh` (step 22 failed on its own report path); after the fix, `make signoff` again in R14's folder: 26 of 26 (run R14b); `signoff run --release` passes at all three (30, 31 and 32 passed, run REL14) |
 | 1.3 | 821abb6 | R13 | SIGNOFF PASS at `tdec_lane` and `tdec_top`; `--release` passed at both (run REL13) |
 | 1.2 | 064863b | R11 | SIGNOFF PASS at both levels; `--release` passed at both (run REL12) |
@@ -72,10 +72,16 @@ finds no free edge in the region that it reroutes. The round then runs
 `-end_incremental` once more, which closes the session, and checks that a
 guide of each changed net reaches each of its pins; a net that fails gets
 a second incremental pass, and a second stop or an unreached pin stops
-the round. Run R28 (`runs/records/r28.rst`) passed that round so, ran
-all four ECO rounds, fill and GDS, and signed off the tile. The block's
-sign-off had failed `slack` (-2.270 ns), `electrical` and `gatesim` when
-the run was stopped at this landing, before its DRC and verdict.
+the round. Run R29 (`runs/records/r29.rst`), `make signoff` at ec83a94
+from a clean clone and an empty build folder, met the stop, went on, and
+ran to its end in 3 h 54 min: all four ECO rounds, fill and GDS, both
+levels' sign-off and every project step. The tile signs off; the block is
+SIGNOFF OPEN with `slack`, `electrical` and `gatesim` on the pending list,
+and flat timing fails on the same setup path, so `make signoff` exits 2.
+R29 repeats run R28's figures to the last digit. It lays out the RTL of
+6cdce5c: main's RTL since then (the 8-sample step, the tile's gates open in
+reset) has no layout, and a `make signoff` at main lays out that RTL in the
+larger outline.
 
 Run R27, `make signoff` from a clean clone and an empty build folder at
 6cdce5c (`runs/records/r27.rst`), signed off the tile (and `--release`,
@@ -127,6 +133,8 @@ R14). R27's block failed sign-off on setup slack and gate-level simulation
 ![tdec_lane routed and filled, run R27: the bank SRAM at the top, the pins on the bottom edge](runs/img/tdec_lane_final_r27.png)
 
 ![tdec_top of revision B routed and filled, run R27 (tiles as abstracts): tiles in two rows, the sample buffer's two macro pairs at the west, the codebook at the band's top east; grid straps drawn](runs/img/tdec_top_final_r27.png)
+
+![tdec_top of revision B routed and filled, run R29 (make signoff at ec83a94 to its end; the RTL of 6cdce5c with the "30k" synthesis; tiles as abstracts; SIGNOFF OPEN)](runs/img/tdec_top_final_r29.png)
 
 What revision B has reached:
 
@@ -208,21 +216,20 @@ last digit shown, unless both are named.
 ## Open items
 
 `signoff/pending` holds five rows: the block's `slack`, `gatesim` and
-`electrical` (run R28; `slack` and `gatesim` also R27), and the project's
-own rows for revision B's die aim and flat timing (R27).
+`electrical`, and the project's own rows for flat timing (all run R29) and
+revision B's die aim.
 
-- Block setup: -2.270 ns in run R28 at a matched-filter segment path
-  (14 of 13,092 endpoints), the "30k" netlist; -2.555 ns in run R27 at the tracker's shared multiplier
-  (`u_track.factor_b[8]` into `sine_product[17]`, 6 of 13,092 endpoints),
-  the fourth attempt at closure of the mended RTL's kind (runs R20, -0.018
-  ns before the mends; R24, -0.419 ns; R26, -0.046 ns; R27). The block's
-  netlist crossed into the kit's "50k" wire-load table in synthesis, the
-  multiplier read -0.132 ns at placement (R26: +0.646 ns), and its gates lie
-  along the band's south row over 450 um. Main's block synthesis now maps
-  with the "30k" table (72dde3a): +0.515 ns on that path at placement
-  (trial T27w); the next `make signoff` lays it out. R26's tap-select miss
-  is gone: a select a row.
-- Block gate-level simulation (runs R27 and R28): the final netlist fails
+- Block setup: -2.270 ns in runs R28 and R29 at a matched-filter segment
+  path (`u_mf.u_line.gen_column[7].entry_q[12][2]` into
+  `u_mf.g_segment[0].u_segment.sum_row_q[3]`, 14 of 13,092 endpoints), the
+  "30k" netlist; -2.555 ns in run R27 at the tracker's shared multiplier
+  (the "50k" netlist), the earlier attempts at closure of the mended RTL's
+  kind R20 (-0.018 ns before the mends), R24 (-0.419 ns) and R26 (-0.046
+  ns). The ECO rounds take the routed -2.312 ns to -1.916 ns and do not
+  hold it (-2.247 ns after round 3). Main's half sums add load on the
+  taps of chips 0 to 4 of segments 0 to 2, the start of this path; run C42
+  places main's block at -5.932 ns before repair (R29 -5.490 ns).
+- Block gate-level simulation (runs R27, R28 and R29): the final netlist fails
   10 of 12 tests from random start seed 2 and passes from seeds 1 and 3 and
   all ones. Cause: from that start the core reset is low from time 0, so the
   tiles see no falling edge, and the phasor registers behind their closed
@@ -231,22 +238,21 @@ own rows for revision B's die aim and flat timing (R27).
   17, 54 and 59 at ec83a94). Main's tile opens its gates in reset (8036d0e):
   60 of 60 starts pass, and R28's final netlist with the mended tile passes
   all 48 runs. No layout has the mended tile yet.
-- Flat timing (step 13 of `make signoff`): -2.555 ns in R27 on the same
-  multiplier path, at the slow corner in functional mode; every other corner
-  and mode passes, and no pin misses in flat timing that the tile's view
-  passes. R26's miss at `bist_data` (-0.125 ns) came from views without the
-  on-chip derates; R27's views carry them. Both levels' hold delays on
-  `bist_data` are real repairs (the tile's against its 0 ns minimum input
-  delay, the block's for its own SRAMs on the shared trunk).
-- Block slew (`electrical`, run R28): 3 pins over at the slow corner,
+- Flat timing (step 13 of `make signoff`): -2.270 ns in R29 on the same
+  matched-filter path, at the slow corner in functional mode; every other
+  corner and mode passes, and no pin misses in flat timing that the tile's
+  view passes. Both levels' hold delays on `bist_data` are real repairs (the
+  tile's against its 0 ns minimum input delay, the block's for its own SRAMs
+  on the shared trunk).
+- Block slew (`electrical`, runs R28 and R29): 3 pins over at the slow corner,
   worst `wire6212/A` at 3.357 ns against 2.507 ns; R27 passed it.
-- Spare-cell distance (step 5, own check): passes in run R28 at 145.9 um
+- Spare-cell distance (step 5, own check): passes in runs R28 and R29 at 145.9 um
   (178 groups); R27 missed at 150.3 um.
 - The ECO's answer to GRT-0183 rests on what the router holds after the
-  stop. In run R28 the second `-end_incremental` printed nothing, so it
+  stop. In runs R28 and R29 the second `-end_incremental` printed nothing, so it
   may route nothing, and a net whose route the first call did not finish
   may keep its old guides. The check of guides against
-  pins guards that; in R28's first round no net failed it. The fault is
+  pins guards that; in R28's and R29's first rounds no net failed it. The fault is
   the router's (OpenROAD issue 10273); this flow cannot mend it.
 - Release 2.0 therefore has no block release run and no hand-off views.
   `make signoff`, `signoff run --release` at both levels and `make handoff`
@@ -335,8 +341,9 @@ starts with an empty one. A link to a cache folder, made by hand, serves too.
   for the tile and the block, the project's checks, flat timing, the
   netlist simulations, and the reset bench and four-state check on the
   final netlists (18 steps). It runs outside CI; on main it builds revision
-  B (run R27: 3 h 20 min to the block's verdict; release 1.4's run R14:
-  3 h 34 min). A stage is redone when the content of its inputs changes.
+  B (run R29 at ec83a94: 3 h 54 min to its end, exit 2 while a step fails;
+  release 1.4's run R14: 3 h 34 min). A stage is redone when the content of
+  its inputs changes.
 - `make handoff FLOW_CORES=4` writes the views for chip integration into
   `build/handoff/` (`doc/integration.rst`): GDS, LEF, Liberty, netlists,
   SPEF and stand-alone SDCs, which it reads in plain `sta`.
