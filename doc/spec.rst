@@ -92,7 +92,11 @@ Every clock gate sits behind the ``tdec_clock_gate`` wrapper
   of a position (the tags, the candidate flag and the metric register), one
   for each of the 8 pending phasor registers, one for the shadow phasors, one
   for the phasors in use, and one in the bank for the peak registers, which
-  opens for a clear or an update. That is 14 gates a tile.
+  opens for a clear or an update. That is 14 gates a tile. The tile's gate,
+  the pending, shadow and in-use gates and the peak gate are also open while
+  the tile's ``rst_n`` is low, so that their registers, which have an
+  asynchronous reset, also take it at a clock edge: a reset already low when
+  a simulation starts gives no falling edge.
 - In the matched filter, one gate for each of the delay line's 8 columns
   (``u_line.gen_column[b].u_gate``), open while its byte enters.
 - In the report FIFO, one gate for each of its 7 stored entries.
@@ -494,7 +498,7 @@ domain unless stated. ``valid`` strobes are one cycle wide.
    * - ``clock_enable``
      - in
      - 1
-     - opens the lane's clock gate (pass, track on the chain, MBIST, phasor write)
+     - opens the lane's clock gate (pass, track on the chain, MBIST, phasor write); the gate is also open while ``rst_n`` is low
    * - ``bc_valid``
      - in
      - 1
