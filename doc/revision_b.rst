@@ -575,7 +575,13 @@ generated at every lane count and works at any ``DPHI``: when the tag's
 sample step lies a nonzero multiple of fs/16 from its lane's centre, it
 searches for the lane nearest the tag's frequency (specification, Track,
 Alias). The sample step comes from the 8-sample step between the halves of
-segments 0 to 2, which the matched filter gives as half sums. Pass 2 leaves out bins by distance
+segments 0 to 2, which the matched filter gives as half sums. By
+synthesis of each unit alone (the flow's script, slow corner, "30k"
+wire-load table), the half sums take the matched filter from 125,347 to
+138,563 um2 (171 registers more) and the 8-sample step the tracker from
+150,483 to 172,209 um2 (171 more); the block then reads 56.86% in the
+2,321.28 x 1,549.80 um outline, and 56% gives it 2,344.32 x 1,564.92 um
+(55.75%). The tile's gates open in reset add five OR terms. Pass 2 leaves out bins by distance
 from pass 1's lane and its images. The scorer takes, among equal values,
 the codeword whose half turn is the preferred one (specification, Score).
 For run R26's setup miss, each row of the delay line has its own tap
