@@ -15,7 +15,7 @@ once and placed eight times.
 
 | Release | Commit | Run | Sign-off |
 |---|---|---|---|
-| revision B (main, in progress) | main at this landing: RTL with the alias step from the 8-sample step and the tile's gates open in reset (8724285), outline 2,344.32 x 1,564.92 um; no layout of it yet. Last finished layout: ec83a94 (RTL of 6cdce5c, block synthesis with the "30k" table, the ECO's answer to GRT-0183) | `make signoff` run R29 at ec83a94 from a clean clone and an empty folder, to its end (`runs/records/r29.rst`); CI-like run C42 (35 of 35 at 73a499d; later commits change documents, records and pending rows) | not signed off. R29: `tdec_lane` SIGNOFF PASS (29 passed; setup +0.084 ns, hold +0.020 ns); `tdec_top` SIGNOFF OPEN, 27 passed (among them DRC, LVS, equiv, IR 0.797%, power 115.902 mW), `slack` -2.270 ns (14 of 13,092 endpoints, a matched-filter segment path), `electrical` (slew 3.357 ns against 2.507 ns at 3 pins) and `gatesim` (14 of 24, seed 2) pending; `scripts/signoff_all.sh` 17 of 18 (flat timing fails on the same path), so `make signoff` exits 2 |
+| revision B (main, in progress) | main at this landing: RTL with the alias step from the 8-sample step and the tile's gates open in reset (8724285), outline 2,344.32 x 1,564.92 um; no layout of it yet. Last finished layout: ec83a94 (RTL of 6cdce5c, block synthesis with the "30k" table, the ECO's answer to GRT-0183) | `make signoff` run R29 at ec83a94 from a clean clone and an empty folder, to its end (`runs/records/r29.rst`); CI-like runs C42 (35 of 35 at 73a499d, 39 min 48 s on 3 pinned cores) and C43 (35 of 35 at 81e1020, 30 min 50 s; later commits change the README and the runs table) | not signed off. R29: `tdec_lane` SIGNOFF PASS (29 passed; setup +0.084 ns, hold +0.020 ns); `tdec_top` SIGNOFF OPEN, 27 passed (among them DRC, LVS, equiv, IR 0.797%, power 115.902 mW), `slack` -2.270 ns (14 of 13,092 endpoints, a matched-filter segment path), `electrical` (slew 3.357 ns against 2.507 ns at 3 pins) and `gatesim` (14 of 24, seed 2) pending; `scripts/signoff_all.sh` 17 of 18 (flat timing fails on the same path), so `make signoff` exits 2 |
 | 1.4 (current release) | 127fd54 | R14 | SIGNOFF PASS at `tdec_lane`, `tdec_top` (frozen design) and `tdec_top.eco1` (the block with ECO 1), 25 of 26 steps of `scripts/signoff_all.sh` (step 22 failed on its own report path); after the fix, `make signoff` again in R14's folder: 26 of 26 (run R14b); `signoff run --release` passes at all three (30, 31 and 32 passed, run REL14) |
 | 1.3 | 821abb6 | R13 | SIGNOFF PASS at `tdec_lane` and `tdec_top`; `--release` passed at both (run REL13) |
 | 1.2 | 064863b | R11 | SIGNOFF PASS at both levels; `--release` passed at both (run REL12) |
