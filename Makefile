@@ -99,8 +99,8 @@ twin:
 # the reset review's directed cases (design review RV1)
 reset-review:
 	tests/cases/reset_review/run.sh $(B)/reset_review
-# the matched filter against the one before its segment-sum register: every
-# bc_ output and done a cycle later, on random passes, replays and resets
+# the matched filter against the one before its segment-sum and tap registers:
+# every bc_ output and done a cycle later, on random passes, replays and resets
 # (tests/cases/mf_delay, design review RB3)
 mf-delay:
 	tests/cases/mf_delay/run.sh $(B)/mf_delay
@@ -154,12 +154,14 @@ $(B)/%/synth.v: $(B)/%/synth.stamp
 # The outline is the 1.5:1 core that 56% gives the synthesised netlist.
 # OUTLINE (die width and height in um) pins a frozen one instead: at
 # LANES = 8, revision B's, which 56% gives its netlist with the alias step
-# from the 8-sample step and the tile's gates open in reset (2321.28 1549.80
-# before those two, 2287.20 1527.12 before the tap selects in eight groups and
-# the tile plan's 1.28, release 1.4's 2440.32 1629.18). Another LANES
+# from the 8-sample step, the tile's gates open in reset and the line's tap
+# register, and whose band the floorplan's 71% ceiling admits (2344.32 1564.92
+# before the tap register, 2321.28 1549.80 before the first two, 2287.20
+# 1527.12 before the tap selects in eight groups and the tile plan's 1.28,
+# release 1.4's 2440.32 1629.18). Another LANES
 # takes the outline that 56% gives it. AREA_SCALE scales both levels' cell
 # areas, for a trial outline of a netlist of another size.
-OUTLINE ?= $(if $(filter 8,$(LANES)),2344.32 1564.92)
+OUTLINE ?= $(if $(filter 8,$(LANES)),2366.88 1580.04)
 AREA_SCALE ?= 1
 FLOORPLAN_DIE = $(if $(strip $(OUTLINE)),--die $(OUTLINE)) --area-scale $(AREA_SCALE)
 FLOORPLAN_INPUTS = flow/floorplan.py $(B)/tdec_lane/synth/stat.json $(B)/tdec_top/synth/stat.json rtl/tdec_lane.sv rtl/tdec_top.sv

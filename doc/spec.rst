@@ -643,9 +643,13 @@ multiplexer in front of it. Each tap takes its part's low or high column pair
 by a one-hot 4:1 AND-OR select. The selects come from one-hot select
 registers, a copy for each group of four rows, loaded with each word and
 stepped with each byte. Where the two chips of a pair in one segment differ,
-the segment negates the pair's sum under a flip. Each segment reduces its
-taps and a constant to two rows in carry-save form, registers the two rows
-and adds them in the next cycle. The broadcast, its tag, ``bc_pass`` and
+the pair's sum is negated under a flip. Each tap is registered: the tap
+register takes the select of the line's next state (the columns, selects
+and flips as they are after the clock edge), so the registered taps are the
+taps of the present state and cost no cycle. The flipped chips' taps are
+negated in that register. Each segment reduces its registered taps and a
+constant to two rows in carry-save form, registers the two rows and adds
+them in the next cycle. The broadcast, its tag, ``bc_pass`` and
 ``done`` follow one cycle later in step, so each ``bc_*`` output and ``done``
 is what the filter without that register gives, one cycle later. This costs
 one cycle a pass and one a replay (revision B after its freeze: trial FP12's

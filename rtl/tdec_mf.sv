@@ -285,7 +285,11 @@ module tdec_mf (
   assign emit_last = feed_imag && (replay_mode_q ? (bytes_left_q == 4'd1) : (sample_q == LAST_SAMPLE));
 
   // delay line and segment trees
-  tdec_mf_line u_line (
+  // The line registers the taps and negates the flipped chips' taps there
+  // (FLIPS), so the trees take no flips.
+  tdec_mf_line #(
+    .FLIPS (FLIPS)
+  ) u_line (
     .clk         (clk),
     .test_enable (test_enable),
     .shift_byte  (feed),
@@ -304,7 +308,7 @@ module tdec_mf (
     tdec_mf_segment #(
       .CHIPS (CHIPS),
       .SIGNS (8'(CODE >> (8*j))),
-      .FLIPS (8'(FLIPS >> (8*j)))
+      .FLIPS (8'h00)
     ) u_segment (
       .clk  (clk),
       .taps (taps[72*j +: 9*CHIPS]),
@@ -314,13 +318,14 @@ module tdec_mf (
   end
 
   // half segments: chips 0 to 2 from the segment's taps, chip 3 by itself;
-  // only the pair of chips 1 and 2 flips
+  // of these only the pair of chips 1 and 2 flips, in the line's taps, so
+  // half_taps is never flipped
   for (genvar j = 0; j < 3; j++) begin : g_half
     tdec_mf_segment #(
       .CHIPS (4),
       .WIDTH (12),
       .SIGNS (8'(CODE >> (8*j)) & 8'h0F),
-      .FLIPS (8'(FLIPS >> (8*j)) & 8'h07)
+      .FLIPS (8'h00)
     ) u_half (
       .clk  (clk),
       .taps ({half_taps[9*j +: 9], taps[72*j +: 27]}),

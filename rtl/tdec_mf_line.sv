@@ -8,7 +8,16 @@
 // select registers that step with byte_index. For the half segments it also
 // gives chip 3 of segments 0 to 2 by itself (half_taps), and a flip for their
 // chips 1 and 2 (half_flip).
-module tdec_mf_line (
+// The taps are registered: taps_q takes the taps of the line's next state
+// (columns, selects and flips as they will be after the clock edge), so taps
+// and half_taps are the taps of the present state, as a line without that
+// register gives, and each tap starts from a register of its own by the
+// segment trees. A chip set in FLIPS has its tap negated (all bits inverted)
+// in that register while its segment's flip is set, so that a segment fed
+// such taps takes no flip of its own. With FLIPS zero the taps are as read.
+module tdec_mf_line #(
+  parameter logic [30:0] FLIPS = 31'h0
+) (
   input  logic         clk,
   input  logic         test_enable,
   input  logic         shift_byte,
@@ -34,6 +43,14 @@ module tdec_mf_line (
   logic signed [8:0] high [ROWS];
   logic [3:0]        select [GROUPS];
   logic [GROUPS-1:0] flip_group;
+  logic signed [8:0] above [8][ROWS];
+  logic [7:0]        column_shift;
+  logic [3:0]        select_next [GROUPS];
+  logic [GROUPS-1:0] flip_next;
+  logic [278:0]      taps_next;
+  logic [26:0]       half_taps_next;
+  logic [278:0]      taps_q;
+  logic [26:0]       half_taps_q;
 
   // pair sums of the word's parts
   // previous_q holds the parts of the previous word's last sample.
@@ -63,6 +80,8 @@ module tdec_mf_line (
     logic signed [8:0] entry_q [ROWS];
 
     assign column_enable[b] = shift_word || (shift_byte && (byte_index == 3'(b)));
+    // the column shifts when its gate opens: its byte enters, or test_enable
+    assign column_shift[b]  = column_enable[b] || test_enable;
 
     tdec_clock_gate u_gate (
       .clk         (clk),
@@ -81,6 +100,12 @@ module tdec_mf_line (
     // one row at a time; Icarus takes no whole-array assignment
     for (genvar r = 0; r < ROWS; r++) begin : gen_row
       assign entry[b][r] = entry_q[r];
+      // the entry that a shift brings into the row
+      if (r == 0) begin : g_first
+        assign above[b][r] = pair[b];
+      end else begin : g_next
+        assign above[b][r] = entry_q[r-1];
+      end
     end
   end
 
@@ -101,14 +126,22 @@ module tdec_mf_line (
     logic [3:0] select_q;
     logic       flip_q;
 
-    always_ff @(posedge clk) begin
+    always_comb begin
       if (load_word) begin
-        select_q <= 4'b0100;
-        flip_q   <= 1'b1;
+        select_next[g] = 4'b0100;
+        flip_next[g]   = 1'b1;
       end else if (shift_byte) begin
-        select_q <= {select_q[2:0], select_q[3]};
-        flip_q   <= flip_q ^ select_q[3];
+        select_next[g] = {select_q[2:0], select_q[3]};
+        flip_next[g]   = flip_q ^ select_q[3];
+      end else begin
+        select_next[g] = select_q;
+        flip_next[g]   = flip_q;
       end
+    end
+
+    always_ff @(posedge clk) begin
+      select_q <= select_next[g];
+      flip_q   <= flip_next[g];
     end
 
     assign select[g]     = select_q;
@@ -125,16 +158,26 @@ module tdec_mf_line (
     assign half_flip[s] = flip_group[14 - 4*s];
   end
 
-  // low and high pair of each row, from the row's own select
-  // one-hot AND-OR select, in two pairs
+  // low and high pair of each row in the next state, from the row's own select
+  // The next entry of a column is the one above it when the column shifts and
+  // its own when it holds, so the row's one-hot select splits into a shift and
+  // a hold term for each column, and each pair is an AND-OR of eight terms of
+  // present entries. A column's shift then drives two terms a row.
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
-      logic [3:0] row_select;
-      row_select = select[r];
-      low[r]     = ((entry[0][r] & {9{row_select[0]}}) | (entry[1][r] & {9{row_select[1]}}))
-                 | ((entry[2][r] & {9{row_select[2]}}) | (entry[3][r] & {9{row_select[3]}}));
-      high[r]    = ((entry[4][r] & {9{row_select[0]}}) | (entry[5][r] & {9{row_select[1]}}))
-                 | ((entry[6][r] & {9{row_select[2]}}) | (entry[7][r] & {9{row_select[3]}}));
+      low[r]  = '0;
+      high[r] = '0;
+      for (int b = 0; b < 8; b++) begin
+        logic take_shift;
+        logic take_hold;
+        take_shift = select_next[r][b % 4] && column_shift[b];
+        take_hold  = select_next[r][b % 4] && !column_shift[b];
+        if (b < 4) begin
+          low[r]  = low[r] | (above[b][r] & {9{take_shift}}) | (entry[b][r] & {9{take_hold}});
+        end else begin
+          high[r] = high[r] | (above[b][r] & {9{take_shift}}) | (entry[b][r] & {9{take_hold}});
+        end
+      end
     end
   end
 
@@ -149,16 +192,20 @@ module tdec_mf_line (
     for (int c = 0; c < 31; c++) begin
       if (c % 2 == 0) begin
         if (c % 8 == 0) begin
-          taps[9*c +: 9] = flip_group[15 - c/2] ? high[15 - c/2] : low[15 - c/2];
+          taps_next[9*c +: 9] = flip_next[15 - c/2] ? high[15 - c/2] : low[15 - c/2];
         end else begin
-          taps[9*c +: 9] = low[15 - c/2];
+          taps_next[9*c +: 9] = low[15 - c/2];
         end
       end else begin
         if (c % 8 == 7) begin
-          taps[9*c +: 9] = flip_group[14 - c/2] ? low[14 - c/2] : high[14 - c/2];
+          taps_next[9*c +: 9] = flip_next[14 - c/2] ? low[14 - c/2] : high[14 - c/2];
         end else begin
-          taps[9*c +: 9] = high[14 - c/2];
+          taps_next[9*c +: 9] = high[14 - c/2];
         end
+      end
+      // a flipped chip's negation, by its segment's flip copy (row 15 - 4s)
+      if (FLIPS[c]) begin
+        taps_next[9*c +: 9] = taps_next[9*c +: 9] ^ {9{flip_next[15 - 4*(c/8)]}};
       end
     end
   end
@@ -170,8 +217,17 @@ module tdec_mf_line (
   // copy; the segment's taps and flips carry no extra select.
   always_comb begin
     for (int s = 0; s < 3; s++) begin
-      half_taps[9*s +: 9] = flip_group[13 - 4*s] ? low[13 - 4*s] : high[13 - 4*s];
+      half_taps_next[9*s +: 9] = flip_next[13 - 4*s] ? low[13 - 4*s] : high[13 - 4*s];
     end
   end
+
+  // the tap register, clocked every cycle
+  always_ff @(posedge clk) begin
+    taps_q      <= taps_next;
+    half_taps_q <= half_taps_next;
+  end
+
+  assign taps      = taps_q;
+  assign half_taps = half_taps_q;
 
 endmodule

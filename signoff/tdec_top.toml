@@ -73,7 +73,7 @@ names = ["scan_lockup_0"]
 reason = "the scan chain's lockup latch, where it passes from the clk root to the s_axis_aclk root; open while the clk root's clock is low"
 
 # Functional mode: scan enable at 0, and test mode at 0 where it selects the
-# chain's end into the TAP's tdo register. _39194_ is the synthesised
+# chain's end into the TAP's tdo register. _40800_ is the synthesised
 # netlist's a21oi_1 whose A1 is test_mode and whose A2 is
 # the chain's end: lane 7's scan_out in the synthesised netlist, the buffer
 # scan_chain_end in the layout (flow/scripts/scan_stitch.tcl). test_mode is a
@@ -81,7 +81,7 @@ reason = "the scan chain's lockup latch, where it passes from the clk root to th
 # register's D equal with the chain's end in place of lane 7's scan_out, and
 # the scan simulation runs the chain through it.
 [[inserted]]
-hold = { "sg13g2_sdf*/SCE" = 0, "_39194_/A1" = 0 }
+hold = { "sg13g2_sdf*/SCE" = 0, "_40800_/A1" = 0 }
 ports = ["tdo"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; in SCAN the chain runs from tdi through the tiles, as in the RTL, and then through the block's own flops to tdo"
