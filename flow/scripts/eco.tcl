@@ -605,6 +605,59 @@ if { $last_round } {
     incr buffered
   }
   utl::info FLW 88 "last round: $buffered of [llength $macro_outs] SRAM outputs over $macro_cap pF buffered"
+
+  # - signal pins over their slew limit at the slow corner by sign-off's
+  #   extraction: a sg13g2_buf_4 at the net's driver takes all the net's
+  #   loads. Run R29 ended with wire6212/A and ANTENNA_112/A at 3.357 ns
+  #   against 2.507 ns: their driver, _50573_ (sg13g2_a221oi_1, which has no
+  #   larger size), drove 0.149 pF of routed wire, which the functional
+  #   rounds' repair, estimating the net from placement, did not see.
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set over [sta::max_slew_violation_count]
+  set slew_pins {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name] } {
+      lappend slew_pins $name
+    }
+  }
+  if { $over > 0 && [llength $slew_pins] == 0 } {
+    utl::error FLW 99 "last round: $over pins over their slew limit, none read from the report"
+  }
+  set slew_nets [dict create]
+  foreach name $slew_pins {
+    set pin [get_pins -quiet $name]
+    if { $pin == "" } {
+      utl::error FLW 100 "last round: slew pin $name not in the design"
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [$net isSpecial] } {
+      utl::warn FLW 101 "last round: $name over its slew limit on a net that is not a signal net: left"
+      continue
+    }
+    dict set slew_nets [$net getName] $net
+  }
+  set slew_buffered 0
+  dict for {net_name net} $slew_nets {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "" || [[[$driver getInst] getMaster] isBlock] } {
+      utl::warn FLW 102 "last round: $net_name over its slew limit has no cell driver: left"
+      continue
+    }
+    lassign [$driver getAvgXY] ok x y
+    set location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -location $location \
+      -buffer_name eco_slew_buf -net_name eco_slew_net
+    utl::info FLW 103 "last round: $net_name ([[$driver getInst] getName]/[[$driver getMTerm] getName]) over its slew limit: sg13g2_buf_4 at ($location) um"
+    incr slew_buffered
+  }
+  utl::info FLW 104 "last round: $over pins over their slew limit, $slew_buffered nets buffered at their drivers"
 }
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
 if { $hold_only } {
