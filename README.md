@@ -15,7 +15,7 @@ once and placed eight times.
 
 | Release | Commit | Run | Sign-off |
 |---|---|---|---|
-| revision B (main, in progress) | main at this landing: RTL with the alias step from the 8-sample step and the tile's gates open in reset (8724285), outline 2,344.32 x 1,564.92 um; no layout of it yet. Last finished layout: ec83a94 (RTL of 6cdce5c, block synthesis with the "30k" table, the ECO's answer to GRT-0183) | `make signoff` run R29 at ec83a94 from a clean clone and an empty folder, to its end (`runs/records/r29.rst`); CI-like runs C42 (35 of 35 at 73a499d, 39 min 48 s on 3 pinned cores) and C43 (35 of 35 at 81e1020, 30 min 50 s; later commits change the README and the runs table) | not signed off. R29: `tdec_lane` SIGNOFF PASS (29 passed; setup +0.084 ns, hold +0.020 ns); `tdec_top` SIGNOFF OPEN, 27 passed (among them DRC, LVS, equiv, IR 0.797%, power 115.902 mW), `slack` -2.270 ns (14 of 13,092 endpoints, a matched-filter segment path), `electrical` (slew 3.357 ns against 2.507 ns at 3 pins) and `gatesim` (14 of 24, seed 2) pending; `scripts/signoff_all.sh` 17 of 18 (flat timing fails on the same path), so `make signoff` exits 2 |
+| revision B (main, in progress) | main at this landing: RTL with the alias step from the 8-sample step, the tile's gates open in reset and the line's tap register (7cc4611), outline 2,366.88 x 1,580.04 um, the ECO's slew mend (cc82b89); its `make signoff`, run R30, is in progress. Last finished layout: ec83a94 (RTL of 6cdce5c, block synthesis with the "30k" table, the ECO's answer to GRT-0183) | `make signoff` run R29 at ec83a94 from a clean clone and an empty folder, to its end (`runs/records/r29.rst`); CI-like runs C42 (35 of 35 at 73a499d, 39 min 48 s on 3 pinned cores) and C43 (35 of 35 at 81e1020, 30 min 50 s; later commits change the README and the runs table) | not signed off. R29: `tdec_lane` SIGNOFF PASS (29 passed; setup +0.084 ns, hold +0.020 ns); `tdec_top` SIGNOFF OPEN, 27 passed (among them DRC, LVS, equiv, IR 0.797%, power 115.902 mW), `slack` -2.270 ns (14 of 13,092 endpoints, a matched-filter segment path), `electrical` (slew 3.357 ns against 2.507 ns at 3 pins) and `gatesim` (14 of 24, seed 2) pending; `scripts/signoff_all.sh` 17 of 18 (flat timing fails on the same path), so `make signoff` exits 2 |
 | 1.4 (current release) | 127fd54 | R14 | SIGNOFF PASS at `tdec_lane`, `tdec_top` (frozen design) and `tdec_top.eco1` (the block with ECO 1), 25 of 26 steps of `scripts/signoff_all.sh` (step 22 failed on its own report path); after the fix, `make signoff` again in R14's folder: 26 of 26 (run R14b); `signoff run --release` passes at all three (30, 31 and 32 passed, run REL14) |
 | 1.3 | 821abb6 | R13 | SIGNOFF PASS at `tdec_lane` and `tdec_top`; `--release` passed at both (run REL13) |
 | 1.2 | 064863b | R11 | SIGNOFF PASS at both levels; `--release` passed at both (run REL12) |
@@ -61,9 +61,16 @@ is low, so that its registers with an asynchronous reset behind a gate
 also reset at a clock edge: a core reset already low at the start of a
 simulation gave the tiles no falling edge, and their phasor registers kept
 their start values (the cause of the final netlist's gate-level failure
-from seed 2 in runs R27 and R28). The two mends add 342 registers, and the
-outline that 56% gives the block is now 2,344.32 x 1,564.92 um. No layout
-of this RTL has run yet.
+from seed 2 in runs R27 and R28). The two mends add 342 registers. Since
+7cc4611 the delay line registers its taps (279 taps and 3 half taps of 9
+bits) from its next state, so that no cycle is added, and negates the
+flipped chips' taps there: run R29's setup miss lay on a segment tree's
+path through the tap select, the flip and the tree in one cycle. The
+outline that 56% gives the block, with a band that the floorplan's 71%
+ceiling admits, is now 2,366.88 x 1,580.04 um. Since cc82b89 the block
+ECO's last round buffers, at its driver, each net over its slew limit by
+sign-off's extraction (R29's `electrical` miss). Run R30 lays out this
+RTL; until its record lands, R29 is the last finished layout.
 
 Revision B is not signed off. The block's ECO (`flow/scripts/eco.tcl`)
 meets GRT-0183 ("heap underflow during 3D maze routing", OpenROAD 26Q2) in
@@ -257,15 +264,16 @@ revision B's die aim.
 - Release 2.0 therefore has no block release run and no hand-off views.
   `make signoff`, `signoff run --release` at both levels and `make handoff`
   follow once the block signs off.
-- Die aim: 3,668,673 um2 (2,344.32 x 1,564.92 um at 55.75% by the
+- Die aim: 3,739,765 um2 (2,366.88 x 1,580.04 um at 55.69% by the
   floorplan's rule, main's RTL) against 3,379,000 um2, 15% under release
-  1.4's die: 289,673 um2 (8.6%) over after three attempts (round one of RTL
+  1.4's die: 360,765 um2 (10.7%) over after three attempts (round one of RTL
   recoveries, the tile mapped for area, round two). The tree register added
   17,335 um2 of die, the mends' pending registers, the settle counter, the
   tile plan's 1.28 and the outline at 56% another 34,067 um2, the tap
   selects in eight groups 17,463 um2, the alias step at every lane count
-  87,228 um2 (two outline steps), and the half sums and the 8-sample step
-  71,154 um2 (one outline step). What limits it: the 13 SRAMs (861,811 um2,
+  87,228 um2 (two outline steps), the half sums and the 8-sample step
+  71,154 um2 (one outline step), and the line's tap register 71,092 um2
+  (one outline step). What limits it: the 13 SRAMs (861,811 um2,
   45% of the core at 56%), registers (about 5,700 at the block and 459 a
   tile, 64 um2 each after scan), the tile's rotation at its bit count, and
   the delay line's 1,176 registers that the 62-sample window fixes.
