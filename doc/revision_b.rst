@@ -583,9 +583,9 @@ wire-load table), the half sums take the matched filter from 125,347 to
 2,321.28 x 1,549.80 um outline, and 56% gives it 2,344.32 x 1,564.92 um
 (55.75%). The tile's gates open in reset add five OR terms. The delay
 line's tap register (306 registers, for run R29's setup miss on a segment
-tree's path) takes the netlist to 33,906 cells, 56.78% in that outline;
+tree's path) takes the netlist to 32,761 cells, 56.57% in that outline;
 the next 1.5:1 outline whose band the floorplan's 71% ceiling admits is
-2,366.88 x 1,580.04 um (55.69%). Pass 2 leaves out bins by distance
+2,366.88 x 1,580.04 um (55.49%, run R30). Pass 2 leaves out bins by distance
 from pass 1's lane and its images. The scorer takes, among equal values,
 the codeword whose half turn is the preferred one (specification, Score).
 For run R26's setup miss, each row of the delay line has its own tap

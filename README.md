@@ -264,7 +264,7 @@ revision B's die aim.
 - Release 2.0 therefore has no block release run and no hand-off views.
   `make signoff`, `signoff run --release` at both levels and `make handoff`
   follow once the block signs off.
-- Die aim: 3,739,765 um2 (2,366.88 x 1,580.04 um at 55.69% by the
+- Die aim: 3,739,765 um2 (2,366.88 x 1,580.04 um at 55.49% by the
   floorplan's rule, main's RTL) against 3,379,000 um2, 15% under release
   1.4's die: 360,765 um2 (10.7%) over after three attempts (round one of RTL
   recoveries, the tile mapped for area, round two). The tree register added
