@@ -820,6 +820,96 @@ proc eco_unguided { names } {
   }
   return $missing
 }
+# A pin that the router's guides still miss after the second pass gets a
+# patch: guides on Metal1 in the pin's gcell and on Metal2 and Metal3 over
+# the gcells from the pin's to the nearest guide of its net, at most
+# TDEC_ECO_GUIDE_PATCH gcells (4 by default) away. Run R30's first round
+# resized fanout6683 from sg13g2_buf_8 to sg13g2_buf_16, whose A pin lies at
+# the other end of the cell; both incremental passes routed net6684 to the
+# buf_8's pin, two gcells short of the buf_16's, after every pin of the net
+# was reconnected, the instance moved and back, or pin access run again
+# (trials on R30's routed database).
+proc eco_patch_guides { nets } {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set grid_x [[$block getGCellGrid] getGridX]
+  set grid_y [[$block getGCellGrid] getGridY]
+  set x0 [lindex $grid_x 0]
+  set y0 [lindex $grid_y 0]
+  set step_x [expr { [lindex $grid_x 1] - $x0 }]
+  set step_y [expr { [lindex $grid_y 1] - $y0 }]
+  set limit [expr { [info exists ::env(TDEC_ECO_GUIDE_PATCH)] ? $::env(TDEC_ECO_GUIDE_PATCH) : 4 }]
+  set m1 [$tech findLayer Metal1]
+  set m2 [$tech findLayer Metal2]
+  set m3 [$tech findLayer Metal3]
+  foreach net $nets {
+    set boxes {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] ok x y
+      # the pin's gcell
+      set px0 [expr { $x0 + int(floor(double($x - $x0) / $step_x)) * $step_x }]
+      set py0 [expr { $y0 + int(floor(double($y - $y0) / $step_y)) * $step_y }]
+      set px1 [expr { $px0 + $step_x }]
+      set py1 [expr { $py0 + $step_y }]
+      # the nearest guide, by the distance from the pin's gcell
+      set best ""
+      set best_d 1e30
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        set dx [expr { max(0, max($bx0 - $px1, $px0 - $bx1)) }]
+        set dy [expr { max(0, max($by0 - $py1, $py0 - $by1)) }]
+        set d [expr { $dx / double($step_x) + $dy / double($step_y) }]
+        if { $d < $best_d } {
+          set best_d $d
+          set best $box
+        }
+      }
+      # reached as eco_unguided counts it: within one gcell of a guide
+      set reached 0
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if { $x >= $bx0 - $step_x && $x <= $bx1 + $step_x && $y >= $by0 - $step_y && $y <= $by1 + $step_y } {
+          set reached 1
+          break
+        }
+      }
+      if { $reached } {
+        continue
+      }
+      if { $best == "" } {
+        utl::error FLW 129 "eco: [$net getName] has no guide to patch from"
+      }
+      if { $best_d > $limit } {
+        utl::error FLW 127 "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName] lies [format %.0f $best_d] gcells from its net's guides, over $limit"
+      }
+      lassign $best bx0 by0 bx1 by1
+      # the span from the pin's gcell to the nearest gcell of that guide
+      set tx0 [expr { min(max($px0, $bx0), $bx1 - $step_x) }]
+      set ty0 [expr { min(max($py0, $by0), $by1 - $step_y) }]
+      set rx0 [expr { min($px0, $tx0) }]
+      set ry0 [expr { min($py0, $ty0) }]
+      set rx1 [expr { max($px1, $tx0 + $step_x) }]
+      set ry1 [expr { max($py1, $ty0 + $step_y) }]
+      set pin_box [odb::Rect]
+      $pin_box init $px0 $py0 $px1 $py1
+      set span [odb::Rect]
+      $span init $rx0 $ry0 $rx1 $ry1
+      set guide [odb::dbGuide_create $net $m1 $m1 $pin_box 0]
+      $guide setIsConnectedToTerm 1
+      odb::dbGuide_create $net $m2 $m1 $span 0
+      odb::dbGuide_create $net $m3 $m2 $span 0
+      set dbu [$block getDbUnitsPerMicron]
+      utl::info FLW 128 [format "eco: guide patch for %s/%s on %s: Metal1 to Metal3 over (%.1f, %.1f) to (%.1f, %.1f) um" \
+                          [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] \
+                          [expr { double($rx0) / $dbu }] [expr { double($ry0) / $dbu }] \
+                          [expr { double($rx1) / $dbu }] [expr { double($ry1) / $dbu }]]
+    }
+  }
+}
 set unguided [eco_unguided [dict keys $dirty]]
 if { [llength $unguided] > 0 } {
   utl::warn FLW 79 "eco: [llength $unguided] nets with a pin that no guide reaches, touched again: [lmap n $unguided { $n getName }]"
@@ -831,6 +921,11 @@ if { [llength $unguided] > 0 } {
   }
   eco_end_incremental "the second incremental global route" {*}$::env(TDEC_GRT_ARGS)
   set unguided [eco_unguided [dict keys $dirty]]
+  if { [llength $unguided] > 0 } {
+    utl::warn FLW 126 "eco: [llength $unguided] nets still with a pin that no guide reaches: [lmap n $unguided { $n getName }]; guides patched"
+    eco_patch_guides $unguided
+    set unguided [eco_unguided [dict keys $dirty]]
+  }
   if { [llength $unguided] > 0 } {
     utl::error FLW 80 "eco: [llength $unguided] nets still with a pin that no guide reaches: [lmap n $unguided { $n getName }]"
   }
