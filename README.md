@@ -15,7 +15,7 @@ once and placed eight times.
 
 | Release | Commit | Run | Sign-off |
 |---|---|---|---|
-| revision B (main, in progress) | main at this landing: RTL with the alias step from the 8-sample step, the tile's gates open in reset and the line's tap register (7cc4611), outline 2,366.88 x 1,580.04 um, the ECO's slew mend (cc82b89); its `make signoff`, run R30, is in progress. Last finished layout: ec83a94 (RTL of 6cdce5c, block synthesis with the "30k" table, the ECO's answer to GRT-0183) | `make signoff` run R29 at ec83a94 from a clean clone and an empty folder, to its end (`runs/records/r29.rst`); CI-like runs C42 (35 of 35 at 73a499d, 39 min 48 s on 3 pinned cores) and C43 (35 of 35 at 81e1020, 30 min 50 s; later commits change the README and the runs table) | not signed off. R29: `tdec_lane` SIGNOFF PASS (29 passed; setup +0.084 ns, hold +0.020 ns); `tdec_top` SIGNOFF OPEN, 27 passed (among them DRC, LVS, equiv, IR 0.797%, power 115.902 mW), `slack` -2.270 ns (14 of 13,092 endpoints, a matched-filter segment path), `electrical` (slew 3.357 ns against 2.507 ns at 3 pins) and `gatesim` (14 of 24, seed 2) pending; `scripts/signoff_all.sh` 17 of 18 (flat timing fails on the same path), so `make signoff` exits 2 |
+| revision B (main, in progress) | main at this landing: RTL with the alias step from the 8-sample step, the tile's gates open in reset and the line's tap register (7cc4611), outline 2,366.88 x 1,580.04 um, the ECO's slew mend (cc82b89), its guide patches (66fee89 and this landing). Its `make signoff`, run R30, did not finish: it stopped in the block's ECO, first in round 1 (FLW-0080, mended by 66fee89), then in round 2 after GRT-0183 (`runs/records/r30.rst`). Last finished layout: ec83a94 (RTL of 6cdce5c, block synthesis with the "30k" table, the ECO's answer to GRT-0183) | `make signoff` run R29 at ec83a94 from a clean clone and an empty folder, to its end (`runs/records/r29.rst`); CI-like runs C42 (35 of 35 at 73a499d, 39 min 48 s on 3 pinned cores) and C43 (35 of 35 at 81e1020, 30 min 50 s; later commits change the README and the runs table) | not signed off. R29: `tdec_lane` SIGNOFF PASS (29 passed; setup +0.084 ns, hold +0.020 ns); `tdec_top` SIGNOFF OPEN, 27 passed (among them DRC, LVS, equiv, IR 0.797%, power 115.902 mW), `slack` -2.270 ns (14 of 13,092 endpoints, a matched-filter segment path), `electrical` (slew 3.357 ns against 2.507 ns at 3 pins) and `gatesim` (14 of 24, seed 2) pending; `scripts/signoff_all.sh` 17 of 18 (flat timing fails on the same path), so `make signoff` exits 2 |
 | 1.4 (current release) | 127fd54 | R14 | SIGNOFF PASS at `tdec_lane`, `tdec_top` (frozen design) and `tdec_top.eco1` (the block with ECO 1), 25 of 26 steps of `scripts/signoff_all.sh` (step 22 failed on its own report path); after the fix, `make signoff` again in R14's folder: 26 of 26 (run R14b); `signoff run --release` passes at all three (30, 31 and 32 passed, run REL14) |
 | 1.3 | 821abb6 | R13 | SIGNOFF PASS at `tdec_lane` and `tdec_top`; `--release` passed at both (run REL13) |
 | 1.2 | 064863b | R11 | SIGNOFF PASS at both levels; `--release` passed at both (run REL12) |
@@ -70,7 +70,15 @@ outline that 56% gives the block, with a band that the floorplan's 71%
 ceiling admits, is now 2,366.88 x 1,580.04 um. Since cc82b89 the block
 ECO's last round buffers, at its driver, each net over its slew limit by
 sign-off's extraction (R29's `electrical` miss). Run R30 lays out this
-RTL; until its record lands, R29 is the last finished layout.
+RTL. It did not finish: the block's ECO stopped in round 1 on a pin that
+the incremental global route missed (mended by a guide patch, 66fee89), and
+in round 2 on GRT-0183, after which 82 nets had no guide (`runs/records/r30.rst`).
+R29 is therefore still the last finished layout. On R30's round-1 database,
+sign-off's own slack check reads -0.308 ns at the slow corner on the
+tracker's CORDIC (`u_track.step[1]` to `u_track.u_cordic.y[21]`, 2 of
+14,368 endpoints), no matched-filter endpoint among the worst, and its
+`electrical` check finds no pin over a limit; hold in shift mode, which the
+last round repairs, still misses there (-0.070 ns).
 
 Revision B is not signed off. The block's ECO (`flow/scripts/eco.tcl`)
 meets GRT-0183 ("heap underflow during 3D maze routing", OpenROAD 26Q2) in
@@ -226,7 +234,12 @@ last digit shown, unless both are named.
 `electrical`, and the project's own rows for flat timing (all run R29) and
 revision B's die aim.
 
-- Block setup: -2.270 ns in runs R28 and R29 at a matched-filter segment
+- Block setup, main's RTL: run R30 did not finish; on its round-1 database
+  sign-off's slack check reads -0.308 ns on the tracker's CORDIC
+  (`u_track.u_cordic.y[21]`, 2 of 14,368 endpoints, -0.315 ns in all). The
+  line's tap register took the matched filter's segment trees from
+  -0.086 ns to +3.345 ns at the clock tree stage (R29 against R30).
+- Block setup, last finished layout: -2.270 ns in runs R28 and R29 at a matched-filter segment
   path (`u_mf.u_line.gen_column[7].entry_q[12][2]` into
   `u_mf.g_segment[0].u_segment.sum_row_q[3]`, 14 of 13,092 endpoints), the
   "30k" netlist; -2.555 ns in run R27 at the tracker's shared multiplier
