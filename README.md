@@ -78,7 +78,8 @@ sign-off's own slack check reads -0.308 ns at the slow corner on the
 tracker's CORDIC (`u_track.step[1]` to `u_track.u_cordic.y[21]`, 2 of
 14,368 endpoints), no matched-filter endpoint among the worst, and its
 `electrical` check finds no pin over a limit; hold in shift mode, which the
-last round repairs, still misses there (-0.070 ns).
+last round repairs, still misses there (-0.070 ns). Picture of that
+database: `runs/img/tdec_top_eco1_r30.png` (tiles as abstracts).
 
 Revision B is not signed off. The block's ECO (`flow/scripts/eco.tcl`)
 meets GRT-0183 ("heap underflow during 3D maze routing", OpenROAD 26Q2) in
@@ -272,8 +273,18 @@ revision B's die aim.
   stop. In runs R28 and R29 the second `-end_incremental` printed nothing, so it
   may route nothing, and a net whose route the first call did not finish
   may keep its old guides. The check of guides against
-  pins guards that; in R28's and R29's first rounds no net failed it. The fault is
-  the router's (OpenROAD issue 10273); this flow cannot mend it.
+  pins guards that; in R28's and R29's first rounds no net failed it. In run
+  R30's second round it did: after GRT-0183 on `net12974`, 82 changed nets
+  had no guide, a second incremental pass gave them none, and the round
+  stops (FLW-0129). Guides over each such net's pin box (trial T30g) left
+  the detailed route stalled at 169 to 261 violations; a full global route
+  in the same process stops on GRT-0172 (trial T30h). The block's ECO
+  therefore cannot go on past such a stop; a global route in a process of
+  its own is untried. The fault is the router's (OpenROAD issue 10273).
+- A pin that both incremental passes miss by a few gcells (R30's round 1:
+  `fanout6683/A` after its resize to sg13g2_buf_16, two gcells from its
+  guides) gets a guide patch (66fee89); a pin farther than 4 gcells stops
+  the round (FLW-0127, seen to stop it with a limit of 0).
 - Release 2.0 therefore has no block release run and no hand-off views.
   `make signoff`, `signoff run --release` at both levels and `make handoff`
   follow once the block signs off.
