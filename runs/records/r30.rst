@@ -62,10 +62,10 @@ of the block were kept from the first part.
   block's second ECO round: no final database, no GDS, no sign-off of this
   layout.
 
-Round 2 again (trials T30g and T30h)
-------------------------------------
+Round 2 again (trials T30g, T30h and T30i)
+------------------------------------------
 
-Both trials ran round 2 on R30's round-1 database and round-2 extraction,
+The trials ran round 2 on R30's round-1 database and round-2 extraction,
 with the Makefile's settings, 12 threads; neither change is kept.
 
 - T30g: a net with no guide got guides of its own, Metal1 in each pin's
@@ -78,6 +78,11 @@ with the Makefile's settings, 12 threads; neither change is kept.
   the incremental route's stop: ``[ERROR GRT-0172] Invalid index for
   position (85, 82)``. After GRT-0183 the router's state in that process
   serves neither an incremental nor a full route.
+- T30i: the database written after the stop, globally routed in an
+  OpenROAD process of its own (``read_db``, the flow's layer adjustments,
+  ``global_route -congestion_iterations 30``), its guides to be read back:
+  the route ended at once with ``[ERROR GRT-0116] Global routing finished
+  with congestion``, with no iteration reported; not studied further.
 
 Sign-off's checks on the round-1 database
 -----------------------------------------

@@ -278,9 +278,10 @@ revision B's die aim.
   had no guide, a second incremental pass gave them none, and the round
   stops (FLW-0129). Guides over each such net's pin box (trial T30g) left
   the detailed route stalled at 169 to 261 violations; a full global route
-  in the same process stops on GRT-0172 (trial T30h). The block's ECO
-  therefore cannot go on past such a stop; a global route in a process of
-  its own is untried. The fault is the router's (OpenROAD issue 10273).
+  in the same process stops on GRT-0172 (trial T30h), and one in a process
+  of its own on the database written after the stop ends at once with
+  GRT-0116, congestion (trial T30i). The block's ECO therefore cannot go on
+  past such a stop. The fault is the router's (OpenROAD issue 10273).
 - A pin that both incremental passes miss by a few gcells (R30's round 1:
   `fanout6683/A` after its resize to sg13g2_buf_16, two gcells from its
   guides) gets a guide patch (66fee89); a pin farther than 4 gcells stops
