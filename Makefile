@@ -244,7 +244,7 @@ $(B)/tdec_lane/routed.odb: $(B)/tdec_lane/route.stamp
 	@cp $(LANE_RESULTS)/5_route.odb $@
 
 $(B)/tdec_lane/eco.stamp: $(B)/tdec_lane/routed.odb FORCE
-	@$(STAMP) $@ $(B)/tdec_lane/routed.odb flow/scripts/eco.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/set_rc.tcl flow/scripts/split_fanout.tcl flow/sdc/tdec_lane.func.sdc \
+	@$(STAMP) $@ $(B)/tdec_lane/routed.odb flow/scripts/eco.tcl flow/scripts/eco_full_guides.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/set_rc.tcl flow/scripts/split_fanout.tcl flow/sdc/tdec_lane.func.sdc \
 	  flow/sdc/tdec_lane.impl.sdc
 
 $(B)/tdec_lane/final.odb: $(B)/tdec_lane/eco.stamp
@@ -374,7 +374,7 @@ TOP_ECO_TRIM = TDEC_ECO_TRIM=20 TDEC_ECO_SETUP_MARGIN=0.1 TDEC_ECO_WIRE_BUFFERS=
 TOP_ECO_LAST = TDEC_ECO_LAST=1 TDEC_ECO_LAST_MACRO_CAP=0.0576 TDEC_ECO_LAST_ANTENNA_MARGIN=10 TDEC_ECO_LAST_CLOCK_SPAN=600
 
 $(B)/tdec_top/eco.stamp: $(B)/tdec_top/routed.odb FORCE
-	@$(STAMP) $@ --value 'TDEC_ECO_REPAIR_MARGIN=$(TOP_ECO_REPAIR_MARGIN) TDEC_ECO_BUFFER_PASS=0 TDEC_ECO_DONT_USE=sg13g2_buf_1 rounds=2+trim+shift-hold $(TOP_ECO_TRIM) $(TOP_ECO_LAST)' $(B)/tdec_top/routed.odb flow/scripts/eco.tcl flow/scripts/trim_sizes.tcl flow/scripts/last_mend.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/set_rc.tcl flow/scripts/split_fanout.tcl flow/scripts/fastroute_top.tcl flow/sdc/tdec_top.func.sdc \
+	@$(STAMP) $@ --value 'TDEC_ECO_REPAIR_MARGIN=$(TOP_ECO_REPAIR_MARGIN) TDEC_ECO_BUFFER_PASS=0 TDEC_ECO_DONT_USE=sg13g2_buf_1 rounds=2+trim+shift-hold $(TOP_ECO_TRIM) $(TOP_ECO_LAST)' $(B)/tdec_top/routed.odb flow/scripts/eco.tcl flow/scripts/eco_full_guides.tcl flow/scripts/trim_sizes.tcl flow/scripts/last_mend.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/set_rc.tcl flow/scripts/split_fanout.tcl flow/scripts/fastroute_top.tcl flow/sdc/tdec_top.func.sdc \
 	  flow/sdc/tdec_top.impl.sdc flow/sdc/tdec_top.shift.sdc \
 	  $(B)/tdec_lane/views/tdec_lane.gds
 

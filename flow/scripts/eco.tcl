@@ -30,11 +30,15 @@ proc eco_time { what } {
 # "heap underflow during 3D maze routing", when its 3D search for a changed
 # net finds no free edge inside the region that it reroutes (OpenROAD issue
 # 10273). eco_end_incremental runs -end_incremental; on GRT-0183, and on no
-# other error, it runs it once more, which closes the incremental session:
-# the nets that the first call routed keep their new guides, the others
-# their old ones. eco_unguided below then lists each changed net with a pin
-# that no guide of its own reaches; those get a second incremental pass, and
-# a net still so stops the round. A second GRT-0183 stops the round too.
+# other error, it runs it once more, which closes the incremental session,
+# and marks the stop (::eco_grt_stopped). After the stop the router's state
+# in this process serves no further route: in run R30's second block round
+# the second pass below gave none of 82 changed nets a guide, and a full
+# route in the same process ended with GRT-0172 (trial T30h). The round's
+# changed nets then take their guides from a full global route of the round's
+# database in a process of its own (eco_full_guides); eco_unguided below then
+# checks each changed net's guides against its pins.
+set ::eco_grt_stopped 0
 proc eco_end_incremental { what args } {
   if { ![catch { global_route -end_incremental {*}$args } message] } {
     return
@@ -42,8 +46,57 @@ proc eco_end_incremental { what args } {
   if { ![string match "*GRT-0183*" $message] } {
     error $message $::errorInfo
   }
-  utl::warn FLW 120 "eco: $what stopped with $message; -end_incremental once more, then each changed net's guides are checked against its pins"
+  utl::warn FLW 120 "eco: $what stopped with $message; -end_incremental once more, then the changed nets' guides from a full global route"
   global_route -end_incremental {*}$args
+  set ::eco_grt_stopped 1
+}
+
+# The guides of NETS from a full global route of this database in an
+# OpenROAD process of its own (eco_full_guides.tcl): the database is written
+# as it stands, the changed nets' wires removed, and each listed net's
+# guides are replaced by the full route's. WHAT names the route in the log.
+proc eco_full_guides { what nets } {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set base $::env(TDEC_ECO_DIR)/full_guides_[incr ::eco_full_guides_count]
+  write_db $base.odb
+  set file [open $base.nets w]
+  puts $file [join [lmap net $nets { $net getName }] "\n"]
+  close $file
+  eco_time "full global route for $what started"
+  set ::env(TDEC_FULL_GUIDES_IN) $base.odb
+  set ::env(TDEC_FULL_GUIDES_NETS) $base.nets
+  set ::env(TDEC_FULL_GUIDES_OUT) $base.guides
+  file delete -force $base.guides
+  if { [catch { exec openroad -exit -no_init -no_splash -threads [ord::thread_count] \
+                  $::env(TDEC_ROOT)/flow/scripts/eco_full_guides.tcl > $base.log 2>@1 } message] \
+         || ![file exists $base.guides] } {
+    utl::error FLW 130 "eco: the full global route for $what failed ($base.log): [string range $message 0 300]"
+  }
+  foreach net $nets {
+    $net clearGuides
+  }
+  set file [open $base.guides]
+  set count 0
+  while { [gets $file line] >= 0 } {
+    lassign $line name layer_name via_name x0 y0 x1 y1 term jumper
+    set net [$block findNet $name]
+    set layer [$tech findLayer $layer_name]
+    set via [expr { $via_name == "NULL" ? "NULL" : [$tech findLayer $via_name] }]
+    if { $net == "NULL" || $layer == "NULL" || $via == "" } {
+      utl::error FLW 133 "eco: guide line not understood: $line"
+    }
+    set box [odb::Rect]
+    $box init $x0 $y0 $x1 $y1
+    set guide [odb::dbGuide_create $net $layer $via $box $jumper]
+    $guide setIsConnectedToTerm $term
+    incr count
+  }
+  close $file
+  if { $count == 0 && [llength $nets] > 0 } {
+    utl::error FLW 134 "eco: the full global route for $what gave no guide"
+  }
+  utl::warn FLW 135 "eco: $count guides of [llength $nets] changed nets taken from a full global route for $what ($base.log)"
 }
 
 # Fill cells out, decap kept (remove_fillers also takes the decap placed
@@ -758,6 +811,9 @@ dict for {name net} $dirty {
 # repair changes them; this loop removes what is left.
 utl::info FLW 55 "eco: $moved cells moved, [dict size $dirty] nets to route, $destroyed wires left to remove"
 eco_end_incremental "the incremental global route" -congestion_report_file $::env(TDEC_ECO_DIR)/congestion.rpt {*}$::env(TDEC_GRT_ARGS)
+if { $::eco_grt_stopped } {
+  eco_full_guides "the round's changed nets" [lsearch -all -inline -not [dict values $dirty] NULL]
+}
 
 # Every net to route needs a global route that reaches each of its pins. In
 # trial E7 two nets left by the removal of chained rebuffer cells (their
@@ -912,15 +968,22 @@ proc eco_patch_guides { nets } {
 }
 set unguided [eco_unguided [dict keys $dirty]]
 if { [llength $unguided] > 0 } {
-  utl::warn FLW 79 "eco: [llength $unguided] nets with a pin that no guide reaches, touched again: [lmap n $unguided { $n getName }]"
-  global_route -start_incremental
-  foreach net $unguided {
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
+  # after GRT-0183 no second incremental pass: the router's state in this
+  # process serves no further route (above)
+  if { !$::eco_grt_stopped } {
+    utl::warn FLW 79 "eco: [llength $unguided] nets with a pin that no guide reaches, touched again: [lmap n $unguided { $n getName }]"
+    global_route -start_incremental
+    foreach net $unguided {
+      set iterm [lindex [$net getITerms] 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    eco_end_incremental "the second incremental global route" {*}$::env(TDEC_GRT_ARGS)
+    if { $::eco_grt_stopped } {
+      eco_full_guides "the second pass's nets" $unguided
+    }
+    set unguided [eco_unguided [dict keys $dirty]]
   }
-  eco_end_incremental "the second incremental global route" {*}$::env(TDEC_GRT_ARGS)
-  set unguided [eco_unguided [dict keys $dirty]]
   if { [llength $unguided] > 0 } {
     utl::warn FLW 126 "eco: [llength $unguided] nets still with a pin that no guide reaches: [lmap n $unguided { $n getName }]; guides patched"
     eco_patch_guides $unguided
@@ -1010,7 +1073,10 @@ if { $last_round } {
   set fraction [expr { 1.0 - $::env(TDEC_ECO_LAST_ANTENNA_MARGIN) / 100.0 }]
   set near [eco_near_antennas $fraction $::env(TDEC_ECO_DIR)/antenna_near.rpt]
   set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-  global_route -start_incremental
+  set stopped_before $::eco_grt_stopped
+  if { !$stopped_before } {
+    global_route -start_incremental
+  }
   set new_diodes {}
   set index 0
   dict for {pin entry} $near {
@@ -1051,7 +1117,12 @@ if { $last_round } {
     }
     global_connect
   }
-  eco_end_incremental "the last round's incremental global route" {*}$::env(TDEC_GRT_ARGS)
+  if { !$stopped_before } {
+    eco_end_incremental "the last round's incremental global route" {*}$::env(TDEC_GRT_ARGS)
+  }
+  if { $::eco_grt_stopped && [llength $new_diodes] > 0 } {
+    eco_full_guides "the last round's diodes" [lsort -unique [lmap diode $new_diodes { [[$diode findITerm A] getNet] }]]
+  }
   if { [llength $new_diodes] > 0 } {
     detailed_route {*}$route_args
   }
