@@ -36,8 +36,8 @@ proc eco_time { what } {
 # the second pass below gave none of 82 changed nets a guide, and a full
 # route in the same process ended with GRT-0172 (trial T30h). The round's
 # changed nets then take their guides from a full global route of the round's
-# database in a process of its own (eco_full_guides); eco_unguided below then
-# checks each changed net's guides against its pins.
+# database in a process of its own (eco_full_guides, infinite capacity);
+# eco_unguided below then checks each changed net's guides against its pins.
 set ::eco_grt_stopped 0
 proc eco_end_incremental { what args } {
   if { ![catch { global_route -end_incremental {*}$args } message] } {
