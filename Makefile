@@ -192,7 +192,7 @@ ORFS_TOP  = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/tdec_top/config.mk WORK_HOME=$(B)
 LANE_RESULTS = $(B)/tdec_lane/orfs/results/ihp-sg13g2/tdec_lane/base
 TOP_RESULTS  = $(B)/tdec_top/orfs/results/ihp-sg13g2/tdec_top/base
 FLOW_SCRIPTS  = $(sort $(wildcard flow/scripts/*.tcl))
-LATE_SCRIPTS  = $(addprefix flow/scripts/,fastroute_top.tcl decap.tcl tile_diodes.tcl eco.tcl trim_sizes.tcl last_mend.tcl write_views.tcl ir_estimate.tcl write_netlist.tcl flat_timing.tcl cts_test_clock.tcl post_cts_top.tcl clock_reach.tcl sample_tap.tcl pin_loads.tcl)
+LATE_SCRIPTS  = $(addprefix flow/scripts/,fastroute_top.tcl decap.tcl tile_diodes.tcl eco.tcl eco_full_guides.tcl trim_sizes.tcl last_mend.tcl write_views.tcl ir_estimate.tcl write_netlist.tcl flat_timing.tcl cts_test_clock.tcl post_cts_top.tcl clock_reach.tcl sample_tap.tcl pin_loads.tcl)
 PLACE_SCRIPTS = $(filter-out $(LATE_SCRIPTS),$(FLOW_SCRIPTS))
 ROUTE_SCRIPTS = $(addprefix flow/scripts/,fastroute.tcl fastroute_top.tcl decap.tcl tile_diodes.tcl pin_diodes.tcl)
 ECO           = openroad -exit -no_init -threads $(FLOW_CORES) flow/scripts/eco.tcl
