@@ -36,8 +36,8 @@ proc eco_time { what } {
 # the second pass below gave none of 82 changed nets a guide, and a full
 # route in the same process ended with GRT-0172 (trial T30h). The round's
 # changed nets then take their guides from a full global route of the round's
-# database in a process of its own (eco_full_guides, infinite capacity);
-# eco_unguided below then checks each changed net's guides against its pins.
+# database in processes of their own (eco_full_guides); eco_unguided below
+# then checks each changed net's guides against its pins.
 set ::eco_grt_stopped 0
 proc eco_end_incremental { what args } {
   if { ![catch { global_route -end_incremental {*}$args } message] } {
@@ -52,51 +52,86 @@ proc eco_end_incremental { what args } {
 }
 
 # The guides of NETS from a full global route of this database in an
-# OpenROAD process of its own (eco_full_guides.tcl): the database is written
-# as it stands, the changed nets' wires removed, and each listed net's
-# guides are replaced by the full route's. WHAT names the route in the log.
+# OpenROAD process of its own (eco_full_guides.tcl), made twice: with the
+# level's capacity margins and with infinite capacity. The database is
+# written as it stands, the changed nets' wires removed. Each listed net
+# takes the first route's guides unless they run over 1.5 times the length
+# of the second's (and over 50 um): then the second's, its shortest tree. In
+# run R32's second block round the first route alone gave the 216 changed
+# nets 43,265 um of guides against 31,514 um with infinite capacity (net12974
+# 2,520 um for 562 um), and the round ended at -2.551 ns by the flow's
+# extraction; the second alone left the detailed route at 326 violations
+# after its eighth iteration (trial T32b). The rule takes 11 nets from the
+# second route there, 32,321 um in all (trial T32a). WHAT names the route
+# in the log.
+proc eco_guide_length { lines } {
+  set length 0
+  foreach line $lines {
+    lassign $line name layer via x0 y0 x1 y1
+    set length [expr { $length + max($x1 - $x0, $y1 - $y0) }]
+  }
+  return $length
+}
 proc eco_full_guides { what nets } {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
   set base $::env(TDEC_ECO_DIR)/full_guides_[incr ::eco_full_guides_count]
   write_db $base.odb
   set file [open $base.nets w]
   puts $file [join [lmap net $nets { $net getName }] "\n"]
   close $file
-  eco_time "full global route for $what started"
+  eco_time "full global routes for $what started"
   set ::env(TDEC_FULL_GUIDES_IN) $base.odb
   set ::env(TDEC_FULL_GUIDES_NETS) $base.nets
-  set ::env(TDEC_FULL_GUIDES_OUT) $base.guides
-  file delete -force $base.guides
-  if { [catch { exec openroad -exit -no_init -no_splash -threads [ord::thread_count] \
-                  $::env(TDEC_ROOT)/flow/scripts/eco_full_guides.tcl > $base.log 2>@1 } message] \
-         || ![file exists $base.guides] } {
-    utl::error FLW 130 "eco: the full global route for $what failed ($base.log): [string range $message 0 300]"
-  }
-  foreach net $nets {
-    $net clearGuides
-  }
-  set file [open $base.guides]
-  set count 0
-  while { [gets $file line] >= 0 } {
-    lassign $line name layer_name via_name x0 y0 x1 y1 term jumper
-    set net [$block findNet $name]
-    set layer [$tech findLayer $layer_name]
-    set via [expr { $via_name == "NULL" ? "NULL" : [$tech findLayer $via_name] }]
-    if { $net == "NULL" || $layer == "NULL" || $via == "" } {
-      utl::error FLW 133 "eco: guide line not understood: $line"
+  set guides [dict create]
+  foreach mode {capacity infinite} {
+    set ::env(TDEC_FULL_GUIDES_MODE) $mode
+    set ::env(TDEC_FULL_GUIDES_OUT) $base.$mode.guides
+    file delete -force $base.$mode.guides
+    if { [catch { exec openroad -exit -no_init -no_splash -threads [ord::thread_count] \
+                    $::env(TDEC_ROOT)/flow/scripts/eco_full_guides.tcl > $base.$mode.log 2>@1 } message] \
+           || ![file exists $base.$mode.guides] } {
+      utl::error FLW 130 "eco: the full global route ($mode) for $what failed ($base.$mode.log): [string range $message 0 300]"
     }
-    set box [odb::Rect]
-    $box init $x0 $y0 $x1 $y1
-    set guide [odb::dbGuide_create $net $layer $via $box $jumper]
-    $guide setIsConnectedToTerm $term
-    incr count
+    set file [open $base.$mode.guides]
+    while { [gets $file line] >= 0 } {
+      dict lappend guides [list $mode [lindex $line 0]] $line
+    }
+    close $file
   }
-  close $file
+  set count 0
+  set shortest {}
+  foreach net $nets {
+    set name [$net getName]
+    set capacity [expr { [dict exists $guides [list capacity $name]] ? [dict get $guides [list capacity $name]] : {} }]
+    set infinite [expr { [dict exists $guides [list infinite $name]] ? [dict get $guides [list infinite $name]] : {} }]
+    set lines $capacity
+    set long_c [eco_guide_length $capacity]
+    set long_i [eco_guide_length $infinite]
+    if { [llength $infinite] > 0 && $long_c > 1.5 * max($long_i, 50 * $dbu) } {
+      set lines $infinite
+      lappend shortest [format "%s %.0f/%.0f um" $name [expr { double($long_c) / $dbu }] [expr { double($long_i) / $dbu }]]
+    }
+    $net clearGuides
+    foreach line $lines {
+      lassign $line name layer_name via_name x0 y0 x1 y1 term jumper
+      set layer [$tech findLayer $layer_name]
+      set via [expr { $via_name == "NULL" ? "NULL" : [$tech findLayer $via_name] }]
+      if { $layer == "NULL" || $via == "" } {
+        utl::error FLW 133 "eco: guide line not understood: $line"
+      }
+      set box [odb::Rect]
+      $box init $x0 $y0 $x1 $y1
+      set guide [odb::dbGuide_create $net $layer $via $box $jumper]
+      $guide setIsConnectedToTerm $term
+      incr count
+    }
+  }
   if { $count == 0 && [llength $nets] > 0 } {
-    utl::error FLW 134 "eco: the full global route for $what gave no guide"
+    utl::error FLW 134 "eco: the full global routes for $what gave no guide"
   }
-  utl::warn FLW 135 "eco: $count guides of [llength $nets] changed nets taken from a full global route for $what ($base.log)"
+  utl::warn FLW 135 "eco: $count guides of [llength $nets] changed nets taken from full global routes for $what, [llength $shortest] on their shortest trees: $shortest"
 }
 
 # Fill cells out, decap kept (remove_fillers also takes the decap placed

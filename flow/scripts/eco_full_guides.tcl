@@ -2,7 +2,7 @@
 # its own, for the round's changed nets after GRT-0183 (eco.tcl,
 # eco_full_guides). It reads the database that the round wrote with its
 # changed nets' wires removed, routes every net globally on the level's
-# layers (FASTROUTE_TCL) with infinite capacity, and writes the guides of
+# layers and capacity margins (FASTROUTE_TCL), and writes the guides of
 # each listed net, one guide a line as a Tcl list: net, layer, via layer or
 # NULL, box in database units, connected to a pin, jumper.
 read_db $::env(TDEC_FULL_GUIDES_IN)
@@ -13,16 +13,18 @@ set file [open $::env(TDEC_FULL_GUIDES_NETS)]
 set names [split [string trim [read $file]] "\n"]
 close $file
 
-# The route is made with infinite capacity, so that each changed net's
-# guides follow its shortest tree and the detailed router settles the
-# tracks. With the block's capacity margins and overflow allowed, run R32's
-# second round took guides 45% longer than the nets' half perimeters over
-# all (43,265 against 29,859 um; net12974 2,520 um for 547 um) and, after
-# routing, -2.551 ns by the flow's extraction, an a22oi_1 into 0.417 pF;
-# with infinite capacity the same nets' guides came to 31,514 um (trial
-# T32a).
-global_route -infinite_cap -allow_congestion -congestion_iterations 30 \
-  -congestion_report_file $::env(TDEC_FULL_GUIDES_OUT).congestion.rpt
+# TDEC_FULL_GUIDES_MODE: "capacity" routes with the level's capacity margins
+# and overflow allowed, "infinite" with infinite capacity, each net on its
+# shortest tree; eco.tcl takes each net's guides from one of the two.
+if { $::env(TDEC_FULL_GUIDES_MODE) == "infinite" } {
+  global_route -infinite_cap -allow_congestion -congestion_iterations 30 \
+    -congestion_report_file $::env(TDEC_FULL_GUIDES_OUT).congestion.rpt
+} elseif { $::env(TDEC_FULL_GUIDES_MODE) == "capacity" } {
+  global_route -allow_congestion -congestion_iterations 30 \
+    -congestion_report_file $::env(TDEC_FULL_GUIDES_OUT).congestion.rpt
+} else {
+  utl::error FLW 136 "eco full guides: mode $::env(TDEC_FULL_GUIDES_MODE) is capacity or infinite"
+}
 
 set out [open $::env(TDEC_FULL_GUIDES_OUT).tmp w]
 set count 0
