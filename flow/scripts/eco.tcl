@@ -56,14 +56,16 @@ proc eco_end_incremental { what args } {
 # level's capacity margins and with infinite capacity. The database is
 # written as it stands, the changed nets' wires removed. Each listed net
 # takes the first route's guides unless they run over 1.5 times the length
-# of the second's (and over 50 um): then the second's, its shortest tree. In
-# run R32's second block round the first route alone gave the 216 changed
-# nets 43,265 um of guides against 31,514 um with infinite capacity (net12974
-# 2,520 um for 562 um), and the round ended at -2.551 ns by the flow's
-# extraction; the second alone left the detailed route at 326 violations
-# after its eighth iteration (trial T32b). The rule takes 11 nets from the
-# second route there, 32,321 um in all (trial T32a). WHAT names the route
-# in the log.
+# of the second's (and over 50 um) and the second's cross no macro: then
+# the second's, its shortest tree. The infinite-capacity route passes over
+# the tiles and SRAMs as if they were free. In run R32's second block round
+# the first route alone gave the 216 changed nets 43,265 um of guides
+# against 31,514 um with infinite capacity (net12974 2,887 um for 806 um),
+# and the round ended at -2.551 ns by the flow's extraction; the second
+# alone left the detailed route at 326 violations after its eighth
+# iteration (trial T32b); the second for the 15 nets that ran 1.5 times
+# over it, 8 of them across a tile or an SRAM on Metal4, left it at 260
+# after its twelfth (R32, fe1b939). WHAT names the route in the log.
 proc eco_guide_length { lines } {
   set length 0
   foreach line $lines {
@@ -71,6 +73,19 @@ proc eco_guide_length { lines } {
     set length [expr { $length + max($x1 - $x0, $y1 - $y0) }]
   }
   return $length
+}
+# whether a guide of LINES overlaps a macro's box (a tile or an SRAM)
+proc eco_guides_over_macros { lines macros } {
+  foreach line $lines {
+    lassign $line name layer via x0 y0 x1 y1
+    foreach macro $macros {
+      lassign $macro mx0 my0 mx1 my1
+      if { $x0 < $mx1 && $x1 > $mx0 && $y0 < $my1 && $y1 > $my0 } {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 proc eco_full_guides { what nets } {
   set block [ord::get_db_block]
@@ -100,6 +115,13 @@ proc eco_full_guides { what nets } {
     }
     close $file
   }
+  set macros {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
   set count 0
   set shortest {}
   foreach net $nets {
@@ -109,7 +131,8 @@ proc eco_full_guides { what nets } {
     set lines $capacity
     set long_c [eco_guide_length $capacity]
     set long_i [eco_guide_length $infinite]
-    if { [llength $infinite] > 0 && $long_c > 1.5 * max($long_i, 50 * $dbu) } {
+    if { [llength $infinite] > 0 && $long_c > 1.5 * max($long_i, 50 * $dbu)
+         && ![eco_guides_over_macros $infinite $macros] } {
       set lines $infinite
       lappend shortest [format "%s %.0f/%.0f um" $name [expr { double($long_c) / $dbu }] [expr { double($long_i) / $dbu }]]
     }
@@ -846,9 +869,6 @@ dict for {name net} $dirty {
 # repair changes them; this loop removes what is left.
 utl::info FLW 55 "eco: $moved cells moved, [dict size $dirty] nets to route, $destroyed wires left to remove"
 eco_end_incremental "the incremental global route" -congestion_report_file $::env(TDEC_ECO_DIR)/congestion.rpt {*}$::env(TDEC_GRT_ARGS)
-if { $::eco_grt_stopped } {
-  eco_full_guides "the round's changed nets" [lsearch -all -inline -not [dict values $dirty] NULL]
-}
 
 # Every net to route needs a global route that reaches each of its pins. In
 # trial E7 two nets left by the removal of chained rebuffer cells (their
@@ -1003,9 +1023,17 @@ proc eco_patch_guides { nets } {
 }
 set unguided [eco_unguided [dict keys $dirty]]
 if { [llength $unguided] > 0 } {
-  # after GRT-0183 no second incremental pass: the router's state in this
-  # process serves no further route (above)
-  if { !$::eco_grt_stopped } {
+  # After GRT-0183 no second incremental pass: the router's state in this
+  # process serves no further route (above). The nets that no guide reaches
+  # take full routes' guides; the others keep theirs, each reaching every
+  # pin: in run R32's second block round, full routes' guides for all 216
+  # changed nets gave _00079_, a two-pin net of 460 um, 2,239 um of guides
+  # (597 um before) and the round -2.336 ns by the flow's extraction, an
+  # a22oi_1 into 0.398 pF (trial T32d).
+  if { $::eco_grt_stopped } {
+    eco_full_guides "the changed nets that no guide reaches" $unguided
+    set unguided [eco_unguided [dict keys $dirty]]
+  } else {
     utl::warn FLW 79 "eco: [llength $unguided] nets with a pin that no guide reaches, touched again: [lmap n $unguided { $n getName }]"
     global_route -start_incremental
     foreach net $unguided {
