@@ -46,7 +46,7 @@ proc eco_end_incremental { what args } {
   if { ![string match "*GRT-0183*" $message] } {
     error $message $::errorInfo
   }
-  utl::warn FLW 120 "eco: $what stopped with $message; -end_incremental once more, then the changed nets' guides from a full global route"
+  utl::warn FLW 120 "eco: $what stopped with $message; -end_incremental once more; the changed nets that no guide reaches take full routes' guides"
   global_route -end_incremental {*}$args
   set ::eco_grt_stopped 1
 }

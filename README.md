@@ -15,7 +15,7 @@ once and placed eight times.
 
 | Release | Commit | Run | Sign-off |
 |---|---|---|---|
-| revision B (main, in progress) | main at this landing: RTL with the alias step from the 8-sample step, the tile's gates open in reset and the line's tap register (7cc4611), outline 2,366.88 x 1,580.04 um, the ECO's slew mend (cc82b89), its guide patches (66fee89 and this landing). Its `make signoff`, run R30, did not finish: it stopped in the block's ECO, first in round 1 (FLW-0080, mended by 66fee89), then in round 2 after GRT-0183 (`runs/records/r30.rst`). Last finished layout: ec83a94 (RTL of 6cdce5c, block synthesis with the "30k" table, the ECO's answer to GRT-0183) | `make signoff` run R29 at ec83a94 from a clean clone and an empty folder, to its end (`runs/records/r29.rst`); CI-like runs C42 (35 of 35 at 73a499d, 39 min 48 s on 3 pinned cores) and C43 (35 of 35 at 81e1020, 30 min 50 s; later commits change the README and the runs table) | not signed off. R29: `tdec_lane` SIGNOFF PASS (29 passed; setup +0.084 ns, hold +0.020 ns); `tdec_top` SIGNOFF OPEN, 27 passed (among them DRC, LVS, equiv, IR 0.797%, power 115.902 mW), `slack` -2.270 ns (14 of 13,092 endpoints, a matched-filter segment path), `electrical` (slew 3.357 ns against 2.507 ns at 3 pins) and `gatesim` (14 of 24, seed 2) pending; `scripts/signoff_all.sh` 17 of 18 (flat timing fails on the same path), so `make signoff` exits 2 |
+| revision B (main, in progress) | main at this landing: RTL with the alias step from the 8-sample step, the tile's gates open in reset and the line's tap register (7cc4611), outline 2,366.88 x 1,580.04 um; block ECO with the slew mend (cc82b89), the guide patch (66fee89) and, after GRT-0183, full routes' guides for the changed nets that no guide reaches (623693d). No finished layout: run R32 (`make signoff` from a clean clone of bf43710, resumed in its folder at later commits) was stopped in the block's second ECO round (`runs/records/r32.rst`). Last finished layout: ec83a94 (run R29; the RTL of 6cdce5c, without the mends above) | R32; trials T32a to T32f on its databases; CI-like runs C46 (35 of 35 at bf43710, 51 min 19 s on 3 pinned cores) and C47 (C47_RESULT) | not signed off. R29: `tdec_lane` SIGNOFF PASS (29 passed; setup +0.084 ns, hold +0.020 ns); `tdec_top` SIGNOFF OPEN, 27 passed (among them DRC, LVS, equiv, IR 0.797%, power 115.902 mW), `slack` -2.270 ns (14 of 13,092 endpoints, a matched-filter segment path), `electrical` (slew 3.357 ns against 2.507 ns at 3 pins) and `gatesim` (14 of 24, seed 2) pending; `scripts/signoff_all.sh` 17 of 18 (flat timing fails on the same path), so `make signoff` exits 2. Main's RTL has no sign-off |
 | 1.4 (current release) | 127fd54 | R14 | SIGNOFF PASS at `tdec_lane`, `tdec_top` (frozen design) and `tdec_top.eco1` (the block with ECO 1), 25 of 26 steps of `scripts/signoff_all.sh` (step 22 failed on its own report path); after the fix, `make signoff` again in R14's folder: 26 of 26 (run R14b); `signoff run --release` passes at all three (30, 31 and 32 passed, run REL14) |
 | 1.3 | 821abb6 | R13 | SIGNOFF PASS at `tdec_lane` and `tdec_top`; `--release` passed at both (run REL13) |
 | 1.2 | 064863b | R11 | SIGNOFF PASS at both levels; `--release` passed at both (run REL12) |
@@ -49,76 +49,52 @@ values the preferred half turn first; specification, Score), the delay
 line's tap selects with a copy for each row, and the tracker's alias step.
 At every lane count and spacing, when a tag's sample step lies a nonzero
 multiple of fs/16 from its lane's centre, the step moves the tag to the
-lane nearest its frequency (specification, Track, Alias). Since 8724285 the
-step takes the sample step from the 8-sample step between the halves of
-segments 0 to 2, which the matched filter gives as half sums, with a guard
-of 768 on its miss (design review RB7). Segment 3's 15-sample step, which
-it used before, let a weaker tag overlapping the tag leave the tag in an
-image lane or move it into one: 45 of 960 windows of cases `alias_image_a`
-to `_h` and 8 of 120 of `alias_image_8_600` wrong in the model before, 0
-after. Since 8036d0e the lane tile's clock gates are open while its reset
-is low, so that its registers with an asynchronous reset behind a gate
-also reset at a clock edge: a core reset already low at the start of a
-simulation gave the tiles no falling edge, and their phasor registers kept
-their start values (the cause of the final netlist's gate-level failure
-from seed 2 in runs R27 and R28). The two mends add 342 registers. Since
-7cc4611 the delay line registers its taps (279 taps and 3 half taps of 9
-bits) from its next state, so that no cycle is added, and negates the
-flipped chips' taps there: run R29's setup miss lay on a segment tree's
-path through the tap select, the flip and the tree in one cycle. The
-outline that 56% gives the block, with a band that the floorplan's 71%
-ceiling admits, is now 2,366.88 x 1,580.04 um. Since cc82b89 the block
-ECO's last round buffers, at its driver, each net over its slew limit by
-sign-off's extraction (R29's `electrical` miss). Run R30 lays out this
-RTL. It did not finish: the block's ECO stopped in round 1 on a pin that
-the incremental global route missed (mended by a guide patch, 66fee89), and
-in round 2 on GRT-0183, after which 82 nets had no guide (`runs/records/r30.rst`).
-R29 is therefore still the last finished layout. On R30's round-1 database,
-sign-off's own slack check reads -0.308 ns at the slow corner on the
-tracker's CORDIC (`u_track.step[1]` to `u_track.u_cordic.y[21]`, 2 of
-14,368 endpoints), no matched-filter endpoint among the worst, and its
-`electrical` check finds no pin over a limit; hold in shift mode, which the
-last round repairs, still misses there (-0.070 ns). Picture of that
-database: `runs/img/tdec_top_eco1_r30.png` (tiles as abstracts).
+lane nearest its frequency (specification, Track, Alias). The step takes
+the sample step from the 8-sample step between the halves of segments 0
+to 2, which the matched filter gives as half sums, with a guard of 768 on
+its miss (design review RB7); cases `alias_image_a` to `_h` and
+`alias_image_8_600` (`make alias-image`) fail on the RTL before it. The
+lane tile's clock gates are open while its reset is low, so that its
+registers with an asynchronous reset behind a gate also reset when the core
+reset is already low at power-up; `make random-start` (60 random power-up
+states) fails on the RTL before it. The delay line registers its taps (279
+taps and 3 half taps of 9 bits) from its next state, with no added cycle,
+and negates the flipped chips' taps there. The outline that 56% gives the
+block, with a band that the floorplan's 71% ceiling admits, is 2,366.88 x
+1,580.04 um.
 
-Revision B is not signed off. The block's ECO (`flow/scripts/eco.tcl`)
-meets GRT-0183 ("heap underflow during 3D maze routing", OpenROAD 26Q2) in
-its first round on `net10671`: the incremental global router's 3D search
-finds no free edge in the region that it reroutes. The round then runs
-`-end_incremental` once more, which closes the session, and checks that a
-guide of each changed net reaches each of its pins; a net that fails gets
-a second incremental pass, and a second stop or an unreached pin stops
-the round. Run R29 (`runs/records/r29.rst`), `make signoff` at ec83a94
-from a clean clone and an empty build folder, met the stop, went on, and
-ran to its end in 3 h 54 min: all four ECO rounds, fill and GDS, both
-levels' sign-off and every project step. The tile signs off; the block is
-SIGNOFF OPEN with `slack`, `electrical` and `gatesim` on the pending list,
-and flat timing fails on the same setup path, so `make signoff` exits 2.
-R29 repeats run R28's figures to the last digit. It lays out the RTL of
-6cdce5c: main's RTL since then (the 8-sample step, the tile's gates open in
-reset) has no layout, and a `make signoff` at main lays out that RTL in the
-larger outline.
+Layout of main's RTL. The block's ECO (`flow/scripts/eco.tcl`) repairs the
+routed block in four rounds, each routing only the nets it changes. OpenROAD
+26Q2's incremental global router can stop a round with GRT-0183 ("heap
+underflow during 3D maze routing", OpenROAD issue 10273). After the stop
+the round closes the session; each changed net whose guides reach all its
+pins keeps them, and the others take guides from two full global routes of
+the round's database, each in an OpenROAD process of its own: the
+capacity-aware route's, or the shortest tree's where the first runs over
+1.5 times it and the shortest tree crosses no macro. Run R32 met the stop in
+round 2 on `net12974`, as run R30 had. The rule of 623693d came out of
+three rules tried on that round: on R32's round-1 database it routes the
+round clean in 5 iterations (trial T32e) and leaves -0.991 ns by the flow's
+extraction, on `net12974` itself, 2,887 um of guides for a half perimeter of
+547 um around `u_sbuf.gen_mem[3]` (0.537 pF on an sg13g2_buf_2). R32 was
+stopped in that round under the rule before, whose shortest trees crossed
+macros; it has no final database, GDS or sign-off. Trial T32f runs rounds 3
+and 4 after T32e by hand, with the Makefile's settings; on its round-4
+database sign-off's checks read hold met at every corner and mode (+0.031
+ns), setup -1.229 ns at the slow corner (9 of 14,368 endpoints: 8 behind
+`net7758`, and the tracker's CORDIC at -0.254 ns), slew over at 11 pins
+and capacitance at 2. Both nets over their limits carry a diode that the
+last round added: it removes a net's wires to add the diode, and the
+incremental route took these nets far around. Picture of R32's routed block before its
+ECO: `runs/img/tdec_top_routed_r32.png` (tiles as abstracts).
 
-Run R27, `make signoff` from a clean clone and an empty build folder at
-6cdce5c (`runs/records/r27.rst`), signed off the tile (and `--release`,
-run REL27L) and failed the block on two items. Setup
-misses by 2.555 ns at the tracker's shared multiplier into its product
-register: the block's netlist had crossed into the kit's "50k" wire-load
-table in synthesis, the multiplier read -0.132 ns at placement (R26:
-+0.646 ns), its gates lie along the band's south row over 450 um, and no
-ECO round held its repair after routing. Main's block synthesis now maps
-with the "30k" table (commit 72dde3a); trial T27w reads +0.515 ns on that
-path at placement, and no layout of it has reached sign-off. Gate-level
-simulation of the final netlist fails 10 of 12 tests from one of its three
-random starts (seed 2), in pass 1 of the first window, while the
-synthesised netlist passes from all four starts and equivalence holds; its
-cause is not found. `clocks` passes (38.8 ps worst clock slew): the
-far-flop clock buffer of the ECO's last round mended R26's miss. The
-project's spare-cell check misses by 0.3 um (150.3 um), and flat timing
-fails on the same multiplier path; `make signoff` passes 15 of its 18
-steps (4 h 2 min). Every other check of R27's sign-off passes, among them
-electrical, crossings, DRC, LVS, IR (sum 0.936%) and power (116.013 mW at
-peak load).
+The last finished layout is run R29's (`runs/records/r29.rst`), `make
+signoff` at ec83a94 from a clean clone and an empty build folder, to its
+end in 3 h 54 min. It lays out the RTL of 6cdce5c, which has neither the
+alias step from the 8-sample step, nor the tile's gates open in reset, nor
+the line's tap register. The tile signs off; the block is SIGNOFF OPEN with
+`slack`, `electrical` and `gatesim` on the pending list, and flat timing
+fails on the same setup path, so `make signoff` exits 2.
 
 ## Revision B
 
@@ -235,59 +211,77 @@ last digit shown, unless both are named.
 `electrical`, and the project's own rows for flat timing (all run R29) and
 revision B's die aim.
 
-- Block setup, main's RTL: run R30 did not finish; on its round-1 database
-  sign-off's slack check reads -0.308 ns on the tracker's CORDIC
-  (`u_track.u_cordic.y[21]`, 2 of 14,368 endpoints, -0.315 ns in all). The
-  line's tap register took the matched filter's segment trees from
-  -0.086 ns to +3.345 ns at the clock tree stage (R29 against R30).
-- Block setup, last finished layout: -2.270 ns in runs R28 and R29 at a matched-filter segment
-  path (`u_mf.u_line.gen_column[7].entry_q[12][2]` into
-  `u_mf.g_segment[0].u_segment.sum_row_q[3]`, 14 of 13,092 endpoints), the
-  "30k" netlist; -2.555 ns in run R27 at the tracker's shared multiplier
-  (the "50k" netlist), the earlier attempts at closure of the mended RTL's
-  kind R20 (-0.018 ns before the mends), R24 (-0.419 ns) and R26 (-0.046
-  ns). The ECO rounds take the routed -2.312 ns to -1.916 ns and do not
-  hold it (-2.247 ns after round 3). Main's half sums add load on the
-  taps of chips 0 to 4 of segments 0 to 2, the start of this path; run C42
-  places main's block at -5.932 ns before repair (R29 -5.490 ns).
-- Block gate-level simulation (runs R27, R28 and R29): the final netlist fails
-  10 of 12 tests from random start seed 2 and passes from seeds 1 and 3 and
-  all ones. Cause: from that start the core reset is low from time 0, so the
-  tiles see no falling edge, and the phasor registers behind their closed
-  clock gates keep their random start values; the RTL fails test `clean`
-  from 4 of 60 random starts the same way (`make random-start`, seeds 11,
-  17, 54 and 59 at ec83a94). Main's tile opens its gates in reset (8036d0e):
-  60 of 60 starts pass, and R28's final netlist with the mended tile passes
-  all 48 runs. No layout has the mended tile yet.
+- Layout of main's RTL: none has finished (State). Run R32 lays it out up
+  to the block's second ECO round. Its path to sign-off: the block's ECO
+  rounds 2 to 4 past GRT-0183, fill and GDS, sign-off at both levels, the
+  scan and memory-test simulations on the final netlists, `signoff run
+  --release` at both levels and `make handoff`, from a clean clone and an
+  empty build folder.
+- Block setup, main's RTL, by the flow's extraction in run R32: -0.308 ns
+  after ECO round 1 on the tracker's CORDIC (`u_track.step[1]` into
+  `u_track.u_cordic.y[21]`; R30's round-1 database: -0.308 ns by sign-off,
+  2 of 14,368 endpoints). After the tree the path reads -0.356 ns: launch
+  and capture clocks arrive within 11 ps, `step[1]` (an sg13g2_sdfrbpq_2)
+  drives 0.148 pF, the alias select's nand2 0.128 pF, and a ripple of 14
+  nand2/nor2 pairs (3.2 ns), the CORDIC's negation of the selected vector
+  in its start cycle, ends at `y[21]`. After round 2 with the rule of
+  623693d (trial T32e) the worst path is `net12974`'s (-0.991 ns, above).
+  No matched-filter endpoint is among the worst: the line's tap register
+  took the segment trees from -0.086 ns to +3.345 ns at the tree stage
+  (runs R29 and R30).
+- Block setup, last finished layout: -2.270 ns in runs R28 and R29 at a
+  matched-filter segment path (`u_mf.u_line.gen_column[7].entry_q[12][2]`
+  into `u_mf.g_segment[0].u_segment.sum_row_q[3]`, 14 of 13,092
+  endpoints), which main's tap register answers.
+- Block gate-level simulation, last finished layout (runs R27, R28 and
+  R29): the final netlist fails 10 of 12 tests from random start seed 2.
+  Cause: from that start the core reset is low from time 0, so the tiles
+  see no falling edge, and the phasor registers behind their closed clock
+  gates keep their random start values. Main's tile opens its gates in
+  reset (8036d0e): `make random-start` passes 60 of 60 starts on main's RTL
+  and fails 4 of 60 at ec83a94, and R28's final netlist with the mended
+  tile passes all 48 runs. No finished layout has the mended tile.
 - Flat timing (step 13 of `make signoff`): -2.270 ns in R29 on the same
   matched-filter path, at the slow corner in functional mode; every other
   corner and mode passes, and no pin misses in flat timing that the tile's
   view passes. Both levels' hold delays on `bist_data` are real repairs (the
   tile's against its 0 ns minimum input delay, the block's for its own SRAMs
   on the shared trunk).
-- Block slew (`electrical`, runs R28 and R29): 3 pins over at the slow corner,
-  worst `wire6212/A` at 3.357 ns against 2.507 ns; R27 passed it.
-- Spare-cell distance (step 5, own check): passes in runs R28 and R29 at 145.9 um
-  (178 groups); R27 missed at 150.3 um.
-- The ECO's answer to GRT-0183 rests on what the router holds after the
-  stop. In runs R28 and R29 the second `-end_incremental` printed nothing, so it
-  may route nothing, and a net whose route the first call did not finish
-  may keep its old guides. The check of guides against
-  pins guards that; in R28's and R29's first rounds no net failed it. In run
-  R30's second round it did: after GRT-0183 on `net12974`, 82 changed nets
-  had no guide, a second incremental pass gave them none, and the round
-  stops (FLW-0129). Guides over each such net's pin box (trial T30g) left
-  the detailed route stalled at 169 to 261 violations; a full global route
-  in the same process stops on GRT-0172 (trial T30h), and one in a process
-  of its own on the database written after the stop ends at once with
-  GRT-0116, congestion (trial T30i). The block's ECO therefore cannot go on
-  past such a stop. The fault is the router's (OpenROAD issue 10273).
-- A pin that both incremental passes miss by a few gcells (R30's round 1:
-  `fanout6683/A` after its resize to sg13g2_buf_16, two gcells from its
-  guides) gets a guide patch (66fee89); a pin farther than 4 gcells stops
-  the round (FLW-0127, seen to stop it with a limit of 0).
-- Release 2.0 therefore has no block release run and no hand-off views.
-  `make signoff`, `signoff run --release` at both levels and `make handoff`
+- Block slew (`electrical`, runs R28 and R29): 3 pins over at the slow
+  corner, worst `wire6212/A` at 3.357 ns against 2.507 ns. Main's last ECO
+  round buffers each net over its slew limit at its driver (cc82b89); in
+  R32's round 2 (trial T32e) the flow's extraction finds no pin over a
+  slew or capacitance limit.
+- Spare-cell distance (step 5, own check): passes in runs R28 and R29 at
+  145.9 um (178 groups).
+- GRT-0183 in the block's ECO (OpenROAD issue 10273): the fault is the
+  router's; the round's answer is above (State). Its weakness: a net that
+  no guide reaches after the stop takes a full route's guides, and the
+  capacity-aware full route can detour it far (R32's `net12974`: 2,887 um
+  for 547 um), while the shortest tree, which the route with infinite
+  capacity gives, may cross a macro, where the detailed route stalls (R32
+  under fe1b939: 260 violations after 13 iterations). The incremental route
+  without capacity margins stops on the same net (trial T32c). Touching a
+  net's pin in a fresh process marks it for no incremental route: on the
+  round's written database, all 82 unguided nets stayed without guides.
+- The last round's antenna diodes (30 at gate pins over 0.9 of the kit's
+  ratio in trial T32f): the round removes each such net's wires and routes
+  it again, and the incremental route can take it far around; in T32f two
+  such nets ended over their slew and capacitance limits and eight setup
+  endpoints behind `net7758` missed by up to 1.229 ns.
+- The tracker's CORDIC path (`u_track.step[1]` into
+  `u_track.u_cordic.y[21]`): -0.254 ns by sign-off after T32f's four
+  rounds. Its logic (the alias select's loads and the start-cycle negation
+  ripple) is the limit; the rounds' sizing does not close it.
+- A pin that the incremental route misses by a few gcells gets a guide patch
+  (66fee89; R30's round 1: `fanout6683/A` after its resize to
+  sg13g2_buf_16); a pin farther than 4 gcells stops the round (FLW-0127,
+  seen to stop it with a limit of 0).
+- The Makefile counts every script of `flow/scripts` that `LATE_SCRIPTS`
+  does not name as an input of both levels' placement; a new script that
+  only a late stage reads belongs in that list (bb33480).
+- Release 2.0 has no block release run and no hand-off views. `make
+  signoff`, `signoff run --release` at both levels and `make handoff`
   follow once the block signs off.
 - Die aim: 3,739,765 um2 (2,366.88 x 1,580.04 um at 55.49% by the
   floorplan's rule, main's RTL) against 3,379,000 um2, 15% under release
