@@ -85,8 +85,9 @@ ns), setup -1.229 ns at the slow corner (9 of 14,368 endpoints: 8 behind
 `net7758`, and the tracker's CORDIC at -0.254 ns), slew over at 11 pins
 and capacitance at 2. Both nets over their limits carry a diode that the
 last round added: it removes a net's wires to add the diode, and the
-incremental route took these nets far around. Picture of R32's routed block before its
-ECO: `runs/img/tdec_top_routed_r32.png` (tiles as abstracts).
+incremental route took these nets far around.
+
+![tdec_top of main's RTL routed, run R32, before its ECO (tiles as abstracts): the sample buffer's macros at the west, the codebook at the band's top east, the tile rows north and south](runs/img/tdec_top_routed_r32.png)
 
 The last finished layout is run R29's (`runs/records/r29.rst`), `make
 signoff` at ec83a94 from a clean clone and an empty build folder, to its
