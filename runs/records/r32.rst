@@ -168,7 +168,9 @@ Trials on the second part's round-1 database (12 threads)
     300 fF). Both nets over their limits carry a diode of the last round
     (``net7758``: ``eco_last_diode_4``; ``_21714_``: ``eco_last_diode_13``):
     the last round removes a net's wires to add its diode, and the
-    incremental route took these nets far around. Every other endpoint
+    incremental route took these nets far around: ``net7758`` had 548 um
+    of wire after round 3 and 2,129 um after round 4, ``_21714_`` 583 um
+    and 2,145 um. Every other endpoint
     and corner passes; shift mode's setup reads +2.157 ns.
 
 Result

@@ -268,7 +268,8 @@ revision B's die aim.
 - The last round's antenna diodes (30 at gate pins over 0.9 of the kit's
   ratio in trial T32f): the round removes each such net's wires and routes
   it again, and the incremental route can take it far around; in T32f two
-  such nets ended over their slew and capacitance limits and eight setup
+  such nets grew from 548 and 583 um of wire to 2,129 and 2,145 um and
+  ended over their slew and capacitance limits and eight setup
   endpoints behind `net7758` missed by up to 1.229 ns.
 - The tracker's CORDIC path (`u_track.step[1]` into
   `u_track.u_cordic.y[21]`): -0.254 ns by sign-off after T32f's four
