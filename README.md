@@ -269,7 +269,10 @@ revision B's die aim.
   ratio in trial T32f): the round removes each such net's wires and routes
   it again, and the incremental route can take it far around; in T32f two
   such nets grew from 548 and 583 um of wire to 2,129 and 2,145 um and
-  ended over their slew and capacitance limits and eight setup
+  ended over their slew and capacitance limits (each diode stands at its
+  gate pin; the nets' loads lie on the band's south row, y = 410 to 414 um,
+  beside the tile row, as do the pins of `net12974` and of run R28's
+  `net10671`: the ECO's global-route troubles meet on that row) and eight setup
   endpoints behind `net7758` missed by up to 1.229 ns.
 - The tracker's CORDIC path (`u_track.step[1]` into
   `u_track.u_cordic.y[21]`): -0.254 ns by sign-off after T32f's four
