@@ -172,6 +172,13 @@ Trials on the second part's round-1 database (12 threads)
     of wire after round 3 and 2,129 um after round 4, ``_21714_`` 583 um
     and 2,145 um. Every other endpoint
     and corner passes; shift mode's setup reads +2.157 ns.
+- T32g, T32f's round 4 again with no diodes ahead of the antenna check
+  (``TDEC_ECO_LAST_ANTENNA_MARGIN`` = 0: 0 diodes; the router's antenna
+  check then finds 0 nets): sign-off's checks on its database read hold
+  met (+0.031 ns), setup -0.255 ns at one endpoint of 14,368, the
+  tracker's ``u_track.u_cordic.y[21]``, and no pin over a slew or
+  capacitance limit (``electrical`` fails only on its pending row, which
+  nothing fails under). The kit's strict antenna deck was not run on it.
 
 Result
 ------
@@ -181,4 +188,5 @@ shows that the block's ECO goes on past GRT-0183 with guides that reach
 every pin (623693d), and, in trial T32f, what the four rounds leave on
 main's RTL: hold met; setup -1.229 ns and slew and capacitance misses, all
 on nets to which the last round added antenna diodes, and the tracker's
-CORDIC at -0.254 ns. R29 (ec83a94) stays the last finished layout.
+CORDIC at -0.254 ns; without those diodes (trial T32g) only the CORDIC
+endpoint misses, by 0.255 ns. R29 (ec83a94) stays the last finished layout.

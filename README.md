@@ -85,7 +85,9 @@ ns), setup -1.229 ns at the slow corner (9 of 14,368 endpoints: 8 behind
 `net7758`, and the tracker's CORDIC at -0.254 ns), slew over at 11 pins
 and capacitance at 2. Both nets over their limits carry a diode that the
 last round added: it removes a net's wires to add the diode, and the
-incremental route took these nets far around.
+incremental route took these nets far around. The same round without
+those diodes (trial T32g) leaves one setup endpoint, the CORDIC's, at
+-0.255 ns, and no pin over a limit.
 
 ![tdec_top of main's RTL routed, run R32, before its ECO (tiles as abstracts): the sample buffer's macros at the west, the codebook at the band's top east, the tile rows north and south](runs/img/tdec_top_routed_r32.png)
 
@@ -272,7 +274,10 @@ revision B's die aim.
   ended over their slew and capacitance limits (each diode stands at its
   gate pin; the nets' loads lie on the band's south row, y = 410 to 414 um,
   beside the tile row, as do the pins of `net12974` and of run R28's
-  `net10671`: the ECO's global-route troubles meet on that row) and eight setup
+  `net10671`: the ECO's global-route troubles meet on that row); the same
+  round with no such diodes (trial T32g) leaves no pin over a limit and
+  one setup endpoint, the CORDIC's, at -0.255 ns, but its antennas have
+  not been read by the kit's strict deck and eight setup
   endpoints behind `net7758` missed by up to 1.229 ns.
 - The tracker's CORDIC path (`u_track.step[1]` into
   `u_track.u_cordic.y[21]`): -0.254 ns by sign-off after T32f's four
