@@ -15,7 +15,7 @@ once and placed eight times.
 
 | Release | Commit | Run | Sign-off |
 |---|---|---|---|
-| revision B (main, in progress) | main at this landing: RTL with the alias step from the 8-sample step, the tile's gates open in reset and the line's tap register (7cc4611), outline 2,366.88 x 1,580.04 um; block ECO with the slew mend (cc82b89), the guide patch (66fee89) and, after GRT-0183, full routes' guides for the changed nets that no guide reaches (623693d). No finished layout: run R32 (`make signoff` from a clean clone of bf43710, resumed in its folder at later commits) was stopped in the block's second ECO round (`runs/records/r32.rst`). Last finished layout: ec83a94 (run R29; the RTL of 6cdce5c, without the mends above) | R32; trials T32a to T32f on its databases; CI-like runs C46 (35 of 35 at bf43710, 51 min 19 s on 3 pinned cores) and C47 (35 of 35 at 623693d, 44 min 28 s on 3 pinned cores; later commits change documents and one log message) | not signed off. R29: `tdec_lane` SIGNOFF PASS (29 passed; setup +0.084 ns, hold +0.020 ns); `tdec_top` SIGNOFF OPEN, 27 passed (among them DRC, LVS, equiv, IR 0.797%, power 115.902 mW), `slack` -2.270 ns (14 of 13,092 endpoints, a matched-filter segment path), `electrical` (slew 3.357 ns against 2.507 ns at 3 pins) and `gatesim` (14 of 24, seed 2) pending; `scripts/signoff_all.sh` 17 of 18 (flat timing fails on the same path), so `make signoff` exits 2. Main's RTL has no sign-off |
+| revision B (main, in progress) | main at this landing: RTL with the alias step from the 8-sample step, the tile's gates open in reset and the line's tap register (7cc4611), outline 2,366.88 x 1,580.04 um; block ECO with the slew mend (cc82b89), the guide patch (66fee89) and, after GRT-0183, full routes' guides for the changed nets that no guide reaches (623693d). No finished layout: run R32 (`make signoff` from a clean clone of bf43710, resumed in its folder at later commits) was stopped in the block's second ECO round (`runs/records/r32.rst`). Last finished layout: ec83a94 (run R29; the RTL of 6cdce5c, without the mends above) | R32; trials T32a to T32g on its databases; CI-like runs C46 (35 of 35 at bf43710, 51 min 19 s on 3 pinned cores) and C47 (35 of 35 at 623693d, 44 min 28 s on 3 pinned cores; later commits change documents and one log message) | not signed off. R29: `tdec_lane` SIGNOFF PASS (29 passed; setup +0.084 ns, hold +0.020 ns); `tdec_top` SIGNOFF OPEN, 27 passed (among them DRC, LVS, equiv, IR 0.797%, power 115.902 mW), `slack` -2.270 ns (14 of 13,092 endpoints, a matched-filter segment path), `electrical` (slew 3.357 ns against 2.507 ns at 3 pins) and `gatesim` (14 of 24, seed 2) pending; `scripts/signoff_all.sh` 17 of 18 (flat timing fails on the same path), so `make signoff` exits 2. Main's RTL has no sign-off |
 | 1.4 (current release) | 127fd54 | R14 | SIGNOFF PASS at `tdec_lane`, `tdec_top` (frozen design) and `tdec_top.eco1` (the block with ECO 1), 25 of 26 steps of `scripts/signoff_all.sh` (step 22 failed on its own report path); after the fix, `make signoff` again in R14's folder: 26 of 26 (run R14b); `signoff run --release` passes at all three (30, 31 and 32 passed, run REL14) |
 | 1.3 | 821abb6 | R13 | SIGNOFF PASS at `tdec_lane` and `tdec_top`; `--release` passed at both (run REL13) |
 | 1.2 | 064863b | R11 | SIGNOFF PASS at both levels; `--release` passed at both (run REL12) |
